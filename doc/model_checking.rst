@@ -1,9 +1,10 @@
-Two protocols in castle-img are checked with Murphi models before their RTL
-is written. The first is the ownership of the SDRAM buffers that carry a dump
-from the ingest to the image output. The second is the read-modify-write
-pipeline of a gridder lane, with its forwarding, band scan and read-and-clear.
-Both models live in ``model/murphi/`` and are checked by the Rumur model
-checker. Run them with::
+Two protocols in castle-img are checked with Murphi models. The first is the
+ownership of the SDRAM buffers that carry a dump from the ingest to the image
+output. The second is the read-modify-write pipeline of a gridder lane, with
+its forwarding, band scan and read-and-clear. Both models live in
+``model/murphi/`` and follow the RTL as built, so a change to the hand-off,
+the scheduler or the lane sequencing must be made in the model as well. You
+run them with::
 
    make model
 
@@ -12,30 +13,37 @@ The target builds each model with ``rumur``, compiles the verifier with
 passes only when the verifier reports no error. Every model also has seeded
 faults, selected by its ``SEEDED_BUG`` constant, and the target passes only if
 each seeded variant produces a counterexample. The target is not part of CI.
+Set ``MURPHI_BUILD`` to put the generated verifiers and logs elsewhere than
+``build/murphi``.
 
 Dump buffer model
 -----------------
 
-``dump_buffers.m`` follows a dump through two staging regions, the row pass
-area and two image regions. The ingest fills a staging region and announces it
-as binned. The scheduler reads it, frees it, and writes the row pass area. The
-column pass reads the row pass area and writes an image region, which the
-image output reads and frees. Every transfer goes through the SDRAM client
-port of its unit. Each port accepts up to two requests and issues them in
-order, and the controller issues any port's next request at any time, so the
-order between ports is free. A region's content is modelled as the number of
-the dump that last wrote it.
+``dump_buffers.m`` follows a dump through two staging regions, the gridder,
+the row pass area, the column pass and two image buffers. The ingest fills a
+staging region and announces it as binned. The core hands the dump to the
+gridder, which reads the region, returns it to the ingest and passes the
+gridded bands on. The row pass writes the row pass area, and the column pass
+reads it and writes the image buffer of the dump. The image output reads the
+image back and sends it. Every transfer goes through the SDRAM client port of
+its unit. Each port accepts up to two requests and issues them in order, and
+the controller issues any port's next request at any time, so the order
+between ports is free. The content of every address is modelled as the number
+of the dump that last wrote it.
 
 The correlator starts four dumps. A dump can be dropped when it is incomplete
-at the next dump start, on link loss, when its staging region overflows, and as
-an overrun when no staging region is free. Up to two core resets can occur at
-any point.
+at the next dump start, on link loss, when its staging region overflows, as an
+overrun when no staging region is free, by the grid limit at the hand-off
+(reason 7) or while it is gridded (reason 9). Up to two core resets can occur
+at any point.
 
 The model checks these properties:
 
 * Ownership. A staging region has exactly one owner, the ingest while it fills
-  and the scheduler while it reads. No write lands in a region that is binned,
-  being read or being sent.
+  and the gridder while it reads. No staging write lands in a region that is
+  binned or being read, no row pass write lands in the row pass area while the
+  column pass reads it, and no image write lands in an image buffer whose
+  image is queued for the image output or being read by it.
 * Data. Every read returns the number of the dump that the reader is working
   on, so no reader sees stale data.
 * Order. Images leave in dump order, no dump leaves twice, and a dump that is
@@ -43,50 +51,77 @@ The model checks these properties:
   dropped.
 * Progress. There is no state without a successor, and from every state the
   pipeline can drain to empty (a Rumur liveness property).
-* Messages. A binned announcement for a region that is not binned, a free of a
-  region that is not being gridded, a ``wdone`` with no write outstanding, and
-  read data with no read outstanding are all errors.
+* Messages. A binned announcement for a region that is not binned, a region
+  free for a region that is not being gridded, a ``wdone`` with no write
+  outstanding, and read data with no read outstanding are all errors.
 
 Decisions
 ~~~~~~~~~
 
-The model fixes the following rules, and the RTL follows them except where
-a rule is marked as a difference:
+The model and the RTL share the following rules:
 
 * The ingest counts its accepted write bursts and the ``wdone`` pulses. It
   announces a binned dump only when the count is zero. The count includes
   bursts of dumps that were dropped.
 * While a completed dump waits for its last ``wdone``, the ingest takes no
   new dump start from the sample stream.
-* The scheduler frees a staging region when the data of its last read has
-  returned, not when the last read is requested.
-* The gridder takes a binned dump only when the row pass area is free. The
-  column pass frees the area when its read data has returned. Difference:
-  the RTL holds a binned dump back while its image buffer still has images
-  to come from the FFT or to be sent, and the row pass area is handed over
-  channel by channel through the two row-pass channel sets.
-* The column pass stalls while the next image region is not free. Overrun
-  drops happen only at a dump start in the ingest.
-* Image region states and the ring pointers of the image regions are held in
-  ``sys_clk``. A core reset returns the region that the column pass was
-  writing to the ring, so the image output keeps dump order. Difference: the
-  RTL has no ring. The image buffer of a dump is the number of its staging
-  region, and the core counts the images of each buffer still to come from
-  the FFT or to be sent. A core reset clears these counts and loses the
-  images that were still queued.
+* The image buffer of a dump is the number of its staging region. The core
+  offers a binned dump to the gridder only when that buffer is free, which
+  means that no image of the buffer is still to come from the FFT, none is
+  queued for the image output and the image output is not reading one. The
+  gridder takes the dump only while its port is ready.
+* The gridder returns a staging region when the data of its last read has
+  returned, not when the last read is requested. It does not wait for the row
+  pass, because the gridded bands wait in the lanes, the band queue and the
+  outbox.
+* The row pass takes a channel only when its channel set is free. The column
+  pass returns the set when the read data of its last column has returned.
+* The column pass offers an image only after the ``wdone`` of its last burst.
+  When the image is taken, the core moves it from the buffer's count of
+  images to come to its count of queued images. The image output reports every
+  image that it has read back, and the core then retires it from the queued
+  count.
+* A core reset clears both counts and empties the queue of images toward the
+  image output, so the queued images are lost. The image output finishes the
+  image that it is reading but does not report it back. That image holds its
+  buffer through the output's reading flag, because the counts start again at
+  zero.
 * After a core reset, every core port finishes the requests it had accepted
   and discards their ``wdone`` pulses and read data. ``port_ready`` stays low
   until then, and the ingest takes no dump start while its port is not ready.
+* The grid limit can drop a binned dump at the hand-off at any time before
+  the gridder takes it, and its region is returned at once. A dump that is
+  abandoned while it is gridded clears its buffer's count of images to come,
+  and the gridder returns its region only when every read it had accepted has
+  returned. The RTL abandons a dump this way when port 1 goes down, but it
+  does not yet produce reason 7 or assert ``grid_abort``, so these two drops
+  are rules that the RTL must follow when they are built.
 
 Limits
 ~~~~~~
 
-The model leaves out the packet bitmap and duplicates, the bin directory and
-block chains (a staging region is two blocks), write combining, the 32
-channels (one channel stands for all), the lane zeroing after an abort, sys
-and receive domain resets, and refresh. It is bounded to four dumps, two core
-resets and two accepted requests per port. Because the run is bounded, a
-property that needs more than four dumps in flight is not covered.
+One channel stands for all 32, so each dump has one image, the row pass area
+is one channel set, and the gridded bands of a dump are passed on as one unit
+after the gridder has read the whole region. As a consequence, reason 9 is
+checked only while the staging region is read. The rule that images of an
+abandoned dump that had started to leave are sent whole and that no later
+image of it is sent needs at least two channels and is not checked. The gap
+between the gridder and the row pass holds one dump.
+
+The model takes an image from the queue and raises the output's reading flag
+in one step. In the RTL the first read burst follows a few cycles later and
+the flag reaches ``core_clk`` through two flops, so a core reset that falls in
+that gap is covered by the 16-cycle length of the reset, which the model does
+not check.
+
+The model also leaves out the packet bitmap and duplicates, the bin directory
+and block chains (a staging region is two blocks), write combining, the lane
+clear after an abort, the sys and receive domain resets, refresh, and the
+dump record on ``sys_clk`` with its status frames. A ghost record of each
+dump's fate (pending, dropped, sent) stands for the status frames, and every
+drop in the model is one frame. It is bounded to four dumps, two core resets
+and two accepted requests per port, so a property that needs more than four
+dumps in flight is not covered.
 
 Lane pipeline model
 -------------------
@@ -97,55 +132,60 @@ read-modify-write loop has four stages.
 
 .. list-table:: Lane pipeline stages
    :header-rows: 1
-   :widths: 10 25 65
+   :widths: 10 18 12 60
 
    * - Stage
      - Name
+     - RTL stage
      - Work
    * - 1
      - Read issue
+     - 5
      - The cell address is presented to the read port and sampled at the end of the cycle.
    * - 2
      - EBR output
-     - The EBR output register loads the cell.
+     - 6
+     - The EBR output register holds the cell.
    * - 3
      - Add
+     - 7
      - The forwarding multiplexer picks the newest value and the term is added.
    * - 4
      - Write
+     - 8
      - The sum is presented to the write port and written at the end of the cycle.
 
 A read that is sampled at the same clock edge as a write to the same address
 returns undefined data in the model. The write of the next edge is not visible
 to that read either. The add stage must therefore forward from three writes:
-the write stage, and the writes of the previous two edges, held in two history
-registers with address and value. When several match, the newest wins. An
-update to one cell on every cycle never stalls, and the lane pipeline has no
-stall at all.
+the write stage, and the writes of the previous two edges (RTL stages 9 and
+10). When several match, the newest wins. The RTL compares the two older
+writes one stage early, which gives the same choice. An update to one cell on
+every cycle never stalls.
 
-The band scan and the read-and-clear move go through the same pipeline. A scan
-reads with forwarding and writes nothing, so it is never a forwarding source.
-A move reads with forwarding, sends the value to the outbox and writes zero,
-and that zero is forwarded like any other write. No drain cycles are needed
-between the last update and the first scan, between the scan and the move, or
-between the move and the next band's first update. Difference: the RTL
-scheduler still waits for the lane pipelines to drain before each scan and
-keeps a guard of four cycles after every lane command, so the no-drain
-sequences are checked in the model only.
+The band scan and the read-and-clear move go through the same pipeline. Every
+command zeroes its sum. A scan reads with forwarding and writes nothing, and a
+move reads with forwarding, sends the value to the outbox and writes the zero.
+The scheduler waits until the lane is idle before each scan, the command
+engine waits until it is idle again before the move, and the next band on the
+same half starts only after the move has left the lane. Idle means that the
+four stages and the two older writes are all empty. The model applies the same
+three waits, and a scan or move sweep issues one cell on every cycle.
 
 The model has one bank half with three cells and three bands of up to five
-updates each. Bands may follow one another on the same half with no cycle in
-between, which happens when the band in between has no records and is not
-gridded. Cell values are update counts modulo 8, so each count in a band is
-exact.
+updates each. Cell values are update counts modulo 8, so each count in a band
+is exact. It checks that every scan sees the full count of its band, every
+move returns the full count and leaves zero, no add stage uses an undefined
+read, the bank is all zero after the last move, and the lane never deadlocks.
 
-The model checks that every scan sees the full count of its band, every move
-returns the full count and leaves zero, no add stage uses an undefined read,
-the bank is all zero after the last move, and the lane never deadlocks.
-
-The model leaves out the arithmetic (kernel weights, products, saturation), the
-touched-row bits, the block exponent, the outbox EBR and the second half of the
-bank. The second half only adds addresses that never match the first.
+Because of the three waits, forwarding is exercised only between updates. The
+model no longer shows that a scan or a move could follow the updates of its
+band without idle cycles. If you remove a wait from the scheduler, remove it
+from the model first. The model also leaves out the arithmetic (kernel
+weights, products, saturation), the touched-row bits, the block exponent, the
+outbox EBR and the second half of the bank. The second half only adds
+addresses that never match the first, and its updates can overlap a command
+on the first half only as bubbles.
 
 Results
 -------
@@ -159,12 +199,12 @@ Results
      - Rules fired
      - Result
    * - ``dump_buffers``
-     - 1,969,211
-     - 8,361,601
-     - no error, 34 s
+     - 2,790,705
+     - 12,291,744
+     - no error, 52 s
    * - ``lane_pipeline``
-     - 488,110
-     - 1,304,542
+     - 169,189
+     - 320,584
      - no error, 1 s
 
 Each seeded fault gives a counterexample, and each counterexample is a test
@@ -178,7 +218,7 @@ that the RTL testbenches must contain.
      - Counterexample
      - Test in the RTL testbench
    * - ``dump_buffers`` 1, region freed when the last read is requested
-     - The scheduler reads a region after it was freed
+     - The gridder reads a region after it was freed
      - Hold the scheduler's last bin read in the arbiter while the next dump starts. No write may reach the region before the read data returns, and the gridded records must belong to the old dump.
    * - ``dump_buffers`` 2, binned announced before the last ``wdone``
      - A staging write lands in a binned region
@@ -186,9 +226,15 @@ that the RTL testbenches must contain.
    * - ``dump_buffers`` 3, core ports ready at once after a core reset
      - A ``wdone`` arrives with no write outstanding
      - Assert the core reset while an ingest write burst is accepted but not issued. ``port_ready`` must stay low until the burst is issued, and its ``wdone`` must not reach the ingest.
+   * - ``dump_buffers`` 4, hand-off ignores the output's reading flag
+     - After a core reset, the column pass writes the image buffer that the image output still reads
+     - Assert the core reset while the image output reads an image of buffer 0, and let the next dump land in staging region 0. The gridder must not take it until the output has finished that image.
+   * - ``dump_buffers`` 5, abandoned dump returns its region at once
+     - Read data of the abandoned dump arrives at the idle gridder
+     - Abandon a dump (``grid_abort``, or port 1 going down) while port 1 holds accepted reads. The region must not be returned, and no dump taken, before their data has returned.
    * - ``lane_pipeline`` 1, no forwarding from the write two edges back
      - An update reads a cell whose write shares the read's clock edge
      - Send updates to one cell 1, 2, 3 and 4 cycles apart, and a scan 3 cycles after the last update. Every sum must match the model.
-   * - ``lane_pipeline`` 2, the zero of a move is not forwarded
-     - The first update of the next band reads the cleared cell mid-write
-     - Grid a band, skip an empty band, and grid the next band on the same half with its first update on a cell moved 1, 2 and 3 cycles earlier.
+   * - ``lane_pipeline`` 2, a scan writes its zeroed sum back
+     - The move returns zero instead of the band's count
+     - Grid a band, scan it and move it, and compare every outbox word with the model.

@@ -35,6 +35,9 @@ fft-smoke-fault:
 		echo "fft: planted fault caught"; tail -1 $(FFT_BUILD)/fault/smoke.log; \
 	fi
 
+# Time the transform, the unit, and the unit behind the gridder readout on each seed
+FFT_SEEDS ?= 1 2 4
 fft-ooc:
-	scripts/ooc/fft_ooc.sh fft256 $(FFT_BUILD)/ooc
-	scripts/ooc/fft_ooc.sh fft_top $(FFT_BUILD)/ooc
+	SEEDS="$(FFT_SEEDS)" scripts/ooc/fft_ooc.sh fft256 $(FFT_BUILD)/ooc
+	SEEDS="$(FFT_SEEDS)" scripts/ooc/fft_ooc.sh fft_top $(FFT_BUILD)/ooc
+	SEEDS="$(FFT_SEEDS)" scripts/ooc/fft_ooc.sh fft_band $(FFT_BUILD)/ooc

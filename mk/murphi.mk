@@ -2,7 +2,8 @@
 
 MURPHI_BUILD := $(BUILD)/murphi
 MURPHI_MODELS := dump_buffers lane_pipeline
-MURPHI_SEEDED := dump_buffers:1 dump_buffers:2 dump_buffers:3 lane_pipeline:1 lane_pipeline:2
+MURPHI_SEEDED := dump_buffers:1 dump_buffers:2 dump_buffers:3 dump_buffers:4 dump_buffers:5 \
+                 lane_pipeline:1 lane_pipeline:2
 MURPHI_SECONDS := 300
 RUMUR_FLAGS := --threads 2 --deadlock-detection stuck
 

@@ -1,7 +1,7 @@
 # Row pass, column pass, correction and image exponent
 import numpy as np
 
-from .fixed import bit_length, round_shift, sat
+from .fixed import bit_length, overflows, round_shift, sat
 from .fft import fft256
 from .grid import band_rows
 from .ingest import band_of_row
@@ -57,11 +57,17 @@ def column_pass(stored_re, stored_im, touched, row_exponent, exponent, stages):
     return real, saturated
 
 
-def correct(real, correction, k_img):
-    """Apply c[p] then c[q] and round to the 16-bit image indexed [p, q]."""
-    t = sat(round_shift(real * correction[:, None], 14), 18)
-    z = round_shift(t * correction[None, :], 14)
-    return sat(round_shift(z, k_img), 16)
+def correct(real, correction, k_img, flags=None):
+    """Apply c[p] then c[q] and round to the 16-bit image indexed [p, q].
+
+    A list passed as flags gets its first entry set when t clamps or a rounded pixel lies beyond 2^15.
+    """
+    product = round_shift(real * correction[:, None], 14)
+    z = round_shift(sat(product, 18) * correction[None, :], 14)
+    pixel = round_shift(z, k_img)
+    if flags is not None:
+        flags[0] |= overflows(product, 18) or bool(np.any(np.abs(pixel) > (1 << 15)))
+    return sat(pixel, 16)
 
 
 def image_exponent(shift, exponent, stages, k_img):

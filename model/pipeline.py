@@ -15,9 +15,10 @@ def image_channel(records, calibration, channel, kernel, correction, keep=False)
         state["touched"], row_exponent, row_max, calibration.headroom)
     real, column_sat = image.column_pass(stored_re, stored_im, state["touched"],
                                          row_exponent, exponent, stages)
-    pixels = image.correct(real, correction, k_img)
+    correct_sat = [False]
+    pixels = image.correct(real, correction, k_img, correct_sat)
     result = dict(image=pixels, exponent=image.image_exponent(shift, exponent, stages, k_img),
-                  grid_sat=state["grid_sat"], fft_sat=bool(row_sat or column_sat),
+                  grid_sat=state["grid_sat"], fft_sat=bool(row_sat or column_sat or correct_sat[0]),
                   band_exponents=exponents, bound=bound, stages=stages, k_img=k_img,
                   column_exponent=exponent, issued=state["issued"], records=state["records"],
                   gridded=state["gridded"], touched=state["touched"])

@@ -3,7 +3,6 @@
 const
   REGIONS : 2;
   BLOCKS : 2;
-  IMAGES : 2;
   DUMPS : 4;
   RESETS : 2;
   DEPTH : 2;
@@ -11,13 +10,15 @@ const
   -- 0 is the design. 1 frees a staging region when its last read is
   -- requested instead of returned. 2 announces a binned dump before the
   -- completion of its last write. 3 makes core ports ready at once after a
-  -- core reset, without finishing the requests they had accepted.
+  -- core reset, without finishing the requests they had accepted. 4 lets the
+  -- hand-off ignore an image buffer that the image output still reads. 5 lets
+  -- an abandoned dump free its staging region before its reads have returned.
   SEEDED_BUG : 0;
 
   STAGING_ADDRESSES : REGIONS * BLOCKS;
   ROW_PASS_ADDRESS : STAGING_ADDRESSES;
   IMAGE_BASE : STAGING_ADDRESSES + 1;
-  ADDRESSES : STAGING_ADDRESSES + 1 + IMAGES;
+  ADDRESSES : STAGING_ADDRESSES + 1 + REGIONS;
   NEVER : DUMPS;
 
   INGEST_PORT : 0;
@@ -34,11 +35,11 @@ type
   region_t : 0..REGIONS - 1;
   block_t : 0..BLOCKS - 1;
   count_t : 0..BLOCKS;
-  image_t : 0..IMAGES - 1;
   address_t : 0..ADDRESSES - 1;
   port_t : 0..5;
   depth_t : 0..DEPTH;
   outstanding_t : 0..BLOCKS + DEPTH;
+  events_t : 0..REGIONS;
 
   request_t : record
     address : address_t;
@@ -52,14 +53,19 @@ type
     flushing : boolean;
   end;
 
+  event_t : record
+    buffer : region_t;
+    dump : dump_t;
+  end;
+
   region_state_t : enum { FREE, FILLING, BINNED, GRIDDING };
   area_state_t : enum { AREA_FREE, AREA_WRITING, AREA_READY, AREA_READING };
-  image_state_t : enum { IMAGE_FREE, IMAGE_WRITING, IMAGE_READY, IMAGE_SENDING };
   fate_t : enum { PENDING, DROPPED, SENT };
 
   ingest_state_t : enum { INGEST_IDLE, INGEST_FILL, INGEST_CLOSE, INGEST_SKIP };
-  scheduler_state_t : enum { SCHEDULER_IDLE, SCHEDULER_READ, SCHEDULER_CLOSE };
-  column_state_t : enum { COLUMN_IDLE, COLUMN_READ, COLUMN_CLOSE };
+  scheduler_state_t : enum { SCHEDULER_IDLE, SCHEDULER_READ, SCHEDULER_ABORT };
+  row_state_t : enum { ROW_IDLE, ROW_WRITE };
+  column_state_t : enum { COLUMN_IDLE, COLUMN_READ, COLUMN_WRITE, COLUMN_CLOSE };
   output_state_t : enum { OUTPUT_IDLE, OUTPUT_READ };
 
 var
@@ -70,14 +76,6 @@ var
     state : region_state_t;
     dump : dump_t;
     blocks : count_t;
-  end;
-  row_area : record
-    state : area_state_t;
-    dump : dump_t;
-  end;
-  image : array [image_t] of record
-    state : image_state_t;
-    dump : dump_t;
   end;
 
   started : started_t;
@@ -103,25 +101,49 @@ var
     dump : dump_t;
     requested : count_t;
     received : count_t;
+  end;
+
+  -- gridded bands waiting in the lanes, the band queue and the outbox
+  stream : record
+    valid : boolean;
+    buffer : region_t;
+    dump : dump_t;
+  end;
+
+  -- row pass channel set, one channel stands for all
+  row_pass : record
+    state : row_state_t;
     outstanding : outstanding_t;
+  end;
+  row_area : record
+    state : area_state_t;
+    buffer : region_t;
+    dump : dump_t;
   end;
 
   column : record
     state : column_state_t;
+    buffer : region_t;
     dump : dump_t;
-    image : image_t;
     outstanding : outstanding_t;
   end;
 
-  -- image ring pointers live in sys_clk and survive a core reset
-  image_write_next : image_t;
-  image_read_next : image_t;
+  -- image counts per buffer in the core
+  expected : array [region_t] of boolean;
+  queued : array [region_t] of events_t;
 
+  -- image events crossing to sys_clk, emptied by a core reset
+  events : array [0..REGIONS - 1] of event_t;
+  event_count : events_t;
+
+  -- image output and its read-done pulses toward the core
   output : record
     state : output_state_t;
-    image : image_t;
+    buffer : region_t;
     dump : dump_t;
+    stale : boolean;
   end;
+  done_pulse : array [region_t] of boolean;
 
   -- ghost record of what became of each dump
   fate : array [dump_t] of fate_t;
@@ -167,6 +189,34 @@ end;
 function address_region(a : address_t) : region_t;
 begin
   return a / BLOCKS;
+end;
+
+-- image buffer helpers
+
+function buffer_read(b : region_t) : boolean;
+begin
+  return output.state = OUTPUT_READ & output.buffer = b;
+end;
+
+function buffer_free(b : region_t) : boolean;
+begin
+  return !expected[b] & queued[b] = 0 & (!buffer_read(b) | SEEDED_BUG = 4);
+end;
+
+function event_waits(b : region_t) : boolean;
+begin
+  return exists i : 0..REGIONS - 1 do i < event_count & events[i].buffer = b endexists;
+end;
+
+procedure pop_event();
+begin
+  for i : 0..REGIONS - 2 do
+    if i + 1 < event_count then
+      events[i] := events[i + 1];
+    endif;
+  endfor;
+  event_count := event_count - 1;
+  undefine events[event_count];
 end;
 
 -- ghost helpers
@@ -279,23 +329,34 @@ begin
   ingest.written := 0;
 end;
 
--- scheduler and gridder
+-- hand-off and gridder
 
-rule "scheduler takes binned dump"
-  binned.valid & scheduler.state = SCHEDULER_IDLE & row_area.state = AREA_FREE
+rule "gridder takes binned dump"
+  binned.valid & scheduler.state = SCHEDULER_IDLE & !ports[SCHEDULER_PORT].flushing
+  & buffer_free(binned.region)
 ==>
 begin
   if region[binned.region].state != BINNED | region[binned.region].dump != binned.dump then
     error "binned message for a region that is not binned";
   endif;
   region[binned.region].state := GRIDDING;
-  row_area.state := AREA_WRITING;
-  row_area.dump := binned.dump;
+  expected[binned.region] := true;
   scheduler.state := SCHEDULER_READ;
   scheduler.region := binned.region;
   scheduler.dump := binned.dump;
   scheduler.requested := 0;
   scheduler.received := 0;
+  binned.valid := false;
+  undefine binned.region;
+  undefine binned.dump;
+end;
+
+rule "grid limit drops binned dump"
+  binned.valid
+==>
+begin
+  drop(binned.dump);
+  free_region(binned.region);
   binned.valid := false;
   undefine binned.region;
   undefine binned.dump;
@@ -313,9 +374,9 @@ begin
   endif;
 end;
 
-rule "scheduler ends dump"
+rule "gridder ends dump"
   scheduler.state = SCHEDULER_READ & scheduler.received = scheduler.requested
-  & scheduler.requested > 0 & port_ready(ROW_WRITE_PORT)
+  & scheduler.requested > 0 & !stream.valid
   & (SEEDED_BUG = 1 | scheduler.requested = region[scheduler.region].blocks)
 ==>
 begin
@@ -327,78 +388,128 @@ begin
     free_region(scheduler.region);
   endif;
 
-  push_request(ROW_WRITE_PORT, ROW_PASS_ADDRESS, scheduler.dump);
-  scheduler.outstanding := scheduler.outstanding + 1;
-  scheduler.state := SCHEDULER_CLOSE;
+  stream.valid := true;
+  stream.buffer := scheduler.region;
+  stream.dump := scheduler.dump;
+  scheduler.state := SCHEDULER_IDLE;
   undefine scheduler.region;
+  undefine scheduler.dump;
   scheduler.requested := 0;
   scheduler.received := 0;
 end;
 
-rule "row pass announces"
-  scheduler.state = SCHEDULER_CLOSE & scheduler.outstanding = 0
+rule "grid limit abandons gridding"
+  scheduler.state = SCHEDULER_READ
 ==>
 begin
-  if row_area.state != AREA_WRITING | row_area.dump != scheduler.dump then
-    error "row pass announce for an area it does not write";
+  drop(scheduler.dump);
+  expected[scheduler.region] := false;
+  scheduler.state := SCHEDULER_ABORT;
+end;
+
+rule "gridder leaves abort"
+  scheduler.state = SCHEDULER_ABORT
+  & (scheduler.received = scheduler.requested | SEEDED_BUG = 5)
+==>
+begin
+  free_region(scheduler.region);
+  scheduler.state := SCHEDULER_IDLE;
+  undefine scheduler.region;
+  undefine scheduler.dump;
+  scheduler.requested := 0;
+  scheduler.received := 0;
+end;
+
+-- row pass
+
+rule "row pass takes band stream"
+  stream.valid & row_pass.state = ROW_IDLE & row_area.state = AREA_FREE
+  & port_ready(ROW_WRITE_PORT)
+==>
+begin
+  row_area.state := AREA_WRITING;
+  row_area.buffer := stream.buffer;
+  row_area.dump := stream.dump;
+  stream.valid := false;
+  undefine stream.buffer;
+  undefine stream.dump;
+  push_request(ROW_WRITE_PORT, ROW_PASS_ADDRESS, row_area.dump);
+  row_pass.outstanding := row_pass.outstanding + 1;
+  row_pass.state := ROW_WRITE;
+end;
+
+rule "row pass hands set over"
+  row_pass.state = ROW_WRITE & row_pass.outstanding = 0
+==>
+begin
+  if row_area.state != AREA_WRITING then
+    error "row pass hands over a set it does not write";
   endif;
   row_area.state := AREA_READY;
-  scheduler.state := SCHEDULER_IDLE;
-  undefine scheduler.dump;
+  row_pass.state := ROW_IDLE;
 end;
 
 -- column pass
 
-rule "column pass takes row pass output"
-  row_area.state = AREA_READY & column.state = COLUMN_IDLE & isundefined(column.dump)
-  & image[image_write_next].state = IMAGE_FREE & port_ready(COLUMN_READ_PORT)
+rule "column pass takes set"
+  row_area.state = AREA_READY & column.state = COLUMN_IDLE & port_ready(COLUMN_READ_PORT)
 ==>
 begin
   row_area.state := AREA_READING;
   column.state := COLUMN_READ;
+  column.buffer := row_area.buffer;
   column.dump := row_area.dump;
-  column.image := image_write_next;
-  image[image_write_next].state := IMAGE_WRITING;
-  image[image_write_next].dump := row_area.dump;
-  image_write_next := (image_write_next + 1) % IMAGES;
   push_request(COLUMN_READ_PORT, ROW_PASS_ADDRESS, NEVER);
 end;
 
 rule "column pass writes image"
-  column.state = COLUMN_CLOSE & port_ready(IMAGE_WRITE_PORT)
+  column.state = COLUMN_WRITE & port_ready(IMAGE_WRITE_PORT)
 ==>
 begin
-  push_request(IMAGE_WRITE_PORT, IMAGE_BASE + column.image, column.dump);
+  push_request(IMAGE_WRITE_PORT, IMAGE_BASE + column.buffer, column.dump);
   column.outstanding := column.outstanding + 1;
-  column.state := COLUMN_IDLE;
+  column.state := COLUMN_CLOSE;
 end;
 
-rule "column pass announces image"
-  column.state = COLUMN_IDLE & column.outstanding = 0 & !isundefined(column.dump)
+rule "column pass offers image"
+  column.state = COLUMN_CLOSE & column.outstanding = 0 & event_count < REGIONS
 ==>
 begin
-  if image[column.image].state != IMAGE_WRITING | image[column.image].dump != column.dump then
-    error "image announce for a region it does not write";
-  endif;
-  image[column.image].state := IMAGE_READY;
+  events[event_count].buffer := column.buffer;
+  events[event_count].dump := column.dump;
+  event_count := event_count + 1;
+  expected[column.buffer] := false;
+  queued[column.buffer] := queued[column.buffer] + 1;
+  column.state := COLUMN_IDLE;
+  undefine column.buffer;
   undefine column.dump;
-  undefine column.image;
 end;
 
 -- image output, sys_clk
 
 rule "image output takes image"
-  output.state = OUTPUT_IDLE & image[image_read_next].state = IMAGE_READY
-  & port_ready(OUTPUT_PORT)
+  output.state = OUTPUT_IDLE & event_count > 0 & port_ready(OUTPUT_PORT)
 ==>
 begin
-  image[image_read_next].state := IMAGE_SENDING;
   output.state := OUTPUT_READ;
-  output.image := image_read_next;
-  output.dump := image[image_read_next].dump;
-  image_read_next := (image_read_next + 1) % IMAGES;
-  push_request(OUTPUT_PORT, IMAGE_BASE + output.image, NEVER);
+  output.buffer := events[0].buffer;
+  output.dump := events[0].dump;
+  output.stale := false;
+  pop_event();
+  push_request(OUTPUT_PORT, IMAGE_BASE + output.buffer, NEVER);
 end;
+
+ruleset b : region_t do
+  rule "read done reaches core"
+    done_pulse[b]
+  ==>
+  begin
+    done_pulse[b] := false;
+    if queued[b] != 0 then
+      queued[b] := queued[b] - 1;
+    endif;
+  end;
+endruleset;
 
 -- SDRAM controllers, any port in any order
 
@@ -419,11 +530,11 @@ ruleset p : port_t do
         endif;
       elsif p = ROW_WRITE_PORT then
         if row_area.state = AREA_READING then
-          error "row pass write lands in the area being read";
+          error "row pass write lands in the set being read";
         endif;
       else
-        if image[a - IMAGE_BASE].state = IMAGE_SENDING then
-          error "image write lands in a region being sent";
+        if buffer_read(a - IMAGE_BASE) | event_waits(a - IMAGE_BASE) then
+          error "image write lands in a buffer that is queued or being sent";
         endif;
       endif;
 
@@ -436,8 +547,8 @@ ruleset p : port_t do
           if ingest.outstanding = 0 then error "wdone with no write outstanding"; endif;
           ingest.outstanding := ingest.outstanding - 1;
         elsif p = ROW_WRITE_PORT then
-          if scheduler.outstanding = 0 then error "wdone with no write outstanding"; endif;
-          scheduler.outstanding := scheduler.outstanding - 1;
+          if row_pass.outstanding = 0 then error "wdone with no write outstanding"; endif;
+          row_pass.outstanding := row_pass.outstanding - 1;
         else
           if column.outstanding = 0 then error "wdone with no write outstanding"; endif;
           column.outstanding := column.outstanding - 1;
@@ -464,15 +575,18 @@ ruleset p : port_t do
     -- discard data of requests accepted before a reset
     if !ports[p].flushing then
       if p = SCHEDULER_PORT then
-        if scheduler.state != SCHEDULER_READ then error "read data with no read outstanding"; endif;
-        if d != scheduler.dump then error "scheduler read stale staging data"; endif;
+        if scheduler.state = SCHEDULER_IDLE then error "read data with no read outstanding"; endif;
+        if scheduler.state = SCHEDULER_READ & d != scheduler.dump then
+          error "scheduler read stale staging data";
+        endif;
         scheduler.received := scheduler.received + 1;
       elsif p = COLUMN_READ_PORT then
         if column.state != COLUMN_READ then error "read data with no read outstanding"; endif;
         if d != column.dump then error "column pass read stale row pass data"; endif;
         row_area.state := AREA_FREE;
+        undefine row_area.buffer;
         undefine row_area.dump;
-        column.state := COLUMN_CLOSE;
+        column.state := COLUMN_WRITE;
       else
         if output.state != OUTPUT_READ then error "read data with no read outstanding"; endif;
         if d != output.dump then error "image output read stale image data"; endif;
@@ -484,11 +598,13 @@ ruleset p : port_t do
         endif;
         fate[output.dump] := SENT;
         last_sent := output.dump;
-        image[output.image].state := IMAGE_FREE;
-        undefine image[output.image].dump;
+        if !output.stale then
+          done_pulse[output.buffer] := true;
+        endif;
         output.state := OUTPUT_IDLE;
-        undefine output.image;
+        undefine output.buffer;
         undefine output.dump;
+        output.stale := false;
       endif;
     endif;
   end;
@@ -501,7 +617,7 @@ ruleset p : port_t do
   end;
 endruleset;
 
--- core reset drops the staged and gridded dumps, sys_clk state survives
+-- core reset drops every dump that the core holds, sys_clk state survives
 
 rule "core reset"
   resets < RESETS
@@ -526,10 +642,10 @@ begin
   undefine binned.region;
   undefine binned.dump;
 
-  if scheduler.state = SCHEDULER_READ then
+  if scheduler.state != SCHEDULER_IDLE then
     free_region(scheduler.region);
   endif;
-  if scheduler.state != SCHEDULER_IDLE then
+  if scheduler.state = SCHEDULER_READ then
     drop(scheduler.dump);
   endif;
   scheduler.state := SCHEDULER_IDLE;
@@ -537,24 +653,47 @@ begin
   undefine scheduler.dump;
   scheduler.requested := 0;
   scheduler.received := 0;
-  scheduler.outstanding := 0;
 
-  if row_area.state = AREA_READY then
+  if stream.valid then
+    drop(stream.dump);
+  endif;
+  stream.valid := false;
+  undefine stream.buffer;
+  undefine stream.dump;
+
+  if row_area.state = AREA_WRITING | row_area.state = AREA_READY then
     drop(row_area.dump);
   endif;
   row_area.state := AREA_FREE;
+  undefine row_area.buffer;
   undefine row_area.dump;
+  row_pass.state := ROW_IDLE;
+  row_pass.outstanding := 0;
 
-  if !isundefined(column.dump) then
-    image[column.image].state := IMAGE_FREE;
-    undefine image[column.image].dump;
-    image_write_next := column.image;
+  if column.state != COLUMN_IDLE then
     drop(column.dump);
   endif;
   column.state := COLUMN_IDLE;
+  undefine column.buffer;
   undefine column.dump;
-  undefine column.image;
   column.outstanding := 0;
+
+  -- lose the queued images, the output finishes the one it reads
+  for i : 0..REGIONS - 1 do
+    if i < event_count then
+      drop(events[i].dump);
+    endif;
+    undefine events[i];
+  endfor;
+  event_count := 0;
+  for b : region_t do
+    expected[b] := false;
+    queued[b] := 0;
+    done_pulse[b] := false;
+  endfor;
+  if output.state = OUTPUT_READ then
+    output.stale := true;
+  endif;
 
   -- finish and discard every accepted request of the core ports
   for p : port_t do
@@ -572,27 +711,27 @@ invariant "one owner per staging region"
       -> region[r].state = FILLING
   endforall
   & forall r : region_t do
-    scheduler.state = SCHEDULER_READ & scheduler.region = r -> region[r].state = GRIDDING
+    scheduler.state != SCHEDULER_IDLE & scheduler.region = r -> region[r].state = GRIDDING
   endforall
   & forall r : region_t do
     region[r].state = FILLING
       -> (ingest.state = INGEST_FILL | ingest.state = INGEST_CLOSE) & ingest.region = r
   endforall;
 
-invariant "one writer of the row pass area"
-  scheduler.state != SCHEDULER_IDLE -> row_area.state = AREA_WRITING;
+invariant "one writer of the row pass set"
+  row_pass.state = ROW_WRITE -> row_area.state = AREA_WRITING;
 
-invariant "image regions have one owner"
-  forall i : image_t do
-    image[i].state = IMAGE_SENDING -> output.state = OUTPUT_READ & output.image = i
+invariant "one image of a buffer in flight"
+  forall b : region_t do
+    (column.state != COLUMN_IDLE & column.buffer = b) -> !event_waits(b)
   endforall;
 
 liveness "pipeline can drain"
   ingest.state != INGEST_FILL & ingest.state != INGEST_CLOSE & !binned.valid
-  & scheduler.state = SCHEDULER_IDLE & column.state = COLUMN_IDLE & isundefined(column.dump)
+  & scheduler.state = SCHEDULER_IDLE & !stream.valid & row_pass.state = ROW_IDLE
+  & row_area.state = AREA_FREE & column.state = COLUMN_IDLE & event_count = 0
   & output.state = OUTPUT_IDLE
-  & forall r : region_t do region[r].state = FREE endforall
-  & forall i : image_t do image[i].state = IMAGE_FREE endforall
+  & forall r : region_t do region[r].state = FREE & !expected[r] & queued[r] = 0 endforall
   & forall p : port_t do ports[p].count = 0 endforall;
 
 rule "correlator stops"
@@ -603,9 +742,8 @@ end;
 
 invariant "every dump is imaged or dropped"
   started = DUMPS & ingest.state != INGEST_FILL & ingest.state != INGEST_CLOSE & !binned.valid
-  & scheduler.state = SCHEDULER_IDLE & row_area.state = AREA_FREE
-  & column.state = COLUMN_IDLE & isundefined(column.dump)
-  & output.state = OUTPUT_IDLE & forall i : image_t do image[i].state = IMAGE_FREE endforall
+  & scheduler.state = SCHEDULER_IDLE & !stream.valid & row_area.state = AREA_FREE
+  & column.state = COLUMN_IDLE & event_count = 0 & output.state = OUTPUT_IDLE
   -> forall d : dump_t do fate[d] != PENDING endforall;
 
 startstate
@@ -624,12 +762,9 @@ begin
     region[r].state := FREE;
     undefine region[r].dump;
     region[r].blocks := 0;
-  endfor;
-  row_area.state := AREA_FREE;
-  undefine row_area.dump;
-  for i : image_t do
-    image[i].state := IMAGE_FREE;
-    undefine image[i].dump;
+    expected[r] := false;
+    queued[r] := 0;
+    done_pulse[r] := false;
   endfor;
   started := 0;
   resets := 0;
@@ -650,14 +785,24 @@ begin
   undefine scheduler.dump;
   scheduler.requested := 0;
   scheduler.received := 0;
-  scheduler.outstanding := 0;
+  stream.valid := false;
+  undefine stream.buffer;
+  undefine stream.dump;
+  row_pass.state := ROW_IDLE;
+  row_pass.outstanding := 0;
+  row_area.state := AREA_FREE;
+  undefine row_area.buffer;
+  undefine row_area.dump;
   column.state := COLUMN_IDLE;
+  undefine column.buffer;
   undefine column.dump;
-  undefine column.image;
   column.outstanding := 0;
-  image_write_next := 0;
-  image_read_next := 0;
+  for i : 0..REGIONS - 1 do
+    undefine events[i];
+  endfor;
+  event_count := 0;
   output.state := OUTPUT_IDLE;
-  undefine output.image;
+  undefine output.buffer;
   undefine output.dump;
+  output.stale := false;
 end;

@@ -8,8 +8,8 @@ const
   COLLIDED : VALUES;
 
   -- 0 is the design. 1 drops forwarding from the write that shares its
-  -- clock edge with the read. 2 forwards update results but not the zero
-  -- written by a read-and-clear.
+  -- clock edge with the read. 2 lets a scan write its zeroed sum back like
+  -- a read-and-clear.
   SEEDED_BUG : 0;
 
 type
@@ -17,7 +17,7 @@ type
   value_t : 0..VALUES - 1;
   read_t : 0..VALUES;
   kind_t : enum { UPDATE, SCAN, MOVE };
-  phase_t : enum { GRID, SCANNING, MOVING, DONE };
+  phase_t : enum { GRID, SCAN_WAIT, SCANNING, MOVE_WAIT, MOVING, BAND_WAIT, DONE };
 
   operation_t : record
     valid : boolean;
@@ -59,10 +59,14 @@ begin
   undefine operation.expected;
 end;
 
+function writes(operation : operation_t) : boolean;
+begin
+  return operation.valid & (operation.kind != SCAN | SEEDED_BUG = 2);
+end;
+
 function forwards(source : operation_t; cell : cell_t) : boolean;
 begin
-  return source.valid & source.kind != SCAN & source.cell = cell
-         & (SEEDED_BUG != 2 | source.kind = UPDATE);
+  return writes(source) & source.cell = cell;
 end;
 
 function forwarded(current : operation_t) : read_t;
@@ -100,7 +104,7 @@ begin
       if value != add_stage.expected then
         error "band scan missed an update";
       endif;
-      add_stage.result := value;
+      add_stage.result := 0;
     case MOVE:
       if value != add_stage.expected then
         error "read-and-clear returned a partial sum";
@@ -111,7 +115,7 @@ begin
 
   -- write at the edge, a scan writes nothing
   next_written := write_stage;
-  if write_stage.valid & write_stage.kind = SCAN then
+  if write_stage.valid & !writes(write_stage) then
     empty(next_written);
   endif;
 
@@ -174,7 +178,14 @@ begin
   return !read_stage.valid & !ram_stage.valid & !add_stage.valid & !write_stage.valid;
 end;
 
--- lane issue, one operation or a bubble per cycle
+-- The lane's busy flag also covers the two stages behind the write, so a
+-- command waits until the forwarding history is empty as well.
+function lane_idle() : boolean;
+begin
+  return pipeline_empty() & !written_1.valid & !written_2.valid;
+end;
+
+-- lane issue, one update or a bubble per cycle
 
 ruleset c : cell_t do
   rule "issue update"
@@ -186,8 +197,10 @@ ruleset c : cell_t do
   end;
 endruleset;
 
+-- A bubble never falls inside a scan or move sweep, because a lane command
+-- issues one cell on every cycle.
 rule "issue bubble"
-  phase != DONE
+  phase = GRID | phase = SCAN_WAIT | phase = MOVE_WAIT | phase = BAND_WAIT
 ==>
 begin
   clock(bubble());
@@ -195,6 +208,13 @@ end;
 
 rule "band complete"
   phase = GRID & updates > 0
+==>
+begin
+  phase := SCAN_WAIT;
+end;
+
+rule "start scan"
+  phase = SCAN_WAIT & lane_idle()
 ==>
 begin
   phase := SCANNING;
@@ -210,8 +230,16 @@ begin
   sweep := sweep + 1;
 end;
 
-rule "start move"
+rule "scan issued"
   phase = SCANNING & sweep = CELLS
+==>
+begin
+  phase := MOVE_WAIT;
+  sweep := 0;
+end;
+
+rule "start move"
+  phase = MOVE_WAIT & lane_idle()
 ==>
 begin
   phase := MOVING;
@@ -227,13 +255,20 @@ begin
   sweep := sweep + 1;
 end;
 
-rule "next band"
+rule "move issued"
   phase = MOVING & sweep = CELLS
+==>
+begin
+  phase := BAND_WAIT;
+  sweep := 0;
+end;
+
+rule "next band"
+  phase = BAND_WAIT & lane_idle()
 ==>
 begin
   band := band + 1;
   updates := 0;
-  sweep := 0;
   if band = BANDS then
     phase := DONE;
   else
@@ -241,15 +276,8 @@ begin
   endif;
 end;
 
-rule "drain"
-  phase = DONE & !pipeline_empty()
-==>
-begin
-  clock(bubble());
-end;
-
 rule "lane idle"
-  phase = DONE & pipeline_empty()
+  phase = DONE
 ==>
 begin
 end;
@@ -257,7 +285,7 @@ end;
 -- properties
 
 invariant "moved band leaves zero"
-  phase = DONE & pipeline_empty() -> forall c : cell_t do bank[c] = 0 endforall;
+  phase = DONE -> forall c : cell_t do bank[c] = 0 endforall;
 
 startstate
 begin

@@ -69,17 +69,81 @@ module fft256 (
     reg         flushing;
     reg  [3:0]  idle_count;
     reg  [2:0]  in_flight;
+    reg         at_start;
+    reg         step;
 
-    reg  at_start;
-    wire accept   = in_valid & in_ready;
-    wire step     = flushing | accept;
+    // input queue, {shift, sample} per entry
+    localparam QUEUE = 4;
+    reg  [43:0] queue [0:QUEUE-1];
+    reg  [1:0]  queue_write, queue_read;
+    reg  [2:0]  queue_count;
+    reg         room;
+    reg         push_start;
+    reg  [7:0]  push_position;
 
-    assign in_ready  = ~flushing;
-    assign in_first  = at_start & ~flushing;
+    wire        push = in_valid & room;
+    wire        pop  = step & ~flushing;
+    wire [2:0]  count_next = queue_count + {2'b00, push} - {2'b00, pop};
+    wire [43:0] head = queue[queue_read];
+
+    assign in_ready  = room;
+    assign in_first  = push_start;
     assign out_index = position[UNITS-1];
     assign out_data  = stage_data[UNITS-1][35:0];
     assign out_sat   = stage_data[UNITS-1][36];
     assign busy      = in_flight != 3'd0;
+
+    // take samples into the queue
+    always @(posedge clk)
+        if (push)
+            queue[queue_write] <= {in_shift, in_data};
+
+    always @(posedge clk)
+        if (rst) begin
+            queue_write <= 2'd0;
+            queue_read <= 2'd0;
+            queue_count <= 3'd0;
+            room <= 1'b0;
+            push_start <= 1'b1;
+            push_position <= 8'd0;
+        end else begin
+            queue_count <= count_next;
+            room <= count_next != QUEUE;
+            if (push) begin
+                queue_write <= queue_write + 2'd1;
+                push_position <= push_position + 8'd1;
+                push_start <= push_position == 8'd255;
+            end
+            if (pop)
+                queue_read <= queue_read + 2'd1;
+        end
+
+    // Decide the advance one cycle early, so that the enable of every unit is a register output and no
+    // input handshake reaches it in the same cycle. Pushes and pops stay frame aligned, so an empty queue
+    // at a transform frame start is also a frame start on the input side.
+    wire flush_start   = at_start & (queue_count == 3'd0) & busy & (idle_count == 4'd15);
+    wire flushing_next = flushing ? position[0] != 8'd255 : flush_start;
+
+    always @(posedge clk)
+        if (rst)
+            step <= 1'b0;
+        else
+            step <= flushing_next | (count_next != 3'd0);
+
+    // flush a held frame with a zero frame once the input stays idle
+    always @(posedge clk)
+        if (rst) begin
+            flushing <= 1'b0;
+            idle_count <= 4'd0;
+        end else begin
+            flushing <= flushing_next;
+            if (flushing)
+                idle_count <= 4'd0;
+            else if (at_start && queue_count == 3'd0 && busy)
+                idle_count <= idle_count + 4'd1;
+            else
+                idle_count <= 4'd0;
+        end
 
     // count positions and hand frame tags down the pipeline
     integer unit;
@@ -94,39 +158,21 @@ module fft256 (
                 position[unit] <= position[unit] + 8'd1;
             // The input register passes a sample on at the next step, so its frame tag goes straight to the first butterfly.
             if (at_start)
-                tag[1] <= {~flushing, in_shift};
+                tag[1] <= {~flushing, head[43:36]};
             for (unit = 2; unit < UNITS; unit = unit + 1)
                 if (position[unit-1] == handover(unit))
                     tag[unit] <= tag[unit-1];
         end
 
-    // mark the frame start one step ahead to keep the compare off the enable path
+    // mark the frame start one step ahead
     always @(posedge clk)
         if (rst)
             at_start <= 1'b1;
         else if (step)
             at_start <= position[0] == 8'd255;
 
-    // flush a held frame with a zero frame once the input stays idle
-    always @(posedge clk)
-        if (rst) begin
-            flushing <= 1'b0;
-            idle_count <= 4'd0;
-        end else begin
-            if (flushing) begin
-                if (position[0] == 8'd255)
-                    flushing <= 1'b0;
-            end else if (at_start && !in_valid && busy) begin
-                idle_count <= idle_count + 4'd1;
-                if (idle_count == 4'd15)
-                    flushing <= 1'b1;
-            end else begin
-                idle_count <= 4'd0;
-            end
-        end
-
     // track frames in flight
-    wire frame_in  = accept & at_start;
+    wire frame_in  = push & push_start;
     wire frame_out = out_valid & (out_index == 8'd255);
 
     always @(posedge clk)
@@ -147,7 +193,7 @@ module fft256 (
     // Register the chosen sample, so that the source selection stays off the first adder.
     always @(posedge clk)
         if (step)
-            source <= {1'b0, flushing ? 36'd0 : in_data};
+            source <= {1'b0, flushing ? 36'd0 : head[35:0]};
 
     assign stage_data[0] = source;
 

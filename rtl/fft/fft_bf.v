@@ -33,11 +33,14 @@ module fft_bf #(
         end
     endgenerate
 
-    // widen a scaled word to the raw format
+    // Widen a scaled word to the raw format. The shift bit is ignored while the unscaled bit is clear, and
+    // filling it with the live shift keeps constant bits out of the register inputs, which yosys would
+    // otherwise build as a synchronous reset gated by the step enable.
     function [RAW-1:0] widen;
         input [36:0] word;
+        input        fill;
         begin
-            widen = {word[36], 2'b00, {2{word[35]}}, word[35:18], {2{word[17]}}, word[17:0]};
+            widen = {word[36], 1'b0, fill, {2{word[35]}}, word[35:18], {2{word[17]}}, word[17:0]};
         end
     endfunction
 
@@ -98,7 +101,7 @@ module fft_bf #(
 
     wire [RAW-1:0] sum_raw  = {flag, 1'b1, shift, sum_im, sum_re};
     wire [RAW-1:0] diff_raw = {flag, 1'b1, shift, diff_im, diff_re};
-    wire [RAW-1:0] feedback = second ? diff_raw : widen(in_data);
+    wire [RAW-1:0] feedback = second ? diff_raw : widen(in_data, shift);
     reg  [RAW-1:0] out_raw;
 
     always @(posedge clk)
@@ -126,7 +129,7 @@ module fft_bf #(
                     hold_1 <= finished(hold_0);
                 end
             assign delayed = hold_1;
-            assign delayed_raw = widen(hold_1);
+            assign delayed_raw = widen(hold_1, shift);
         end else begin : g_memory
             // Register the line on both sides, so the memory is two words shorter than the delay.
             localparam LENGTH = DEPTH - 2;
@@ -163,7 +166,7 @@ module fft_bf #(
                     hold <= {read_flag, read_data};
                 end
             assign delayed = hold;
-            assign delayed_raw = widen(hold);
+            assign delayed_raw = widen(hold, shift);
         end
     endgenerate
 

@@ -109,9 +109,11 @@ module fft_col (
     wire [3:0]  scan_gap = exponent_max - scan_exp_3;
     wire [25:0] scan_term = {8'd0, scan_max_3, 1'b0} >> scan_gap;
 
-    // derive the column schedule over several cycles while the group list is built
+    // Derive the column schedule through six registers while the group list is built. PLAN lasts 33
+    // cycles and latches the result in each of them, so the last copy is settled.
     reg  [4:0]  bound_length;
     reg  [3:0]  plan_stages;
+    reg  [25:0] reduced;
     reg  [4:0]  reduced_length;
     reg  [4:0]  plan_shift;
     reg  [22:0] plan_half;
@@ -123,7 +125,8 @@ module fft_col (
     always @(posedge clk) begin
         bound_length <= bit_length(bound);
         plan_stages <= bound_length > 5'd17 ? stage_excess[3:0] : 4'd0;
-        reduced_length <= bit_length(bound >> plan_stages);
+        reduced <= bound >> plan_stages;
+        reduced_length <= bit_length(reduced);
         plan_shift <= shift_sum > 6'd15 ? shift_sum[4:0] - 5'd15 : 5'd0;
         plan_half <= plan_shift == 5'd0 ? 23'd0 : 23'd1 << (plan_shift - 5'd1);
     end
@@ -432,6 +435,9 @@ module fft_col (
     reg  [22:0] shifted_6;
     wire        pixel_high = ~shifted_6[22] & (shifted_6[21:15] != 7'd0);
     wire        pixel_low  = shifted_6[22] & ((shifted_6[21:15] != 7'h7F) | (shifted_6[14:0] == 15'd0));
+    // flag only a pixel beyond 2^15, which the image shift leaves for rounding
+    wire        pixel_over = shifted_6[22] ? (shifted_6[21:15] != 7'h7F) :
+                             ((shifted_6[21:16] != 6'd0) | (shifted_6[15] & (shifted_6[14:0] != 15'd0)));
     wire        corrected_high = ~scaled_2[21] & (scaled_2[20:17] != 4'd0);
     wire        corrected_low  = scaled_2[21] & ((scaled_2[20:17] != 4'hF) | (scaled_2[16:0] == 17'd0));
 
@@ -478,7 +484,7 @@ module fft_col (
             image_row_6 <= image_row_5;
 
             pixel_7 <= pixel_high ? 16'h7FFF : pixel_low ? 16'h8001 : shifted_6[15:0];
-            sat_7 <= valid_pipe[6] && (pixel_high || pixel_low);
+            sat_7 <= valid_pipe[6] && pixel_over;
             image_row_7 <= image_row_6;
 
             if (sat_1 || sat_3 || sat_7)

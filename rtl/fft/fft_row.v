@@ -99,8 +99,7 @@ module fft_row (
     reg        read_half;
     reg        read_finish;
     reg        finished_half;
-    wire       word_sat;
-    reg        round_valid, round_touched, sat_found, sat_set;
+    reg        round_valid, round_touched;
     reg [1:0]  round_shift;
     reg [2:0]  round_row;
     reg [18:0] round_re, round_im;
@@ -208,11 +207,9 @@ module fft_row (
                     in_row <= 1'b0;
             end
 
-            // collect transform and normalization saturation per set
+            // collect transform saturation per set
             if (out_valid && out_sat)
                 fft_sat[head_set] <= 1'b1;
-            if (word_sat)
-                fft_sat[sat_set] <= 1'b1;
 
             // free a set when the column pass is done with it
             for (set_index = 0; set_index < 2; set_index = set_index + 1)
@@ -321,7 +318,9 @@ module fft_row (
         end
     endfunction
 
-    function [16:0] normalized;
+    // The row shift keeps the rounded value within 2^15 of zero, so a clamp here moves a word by one
+    // at most and is left out of fft_sat.
+    function [15:0] normalized;
         input [18:0] value;
         input [1:0]  shift;
         reg   [18:0] shifted;
@@ -331,18 +330,17 @@ module fft_row (
             high = ~shifted[18] & (shifted[17:15] != 3'b000);
             low  = shifted[18] & ((shifted[17:15] != 3'b111) | (shifted[14:0] == 15'd0));
             if (high)
-                normalized = {1'b1, 16'h7FFF};
+                normalized = 16'h7FFF;
             else if (low)
-                normalized = {1'b1, 16'h8001};
+                normalized = 16'h8001;
             else
-                normalized = {1'b0, shifted[15:0]};
+                normalized = shifted[15:0];
         end
     endfunction
 
     wire [1:0]  data_shift = half_shift[read_half][data_row];
-    wire [16:0] word_re_sat = normalized(round_re, round_shift);
-    wire [16:0] word_im_sat = normalized(round_im, round_shift);
-    assign      word_sat = sat_found;
+    wire [15:0] word_re = normalized(round_re, round_shift);
+    wire [15:0] word_im = normalized(round_im, round_shift);
     wire [15:0] mag_re = stored_re[15] ? -stored_re : stored_re;
     wire [15:0] mag_im = stored_im[15] ? -stored_im : stored_im;
 
@@ -366,7 +364,6 @@ module fft_row (
             fetch_valid <= 1'b0;
             data_valid <= 1'b0;
             round_valid <= 1'b0;
-            sat_found <= 1'b0;
             word_valid <= 1'b0;
             magnitude_valid <= 1'b0;
             larger_valid <= 1'b0;
@@ -426,10 +423,8 @@ module fft_row (
             round_im <= rounded(data_word[35:18], data_shift);
             word_valid <= round_valid;
             word_row <= round_row;
-            stored_re <= round_touched ? word_re_sat[15:0] : 16'd0;
-            stored_im <= round_touched ? word_im_sat[15:0] : 16'd0;
-            sat_found <= round_valid & round_touched & (word_re_sat[16] | word_im_sat[16]);
-            sat_set <= half_set[read_half];
+            stored_re <= round_touched ? word_re : 16'd0;
+            stored_im <= round_touched ? word_im : 16'd0;
             if (word_valid) begin
                 fifo[fifo_write] <= {stored_im, stored_re};
                 fifo_write <= fifo_write + 3'd1;

@@ -69,6 +69,48 @@ module fft_top (
     output wire        image_fft_sat
 );
 
+    // Register the band stream on both sides, so that valid, data and ready cross from the readout
+    // through flip-flops only. Every band field rides with its word because the readout changes them
+    // as soon as its own queue is empty.
+    localparam SLICE = 90;
+    wire [SLICE-1:0] slice_in = {bs_hdr, bs_data, bs_row, bs_channel, bs_band, bs_exp, bs_grid_sat, dump_slot, dump_seq};
+    reg  [SLICE-1:0] slice_main, slice_spare;
+    reg              slice_valid, spare_valid, slice_ready;
+    wire             slice_take;
+    wire             slice_load = bs_valid & slice_ready;
+    wire             slice_move = ~slice_valid | slice_take;
+
+    assign bs_ready = slice_ready;
+
+    always @(posedge clk) begin
+        if (slice_move)
+            slice_main <= spare_valid ? slice_spare : slice_in;
+        if (slice_ready)
+            slice_spare <= slice_in;
+    end
+
+    always @(posedge clk)
+        if (rst) begin
+            slice_valid <= 1'b0;
+            spare_valid <= 1'b0;
+            slice_ready <= 1'b0;
+        end else begin
+            if (slice_move)
+                slice_valid <= spare_valid | slice_load;
+            spare_valid <= ~slice_move & (spare_valid | slice_load);
+            slice_ready <= slice_move | ~(spare_valid | slice_load);
+        end
+
+    wire        row_hdr = slice_main[89];
+    wire [35:0] row_word = slice_main[88:53];
+    wire [7:0]  row_number = slice_main[52:45];
+    wire [4:0]  row_channel = slice_main[44:40];
+    wire [2:0]  row_band = slice_main[39:37];
+    wire [2:0]  row_exp = slice_main[36:34];
+    wire        row_grid_sat = slice_main[33];
+    wire        row_slot = slice_main[32];
+    wire [31:0] row_seq = slice_main[31:0];
+
     wire        row_valid, col_valid;
     wire [35:0] row_data, col_data;
     wire [7:0]  col_shift;
@@ -126,9 +168,9 @@ module fft_top (
 
     fft_row rows (
         .clk(clk), .rst(rst),
-        .bs_valid(bs_valid), .bs_ready(bs_ready), .bs_hdr(bs_hdr), .bs_data(bs_data), .bs_row(bs_row),
-        .bs_channel(bs_channel), .bs_band(bs_band), .bs_exp(bs_exp), .bs_grid_sat(bs_grid_sat),
-        .dump_slot(dump_slot), .dump_seq(dump_seq),
+        .bs_valid(slice_valid), .bs_ready(slice_take), .bs_hdr(row_hdr), .bs_data(row_word), .bs_row(row_number),
+        .bs_channel(row_channel), .bs_band(row_band), .bs_exp(row_exp), .bs_grid_sat(row_grid_sat),
+        .dump_slot(row_slot), .dump_seq(row_seq),
         .row_valid(row_valid), .row_data(row_data), .row_take(accept & ~pick_column), .fft_first(fft_first),
         .out_valid(out_valid & ~out_column), .out_index(out_index), .out_data(out_data), .out_sat(out_sat),
         .req_valid(p2_req_valid), .req_ready(p2_req_ready), .req_write(p2_req_write), .req_addr(p2_req_addr),

@@ -84,10 +84,14 @@ module fft_twiddle #(
     wire high_im = round_im > 21'sd131071;
     wire low_im  = round_im < -21'sd131071;
 
+    // Build the clamp from the sign, so that the saturation does not become a synchronous set or reset.
+    wire [17:0] clamp_re = {round_re[20], {16{~round_re[20]}}, 1'b1};
+    wire [17:0] clamp_im = {round_im[20], {16{~round_im[20]}}, 1'b1};
+
     always @(posedge clk)
         if (step) begin
-            out_data[17:0]  <= high_re ? 18'h1FFFF : low_re ? 18'h20001 : round_re[17:0];
-            out_data[35:18] <= high_im ? 18'h1FFFF : low_im ? 18'h20001 : round_im[17:0];
+            out_data[17:0]  <= high_re | low_re ? clamp_re : round_re[17:0];
+            out_data[35:18] <= high_im | low_im ? clamp_im : round_im[17:0];
             out_data[36]    <= flag_3 | high_re | low_re | high_im | low_im;
         end
 

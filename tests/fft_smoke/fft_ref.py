@@ -89,15 +89,12 @@ def fft_ref(samples, shifts):
     return data, flags[0]
 
 
-def saturate_to(value, bits, flags):
+def saturate_to(value, bits, flags=None):
     limit = (1 << (bits - 1)) - 1
-    if value > limit:
+    clamped = max(-limit, min(limit, value))
+    if flags is not None and clamped != value:
         flags[0] = True
-        return limit
-    if value < -limit:
-        flags[0] = True
-        return -limit
-    return value
+    return clamped
 
 
 def round_shift(value, shift):
@@ -132,8 +129,9 @@ def channel_ref(rows, band_exponents, correction, headroom, stored=None):
         shift = next(f for f in range(4) if peak < (1 << (15 + f)))
         values = [None] * 256
         for index, (re, im) in enumerate(out):
-            values[bit_reverse(index)] = (saturate_to(round_shift(re, shift), 16, flags),
-                                          saturate_to(round_shift(im, shift), 16, flags))
+            # the row shift leaves a clamp of one at most, which does not count
+            values[bit_reverse(index)] = (saturate_to(round_shift(re, shift), 16),
+                                          saturate_to(round_shift(im, shift), 16))
         stored[y] = values
         band = ((y - 16) % 256) >> 5
         row_exponent[y] = band_exponents[band] + shift
@@ -164,5 +162,8 @@ def channel_ref(rows, band_exponents, correction, headroom, stored=None):
             q = bit_reverse(index) ^ 128
             t = saturate_to((re * correction[p] + (1 << 13)) >> 14, 18, flags)
             z = (t * correction[q] + (1 << 13)) >> 14
-            image[p][q] = saturate_to(round_shift(z, image_shift), 16, flags)
+            # count a pixel clamp only beyond 2^15
+            pixel = round_shift(z, image_shift)
+            flags[0] |= abs(pixel) > (1 << 15)
+            image[p][q] = saturate_to(pixel, 16)
     return image, exponent + 7 + stages + image_shift, flags[0]

@@ -43,10 +43,12 @@ def finish(item, correction):
         item["outbox_re"], item["outbox_im"], item["touched"], item["exponents"])
     exponent, bound, stages, k_img = image.column_schedule(item["touched"], row_exponent, row_max, HEADROOM)
     real, column_sat = image.column_pass(stored_re, stored_im, item["touched"], row_exponent, exponent, stages)
+    correct_sat = [False]
+    pixels = image.correct(real, correction, k_img, correct_sat)
     item.update(stored_re=stored_re, stored_im=stored_im, column_exponent=exponent, bound=bound, stages=stages,
-                k_img=k_img, pixels=image.correct(real, correction, k_img),
+                k_img=k_img, pixels=pixels,
                 exponent=image.image_exponent(item["shift"], exponent, stages, k_img),
-                fft_sat=bool(row_sat or column_sat))
+                fft_sat=bool(row_sat or column_sat or correct_sat[0]))
     return item
 
 

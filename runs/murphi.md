@@ -1,53 +1,58 @@
 # Murphi models
 
-Both protocol models were checked with `make model` (Rumur v2025.02.02-1, verifiers compiled with `cc -O2 -mcx16`, gcc 12.4.0, two threads, 300 s limit). Both pass, and each of the five seeded faults gives a counterexample.
+Both protocol models were checked with `make model MURPHI_BUILD=build/murphiw/after` on the working tree based on commit 1adaa96, with the models of this record (Rumur v2025.02.02-1, verifiers compiled with `cc -O2 -mcx16`, gcc 12.4.0, two threads, 300 s limit). Both pass, and each of the seven seeded faults gives a counterexample.
 
 ```
 model: dump_buffers
-  pass: 1969211 states, 8361601 rules fired in 34s. (34 s wall)
+  pass: 2790705 states, 12291744 rules fired in 52s. (52 s wall)
 model: lane_pipeline
-  pass: 488110 states, 1304542 rules fired in 1s. (1 s wall)
+  pass: 169189 states, 320584 rules fired in 1s. (1 s wall)
 model: dump_buffers_bug1
   caught: invariant "one owner per staging region" failed
 model: dump_buffers_bug2
   caught: staging write lands in a region that is binned or being read
 model: dump_buffers_bug3
   caught: wdone with no write outstanding
+model: dump_buffers_bug4
+  caught: image write lands in a buffer that is queued or being sent
+model: dump_buffers_bug5
+  caught: read data with no read outstanding
 model: lane_pipeline_bug1
   caught: add stage used a read that collided with a write
 model: lane_pipeline_bug2
-  caught: add stage used a read that collided with a write
-7 passed, 0 failed
+  caught: read-and-clear returned a partial sum
+9 passed, 0 failed
 ```
 
-## Cutting the dump buffer model down
+## Bringing the models in line with the RTL
 
-The first dump buffer model let the correlator start dumps without end, with sequence numbers modulo 8, core resets at any time, and an order check against a list of expected dumps. It did not finish. It was stopped at the 300 s limit after 197 million states with 3.6 million still queued. That run also used every hardware thread, because the thread count was passed to the verifier instead of to `rumur`, so `mk/murphi.mk` now passes `--threads 2` to `rumur`.
+The first models recorded three decisions that the RTL did not follow. The dump buffer model held a binned dump until the row pass area was free and kept the image regions in a ring on `sys_clk`, while the core holds a dump until its image buffer is free and counts the images of each buffer itself. The lane model let a scan and a move follow the updates of a band with no idle cycles, while the scheduler waits for the lane to be idle before each scan, after each command and before the next band on the same half.
 
-The model was then bounded to four dumps. Sequence numbers no longer wrap, so the data check is exact and the order check compares numbers directly, and a ghost record of each dump's fate (pending, dropped, sent) replaced the list. Deadlock detection was set to `stuck`, a no-op rule marks the end of the run, and a liveness property requires that the pipeline can always drain. With one core reset the model had 1,016,175 states (18 s). With two it has 1,969,211 states (34 s), and two is the committed bound.
+The dump buffer model now has the core's hand-off rule, an image buffer per staging region with the counts of images to come and queued, the image queue that a core reset empties, the output's reading flag and its read-done pulse, a gridder that passes its bands on and takes the next dump, and a row pass that waits for its channel set. It also gained the grid limit drops (reasons 7 and 9) at the level of regions and buffers. The lane model now waits for an idle lane at the same three points, issues each sweep without bubbles, and zeroes the sum of a scan as the RTL does.
 
-| Dump buffer model | States | Time | Result |
-|---|---|---|---|
-| Unbounded dumps, modulo 8 | over 197 M | over 300 s | stopped, no verdict |
-| Four dumps, one core reset | 1,016,175 | 18 s | no error |
-| Four dumps, two core resets | 1,969,211 | 34 s | no error |
+The last seeded fault of the lane model, a move whose zero is not forwarded, no longer gives a counterexample, because no update follows a move before the lane is idle. It was replaced by a scan that writes its zeroed sum back. Two faults were added to the dump buffer model for the new rules: a hand-off that ignores the output's reading flag, and an abandoned dump that returns its region before its reads have returned.
 
-## Lane pipeline size
+| Model | States before | Time before | States after | Time after |
+|---|---|---|---|---|
+| dump_buffers | 1,969,211 | 37 s | 2,790,705 | 52 s |
+| lane_pipeline | 488,110 | 2 s | 169,189 | 1 s |
 
-The lane model first ran with two cells and four updates per band (75,977 states). The committed size is three cells, three bands and five updates per band (488,110 states, 1 s), so that a band can touch one cell while its neighbours are scanned or moved.
+The figures before come from `make model MURPHI_BUILD=build/murphiw/before` on the models of commit 1adaa96, run on the same machine.
 
 ## Counterexamples
 
 | Variant | Trace (rules fired) |
 |---|---|
-| dump_buffers 1 | dump start, write, issue, core reset, dump start, write, complete, issue, announce, scheduler takes, scheduler requests last block (region freed) |
-| dump_buffers 2 | dump start, write, complete, announce, controller issues the write into the binned region |
+| dump_buffers 1 | core reset, dump start, write, complete, issue, announce, gridder takes, gridder requests the only block and frees the region while it still owns it |
+| dump_buffers 2 | dump start, two writes, complete, announce, controller issues a write into the binned region |
 | dump_buffers 3 | dump start, write, core reset, controller issues the write and its wdone reaches the reset ingest |
-| lane_pipeline 1 | updates to cells 0, 2, 2, 0, 0, then two bubbles, the fourth update reads cell 0 at the edge that writes the first |
-| lane_pipeline 2 | one update, scan of three cells, move of three cells, next band, updates to cell 0 read it at the edge that writes its zero |
+| dump_buffers 4 | a dump is imaged into buffer 0 and the image output takes it, core reset, the next dump lands in region 0, is gridded, and its image write is issued while the output reads buffer 0 |
+| dump_buffers 5 | dump start, write, core reset, flush, dump start, write, complete, announce, gridder takes and requests a block, grid limit abandons it, gridder leaves the abort, the read data arrives at the idle gridder |
+| lane_pipeline 1 | one band on cells 0, 1, 0 is scanned and moved, then updates to cells 0, 1, 1, 0, 0 and two bubbles, and an update of cell 0 reads it at the edge that writes an earlier update of cell 0 |
+| lane_pipeline 2 | updates to cells 0, 1, 1, idle, scan of three cells writes zeros, idle, the move of cell 0 returns zero |
 
-The traces come from runs on two threads, so a rerun can show a different trace of the same fault.
+The traces come from runs on two threads, so a rerun can show a different trace of the same fault. Each model was also checked for vacuity with a probe invariant that must fail. A probe that no dump is ever sent, and one that no dump is sent after two core resets, both gave counterexamples.
 
 ## Not checked
 
-The dump model is bounded to four dumps, two core resets and two accepted requests per port, and leaves out the packet bitmap, the bin directory, the 32 channels, sys and receive resets and refresh. The lane model leaves out the arithmetic, saturation, the touched-row bits, the outbox and the second bank half. `doc/model_checking.rst` gives the decisions and the tests that follow from each trace.
+The dump buffer model has one channel, so reason 9 is checked only while the staging region is read, and the rule for the images of an abandoned dump is not checked. It leaves out the dump record on `sys_clk` and its status frames, the `sys_clk` reset and its reason 4 frames, the packet bitmap, the bin directory, refresh, and the few cycles between the output's image pop and its first read. The lane model no longer checks the sequences without idle cycles and leaves out the arithmetic, saturation, the touched rows, the outbox and the second bank half. Neither model reads the RTL, so they agree with it only as far as the decisions in the Model checking section of the specification are kept.

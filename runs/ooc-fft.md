@@ -1,8 +1,8 @@
 # FFT out-of-context timing
 
-The FFT unit is timed on its own on LFE5U-85F-7 CABGA554 with `make fft-ooc`, which runs `scripts/ooc/fft_ooc.sh`. Yosys runs `synth_ecp5 -nowidelut` and nextpnr-ecp5 runs with `--out-of-context --placer static --freq 100`. The target is 100 MHz, about a third above the 75 MHz core clock. The script reports the last `Max frequency` line of `build/fft/ooc/<top>.pnr.log`, because nextpnr also prints an estimate before routing, and it fails when that line or the nextpnr exit status says FAIL. The placer seed is set with `SEED` (default 1), and the final `fft_top` figure below comes from `SEED=5 scripts/ooc/fft_ooc.sh fft_top build/fft/ooc`.
+The FFT unit is timed on its own on LFE5U-85F-7 CABGA554 with `make fft-ooc`, which runs `scripts/ooc/fft_ooc.sh` for each top on the seeds in `FFT_SEEDS` (default 1, 2 and 4), two nextpnr runs at a time. Yosys runs `synth_ecp5 -nowidelut` and nextpnr-ecp5 runs with `--out-of-context --placer static --freq 100`. The target is 100 MHz, about a third above the 75 MHz core clock. For every seed the script reports the last `Max frequency` line of `<outdir>/<top>.seed<N>.pnr.log`, because nextpnr also prints an estimate before routing. A seed fails when that line says FAIL, or when the log has no critical path report because nextpnr stopped or hit the 20-minute time-out (`PNR_TIMEOUT`). Runs 1 to 11 below were made with the earlier form of the script, one seed per call (`SEED`).
 
-Two tops are timed. `fft256` is the transform alone, and `fft_top` is the whole unit with the row pass, the transpose buffer, the column pass, the correction and the image write. Out-of-context ports have no I/O timing, so paths that start or end at a port of `fft_top` are not covered.
+Three tops are timed. `fft256` is the transform alone, and `fft_top` is the whole unit with the band stream slice, the row pass, the transpose buffer, the column pass, the correction and the image write. `fft_band` is a wrapper that the script writes into the output folder. It puts `grid_readout` in front of `fft_top` and joins them as the core does, so the band stream handshake from the readout queue is timed too. Out-of-context ports have no I/O timing, so paths that start or end at a port of the top are not covered.
 
 ## fft256
 
@@ -59,10 +59,58 @@ Run 9 failed on seed 6 at the band header acceptance, which compared the 32-bit 
 
 The earlier runs each moved the limit to the next long path, in this order: the transpose readout (EBR output, normalization, magnitude and row maximum compare in one cycle), the column schedule (two bit lengths and the image shift in one path), the row maxima scan (the row information EBR drove the exponent difference, the barrel shift and the bound adder), the transform input (frame start compare, row admission, source selection and the first adder), the enable of the whole transform, the row maximum compare, the normalization, and the request gating compare. Each was fixed by a register, and the values that are needed once per channel are computed through a few registers while the list of written groups is built (33 cycles).
 
+## Band stream slice and registered advance
+
+Place and route of the whole design at commit 75d24c2 (run 4 of the whole-design record, seed 2) missed `core_clk` at 73.0 MHz on a path from the gridder readout queue into the FFT. The readout queue is distributed RAM, and its head word drove the row admission of the row pass, the choice between row and column frames, the transform's global advance enable `step`, and through one more LUT the synchronous reset of the last butterfly's hold register:
+
+```
+Info:   clk-to-q  0.46  0.46 Source u_core.u_grid.readout.out_count_TRELLIS_FF_Q_3.Q
+Info:    routing  4.03  12.87 Net u_core.u_fft.transform.step (20,40) -> (41,88)
+Info:      setup  0.36  13.71 Source u_core.u_fft.transform.bf8.g_register.hold_TRELLIS_FF_Q.LSR
+Info: 2.27 ns logic, 11.43 ns routing
+```
+
+Out of context this path starts at the ports of `fft_top`, so the earlier runs did not see it. Four changes were made:
+
+- `fft_top` takes the band stream through a two-entry slice whose valid, data and ready are all flip-flops. Each band field is carried with its word, because the readout changes its band fields once its own queue is empty.
+- `fft256` takes its samples through a four-entry queue and registers `step`, deciding each advance one cycle early from the queue count and the flush state. Its `in_ready` and `in_first` are registers on the push side.
+- The butterflies fill the shift bit of a widened word with the live shift, and the twiddle clamps are built from the sign. Yosys no longer makes these bits synchronous resets and sets gated by `step`.
+- The column schedule registers `B >> S` before its bit length. This path from `bound` to `reduced_length`, twelve LUTs deep, limited seeds 1 to 3 of the earlier netlist.
+
+The "before" runs used the committed RTL of 1adaa96 with the same yosys and nextpnr commands (`build/fftw/orig`). The "after" runs used that commit with the changes above in the work tree (`SEEDS=... scripts/ooc/fft_ooc.sh <top> build/fftw/ooc`). All results are routed figures at 100 MHz.
+
+| Top | RTL | LUT4 | FF | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|---|
+| `fft_top` | before | 9,841 | 5,145 | 103.95 | 95.14 | 92.41 | not run |
+| `fft_top` | after | 10,010 | 5,372 | 120.99 | 113.56 | placer stall | 113.44 |
+| `fft_band` | after | 10,800 | 5,595 | placer stall | 104.36 | 107.58 | placer stall |
+| `fft256` | after | 6,212 | 2,983 | 134.66 | 134.68 | not run | not run |
+
+Every `fft_top` run uses 18 EBR and 14 MULT18X18D. The slice and the queue add about 230 flip-flops. The worst paths after the change run from the slice or the push side of the queue into the row pass and the frame owner queue, and the step enable is no longer on them:
+
+```
+Info:   clk-to-q  0.46  0.46 Source transform.push_start_TRELLIS_FF_Q.Q
+Info:      setup  0.00  8.81 Source owners[3]_TRELLIS_FF_Q.CE
+Info: 2.12 ns logic, 6.68 ns routing
+Info: Max frequency for clock 'clk': 113.56 MHz (PASS at 100.00 MHz)
+```
+
+With the readout in front (`fft_band`, seed 2) the limit is the band header acceptance, which clears the 32 written-group bits of a channel through their synchronous reset:
+
+```
+Info:   clk-to-q  0.46  0.46 Source unit.slice_main_TRELLIS_FF_Q_38.Q
+Info:      setup  0.36  9.58 Source unit.rows.groups[1]_TRELLIS_FF_Q_28.LSR
+Info: 2.48 ns logic, 7.10 ns routing
+```
+
+After the change, `make fft-smoke fft-top-smoke fft-smoke-fault fft-lint grid-smoke model-check model-tables` and `tests/unit/run.sh fft` and `column` pass.
+
 ## Placer stalls
 
-The static placer did not converge on several netlists. Its RAM overlap stayed at 22.2% (4 of the 18 EBR) for thousands of iterations, while runs that converge finish in about 500. This happened on seeds 1 and 2 of run 1, seed 1 of run 3, seeds 2 and 3 of run 5, seed 4 of run 9 and seed 6 of run 10. Those runs were stopped after two to thirteen minutes and are not counted. Run 1 was placed with the heap placer for its critical path only.
+The static placer did not converge on several netlists. Its RAM overlap stayed at 22.2% (4 of the 18 EBR) for thousands of iterations, while runs that converge finish in about 500. This happened on seeds 1 and 2 of run 1, seed 1 of run 3, seeds 2 and 3 of run 5, seed 4 of run 9, seed 6 of run 10, and on the seeds named in the previous section. Those runs were stopped after two to thirteen minutes and are not counted. Run 1 was placed with the heap placer for its critical path only.
 
 ## Not met or not checked
 
-The LUT count is above the estimate of 4,500 for the FFT and transpose buffer plus 1,800 for the correction and image output. The transform alone takes 5,823 LUT4, and most of it is in the carry chains, because every butterfly output uses a second adder for its rounding bit. 100 MHz is met on seed 5 of the final netlist, and seed 6 misses it by 0.06 ns at the first correction product, whose rounding adder and saturation tests share one cycle (`columns.product_2` to `columns.corrected_3`). Both are well above the 75 MHz core clock. Paths from the input ports (the band stream valid drives the enable of the whole transform through the source selection) are not timed out of context.
+The LUT count is above the estimate of 4,500 for the FFT and transpose buffer plus 1,800 for the correction and image output. The transform alone takes about 6,200 LUT4, and most of it is in the carry chains, because every butterfly output uses a second adder for its rounding bit.
+
+Every seed that finished placement meets 100 MHz on all three tops, but the static placer stalled with 4 of the 18 EBR overlapping on `fft_top` seed 3 and on `fft_band` seeds 1 and 4. Those runs were stopped after three to eight minutes, so `make fft-ooc` with the default seeds fails on them. The whole design has not been placed and routed again with these changes, so the 75 MHz `core_clk` result on the band stream path is still open. The `fft_band` margin is 0.4 ns, and the header acceptance path above is the next one to register.
