@@ -31,3 +31,26 @@ ingest-smoke-fault:
 ingest-ooc:
 	@mkdir -p $(INGEST_BUILD)/ooc
 	scripts/ooc/ingest_ooc.sh $(INGEST_BUILD)/ooc
+
+# The core reset must reach every register through at most two LUT levels. A copy of the tables
+# that gates the snapshot load with the reset must fail the check.
+.PHONY: ingest-reset-check
+test: ingest-reset-check
+
+ingest-reset-check:
+	@mkdir -p $(INGEST_BUILD)/reset/fault
+	@echo "ingest: synthesizing for the reset check"
+	yosys -q -l $(INGEST_BUILD)/reset/yosys.log -p "read_verilog $(INGEST_COMMON) $(INGEST_RTL) scripts/ooc/ingest_ooc_top.v" \
+	    -p "synth_ecp5 -top ingest_ooc_top -nowidelut -json $(INGEST_BUILD)/reset/ingest.json"
+	python3 scripts/ooc/ingest_reset_check.py $(INGEST_BUILD)/reset/ingest.json core_rst_q
+	sed 's/^        if (start_pop)$$/        if (start_pop \& ~rst)/' rtl/ingest/ingest_tables.v > $(INGEST_BUILD)/reset/fault/ingest_tables.v
+	@! cmp -s rtl/ingest/ingest_tables.v $(INGEST_BUILD)/reset/fault/ingest_tables.v || { echo "ingest: reset fault was not planted"; exit 1; }
+	@echo "ingest: synthesizing the planted reset fault"
+	yosys -q -l $(INGEST_BUILD)/reset/fault/yosys.log \
+	    -p "read_verilog $(INGEST_COMMON) $(filter-out rtl/ingest/ingest_tables.v,$(INGEST_RTL)) $(INGEST_BUILD)/reset/fault/ingest_tables.v scripts/ooc/ingest_ooc_top.v" \
+	    -p "synth_ecp5 -top ingest_ooc_top -nowidelut -json $(INGEST_BUILD)/reset/fault/ingest.json"
+	@if python3 scripts/ooc/ingest_reset_check.py $(INGEST_BUILD)/reset/fault/ingest.json core_rst_q > $(INGEST_BUILD)/reset/fault/check.log; then \
+		echo "ingest: planted reset fault MISSED"; exit 1; \
+	else \
+		echo "ingest: planted reset fault caught"; tail -n 3 $(INGEST_BUILD)/reset/fault/check.log; \
+	fi

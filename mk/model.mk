@@ -25,7 +25,17 @@ model-tables:
 
 model-accuracy:
 	@mkdir -p $(MODEL_BUILD)
-	python3 -m model.accuracy --table $(MODEL_BUILD)/accuracy_table.md
+	python3 -m model.accuracy --jobs 2 --table $(MODEL_BUILD)/accuracy_table.md
+
+# Every layout must fit the accumulators at full scale, which a 3-bit s_c cannot do
+.PHONY: model-headroom
+test: model-headroom
+model-headroom:
+	@mkdir -p $(MODEL_BUILD)
+	@if python3 -m model.headroom --shift-bits 3 --channels 0 > $(MODEL_BUILD)/headroom_fault.log 2>&1; then \
+	  echo "headroom: 3-bit s_c MISSED"; exit 1; \
+	else echo "headroom: 3-bit s_c caught"; fi
+	python3 -m model.headroom
 
 # Sixteen full dumps for the long top-level run, outside CI
 model-gen-full:

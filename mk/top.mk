@@ -7,7 +7,7 @@ TOP_LINT_CONFIG := rtl/ingest/ingest_lint.vlt rtl/top/castle_img_top.vlt
 TOP_SIM_LIB := tests/sim_lib/ecp5_prims.v tests/sim_lib/ehxplll_sim.v tests/top/ecp5_io_sim.v
 TOP_TB := tests/top/tb_top.v
 TOP_TB_CPP := tests/top/tb_top.cpp tests/sim_models/sdram_model.cpp
-TOP_TB_H := tests/top/rgmii_phy.h tests/sim_models/sdram_model.h
+TOP_TB_H := tests/top/rgmii_phy.h tests/top/device_models.h tests/top/tb_script.h tests/sim_models/sdram_model.h
 
 .PHONY: lint-top synth-top pack-top top-sim top-sim-faults top-sim-resets top-sim-reset-core \
         top-sim-reset-corr top-sim-reset-host top-sim-reset-images top-sim-review top-sim-one-band \
@@ -20,11 +20,12 @@ lint-top:
 
 # Top-level testbench in Verilator
 TOP_SIM_BIN := $(TOP_BUILD)/sim/Vtb_top
+TOP_SIM_JOBS ?= 4
 TOP_CASE_SHORT := $(TOP_BUILD)/case_short
 
 $(TOP_SIM_BIN): $(TOP_RTL) $(TOP_SIM_LIB) $(TOP_TB) $(TOP_TB_CPP) $(TOP_TB_H) rtl/top/castle_img_top.vlt
 	@mkdir -p $(TOP_BUILD)/sim
-	verilator --cc --exe --build -j 4 --timing --timescale 1ps/1ps -O3 -MAKEFLAGS "OPT_FAST=-O3" \
+	verilator --cc --exe --build -j $(TOP_SIM_JOBS) --timing --timescale 1ps/1ps -O3 -MAKEFLAGS "OPT_FAST=-O3" \
 	    $(TOP_LINT_CONFIG) --top-module tb_top --Mdir $(TOP_BUILD)/sim -o Vtb_top \
 	    -CFLAGS "-std=c++17 -I$(CURDIR)/tests/sim_models -I$(CURDIR)/tests/top" \
 	    $(TOP_SIM_LIB) $(TOP_RTL) $(TOP_TB) $(addprefix $(CURDIR)/,$(TOP_TB_CPP))
@@ -117,6 +118,110 @@ top-sim-half-cell: $(TOP_SIM_BIN) $(TOP_CASE_HALF_CELL)/expected/meta.txt
 top-sim-lose: $(TOP_SIM_BIN) $(TOP_CASE_LOSE)/expected/meta.txt
 	$(TOP_SIM_BIN) --case $(TOP_CASE_LOSE) --max-ms 120
 
+# Cases written from the specification, each with its script in tests/cases/top
+TOP_SCRIPTS := tests/cases/top
+TOP_GEN_SHORT := --case mixed_points --antennas 8
+TOP_GEN_first_host := $(TOP_GEN_SHORT) --dumps 1
+TOP_GEN_first_corr := $(TOP_GEN_SHORT) --dumps 1
+TOP_GEN_first_core := $(TOP_GEN_SHORT) --dumps 2
+TOP_GEN_reset_sys := $(TOP_GEN_SHORT) --dumps 3 --lose 1:3 --lose 1:4 --lose 1:5
+TOP_GEN_bad_frames := $(TOP_GEN_SHORT) --dumps 1 --inject badfcs:0:1 --inject runt:0:2 --inject foreign:0:3 \
+    --inject stale:0:4 --duplicate 0:2
+TOP_GEN_link_loss := $(TOP_GEN_SHORT) --dumps 2 --lose 0:3 --lose 0:4 --lose 0:5
+TOP_GEN_grid_reset := $(TOP_GEN_SHORT) --dumps 2
+TOP_GEN_commit := $(TOP_GEN_SHORT) --dumps 2 --recalibrate 1
+TOP_GEN_zenith := --case zenith_bright --antennas 8 --dumps 1
+TOP_GEN_grid_limit := $(TOP_GEN_SHORT) --dumps 2
+TOP_GEN_host_port := $(TOP_GEN_SHORT) --dumps 1 --timestamp-base 0x0123000000000000
+TOP_GEN_flash := $(TOP_GEN_SHORT) --dumps 0
+TOP_GEN_drop_burst := $(TOP_GEN_SHORT) --dumps 1
+TOP_WORST_ANTENNAS ?= 256
+TOP_GEN_worst := --case regular_grid --antennas $(TOP_WORST_ANTENNAS) --dumps 1
+
+$(TOP_BUILD)/case_%/expected/meta.txt: $(wildcard model/*.py) tests/top/meta_to_txt.py $(wildcard $(TOP_SCRIPTS)/*.json)
+	@mkdir -p $(TOP_BUILD)/case_$*
+	python3 -m model.gen $(TOP_GEN_$*) --out $(TOP_BUILD)/case_$*
+	python3 tests/top/meta_to_txt.py $(TOP_BUILD)/case_$*/expected/meta.json $@
+
+TOP_SIM_CASE = $(TOP_SIM_BIN) --case $(TOP_BUILD)/case_$(1) --script $(TOP_SCRIPTS)/$(1).tbs
+
+.PHONY: top-sim-cases top-sim-first top-sim-first-host top-sim-first-corr top-sim-first-core top-sim-reset-sys \
+        top-sim-bad-frames top-sim-link-loss top-sim-grid-reset top-sim-commit top-sim-zenith top-sim-grid-limit \
+        top-sim-host-port top-sim-flash top-sim-drop-burst top-sim-worst top-sim-case-faults
+top-sim-cases: top-sim-first top-sim-reset-sys top-sim-bad-frames top-sim-link-loss top-sim-grid-reset \
+               top-sim-commit top-sim-zenith top-sim-grid-limit top-sim-host-port top-sim-flash top-sim-drop-burst
+top-sim-first: top-sim-first-host top-sim-first-corr top-sim-first-core
+
+# Every reset alone in mid-traffic, then an access in the first cycle after it ends
+top-sim-first-host: $(TOP_SIM_BIN) $(TOP_BUILD)/case_first_host/expected/meta.txt
+	$(call TOP_SIM_CASE,first_host) --max-ms 60
+
+top-sim-first-corr: $(TOP_SIM_BIN) $(TOP_BUILD)/case_first_corr/expected/meta.txt
+	$(call TOP_SIM_CASE,first_corr) --max-ms 60
+
+top-sim-first-core: $(TOP_SIM_BIN) $(TOP_BUILD)/case_first_core/expected/meta.txt
+	$(call TOP_SIM_CASE,first_core) --dump-period-ms 1 --expect-drop 1:8 --max-ms 100
+
+top-sim-reset-sys: $(TOP_SIM_BIN) $(TOP_BUILD)/case_reset_sys/expected/meta.txt
+	$(call TOP_SIM_CASE,reset_sys) --dump-period-ms 5 --expect-drop 1:4 --expect-drop 2:4 --max-ms 100
+
+# Frames to be dropped mixed into a dump, and a correlator link lost in the middle of one
+top-sim-bad-frames: $(TOP_SIM_BIN) $(TOP_BUILD)/case_bad_frames/expected/meta.txt
+	$(call TOP_SIM_CASE,bad_frames) --max-ms 60
+
+top-sim-link-loss: $(TOP_SIM_BIN) $(TOP_BUILD)/case_link_loss/expected/meta.txt
+	$(call TOP_SIM_CASE,link_loss) --dump-period-ms 5 --expect-drop 1:2 --max-ms 100
+
+# Link loss and a core reset while dump 1 is gridded
+top-sim-grid-reset: $(TOP_SIM_BIN) $(TOP_BUILD)/case_grid_reset/expected/meta.txt
+	$(call TOP_SIM_CASE,grid_reset) --dump-period-ms 5 --expect-drop 1:8 --max-ms 100
+
+# Calibration commit in mid-dump with the busy and refused writes around it
+top-sim-commit: $(TOP_SIM_BIN) $(TOP_BUILD)/case_commit/expected/meta.txt
+	$(call TOP_SIM_CASE,commit) --dump-period-ms 5 --max-ms 120
+
+top-sim-zenith: $(TOP_SIM_BIN) $(TOP_BUILD)/case_zenith/expected/meta.txt
+	$(TOP_SIM_BIN) --case $(TOP_BUILD)/case_zenith --max-ms 60
+
+# Gridding abandoned after GRID_LIMIT_US, then the next dump imaged
+top-sim-grid-limit: $(TOP_SIM_BIN) $(TOP_BUILD)/case_grid_limit/expected/meta.txt
+	$(call TOP_SIM_CASE,grid_limit) --dump-period-ms 5 --expect-drop 1:9 --max-ms 100
+
+# PPS, register map rules, malformed requests and MDIO on both PHYs, over the first images
+top-sim-host-port: $(TOP_SIM_BIN) $(TOP_BUILD)/case_host_port/expected/meta.txt
+	$(call TOP_SIM_CASE,host_port) --until-ms 4.5
+
+top-sim-flash: $(TOP_SIM_BIN) $(TOP_BUILD)/case_flash/expected/meta.txt
+	$(call TOP_SIM_CASE,flash) --max-ms 10
+
+# More drop events than the status path can send while an image leaves
+top-sim-drop-burst: $(TOP_SIM_BIN) $(TOP_BUILD)/case_drop_burst/expected/meta.txt
+	$(call TOP_SIM_CASE,drop_burst) --until-ms 6
+
+# Each script check must fail on its planted fault: a wrong register value, a response to a
+# request that must get none, a refused write expected done, and a wrong image timestamp
+top-sim-case-faults: $(TOP_SIM_BIN) $(TOP_BUILD)/case_flash/expected/meta.txt $(TOP_BUILD)/case_host_port/expected/meta.txt
+	@rm -rf $(TOP_BUILD)/case_stamp_fault && cp -r $(TOP_BUILD)/case_host_port $(TOP_BUILD)/case_stamp_fault
+	python3 -c "import sys, re; path = sys.argv[1]; text = open(path).read(); \
+	    open(path, 'w').write(re.sub(r'^dump 1 (\d+)', lambda m: 'dump 1 %d' % (int(m.group(1)) + 1), text, flags=re.M))" \
+	    $(TOP_BUILD)/case_stamp_fault/expected/meta.txt
+	@failed=0; \
+	$(TOP_SIM_BIN) --case $(TOP_BUILD)/case_flash --script $(TOP_SCRIPTS)/faults.tbs --max-ms 5 > $(TOP_BUILD)/fault_script.log 2>&1; \
+	for pattern in "gave 0xca570001, expected 0xca570002" "should get no response but got one" \
+	               "write 0x000018 .* status 2, expected 0"; do \
+	    if grep -q "$$pattern" $(TOP_BUILD)/fault_script.log; then echo "top-sim-case-faults: caught: $$pattern"; \
+	    else echo "top-sim-case-faults: MISSED: $$pattern"; failed=$$((failed + 1)); fi; \
+	done; \
+	$(TOP_SIM_BIN) --case $(TOP_BUILD)/case_stamp_fault --until-ms 2.2 > $(TOP_BUILD)/fault_stamp.log 2>&1; \
+	if grep -q "image of dump 1 carries timestamp" $(TOP_BUILD)/fault_stamp.log; then \
+	    echo "top-sim-case-faults: caught: wrong image timestamp"; \
+	else echo "top-sim-case-faults: MISSED: wrong image timestamp"; failed=$$((failed + 1)); fi; \
+	echo "top-sim-case-faults: $$((4 - failed)) caught, $$failed missed"; test $$failed -eq 0
+
+# Worst alignment on a regular layout at line rate, outside CI
+top-sim-worst: $(TOP_SIM_BIN) $(TOP_BUILD)/case_worst/expected/meta.txt
+	$(TOP_SIM_BIN) --case $(TOP_BUILD)/case_worst --dump-period-ms 125 --max-ms 400
+
 # One full 256-antenna dump at line rate, outside CI
 TOP_FULL_DUMPS ?= 1
 TOP_CASE_FULL := $(TOP_BUILD)/case_full_$(TOP_FULL_DUMPS)
@@ -129,25 +234,25 @@ $(TOP_CASE_FULL)/expected/meta.txt: $(wildcard model/*.py) tests/top/meta_to_txt
 top-sim-full: $(TOP_SIM_BIN) $(TOP_CASE_FULL)/expected/meta.txt
 	$(TOP_SIM_BIN) --case $(TOP_CASE_FULL) --dump-period-ms 125 --max-ms $$(( 125 * $(TOP_FULL_DUMPS) + 300 ))
 
-# Synthesis of the whole design. The SDRAM command, address and write data registers
-# are marked for the output registers of their I/O cells. The mask and output enable
-# registers are not, because yosys merges their identical bits into one flip-flop.
+# Synthesis of the whole design. Every SDRAM pin register carries syn_useioff in the
+# RTL, which places it in the I/O cell of its pin.
 TOP_JSON := $(TOP_BUILD)/castle_img_top.json
-TOP_IOFF := w:sdram_ras_n w:sdram_cas_n w:sdram_we_n w:sdram_ba w:sdram_addr w:sdram_dq_out
 
 $(TOP_JSON): $(TOP_RTL) mk/top.mk
 	@mkdir -p $(TOP_BUILD)
 	@echo "synth-top: yosys synth_ecp5 on castle_img_top"
 	yosys -q -l $(TOP_BUILD)/synth.log -p "read_verilog $(TOP_RTL); hierarchy -top castle_img_top; \
-	    setattr -set syn_useioff 1 $(addprefix *sdram_ctrl*/,$(TOP_IOFF)); \
 	    synth_ecp5 -nowidelut -top castle_img_top -json $@; tee -o $(TOP_BUILD)/synth_stat.txt stat"
 
 synth-top: $(TOP_JSON)
 	python3 tests/top/utilisation.py $(TOP_BUILD)/synth_stat.txt
 
 # Packing for the device, the last step that CI can afford
+TOP_PACKED := $(TOP_BUILD)/castle_img_packed.json
+
 pack-top: $(TOP_JSON)
 	@echo "pack-top: nextpnr-ecp5 --pack-only for LFE5U-85F-7 CABGA554"
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf constraints/castle_img.lpf --json $(TOP_JSON) \
-	    --pack-only --log $(TOP_BUILD)/pack.log > /dev/null 2>&1 || { tail -20 $(TOP_BUILD)/pack.log; exit 1; }
+	    --pack-only --write $(TOP_PACKED) --log $(TOP_BUILD)/pack.log > /dev/null 2>&1 || { tail -20 $(TOP_BUILD)/pack.log; exit 1; }
 	python3 tests/top/pack_report.py $(TOP_BUILD)/pack.log
+	python3 scripts/check_iologic.py $(TOP_PACKED)

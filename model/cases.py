@@ -10,17 +10,22 @@ from .packet import baseline_pairs
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASE_DIR = os.path.join(ROOT, "tests", "cases")
-SKY_DIR = os.path.join(CASE_DIR, "skies")
+SKY_DIRS = [os.path.join(CASE_DIR, "skies"), os.path.join(CASE_DIR, "top")]
 FREQUENCIES = np.linspace(50e6, 350e6, CHANNELS)
 
 
 def sky_names():
-    return sorted(name[:-5] for name in os.listdir(SKY_DIR) if name.endswith(".json"))
+    return sorted(name[:-5] for folder in SKY_DIRS if os.path.isdir(folder)
+                  for name in os.listdir(folder) if name.endswith(".json"))
 
 
 def load_sky(name):
-    with open(os.path.join(SKY_DIR, name + ".json")) as handle:
-        return json.load(handle)
+    for folder in SKY_DIRS:
+        path = os.path.join(folder, name + ".json")
+        if os.path.exists(path):
+            with open(path) as handle:
+                return json.load(handle)
+    raise FileNotFoundError("no sky named %s" % name)
 
 
 def load_layout(name):
@@ -116,6 +121,15 @@ class Case:
                 inside &= (cell >= 3) & (cell <= 252)
             shifts[channel], _ = grid.safe_shift(u[inside, channel], v[inside, channel], self.kernel)
         return shifts
+
+    def recalibrated(self, seed=2):
+        """The same calibration with new random gains, for a commit in the middle of a run."""
+        rng = np.random.default_rng(seed)
+        return Calibration(
+            gains=make_gains(self.antennas, "random", rng), positions=self.calibration.positions,
+            scale=self.calibration.scale, shift=self.calibration.shift,
+            antenna_mask=self.calibration.antenna_mask, channel_mask=self.calibration.channel_mask,
+            headroom=self.calibration.headroom)
 
     def true_visibilities(self, dump=0):
         """Sky visibilities in counts; later dumps rotate the phase slowly so dumps differ."""

@@ -2,19 +2,39 @@
 import argparse
 import json
 import os
+import struct
 import sys
 import time
+import zlib
 
 import numpy as np
 
 from . import packet
 from .cases import Case, sky_names
 from .pipeline import flags_word, image_dump
-from .registers import setup_frames
+from .registers import calibration_frames, setup_frames
 
 ABORT_INCOMPLETE = 1
 CALIBRATION_BANK_FLAG = 1 << 2
 DUMP_PERIOD_NS = 125_000_000
+
+
+def injected_frame(kind, good, previous):
+    """A frame that the packet engine must drop, sent just before the good packet."""
+    if kind == "badfcs":
+        # corrupt a sample byte, so that a copy taken by mistake would change the image
+        frame = bytearray(good)
+        frame[14 + 32 + 7] ^= 0x40
+        return bytes(frame)
+    if kind == "runt":
+        # 40 bytes with a correct FCS, the first 22 bytes of the correlator header
+        body = good[:14 + 22]
+        return body + struct.pack("<I", zlib.crc32(body) & 0xFFFFFFFF)
+    if kind == "foreign":
+        return packet.ethernet(packet.IMAGER_MAC, packet.CORRELATOR_MAC, 0x0800, good[14:14 + 200])
+    if kind == "stale":
+        return previous
+    raise SystemExit("gen: unknown injected frame kind %s" % kind)
 
 
 def parse_packet_list(items):
@@ -36,6 +56,12 @@ def main(argv=None):
     parser.add_argument("--duplicate", action="append", metavar="DUMP:PACKET",
                         help="send this packet twice (dump counted from 0)")
     parser.add_argument("--lose", action="append", metavar="DUMP:PACKET", help="never send this packet")
+    parser.add_argument("--inject", action="append", metavar="KIND:DUMP:PACKET",
+                        help="send a frame to be dropped before this packet: badfcs, runt, foreign or stale")
+    parser.add_argument("--timestamp-base", type=lambda text: int(text, 0), default=0,
+                        help="added to every dump timestamp, to exercise the upper 16 bits")
+    parser.add_argument("--recalibrate", type=int, metavar="DUMP",
+                        help="from this dump on, image with new gains that the testbench loads and commits")
     parser.add_argument("--channels", type=int, nargs="*", default=list(range(32)))
     args = parser.parse_args(argv)
 
@@ -51,20 +77,48 @@ def main(argv=None):
     packet.write_records(os.path.join(args.out, "host_frames.bin"), host)
     print("wrote %d host frames" % len(host), flush=True)
 
+    # second calibration set, loaded into the inactive bank and committed by the testbench
+    calibration = case.calibration
+    bank_flag = CALIBRATION_BANK_FLAG
+    if args.recalibrate is not None:
+        second = case.recalibrated()
+        recalibration = calibration_frames(second, case.antennas, first_tag=0x800)
+        packet.write_records(os.path.join(args.out, "recal_frames.bin"), recalibration)
+        print("wrote %d frames of the second calibration set" % len(recalibration), flush=True)
+
     duplicates = parse_packet_list(args.duplicate)
     losses = parse_packet_list(args.lose)
+    injections = {}
+    for item in args.inject or []:
+        kind, dump, index = item.split(":")
+        injections.setdefault((int(dump), int(index)), []).append(kind)
     frames, dumps = [], []
+    counters = dict(fcs_errors=0, packets_dropped=0, duplicates=0, packets=0)
+    previous = None
     for dump in range(args.dumps):
         seq = (args.first_seq + dump * args.seq_step) & 0xFFFFFFFF
-        timestamp = (dump + 1) * DUMP_PERIOD_NS
+        timestamp = args.timestamp_base + (dump + 1) * DUMP_PERIOD_NS
         samples = case.samples(dump)
         packets = packet.dump_packets(seq, timestamp, case.antennas, samples)
         for index, frame in enumerate(packets):
+            for kind in injections.get((dump, index), ()):
+                if kind == "stale" and previous is None:
+                    # a packet of the dump before the first one, which is older than the current dump
+                    previous = packet.dump_packets((seq - 1) & 0xFFFFFFFF, timestamp - DUMP_PERIOD_NS, case.antennas,
+                                                   samples)[0]
+                frames.append(injected_frame(kind, frame, previous))
+                counters["fcs_errors" if kind == "badfcs" else "packets_dropped"] += 1
             if index in losses.get(dump, ()):
                 continue
             frames.append(frame)
+            counters["packets"] += 1
             if index in duplicates.get(dump, ()):
                 frames.append(frame)
+                counters["duplicates"] += 1
+        previous = packets[0]
+        if args.recalibrate is not None and dump == args.recalibrate:
+            calibration = second
+            bank_flag = 0
         record = dict(seq=seq, timestamp=timestamp, packets=len(packets),
                       lost=sorted(losses.get(dump, ())), duplicated=sorted(duplicates.get(dump, ())))
 
@@ -76,7 +130,7 @@ def main(argv=None):
             print("dump %d seq %d dropped (lost packets %s)" % (dump, seq, record["lost"]), flush=True)
             continue
 
-        _, results = image_dump(case.calibration, case.p, case.q, samples, case.kernel, case.correction,
+        _, results = image_dump(calibration, case.p, case.q, samples, case.kernel, case.correction,
                                 channels=args.channels)
         record["status"] = "imaged"
         record["images"] = []
@@ -85,7 +139,7 @@ def main(argv=None):
             with open(os.path.join(args.out, "expected", name), "wb") as handle:
                 handle.write(result["image"].astype("<i2").tobytes())
             record["images"].append(dict(channel=channel, exponent=int(result["exponent"]),
-                                         flags=flags_word(result) | CALIBRATION_BANK_FLAG, file=name,
+                                         flags=flags_word(result) | bank_flag, file=name,
                                          peak=int(np.abs(result["image"]).max())))
         dumps.append(record)
         print("dump %d seq %d imaged, %d channels (%.0f s)" % (dump, seq, len(results), time.time() - start),
@@ -93,10 +147,13 @@ def main(argv=None):
 
     packet.write_records(os.path.join(args.out, "corr_frames.bin"), frames)
     meta = dict(case=args.case, antennas=case.antennas, shift=[int(s) for s in case.calibration.shift],
-                headroom=int(case.calibration.headroom), channels=args.channels, dumps=dumps)
+                headroom=int(case.calibration.headroom), channels=args.channels, dumps=dumps, counters=counters, recalibrate=args.recalibrate,
+                injected=sorted("%s:%d:%d" % (kind, key[0], key[1]) for key, kinds in injections.items()
+                                for kind in kinds))
     with open(os.path.join(args.out, "expected", "meta.json"), "w") as handle:
         json.dump(meta, handle, indent=1)
-    print("wrote %d correlator frames to %s (%.0f s)" % (len(frames), args.out, time.time() - start))
+    print("wrote %d correlator frames to %s (%.0f s), counters %s" % (len(frames), args.out, time.time() - start,
+                                                                    counters))
     return 0
 
 

@@ -6,6 +6,7 @@ from .ingest import BANDS, band_of_row, centre, mirror_band
 
 ACCUMULATOR_LIMIT = (1 << 23) - 1
 FULL_SCALE = 32767
+SHIFT_MAX = 15
 
 
 def footprint(coordinate, table):
@@ -49,12 +50,12 @@ def safe_shift(u, v, table):
         sums.append((cell.ravel(), np.abs(w).ravel() * FULL_SCALE))
     cells = np.concatenate([s[0] for s in sums])
     products = np.concatenate([s[1] for s in sums])
-    for shift in range(8):
+    for shift in range(SHIFT_MAX + 1):
         k = 10 + shift
         bound = np.bincount(cells, weights=(products + (1 << (k - 1))) >> k, minlength=65536)
         if bound.max() <= ACCUMULATOR_LIMIT:
             return shift, int(bound.max())
-    return 7, int(bound.max())
+    return SHIFT_MAX, int(bound.max())
 
 
 def grid_channel(record, table, shift, order_check=True):

@@ -48,12 +48,18 @@ def apply_registers(frames):
     return antennas, calibration, kernel, correction
 
 
+def newer(seq, current):
+    return 1 <= (seq - current) % (1 << 32) <= (1 << 31) - 1
+
+
 def collect_dumps(frames, antennas):
-    """Packet engine rules: bitmap per dump, duplicates dropped, a new sequence number aborts."""
+    """Packet engine rules: bitmap per dump, duplicates and older dumps dropped, a newer dump aborts."""
     dumps, current = [], None
     for frame in frames:
         item = packet.parse_correlator(frame)
         if item is None or item["antennas"] != antennas:
+            continue
+        if current is not None and item["seq"] != current["seq"] and not newer(item["seq"], current["seq"]):
             continue
         if current is None or item["seq"] != current["seq"]:
             if current is not None and not current["complete"]:
@@ -74,21 +80,25 @@ def main(argv=None):
     parser.add_argument("directory")
     args = parser.parse_args(argv)
 
-    antennas, calibration, kernel, correction = apply_registers(
-        packet.read_records(os.path.join(args.directory, "host_frames.bin")))
+    host = packet.read_records(os.path.join(args.directory, "host_frames.bin"))
+    antennas, calibration, kernel, correction = apply_registers(host)
     with open(os.path.join(args.directory, "expected", "meta.json")) as handle:
         meta = json.load(handle)
+    second = calibration
+    if meta.get("recalibrate") is not None:
+        second = apply_registers(host + packet.read_records(os.path.join(args.directory, "recal_frames.bin")))[1]
     dumps = collect_dumps(packet.read_records(os.path.join(args.directory, "corr_frames.bin")), antennas)
     p, q = packet.baseline_pairs(antennas)
     failed = 0
-    for dump, expected in zip(dumps, meta["dumps"]):
+    for number, (dump, expected) in enumerate(zip(dumps, meta["dumps"])):
         same_status = (dump["status"] or "dropped") == expected["status"]
         print("dump seq %d: %s, meta says %s" % (dump["seq"], dump["status"], expected["status"]), flush=True)
         failed += not same_status
         if dump["status"] != "imaged" or not same_status:
             continue
         samples = np.concatenate([dump["received"][index]["samples"] for index in range(dump["count"])])
-        _, results = image_dump(calibration, p, q, samples, kernel, correction, channels=meta["channels"])
+        used = second if meta.get("recalibrate") is not None and number >= meta["recalibrate"] else calibration
+        _, results = image_dump(used, p, q, samples, kernel, correction, channels=meta["channels"])
         for image in expected["images"]:
             result = results[image["channel"]]
             with open(os.path.join(args.directory, "expected", image["file"]), "rb") as handle:

@@ -23,7 +23,7 @@ module rgmii_tx (
     ODDRX1F u_ctl_oddr (.D0(tx_en), .D1(tx_en ^ tx_er), .SCLK(clk), .RST(1'b0),
                         .Q(rgmii_tx_ctl));
 
-    // Forward TXC from the 90 degree clock so it lands mid-bit
+    // Forward TXC from the lagging clock, so it changes 1.83 ns after the data
     ODDRX1F u_clk_oddr (.D0(1'b1), .D1(1'b0), .SCLK(clk90), .RST(1'b0),
                         .Q(rgmii_txc));
 

@@ -23,7 +23,7 @@ module grid_scheduler (
 
     input  wire         shift_we,
     input  wire [4:0]   shift_channel,
-    input  wire [2:0]   shift_value,
+    input  wire [3:0]   shift_value,
 
     output reg          bc_push,
     output reg  [7:0]   bc_col,
@@ -35,7 +35,7 @@ module grid_scheduler (
     input  wire [15:0]  lane_afull,
     output reg          band_start,
     output reg          band_half,
-    output reg  [2:0]   band_shift,
+    output reg  [3:0]   band_shift,
     output reg          cmd_start,
     output reg  [1:0]   cmd_op,
     output reg          cmd_half,
@@ -114,8 +114,8 @@ module grid_scheduler (
     end
 
     // Channel shifts, copied at each dump start
-    reg [2:0] shift_table [0:31];
-    reg [2:0] shift_dump [0:31];
+    reg [3:0] shift_table [0:31];
+    reg [3:0] shift_dump [0:31];
     reg       dump_accept;
 
     always @(posedge clk) begin

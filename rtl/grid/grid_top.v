@@ -54,16 +54,26 @@ module grid_top (
     assign sdram_wdata_valid = 1'b0;
     assign sdram_wdata       = 32'd0;
 
+    // Reset copies
+
+    // Give the scheduler, the readout and every lane a registered copy of the core reset,
+    // so that no reset net spans the sixteen lanes. The keep stops yosys from merging them.
+    reg scheduler_reset;
+    reg readout_reset;
+
+    (* keep *) always @(posedge core_clk) scheduler_reset <= core_rst;
+    (* keep *) always @(posedge core_clk) readout_reset   <= core_rst;
+
     // Configuration writes
     reg        kern_we;
     reg [9:0]  kern_addr;
     reg [17:0] kern_data;
     reg        shift_we;
     reg [4:0]  shift_channel;
-    reg [2:0]  shift_value;
+    reg [3:0]  shift_value;
 
     always @(posedge core_clk) begin
-        if (core_rst) begin
+        if (scheduler_reset) begin
             kern_we     <= 1'b0;
             shift_we    <= 1'b0;
             cfg_refused <= 1'b0;
@@ -75,7 +85,7 @@ module grid_top (
         kern_addr     <= cfg_addr[9:0];
         kern_data     <= cfg_data;
         shift_channel <= cfg_addr[4:0];
-        shift_value   <= cfg_data[2:0];
+        shift_value   <= cfg_data[3:0];
     end
 
     // Scheduler to lanes
@@ -89,7 +99,7 @@ module grid_top (
     wire [15:0]  lane_afull;
     wire         band_start;
     wire         band_half;
-    wire [2:0]   band_shift;
+    wire [3:0]   band_shift;
     wire         cmd_start;
     wire [1:0]   cmd_op;
     wire         cmd_half;
@@ -116,7 +126,7 @@ module grid_top (
     wire [575:0] ob_data;
 
     grid_scheduler scheduler (
-        .clk(core_clk), .rst(core_rst),
+        .clk(core_clk), .rst(scheduler_reset),
         .binned_valid(binned_valid), .binned_ready(binned_ready), .binned_region(binned_region),
         .binned_seq(binned_seq), .dir_addr(dir_addr), .dir_data(dir_data),
         .region_free_valid(region_free_valid), .region_free_region(region_free_region),
@@ -140,8 +150,12 @@ module grid_top (
     genvar index;
     generate
         for (index = 0; index < 16; index = index + 1) begin : lane
+            reg lane_reset;
+
+            (* keep *) always @(posedge core_clk) lane_reset <= core_rst;
+
             grid_lane #(.LANE(index)) lane (
-                .clk(core_clk), .rst(core_rst), .flush(lane_flush),
+                .clk(core_clk), .rst(lane_reset), .flush(lane_flush),
                 .bc_push(bc_push), .bc_col(bc_col), .bc_rho(bc_rho), .bc_fu(bc_fu), .bc_fv(bc_fv),
                 .bc_re(bc_re), .bc_im(bc_im), .fifo_afull(lane_afull[index]),
                 .band_start(band_start), .band_half(band_half), .band_shift(band_shift),
@@ -155,7 +169,7 @@ module grid_top (
     endgenerate
 
     grid_readout readout (
-        .clk(core_clk), .rst(core_rst), .flush(readout_flush),
+        .clk(core_clk), .rst(readout_reset), .flush(readout_flush),
         .desc_valid(desc_valid), .desc_ready(desc_ready), .desc_channel(desc_channel),
         .desc_band(desc_band), .desc_exp(desc_exp), .desc_mask(desc_mask), .desc_sat(desc_sat),
         .desc_seq(desc_seq), .idle(readout_idle),

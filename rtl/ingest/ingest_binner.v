@@ -13,7 +13,7 @@ module ingest_binner #(
     input  wire [2:0]   in_band_low,
     input  wire [2:0]   in_band_high,
     input  wire         snapshot_present,
-    input  wire [95:0]  snapshot_data,
+    input  wire [127:0] snapshot_data,
     output wire         snapshot_pop,
 
     output wire         p0_req_valid,
@@ -33,7 +33,7 @@ module ingest_binner #(
     input  wire [8:0]   dir_addr,
     output wire [32:0]  dir_data,
     input  wire [5:0]   shift_addr,
-    output reg  [2:0]   shift_data,
+    output reg  [3:0]   shift_data,
     input  wire         region_free_valid,
     input  wire         region_free_region,
 
@@ -73,7 +73,7 @@ module ingest_binner #(
     reg [1:0]  region_lost;
     wire       lost_binned0;
     wire       lost_binned1;
-    reg [95:0] region_shift [0:1];
+    reg [127:0] region_shift [0:1];
     reg        older;
 
     reg        dump_active;
@@ -176,7 +176,7 @@ module ingest_binner #(
         .read_enable(1'b1), .read_address(dir_addr), .read_data(dir_data));
 
     always @(posedge clk)
-        shift_data <= region_shift[shift_addr[5]][3 * shift_addr[4:0] +: 3];
+        shift_data <= region_shift[shift_addr[5]][4 * shift_addr[4:0] +: 4];
 
     // Update one bin
     wire        b_touched     = b_state[56];
@@ -517,19 +517,104 @@ module ingest_binner #(
 
     assign snapshot_pop = action_valid & ((action == ACT_START) | (action == ACT_OVERRUN));
 
-    task raise_drop(input [31:0] seq, input [7:0] reason);
-        begin
-            drop_valid    <= 1'b1;
-            drop_seq      <= seq;
-            drop_reason   <= reason;
-            count_dropped <= count_dropped + 1'b1;
+    // Find the drop event of the action
+    reg        raise;
+    reg [31:0] raise_seq;
+    reg [7:0]  raise_reason;
+
+    always @(*) begin
+        raise        = action_valid;
+        raise_seq    = dump_seq;
+        raise_reason = action_reason;
+        case (action)
+            ACT_EXHAUSTED:   raise_reason = REASON_EXHAUSTED;
+            ACT_LOST_FILL:   raise_reason = REASON_SYS_RESET;
+            ACT_SWEEP_LOST: begin
+                raise_seq    = region_seq[fill_region];
+                raise_reason = REASON_SYS_RESET;
+            end
+            ACT_LOST_BINNED: begin
+                raise_seq    = region_seq[action_region];
+                raise_reason = REASON_SYS_RESET;
+            end
+            ACT_DROP_OLD, ACT_INCOMPLETE: raise_reason = REASON_INCOMPLETE;
+            ACT_OVERRUN: begin
+                raise_seq    = token_seq;
+                raise_reason = REASON_OVERRUN;
+            end
+            ACT_ORPHAN:      raise_seq = token_seq;
+            ACT_ABORT:       raise_reason = action_reason;
+            default:         raise = 1'b0;
+        endcase
+    end
+
+    // Load dump and region data
+    // These registers have no reset and are written outside the reset branch, so
+    // the core reset never reaches their enables. Nothing reads them while the
+    // region or event they belong to is idle.
+    always @(posedge clk) begin
+        if (action_valid & ((action == ACT_START) | (action == ACT_OVERRUN)))
+            dump_seq <= token_seq;
+        if (action_valid & (action == ACT_START)) begin
+            region_seq[action_region]   <= token_seq;
+            region_shift[action_region] <= snapshot_data;
         end
-    endtask
+        if (action_valid & (action == ACT_SWEEP_DONE) & sweep_flush)
+            region_mark[fill_region] <= enqueue_count;
+        if (raise) begin
+            drop_seq    <= raise_seq;
+            drop_reason <= raise_reason;
+        end
+    end
+
+    // Move the regions through their states
+    // Each region has its own register with the reset ahead of every write, so the
+    // reset reaches it through one LUT at most. Written as an indexed array, the
+    // state took the reset through six LUT levels of write decode.
+    wire      exhaust_now   = b_commit & record_live & exhausted;
+    wire      action_target = ((action == ACT_LOST_BINNED) | (action == ACT_START)) ? action_region : fill_region;
+    reg       action_moves;
+    reg [1:0] action_state;
+
+    always @(*) begin
+        action_moves = action_valid;
+        action_state = FREE;
+        case (action)
+            ACT_LOST_FILL, ACT_SWEEP_LOST, ACT_LOST_BINNED, ACT_DROP_OLD, ACT_INCOMPLETE, ACT_ABORT:
+                action_state = FREE;
+            ACT_SWEEP_DONE: begin
+                action_moves = action_valid & sweep_flush;
+                action_state = BINNED;
+            end
+            ACT_START:
+                action_state = FILLING;
+            default:
+                action_moves = 1'b0;
+        endcase
+    end
+
+    genvar r;
+    generate
+        for (r = 0; r < 2; r = r + 1) begin : regions
+            localparam [0:0] REGION = r;
+
+            always @(posedge clk) begin
+                if (rst)
+                    region_state[r] <= FREE;
+                else if (region_free_valid & (region_free_region == REGION) & (region_state[r] != FILLING))
+                    region_state[r] <= FREE;
+                else if (binned_valid & binned_ready & (offer_region == REGION))
+                    region_state[r] <= GRIDDING;
+                else if (action_moves & (action_target == REGION))
+                    region_state[r] <= action_state;
+                else if (exhaust_now & (fill_region == REGION))
+                    region_state[r] <= FREE;
+            end
+        end
+    endgenerate
 
     always @(posedge clk) begin
         if (rst) begin
-            region_state[0] <= FREE;
-            region_state[1] <= FREE;
             region_lost     <= 2'b00;
             mark_fresh      <= 2'b00;
             older           <= 1'b0;
@@ -565,10 +650,9 @@ module ingest_binner #(
                 end
             end
             // Report an exhausted region from the control, so the update never waits on the event
-            if (b_commit & record_live & exhausted) begin
+            if (exhaust_now) begin
                 dump_dropped      <= 1'b1;
                 exhausted_pending <= 1'b1;
-                region_state[fill_region] <= FREE;
             end
 
             // Sweep over every bin
@@ -585,34 +669,25 @@ module ingest_binner #(
                 case (action)
                     ACT_EXHAUSTED: begin
                         exhausted_pending <= 1'b0;
-                        raise_drop(dump_seq, REASON_EXHAUSTED);
                     end
                     ACT_LOST_FILL: begin
                         dump_dropped <= 1'b1;
-                        region_state[fill_region] <= FREE;
                         region_lost[fill_region]  <= 1'b0;
-                        raise_drop(dump_seq, REASON_SYS_RESET);
                     end
                     ACT_SWEEP_LOST: begin
                         sweep_tail <= 1'b0;
-                        region_state[fill_region] <= FREE;
                         region_lost[fill_region]  <= 1'b0;
-                        raise_drop(region_seq[fill_region], REASON_SYS_RESET);
                     end
                     ACT_SWEEP_DONE: begin
                         sweep_tail <= 1'b0;
                         if (sweep_flush) begin
-                            region_state[fill_region] <= BINNED;
-                            region_mark[fill_region]  <= enqueue_count;
                             mark_fresh[fill_region]   <= 1'b1;
                             if (region_state[~fill_region] != BINNED)
                                 older <= fill_region;
                         end
                     end
                     ACT_LOST_BINNED: begin
-                        region_state[action_region] <= FREE;
                         region_lost[action_region]  <= 1'b0;
-                        raise_drop(region_seq[action_region], REASON_SYS_RESET);
                     end
                     ACT_CLEAR: begin
                         sweep_active <= 1'b1;
@@ -620,20 +695,11 @@ module ingest_binner #(
                         sweep_index  <= 8'd0;
                         state_dirty  <= 1'b0;
                     end
-                    ACT_DROP_OLD: begin
-                        dump_active <= 1'b0;
-                        region_state[fill_region] <= FREE;
-                        raise_drop(dump_seq, REASON_INCOMPLETE);
-                    end
                     ACT_START: begin
                         dump_active  <= 1'b1;
                         dump_dropped <= 1'b0;
-                        dump_seq     <= token_seq;
                         fill_region  <= action_region;
-                        region_state[action_region] <= FILLING;
                         region_lost[action_region]  <= 1'b0;
-                        region_seq[action_region]   <= token_seq;
-                        region_shift[action_region] <= snapshot_data;
                         free_pointer <= action_region ? REGION1_BASE : 15'd0;
                         blocks_left  <= REGION_BLOCKS[14:0];
                         region_full  <= 1'b0;
@@ -641,8 +707,6 @@ module ingest_binner #(
                     ACT_OVERRUN: begin
                         dump_active  <= 1'b1;
                         dump_dropped <= 1'b1;
-                        dump_seq     <= token_seq;
-                        raise_drop(token_seq, REASON_OVERRUN);
                     end
                     ACT_COMPLETE: begin
                         dump_active  <= 1'b0;
@@ -651,24 +715,15 @@ module ingest_binner #(
                         sweep_index  <= 8'd0;
                         state_dirty  <= 1'b0;
                     end
-                    ACT_INCOMPLETE: begin
-                        dump_active <= 1'b0;
-                        region_state[fill_region] <= FREE;
-                        raise_drop(dump_seq, REASON_INCOMPLETE);
-                    end
-                    ACT_ORPHAN: begin
-                        dump_active <= 1'b0;
-                        raise_drop(token_seq, action_reason);
-                    end
-                    ACT_ABORT: begin
-                        dump_active <= 1'b0;
-                        region_state[fill_region] <= FREE;
-                        raise_drop(dump_seq, action_reason);
-                    end
                     default: begin
                         dump_active <= 1'b0;
                     end
                 endcase
+            end
+
+            if (raise) begin
+                drop_valid    <= 1'b1;
+                count_dropped <= count_dropped + 1'b1;
             end
 
             // A port reset loses every burst of the regions being filled or waiting
@@ -678,14 +733,10 @@ module ingest_binner #(
             end
 
             // Hand-off and release by the scheduler
-            if (binned_valid & binned_ready) begin
-                region_state[offer_region] <= GRIDDING;
+            if (binned_valid & binned_ready)
                 count_binned <= count_binned + 1'b1;
-            end
-            if (region_free_valid & (region_state[region_free_region] != FILLING)) begin
-                region_state[region_free_region] <= FREE;
-                region_lost[region_free_region]  <= 1'b0;
-            end
+            if (region_free_valid & (region_state[region_free_region] != FILLING))
+                region_lost[region_free_region] <= 1'b0;
         end
     end
 

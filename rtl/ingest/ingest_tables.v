@@ -30,7 +30,7 @@ module ingest_tables (
     output reg         out_channel_masked,
 
     output reg         snapshot_valid,
-    output reg  [95:0] shift_snapshot
+    output reg  [127:0] shift_snapshot
 );
 
     localparam KIND_START = 2'd1;
@@ -51,8 +51,9 @@ module ingest_tables (
     reg [2:0] state;
 
     // Channel tables, two banks each
+    (* ram_style = "block" *)
     reg [17:0] scale   [0:63];
-    reg [2:0]  shift   [0:63];
+    reg [3:0]  shift   [0:63];
     reg [31:0] channel_mask [0:1];
 
     // Tables survive a core reset, so they start from zero at configuration only
@@ -60,7 +61,7 @@ module ingest_tables (
     initial begin
         for (row = 0; row < 64; row = row + 1) begin
             scale[row] = 18'd0;
-            shift[row] = 3'd0;
+            shift[row] = 4'd0;
         end
         channel_mask[0] = 32'd0;
         channel_mask[1] = 32'd0;
@@ -182,7 +183,6 @@ module ingest_tables (
             loop_position     <= 1'b0;
             loop_count        <= 9'd0;
             loop_index        <= 9'd0;
-            loop_op           <= 46'd0;
             source_bank       <= 1'b0;
             loop_write        <= 1'b0;
             config_done_valid <= 1'b0;
@@ -193,17 +193,11 @@ module ingest_tables (
             case (state)
                 STATE_RUN: begin
                     if (config_valid) begin
-                        loop_op       <= config_op;
                         loop_copy     <= 1'b0;
                         loop_gain     <= (op_table == TABLE_GAIN);
                         loop_position <= (op_table == TABLE_POSITION) | (op_table == TABLE_ANTENNA);
                         loop_index    <= 9'd0;
                         loop_count    <= (op_table == TABLE_ANTENNA) ? 9'd31 : 9'd0;
-                        case (op_table)
-                            TABLE_SHIFT:   shift[{op_bank, op_index[4:0]}] <= op_data[2:0];
-                            TABLE_CHANNEL: channel_mask[op_bank] <= op_data;
-                            default: ;
-                        endcase
                         if ((op_table == TABLE_GAIN) | (op_table == TABLE_POSITION) | (op_table == TABLE_ANTENNA))
                             state <= STATE_LOOP;
                         else
@@ -211,8 +205,6 @@ module ingest_tables (
                     end else if (pop & (kind == KIND_START)) begin
                         // Every dump start names its bank, so a core reset never changes it
                         bank <= start_bank;
-                        for (c = 0; c < 32; c = c + 1)
-                            shift_snapshot[3*c +: 3] <= shift[{start_bank, c[4:0]}];
                         if (start_pending) begin
                             source_bank   <= start_bank;
                             loop_copy     <= 1'b1;
@@ -235,9 +227,6 @@ module ingest_tables (
                     if (loop_copy) begin
                         known_bank  <= source_bank;
                         known_valid <= 1'b1;
-                        for (c = 0; c < 32; c = c + 1)
-                            shift[{~source_bank, c[4:0]}] <= shift[{source_bank, c[4:0]}];
-                        channel_mask[~source_bank] <= channel_mask[source_bank];
                         swap_done_valid <= 1'b1;
                         state           <= STATE_SWAP;
                     end else begin
@@ -264,24 +253,54 @@ module ingest_tables (
         end
     end
 
-    // Keep the scales in distributed RAM and copy them during the row loop
+    // Load the host word, the shift and mask tables and the dump's snapshot
+    // These registers are written outside the reset branch, so the core reset
+    // does not reach their enables. Both crossings hold their outputs low during
+    // a core reset, so only a bank copy in its last cycle can still write here,
+    // and it leaves the other bank as the finished copy would.
+    wire host_write = (state == STATE_RUN) & config_valid;
+    wire start_pop  = pop & (kind == KIND_START);
+    wire copy_last  = (state == STATE_LAST) & loop_copy;
+
+    always @(posedge clk) begin
+        if (host_write)
+            loop_op <= config_op;
+        if (host_write & (op_table == TABLE_SHIFT))
+            shift[{op_bank, op_index[4:0]}] <= op_data[3:0];
+        if (host_write & (op_table == TABLE_CHANNEL))
+            channel_mask[op_bank] <= op_data;
+        if (start_pop)
+            for (c = 0; c < 32; c = c + 1)
+                shift_snapshot[4*c +: 4] <= shift[{start_bank, c[4:0]}];
+        if (copy_last) begin
+            for (c = 0; c < 32; c = c + 1)
+                shift[{~source_bank, c[4:0]}] <= shift[{source_bank, c[4:0]}];
+            channel_mask[~source_bank] <= channel_mask[source_bank];
+        end
+    end
+
+    // Keep the scales in block RAM and copy them a cycle behind the row loop
+    // The sample issue and the copy never read in the same cycle, so they share the read port.
+    reg  [17:0] scale_word;
+    wire        scale_read = pop | loop_reading;
+    wire [5:0]  scale_read_address = loop_reading ? {source_bank, loop_index[4:0]} : {bank, channel};
     wire        scale_host_write = (state == STATE_RUN) & config_valid & (op_table == TABLE_SCALE);
-    wire        scale_copy_write = loop_reading & loop_copy & (loop_index[8:5] == 4'd0);
+    wire        scale_copy_write = loop_write & loop_copy & (loop_write_row[7:5] == 3'd0);
     wire [5:0]  scale_write_address = scale_host_write ? {op_bank, op_index[4:0]}
-                                                       : {~source_bank, loop_index[4:0]};
-    wire [17:0] scale_copy_data = scale[{source_bank, loop_index[4:0]}];
-    wire [17:0] scale_write_data = scale_host_write ? op_data[17:0] : scale_copy_data;
+                                                       : {~source_bank, loop_write_row[4:0]};
+    wire [17:0] scale_write_data = scale_host_write ? op_data[17:0] : scale_word;
 
     always @(posedge clk) begin
         if (scale_host_write | scale_copy_write)
             scale[scale_write_address] <= scale_write_data;
+        if (scale_read)
+            scale_word <= scale[scale_read_address];
     end
 
     // Register table reads beside the sample
     reg        issue_valid;
     reg [1:0]  issue_kind;
     reg [87:0] issue_data;
-    reg [17:0] issue_scale;
     reg        issue_channel_masked;
     reg [71:0] gain_p_reg, gain_q_reg;
     reg [34:0] position_p_reg, position_q_reg;
@@ -298,13 +317,12 @@ module ingest_tables (
         if (pop) begin
             issue_kind           <= kind;
             issue_data           <= sample_data[87:0];
-            issue_scale          <= scale[{bank, channel}];
             issue_channel_masked <= channel_mask[bank][channel];
         end
 
         out_kind           <= issue_kind;
         out_data           <= issue_data;
-        out_scale          <= issue_scale;
+        out_scale          <= scale_word;
         out_channel_masked <= issue_channel_masked;
         gain_p_reg         <= gain_p_raw;
         gain_q_reg         <= gain_q_raw;

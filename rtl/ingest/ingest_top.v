@@ -50,7 +50,7 @@ module ingest_top #(
     input  wire [8:0]   dir_addr,
     output wire [32:0]  dir_data,
     input  wire [5:0]   shift_addr,
-    output wire [2:0]   shift_data,
+    output wire [3:0]   shift_data,
     input  wire         region_free_valid,
     input  wire         region_free_region,
 
@@ -135,7 +135,7 @@ module ingest_top #(
     wire [34:0] position_q;
     wire [17:0] scale;
     wire        channel_masked;
-    wire [95:0] shift_snapshot;
+    wire [127:0] shift_snapshot;
     wire        snapshot_valid;
     wire        bank;
 
@@ -215,9 +215,9 @@ module ingest_top #(
     // change again before that when dumps are short.
     wire        snapshot_present;
     wire        snapshot_pop;
-    wire [95:0] snapshot_data;
+    wire [127:0] snapshot_data;
 
-    ingest_fifo #(.WIDTH(96), .DEPTH_LOG2(5)) u_snapshot (
+    ingest_fifo #(.WIDTH(128), .DEPTH_LOG2(5), .BLOCK(1)) u_snapshot (
         .clk(core_clk), .rst(core_rst),
         .write_valid(snapshot_valid), .write_ready(), .write_data(shift_snapshot),
         .read_valid(snapshot_present), .read_ready(snapshot_pop), .read_data(snapshot_data));

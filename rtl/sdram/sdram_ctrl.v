@@ -11,7 +11,7 @@ module sdram_ctrl #(
     parameter T_RFC            = 9,
     parameter T_MRD            = 2,
     parameter T_RRD            = 2,
-    parameter READ_LATENCY     = 4,
+    parameter READ_LATENCY     = 5,
     parameter TAG_BITS         = 3
 ) (
     input  wire                clk,
@@ -44,15 +44,20 @@ module sdram_ctrl #(
 
     output reg                 sdram_cke,
     output reg                 sdram_cs_n,
+    (* syn_useioff *)
     output reg                 sdram_ras_n,
+    (* syn_useioff *)
     output reg                 sdram_cas_n,
+    (* syn_useioff *)
     output reg                 sdram_we_n,
+    (* syn_useioff *)
     output reg  [1:0]          sdram_ba,
+    (* syn_useioff *)
     output reg  [11:0]         sdram_addr,
-    output reg  [3:0]          sdram_dqm,
+    output wire [3:0]          sdram_dqm,
+    (* syn_useioff *)
     output reg  [31:0]         sdram_dq_out,
-    (* keep *)
-    output reg  [31:0]         sdram_dq_oe,
+    output wire [31:0]         sdram_dq_oe,
     input  wire [31:0]         capture_data
 );
 
@@ -667,13 +672,8 @@ module sdram_ctrl #(
             sdram_we_n  <= 1'b1;
             sdram_ba    <= 0;
             sdram_addr  <= 0;
-            sdram_dqm   <= 4'hf;
         end else begin
             sdram_cke <= 1'b1;
-            if (write_out_active)
-                sdram_dqm <= {4{write_next[32]}};
-            else
-                sdram_dqm <= {4{!init_done}};
             sdram_ba  <= issue_bank;
             case (issue)
                 CMD_ACT:   {sdram_ras_n, sdram_cas_n, sdram_we_n} <= 3'b011;
@@ -701,13 +701,57 @@ module sdram_ctrl #(
     // write_out_active is set from the cycle of the WRITE for eight cycles, so DQ,
     // DQM and the output enables take word 0 with the WRITE on the pins. DQ
     // follows write_next in every cycle and is driven only while enabled.
-    always @(posedge clk) begin
-        sdram_dq_out <= write_next[31:0];
+    // Reset DQ like its tristate register, because the registers of one I/O
+    // cell share a single set/reset input
+    always @(posedge clk or posedge reset) begin
+        if (reset)
+            sdram_dq_out <= 0;
+        else
+            sdram_dq_out <= write_next[31:0];
     end
+
+    // Mask and tristate registers, one per pin
+    //
+    // Each register has its own kept process, because yosys merges flip-flops with
+    // equal inputs and a merged one cannot go into the I/O cells. The tristate
+    // register holds the pad's active-low enable, so no inverter separates it from
+    // the pin.
+    wire dqm_next = write_out_active ? write_next[32] : !init_done;
+
+    genvar pin;
+    generate
+        for (pin = 0; pin < 4; pin = pin + 1) begin : g_dqm
+            (* syn_useioff *) reg mask;
+
+            (* keep *)
+            always @(posedge clk or posedge reset)
+                if (reset)
+                    mask <= 1'b1;
+                else
+                    mask <= dqm_next;
+
+            assign sdram_dqm[pin] = mask;
+        end
+
+        for (pin = 0; pin < 32; pin = pin + 1) begin : g_oe
+            (* syn_useioff *) reg drive_off;
+
+            (* keep *)
+            always @(posedge clk or posedge reset)
+                if (reset)
+                    drive_off <= 1'b1;
+                else
+                    drive_off <= !write_out_active;
+
+            assign sdram_dq_oe[pin] = !drive_off;
+        end
+    endgenerate
+
+    reg write_on_pins;
 
     always @(posedge clk or posedge reset) begin
         if (reset) begin
-            sdram_dq_oe      <= 0;
+            write_on_pins    <= 1'b0;
             write_out_active <= 1'b0;
             write_out_word   <= 0;
             write_issued     <= 1'b0;
@@ -725,7 +769,7 @@ module sdram_ctrl #(
                 if (write_out_word == 3'd7)
                     write_out_active <= 1'b0;
             end
-            sdram_dq_oe <= {32{write_out_active}};
+            write_on_pins <= write_out_active;
         end
     end
 
@@ -763,7 +807,7 @@ module sdram_ctrl #(
             read_valid <= read_active;
             read_last  <= read_active && read_word == 3'd7;
             read_tag   <= read_active_tag;
-            data_cycle <= read_active || sdram_dq_oe[0];
+            data_cycle <= read_active || write_on_pins;
         end
     end
 

@@ -10,13 +10,16 @@ module sdram_top #(
     parameter       INIT_WAIT        = 25000,
     parameter       REFRESH_INTERVAL = 1860,
     parameter       T_RCD            = 3,
-    parameter       READ_LATENCY     = 4
+    parameter       READ_LATENCY     = 5
 ) (
     input  wire         sys_clk,
     input  wire         sys_reset,
     input  wire         core_clk,
     input  wire         core_reset,
+    // Not used, because read data is captured on sys_clk
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire         sdram_capture_clk,
+    /* verilator lint_on UNUSEDSIGNAL */
 
     input  wire [5:0]   req_valid,
     output wire [5:0]   req_ready,
@@ -193,8 +196,8 @@ module sdram_top #(
 
     // Device A
     sdram_capture u_capture_a (
-        .capture_clk(sdram_capture_clk),
-        .sys_clk(sys_clk),
+        .clk(sys_clk),
+        .reset(sys_reset),
         .dq_in(sdram_a_dq_in),
         .data(capture_data[31:0])
     );
@@ -243,8 +246,8 @@ module sdram_top #(
 
     // Device B
     sdram_capture u_capture_b (
-        .capture_clk(sdram_capture_clk),
-        .sys_clk(sys_clk),
+        .clk(sys_clk),
+        .reset(sys_reset),
         .dq_in(sdram_b_dq_in),
         .data(capture_data[63:32])
     );

@@ -86,6 +86,24 @@ module castle_img_core #(
 
     localparam [1:0] KIND_START = 2'd1;
 
+    // Core reset copies
+
+    // Give each unit its own registered copy of the core reset, so that no reset net has
+    // to reach across the die. The keep on each process stops yosys from merging them.
+    // The gridder makes its own copies per lane. Every copy is one cycle late, so the
+    // whole core domain still enters and leaves reset in the same cycle.
+    reg ingest_reset;
+    reg fft_reset;
+    reg sdram_core_reset;
+    reg eth_core_reset;
+    reg local_reset;
+
+    (* keep *) always @(posedge core_clk) ingest_reset     <= core_rst;
+    (* keep *) always @(posedge core_clk) fft_reset        <= core_rst;
+    (* keep *) always @(posedge core_clk) sdram_core_reset <= core_rst;
+    (* keep *) always @(posedge core_clk) eth_core_reset   <= core_rst;
+    (* keep *) always @(posedge core_clk) local_reset      <= core_rst;
+
     // Ethernet, packet engine, register bridge and image output
 
     wire        smp_valid;
@@ -170,7 +188,7 @@ module castle_img_core #(
         .img_wdata_valid(img_wdata_valid), .img_wdata_ready(img_wdata_ready),
         .img_wdata(img_wdata), .img_rdata_valid(img_rdata_valid), .img_rdata(img_rdata),
         .img_wdone(img_wdone), .img_port_ready(img_port_ready),
-        .core_clk(core_clk), .core_rst(core_rst),
+        .core_clk(core_clk), .core_rst(eth_core_reset),
         .table_valid(table_valid), .table_ready(table_ready), .table_data(table_data),
         .table_status_valid(table_status_valid), .table_status(table_status),
         .core_bank_copy_request(bank_copy_request), .core_bank_copy_done(bank_copy_done),
@@ -205,14 +223,45 @@ module castle_img_core #(
         else if (start_beat)
             active_bank <= smp_data[80];
 
+    // Register every beat that the ingest takes, so that its ready stays off the record
+    localparam [1:0] KIND_COMPLETE = 2'd2;
+    localparam [1:0] KIND_ABORT    = 2'd3;
+
+    wire beat_taken = smp_valid & smp_ready;
+
+    reg        beat_start;
+    reg        beat_end;
+    reg        beat_abort;
+    reg        beat_by_engine;
+    reg        beat_bank;
+    reg [47:0] beat_timestamp;
+    reg [31:0] beat_seq;
+
+    always @(posedge sys_clk or posedge sys_rst)
+        if (sys_rst) begin
+            beat_start <= 1'b0;
+            beat_end   <= 1'b0;
+        end else begin
+            beat_start <= beat_taken & (smp_kind == KIND_START);
+            beat_end   <= beat_taken & ((smp_kind == KIND_COMPLETE) | (smp_kind == KIND_ABORT));
+        end
+
+    always @(posedge sys_clk) begin
+        beat_abort     <= smp_kind == KIND_ABORT;
+        beat_by_engine <= (smp_data[39:32] >= 8'd1) & (smp_data[39:32] <= 8'd3);
+        beat_bank      <= smp_data[80];
+        beat_timestamp <= smp_data[79:32];
+        beat_seq       <= smp_data[31:0];
+    end
+
     // Send seq, timestamp and bank of every dump to the core for the image headers
     wire        start_info_valid;
     wire [80:0] start_info;
 
     async_fifo #(.WIDTH(81), .DEPTH_LOG2(2)) u_start_fifo (
         .wr_clk(sys_clk), .wr_rst(sys_rst),
-        .wr_valid(start_beat & smp_ready), .wr_ready(), .wr_data(smp_data[80:0]), .wr_up(),
-        .rd_clk(core_clk), .rd_rst(core_rst),
+        .wr_valid(beat_start), .wr_ready(), .wr_data({beat_bank, beat_timestamp, beat_seq}), .wr_up(),
+        .rd_clk(core_clk), .rd_rst(local_reset),
         .rd_valid(start_info_valid), .rd_ready(1'b1), .rd_data(start_info), .rd_up());
 
     reg [31:0] dump_seq       [0:3];
@@ -222,7 +271,7 @@ module castle_img_core #(
     reg [1:0]  dump_next;
 
     always @(posedge core_clk) begin
-        if (core_rst) begin
+        if (local_reset) begin
             dump_known <= 4'd0;
             dump_next  <= 2'd0;
         end else if (start_info_valid) begin
@@ -286,13 +335,13 @@ module castle_img_core #(
     wire [8:0]  dir_addr;
     wire [32:0] dir_data;
     wire [5:0]  shift_addr;
-    wire [2:0]  shift_data;
+    wire [3:0]  shift_data;
     wire        region_free_valid;
     wire        region_free_region;
 
     /* verilator lint_off PINCONNECTEMPTY */
     ingest_top u_ingest (
-        .sys_clk(sys_clk), .sys_rst(sys_rst), .core_clk(core_clk), .core_rst(core_rst),
+        .sys_clk(sys_clk), .sys_rst(sys_rst), .core_clk(core_clk), .core_rst(ingest_reset),
         .smp_valid(smp_valid), .smp_ready(smp_ready), .smp_kind(smp_kind), .smp_data(smp_data),
         .cfg_valid(ingest_cfg_valid), .cfg_ready(ingest_cfg_ready),
         .cfg_addr(ingest_cfg_op[55:32]), .cfg_data(ingest_cfg_op[31:0]),
@@ -319,7 +368,7 @@ module castle_img_core #(
     reg  copy_done_at_sys;
 
     sync_bit u_copy_request (.clk(sys_clk), .rst(sys_rst), .d(bank_copy_request), .q(copy_request_at_sys));
-    sync_bit u_copy_done (.clk(core_clk), .rst(core_rst), .d(copy_done_at_sys), .q(bank_copy_done));
+    sync_bit u_copy_done (.clk(core_clk), .rst(local_reset), .d(copy_done_at_sys), .q(bank_copy_done));
 
     always @(posedge sys_clk or posedge sys_rst)
         if (sys_rst)
@@ -366,7 +415,7 @@ module castle_img_core #(
         table_status_valid <= 1'b0;
         kernel_we          <= 1'b0;
         correction_write   <= 1'b0;
-        if (core_rst) begin
+        if (local_reset) begin
             table_state <= T_IDLE;
             ingest_push <= 1'b0;
             table_wait  <= 2'd0;
@@ -423,7 +472,7 @@ module castle_img_core #(
 
     // The ingest takes its calibration writes on sys_clk, so they cross back
     async_fifo #(.WIDTH(56), .DEPTH_LOG2(2)) u_ingest_cfg_fifo (
-        .wr_clk(core_clk), .wr_rst(core_rst),
+        .wr_clk(core_clk), .wr_rst(local_reset),
         .wr_valid(ingest_push), .wr_ready(ingest_push_ready), .wr_data({held_addr, held_word}),
         .wr_up(ingest_push_up),
         .rd_clk(sys_clk), .rd_rst(sys_rst),
@@ -433,7 +482,7 @@ module castle_img_core #(
         .wr_clk(sys_clk), .wr_rst(sys_rst),
         .wr_valid(ingest_resp_valid), .wr_ready(ingest_resp_ready), .wr_data(ingest_resp_status),
         .wr_up(),
-        .rd_clk(core_clk), .rd_rst(core_rst),
+        .rd_clk(core_clk), .rd_rst(local_reset),
         .rd_valid(ingest_reply_valid), .rd_ready(table_state == T_REPLY), .rd_data(ingest_reply),
         .rd_up(ingest_reply_up));
 
@@ -470,7 +519,7 @@ module castle_img_core #(
     always @(posedge core_clk) begin
         shift_we      <= 1'b0;
         shift_channel <= copy_index[4:0];
-        if (core_rst) begin
+        if (local_reset) begin
             hand_state <= H_IDLE;
             copy_index <= 6'd0;
         end else begin
@@ -510,7 +559,7 @@ module castle_img_core #(
                          (images_queued[binned_region] == 6'd0) & ~slot_reading[binned_region];
 
     always @(posedge core_clk) begin
-        if (core_rst | output_down) begin
+        if (local_reset | output_down) begin
             images_expected[0] <= 6'd0;
             images_expected[1] <= 6'd0;
             images_queued[0]   <= 6'd0;
@@ -564,7 +613,7 @@ module castle_img_core #(
 
     wire        grid_cfg_we = kernel_we | shift_we;
     wire [10:0] grid_cfg_addr = shift_we ? {6'b100000, shift_channel} : {1'b0, held_addr[11:2]};
-    wire [17:0] grid_cfg_data = shift_we ? {15'd0, shift_data} : held_word[17:0];
+    wire [17:0] grid_cfg_data = shift_we ? {14'd0, shift_data} : held_word[17:0];
 
     /* verilator lint_off PINCONNECTEMPTY */
     grid_top u_grid (
@@ -625,7 +674,7 @@ module castle_img_core #(
     wire dump_slot = (bs_seq == region_seq[1]);
 
     fft_top u_fft (
-        .clk(core_clk), .rst(core_rst),
+        .clk(core_clk), .rst(fft_reset),
         .bs_valid(bs_valid), .bs_ready(bs_ready), .bs_hdr(bs_hdr), .bs_data(bs_data),
         .bs_row(bs_row), .bs_col(bs_col), .bs_last_col(bs_last_col), .bs_channel(bs_channel),
         .bs_band(bs_band), .bs_exp(bs_exp), .bs_grid_sat(bs_grid_sat),
@@ -646,13 +695,13 @@ module castle_img_core #(
 
     // Add the product shift term k_c - 16 = s_c - 6 of the image exponent, which the
     // column pass leaves out because the FFT does not see the channel shifts
-    reg  [2:0] dump_shift [0:63];
+    reg  [3:0] dump_shift [0:63];
 
     always @(posedge core_clk)
         if (shift_we)
             dump_shift[{binned_region, shift_channel}] <= shift_data;
 
-    assign image_exponent  = fft_exponent + {5'd0, dump_shift[{image_slot, image_channel}]} - 8'd6;
+    assign image_exponent  = fft_exponent + {4'd0, dump_shift[{image_slot, image_channel}]} - 8'd6;
     assign image_timestamp = image_dump_timestamp;
     assign image_flags     = {13'd0, image_dump_bank, image_fft_sat, image_grid_sat};
 
@@ -662,9 +711,6 @@ module castle_img_core #(
     // record is on sys_clk, which the core reset leaves alone, so it can still flag each
     // dump whose images will not all leave. Every drop towards the image output passes
     // through here, so that no dump gets a second status frame.
-    localparam [1:0] KIND_COMPLETE = 2'd2;
-    localparam [1:0] KIND_ABORT    = 2'd3;
-
     localparam [1:0] RECORD_FREE   = 2'd0;
     localparam [1:0] RECORD_OPEN   = 2'd1;
     localparam [1:0] RECORD_CLOSED = 2'd2;
@@ -672,33 +718,11 @@ module castle_img_core #(
 
     localparam [7:0] REASON_CORE_RESET = 8'd8;
 
-    wire beat_taken = smp_valid & smp_ready;
-    wire allocating;
-
-    // Hold complete and abort beats for a cycle, off the ingest's ready path
-    reg        beat_end;
-    reg        beat_abort;
-    reg        beat_by_engine;
-    reg [31:0] beat_seq;
-
-    always @(posedge sys_clk or posedge sys_rst)
-        if (sys_rst) begin
-            beat_end       <= 1'b0;
-            beat_abort     <= 1'b0;
-            beat_by_engine <= 1'b0;
-            beat_seq       <= 32'd0;
-        end else begin
-            beat_end       <= beat_taken & ((smp_kind == KIND_COMPLETE) | (smp_kind == KIND_ABORT));
-            beat_abort     <= smp_kind == KIND_ABORT;
-            beat_by_engine <= (smp_data[39:32] >= 8'd1) & (smp_data[39:32] <= 8'd3);
-            beat_seq       <= smp_data[31:0];
-        end
-
     // See the core reset from the sys side
     wire core_rst_at_sys;
     reg  core_rst_seen;
 
-    sync_bit u_core_rst (.clk(sys_clk), .rst(sys_rst), .d(core_rst), .q(core_rst_at_sys));
+    sync_bit u_core_rst (.clk(sys_clk), .rst(sys_rst), .d(local_reset), .q(core_rst_at_sys));
 
     always @(posedge sys_clk or posedge sys_rst)
         if (sys_rst)
@@ -716,7 +740,7 @@ module castle_img_core #(
     reg  [1:0]  slot_known;
 
     async_fifo #(.WIDTH(33), .DEPTH_LOG2(2)) u_handoff_fifo (
-        .wr_clk(core_clk), .wr_rst(core_rst),
+        .wr_clk(core_clk), .wr_rst(local_reset),
         .wr_valid(grid_binned_ready), .wr_ready(), .wr_data({binned_region, binned_seq}), .wr_up(),
         .rd_clk(sys_clk), .rd_rst(sys_rst),
         .rd_valid(handoff_valid), .rd_ready(1'b1), .rd_data(handoff_info), .rd_up());
@@ -732,13 +756,34 @@ module castle_img_core #(
             slot_seq[handoff_info[32]] <= handoff_info[31:0];
 
     // Follow the image output through its SDRAM reads. An image starts with the read of
-    // its first burst and ends when its last word has come back.
-    wire image_start = img_req_valid & img_req_ready & (img_req_addr[11:0] == 12'd0);
-    wire start_slot  = img_req_addr[17];
+    // its first burst and ends when its last word has come back. Register the port
+    // handshake first, because its ready comes from the arbiter.
+    reg request_taken;
+    reg request_first;
+    reg request_slot;
+    reg word_returned;
 
-    // Match an image start to its dump in two registered steps
+    always @(posedge sys_clk or posedge sys_rst)
+        if (sys_rst) begin
+            request_taken <= 1'b0;
+            word_returned <= 1'b0;
+        end else begin
+            request_taken <= img_req_valid & img_req_ready;
+            word_returned <= img_rdata_valid;
+        end
+
+    always @(posedge sys_clk) begin
+        request_first <= img_req_addr[11:0] == 12'd0;
+        request_slot  <= img_req_addr[17];
+    end
+
+    wire image_start = request_taken & request_first;
+    wire start_slot  = request_slot;
+
+    // Match an image start to its dump in registered steps
     reg        image_started;
     reg        image_started_slot;
+    reg        image_looked_up;
     reg        image_counted;
     reg [31:0] image_seq_at_sys;
     reg        image_seq_known;
@@ -747,12 +792,14 @@ module castle_img_core #(
         if (sys_rst) begin
             image_started      <= 1'b0;
             image_started_slot <= 1'b0;
+            image_looked_up    <= 1'b0;
             image_counted      <= 1'b0;
             image_seq_known    <= 1'b0;
         end else begin
             image_started      <= image_start;
             image_started_slot <= start_slot;
-            image_counted      <= image_started;
+            image_looked_up    <= image_started;
+            image_counted      <= image_looked_up & image_seq_known;
             image_seq_known    <= slot_known[image_started_slot];
         end
 
@@ -762,7 +809,7 @@ module castle_img_core #(
     reg        reading;
     reg        reading_slot;
     reg        reading_stale;
-    reg [14:0] reading_words;
+    reg [15:0] reading_words;
     reg [1:0]  read_done;
 
     // An image that the output took before a core reset is retired without a report,
@@ -773,7 +820,7 @@ module castle_img_core #(
             reading       <= 1'b0;
             reading_slot  <= 1'b0;
             reading_stale <= 1'b0;
-            reading_words <= 15'd0;
+            reading_words <= 16'd0;
             read_done     <= 2'b00;
         end else begin
             read_done <= 2'b00;
@@ -781,16 +828,17 @@ module castle_img_core #(
                 reading       <= 1'b1;
                 reading_slot  <= start_slot;
                 reading_stale <= core_rst_at_sys | core_rst_seen;
-                reading_words <= 15'd0;
+                reading_words <= 16'd0;
             end else begin
                 if (core_reset_begins)
                     reading_stale <= 1'b1;
-                if (reading & img_rdata_valid) begin
+                if (reading & word_returned)
                     reading_words <= reading_words + 1'b1;
-                    if (reading_words == 15'h7fff) begin
-                        reading <= 1'b0;
-                        read_done[reading_slot] <= ~reading_stale & ~core_reset_begins;
-                    end
+
+                // End the image a cycle after its 32,768th word
+                if (reading & reading_words[15]) begin
+                    reading <= 1'b0;
+                    read_done[reading_slot] <= ~reading_stale & ~core_reset_begins;
                 end
             end
         end
@@ -798,10 +846,10 @@ module castle_img_core #(
     genvar buffer;
     generate
         for (buffer = 0; buffer < 2; buffer = buffer + 1) begin : output_buffer
-            sync_bit u_reading (.clk(core_clk), .rst(core_rst),
+            sync_bit u_reading (.clk(core_clk), .rst(local_reset),
                                 .d(reading & (reading_slot == buffer[0])), .q(slot_reading[buffer]));
             pulse_sync u_done (.src_clk(sys_clk), .src_rst(sys_rst), .src_pulse(read_done[buffer]),
-                               .dst_clk(core_clk), .dst_rst(core_rst), .dst_pulse(slot_read_done[buffer]));
+                               .dst_clk(core_clk), .dst_rst(local_reset), .dst_pulse(slot_read_done[buffer]));
         end
     endgenerate
 
@@ -811,96 +859,181 @@ module castle_img_core #(
     // from the ingest is discarded. Two image buffers and two staging regions let at
     // most four dumps be open at once, and a fifth for the few cycles until the ingest
     // drops it for overrun, so eight records leave room for closed ones.
+    //
+    // Every decision below reads registered compares and one-hot picks, so no record
+    // path runs through a sequence compare, a priority encoder and a multiplexer in one
+    // cycle. A pick made in one cycle is used in the next, and the guards explain why a
+    // stale pick never selects a record twice.
     localparam RECORDS = 8;
+
+    integer index;
 
     wire [RECORDS-1:0] record_free;
     wire [RECORDS-1:0] record_open;
     wire [RECORDS-1:0] record_closed;
     wire [RECORDS-1:0] record_owed;
-    wire [RECORDS-1:0] beat_match;
-    wire [RECORDS-1:0] drop_equal;
-    wire [RECORDS-1:0] drop_match;
-    wire [RECORDS-1:0] image_match;
     wire [31:0]        record_seq       [0:RECORDS-1];
     wire [47:0]        record_timestamp [0:RECORDS-1];
 
-    // Pick a record for a new dump, a free one first, then a closed one
-    reg [2:0] new_record;
-    reg       new_found;
-    reg [2:0] owed_record;
-    integer   index;
+    // Pick a record for the next dump, a free one first, then a closed one. Two dump
+    // starts are always at least two beats apart, so the pick has seen the last one taken.
+    // A record is only taken if it is still free or closed.
+    reg  [RECORDS-1:0] new_pick;
+    wire               allocating = beat_start & (|new_pick);
+    reg  [RECORDS-1:0] free_first;
+    reg  [RECORDS-1:0] closed_first;
 
     always @(*) begin
-        new_record  = 3'd0;
-        new_found   = 1'b0;
-        owed_record = 3'd0;
+        free_first   = {RECORDS{1'b0}};
+        closed_first = {RECORDS{1'b0}};
         for (index = RECORDS - 1; index >= 0; index = index - 1) begin
-            if (record_closed[index]) begin
-                new_record = index[2:0];
-                new_found  = 1'b1;
-            end
-            if (record_owed[index])
-                owed_record = index[2:0];
+            free_first   = record_free[index] ? ({{(RECORDS-1){1'b0}}, 1'b1} << index) : free_first;
+            closed_first = record_closed[index] ? ({{(RECORDS-1){1'b0}}, 1'b1} << index) : closed_first;
         end
-        for (index = RECORDS - 1; index >= 0; index = index - 1)
-            if (record_free[index]) begin
-                new_record = index[2:0];
-                new_found  = 1'b1;
-            end
     end
 
-    assign allocating = beat_taken & (smp_kind == KIND_START) & new_found;
+    always @(posedge sys_clk or posedge sys_rst)
+        if (sys_rst)
+            new_pick <= {RECORDS{1'b0}};
+        else
+            new_pick <= (|record_free) ? free_first : closed_first;
 
-    // Hold a drop from the ingest and compare it with the records a cycle later. A record
-    // that takes a new dump in the compare cycle needs another compare.
+    // Check an end beat against the records once its compare has settled
+    reg end_check;
+    reg end_by_engine;
+
+    always @(posedge sys_clk or posedge sys_rst)
+        if (sys_rst) begin
+            end_check     <= 1'b0;
+            end_by_engine <= 1'b0;
+        end else begin
+            end_check     <= beat_end;
+            end_by_engine <= beat_end & beat_abort & beat_by_engine;
+        end
+
+    // Hold a drop from the ingest and compare it with the records over the next two
+    // cycles. A record that takes a new dump meanwhile needs another compare.
     reg         drop_held;
     reg  [31:0] drop_held_seq;
     reg  [7:0]  drop_held_reason;
+    reg         drop_held_by_engine;
+    reg         drop_waited;
     reg         drop_compared;
-    reg  [RECORDS-1:0] drop_same;
-    wire        drop_fifo_ready;
-    wire        drop_done;
+    wire        drop_step;
 
     assign ingest_drop_ready = ~drop_held;
 
     always @(posedge sys_clk or posedge sys_rst)
         if (sys_rst) begin
             drop_held     <= 1'b0;
+            drop_waited   <= 1'b0;
             drop_compared <= 1'b0;
         end else if (~drop_held) begin
             drop_held     <= ingest_drop_valid;
+            drop_waited   <= 1'b0;
             drop_compared <= 1'b0;
         end else begin
-            drop_held     <= ~drop_done;
-            drop_compared <= ~drop_done & ~allocating;
+            drop_held     <= ~drop_step;
+            drop_waited   <= ~drop_step & ~allocating;
+            drop_compared <= ~drop_step & ~allocating & drop_waited;
         end
 
-    always @(posedge sys_clk) begin
+    always @(posedge sys_clk)
         if (~drop_held) begin
-            drop_held_seq    <= ingest_drop_seq;
-            drop_held_reason <= ingest_drop_reason;
+            drop_held_seq       <= ingest_drop_seq;
+            drop_held_reason    <= ingest_drop_reason;
+            drop_held_by_engine <= (ingest_drop_reason >= 8'd1) & (ingest_drop_reason <= 8'd3);
         end
-        drop_same <= drop_equal;
-    end
+
+    // Status word towards the core. A step decides on one owed frame or one held drop
+    // and notes the records that the word takes its fields from. The word is formed in
+    // the next cycle and offered from a register in the cycle after. No step is taken
+    // until the FIFO has the word, which also covers the one-cycle-old owed pick.
+    reg  [RECORDS-1:0] owed_pick;
+    reg                owed_any;
+    reg  [RECORDS-1:0] word_pick;
+    reg                word_owed;
+    reg                word_forming;
+    reg                word_forward;
+    reg                word_valid;
+    reg  [87:0]        word;
+    reg                word_busy;
+    wire               drop_fifo_ready;
+    wire [RECORDS-1:0] drop_same;
+    wire [RECORDS-1:0] record_fresh;
+
+    // A drop is only compared while it is held, so drop_compared implies drop_held
+    wire owed_step = ~word_busy & (|owed_pick);
+    assign drop_step = ~word_busy & drop_compared & ~owed_any;
+
+    always @(posedge sys_clk or posedge sys_rst)
+        if (sys_rst)
+            word_busy <= 1'b0;
+        else if (owed_step | drop_step)
+            word_busy <= 1'b1;
+        else if ((word_forming & ~word_forward) | (word_valid & drop_fifo_ready))
+            word_busy <= 1'b0;
+
+    // Owed frames go first, lowest record first. The records become owed two cycles
+    // after the core reset ends, which owed_any covers from the first.
+    reg core_reset_ended;
+
+    always @(posedge sys_clk or posedge sys_rst)
+        if (sys_rst) begin
+            owed_pick        <= {RECORDS{1'b0}};
+            owed_any         <= 1'b0;
+            core_reset_ended <= 1'b0;
+        end else begin
+            owed_pick        <= record_owed & ~(record_owed - 1'b1);
+            owed_any         <= (|record_owed) | core_reset_ends | core_reset_ended;
+            core_reset_ended <= core_reset_ends;
+        end
 
     // Decide on the held drop. The packet engine has already sent the status frame of
     // every dump it aborted (reasons 1 to 3), and a closed or owed record has had or will
-    // have its frame, so such drops are discarded. Owed frames go first.
-    wire        owed_pending     = |record_owed;
-    wire        drop_from_engine = (drop_held_reason >= 8'd1) & (drop_held_reason <= 8'd3);
-    wire        drop_decided     = drop_held & drop_compared;
-    wire        drop_forward     = ~drop_from_engine & (~(|drop_match) | (|(drop_match & record_open)));
-    wire        owed_push        = owed_pending & drop_fifo_ready;
-    reg  [47:0] drop_timestamp;
+    // have its frame, so such drops are discarded.
+    wire [RECORDS-1:0] drop_match = drop_same & ~record_fresh & ~record_free;
+    wire [RECORDS-1:0] drop_open  = drop_same & ~record_fresh & record_open;
+    wire               drop_forward = ~drop_held_by_engine & (~(|drop_match) | (|drop_open));
 
-    assign drop_done = drop_decided & ~owed_pending & (drop_fifo_ready | ~drop_forward);
+    always @(posedge sys_clk or posedge sys_rst)
+        if (sys_rst) begin
+            word_forming <= 1'b0;
+            word_forward <= 1'b0;
+            word_owed    <= 1'b0;
+            word_pick    <= {RECORDS{1'b0}};
+        end else begin
+            word_forming <= owed_step | drop_step;
+            word_forward <= owed_any | drop_forward;
+            word_owed    <= owed_any;
+            word_pick    <= owed_any ? owed_pick : drop_open;
+        end
+
+    // Form the word from the picked record
+    reg [31:0] picked_seq;
+    reg [47:0] picked_timestamp;
 
     always @(*) begin
-        drop_timestamp = 48'd0;
-        for (index = 0; index < RECORDS; index = index + 1)
-            if (drop_match[index])
-                drop_timestamp = record_timestamp[index];
+        picked_seq       = 32'd0;
+        picked_timestamp = 48'd0;
+        for (index = 0; index < RECORDS; index = index + 1) begin
+            picked_seq       = picked_seq | (record_seq[index] & {32{word_pick[index]}});
+            picked_timestamp = picked_timestamp | (record_timestamp[index] & {48{word_pick[index]}});
+        end
     end
+
+    always @(posedge sys_clk or posedge sys_rst)
+        if (sys_rst)
+            word_valid <= 1'b0;
+        else if (word_forming)
+            word_valid <= word_forward;
+        else if (drop_fifo_ready)
+            word_valid <= 1'b0;
+
+    always @(posedge sys_clk)
+        if (word_forming)
+            word <= word_owed ? {REASON_CORE_RESET, picked_timestamp, picked_seq}
+                              : {drop_held_reason, picked_timestamp, drop_held_seq};
 
     genvar record;
     generate
@@ -910,6 +1043,17 @@ module castle_img_core #(
             reg [47:0] timestamp;
             reg        ended;
             reg [5:0]  images;
+            reg        images_last;
+            reg        owing;
+            reg        fresh;
+            reg [7:0]  beat_nibbles;
+            reg [7:0]  image_nibbles;
+            reg [7:0]  drop_nibbles;
+            reg        end_hit;
+            reg        abort_hit;
+            reg        image_hit;
+            reg        drop_equal;
+            integer    nibble;
 
             assign record_free[record]      = (state == RECORD_FREE);
             assign record_open[record]      = (state == RECORD_OPEN);
@@ -917,52 +1061,76 @@ module castle_img_core #(
             assign record_owed[record]      = (state == RECORD_OWED);
             assign record_seq[record]       = seq;
             assign record_timestamp[record] = timestamp;
-            assign beat_match[record]       = (state == RECORD_OPEN) & (seq == beat_seq);
-            assign drop_equal[record]       = (seq == drop_held_seq);
-            assign drop_match[record]       = (state != RECORD_FREE) & drop_same[record];
-            assign image_match[record]      = (state == RECORD_OPEN) & image_seq_known &
-                                              (seq == image_seq_at_sys);
+            assign drop_same[record]        = drop_equal;
+            assign record_fresh[record]     = fresh;
 
+            wire open_now = (state == RECORD_OPEN);
+            wire taken    = beat_start & new_pick[record] &
+                            ((state == RECORD_FREE) | (state == RECORD_CLOSED));
+
+            // Compare the sequence numbers in two registered steps, nibbles first, so that
+            // neither step is more than a few LUTs deep. A record taken during the compare
+            // is marked fresh for a cycle and its result is ignored. Image starts are far
+            // apart, so the registered count of 31 is never a cycle old when it is used.
+            always @(posedge sys_clk) begin
+                for (nibble = 0; nibble < 8; nibble = nibble + 1) begin
+                    beat_nibbles[nibble]  <= seq[4*nibble +: 4] == beat_seq[4*nibble +: 4];
+                    image_nibbles[nibble] <= seq[4*nibble +: 4] == image_seq_at_sys[4*nibble +: 4];
+                    drop_nibbles[nibble]  <= seq[4*nibble +: 4] == drop_held_seq[4*nibble +: 4];
+                end
+                fresh       <= taken;
+                images_last <= images == 6'd31;
+                owing       <= core_reset_ends & ended;
+                end_hit     <= end_check & open_now & ~fresh & (&beat_nibbles);
+                abort_hit   <= end_by_engine & open_now & ~fresh & (&beat_nibbles);
+                image_hit   <= image_counted & open_now & ~fresh & (&image_nibbles);
+                drop_equal  <= ~fresh & (&drop_nibbles);
+            end
+
+            // Events of this record
+            wire owed_sent = ~word_busy & owed_pick[record];
+            wire counted   = image_hit & open_now & ~fresh;
+            wire finished  = end_hit & open_now & ~fresh;
+            wire aborted   = abort_hit & open_now & ~fresh;
+            wire dropped   = drop_step & drop_equal & open_now & ~fresh;
+
+            // Later events win. Owe a reason 8 frame for a dump that the core reset took.
+            // A dump whose last beat has not reached the ingest yet is left open, because
+            // the ingest or the engine will report it when that beat arrives. Close on an
+            // engine abort and on a drop from the ingest, which then sends the only frame.
+            always @(posedge sys_clk or posedge sys_rst)
+                if (sys_rst)
+                    state <= RECORD_FREE;
+                else if (taken)
+                    state <= RECORD_OPEN;
+                else if (aborted | dropped)
+                    state <= RECORD_CLOSED;
+                else if (counted & images_last)
+                    state <= RECORD_FREE;
+                else if (owed_sent)
+                    state <= RECORD_CLOSED;
+                else if (owing & open_now)
+                    state <= RECORD_OWED;
+
+            // Count images that have started to leave, and note the end of the packets
             always @(posedge sys_clk or posedge sys_rst)
                 if (sys_rst) begin
-                    state     <= RECORD_FREE;
-                    seq       <= 32'd0;
-                    timestamp <= 48'd0;
-                    ended     <= 1'b0;
-                    images    <= 6'd0;
-                end else if (allocating & (new_record == record)) begin
-                    state     <= RECORD_OPEN;
-                    seq       <= smp_data[31:0];
-                    timestamp <= smp_data[79:32];
-                    ended     <= 1'b0;
-                    images    <= 6'd0;
+                    ended  <= 1'b0;
+                    images <= 6'd0;
+                end else if (taken) begin
+                    ended  <= 1'b0;
+                    images <= 6'd0;
                 end else begin
-                    // Owe a reason 8 frame for a dump that the core reset took. A dump whose
-                    // last beat has not reached the ingest yet is left open, because the
-                    // ingest or the engine will report it when that beat arrives.
-                    if (core_reset_ends & (state == RECORD_OPEN) & ended)
-                        state <= RECORD_OWED;
-
-                    if (owed_push & (owed_record == record))
-                        state <= RECORD_CLOSED;
-
-                    // Count images that have started to leave
-                    if (image_counted & image_match[record]) begin
-                        images <= images + 1'b1;
-                        if (images == 6'd31)
-                            state <= RECORD_FREE;
-                    end
-
-                    // Note the end of the dump's packets, and close on an engine abort
-                    if (beat_end & beat_match[record]) begin
+                    if (finished)
                         ended <= 1'b1;
-                        if (beat_abort & beat_by_engine)
-                            state <= RECORD_CLOSED;
-                    end
+                    if (counted)
+                        images <= images + 1'b1;
+                end
 
-                    // Close on a drop reported by the ingest, which then sends the only frame
-                    if (drop_done & drop_match[record] & (state == RECORD_OPEN))
-                        state <= RECORD_CLOSED;
+            always @(posedge sys_clk)
+                if (taken) begin
+                    seq       <= beat_seq;
+                    timestamp <= beat_timestamp;
                 end
         end
     endgenerate
@@ -972,11 +1140,8 @@ module castle_img_core #(
 
     async_fifo #(.WIDTH(88), .DEPTH_LOG2(2)) u_drop_fifo (
         .wr_clk(sys_clk), .wr_rst(sys_rst),
-        .wr_valid(owed_pending | (drop_decided & drop_forward)), .wr_ready(drop_fifo_ready),
-        .wr_data(owed_pending ? {REASON_CORE_RESET, record_timestamp[owed_record], record_seq[owed_record]}
-                              : {drop_held_reason, drop_timestamp, drop_held_seq}),
-        .wr_up(),
-        .rd_clk(core_clk), .rd_rst(core_rst),
+        .wr_valid(word_valid), .wr_ready(drop_fifo_ready), .wr_data(word), .wr_up(),
+        .rd_clk(core_clk), .rd_rst(local_reset),
         .rd_valid(core_drop_valid), .rd_ready(core_drop_ready), .rd_data(drop_info), .rd_up());
 
     assign core_drop_seq       = drop_info[31:0];
@@ -999,7 +1164,7 @@ module castle_img_core #(
     // The first read word is captured 45 degrees after the sys_clk edge 4 cycles after
     // the READ leaves its output register, and reaches sys_clk one edge later.
     sdram_top #(.INIT_WAIT(SDRAM_INIT_WAIT), .READ_LATENCY(5)) u_sdram (
-        .sys_clk(sys_clk), .sys_reset(sys_rst), .core_clk(core_clk), .core_reset(core_rst),
+        .sys_clk(sys_clk), .sys_reset(sys_rst), .core_clk(core_clk), .core_reset(sdram_core_reset),
         .sdram_capture_clk(sdram_capture_clk),
         .req_valid({img_req_valid, p4_req_valid, p3_req_valid, p2_req_valid, p1_req_valid, p0_req_valid}),
         .req_ready(req_ready),

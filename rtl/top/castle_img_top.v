@@ -63,14 +63,22 @@ module castle_img_top #(
 
     // Clocks
     wire sys_clk;
-    wire sdram_capture_clk;
+    wire sdram_forward_clk;
     wire core_clk;
     wire tx_clk90;
     wire pll_locked;
 
     castle_pll u_pll (
-        .clk25(clk25_in), .sys_clk(sys_clk), .sdram_capture_clk(sdram_capture_clk),
+        .clk25(clk25_in), .sys_clk(sys_clk), .sdram_forward_clk(sdram_forward_clk),
         .core_clk(core_clk), .tx_clk90(tx_clk90), .locked(pll_locked));
+
+`ifndef SYNTHESIS
+    // Show the testbench the clock that captures SDRAM read data. It is left out of
+    // synthesis, because yosys would otherwise name the sys_clk network after it.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire sdram_capture_clk = sys_clk;
+    /* verilator lint_on UNUSEDSIGNAL */
+`endif
 
     // Resets, asserted at once and released in each domain
     wire async_reset = ~board_reset_n | ~pll_locked;
@@ -130,9 +138,9 @@ module castle_img_top #(
         end
     endgenerate
 
-    // Forward sys_clk inverted to both SDRAMs, so commands have half a period of setup and hold
-    ODDRX1F u_sdram_a_clk (.D0(1'b0), .D1(1'b1), .SCLK(sys_clk), .RST(1'b0), .Q(sdram_a_clk));
-    ODDRX1F u_sdram_b_clk (.D0(1'b0), .D1(1'b1), .SCLK(sys_clk), .RST(1'b0), .Q(sdram_b_clk));
+    // Forward the SDRAM clock inverted, so it rises about half a period after the commands leave
+    ODDRX1F u_sdram_a_clk (.D0(1'b0), .D1(1'b1), .SCLK(sdram_forward_clk), .RST(1'b0), .Q(sdram_a_clk));
+    ODDRX1F u_sdram_b_clk (.D0(1'b0), .D1(1'b1), .SCLK(sdram_forward_clk), .RST(1'b0), .Q(sdram_b_clk));
 
     // Drive the flash clock through the configuration clock pin
     wire flash_clk;
@@ -148,7 +156,7 @@ module castle_img_top #(
         .SDRAM_INIT_WAIT(SDRAM_INIT_WAIT)
     ) u_core (
         .sys_clk(sys_clk), .sys_rst(sys_rst), .core_clk(core_clk), .core_rst(core_rst),
-        .tx_clk90(tx_clk90), .sdram_capture_clk(sdram_capture_clk),
+        .tx_clk90(tx_clk90), .sdram_capture_clk(sys_clk),
         .corr_rx_async_reset(async_reset | domain_hold[1]),
         .host_rx_async_reset(async_reset | domain_hold[2]),
         .corr_rgmii_rxc(corr_rgmii_rxc), .corr_rgmii_rx_ctl(corr_rgmii_rx_ctl),

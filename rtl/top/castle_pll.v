@@ -3,7 +3,7 @@
 module castle_pll (
     input  wire clk25,
     output wire sys_clk,
-    output wire sdram_capture_clk,
+    output wire sdram_forward_clk,
     output wire core_clk,
     output wire tx_clk90,
     output wire locked
@@ -12,9 +12,11 @@ module castle_pll (
     // VCO at 750 MHz: 125 MHz is VCO/6 and 75 MHz is VCO/10.
     // Zero phase is CPHASE 3 for every output. Steps are one VCO cycle (CPHASE) and an
     // eighth of one (FPHASE), so 90 degrees of a 6-cycle output is 1.5 cycles.
-    // The capture phase comes from the SDRAM read budget.
-    parameter CAPTURE_CPHASE = 3;
-    parameter CAPTURE_FPHASE = 6;
+    // The SDRAM clock leads sys_clk by 15 degrees (345 degrees, 5.75 cycles), which
+    // balances read capture against command setup. tx_clk90 lags by 82.5 degrees
+    // (1.375 cycles), not 90, to centre TXC in the skew window that the PHY accepts.
+    parameter FORWARD_CPHASE = 8;
+    parameter FORWARD_FPHASE = 6;
 
     (* FREQUENCY_PIN_CLKI = "25" *)
     (* FREQUENCY_PIN_CLKOP = "125" *)
@@ -40,8 +42,8 @@ module castle_pll (
         .CLKOP_FPHASE(0),
         .CLKOS_ENABLE("ENABLED"),
         .CLKOS_DIV(6),
-        .CLKOS_CPHASE(CAPTURE_CPHASE),
-        .CLKOS_FPHASE(CAPTURE_FPHASE),
+        .CLKOS_CPHASE(FORWARD_CPHASE),
+        .CLKOS_FPHASE(FORWARD_FPHASE),
         .CLKOS2_ENABLE("ENABLED"),
         .CLKOS2_DIV(10),
         .CLKOS2_CPHASE(3),
@@ -49,14 +51,14 @@ module castle_pll (
         .CLKOS3_ENABLE("ENABLED"),
         .CLKOS3_DIV(6),
         .CLKOS3_CPHASE(4),
-        .CLKOS3_FPHASE(4)
+        .CLKOS3_FPHASE(3)
     ) pll (
         .RST(1'b0),
         .STDBY(1'b0),
         .CLKI(clk25),
         .CLKFB(sys_clk),
         .CLKOP(sys_clk),
-        .CLKOS(sdram_capture_clk),
+        .CLKOS(sdram_forward_clk),
         .CLKOS2(core_clk),
         .CLKOS3(tx_clk90),
         .CLKINTFB(),

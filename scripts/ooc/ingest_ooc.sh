@@ -26,6 +26,11 @@ if [ ! -s "$netlist" ]; then
     exit 1
 fi
 
+# Count the LUT levels between the core reset and the registers
+echo "ingest-ooc: core reset fan-out"
+reset_status=0
+python3 scripts/ooc/ingest_reset_check.py "$netlist" core_rst_q | tee "$out/reset_check.txt" || reset_status=1
+
 # Keep going when nextpnr reports a missed clock, so the figures are still printed
 echo "ingest-ooc: place and route, seed $seed"
 pnr_status=0
@@ -84,5 +89,10 @@ for clock in $targets; do
         failed=$((failed + 1))
     fi
 done
+if [ "$reset_status" -ne 0 ]; then
+    echo "ingest-ooc: core reset check failed"
+    status=1
+    failed=$((failed + 1))
+fi
 echo "ingest-ooc: $passed passed, $failed failed"
 exit $status

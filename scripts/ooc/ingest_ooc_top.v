@@ -40,7 +40,7 @@ module ingest_ooc_top (
     input  wire [8:0]   dir_addr,
     output reg  [32:0]  dir_data,
     input  wire [5:0]   shift_addr,
-    output reg  [2:0]   shift_data,
+    output reg  [3:0]   shift_data,
     input  wire         region_free_valid,
     input  wire         region_free_region,
     output reg  [31:0]  count_samples,
@@ -72,7 +72,7 @@ module ingest_ooc_top (
     wire [20:0] p0_req_addr_d;
     wire [31:0] p0_wdata_d, binned_seq_d;
     wire [32:0] dir_data_d;
-    wire [2:0]  shift_data_d;
+    wire [3:0]  shift_data_d;
     wire [31:0] count_samples_d, count_flagged_d, count_records_d, count_bursts_d;
     wire [15:0] count_binned_d, count_dropped_d;
 

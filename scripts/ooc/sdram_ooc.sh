@@ -8,11 +8,14 @@ out=${1:-build/sdram/ooc}
 seed=${SEED:-1}
 mkdir -p "$out"
 
+# Drop the I/O register marks, because the block has no pins out of context
 echo "synthesis"
 yosys -q -l "$out/yosys.log" -p "
     read_verilog rtl/sdram/sdram_top.v rtl/sdram/sdram_ctrl.v rtl/sdram/sdram_arbiter.v
     read_verilog rtl/sdram/sdram_client_port.v rtl/sdram/sdram_fifo.v rtl/sdram/sdram_capture.v
     read_verilog rtl/common/sync_bit.v
+    hierarchy -top sdram_top
+    setattr -unset syn_useioff w:*
     synth_ecp5 -nowidelut -top sdram_top -json $out/sdram_top.json
     tee -o $out/utilisation.txt stat"
 

@@ -18,7 +18,7 @@ module grid_lane_tb;
     reg [15:0] bc_im = 16'd0;
     reg        band_start = 1'b0;
     reg        band_half = 1'b0;
-    reg [2:0]  band_shift = 3'd0;
+    reg [3:0]  band_shift = 4'd0;
     reg        cmd_start = 1'b0;
     reg [1:0]  cmd_op = 2'd0;
     reg        cmd_half = 1'b0;
@@ -430,6 +430,20 @@ module grid_lane_tb;
         check(ref_sat[0] == 1, "saturation reached");
         check_scan(1);
         check_move(1, 7);
+
+        // Use every bit of the product shift
+        $display("grid_lane_tb: product shifts 11 and 15");
+        start_band(0, 11);
+        random_records(100, 3);
+        wait_idle;
+        check_scan(0);
+        check_move(0, band_exponent(ref_max(0, 0)));
+        start_band(1, 15);
+        for (i = 0; i < 40; i = i + 1)
+            push_record(100, 14, 64, 64, 32767, -32767);
+        wait_idle;
+        check_scan(1);
+        check_move(1, band_exponent(ref_max(0, 1)));
 
         $display("grid_lane_tb: %0d passed, %0d failed", passed, failed);
         if (failed != 0)

@@ -53,3 +53,18 @@ module ODDRX1F (
     assign Q = SCLK ? first : second;
 
 endmodule
+
+/* verilator lint_off UNUSEDPARAM */
+module DELAYG #(
+    parameter DEL_MODE  = "USER_DEFINED",
+    parameter DEL_VALUE = 0
+) (
+    input  wire A,
+    output wire Z
+);
+
+    // Pass the input through, the tap delay is not modelled
+    assign Z = A;
+
+endmodule
+/* verilator lint_on UNUSEDPARAM */

@@ -18,6 +18,7 @@ def main():
 
     lines = []
     for dump in meta["dumps"]:
+        lines.append("dump %d %d" % (dump["seq"], dump["timestamp"]))
         if dump["status"] == "imaged":
             for image in dump["images"]:
                 lines.append("image %d %d %d %d" % (dump["seq"], image["channel"], image["exponent"], image["flags"]))
@@ -31,7 +32,8 @@ def main():
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     images = sum(line.startswith("image") for line in lines)
-    print("meta_to_txt: %d images and %d drops expected" % (images, len(lines) - images))
+    drops = sum(line.startswith("drop") for line in lines)
+    print("meta_to_txt: %d images and %d drops expected" % (images, drops))
 
 
 if __name__ == "__main__":

@@ -4,10 +4,11 @@ import re
 import sys
 
 # Every port has its own pad. The I/O logic holds both SDRAM clock outputs and, per
-# SDRAM, RAS, CAS, WE, two bank bits, twelve address bits and 32 write data bits.
+# SDRAM, RAS, CAS, WE, two bank bits, twelve address bits, four mask bits and the 32 data
+# bits, whose cells hold the output, output enable and read capture registers.
 EXPECTED = {
     "TRELLIS_IO": 157,
-    "IOLOGIC": 2 + 2 * (3 + 2 + 12 + 32),
+    "IOLOGIC": 2 + 2 * (3 + 2 + 12 + 4 + 32),
     "SIOLOGIC": 22,
     "EHXPLLL": 1,
     "USRMCLK": 1,

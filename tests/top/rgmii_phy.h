@@ -28,15 +28,41 @@ public:
           wander_period_ps_(wander_period_ps) {}
 
     void push(const Frame &frame, int gap_bytes = 12) { queue_.push_back({frame, gap_bytes}); }
+    void push_front(const Frame &frame, int gap_bytes = 12) { queue_.push_front({frame, gap_bytes}); }
     size_t pending() const { return queue_.size() + (active_ ? 1 : 0); }
     uint64_t frames_sent() const { return frames_sent_; }
+    bool active() const { return active_; }
     void set_link(bool up) { link_up_ = up; }
 
-    uint64_t next_event() const { return (uint64_t)next_time_; }
+    // Cut the frame on the wire short, so RX_DV falls at the next byte
+    bool abort() {
+        bool was_active = active_;
+        active_ = false;
+        gap_left_ = 0;
+        return was_active;
+    }
+
+    // Stop RXC low with RX_DV low, as a PHY that lost its link does
+    void stop_clock(uint8_t &rxc, uint8_t &rx_ctl) {
+        abort();
+        stopped_ = true;
+        rxc = 0;
+        rx_ctl = 0;
+        valid_ = 0;
+        error_ = 0;
+    }
+
+    void start_clock(uint64_t now) {
+        stopped_ = false;
+        next_time_ = (double)now + 1.0;
+        clock_phase_ = 0;
+    }
+
+    uint64_t next_event() const { return stopped_ ? UINT64_MAX : (uint64_t)next_time_; }
 
     // Apply the event due at time now; returns true when pins changed.
     void step(uint64_t now, uint8_t &rxc, uint8_t &rx_ctl, uint8_t &rxd) {
-        if ((double)now < next_time_) return;
+        if (stopped_ || (double)now < next_time_) return;
         if (clock_phase_ == 0 || clock_phase_ == 2) {
             bool rising = clock_phase_ == 0;
             if (rising) load_byte();
@@ -96,7 +122,7 @@ private:
     bool active_ = false;
     int gap_left_ = 0, gap_after_ = 12;
     uint8_t current_ = 0, valid_ = 0, error_ = 0;
-    bool link_up_ = true, corrupt_next_ = false;
+    bool link_up_ = true, corrupt_next_ = false, stopped_ = false;
     uint64_t frames_sent_ = 0;
 };
 

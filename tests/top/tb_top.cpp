@@ -16,8 +16,10 @@
 #include "Vtb_top.h"
 #include "verilated.h"
 
+#include "device_models.h"
 #include "rgmii_phy.h"
 #include "sdram_model.h"
+#include "tb_script.h"
 
 struct Options {
     std::string case_dir;
@@ -33,6 +35,8 @@ struct Options {
     unsigned reset_bits = 0;
     std::vector<std::pair<uint32_t, int>> forced_drops;
     double latency_limit_ms = 250.0;
+    std::string script;
+    double until_ms = 0.0;
     // SDRAM read timing: device tAC and tOH at CL3, the round trip from the clock
     // output register through the device to the data input register (4.52 to 5.45 ns
     // with the I/O buffer and trace figures of the interface budget), and the setup
@@ -103,14 +107,26 @@ static std::vector<Frame> read_frames(const std::string &path) {
 
 static uint32_t be32(const uint8_t *p) { return ((uint32_t)p[0] << 24) | (p[1] << 16) | (p[2] << 8) | p[3]; }
 static uint16_t be16(const uint8_t *p) { return (uint16_t)((p[0] << 8) | p[1]); }
+static uint64_t be64(const uint8_t *p) { return ((uint64_t)be32(p) << 32) | be32(p + 4); }
+
+static uint8_t flash_pattern(uint32_t address) { return (uint8_t)(address * 13 + (address >> 8) * 7 + 0x5a); }
+
 
 int main(int argc, char **argv) {
     Options options;
     for (int i = 1; i < argc; i++) {
         std::string arg = argv[i];
-        auto value = [&]() { return std::string(argv[++i]); };
+        auto value = [&]() {
+            if (i + 1 >= argc) {
+                fprintf(stderr, "tb: %s needs a value\n", arg.c_str());
+                exit(2);
+            }
+            return std::string(argv[++i]);
+        };
         if (arg == "--case") options.case_dir = value();
         else if (arg == "--max-ms") options.max_ms = atof(value().c_str());
+        else if (arg == "--until-ms") options.until_ms = atof(value().c_str());
+        else if (arg == "--script") options.script = value();
         else if (arg == "--corr-ppm") options.corr_ppm = atof(value().c_str());
         else if (arg == "--host-ppm") options.host_ppm = atof(value().c_str());
         else if (arg == "--dump-gap-us") options.dump_gap_us = atof(value().c_str());
@@ -161,6 +177,7 @@ int main(int argc, char **argv) {
     std::vector<Frame> host_frames = read_frames(options.case_dir + "/host_frames.bin");
     std::map<std::pair<uint32_t, int>, ExpectedImage> expected;
     std::map<uint32_t, int> expected_drops;
+    std::map<uint32_t, uint64_t> timestamps;
     {
         std::ifstream meta(options.case_dir + "/expected/meta.txt");
         if (!meta) {
@@ -182,26 +199,61 @@ int main(int argc, char **argv) {
                 int reason;
                 fields >> seq >> reason;
                 expected_drops[seq] = reason;
+            } else if (kind == "dump") {
+                uint32_t seq;
+                uint64_t timestamp;
+                fields >> seq >> timestamp;
+                timestamps[seq] = timestamp;
             } else if (!kind.empty() && kind[0] != '#') {
                 fprintf(stderr, "tb: unparsed meta line: %s\n", line.c_str());
                 return 2;
             }
+            if (!kind.empty() && kind[0] != '#' && fields.fail()) {
+                fprintf(stderr, "tb: short meta line: %s\n", line.c_str());
+                return 2;
+            }
         }
     }
+    std::vector<Step> steps;
+    if (!options.script.empty() && !load_script(options.script, steps)) return 2;
+
     // A dump dropped by a reset may still have sent the images that had started to leave.
     // Each of them must be whole and exact, and the set must not be complete.
     std::map<std::pair<uint32_t, int>, ExpectedImage> optional;
-    for (auto &drop : options.forced_drops) {
+    auto expect_drop = [&](uint32_t seq, int reason) {
         for (int channel = 0; channel < 32; channel++) {
-            auto found = expected.find({drop.first, channel});
+            auto found = expected.find({seq, channel});
             if (found == expected.end()) continue;
             optional[found->first] = found->second;
             expected.erase(found);
         }
-        expected_drops[drop.first] = drop.second;
+        expected_drops[seq] = reason;
+    };
+    for (auto &drop : options.forced_drops) expect_drop(drop.first, drop.second);
+    printf("tb: %zu correlator frames, %zu host frames, %zu images and %zu drops expected, %zu script steps\n",
+           corr_frames.size(), host_frames.size(), expected.size(), expected_drops.size(), steps.size());
+
+    // Find the first and last frame of every dump. Frames with a bad FCS, other EtherTypes
+    // and packets of an older dump mixed into a later one belong to no dump.
+    std::map<uint32_t, size_t> dump_first_index, dump_last_index;
+    {
+        bool any = false;
+        uint32_t latest = 0;
+        for (size_t index = 0; index < corr_frames.size(); index++) {
+            const Frame &frame = corr_frames[index];
+            if (frame.size() < 14 + 32 + 4 || be16(&frame[12]) != 0x88b5) continue;
+            uint32_t crc = crc32_ethernet(frame.data(), frame.size() - 4);
+            uint32_t fcs = frame[frame.size() - 4] | (frame[frame.size() - 3] << 8) |
+                           (frame[frame.size() - 2] << 16) | ((uint32_t)frame[frame.size() - 1] << 24);
+            if (crc != fcs) continue;
+            uint32_t seq = be32(&frame[14 + 4]);
+            if (any && seq != latest && (int32_t)(seq - latest) <= 0) continue;
+            if (!any || seq != latest) dump_first_index[seq] = index;
+            dump_last_index[seq] = index;
+            latest = seq;
+            any = true;
+        }
     }
-    printf("tb: %zu correlator frames, %zu host frames, %zu images and %zu drops expected\n",
-           corr_frames.size(), host_frames.size(), expected.size(), expected_drops.size());
 
     // Build the model
     auto context = std::make_unique<VerilatedContext>();
@@ -214,6 +266,10 @@ int main(int argc, char **argv) {
     RgmiiSource host_source(8000.0, options.host_ppm, 15.0, 2.3e9);
     RgmiiSink corr_sink, host_sink;
     SdramBus sdram_a("sdram_a"), sdram_b("sdram_b");
+    MdioPhy corr_phy("correlator PHY", 1, 0x0022, 0x1620), host_phy("host PHY", 2, 0x0022, 0x1621);
+    SpiFlash flash;
+    flash.fill(0x010000, 0x10000, flash_pattern);
+    flash.fill(0x400000, 0x10000, flash_pattern);
 
     int failures = 0, checks = 0;
     auto fail = [&](const char *format, auto... args) {
@@ -222,16 +278,132 @@ int main(int argc, char **argv) {
         printf(format, args...);
         printf("\n");
     };
+    uint64_t now = 0;
+
+    // Register requests by tag. The set-up frames keep their own tags from 0.
+    std::map<uint16_t, Request> requests;
+    uint16_t next_tag = 0x1000;
+    size_t setup_responses = 0;
+    auto send_request = [&](Request request, bool first) {
+        request.sent_at = now;
+        if (first) host_source.push_front(request.frame);
+        else host_source.push(request.frame);
+        requests[request.tag] = request;
+    };
 
     // Host frame decoding
-    size_t responses = 0;
     std::map<std::pair<uint32_t, int>, ImageBuild> images;
+    std::set<std::pair<uint32_t, int>> images_started;
     std::map<uint32_t, uint64_t> dump_last_packet_ps;
     std::set<uint32_t> drops_seen;
     std::map<uint32_t, int> dropped_dump_images;
+    std::map<uint32_t, int> bank_from;
     int images_done = 0;
     int images_open = 0;
-    uint64_t now = 0;
+    int pps_edges = 0;
+    uint64_t pps_edge_ps = 0;
+    std::vector<Step> *script = &steps;
+
+    auto check_timestamp = [&](const char *what, uint32_t seq, uint64_t timestamp) {
+        auto found = timestamps.find(seq);
+        if (found == timestamps.end()) fail("%s of dump %u has no expected timestamp", what, seq);
+        else if (found->second != timestamp)
+            fail("%s of dump %u carries timestamp 0x%016llx, expected 0x%016llx", what, seq,
+                 (unsigned long long)timestamp, (unsigned long long)found->second);
+    };
+
+    auto on_response = [&](const uint8_t *header, size_t length) {
+        uint16_t tag = be16(header + 2);
+        int count = header[16];
+        auto found = requests.find(tag);
+        if (found == requests.end()) {
+            fail("response with unknown tag 0x%04x", tag);
+            return;
+        }
+        Request &request = found->second;
+        checks++;
+        if (request.answered) fail("second response to tag 0x%04x", tag);
+        request.answered = true;
+        request.answered_at = now;
+        if (!request.expect_response) {
+            fail("request 0x%04x should get no response but got one", tag);
+            return;
+        }
+        if (request.kind == REQUEST_SETUP) setup_responses++;
+        if (count != (int)request.ops.size() || length < 32 + 8 * (size_t)count) {
+            fail("response 0x%04x has %d ops, the request %zu", tag, count, request.ops.size());
+            return;
+        }
+        bool matched = true;
+        for (int index = 0; index < count; index++) {
+            const uint8_t *word = header + 32 + 8 * index;
+            const RegisterOp &op = request.ops[index];
+            uint32_t word0 = be32(word), data = be32(word + 4);
+            int status = (word0 >> 28) & 3;
+            uint32_t address = word0 & 0xffffff;
+            bool write = ((word0 >> 30) & 3) == 1;
+            if (address != op.address || write != op.write)
+                fail("response 0x%04x op %d is for 0x%06x, the request for 0x%06x", tag, index, address, op.address);
+            if (request.kind == REQUEST_POLL) {
+                matched &= status == 0 && (data & op.mask) == (op.value & op.mask);
+                continue;
+            }
+            if (op.status >= 0 && status != op.status) {
+                const char *cause = status == 3 && op.address == register_names.at("GRID_LIMIT_US")
+                                        ? " (GRID_LIMIT_US is not built)"
+                                        : "";
+                fail("register %s 0x%06x (tag 0x%04x, script line %d) status %d, expected %d%s",
+                     op.write ? "write" : "read", op.address, tag,
+                     request.step >= 0 ? (*script)[request.step].line : 0, status, op.status, cause);
+                continue;
+            }
+            if (status != 0 || op.write) continue;
+            uint32_t expected_value = op.value, mask = op.mask;
+            if (op.flash_value) {
+                uint32_t flash_address = op.address - 0x100000;
+                expected_value = 0;
+                for (int b = 0; b < 4; b++) expected_value = (expected_value << 8) | flash.byte(flash_address + b);
+                mask = 0xffffffffu;
+            } else if (!op.check_value) {
+                continue;
+            }
+            if ((data & mask) != (expected_value & mask))
+                fail("register read 0x%06x (script line %d) gave 0x%08x, expected 0x%08x under mask 0x%08x",
+                     op.address, request.step >= 0 ? (*script)[request.step].line : 0, data, expected_value, mask);
+            else
+                printf("tb: register 0x%06x reads 0x%08x as expected\n", op.address, data);
+        }
+        if (request.kind == REQUEST_PPS && count == 3) {
+            uint32_t seconds = be32(header + 32 + 4), cycles = be32(header + 40 + 4), counter = be32(header + 48 + 4);
+            double low = (double)(request.sent_at - pps_edge_ps) / 8000.0 - 8.0;
+            double high = (double)(now - pps_edge_ps) / 8000.0;
+            printf("tb: PPS_SECONDS %u, PPS_CYCLES %u, %d edges sent, window %.0f to %.0f cycles\n", seconds, cycles,
+                   pps_edges, low, high);
+            if ((int)seconds != pps_edges) fail("PPS_SECONDS reads %u after %d PPS edges", seconds, pps_edges);
+            if (cycles < low || cycles > high)
+                fail("PPS_CYCLES reads %u, outside %.0f to %.0f sys_clk cycles after the last edge (CYCLES reads %u, "
+                     "so %u would be CYCLES at the edge rather than the cycles since it)",
+                     cycles, low, high, counter, counter - (uint32_t)((now - pps_edge_ps) / 8000));
+        }
+        if (request.step >= 0) {
+            Step &step = (*script)[request.step];
+            if (request.kind == REQUEST_POLL && !matched) {
+                if (now > step.deadline) {
+                    fail("script line %d: poll timed out", step.line);
+                    step.outstanding--;
+                } else {
+                    Request again = request;
+                    again.tag = next_tag++;
+                    again.answered = false;
+                    again.frame = host_request_frame(again.tag, again.ops);
+                    send_request(again, false);
+                }
+            } else {
+                step.outstanding--;
+            }
+        }
+    };
+
     host_sink.on_frame = [&](const Frame &frame) {
         if (frame.size() < 14 + 32 || be16(&frame[12]) != 0x88b6) {
             fail("host port sent a frame of unknown type (length %zu)", frame.size());
@@ -241,20 +413,19 @@ int main(int argc, char **argv) {
         int type = header[0];
         uint32_t seq = be32(header + 4);
         if (type == 3) {
-            responses++;
-            int ops = header[16];
-            for (int op = 0; op < ops; op++) {
-                const uint8_t *word = header + 32 + op * 8;
-                int status = (word[0] >> 4) & 3;
-                if (status != 0) fail("register op %d of response %zu has status %d", op, responses, status);
-            }
+            on_response(header, frame.size() - 14 - 4);
         } else if (type == 1) {
             int index = be16(header + 2);
             int channel = header[16];
-            ImageBuild &image = images[{seq, channel}];
+            auto key = std::make_pair(seq, channel);
+            ImageBuild &image = images[key];
+            if (image.frames.empty()) {
+                images_open++;
+                images_started.insert(key);
+                check_timestamp("image", seq, be64(header + 8));
+            }
             image.exponent = (int8_t)header[17];
             image.flags = be16(header + 18);
-            if (image.frames.empty()) images_open++;
             image.frames.insert(index);
             for (int i = 0; i < 512; i++) {
                 int column = 2 * index + i / 256, row = i % 256;
@@ -262,7 +433,6 @@ int main(int argc, char **argv) {
             }
             if (image.frames.size() == 128) {
                 images_open--;
-                auto key = std::make_pair(seq, channel);
                 auto found = expected.find(key);
                 checks++;
                 if (found != expected.end()) {
@@ -278,10 +448,13 @@ int main(int argc, char **argv) {
                 }
                 found->second.received = true;
                 double latency_ms = (now - dump_last_packet_ps[seq]) * 1e-9;
+                int expected_flags = found->second.flags;
+                for (auto &entry : bank_from)
+                    if (seq >= entry.first) expected_flags = (expected_flags & ~4) | (entry.second << 2);
                 if (latency_ms > options.latency_limit_ms)
                     fail("image dump %u channel %d late by %.3f ms", seq, channel, latency_ms);
-                if (image.flags != found->second.flags)
-                    fail("image dump %u channel %d flags %d, expected %d", seq, channel, image.flags, found->second.flags);
+                if (image.flags != expected_flags)
+                    fail("image dump %u channel %d flags %d, expected %d", seq, channel, image.flags, expected_flags);
                 if (image.exponent != found->second.exponent)
                     fail("image dump %u channel %d exponent %d, expected %d", seq, channel, image.exponent, found->second.exponent);
                 if ((found->second.flags & 3) == 0) {
@@ -315,6 +488,7 @@ int main(int argc, char **argv) {
             auto found = expected_drops.find(seq);
             if (found == expected_drops.end()) fail("unexpected drop of dump %u reason %d", seq, reason);
             else if (found->second != reason) fail("dump %u dropped with reason %d, expected %d", seq, reason, found->second);
+            check_timestamp("status frame", seq, be64(header + 8));
         } else {
             fail("host frame of type %d", type);
         }
@@ -325,6 +499,220 @@ int main(int argc, char **argv) {
     bool reset_sent = false;
     size_t host_sent = 0;
     bool corr_started = false;
+    for (size_t index = 0; index < host_frames.size(); index++) {
+        if (host_frames[index].size() < 14 + 32) {
+            fprintf(stderr, "tb: short host frame %zu\n", index);
+            return 2;
+        }
+        uint16_t tag = be16(&host_frames[index][14 + 2]);
+        Request request;
+        request.tag = tag;
+        request.kind = REQUEST_SETUP;
+        request.frame = host_frames[index];
+        int count = host_frames[index][14 + 16];
+        for (int op = 0; op < count; op++) {
+            const uint8_t *word = &host_frames[index][14 + 32 + 8 * op];
+            RegisterOp entry;
+            entry.write = (word[0] >> 6) == 1;
+            entry.address = be32(word) & 0xffffff;
+            entry.data = be32(word + 4);
+            request.ops.push_back(entry);
+        }
+        requests[tag] = request;
+    }
+
+    // Testbench state driven by the script
+    size_t corr_index = 0;
+    bool corr_paused = false;
+    long cut_frame = -1;
+    uint64_t link_restore_at = UINT64_MAX, pps_fall_at = UINT64_MAX;
+    int link_step = -1;
+    int resets_started[DOMAINS] = {0}, resets_ended[DOMAINS] = {0};
+    uint8_t last_reset[DOMAINS] = {1, 1, 1, 1};
+    bool reset_seen_low[DOMAINS] = {false, false, false, false};
+    uint64_t tx_errors_excused = 0;
+
+    auto run_action = [&](int index) -> bool {
+        Step &step = steps[index];
+        const std::vector<std::string> &words = step.action;
+        const std::string &verb = words[0];
+        std::string error;
+        step.outstanding = 0;
+        if (verb == "request" || verb == "reset" || verb == "pps-check") {
+            Request request;
+            request.tag = next_tag++;
+            request.step = index;
+            if (verb == "request") {
+                if (!parse_ops(words, 1, request.ops, error)) {
+                    fprintf(stderr, "tb: script line %d: %s\n", step.line, error.c_str());
+                    return false;
+                }
+            } else if (verb == "reset") {
+                RegisterOp op;
+                op.write = true;
+                op.address = 0x14;
+                op.data = words.size() > 1 ? (uint32_t)strtoul(words[1].c_str(), nullptr, 0) : 0;
+                request.ops.push_back(op);
+                request.expect_response = !(op.data & 8);
+            } else {
+                request.kind = REQUEST_PPS;
+                RegisterOp seconds, cycles, counter;
+                seconds.address = 0x40;
+                cycles.address = 0x44;
+                counter.address = 0x48;
+                request.ops = {seconds, cycles, counter};
+            }
+            request.frame = host_request_frame(request.tag, request.ops);
+            if (request.expect_response) step.outstanding = 1;
+            else step.quiet_until = now + 200000000ull;
+            send_request(request, step.trigger == RESET_END);
+        } else if (verb == "poll") {
+            // poll ADDRESS =VALUE[/MASK] TIMEOUT_US
+            Request request;
+            request.tag = next_tag++;
+            request.step = index;
+            request.kind = REQUEST_POLL;
+            if (words.size() != 4 || !parse_ops({"r", words[1], words[2]}, 0, request.ops, error)) {
+                fprintf(stderr, "tb: script line %d: poll needs ADDRESS =VALUE[/MASK] TIMEOUT_US %s\n", step.line,
+                        error.c_str());
+                return false;
+            }
+            step.deadline = now + (uint64_t)(atof(words[3].c_str()) * 1e6);
+            request.frame = host_request_frame(request.tag, request.ops);
+            step.outstanding = 1;
+            send_request(request, false);
+        } else if (verb == "silent") {
+            // Malformed requests that must get no response
+            Request request;
+            request.tag = next_tag++;
+            request.step = index;
+            request.kind = REQUEST_SILENT;
+            request.expect_response = false;
+            RegisterOp read_id;
+            std::string kind = words.size() > 1 ? words[1] : "";
+            if (kind == "count0") {
+                request.frame = host_request_frame(request.tag, {}, 0);
+            } else if (kind == "count65") {
+                request.frame = host_request_frame(request.tag, std::vector<RegisterOp>(65, read_id), 65);
+            } else if (kind == "long") {
+                request.frame = host_request_frame(request.tag, std::vector<RegisterOp>(3, read_id), 2);
+            } else if (kind == "victim") {
+                read_id.check_value = true;
+                request.frame = host_request_frame(request.tag, {read_id});
+            } else if (kind == "short") {
+                request.frame = host_request_frame(request.tag, std::vector<RegisterOp>(6, read_id), 7);
+            } else {
+                fprintf(stderr, "tb: script line %d: silent needs count0, count65, long, short or victim\n", step.line);
+                return false;
+            }
+            step.quiet_until = now + 200000000ull;
+            send_request(request, false);
+        } else if (verb == "send") {
+            // Register frames from a file of the case, every op answered done
+            if (words.size() != 2) {
+                fprintf(stderr, "tb: script line %d: send needs FILE\n", step.line);
+                return false;
+            }
+            for (const Frame &frame : read_frames(options.case_dir + "/" + words[1])) {
+                Request request;
+                request.tag = be16(&frame[14 + 2]);
+                request.step = index;
+                request.frame = frame;
+                int count = frame[14 + 16];
+                for (int op = 0; op < count; op++) {
+                    RegisterOp entry;
+                    entry.write = (frame[14 + 32 + 8 * op] >> 6) == 1;
+                    entry.address = be32(&frame[14 + 32 + 8 * op]) & 0xffffff;
+                    entry.data = be32(&frame[14 + 36 + 8 * op]);
+                    request.ops.push_back(entry);
+                }
+                step.outstanding++;
+                send_request(request, false);
+            }
+        } else if (verb == "host-cut") {
+            host_source.abort();
+        } else if (verb == "pps") {
+            top->pps_in = 1;
+            pps_fall_at = now + 10000000ull;
+            pps_edges++;
+            pps_edge_ps = now;
+            printf("tb: PPS edge %d at %.6f ms\n", pps_edges, now * 1e-9);
+        } else if (verb == "link-down") {
+            double ms = words.size() > 1 ? atof(words[1].c_str()) : 1.0;
+            if (corr_source.active()) printf("tb: correlator frame %zu cut by the link loss\n", corr_index - 1);
+            corr_source.stop_clock(top->corr_rgmii_rxc, top->corr_rgmii_rx_ctl);
+            corr_paused = true;
+            link_restore_at = now + (uint64_t)(ms * 1e9);
+            link_step = index;
+            step.outstanding = 1;
+            printf("tb: correlator link down at %.3f ms for %.3f ms\n", now * 1e-9, ms);
+        } else if (verb == "corr") {
+            std::string what = words.size() > 1 ? words[1] : "";
+            if (what == "cut") {
+                corr_paused = true;
+                if (corr_source.abort()) cut_frame = (long)corr_index - 1;
+                printf("tb: correlator stream held at %.6f ms, frame %ld cut\n", now * 1e-9, cut_frame);
+            } else if (what == "resend") {
+                if (cut_frame >= 0) {
+                    corr_source.push_front(corr_frames[cut_frame], 12);
+                    printf("tb: correlator frame %ld sent again at %.6f ms\n", cut_frame, now * 1e-9);
+                }
+                corr_paused = false;
+            } else if (what == "pause") {
+                corr_paused = true;
+            } else if (what == "resume") {
+                corr_paused = false;
+            } else {
+                fprintf(stderr, "tb: script line %d: corr needs cut, resend, pause or resume\n", step.line);
+                return false;
+            }
+        } else if (verb == "bank") {
+            if (words.size() != 3) {
+                fprintf(stderr, "tb: script line %d: bank needs SEQ BANK\n", step.line);
+                return false;
+            }
+            bank_from[(uint32_t)strtoul(words[1].c_str(), nullptr, 0)] = atoi(words[2].c_str()) & 1;
+        } else if (verb == "drop") {
+            if (words.size() != 3) {
+                fprintf(stderr, "tb: script line %d: drop needs SEQ REASON\n", step.line);
+                return false;
+            }
+            expect_drop((uint32_t)strtoul(words[1].c_str(), nullptr, 0), atoi(words[2].c_str()));
+        } else if (verb == "burst") {
+            // One-baseline packets of new dumps with a wrong antenna count, each dropped at once
+            if (words.size() != 3 || corr_frames.empty()) {
+                fprintf(stderr, "tb: script line %d: burst needs COUNT FIRST_SEQ\n", step.line);
+                return false;
+            }
+            int count = atoi(words[1].c_str());
+            uint32_t first = (uint32_t)strtoul(words[2].c_str(), nullptr, 0);
+            for (int n = 0; n < count; n++) {
+                Frame frame(corr_frames[0].begin(), corr_frames[0].begin() + 14 + 32);
+                uint32_t seq = first + (uint32_t)n;
+                uint64_t timestamp = 0x0123456700000000ull + (uint64_t)n * 125000000ull;
+                for (int b = 0; b < 4; b++) frame[14 + 4 + b] = (uint8_t)(seq >> (24 - 8 * b));
+                for (int b = 0; b < 8; b++) frame[14 + 8 + b] = (uint8_t)(timestamp >> (56 - 8 * b));
+                frame[14 + 16] = frame[14 + 17] = 0;
+                frame[14 + 22] = 1;
+                frame[14 + 23] = (uint8_t)(frame[14 + 23] + 1);
+                frame.resize(frame.size() + 256, 0);
+                uint32_t crc = crc32_ethernet(frame.data(), frame.size());
+                for (int b = 0; b < 4; b++) frame.push_back((uint8_t)(crc >> (8 * b)));
+                corr_source.push(frame, 12);
+                expected_drops[seq] = 3;
+                timestamps[seq] = timestamp;
+            }
+            printf("tb: %d packets with a wrong antenna count from dump %u at %.3f ms\n", count, first, now * 1e-9);
+        } else if (verb == "interrupt") {
+            bool asserted = words.size() > 2 && words[2] == "1";
+            if (words.size() > 1 && words[1] == "corr") top->corr_phy_int_n = !asserted;
+            else top->host_phy_int_n = !asserted;
+        } else {
+            fprintf(stderr, "tb: script line %d: unknown action %s\n", step.line, verb.c_str());
+            return false;
+        }
+        return true;
+    };
 
     // Run
     top->board_reset_n = 0;
@@ -335,20 +723,21 @@ int main(int argc, char **argv) {
     uint64_t clk25_next = 20000;
     uint64_t reset_release = 1000000;
     uint64_t limit = (uint64_t)(options.max_ms * 1e9);
+    uint64_t until = options.until_ms > 0 ? (uint64_t)(options.until_ms * 1e9) : UINT64_MAX;
     uint64_t last_report = 0;
     auto wall_start = std::chrono::steady_clock::now();
     double last_wall = 0.0;
-    size_t corr_index = 0;
     uint32_t current_seq = 0xffffffff;
     uint64_t corr_resume = 0;
     uint64_t dump_first_packet_ps = 0;
+    bool script_error = false;
     const uint64_t hold_offset = (uint64_t)((options.sdram_round_trip_ns + options.sdram_toh_ns) * 1000.0);
     const uint64_t valid_offset = (uint64_t)((options.sdram_round_trip_ns + options.sdram_tac_ns) * 1000.0);
     printf("tb: SDRAM read word valid at the FPGA from %.2f ns to %.2f ns after the edge before its own\n",
            valid_offset * 1e-3, (hold_offset + 8000) * 1e-3);
 
     top->eval();
-    while (now < limit && !context->gotFinish()) {
+    while (now < limit && now < until && !context->gotFinish() && !script_error) {
         // Find the next event
         uint64_t next = clk25_next;
         if (top->eventsPending()) next = std::min<uint64_t>(next, top->nextTimeSlot());
@@ -356,6 +745,8 @@ int main(int argc, char **argv) {
         next = std::min<uint64_t>(next, host_source.next_event());
         next = std::min(next, sdram_a.next_event());
         next = std::min(next, sdram_b.next_event());
+        next = std::min({next, corr_phy.next_event(), host_phy.next_event(), flash.next_event()});
+        next = std::min({next, link_restore_at, pps_fall_at});
         if (now < reset_release) next = std::min(next, reset_release);
         if (next <= now) next = now + 1;
         now = next;
@@ -366,6 +757,17 @@ int main(int argc, char **argv) {
         if (now >= clk25_next) {
             top->clk25_in = !top->clk25_in;
             clk25_next += 20000;
+        }
+        if (now >= pps_fall_at) {
+            top->pps_in = 0;
+            pps_fall_at = UINT64_MAX;
+        }
+        if (now >= link_restore_at) {
+            link_restore_at = UINT64_MAX;
+            corr_source.start_clock(now);
+            corr_paused = false;
+            if (link_step >= 0) steps[link_step].outstanding = 0;
+            printf("tb: correlator link up at %.3f ms\n", now * 1e-9);
         }
         corr_source.step(now, top->corr_rgmii_rxc, top->corr_rgmii_rx_ctl, top->corr_rgmii_rxd);
         host_source.step(now, top->host_rgmii_rxc, top->host_rgmii_rx_ctl, top->host_rgmii_rxd);
@@ -388,6 +790,15 @@ int main(int argc, char **argv) {
         // Sample the PHY transmit pins
         corr_sink.sample(top->corr_rgmii_txc, top->corr_rgmii_tx_ctl, top->corr_rgmii_txd);
         host_sink.sample(top->host_rgmii_txc, top->host_rgmii_tx_ctl, top->host_rgmii_txd);
+
+        // Run the management and flash devices, with MDIO pulled up when nobody drives it
+        corr_phy.step(now, top->corr_mdc, top->corr_mdio_fpga_oe, top->corr_mdio_pin, top->corr_phy_reset_n);
+        host_phy.step(now, top->host_mdc, top->host_mdio_fpga_oe, top->host_mdio_pin, top->host_phy_reset_n);
+        top->corr_mdio_drive_en = corr_phy.driving() || !top->corr_mdio_fpga_oe;
+        top->corr_mdio_drive = corr_phy.driving() ? corr_phy.value() : 1;
+        top->host_mdio_drive_en = host_phy.driving() || !top->host_mdio_fpga_oe;
+        top->host_mdio_drive = host_phy.driving() ? host_phy.value() : 1;
+        flash.step(now, top->flash_sck, top->flash_cs_n, top->flash_mosi, top->flash_miso);
 
         // Clock the SDRAM devices on their rising pin edges
         auto device_edge = [&](SdramBus &bus, bool a) {
@@ -435,21 +846,91 @@ int main(int argc, char **argv) {
         capture_edge(sdram_a);
         capture_edge(sdram_b);
 
+        // Watch each domain reset after the power-up release
+        const uint8_t reset_levels[DOMAINS] = {top->core_rst, top->corr_rx_rst, top->host_rx_rst, top->sys_rst};
+        for (int domain = 0; domain < DOMAINS; domain++) {
+            uint8_t level = reset_levels[domain];
+            if (level == last_reset[domain]) continue;
+            last_reset[domain] = level;
+            if (!level) {
+                // A sys_clk reset cuts the frame that is leaving, so its FCS error is expected
+                if (domain == DOMAIN_SYS && reset_seen_low[domain]) tx_errors_excused = corr_sink.fcs_errors + host_sink.fcs_errors;
+                if (reset_seen_low[domain]) {
+                    resets_ended[domain]++;
+                    printf("tb: %s reset ends at %.6f ms\n", domain_names[domain], now * 1e-9);
+                }
+                reset_seen_low[domain] = true;
+            } else if (reset_seen_low[domain]) {
+                resets_started[domain]++;
+                printf("tb: %s reset starts at %.6f ms\n", domain_names[domain], now * 1e-9);
+                if (domain == DOMAIN_SYS) pps_edges = 0;
+            }
+        }
+
+        // Start the correlator stream once every register frame has its response
+        if (!corr_started && setup_responses >= host_frames.size()) {
+            corr_started = true;
+            printf("tb: %zu register responses at %.3f ms, correlator stream starts\n", setup_responses, now * 1e-9);
+        }
+
+        // Fire the script steps whose trigger is met, each once
+        for (size_t index = 0; index < steps.size(); index++) {
+            Step &step = steps[index];
+            if (!step.fired) {
+                bool due = false;
+                switch (step.trigger) {
+                case AT: due = now >= (uint64_t)(step.number * 1e9); break;
+                case FRAMES:
+                    due = corr_started && (step.number == 0 || corr_source.frames_sent() >= (uint64_t)step.number);
+                    break;
+                case RESET_START: due = resets_started[step.domain] >= (int)step.number; break;
+                case RESET_END: due = resets_ended[step.domain] >= (int)step.number; break;
+                case AFTER_LAST: {
+                    auto last = dump_last_index.find(step.seq);
+                    due = last != dump_last_index.end() && corr_index > last->second &&
+                          now >= dump_last_packet_ps[step.seq] + (uint64_t)(step.number * 1e6);
+                    break;
+                }
+                case IMAGE_START: due = images_started.count({step.seq, step.channel}) > 0; break;
+                case IMAGE_DONE: {
+                    auto found = images.find({step.seq, step.channel});
+                    due = found != images.end() && found->second.frames.size() == 128;
+                    break;
+                }
+                case THEN:
+                    due = index > 0 && steps[index - 1].done &&
+                          now >= steps[index - 1].done_at + (uint64_t)(step.number * 1e6);
+                    break;
+                }
+                if (!due) continue;
+                step.fired = true;
+                printf("tb: script line %d at %.6f ms:%s\n", step.line, now * 1e-9, step.text.c_str());
+                if (!run_action((int)index)) {
+                    script_error = true;
+                    break;
+                }
+            }
+            if (step.fired && !step.done) {
+                if (step.outstanding <= 0 && now >= step.quiet_until) {
+                    step.done = true;
+                    step.done_at = now;
+                }
+            }
+        }
+
         // Write the RESET register once enough correlator frames have been sent
         if (options.reset_bits && !reset_sent && corr_started && corr_index >= options.reset_after_frames &&
             now >= (uint64_t)(options.reset_at_ms * 1e9) && !host_frames.empty()) {
-            Frame request(host_frames[0].begin(), host_frames[0].begin() + 14);
-            request.resize(60, 0);
-            request[14] = 2;
-            request[15] = 1;
-            request[16] = 0x7e;
-            request[17] = 0x57;
-            request[30] = 1;
-            const uint8_t op[8] = {0x40, 0x00, 0x00, 0x14, 0, 0, 0, (uint8_t)options.reset_bits};
-            memcpy(&request[46], op, 8);
-            uint32_t crc = crc32_ethernet(request.data(), request.size());
-            for (int i = 0; i < 4; i++) request.push_back((uint8_t)(crc >> (8 * i)));
-            host_source.push(request);
+            Request request;
+            request.tag = 0x7e57;
+            RegisterOp op;
+            op.write = true;
+            op.address = 0x14;
+            op.data = options.reset_bits;
+            request.ops.push_back(op);
+            request.expect_response = !(options.reset_bits & 8);
+            request.frame = host_request_frame(request.tag, request.ops);
+            send_request(request, false);
             reset_sent = true;
             printf("tb: RESET register write of 0x%x after %zu correlator frames at %.3f ms\n", options.reset_bits,
                    corr_index, now * 1e-9);
@@ -461,36 +942,41 @@ int main(int argc, char **argv) {
             host_started = true;
             printf("tb: host PHY out of reset at %.3f ms\n", now * 1e-9);
         }
-        if (host_started && host_sent < host_frames.size() && host_sent == responses) {
+        if (host_started && host_sent < host_frames.size() && host_sent == setup_responses) {
+            requests[be16(&host_frames[host_sent][14 + 2])].sent_at = now;
             host_source.push(host_frames[host_sent]);
             host_sent++;
         }
 
-        // Start the correlator stream once every register frame has its response
-        if (!corr_started && responses >= host_frames.size()) {
-            corr_started = true;
-            printf("tb: %zu register responses at %.3f ms, correlator stream starts\n", responses, now * 1e-9);
-        }
-        if (corr_started && corr_source.pending() == 0 && corr_index < corr_frames.size() && now >= corr_resume) {
+        if (corr_started && !corr_paused && corr_source.pending() == 0 && corr_index < corr_frames.size() &&
+            now >= corr_resume) {
             const Frame &frame = corr_frames[corr_index];
             uint32_t seq = frame.size() >= 14 + 8 ? be32(&frame[14 + 4]) : 0;
-            if (current_seq != 0xffffffff && seq != current_seq && corr_resume == 0) {
+            bool starts_dump = dump_first_index.count(seq) && dump_first_index[seq] == corr_index;
+            if (starts_dump && current_seq != 0xffffffff && corr_resume == 0) {
                 // Start the next dump after the gap, and not before one period after this one
                 corr_resume = std::max(now + (uint64_t)(options.dump_gap_us * 1e6),
                                        dump_first_packet_ps + (uint64_t)(options.dump_period_ms * 1e9));
             } else {
                 corr_source.push(frame);
-                dump_last_packet_ps[seq] = now + (uint64_t)(frame.size() + 20) * 8000;
-                if (seq != current_seq) dump_first_packet_ps = now;
-                current_seq = seq;
+                if (dump_last_index.count(seq) && corr_index <= dump_last_index[seq] &&
+                    corr_index >= dump_first_index[seq])
+                    dump_last_packet_ps[seq] = now + (uint64_t)(frame.size() + 20) * 8000;
+                if (starts_dump) {
+                    dump_first_packet_ps = now;
+                    current_seq = seq;
+                }
                 corr_index++;
                 corr_resume = 0;
             }
         }
 
         // Stop when everything expected has arrived
+        bool script_done = true;
+        for (const Step &step : steps) script_done &= step.done;
         if (corr_index == corr_frames.size() && corr_source.pending() == 0 && images_open == 0 &&
-            images_done >= (int)expected.size() && drops_seen.size() >= expected_drops.size())
+            images_done >= (int)expected.size() && drops_seen.size() >= expected_drops.size() && script_done &&
+            until == UINT64_MAX)
             break;
 
         if (now - last_report >= 1000000000ull) {
@@ -498,18 +984,32 @@ int main(int argc, char **argv) {
             double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();
             printf("tb: %.1f ms, %zu/%zu register responses, %zu/%zu correlator frames, %d images, %zu drops, "
                    "%.0f s, %.3f ms/s\n",
-                   now * 1e-9, responses, host_frames.size(), corr_index, corr_frames.size(), images_done,
+                   now * 1e-9, setup_responses, host_frames.size(), corr_index, corr_frames.size(), images_done,
                    drops_seen.size(), wall, 1.0 / (wall - last_wall));
             last_wall = wall;
             fflush(stdout);
         }
     }
+    if (script_error) {
+        printf("tb: FAIL script error\n");
+        return 2;
+    }
 
     // Check completion
+    int excused = 0;
     for (auto &entry : expected) {
+        if (entry.second.received) {
+            checks++;
+            continue;
+        }
+        if (until != UINT64_MAX && now >= until) {
+            excused++;
+            continue;
+        }
         checks++;
-        if (!entry.second.received) fail("image dump %u channel %d never arrived", entry.first.first, entry.first.second);
+        fail("image dump %u channel %d never arrived", entry.first.first, entry.first.second);
     }
+    if (excused) printf("tb: %d images had not started to leave when the run ended at %.3f ms\n", excused, now * 1e-9);
     for (auto &entry : expected_drops) {
         checks++;
         if (!drops_seen.count(entry.first)) fail("drop of dump %u never reported", entry.first);
@@ -520,10 +1020,36 @@ int main(int argc, char **argv) {
     for (auto &entry : images) {
         checks++;
         size_t frames = entry.second.frames.size();
-        if (frames != 128)
+        bool sys_reset_drop = expected_drops.count(entry.first.first) && expected_drops[entry.first.first] == 4;
+        if (frames != 128 && sys_reset_drop)
+            printf("tb: image dump %u channel %d cut after %zu frames by the sys_clk reset\n", entry.first.first,
+                   entry.first.second, frames);
+        else if (frames != 128 && !(until != UINT64_MAX && now >= until))
             fail("image dump %u channel %d ended after %zu of 128 frames", entry.first.first, entry.first.second, frames);
     }
-    if (corr_sink.fcs_errors || host_sink.fcs_errors) fail("transmit FCS errors %lu", host_sink.fcs_errors + corr_sink.fcs_errors);
+    for (const Step &step : steps) {
+        checks++;
+        if (!step.done) fail("script line %d never completed:%s", step.line, step.text.c_str());
+    }
+    for (auto &entry : requests) {
+        const Request &request = entry.second;
+        if (request.kind == REQUEST_SILENT || !request.expect_response || request.kind == REQUEST_SETUP) continue;
+        if (!request.answered && request.sent_at) fail("request 0x%04x never answered", request.tag);
+    }
+    checks += 3;
+    if (corr_phy.errors || host_phy.errors) fail("%llu MDIO protocol errors", (unsigned long long)(corr_phy.errors + host_phy.errors));
+    if (flash.errors) fail("%llu flash protocol errors", (unsigned long long)flash.errors);
+    if (flash.protected_writes) fail("%llu writes reached a protected flash sector", (unsigned long long)flash.protected_writes);
+    if (corr_phy.reads + corr_phy.writes + host_phy.reads + host_phy.writes)
+        printf("tb: MDIO correlator PHY %llu reads %llu writes, host PHY %llu reads %llu writes\n",
+               (unsigned long long)corr_phy.reads, (unsigned long long)corr_phy.writes,
+               (unsigned long long)host_phy.reads, (unsigned long long)host_phy.writes);
+    if (flash.commands)
+        printf("tb: flash %llu commands, %llu programs, %llu erases\n", (unsigned long long)flash.commands,
+               (unsigned long long)flash.programs, (unsigned long long)flash.erases);
+    if (tx_errors_excused) printf("tb: %llu transmit frames cut by the sys_clk reset\n", (unsigned long long)tx_errors_excused);
+    if (corr_sink.fcs_errors + host_sink.fcs_errors > tx_errors_excused)
+        fail("transmit FCS errors %llu", (unsigned long long)(host_sink.fcs_errors + corr_sink.fcs_errors - tx_errors_excused));
     for (SdramBus *bus : {&sdram_a, &sdram_b}) {
         checks++;
         if (bus->device.violations) fail("SDRAM timing violations");

@@ -66,13 +66,41 @@ module tb_top #(
     // Probes for the device models
     output wire        sdram_a_fpga_oe,
     output wire        sdram_b_fpga_oe,
-    output wire        sdram_capture_clk
+    output wire        sdram_capture_clk,
+    output wire        flash_sck,
+    output wire        corr_mdio_pin,
+    output wire        corr_mdio_fpga_oe,
+    input  wire        corr_mdio_drive,
+    input  wire        corr_mdio_drive_en,
+    output wire        host_mdio_pin,
+    output wire        host_mdio_fpga_oe,
+    input  wire        host_mdio_drive,
+    input  wire        host_mdio_drive_en,
+    output wire        sys_rst,
+    output wire        core_rst,
+    output wire        corr_rx_rst,
+    output wire        host_rx_rst
 );
 
     wire [31:0] sdram_a_dq;
     wire [31:0] sdram_b_dq;
     wire        corr_mdio;
     wire        host_mdio;
+
+    // Let the PHY models drive MDIO, and pull it up when nobody does
+    assign corr_mdio         = corr_mdio_drive_en ? corr_mdio_drive : 1'bz;
+    assign host_mdio         = host_mdio_drive_en ? host_mdio_drive : 1'bz;
+    assign corr_mdio_pin     = corr_mdio;
+    assign host_mdio_pin     = host_mdio;
+    assign corr_mdio_fpga_oe = dut.corr_mdio_oe;
+    assign host_mdio_fpga_oe = dut.host_mdio_oe;
+
+    // Show the domain resets and the flash clock behind USRMCLK
+    assign sys_rst     = dut.sys_rst;
+    assign core_rst    = dut.core_rst;
+    assign corr_rx_rst = dut.u_core.u_eth.u_core.corr_rx_rst;
+    assign host_rx_rst = dut.u_core.u_eth.u_core.host_rx_rst;
+    assign flash_sck   = dut.flash_clk;
 
     // Resolve the bidirectional pins
     assign sdram_a_dq = sdram_a_dq_drive_en ? sdram_a_dq_drive : 32'bz;

@@ -41,7 +41,7 @@ module tb_ingest;
     wire [31:0] binned_seq;
     reg  [8:0]  dir_addr = 9'd0;
     wire [32:0] dir_data;
-    wire [2:0]  shift_data;
+    wire [3:0]  shift_data;
     reg         region_free_valid = 1'b0;
     reg         region_free_region = 1'b0;
     wire [31:0] count_samples, count_flagged, count_records, count_bursts;

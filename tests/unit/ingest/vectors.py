@@ -28,7 +28,7 @@ def calibration_set(rng, half_cell):
     positions[ANTENNAS - 1] = (90 * 256, -60 * 256)
     scale = ingest.channel_scale(np.linspace(50e6, 350e6, CHANNELS))
     scale[:5] = np.array([0.5, 1.0, 1.5, 2.0, 2.5]) * 32768
-    shift = rng.integers(0, 8, CHANNELS)
+    shift = rng.integers(0, 16, CHANNELS)
     antenna_mask = np.zeros(256, dtype=bool)
     antenna_mask[rng.integers(0, ANTENNAS - 1)] = True
     channel_mask = np.zeros(CHANNELS, dtype=bool)

@@ -114,6 +114,19 @@ def main():
         sign = 1 if index < 90 else -1
         lane.push(16384 + 6 * 128 + 3, 16384 + (181 - 128) * 128 + 20, 32767 * sign, -32767 * sign)
     report.append(("saturating pile with a negative tail, band 5, half 0", lane.finish(None)))
+
+    # large product shifts, which need the fourth bit of s_c
+    lane.start(1, 2, 11)
+    for _ in range(60):
+        column = 16384 + int(rng.integers(-100 * 128, 100 * 128))
+        row = 16384 + int(rng.integers(-46 * 128, -19 * 128))
+        re, im = (int(v) for v in rng.integers(-32767, 32768, 2))
+        lane.push(column, row, re, im)
+    report.append(("random records with s_c = 11, band 2, half 1", lane.finish(None)))
+    lane.start(0, 6, 15)
+    for _ in range(200):
+        lane.push(16384 + 9 * 128 - 30, 16384 + (222 - 128) * 128 + 50, 32767, -32767)
+    report.append(("full-scale pile with s_c = 15, band 6, half 0", lane.finish(None)))
     if args.corrupt:
         open(args.out + "/corrupted.txt", "w").write("single lane band 3 outbox word 300:")
     stimulus.put(5)

@@ -72,7 +72,7 @@ module tb_lane;
     reg [31:0] memory [0:2*WINDOW*512-1];
     reg [32:0] directory [0:511];
     reg [17:0] kernel [0:1023];
-    reg [2:0]  shifts [0:31];
+    reg [3:0]  shifts [0:31];
     integer    fd, status, count, index, address, first_push, push_count;
     reg [63:0] value, other;
 
@@ -103,7 +103,7 @@ module tb_lane;
         end
         for (index = 0; index < 32; index = index + 1) begin
             status = $fscanf(fd, "%h", value);
-            shifts[index] = value[2:0];
+            shifts[index] = value[3:0];
         end
         for (index = 0; index < 512; index = index + 1) begin
             status = $fscanf(fd, "%h", value);
@@ -294,7 +294,7 @@ module tb_lane;
             for (index = 0; index < 32; index = index + 1) begin
                 cfg_we <= 1'b1;
                 cfg_addr <= 11'h400 + index;
-                cfg_data <= {15'd0, shifts[index]};
+                cfg_data <= {14'd0, shifts[index]};
                 @(posedge clk);
             end
             cfg_we <= 1'b0;

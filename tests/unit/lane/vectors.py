@@ -50,10 +50,11 @@ def directed(rng):
     channels[28] = ("band peak away from the first row of band 0", 0, records(u, v, re, im))
 
     # half-cell u and v, whose conjugate footprints reach the far side of the mirror bin
+    # a shift above 7 needs the fourth bit of s_c on its way through the scheduler
     half = np.array([64, -64, 128 * 17 + 64, -128 * 20 - 64, 128 * 96 + 64, -128 * 97 + 64])
     u, v = np.meshgrid(half, half)
     count = u.size
-    channels[30] = ("half-cell u and v", 2, records(u.ravel(), v.ravel(), rng.integers(-30000, 30000, count),
+    channels[30] = ("half-cell u and v, s_c = 10", 10, records(u.ravel(), v.ravel(), rng.integers(-30000, 30000, count),
                                                     rng.integers(-30000, 30000, count)))
     return channels
 

@@ -1,59 +1,73 @@
 # Model image accuracy
 
-The fixed-point model was compared with the double-precision gridding and FFT on every project sky at five channels. The figure is the peak magnitude of the double-precision image over the RMS of the difference across all 65,536 pixels. The specification requires at least 50 dB on every sky, and every sky meets it. The lowest figure is 56.3 dB (diffuse band at 50 MHz).
+The fixed-point model was compared with the double-precision gridding and FFT on all 32 channels
+of every project sky, 256 antennas, first dump. The figure is the peak magnitude of the
+double-precision image over the RMS of the difference across all 65,536 pixels. The specification
+requires at least 50 dB, and every channel of every sky meets it. The lowest figure is 56.3 dB
+(diffuse band at 50 MHz).
 
 ```
-python3 -m model.accuracy --table build/model/accuracy_table.md
+make model-accuracy MODEL_BUILD=build/modelw/model
 ```
 
-The run took 83 s on one core. The half_cell case sets its channel scales directly (0.5 to 2.5 cells/m), so its frequency column is the frequency that the scale stands for.
+This runs `python3 -m model.accuracy --jobs 2 --table build/modelw/model/accuracy_table.md`. It was
+run on commit 1adaa96 with the working tree of the 4-bit product shift (s_c 0 to 15), and took
+139 s in two processes. The mixed_points sky carries receiver noise of 3,000 counts RMS per part
+(12.5% of its peak visibility) and five flagged antennas (3, 17, 100, 201, 255), the diffuse_band
+sky 1,500 counts and four flagged antennas (0, 64, 128, 129). Both the model and the reference see
+the same noisy samples and flags. The east_west_zenith sky is new. The regular_grid sky of the
+top-level cases (tests/cases/top) was picked up as well. The half_cell sky sets its channel scales
+directly, so its frequency column is the frequency that the scale stands for.
 
 ## Results
 
-| Sky | Channel | MHz | s_c | E | Peak | Error (dB) | Flags |
-|---|---|---|---|---|---|---|---|
-| diffuse_band | 0 | 50.0 | 7 | 14 | 3898 | 56.3 | - |
-| diffuse_band | 8 | 127.4 | 6 | 13 | 7978 | 73.7 | - |
-| diffuse_band | 16 | 204.8 | 4 | 12 | 16287 | 79.0 | - |
-| diffuse_band | 24 | 282.3 | 4 | 12 | 16106 | 81.4 | - |
-| diffuse_band | 31 | 350.0 | 3 | 12 | 15505 | 82.4 | - |
-| gaussian | 0 | 50.0 | 7 | 15 | 15270 | 68.5 | - |
-| gaussian | 8 | 127.4 | 6 | 13 | 13426 | 66.6 | - |
-| gaussian | 16 | 204.8 | 4 | 12 | 10624 | 64.0 | - |
-| gaussian | 24 | 282.3 | 4 | 12 | 6671 | 70.8 | - |
-| gaussian | 31 | 350.0 | 3 | 11 | 12499 | 70.4 | - |
-| half_cell | 0 | 74.9 | 7 | 16 | 16808 | 80.9 | - |
-| half_cell | 8 | 374.7 | 5 | 17 | 8414 | 77.6 | - |
-| half_cell | 16 | 224.8 | 5 | 16 | 16810 | 82.6 | - |
-| half_cell | 24 | 299.8 | 5 | 18 | 16781 | 86.8 | - |
-| half_cell | 31 | 224.8 | 5 | 16 | 16810 | 82.6 | - |
-| mixed_points | 0 | 50.0 | 7 | 16 | 14453 | 73.6 | - |
-| mixed_points | 8 | 127.4 | 6 | 16 | 14394 | 82.9 | - |
-| mixed_points | 16 | 204.8 | 4 | 16 | 14261 | 84.1 | - |
-| mixed_points | 24 | 282.3 | 4 | 16 | 14081 | 83.9 | - |
-| mixed_points | 31 | 350.0 | 3 | 16 | 13874 | 85.0 | - |
-| one_band | 0 | 50.0 | 7 | 15 | 4613 | 64.3 | - |
-| one_band | 8 | 127.4 | 7 | 13 | 13395 | 73.5 | - |
-| one_band | 16 | 204.8 | 7 | 12 | 19075 | 75.7 | - |
-| one_band | 24 | 282.3 | 7 | 12 | 18660 | 80.3 | - |
-| one_band | 31 | 350.0 | 7 | 12 | 18197 | 78.7 | - |
-| zenith_bright | 0 | 50.0 | 7 | 16 | 21528 | 75.8 | - |
-| zenith_bright | 8 | 127.4 | 6 | 16 | 21516 | 84.3 | - |
-| zenith_bright | 16 | 204.8 | 4 | 16 | 21512 | 85.1 | - |
-| zenith_bright | 24 | 282.3 | 4 | 16 | 21511 | 86.4 | - |
-| zenith_bright | 31 | 350.0 | 3 | 16 | 21509 | 86.1 | - |
+Worst figure in dB per sky and channel range:
 
-Summary printed by the run:
+| Sky | Noise (counts) | Flagged antennas | ch 0-7 | ch 8-15 | ch 16-23 | ch 24-31 |
+|---|---|---|---|---|---|---|
+| diffuse_band | 1,500 | 4 | 56.3 | 73.3 | 78.4 | 79.4 |
+| east_west_zenith | 0 | 0 | 65.2 | 71.7 | 76.5 | 73.3 |
+| gaussian | 0 | 0 | 66.7 | 64.9 | 64.0 | 69.1 |
+| half_cell | 0 | 0 | 77.6 | 77.6 | 77.6 | 77.6 |
+| mixed_points | 3,000 | 5 | 77.9 | 82.3 | 83.6 | 82.6 |
+| one_band | 0 | 0 | 60.5 | 69.5 | 74.8 | 72.0 |
+| regular_grid | 0 | 0 | 81.1 | 81.1 | 81.1 | 81.1 |
+| zenith_bright | 0 | 0 | 75.8 | 84.1 | 85.0 | 85.8 |
+
+No channel set `grid_sat` or `fft_sat`. The lowest channels were:
+
+| Sky | Channel | MHz | s_c | E | Peak | Error (dB) |
+|---|---|---|---|---|---|---|
+| diffuse_band | 0 | 50.0 | 8 | 14 | 3813 | 56.3 |
+| one_band | 0 | 50.0 | 11 | 15 | 4608 | 60.5 |
+| one_band | 1 | 59.7 | 11 | 15 | 4507 | 61.1 |
+| diffuse_band | 2 | 69.4 | 7 | 13 | 7571 | 62.0 |
+| diffuse_band | 1 | 59.7 | 7 | 13 | 7523 | 62.2 |
+| gaussian | 16 | 204.8 | 4 | 12 | 10624 | 64.0 |
+
+The run printed per sky:
 
 ```
-diffuse_band   worst 56.3 dB pass (19 s)
-gaussian       worst 64.0 dB pass (13 s)
-half_cell      worst 77.6 dB pass (13 s)
-mixed_points   worst 73.6 dB pass (12 s)
-one_band       worst 64.3 dB pass (14 s)
-zenith_bright  worst 75.8 dB pass (12 s)
-6 passed, 0 failed
+diffuse_band     worst 56.3 dB pass, noise 1500, 4 antennas flagged, 32 channels (38 s)
+east_west_zenith worst 65.2 dB pass, noise 0, 0 antennas flagged, 32 channels (38 s)
+gaussian         worst 64.0 dB pass, noise 0, 0 antennas flagged, 32 channels (29 s)
+half_cell        worst 77.6 dB pass, noise 0, 0 antennas flagged, 32 channels (30 s)
+mixed_points     worst 77.9 dB pass, noise 3000, 5 antennas flagged, 32 channels (31 s)
+one_band         worst 60.5 dB pass, noise 0, 0 antennas flagged, 32 channels (32 s)
+regular_grid     worst 81.1 dB pass, noise 0, 0 antennas flagged, 32 channels (39 s)
+zenith_bright    worst 75.8 dB pass, noise 0, 0 antennas flagged, 32 channels (39 s)
+8 passed, 0 failed
 ```
+
+The previous run covered five channels per sky and took 83 s on one core. A sky now takes 29 to
+39 s for all 32 channels, so the full run stays near two minutes in two processes, and nothing had
+to be vectorized.
+
+The product shift rule now chooses s_c from 0 to 15. This changes s_c only where 7 did not hold
+full-scale data: channel 0 of the dense core (8 instead of 7) and every channel of the east-west
+line (8 to 11). The larger shift costs the low-amplitude one_band sky precision at the lowest
+channels (channel 0 from 64.3 to 60.5 dB), because its peak visibility of 2,000 uses a sixteenth of
+the range that s_c is sized for. The figure stays 10 dB above the limit.
 
 ## East-west line at full scale
 
@@ -67,7 +81,7 @@ The first run gave the one_band sky the same full-scale amplitude as the others 
 | 24 (282 MHz) | 80.0 dB | 80.3 dB |
 | 31 (350 MHz) | 78.4 dB | 78.7 dB |
 
-The flag behaved as intended, so the design was left alone. The case now uses a peak visibility of 2,000, which is inside the `s_c = 7` bound at every channel, and still puts every record of a channel into band 3. A layout this degenerate cannot be imaged at full scale with a 3-bit `s_c`. The dense-core layout needs at most `s_c = 7` (50 to 89 MHz), so it is not affected.
+The flag behaved as intended, so the design was left alone at first, and the one_band case was given a peak visibility of 2,000. The product shift then grew to 4 bits. The east_west_zenith sky (a full-scale point source at zenith over the same layout, the worst case for the densest cell) now gets s_c 11 at 50 MHz and images every channel without a saturation flag, at 65.2 dB or better. `make model-headroom` keeps this as a check, and it fails with the shift limited to 3 bits (grid_sat, 17.8 dB at 50 MHz).
 
 ## Diffuse band at 50 MHz
 
@@ -80,8 +94,11 @@ The diffuse band at 50 MHz has the least margin. Its short spacings carry the to
 | Column pass transform in floating point | 56.6 |
 | Row pass transform in floating point | 60.7 |
 
-The loss is therefore in the band scaling and the row pass (17-bit outbox and eight rounded halvings), not in the ingest, the column pass or the final rounding. The margin of 6 dB was accepted, and no width was changed.
+The loss is therefore in the band scaling and the row pass (17-bit outbox and eight rounded halvings), not in the ingest, the column pass or the final rounding. The margin of 6 dB was accepted, and no width was changed. With s_c = 8, receiver noise and four flagged antennas the channel gives 56.3 dB again.
 
 ## Not checked
 
-Only channels 0, 8, 16, 24 and 31 were run for each sky, and one dump per sky. Skies with noise, flagged antennas or many bright sources away from the centre were not run.
+One dump per sky was run. Receiver noise and flagged antennas were applied to two skies, and a
+flagged channel was not run, because its image is empty and has no figure. The whole-metre layout
+was run only with the half_cell scales. The noise and flag keys of the sky files are read by the
+accuracy run alone, so the top-level testbench cases do not carry them.

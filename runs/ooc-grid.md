@@ -17,6 +17,8 @@ Ports are unplaced, so paths to and from ports are not timed against anything.
 | lane-r3 | outbox scaling split over two stages | 1,648 | 1,117 | 5 | 3 | 118.50 / 118.55 / 116.39 |
 | lane-r4 | lane as in all-r5 (per-lane copies, registered push and outbox data) | 1,649 | 1,270 | 5 | 3 | 116.13 / 111.46 / 118.08 |
 | lane-r5 | lane as in all-r6 | 1,650 | 1,272 | 5 | 3 | 115.14 / 115.35 / 119.23 |
+| lane-r6 | 4-bit product shift s_c | 1,687 | 1,274 | 5 | 3 | 114.40 / 119.26 / 119.32 |
+| lane-r7 | record queue in block RAM | 1,403 | 1,130 | 7 | 3 | 113.42 / 121.05 / 115.10 |
 
 In lane-r1 the queue was read combinationally into the cell picker, and the pop fed the count and
 the almost-full flag in the same cycle (10.37 ns):
@@ -33,6 +35,62 @@ into that register. lane-r2 then showed the outbox scaling (variable shift, roun
 now has its own stage and the round and clip the next. In lane-r3 the critical path is the
 read-modify-write loop itself, from the forwarding select through the 24-bit add and clip to the
 saturation flag (8.44 ns, `p7_forward` to `sat_event`). The lane meets 100 MHz on every seed.
+
+The product shift s_c grew from 3 to 4 bits in lane-r6, so that the east-west line holds
+full-scale data. The lane's shifter now takes the 34-bit product right by 9 to 24 bits instead of
+9 to 16, which is one more multiplexer level on the path from `p5_prod` to `p6_half`. lane-r5 was
+rerun from commit 1adaa96 with the same script and gave the figures in its row again. Seeds 1 and 2
+of each version ran side by side, then seed 3 of both:
+
+    SEEDS="1 2" scripts/ooc/grid_ooc.sh grid_lane build/modelw/ooc-lane
+    SEEDS="3" scripts/ooc/grid_ooc.sh grid_lane build/modelw/ooc-lane3
+
+The shifter does not appear on any seed. Seed 1 is limited by the read-modify-write loop (8.74 ns,
+5.28 ns of it routing, `p7_forward` to `p8_sat`) and seed 2 by the bank write copy (8.39 ns). The
+fourth bit costs 37 LUTs and 2 flip-flops per lane, about 600 LUTs for sixteen lanes. `grid_top`
+was not rerun with the wider shift.
+
+### Record queue in block RAM
+
+The whole image of commit 75d24c2 congested the router, and the 36 DPR16X4 of each lane's record
+queue (32 records of 72 bits) were the largest group of distributed RAM in it. In lane-r7 the queue
+is two DP16KD in 512 x 36 mode with the EBR output register as the lane's head register. The entry
+is now written into the EBR straight from the per-lane input register, one cycle before its push
+is counted, and the read address is `rd_ptr + fifo_load` in every cycle. A record therefore reaches
+the head in the same cycle as before, and the count, almost-full, pop and busy logic is unchanged.
+The 72-bit `fifo_entry` register and the fabric head register are gone. A read that meets the write
+of its own word happens only when the queue is empty or would overflow, and the simulation model
+stops with an error if such a read is ever loaded into the head.
+
+The figures come from the working tree of 21:03 UTC on commit 1adaa96, run once on a copy of the
+lane before the change (seed 1) and on the changed lane (seeds 1 and 2 side by side, then seed 3):
+
+    SEEDS="1" scripts/ooc/grid_ooc.sh grid_lane OUT
+    SEEDS="1 2" scripts/ooc/grid_ooc.sh grid_lane OUT
+    SEEDS="3" scripts/ooc/grid_ooc.sh grid_lane OUT
+
+| Lane | LUT4 | DPR16X4 | FF | EBR | Fmax seed 1 / 2 / 3 (MHz) |
+|---|---|---|---|---|---|
+| before (lane-r6 RTL) | 1,689 | 36 | 1,274 | 5 | 117.69 / - / - |
+| after (lane-r7) | 1,403 | 0 | 1,130 | 7 | 113.42 / 121.05 / 115.10 |
+
+Each lane saves 286 LUT4 and 144 flip-flops, so sixteen lanes save about 4,600 LUT4 for 32 DP16KD.
+The whole image then uses 161 of the 208 DP16KD. The worst path of every seed is still the
+read-modify-write loop (seed 1, 8.82 ns):
+
+```
+Source p7_forward_TRELLIS_FF_Q.Q
+Net p7_forward (75,45) -> (74,44)   0.99 ns
+Net operand[4] (74,44) -> (76,44)   0.93 ns
+```
+
+The lane smoke testbench was also run once with the lane before the change beside the new one on
+the same inputs (three lanes, 90,321 lane cycles, queue depth up to 32). Every output and the head
+register agreed in every cycle. With the read address left at `rd_ptr` the smoke test fails 12 of
+61 checks, and with the write moved back a cycle the model stops on the collision check.
+`grid_top` was not rerun, and no simulation of the synthesized netlist was made, because yosys
+has no simulation model of DP16KD. The 36-bit mode does not state which output enable gates which
+half of the output register, so the lane drives both with the pop.
 
 ## Sixteen lanes, scheduler and readout
 

@@ -105,6 +105,7 @@ directory (1).
 | 10 | ports registered in a wrapper, sys target 200 MHz, RTL of run 9 | 2,600 | 99.82 | 151.35 | sys: table-write decode into the queued write (6.61 ns) |
 | 11 | bank and sequence number from the start beat, request captured and decoded a cycle later | | 118.26 | 166.06 | sys: seven-level decode into `mapped` (6.02 ns) |
 | 12 | range match and table code in separate stages, registered bank compare | 2,561 | 109.96 | 168.41 | sys: sample FIFO write side in the shared cell (5.94 ns) |
+| 13 | core reset kept off the data enables, 4-bit channel shifts | 2,745 | 114.71 | 191.79 | core: queue full, bin stall, combining slot write enable (8.72 ns) |
 
 Run 0 carried a 256-bit touched vector per region, written through a 512-way decoder and read
 through three 512-to-1 multiplexers, and the 2 x 32 channel scales as flip-flops with a copy path.
@@ -148,11 +149,96 @@ seven LUT levels in one stage. Run 12 matches the six address ranges in one stag
 code and row from the one-hot match in the next, and the table-write logic left the list of
 worst paths.
 
+## Core reset
+
+In the whole-design run of commit 75d24c2 the worst core path on seed 1 ran from the core reset to
+the binner's region state (13.29 ns, 12.00 ns of it routing, 4 LUTs). The reset was written in the
+same process as the data registers, so yosys put it into the enables of every register that the
+control loads, and the region state was an indexed array whose reset merged into its write decode.
+`scripts/ooc/ingest_reset_check.py` walks the synthesized netlist from `core_rst_q` and counts the
+LUT levels in front of each register pin. On the netlist of commit 1adaa96:
+
+    reset check:   369 TRELLIS_FF.LSR     straight from the reset
+    reset check:     4 TRELLIS_FF.CE      after 6 LUT levels  u_ingest.u_binner.region_state
+    reset check:   192 TRELLIS_FF.CE      after 4 LUT levels  u_ingest.u_tables.shift
+    reset check:    64 TRELLIS_FF.CE      after 2 LUT levels  u_ingest.u_binner.region_seq
+    reset check: 834 register pins through LUTs, at most 6 levels
+
+The data registers are now loaded in processes of their own without a reset: the dump and region
+sequence numbers, the completion marks, the shift snapshots and the drop word in the binner, and
+the host word, the shift and mask tables and the dump's shift snapshot in the tables. Each region
+has its own state register with the reset first. The reset no longer clears the 46-bit host word.
+After the change the check reports:
+
+    reset check:   322 TRELLIS_FF.LSR     straight from the reset
+    reset check:     1 TRELLIS_FF.LSR     after 2 LUT levels  u_ingest.u_binner.burst_requested
+    reset check:     2 TRELLIS_FF.LSR     after 1 LUT levels  u_ingest.u_binner.region_state
+    reset check: 21 register pins through LUTs, at most 2 levels
+
+`ingest_ooc.sh` now runs the check and fails above two LUT levels or 32 pins behind LUTs. It failed
+on the netlist of commit 1adaa96 as shown above. The same netlist of each version was placed with
+seeds 1 to 3, two at a time, at the targets of `ingest_clocks.py`. The "after" netlist also carries
+the 4-bit channel shifts (snapshot FIFO and region snapshots of 128 bits).
+
+| Seed | `core_clk` before | `core_clk` after | `sys_clk` before | `sys_clk` after |
+|---|---|---|---|---|
+| 1 | 126.25 | 114.71 | 188.71 | 191.79 |
+| 2 | 108.59 | 110.85 | 217.49 | 181.95 |
+| 3 | 109.95 | 125.00 | 187.83 | 182.42 |
+
+Figures are in MHz. The core side meets 100 MHz and the sys side meets 167 MHz (a third above
+125 MHz) on every seed. The sys side misses the script's own 200 MHz target on every "after" seed,
+although no sys-side logic changed, so the spread is placement. The worst core paths are in the
+binner's bin pipeline (queue full, stall and combining-slot write enable, 8.00 to 9.02 ns), as in
+runs 7 and 8. Utilisation after the change is 2,745 LUT4, 5,314 flip-flops and 271 distributed
+RAM cells (2,573, 5,185 and 247 before).
+
+## Block RAM for the shift snapshots and channel scales
+
+The whole image of commit 75d24c2 congested the router, so the ingest's larger distributed RAMs
+were moved where a block RAM pays. The shift snapshot FIFO (`u_snapshot`, 32 x 128) was forced to
+distributed RAM by `ingest_fifo`, which had no other storage. The FIFO now takes a `BLOCK`
+parameter, and the snapshot FIFO sets it. Its fetch already loaded a registered output, so the
+block RAM read needs no change, and a fetch never reads the word being written because the FIFO is
+then empty. The channel scales (64 x 18) were read twice, by the sample issue and by the bank copy.
+The two never read in the same cycle, so they now share the read port of one EBR, whose output
+register takes the place of `issue_scale`. The copy writes each scale a cycle after reading it, as
+it already did for the gains and positions.
+
+Two memories stay in distributed RAM. The burst queue of the binner (4 x 277) would take 8 EBR at
+4 words of 512 each, about 50 LUTs per EBR, and its parallel load into the 256-bit burst shift
+register would stay. Kept as 32-bit words in one EBR, read one word per write beat, it would also
+remove that shift register, but the burst writer would need a read-ahead of its own, which was not
+attempted. The sample FIFO (16 x 90) is the memory of the shared crossing cell `async_fifo`, which
+has no block RAM variant.
+
+The figures come from `SEED=n scripts/ooc/ingest_ooc.sh OUT` on the working tree of 21:03 UTC on
+commit 1adaa96, once on a copy of the ingest before the change and once after. The "before" seed 1
+repeats the "after" seed 1 of the core reset change above.
+
+| Version | TRELLIS_COMB | TRELLIS_RAMW | FF | DP16KD | `core_clk` seed 1 / 2 | `sys_clk` seed 1 / 2 |
+|---|---|---|---|---|---|---|
+| before | 5,899 | 271 | 5,314 | 15 | 114.71 / - | 191.79 / - |
+| after | 5,084 | 167 | 5,212 | 20 | 112.96 / 109.97 | 213.72 / 233.75 |
+
+Figures are in MHz. The ingest saves 815 TRELLIS_COMB for 5 EBR. With the lane queues in block RAM
+the whole image would use 166 of the 208 DP16KD. The worst core paths stay in the binner, the
+burst writer on seed 1 (`burst_loaded` to `burst_out_words`, 8.85 ns, 6 logic cells) and the region
+full flag on seed 2 (`fill_region` to `region_full`, 9.09 ns). The reset check still finds at most
+two LUT levels (21 pins). Seed 3 was not run.
+
+`make ingest-smoke`, `make ingest-smoke-fault` and `tests/unit/run.sh ingest` pass. A copy of the
+tables whose scale copy writes to the row being read instead of the row read a cycle earlier fails
+4 of 93 smoke checks.
+
 ## Not checked
 
 nextpnr does not report hold time in this flow, so hold is unchecked here. The crossings are not
 constrained as false paths. Their routed delays stay below 4.1 ns in runs 10 to 12, and the worst
-of them end on the first flop of a reset or alive synchronizer. The sys target of 200 MHz is not
-met until the write side of the shared FIFO cell is registered, so `make ingest-ooc` fails on
-the sys clock for now. The LUT depth is read from each clock's worst path only, so a deep path
-with short routing can go unseen.
+of them end on the first flop of a reset or alive synchronizer. The sys side met the script's
+200 MHz on both seeds after the block RAM change and on no seed before it, although no sys-side
+logic changed, so the margin there is placement and `make ingest-ooc` can still fail on it. The
+LUT depth is read from each clock's worst path only, so a deep path with short routing can go
+unseen. The reset check counts LUT levels only. The routed delay of the
+core reset in the whole image depends on the registered reset copy that the core top gives the
+ingest, and it has not been rerun.

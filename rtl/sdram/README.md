@@ -16,7 +16,7 @@ The SDRAM side serves six client ports from two 32 MiB SDR SDRAMs (4 banks x 4,0
 | `INIT_WAIT` | 25,000 | power-up wait in `sys_clk` cycles |
 | `REFRESH_INTERVAL` | 1,860 | refresh timer reload, one refresh per 1,861 cycles |
 | `T_RCD` | 3 | ACTIVE to READ or WRITE in cycles |
-| `READ_LATENCY` | 4 | cycles from READ on the pins to word 0 at the capture output |
+| `READ_LATENCY` | 5 | cycles from READ on the pins to word 0 at the capture output |
 
 ## Address map
 
@@ -81,7 +81,7 @@ An offer made in the last two cycles of a write copy reaches the grant stage aft
 
 ## Controller
 
-`sdram_ctrl` keeps a queue of three requests. It chooses a command in one cycle and issues it in the next, so a command goes out at most every second cycle. A burst needs at most three commands (PRECHARGE, ACTIVE and READ or WRITE) in its eight cycles, and every interval between column commands stays even, so back-to-back bursts still follow each other without a gap. Column commands are issued in queue order. While the oldest request waits or transfers, the controller precharges and activates the banks of later requests, provided that no earlier request in the queue uses the same bank. Rows stay open after a burst (open-page policy) and are closed only by a conflicting request or by refresh. Each queue entry carries registered flags that say whether its row is open, closed or in conflict, and whether the timers of its bank allow a row command or, for the oldest entry, a column command in the issue cycle. The entry flags are formed one cycle ahead from a per-bank flag (timer at most 2) and the command in issue, so the choice of a command needs no bank multiplexer. A simulation assertion checks in every choice cycle that each entry flag equals the flag of its bank's timer. Every timer is kept as a thermometer code of 15 bits, whose bit k is set while at most k cycles remain, so a flag is a single bit and counting down is a shift. Every command and address output, the DQ outputs and `sdram_dq_oe` are registered so that the top level can place them in the output and tristate registers of the I/O cells. `sdram_dq_oe` has one register per bit for the same reason.
+`sdram_ctrl` keeps a queue of three requests. It chooses a command in one cycle and issues it in the next, so a command goes out at most every second cycle. A burst needs at most three commands (PRECHARGE, ACTIVE and READ or WRITE) in its eight cycles, and every interval between column commands stays even, so back-to-back bursts still follow each other without a gap. Column commands are issued in queue order. While the oldest request waits or transfers, the controller precharges and activates the banks of later requests, provided that no earlier request in the queue uses the same bank. Rows stay open after a burst (open-page policy) and are closed only by a conflicting request or by refresh. Each queue entry carries registered flags that say whether its row is open, closed or in conflict, and whether the timers of its bank allow a row command or, for the oldest entry, a column command in the issue cycle. The entry flags are formed one cycle ahead from a per-bank flag (timer at most 2) and the command in issue, so the choice of a command needs no bank multiplexer. A simulation assertion checks in every choice cycle that each entry flag equals the flag of its bank's timer. Every timer is kept as a thermometer code of 15 bits, whose bit k is set while at most k cycles remain, so a flag is a single bit and counting down is a shift. Every command, address, DQM and DQ output and every DQ output enable comes from a register marked `syn_useioff`, so nextpnr places it in the I/O cell of its pin. Each DQM bit and each output enable has its own register in its own kept process, because yosys merges flip-flops with equal inputs. The enable register holds the pad's active-low value, so no inverter separates it from the pin, and the DQ output register has the `sys_reset` of the enable register, because the registers of one I/O cell share a single set/reset input. None of these registers may feed other logic.
 
 Write data waits in a buffer of four burst slots in distributed RAM, which the arbiter fills as it copies a burst from the port FIFO. Slots are handed out in request order, so the slot of the oldest request is the count of column commands issued. The buffer is read one cycle ahead of the pins, from a registered address into a register (`write_next`), and that register feeds the DQ output registers directly. The buffer sits in the fabric far from the DQ pins, so the RAM read and the long route to the I/O cells are kept in separate cycles. While no burst is read, `write_next` holds word 0 of the oldest request. When the controller chooses a WRITE, the address steps to word 1, and in the next cycle word 0 goes to the DQ registers together with the WRITE command, its DQM bits and the output enables. The enables and DQM come from a registered flag that is set in the same step. The early read uses up the slack of the arbiter's copy. With a WRITE chosen as early as possible, word k is read in the cycle after it was written, so the copy must never take longer.
 
@@ -110,11 +110,11 @@ After `sys_reset` the controller waits `INIT_WAIT` cycles with NOP and all DQM b
 
 ### Read data path
 
-The READ command is on the pins in cycle n, and the device drives word k in cycle n + 3 + k. `sdram_capture` registers DQ on `sdram_capture_clk` and moves it to `sys_clk` on the next edge. The controller expects word 0 at the capture output in cycle n + `READ_LATENCY` (default 4, for a capture edge between the sys edges n + 3 and n + 4). The capture register must be placed in the input register of the DQ pins, and the capture phase and `READ_LATENCY` are set together by the top level's timing budget. nextpnr does not model the phase offset of the transfer from the capture register to `sys_clk`.
+The READ command is on the pins in cycle n, and the device drives word k in cycle n + 3 + k. `sdram_capture` samples DQ in the input registers of the I/O cells on `sys_clk` and hands the word to a fabric register on the next edge. The controller expects word 0 at the capture output in cycle n + `READ_LATENCY` (5). The phase of the forwarded SDRAM clock and `READ_LATENCY` are set together by the top level's timing budget. The `sdram_capture_clk` input of `sdram_top` is no longer used.
 
 ### Clock output
 
-The top level drives each SDRAM clock pin with an ODDRX1F on `sys_clk` with D0 = 0 and D1 = 1, so the device clock is `sys_clk` inverted. Commands and write data leave the output registers on the rising edge of `sys_clk` and are sampled by the device half a period later, which gives about 4 ns of setup and of hold at the pins before board skew.
+The top level drives each SDRAM clock pin with an ODDRX1F on `sdram_forward_clk` with D0 = 0 and D1 = 1. That clock leads `sys_clk` by 15 degrees, so the device clock rises 3.67 ns after the `sys_clk` edge that launches a command. The interface budget in the clocking section of the specification gives the margins.
 
 ## Resets
 
@@ -163,3 +163,4 @@ The unit testbench in `tests/unit/sdram` is run by `make unit-tests-eth` togethe
 ## Known issues
 
 - `sys_clk` does not reach the out-of-context target of 167 MHz. The figures per seed and the limiting paths are in `runs/ooc-sdram.md`. The unit runs at 125 MHz in the design.
+- The out-of-context run removes the `syn_useioff` marks, because the block has no pins there, so the pin registers sit in the fabric in that run.
