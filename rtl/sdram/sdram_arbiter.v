@@ -189,7 +189,8 @@ module sdram_arbiter #(
 
     // Grant the selected head. A port keeps a head for at least two cycles after
     // it withdraws the head's offer, unless this device has popped it, so the
-    // grant does not check the head again.
+    // grant does not check the head again. A read granted in those two cycles
+    // after a flush request is served and its data discarded.
     reg [PORTS-1:0] granted [0:1];
     reg [2:0]       winner  [0:1];
     reg [1:0]       grant;
@@ -213,10 +214,33 @@ module sdram_arbiter #(
     end
 
 `ifndef SYNTHESIS
-    always @(posedge clk)
+    // Check every grant against the offer that the pick was formed from. A
+    // grant can follow the withdrawal of its offer by up to two cycles, while
+    // the port still holds the head, and those grants are counted for the
+    // testbench.
+    reg [PORTS-1:0] offered_one;
+    reg [PORTS-1:0] offered_two;
+    integer         withdrawn_grants /* verilator public_flat_rd */;
+
+    initial withdrawn_grants = 0;
+
+    always @(posedge clk or posedge reset) begin
+        if (reset) begin
+            offered_one <= 0;
+            offered_two <= 0;
+        end else begin
+            offered_one <= head_valid & ~head_pop;
+            offered_two <= offered_one & ~head_pop;
+        end
+    end
+
+    always @(posedge clk) begin
         for (d = 0; d < 2; d = d + 1)
-            if (grant[d] && (granted[d] & head_valid) == 0)
-                $fatal(1, "sdram_arbiter: device %0d granted a head that is no longer valid", d);
+            if (grant[d] && (granted[d] & offered_two & ~head_pop) == 0)
+                $fatal(1, "sdram_arbiter: device %0d granted a head not offered two cycles before or popped since", d);
+        withdrawn_grants <= withdrawn_grants + (grant[0] && (granted[0] & head_valid) == 0) +
+                                               (grant[1] && (granted[1] & head_valid) == 0);
+    end
 `endif
 
     // Count a read against its device one cycle after the grant. The port's next
@@ -371,10 +395,15 @@ module sdram_arbiter #(
                                                                            : read_data[31:0];
     end
 
-    always @* begin
-        for (p = 0; p < PORTS; p = p + 1)
-            wdone_count[p*2 +: 2] = {1'b0, write_issued[0] && write_tag[2:0] == p[2:0]} +
-                                    {1'b0, write_issued[1] && write_tag[5:3] == p[2:0]};
+    // Register the completions, because the ports that count them are spread
+    // across the block
+    always @(posedge clk or posedge reset) begin
+        if (reset)
+            wdone_count <= 0;
+        else
+            for (p = 0; p < PORTS; p = p + 1)
+                wdone_count[p*2 +: 2] <= {1'b0, write_issued[0] && write_tag[2:0] == p[2:0]} +
+                                         {1'b0, write_issued[1] && write_tag[5:3] == p[2:0]};
     end
 
     // Outstanding requests per port. A read counts as finished one cycle after

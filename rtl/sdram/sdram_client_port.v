@@ -249,6 +249,13 @@ module sdram_client_port #(
         end
     end
 
+`ifndef SYNTHESIS
+    // A pop must find the head that was offered, never one dropped or reset
+    always @(posedge sys_clk)
+        if (sys_head_pop && !head_valid)
+            $fatal(1, "sdram_client_port: pop with no head held");
+`endif
+
     // Requests of a kind the port was not built for are dropped and flagged
     always @(posedge sys_clk or posedge sys_reset) begin
         if (sys_reset)
@@ -289,26 +296,18 @@ module sdram_client_port #(
             assign sys_wdata_burst      = wdata_burst;
             assign sys_wdata_spare      = wdata_spare;
 
-            wire [32:0] wdata_word;
-            reg  [32:0] wdata_word_held;
-
-            sdram_fifo #(.WIDTH(33), .ADDR_BITS(DATA_ADDR_BITS)) u_wdata (
+            // The EBR output register feeds the arbiter's port multiplexer
+            sdram_fifo #(.WIDTH(33), .ADDR_BITS(DATA_ADDR_BITS), .OUTPUT_REGISTER(1)) u_wdata (
                 .write_clk(client_clk), .write_reset(pointer_reset),
                 .write_enable(word_push), .write_data({fill_push, fill_push ? 32'h0 : wdata}),
                 .write_free(wdata_free),
                 .read_clk(sys_clk), .read_reset(sys_fifo_reset),
-                .read_enable(sys_wdata_read), .read_data(wdata_word), .read_count(wdata_count),
+                .read_enable(sys_wdata_read), .read_data(sys_wdata), .read_count(wdata_count),
                 .read_burst(wdata_burst), .read_spare(wdata_spare),
                 // verilator lint_off PINCONNECTEMPTY
                 .read_any()
                 // verilator lint_on PINCONNECTEMPTY
             );
-
-            // Register the EBR output before the arbiter's port multiplexer
-            always @(posedge sys_clk)
-                wdata_word_held <= wdata_word;
-
-            assign sys_wdata = wdata_word_held;
         end else begin : g_no_write
             // verilator lint_off UNUSEDSIGNAL
             wire unused = wdata_valid ^ sys_wdata_read ^ (^wdata);

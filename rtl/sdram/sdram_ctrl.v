@@ -136,165 +136,7 @@ module sdram_ctrl #(
     reg [2:0]              read_word;
     reg [TAG_BITS-1:0]     read_active_tag;
 
-    // cmd_ready is registered, so it counts the request that may arrive in the
-    // cycle after it. With three queue entries and four write buffer slots, the
-    // next slot is then never the one that a write burst still reads for six
-    // cycles after leaving the queue.
-    always @(posedge clk or posedge reset) begin
-        if (reset)
-            cmd_ready <= 1'b0;
-        else
-            cmd_ready <= count + {2'b00, incoming_valid} + {2'b00, cmd_valid} < DEPTH;
-    end
-    assign next_slot = tail_slot;
-
-    always @(posedge clk) begin
-        if (load_valid)
-            write_buffer[{load_slot, load_index}] <= load_data;
-    end
-
-    // Commands are chosen in one cycle and issued in the next, so a command can
-    // go out every second cycle. Column commands stay 8 cycles apart because
-    // every interval between them is even. The timer flags below are true when
-    // the timer will be zero in the issue cycle.
-    reg        phase;
-    reg [3:0]  act_ready;
-    reg [3:0]  column_ready;
-    reg [3:0]  precharge_ready;
-    wire       act_gap_ready = act_gap[1];
-    wire       read_ready    = read_wait[1];
-    wire       write_ready   = write_wait[1];
-    reg [DEPTH-1:0] entry_hit;
-    reg [DEPTH-1:0] entry_closed;
-
-    reg [DEPTH-1:0] entry_valid;
-    reg [DEPTH-1:0] entry_shadowed;
-    reg [DEPTH-1:0] entry_act_ready;
-    reg [DEPTH-1:0] entry_precharge_ready;
-    reg             head_column_bank_ready;
-    reg             all_precharge_ready;
-    reg             all_act_ready;
-    reg [DEPTH-1:0] candidate;
-    reg [DEPTH-1:0] first;
-    reg             head_column_ready;
-    integer i, j;
-
-    always @* begin
-        for (i = 0; i < 4; i = i + 1) begin
-            act_ready[i]       = act_wait[i][1];
-            column_ready[i]    = column_wait[i][1];
-            precharge_ready[i] = precharge_wait[i][1];
-        end
-
-        all_precharge_ready = 1'b1;
-        all_act_ready       = act_gap_ready;
-        for (i = 0; i < 4; i = i + 1) begin
-            if (bank_open[i] && !precharge_ready[i])
-                all_precharge_ready = 1'b0;
-            if (!act_ready[i])
-                all_act_ready = 1'b0;
-        end
-
-        for (i = 0; i < DEPTH; i = i + 1) begin
-            entry_valid[i] = i < count;
-            // a row command for this entry can go out now
-            candidate[i] = entry_valid[i] && !entry_shadowed[i] && !entry_hit[i] &&
-                           (entry_closed[i] ? entry_act_ready[i] && act_gap_ready
-                                            : entry_precharge_ready[i]);
-        end
-        head_column_ready = entry_valid[0] && entry_hit[0] && head_column_bank_ready &&
-                            (entry_write[0] ? write_ready : read_ready);
-
-        // the oldest entry first, then open or close the bank of a later one
-        first = 0;
-        for (i = DEPTH - 1; i >= 0; i = i - 1)
-            if (candidate[i])
-                first = 1 << i;
-    end
-
-    reg [2:0]  decision;
-    reg [1:0]  decision_bank;
-    reg [11:0] decision_row;
-
-    always @* begin
-        decision      = CMD_NONE;
-        decision_bank = entry_bank[0];
-        decision_row  = entry_row[0];
-        for (i = 0; i < DEPTH; i = i + 1) begin
-            if (first[i]) begin
-                decision_bank = entry_bank[i];
-                decision_row  = entry_row[i];
-            end
-        end
-
-        if (!init_done) begin
-            case (init_state)
-                INIT_PREA:    if (init_timer <= 1) decision = CMD_PREA;
-                INIT_REFRESH: if (all_act_ready) decision = CMD_REF;
-                INIT_MODE:    if (all_act_ready) decision = CMD_MRS;
-                default:      decision = CMD_NONE;
-            endcase
-        end else if (refresh_due) begin
-            if (bank_open != 0) begin
-                if (all_precharge_ready)
-                    decision = CMD_PREA;
-            end else if (all_act_ready) begin
-                decision = CMD_REF;
-            end
-        end else if (head_column_ready) begin
-            decision      = entry_write[0] ? CMD_WRITE : CMD_READ;
-            decision_bank = entry_bank[0];
-        end else if (first != 0) begin
-            decision = (first & entry_closed) != 0 ? CMD_ACT : CMD_PRE;
-        end
-    end
-
-    // The write buffer is read a cycle ahead of the WRITE, so the data path
-    // forms its own WRITE choice from registers. The net is kept, because the
-    // mapper otherwise derives it from the deeper issue_column logic.
-    (* keep *) wire write_choice = entry_write[0] && head_column_bank_ready && entry_hit[0] && count != 0 &&
-                                   write_ready && !refresh_due && init_done && !phase;
-
-    reg [2:0]  issue;
-    reg [1:0]  issue_bank;
-    reg [11:0] issue_row;
-    reg        issue_column;
-
-    always @(posedge clk or posedge reset) begin
-        if (reset) begin
-            phase         <= 1'b0;
-            issue         <= CMD_NONE;
-            issue_column  <= 1'b0;
-            issue_bank    <= 0;
-            issue_row     <= 0;
-        end else begin
-            phase <= !phase;
-            issue <= phase ? CMD_NONE : decision;
-            issue_column <= !phase && (decision == CMD_READ || decision == CMD_WRITE);
-            if (!phase) begin
-                issue_bank <= decision_bank;
-                issue_row  <= decision_row;
-            end
-        end
-    end
-
-    wire pop  = issue_column;
-    wire accept = cmd_valid;
-
-`ifndef SYNTHESIS
-    // The arbiter pushes only after it has seen cmd_ready
-    always @(posedge clk)
-        if (init_done && cmd_valid && !cmd_ready)
-            $fatal(1, "sdram_ctrl: request pushed while cmd_ready is low");
-
-    always @(posedge clk)
-        if (write_choice != (!phase && decision == CMD_WRITE))
-            $fatal(1, "sdram_ctrl: write_choice differs from the command decision");
-`endif
-    wire push   = incoming_valid;
-    wire [2:0] push_position = pop ? count - 3'd1 : count;
-
-    // Timer values after this cycle's command
+    // Timer loads of each command
     localparam [3:0] LOAD_RC    = T_RC - 1;
     localparam [3:0] LOAD_RCD   = T_RCD - 1;
     localparam [3:0] LOAD_RAS   = T_RAS - 1;
@@ -306,6 +148,223 @@ module sdram_ctrl #(
     localparam [3:0] LOAD_WR    = BURST - 2 + T_WR;
     localparam [3:0] LOAD_TURN  = READ_TO_WRITE - 1;
 
+    // cmd_ready is registered, so it counts the request that may arrive in the
+    // cycle after it. With three queue entries and four write buffer slots, the
+    // next slot is then never the one that a write burst still reads for six
+    // cycles after leaving the queue. An entry that is popped in this cycle is
+    // not counted, as if it had left with its column command.
+    reg  pop;
+    wire queue_empty = count == 3'd0 || (count == 3'd1 && pop);
+    wire queue_one   = (count == 3'd1 && !pop) || (count == 3'd2 && pop);
+    wire queue_two   = (count == 3'd2 && !pop) || (count == 3'd3 && pop);
+
+    always @(posedge clk or posedge reset) begin
+        if (reset)
+            cmd_ready <= 1'b0;
+        else
+            cmd_ready <= queue_empty || (queue_one && !(incoming_valid && cmd_valid)) ||
+                         (queue_two && !incoming_valid && !cmd_valid);
+    end
+    assign next_slot = tail_slot;
+
+    always @(posedge clk) begin
+        if (load_valid)
+            write_buffer[{load_slot, load_index}] <= load_data;
+    end
+
+    // A command slot lasts two cycles. In the issue cycle (phase 1) the choice
+    // for the next slot is formed from the registered flags with the command in
+    // issue masked out, and in the choice cycle (phase 0) the registered choice
+    // only selects the entry. A column command leaves the queue in the choice
+    // cycle after it, so the entries never move in an issue cycle.
+    reg             phase;
+    reg [DEPTH-1:0] entry_hit;
+    reg [DEPTH-1:0] entry_closed;
+    reg [2:0]       issue;
+    reg [1:0]       issue_bank;
+    reg [11:0]      issue_row;
+    reg             issue_column;
+    integer i, j;
+
+    // Bank timer flags two cycles ahead. Each is the timer bit "at most 2" of the
+    // issue cycle, loaded in the choice cycle before it, where no command is in
+    // issue, so they hold only in issue cycles.
+    reg [1:0]       bank_next [0:DEPTH-1];
+    reg [DEPTH-1:0] entry_act_soon;
+    reg [DEPTH-1:0] entry_precharge_soon;
+    reg             head_column_soon;
+    reg             all_act_soon;
+    reg             all_precharge_soon;
+    reg             refresh_zero;
+    reg             init_timer_low;
+    reg [3:0]       other_open;
+
+    // A command on a bank leaves no timer of that bank ready in the next slot,
+    // except tRCD, which may be short, so the row compare below is kept for it
+    localparam SHORT_RCD = T_RCD <= 2;
+
+    function touches(input [1:0] bank);
+        touches = ((issue == CMD_ACT || issue == CMD_PRE || issue == CMD_READ || issue == CMD_WRITE) &&
+                   issue_bank == bank) ||
+                  issue == CMD_PREA || issue == CMD_REF || (issue == CMD_MRS && LOAD_MRD > 1);
+    endfunction
+
+    function column_hit(input [1:0] bank, input [11:0] row, input current);
+        begin
+            if (issue == CMD_ACT && issue_bank == bank)
+                column_hit = SHORT_RCD && issue_row == row;
+            else if ((issue == CMD_PRE && issue_bank == bank) || issue == CMD_PREA)
+                column_hit = 1'b0;
+            else
+                column_hit = current;
+        end
+    endfunction
+
+    // Row candidates of the next slot
+    wire act_gap_soon = act_gap[2] && !(issue == CMD_ACT && LOAD_RRD > 1);
+    reg [DEPTH-1:0] row_next;
+    reg             shadowed;
+
+    always @* begin
+        for (i = 0; i < DEPTH; i = i + 1) begin
+            shadowed = 1'b0;
+            for (j = 0; j < i; j = j + 1)
+                if (entry_bank[j] == entry_bank[i])
+                    shadowed = 1'b1;
+            row_next[i] = i < count && !shadowed && !entry_hit[i] && !touches(entry_bank[i]) &&
+                          (entry_closed[i] ? entry_act_soon[i] && act_gap_soon : entry_precharge_soon[i]);
+        end
+    end
+
+    // Column command of the next slot, for the oldest entry only
+    wire read_ready_next  = read_wait[2] && !issue_column;
+    wire write_ready_next = write_wait[2] && !issue_column;
+
+    wire head_column_next = count != 0 && head_column_soon &&
+                            column_hit(entry_bank[0], entry_row[0], entry_hit[0]) &&
+                            (entry_write[0] ? write_ready_next : read_ready_next);
+
+    // Power-up and refresh command of the next slot. Every command but a
+    // PRECHARGE leaves no PRECHARGE ALL, AUTO REFRESH or LOAD MODE possible in
+    // the next slot, and after a PRECHARGE only a PRECHARGE ALL can follow.
+    wire init_done_next   = init_done || issue == CMD_MRS;
+    wire refresh_due_next = (refresh_due || refresh_zero) && issue != CMD_REF;
+    reg  [2:0] special_next;
+
+    always @* begin
+        special_next = CMD_NONE;
+        if (!init_done_next) begin
+            if (issue == CMD_NONE)
+                case (init_state)
+                    INIT_IDLE,
+                    INIT_PREA:    if (init_timer_low) special_next = CMD_PREA;
+                    INIT_REFRESH: if (all_act_soon) special_next = CMD_REF;
+                    INIT_MODE:    if (all_act_soon) special_next = CMD_MRS;
+                    default: ;
+                endcase
+        end else if (issue == CMD_NONE) begin
+            if (bank_open != 0) begin
+                if (all_precharge_soon)
+                    special_next = CMD_PREA;
+            end else if (all_act_soon) begin
+                special_next = CMD_REF;
+            end
+        end else if (issue == CMD_PRE && other_open[issue_bank] && all_precharge_soon) begin
+            special_next = CMD_PREA;
+        end
+    end
+
+    // Register the choice in the issue cycle
+    reg             choose_special;
+    reg [2:0]       special_command;
+    reg             choose_column;
+    reg             choose_write;
+    reg [DEPTH-1:0] row_ready;
+
+    always @(posedge clk or posedge reset) begin
+        if (reset) begin
+            choose_special  <= 1'b0;
+            special_command <= CMD_NONE;
+            choose_column   <= 1'b0;
+            choose_write    <= 1'b0;
+            row_ready       <= 0;
+        end else begin
+            choose_special  <= phase && (!init_done_next || refresh_due_next);
+            special_command <= phase ? special_next : CMD_NONE;
+            choose_column   <= phase && head_column_next;
+            choose_write    <= phase && head_column_next && entry_write[0];
+            row_ready       <= phase ? row_next : 0;
+        end
+    end
+
+    // Select the command and its entry in the choice cycle
+    reg [DEPTH-1:0] first;
+    reg [2:0]       decision;
+    reg [1:0]       decision_bank;
+    reg [11:0]      decision_row;
+
+    always @* begin
+        first = 0;
+        for (i = DEPTH - 1; i >= 0; i = i - 1)
+            if (row_ready[i])
+                first = 1 << i;
+
+        decision_bank = entry_bank[0];
+        decision_row  = entry_row[0];
+        for (i = 0; i < DEPTH; i = i + 1) begin
+            if (first[i] && !choose_column) begin
+                decision_bank = entry_bank[i];
+                decision_row  = entry_row[i];
+            end
+        end
+
+        if (choose_special)
+            decision = special_command;
+        else if (choose_column)
+            decision = choose_write ? CMD_WRITE : CMD_READ;
+        else if (first != 0)
+            decision = (first & entry_closed) != 0 ? CMD_ACT : CMD_PRE;
+        else
+            decision = CMD_NONE;
+    end
+
+    wire write_choice = choose_write && !choose_special;
+
+    always @(posedge clk or posedge reset) begin
+        if (reset) begin
+            phase         <= 1'b0;
+            issue         <= CMD_NONE;
+            issue_column  <= 1'b0;
+            issue_bank    <= 0;
+            issue_row     <= 0;
+            pop           <= 1'b0;
+        end else begin
+            phase <= !phase;
+            issue <= decision;
+            issue_column <= choose_column && !choose_special;
+            pop <= issue_column;
+            if (!phase) begin
+                issue_bank <= decision_bank;
+                issue_row  <= decision_row;
+            end
+        end
+    end
+
+    wire accept = cmd_valid;
+    wire push   = incoming_valid;
+    wire [2:0] push_position = pop ? count - 3'd1 : count;
+
+`ifndef SYNTHESIS
+    // The arbiter pushes only after it has seen cmd_ready
+    always @(posedge clk)
+        if (init_done && cmd_valid && !cmd_ready)
+            $fatal(1, "sdram_ctrl: request pushed while cmd_ready is low");
+
+    // The masks above are exact only when these timings exceed one slot
+    initial
+        if (T_RAS < 3 || T_RP < 3 || T_RFC < 3)
+            $fatal(1, "sdram_ctrl: T_RAS, T_RP and T_RFC must be at least 3 cycles");
+`endif
     reg [TIMER-1:0] act_wait_next      [0:3];
     reg [TIMER-1:0] column_wait_next   [0:3];
     reg [TIMER-1:0] precharge_wait_next[0:3];
@@ -396,15 +455,17 @@ module sdram_ctrl #(
         end
     endfunction
 
-    // Update the flags in place from registers, then shift and append
+    // Update the flags in place from registers, then shift and append. A pop
+    // comes only in a choice cycle, when no command is in issue, so the shifted
+    // flags need no update.
     reg [DEPTH-1:0] entry_hit_next;
     reg [DEPTH-1:0] entry_closed_next;
     reg [DEPTH-1:0] entry_hit_updated;
     reg [DEPTH-1:0] entry_closed_updated;
-    reg             incoming_hit_updated;
-    reg             incoming_closed_updated;
     reg             incoming_hit;
     reg             incoming_closed;
+    reg             incoming_hit_updated;
+    reg             incoming_closed_updated;
     reg [3:0]       accept_open;
     reg [3:0]       accept_row_equal;
 
@@ -423,8 +484,8 @@ module sdram_ctrl #(
                 entry_hit_next[i]    = incoming_hit_updated;
                 entry_closed_next[i] = incoming_closed_updated;
             end else if (pop && i < DEPTH - 1) begin
-                entry_hit_next[i]    = entry_hit_updated[(i + 1) % DEPTH];
-                entry_closed_next[i] = entry_closed_updated[(i + 1) % DEPTH];
+                entry_hit_next[i]    = entry_hit[(i + 1) % DEPTH];
+                entry_closed_next[i] = entry_closed[(i + 1) % DEPTH];
             end else begin
                 entry_hit_next[i]    = entry_hit_updated[i];
                 entry_closed_next[i] = entry_closed_updated[i];
@@ -437,37 +498,6 @@ module sdram_ctrl #(
             accept_row_equal[i] = issue == CMD_ACT && issue_bank == i[1:0] ? issue_row == cmd_row
                                                                            : bank_row[i] == cmd_row;
         end
-    end
-
-    // Bank timer flags per queue entry. A flag is the bank flag that the entry's
-    // bank will have in the next cycle, formed from "timer at most 2" and the
-    // loads of the command in issue, so the choice needs no bank multiplexer.
-    reg [3:0]       act_soon;
-    reg [3:0]       column_soon;
-    reg [3:0]       precharge_soon;
-    reg [3:0]       act_next_ready;
-    reg [3:0]       column_next_ready;
-    reg [3:0]       precharge_next_ready;
-    reg [1:0]       bank_next [0:DEPTH-1];
-
-    always @* begin
-        for (i = 0; i < 4; i = i + 1) begin
-            act_soon[i]       = act_wait[i][2];
-            column_soon[i]    = column_wait[i][2];
-            precharge_soon[i] = precharge_wait[i][2];
-            act_next_ready[i] = act_soon[i] &&
-                !(issue == CMD_ACT  && issue_bank == i[1:0] && LOAD_RC > 1) &&
-                !(issue == CMD_PRE  && issue_bank == i[1:0] && LOAD_RP > 1) &&
-                !(issue == CMD_PREA && LOAD_RP > 1) &&
-                !(issue == CMD_REF  && LOAD_RFC > 1) &&
-                !(issue == CMD_MRS  && LOAD_MRD > 1);
-            column_next_ready[i] = column_soon[i] &&
-                !(issue == CMD_ACT && issue_bank == i[1:0] && LOAD_RCD > 1);
-            precharge_next_ready[i] = precharge_soon[i] && !(issue_bank == i[1:0] &&
-                ((issue == CMD_ACT   && LOAD_RAS > 1) ||
-                 (issue == CMD_READ  && LOAD_BURST > 1) ||
-                 (issue == CMD_WRITE && LOAD_WR > 1)));
-        end
 
         for (i = 0; i < DEPTH; i = i + 1) begin
             if (push && i[2:0] == push_position)
@@ -479,34 +509,134 @@ module sdram_ctrl #(
         end
     end
 
+    // Load the timer flags two cycles ahead
     always @(posedge clk or posedge reset) begin
         if (reset) begin
-            entry_act_ready        <= {DEPTH{1'b1}};
-            entry_precharge_ready  <= {DEPTH{1'b1}};
-            entry_shadowed         <= 0;
-            head_column_bank_ready <= 1'b1;
+            entry_act_soon          <= {DEPTH{1'b1}};
+            entry_precharge_soon    <= {DEPTH{1'b1}};
+            head_column_soon        <= 1'b1;
+            all_act_soon            <= 1'b1;
+            all_precharge_soon      <= 1'b1;
+            refresh_zero            <= 1'b0;
+            init_timer_low          <= INIT_WAIT <= 2;
+            other_open              <= 0;
         end else begin
             for (i = 0; i < DEPTH; i = i + 1) begin
-                entry_act_ready[i]       <= act_next_ready[bank_next[i]];
-                entry_precharge_ready[i] <= precharge_next_ready[bank_next[i]];
-                entry_shadowed[i]        <= 1'b0;
-                for (j = 0; j < i; j = j + 1)
-                    if (bank_next[j] == bank_next[i])
-                        entry_shadowed[i] <= 1'b1;
+                entry_act_soon[i]       <= act_wait[bank_next[i]][3];
+                entry_precharge_soon[i] <= precharge_wait[bank_next[i]][3];
             end
-            head_column_bank_ready <= column_next_ready[bank_next[0]];
+            head_column_soon <= column_wait[bank_next[0]][3];
+
+            all_act_soon       <= act_gap[3];
+            all_precharge_soon <= 1'b1;
+            for (i = 0; i < 4; i = i + 1) begin
+                other_open[i] <= (bank_open & ~(4'd1 << i)) != 0;
+                if (!act_wait[i][3])
+                    all_act_soon <= 1'b0;
+                if (bank_open[i] && !precharge_wait[i][3])
+                    all_precharge_soon <= 1'b0;
+            end
+
+            refresh_zero   <= init_done && refresh_timer == 1;
+            init_timer_low <= init_timer <= 3;
         end
     end
 
 `ifndef SYNTHESIS
-    // The entry flags must equal the bank flags wherever a choice is made
+    // The early flags must equal the timers in every issue cycle
     always @(posedge clk)
-        if (init_done && !phase)
+        if (phase) begin
             for (i = 0; i < DEPTH; i = i + 1)
-                if (i < count && (entry_act_ready[i] != act_ready[entry_bank[i]] ||
-                                  entry_precharge_ready[i] != precharge_ready[entry_bank[i]] ||
-                                  (i == 0 && head_column_bank_ready != column_ready[entry_bank[0]])))
-                    $fatal(1, "sdram_ctrl: entry %0d bank flags differ from the bank timers", i);
+                if (i < count && (entry_act_soon[i] != act_wait[entry_bank[i]][2] ||
+                                  entry_precharge_soon[i] != precharge_wait[entry_bank[i]][2]))
+                    $fatal(1, "sdram_ctrl: entry %0d timer flags differ from the bank timers", i);
+            if (count != 0 && head_column_soon != column_wait[entry_bank[0]][2])
+                $fatal(1, "sdram_ctrl: head column flag differs from the bank timer");
+            if (refresh_zero != (init_done && refresh_timer == 0))
+                $fatal(1, "sdram_ctrl: refresh flag differs from the refresh timer");
+        end
+
+    // Check the registered choice against a choice made from the bank timers
+    // in the choice cycle itself, over the entries that stay in the queue and
+    // were there in the issue cycle
+    reg             pushed_in_issue;
+    reg [2:0]       reference_count;
+    reg [2:0]       reference;
+    reg [1:0]       reference_bank;
+    reg [11:0]      reference_row;
+    reg             reference_shadowed;
+    reg             reference_all_act;
+    reg             reference_all_precharge;
+    reg             reference_found;
+    reg             reference_column;
+
+    always @(posedge clk)
+        pushed_in_issue <= phase && push;
+
+    always @* begin
+        reference_count         = count - {2'b00, pushed_in_issue};
+        reference_all_act       = act_gap[1];
+        reference_all_precharge = 1'b1;
+        for (i = 0; i < 4; i = i + 1) begin
+            if (!act_wait[i][1])
+                reference_all_act = 1'b0;
+            if (bank_open[i] && !precharge_wait[i][1])
+                reference_all_precharge = 1'b0;
+        end
+
+        reference        = CMD_NONE;
+        reference_bank   = 0;
+        reference_row    = 0;
+        reference_found  = 1'b0;
+        reference_column = pop == 0 && reference_count != 0 && entry_hit[0] && column_wait[entry_bank[0]][1] &&
+                           (entry_write[0] ? write_wait[1] : read_wait[1]);
+        for (i = 0; i < DEPTH; i = i + 1) begin
+            reference_shadowed = 1'b0;
+            for (j = 0; j < i; j = j + 1)
+                if (j >= pop && entry_bank[j] == entry_bank[i])
+                    reference_shadowed = 1'b1;
+            if (!reference_found && i >= pop && i < reference_count && !reference_shadowed && !entry_hit[i] &&
+                (entry_closed[i] ? act_wait[entry_bank[i]][1] && act_gap[1]
+                                 : precharge_wait[entry_bank[i]][1])) begin
+                reference_found = 1'b1;
+                reference       = entry_closed[i] ? CMD_ACT : CMD_PRE;
+                reference_bank  = entry_bank[i];
+                reference_row   = entry_row[i];
+            end
+        end
+
+        if (!init_done) begin
+            reference = CMD_NONE;
+            case (init_state)
+                INIT_PREA:    if (init_timer <= 1) reference = CMD_PREA;
+                INIT_REFRESH: if (reference_all_act) reference = CMD_REF;
+                INIT_MODE:    if (reference_all_act) reference = CMD_MRS;
+                default: ;
+            endcase
+        end else if (refresh_due) begin
+            reference = CMD_NONE;
+            if (bank_open != 0) begin
+                if (reference_all_precharge)
+                    reference = CMD_PREA;
+            end else if (reference_all_act) begin
+                reference = CMD_REF;
+            end
+        end else if (reference_column) begin
+            reference      = entry_write[0] ? CMD_WRITE : CMD_READ;
+            reference_bank = entry_bank[0];
+        end
+    end
+
+    always @(posedge clk)
+        if (!phase && (decision != reference ||
+                       (decision != CMD_NONE && decision <= CMD_PRE && decision_bank != reference_bank) ||
+                       (decision == CMD_ACT && decision_row != reference_row)))
+            $fatal(1, "sdram_ctrl: choice %0d bank %0d differs from the reference %0d bank %0d",
+                   decision, decision_bank, reference, reference_bank);
+
+    always @(posedge clk)
+        if (write_choice != (!phase && decision == CMD_WRITE))
+            $fatal(1, "sdram_ctrl: write_choice differs from the command decision");
 `endif
 
     // Queue, bank state and timers
@@ -628,7 +758,7 @@ module sdram_ctrl #(
                     default:      init_state <= INIT_IDLE;
                 endcase
             end else begin
-                if (refresh_timer == 0) begin
+                if (refresh_zero) begin
                     refresh_timer <= REFRESH_INTERVAL[11:0];
                     refresh_due   <= 1'b1;
                 end else begin

@@ -1,7 +1,8 @@
 // Counting gray-pointer FIFO
 module sdram_fifo #(
-    parameter WIDTH     = 32,
-    parameter ADDR_BITS = 9
+    parameter WIDTH           = 32,
+    parameter ADDR_BITS       = 9,
+    parameter OUTPUT_REGISTER = 0
 ) (
     input  wire                 write_clk,
     input  wire                 write_reset,
@@ -12,7 +13,7 @@ module sdram_fifo #(
     input  wire                 read_clk,
     input  wire                 read_reset,
     input  wire                 read_enable,
-    output reg  [WIDTH-1:0]     read_data,
+    output wire [WIDTH-1:0]     read_data,
     output reg  [ADDR_BITS:0]   read_count,
     output reg                  read_any,
     output reg                  read_burst,
@@ -20,8 +21,6 @@ module sdram_fifo #(
 );
 
     localparam DEPTH = 1 << ADDR_BITS;
-
-    reg [WIDTH-1:0] memory [0:DEPTH-1];
 
     reg [ADDR_BITS:0] write_binary;
     reg [ADDR_BITS:0] write_gray;
@@ -49,10 +48,6 @@ module sdram_fifo #(
     // writer needs a count of at least 2 to write.
     wire [ADDR_BITS:0] write_step_next = write_binary_step + 1'b1;
 
-    always @(posedge write_clk) begin
-        if (write_enable)
-            memory[write_binary[ADDR_BITS-1:0]] <= write_data;
-    end
 
     always @(posedge write_clk or posedge write_reset) begin
         if (write_reset) begin
@@ -104,10 +99,76 @@ module sdram_fifo #(
     wire [ADDR_BITS:0] spare_kept     = write_binary_sync - spare_mark;
     wire [ADDR_BITS:0] spare_taken    = write_binary_sync - spare_mark_step;
 
-    always @(posedge read_clk) begin
-        if (read_enable)
-            read_data <= memory[read_binary[ADDR_BITS-1:0]];
-    end
+    // Memory, data one cycle after read_enable, or two with the output register
+    generate
+`ifdef SYNTHESIS
+        if (OUTPUT_REGISTER != 0) begin : g_output_register
+            // Instantiate the EBR, because yosys does not map a register into its
+            // output stage. This is the 512 x 36 mode that yosys itself uses, with
+            // the byte enables as write enable and the output register on.
+            wire [35:0] write_word = {{(36-WIDTH){1'b0}}, write_data};
+            wire [35:0] read_word;
+
+            DP16KD #(
+                .DATA_WIDTH_A(36), .DATA_WIDTH_B(36),
+                .REGMODE_A("OUTREG"), .REGMODE_B("OUTREG"),
+                .RESETMODE("ASYNC"), .GSR("DISABLED")
+            ) u_memory (
+                .CLKA(write_clk), .CEA(1'b1), .OCEA(1'b1), .WEA(1'b1), .RSTA(1'b0),
+                .CSA2(1'b0), .CSA1(1'b0), .CSA0(1'b0),
+                .ADA13(write_binary[8]), .ADA12(write_binary[7]), .ADA11(write_binary[6]),
+                .ADA10(write_binary[5]), .ADA9(write_binary[4]), .ADA8(write_binary[3]),
+                .ADA7(write_binary[2]), .ADA6(write_binary[1]), .ADA5(write_binary[0]), .ADA4(1'b0),
+                .ADA3(write_enable), .ADA2(write_enable), .ADA1(write_enable), .ADA0(write_enable),
+                .DIA17(write_word[17]), .DIA16(write_word[16]), .DIA15(write_word[15]), .DIA14(write_word[14]),
+                .DIA13(write_word[13]), .DIA12(write_word[12]), .DIA11(write_word[11]), .DIA10(write_word[10]),
+                .DIA9(write_word[9]), .DIA8(write_word[8]), .DIA7(write_word[7]), .DIA6(write_word[6]),
+                .DIA5(write_word[5]), .DIA4(write_word[4]), .DIA3(write_word[3]), .DIA2(write_word[2]),
+                .DIA1(write_word[1]), .DIA0(write_word[0]),
+                .DIB17(write_word[35]), .DIB16(write_word[34]), .DIB15(write_word[33]), .DIB14(write_word[32]),
+                .DIB13(write_word[31]), .DIB12(write_word[30]), .DIB11(write_word[29]), .DIB10(write_word[28]),
+                .DIB9(write_word[27]), .DIB8(write_word[26]), .DIB7(write_word[25]), .DIB6(write_word[24]),
+                .DIB5(write_word[23]), .DIB4(write_word[22]), .DIB3(write_word[21]), .DIB2(write_word[20]),
+                .DIB1(write_word[19]), .DIB0(write_word[18]),
+                .CLKB(read_clk), .CEB(read_enable), .OCEB(1'b1), .WEB(1'b0), .RSTB(1'b0),
+                .CSB2(1'b0), .CSB1(1'b0), .CSB0(1'b0),
+                .ADB13(read_binary[8]), .ADB12(read_binary[7]), .ADB11(read_binary[6]),
+                .ADB10(read_binary[5]), .ADB9(read_binary[4]), .ADB8(read_binary[3]),
+                .ADB7(read_binary[2]), .ADB6(read_binary[1]), .ADB5(read_binary[0]), .ADB4(1'b0),
+                .ADB3(1'b0), .ADB2(1'b0), .ADB1(1'b0), .ADB0(1'b0),
+                .DOA17(read_word[17]), .DOA16(read_word[16]), .DOA15(read_word[15]), .DOA14(read_word[14]),
+                .DOA13(read_word[13]), .DOA12(read_word[12]), .DOA11(read_word[11]), .DOA10(read_word[10]),
+                .DOA9(read_word[9]), .DOA8(read_word[8]), .DOA7(read_word[7]), .DOA6(read_word[6]),
+                .DOA5(read_word[5]), .DOA4(read_word[4]), .DOA3(read_word[3]), .DOA2(read_word[2]),
+                .DOA1(read_word[1]), .DOA0(read_word[0]),
+                .DOB17(read_word[35]), .DOB16(read_word[34]), .DOB15(read_word[33]), .DOB14(read_word[32]),
+                .DOB13(read_word[31]), .DOB12(read_word[30]), .DOB11(read_word[29]), .DOB10(read_word[28]),
+                .DOB9(read_word[27]), .DOB8(read_word[26]), .DOB7(read_word[25]), .DOB6(read_word[24]),
+                .DOB5(read_word[23]), .DOB4(read_word[22]), .DOB3(read_word[21]), .DOB2(read_word[20]),
+                .DOB1(read_word[19]), .DOB0(read_word[18])
+            );
+
+            assign read_data = read_word[WIDTH-1:0];
+        end else
+`endif
+        begin : g_inferred
+            reg [WIDTH-1:0] memory [0:DEPTH-1];
+            reg [WIDTH-1:0] memory_data;
+            reg [WIDTH-1:0] output_data;
+
+            always @(posedge write_clk)
+                if (write_enable)
+                    memory[write_binary[ADDR_BITS-1:0]] <= write_data;
+
+            always @(posedge read_clk) begin
+                if (read_enable)
+                    memory_data <= memory[read_binary[ADDR_BITS-1:0]];
+                output_data <= memory_data;
+            end
+
+            assign read_data = OUTPUT_REGISTER != 0 ? output_data : memory_data;
+        end
+    endgenerate
 
     always @(posedge read_clk or posedge read_reset) begin
         if (read_reset) begin

@@ -13,6 +13,7 @@
 #include <vector>
 
 #include "Vsdram_top.h"
+#include "Vsdram_top___024root.h"
 #include "verilated.h"
 #include "sdram_model.h"
 
@@ -892,6 +893,50 @@ int main(int argc, char** argv) {
     bench.read(5, burst(702, 40));
     ok = bench.drain(20000, "read back after core reset") && ok;
     tally.result(bench, before, ok, "core reset flushes the ports and the next transfers are correct");
+
+    // Core resets swept across the grants of reads that wait for a full controller queue
+    std::printf("check: 48 core resets, each one sys cycle later than the last, while ports 0 to 3 queue bursts "
+                "for device A, a read granted after the flush has withdrawn its offer is served and discarded\n");
+    before = bench.errors;
+    ok = true;
+    std::vector<uint32_t> device_a;
+    for (uint32_t address : stable)
+        if (locate(address, 0).device == 0)
+            device_a.push_back(address);
+    auto withdrawn = [&top]() { return uint64_t(top->rootp->sdram_top__DOT__u_arbiter__DOT__withdrawn_grants); };
+    uint64_t withdrawn_before = withdrawn();
+    for (int trial = 0; trial < 48 && ok; ++trial) {
+        for (int n = 0; n < 16; ++n) {
+            bench.read(1, device_a[(trial * 16 + n) % device_a.size()]);
+            bench.read(3, device_a[(trial * 16 + n + 7) % device_a.size()]);
+            bench.write(0, burst(14000 + 2 * uint32_t((trial * 16 + n) % 512), uint32_t(n)));
+            bench.write(2, burst(15024 + 2 * uint32_t((trial * 16 + n) % 512), uint32_t(n)));
+        }
+        bench.run(120 + uint64_t(trial));
+        top->core_reset = 1;
+        bench.core_in_reset = true;
+        for (int port = 0; port < kSysPort; ++port) {
+            bench.client[port].clear();
+            bench.client[port].watch_stale = true;
+            bench.drive(port);
+        }
+        bench.run(12);
+        top->core_reset = 0;
+        bench.core_in_reset = false;
+        if (!bench.wait_ready(0x1F, 20000)) {
+            bench.error("core ports not ready again after reset " + std::to_string(trial));
+            ok = false;
+        }
+        ok = bench.drain(20000, "swept core reset") && ok;
+        ok = bench.wdone_balanced("swept core reset") && ok;
+        for (auto& c : bench.client)
+            c.watch_stale = false;
+    }
+    uint64_t withdrawn_grants = withdrawn() - withdrawn_before;
+    std::printf("    %llu grants made after the offer was withdrawn\n", (unsigned long long)withdrawn_grants);
+    if (withdrawn_grants == 0)
+        bench.error("no grant followed a withdrawn offer, so the case did not reach the window it covers");
+    tally.result(bench, before, ok, "a read granted as the flush begins is served and its data discarded");
 
     // Sys reset in mid-traffic
     std::printf("check: sys reset with traffic on all ports, ports not ready until the SDRAMs are "

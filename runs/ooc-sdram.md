@@ -166,3 +166,104 @@ The early read uses up the one cycle of slack that the arbiter's copy had. A bui
 After the change `make sdram-lint` is clean, `make sdram-smoke` passes 11 of 11 and its planted faults 3 of 3, the SDRAM unit testbench passes 13 of 13 and fails all 13 with its faults, `make lint-top` is clean and the short top-level testbench passes 194 of 194.
 
 The whole-chip place and route was not run again, so the delay of the new path into the I/O cells is not known. Out of context the I/O cells are not present, and the path from `write_next` to them cannot be seen there. Seeds 2 and 3 are about 8 MHz slower out of context than before, on the same command choice path that limited the block before. This is within the spread that one netlist shows between seeds.
+
+## Pin registers in the I/O cells
+
+The SDRAM pin registers moved into the I/O cells. Every DQM bit and every DQ output enable has its own kept register, the enable register holds the active-low pad value, the DQ output register has the reset of the enable register, the read data is captured in the DQ input registers on `sys_clk`, and a second `sys_clk` stage keeps `READ_LATENCY` at 5. `data_cycle` now comes from its own register, because an I/O cell register cannot feed the fabric. Out of context the `syn_useioff` marks are removed, so all these registers sit in the fabric, 36 more per controller than before because the enables and masks are no longer merged.
+
+The smoke test takes 13,096 cycles for its 2,304 bursts (70.4%) against 13,071 before, because a read to the other device waits one cycle longer for the last word of the earlier read. It passes 11 of 11 checks with `sdram_top` built with `READ_LATENCY` 5, which is now the default.
+
+Seeds 1 and 2 were run side by side on one netlist with `scripts/ooc/sdram_ooc.sh`:
+
+| Out of context, MHz | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|
+| `sys_clk`, previous final RTL | 160.1 | 149.7 | 149.6 |
+| `sys_clk`, pin registers in the I/O cells | 145.0 | 144.1 | not run |
+| `core_clk` | 144.9 | 137.5 | not run |
+
+```
+seed 1: u_ctrl_b entry_hit -> write_choice (5 LUTs) -> write_read_address CE   6.89 ns (1.92 logic, 4.98 routing)
+```
+
+The `sys_clk` target of 167 MHz is missed by 13% on both seeds. The limiting path of seed 1 is again the controller's early WRITE choice into the write buffer address, whose kept net is mapped through five LUT levels, although its terms are ten registers. Whether the new per-pin registers cost the 5 to 15 MHz, or the seeds only spread as before, was not separated. The next step is to form the WRITE choice and the command choice one cycle ahead from the registered flags, with the command in issue masked out, as in the per-entry timer flags. That was not done.
+
+Not checked here: the whole-design place and route of this structure, seed 3, and hold.
+
+## Command choice registered one slot ahead
+
+The choice for a command slot is now formed in the issue cycle of the previous command and registered, so the choice cycle only selects the entry, its bank and its row, and the WRITE choice is an AND of two registers. The command in issue is masked out of the early choice. With T_RAS, T_RP and T_RFC of at least 3 cycles it leaves no command on its own bank, and no PRECHARGE ALL, AUTO REFRESH or LOAD MODE, possible in the next slot, except a PRECHARGE ALL after a PRECHARGE. The row compare for a short tRCD is kept, so the planted `T_RCD=1` build still issues too early and is stopped by the model. The entry of a column command now leaves the queue in the choice cycle after its issue, so the entries never shift while a choice is formed, and `cmd_ready` does not count it. The bank timer flags of each entry are loaded two cycles ahead in the choice cycle, when no command is in issue. The refresh timer's zero test became a register (`refresh_zero`).
+
+A simulation reference forms the old choice in every choice cycle from the bank timers themselves and stops the run if the registered choice, its bank or its ACTIVE row differs. The smoke test, its `T_RCD=1` build and the unit testbench ran without it firing, and the cycle counts are unchanged (2,304 bursts in 13,096 cycles, 70.4%, and the unit testbench's sys reset case ends at cycle 535,384 as before), so the choice is the same as before in every cycle of those runs.
+
+Seeds 1 and 2 were run side by side on each netlist with `SEED=n scripts/ooc/sdram_ooc.sh build/sdram2/...`:
+
+| Out of context, `sys_clk` (MHz) | Seed 1 | Seed 2 |
+|---|---|---|
+| pin registers in the I/O cells (before) | 145.0 | 144.1 |
+| a: early choice, `cmd_ready` written with a subtraction | 133.1 | 137.4 |
+| b: `cmd_ready` from equality tests | 144.9 | 149.3 |
+| c: refresh and power-up choice after a PRECHARGE or no command only (final) | 153.7 | 149.9 |
+| d: arriving request left out of the early choice (not kept) | 162.9 | 158.5 |
+
+`core_clk` stayed between 134 and 155 MHz. In run a the 32-bit expression `count - pop + ...` became a carry chain. In run b the limit was the refresh choice, which then still formed the open banks and timers after the command in issue:
+
+```
+b, seed 1: u_ctrl_b.issue_bank -> timer and open-bank update -> refresh choice -> special_command   6.90 ns (7 LUTs)
+c, seed 1: u_ctrl_b.issue -> incoming_open select -> incoming hit -> early column choice      6.51 ns (7 LUTs)
+c, seed 2: u_ctrl_a.incoming_bank -> incoming hit -> early column choice -> choose_write       6.67 ns (7 LUTs)
+```
+
+In run c the limit is the request that arrives in the issue cycle, whose hit flag is selected by its bank in that cycle before it joins the early choice. Run d left that request out of the early choice until the next slot. The smoke test then took 13,074 cycles (70.5%), and the limits moved to the write data EBR (seed 1, 5.05 ns clock to out and 1.09 ns of routing into `wdata_word_held`) and to the entry flag update after an ACTIVE (seed 2, `issue_row` compare into `entry_hit`, 7 LUTs, 6.31 ns). The unit testbench failed on run d in its core reset case, where the arbiter's assertion stopped the run with "device 0 granted a head that is no longer valid". Run c, with the same arbiter, passes that case, so the changed command timing reaches a grant of a head that had been dropped. The cause was not found within this work, so the RTL of run c is kept.
+
+After the change `make sdram-lint` is clean, `make sdram-smoke` passes 11 of 11 and its planted faults 3 of 3, and the SDRAM unit testbench passes 13 of 13 and fails all 13 with its faults. The 167 MHz target is still missed on both seeds, by 8% on seed 1 and 10% on seed 2.
+
+Not checked: seed 3, hold, the whole-design place and route, `make lint-top` and the top-level testbench. The new reference check was never seen to fail, because no faulty choice was built against it. The next steps are to classify the arriving request one cycle earlier, so that it can join the early choice without the bank select, to find the arbiter's grant of a dropped head that run d reaches, and to use the DP16KD output register for the write data FIFO.
+
+## Grants after a withdrawn offer and the 167 MHz runs
+
+### Cause of the arbiter assertion
+
+Run d was repeated on its own netlist and stopped at sys cycle 530,927 of the unit testbench. A trace of the arbiter and the client ports around that cycle shows port 1 with a read head for device A that had been selected for several cycles while `cmd_ready` of device A was low. The core reset's flush request reached the sys side of the port, which withdrew the read offer (`sys_head_valid` fell) and kept the head, because a head is dropped only after its offer has been withdrawn for two cycles. In that first cycle `cmd_ready` rose and the arbiter granted port 1 from the pick formed two cycles earlier. The assertion compared the grant with the offer of the same cycle, so it stopped the run, although the port still held the head and served the read, whose data was then discarded.
+
+The assertion was stricter than the handshake that it guards. With the assertion changed to accept a grant up to two cycles after the offer was withdrawn, run d passed all 13 cases of the unit testbench, with every data, order and `wdone` check. No grant of a dropped head was found, so the fix is in the checks:
+
+- The arbiter now stops a run if a grant goes to a port that had no offer two cycles before, or whose head has been popped since. It counts the grants made after the offer was withdrawn (`withdrawn_grants`).
+- Every client port stops a run if `sys_head_pop` arrives while it holds no head, which is the real hazard that the old assertion stood for.
+
+The unit testbench gained a fourteenth case, which resets the core 48 times, each one sys cycle later than the last, while ports 0 to 3 queue bursts for device A, and which fails unless at least one grant follows a withdrawn offer. With the run c controller and the old assertion it stops in that case with "device 0 granted a head that is no longer valid". With the final RTL it passes and reaches one such grant. The window is two cycles out of about eight, so a change in command timing can leave the case without a hit, and the case then fails rather than passes.
+
+### Timing
+
+The final RTL takes the run d controller, which leaves a request that arrives in the issue cycle out of the early choice until the next slot. Two further changes were made:
+
+- The write data FIFO instantiates its DP16KD with `REGMODE` `OUTREG` on both ports and drops `wdata_word_held`, so the EBR clock to out no longer shares a cycle with a route. In simulation the inferred memory keeps the same two-cycle read.
+- `wdone_count` is registered in the arbiter. On run f (run d with the first change) seed 1 was limited by the write tag of a controller through the `wdone` decode into the `wdone` count of port 5.
+
+A variant e classified the arriving request in the accept cycle, with its bank selected there, so that it could join the early choice without the bank select. The compare then started at the arbiter's `cmd_row` register, whose route to the controller takes 2.1 ns, and both seeds fell to about 135 MHz. It was not kept.
+
+Each seed was run with `SEED=n scripts/ooc/sdram_ooc.sh DIR` on a copy of the sources, two runs side by side:
+
+| Out of context, `sys_clk` (MHz) | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|
+| c: before (kept RTL of the previous record) | 153.7 | 149.9 | not run |
+| d: arriving request left out of the early choice | 162.9 | 158.5 | not run |
+| e: arriving request classified in the accept cycle | 134.9 | 134.6 | not run |
+| f: d with the EBR output register | 159.2 | 168.0 | not run |
+| g: f with `wdone_count` registered (final) | 168.4 | 160.6 | 153.1 |
+
+`core_clk` stayed between 127 and 152 MHz. The limiting paths of the final RTL:
+
+```
+seed 2: u_ctrl_b.pop -> entry_hit_next (queue shift and flag update) -> entry_hit   6.23 ns
+seed 3: u_ctrl_b.issue_bank -> decision_row -> entry_hit_next -> entry_hit            6.53 ns (1.71 logic, 6 LUTs)
+```
+
+The 167 MHz target is met on seed 1 only. Seeds 2 and 3 are limited by the update of the controller's entry flags after a row command, which is the path that limited the block before the timing work on the early choice. Cutting it needs the flag update split over the two cycles of a slot, as the choice now is. The target stays open.
+
+### Checks
+
+After the change `make sdram-lint` is clean, `make sdram-smoke` passes 11 of 11 and its planted faults 3 of 3, and the smoke test takes 13,074 cycles for its 2,304 bursts (70.5%, against 13,096 and 70.4% before). The SDRAM unit testbench passes 14 of 14, and each of its faults fails it (`corrupt` 1, `wdone` 13, `stale` 2, `trcd` 14 and `refresh` 12 failed cases). `make lint-top` is clean.
+
+The reference check of the early choice was seen to fail once. A copy of the controller whose row candidate priority was reversed (the last ready entry instead of the first) stopped the smoke test with "choice 1 bank 0 differs from the reference 1 bank 2".
+
+Not checked: hold, the whole-design place and route, the short top-level testbench, and whether the DP16KD in the 36-bit mode registers the lower half of the word with `REGMODE_A`. Both modes are set to `OUTREG` for that reason, and no simulation model of the primitive was run against the inferred memory.

@@ -1,6 +1,6 @@
 # SDRAM controllers and arbiter
 
-The SDRAM side serves six client ports from two 32 MiB SDR SDRAMs (4 banks x 4,096 rows x 512 columns x 32 bits, CL3, burst length 8) at 125 MHz. Every transfer is one full 8-word burst (32 bytes). Consecutive 2 KiB blocks alternate between device A and device B and rotate through the four banks of each device, so a client streaming through memory uses both devices evenly. `sdram_top` contains one `sdram_client_port` per client, the `sdram_arbiter`, and one `sdram_ctrl` and one `sdram_capture` per device. The shared `sync_bit` cell comes from `rtl/common`. The client crossings use the private `sdram_fifo`, because it reports its fill level on both sides, which the 8-word write check and the read space reservation need. Its read side also gives registered flags for at least 1, 8 and 10 entries, each taken from the sign of the synchronised write pointer minus a mark kept that far ahead of the read pointer, and a simulation assertion checks them against the count.
+The SDRAM side serves six client ports from two 32 MiB SDR SDRAMs (4 banks x 4,096 rows x 512 columns x 32 bits, CL3, burst length 8) at 125 MHz. Every transfer is one full 8-word burst (32 bytes). Consecutive 2 KiB blocks alternate between device A and device B and rotate through the four banks of each device, so a client streaming through memory uses both devices evenly. `sdram_top` contains one `sdram_client_port` per client, the `sdram_arbiter`, and one `sdram_ctrl` and one `sdram_capture` per device. The shared `sync_bit` cell comes from `rtl/common`. The client crossings use the private `sdram_fifo`, because it reports its fill level on both sides, which the 8-word write check and the read space reservation need. The write data FIFO instantiates its DP16KD with the output register on (`OUTPUT_REGISTER`), because yosys does not map a register into it, and simulation uses the inferred memory with the same two-cycle read. Its read side also gives registered flags for at least 1, 8 and 10 entries, each taken from the sign of the synchronised write pointer minus a mark kept that far ahead of the read pointer, and a simulation assertion checks them against the count.
 
 ## Parameters of `sdram_top`
 
@@ -75,13 +75,13 @@ The urgent class cannot starve the others, because its total demand is 151 MB/s 
 
 Rule 2 can pass over a port of the same class while another port keeps hitting the open row, which lasts at most to the end of that port's 2 KiB block (64 bursts), because the next block of any stream is in another bank or device.
 
-Each offer is registered with a three-bit key made of its class, its bank preference and its round-robin position, and the highest key wins, the lowest port among equal keys. The bank preference is formed one cycle before the key, so it can lag a new head or a grant by one cycle. This only delays the preference and never makes a grant wrong. A read is dispatched to the controller in one cycle and a write in eight, as its data words are copied from the port FIFO into the controller's write buffer. The offer and the pick are each registered, so a dispatcher waits two cycles after a read grant before it grants again. The controller's `cmd_ready` is registered as well and counts the request that may arrive in the following cycle.
+Each offer is registered with a three-bit key made of its class, its bank preference and its round-robin position, and the highest key wins, the lowest port among equal keys. The bank preference is formed one cycle before the key, so it can lag a new head or a grant by one cycle. This only delays the preference and never makes a grant wrong. A port keeps its head for two cycles after it withdraws the offer, so a grant formed from an older offer still finds the head. A read granted in those two cycles after a flush request is served and its data discarded. A read is dispatched to the controller in one cycle and a write in eight, as its data words are copied from the port FIFO into the controller's write buffer. The offer and the pick are each registered, so a dispatcher waits two cycles after a read grant before it grants again. The controller's `cmd_ready` is registered as well and counts the request that may arrive in the following cycle.
 
 An offer made in the last two cycles of a write copy reaches the grant stage after the copy has ended, but the burst level it was formed from still counts up to two words of the burst being copied. A port that is copying on a device is therefore offered to that device again only while its FIFO holds at least 10 words, and it is not offered to the other device at all until the copy ends.
 
 ## Controller
 
-`sdram_ctrl` keeps a queue of three requests. It chooses a command in one cycle and issues it in the next, so a command goes out at most every second cycle. A burst needs at most three commands (PRECHARGE, ACTIVE and READ or WRITE) in its eight cycles, and every interval between column commands stays even, so back-to-back bursts still follow each other without a gap. Column commands are issued in queue order. While the oldest request waits or transfers, the controller precharges and activates the banks of later requests, provided that no earlier request in the queue uses the same bank. Rows stay open after a burst (open-page policy) and are closed only by a conflicting request or by refresh. Each queue entry carries registered flags that say whether its row is open, closed or in conflict, and whether the timers of its bank allow a row command or, for the oldest entry, a column command in the issue cycle. The entry flags are formed one cycle ahead from a per-bank flag (timer at most 2) and the command in issue, so the choice of a command needs no bank multiplexer. A simulation assertion checks in every choice cycle that each entry flag equals the flag of its bank's timer. Every timer is kept as a thermometer code of 15 bits, whose bit k is set while at most k cycles remain, so a flag is a single bit and counting down is a shift. Every command, address, DQM and DQ output and every DQ output enable comes from a register marked `syn_useioff`, so nextpnr places it in the I/O cell of its pin. Each DQM bit and each output enable has its own register in its own kept process, because yosys merges flip-flops with equal inputs. The enable register holds the pad's active-low value, so no inverter separates it from the pin, and the DQ output register has the `sys_reset` of the enable register, because the registers of one I/O cell share a single set/reset input. None of these registers may feed other logic.
+`sdram_ctrl` keeps a queue of three requests. It chooses a command in one cycle and issues it in the next, so a command goes out at most every second cycle. A burst needs at most three commands (PRECHARGE, ACTIVE and READ or WRITE) in its eight cycles, and every interval between column commands stays even, so back-to-back bursts still follow each other without a gap. Column commands are issued in queue order. While the oldest request waits or transfers, the controller precharges and activates the banks of later requests, provided that no earlier request in the queue uses the same bank. Rows stay open after a burst (open-page policy) and are closed only by a conflicting request or by refresh. The choice for a slot is formed and registered in the issue cycle of the previous command, and in the choice cycle the registered choice only selects the entry, its bank and its row. A request that arrives in an issue cycle joins the choice of the following slot. Because the flags of the command in issue are not yet updated then, that command is masked out. A command leaves no timer of its own bank ready in the next slot, and after a PRECHARGE only a PRECHARGE ALL can follow, provided that T_RAS, T_RP and T_RFC are at least 3 cycles. A simulation check stops a build with shorter values. A shorter tRCD is allowed, and the row compare that it needs is then kept. Each queue entry carries registered flags that say whether its row is open, closed or in conflict, and whether the timers of its bank will be at most 2 in the issue cycle. These are loaded in the choice cycle, when no command is in issue. The entry of a column command leaves the queue in the choice cycle after its issue, so the entries never move while a choice is formed. Every timer is kept as a thermometer code of 15 bits, whose bit k is set while at most k cycles remain, so a flag is a single bit and counting down is a shift. Every command, address, DQM and DQ output and every DQ output enable comes from a register marked `syn_useioff`, so nextpnr places it in the I/O cell of its pin. Each DQM bit and each output enable has its own register in its own kept process, because yosys merges flip-flops with equal inputs. The enable register holds the pad's active-low value, so no inverter separates it from the pin, and the DQ output register has the `sys_reset` of the enable register, because the registers of one I/O cell share a single set/reset input. None of these registers may feed other logic.
 
 Write data waits in a buffer of four burst slots in distributed RAM, which the arbiter fills as it copies a burst from the port FIFO. Slots are handed out in request order, so the slot of the oldest request is the count of column commands issued. The buffer is read one cycle ahead of the pins, from a registered address into a register (`write_next`), and that register feeds the DQ output registers directly. The buffer sits in the fabric far from the DQ pins, so the RAM read and the long route to the I/O cells are kept in separate cycles. While no burst is read, `write_next` holds word 0 of the oldest request. When the controller chooses a WRITE, the address steps to word 1, and in the next cycle word 0 goes to the DQ registers together with the WRITE command, its DQM bits and the output enables. The enables and DQM come from a registered flag that is set in the same step. The early read uses up the slack of the arbiter's copy. With a WRITE chosen as early as possible, word k is read in the cycle after it was written, so the copy must never take longer.
 
@@ -154,13 +154,13 @@ Device efficiency over an interval is the change of the two `status_data_cycles`
 - a core reset with requests outstanding, after which every write accepted before it must have been issued before the ports are ready again, no stale word or `wdone` may arrive, and a request in the first ready cycle is served,
 - a sys reset in mid-traffic with a transfer offered on every port during the reset, which no port may accept until it is ready again.
 
-Every port is also checked in every cycle of either reset for `port_ready`, `req_ready` and `wdata_ready` low. The run script then runs a second build whose controller waits only one cycle from ACTIVE to READ or WRITE (`T_RCD=1`), which the model must stop with a tRCD violation, and the normal build with one device word corrupted after the writes, which the data check must catch. In simulation the controller stops if a request arrives while `cmd_ready` is low, if an entry's bank flag differs from its bank's timer in a choice cycle, or if the early WRITE choice that starts the write buffer read differs from the command decision.
+Every port is also checked in every cycle of either reset for `port_ready`, `req_ready` and `wdata_ready` low. The run script then runs a second build whose controller waits only one cycle from ACTIVE to READ or WRITE (`T_RCD=1`), which the model must stop with a tRCD violation, and the normal build with one device word corrupted after the writes, which the data check must catch. In simulation the arbiter stops if it grants a port that had no offer two cycles before or whose head has been popped since, a port stops if it is popped while it holds no head, and the controller stops if a request arrives while `cmd_ready` is low, if an entry's timer flag differs from its bank's timer in an issue cycle, if the registered choice differs from a reference choice formed in the choice cycle from the bank timers themselves, or if the WRITE choice that starts the write buffer read differs from the command decision.
 
-The unit testbench in `tests/unit/sdram` is run by `make unit-tests-eth` together with the Ethernet unit tests.
+The unit testbench in `tests/unit/sdram` is run by `make unit-tests-eth` together with the Ethernet unit tests. Its 14 cases include 48 core resets swept one sys cycle at a time against reads that wait for a full controller queue, which must reach at least one grant made after the offer was withdrawn.
 
 `make sdram-ooc` runs synthesis, placement and routing of `sdram_top` on its own and checks the achieved clock frequencies (see `runs/ooc-sdram.md`).
 
 ## Known issues
 
-- `sys_clk` does not reach the out-of-context target of 167 MHz. The figures per seed and the limiting paths are in `runs/ooc-sdram.md`. The unit runs at 125 MHz in the design.
+- `sys_clk` reaches the out-of-context target of 167 MHz on seed 1 only (168.4, 160.6 and 153.1 MHz on seeds 1 to 3). The update of the controller's entry flags after a row command limits the others. The figures per seed and the limiting paths are in `runs/ooc-sdram.md`. The unit runs at 125 MHz in the design.
 - The out-of-context run removes the `syn_useioff` marks, because the block has no pins there, so the pin registers sit in the fabric in that run.
