@@ -26,12 +26,12 @@ VCO runs at 25 MHz x 5 x 6 = 750 MHz.
      - 125 MHz
      - 0 degrees
    * - CLKOS
-     - ``sdram_capture_clk``
+     - ``sdram_forward_clk``
      - 6
-     - 3
+     - 8
      - 6
      - 125 MHz
-     - 45 degrees
+     - 345 degrees
    * - CLKOS2
      - ``core_clk``
      - 10
@@ -43,9 +43,9 @@ VCO runs at 25 MHz x 5 x 6 = 750 MHz.
      - ``tx_clk90``
      - 6
      - 4
-     - 4
+     - 3
      - 125 MHz
-     - 90 degrees
+     - 82.5 degrees
 
 The other parameters are ``CLKI_DIV`` = 1, ``CLKFB_DIV`` = 5 and
 ``FEEDBK_PATH`` = ``"CLKOP"``. A phase step is one eighth of a VCO period,
@@ -58,29 +58,35 @@ where the core clock comes out at 78.125 MHz. The dividers above are set for
 ``CPHASE`` = ``CLKOP_DIV`` / 2, and every other output adds the whole VCO
 periods of its shift to that ``CPHASE`` and the remaining eighths to
 ``FPHASE``. You can confirm the offsets with
-``ecppll -i 25 -o 375 --clkout1 125 --phase1 45 --clkout2 75 --clkout3 125 --phase3 90``,
-which is forced onto the 750 MHz VCO and reports the same ``CPHASE`` offsets
-(0, 0 and 1) and ``FPHASE`` values (6, 0 and 4).
+``ecppll -i 25 -o 375 --clkout1 125 --phase1 345 --clkout2 75 --clkout3 125 --phase3 82.5``,
+which is forced onto the 750 MHz VCO and reports the ``CPHASE`` offsets 5, 0 and 1 and the
+``FPHASE`` values 6, 0 and 3. The run of ``ecppll`` with ``--phase1 345`` was made, and it gave
+``CLKOS_CPHASE`` 5 and ``CLKOS_FPHASE`` 6 against ``CLKOP_CPHASE`` 0.
 
 nextpnr derives the frequency of every PLL output from these parameters, so
 the LPF constrains only the three clock input ports (``clk25_in`` at 25 MHz
-and both receive clocks at 125 MHz). A trial place and route (``make lpf-pnr``) of a stub with
-every top-level port, this PLL and the planned I/O cells reported the derived
-constraints of 125, 125, 75 and 125 MHz for ``sys_clk``,
-``sdram_capture_clk``, ``core_clk`` and ``tx_clk90``.
-
-nextpnr treats ``sdram_capture_clk`` and ``sys_clk`` as unrelated clocks and
-does not time the path between them. That path is covered by the budget below.
+and both receive clocks at 125 MHz). ``sdram_forward_clk`` drives only the two
+ODDRX1F cells of the SDRAM clock pins, and ``tx_clk90`` only the two TXC
+ODDRX1F cells, so no register-to-register path crosses from either of them to
+``sys_clk``. Their phases are covered by the budgets below.
 
 SDRAM interface budget
 ----------------------
 
-The SDRAM clock pin is driven by an ODDRX1F on ``sys_clk`` with D0 = 0 and
-D1 = 1, so the SDRAM clock rises half a period after the ``sys_clk`` edge.
-Commands, addresses, DQM and write data leave from I/O output registers on
-``sys_clk``, and read data enters I/O input registers on
-``sdram_capture_clk``. Every time below is measured from the ``sys_clk`` edge
-at the I/O registers that launches the command.
+Every SDRAM register that meets a pin sits in the I/O logic of that pin and is
+clocked by ``sys_clk``. This covers the command, address, DQM and DQ output
+registers, the DQ tristate registers and the DQ input registers, which capture
+the read data. The only other clock at the pins is ``sdram_forward_clk``, which
+drives the SDRAM clock pins through ODDRX1F cells with D0 = 0 and D1 = 1, so
+the SDRAM clock rises half a period after each edge of ``sdram_forward_clk``.
+That clock leads ``sys_clk`` by 15 degrees (phi = 0.333 ns). Every time below
+is measured from the ``sys_clk`` edge at the I/O registers that launches the
+command.
+
+No fabric routing enters these paths, so the budget is formed from cell
+delays of the Trellis timing database and from the device and board figures.
+``scripts/check_iologic.py`` fails ``make pack-top`` when one of these
+registers is left in the fabric.
 
 .. list-table:: Figures used in the SDRAM budget
    :header-rows: 1
@@ -95,16 +101,22 @@ at the I/O registers that launches the command.
    * - ODDRX1F clock to output
      - 0.861 to 0.865 ns
      - Trellis timing database, grade 7
-   * - Output register clock to output
+   * - Output register clock to output (OREG)
      - 1.109 ns
+     - Trellis timing database, grade 7
+   * - Tristate register clock to output (TSREG)
+     - 0.898 ns
      - Trellis timing database, grade 7
    * - LVCMOS33 output buffer
      - 1.903 to 2.433 ns
      - Trellis timing database, grade 7
+   * - LVCMOS33 tristate buffer turn-on
+     - 2.158 to 2.783 ns
+     - Trellis timing database, grade 7
    * - LVCMOS33 input buffer
      - 0.956 to 1.055 ns
      - Trellis timing database, grade 7
-   * - Input register setup, hold
+   * - Input register (IREG) setup, hold
      - 0.378 ns, 0.285 ns
      - Trellis timing database, grade 7
    * - SDRAM access time tAC at CL3
@@ -122,9 +134,9 @@ at the I/O registers that launches the command.
    * - Board trace, other SDRAM lines
      - 0.3 to 0.6 ns
      - assumed
-   * - Clock skew between two I/O registers
+   * - Skew between the two clock networks at the I/O cells
      - 0.2 ns
-     - assumed
+     - assumed, to be replaced by the routed figure
    * - PLL output jitter
      - 0.1 ns
      - assumed
@@ -133,9 +145,12 @@ Commands and write data
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The SDRAM clock edge reaches the SDRAM at
-4.0 + 0.863 + (1.903 to 2.433) + 0.5 = 7.26 to 7.80 ns. A command reaches it at
-1.109 + (1.903 to 2.433) + (0.3 to 0.6) = 3.31 to 4.14 ns, and the next command
-at 8 ns more.
+4.0 - 0.333 + (0.861 to 0.865) + (1.903 to 2.433) + 0.5 = 6.93 to 7.47 ns. A
+command, a DQM bit or a write word reaches it at
+1.109 + (1.903 to 2.433) + (0.3 to 0.6) = 3.31 to 4.14 ns, and the next one
+8 ns later. The first word of a write also needs its driver turned on, which
+takes 0.898 + (2.158 to 2.783) + (0.3 to 0.6) = 3.36 to 4.28 ns. The later
+words follow with the driver on.
 
 .. list-table:: Command, address, DQM and write data margins
    :header-rows: 1
@@ -145,24 +160,27 @@ at 8 ns more.
      - Arithmetic
      - Margin
    * - Setup
-     - 7.26 - 4.14 - 1.5 (tIS) - 0.2 - 0.1
-     - 1.32 ns
+     - 6.93 - 4.14 - 1.5 (tIS) - 0.2 - 0.1
+     - 0.99 ns
+   * - Setup, first write word
+     - 6.93 - 4.28 - 1.5 - 0.2 - 0.1
+     - 0.85 ns
    * - Hold
-     - 8.0 + 3.31 - 7.80 - 0.8 (tIH) - 0.2 - 0.1
-     - 2.41 ns
+     - 8.0 + 3.31 - 7.47 - 0.8 (tIH) - 0.2 - 0.1
+     - 2.75 ns
+
+The controller keeps 12 cycles from a READ to a WRITE, so the SDRAM has
+released DQ long before the tristate registers turn the drivers on.
 
 Read capture
 ~~~~~~~~~~~~
 
 A word launched by the SDRAM clock edge of the previous section is valid at the
-FPGA balls from 7.80 + 5.4 + 0.6 = 13.80 ns until 7.26 + 8.0 + 2.5 + 0.3 =
-18.06 ns. After the input buffer it is valid at the input register from
-14.85 ns to 19.02 ns. The capture edge must fall between
-14.85 + 0.378 + 0.3 = 15.53 ns and 19.02 - 0.285 - 0.3 = 18.44 ns, which is
--0.47 ns to +2.44 ns from the ``sys_clk`` edge at 16 ns (-21 to +110 degrees).
-The centre is +0.98 ns, and the nearest PLL step is 45 degrees (+1.0 ns).
+FPGA balls from 7.47 + 5.4 + 0.6 = 13.46 ns until 6.93 + 8.0 + 2.5 + 0.3 =
+17.73 ns. After the input buffer it is valid at the input register from
+14.52 ns to 18.69 ns. The ``sys_clk`` edge at 16 ns captures it.
 
-.. list-table:: Read capture at 45 degrees
+.. list-table:: Read capture on sys_clk
    :header-rows: 1
    :widths: 30 45 25
 
@@ -170,29 +188,61 @@ The centre is +0.98 ns, and the nearest PLL step is 45 degrees (+1.0 ns).
      - Arithmetic
      - Margin
    * - Capture setup
-     - 17.0 - 15.53
-     - 1.47 ns
+     - 16.0 - 14.52 - 0.378 - 0.2 - 0.1
+     - 0.80 ns
    * - Capture hold
-     - 18.44 - 17.0
-     - 1.44 ns
-   * - Transfer to ``sys_clk``
-     - 24.0 - 17.0 - 0.419 (clock to output) - 0.3
-     - 6.28 ns for routing and setup
-   * - Transfer hold
-     - 17.0 + 0.419 - 16.0 - 0.3
-     - 1.12 ns
+     - 18.69 - 16.0 - 0.285 - 0.2 - 0.1
+     - 2.10 ns
 
-The routed delay from every capture register to its ``sys_clk`` register must
-stay below 6.0 ns. The release report lists the largest of them from the
-routed design, because nextpnr does not check this path.
+The phase of ``sdram_forward_clk`` moves the read window and the command
+window together, but in opposite directions for setup. With the SDRAM clock
+from ``sys_clk`` itself (phi = 0) the capture setup margin is 0.47 ns and the
+command setup margin 1.32 ns. A lead of 15 degrees brings the smaller of the
+two to 0.80 ns, and a lead of 22.5 degrees gives 0.97 ns and 0.68 ns (first
+write word), so 15 degrees is the best PLL step. An input delay cell
+(DELAYG) on DQ is not used, because it moves the read window later, which
+costs capture setup margin, and the capture edge cannot be moved earlier on
+``sys_clk``.
 
-With this phase the read latency is fixed. If a READ leaves its output register
-at ``sys_clk`` edge n, the device's clock edge that returns the first word comes
-20 ns later (the inverted clock plus two cycles of CAS latency). The word is
-valid at the pad from 30.85 ns after edge n at the longest round trip, is loaded by
-``sdram_capture_clk`` 1.0 ns after edge n + 4 (33.0 ns) and reaches the ``sys_clk``
-register at edge n + 5, so ``READ_LATENCY`` of ``sdram_top`` is 5. Each further
-word of the burst follows one cycle later.
+Read latency
+~~~~~~~~~~~~
+
+If a READ leaves its output register at ``sys_clk`` edge n, the SDRAM clock
+edge that returns the first word comes two cycles after the edge that samples
+the READ. At the longest round trip word 0 is valid at the input register from
+30.52 ns after edge n, and at the shortest it holds until 34.69 ns. The input
+register loads it at edge n + 4 (32.0 ns), and a fabric register of
+``sdram_capture`` takes it at edge n + 5, so ``READ_LATENCY`` of ``sdram_top``
+is 5. Each further word of the burst follows one cycle later.
+
+Routed figures
+~~~~~~~~~~~~~~
+
+No routed delay enters these margins while every pin register is in its I/O
+cell. The skew between the ``sys_clk`` and ``sdram_forward_clk`` networks at
+the I/O cells stays assumed (0.2 ns), because nextpnr reports no clock network
+delay for ECP5. ``scripts/io_budget.py`` reads the routed netlist and the
+report of a whole-design run made with ``--detailed-timing-report``. It lists
+for every SDRAM and RGMII pin the registers in its I/O cell and any routed
+path between the pad and a fabric register, and it fails when a pin has
+neither.
+
+.. list-table:: Routed I/O figures of the committed seed
+   :header-rows: 1
+   :widths: 45 25 30
+
+   * - Figure
+     - Budget
+     - Routed
+   * - SDRAM pins with every register in the I/O cell
+     - 106 of 106
+     - to be filled from the committed seed
+   * - RGMII pins with their DDR registers in the I/O cell
+     - 22 of 22
+     - to be filled from the committed seed
+   * - Delay line to IDDRX1F on RXD and RX_CTL
+     - not budgeted, inside the I/O cell
+     - to be filled from the committed seed
 
 RGMII budget
 ------------
@@ -209,10 +259,10 @@ delay their transmit clock. The transmit clock is delayed in the FPGA instead.
      - Source
    * - PHY data valid before and after RXC (internal delay)
      - 1.2 ns min
-     - RGMII v2.0, TsetupT and TholdT
+     - RGMII v2.0, TsetupT and TholdT, assumed for the PHY
    * - PHY data to TXC skew accepted (no internal delay)
      - 1.0 to 2.6 ns
-     - RGMII v2.0, TskewR
+     - RGMII v2.0, TskewR, assumed for the PHY
    * - ODDRX1F clock to output
      - 0.861 to 0.865 ns
      - Trellis timing database, grade 7
@@ -225,6 +275,9 @@ delay their transmit clock. The transmit clock is delayed in the FPGA instead.
    * - IDDRX1F setup, hold
      - 0.353 ns, 0.215 ns
      - Trellis timing database, grade 7
+   * - DELAYG in mode ``SCLK_CENTERED``
+     - 39 taps of about 25 ps, 0.98 ns
+     - tap count from the nextpnr packer, tap size assumed
    * - Trace mismatch within one RGMII group
      - 0.1 ns
      - assumed
@@ -236,27 +289,34 @@ Transmit
 ~~~~~~~~
 
 TXD and TX_CTL leave ODDRX1F cells on ``sys_clk``. TXC leaves an ODDRX1F on
-``tx_clk90`` with D0 = 1 and D1 = 0, so it changes 2.0 ns after the data. The
-skew at the PHY is 2.0 ns within 0.004 + 0.003 + 0.2 + 0.1 + 0.1 + 0.1 =
-0.51 ns, that is 1.49 to 2.51 ns on both edges. This is inside the accepted
-1.0 to 2.6 ns with 0.49 ns to spare on the short side and 0.09 ns on the long
-side.
+``tx_clk90`` with D0 = 1 and D1 = 0, and ``tx_clk90`` lags ``sys_clk`` by 82.5
+degrees, so TXC changes 1.83 ns after the data. The skew at the PHY is 1.83 ns
+within 0.004 + 0.003 + 0.2 + 0.1 + 0.1 + 0.1 = 0.51 ns, that is 1.32 to
+2.34 ns on both edges. This is inside the accepted 1.0 to 2.6 ns with 0.32 ns
+to spare on the short side and 0.26 ns on the long side. At 90 degrees the
+long side kept only 0.09 ns.
 
 Receive
 ~~~~~~~
 
 At the FPGA balls, data is valid at least 1.1 ns before and after every RXC
 edge (1.2 ns less the trace mismatch). RXC enters on a PCLKT pin and reaches
-the IDDRX1F cells over the primary clock network. Let the clock lead be the
-clock path delay less the data path delay to the IDDRX1F. Setup holds while
-1.1 ns + lead >= 0.353 + 0.1 + 0.083, and hold holds while
-1.1 ns - lead >= 0.215 + 0.1 + 0.083, where 0.083 ns is the spread of the
-input buffers. The clock lead must therefore lie between -0.56 ns and
-+0.70 ns.
+the IDDRX1F cells over the primary clock network, which delays it by more than
+the data path. RXD and RX_CTL therefore pass through a DELAYG in mode
+``SCLK_CENTERED`` before their IDDRX1F, the vendor's arrangement for a
+receive clock centred in the data eye.
 
-The Trellis database does not give the insertion delay of the primary clock
-network, so this budget is not closed by hand. Read the routed delay of
-``corr_rgmii_rxc`` and ``host_rgmii_rxc`` to their IDDRX1F cells from the
-nextpnr report. If the lead exceeds +0.70 ns, RXD and RX_CTL must pass
-through a DELAYG with a user-defined value that brings the lead back to the
-middle of the range.
+Let the clock lead be the clock path delay less the data path delay to the
+IDDRX1F, the DELAYG included. Setup holds while 1.1 ns + lead >= 0.353 +
+0.1 + 0.083, and hold holds while 1.1 ns - lead >= 0.215 + 0.1 + 0.083, where
+0.083 ns is the spread of the input buffers. The clock lead must therefore lie
+between -0.56 ns and +0.70 ns. Without the delay the clock path less the data
+path would have to lie between 0.42 ns and 1.68 ns.
+
+Neither the Trellis database nor the nextpnr report gives the insertion delay
+of the primary clock network, so the lead cannot be computed here. The receive
+budget rests on the vendor's characterization of ``SCLK_CENTERED``, which
+places a centred clock in the middle of the data eye, and it is closed only
+under that assumption. If a board shows receive errors, set the DELAYG to
+``USER_DEFINED`` and step ``DEL_VALUE`` from 39 in both directions, one tap
+per 25 ps, to find the edges of the eye.

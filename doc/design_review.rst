@@ -20,6 +20,15 @@ make targets are in ``mk/``, the model checks in ``tests/model/run_checks.py`` (
 ``-corr`` and ``-host``), ``top-sim-review`` (``top-sim-one-band``, ``top-sim-half-cell`` and
 ``top-sim-lose``) and ``top-sim-full`` (one 256-antenna dump at line rate, or sixteen with
 ``TOP_FULL_DUMPS=16``). Every target except ``top-sim-full`` runs in ``make test``.
+``top-sim-cases`` runs the cases written from the specification, each with its script in
+``tests/cases/top``: ``top-sim-first-host``, ``-first-corr`` and ``-first-core`` (a reset alone in
+mid-traffic and a register request started in the first receive cycle after it ends),
+``top-sim-reset-sys``, ``top-sim-bad-frames``, ``top-sim-link-loss``, ``top-sim-grid-reset``,
+``top-sim-commit``, ``top-sim-zenith``, ``top-sim-grid-limit``, ``top-sim-host-port`` (PPS, MDIO,
+register map rules and malformed requests), ``top-sim-flash`` and ``top-sim-drop-burst``.
+``top-sim-case-faults`` shows each script check failing on a planted fault, and ``top-sim-worst``
+runs the worst-alignment layout at 256 antennas outside CI. These targets are not part of
+``make test`` yet.
 
 First review
 ============
@@ -80,9 +89,10 @@ First review
      - ``make unit-tests``, unit ``ingest`` (commits in mid-dump, bank of each dump start).
        ``make unit-tests-eth``, bridge tests of writes refused while ``RUN`` = 1.
        ``make top-sim-reset-core`` (dump 2 must carry bank 1 in its flags after the reset).
-       Top-level commit in mid-dump and kernel write while running.
-     - ``ingest`` passes, bridge tests pass, ``top-sim-reset-core`` passes, top-level commit and
-       kernel cases planned
+       ``make top-sim-commit`` (commit in mid-dump, kernel and correction writes refused while
+       running, a kernel write refused with ``RUN`` = 0 while the gridder holds a dump).
+     - ``ingest`` passes, bridge tests pass, ``top-sim-reset-core`` passes, ``top-sim-commit``
+       passes
    * - R5
      - medium
      - Counting packets lets a duplicate hide a loss. Packet 1,000 twice and packet 4,000 lost
@@ -103,9 +113,10 @@ First review
        abandoned dump, before it takes the next dump.
      - ``make unit-tests``, unit ``lane`` (the same bins gridded twice give the same stream, so
        a move leaves its half at zero). ``make top-sim-reset-core`` (core reset while dump 1 is
-       staged, then dump 2 bit-exact). Top-level core reset and link loss in the middle of
-       gridding, then a bit-exact dump.
-     - ``lane`` passes, ``top-sim-reset-core`` passes, mid-gridding case planned
+       staged, then dump 2 bit-exact). ``make top-sim-grid-reset`` (correlator link lost 300 us
+       and a core reset 600 us after the last packet of dump 1, while it is gridded, then dump 2
+       bit-exact).
+     - ``lane`` passes, ``top-sim-reset-core`` passes, ``top-sim-grid-reset`` passes
    * - R7
      - medium
      - A golden fallback made with a boot address in the update image has no jump table when the
@@ -156,10 +167,11 @@ First review
        margin at 256 antennas and none at 264.
      - Budget corrected. The later release needs a faster core clock or another remedy. A dump
        that finds no free staging region is dropped with reason 5.
-     - Budget in the specification. Top-level case at worst alignment (regular layout with a
-       spacing of four cells) that shows the time, and a case forced past the period that shows
-       the drop.
-     - budget passes, top-level cases planned
+     - Budget in the specification. ``make top-sim-worst`` (regular 16 by 16 layout, 4 m apart at
+       one cell per metre, so every footprint falls on the same lanes, 256 antennas at line rate,
+       outside CI). ``make top-sim-grid-limit`` (``GRID_LIMIT_US`` set to 20, dump 1 dropped with
+       reason 9, the limit restored and dump 2 bit-exact).
+     - budget passes, ``top-sim-worst`` not run, ``top-sim-grid-limit`` fails (no ``GRID_LIMIT_US`` in the RTL of commit 1adaa96)
 
 Second review
 =============
@@ -193,9 +205,9 @@ Second review
      - The row pass sums each row's largest output magnitude over the channel. That sum bounds
        every column result, and the column scaling and the image exponent are derived from it.
      - Model check ``scaling``. ``runs/model-accuracy.md`` (``zenith_bright``, 75.8 dB at worst).
-       ``make unit-tests``, unit ``column`` (S up to 4). Top-level bit-exact compare on the
-       ``zenith_bright`` sky.
-     - model check passes, accuracy run passes, ``column`` passes, top-level case planned
+       ``make unit-tests``, unit ``column`` (S up to 4). ``make top-sim-zenith``, bit-exact
+       compare of the ``zenith_bright`` sky over 8 antennas.
+     - model check passes, accuracy run passes, ``column`` passes, ``top-sim-zenith`` passes
    * - S3
      - medium
      - A commit 10 ms into a dump waits for the boundary, and writes of the next set 10 ms later
@@ -204,9 +216,11 @@ Second review
      - Double-banked writes are answered busy from the commit until the swap and the copy of the
        new active set into the other bank have finished.
      - ``make unit-tests``, unit ``ingest`` (writes during a pending commit busy, a single change
-       after a swap keeps the rest). ``make unit-tests-eth``, bridge commit rule. Top-level
-       commit case.
-     - ``ingest`` passes, bridge commit tests pass, top-level case planned
+       after a swap keeps the rest). ``make unit-tests-eth``, bridge commit rule. ``make
+       top-sim-commit`` (new gains loaded in mid-dump and committed, writes and a second commit
+       busy until dump 2 starts, dump 1 imaged with bank 1 and dump 2 with the new gains in
+       bank 0).
+     - ``ingest`` passes, bridge commit tests pass, ``top-sim-commit`` passes
    * - S4
      - high
      - One channel unmasked and an outer bin of three records: only the final flush writes them,
@@ -284,6 +298,33 @@ The statuses above come from these runs of the make targets and from the run rec
    * - ``runs/pnr-full.md``, run 3
      - ``core_clk`` met, ``sys_clk`` and read capture not met
      - see the specification's timing results
+   * - ``make top-sim-first-host``, ``-first-corr``, ``-first-core``
+     - 133 to 135 passed, 0 failed
+     - on the RTL of commit 1adaa96, the request after each reset answered
+   * - ``make top-sim-link-loss``, ``top-sim-grid-reset``, ``top-sim-zenith``, ``top-sim-commit``
+     - 132, 132, 125 and 231 passed, 0 failed
+     - on the RTL of commit 1adaa96
+   * - ``make top-sim-reset-sys``
+     - 4 failed
+     - on the RTL of commit 1adaa96, dump 1 gets no reason-4 frame and dump 2 gets two, the
+       second with timestamp 0, as the ``sys_clk`` reset clears the dump record
+   * - ``make top-sim-grid-limit``
+     - failed
+     - on the RTL of commit 1adaa96, which has no ``GRID_LIMIT_US``
+   * - ``make top-sim-bad-frames``
+     - 127 passed, 2 failed
+     - on the RTL of commit 1adaa96 the dump images bit-exactly, but the duplicate of packet 2
+       is counted in ``PACKETS_DROPPED`` (4) instead of ``DUPLICATES`` (0)
+   * - ``make top-sim-host-port``
+     - 2 failed
+     - ``PPS_CYCLES`` holds the ``CYCLES`` value at the last edge, not the cycles since it
+   * - ``make top-sim-drop-burst``
+     - failed
+     - no status frame for 20 new dumps with a wrong antenna count, which ``PACKETS_DROPPED``
+       counts
+   * - ``make top-sim-flash``, ``top-sim-case-faults``
+     - 227 passed, 4 of 4 planted faults caught
+     -
    * - ``runs/murphi.md``
      - 7 passed, 0 failed
      - both models and five seeded faults
@@ -296,8 +337,8 @@ against the model, the drop list and the 250 ms latency from each dump's last pa
 the time of each dump's last image, and it does not report the gridding time per channel, the lane
 utilisation or the efficiency and peak throughput of the SDRAM controllers, so R1, R8 and R10 rest
 on the budget for those figures. The run used the unit RTL as it stood before the final timing
-fixes, and only one full dump has been run on the final RTL. No top-level case resets ``sys_clk``
-alone.
+fixes, and only one full dump has been run on the final RTL. ``top-sim-reset-sys`` resets
+``sys_clk`` alone, and it fails on the RTL of commit 1adaa96.
 
 Changes made while writing the specification
 ============================================

@@ -304,16 +304,19 @@ timestamp and the reason in byte 16, and it has no payload. The exponent and fla
    * - 3
      - a packet of the dump had an antenna count other than ``ANTENNA_COUNT``
    * - 4
-     - ``sys_clk`` reset while the dump was being received or staged
+     - ``sys_clk`` reset before all of the dump's images had started to leave
    * - 5
      - no free staging region when the dump started
    * - 6
      - staging space exhausted
    * - 7
-     - reserved for a dump that cannot start gridding within one period of its last packet, not
-       produced by this release
+     - the dump was binned but did not start gridding within ``GRID_LIMIT_US`` of the ingest's
+       first offer of it
    * - 8
-     - ``core_clk`` reset while the dump was being staged
+     - ``core_clk`` reset before all of the dump's images had started to leave
+   * - 9
+     - gridding of the dump ran for ``GRID_LIMIT_US`` and was abandoned. Images that had started
+       to leave are sent whole, and no other image of the dump is sent.
 
 Registers
 =========
@@ -361,6 +364,11 @@ to a read-only location and a read of a write-only location are answered refused
      - ``FLASH_ERASE``
      - W
      - erase the 64 KiB sector that holds this flash byte address
+   * - 0x00001C
+     - ``GRID_LIMIT_US``
+     - RW, only while ``RUN`` = 0
+     - time limit in microseconds for a binned dump to start gridding and for its gridding to
+       run, 1 to 1,048,575, reset value 125,000 (one period). A write of 0 is refused.
    * - 0x000020
      - ``DUMPS_RECEIVED``
      - RO
@@ -384,7 +392,8 @@ to a read-only location and a read of a write-only location are answered refused
    * - 0x000034
      - ``PACKETS_DROPPED``
      - RO
-     - correlator packets dropped for any other reason
+     - correlator packets dropped for any other reason, by the packet engine or for lack of room
+       in the receive FIFO
    * - 0x000038
      - ``PACKETS``
      - RO
@@ -455,7 +464,9 @@ to a read-only location and a read of a write-only location are answered refused
 
 Signed table entries are written sign-extended to 32 bits. The tables at 0x010000 to 0x015283 and
 0x020000 to 0x0213FF are write-only. The PHYs are held in reset for 10 ms after the ``sys_clk``
-reset. The counters count from the ``sys_clk`` reset and wrap at 2^32. A write to a ``RUN``-only
+reset. The counters count from the ``sys_clk`` reset and wrap at 2^32. A counter adds every event
+of a cycle, so a packet that the engine drops and a frame that the receive FIFO drops in the same
+cycle raise ``PACKETS_DROPPED`` by 2. A write to a ``RUN``-only
 register or table while ``RUN`` = 1 is refused, and a kernel write is also refused while the
 gridder holds or reads out a dump.
 
@@ -551,6 +562,14 @@ Where requests meet
    * - Write of 0 to ``RUN`` during a dump
      - The dump being received is dropped (reason 1). A dump already binned or being gridded is
        imaged.
+   * - Grid limit reached in the cycle the scheduler takes the dump
+     - The hand-off wins and the dump is gridded. Its gridding is then timed.
+   * - Grid limit reached while an image of the dump waits at the image output
+     - The abort waits until that image has started to leave, and the image is sent whole. An
+       image that the FFT finishes later is discarded.
+   * - Two drops of one dump (ingest, grid limit, core or ``sys_clk`` reset)
+     - The first one to reach the dump record sends the status frame, and the later ones are
+       discarded.
    * - Duplicate correlator packet
      - Dropped by the received bitmap and counted in ``DUPLICATES``. The dump completes with the
        first copy.

@@ -49,7 +49,7 @@ Data path
      - sys
      - image frames, status frames, register responses on the host port
    * - SDRAM controller (x2) and arbiter
-     - sys, capture
+     - sys
      - one 32-bit SDR SDRAM each, six client ports
    * - Control
      - sys
@@ -98,6 +98,16 @@ current dump is aborted with reason 1 and the new dump is dropped at once with r
 every bit of the current dump is set, the engine emits the dump complete beat. When ``RUN`` is
 written to 0 during a dump, the dump is aborted with reason 1, and while ``RUN`` is 0 every
 correlator packet is dropped and counted.
+
+The engine's drops and the drops that the core reports share a queue of eight entries in the image
+output, from which the status frames are sent. The engine raises a drop only while at least three
+entries are free, because its room flag is registered and one core drop can enter between the flag
+and the engine's push. While it waits, the engine takes no bytes and the correlator frames collect
+in the receive FIFO. A status frame occupies 84 bytes on the wire (0.67 us), so a full queue drains
+in 5.4 us, and with an image frame (8.7 us) and a 64-op response (4.7 us) ahead of it the wait
+stays below 19 us. The 4 KiB receive FIFO holds 33 us of line rate, so no packet is lost either.
+The core's drops enter through a crossing FIFO of 16 entries and leave it only when the queue has
+room, so neither source loses an event and the queue needs no overflow count.
 
 Sample stream
 -------------
@@ -149,8 +159,10 @@ accesses go to the flash controller, and every other address outside the bridge'
 the tables is answered bad address. The response frame is queued in a 512-byte store and sent
 between two image frames.
 
-The bridge holds ``RUN``, ``ANTENNA_COUNT``, ``CORR_HEADROOM``, the active calibration bank and the
-commit state, so a core reset changes none of them.
+The bridge holds ``RUN``, ``ANTENNA_COUNT``, ``CORR_HEADROOM``, ``GRID_LIMIT_US``, the active
+calibration bank and the commit state, so a core reset changes none of them. ``GRID_LIMIT_US``
+leaves the Ethernet subsystem as ``grid_limit_us[19:0]`` on ``sys_clk`` and changes only while
+``RUN`` is 0.
 
 Ingest
 ======
@@ -232,13 +244,22 @@ sweep, which takes about 1,600 core cycles (21 us) for a full dump. At line rate
 After a dropped dump or a core reset the ingest runs a 256-cycle clearing sweep over the bin state
 before the next dump starts.
 
+A core reset clears only the ingest's control state: region states, dump flags, pointers, counters
+and valid bits. The bin state, the directory, the dump and region records, the shift snapshots and
+the calibration tables have no reset and are written outside the reset logic, so the core reset
+reaches every register through at most two LUT levels. None of them is used until a dump start, a
+sweep or a table write has written it again, except the calibration tables, which are meant to
+survive a core reset. ``scripts/ooc/ingest_ooc.sh`` checks the LUT levels on the synthesized
+netlist.
+
 Each staging region moves through FREE, FILLING (ingest), BINNED, GRIDDING (scheduler) and back to
 FREE. A dump start waits while port 0 is not ready or while a finished dump still waits for its
 ``wdone`` count. A dump that starts with no FREE region is dropped (reason 5), and a dump that runs
 out of blocks in its region is dropped (reason 6). The ingest also keeps a snapshot of the 32
-channel shifts s_c per region, taken at the dump start, and the core copies it into the
-scheduler's shift table through ``shift_addr`` and ``shift_data`` before it offers the dump to
-the gridder. A kernel write waits while that copy runs.
+channel shifts s_c per region, taken at the dump start. The snapshot waits in a FIFO of 32 entries
+in block RAM until the binner takes that start. The core copies it into the scheduler's shift
+table through ``shift_addr`` and ``shift_data`` before it offers the dump to the gridder. A kernel
+write waits while that copy runs.
 
 Calibration banks
 -----------------
@@ -246,9 +267,11 @@ Calibration banks
 Gains, positions, channel scales, channel shifts and both masks are double-banked. A write to
 ``CONTROL.COMMIT`` makes the bridge swap its active bank at the next dump start that the packet
 engine accepts, and that dump is the first to use the new bank. The ingest then copies the newly
-active set into the other bank. From the commit until the ingest reports the bank of the swap as
-applied and the copy as finished, the bridge answers every double-banked write, and every further
-commit, with status busy. The later writes go to the inactive bank. A dump therefore never mixes two
+active set into the other bank. The channel scales are kept in one EBR, whose read port serves
+both the sample issue and the copy, because the two never read in the same cycle. The copy writes
+every row of gains, positions and scales one cycle after it reads it. From the commit until the
+ingest reports the bank of the swap as applied and the copy as finished, the bridge answers every
+double-banked write, and every further commit, with status busy. The later writes go to the inactive bank. A dump therefore never mixes two
 sets, and a partial update after a swap starts from the set in use. A ``sys_clk`` reset returns
 both the bridge's bank and the ingest's applied bank to 0.
 
@@ -263,8 +286,11 @@ header is still sent to the FFT with exponent 0 and an empty touched-row mask.
 
 The scheduler reads the bins through SDRAM port 1 and broadcasts one record per cycle to the
 sixteen lane FIFOs. Each lane has its own registered copy of the record. A lane FIFO holds 32
-records in distributed RAM, and the scheduler stops at 28 queued records, because four records
-can still be in flight. The depth is derived under Sizes and margins. The records of one bin are
+records in two EBR (512 words of 36 bits, 32 of them used), and the scheduler stops at 28 queued
+records, because four records can still be in flight. The depth is derived under Sizes and
+margins. The EBR output register is the lane's head register. A record is written into the EBR in
+the cycle before it is counted, and the read address follows the next head in every cycle, so a
+record reaches the head as early as a distributed RAM would give it and the lane gains no stall. The records of one bin are
 sent in bin order, which is the arrival order. With saturation the order of updates to one cell
 matters, and this is the order the model uses. Without saturation the integer sums do not depend
 on order.
@@ -343,12 +369,16 @@ The kernel is a sinc of width 0.8 cells with a Gaussian window of width 2 cells 
 window that is exactly zero at the footprint edge of 3.5 cells, normalised to unit area. The
 committed table ``model/tables/kernel.hex`` is generated by ``python3 -m model.kernel``.
 
-The channel shift s_c (3 bits) is a double-banked register per channel. For every baseline of the
+The channel shift s_c (4 bits) is a double-banked register per channel. For every baseline of the
 layout that passes the range flag, the model sums the largest possible term (32767 abs(w) +
 2^(k-1)) >> k over every tap of the direct and conjugate footprint of each cell, and s_c is the
-smallest value in 0 to 7 for which no cell exceeds 2^23 - 1. On the dense-core layout this gives 7
-for channels 0 to 4, 6 for 5 to 8, 5 for 9 to 15, 4 for 16 to 28 and 3 for 29 to 31. A channel
-whose accumulator still saturates is imaged with ``grid_sat`` set, and its pixels are not compared.
+smallest value in 0 to 15 for which no cell exceeds 2^23 - 1. On the dense-core layout this gives 8
+for channel 0, 7 for 1 to 4, 6 for 5 to 8, 5 for 9 to 15, 4 for 16 to 28 and 3 for 29 to 31. The
+east-west line needs 8 to 11, because its baselines crowd a strip a few cells high. With 3 bits its
+densest cell at 50 MHz would reach 14.3 times the accumulator range, and the dense core 1.4 times.
+The fourth bit adds one level to the lane's product shifter (a shift of 9 to 24), and the lane
+still reaches 114.4 to 119.3 MHz out of context. A channel whose accumulator still saturates is
+imaged with ``grid_sat`` set, and its pixels are not compared.
 
 Read-modify-write
 -----------------
@@ -388,6 +418,14 @@ FFT, transpose buffer and image
 One 256-point radix-2^2 single-path delay feedback pipeline takes one complex 18-bit sample per
 cycle and serves both passes. A new row frame is admitted only at a frame boundary, and row frames
 win over column frames there, so the lanes never wait long for an outbox.
+
+The band stream enters ``fft_top`` through a two-entry register slice, so ``bs_ready`` is a
+flip-flop output and every band field is held with its own word. ``bs_ready`` is low while
+``core_rst`` is asserted and in the first cycle after it ends. The transform takes its samples from
+a four-entry queue and decides each advance one cycle ahead, so its enable is a register output. A
+sample reaches the first butterfly two cycles after the queue accepts it. When the queue is empty at
+a frame boundary for 16 cycles while frames are still in the pipeline, a zero frame is pushed
+through to flush them, and the queue holds new samples back until that frame has entered.
 
 Arithmetic
 ----------
@@ -449,12 +487,38 @@ range instead of being scaled for the worst-case FFT growth.
 Saturation flags
 ----------------
 
-``grid_sat`` is set by any saturating accumulator add of the channel. ``fft_sat`` is set by any
-clamp of a butterfly output or a twiddle product in the row or column pass. The model leaves the
-16-bit rounding of stored rows and of pixels out of ``fft_sat``, because a value rounded up to
-exactly 2^15 there is expected. Note that the RTL also sets ``fft_sat`` on the row normalization,
-the correction product and the pixel rounding, so the two can differ on an image whose rounded
-value reaches 2^15. The top-level runs so far have shown no such image.
+``grid_sat`` is set by any saturating accumulator add of the channel. ``fft_sat`` is set when a
+value on the way from the outbox to the image was clamped by more than the one step that the
+scaling leaves for rounding, so that at least one pixel is not defined. It is set on exactly the
+conditions below and on no other. Each condition is tested on the value after the rounding and
+before the clamp, on both parts (re and im) where the value is complex, in every row transform and
+every column transform of the channel and for all 65,536 pixels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Stage
+     - Value tested
+     - ``fft_sat`` set when
+   * - Butterfly, stages 1 to 8 of both passes
+     - (butterfly + 1) >>> 1 when sh_i = 1, the butterfly when sh_i = 0
+     - value > 131071 or value < -131071
+   * - Twiddle, after stages 2, 4 and 6 of both passes
+     - (product + 2^15) >>> 16
+     - value > 131071 or value < -131071
+   * - Correction
+     - (r c[p] + 2^13) >>> 14, before t is formed
+     - value > 131071 or value < -131071
+   * - Image pixel
+     - (z + half) >>> k_img
+     - value > 32768 or value < -32768
+
+The row normalization never sets ``fft_sat``. The row shift f_y keeps its rounded value between
+-32768 and 32768, so the clamp to 32767 or -32767 moves a stored word by one at most. A pixel that
+rounds to exactly 32768 or -32768 is clamped the same way without the flag. The column alignment
+cannot overflow, and the second correction product is not clamped. A zero frame that flushes the
+transform never sets the flag.
 
 Transpose and row-pass layout
 -----------------------------
@@ -476,6 +540,73 @@ returned ``wdone``, the column pass offers the image on the ``image_valid`` hand
 channel, buffer, exponent and flags, and it starts the next channel only after the image has been
 taken.
 
+The column pass takes the channel sets in the order in which the row pass opened them. In normal
+operation this alternates between the two sets, and after an abandoned dump it keeps a cancelled set
+from holding up the next dump.
+
+Abandoning a dump
+-----------------
+
+The core abandons the FFT work of a dump with a one-cycle pulse on ``abort`` when it drops the dump
+with reason 9.
+
+.. list-table:: Abort ports of ``fft_top``
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - Signal
+     - Dir
+     - Function
+   * - ``abort``
+     - in
+     - one-cycle pulse that abandons the dump named by ``abort_seq``
+   * - ``abort_seq``
+     - in
+     - sequence number of the dump as the band stream carries it, sampled with ``abort``
+   * - ``abort_busy``
+     - out
+     - register, high from the cycle after ``abort`` until the abort is complete
+
+An image of the dump whose column pass has started by the cycle of ``abort`` is finished and offered
+whole. It is the only image of the dump that can be offered after ``abort``, and it is offered while
+``abort_busy`` is high. Every other channel of the dump is dropped wherever it is:
+
+* Band words of the dump that arrive from the cycle after ``abort`` are taken and discarded at the
+  slice. The sequence number is kept until the next ``abort`` or ``core_rst``, so late words are
+  discarded as well.
+* A band that the row pass is receiving is cancelled. Its open row is padded to 256 samples because
+  the transform takes whole frames only, and its half of the transpose buffer is closed and written
+  out as usual.
+* Each channel set of the dump is marked cancelled in the third cycle after ``abort``. The column
+  pass hands a cancelled set back without reading it, and it starts no set in the three cycles after
+  ``abort`` while the marks settle.
+
+Channels of older dumps are imaged normally. ``abort_busy`` falls once the column pass has been idle
+at least once since ``abort`` and no cancelled set is left. After that the FFT offers no image of
+the dump, and the next dump is taken with no reset.
+
+You must not pulse ``abort`` while ``abort_busy`` is high, so the core holds a second abort until
+``abort_busy`` is low. ``abort_busy`` stays high for at most the column passes of two images and the
+write of one transpose half. That case arises when the column pass is on an image of an older dump
+and the other set holds the next channel of the same dump. The abort smoke test
+(``make fft-abort-smoke``) requires it to fall within 300,000 cycles.
+
+SDRAM ports down
+----------------
+
+A ``sys_clk`` reset alone drops ``port_ready`` of ports 2, 3 and 4 and discards the requests that
+they had accepted, so no ``wdone`` or read data comes back for them. ``fft_top`` therefore holds its
+own logic in reset from the cycle after any of the three ports goes down until all three are ready
+again, and ``bs_ready`` is low in the first cycle after, as after ``core_rst``. The row pass, the
+transform, the column pass and the image write are dropped, and ``image_valid`` falls even in the
+middle of an offer. Band words taken in the cycle in which a port goes down and in the next cycle
+are lost with the rest.
+
+When the ports are ready again, the FFT discards band words up to the next header of band 0 of
+channel 0, which starts the next dump, so a dump cut by the reset is never imaged in part. The
+gridder abandons the dump it grids for the same reason, and the core counts every image that was not
+yet taken as lost.
+
 Image output
 ------------
 
@@ -496,10 +627,10 @@ SDRAM controllers and arbiter
 Each controller drives one 32 MiB SDR SDRAM (4 banks, 4,096 rows of 512 words of 32 bits) at
 125 MHz with CAS latency 3 and bursts of 8 words. The device timing is assumed from a typical
 166 MHz-grade 256 Mb part until the board's part is chosen, and ``rtl/sdram/README.md`` lists it
-with a refresh every 1,861 cycles. The clock pin is driven by an ODDRX1F from ``sys_clk``, inverted,
-so commands see half a period of setup and hold. Read data is captured on ``sdram_capture_clk`` and
-moved to ``sys_clk`` on the next edge, which the core sets as a read latency of 5 cycles
-(``READ_LATENCY``) for the capture phase of 45 degrees.
+with a refresh every 1,861 cycles. The clock pin is driven by an ODDRX1F from ``sdram_forward_clk``,
+inverted, so commands see about half a period of setup and hold. Every register at a pin sits in
+its I/O cell on ``sys_clk``, the DQ input registers capture the read data, and a fabric register
+takes it on the next edge, which gives a read latency of 5 cycles (``READ_LATENCY``).
 
 A burst address a[20:0] counts 32-byte bursts over 64 MiB. The block number is a[20:6], the device
 is block[0], the bank is block[2:1], the row is block[14:3] and the column is {a[5:0], 3'b000}, so
@@ -749,9 +880,15 @@ Gridding starts when the last packet has been binned, which adds the dump-bounda
 21 us. In every case the budget covers, the predecessor's lanes have finished by then, so the last
 image leaves within the figures of the table above. If a dump that is BINNED waited one full period
 for its predecessor, the last image would leave within |latency_bound| of the last packet (one
-period of waiting and the worst-alignment figure), against the specification's 250 ms. A dump that
-waits longer is not dropped by the design as built (reason 7 is not produced), so the bound rests
-on gridding never overrunning by a full period, after which the next dump is dropped with reason 5.
+period of waiting and the worst-alignment figure), against the specification's 250 ms.
+``GRID_LIMIT_US`` (one period at reset) bounds both waits. A dump that the ingest has offered for
+``GRID_LIMIT_US`` without a hand-off is dropped with reason 7, and its staging region is returned.
+The wait is timed from the ingest's first offer of the dump, at 75 ``core_clk`` cycles per
+microsecond. A dump that has been gridded for ``GRID_LIMIT_US`` since its hand-off is abandoned and
+dropped with reason 9. The abort waits until the first band of the dump has reached the FFT, so
+that the bands of the dump before it are never flushed, and until no image is queued at the image
+output without having started to leave. Images of the dump that had started to leave are sent
+whole, no other image of it is sent, and the next dump is imaged with no reset.
 
 SDRAM bandwidth
 ---------------
@@ -920,23 +1057,24 @@ Clocks
    * - ``sys_clk``
      - 125 MHz
      - MAC transmit, packet engine, register bridge, ingest tables, SDRAM, control, image output
-   * - ``sdram_capture_clk``
-     - 125 MHz, 45 degrees
-     - SDRAM read data capture registers only
+   * - ``sdram_forward_clk``
+     - 125 MHz, 345 degrees
+     - the two SDRAM clock pins only
    * - ``core_clk``
      - 75 MHz
      - ingest datapath, scheduler, lanes, FFT, correction
    * - ``tx_clk90``
-     - 125 MHz, 90 degrees
+     - 125 MHz, 82.5 degrees
      - forwarded TXC of both PHYs
    * - ``corr_rx_clk``, ``host_rx_clk``
      - 125 MHz from the PHY
      - MAC receive
 
 The PLL runs its VCO at 750 MHz from ``clk25_in`` (``CLKFB_DIV`` 5), with ``sys_clk`` and the
-125 MHz outputs at VCO/6 and ``core_clk`` at VCO/10. The capture phase is set in ``castle_pll.v``
-(``CAPTURE_CPHASE`` 3, ``CAPTURE_FPHASE`` 6, which is 45 degrees), and it belongs together with the
-read latency of 5 cycles that the core gives ``sdram_top``.
+125 MHz outputs at VCO/6 and ``core_clk`` at VCO/10. The SDRAM clock phase is set in
+``castle_pll.v`` (``FORWARD_CPHASE`` 8, ``FORWARD_FPHASE`` 6, which is 345 degrees), and it belongs
+together with the read latency of 5 cycles that the core gives ``sdram_top``. The core still has an
+``sdram_capture_clk`` input, which the top level ties to ``sys_clk``.
 
 .. include:: clocking.rst
 
@@ -969,21 +1107,17 @@ a later netlist with the dump record that reports core-reset drops, is worse: ``
      - 125 MHz
      - 180.3 MHz or more
      - met
-   * - Capture register to its ``sys_clk`` register
-     - below 6.0 ns
-     - 2.80 ns (seed 4)
-     - met
    * - DQ pad to the capture register
-     - within the 1.4 ns read capture margin
-     - 4.40 ns (seed 4), 6.46 ns worst
-     - not met
+     - inside the I/O cell
+     - 4.40 ns (seed 4), 6.46 ns worst, fabric register
+     - not met, moved into the I/O cell since
 
 Routing takes 80 to 93 % of each failing ``sys_clk`` path, and the worst path differs by seed (the
 PPS synchronizer, the packet engine's emission decision, and the SDRAM write buffer into the DQ
-output register). The read capture budget above assumes the capture register in the PIO. As built
-it sits in the fabric, because the PIO of a DQ pin has one clock for its input and output registers
-and the output register takes ``sys_clk``. Moving it into the PIO needs a different clocking of the
-DQ output register, and the read budget must then be worked again. The SPI flash input path rests
+output register). In those runs the read capture register sat in the fabric. It now sits in the
+DQ input register on ``sys_clk`` with the output and tristate registers, the SDRAM clock is
+forwarded from ``sdram_forward_clk``, and ``make pack-top`` checks that every SDRAM pin register is
+in its I/O cell. No whole-design place and route has been run on this structure yet. The SPI flash input path rests
 on an assumed flash output delay of 8 ns and a ``USRMCLK`` clock path below 10 ns, and neither has
 been checked.
 
@@ -991,7 +1125,39 @@ Resets
 ======
 
 Each domain has its own reset, asserted asynchronously and released through a two-flop
-synchronizer in that domain. ``board_reset_n`` and loss of PLL lock reset every domain. A write to
+synchronizer in that domain. ``board_reset_n`` and loss of PLL lock reset every domain. The
+synchronized ``core_clk`` and ``sys_clk`` resets are registered once more for each unit, so that
+no reset net has to reach across the die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 24 22
+
+   * - Domain
+     - Units with their own copy
+     - Copy
+     - Release after the synchronizer
+   * - ``core_clk``
+     - ingest, FFT, SDRAM client ports, image output queue, the core's hand-off logic and
+       crossing FIFOs, and in the gridder the scheduler, the readout and each of the 16 lanes
+     - register
+     - 1 cycle
+   * - ``sys_clk``
+     - Ethernet subsystem, sys side of the ingest, SDRAM client ports and arbiter, dump record
+       and its crossings
+     - register, set asynchronously
+     - 1 cycle
+   * - ``sys_clk``
+     - each SDRAM controller, and the pin registers of each SDRAM I/O bank (2, 3, 6 and 7)
+     - second register behind the SDRAM ports' copy, set asynchronously
+     - 2 cycles
+
+A ``core_clk`` unit enters reset one cycle after the synchronizer, and every ``core_clk`` unit
+leaves it in the same cycle. A ``sys_clk`` unit enters reset at once and only its release is
+late. A controller leaves reset one cycle after its ports and arbiter, which offer it no command
+before its power-up sequence has ended. No reset net of the SDRAM pin registers reaches into a
+second I/O bank, and ``make check-reset-banks`` fails on a synthesized netlist where one does.
+A write to
 the ``RESET`` register resets each selected domain alone, and the top level holds that reset for
 16 ``sys_clk`` cycles with a timer that only the board and lock reset clear, so a ``sys_clk``
 reset does not cut its own request short. No port accepts a transfer while the logic behind it is
@@ -1013,12 +1179,14 @@ transfer offered in the first cycle after a reset ends is accepted normally.
    * - ``host_rx_clk``
      - The request frame being received is dropped and gets no response. Image output goes on.
    * - ``sys_clk``
-     - Both SDRAMs are initialised again. The dump being received and every dump staged but not
-       yet gridded are dropped with reason 4 and a status frame once the reset ends. The packet
-       engine reports the dump it was receiving from registers that the reset does not clear, and
-       the ingest drops the dumps that it was filling or holding when its SDRAM port went down.
-       The gridder
-       sees port 1 not ready and abandons the dump it grids, and the image output queue is emptied.
+     - Both SDRAMs are initialised again. Every dump that was open when the reset began gets
+       exactly one status frame with reason 4 once the reset ends. A dump is open from its start
+       until 32 of its images have started to leave or its status frame has been sent. The packet
+       engine reports the dump it was receiving from registers that the reset does not clear. The
+       dump record on ``sys_clk`` has no ``sys_clk`` reset and reports every other open dump, and
+       a later drop of such a dump by the ingest is discarded. The gridder sees port 1 not ready
+       and abandons the dump it grids, the FFT drops its work, and the image output queue is
+       emptied. An image that was leaving is cut off.
        Registers return to their reset values, with ``RUN`` = 0, ``ANTENNA_COUNT`` = 256 and bank
        0 active, so you must set them up again. The tables keep their contents.
    * - ``core_clk``
@@ -1032,8 +1200,12 @@ transfer offered in the first cycle after a reset ends is accepted normally.
        words where data was missing, and drops their queued reads before those ports report ready.
        The lanes are cleared before the next dump. The tables, the active bank, ``RUN`` and
        ``CORR_HEADROOM`` keep their values, because they are held in ``sys_clk`` or have no reset.
-   * - ``sdram_capture_clk``
-     - No reset. The capture registers hold data only.
+       A status frame that a second core reset flushes from a crossing before the image output
+       has taken it is owed again and sent after that reset.
+   * - SDRAM pin registers
+     - ``sys_clk`` reset, through the copy of their I/O bank. Each I/O cell has one set/reset input,
+       so the DQ input, output and tristate registers share it, and the drivers are off during the
+       reset.
 
 The testbench must reset each domain alone in the middle of traffic and offer an access in the
 first cycle after each reset ends. The next complete dump after the reset must image bit-exactly.
@@ -1095,6 +1267,10 @@ reported from nextpnr at a release.
      - ``sys_clk``, ``core_clk``
      - handshake, 18 bits
      - sent when a value changes
+   * - ``GRID_LIMIT_US``
+     - ``sys_clk``, ``core_clk``
+     - handshake, 20 bits
+     - sent again as soon as each transfer ends
    * - SDRAM ports 0 to 4
      - ``core_clk``, ``sys_clk``
      - async FIFOs for request, write data and read data
@@ -1103,6 +1279,18 @@ reported from nextpnr at a release.
      - ``core_clk``, ``sys_clk``, ``core_clk``
      - async FIFOs, 8 x 40 and 4 x 40 bits
      - sequence number and reason
+   * - Grid limit drops (reasons 7 and 9)
+     - ``core_clk``, ``sys_clk``
+     - async FIFO, 4 x 40 bits
+     - into the dump record
+   * - Status word taken by the image output
+     - ``core_clk``, ``sys_clk``
+     - pulse synchronizer
+     - one word in flight at a time
+   * - Image started
+     - ``sys_clk``, ``core_clk``
+     - pulse synchronizer
+     - releases the next image to the output
    * - Image and drop events
      - ``core_clk``, ``sys_clk``
      - async FIFOs, 32 x 110 and 16 x 88 bits
@@ -1112,9 +1300,9 @@ reported from nextpnr at a release.
      - pulse synchronizer
      - frees the image buffer count
    * - SDRAM read data
-     - ``sdram_capture_clk``, ``sys_clk``
-     - capture register, then next ``sys_clk`` edge
-     - related clocks, hand budget in the clocking section
+     - SDRAM clock pin, ``sys_clk``
+     - DQ input register in the I/O cell
+     - hand budget in the clocking section
    * - ``pps_in``, ``corr_phy_int_n``, ``host_phy_int_n``, MDIO input
      - pin, ``sys_clk``
      - two flops each
@@ -1140,7 +1328,8 @@ The RTL must match the model bit for bit on every image that has neither ``grid_
 ``fft_sat`` set, and on every dropped dump and its reason. The model's images must keep their RMS
 error at least 50 dB below the image peak against a double-precision gridding and FFT with the same
 kernel, on the project's skies over the dense-core layout. ``runs/model-accuracy.md`` records the
-figure per sky and channel, and the lowest is 56.3 dB. A Verilator run of sixteen full dumps at line
+figure for all 32 channels of every sky, two of them with receiver noise and flagged antennas, and
+the lowest is 56.3 dB. A Verilator run of sixteen full dumps at line
 rate must lose no dump, and every image must leave within 250 ms of its dump's last packet. The
 top-level testbench runs short dumps with stalls, errors, every domain reset alone and drifting
 receive clocks, and a short four-state run in Icarus must show no unknown control output after

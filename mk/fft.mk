@@ -3,8 +3,8 @@
 FFT_BUILD := $(BUILD)/fft
 FFT_RTL := $(wildcard rtl/fft/*.v)
 
-.PHONY: fft-lint fft-twiddle-check fft-smoke fft-top-smoke fft-smoke-fault fft-ooc
-test: fft-lint fft-smoke fft-top-smoke fft-smoke-fault
+.PHONY: fft-lint fft-twiddle-check fft-smoke fft-top-smoke fft-smoke-fault fft-abort-smoke fft-abort-smoke-fault fft-ooc
+test: fft-lint fft-smoke fft-top-smoke fft-smoke-fault fft-abort-smoke fft-abort-smoke-fault
 
 fft-lint:
 	@echo "fft: verilator lint"
@@ -23,6 +23,23 @@ fft-smoke: fft-twiddle-check
 fft-top-smoke:
 	FFT_SMOKE_CHANNELS=3 python3 tests/fft_smoke/run_top.py $(FFT_BUILD)/top rtl/fft
 
+fft-abort-smoke:
+	python3 tests/fft_smoke/run_events.py $(FFT_BUILD)/events rtl/fft
+
+# Plant a unit that ignores its ports going down and require the abort smoke test to catch it
+fft-abort-smoke-fault:
+	@rm -rf $(FFT_BUILD)/events-fault && mkdir -p $(FFT_BUILD)/events-fault/rtl
+	cp rtl/fft/*.v $(FFT_BUILD)/events-fault/rtl/
+	sed -i "s/wire local_reset = rst | ports_down;/wire local_reset = rst;/" $(FFT_BUILD)/events-fault/rtl/fft_top.v
+	@! cmp -s rtl/fft/fft_top.v $(FFT_BUILD)/events-fault/rtl/fft_top.v || { echo "fft: fault was not planted"; exit 1; }
+	@if python3 tests/fft_smoke/run_events.py $(FFT_BUILD)/events-fault/run $(FFT_BUILD)/events-fault/rtl > $(FFT_BUILD)/events-fault/run.log; then \
+		echo "fft: planted port-down fault was not caught"; exit 1; \
+	elif ! grep -q "^FAIL case row-down" $(FFT_BUILD)/events-fault/run.log; then \
+		echo "fft: the port-down case did not run on the planted fault"; tail -5 $(FFT_BUILD)/events-fault/run.log; exit 1; \
+	else \
+		echo "fft: planted port-down fault caught"; tail -1 $(FFT_BUILD)/events-fault/run.log; \
+	fi
+
 # Plant a wrong twiddle in a copy of the ROM and require the smoke test to catch it
 fft-smoke-fault:
 	@rm -rf $(FFT_BUILD)/fault && mkdir -p $(FFT_BUILD)/fault/rtl
@@ -35,7 +52,8 @@ fft-smoke-fault:
 		echo "fft: planted fault caught"; tail -1 $(FFT_BUILD)/fault/smoke.log; \
 	fi
 
-# Time the transform, the unit, and the unit behind the gridder readout on each seed
+# Time the transform, the unit, and the unit behind the gridder readout on each seed. Seed 3 is left
+# out because the static placer stalls on it for fft_top and fft_band.
 FFT_SEEDS ?= 1 2 4
 fft-ooc:
 	SEEDS="$(FFT_SEEDS)" scripts/ooc/fft_ooc.sh fft256 $(FFT_BUILD)/ooc

@@ -15,6 +15,7 @@ module corr_packet_engine (
     input  wire [8:0]  antenna_count,
     input  wire        calibration_bank,
     output wire        configured,
+    input  wire        drop_room,
 
     output wire        smp_valid,
     input  wire        smp_ready,
@@ -93,25 +94,32 @@ module corr_packet_engine (
     reg  [8:0]  setup_step;
     reg  [8:0]  active_count;
     reg  [12:0] packet_total;
+    reg  [12:0] packet_last_index;
     reg  [2:0]  last_packet_size;
     reg         setup_done;
 
-    reg  [14:0] row_table [0:255];
     wire [7:0]  row_address;
-    reg  [14:0] row_value;
-    reg  [14:0] row_value_held;
+    wire [14:0] row_value_held;
 
     assign configured = setup_done;
 
-    always @(posedge clk) begin
-        if (setup_state == C_ROWS)
-            row_table[setup_row] <= setup_start;
-        row_value <= row_table[row_address];
-    end
+    eth_ram #(.WIDTH(15), .ADDRESS_WIDTH(8)) u_row_table (
+        .write_clk(clk), .write_enable(setup_state == C_ROWS), .write_address(setup_row),
+        .write_data(setup_start), .read_clk(clk), .read_enable(1'b1), .read_address(row_address),
+        .output_enable(1'b1), .read_data(row_value_held));
 
     // Build the table again whenever ANTENNA_COUNT changes
+    // The count is copied and judged in registers first, because it comes
+    // from the bridge at the far side of the Ethernet logic.
+    reg  [8:0]  antennas;
+    reg         antennas_changed;
+    reg         antennas_valid;
+
     always @(posedge clk or posedge rst) begin
         if (rst) begin
+            antennas         <= 9'd0;
+            antennas_changed <= 1'b0;
+            antennas_valid   <= 1'b0;
             setup_state      <= C_IDLE;
             setup_count      <= 9'd0;
             setup_row        <= 8'd0;
@@ -123,18 +131,23 @@ module corr_packet_engine (
             setup_step       <= 9'd0;
             active_count     <= 9'd0;
             packet_total     <= 13'd0;
+            packet_last_index <= 13'd0;
             last_packet_size <= 3'd0;
             setup_done       <= 1'b0;
         end else begin
+            antennas         <= antenna_count;
+            antennas_changed <= (antennas != setup_count);
+            antennas_valid   <= (antennas >= 9'd2) & (antennas <= 9'd256);
+
             case (setup_state)
                 C_IDLE: begin
-                    if (antenna_count != setup_count) begin
+                    if (antennas_changed) begin
                         setup_done  <= 1'b0;
-                        setup_count <= antenna_count;
+                        setup_count <= antennas;
                         setup_row   <= 8'd0;
                         setup_start <= 15'd0;
-                        setup_step  <= antenna_count - 9'd1;
-                        if (antenna_count >= 9'd2 && antenna_count <= 9'd256)
+                        setup_step  <= antennas - 9'd1;
+                        if (antennas_valid)
                             setup_state <= C_ROWS;
                     end
                 end
@@ -170,10 +183,11 @@ module corr_packet_engine (
 
                 default: begin
                     packet_total     <= quotient + {12'd0, remainder != 3'd0};
+                    packet_last_index <= quotient - {12'd0, remainder == 3'd0};
                     last_packet_size <= (remainder == 3'd0) ? 3'd5 : remainder;
                     active_count     <= setup_count;
                     setup_state      <= C_IDLE;
-                    setup_done       <= (antenna_count == setup_count);
+                    setup_done       <= (antennas == setup_count);
                 end
             endcase
         end
@@ -207,10 +221,10 @@ module corr_packet_engine (
     reg [7:0]  lost_reason;
     reg        link_up_last;
     reg        run_last;
+    reg        frame_cut;
 
     // Bitmap, two dump slots of 512 words of 16 bits
-    reg [15:0] bitmap [0:1023];
-    reg [15:0] bitmap_word;
+    wire [15:0] bitmap_word;
     reg [15:0] bitmap_word_held;
     reg        bitmap_held;
     reg        checks_ok;
@@ -231,11 +245,10 @@ module corr_packet_engine (
     wire [9:0]  bitmap_write_address = bitmap_set ? bitmap_set_address : clear_address;
     wire [15:0] bitmap_write_word = bitmap_set ? bitmap_set_word : 16'd0;
 
-    always @(posedge clk) begin
-        if (bitmap_write)
-            bitmap[bitmap_write_address] <= bitmap_write_word;
-        bitmap_word <= bitmap[bitmap_read_address];
-    end
+    eth_ram #(.WIDTH(16), .ADDRESS_WIDTH(10)) u_bitmap (
+        .write_clk(clk), .write_enable(bitmap_write), .write_address(bitmap_write_address),
+        .write_data(bitmap_write_word), .read_clk(clk), .read_enable(1'b1),
+        .read_address(bitmap_read_address), .output_enable(1'b1), .read_data(bitmap_word));
 
     // Dump in flight, kept through a sys reset
     // These registers have no reset, so that the dump that a sys reset cut
@@ -255,8 +268,8 @@ module corr_packet_engine (
     always @(posedge clk) begin
         if (dump_start) begin
             flight_open      <= 1'b1;
-            flight_seq       <= current_seq;
-            flight_timestamp <= current_timestamp;
+            flight_seq       <= dump_seq;
+            flight_timestamp <= dump_timestamp;
         end else if (dump_complete | dump_dropped) begin
             flight_open <= 1'b0;
         end
@@ -266,6 +279,7 @@ module corr_packet_engine (
     reg [7:0]  p_index;
     reg [7:0]  q_index;
     reg [4:0]  channel;
+    reg        channel_last;
     reg [2:0]  byte_in_sample;
     reg [55:0] sample_bytes;
     reg [2:0]  baselines_left;
@@ -285,10 +299,14 @@ module corr_packet_engine (
     reg        search_run;
     reg        search_settled;
     reg        try_in_range;
+    reg        row_fits;
     reg [8:0]  search_limit;
-    reg [7:0]  q_offset;
+    reg        search_trigger;
+    reg [7:0]  locate_p;
+    reg [7:0]  locate_q;
     reg        follows_last;
     reg        q_at_end;
+    reg        row_end_due;
     reg [8:0]  last_q;
     reg [31:0] seq_difference;
 
@@ -304,7 +322,7 @@ module corr_packet_engine (
     wire        new_seq = ~have_reference | seq_ahead;
     wire        same_seq = have_reference & seq_equal & dump_open;
     wire [10:0] expected_length = 11'd46 + {baseline_count[2:0], 8'd0};
-    wire [15:0] index_times_five = {packet_index[13:0], 2'b00} + packet_index;
+    reg  [15:0] index_times_five;
     reg         last_packet;
     reg         header_good;
     reg         layout_good;
@@ -326,44 +344,107 @@ module corr_packet_engine (
     assign frame_ready = (state == S_HEADER) |
                          (state == S_SKIP) |
                          ((state == S_PAYLOAD) & (~sample_complete | ~emit_valid));
-    wire take = frame_valid & frame_ready;
+    wire header_take = frame_valid & (state == S_HEADER);
 
-    // Prepare the event word of the current state
-    // The word is registered a cycle ahead of its use, so every event state
-    // spends one arming cycle before it may emit. The output register then
-    // chooses only between this word and the sample word.
+    // Split the payload handshake by whether the byte completes a sample
+    wire byte_take   = frame_valid & (state == S_PAYLOAD) & ~sample_complete;
+    wire sample_take = frame_valid & (state == S_PAYLOAD) & sample_complete & ~emit_valid;
+    wire column_end  = sample_take & channel_last;
+
+    // Step or clear the byte position
+    // Abandon a frame cut off by a receive reset
+    // The cut is registered with the state that it applies to and acted on a
+    // cycle later. The receive slice is flushed with it, so no byte is taken
+    // meanwhile. In one step a frame state can only reach S_FINISH or an idle
+    // S_HEADER, which the second test keeps.
+    wire frame_state  = ~((state == S_HEADER) & offset_zero) & (state != S_FINISH) &
+                        (state != S_COMPLETE) & (state != S_LOST) & (state != S_RECOVER);
+    wire abandon      = frame_cut & (state != S_FINISH) & ~((state == S_HEADER) & offset_zero);
+    wire offset_step  = (header_take & ~(link_lost & offset_zero)) | byte_take | sample_take;
+    wire offset_clear = (frame_valid & frame_last & ((state == S_HEADER) | (state == S_SKIP))) |
+                        (state == S_FINISH) | abandon;
+
+    // Prepare the event word and its effects from the current state
+    // The word and the flags are registered a cycle ahead of their use, so
+    // every event state spends one arming cycle before it may emit. The
+    // output register then chooses only between this word and the sample
+    // word, and the dump registers load on the emission alone.
     reg         item_event;
     reg  [1:0]  item_kind;
     reg  [87:0] item_data;
+    reg  [63:0] item_timestamp;
+    reg         item_emits;
+    reg         item_drop;
+    reg         item_start;
+    reg         item_complete;
+    reg         item_close;
+    reg         item_new_dump;
     reg         emit_armed;
+    reg         load_current;
+    wire        go = emit_armed & out_free;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            item_event <= 1'b0;
-            item_kind  <= 2'd0;
-            item_data  <= 88'd0;
+            item_event     <= 1'b0;
+            item_kind      <= 2'd0;
+            item_data      <= 88'd0;
+            item_timestamp <= 64'd0;
+            item_emits     <= 1'b0;
+            item_drop      <= 1'b0;
+            item_start     <= 1'b0;
+            item_complete  <= 1'b0;
+            item_close     <= 1'b0;
+            item_new_dump  <= 1'b0;
         end else begin
-            item_event <= 1'b1;
-            item_kind  <= KIND_ABORT;
+            item_event     <= 1'b1;
+            item_kind      <= KIND_ABORT;
+            item_timestamp <= current_timestamp;
+            item_emits     <= 1'b1;
+            item_drop      <= 1'b0;
+            item_start     <= 1'b0;
+            item_complete  <= 1'b0;
+            item_close     <= 1'b0;
+            item_new_dump  <= 1'b0;
             case (state)
-                S_ABORT:
-                    item_data <= {48'd0, seq_is_current ? REASON_ANTENNAS : REASON_INCOMPLETE, current_seq};
-                S_BAD:
-                    item_data <= {48'd0, REASON_ANTENNAS, seq};
+                S_ABORT: begin
+                    item_data  <= {48'd0, seq_is_current ? REASON_ANTENNAS : REASON_INCOMPLETE, current_seq};
+                    item_drop  <= 1'b1;
+                    item_close <= 1'b1;
+                end
+                S_BAD: begin
+                    item_data      <= {48'd0, REASON_ANTENNAS, seq};
+                    item_timestamp <= timestamp;
+                    item_drop      <= 1'b1;
+                    item_new_dump  <= 1'b1;
+                end
                 S_START: begin
-                    item_kind <= KIND_START;
-                    item_data <= {7'd0, calibration_bank, timestamp[47:0], seq};
+                    item_kind      <= KIND_START;
+                    item_data      <= {7'd0, calibration_bank, timestamp[47:0], seq};
+                    item_timestamp <= timestamp;
+                    item_start     <= 1'b1;
+                    item_new_dump  <= 1'b1;
                 end
                 S_COMPLETE: begin
-                    item_kind <= KIND_COMPLETE;
-                    item_data <= {56'd0, current_seq};
+                    item_kind     <= KIND_COMPLETE;
+                    item_data     <= {56'd0, current_seq};
+                    item_complete <= 1'b1;
+                    item_close    <= 1'b1;
                 end
-                S_RECOVER:
-                    item_data <= {48'd0, REASON_SYS_RESET, flight_seq};
-                S_LOST:
-                    item_data <= {48'd0, lost_reason, current_seq};
-                default:
+                S_RECOVER: begin
+                    item_data      <= {48'd0, REASON_SYS_RESET, flight_seq};
+                    item_timestamp <= flight_timestamp;
+                    item_drop      <= 1'b1;
+                end
+                S_LOST: begin
+                    item_data  <= {48'd0, lost_reason, current_seq};
+                    item_emits <= dump_open;
+                    item_drop  <= dump_open;
+                    item_close <= dump_open;
+                end
+                default: begin
                     item_event <= 1'b0;
+                    item_emits <= 1'b0;
+                end
             endcase
         end
     end
@@ -440,12 +521,17 @@ module corr_packet_engine (
             search_settled      <= 1'b0;
             search_run          <= 1'b0;
             try_in_range        <= 1'b0;
+            row_fits            <= 1'b0;
             search_limit        <= 9'd0;
-            q_offset            <= 8'd0;
+            search_trigger      <= 1'b0;
+            locate_p            <= 8'd0;
+            locate_q            <= 8'd0;
             follows_last        <= 1'b0;
             q_at_end            <= 1'b0;
+            row_end_due         <= 1'b0;
             last_q              <= 9'd0;
             index_ok            <= 1'b0;
+            index_times_five    <= 16'd0;
             size_ok             <= 1'b0;
             last_packet         <= 1'b0;
             header_good         <= 1'b0;
@@ -476,6 +562,8 @@ module corr_packet_engine (
             p_index             <= 8'd0;
             q_index             <= 8'd0;
             channel             <= 5'd0;
+            channel_last        <= 1'b0;
+            frame_cut           <= 1'b0;
             byte_in_sample      <= 3'd0;
             sample_bytes        <= 56'd0;
             baselines_left      <= 3'd0;
@@ -485,12 +573,12 @@ module corr_packet_engine (
             next_known          <= 1'b0;
             search_step         <= 4'd0;
             search_phase        <= 2'd0;
-            row_value_held      <= 15'd0;
             search_p            <= 8'd0;
             search_start        <= 8'd0;
             search_done         <= 1'b0;
             emit_valid          <= 1'b0;
             emit_armed          <= 1'b0;
+            load_current        <= 1'b0;
             sample_complete     <= 1'b0;
             offset_zero         <= 1'b1;
             header_end          <= 1'b0;
@@ -511,16 +599,19 @@ module corr_packet_engine (
             seq_equal       <= (seq_difference == 32'd0);
             search_settled  <= search_done;
             search_limit    <= active_count - 9'd2;
-            q_offset        <= first_baseline[7:0] - search_start + 8'd1;
+            locate_p        <= follows_last ? next_p : search_p;
+            locate_q        <= follows_last ? next_q : first_baseline[7:0] - search_start + 8'd1 + search_p;
             follows_last    <= next_known & (first_baseline == next_baseline);
 
             // The last column is judged a sample ahead, and q changes only
             // once per 32 samples
             last_q          <= active_count - 9'd1;
             q_at_end        <= ({1'b0, q_index} == last_q);
+            row_end_due     <= q_at_end & channel_last;
+            index_times_five <= {packet_index[13:0], 2'b00} + packet_index;
             index_ok        <= (packet_index < {3'd0, packet_total}) & (first_baseline == index_times_five);
             size_ok         <= (baseline_count[2:0] == expected_size);
-            last_packet     <= (packet_index == {3'd0, packet_total} - 16'd1);
+            last_packet     <= (packet_index == {3'd0, packet_last_index});
             header_good     <= header_ok;
             layout_good     <= layout_ok;
             antennas_good   <= antennas_ok;
@@ -536,7 +627,7 @@ module corr_packet_engine (
             emit_armed      <= 1'b0;
 
             // Judge the last packet of the dump ahead of S_FINISH
-            last_packet_due <= (received + 1'b1 == packet_total);
+            last_packet_due <= (received == packet_last_index);
 
             if (emit_valid & emit_ready)
                 emit_valid <= 1'b0;
@@ -566,15 +657,14 @@ module corr_packet_engine (
             end
 
             // Search for the row of the first baseline while the header is
-            // still arriving. Each step takes three cycles so that the table
-            // output is registered before the compare.
+            // still arriving. Each step takes four cycles, so that the table
+            // output and then the compare are registered before the choice.
             if (search_run) begin
                 search_phase   <= search_phase + 1'b1;
-                row_value_held <= row_value;
                 try_in_range   <= ({1'b0, search_try} <= search_limit);
-                if (search_phase == 2'd2) begin
-                    search_phase <= 2'd0;
-                    if (try_in_range && row_value_held <= first_baseline[14:0]) begin
+                row_fits       <= try_in_range & (row_value_held <= first_baseline[14:0]);
+                if (search_phase == 2'd3) begin
+                    if (row_fits) begin
                         search_p     <= search_try;
                         search_start <= row_value_held[7:0];
                     end
@@ -586,30 +676,80 @@ module corr_packet_engine (
                 end
             end
 
+            // Apply the prepared effects of an emitted event
+            // The dump registers follow the prepared word in every cycle. They
+            // are read only with the pulses below, a cycle after the emission,
+            // when they hold the emitted word.
+            dump_seq         <= item_data[31:0];
+            dump_timestamp   <= item_timestamp;
+            dump_drop_reason <= item_data[39:32];
+            if (go & item_emits)
+                emit_valid <= 1'b1;
+            if (go & item_drop)
+                dump_dropped <= 1'b1;
+            if (go & item_complete)
+                dump_complete <= 1'b1;
+            if (go & item_close) begin
+                dump_open           <= 1'b0;
+                clear_pending[slot] <= 1'b1;
+            end
+            if (go & item_start) begin
+                dump_start       <= 1'b1;
+                dump_open        <= 1'b1;
+                received         <= 13'd0;
+                bitmap_word_held <= 16'd0;
+                slot             <= ~slot;
+            end
+            // Take the new dump a cycle after its emission, off the handshake
+            load_current <= go & item_new_dump;
+            if (load_current) begin
+                have_reference    <= 1'b1;
+                current_seq       <= seq;
+                current_timestamp <= timestamp;
+            end
+
+            // Collect sample bytes and step the baseline at the end of a column
+            if (byte_take | sample_take) begin
+                byte_in_sample  <= byte_in_sample + 1'b1;
+                sample_complete <= (byte_in_sample == 3'd6);
+                sample_bytes    <= {sample_bytes[47:0], frame_data};
+            end
+            if (sample_take) begin
+                emit_valid   <= 1'b1;
+                channel      <= channel + 1'b1;
+                channel_last <= (channel == 5'd30);
+            end
+            // The row end is judged two cycles after q or the channel changes,
+            // long before the next sample completes
+            if (column_end) begin
+                baselines_left <= baselines_left - 1'b1;
+                q_index        <= q_index + 1'b1;
+            end
+            if (sample_take & row_end_due) begin
+                p_index <= p_index + 1'b1;
+                q_index <= p_index + 8'd2;
+            end
+
+            // Reuse the row of the previous packet when this one follows it
+            // The search starts a cycle after byte 37 is taken, when the follow
+            // check on the whole first baseline is a register.
+            search_trigger <= header_take & (offset == 11'd37);
+            if (search_trigger) begin
+                search_step  <= 4'd7;
+                search_phase <= 2'd0;
+                search_p     <= 8'd0;
+                search_start <= 8'd0;
+                search_done  <= follows_last;
+                search_run   <= ~follows_last;
+            end
+
             case (state)
                 S_HEADER: begin
                     if (link_lost & offset_zero) begin
                         state <= S_LOST;
-                    end else if (take) begin
-                        offset      <= offset + 1'b1;
-                        offset_zero <= 1'b0;
-                        header_end  <= (offset == 11'd44);
-
-                        // Reuse the row of the previous packet when this one follows it.
-                        // The search starts at byte 37, when the follow check on the
-                        // whole first baseline is a register.
-                        if (offset == 11'd37) begin
-                            search_step  <= 4'd7;
-                            search_phase <= 2'd0;
-                            search_p     <= 8'd0;
-                            search_start <= 8'd0;
-                            search_done  <= follows_last;
-                            search_run   <= ~follows_last;
-                        end
-
+                    end else if (header_take) begin
+                        header_end <= (offset == 11'd44);
                         if (frame_last) begin
-                            offset        <= 11'd0;
-                            offset_zero   <= 1'b1;
                             header_end    <= 1'b0;
                             count_dropped <= 1'b1;
                         end else if (header_end) begin
@@ -638,13 +778,13 @@ module corr_packet_engine (
                 end
 
                 S_HOLD: begin
-                    bitmap_word_held <= bitmap_word;
                     state <= S_PICK;
                 end
 
                 S_PICK: begin
-                    bitmap_held <= bitmap_word_held[packet_index[3:0]];
-                    state <= S_JUDGE;
+                    bitmap_word_held <= bitmap_word;
+                    bitmap_held      <= bitmap_word[packet_index[3:0]];
+                    state            <= S_JUDGE;
                 end
 
                 // Hold a packet while the row table is still being built after a
@@ -671,67 +811,39 @@ module corr_packet_engine (
                     end
                 end
 
+                // Wait for room in the status queue before any drop, so that
+                // no drop event is lost
                 S_ABORT: begin
-                    emit_armed <= 1'b1;
-                    if (emit_armed & out_free) begin
-                        emit_armed        <= 1'b0;
-                        emit_valid        <= 1'b1;
-                        dump_drop_reason <= seq_is_current ? REASON_ANTENNAS : REASON_INCOMPLETE;
-                        dump_dropped     <= 1'b1;
-                        dump_seq         <= current_seq;
-                        dump_timestamp   <= current_timestamp;
-                        dump_open        <= 1'b0;
-                        clear_pending[slot] <= 1'b1;
-                        state            <= antennas_match ? S_START : (seq_is_new ? S_BAD : S_SKIP);
+                    emit_armed <= drop_room;
+                    if (go) begin
+                        emit_armed <= 1'b0;
+                        state      <= antennas_match ? S_START : (seq_is_new ? S_BAD : S_SKIP);
                     end
                 end
 
                 // Drop a new dump whose first packet has the wrong antenna count
                 S_BAD: begin
-                    emit_armed <= 1'b1;
-                    if (emit_armed & out_free) begin
-                        emit_armed        <= 1'b0;
-                        emit_valid         <= 1'b1;
-                        dump_dropped      <= 1'b1;
-                        dump_drop_reason  <= REASON_ANTENNAS;
-                        dump_seq          <= seq;
-                        dump_timestamp    <= timestamp;
-                        have_reference    <= 1'b1;
-                        current_seq       <= seq;
-                        current_timestamp <= timestamp;
-                        state             <= S_SKIP;
+                    emit_armed <= drop_room;
+                    if (go) begin
+                        emit_armed <= 1'b0;
+                        state      <= S_SKIP;
                     end
                 end
 
                 S_START: begin
                     emit_armed <= 1'b1;
-                    if (emit_armed & out_free) begin
-                        emit_armed        <= 1'b0;
-                        emit_valid         <= 1'b1;
-                        dump_start        <= 1'b1;
-                        dump_open         <= 1'b1;
-                        have_reference    <= 1'b1;
-                        current_seq       <= seq;
-                        current_timestamp <= timestamp;
-                        dump_seq          <= seq;
-                        dump_timestamp    <= timestamp;
-                        received          <= 13'd0;
-                        bitmap_word_held  <= 16'd0;
-                        slot              <= ~slot;
-                        state             <= S_LOCATE;
+                    if (go) begin
+                        emit_armed <= 1'b0;
+                        state      <= S_LOCATE;
                     end
                 end
 
                 S_LOCATE: begin
                     if (search_done & search_settled) begin
-                        if (follows_last) begin
-                            p_index <= next_p;
-                            q_index <= next_q;
-                        end else begin
-                            p_index <= search_p;
-                            q_index <= q_offset + search_p;
-                        end
+                        p_index        <= locate_p;
+                        q_index        <= locate_q;
                         channel        <= 5'd0;
+                        channel_last   <= 1'b0;
                         byte_in_sample <= 3'd0;
                         sample_complete <= 1'b0;
                         baselines_left <= baseline_count[2:0];
@@ -740,41 +852,16 @@ module corr_packet_engine (
                 end
 
                 S_PAYLOAD: begin
-                    if (take) begin
-                        offset          <= offset + 1'b1;
-                        offset_zero     <= 1'b0;
-                        byte_in_sample  <= byte_in_sample + 1'b1;
-                        sample_complete <= (byte_in_sample == 3'd6);
-                        sample_bytes   <= {sample_bytes[47:0], frame_data};
-                        if (sample_complete) begin
-                            emit_valid <= 1'b1;
-                            channel   <= channel + 1'b1;
-                            if (channel == 5'd31) begin
-                                baselines_left <= baselines_left - 1'b1;
-                                if (q_at_end) begin
-                                    p_index <= p_index + 1'b1;
-                                    q_index <= p_index + 8'd2;
-                                end else begin
-                                    q_index <= q_index + 1'b1;
-                                end
-                            end
-                        end
-                        if (frame_last)
-                            state <= S_FINISH;
-                    end
+                    if ((byte_take | sample_take) & frame_last)
+                        state <= S_FINISH;
                 end
 
                 S_SKIP: begin
-                    if (take & frame_last) begin
-                        offset      <= 11'd0;
-                        offset_zero <= 1'b1;
-                        state  <= S_HEADER;
-                    end
+                    if (frame_valid & frame_last)
+                        state <= S_HEADER;
                 end
 
                 S_FINISH: begin
-                    offset             <= 11'd0;
-                    offset_zero        <= 1'b1;
                     count_packet       <= 1'b1;
                     bitmap_set         <= 1'b1;
                     bitmap_set_address <= {slot, packet_index[12:4]};
@@ -792,58 +879,46 @@ module corr_packet_engine (
 
                 S_COMPLETE: begin
                     emit_armed <= 1'b1;
-                    if (emit_armed & out_free) begin
-                        emit_armed        <= 1'b0;
-                        emit_valid      <= 1'b1;
-                        dump_complete  <= 1'b1;
-                        dump_seq       <= current_seq;
-                        dump_timestamp <= current_timestamp;
-                        dump_open      <= 1'b0;
-                        clear_pending[slot] <= 1'b1;
-                        state          <= S_HEADER;
+                    if (go) begin
+                        emit_armed <= 1'b0;
+                        state      <= S_HEADER;
                     end
                 end
 
                 // Report the dump that a sys reset cut off
                 S_RECOVER: begin
-                    emit_armed <= flight_open;
+                    emit_armed <= flight_open & drop_room;
                     if (~flight_open) begin
                         state <= S_HEADER;
-                    end else if (emit_armed & out_free) begin
-                        emit_armed       <= 1'b0;
-                        emit_valid        <= 1'b1;
-                        dump_dropped     <= 1'b1;
-                        dump_drop_reason <= REASON_SYS_RESET;
-                        dump_seq         <= flight_seq;
-                        dump_timestamp   <= flight_timestamp;
-                        state            <= S_HEADER;
+                    end else if (go) begin
+                        emit_armed <= 1'b0;
+                        state      <= S_HEADER;
                     end
                 end
 
                 default: begin
-                    emit_armed <= 1'b1;
-                    if (emit_armed & out_free) begin
+                    emit_armed <= drop_room;
+                    if (go) begin
                         emit_armed <= 1'b0;
                         link_lost  <= 1'b0;
-                        if (dump_open) begin
-                            emit_valid        <= 1'b1;
-                            dump_dropped     <= 1'b1;
-                            dump_drop_reason <= item_data[39:32];
-                            dump_seq         <= current_seq;
-                            dump_timestamp   <= current_timestamp;
-                            dump_open        <= 1'b0;
-                            clear_pending[slot] <= 1'b1;
-                        end
-                        state <= S_HEADER;
+                        state      <= S_HEADER;
                     end
                 end
             endcase
 
-            // Abandon a frame cut off by a receive reset
-            if (~frame_up & (state != S_HEADER | ~offset_zero) &
-                (state != S_FINISH) & (state != S_COMPLETE) & (state != S_LOST) & (state != S_RECOVER)) begin
+            // Count the byte position, and clear it at a frame end or cut
+            if (offset_clear) begin
                 offset      <= 11'd0;
                 offset_zero <= 1'b1;
+            end else if (offset_step) begin
+                offset      <= offset + 1'b1;
+                offset_zero <= 1'b0;
+            end
+
+            // Abandon a frame cut off by a receive reset
+            frame_cut <= ~frame_up & frame_state;
+            if (abandon) begin
+                emit_armed  <= 1'b0;
                 header_end  <= 1'b0;
                 if (dump_open & (state == S_PAYLOAD)) begin
                     link_lost   <= 1'b1;

@@ -85,6 +85,7 @@ module eth_core #(
     input  wire        core_bank_copy_done,
     output wire        core_settings_valid,
     output wire [17:0] core_settings,
+    output wire [19:0] grid_limit_us,
     input  wire        core_image_valid,
     output wire        core_image_ready,
     input  wire [31:0] core_image_seq,
@@ -176,6 +177,7 @@ module eth_core #(
     wire [7:0]  dump_drop_reason;
     wire [31:0] dump_seq;
     wire [63:0] dump_timestamp;
+    wire        drop_room;
     wire        image_sent;
     wire        dump_imaged;
     wire        status_sent;
@@ -200,14 +202,16 @@ module eth_core #(
         .resp_valid(resp_valid), .resp_ready(resp_ready), .resp_data(resp_data), .resp_last(resp_last),
         .cfg_valid(cfg_valid), .cfg_ready(cfg_ready), .cfg_write(cfg_write), .cfg_addr(cfg_addr),
         .cfg_wdata(cfg_wdata), .cfg_rvalid(cfg_rvalid), .cfg_rdata(cfg_rdata), .cfg_status(cfg_status),
-        .run(run), .antenna_count(antenna_count), .corr_headroom(), .reboot(reboot),
+        .run(run), .antenna_count(antenna_count), .corr_headroom(), .grid_limit_us(grid_limit_us),
+        .reboot(reboot),
         .domain_reset(domain_reset),
         .phy_reset(phy_reset), .calibration_bank(calibration_bank), .peer_mac(),
         .dump_start(dump_start),
         .corr_link_up(corr_link_up), .host_link_up(host_link_up), .phy_interrupt(phy_interrupt),
         .count_dump_received(dump_start), .count_dump_imaged(dump_imaged),
         .count_dump_dropped(status_sent), .count_duplicate(count_duplicate),
-        .count_fcs_error(corr_fcs_error), .count_packet_dropped(count_dropped | corr_frame_dropped),
+        .count_fcs_error(corr_fcs_error), .count_packet_dropped(count_dropped),
+        .count_frame_dropped(corr_frame_dropped),
         .count_packet(count_packet), .count_image_sent(image_sent),
         .pps_seconds(pps_seconds), .pps_cycles(pps_cycles), .cycle_count(cycle_count),
         .flash_request_valid(flash_request_valid), .flash_request_op(flash_request_op),
@@ -253,7 +257,7 @@ module eth_core #(
         .frame_valid(corr_frame_valid), .frame_ready(corr_frame_ready), .frame_data(corr_frame_data),
         .frame_last(corr_frame_last), .frame_length(corr_frame_length), .frame_up(corr_frame_up),
         .run(run), .link_up(corr_link_up), .antenna_count(antenna_count),
-        .calibration_bank(calibration_bank), .configured(),
+        .calibration_bank(calibration_bank), .configured(), .drop_room(drop_room),
         .smp_valid(smp_valid), .smp_ready(smp_ready), .smp_kind(smp_kind), .smp_data(smp_data),
         .count_packet(count_packet), .count_duplicate(count_duplicate), .count_dropped(count_dropped),
         .dump_start(dump_start), .dump_complete(), .dump_dropped(dump_dropped),
@@ -278,7 +282,7 @@ module eth_core #(
         .core_drop_reason(core_drop_reason),
         .start_valid(dump_start), .start_seq(dump_seq), .start_timestamp_high(dump_timestamp[63:48]),
         .drop_valid(dump_dropped), .drop_seq(dump_seq), .drop_timestamp(dump_timestamp),
-        .drop_reason(dump_drop_reason),
+        .drop_reason(dump_drop_reason), .drop_room(drop_room),
         .req_valid(img_req_valid), .req_ready(img_req_ready), .req_write(img_req_write),
         .req_addr(img_req_addr), .wdata_valid(img_wdata_valid), .wdata_ready(img_wdata_ready),
         .wdata(img_wdata), .rdata_valid(img_rdata_valid), .rdata(img_rdata), .wdone(img_wdone),

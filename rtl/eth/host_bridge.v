@@ -34,6 +34,7 @@ module host_bridge #(
     output reg         run,
     output reg  [8:0]  antenna_count,
     output reg  [7:0]  corr_headroom,
+    output reg  [19:0] grid_limit_us,
     output reg         reboot,
     output reg  [3:0]  domain_reset,
     output reg  [1:0]  phy_reset,
@@ -51,6 +52,7 @@ module host_bridge #(
     input  wire        count_duplicate,
     input  wire        count_fcs_error,
     input  wire        count_packet_dropped,
+    input  wire        count_frame_dropped,
     input  wire        count_packet,
     input  wire        count_image_sent,
     input  wire [31:0] pps_seconds,
@@ -117,6 +119,7 @@ module host_bridge #(
 
     // Request fields
     reg [10:0] offset;
+    reg        offset_moved;
     reg [47:0] host_mac;
     reg [15:0] ether_type;
     reg [7:0]  frame_type;
@@ -131,6 +134,7 @@ module host_bridge #(
     reg [1:0]  result_status;
     reg [31:0] result_data;
     reg [9:0]  timeout;
+    reg        timeout_end;
     reg        request_ended;
     reg [10:0] request_length;
     reg        length_ok;
@@ -168,7 +172,7 @@ module host_bridge #(
             dumps_dropped   <= dumps_dropped   + {31'd0, count_dump_dropped};
             duplicates      <= duplicates      + {31'd0, count_duplicate};
             fcs_errors      <= fcs_errors      + {31'd0, count_fcs_error};
-            packets_dropped <= packets_dropped + {31'd0, count_packet_dropped};
+            packets_dropped <= packets_dropped + {31'd0, count_packet_dropped} + {31'd0, count_frame_dropped};
             packets         <= packets         + {31'd0, count_packet};
             images_sent     <= images_sent     + {31'd0, count_image_sent};
         end
@@ -193,30 +197,61 @@ module host_bridge #(
     reg        is_static;
     reg [1:0]  local_status;
     reg [31:0] local_data;
+    reg [7:0]  local_write;
     reg [1:0]  decode_status;
     reg [31:0] decode_data;
     wire       is_table = is_banked | is_static;
 
     // Split the decode over two cycles: small facts about the op first,
     // then the status and the read data from those registers
-    reg        address_page_zero;
-    reg [5:0]  address_word;
-    reg        address_misaligned;
-    reg        read_code_bad;
-    reg        count_too_small;
-    reg        count_too_large;
+    reg [1:0]  address_group;
+    reg        address_bad;
+    reg        word_read_only;
+    reg        word_write_only;
+    reg        word_control;
+    reg        word_antennas;
+    reg        word_headroom;
+    reg        word_grid_limit;
+    reg        word_mdio;
+    reg        word_reset;
+    reg        word_erase;
+    reg        word_phy_reset;
+    reg        count_out_of_range;
     reg        headroom_too_large;
+    reg        limit_out_of_range;
     reg [31:0] group_data [0:3];
+    reg        word_known;
+
+    // Sort the word index into the classes that the status depends on
+    always @(*) begin
+        word_known = 1'b1;
+        case (op_address[7:2])
+            6'h00, 6'h01, 6'h02, 6'h03, 6'h04, 6'h05, 6'h06, 6'h07: ;
+            6'h08, 6'h09, 6'h0A, 6'h0B, 6'h0C, 6'h0D, 6'h0E, 6'h0F: ;
+            6'h10, 6'h11, 6'h12, 6'h14, 6'h16: ;
+            default: word_known = 1'b0;
+        endcase
+    end
 
     always @(posedge clk) begin
         if (state == R_DECODE) begin
-            address_page_zero  <= (op_address[23:8] == 16'd0);
-            address_word       <= op_address[7:2];
-            address_misaligned <= (op_address[1:0] != 2'b00);
-            read_code_bad      <= ~op_is_write & (op_code != 2'd0);
-            count_too_small    <= (op_data < 32'd2);
-            count_too_large    <= (op_data > 32'd256);
+            address_group      <= op_address[6:5];
+            address_bad        <= (op_address[23:8] != 16'd0) | (op_address[1:0] != 2'b00) |
+                                  (~op_is_write & (op_code != 2'd0)) | ~word_known;
+            word_read_only     <= (op_address[7:2] == 6'h00) | (op_address[7:2] == 6'h02) |
+                                  ((op_address[7:2] >= 6'h08) & (op_address[7:2] <= 6'h12));
+            word_write_only    <= (op_address[7:2] == 6'h05) | (op_address[7:2] == 6'h06);
+            word_control       <= (op_address[7:2] == 6'h01);
+            word_antennas      <= (op_address[7:2] == 6'h03);
+            word_headroom      <= (op_address[7:2] == 6'h04);
+            word_grid_limit    <= (op_address[7:2] == 6'h07);
+            word_mdio          <= (op_address[7:2] == 6'h14);
+            word_reset         <= (op_address[7:2] == 6'h05);
+            word_erase         <= (op_address[7:2] == 6'h06);
+            word_phy_reset     <= (op_address[7:2] == 6'h16);
+            count_out_of_range <= (op_data < 32'd2) | (op_data > 32'd256);
             headroom_too_large <= (op_data > 32'd255);
+            limit_out_of_range <= (op_data == 32'd0) | (op_data > 32'hFFFFF);
 
             case (op_address[4:2])
                 3'd0:    group_data[0] <= ID_VALUE;
@@ -224,6 +259,7 @@ module host_bridge #(
                 3'd2:    group_data[0] <= {27'd0, flash_busy, host_link_up, corr_link_up, commit_pending, active_bank};
                 3'd3:    group_data[0] <= {23'd0, antenna_count};
                 3'd4:    group_data[0] <= {24'd0, corr_headroom};
+                3'd7:    group_data[0] <= {12'd0, grid_limit_us};
                 default: group_data[0] <= 32'd0;
             endcase
             case (op_address[4:2])
@@ -248,42 +284,47 @@ module host_bridge #(
         end
     end
 
+    wire refuse_read  = ~op_is_write & word_write_only;
+    wire refuse_write = op_is_write & (word_read_only |
+                                       (word_antennas & (run | count_out_of_range)) |
+                                       (word_headroom & (run | headroom_too_large)) |
+                                       (word_grid_limit & (run | limit_out_of_range)));
+    wire write_busy   = op_is_write & ((word_control & op_data[1] & commit_pending) |
+                                       (word_mdio & mdio_busy));
+
     always @(*) begin
-        decode_status = ST_OK;
-        case (address_word)
-            6'h00, 6'h02: begin
-                if (op_is_write) decode_status = ST_REFUSED;
-            end
-            6'h01: begin
-                if (op_is_write & op_data[1] & commit_pending) decode_status = ST_BUSY;
-            end
-            6'h03: begin
-                if (op_is_write & (run | count_too_small | count_too_large))
-                    decode_status = ST_REFUSED;
-            end
-            6'h04: begin
-                if (op_is_write & (run | headroom_too_large))
-                    decode_status = ST_REFUSED;
-            end
-            6'h05, 6'h06: begin
-                if (~op_is_write) decode_status = ST_REFUSED;
-            end
-            6'h08, 6'h09, 6'h0A, 6'h0B, 6'h0C, 6'h0D, 6'h0E, 6'h0F, 6'h10, 6'h11, 6'h12: begin
-                if (op_is_write) decode_status = ST_REFUSED;
-            end
-            6'h14: begin
-                if (op_is_write & mdio_busy) decode_status = ST_BUSY;
-            end
-            6'h16: ;
-            default: decode_status = ST_ADDRESS;
-        endcase
-        if (~address_page_zero | address_misaligned | read_code_bad)
+        if (address_bad)
             decode_status = ST_ADDRESS;
+        else if (refuse_read | refuse_write)
+            decode_status = ST_REFUSED;
+        else if (write_busy)
+            decode_status = ST_BUSY;
+        else
+            decode_status = ST_OK;
     end
 
     // Pick read data by word index alone. Addresses outside the map have
     // already been given a bad address status.
-    always @(*) decode_data = group_data[address_word[4:3]];
+    always @(*) decode_data = group_data[address_group];
+
+    // Register the flash reply before it meets the op logic
+    // The flash controller sits by its pins, away from the bridge. Its data
+    // is 0 unless the status is 0.
+    reg        flash_answered;
+    reg [1:0]  flash_answer_status;
+    reg [31:0] flash_answer_data;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            flash_answered      <= 1'b0;
+            flash_answer_status <= 2'd0;
+            flash_answer_data   <= 32'd0;
+        end else begin
+            flash_answered      <= flash_reply_valid;
+            flash_answer_status <= flash_reply_status;
+            flash_answer_data   <= flash_reply_data;
+        end
+    end
 
     // Table writes cross to the core with a status per write
     wire        table_push_ready;
@@ -306,6 +347,7 @@ module host_bridge #(
 
     // Settings for the core, sent again whenever they change
     reg  [17:0] settings_sent;
+    reg         settings_changed;
     reg         settings_push;
     wire        settings_ready;
     wire [17:0] settings_now = {run, antenna_count, corr_headroom};
@@ -318,11 +360,13 @@ module host_bridge #(
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            settings_sent <= 18'h3FFFF;
-            settings_push <= 1'b0;
+            settings_sent    <= 18'h3FFFF;
+            settings_push    <= 1'b0;
+            settings_changed <= 1'b0;
         end else begin
             settings_push <= 1'b0;
-            if (settings_ready & ~settings_push & (settings_now != settings_sent)) begin
+            settings_changed <= (settings_now != settings_sent);
+            if (settings_ready & ~settings_push & settings_changed) begin
                 settings_push <= 1'b1;
                 settings_sent <= settings_now;
             end
@@ -330,9 +374,8 @@ module host_bridge #(
     end
 
     // Response store, two 32-bit words per op
-    reg [31:0] response_memory [0:127];
-    reg [31:0] response_word;
-    reg [31:0] send_word;
+    wire [31:0] response_word;
+    reg  [31:0] send_word;
     reg        store_enable;
     reg [6:0]  store_address;
     reg [31:0] store_word;
@@ -352,18 +395,22 @@ module host_bridge #(
     wire         load_word = send_take & load_due;
 
     // Keep the memory output off the byte path: hold the current word in
-    // a register and read the next one while it is sent.
+    // a register and read the next one while it is sent
+    eth_ram #(.WIDTH(32), .ADDRESS_WIDTH(7)) u_response_store (
+        .write_clk(clk), .write_enable(store_enable), .write_address(store_address),
+        .write_data(store_word), .read_clk(clk), .read_enable(1'b1), .read_address(read_address),
+        .output_enable(1'b1), .read_data(response_word));
+
     always @(posedge clk) begin
-        if (store_enable)
-            response_memory[store_address] <= store_word;
-        response_word <= response_memory[read_address];
         if (load_word)
             send_word <= response_word;
         if (send_take)
             send_rest <= first_byte ? {send_word[23:0], 8'd0} : {send_rest[23:0], 8'd0};
     end
 
-    assign resp_last = (send_remaining == 11'd1);
+    // Flag the last byte beside the down counter
+    reg resp_last_flag;
+    assign resp_last = resp_last_flag;
 
     // Load the header before the frame and shift it out
     reg  [367:0] header_shift;
@@ -400,6 +447,7 @@ module host_bridge #(
         if (rst) begin
             state            <= R_HEADER;
             offset           <= 11'd0;
+            offset_moved     <= 1'b0;
             host_mac         <= 48'd0;
             peer_mac         <= 48'hFFFF_FFFF_FFFF;
             ether_type       <= 16'd0;
@@ -413,6 +461,7 @@ module host_bridge #(
             result_status    <= 2'd0;
             result_data      <= 32'd0;
             timeout          <= 10'd0;
+            timeout_end      <= 1'b0;
             request_ended    <= 1'b0;
             request_length   <= 11'd0;
             length_ok        <= 1'b0;
@@ -428,9 +477,11 @@ module host_bridge #(
             is_static        <= 1'b0;
             local_status     <= 2'd0;
             local_data       <= 32'd0;
+            local_write      <= 8'd0;
             run              <= 1'b0;
             antenna_count    <= 9'd256;
             corr_headroom    <= 8'd0;
+            grid_limit_us    <= 20'd125000;
             reboot           <= 1'b0;
             domain_reset     <= 4'd0;
             phy_reset        <= 2'b00;
@@ -457,6 +508,7 @@ module host_bridge #(
             load_due         <= 1'b0;
             first_byte       <= 1'b0;
             send_remaining   <= 11'd0;
+            resp_last_flag   <= 1'b0;
             read_address     <= 7'd0;
         end else begin
             reboot       <= 1'b0;
@@ -465,6 +517,30 @@ module host_bridge #(
             table_push   <= 1'b0;
             store_enable <= 1'b0;
             flash_request_valid <= 1'b0;
+
+            // Count the cycles of a wait for the core or a table status
+            // The count runs in the three wait states and restarts when the
+            // core takes a request.
+            if (~((state == R_TWAIT) | (state == R_CFG) | (state == R_CWAIT)) |
+                ((state == R_CFG) & cfg_ready)) begin
+                timeout     <= 10'd0;
+                timeout_end <= 1'b0;
+            end else begin
+                timeout     <= timeout + 1'b1;
+                timeout_end <= (timeout == 10'h3FE);
+            end
+
+            // Register the status, the read data and one write strobe per register
+            // They are formed in every cycle and used only in R_EXEC, a cycle
+            // after R_LOCAL, so they hold the values that R_LOCAL saw.
+            local_status <= decode_status;
+            local_data   <= (address_bad | word_write_only) ? 32'd0 : decode_data;
+            local_write  <= {8{op_is_write & ~address_bad}} &
+                            {word_phy_reset, word_mdio & ~mdio_busy,
+                             word_grid_limit & ~run & ~limit_out_of_range, word_erase, word_reset,
+                             word_headroom & ~run & ~headroom_too_large,
+                             word_antennas & ~run & ~count_out_of_range,
+                             word_control & ~(op_data[1] & commit_pending)};
 
             // Swap at the dump start after a commit, finish when the core has copied
             if (dump_start & commit_requested & ~commit_swapped) begin
@@ -542,9 +618,7 @@ module host_bridge #(
                 end
 
                 R_LOCAL: begin
-                    local_status <= decode_status;
-                    local_data   <= decode_data;
-                    state        <= R_EXEC;
+                    state <= R_EXEC;
                 end
 
                 R_EXEC: begin
@@ -552,40 +626,40 @@ module host_bridge #(
                     result_status <= ST_OK;
                     if (is_local) begin
                         result_status <= local_status;
-                        result_data   <= op_is_write ? op_data :
-                                         (local_status == ST_OK) ? local_data : 32'd0;
+                        result_data   <= op_is_write ? op_data : local_data;
                         state         <= R_STORE0;
 
                         // Send an erase to the flash, which gives the status
-                        if (op_is_write & (local_status == ST_OK) & (op_address[7:0] == 8'h18)) begin
+                        if (local_write[4]) begin
                             flash_request_valid   <= 1'b1;
                             flash_request_op      <= 2'd2;
                             flash_request_address <= op_data;
                             state                 <= R_FLASH;
                         end
-                        if (op_is_write & (local_status == ST_OK)) begin
-                            case (op_address[7:0])
-                                8'h04: begin
-                                    run <= op_data[0];
-                                    if (op_data[1])
-                                        commit_requested <= 1'b1;
-                                    reboot <= op_data[2];
-                                end
-                                8'h0C: antenna_count <= op_data[8:0];
-                                8'h14: domain_reset  <= op_data[3:0];
-                                8'h10: corr_headroom <= op_data[7:0];
-                                8'h50: begin
-                                    mdio_start    <= 1'b1;
-                                    mdio_write    <= op_data[28];
-                                    mdio_port     <= op_data[26];
-                                    mdio_phy      <= op_data[25:21];
-                                    mdio_register <= op_data[20:16];
-                                    mdio_wdata    <= op_data[15:0];
-                                end
-                                8'h58: phy_reset <= op_data[1:0];
-                                default: ;
-                            endcase
+                        if (local_write[0]) begin
+                            run <= op_data[0];
+                            if (op_data[1])
+                                commit_requested <= 1'b1;
+                            reboot <= op_data[2];
                         end
+                        if (local_write[1])
+                            antenna_count <= op_data[8:0];
+                        if (local_write[2])
+                            corr_headroom <= op_data[7:0];
+                        if (local_write[3])
+                            domain_reset <= op_data[3:0];
+                        if (local_write[5])
+                            grid_limit_us <= op_data[19:0];
+                        if (local_write[6]) begin
+                            mdio_start    <= 1'b1;
+                            mdio_write    <= op_data[28];
+                            mdio_port     <= op_data[26];
+                            mdio_phy      <= op_data[25:21];
+                            mdio_register <= op_data[20:16];
+                            mdio_wdata    <= op_data[15:0];
+                        end
+                        if (local_write[7])
+                            phy_reset <= op_data[1:0];
                     end else if (is_flash) begin
                         if ((op_address[1:0] != 2'b00) | op_code[1]) begin
                             result_status <= ST_ADDRESS;
@@ -614,20 +688,18 @@ module host_bridge #(
                             state <= R_TABLE;
                         end
                     end else begin
-                        cfg_valid <= 1'b1;
-                        cfg_write <= op_is_write;
-                        cfg_addr  <= op_address;
-                        cfg_wdata <= op_data;
-                        timeout   <= 10'd0;
-                        state     <= R_CFG;
+                        cfg_valid   <= 1'b1;
+                        cfg_write   <= op_is_write;
+                        cfg_addr    <= op_address;
+                        cfg_wdata   <= op_data;
+                        state       <= R_CFG;
                     end
                 end
 
                 R_FLASH: begin
-                    if (flash_reply_valid) begin
-                        result_status <= flash_reply_status;
-                        result_data   <= op_is_write ? op_data :
-                                         (flash_reply_status == ST_OK) ? flash_reply_data : 32'd0;
+                    if (flash_answered) begin
+                        result_status <= flash_answer_status;
+                        result_data   <= op_is_write ? op_data : flash_answer_data;
                         state         <= R_STORE0;
                     end
                 end
@@ -638,29 +710,25 @@ module host_bridge #(
                         state         <= R_STORE0;
                     end else if (table_push_ready) begin
                         table_push <= 1'b1;
-                        timeout    <= 10'd0;
                         state      <= R_TWAIT;
                     end
                 end
 
                 R_TWAIT: begin
-                    timeout <= timeout + 1'b1;
                     if (status_valid_sys) begin
                         result_status <= status_sys;
                         state         <= R_STORE0;
-                    end else if (~table_up | (timeout == 10'h3FF)) begin
+                    end else if (~table_up | timeout_end) begin
                         result_status <= ST_BUSY;
                         state         <= R_STORE0;
                     end
                 end
 
                 R_CFG: begin
-                    timeout <= timeout + 1'b1;
                     if (cfg_ready) begin
                         cfg_valid <= 1'b0;
-                        timeout   <= 10'd0;
                         state     <= R_CWAIT;
-                    end else if (timeout == 10'h3FF) begin
+                    end else if (timeout_end) begin
                         cfg_valid     <= 1'b0;
                         result_status <= ST_ADDRESS;
                         state         <= R_STORE0;
@@ -668,12 +736,11 @@ module host_bridge #(
                 end
 
                 R_CWAIT: begin
-                    timeout <= timeout + 1'b1;
                     if (cfg_rvalid) begin
                         result_status <= cfg_status;
                         result_data   <= cfg_write ? op_data : cfg_rdata;
                         state         <= R_STORE0;
-                    end else if (timeout == 10'h3FF) begin
+                    end else if (timeout_end) begin
                         result_status <= ST_ADDRESS;
                         state         <= R_STORE0;
                     end
@@ -698,6 +765,7 @@ module host_bridge #(
                         load_due       <= 1'b0;
                         first_byte     <= 1'b0;
                         send_remaining <= request_length;
+                        resp_last_flag <= (request_length == 11'd1);
                         read_address   <= 7'd0;
                         state       <= R_SEND;
                     end else begin
@@ -711,10 +779,11 @@ module host_bridge #(
                         resp_valid <= 1'b1;
                     end else if (send_take) begin
                         send_count     <= send_next;
-                        in_payload     <= (send_next >= 11'd46);
+                        in_payload     <= (send_count >= 11'd45);
                         first_byte     <= load_due;
-                        load_due       <= (send_next[1:0] == 2'd1) & (send_next >= 11'd45);
+                        load_due       <= (send_count[1:0] == 2'd0) & (send_count >= 11'd44);
                         send_remaining <= send_remaining - 1'b1;
+                        resp_last_flag <= (send_remaining == 11'd2);
                         if (load_word)
                             read_address <= read_address + 1'b1;
                         if (resp_last) begin
@@ -733,7 +802,10 @@ module host_bridge #(
             endcase
 
             // Drop a request cut off by a receive reset
-            if (~frame_up & ((state == R_HEADER & offset != 11'd0) | (state == R_CHECK) |
+            // The offset test is a cycle late, which only delays the drop,
+            // because the reset holds frame_up low for several cycles.
+            offset_moved <= (offset != 11'd0);
+            if (~frame_up & ((state == R_HEADER & offset_moved) | (state == R_CHECK) |
                              (state == R_OP) | (state == R_SKIP))) begin
                 offset <= 11'd0;
                 state  <= R_HEADER;

@@ -34,6 +34,7 @@ module image_output #(
     input  wire [31:0] drop_seq,
     input  wire [63:0] drop_timestamp,
     input  wire [7:0]  drop_reason,
+    output reg         drop_room,
 
     // SDRAM client port 5
     output reg         req_valid,
@@ -128,23 +129,24 @@ module image_output #(
     reg  [15:0] core_drop_known_high;
     reg         core_drop_known;
     reg         core_drop_match;
+    reg         core_drop_match_high;
     reg  [15:0] core_drop_high;
 
     // Queue both sources of drops for status frames
-    wire         status_queued;
-    wire [103:0] status_queue_data;
+    reg          status_queued;
     reg          status_queue_pop;
     reg          status_pending;
     reg  [103:0] status_info;
     reg          status_pop;
     reg          pick_hold;
-    wire         engine_drop_room;
-    wire         core_drop_push = (core_drop_step == 3'd4) & ~drop_valid;
+    reg          core_room;
+    wire         core_drop_push = (core_drop_step == 3'd4) & ~drop_valid & core_room;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             core_drop_step       <= 3'd0;
             core_drop_match      <= 1'b0;
+            core_drop_match_high <= 1'b0;
             core_drop_pop        <= 1'b0;
             core_drop_held       <= 88'd0;
             core_drop_known_seq  <= 32'd0;
@@ -166,25 +168,75 @@ module image_output #(
                     core_drop_step       <= 3'd2;
                 end
                 3'd2: begin
-                    core_drop_match <= core_drop_known & (core_drop_known_seq == core_drop_held[31:0]);
-                    core_drop_step  <= 3'd3;
+                    core_drop_match      <= core_drop_known & (core_drop_known_seq[15:0] == core_drop_held[15:0]);
+                    core_drop_match_high <= (core_drop_known_seq[31:16] == core_drop_held[31:16]);
+                    core_drop_step       <= 3'd3;
                 end
                 3'd3: begin
-                    core_drop_high <= core_drop_match ? core_drop_known_high : 16'd0;
+                    core_drop_high <= (core_drop_match & core_drop_match_high) ? core_drop_known_high : 16'd0;
                     core_drop_step <= 3'd4;
                 end
-                default: if (core_drop_push & engine_drop_room)
+                default: if (core_drop_push)
                     core_drop_step <= 3'd0;
             endcase
         end
     end
 
-    sync_fifo #(.WIDTH(104), .DEPTH_LOG2(3)) u_status_queue (
-        .clk(clk), .rst(rst),
-        .wr_valid(drop_valid | core_drop_push), .wr_ready(engine_drop_room),
-        .wr_data(drop_valid ? {drop_reason, drop_timestamp, drop_seq} :
-                              {core_drop_held[87:80], core_drop_high, core_drop_held[79:0]}),
-        .rd_valid(status_queued), .rd_ready(status_queue_pop), .rd_data(status_queue_data));
+    // Status queue, eight entries in distributed RAM
+    // No push looks at a full flag. A core drop waits for its registered room
+    // flag. The engine is held off while fewer than three entries are free,
+    // because its flag is registered, its push comes two cycles after it, and
+    // one core drop can enter in between.
+    reg  [103:0] status_memory [0:7];
+    reg  [2:0]   status_write_pointer;
+    reg  [2:0]   status_read_pointer;
+    reg  [3:0]   status_count;
+    wire         status_push = drop_valid | core_drop_push;
+    wire [103:0] status_push_data = drop_valid ? {drop_reason, drop_timestamp, drop_seq} :
+                                    {core_drop_held[87:80], core_drop_high, core_drop_held[79:0]};
+
+    always @(posedge clk)
+        if (status_push)
+            status_memory[status_write_pointer] <= status_push_data;
+
+    // Count the entries and prepare the flags for the next cycle
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            status_write_pointer <= 3'd0;
+            status_read_pointer  <= 3'd0;
+            status_count         <= 4'd0;
+            status_queued        <= 1'b0;
+            drop_room            <= 1'b0;
+            core_room            <= 1'b0;
+        end else begin
+            if (status_push)
+                status_write_pointer <= status_write_pointer + 1'b1;
+            if (status_queue_pop)
+                status_read_pointer <= status_read_pointer + 1'b1;
+            if (status_push & ~status_queue_pop) begin
+                status_count  <= status_count + 1'b1;
+                status_queued <= 1'b1;
+                drop_room     <= (status_count <= 4'd4);
+                core_room     <= (status_count <= 4'd6);
+            end else if (~status_push & status_queue_pop) begin
+                status_count  <= status_count - 1'b1;
+                status_queued <= (status_count != 4'd1);
+                drop_room     <= (status_count <= 4'd6);
+                core_room     <= 1'b1;
+            end else begin
+                status_queued <= (status_count != 4'd0);
+                drop_room     <= (status_count <= 4'd5);
+                core_room     <= (status_count <= 4'd7);
+            end
+        end
+    end
+
+`ifndef SYNTHESIS
+    // Report a push into a full queue
+    always @(posedge clk)
+        if (status_push & (status_count == 4'd8) & ~status_queue_pop)
+            $display("image_output: status queue overrun at %m, time %0t", $time);
+`endif
 
     // Hold the next status frame in a register, off the queue memory
     always @(posedge clk or posedge rst) begin
@@ -198,7 +250,7 @@ module image_output #(
                 status_pending <= 1'b0;
             end else if (~status_pending & status_queued & ~status_queue_pop) begin
                 status_pending   <= 1'b1;
-                status_info      <= status_queue_data;
+                status_info      <= status_memory[status_read_pointer];
                 status_queue_pop <= 1'b1;
             end
         end
@@ -217,14 +269,14 @@ module image_output #(
     reg  [31:0] image_known_seq;
     reg  [15:0] image_known_high;
     reg         image_known;
+    reg         image_seq_high_match;
     reg  [4:0]  image_channel;
     reg  [7:0]  image_exponent;
     reg  [15:0] image_flags;
     reg         image_slot;
 
     // Frame buffer, two frames of 256 words
-    reg  [31:0] frame_buffer [0:511];
-    reg  [31:0] buffer_word;
+    wire [31:0] buffer_word;
     reg  [31:0] pixel_word;
     reg  [8:0]  buffer_write_address;
     reg  [1:0]  half_full;
@@ -233,6 +285,7 @@ module image_output #(
     reg  [7:0]  fetch_frame;
     reg  [5:0]  fetch_burst;
     reg  [8:0]  fetch_words;
+    reg         fetch_words_last;
     reg         fetching;
     reg         fetching_last;
     reg         fetch_allowed;
@@ -260,6 +313,11 @@ module image_output #(
         .out_valid(tx_valid), .out_ready(tx_ready), .out_data({tx_last, tx_data}));
 
     wire        send_take = arbiter_valid & arbiter_ready;
+
+    // Step the wide header and pixel registers without the response valid
+    // Their own frames are always valid while sending, and during a response
+    // frame their contents are not used.
+    wire        own_step = sending & arbiter_ready;
     reg  [7:0]  read_word;
     reg         in_pixels;
     reg         first_byte;
@@ -273,13 +331,15 @@ module image_output #(
     wire        load_word = send_take & load_due;
 
     // Hold the current word in a register and read the next one meanwhile
+    eth_ram #(.WIDTH(32), .ADDRESS_WIDTH(9)) u_frame_buffer (
+        .write_clk(clk), .write_enable(rdata_valid & fetching), .write_address(buffer_write_address),
+        .write_data(rdata), .read_clk(clk), .read_enable(1'b1), .read_address({send_frame[0], read_word}),
+        .output_enable(1'b1), .read_data(buffer_word));
+
     always @(posedge clk) begin
-        if (rdata_valid & fetching)
-            frame_buffer[buffer_write_address] <= rdata;
-        buffer_word <= frame_buffer[{send_frame[0], read_word}];
         if (load_word)
             pixel_word <= buffer_word;
-        if (send_take)
+        if (own_step)
             pixel_rest <= first_byte ? {pixel_word[7:0], pixel_word[31:16], 8'd0} : {pixel_rest[23:0], 8'd0};
     end
 
@@ -303,7 +363,7 @@ module image_output #(
     always @(posedge clk) begin
         if (~sending)
             header_shift <= header_load;
-        else if (send_take)
+        else if (own_step)
             header_shift <= {header_shift[359:0], 8'd0};
     end
 
@@ -322,10 +382,21 @@ module image_output #(
     reg own_last;
 
     // Transmit arbiter, switching only between frames
-    assign arbiter_valid = sending & ((source == SRC_RESPONSE) ? resp_valid : 1'b1);
-    assign arbiter_data  = (source == SRC_RESPONSE) ? resp_data : image_byte;
-    assign arbiter_last  = (source == SRC_RESPONSE) ? resp_last : own_last;
-    assign resp_ready    = sending & (source == SRC_RESPONSE) & arbiter_ready;
+    // Take the responses through a slice of their own, so that the bridge's
+    // valid does not travel into the arbiter's byte handshake
+    wire       response_valid;
+    wire       response_ready = sending & (source == SRC_RESPONSE) & arbiter_ready;
+    wire [7:0] response_data;
+    wire       response_last;
+
+    skid_buffer #(.WIDTH(9)) u_response_slice (
+        .clk(clk), .rst(rst), .flush(1'b0),
+        .in_valid(resp_valid), .in_ready(resp_ready), .in_data({resp_last, resp_data}),
+        .out_valid(response_valid), .out_ready(response_ready), .out_data({response_last, response_data}));
+
+    assign arbiter_valid = sending & ((source == SRC_RESPONSE) ? response_valid : 1'b1);
+    assign arbiter_data  = (source == SRC_RESPONSE) ? response_data : image_byte;
+    assign arbiter_last  = (source == SRC_RESPONSE) ? response_last : own_last;
 
     wire image_frame_ready = image_active & half_full[send_frame[0]] & ~send_frame[7];
 
@@ -338,6 +409,7 @@ module image_output #(
             image_known_seq      <= 32'd0;
             image_known_high     <= 16'd0;
             image_known          <= 1'b0;
+            image_seq_high_match <= 1'b0;
             image_channel        <= 5'd0;
             image_exponent       <= 8'd0;
             image_flags          <= 16'd0;
@@ -352,6 +424,7 @@ module image_output #(
             fetch_frame          <= 8'd0;
             fetch_burst          <= 6'd0;
             fetch_words          <= 9'd0;
+            fetch_words_last     <= 1'b0;
             fetching             <= 1'b0;
             fetching_last        <= 1'b0;
             fetch_allowed        <= 1'b0;
@@ -397,10 +470,11 @@ module image_output #(
                 image_known       <= known_valid[image_seq[1:0]];
                 image_lookup_step <= 2'd2;
             end else if (image_lookup_step == 2'd2) begin
-                image_known       <= image_known & (image_known_seq == image_seq);
+                image_known       <= image_known & (image_known_seq[15:0] == image_seq[15:0]);
+                image_seq_high_match <= (image_known_seq[31:16] == image_seq[31:16]);
                 image_lookup_step <= 2'd3;
             end else if (image_lookup_step == 2'd3) begin
-                if (image_known)
+                if (image_known & image_seq_high_match)
                     image_timestamp[63:48] <= image_known_high;
                 image_lookup_step <= 2'd0;
             end
@@ -415,6 +489,7 @@ module image_output #(
                 fetching             <= 1'b1;
                 fetch_burst          <= 6'd0;
                 fetch_words          <= 9'd0;
+                fetch_words_last     <= 1'b0;
                 buffer_write_address <= {fetch_frame[0], 8'd0};
                 req_valid            <= 1'b1;
                 req_addr             <= IMAGE_BASE + {3'd0, image_slot, image_channel, fetch_frame[6:0], 5'd0};
@@ -430,7 +505,8 @@ module image_output #(
             if (fetching & rdata_valid) begin
                 buffer_write_address <= buffer_write_address + 1'b1;
                 fetch_words          <= fetch_words + 1'b1;
-                if (fetch_words == 9'd255) begin
+                fetch_words_last     <= (fetch_words == 9'd254);
+                if (fetch_words_last) begin
                     fetching                 <= 1'b0;
                     half_full[fetch_frame[0]] <= 1'b1;
                     fetch_frame              <= fetch_frame + 1'b1;
@@ -448,8 +524,8 @@ module image_output #(
                 first_byte <= 1'b0;
             end else if (send_take) begin
                 own_last <= (send_count == ((source == SRC_IMAGE) ? 11'd1068 : 11'd44));
-                load_due  <= (source == SRC_IMAGE) & (send_next[1:0] == 2'd1) & (send_next >= 11'd45);
-                in_pixels  <= (send_next >= 11'd46);
+                load_due  <= (source == SRC_IMAGE) & (send_count[1:0] == 2'd0) & (send_count >= 11'd44);
+                in_pixels  <= (send_count >= 11'd45);
                 first_byte <= load_due;
             end
 
@@ -460,7 +536,7 @@ module image_output #(
             if (~sending) begin
                 send_count <= 11'd0;
                 read_word  <= 8'd0;
-                if (~pick_hold & resp_valid) begin
+                if (~pick_hold & response_valid) begin
                     source  <= SRC_RESPONSE;
                     sending <= 1'b1;
                 end else if (~pick_hold & status_pending) begin

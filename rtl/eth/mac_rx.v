@@ -135,21 +135,22 @@ module mac_rx (
 
     wire        fifo_valid;
     wire        fifo_ready;
-    wire [7:0]  fifo_data;
     wire        fifo_last;
     wire [10:0] fifo_length;
+    wire [7:0]  stage_byte;
 
     rx_frame_fifo #(.DEPTH_LOG2(12)) u_fifo (
         .wr_clk(rx_clk), .wr_rst(rx_rst), .wr_valid(push), .wr_data(delay[7:0]),
         .wr_end(end_pulse), .wr_good(end_good),
         .wr_discarded(discarded),
         .rd_clk(clk), .rd_rst(rst), .rd_valid(fifo_valid), .rd_ready(fifo_ready),
-        .rd_data(fifo_data), .rd_last(fifo_last), .rd_length(fifo_length), .rd_up(frame_up));
+        .rd_hold(fifo_ready), .rd_data(stage_byte), .rd_last(fifo_last), .rd_length(fifo_length),
+        .rd_up(frame_up));
 
-    // Register the memory output with nothing in front of the flip-flops,
-    // because the block RAM output alone takes most of a period
+    // Stage the FIFO output. The byte is staged in the block RAM's own output
+    // register, because the RAM output alone takes most of a period.
     reg         stage_valid;
-    reg  [19:0] stage_data;
+    reg  [11:0] stage_meta;
     wire        stage_ready;
 
     assign fifo_ready = ~stage_valid | stage_ready;
@@ -165,12 +166,12 @@ module mac_rx (
 
     always @(posedge clk)
         if (fifo_ready)
-            stage_data <= {fifo_length, fifo_last, fifo_data};
+            stage_meta <= {fifo_length, fifo_last};
 
     // Register slice before the frame logic
     skid_buffer #(.WIDTH(20)) u_slice (
         .clk(clk), .rst(rst), .flush(~frame_up),
-        .in_valid(stage_valid), .in_ready(stage_ready), .in_data(stage_data),
+        .in_valid(stage_valid), .in_ready(stage_ready), .in_data({stage_meta, stage_byte}),
         .out_valid(frame_valid), .out_ready(frame_ready), .out_data({frame_length, frame_last, frame_data}));
 
     // Count events in the system domain

@@ -14,7 +14,8 @@ module rx_frame_fifo #(
     input  wire        rd_rst,
     output reg         rd_valid,
     input  wire        rd_ready,
-    output reg  [7:0]  rd_data,
+    input  wire        rd_hold,
+    output wire [7:0]  rd_data,
     output reg         rd_last,
     output reg  [10:0] rd_length,
     output wire        rd_up
@@ -22,7 +23,6 @@ module rx_frame_fifo #(
 
     localparam DEPTH = 1 << DEPTH_LOG2;
 
-    reg [7:0] memory [0:DEPTH-1];
 
     wire wr_flush;
     wire rd_flush;
@@ -52,14 +52,22 @@ module rx_frame_fifo #(
     reg  [DEPTH_LOG2:0] rd_binary_at_wr;
 
     wire [DEPTH_LOG2:0] used = wr_pointer - rd_binary_at_wr;
+    reg  [DEPTH_LOG2:0] used_held;
     reg                 room;
     reg                 count_room;
     wire                accept = wr_valid & room & ~wr_overflow & desc_wr_up & count_room;
     reg                 count_some;
     wire                keep = wr_good & ~wr_overflow & desc_ready & count_some;
 
+    // Use the write reset as logic only through a register of its own
+    // The reset net fans out over the whole MAC. The MAC is held in reset
+    // with it, so it offers no byte or frame end in the extra cycle.
+    reg wr_rst_held;
+    always @(posedge wr_clk)
+        wr_rst_held <= wr_rst;
+
     async_fifo #(.WIDTH(11), .DEPTH_LOG2(5)) u_desc (
-        .wr_clk(wr_clk), .wr_rst(1'b0), .wr_valid(wr_end & keep & ~wr_rst), .wr_ready(desc_ready),
+        .wr_clk(wr_clk), .wr_rst(1'b0), .wr_valid(wr_end & keep & ~wr_rst_held), .wr_ready(desc_ready),
         .wr_data(wr_count), .wr_up(desc_wr_up),
         .rd_clk(rd_clk), .rd_rst(rd_rst), .rd_valid(desc_valid), .rd_ready(desc_pop),
         .rd_data(desc_length), .rd_up(rd_up));
@@ -77,10 +85,6 @@ module rx_frame_fifo #(
             rd_at_wr[b] = groups_padded[b] ^ groups_padded[b+4] ^ groups_padded[b+8] ^ groups_padded[b+12];
     end
 
-    always @(posedge wr_clk) begin
-        if (accept)
-            memory[wr_pointer[DEPTH_LOG2-1:0]] <= wr_data;
-    end
 
     // Roll the pointer back on a bad frame, publish only a length on a good one
     always @(posedge wr_clk or posedge wr_flush) begin
@@ -96,17 +100,20 @@ module rx_frame_fifo #(
             rd_gray_at_wr    <= 0;
             rd_binary_at_wr  <= 0;
             rd_gray_groups   <= 0;
+            used_held        <= 0;
             room             <= 1'b0;
         end else begin
-            // Judge room a cycle early and keep two words spare for it
-            room             <= (used < DEPTH - 2);
+            // Judge room on a registered fill level and keep three words
+            // spare for the two cycles that this takes
+            used_held        <= used;
+            room             <= (used_held < DEPTH - 3);
             rd_gray_meta     <= rd_gray;
             rd_gray_at_wr    <= rd_gray_meta;
             rd_binary_at_wr  <= rd_at_wr;
             for (g = 0; g <= DEPTH_LOG2; g = g + 1)
                 rd_gray_groups[g] <= ^gray_padded[g +: 4];
             wr_discarded     <= 1'b0;
-            if (wr_rst) begin
+            if (wr_rst_held) begin
                 wr_count    <= 0;
                 count_room  <= 1'b1;
                 count_some  <= 1'b0;
@@ -142,10 +149,12 @@ module rx_frame_fifo #(
     reg        more;
     wire fetch = more & (~rd_valid | rd_ready);
 
-    always @(posedge rd_clk) begin
-        if (fetch)
-            rd_data <= memory[rd_binary[DEPTH_LOG2-1:0]];
-    end
+    // Read a byte into the RAM latch on a fetch, and move it to rd_data in a
+    // cycle with rd_hold set
+    eth_ram #(.WIDTH(8), .ADDRESS_WIDTH(DEPTH_LOG2)) u_memory (
+        .write_clk(wr_clk), .write_enable(accept), .write_address(wr_pointer[DEPTH_LOG2-1:0]),
+        .write_data(wr_data), .read_clk(rd_clk), .read_enable(fetch),
+        .read_address(rd_binary[DEPTH_LOG2-1:0]), .output_enable(rd_hold), .read_data(rd_data));
 
     always @(*) desc_pop = desc_valid & ~more & (~rd_valid | rd_ready);
 

@@ -13,6 +13,10 @@ module fft_col (
     input  wire [1:0]  set_grid_sat,
     input  wire [1:0]  set_fft_sat,
     input  wire [63:0] set_groups,
+    input  wire [1:0]  set_cancel,
+    input  wire        set_next,
+    input  wire        set_hold,
+    output wire        idle,
     output reg  [8:0]  info_address,
     input  wire [20:0] info_data,
 
@@ -67,8 +71,11 @@ module fft_col (
     localparam [20:0] ROW_BASE   = 21'd20480 << 6;
     localparam [20:0] IMAGE_BASE = 21'd24576 << 6;
 
-    localparam IDLE = 3'd0, SCAN = 3'd1, SUM = 3'd2, PLAN = 3'd3, COLUMNS = 3'd4, FINISH = 3'd5, ANNOUNCE = 3'd6;
+    localparam IDLE = 3'd0, SCAN = 3'd1, SUM = 3'd2, PLAN = 3'd3, COLUMNS = 3'd4, FINISH = 3'd5, ANNOUNCE = 3'd6,
+               SKIP = 3'd7;
     reg [2:0]  state;
+
+    assign idle = state == IDLE;
     reg        set;
     reg [8:0]  scan_index;
     reg        scan_valid, scan_valid_2;
@@ -172,19 +179,29 @@ module fft_col (
             scan_max_3 <= info_data[16:0];
             scan_touched_3 <= groups[scan_row_2[7:3]];
             case (state)
+                // take the oldest set, or hand a cancelled one straight back
                 IDLE:
-                    if (set_ready[set]) begin
-                        state <= SCAN;
+                    if (set_ready[set_next] && !set_hold) begin
+                        set <= set_next;
+                        if (set_cancel[set_next]) begin
+                            state <= SKIP;
+                            set_release[set_next] <= 1'b1;
+                        end else begin
+                            state <= SCAN;
+                        end
                         scan_index <= 9'd0;
                         exponent_max <= 4'd0;
                         bound <= 26'd0;
-                        groups <= set_groups[set*32 +: 32];
-                        image_channel <= set_channel[set*5 +: 5];
-                        image_slot <= set_slot[set];
-                        image_seq <= set_seq[set*32 +: 32];
-                        image_grid_sat <= set_grid_sat[set];
-                        fft_sat <= set_fft_sat[set];
+                        groups <= set_groups[set_next*32 +: 32];
+                        image_channel <= set_channel[set_next*5 +: 5];
+                        image_slot <= set_slot[set_next];
+                        image_seq <= set_seq[set_next*32 +: 32];
+                        image_grid_sat <= set_grid_sat[set_next];
+                        fft_sat <= set_fft_sat[set_next];
                     end
+                SKIP:
+                    if (!set_ready[set])
+                        state <= IDLE;
                 SCAN, SUM: begin
                     if (scan_index != 9'd256) begin
                         info_address <= {set, scan_index[7:0]};
@@ -238,10 +255,7 @@ module fft_col (
                     if (image_ready) begin
                         image_valid <= 1'b0;
                         state <= IDLE;
-                        set <= ~set;
                     end
-                default:
-                    state <= IDLE;
             endcase
 
             // release the set once every column has been fetched

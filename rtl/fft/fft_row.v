@@ -16,6 +16,8 @@ module fft_row (
     input  wire        bs_grid_sat,
     input  wire        dump_slot,
     input  wire [31:0] dump_seq,
+    input  wire        drop_valid,
+    input  wire [31:0] drop_seq,
 
     // transform input, offered at a frame start only when admitted
     output wire        row_valid,
@@ -49,6 +51,9 @@ module fft_row (
     output wire [1:0]  set_grid_sat,
     output wire [1:0]  set_fft_sat,
     output wire [63:0] set_groups,
+    output reg  [1:0]  set_cancel,
+    output wire        set_next,
+    output wire        cancel_open,
     input  wire [8:0]  info_address,
     output reg  [20:0] info_data
 );
@@ -66,6 +71,8 @@ module fft_row (
     reg [1:0]  grid_sat;
     reg [1:0]  fft_sat;
     reg [31:0] groups [0:1];
+    reg [1:0]  set_match;
+    reg        set_older;
 
     assign set_channel  = {channel[1], channel[0]};
     assign set_slot     = {slot[1], slot[0]};
@@ -73,6 +80,16 @@ module fft_row (
     assign set_grid_sat = grid_sat;
     assign set_fft_sat  = fft_sat;
     assign set_groups   = {groups[1], groups[0]};
+
+    // hand sets to the column pass oldest first
+    assign set_next    = (set_busy[0] & set_busy[1]) ? set_older : set_busy[1];
+    assign cancel_open = |(set_busy & set_cancel);
+
+    // mark the sets of an abandoned dump
+    always @(posedge clk) begin
+        set_match[0] <= drop_valid & set_busy[0] & (seq[0] == drop_seq);
+        set_match[1] <= drop_valid & set_busy[1] & (seq[1] == drop_seq);
+    end
 
     // transpose halves
     localparam FREE = 2'd0, FILL = 2'd1;
@@ -112,26 +129,29 @@ module fft_row (
     reg        band_set;
     reg [2:0]  band_exp;
     reg        band_last;
+    reg        band_cancel;
 
     wire [4:0] rho = bs_row[4:0] - 5'd16;
     wire [31:0] row_bit = 32'd1 << rho;
     wire [31:0] rows_after = rows_left & ~row_bit;
     wire [7:0] group_after = rows_after[{rho[4:3], 3'b000} +: 8];
 
-    wire header_ok = bs_hdr & ~in_row & band_done &
+    wire header_ok = bs_hdr & ~in_row & (band_done | band_cancel) &
                      ((bs_band != 3'd0) | ~set_busy[bs_channel[0]]);
     wire header_take = bs_valid & header_ok;
     // Register the admission of a new row to keep it off the transform enable. It can only be stale for
     // the cycle after a row start, and the next start is at least 256 cycles later.
     reg  admit;
     always @(posedge clk)
-        admit <= ~rst & (fill_open | (half_state[fill_half] == FREE)) & ~meta_full;
+        admit <= ~rst & (fill_open | (half_state[fill_half] == FREE)) & ~meta_full & ~band_cancel;
 
     wire start_ok = bs_valid & ~bs_hdr & ~in_row & admit;
 
-    assign row_valid = in_row ? (bs_valid & ~bs_hdr) : (start_ok & fft_first);
+    // A cancelled band drops its words. Its open row is padded to full length with whatever is on the
+    // stream, because the transform takes whole frames only.
+    assign row_valid = in_row ? (band_cancel | (bs_valid & ~bs_hdr)) : (start_ok & fft_first);
     assign row_data  = bs_data;
-    assign bs_ready  = bs_hdr ? header_ok : row_take;
+    assign bs_ready  = bs_hdr ? header_ok : (row_take | band_cancel);
 
     wire row_start = row_take & ~in_row;
 
@@ -142,6 +162,7 @@ module fft_row (
     wire        head_set  = meta_head[4];
 
     wire open_half = row_start & ~fill_open;
+    wire cancel_close = band_cancel & fill_open;
     wire row_output_end = out_valid & (out_index == 8'd255);
 
     integer set_index, h, r;
@@ -154,6 +175,9 @@ module fft_row (
             band_set <= 1'b0;
             band_exp <= 3'd0;
             band_last <= 1'b0;
+            band_cancel <= 1'b0;
+            set_cancel <= 2'b00;
+            set_older <= 1'b0;
             fill_open <= 1'b0;
             fill_half <= 1'b0;
             set_busy <= 2'b00;
@@ -162,6 +186,19 @@ module fft_row (
             fft_sat <= 2'b00;
             meta_write <= 2'd0;
         end else begin
+            // close a cancelled band and its half
+            for (set_index = 0; set_index < 2; set_index = set_index + 1)
+                if (set_match[set_index])
+                    set_cancel[set_index] <= 1'b1;
+            if (set_cancel[band_set])
+                band_cancel <= 1'b1;
+            if (band_cancel)
+                set_input_done[band_set] <= 1'b1;
+            if (cancel_close) begin
+                fill_open <= 1'b0;
+                fill_half <= ~fill_half;
+            end
+
             // take a band header
             if (header_take) begin
                 rows_left <= bs_data[31:0];
@@ -169,8 +206,11 @@ module fft_row (
                 band_set <= bs_channel[0];
                 band_exp <= bs_exp;
                 band_last <= bs_band == 3'd7;
+                band_cancel <= (bs_band != 3'd0) & set_cancel[bs_channel[0]];
                 if (bs_band == 3'd0) begin
                     set_busy[bs_channel[0]] <= 1'b1;
+                    set_cancel[bs_channel[0]] <= 1'b0;
+                    set_older <= ~bs_channel[0];
                     set_input_done[bs_channel[0]] <= 1'b0;
                     channel[bs_channel[0]] <= bs_channel;
                     slot[bs_channel[0]] <= dump_slot;
@@ -237,6 +277,8 @@ module fft_row (
                 end
                 if (row_start && fill_half == h[0])
                     half_closed[h] <= group_after == 8'd0;
+                if (cancel_close && fill_half == h[0])
+                    half_closed[h] <= 1'b1;
                 half_pending[h] <= half_pending[h]
                     + ((row_start && fill_half == h[0]) ? 4'd1 : 4'd0)
                     - ((row_output_end && head_half == h[0]) ? 4'd1 : 4'd0);
@@ -488,13 +530,23 @@ module fft_row (
         info_data <= info[info_address];
     end
 
+    // Clear the written groups of a new set one cycle after its header, to keep the header acceptance
+    // off the reset of 64 flip-flops. Nothing writes back to a set that is not yet busy.
+    reg  [1:0] groups_clear;
+    wire       set_opening = header_take & (bs_band == 3'd0);
+
+    always @(posedge clk)
+        groups_clear <= {set_opening & bs_channel[0], set_opening & ~bs_channel[0]};
+
     always @(posedge clk)
         if (rst) begin
             groups[0] <= 32'd0;
             groups[1] <= 32'd0;
         end else begin
-            if (header_take && bs_band == 3'd0)
-                groups[bs_channel[0]] <= 32'd0;
+            if (groups_clear[0])
+                groups[0] <= 32'd0;
+            if (groups_clear[1])
+                groups[1] <= 32'd0;
             if (writeback == 4'd8)
                 groups[half_set[read_half]][half_group[read_half]] <= 1'b1;
         end

@@ -27,6 +27,13 @@ module fft_top (
     input  wire [7:0]  corr_address,
     input  wire [17:0] corr_data,
 
+    // abandon one dump
+    /* verilator lint_off SYMRSVDWORD */
+    input  wire        abort,
+    /* verilator lint_on SYMRSVDWORD */
+    input  wire [31:0] abort_seq,
+    output reg         abort_busy,
+
     // port 2, row pass write
     output wire        p2_req_valid,
     input  wire        p2_req_ready,
@@ -69,15 +76,40 @@ module fft_top (
     output wire        image_fft_sat
 );
 
+    // Hold the unit in reset while any of its SDRAM ports is down. A sys_clk reset drops the requests
+    // that a port had accepted, so the wdone pulses that the passes count would never come.
+    reg  ports_down;
+    wire local_reset = rst | ports_down;
+
+    always @(posedge clk)
+        ports_down <= ~(p2_port_ready & p3_port_ready & p4_port_ready);
+
+    // filters on the band stream
+    reg        drop_valid;
+    reg [31:0] drop_seq;
+    reg        resync;
+    wire       dump_start = bs_hdr & (bs_band == 3'd0) & (bs_channel == 5'd0);
+    wire       dropped = drop_valid & (dump_seq == drop_seq);
+    wire       slice_keep = ~dropped & (~resync | dump_start);
+
+    // After a port comes back, skip the rest of the dump that it cut, up to the next dump's first header.
+    always @(posedge clk)
+        if (rst)
+            resync <= 1'b0;
+        else if (ports_down)
+            resync <= 1'b1;
+        else if (bs_valid & bs_ready & slice_keep & dump_start)
+            resync <= 1'b0;
+
     // Register the band stream on both sides, so that valid, data and ready cross from the readout
     // through flip-flops only. Every band field rides with its word because the readout changes them
-    // as soon as its own queue is empty.
+    // as soon as its own queue is empty. A filtered word is taken and never stored.
     localparam SLICE = 90;
     wire [SLICE-1:0] slice_in = {bs_hdr, bs_data, bs_row, bs_channel, bs_band, bs_exp, bs_grid_sat, dump_slot, dump_seq};
     reg  [SLICE-1:0] slice_main, slice_spare;
     reg              slice_valid, spare_valid, slice_ready;
     wire             slice_take;
-    wire             slice_load = bs_valid & slice_ready;
+    wire             slice_load = bs_valid & slice_ready & slice_keep;
     wire             slice_move = ~slice_valid | slice_take;
 
     assign bs_ready = slice_ready;
@@ -90,7 +122,7 @@ module fft_top (
     end
 
     always @(posedge clk)
-        if (rst) begin
+        if (local_reset) begin
             slice_valid <= 1'b0;
             spare_valid <= 1'b0;
             slice_ready <= 1'b0;
@@ -99,6 +131,37 @@ module fft_top (
                 slice_valid <= spare_valid | slice_load;
             spare_valid <= ~slice_move & (spare_valid | slice_load);
             slice_ready <= slice_move | ~(spare_valid | slice_load);
+        end
+
+    // Keep the sequence number of the abandoned dump until the next abort, so that its late band words
+    // are dropped too. The passes read the cancel flags only after the settle count.
+    reg [1:0] settle;
+    reg       column_seen_idle;
+    wire      column_idle;
+    wire      cancel_open;
+
+    always @(posedge clk)
+        if (abort)
+            drop_seq <= abort_seq;
+
+    always @(posedge clk)
+        if (rst) begin
+            drop_valid <= 1'b0;
+            abort_busy <= 1'b0;
+            settle <= 2'd0;
+            column_seen_idle <= 1'b0;
+        end else if (abort) begin
+            drop_valid <= 1'b1;
+            abort_busy <= 1'b1;
+            settle <= 2'd3;
+            column_seen_idle <= 1'b0;
+        end else begin
+            if (settle != 2'd0)
+                settle <= settle - 2'd1;
+            if (column_idle)
+                column_seen_idle <= 1'b1;
+            if (settle == 2'd0 && column_seen_idle && !cancel_open)
+                abort_busy <= 1'b0;
         end
 
     wire        row_hdr = slice_main[89];
@@ -138,7 +201,7 @@ module fft_top (
     assign fft_shift = pick_column ? col_shift : 8'hFF;
 
     always @(posedge clk)
-        if (rst) begin
+        if (local_reset) begin
             owner <= 1'b0;
             owner_write <= 2'd0;
             owner_read <= 2'd0;
@@ -155,7 +218,7 @@ module fft_top (
     wire out_column = owners[owner_read];
 
     fft256 transform (
-        .clk(clk), .rst(rst),
+        .clk(clk), .rst(local_reset),
         .in_valid(fft_valid), .in_ready(fft_ready), .in_data(fft_data), .in_shift(fft_shift), .in_first(fft_first),
         .out_valid(out_valid), .out_index(out_index), .out_data(out_data), .out_sat(out_sat), .busy(busy)
     );
@@ -163,14 +226,16 @@ module fft_top (
     wire [1:0]  set_ready, set_release, set_slot, set_grid_sat, set_fft_sat;
     wire [9:0]  set_channel;
     wire [63:0] set_seq, set_groups;
+    wire [1:0]  set_cancel;
+    wire        set_next;
     wire [8:0]  info_address;
     wire [20:0] info_data;
 
     fft_row rows (
-        .clk(clk), .rst(rst),
+        .clk(clk), .rst(local_reset),
         .bs_valid(slice_valid), .bs_ready(slice_take), .bs_hdr(row_hdr), .bs_data(row_word), .bs_row(row_number),
         .bs_channel(row_channel), .bs_band(row_band), .bs_exp(row_exp), .bs_grid_sat(row_grid_sat),
-        .dump_slot(row_slot), .dump_seq(row_seq),
+        .dump_slot(row_slot), .dump_seq(row_seq), .drop_valid(drop_valid), .drop_seq(drop_seq),
         .row_valid(row_valid), .row_data(row_data), .row_take(accept & ~pick_column), .fft_first(fft_first),
         .out_valid(out_valid & ~out_column), .out_index(out_index), .out_data(out_data), .out_sat(out_sat),
         .req_valid(p2_req_valid), .req_ready(p2_req_ready), .req_write(p2_req_write), .req_addr(p2_req_addr),
@@ -178,13 +243,15 @@ module fft_top (
         .port_ready(p2_port_ready),
         .set_ready(set_ready), .set_release(set_release), .set_channel(set_channel), .set_slot(set_slot),
         .set_seq(set_seq), .set_grid_sat(set_grid_sat), .set_fft_sat(set_fft_sat), .set_groups(set_groups),
+        .set_cancel(set_cancel), .set_next(set_next), .cancel_open(cancel_open),
         .info_address(info_address), .info_data(info_data)
     );
 
     fft_col columns (
-        .clk(clk), .rst(rst),
+        .clk(clk), .rst(local_reset),
         .set_ready(set_ready), .set_release(set_release), .set_channel(set_channel), .set_slot(set_slot),
         .set_seq(set_seq), .set_grid_sat(set_grid_sat), .set_fft_sat(set_fft_sat), .set_groups(set_groups),
+        .set_cancel(set_cancel), .set_next(set_next), .set_hold(settle != 2'd0), .idle(column_idle),
         .info_address(info_address), .info_data(info_data),
         .corr_headroom(corr_headroom), .corr_write(corr_write), .corr_address(corr_address), .corr_data(corr_data),
         .col_valid(col_valid), .col_data(col_data), .col_shift(col_shift), .col_take(accept & pick_column),

@@ -16,6 +16,8 @@ module sdram_ctrl #(
 ) (
     input  wire                clk,
     input  wire                reset,
+    input  wire                command_pins_reset,
+    input  wire                data_pins_reset,
 
     input  wire                cmd_valid,
     output reg                 cmd_ready,
@@ -793,8 +795,8 @@ module sdram_ctrl #(
     end
 
     // Command and address pins
-    always @(posedge clk or posedge reset) begin
-        if (reset) begin
+    always @(posedge clk or posedge command_pins_reset) begin
+        if (command_pins_reset) begin
             sdram_cke   <= 1'b1;
             sdram_cs_n  <= 1'b0;
             sdram_ras_n <= 1'b1;
@@ -833,8 +835,8 @@ module sdram_ctrl #(
     // follows write_next in every cycle and is driven only while enabled.
     // Reset DQ like its tristate register, because the registers of one I/O
     // cell share a single set/reset input
-    always @(posedge clk or posedge reset) begin
-        if (reset)
+    always @(posedge clk or posedge data_pins_reset) begin
+        if (data_pins_reset)
             sdram_dq_out <= 0;
         else
             sdram_dq_out <= write_next[31:0];
@@ -854,8 +856,8 @@ module sdram_ctrl #(
             (* syn_useioff *) reg mask;
 
             (* keep *)
-            always @(posedge clk or posedge reset)
-                if (reset)
+            always @(posedge clk or posedge data_pins_reset)
+                if (data_pins_reset)
                     mask <= 1'b1;
                 else
                     mask <= dqm_next;
@@ -867,8 +869,8 @@ module sdram_ctrl #(
             (* syn_useioff *) reg drive_off;
 
             (* keep *)
-            always @(posedge clk or posedge reset)
-                if (reset)
+            always @(posedge clk or posedge data_pins_reset)
+                if (data_pins_reset)
                     drive_off <= 1'b1;
                 else
                     drive_off <= !write_out_active;

@@ -102,6 +102,27 @@ module sdram_top #(
 
     wire init_done = &status_init_done;
 
+    // Controller and pin reset copies
+
+    // Give each controller and the pin registers of each I/O bank their own copy of
+    // sys_reset, set at once and released one cycle later, so that no reset net reaches
+    // across the die. Device A has its command pins in bank 7 and its data pins in
+    // bank 6, device B in banks 2 and 3. The ports and the arbiter take sys_reset
+    // itself. The keep on each process stops yosys from merging the copies.
+    reg device_a_reset;
+    reg device_b_reset;
+    reg bank7_reset;
+    reg bank6_reset;
+    reg bank2_reset;
+    reg bank3_reset;
+
+    (* keep *) always @(posedge sys_clk or posedge sys_reset) if (sys_reset) device_a_reset <= 1'b1; else device_a_reset <= 1'b0;
+    (* keep *) always @(posedge sys_clk or posedge sys_reset) if (sys_reset) device_b_reset <= 1'b1; else device_b_reset <= 1'b0;
+    (* keep *) always @(posedge sys_clk or posedge sys_reset) if (sys_reset) bank7_reset <= 1'b1; else bank7_reset <= 1'b0;
+    (* keep *) always @(posedge sys_clk or posedge sys_reset) if (sys_reset) bank6_reset <= 1'b1; else bank6_reset <= 1'b0;
+    (* keep *) always @(posedge sys_clk or posedge sys_reset) if (sys_reset) bank2_reset <= 1'b1; else bank2_reset <= 1'b0;
+    (* keep *) always @(posedge sys_clk or posedge sys_reset) if (sys_reset) bank3_reset <= 1'b1; else bank3_reset <= 1'b0;
+
     // Client ports
     genvar port;
     generate
@@ -197,7 +218,7 @@ module sdram_top #(
     // Device A
     sdram_capture u_capture_a (
         .clk(sys_clk),
-        .reset(sys_reset),
+        .reset(bank6_reset),
         .dq_in(sdram_a_dq_in),
         .data(capture_data[31:0])
     );
@@ -209,7 +230,9 @@ module sdram_top #(
         .READ_LATENCY(READ_LATENCY)
     ) u_ctrl_a (
         .clk(sys_clk),
-        .reset(sys_reset),
+        .reset(device_a_reset),
+        .command_pins_reset(bank7_reset),
+        .data_pins_reset(bank6_reset),
         .cmd_valid(cmd_valid[0]),
         .cmd_ready(cmd_ready[0]),
         .cmd_write(cmd_write[0]),
@@ -247,7 +270,7 @@ module sdram_top #(
     // Device B
     sdram_capture u_capture_b (
         .clk(sys_clk),
-        .reset(sys_reset),
+        .reset(bank3_reset),
         .dq_in(sdram_b_dq_in),
         .data(capture_data[63:32])
     );
@@ -259,7 +282,9 @@ module sdram_top #(
         .READ_LATENCY(READ_LATENCY)
     ) u_ctrl_b (
         .clk(sys_clk),
-        .reset(sys_reset),
+        .reset(device_b_reset),
+        .command_pins_reset(bank2_reset),
+        .data_pins_reset(bank3_reset),
         .cmd_valid(cmd_valid[1]),
         .cmd_ready(cmd_ready[1]),
         .cmd_write(cmd_write[1]),

@@ -5,6 +5,7 @@ module castle_img_core #(
 ) (
     input  wire        sys_clk,
     input  wire        sys_rst,
+    input  wire        board_rst,
     input  wire        core_clk,
     input  wire        core_rst,
     input  wire        tx_clk90,
@@ -104,6 +105,23 @@ module castle_img_core #(
     (* keep *) always @(posedge core_clk) eth_core_reset   <= core_rst;
     (* keep *) always @(posedge core_clk) local_reset      <= core_rst;
 
+    // sys_clk reset copies
+
+    // Copy the sys_clk reset in the same way for the Ethernet subsystem, the ingest,
+    // the SDRAM ports and arbiter, and this module's own record and crossings. Each
+    // copy is set at once and released one cycle later, so every port still drops in
+    // the cycle the reset begins. The SDRAM subsystem copies it once more for each
+    // controller and each I/O bank.
+    reg eth_sys_reset;
+    reg ingest_sys_reset;
+    reg sdram_sys_reset;
+    reg sys_local_reset;
+
+    (* keep *) always @(posedge sys_clk or posedge sys_rst) if (sys_rst) eth_sys_reset <= 1'b1; else eth_sys_reset <= 1'b0;
+    (* keep *) always @(posedge sys_clk or posedge sys_rst) if (sys_rst) ingest_sys_reset <= 1'b1; else ingest_sys_reset <= 1'b0;
+    (* keep *) always @(posedge sys_clk or posedge sys_rst) if (sys_rst) sdram_sys_reset <= 1'b1; else sdram_sys_reset <= 1'b0;
+    (* keep *) always @(posedge sys_clk or posedge sys_rst) if (sys_rst) sys_local_reset <= 1'b1; else sys_local_reset <= 1'b0;
+
     // Ethernet, packet engine, register bridge and image output
 
     wire        smp_valid;
@@ -143,9 +161,12 @@ module castle_img_core #(
     /* verilator lint_off UNUSEDSIGNAL */
     wire [17:0] settings;
     /* verilator lint_on UNUSEDSIGNAL */
+    wire [19:0] grid_limit_us;
 
     wire        image_valid;
-    wire        image_ready;
+    wire        fft_image_ready;
+    wire        core_image_valid;
+    wire        core_image_ready;
     wire [31:0] image_seq;
     wire [47:0] image_timestamp;
     wire [4:0]  image_channel;
@@ -163,7 +184,7 @@ module castle_img_core #(
     wire [7:0]  core_drop_reason;
 
     eth_subsystem #(.PHY_RESET_CYCLES(PHY_RESET_CYCLES)) u_eth (
-        .clk(sys_clk), .rst(sys_rst), .clk90(tx_clk90),
+        .clk(sys_clk), .rst(eth_sys_reset), .clk90(tx_clk90),
         .corr_rx_async_reset(corr_rx_async_reset), .host_rx_async_reset(host_rx_async_reset),
         .corr_rgmii_rxc(corr_rgmii_rxc), .corr_rgmii_rxd(corr_rgmii_rxd),
         .corr_rgmii_rx_ctl(corr_rgmii_rx_ctl), .corr_rgmii_txc(corr_rgmii_txc),
@@ -192,8 +213,8 @@ module castle_img_core #(
         .table_valid(table_valid), .table_ready(table_ready), .table_data(table_data),
         .table_status_valid(table_status_valid), .table_status(table_status),
         .core_bank_copy_request(bank_copy_request), .core_bank_copy_done(bank_copy_done),
-        .core_settings_valid(settings_valid), .core_settings(settings),
-        .core_image_valid(image_valid), .core_image_ready(image_ready),
+        .core_settings_valid(settings_valid), .core_settings(settings), .grid_limit_us(grid_limit_us),
+        .core_image_valid(core_image_valid), .core_image_ready(core_image_ready),
         .core_image_seq(image_seq), .core_image_timestamp(image_timestamp),
         .core_image_channel(image_channel), .core_image_exponent(image_exponent),
         .core_image_flags(image_flags), .core_image_slot(image_slot),
@@ -203,8 +224,8 @@ module castle_img_core #(
         .core_drop_reason(core_drop_reason));
 
     // Answer every access with status bad address
-    always @(posedge sys_clk or posedge sys_rst)
-        if (sys_rst)
+    always @(posedge sys_clk or posedge sys_local_reset)
+        if (sys_local_reset)
             cfg_rvalid <= 1'b0;
         else
             cfg_rvalid <= cfg_valid;
@@ -217,8 +238,8 @@ module castle_img_core #(
     // Follow the calibration bank of the last dump start
     reg  active_bank;
 
-    always @(posedge sys_clk or posedge sys_rst)
-        if (sys_rst)
+    always @(posedge sys_clk or posedge sys_local_reset)
+        if (sys_local_reset)
             active_bank <= 1'b0;
         else if (start_beat)
             active_bank <= smp_data[80];
@@ -237,8 +258,8 @@ module castle_img_core #(
     reg [47:0] beat_timestamp;
     reg [31:0] beat_seq;
 
-    always @(posedge sys_clk or posedge sys_rst)
-        if (sys_rst) begin
+    always @(posedge sys_clk or posedge sys_local_reset)
+        if (sys_local_reset) begin
             beat_start <= 1'b0;
             beat_end   <= 1'b0;
         end else begin
@@ -259,7 +280,7 @@ module castle_img_core #(
     wire [80:0] start_info;
 
     async_fifo #(.WIDTH(81), .DEPTH_LOG2(2)) u_start_fifo (
-        .wr_clk(sys_clk), .wr_rst(sys_rst),
+        .wr_clk(sys_clk), .wr_rst(sys_local_reset),
         .wr_valid(beat_start), .wr_ready(), .wr_data({beat_bank, beat_timestamp, beat_seq}), .wr_up(),
         .rd_clk(core_clk), .rd_rst(local_reset),
         .rd_valid(start_info_valid), .rd_ready(1'b1), .rd_data(start_info), .rd_up());
@@ -341,7 +362,7 @@ module castle_img_core #(
 
     /* verilator lint_off PINCONNECTEMPTY */
     ingest_top u_ingest (
-        .sys_clk(sys_clk), .sys_rst(sys_rst), .core_clk(core_clk), .core_rst(ingest_reset),
+        .sys_clk(sys_clk), .sys_rst(ingest_sys_reset), .core_clk(core_clk), .core_rst(ingest_reset),
         .smp_valid(smp_valid), .smp_ready(smp_ready), .smp_kind(smp_kind), .smp_data(smp_data),
         .cfg_valid(ingest_cfg_valid), .cfg_ready(ingest_cfg_ready),
         .cfg_addr(ingest_cfg_op[55:32]), .cfg_data(ingest_cfg_op[31:0]),
@@ -367,11 +388,11 @@ module castle_img_core #(
     wire copy_request_at_sys;
     reg  copy_done_at_sys;
 
-    sync_bit u_copy_request (.clk(sys_clk), .rst(sys_rst), .d(bank_copy_request), .q(copy_request_at_sys));
+    sync_bit u_copy_request (.clk(sys_clk), .rst(sys_local_reset), .d(bank_copy_request), .q(copy_request_at_sys));
     sync_bit u_copy_done (.clk(core_clk), .rst(local_reset), .d(copy_done_at_sys), .q(bank_copy_done));
 
-    always @(posedge sys_clk or posedge sys_rst)
-        if (sys_rst)
+    always @(posedge sys_clk or posedge sys_local_reset)
+        if (sys_local_reset)
             copy_done_at_sys <= 1'b0;
         else
             copy_done_at_sys <= copy_request_at_sys & ~commit_busy;
@@ -475,11 +496,11 @@ module castle_img_core #(
         .wr_clk(core_clk), .wr_rst(local_reset),
         .wr_valid(ingest_push), .wr_ready(ingest_push_ready), .wr_data({held_addr, held_word}),
         .wr_up(ingest_push_up),
-        .rd_clk(sys_clk), .rd_rst(sys_rst),
+        .rd_clk(sys_clk), .rd_rst(sys_local_reset),
         .rd_valid(ingest_cfg_valid), .rd_ready(ingest_cfg_ready), .rd_data(ingest_cfg_op), .rd_up());
 
     async_fifo #(.WIDTH(2), .DEPTH_LOG2(2)) u_ingest_resp_fifo (
-        .wr_clk(sys_clk), .wr_rst(sys_rst),
+        .wr_clk(sys_clk), .wr_rst(sys_local_reset),
         .wr_valid(ingest_resp_valid), .wr_ready(ingest_resp_ready), .wr_data(ingest_resp_status),
         .wr_up(),
         .rd_clk(core_clk), .rd_rst(local_reset),
@@ -494,7 +515,49 @@ module castle_img_core #(
         if (settings_valid)
             corr_headroom <= settings[3:0];
 
+    // Grid limit
+
+    // Send GRID_LIMIT_US over again and again through a handshake, so the core copy
+    // follows every change and recovers by itself after a reset of either side. The
+    // copy has no reset and starts at the register's reset value.
+    wire        limit_valid;
+    wire [19:0] limit_word;
+    reg  [19:0] grid_limit;
+
+    initial grid_limit = 20'd125000;
+
+    handshake #(.WIDTH(20)) u_grid_limit (
+        .src_clk(sys_clk), .src_rst(sys_local_reset), .src_valid(1'b1), .src_ready(), .src_data(grid_limit_us),
+        .dst_clk(core_clk), .dst_rst(local_reset), .dst_valid(limit_valid), .dst_ready(1'b1),
+        .dst_data(limit_word));
+
+    always @(posedge core_clk)
+        if (limit_valid)
+            grid_limit <= limit_word;
+
+    // Drops raised in the core (reasons 7 and 9), on their way to the dump record
+    localparam [7:0] REASON_GRID_WAIT  = 8'd7;
+    localparam [7:0] REASON_GRID_LIMIT = 8'd9;
+
+    reg         core_event_valid;
+    reg  [39:0] core_event;
+    wire        core_event_ready;
+
     // Dump hand-off to the gridder
+
+    // Band stream, watched for the abort
+    wire        bs_valid;
+    wire        bs_ready;
+    wire        bs_hdr;
+    wire [35:0] bs_data;
+    wire [7:0]  bs_row;
+    wire [7:0]  bs_col;
+    wire        bs_last_col;
+    wire [4:0]  bs_channel;
+    wire [2:0]  bs_band;
+    wire [2:0]  bs_exp;
+    wire        bs_grid_sat;
+    wire [31:0] bs_seq;
 
     // Copy the dump's channel shifts from the ingest into the scheduler before it
     // takes the dump, and hold a dump whose image buffer still has images to send.
@@ -508,13 +571,68 @@ module castle_img_core #(
     reg  [4:0] shift_channel;
     wire       grid_binned_ready;
     wire       grid_aborted;
+    wire       grid_free_valid;
+    wire       grid_free_region;
     reg  [5:0] images_expected [0:1];
     reg  [5:0] images_queued   [0:1];
     wire       buffer_free;
+    reg        abandoning;
+    wire       fft_abort_busy;
+    wire       output_down = ~p4_port_ready;
 
     assign shift_addr        = {binned_region, copy_index[4:0]};
     assign shift_copy_active = (hand_state == H_COPY) | shift_we;
     assign binned_ready      = grid_binned_ready;
+
+    // Time the offered dump. The ingest offers the older binned region first and
+    // keeps the offer until the region is taken, returned or lost, so the region
+    // names the dump. The offer drops for a cycle whenever the scheduler returns
+    // the other region, which must not restart the count.
+    reg        waiting;
+    reg        waiting_region;
+    reg        wait_released;
+    reg  [6:0] wait_cycles;
+    reg  [19:0] wait_us;
+    reg        wait_expired;
+    wire       wait_restart = binned_valid & ~wait_released & (~waiting | (binned_region != waiting_region));
+    wire       wait_drop;
+
+    always @(posedge core_clk) begin
+        if (local_reset | ~p0_port_ready | grid_binned_ready | wait_drop) begin
+            waiting      <= 1'b0;
+            wait_expired <= 1'b0;
+        end else if (wait_restart) begin
+            waiting      <= 1'b1;
+            wait_expired <= 1'b0;
+        end else
+            wait_expired <= waiting & (wait_us >= grid_limit);
+
+        if (wait_restart) begin
+            waiting_region <= binned_region;
+            wait_cycles    <= 7'd0;
+            wait_us        <= 20'd0;
+        end else if (wait_cycles == 7'd74) begin
+            wait_cycles <= 7'd0;
+            wait_us     <= wait_us + 1'b1;
+        end else
+            wait_cycles <= wait_cycles + 1'b1;
+    end
+
+    // Wait for the ingest to withdraw a dropped offer before timing a new one
+    always @(posedge core_clk)
+        if (local_reset | ~binned_valid)
+            wait_released <= 1'b0;
+        else if (wait_drop)
+            wait_released <= 1'b1;
+
+    // Drop the offered dump once it has waited GRID_LIMIT_US (reason 7). The offer to
+    // the scheduler is withdrawn in the cycle the limit is seen, and a hand-off that the
+    // scheduler started a cycle before still wins.
+    wire hand_blocked = abandoning | fft_abort_busy;
+    wire offer_open   = (hand_state == H_OFFER) & ~wait_expired & ~hand_blocked;
+
+    assign wait_drop = binned_valid & waiting & wait_expired & ~grid_binned_ready & ~core_event_valid &
+                       ((hand_state == H_IDLE) | (hand_state == H_OFFER));
 
     always @(posedge core_clk) begin
         shift_we      <= 1'b0;
@@ -525,7 +643,8 @@ module castle_img_core #(
         end else begin
             case (hand_state)
                 H_IDLE:
-                    if (binned_valid & buffer_free & (table_state != T_KERNEL)) begin
+                    if (binned_valid & buffer_free & ~hand_blocked & ~wait_drop & ~wait_released &
+                        (table_state != T_KERNEL)) begin
                         copy_index <= 6'd0;
                         hand_state <= H_COPY;
                     end
@@ -536,23 +655,180 @@ module castle_img_core #(
                         hand_state <= H_OFFER;
                 end
                 default:
-                    if (grid_binned_ready)
+                    if (grid_binned_ready | wait_drop)
                         hand_state <= H_IDLE;
             endcase
         end
     end
+
+    // Return a region to the ingest for the scheduler or for a reason 7 drop. Both
+    // are registered, and a drop waits a cycle if the scheduler returns the other
+    // region at the same time.
+    reg free_pending;
+    reg free_pending_region;
+    reg ingest_free_valid;
+    reg ingest_free_region;
+
+    assign region_free_valid  = ingest_free_valid;
+    assign region_free_region = ingest_free_region;
+
+    always @(posedge core_clk) begin
+        if (local_reset) begin
+            free_pending      <= 1'b0;
+            ingest_free_valid <= 1'b0;
+        end else begin
+            ingest_free_valid <= grid_free_valid | free_pending;
+            if (wait_drop)
+                free_pending <= 1'b1;
+            else if (~grid_free_valid)
+                free_pending <= 1'b0;
+        end
+        ingest_free_region <= grid_free_valid ? grid_free_region : free_pending_region;
+        if (wait_drop)
+            free_pending_region <= binned_region;
+    end
+
+    // Time the gridding of the dump that the scheduler holds (reason 9)
+    reg        gridding_region;
+    reg [31:0] region_seq [0:1];
+    reg        holding;
+    reg  [6:0] grid_cycles;
+    reg  [19:0] grid_us;
+    reg        grid_expired;
+    wire       abandon_start;
+
+    always @(posedge core_clk) begin
+        if (local_reset | output_down)
+            holding <= 1'b0;
+        else if (grid_binned_ready)
+            holding <= 1'b1;
+        else if ((grid_free_valid & (grid_free_region == gridding_region)) | grid_aborted | abandon_start)
+            holding <= 1'b0;
+
+        if (grid_binned_ready) begin
+            grid_cycles <= 7'd0;
+            grid_us     <= 20'd0;
+        end else if (grid_cycles == 7'd74) begin
+            grid_cycles <= 7'd0;
+            grid_us     <= grid_us + 1'b1;
+        end else
+            grid_cycles <= grid_cycles + 1'b1;
+
+        grid_expired <= holding & ~grid_binned_ready & (grid_us >= grid_limit);
+    end
+
+    // Note when the first band of the held dump reaches the FFT. The scheduler queues
+    // the bands of all dumps in one queue, and an abort flushes it, so the abort waits
+    // for this point to leave the last bands of the dump before untouched.
+    reg streaming;
+    reg header_passed;
+    reg header_current;
+    reg handed_recent;
+
+    always @(posedge core_clk) begin
+        header_passed  <= bs_valid & bs_ready & bs_hdr;
+        header_current <= bs_seq == region_seq[gridding_region];
+        handed_recent  <= grid_binned_ready;
+        if (local_reset | grid_binned_ready)
+            streaming <= 1'b0;
+        else if (header_passed & header_current & ~handed_recent)
+            streaming <= 1'b1;
+    end
+
+    // Abandon a dump that has been gridded for GRID_LIMIT_US. Hold new hand-offs and
+    // every image from now on, and drop the images of this dump that the FFT still
+    // presents. Fire the abort once no image is queued at the output without having
+    // started, so an image that is queued always leaves whole and none leaves later.
+    reg        abandon_known;
+    reg        abandon_holding;
+    reg        abandon_slot;
+    reg [31:0] abandon_seq;
+    reg        grid_abort;
+    reg        fft_abort;
+    reg  [1:0] images_unstarted;
+    assign abandon_start = ~abandoning & grid_expired & holding;
+
+    wire       abort_fire = abandoning & streaming & (images_unstarted == 2'd0) & ~fft_abort_busy &
+                            ~core_event_valid;
+
+    always @(posedge core_clk) begin
+        grid_abort <= 1'b0;
+        fft_abort  <= 1'b0;
+        if (local_reset | output_down) begin
+            abandoning      <= 1'b0;
+            abandon_known   <= 1'b0;
+            abandon_holding <= 1'b0;
+        end else if (abandoning) begin
+            if (grid_aborted & ~grid_abort)
+                abandoning <= 1'b0;
+            else if (abort_fire) begin
+                abandoning <= 1'b0;
+                grid_abort <= abandon_holding;
+                fft_abort  <= 1'b1;
+            end
+            if ((grid_free_valid & (grid_free_region == abandon_slot)) | grid_aborted)
+                abandon_holding <= 1'b0;
+        end else if (abandon_start) begin
+            abandoning      <= 1'b1;
+            abandon_known   <= 1'b1;
+            abandon_holding <= 1'b1;
+        end
+        if (abandon_start) begin
+            abandon_slot <= gridding_region;
+            abandon_seq  <= region_seq[gridding_region];
+        end
+    end
+
+    // Raise the drop events, one at a time
+    always @(posedge core_clk)
+        if (local_reset | output_down)
+            core_event_valid <= 1'b0;
+        else if (wait_drop | abort_fire)
+            core_event_valid <= 1'b1;
+        else if (core_event_ready)
+            core_event_valid <= 1'b0;
+
+    always @(posedge core_clk)
+        if (wait_drop)
+            core_event <= {REASON_GRID_WAIT, binned_seq};
+        else if (abort_fire)
+            core_event <= {REASON_GRID_LIMIT, abandon_seq};
+
+    // Pass finished images to the image output one at a time. An image goes on only
+    // when the image output has started every image given to it before, so that at
+    // most one waits in its queue. Each image waits one cycle for the registered
+    // compare with the abandoned dump.
+    wire output_started;
+    reg  image_seen;
+    reg  image_abandoned;
+    wire image_pass    = image_seen & ~image_abandoned & ~abandoning & (images_unstarted == 2'd0);
+    wire image_passed  = image_valid & image_pass & core_image_ready;
+    wire image_dropped = image_valid & image_seen & image_abandoned;
+    wire image_taken   = image_passed | image_dropped;
+
+    assign fft_image_ready  = image_seen & (image_abandoned | (image_pass & core_image_ready));
+    assign core_image_valid = image_valid & image_pass;
+
+    always @(posedge core_clk) begin
+        image_seen      <= ~local_reset & image_valid & ~image_taken;
+        image_abandoned <= abandon_known & (image_seq == abandon_seq);
+    end
+
+    always @(posedge core_clk)
+        if (local_reset | output_down)
+            images_unstarted <= 2'd0;
+        else if (image_passed)
+            images_unstarted <= images_unstarted + 1'b1;
+        else if (output_started & (images_unstarted != 2'd0))
+            images_unstarted <= images_unstarted - 1'b1;
 
     // Track the images of each buffer: still to come from the FFT, and queued at the output.
     // A queued image is retired when the image output has read it back from SDRAM, which
     // the sys side reports per buffer. A buffer is also held while the output still reads
     // an image that it took before a core reset, because the counts start again at zero.
     // A sys reset empties the output queue, which the core sees as its SDRAM ports going down.
-    reg        gridding_region;
-    reg [31:0] region_seq [0:1];
     wire [1:0] slot_read_done;
     wire [1:0] slot_reading;
-    wire       image_taken = image_valid & image_ready;
-    wire       output_down = ~p4_port_ready;
     integer    slot;
 
     assign buffer_free = (images_expected[binned_region] == 6'd0) &
@@ -568,13 +844,14 @@ module castle_img_core #(
             for (slot = 0; slot < 2; slot = slot + 1) begin
                 if (grid_binned_ready & (binned_region == slot[0]))
                     images_expected[slot] <= 6'd32;
-                else if (grid_aborted & (gridding_region == slot[0]))
+                else if ((grid_aborted & (gridding_region == slot[0])) |
+                         (fft_abort & (abandon_slot == slot[0])))
                     images_expected[slot] <= 6'd0;
                 else if (image_taken & (image_slot == slot[0]) & (images_expected[slot] != 6'd0))
                     images_expected[slot] <= images_expected[slot] - 1'b1;
 
                 images_queued[slot] <= images_queued[slot]
-                    + {5'd0, image_taken & (image_slot == slot[0])}
+                    + {5'd0, image_passed & (image_slot == slot[0])}
                     - {5'd0, slot_read_done[slot] & (images_queued[slot] != 6'd0)};
             end
         end
@@ -598,19 +875,6 @@ module castle_img_core #(
     wire        p1_wdone;
     wire        p1_port_ready;
 
-    wire        bs_valid;
-    wire        bs_ready;
-    wire        bs_hdr;
-    wire [35:0] bs_data;
-    wire [7:0]  bs_row;
-    wire [7:0]  bs_col;
-    wire        bs_last_col;
-    wire [4:0]  bs_channel;
-    wire [2:0]  bs_band;
-    wire [2:0]  bs_exp;
-    wire        bs_grid_sat;
-    wire [31:0] bs_seq;
-
     wire        grid_cfg_we = kernel_we | shift_we;
     wire [10:0] grid_cfg_addr = shift_we ? {6'b100000, shift_channel} : {1'b0, held_addr[11:2]};
     wire [17:0] grid_cfg_data = shift_we ? {14'd0, shift_data} : held_word[17:0];
@@ -618,11 +882,11 @@ module castle_img_core #(
     /* verilator lint_off PINCONNECTEMPTY */
     grid_top u_grid (
         .core_clk(core_clk), .core_rst(core_rst),
-        .binned_valid(binned_valid & (hand_state == H_OFFER)), .binned_ready(grid_binned_ready),
+        .binned_valid(binned_valid & offer_open), .binned_ready(grid_binned_ready),
         .binned_region(binned_region), .binned_seq(binned_seq),
         .dir_addr(dir_addr), .dir_data(dir_data),
-        .region_free_valid(region_free_valid), .region_free_region(region_free_region),
-        .grid_abort(1'b0),
+        .region_free_valid(grid_free_valid), .region_free_region(grid_free_region),
+        .grid_abort(grid_abort),
         .sdram_req_valid(p1_req_valid), .sdram_req_ready(p1_req_ready),
         .sdram_req_write(p1_req_write), .sdram_req_addr(p1_req_addr),
         .sdram_wdata_valid(p1_wdata_valid), .sdram_wdata_ready(p1_wdata_ready),
@@ -679,6 +943,7 @@ module castle_img_core #(
         .bs_row(bs_row), .bs_col(bs_col), .bs_last_col(bs_last_col), .bs_channel(bs_channel),
         .bs_band(bs_band), .bs_exp(bs_exp), .bs_grid_sat(bs_grid_sat),
         .dump_slot(dump_slot), .dump_seq(bs_seq), .corr_headroom(corr_headroom),
+        .abort(fft_abort), .abort_seq(abandon_seq), .abort_busy(fft_abort_busy),
         .corr_write(correction_write), .corr_address(held_addr[9:2]), .corr_data(held_word[17:0]),
         .p2_req_valid(p2_req_valid), .p2_req_ready(p2_req_ready), .p2_req_write(p2_req_write),
         .p2_req_addr(p2_req_addr), .p2_wdata_valid(p2_wdata_valid), .p2_wdata_ready(p2_wdata_ready),
@@ -689,7 +954,7 @@ module castle_img_core #(
         .p4_req_valid(p4_req_valid), .p4_req_ready(p4_req_ready), .p4_req_write(p4_req_write),
         .p4_req_addr(p4_req_addr), .p4_wdata_valid(p4_wdata_valid), .p4_wdata_ready(p4_wdata_ready),
         .p4_wdata(p4_wdata), .p4_wdone(p4_wdone), .p4_port_ready(p4_port_ready),
-        .image_valid(image_valid), .image_ready(image_ready), .image_channel(image_channel),
+        .image_valid(image_valid), .image_ready(fft_image_ready), .image_channel(image_channel),
         .image_slot(image_slot), .image_seq(image_seq), .image_exponent(fft_exponent),
         .image_grid_sat(image_grid_sat), .image_fft_sat(image_fft_sat));
 
@@ -716,16 +981,27 @@ module castle_img_core #(
     localparam [1:0] RECORD_CLOSED = 2'd2;
     localparam [1:0] RECORD_OWED   = 2'd3;
 
+    localparam [7:0] REASON_SYS_RESET  = 8'd4;
     localparam [7:0] REASON_CORE_RESET = 8'd8;
+
+    // Mark the sys reset and the first cycle after it. The record itself is cleared
+    // only by the board reset, so it still knows every dump that the sys reset took.
+    reg sys_reset_end;
+
+    always @(posedge sys_clk or posedge sys_local_reset)
+        if (sys_local_reset)
+            sys_reset_end <= 1'b1;
+        else
+            sys_reset_end <= 1'b0;
 
     // See the core reset from the sys side
     wire core_rst_at_sys;
     reg  core_rst_seen;
 
-    sync_bit u_core_rst (.clk(sys_clk), .rst(sys_rst), .d(local_reset), .q(core_rst_at_sys));
+    sync_bit u_core_rst (.clk(sys_clk), .rst(sys_local_reset), .d(local_reset), .q(core_rst_at_sys));
 
-    always @(posedge sys_clk or posedge sys_rst)
-        if (sys_rst)
+    always @(posedge sys_clk or posedge sys_local_reset)
+        if (sys_local_reset)
             core_rst_seen <= 1'b0;
         else
             core_rst_seen <= core_rst_at_sys;
@@ -742,11 +1018,11 @@ module castle_img_core #(
     async_fifo #(.WIDTH(33), .DEPTH_LOG2(2)) u_handoff_fifo (
         .wr_clk(core_clk), .wr_rst(local_reset),
         .wr_valid(grid_binned_ready), .wr_ready(), .wr_data({binned_region, binned_seq}), .wr_up(),
-        .rd_clk(sys_clk), .rd_rst(sys_rst),
+        .rd_clk(sys_clk), .rd_rst(sys_local_reset),
         .rd_valid(handoff_valid), .rd_ready(1'b1), .rd_data(handoff_info), .rd_up());
 
-    always @(posedge sys_clk or posedge sys_rst)
-        if (sys_rst)
+    always @(posedge sys_clk or posedge sys_local_reset)
+        if (sys_local_reset)
             slot_known <= 2'b00;
         else if (handoff_valid)
             slot_known[handoff_info[32]] <= 1'b1;
@@ -763,8 +1039,8 @@ module castle_img_core #(
     reg request_slot;
     reg word_returned;
 
-    always @(posedge sys_clk or posedge sys_rst)
-        if (sys_rst) begin
+    always @(posedge sys_clk or posedge sys_local_reset)
+        if (sys_local_reset) begin
             request_taken <= 1'b0;
             word_returned <= 1'b0;
         end else begin
@@ -780,6 +1056,12 @@ module castle_img_core #(
     wire image_start = request_taken & request_first;
     wire start_slot  = request_slot;
 
+    // Report each image start to the core, which passes on the next image. A start
+    // during a core reset belongs to an image that the reset has already forgotten.
+    pulse_sync u_image_started (.src_clk(sys_clk), .src_rst(sys_local_reset),
+                                .src_pulse(image_start & ~core_rst_at_sys & ~core_rst_seen),
+                                .dst_clk(core_clk), .dst_rst(local_reset), .dst_pulse(output_started));
+
     // Match an image start to its dump in registered steps
     reg        image_started;
     reg        image_started_slot;
@@ -788,8 +1070,8 @@ module castle_img_core #(
     reg [31:0] image_seq_at_sys;
     reg        image_seq_known;
 
-    always @(posedge sys_clk or posedge sys_rst)
-        if (sys_rst) begin
+    always @(posedge sys_clk or posedge sys_local_reset)
+        if (sys_local_reset) begin
             image_started      <= 1'b0;
             image_started_slot <= 1'b0;
             image_looked_up    <= 1'b0;
@@ -815,8 +1097,8 @@ module castle_img_core #(
     // An image that the output took before a core reset is retired without a report,
     // because the core counts only images queued after the reset. Its frame-0 read can
     // come a few cycles after the reset has begun, which the 16-cycle reset covers.
-    always @(posedge sys_clk or posedge sys_rst)
-        if (sys_rst) begin
+    always @(posedge sys_clk or posedge sys_local_reset)
+        if (sys_local_reset) begin
             reading       <= 1'b0;
             reading_slot  <= 1'b0;
             reading_stale <= 1'b0;
@@ -848,7 +1130,7 @@ module castle_img_core #(
         for (buffer = 0; buffer < 2; buffer = buffer + 1) begin : output_buffer
             sync_bit u_reading (.clk(core_clk), .rst(local_reset),
                                 .d(reading & (reading_slot == buffer[0])), .q(slot_reading[buffer]));
-            pulse_sync u_done (.src_clk(sys_clk), .src_rst(sys_rst), .src_pulse(read_done[buffer]),
+            pulse_sync u_done (.src_clk(sys_clk), .src_rst(sys_local_reset), .src_pulse(read_done[buffer]),
                                .dst_clk(core_clk), .dst_rst(local_reset), .dst_pulse(slot_read_done[buffer]));
         end
     endgenerate
@@ -874,6 +1156,7 @@ module castle_img_core #(
     wire [RECORDS-1:0] record_owed;
     wire [31:0]        record_seq       [0:RECORDS-1];
     wire [47:0]        record_timestamp [0:RECORDS-1];
+    wire [7:0]         record_reason    [0:RECORDS-1];
 
     // Pick a record for the next dump, a free one first, then a closed one. Two dump
     // starts are always at least two beats apart, so the pick has seen the last one taken.
@@ -892,8 +1175,8 @@ module castle_img_core #(
         end
     end
 
-    always @(posedge sys_clk or posedge sys_rst)
-        if (sys_rst)
+    always @(posedge sys_clk or posedge sys_local_reset)
+        if (sys_local_reset)
             new_pick <= {RECORDS{1'b0}};
         else
             new_pick <= (|record_free) ? free_first : closed_first;
@@ -902,8 +1185,8 @@ module castle_img_core #(
     reg end_check;
     reg end_by_engine;
 
-    always @(posedge sys_clk or posedge sys_rst)
-        if (sys_rst) begin
+    always @(posedge sys_clk or posedge sys_local_reset)
+        if (sys_local_reset) begin
             end_check     <= 1'b0;
             end_by_engine <= 1'b0;
         end else begin
@@ -911,8 +1194,9 @@ module castle_img_core #(
             end_by_engine <= beat_end & beat_abort & beat_by_engine;
         end
 
-    // Hold a drop from the ingest and compare it with the records over the next two
-    // cycles. A record that takes a new dump meanwhile needs another compare.
+    // Hold a drop from the ingest, or else one raised in the core, and compare it with
+    // the records over the next two cycles. A record that takes a new dump meanwhile
+    // needs another compare.
     reg         drop_held;
     reg  [31:0] drop_held_seq;
     reg  [7:0]  drop_held_reason;
@@ -921,15 +1205,25 @@ module castle_img_core #(
     reg         drop_compared;
     wire        drop_step;
 
+    wire        core_drop_held_valid;
+    wire [39:0] core_drop_word;
+    wire        core_drop_take = ~drop_held & ~ingest_drop_valid;
+
     assign ingest_drop_ready = ~drop_held;
 
-    always @(posedge sys_clk or posedge sys_rst)
-        if (sys_rst) begin
+    async_fifo #(.WIDTH(40), .DEPTH_LOG2(2)) u_core_event_fifo (
+        .wr_clk(core_clk), .wr_rst(local_reset),
+        .wr_valid(core_event_valid), .wr_ready(core_event_ready), .wr_data(core_event), .wr_up(),
+        .rd_clk(sys_clk), .rd_rst(sys_local_reset),
+        .rd_valid(core_drop_held_valid), .rd_ready(core_drop_take), .rd_data(core_drop_word), .rd_up());
+
+    always @(posedge sys_clk or posedge sys_local_reset)
+        if (sys_local_reset) begin
             drop_held     <= 1'b0;
             drop_waited   <= 1'b0;
             drop_compared <= 1'b0;
         end else if (~drop_held) begin
-            drop_held     <= ingest_drop_valid;
+            drop_held     <= ingest_drop_valid | core_drop_held_valid;
             drop_waited   <= 1'b0;
             drop_compared <= 1'b0;
         end else begin
@@ -940,15 +1234,17 @@ module castle_img_core #(
 
     always @(posedge sys_clk)
         if (~drop_held) begin
-            drop_held_seq       <= ingest_drop_seq;
-            drop_held_reason    <= ingest_drop_reason;
-            drop_held_by_engine <= (ingest_drop_reason >= 8'd1) & (ingest_drop_reason <= 8'd3);
+            drop_held_seq       <= ingest_drop_valid ? ingest_drop_seq : core_drop_word[31:0];
+            drop_held_reason    <= ingest_drop_valid ? ingest_drop_reason : core_drop_word[39:32];
+            drop_held_by_engine <= ingest_drop_valid & (ingest_drop_reason >= 8'd1) &
+                                   (ingest_drop_reason <= 8'd3);
         end
 
     // Status word towards the core. A step decides on one owed frame or one held drop
     // and notes the records that the word takes its fields from. The word is formed in
     // the next cycle and offered from a register in the cycle after. No step is taken
-    // until the FIFO has the word, which also covers the one-cycle-old owed pick.
+    // until the image output has taken the word and it has settled, which also covers
+    // the one-cycle-old owed pick.
     reg  [RECORDS-1:0] owed_pick;
     reg                owed_any;
     reg  [RECORDS-1:0] word_pick;
@@ -963,23 +1259,63 @@ module castle_img_core #(
     wire [RECORDS-1:0] record_fresh;
 
     // A drop is only compared while it is held, so drop_compared implies drop_held
-    wire owed_step = ~word_busy & (|owed_pick);
-    assign drop_step = ~word_busy & drop_compared & ~owed_any;
+    wire owed_step = ~word_busy & ~core_reset_begins & (|owed_pick);
+    assign drop_step = ~word_busy & ~core_reset_begins & drop_compared & ~owed_any;
 
-    always @(posedge sys_clk or posedge sys_rst)
-        if (sys_rst)
-            word_busy <= 1'b0;
-        else if (owed_step | drop_step)
-            word_busy <= 1'b1;
-        else if ((word_forming & ~word_forward) | (word_valid & drop_fifo_ready))
-            word_busy <= 1'b0;
+    // Keep the record of a word in flight until the image output has taken the word
+    // from the crossing and a settling time has passed. A core reset before then
+    // flushes the crossings, and the record owes its frame again. The settling time
+    // covers the image output's own crossing when its status queue has room.
+    localparam [4:0] SETTLE_CYCLES = 5'd24;
+
+    wire               drop_delivered;
+    reg                word_waiting;
+    reg  [4:0]         word_settle;
+    reg  [RECORDS-1:0] word_sending;
+    wire               word_settled = (word_settle == 5'd1);
+
+    always @(posedge sys_clk or posedge sys_local_reset)
+        if (sys_local_reset) begin
+            word_busy    <= 1'b0;
+            word_waiting <= 1'b0;
+            word_settle  <= 5'd0;
+        end else if (core_reset_begins) begin
+            word_busy    <= 1'b0;
+            word_waiting <= 1'b0;
+            word_settle  <= 5'd0;
+        end else begin
+            if (owed_step | drop_step)
+                word_busy <= 1'b1;
+            else if ((word_forming & ~word_forward) | word_settled)
+                word_busy <= 1'b0;
+
+            if (word_valid & drop_fifo_ready)
+                word_waiting <= 1'b1;
+            else if (drop_delivered)
+                word_waiting <= 1'b0;
+
+            if (word_waiting & drop_delivered)
+                word_settle <= SETTLE_CYCLES;
+            else if (word_settle != 5'd0)
+                word_settle <= word_settle - 1'b1;
+        end
+
+    always @(posedge sys_clk or posedge board_rst)
+        if (board_rst)
+            word_sending <= {RECORDS{1'b0}};
+        else if (core_reset_begins | sys_reset_end | word_settled)
+            word_sending <= {RECORDS{1'b0}};
+        else if (owed_step)
+            word_sending <= owed_pick;
+        else if (drop_step & drop_forward)
+            word_sending <= drop_open;
 
     // Owed frames go first, lowest record first. The records become owed two cycles
     // after the core reset ends, which owed_any covers from the first.
     reg core_reset_ended;
 
-    always @(posedge sys_clk or posedge sys_rst)
-        if (sys_rst) begin
+    always @(posedge sys_clk or posedge sys_local_reset)
+        if (sys_local_reset) begin
             owed_pick        <= {RECORDS{1'b0}};
             owed_any         <= 1'b0;
             core_reset_ended <= 1'b0;
@@ -996,8 +1332,8 @@ module castle_img_core #(
     wire [RECORDS-1:0] drop_open  = drop_same & ~record_fresh & record_open;
     wire               drop_forward = ~drop_held_by_engine & (~(|drop_match) | (|drop_open));
 
-    always @(posedge sys_clk or posedge sys_rst)
-        if (sys_rst) begin
+    always @(posedge sys_clk or posedge sys_local_reset)
+        if (sys_local_reset) begin
             word_forming <= 1'b0;
             word_forward <= 1'b0;
             word_owed    <= 1'b0;
@@ -1012,18 +1348,23 @@ module castle_img_core #(
     // Form the word from the picked record
     reg [31:0] picked_seq;
     reg [47:0] picked_timestamp;
+    reg [7:0]  picked_reason;
 
     always @(*) begin
         picked_seq       = 32'd0;
         picked_timestamp = 48'd0;
+        picked_reason    = 8'd0;
         for (index = 0; index < RECORDS; index = index + 1) begin
             picked_seq       = picked_seq | (record_seq[index] & {32{word_pick[index]}});
             picked_timestamp = picked_timestamp | (record_timestamp[index] & {48{word_pick[index]}});
+            picked_reason    = picked_reason | (record_reason[index] & {8{word_pick[index]}});
         end
     end
 
-    always @(posedge sys_clk or posedge sys_rst)
-        if (sys_rst)
+    always @(posedge sys_clk or posedge sys_local_reset)
+        if (sys_local_reset)
+            word_valid <= 1'b0;
+        else if (core_reset_begins)
             word_valid <= 1'b0;
         else if (word_forming)
             word_valid <= word_forward;
@@ -1032,7 +1373,7 @@ module castle_img_core #(
 
     always @(posedge sys_clk)
         if (word_forming)
-            word <= word_owed ? {REASON_CORE_RESET, picked_timestamp, picked_seq}
+            word <= word_owed ? {picked_reason, picked_timestamp, picked_seq}
                               : {drop_held_reason, picked_timestamp, drop_held_seq};
 
     genvar record;
@@ -1044,7 +1385,9 @@ module castle_img_core #(
             reg        ended;
             reg [5:0]  images;
             reg        images_last;
+            reg [7:0]  reason;
             reg        owing;
+            reg        owing_sys;
             reg        fresh;
             reg [7:0]  beat_nibbles;
             reg [7:0]  image_nibbles;
@@ -1061,6 +1404,7 @@ module castle_img_core #(
             assign record_owed[record]      = (state == RECORD_OWED);
             assign record_seq[record]       = seq;
             assign record_timestamp[record] = timestamp;
+            assign record_reason[record]    = reason;
             assign drop_same[record]        = drop_equal;
             assign record_fresh[record]     = fresh;
 
@@ -1081,6 +1425,7 @@ module castle_img_core #(
                 fresh       <= taken;
                 images_last <= images == 6'd31;
                 owing       <= core_reset_ends & ended;
+                owing_sys   <= sys_reset_end;
                 end_hit     <= end_check & open_now & ~fresh & (&beat_nibbles);
                 abort_hit   <= end_by_engine & open_now & ~fresh & (&beat_nibbles);
                 image_hit   <= image_counted & open_now & ~fresh & (&image_nibbles);
@@ -1088,18 +1433,29 @@ module castle_img_core #(
             end
 
             // Events of this record
-            wire owed_sent = ~word_busy & owed_pick[record];
+            wire owed_sent = owed_step & owed_pick[record];
             wire counted   = image_hit & open_now & ~fresh;
             wire finished  = end_hit & open_now & ~fresh;
             wire aborted   = abort_hit & open_now & ~fresh;
             wire dropped   = drop_step & drop_equal & open_now & ~fresh;
+            wire resend    = word_sending[record] & (core_reset_begins | sys_reset_end);
 
             // Later events win. Owe a reason 8 frame for a dump that the core reset took.
             // A dump whose last beat has not reached the ingest yet is left open, because
             // the ingest or the engine will report it when that beat arrives. Close on an
             // engine abort and on a drop from the ingest, which then sends the only frame.
-            always @(posedge sys_clk or posedge sys_rst)
-                if (sys_rst)
+            // After a sys reset, owe a reason 4 frame for every open dump whose last beat
+            // the ingest had taken, and close the one still arriving, which the packet
+            // engine reports from its own registers. A frame lost in a crossing is owed again.
+            initial begin
+                state  = RECORD_FREE;
+                reason = 8'd0;
+                ended  = 1'b0;
+                images = 6'd0;
+            end
+
+            always @(posedge sys_clk or posedge board_rst)
+                if (board_rst)
                     state <= RECORD_FREE;
                 else if (taken)
                     state <= RECORD_OPEN;
@@ -1107,14 +1463,26 @@ module castle_img_core #(
                     state <= RECORD_CLOSED;
                 else if (counted & images_last)
                     state <= RECORD_FREE;
+                else if (resend)
+                    state <= RECORD_OWED;
                 else if (owed_sent)
                     state <= RECORD_CLOSED;
                 else if (owing & open_now)
                     state <= RECORD_OWED;
+                else if (owing_sys & open_now)
+                    state <= ended ? RECORD_OWED : RECORD_CLOSED;
+
+            always @(posedge sys_clk)
+                if (dropped)
+                    reason <= drop_held_reason;
+                else if (owing & open_now)
+                    reason <= REASON_CORE_RESET;
+                else if (owing_sys & open_now)
+                    reason <= REASON_SYS_RESET;
 
             // Count images that have started to leave, and note the end of the packets
-            always @(posedge sys_clk or posedge sys_rst)
-                if (sys_rst) begin
+            always @(posedge sys_clk or posedge board_rst)
+                if (board_rst) begin
                     ended  <= 1'b0;
                     images <= 6'd0;
                 end else if (taken) begin
@@ -1139,10 +1507,15 @@ module castle_img_core #(
     wire [87:0] drop_info;
 
     async_fifo #(.WIDTH(88), .DEPTH_LOG2(2)) u_drop_fifo (
-        .wr_clk(sys_clk), .wr_rst(sys_rst),
+        .wr_clk(sys_clk), .wr_rst(sys_local_reset),
         .wr_valid(word_valid), .wr_ready(drop_fifo_ready), .wr_data(word), .wr_up(),
         .rd_clk(core_clk), .rd_rst(local_reset),
         .rd_valid(core_drop_valid), .rd_ready(core_drop_ready), .rd_data(drop_info), .rd_up());
+
+    // Tell the record when the image output has taken a word
+    pulse_sync u_drop_delivered (.src_clk(core_clk), .src_rst(local_reset),
+                                 .src_pulse(core_drop_valid & core_drop_ready),
+                                 .dst_clk(sys_clk), .dst_rst(sys_local_reset), .dst_pulse(drop_delivered));
 
     assign core_drop_seq       = drop_info[31:0];
     assign core_drop_timestamp = drop_info[79:32];
@@ -1164,7 +1537,7 @@ module castle_img_core #(
     // The first read word is captured 45 degrees after the sys_clk edge 4 cycles after
     // the READ leaves its output register, and reaches sys_clk one edge later.
     sdram_top #(.INIT_WAIT(SDRAM_INIT_WAIT), .READ_LATENCY(5)) u_sdram (
-        .sys_clk(sys_clk), .sys_reset(sys_rst), .core_clk(core_clk), .core_reset(sdram_core_reset),
+        .sys_clk(sys_clk), .sys_reset(sdram_sys_reset), .core_clk(core_clk), .core_reset(sdram_core_reset),
         .sdram_capture_clk(sdram_capture_clk),
         .req_valid({img_req_valid, p4_req_valid, p3_req_valid, p2_req_valid, p1_req_valid, p0_req_valid}),
         .req_ready(req_ready),

@@ -10,7 +10,7 @@ mkdir -p "$out"
 passed=0
 failed=0
 
-for bench in ${ETH_BENCHES:-tb_eth_smoke tb_eth_subsystem}; do
+for bench in ${ETH_BENCHES:-tb_eth_smoke tb_eth_subsystem tb_status_burst}; do
     echo "eth-smoke: $bench"
     if ! iverilog -g2012 -s "$bench" -o "$out/$bench.vvp" "tests/eth_smoke/$bench.v" tests/sim_lib/ecp5_prims.v \
             tests/eth_smoke/spi_flash_model.v "$rtl"/common/*.v "$rtl"/eth/*.v > "$out/$bench.build.log" 2>&1; then

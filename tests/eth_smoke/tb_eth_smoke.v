@@ -88,12 +88,17 @@ module tb_eth_smoke;
     wire [31:0] dump_seq;
     wire [47:0] dump_timestamp;
 
+    // Withhold status queue room a quarter of the time
+    reg [4:0] room_count = 5'd0;
+    always @(posedge clk)
+        room_count <= room_count + 1'b1;
+
     corr_packet_engine u_engine (
         .clk(clk), .rst(rst),
         .frame_valid(frame_valid), .frame_ready(frame_ready), .frame_data(frame_data),
         .frame_last(frame_last), .frame_length(frame_length), .frame_up(frame_up),
         .run(1'b1), .link_up(1'b1), .antenna_count(antenna_register), .calibration_bank(1'b0),
-        .configured(configured),
+        .configured(configured), .drop_room(~&room_count[4:3]),
         .smp_valid(smp_valid), .smp_ready(smp_ready), .smp_kind(smp_kind), .smp_data(smp_data),
         .count_packet(count_packet), .count_duplicate(count_duplicate),
         .count_dropped(count_dropped), .dump_start(), .dump_complete(dump_complete),

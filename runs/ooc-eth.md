@@ -44,6 +44,23 @@ All runs used Yosys 0.69 and nextpnr 0.11.1. Figures are the routed maximum freq
 | 26 | transmit words shifted out (seeds 1, 2, 3) | 138.1, 137.4, 142.1 | 176.9, 168.0, 184.3 | 180.5, 166.4, 180.8 | 163.1, 170.6, 196.9 | 6,908 |
 | 27 | first byte from the RAM word register, rest from a shift register, output word loaded whenever free, search started at byte 37 (final RTL, seeds 1, 2, 3) | 152.0, 149.5, 135.1 | 183.5, 187.8, 187.3 | 176.8, 179.3, 181.0 | 208.7, 188.9, 176.1 | 6,891 |
 | 28 | PPS edge registered, engine event word prepared a cycle ahead, offset and last-packet flags (seeds 1, 2) | 153.1, 155.6 | 176.1, 169.7 | 179.6, 190.2 | 207.0, 224.1 | 6,996 |
+| 29 | status queue room for the engine, counters take two pulses, `GRID_LIMIT_US`, payload take split by sample end, bridge decode by address class | 149.9, 144.5 | 182.3, 189.8 | 190.2, 189.4 | 230.1, 205.7 | 7,044 |
+| 30 | effects of an engine event prepared with its word | 154.5, 150.0 | 182.6, 176.5 | 192.9, 187.9 | 225.6, 206.4 | 7,020 |
+| 31 | last-packet compares on a stored last index, response flag kept beside its counter | 153.1, 149.8 | 176.0, 187.9 | 187.9, 165.9 | 230.3, 193.6 | 7,005 |
+| 32 | no collision bypass behind the RAMs, settings change registered | 156.0, 151.7 | 152.8, 186.6 | 188.0, 173.2 | 183.1, 215.8 | 6,946 |
+| 33 | row search started a cycle after byte 37, start of the payload prepared, write reset of the frame FIFO registered | 154.2, 148.7 | 194.2, 190.3 | 184.0, 186.4 | 216.8, 194.8 | 6,933 |
+| 34 | EBR output registers for the row table, bitmap, response store and frame buffer, byte position counted outside the state machine | 159.4, 154.1 | 175.4, 188.4 | 178.6, 181.2 | 231.2, 234.4 | 6,909 |
+| 35 | status queue in distributed RAM with registered room flags | 156.9, 164.4 | 174.9, 180.1 | 181.1, 186.8 | 219.5, 210.8 | 6,926 |
+| 36 | EBR output register for the receive FIFOs, cut frame registered with its state | 162.8, 158.8 | 179.7, 180.3 | 176.2, 186.2 | 232.4, 229.4 | 6,906 |
+| 37 | one write strobe per bridge register, wait limit flagged beside its counter | 159.7, 172.3 | 181.3, 187.8 | 185.2, 186.1 | 221.4, 219.1 | 6,894 |
+| 38 | responses through a slice of their own in the image output | 171.8, 151.5 | 196.7, 184.6 | 180.0, 197.3 | 231.2, 206.6 | 6,905 |
+| 39 | flash reply registered in the bridge | 160.2, 157.0 | 185.2, 177.2 | 175.8, 192.9 | 231.9, 209.2 | 6,885 |
+| 40 | bridge status and write strobes formed in every cycle, row end judged ahead | 147.6, 156.2 | 181.6, 165.3 | 188.1, 179.0 | 220.7, 231.0 | 6,910 |
+| 41 | wait counter without clock enable | 150.3, 157.1 | 170.3, 166.3 | 181.2, 186.9 | 224.5, 251.8 | 6,862 |
+| 42 | bridge copy of `ANTENNA_COUNT` judged in registers in the engine, dump registers without enable, new dump taken a cycle after its emission | 154.2, 159.1 | 171.3, 196.4 | 186.5, 181.6 | 240.2, 221.0 | 6,879 |
+| 43 | header and pixel shift registers stepped without the response valid, bridge cut test a cycle late (seeds 1, 2, 3) | 166.5, 168.3, 169.5 | 183.1, 176.2, 177.8 | 179.8, 178.8, 163.2 | 259.6, 232.1, 236.2 | 6,837 |
+| 44 | bridge read data gated by the address classes instead of the status | 170.5, 169.7 | 182.6, 183.5 | 165.3, 189.1 | 245.9, 229.3 | 6,849 |
+| 45 | receive FIFO room judged on a registered fill level (final RTL, seeds 1, 2, 3) | 157.8, 168.6, 165.3 | 209.9, 225.3, 221.9 | 162.8, 221.6, 215.4 | 217.6, 234.5, 227.1 | 6,838 |
 
 Run 16 is the starting point of the second round of work, taken on the RTL as it stood after run 15. Run 9, seed 2, put the receive room check of the correlator FIFO at 143.7 MHz, which led to the two-step conversion of run 10. Runs 10 and 11 on seed 1 show that a change elsewhere can move the clock by 15 MHz through placement alone.
 
@@ -161,3 +178,43 @@ Info: 1.71 ns logic, 4.83 ns routing
 The receive clocks carry no change and moved with placement alone.
 
 Run 28 uses 6,996 LUT4 sites and 5,606 flip-flops (run 27: 6,891 and 5,515), most of the difference being the 88-bit prepared word. The whole-chip route has not been repeated with these changes, so the effect on the two whole-chip paths is not yet measured. The sink of the whole-chip engine path is a flip-flop without a clock enable in the state machine's block, so that path is probably the next-state logic as well, which this run does not shorten. The state machine's next-state logic is still deeper than four LUTs and remains open.
+
+## Third round, runs 29 to 45
+
+Runs 29 to 45 were made on the working tree of commit 1adaa96 with the changes named in the table, each with `SEED=1` and `SEED=2` side by side in `build/ethw/rNN_sS` (`ETH_OOC_DIR`). Run 28 was repeated first on the unchanged RTL and gave the same figures, so the placer is deterministic for a given netlist and seed. Every change of the netlist still moves the result by up to 20 MHz on one seed, so a single run says little about a single change.
+
+The first worst paths of this round were the engine's state logic and three block RAMs whose output went through a LUT. Yosys put a collision bypass (a multiplexer selected by a registered address compare) behind the row table, the response store and the frame buffer, and the bitmap word had a multiplexer for its clearing at a dump start. The EBR without its output register shows 5.05 ns from clock to data, so even a direct wire to a flip-flop used the whole period on some seeds:
+
+```
+clk-to-q  5.05  5.05 Source u_bridge.response_memory.0.0.DOB11
+logic     0.21  6.55 Source u_bridge.response_word_LUT4_Z_18.F
+setup     0.00  6.67 Source u_bridge.send_word_TRELLIS_FF_Q_28.DI
+```
+
+All five RAMs of the Ethernet logic now go through `eth_ram`, which instantiates DP16KD with `REGMODE_B = "OUTREG"` under `SYNTHESIS` and a behavioural model with the same two-cycle latency otherwise. The 32-bit stores use two 18-bit blocks, which raises the EBR count from 8 to 10. No path from an EBR has been among the worst since run 36.
+
+The engine's event states now only choose the next state. The effects of an event (the output pulses, the dump registers, the slot and the bitmap clearing) are prepared with the event word a cycle ahead and applied on the emission alone, the new dump's sequence number is taken a cycle after the emission, and the dump registers follow the prepared word without an enable. The byte position is counted outside the state machine, the payload handshake is split by whether the byte completes a sample, and the row end, the last packet and the search step are judged in registers. A receive-reset cut is registered with the state that it applies to. The bridge forms its status and one write strobe per register in every cycle from registered address classes, and its wait counter has no clock enable. The status queue moved from flip-flops with a full flag in the write enable to distributed RAM with registered room flags, and the image output takes the responses through a slice of its own.
+
+With these changes the logic depth between registers is at most four LUTs plus a carry chain, counted on an `abc -lut 4` netlist of `eth_core` by a script that is not committed, and the remaining worst paths carry 4.7 to 5.4 ns of routing against 1.1 to 1.5 ns of logic, for example (run 42, seed 1):
+
+```
+Source u_bridge.resp_valid_TRELLIS_FF_DI_Q_TRELLIS_FF_Q.Q
+routing  2.37  4.26 Net u_image_output.load_word_LUT4_Z_C[1] (55,38) -> (41,60)
+routing  2.02  6.49 Net u_image_output.send_take_LUT4_D_Z (41,60) -> (51,44)
+Info: 1.08 ns logic, 5.40 ns routing
+```
+
+The receive clocks had kept their margin through run 42. In runs 43 to 45 the room check of the receive FIFO (a 13-bit subtraction followed by a compare, two carry chains) became the worst `host_rx_clk` path on single seeds (163.2 and 165.3 MHz), so run 45 registers the fill level and keeps three words spare instead of two. On seed 1 of run 45 the worst receive path is now the MAC's push into the FIFO's write enable, placed 40 rows from the MAC next to its EBR (5.06 ns of its 6.14 ns is routing).
+
+| Clock | Target | Run 28 (seeds 1, 2) | Run 44 (seeds 1, 2) | Run 45, final (seeds 1, 2, 3) |
+|---|---|---|---|---|
+| `clk` (sys) | 167 | 153.1, 155.6 | 170.5, 169.7 | 157.8, 168.6, 165.3 |
+| `corr_rx_clk` | 167 | 176.1, 169.7 | 182.6, 183.5 | 209.9, 225.3, 221.9 |
+| `host_rx_clk` | 167 | 179.6, 190.2 | 165.3, 189.1 | 162.8, 221.6, 215.4 |
+| `core_clk` | 100 | 207.0, 224.1 | 245.9, 229.3 | 217.6, 234.5, 227.1 |
+
+Run 45 uses 6,838 LUT4 sites, 5,605 flip-flops and 10 DP16KD (run 28: 6,996, 5,606 and 8).
+
+### Not met or not checked
+
+The targets are still not met on every seed. The final RTL (run 45) meets 167 MHz on `clk` on one seed of three (168.6 MHz), with 157.8 and 165.3 MHz on the others, and `host_rx_clk` misses on seed 1 (162.8 MHz). Run 44 met `clk` on both of its seeds and missed `host_rx_clk` on one, and was not run on a third seed. The worst `clk` path of run 45, seed 1, is the bridge's choice of the next state in `R_EXEC` from its op code, five LUTs with 4.84 ns of routing, which the next change would move into the registered decode of `R_LOCAL`. The whole-chip route has not been repeated with these changes. Hold is not reported by this flow. The EBR output register mode is exercised in simulation only through the behavioural model of `eth_ram`, because no DP16KD model is installed, and its pin connection follows the one that yosys uses for the same widths.

@@ -6,7 +6,7 @@
 
 `castle_pll` makes every internal clock from `clk25_in`. The phase of `sdram_capture_clk` (45 degrees, `CAPTURE_CPHASE` 3 and `CAPTURE_FPHASE` 6) and the SDRAM read latency of 5 cycles (`READ_LATENCY` of `sdram_top`) belong together and must be changed together.
 
-A low `board_reset_n` or a PLL without lock asserts the reset of every domain at once. `sys_clk` and `core_clk` are released by their own `reset_sync`, and the two receive domains by the synchronizers inside the Ethernet subsystem. A write to the `RESET` register resets each selected domain alone. The top level holds that domain's asynchronous reset for 16 `sys_clk` cycles with a timer that only the board and lock reset clear, so a reset of `sys_clk` does not cut its own request short.
+A low `board_reset_n` or a PLL without lock asserts the reset of every domain at once. `sys_clk` and `core_clk` are released by their own `reset_sync`, and the two receive domains by the synchronizers inside the Ethernet subsystem. Inside `castle_img_core` the `core_clk` reset is registered once more for each unit (ingest, FFT, SDRAM client ports, image output queue and the core's own hand-off logic), and `grid_top` does the same for its scheduler, its readout and each lane. The `sys_clk` reset gets the same treatment, with one copy each for the Ethernet subsystem, the ingest's sys side, the SDRAM ports and arbiter, and the core's dump record and crossings. `sdram_top` copies the ports' reset once more for each controller and for the pin registers of each SDRAM I/O bank (`bank7_reset` and `bank6_reset` for the command and data pins of SDRAM A, `bank2_reset` and `bank3_reset` for SDRAM B). The copies carry `(* keep *)` on their processes, because yosys would otherwise merge them back into one net that spans the die. Every `core_clk` unit enters and leaves reset one cycle after the synchronizer. The `sys_clk` copies are set asynchronously, so the units enter reset at once, and they are released one cycle after the synchronizer, two cycles for the SDRAM controllers and pin registers. `make check-reset-banks` reads the synthesized netlist and fails if one reset net drives the pin registers of more than one SDRAM I/O bank. A write to the `RESET` register resets each selected domain alone. The top level holds that domain's asynchronous reset for 16 `sys_clk` cycles with a timer that only the board and lock reset clear, so a reset of `sys_clk` does not cut its own request short.
 
 ## I/O cells
 
@@ -56,6 +56,19 @@ The testbench models exactly this. At each rising edge of the SDRAM clock pin it
 | Image header | Timestamp and calibration bank come from a table of the last four dump start beats. The flags are {bank, `fft_sat`, `grid_sat`}. The exponent gets the term s_c - 6 of the channel, which the column pass leaves out. |
 | Drops | Ingest drops pass through the dump record below and cross to `core_clk` for the image output, with the timestamp of the dump start. Drops with reasons 1 to 3 are discarded, because the packet engine reports those dumps itself. |
 | `CORR_HEADROOM` | The low four bits of the settings word are held for the column pass. |
+| `GRID_LIMIT_US` | Sent to `core_clk` through a handshake that starts again as soon as each transfer ends, so the core copy follows a change within a few cycles. The copy has no reset and starts at 125,000. |
+| Image events | An image goes to the image output only when every image given to it before has started to leave (its first burst read on port 5, reported back to `core_clk`). At most one image therefore waits in the output's queue. |
+| FFT abort | `abort`, `abort_seq` and `abort_busy` of `fft_top`. The abort is a one-cycle pulse, given only while `abort_busy` is low. |
+
+## Grid limit
+
+Both waits of a dump in the core are timed in microseconds of `core_clk` (75 cycles each) against `GRID_LIMIT_US`.
+
+A binned dump is timed from the ingest's first offer. The timer follows the offered region, because the ingest keeps offering the older binned region until it is taken, returned or lost, and the offer drops for a cycle whenever the scheduler returns the other region. When the limit is reached, the offer to the scheduler is withdrawn in the same cycle. A hand-off that the scheduler started in the cycle before still wins. Otherwise the region is returned through `region_free_valid` and the dump is dropped with reason 7. The scheduler's returns and these share one registered port, and a return for reason 7 waits a cycle when both fall in one cycle.
+
+A dump that the scheduler took is timed from the hand-off until the scheduler returns its region. When the limit is reached, the core stops all hand-offs and image passing, and consumes and discards every image of the dump that the FFT presents. The abort fires once no image waits at the output without having started, the first band header of the dump has reached the FFT and `abort_busy` is low. The band condition matters because the scheduler keeps the bands of consecutive dumps in one queue, and `grid_abort` flushes all of it. The core then pulses `grid_abort` (only if the scheduler still holds the dump) and the FFT's `abort`, clears the dump's count of images to come and sends the reason 9 drop. A `sys_clk` reset or a core reset before the abort fires cancels it, and the reset's own reason is sent instead.
+
+Reasons 7 and 9 cross to `sys_clk` through a FIFO of four entries and enter the dump record like a drop from the ingest, which has priority.
 
 ## Core reset and dumps in flight
 
@@ -68,13 +81,23 @@ A reset of `core_clk` alone clears the ingest, the gridder, the FFT and the imag
 | Images started | first burst read of each image on SDRAM port 5, with the buffer matched to the dump at its hand-off to the gridder |
 | State | free, open, owed or closed |
 
-A record opens at the dump start and becomes free once 32 images of the dump have started to leave. When the core reset ends, every open record whose last beat had already been accepted by the ingest is owed a status frame with reason 8, and these frames are sent ahead of any further drop from the ingest. The images of such a dump that had started to leave before the reset are sent whole, and no other image of it is sent, because none survives in the core. The host therefore receives between 0 and 31 whole images of the dump and exactly one status frame, and never a partial image.
+A record opens at the dump start and becomes free once 32 images of the dump have started to leave. When the core reset ends, every open record whose last beat had already been accepted by the ingest is owed a status frame with reason 8, and these frames are sent ahead of any further drop from the ingest. Each record keeps the reason of the frame that it owes or has sent. The images of such a dump that had started to leave before the reset are sent whole, and no other image of it is sent, because none survives in the core. The host therefore receives between 0 and 31 whole images of the dump and exactly one status frame, and never a partial image.
 
 A dump whose last beat had not reached the ingest when the reset began stays open. When that beat arrives, the ingest drops the dump with reason 8, or the packet engine aborts it with its own reason 1 to 3. Any drop from the ingest for a record that is owed or closed is discarded, and an abort with reason 1 to 3 closes the record, so no dump gets a second frame.
 
 The image output may still be reading an image that it took before the reset. Its buffer stays held until that read ends, and the end is not reported to the core, whose image counts start again at zero.
 
-Two staging regions and two image buffers allow at most four open dumps, plus one for the few cycles until the ingest drops it for overrun. A new dump that finds all eight records open or owed is not followed. A drop crosses into `core_clk` and back to `sys_clk` inside the image output, through FIFOs that a core reset flushes. A second core reset that begins after a drop has been passed on, but before the image output has taken it from its event FIFO a few synchronizer delays later, can therefore lose that status frame.
+The record works in registered steps, so that no sys path runs through a sequence compare, a pick and a multiplexer in one cycle. Each sequence number is compared nibble by nibble in one cycle and the nibbles are combined in the next, so the record acts on an end beat three cycles after the ingest takes it and on an image start four cycles after its first read. A drop from the ingest is decided two cycles after it is held, and its status word is formed in the cycle after and written into the FIFO from a register.
+
+Two staging regions and two image buffers allow at most four open dumps, plus one for the few cycles until the ingest drops it for overrun. A new dump that finds all eight records open or owed is not followed.
+
+A status word crosses into `core_clk` and back to `sys_clk` inside the image output, through FIFOs that a core reset flushes. The record therefore sends one word at a time and keeps the record of that word marked until the image output has taken it on `core_clk` and 24 `sys_clk` cycles have passed, which covers the image output's own crossing while its status queue has room. A core reset that begins before then makes the record owe the frame again. A core reset that begins after the image output's crossing has delivered the word, but inside those 24 cycles, sends the frame twice. A word that waits longer than that in the image output's crossing, because its status queue is full, can still be lost.
+
+## Reset of `sys_clk`
+
+The record's state, its end flag and its image count have no `sys_clk` reset. They start at zero and are cleared only by the board and lock reset, which reaches `castle_img_core` as `board_rst`, synchronized to `sys_clk`. While a `sys_clk` reset is held and in the cycle after it, every open record whose last beat the ingest had taken is owed a frame with reason 4, and the open record of the dump that was still arriving is closed, because the packet engine reports that dump from its own registers. A record whose frame was in flight is owed again. A later drop of these dumps by the ingest is discarded. The core sees the reset as its SDRAM ports going down, and it cancels a pending abort and clears its image counts.
+
+The hand-over between the packet engine and the record is not exact. A `sys_clk` reset that begins in the few cycles between the engine closing a dump and the record seeing its complete beat leaves that dump with no status frame.
 
 ## Testbench
 
@@ -101,6 +124,7 @@ Two staging regions and two image buffers allow at most four open dumps, plus on
 |---|---|
 | `make lint-top` | Verilator `-Wall` on the whole design with the simulation models |
 | `make synth-top` | `synth_ecp5 -nowidelut`, netlist in `build/top/castle_img_top.json`, utilisation from `tests/top/utilisation.py` |
+| `make check-reset-banks` | every reset net of the SDRAM pin registers in the synthesized netlist stays inside one I/O bank (`scripts/check_reset_banks.py`, which also reads a packed or routed nextpnr netlist) |
 | `make pack-top` | `nextpnr-ecp5 --pack-only` with the LPF, utilisation and I/O register count from `tests/top/pack_report.py` |
 | `make top-sim` | 8 antennas, 2 dumps, every image compared bit for bit with the model, then `top-sim-faults` |
 | `make top-sim-faults` | the testbench must fail on a changed expected pixel and on read data that arrives 8 ns after the clock |
