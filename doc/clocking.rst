@@ -88,6 +88,14 @@ delays of the Trellis timing database and from the device and board figures.
 ``scripts/check_iologic.py`` fails ``make pack-top`` when one of these
 registers is left in the fabric.
 
+Every output, DQM and tristate register in an I/O cell loads from a fabric
+register of its own, the pin stage, with no logic between. The controllers
+are placed far from their pins, so the route from the pin stage to the I/O
+cell is an ordinary ``sys_clk`` path that has the whole 8 ns period, and the
+controller logic ends at the pin stage. The stage delays commands, write data,
+DQM and the enables by one cycle together, so every interval at the pins is
+unchanged.
+
 .. list-table:: Figures used in the SDRAM budget
    :header-rows: 1
    :widths: 40 20 40
@@ -214,6 +222,11 @@ the READ. At the longest round trip word 0 is valid at the input register from
 register loads it at edge n + 4 (32.0 ns), and a fabric register of
 ``sdram_capture`` takes it at edge n + 5, so ``READ_LATENCY`` of ``sdram_top``
 is 5. Each further word of the burst follows one cycle later.
+
+``READ_LATENCY`` is counted from the output register, as above. The READ
+enters the pin stage at edge n - 1, so the controller expects word 0 at the
+capture output 6 cycles after that (``READ_LATENCY`` + 1). The capture timing
+at the pins is not changed by the stage.
 
 Routed figures
 ~~~~~~~~~~~~~~

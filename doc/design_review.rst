@@ -360,9 +360,10 @@ the units were built. They have not had the same review yet.
        packet engine accepts the dump.
    * - C2
      - A dump that waits for its predecessor has no bound on its latency.
-     - Planned as a drop with reason 7 when a dump cannot start gridding within one period of its
-       last packet. Not built yet, so the latency bound rests on the budget and the sixteen-dump
-       run.
+     - A dump that has not started gridding ``GRID_LIMIT_US`` (one period at reset) after it is
+       binned is dropped with reason 7, and one whose gridding runs that long is abandoned with
+       reason 9. Every dump therefore starts gridding within one limit of being binned and ends it
+       within one more, or it is dropped and flagged.
    * - C3
      - Image buffers are written in ``core_clk`` and read in ``sys_clk`` with no rule for reuse.
      - The core holds a binned dump back while its image buffer still has images to come from the
@@ -379,9 +380,10 @@ the units were built. They have not had the same review yet.
        without a status frame, so the host sees neither its images nor a drop.
      - For a core reset, a record per dump on ``sys_clk`` counts the images that have started to
        leave, and every dump that can no longer be imaged whole gets one reason-8 status frame
-       (``make top-sim-reset-images`` passes). A second core reset within a few synchronizer
-       delays of the first can still lose that frame, and a ``sys_clk`` reset clears the record,
-       so the ``sys_clk`` case stays open.
+       (``make top-sim-reset-images`` passes). A status word stays owed until the image output
+       has taken it, so a second core reset does not lose it. The record keeps its entries
+       through a ``sys_clk`` reset and sends one reason-4 frame for every dump still open when the
+       reset ends (``make top-sim-reset-sys`` passes).
    * - C7
      - The core carries 48 timestamp bits, so images and the drops that the ingest raises lost the
        upper 16 bits of the correlator's 64-bit timestamp.

@@ -93,9 +93,9 @@ The model and the RTL share the following rules:
   the gridder takes it, and its region is returned at once. A dump that is
   abandoned while it is gridded clears its buffer's count of images to come,
   and the gridder returns its region only when every read it had accepted has
-  returned. The RTL abandons a dump this way when port 1 goes down, but it
-  does not yet produce reason 7 or assert ``grid_abort``, so these two drops
-  are rules that the RTL must follow when they are built.
+  returned. The RTL abandons a dump this way when port 1 goes down, and the
+  core drives both drops from ``GRID_LIMIT_US`` (reason 7 at the hand-off,
+  reason 9 through ``grid_abort``).
 
 Limits
 ~~~~~~

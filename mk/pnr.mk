@@ -2,20 +2,40 @@
 
 SEED ?= 1
 PNR_FLAGS ?=
-PNR_BUILD = $(BUILD)/pnr/seed$(SEED)$(if $(PNR_FLAGS),-allow-fail)
+PNR_JSON ?= $(BUILD)/top/castle_img_top.json
+PNR_BUILD ?= $(BUILD)/pnr/seed$(SEED)$(if $(PNR_FLAGS),-allow-fail)
+FLOORPLAN ?= constraints/floorplan.py
+PLACER ?= static
+FLOORPLAN_SCOPE ?= capture
+export FLOORPLAN_SCOPE
 
-.PHONY: pnr pnr-allow-fail
+.PHONY: pnr pnr-allow-fail pnr-reports
 
-pnr: $(TOP_JSON)
+# Run on one thread, because the static placer starts eight by default
+pnr: $(PNR_JSON)
 	@mkdir -p $(PNR_BUILD)
-	@echo "pnr: nextpnr-ecp5 on LFE5U-85F-7 CABGA554, seed $(SEED) $(PNR_FLAGS)"
+	@echo "pnr: nextpnr-ecp5 on LFE5U-85F-7 CABGA554, seed $(SEED), floorplan '$(FLOORPLAN)' ($(FLOORPLAN_SCOPE)), placer $(PLACER) $(PNR_FLAGS)"
+	nextpnr-ecp5 --version > $(PNR_BUILD)/version.txt 2>&1
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf constraints/castle_img.lpf \
-	    --json $(TOP_JSON) --placer static --seed $(SEED) $(PNR_FLAGS) \
+	    --json $(PNR_JSON) --placer $(PLACER) --seed $(SEED) --threads 1 $(PNR_FLAGS) \
+	    $(if $(FLOORPLAN),--pre-place $(FLOORPLAN)) \
 	    --write $(PNR_BUILD)/routed.json --textcfg $(PNR_BUILD)/castle_img.config \
-	    --report $(PNR_BUILD)/report.json --log $(PNR_BUILD)/nextpnr.log -q
-	python3 scripts/pnr/pnr_summary.py $(PNR_BUILD)/report.json | tee $(PNR_BUILD)/summary.md
-	python3 scripts/pnr/placement_png.py $(PNR_BUILD)/routed.json $(PNR_BUILD)/placement.png
+	    --report $(PNR_BUILD)/report.json --detailed-timing-report --log $(PNR_BUILD)/nextpnr.log -q
 	ecppack --compress $(PNR_BUILD)/castle_img.config $(PNR_BUILD)/castle_img.bit
+	$(MAKE) --no-print-directory pnr-reports PNR_BUILD=$(PNR_BUILD)
+
+# Hold, crossings, cells per unit, picture and summary of a finished run. Every
+# script runs even when an earlier one fails, and the target fails if any did.
+pnr-reports:
+	@status=0; \
+	python3 scripts/pnr/hold_check.py $(PNR_BUILD)/nextpnr.log || status=1; \
+	python3 scripts/pnr/crossings.py $(PNR_BUILD)/report.json $(PNR_BUILD)/nextpnr.log || status=1; \
+	python3 scripts/pnr/unit_cells.py $(PNR_BUILD)/routed.json || status=1; \
+	python3 scripts/pnr/placement_png.py $(PNR_BUILD)/routed.json $(PNR_BUILD)/placement.png \
+	    $(if $(FLOORPLAN),--regions $(FLOORPLAN)) || status=1; \
+	python3 scripts/pnr/pnr_summary.py $(PNR_BUILD)/report.json $(PNR_BUILD)/nextpnr.log \
+	    > $(PNR_BUILD)/summary.md || status=1; \
+	cat $(PNR_BUILD)/summary.md; exit $$status
 
 # The same run that keeps going when a clock misses, to read the figures
 pnr-allow-fail:

@@ -132,11 +132,14 @@ module sdram_ctrl #(
     reg [11:0] refresh_timer;
     reg        refresh_due;
 
-    reg [READ_LATENCY-1:0] read_pipe_valid;
-    reg [TAG_BITS-1:0]     read_pipe_tag [0:READ_LATENCY-1];
-    reg                    read_active;
-    reg [2:0]              read_word;
-    reg [TAG_BITS-1:0]     read_active_tag;
+    // A READ spends one cycle in the pin stage before READ_LATENCY starts
+    localparam READ_PIPE = READ_LATENCY + 1;
+
+    reg [READ_PIPE-1:0] read_pipe_valid;
+    reg [TAG_BITS-1:0]  read_pipe_tag [0:READ_PIPE-1];
+    reg                 read_active;
+    reg [2:0]           read_word;
+    reg [TAG_BITS-1:0]  read_active_tag;
 
     // Timer loads of each command
     localparam [3:0] LOAD_RC    = T_RC - 1;
@@ -772,13 +775,12 @@ module sdram_ctrl #(
         end
     end
 
-    // Write buffer read, one word ahead of the pins
+    // Write buffer read, one word ahead of the pin stage
     //
     // Word 0 of the oldest slot is held in write_next while no burst is read, and
-    // the choice of a WRITE steps the address to word 1. write_next feeds the DQ
-    // output registers directly, because the I/O cells are placed far from the
-    // buffer. With a WRITE chosen at the earliest, word k is written into the
-    // buffer in the cycle before it is read here, so the load has no slack left.
+    // the choice of a WRITE steps the address to word 1. With a WRITE chosen at
+    // the earliest, word k is written into the buffer in the cycle before it is
+    // read here, so the load has no slack left.
     always @(posedge clk or posedge reset) begin
         if (reset)
             write_read_address <= 0;
@@ -794,6 +796,47 @@ module sdram_ctrl #(
         write_next <= write_buffer[write_read_address];
     end
 
+    // Pin stage
+    //
+    // Every I/O cell register loads from a fabric register of its own with no
+    // logic between, because the I/O cells are placed across the die from the
+    // controller and the route needs the whole cycle. Commands, addresses, write
+    // data, DQM and the enables all pass the stage, so they stay aligned and each
+    // is on the pins two cycles after its issue cycle.
+    reg [2:0]  command_stage;
+    reg [1:0]  bank_stage;
+    reg [11:0] address_stage;
+    reg [31:0] write_stage;
+
+    // Decode the command
+    always @(posedge clk or posedge reset) begin
+        if (reset) begin
+            command_stage <= 3'b111;
+            bank_stage    <= 0;
+            address_stage <= 0;
+        end else begin
+            bank_stage <= issue_bank;
+            case (issue)
+                CMD_ACT:   command_stage <= 3'b011;
+                CMD_READ:  command_stage <= 3'b101;
+                CMD_WRITE: command_stage <= 3'b100;
+                CMD_PRE:   command_stage <= 3'b010;
+                CMD_PREA:  command_stage <= 3'b010;
+                CMD_REF:   command_stage <= 3'b001;
+                CMD_MRS:   command_stage <= 3'b000;
+                default:   command_stage <= 3'b111;
+            endcase
+            case (issue)
+                CMD_ACT:   address_stage <= issue_row;
+                CMD_READ,
+                CMD_WRITE: address_stage <= {3'b000, entry_column[0], 3'b000};
+                CMD_PREA:  address_stage <= 12'h400;
+                CMD_MRS:   address_stage <= MODE_REGISTER;
+                default:   address_stage <= 12'h000;
+            endcase
+        end
+    end
+
     // Command and address pins
     always @(posedge clk or posedge command_pins_reset) begin
         if (command_pins_reset) begin
@@ -806,84 +849,88 @@ module sdram_ctrl #(
             sdram_addr  <= 0;
         end else begin
             sdram_cke <= 1'b1;
-            sdram_ba  <= issue_bank;
-            case (issue)
-                CMD_ACT:   {sdram_ras_n, sdram_cas_n, sdram_we_n} <= 3'b011;
-                CMD_READ:  {sdram_ras_n, sdram_cas_n, sdram_we_n} <= 3'b101;
-                CMD_WRITE: {sdram_ras_n, sdram_cas_n, sdram_we_n} <= 3'b100;
-                CMD_PRE:   {sdram_ras_n, sdram_cas_n, sdram_we_n} <= 3'b010;
-                CMD_PREA:  {sdram_ras_n, sdram_cas_n, sdram_we_n} <= 3'b010;
-                CMD_REF:   {sdram_ras_n, sdram_cas_n, sdram_we_n} <= 3'b001;
-                CMD_MRS:   {sdram_ras_n, sdram_cas_n, sdram_we_n} <= 3'b000;
-                default:   {sdram_ras_n, sdram_cas_n, sdram_we_n} <= 3'b111;
-            endcase
-            case (issue)
-                CMD_ACT:   sdram_addr <= issue_row;
-                CMD_READ,
-                CMD_WRITE: sdram_addr <= {3'b000, entry_column[0], 3'b000};
-                CMD_PREA:  sdram_addr <= 12'h400;
-                CMD_MRS:   sdram_addr <= MODE_REGISTER;
-                default:   sdram_addr <= 12'h000;
-            endcase
+            {sdram_ras_n, sdram_cas_n, sdram_we_n} <= command_stage;
+            sdram_ba   <= bank_stage;
+            sdram_addr <= address_stage;
         end
     end
 
     // Write data out
     //
     // write_out_active is set from the cycle of the WRITE for eight cycles, so DQ,
-    // DQM and the output enables take word 0 with the WRITE on the pins. DQ
-    // follows write_next in every cycle and is driven only while enabled.
+    // DQM and the enables enter the stage with the WRITE and take word 0 to the
+    // pins together with it. DQ follows write_next in every cycle and is driven
+    // only while enabled.
+    always @(posedge clk)
+        write_stage <= write_next[31:0];
+
     // Reset DQ like its tristate register, because the registers of one I/O
     // cell share a single set/reset input
     always @(posedge clk or posedge data_pins_reset) begin
         if (data_pins_reset)
             sdram_dq_out <= 0;
         else
-            sdram_dq_out <= write_next[31:0];
+            sdram_dq_out <= write_stage;
     end
 
-    // Mask and tristate registers, one per pin
+    // Mask and tristate registers, one pair per pin
     //
     // Each register has its own kept process, because yosys merges flip-flops with
-    // equal inputs and a merged one cannot go into the I/O cells. The tristate
-    // register holds the pad's active-low enable, so no inverter separates it from
-    // the pin.
+    // equal inputs, and a merged one can neither go into the I/O cells nor feed
+    // them without a fanout across the bank. The tristate register holds the pad's
+    // active-low enable, so no inverter separates it from the pin.
     wire dqm_next = write_out_active ? write_next[32] : !init_done;
 
     genvar pin;
     generate
         for (pin = 0; pin < 4; pin = pin + 1) begin : g_dqm
+            reg mask_stage;
             (* syn_useioff *) reg mask;
+
+            (* keep *)
+            always @(posedge clk or posedge reset)
+                if (reset)
+                    mask_stage <= 1'b1;
+                else
+                    mask_stage <= dqm_next;
 
             (* keep *)
             always @(posedge clk or posedge data_pins_reset)
                 if (data_pins_reset)
                     mask <= 1'b1;
                 else
-                    mask <= dqm_next;
+                    mask <= mask_stage;
 
             assign sdram_dqm[pin] = mask;
         end
 
         for (pin = 0; pin < 32; pin = pin + 1) begin : g_oe
+            reg drive_off_stage;
             (* syn_useioff *) reg drive_off;
+
+            (* keep *)
+            always @(posedge clk or posedge reset)
+                if (reset)
+                    drive_off_stage <= 1'b1;
+                else
+                    drive_off_stage <= !write_out_active;
 
             (* keep *)
             always @(posedge clk or posedge data_pins_reset)
                 if (data_pins_reset)
                     drive_off <= 1'b1;
                 else
-                    drive_off <= !write_out_active;
+                    drive_off <= drive_off_stage;
 
             assign sdram_dq_oe[pin] = !drive_off;
         end
     endgenerate
 
-    reg write_on_pins;
+    reg write_staged;
 
     always @(posedge clk or posedge reset) begin
         if (reset) begin
-            write_on_pins    <= 1'b0;
+            write_staged     <= 1'b0;
             write_out_active <= 1'b0;
             write_out_word   <= 0;
             write_issued     <= 1'b0;
@@ -901,7 +948,7 @@ module sdram_ctrl #(
                 if (write_out_word == 3'd7)
                     write_out_active <= 1'b0;
             end
-            write_on_pins <= write_out_active;
+            write_staged <= write_out_active;
         end
     end
 
@@ -909,7 +956,7 @@ module sdram_ctrl #(
     always @(posedge clk or posedge reset) begin
         if (reset) begin
             read_pipe_valid <= 0;
-            for (i = 0; i < READ_LATENCY; i = i + 1)
+            for (i = 0; i < READ_PIPE; i = i + 1)
                 read_pipe_tag[i] <= 0;
             read_active     <= 1'b0;
             read_word       <= 0;
@@ -921,15 +968,15 @@ module sdram_ctrl #(
         end else begin
             read_pipe_valid[0] <= issue == CMD_READ;
             read_pipe_tag[0]   <= entry_tag[0];
-            for (i = 1; i < READ_LATENCY; i = i + 1) begin
+            for (i = 1; i < READ_PIPE; i = i + 1) begin
                 read_pipe_valid[i] <= read_pipe_valid[i - 1];
                 read_pipe_tag[i]   <= read_pipe_tag[i - 1];
             end
 
-            if (read_pipe_valid[READ_LATENCY - 1]) begin
+            if (read_pipe_valid[READ_PIPE - 1]) begin
                 read_active     <= 1'b1;
                 read_word       <= 0;
-                read_active_tag <= read_pipe_tag[READ_LATENCY - 1];
+                read_active_tag <= read_pipe_tag[READ_PIPE - 1];
             end else if (read_active) begin
                 read_word <= read_word + 1'b1;
                 if (read_word == 3'd7)
@@ -939,7 +986,7 @@ module sdram_ctrl #(
             read_valid <= read_active;
             read_last  <= read_active && read_word == 3'd7;
             read_tag   <= read_active_tag;
-            data_cycle <= read_active || write_on_pins;
+            data_cycle <= read_active || write_staged;
         end
     end
 

@@ -895,7 +895,7 @@ int main(int argc, char** argv) {
     tally.result(bench, before, ok, "core reset flushes the ports and the next transfers are correct");
 
     // Core resets swept across the grants of reads that wait for a full controller queue
-    std::printf("check: 48 core resets, each one sys cycle later than the last, while ports 0 to 3 queue bursts "
+    std::printf("check: 192 core resets, each one sys cycle later than the last, while ports 0 to 3 queue bursts "
                 "for device A, a read granted after the flush has withdrawn its offer is served and discarded\n");
     before = bench.errors;
     ok = true;
@@ -905,7 +905,7 @@ int main(int argc, char** argv) {
             device_a.push_back(address);
     auto withdrawn = [&top]() { return uint64_t(top->rootp->sdram_top__DOT__u_arbiter__DOT__withdrawn_grants); };
     uint64_t withdrawn_before = withdrawn();
-    for (int trial = 0; trial < 48 && ok; ++trial) {
+    for (int trial = 0; trial < 192 && ok; ++trial) {
         for (int n = 0; n < 16; ++n) {
             bench.read(1, device_a[(trial * 16 + n) % device_a.size()]);
             bench.read(3, device_a[(trial * 16 + n + 7) % device_a.size()]);

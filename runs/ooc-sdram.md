@@ -267,3 +267,49 @@ After the change `make sdram-lint` is clean, `make sdram-smoke` passes 11 of 11 
 The reference check of the early choice was seen to fail once. A copy of the controller whose row candidate priority was reversed (the last ready entry instead of the first) stopped the smoke test with "choice 1 bank 0 differs from the reference 1 bank 2".
 
 Not checked: hold, the whole-design place and route, the short top-level testbench, and whether the DP16KD in the 36-bit mode registers the lower half of the word with `REGMODE_A`. Both modes are set to `OUTREG` for that reason, and no simulation model of the primitive was run against the inferred memory.
+
+## Pin stage in front of the I/O cells
+
+### Cause
+
+With every SDRAM pin register in its I/O cell, the whole-design place and route (run 5, four seeds) left each controller's decision logic in the middle of the die and put the last LUT of a pin's logic next to the pin. The `sys_clk` limit of those runs (84.9 to 122.5 MHz at the first timing report) included paths such as these:
+
+```
+seed 4: u_sdram.status_init_done[1] (60,31) -> (124,73) dqm_next LUT -> (126,89) sdram_b_dqm[3] IOL.TXDATA0   8.16 ns, 7.39 ns routing
+seed 2: u_ctrl_b.decision_row -> incoming_write -> write_choice -> (64,12) to (66,61) -> write_read_address    8.77 ns, 7.07 ns routing
+```
+
+The first is a cross-die route with a LUT in it, and the second is the controller's own loop stretched toward the pins, because `write_next` drove the 32 DQ registers directly and pulled the write buffer after them.
+
+### Fix
+
+Every command, address, bank, DQM, DQ output and DQ output enable register in an I/O cell now loads from a fabric register of its own, with no LUT between. The decode of the command and of `dqm_next` moved in front of that stage, so the controller logic ends at a register and only a plain wire crosses the die. The 4 DQM and 32 enable stage registers each have their own kept process. The stage takes the controller's reset copy, which is released on the same edge as the I/O bank copies. Commands, write data, DQM and the enables are all delayed by one cycle, so every interval at the pins is unchanged. `READ_LATENCY` keeps its meaning (cycles from the READ at the pins) and stays 5, which the core passes, and the controller's read pipeline is one cycle longer. The read path was left as it was, because the capture register already hands the word to one fabric register whose only load is the controller's `read_data`. The write buffer is still read one cycle ahead of the stage, so the arbiter's copy keeps no slack.
+
+The synthesized netlist has 178 more flip-flops in `sdram_top` (85 per controller for the stage and 4 for the longer read pipeline), so no stage register was merged.
+
+### Runs
+
+Each seed was run with `SEED=n scripts/ooc/sdram_ooc.sh DIR` on copies of the sources, two runs side by side with one core each. "Before" is the SDRAM RTL of commit 5971ac8, which has the per-bank reset copies, and "after" adds the pin stage to it.
+
+| Out of context, `sys_clk` (MHz) | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|
+| Before | 178.9 | 164.6 | 152.7 |
+| After, pin stage | 175.5 | 171.6 | 169.4 |
+
+`core_clk` stayed between 136.4 and 145.8 MHz. The limiting paths after the change:
+
+```
+seed 1: u_arbiter.reads_next -> offer                       5.70 ns (1.83 logic, 3.86 routing)
+seed 2: u_ctrl_b.incoming_bank -> entry_hit_next -> entry_hit  5.83 ns (1.71 logic, 4.12 routing)
+seed 3: u_ctrl_b.decision -> entry_hit_next -> entry_hit       5.91 ns (1.92 logic, 3.99 routing, 7 LUTs)
+```
+
+The 167 MHz target is met on all three seeds. Out of context there are no I/O cells and the `syn_useioff` marks are removed, so these runs cannot show the route to the pins, and the gain on seeds 2 and 3 may partly be placement noise. The entry flag update after a row command is still the limit inside the controller.
+
+### Checks
+
+`make sdram-lint` is clean. `make sdram-smoke` passes 11 of 11 and its planted faults 3 of 3, and the smoke test takes 13,081 cycles for its 2,304 bursts (70.5%, against 13,074). The SDRAM unit testbench passes 14 of 14, and each of its faults fails it (`corrupt` 1, `wdone` 13, `stale` 2, `trcd` 14 and `refresh` 12 failed cases). Its sweep of core resets against queued reads reached no grant after a withdrawn offer with 48 resets once the command timing moved, as that case foresees, so it was widened to 192 resets, which reach 6 such grants.
+
+`make lint-top` is clean. `make synth-top pack-top` passes, and `scripts/check_iologic.py` finds 106 of 106 SDRAM pins with every register in the I/O cell on `sys_clk`. In the packed netlist, every SDRAM output and tristate register of an I/O cell is driven by a fabric flip-flop (106 outputs and 64 enables). `make check-reset-banks` passes with 4 reset nets and none spanning banks. `make top-sim` passes 221 of 221 checks and its 2 planted faults, and `make top-sim-resets` passes its core, correlator and host reset cases with 128, 128 and 222 checks.
+
+Not checked: the whole-design place and route with the stage, so the cross-die route of the stage is not measured, and hold.

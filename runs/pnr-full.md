@@ -162,3 +162,67 @@ Next: register the dump record's drop word before the FIFO, replicate the core r
 (or make the region state reset asynchronous in its own synchronizer), put a register slice with
 a registered ready on the band stream and pipeline the FFT's advance enable, and floorplan the sys
 units near their pins.
+
+## Router experiment: router2 on the run-4 netlist
+
+Seeds 3 and 4 of run 4 congested in the default router (router1). The run-4 netlist was routed
+again with `--router router2` on seeds 1 and 4, side by side. Seed 4 converged, but far slower
+than router1 on the other seeds. Seed 1 still had about 2,500 overused wires after 100 iterations
+and was stopped.
+
+| Clock | Run 4, router1, seeds 1 to 3 | router2, seed 4 |
+|---|---|---|
+| `core_clk` | 73.0 to 78.8 | 52.2 |
+| `sys_clk` | 99.8 to 102.9 | 78.9 |
+
+The later runs keep router1 and remove the congestion at its source instead.
+
+## Run 5: I/O registers in the I/O cells, registered drop word and band stream, seeds 1 to 4
+
+This run was made on a snapshot of the working tree at 21:00 UTC, before commit 7be4736: that
+commit's RTL without the block RAM record queue of the lanes and the ingest's block RAM tables, so
+it names no commit of its own. It holds the SDRAM pin registers in the I/O cells with the read
+capture on `sys_clk`, the per-unit core reset copies, the registered drop word of the dump record,
+the registered band stream and advance enable of the FFT, the 4-bit product shift and the ingest's
+reset clean-up. TRELLIS_COMB is 61,325 (73%), TRELLIS_FF 43,614, IOLOGIC 108, DP16KD 129. Each
+seed took 25 to 28 minutes with `--timing-allow-fail`, and no seed congested.
+
+| Clock | Target | Run 4, seeds 1 to 3 | Run 5, seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|
+| `core_clk` | 75 MHz | 73.0 to 78.8 | 81.1 | 89.7 | 84.8 | 92.8 |
+| `sys_clk` | 125 MHz | 99.8 to 102.9 | 112.2 | 114.0 | 122.5 | 122.5 |
+| `corr_rgmii_rxc` | 125 MHz | 177.6 to 189.8 | 177.6 | 152.6 | 184.0 | 185.8 |
+| `host_rgmii_rxc` | 125 MHz | 172.8 to 174.9 | 175.1 | 176.5 | 193.5 | 178.1 |
+
+`core_clk` closes on every seed again. The worst `sys_clk` path of seeds 1 and 3 is the sys reset
+itself, one flip-flop at the top edge that reaches the reset input of the SDRAM I/O cells on the
+far side of the die. Seed 2 is limited by controller B's write choice, whose logic the placer left
+in the middle of the die, 50 rows from its own pins.
+
+```
+seed 3: 8.16 ns, 7.60 ns routing  sys_rst (60,5) -> (126,89) sdram_b_dqm[3]$tr_io$IOL.LSR
+seed 2: 8.77 ns, 7.07 ns routing  u_sdram.u_ctrl_b.decision_row -> incoming_write -> write_choice
+                                  -> (64,12) to (66,61) -> write_read_address
+seed 1: core 12.33 ns, 8.37 ns routing  u_fft.transform.tw1 multiplier output -> p_rr register
+```
+
+Next: one sys reset copy per unit and per SDRAM bank, the early command choice of the SDRAM
+controller and the block RAM queues of the lanes.
+
+## Run 6: commit 5b1e377, block RAM record queues, seeds 1 to 4, stopped in the router
+
+This netlist adds the lanes' record queues and two ingest memories in block RAM and the SDRAM
+controller's early command choice. TRELLIS_COMB fell to 55,856 (66%) and TRELLIS_RAMW to 616, and
+DP16KD rose to 166 of 208 (79%). The placer's wirelength after legalising fell from 506,487 to
+464,493 on seed 1, but the router slowed down at once: after 28 minutes seeds 1 and 2 still had
+188,000 and 217,000 arcs left, where run 5 had finished routing in 12 minutes. Seeds 3 and 4 were
+stopped after 20 minutes in the router and seeds 1 and 2 after 28, with no timing figures.
+
+| Router progress | Run 5, seed 1 | Run 6, seed 1 | Run 6, seed 2 |
+|---|---|---|---|
+| Arcs | 267,099 | 235,730 | 235,481 |
+| Time to route 60,000 arcs | 139 s | 1,176 s | about 1,300 s |
+
+The congestion follows the block RAM rows. With 79% of the DP16KD sites used, every lane reaches
+two more EBRs of 36-bit width in the same four rows that already carry the lane outboxes and the
+FFT. Run 7 tests this on the next commit with and without the lanes' record queue in block RAM.

@@ -16,7 +16,7 @@ The SDRAM side serves six client ports from two 32 MiB SDR SDRAMs (4 banks x 4,0
 | `INIT_WAIT` | 25,000 | power-up wait in `sys_clk` cycles |
 | `REFRESH_INTERVAL` | 1,860 | refresh timer reload, one refresh per 1,861 cycles |
 | `T_RCD` | 3 | ACTIVE to READ or WRITE in cycles |
-| `READ_LATENCY` | 5 | cycles from READ on the pins to word 0 at the capture output |
+| `READ_LATENCY` | 5 | cycles from READ on the pins to word 0 at the capture output, one less than from the pin stage |
 
 ## Address map
 
@@ -81,9 +81,9 @@ An offer made in the last two cycles of a write copy reaches the grant stage aft
 
 ## Controller
 
-`sdram_ctrl` keeps a queue of three requests. It chooses a command in one cycle and issues it in the next, so a command goes out at most every second cycle. A burst needs at most three commands (PRECHARGE, ACTIVE and READ or WRITE) in its eight cycles, and every interval between column commands stays even, so back-to-back bursts still follow each other without a gap. Column commands are issued in queue order. While the oldest request waits or transfers, the controller precharges and activates the banks of later requests, provided that no earlier request in the queue uses the same bank. Rows stay open after a burst (open-page policy) and are closed only by a conflicting request or by refresh. The choice for a slot is formed and registered in the issue cycle of the previous command, and in the choice cycle the registered choice only selects the entry, its bank and its row. A request that arrives in an issue cycle joins the choice of the following slot. Because the flags of the command in issue are not yet updated then, that command is masked out. A command leaves no timer of its own bank ready in the next slot, and after a PRECHARGE only a PRECHARGE ALL can follow, provided that T_RAS, T_RP and T_RFC are at least 3 cycles. A simulation check stops a build with shorter values. A shorter tRCD is allowed, and the row compare that it needs is then kept. Each queue entry carries registered flags that say whether its row is open, closed or in conflict, and whether the timers of its bank will be at most 2 in the issue cycle. These are loaded in the choice cycle, when no command is in issue. The entry of a column command leaves the queue in the choice cycle after its issue, so the entries never move while a choice is formed. Every timer is kept as a thermometer code of 15 bits, whose bit k is set while at most k cycles remain, so a flag is a single bit and counting down is a shift. Every command, address, DQM and DQ output and every DQ output enable comes from a register marked `syn_useioff`, so nextpnr places it in the I/O cell of its pin. Each DQM bit and each output enable has its own register in its own kept process, because yosys merges flip-flops with equal inputs. The enable register holds the pad's active-low value, so no inverter separates it from the pin, and the DQ output register has the `sys_reset` of the enable register, because the registers of one I/O cell share a single set/reset input. None of these registers may feed other logic.
+`sdram_ctrl` keeps a queue of three requests. It chooses a command in one cycle and issues it in the next, so a command goes out at most every second cycle. A burst needs at most three commands (PRECHARGE, ACTIVE and READ or WRITE) in its eight cycles, and every interval between column commands stays even, so back-to-back bursts still follow each other without a gap. Column commands are issued in queue order. While the oldest request waits or transfers, the controller precharges and activates the banks of later requests, provided that no earlier request in the queue uses the same bank. Rows stay open after a burst (open-page policy) and are closed only by a conflicting request or by refresh. The choice for a slot is formed and registered in the issue cycle of the previous command, and in the choice cycle the registered choice only selects the entry, its bank and its row. A request that arrives in an issue cycle joins the choice of the following slot. Because the flags of the command in issue are not yet updated then, that command is masked out. A command leaves no timer of its own bank ready in the next slot, and after a PRECHARGE only a PRECHARGE ALL can follow, provided that T_RAS, T_RP and T_RFC are at least 3 cycles. A simulation check stops a build with shorter values. A shorter tRCD is allowed, and the row compare that it needs is then kept. Each queue entry carries registered flags that say whether its row is open, closed or in conflict, and whether the timers of its bank will be at most 2 in the issue cycle. These are loaded in the choice cycle, when no command is in issue. The entry of a column command leaves the queue in the choice cycle after its issue, so the entries never move while a choice is formed. Every timer is kept as a thermometer code of 15 bits, whose bit k is set while at most k cycles remain, so a flag is a single bit and counting down is a shift. Every command, address, DQM and DQ output and every DQ output enable comes from a register marked `syn_useioff`, so nextpnr places it in the I/O cell of its pin. Each of these I/O cell registers loads from a fabric register of its own, the pin stage, with no logic between. The controller is placed far from its pins, so the long route gets a whole cycle, and the controller logic ends at the pin stage. The stage delays commands, addresses, write data, DQM and the enables by one cycle together, so every interval at the pins is kept. Each DQM bit and each output enable has its own stage register and its own I/O cell register, each in its own kept process, because yosys merges flip-flops with equal inputs. The enable register holds the pad's active-low value, so no inverter separates it from the pin, and the DQ output register has the reset of the enable register, because the registers of one I/O cell share a single set/reset input. The stage takes the controller's reset copy and the I/O cell registers take the copy of their I/O bank, and both copies are released on the same edge. None of the I/O cell registers may feed other logic.
 
-Write data waits in a buffer of four burst slots in distributed RAM, which the arbiter fills as it copies a burst from the port FIFO. Slots are handed out in request order, so the slot of the oldest request is the count of column commands issued. The buffer is read one cycle ahead of the pins, from a registered address into a register (`write_next`), and that register feeds the DQ output registers directly. The buffer sits in the fabric far from the DQ pins, so the RAM read and the long route to the I/O cells are kept in separate cycles. While no burst is read, `write_next` holds word 0 of the oldest request. When the controller chooses a WRITE, the address steps to word 1, and in the next cycle word 0 goes to the DQ registers together with the WRITE command, its DQM bits and the output enables. The enables and DQM come from a registered flag that is set in the same step. The early read uses up the slack of the arbiter's copy. With a WRITE chosen as early as possible, word k is read in the cycle after it was written, so the copy must never take longer.
+Write data waits in a buffer of four burst slots in distributed RAM, which the arbiter fills as it copies a burst from the port FIFO. Slots are handed out in request order, so the slot of the oldest request is the count of column commands issued. The buffer is read one cycle ahead of the pin stage, from a registered address into a register (`write_next`), and that register feeds the DQ stage directly, so the RAM read, the stage and the long route to the I/O cells each have a cycle. While no burst is read, `write_next` holds word 0 of the oldest request. When the controller chooses a WRITE, the address steps to word 1, and in the next cycle word 0 enters the pin stage together with the WRITE command, its DQM bits and the output enables. The enables and DQM come from a registered flag that is set in the same step. The early read uses up the slack of the arbiter's copy. With a WRITE chosen as early as possible, word k is read in the cycle after it was written, so the copy must never take longer.
 
 ### Device timing
 
@@ -110,7 +110,7 @@ After `sys_reset` the controller waits `INIT_WAIT` cycles with NOP and all DQM b
 
 ### Read data path
 
-The READ command is on the pins in cycle n, and the device drives word k in cycle n + 3 + k. `sdram_capture` samples DQ in the input registers of the I/O cells on `sys_clk` and hands the word to a fabric register on the next edge. The controller expects word 0 at the capture output in cycle n + `READ_LATENCY` (5). The phase of the forwarded SDRAM clock and `READ_LATENCY` are set together by the top level's timing budget. The `sdram_capture_clk` input of `sdram_top` is no longer used.
+The READ command is on the pins in cycle n, and the device drives word k in cycle n + 3 + k. `sdram_capture` samples DQ in the input registers of the I/O cells on `sys_clk` and hands the word to a fabric register on the next edge. The controller expects word 0 at the capture output in cycle n + `READ_LATENCY` (5), and because the READ was in the pin stage in cycle n - 1, its read pipeline is `READ_LATENCY` + 1 cycles long. The capture register has a single load, the controller's `read_data`, so the read path already has the pattern of the pin stage (I/O cell, one fabric register, controller). The phase of the forwarded SDRAM clock and `READ_LATENCY` are set together by the top level's timing budget. The `sdram_capture_clk` input of `sdram_top` is no longer used.
 
 ### Clock output
 
@@ -156,11 +156,12 @@ Device efficiency over an interval is the change of the two `status_data_cycles`
 
 Every port is also checked in every cycle of either reset for `port_ready`, `req_ready` and `wdata_ready` low. The run script then runs a second build whose controller waits only one cycle from ACTIVE to READ or WRITE (`T_RCD=1`), which the model must stop with a tRCD violation, and the normal build with one device word corrupted after the writes, which the data check must catch. In simulation the arbiter stops if it grants a port that had no offer two cycles before or whose head has been popped since, a port stops if it is popped while it holds no head, and the controller stops if a request arrives while `cmd_ready` is low, if an entry's timer flag differs from its bank's timer in an issue cycle, if the registered choice differs from a reference choice formed in the choice cycle from the bank timers themselves, or if the WRITE choice that starts the write buffer read differs from the command decision.
 
-The unit testbench in `tests/unit/sdram` is run by `make unit-tests-eth` together with the Ethernet unit tests. Its 14 cases include 48 core resets swept one sys cycle at a time against reads that wait for a full controller queue, which must reach at least one grant made after the offer was withdrawn.
+The unit testbench in `tests/unit/sdram` is run by `make unit-tests-eth` together with the Ethernet unit tests. Its 14 cases include 192 core resets swept one sys cycle at a time against reads that wait for a full controller queue, which must reach at least one grant made after the offer was withdrawn.
 
 `make sdram-ooc` runs synthesis, placement and routing of `sdram_top` on its own and checks the achieved clock frequencies (see `runs/ooc-sdram.md`).
 
 ## Known issues
 
-- `sys_clk` reaches the out-of-context target of 167 MHz on seed 1 only (168.4, 160.6 and 153.1 MHz on seeds 1 to 3). The update of the controller's entry flags after a row command limits the others. The figures per seed and the limiting paths are in `runs/ooc-sdram.md`. The unit runs at 125 MHz in the design.
+- `sys_clk` reaches the out-of-context target of 167 MHz on seeds 1 to 3 (175.5, 171.6 and 169.4 MHz), with 1% of margin on seed 3. The update of the controller's entry flags after a row command is still the limit. The figures per seed and the limiting paths are in `runs/ooc-sdram.md`. The unit runs at 125 MHz in the design.
+- The route from each pin stage register to its I/O cell has not yet been measured in a whole-design place and route.
 - The out-of-context run removes the `syn_useioff` marks, because the block has no pins there, so the pin registers sit in the fabric in that run.
