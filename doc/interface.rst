@@ -186,12 +186,16 @@ ceil(B / 5) packets (6,528 for N = 256). A baseline's 256 bytes hold, for channe
 XX imaginary, YY real and YY imaginary as int16. The value -32768 in either part of a polarization
 marks that sample invalid, and the sample is flagged.
 
-A packet is dropped and counted in ``PACKETS_DROPPED`` when its EtherType, magic, version or
-baseline count is wrong, when its length does not match the baseline count, when its antenna count
-differs from ``ANTENNA_COUNT``, when it belongs to an older dump or when ``RUN`` is 0. A frame with
-a bad FCS is counted in ``FCS_ERRORS`` instead. A wrong antenna count also drops a dump. If the
-packet belongs to the dump in progress, that dump is dropped with reason 3. If it is the first
-packet of a new dump, the dump in progress is dropped with reason 1 and the new dump with reason 3.
+A packet is dropped and counted in ``PACKETS_DROPPED`` when its EtherType, magic or version is
+wrong, when its baseline count is outside 1 to 5 or its length does not match the baseline count,
+when its antenna count differs from ``ANTENNA_COUNT``, when its packet index, packets per dump,
+first baseline or baseline count does not fit the layout above for ``ANTENNA_COUNT``, when it
+belongs to an older dump or when ``RUN`` is 0. A frame with a bad FCS is counted in ``FCS_ERRORS``
+instead. A wrong antenna count also drops a dump, and the layout of such a packet is not judged,
+because it follows the correlator's own antenna count. If the packet belongs to the dump in
+progress, that dump is dropped with reason 3. If it is the first packet of a new dump, the dump in
+progress is dropped with reason 1 and the new dump with reason 3. A copy of a packet that arrives
+after its dump completed is counted in ``DUPLICATES``.
 
 Host frames
 ===========

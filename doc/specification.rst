@@ -72,9 +72,12 @@ ODDRX1F cells, and TXC is forwarded from ``tx_clk90`` so that it leaves 90 degre
 
 The packet engine checks every correlator frame for EtherType 0x88B5, magic, version, baseline count
 1 to 5, a frame length that matches the baseline count, and an antenna count equal to
-``ANTENNA_COUNT``. A frame that fails a check is dropped and counted. For each accepted frame it
-looks up the packet index in the received bitmap of the current dump. A set bit means a duplicate,
-which is dropped and counted. Otherwise the bit is set and the samples are emitted on the sample
+``ANTENNA_COUNT``. When the antenna count is right, the packet index, the packets per dump, the
+first baseline and the baseline count must also fit the layout for ``ANTENNA_COUNT``. A frame that
+fails a check is dropped and counted. For each accepted frame it looks up the packet index in the
+received bitmap of the current dump. A set bit means a duplicate, which is dropped and counted. A
+packet of the current dump that arrives after the dump completed is a duplicate too, because every
+bit was set. Otherwise the bit is set and the samples are emitted on the sample
 stream, baseline by baseline and channel by channel within a baseline. The bitmap holds two dumps of
 |packets| bits (|bitmap_bits| bits) in one EBR of 1,024 words of 16 bits, one half for the current
 dump and one half being cleared for the next.
@@ -286,11 +289,10 @@ header is still sent to the FFT with exponent 0 and an empty touched-row mask.
 
 The scheduler reads the bins through SDRAM port 1 and broadcasts one record per cycle to the
 sixteen lane FIFOs. Each lane has its own registered copy of the record. A lane FIFO holds 32
-records in two EBR (512 words of 36 bits, 32 of them used), and the scheduler stops at 28 queued
-records, because four records can still be in flight. The depth is derived under Sizes and
-margins. The EBR output register is the lane's head register. A record is written into the EBR in
-the cycle before it is counted, and the read address follows the next head in every cycle, so a
-record reaches the head as early as a distributed RAM would give it and the lane gains no stall. The records of one bin are
+records in distributed RAM, and the scheduler stops at 28 queued records, because four records
+can still be in flight. The depth is derived under Sizes and margins. The FIFO stays in
+distributed RAM, because two EBRs per lane put the lanes' heads 10 ns of routing from their
+block RAM rows in the whole design. The records of one bin are
 sent in bin order, which is the arrival order. With saturation the order of updates to one cell
 matters, and this is the order the model uses. Without saturation the integer sums do not depend
 on order.
@@ -330,8 +332,8 @@ the outbox of every lane before it takes the next dump, because only the move cl
      - sequence number of the dump on the band stream
 
 The scheduler abandons a dump when ``grid_abort`` is asserted or when port 1 stops being ready
-(``sys_clk`` reset). The core top level ties ``grid_abort`` low, so a dump that has started
-gridding is always gridded to the end unless a reset intervenes. A kernel write is refused while
+(``sys_clk`` reset). The core asserts ``grid_abort`` when a dump's gridding has run for
+``GRID_LIMIT_US`` (reason 9, see Latency). A kernel write is refused while
 the gridder holds a dump, has one waiting, or is reading out. It is taken while the lanes are
 cleared, because the clear does not read the kernel table.
 
@@ -629,8 +631,11 @@ Each controller drives one 32 MiB SDR SDRAM (4 banks, 4,096 rows of 512 words of
 166 MHz-grade 256 Mb part until the board's part is chosen, and ``rtl/sdram/README.md`` lists it
 with a refresh every 1,861 cycles. The clock pin is driven by an ODDRX1F from ``sdram_forward_clk``,
 inverted, so commands see about half a period of setup and hold. Every register at a pin sits in
-its I/O cell on ``sys_clk``, the DQ input registers capture the read data, and a fabric register
-takes it on the next edge, which gives a read latency of 5 cycles (``READ_LATENCY``).
+its I/O cell on ``sys_clk`` and loads from a fabric register of its own (the pin stage) with no
+logic between, so the route from the controller to the pin has a whole cycle. The DQ input
+registers capture the read data, and a fabric register takes it on the next edge, which gives a
+read latency of 5 cycles from the READ at the pins (``READ_LATENCY``) and 6 cycles from the pin
+stage.
 
 A burst address a[20:0] counts 32-byte bursts over 64 MiB. The block number is a[20:6], the device
 is block[0], the bank is block[2:1], the row is block[14:3] and the column is {a[5:0], 3'b000}, so
@@ -711,7 +716,9 @@ Control
 
 Control holds the counters, the PPS time, the link state, the PHY management and the reboot. The
 PPS input is synchronized into ``sys_clk``. Each rising edge increments the PPS seconds counter and
-restarts the sub-second counter, which counts ``sys_clk`` cycles. A write of ``CONTROL.REBOOT``
+restarts the sub-second counter, which counts ``sys_clk`` cycles. The edge reaches the counters 4 to
+5 cycles after the pin, so the sub-second counter restarts at 4 and reads the whole cycles since the
+pin edge. Before the first edge it counts from the ``sys_clk`` reset. A write of ``CONTROL.REBOOT``
 holds ``programn_out`` low for 1,025 ``sys_clk`` cycles.
 
 Link recovery

@@ -152,10 +152,7 @@ top-sim-cases: top-sim-first top-sim-reset-sys top-sim-bad-frames top-sim-link-l
                top-sim-commit top-sim-zenith top-sim-grid-limit top-sim-host-port top-sim-flash top-sim-drop-burst
 top-sim-first: top-sim-first-host top-sim-first-corr top-sim-first-core
 
-# Cases that pass join the test target. top-sim-host-port and top-sim-drop-burst fail on the
-# PPS sub-second counter and on the reason-3 frame of a new dump, and stay out until fixed.
-test: top-sim-first top-sim-reset-sys top-sim-bad-frames top-sim-link-loss top-sim-grid-reset \
-      top-sim-commit top-sim-zenith top-sim-grid-limit top-sim-flash top-sim-case-faults
+test: top-sim-cases top-sim-case-faults
 
 # Every reset alone in mid-traffic, then an access in the first cycle after it ends
 top-sim-first-host: $(TOP_SIM_BIN) $(TOP_BUILD)/case_first_host/expected/meta.txt

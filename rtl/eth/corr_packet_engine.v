@@ -231,6 +231,8 @@ module corr_packet_engine (
     reg        antennas_match;
     reg        seq_is_new;
     reg        seq_is_current;
+    reg        seq_is_late;
+    reg        current_complete;
     reg [9:0]  bitmap_read_address;
     reg        bitmap_set;
     reg [9:0]  bitmap_set_address;
@@ -321,6 +323,7 @@ module corr_packet_engine (
     reg         size_ok;
     wire        new_seq = ~have_reference | seq_ahead;
     wire        same_seq = have_reference & seq_equal & dump_open;
+    wire        late_seq = have_reference & seq_equal & ~dump_open & current_complete;
     wire [10:0] expected_length = 11'd46 + {baseline_count[2:0], 8'd0};
     reg  [15:0] index_times_five;
     reg         last_packet;
@@ -552,6 +555,8 @@ module corr_packet_engine (
             antennas_match      <= 1'b0;
             seq_is_new          <= 1'b0;
             seq_is_current      <= 1'b0;
+            seq_is_late         <= 1'b0;
+            current_complete    <= 1'b0;
             bitmap_set          <= 1'b0;
             bitmap_set_address  <= 10'd0;
             bitmap_set_word     <= 16'd0;
@@ -706,7 +711,10 @@ module corr_packet_engine (
                 have_reference    <= 1'b1;
                 current_seq       <= seq;
                 current_timestamp <= timestamp;
+                current_complete  <= 1'b0;
             end
+            if (go & item_complete)
+                current_complete <= 1'b1;
 
             // Collect sample bytes and step the baseline at the end of a column
             if (byte_take | sample_take) begin
@@ -760,11 +768,19 @@ module corr_packet_engine (
 
                 // Register the header checks, then read the bitmap and
                 // register its bit before judging
+                // The layout is judged only with the right antenna count,
+                // because a packet from another count follows its own layout
+                // and must still drop its dump with reason 3. A copy that
+                // arrives after its dump has completed counts as a duplicate,
+                // unless its antenna count is wrong, which must not drop the
+                // completed dump.
                 S_DECIDE: begin
-                    checks_ok      <= run & header_good & layout_good & (new_seq | same_seq);
+                    checks_ok      <= run & header_good & (layout_good | ~antennas_good) &
+                                      (new_seq | same_seq | (late_seq & antennas_good));
                     antennas_match <= antennas_good;
                     seq_is_new     <= new_seq;
                     seq_is_current <= same_seq;
+                    seq_is_late    <= late_seq;
                     state          <= S_LOOKUP;
                 end
 
@@ -799,7 +815,7 @@ module corr_packet_engine (
                     end else if (~antennas_match) begin
                         count_dropped <= 1'b1;
                         state <= (seq_is_current | dump_open) ? S_ABORT : S_BAD;
-                    end else if (seq_is_current & bitmap_held) begin
+                    end else if ((seq_is_current & bitmap_held) | seq_is_late) begin
                         count_duplicate <= 1'b1;
                         state <= S_SKIP;
                     end else if (seq_is_new & new_slot_busy) begin

@@ -55,11 +55,11 @@ module eth_control #(
     output wire [3:0]  led
 );
 
-    // Timestamp PPS rising edges
+    // Count PPS edges and the cycles since the last one
     // The synchronizer sits by the PPS pin, far from this logic, so its
     // output is registered once more and the edge is registered before it
-    // reaches the counters. The edge is seen two cycles later than the
-    // synchronizer output, and the latched count is taken two back to match.
+    // reaches the counters. The sub-second count restarts at 4, the number
+    // of whole cycles between the pin edge and the load, to count from the pin.
     wire pps_sync;
     reg  pps_stage;
     reg  pps_last;
@@ -82,9 +82,10 @@ module eth_control #(
             pps_last    <= pps_stage;
             pps_edge    <= pps_stage & ~pps_last;
             cycle_count <= cycle_count + 1'b1;
+            pps_cycles  <= pps_cycles + 1'b1;
             if (pps_edge) begin
                 pps_seconds <= pps_seconds + 1'b1;
-                pps_cycles  <= cycle_count - 32'd2;
+                pps_cycles  <= 32'd4;
                 pps_toggle  <= ~pps_toggle;
             end
         end

@@ -195,9 +195,12 @@ module host_bridge #(
     reg        is_flash;
     reg        is_banked;
     reg        is_static;
-    reg [1:0]  local_status;
     reg [31:0] local_data;
     reg [7:0]  local_write;
+    reg [3:0]  exec_next;
+    reg [1:0]  exec_status;
+    reg        exec_flash;
+    reg        exec_config;
     reg [1:0]  decode_status;
     reg [31:0] decode_data;
     wire       is_table = is_banked | is_static;
@@ -233,55 +236,55 @@ module host_bridge #(
         endcase
     end
 
+    // Form the facts in every cycle. op_word holds still from R_DECODE until
+    // the op is stored, so they are settled by R_LOCAL.
     always @(posedge clk) begin
-        if (state == R_DECODE) begin
-            address_group      <= op_address[6:5];
-            address_bad        <= (op_address[23:8] != 16'd0) | (op_address[1:0] != 2'b00) |
-                                  (~op_is_write & (op_code != 2'd0)) | ~word_known;
-            word_read_only     <= (op_address[7:2] == 6'h00) | (op_address[7:2] == 6'h02) |
-                                  ((op_address[7:2] >= 6'h08) & (op_address[7:2] <= 6'h12));
-            word_write_only    <= (op_address[7:2] == 6'h05) | (op_address[7:2] == 6'h06);
-            word_control       <= (op_address[7:2] == 6'h01);
-            word_antennas      <= (op_address[7:2] == 6'h03);
-            word_headroom      <= (op_address[7:2] == 6'h04);
-            word_grid_limit    <= (op_address[7:2] == 6'h07);
-            word_mdio          <= (op_address[7:2] == 6'h14);
-            word_reset         <= (op_address[7:2] == 6'h05);
-            word_erase         <= (op_address[7:2] == 6'h06);
-            word_phy_reset     <= (op_address[7:2] == 6'h16);
-            count_out_of_range <= (op_data < 32'd2) | (op_data > 32'd256);
-            headroom_too_large <= (op_data > 32'd255);
-            limit_out_of_range <= (op_data == 32'd0) | (op_data > 32'hFFFFF);
+        address_group      <= op_address[6:5];
+        address_bad        <= (op_address[23:8] != 16'd0) | (op_address[1:0] != 2'b00) |
+                              (~op_is_write & (op_code != 2'd0)) | ~word_known;
+        word_read_only     <= (op_address[7:2] == 6'h00) | (op_address[7:2] == 6'h02) |
+                              ((op_address[7:2] >= 6'h08) & (op_address[7:2] <= 6'h12));
+        word_write_only    <= (op_address[7:2] == 6'h05) | (op_address[7:2] == 6'h06);
+        word_control       <= (op_address[7:2] == 6'h01);
+        word_antennas      <= (op_address[7:2] == 6'h03);
+        word_headroom      <= (op_address[7:2] == 6'h04);
+        word_grid_limit    <= (op_address[7:2] == 6'h07);
+        word_mdio          <= (op_address[7:2] == 6'h14);
+        word_reset         <= (op_address[7:2] == 6'h05);
+        word_erase         <= (op_address[7:2] == 6'h06);
+        word_phy_reset     <= (op_address[7:2] == 6'h16);
+        count_out_of_range <= (op_data < 32'd2) | (op_data > 32'd256);
+        headroom_too_large <= (op_data > 32'd255);
+        limit_out_of_range <= (op_data == 32'd0) | (op_data > 32'hFFFFF);
 
-            case (op_address[4:2])
-                3'd0:    group_data[0] <= ID_VALUE;
-                3'd1:    group_data[0] <= {29'd0, 1'b0, commit_pending, run};
-                3'd2:    group_data[0] <= {27'd0, flash_busy, host_link_up, corr_link_up, commit_pending, active_bank};
-                3'd3:    group_data[0] <= {23'd0, antenna_count};
-                3'd4:    group_data[0] <= {24'd0, corr_headroom};
-                3'd7:    group_data[0] <= {12'd0, grid_limit_us};
-                default: group_data[0] <= 32'd0;
-            endcase
-            case (op_address[4:2])
-                3'd0:    group_data[1] <= dumps_received;
-                3'd1:    group_data[1] <= dumps_imaged;
-                3'd2:    group_data[1] <= dumps_dropped;
-                3'd3:    group_data[1] <= duplicates;
-                3'd4:    group_data[1] <= fcs_errors;
-                3'd5:    group_data[1] <= packets_dropped;
-                3'd6:    group_data[1] <= packets;
-                default: group_data[1] <= images_sent;
-            endcase
-            case (op_address[4:2])
-                3'd0:    group_data[2] <= pps_seconds;
-                3'd1:    group_data[2] <= pps_cycles;
-                3'd2:    group_data[2] <= cycle_count;
-                3'd4:    group_data[2] <= {mdio_busy, 13'd0, phy_interrupt, mdio_rdata};
-                3'd6:    group_data[2] <= {30'd0, phy_reset};
-                default: group_data[2] <= 32'd0;
-            endcase
-            group_data[3] <= 32'd0;
-        end
+        case (op_address[4:2])
+            3'd0:    group_data[0] <= ID_VALUE;
+            3'd1:    group_data[0] <= {29'd0, 1'b0, commit_pending, run};
+            3'd2:    group_data[0] <= {27'd0, flash_busy, host_link_up, corr_link_up, commit_pending, active_bank};
+            3'd3:    group_data[0] <= {23'd0, antenna_count};
+            3'd4:    group_data[0] <= {24'd0, corr_headroom};
+            3'd7:    group_data[0] <= {12'd0, grid_limit_us};
+            default: group_data[0] <= 32'd0;
+        endcase
+        case (op_address[4:2])
+            3'd0:    group_data[1] <= dumps_received;
+            3'd1:    group_data[1] <= dumps_imaged;
+            3'd2:    group_data[1] <= dumps_dropped;
+            3'd3:    group_data[1] <= duplicates;
+            3'd4:    group_data[1] <= fcs_errors;
+            3'd5:    group_data[1] <= packets_dropped;
+            3'd6:    group_data[1] <= packets;
+            default: group_data[1] <= images_sent;
+        endcase
+        case (op_address[4:2])
+            3'd0:    group_data[2] <= pps_seconds;
+            3'd1:    group_data[2] <= pps_cycles;
+            3'd2:    group_data[2] <= cycle_count;
+            3'd4:    group_data[2] <= {mdio_busy, 13'd0, phy_interrupt, mdio_rdata};
+            3'd6:    group_data[2] <= {30'd0, phy_reset};
+            default: group_data[2] <= 32'd0;
+        endcase
+        group_data[3] <= 32'd0;
     end
 
     wire refuse_read  = ~op_is_write & word_write_only;
@@ -442,19 +445,45 @@ module host_bridge #(
 
     wire [10:0] expected_length = 11'd46 + {op_count[7:0], 3'b000};
 
+    // Capture each header field at its offset
+    // The capture needs neither the state nor the handshake. The offset is
+    // between 1 and 45 only in R_HEADER, where it moves on a take alone, so
+    // the last byte that a field register loads is the header byte.
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            host_mac   <= 48'd0;
+            ether_type <= 16'd0;
+            frame_type <= 8'd0;
+            version    <= 8'd0;
+            tag        <= 16'd0;
+            op_count   <= 8'd0;
+        end else begin
+            case (offset)
+                11'd6:  host_mac[47:40]  <= frame_data;
+                11'd7:  host_mac[39:32]  <= frame_data;
+                11'd8:  host_mac[31:24]  <= frame_data;
+                11'd9:  host_mac[23:16]  <= frame_data;
+                11'd10: host_mac[15:8]   <= frame_data;
+                11'd11: host_mac[7:0]    <= frame_data;
+                11'd12: ether_type[15:8] <= frame_data;
+                11'd13: ether_type[7:0]  <= frame_data;
+                11'd14: frame_type       <= frame_data;
+                11'd15: version          <= frame_data;
+                11'd16: tag[15:8]        <= frame_data;
+                11'd17: tag[7:0]         <= frame_data;
+                11'd30: op_count         <= frame_data;
+                default: ;
+            endcase
+        end
+    end
+
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             state            <= R_HEADER;
             offset           <= 11'd0;
             offset_moved     <= 1'b0;
-            host_mac         <= 48'd0;
             peer_mac         <= 48'hFFFF_FFFF_FFFF;
-            ether_type       <= 16'd0;
-            frame_type       <= 8'd0;
-            version          <= 8'd0;
-            tag              <= 16'd0;
-            op_count         <= 8'd0;
             op_index         <= 7'd0;
             op_byte          <= 3'd0;
             op_word          <= 64'd0;
@@ -475,9 +504,12 @@ module host_bridge #(
             flash_request_data    <= 32'd0;
             is_banked        <= 1'b0;
             is_static        <= 1'b0;
-            local_status     <= 2'd0;
             local_data       <= 32'd0;
             local_write      <= 8'd0;
+            exec_next        <= R_STORE0;
+            exec_status      <= 2'd0;
+            exec_flash       <= 1'b0;
+            exec_config      <= 1'b0;
             run              <= 1'b0;
             antenna_count    <= 9'd256;
             corr_headroom    <= 8'd0;
@@ -530,17 +562,44 @@ module host_bridge #(
                 timeout_end <= (timeout == 10'h3FE);
             end
 
-            // Register the status, the read data and one write strobe per register
+            // Register the read data and one write strobe per register
             // They are formed in every cycle and used only in R_EXEC, a cycle
             // after R_LOCAL, so they hold the values that R_LOCAL saw.
-            local_status <= decode_status;
-            local_data   <= (address_bad | word_write_only) ? 32'd0 : decode_data;
+            local_data   <= (~is_local | address_bad | word_write_only) ? 32'd0 : decode_data;
             local_write  <= {8{op_is_write & ~address_bad}} &
                             {word_phy_reset, word_mdio & ~mdio_busy,
                              word_grid_limit & ~run & ~limit_out_of_range, word_erase, word_reset,
                              word_headroom & ~run & ~headroom_too_large,
                              word_antennas & ~run & ~count_out_of_range,
                              word_control & ~(op_data[1] & commit_pending)};
+
+            // Choose the state after R_EXEC and its status in the same way
+            exec_flash  <= is_flash & (op_address[1:0] == 2'b00) & ~op_code[1];
+            exec_config <= ~is_local & ~is_flash & ~is_table;
+            if (is_local) begin
+                exec_status <= decode_status;
+                exec_next   <= (op_is_write & ~address_bad & word_erase) ? R_FLASH : R_STORE0;
+            end else if (is_flash) begin
+                exec_status <= ST_ADDRESS;
+                exec_next   <= ((op_address[1:0] != 2'b00) | op_code[1]) ? R_STORE0 : R_FLASH;
+            end else if (is_table) begin
+                exec_next <= R_STORE0;
+                if (op_address[1:0] != 2'b00)
+                    exec_status <= ST_ADDRESS;
+                else if (~op_is_write)
+                    exec_status <= ST_REFUSED;
+                else if (is_banked & commit_pending)
+                    exec_status <= ST_BUSY;
+                else if (is_static & run)
+                    exec_status <= ST_REFUSED;
+                else begin
+                    exec_status <= ST_OK;
+                    exec_next   <= R_TABLE;
+                end
+            end else begin
+                exec_status <= ST_OK;
+                exec_next   <= R_CFG;
+            end
 
             // Swap at the dump start after a commit, finish when the core has copied
             if (dump_start & commit_requested & ~commit_swapped) begin
@@ -562,22 +621,6 @@ module host_bridge #(
                                       ((request_length < 11'd60) & (frame_length == 11'd60));
                     if (take) begin
                         offset <= offset + 1'b1;
-                        case (offset)
-                            11'd6:  host_mac[47:40]  <= frame_data;
-                            11'd7:  host_mac[39:32]  <= frame_data;
-                            11'd8:  host_mac[31:24]  <= frame_data;
-                            11'd9:  host_mac[23:16]  <= frame_data;
-                            11'd10: host_mac[15:8]   <= frame_data;
-                            11'd11: host_mac[7:0]    <= frame_data;
-                            11'd12: ether_type[15:8] <= frame_data;
-                            11'd13: ether_type[7:0]  <= frame_data;
-                            11'd14: frame_type       <= frame_data;
-                            11'd15: version          <= frame_data;
-                            11'd16: tag[15:8]        <= frame_data;
-                            11'd17: tag[7:0]         <= frame_data;
-                            11'd30: op_count         <= frame_data;
-                            default: ;
-                        endcase
                         if (frame_last)
                             offset <= 11'd0;
                         else if (offset == 11'd45)
@@ -622,78 +665,53 @@ module host_bridge #(
                 end
 
                 R_EXEC: begin
-                    result_data   <= op_is_write ? op_data : 32'd0;
-                    result_status <= ST_OK;
-                    if (is_local) begin
-                        result_status <= local_status;
-                        result_data   <= op_is_write ? op_data : local_data;
-                        state         <= R_STORE0;
+                    result_status <= exec_status;
+                    result_data   <= op_is_write ? op_data : local_data;
+                    state         <= exec_next;
 
-                        // Send an erase to the flash, which gives the status
-                        if (local_write[4]) begin
-                            flash_request_valid   <= 1'b1;
-                            flash_request_op      <= 2'd2;
-                            flash_request_address <= op_data;
-                            state                 <= R_FLASH;
-                        end
-                        if (local_write[0]) begin
-                            run <= op_data[0];
-                            if (op_data[1])
-                                commit_requested <= 1'b1;
-                            reboot <= op_data[2];
-                        end
-                        if (local_write[1])
-                            antenna_count <= op_data[8:0];
-                        if (local_write[2])
-                            corr_headroom <= op_data[7:0];
-                        if (local_write[3])
-                            domain_reset <= op_data[3:0];
-                        if (local_write[5])
-                            grid_limit_us <= op_data[19:0];
-                        if (local_write[6]) begin
-                            mdio_start    <= 1'b1;
-                            mdio_write    <= op_data[28];
-                            mdio_port     <= op_data[26];
-                            mdio_phy      <= op_data[25:21];
-                            mdio_register <= op_data[20:16];
-                            mdio_wdata    <= op_data[15:0];
-                        end
-                        if (local_write[7])
-                            phy_reset <= op_data[1:0];
-                    end else if (is_flash) begin
-                        if ((op_address[1:0] != 2'b00) | op_code[1]) begin
-                            result_status <= ST_ADDRESS;
-                            state         <= R_STORE0;
-                        end else begin
-                            flash_request_valid   <= 1'b1;
-                            flash_request_op      <= {1'b0, op_is_write};
-                            flash_request_address <= {8'd0, op_address - 24'h100000};
-                            flash_request_data    <= op_data;
-                            state                 <= R_FLASH;
-                        end
-                    end else if (is_table) begin
-                        if (op_address[1:0] != 2'b00) begin
-                            result_status <= ST_ADDRESS;
-                            state         <= R_STORE0;
-                        end else if (~op_is_write) begin
-                            result_status <= ST_REFUSED;
-                            state         <= R_STORE0;
-                        end else if (is_banked & commit_pending) begin
-                            result_status <= ST_BUSY;
-                            state         <= R_STORE0;
-                        end else if (is_static & run) begin
-                            result_status <= ST_REFUSED;
-                            state         <= R_STORE0;
-                        end else begin
-                            state <= R_TABLE;
-                        end
-                    end else begin
-                        cfg_valid   <= 1'b1;
-                        cfg_write   <= op_is_write;
-                        cfg_addr    <= op_address;
-                        cfg_wdata   <= op_data;
-                        state       <= R_CFG;
+                    // Send an erase or a flash access, which gives the status
+                    if (local_write[4]) begin
+                        flash_request_valid   <= 1'b1;
+                        flash_request_op      <= 2'd2;
+                        flash_request_address <= op_data;
                     end
+                    if (exec_flash) begin
+                        flash_request_valid   <= 1'b1;
+                        flash_request_op      <= {1'b0, op_is_write};
+                        flash_request_address <= {8'd0, op_address - 24'h100000};
+                        flash_request_data    <= op_data;
+                    end
+                    if (exec_config) begin
+                        cfg_valid <= 1'b1;
+                        cfg_write <= op_is_write;
+                        cfg_addr  <= op_address;
+                        cfg_wdata <= op_data;
+                    end
+
+                    if (local_write[0]) begin
+                        run <= op_data[0];
+                        if (op_data[1])
+                            commit_requested <= 1'b1;
+                        reboot <= op_data[2];
+                    end
+                    if (local_write[1])
+                        antenna_count <= op_data[8:0];
+                    if (local_write[2])
+                        corr_headroom <= op_data[7:0];
+                    if (local_write[3])
+                        domain_reset <= op_data[3:0];
+                    if (local_write[5])
+                        grid_limit_us <= op_data[19:0];
+                    if (local_write[6]) begin
+                        mdio_start    <= 1'b1;
+                        mdio_write    <= op_data[28];
+                        mdio_port     <= op_data[26];
+                        mdio_phy      <= op_data[25:21];
+                        mdio_register <= op_data[20:16];
+                        mdio_wdata    <= op_data[15:0];
+                    end
+                    if (local_write[7])
+                        phy_reset <= op_data[1:0];
                 end
 
                 R_FLASH: begin

@@ -530,8 +530,12 @@ module image_output #(
             end
 
             // Pop a sent status a cycle late and pick nothing in that cycle
+            // The hold lasts one more cycle after a status frame, because the
+            // next queued status needs it to reach status_pending. Without it
+            // an image frame is picked first, and a full queue takes eight
+            // image frames to drain.
             status_pop <= send_take & arbiter_last & (source == SRC_STATUS);
-            pick_hold  <= send_take & arbiter_last;
+            pick_hold  <= (send_take & arbiter_last) | status_pop;
 
             if (~sending) begin
                 send_count <= 11'd0;

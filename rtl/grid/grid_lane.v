@@ -128,28 +128,31 @@ module grid_lane #(
     /* verilator lint_on UNUSEDSIGNAL */
     wire [3:0] in_mask = {has_row_b & has_col_b, has_row_b, has_row_a & has_col_b, has_row_a};
 
-    // Record queue in block RAM
-    // The entry is written a cycle before its push is counted, and the read address always
-    // follows the next head, so the EBR output register can be the head register itself.
+    // Record queue in distributed RAM
     localparam integer ENTRY_BITS = 6 + 6 + 2 + 3 + 3 + 2 + 4 + 7 + 7 + 16 + 16;
 
+    reg [ENTRY_BITS-1:0] fifo_mem [0:31];
     reg [4:0] wr_ptr;
     reg [4:0] rd_ptr;
     reg [5:0] fifo_count;
 
-    reg  fifo_push;
-    wire fifo_load;
-    wire queue_write = !(rst || flush_q) && in_valid && (in_mask != 4'd0);
-    wire [ENTRY_BITS-1:0] queue_entry = {col_a[7:2], col_b, tap_u0, rho_a[4:2], rho_b[2:0], tap_v0,
-                                         in_mask, in_fu, in_fv, in_re, in_im};
-    wire [4:0] read_address = rd_ptr + {4'd0, fifo_load};
+    reg                  fifo_push;
+    reg [ENTRY_BITS-1:0] fifo_entry;
+    wire                 fifo_load;
 
-    // Count the entry one cycle after its write
+    // Register the lane's cells before the queue
     always @(posedge clk) begin
         if (rst || flush_q)
             fifo_push <= 1'b0;
         else
-            fifo_push <= queue_write;
+            fifo_push <= in_valid && (in_mask != 4'd0);
+        fifo_entry <= {col_a[7:2], col_b, tap_u0, rho_a[4:2], rho_b[2:0], tap_v0,
+                       in_mask, in_fu, in_fv, in_re, in_im};
+    end
+
+    always @(posedge clk) begin
+        if (fifo_push)
+            fifo_mem[wr_ptr] <= fifo_entry;
     end
 
     wire [5:0] fifo_count_next = fifo_count + {5'd0, fifo_push} - {5'd0, fifo_load};
@@ -162,7 +165,7 @@ module grid_lane #(
             fifo_count <= 6'd0;
             fifo_afull <= 1'b0;
         end else begin
-            if (queue_write)
+            if (fifo_push)
                 wr_ptr <= wr_ptr + 5'd1;
             if (fifo_load)
                 rd_ptr <= rd_ptr + 5'd1;
@@ -181,9 +184,9 @@ module grid_lane #(
 `endif
 
     // Head register
-    reg                   head_valid;
-    wire [ENTRY_BITS-1:0] head;
-    wire                  head_done;
+    reg                  head_valid;
+    reg [ENTRY_BITS-1:0] head;
+    wire                 head_done;
 
     assign fifo_load = (fifo_count != 6'd0) && (!head_valid || head_done);
 
@@ -194,90 +197,9 @@ module grid_lane #(
             head_valid <= 1'b1;
         else if (head_done)
             head_valid <= 1'b0;
-    end
-
-`ifdef SYNTHESIS
-    // Two EBR in 512 x 36 mode, wired as yosys maps a 36-bit memory
-    // Drive both output enables with the load, because the mode does not say which one
-    // gates the output register of each half.
-    wire [8:0] write_word = {4'd0, wr_ptr};
-    wire [8:0] read_word  = {4'd0, read_address};
-
-    genvar block;
-    generate
-        for (block = 0; block < 2; block = block + 1) begin : queue_ebr
-            wire [35:0] data_in = queue_entry[36*block +: 36];
-            wire [35:0] data_out;
-
-            assign head[36*block +: 36] = data_out;
-
-            DP16KD #(
-                .DATA_WIDTH_A(36), .DATA_WIDTH_B(36),
-                .REGMODE_A("OUTREG"), .REGMODE_B("OUTREG"),
-                .RESETMODE("SYNC"), .ASYNC_RESET_RELEASE("SYNC"),
-                .CSDECODE_A("0b000"), .CSDECODE_B("0b000"),
-                .GSR("DISABLED")
-            ) u_ebr (
-                .CLKA(clk), .CEA(1'b1), .OCEA(fifo_load), .WEA(1'b1), .RSTA(1'b0),
-                .CSA0(1'b0), .CSA1(1'b0), .CSA2(1'b0),
-                .ADA0(queue_write), .ADA1(queue_write), .ADA2(queue_write), .ADA3(queue_write),
-                .ADA4(1'b0), .ADA5(write_word[0]), .ADA6(write_word[1]), .ADA7(write_word[2]),
-                .ADA8(write_word[3]), .ADA9(write_word[4]), .ADA10(write_word[5]),
-                .ADA11(write_word[6]), .ADA12(write_word[7]), .ADA13(write_word[8]),
-                .DIA0(data_in[0]), .DIA1(data_in[1]), .DIA2(data_in[2]), .DIA3(data_in[3]),
-                .DIA4(data_in[4]), .DIA5(data_in[5]), .DIA6(data_in[6]), .DIA7(data_in[7]),
-                .DIA8(data_in[8]), .DIA9(data_in[9]), .DIA10(data_in[10]), .DIA11(data_in[11]),
-                .DIA12(data_in[12]), .DIA13(data_in[13]), .DIA14(data_in[14]), .DIA15(data_in[15]),
-                .DIA16(data_in[16]), .DIA17(data_in[17]),
-                .DOA0(data_out[0]), .DOA1(data_out[1]), .DOA2(data_out[2]), .DOA3(data_out[3]),
-                .DOA4(data_out[4]), .DOA5(data_out[5]), .DOA6(data_out[6]), .DOA7(data_out[7]),
-                .DOA8(data_out[8]), .DOA9(data_out[9]), .DOA10(data_out[10]), .DOA11(data_out[11]),
-                .DOA12(data_out[12]), .DOA13(data_out[13]), .DOA14(data_out[14]), .DOA15(data_out[15]),
-                .DOA16(data_out[16]), .DOA17(data_out[17]),
-
-                .CLKB(clk), .CEB(1'b1), .OCEB(fifo_load), .WEB(1'b0), .RSTB(1'b0),
-                .CSB0(1'b0), .CSB1(1'b0), .CSB2(1'b0),
-                .ADB0(1'b0), .ADB1(1'b0), .ADB2(1'b0), .ADB3(1'b0), .ADB4(1'b0),
-                .ADB5(read_word[0]), .ADB6(read_word[1]), .ADB7(read_word[2]), .ADB8(read_word[3]),
-                .ADB9(read_word[4]), .ADB10(read_word[5]), .ADB11(read_word[6]),
-                .ADB12(read_word[7]), .ADB13(read_word[8]),
-                .DIB0(data_in[18]), .DIB1(data_in[19]), .DIB2(data_in[20]), .DIB3(data_in[21]),
-                .DIB4(data_in[22]), .DIB5(data_in[23]), .DIB6(data_in[24]), .DIB7(data_in[25]),
-                .DIB8(data_in[26]), .DIB9(data_in[27]), .DIB10(data_in[28]), .DIB11(data_in[29]),
-                .DIB12(data_in[30]), .DIB13(data_in[31]), .DIB14(data_in[32]), .DIB15(data_in[33]),
-                .DIB16(data_in[34]), .DIB17(data_in[35]),
-                .DOB0(data_out[18]), .DOB1(data_out[19]), .DOB2(data_out[20]), .DOB3(data_out[21]),
-                .DOB4(data_out[22]), .DOB5(data_out[23]), .DOB6(data_out[24]), .DOB7(data_out[25]),
-                .DOB8(data_out[26]), .DOB9(data_out[27]), .DOB10(data_out[28]), .DOB11(data_out[29]),
-                .DOB12(data_out[30]), .DOB13(data_out[31]), .DOB14(data_out[32]), .DOB15(data_out[33]),
-                .DOB16(data_out[34]), .DOB17(data_out[35]));
-        end
-    endgenerate
-`else
-    // Behavioural model of the EBR and its output register
-    reg [ENTRY_BITS-1:0] queue_memory [0:31];
-    reg [ENTRY_BITS-1:0] queue_word;
-    reg [ENTRY_BITS-1:0] head_register;
-    reg                  queue_collision;
-
-    always @(posedge clk) begin
-        if (queue_write)
-            queue_memory[wr_ptr] <= queue_entry;
-        queue_word      <= queue_memory[read_address];
-        queue_collision <= queue_write && (wr_ptr == read_address);
         if (fifo_load)
-            head_register <= queue_word;
+            head <= fifo_mem[rd_ptr];
     end
-
-    assign head = head_register;
-
-    // Stop on a head taken from a read that met a write to its own word, because the EBR
-    // returns undefined data then.
-    always @(posedge clk) begin
-        if (!rst && fifo_load && queue_collision)
-            $fatal(1, "grid_lane %0d: record queue read met its write", LANE);
-    end
-`endif
 
     wire [5:0]  head_col_a = head[71:66];
     wire [5:0]  head_col_b = head[65:60];

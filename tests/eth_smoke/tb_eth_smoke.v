@@ -280,6 +280,16 @@ module tb_eth_smoke;
         expect_value("samples of dump 7", samples, 6 * 32);
         expect_value("duplicates", duplicates, 1);
 
+        $display("dump 7 after it completed: a copy of packet 1, then a packet with 5 antennas");
+        build_packet(7, 1); send_frame;
+        antennas = 5;
+        build_packet(7, 0); send_frame;
+        antennas = 4;
+        idle(3000);
+        expect_value("duplicates", duplicates, 2);
+        expect_value("dropped packets", dropped_packets, 1);
+        expect_value("events of dump 7", event_count, 2);
+
         $display("dump 8 packet 1 alone, then dump 9 aborts it");
         build_packet(8, 1); send_frame;
         build_packet(9, 1); send_frame;
@@ -327,6 +337,15 @@ module tb_eth_smoke;
         expect_value("events after the reset", events[23:0], 24'h01_03_01);
         expect_value("abort reason", last_reason, 1);
         expect_value("dump after the reset", expected_seq, 21);
+
+        $display("dump 30 from a correlator of 9 antennas, whose layout differs");
+        antennas = 9;
+        build_packet(30, 7); send_frame;
+        antennas = 256;
+        idle(3000);
+        expect_value("events after dump 30", events[15:0], 16'h03_03);
+        expect_value("drop reason of dump 30", last_reason, 3);
+        expect_value("dropped packets", dropped_packets, 2);
 
         $display("%0d passed, %0d failed", checks - failures, failures);
         $finish;

@@ -61,6 +61,8 @@ All runs used Yosys 0.69 and nextpnr 0.11.1. Figures are the routed maximum freq
 | 43 | header and pixel shift registers stepped without the response valid, bridge cut test a cycle late (seeds 1, 2, 3) | 166.5, 168.3, 169.5 | 183.1, 176.2, 177.8 | 179.8, 178.8, 163.2 | 259.6, 232.1, 236.2 | 6,837 |
 | 44 | bridge read data gated by the address classes instead of the status | 170.5, 169.7 | 182.6, 183.5 | 165.3, 189.1 | 245.9, 229.3 | 6,849 |
 | 45 | receive FIFO room judged on a registered fill level (final RTL, seeds 1, 2, 3) | 157.8, 168.6, 165.3 | 209.9, 225.3, 221.9 | 162.8, 221.6, 215.4 | 217.6, 234.5, 227.1 | 6,838 |
+| 46 | bridge's next state after `R_EXEC` chosen in `R_LOCAL`, with the fixes to PPS, drop and duplicate handling (seeds 1, 2, 3) | 155.4, 157.6, 154.5 | 222.5, 206.8, 222.5 | 208.6, 180.4, 212.0 | 209.9, 202.1, 204.3 | 6,925 |
+| 47 | bridge header captured by offset alone, op decode formed in every cycle (final RTL, seeds 1, 2, 3) | 156.1, 169.8, 168.9 | 209.6, 210.1, 214.2 | 195.9, 202.8, 195.7 | 240.3, 218.3, 224.7 | 6,897 |
 
 Run 16 is the starting point of the second round of work, taken on the RTL as it stood after run 15. Run 9, seed 2, put the receive room check of the correlator FIFO at 143.7 MHz, which led to the two-step conversion of run 10. Runs 10 and 11 on seed 1 show that a change elsewhere can move the clock by 15 MHz through placement alone.
 
@@ -218,3 +220,36 @@ Run 45 uses 6,838 LUT4 sites, 5,605 flip-flops and 10 DP16KD (run 28: 6,996, 5,6
 ### Not met or not checked
 
 The targets are still not met on every seed. The final RTL (run 45) meets 167 MHz on `clk` on one seed of three (168.6 MHz), with 157.8 and 165.3 MHz on the others, and `host_rx_clk` misses on seed 1 (162.8 MHz). Run 44 met `clk` on both of its seeds and missed `host_rx_clk` on one, and was not run on a third seed. The worst `clk` path of run 45, seed 1, is the bridge's choice of the next state in `R_EXEC` from its op code, five LUTs with 4.84 ns of routing, which the next change would move into the registered decode of `R_LOCAL`. The whole-chip route has not been repeated with these changes. Hold is not reported by this flow. The EBR output register mode is exercised in simulation only through the behavioural model of `eth_ram`, because no DP16KD model is installed, and its pin connection follows the one that yosys uses for the same widths.
+
+## Fourth round, runs 46 and 47
+
+Runs 46 and 47 were made on a copy of the working tree on top of commit 5b1e377, with `rtl/eth` as the table names it, running `scripts/ooc/eth_ooc.sh` with `SEED=1`, `2` and `3` one after another on one core each (`ETH_OOC_DIR=build/eth2/rNN_sS`).
+
+Run 46 carries four RTL changes. Three of them fix behaviour and were not made for timing: `PPS_CYCLES` is a counter that restarts at each PPS edge instead of a copy of `CYCLES`, the packet engine judges the layout only when the antenna count is right and counts a copy that arrives after its dump completed as a duplicate, and the image output holds its pick one more cycle after a status frame, so that a queued status goes before the next image frame. The fourth is the planned timing change. The bridge chose the next state in `R_EXEC` from its op code and the address classes, five LUTs deep. It now forms the next state, the status and the flash and configuration requests beside the read data and the write strobes in every cycle, and `R_EXEC` only loads them.
+
+The `R_EXEC` path left the reports, but every seed of run 46 found another bridge or engine path of four or five LUTs with about 5 ns of routing. On seed 1 the header field registers of the bridge were enabled by the state, the take and an 11-bit offset compare. On seed 2 the counter read multiplexer (`group_data`) was enabled by `state == R_DECODE`. On seed 3 the engine's `frame_ready` reached the hold register of the receive slice. Run 47 captures the bridge header fields by offset alone, as the engine already does, because the offset lies between 1 and 45 only in `R_HEADER` and moves only on a take. The address classes and the read data are formed in every cycle without the `R_DECODE` enable, because `op_word` holds still from `R_DECODE` until the op is stored.
+
+The worst `clk` path of run 47 on seeds 1 and 2 is the clock enable of the engine's byte position counter, six LUTs from a one-hot state bit through the take and clear conditions (seed 1):
+
+```
+clk-to-q  0.46  0.46 Source u_engine.state_TRELLIS_FF_Q_1.Q
+routing   0.78  1.24 Net u_engine.offset_clear_LUT4_Z_C_LUT4_C_Z_LUT4_Z_D[1] (58,48) -> (56,48)
+routing   0.87  6.41 Net u_control.corr_link_up_LUT4_B_Z_LUT4_Z_C_TRELLIS_FF_Q_CE (56,44) -> (57,47)
+1.71 ns logic, 4.70 ns routing
+```
+
+On seed 3 it is the MDIO read data capture in `eth_control` (four LUTs), which meets the target.
+
+| Clock | Target | Run 45 (seeds 1, 2, 3) | Run 46 (seeds 1, 2, 3) | Run 47, final (seeds 1, 2, 3) |
+|---|---|---|---|---|
+| `clk` (sys) | 167 | 157.8, 168.6, 165.3 | 155.4, 157.6, 154.5 | 156.1, 169.8, 168.9 |
+| `corr_rx_clk` | 167 | 209.9, 225.3, 221.9 | 222.5, 206.8, 222.5 | 209.6, 210.1, 214.2 |
+| `host_rx_clk` | 167 | 162.8, 221.6, 215.4 | 208.6, 180.4, 212.0 | 195.9, 202.8, 195.7 |
+| `core_clk` | 100 | 217.6, 234.5, 227.1 | 209.9, 202.1, 204.3 | 240.3, 218.3, 224.7 |
+
+Run 47 uses 6,897 LUT4 sites, 5,603 flip-flops and 10 DP16KD (run 45: 6,838, 5,605 and 10).
+
+### Not met or not checked
+
+`clk` meets 167 MHz on seeds 2 and 3 of run 47 and misses on seed 1 (156.1 MHz). The receive clocks pass on every seed of runs 46 and 47. The next change would form the engine's offset clear and step conditions from registered state, so that the counter's enable is at most two LUTs deep. The whole-chip route has not been repeated with these changes, and hold is not reported by this flow.
+

@@ -92,6 +92,12 @@ register agreed in every cycle. With the read address left at `rd_ptr` the smoke
 has no simulation model of DP16KD. The 36-bit mode does not state which output enable gates which
 half of the output register, so the lane drives both with the pop.
 
+Lane-r7 was taken back out after the whole-design runs of commit 5971ac8 (run 7 in the place and
+route record). With the record queue in block RAM the worst `core_clk` path of seed 2 ran from a
+lane's EBR output through 10.1 ns of routing to its bank pick, and the two seeds reached 83.9 and
+75.5 MHz. The same commit with the queue in distributed RAM reached 91.0 and 75.0 MHz on `core_clk`
+and 120.3 and 127.9 MHz on `sys_clk`, against 120.0 and 116.6 MHz. The lane is lane-r6 again.
+
 ## Sixteen lanes, scheduler and readout
 
 | Run | Change | LUT4 | FF | EBR | MULT18 | Fmax seed 1 / 2 / 3 (MHz) |

@@ -226,3 +226,40 @@ stopped after 20 minutes in the router and seeds 1 and 2 after 28, with no timin
 The congestion follows the block RAM rows. With 79% of the DP16KD sites used, every lane reaches
 two more EBRs of 36-bit width in the same four rows that already carry the lane outboxes and the
 FFT. Run 7 tests this on the next commit with and without the lanes' record queue in block RAM.
+
+## Run 7: commit 5971ac8, with and without the lanes' record queue in block RAM, seeds 1 and 2
+
+Run 7a is commit 5971ac8 as it stands: the grid limit and its drops, the dump record that keeps
+its entries through a `sys_clk` reset, the FFT abort, one sys reset copy per unit and per SDRAM
+I/O bank, and the Ethernet memories with their output registers. Run 7b is the same commit with
+the lane of run 5, whose record queue is in distributed RAM. Both pairs of seeds ran side by side
+with `--threads 2 --timing-allow-fail --detailed-timing-report`, 22 to 25 minutes each, and neither
+congested, so the router's trouble in run 6 did not come from the block RAM queues alone.
+
+| Clock | Target | 7a seed 1 | 7a seed 2 | 7b seed 1 | 7b seed 2 |
+|---|---|---|---|---|---|
+| `core_clk` | 75 MHz | 83.9 | 75.5 | 91.0 | 75.0 |
+| `sys_clk` | 125 MHz | 120.0 | 116.6 | 120.3 | 127.9 |
+| `corr_rgmii_rxc` | 125 MHz | 169.8 | 189.1 | 184.6 | 193.3 |
+| `host_rgmii_rxc` | 125 MHz | 169.9 | 167.3 | 187.4 | 193.4 |
+| TRELLIS_COMB / DP16KD | | 56,479 / 168 | | 60,832 / 136 | |
+
+Seed 2 of run 7b is the first seed to meet `sys_clk`. The sys reset no longer appears in any
+worst path. With the queue in block RAM the worst `core_clk` path of seed 2 starts at a lane's EBR
+output and spends 10.1 ns in routing to the lane's bank pick, so the queue goes back to distributed
+RAM. The other worst paths, each with one cause:
+
+```
+7b seed 1 sys   8.31 ns, 7.55 ns routing  u_ctrl_b.init_done (69,17) -> dqm_next LUT by the pin
+                                          -> sdram_b_dqm[3] I/O register
+7b seed 2 sys   7.82 ns, 5.05 ns clk-to-q  g_port[5] read FIFO block RAM without output register
+                                          -> img_rdata -> image output frame buffer
+7a seed 1 sys   8.34 ns, 7.04 ns routing  u_bridge.u_table_fifo.wr_push, bridge logic 40 rows apart
+7a seed 2 sys   8.58 ns, 7.28 ns routing  reboot counter (45,25) -> programn_out enable (85,92)
+7b seed 2 core 13.33 ns, 11.83 ns routing u_binner.offer_valid -> binned_valid -> wait_expired
+7b seed 1 core 10.99 ns, 8.66 ns routing  u_fft.columns.image_seq -> dump_known
+```
+
+Next: a registered pin stage in front of every SDRAM I/O register, the read FIFOs' output
+registers, registered inputs to the grid-limit and image tracking logic of the core, and the
+reboot counter and the bridge's table FIFO push registered where they start.
