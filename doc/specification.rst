@@ -719,7 +719,9 @@ PPS input is synchronized into ``sys_clk``. Each rising edge increments the PPS 
 restarts the sub-second counter, which counts ``sys_clk`` cycles. The edge reaches the counters 4 to
 5 cycles after the pin, so the sub-second counter restarts at 4 and reads the whole cycles since the
 pin edge. Before the first edge it counts from the ``sys_clk`` reset. A write of ``CONTROL.REBOOT``
-holds ``programn_out`` low for 1,025 ``sys_clk`` cycles.
+holds ``programn_out`` low for exactly 1,025 ``sys_clk`` cycles. The pin falls two cycles after the
+bridge raises ``reboot``, because the pin register loads from the sign bit of the reboot timer with
+no logic between them.
 
 Link recovery
 -------------

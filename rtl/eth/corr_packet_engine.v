@@ -354,7 +354,6 @@ module corr_packet_engine (
     wire sample_take = frame_valid & (state == S_PAYLOAD) & sample_complete & ~emit_valid;
     wire column_end  = sample_take & channel_last;
 
-    // Step or clear the byte position
     // Abandon a frame cut off by a receive reset
     // The cut is registered with the state that it applies to and acted on a
     // cycle later. The receive slice is flushed with it, so no byte is taken
@@ -363,9 +362,17 @@ module corr_packet_engine (
     wire frame_state  = ~((state == S_HEADER) & offset_zero) & (state != S_FINISH) &
                         (state != S_COMPLETE) & (state != S_LOST) & (state != S_RECOVER);
     wire abandon      = frame_cut & (state != S_FINISH) & ~((state == S_HEADER) & offset_zero);
-    wire offset_step  = (header_take & ~(link_lost & offset_zero)) | byte_take | sample_take;
+
+    // Step or clear the byte position
+    // Both conditions test the state only for being in a few states, because
+    // a test such as state != S_FINISH decodes every other one-hot bit and
+    // makes the counter enable deep. The offset is nonzero in every
+    // frame state but an idle S_HEADER and in no other state but S_FINISH, so
+    // a cut with a nonzero offset clears exactly where abandon does.
+    wire offset_step  = frame_valid & (((state == S_HEADER) & ~(link_lost & offset_zero)) |
+                                       ((state == S_PAYLOAD) & ~(sample_complete & emit_valid)));
     wire offset_clear = (frame_valid & frame_last & ((state == S_HEADER) | (state == S_SKIP))) |
-                        (state == S_FINISH) | abandon;
+                        (state == S_FINISH) | (frame_cut & ~offset_zero);
 
     // Prepare the event word and its effects from the current state
     // The word and the flags are registered a cycle ahead of their use, so

@@ -237,19 +237,22 @@ module eth_control #(
         end
     end
 
-    // Pull PROGRAMN low for 1,024 cycles on a reboot request
-    reg [10:0] reboot_timer;
+    // Pull PROGRAMN low for 1,025 cycles on a reboot request
+    // The timer counts down from 1,024 to -1, so its sign bit is the idle
+    // level of the pin. The pin register loads that bit alone, because it
+    // is placed by the pin at the bottom edge, far from the counter.
+    reg [11:0] reboot_timer;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            reboot_timer <= 11'd0;
+            reboot_timer <= 12'hFFF;
             programn_out <= 1'b1;
         end else begin
             if (reboot)
-                reboot_timer <= 11'd1024;
-            else if (reboot_timer != 11'd0)
+                reboot_timer <= 12'd1024;
+            else if (~reboot_timer[11])
                 reboot_timer <= reboot_timer - 1'b1;
-            programn_out <= ~(reboot | (reboot_timer != 11'd0));
+            programn_out <= reboot_timer[11];
         end
     end
 

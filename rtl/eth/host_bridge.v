@@ -330,15 +330,33 @@ module host_bridge #(
     end
 
     // Table writes cross to the core with a status per write
+    // The push and its word come straight from registers, and the FIFO's
+    // ready and up flags are registered before the state machine sees them,
+    // so no logic path runs between the bridge and the FIFO. Both flags are
+    // therefore a cycle old in R_TABLE. The FIFO still gates the push with
+    // its own ready, and R_TWAIT answers busy when the core side went down.
     wire        table_push_ready;
     wire        table_up;
+    reg         table_room;
+    reg         table_alive;
     reg         table_push;
+    reg  [56:0] table_word;
     wire        status_valid_sys;
     wire [1:0]  status_sys;
 
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            table_room  <= 1'b0;
+            table_alive <= 1'b0;
+        end else begin
+            table_room  <= table_push_ready;
+            table_alive <= table_up;
+        end
+    end
+
     async_fifo #(.WIDTH(57), .DEPTH_LOG2(4)) u_table_fifo (
         .wr_clk(clk), .wr_rst(rst), .wr_valid(table_push), .wr_ready(table_push_ready),
-        .wr_data({~active_bank, op_address, op_data}), .wr_up(table_up),
+        .wr_data(table_word), .wr_up(table_up),
         .rd_clk(core_clk), .rd_rst(core_rst), .rd_valid(table_valid), .rd_ready(table_ready),
         .rd_data(table_data), .rd_up());
 
@@ -531,6 +549,7 @@ module host_bridge #(
             cfg_addr         <= 24'd0;
             cfg_wdata        <= 32'd0;
             table_push       <= 1'b0;
+            table_word       <= 57'd0;
             store_enable     <= 1'b0;
             store_address    <= 7'd0;
             store_word       <= 32'd0;
@@ -723,11 +742,12 @@ module host_bridge #(
                 end
 
                 R_TABLE: begin
-                    if (~table_up) begin
+                    if (~table_alive) begin
                         result_status <= ST_BUSY;
                         state         <= R_STORE0;
-                    end else if (table_push_ready) begin
+                    end else if (table_room) begin
                         table_push <= 1'b1;
+                        table_word <= {~active_bank, op_address, op_data};
                         state      <= R_TWAIT;
                     end
                 end
@@ -736,7 +756,7 @@ module host_bridge #(
                     if (status_valid_sys) begin
                         result_status <= status_sys;
                         state         <= R_STORE0;
-                    end else if (~table_up | timeout_end) begin
+                    end else if (~table_alive | timeout_end) begin
                         result_status <= ST_BUSY;
                         state         <= R_STORE0;
                     end

@@ -332,7 +332,8 @@ module sdram_client_port #(
             wire                    rdata_any;
             wire                    client_read = rdata_any;
 
-            sdram_fifo #(.WIDTH(32), .ADDR_BITS(DATA_ADDR_BITS)) u_rdata (
+            // Read ahead into the EBR output register, which drives the client
+            sdram_fifo #(.WIDTH(32), .ADDR_BITS(DATA_ADDR_BITS), .READ_AHEAD(1)) u_rdata (
                 .write_clk(sys_clk), .write_reset(sys_fifo_reset),
                 .write_enable(push), .write_data(sys_rdata),
                 .write_free(rdata_free),

@@ -2,7 +2,8 @@
 module sdram_fifo #(
     parameter WIDTH           = 32,
     parameter ADDR_BITS       = 9,
-    parameter OUTPUT_REGISTER = 0
+    parameter OUTPUT_REGISTER = 0,
+    parameter READ_AHEAD      = 0
 ) (
     input  wire                 write_clk,
     input  wire                 write_reset,
@@ -99,10 +100,22 @@ module sdram_fifo #(
     wire [ADDR_BITS:0] spare_kept     = write_binary_sync - spare_mark;
     wire [ADDR_BITS:0] spare_taken    = write_binary_sync - spare_mark_step;
 
-    // Memory, data one cycle after read_enable, or two with the output register
+    // Memory, data one cycle after read_enable, or two with the output register.
+    // READ_AHEAD also turns the output register on, but the memory then reads the
+    // next entry in every cycle and the output register loads on read_enable, so
+    // the data keeps its one-cycle latency. An entry can be read while it is being
+    // written. Such a word is never loaded, because the write pointer that makes
+    // the entry readable takes three read cycles to cross.
+    localparam REGISTERED = OUTPUT_REGISTER != 0 || READ_AHEAD != 0;
+
+    wire [ADDR_BITS-1:0] read_address = READ_AHEAD != 0 && read_enable ? read_binary_step[ADDR_BITS-1:0]
+                                                                       : read_binary[ADDR_BITS-1:0];
+    wire                 memory_enable = READ_AHEAD != 0 ? 1'b1 : read_enable;
+    wire                 output_enable = READ_AHEAD != 0 ? read_enable : 1'b1;
+
     generate
 `ifdef SYNTHESIS
-        if (OUTPUT_REGISTER != 0) begin : g_output_register
+        if (REGISTERED) begin : g_output_register
             // Instantiate the EBR, because yosys does not map a register into its
             // output stage. This is the 512 x 36 mode that yosys itself uses, with
             // the byte enables as write enable and the output register on.
@@ -114,7 +127,7 @@ module sdram_fifo #(
                 .REGMODE_A("OUTREG"), .REGMODE_B("OUTREG"),
                 .RESETMODE("ASYNC"), .GSR("DISABLED")
             ) u_memory (
-                .CLKA(write_clk), .CEA(1'b1), .OCEA(1'b1), .WEA(1'b1), .RSTA(1'b0),
+                .CLKA(write_clk), .CEA(1'b1), .OCEA(output_enable), .WEA(1'b1), .RSTA(1'b0),
                 .CSA2(1'b0), .CSA1(1'b0), .CSA0(1'b0),
                 .ADA13(write_binary[8]), .ADA12(write_binary[7]), .ADA11(write_binary[6]),
                 .ADA10(write_binary[5]), .ADA9(write_binary[4]), .ADA8(write_binary[3]),
@@ -130,11 +143,11 @@ module sdram_fifo #(
                 .DIB9(write_word[27]), .DIB8(write_word[26]), .DIB7(write_word[25]), .DIB6(write_word[24]),
                 .DIB5(write_word[23]), .DIB4(write_word[22]), .DIB3(write_word[21]), .DIB2(write_word[20]),
                 .DIB1(write_word[19]), .DIB0(write_word[18]),
-                .CLKB(read_clk), .CEB(read_enable), .OCEB(1'b1), .WEB(1'b0), .RSTB(1'b0),
+                .CLKB(read_clk), .CEB(memory_enable), .OCEB(output_enable), .WEB(1'b0), .RSTB(1'b0),
                 .CSB2(1'b0), .CSB1(1'b0), .CSB0(1'b0),
-                .ADB13(read_binary[8]), .ADB12(read_binary[7]), .ADB11(read_binary[6]),
-                .ADB10(read_binary[5]), .ADB9(read_binary[4]), .ADB8(read_binary[3]),
-                .ADB7(read_binary[2]), .ADB6(read_binary[1]), .ADB5(read_binary[0]), .ADB4(1'b0),
+                .ADB13(read_address[8]), .ADB12(read_address[7]), .ADB11(read_address[6]),
+                .ADB10(read_address[5]), .ADB9(read_address[4]), .ADB8(read_address[3]),
+                .ADB7(read_address[2]), .ADB6(read_address[1]), .ADB5(read_address[0]), .ADB4(1'b0),
                 .ADB3(1'b0), .ADB2(1'b0), .ADB1(1'b0), .ADB0(1'b0),
                 .DOA17(read_word[17]), .DOA16(read_word[16]), .DOA15(read_word[15]), .DOA14(read_word[14]),
                 .DOA13(read_word[13]), .DOA12(read_word[12]), .DOA11(read_word[11]), .DOA10(read_word[10]),
@@ -161,12 +174,33 @@ module sdram_fifo #(
                     memory[write_binary[ADDR_BITS-1:0]] <= write_data;
 
             always @(posedge read_clk) begin
-                if (read_enable)
-                    memory_data <= memory[read_binary[ADDR_BITS-1:0]];
-                output_data <= memory_data;
+                if (memory_enable)
+                    memory_data <= memory[read_address];
+                if (output_enable)
+                    output_data <= memory_data;
             end
 
-            assign read_data = OUTPUT_REGISTER != 0 ? output_data : memory_data;
+            assign read_data = REGISTERED ? output_data : memory_data;
+
+`ifndef SYNTHESIS
+            // Compare the read-ahead output with a plain read in every cycle
+            reg [WIDTH-1:0] plain_data;
+            reg             plain_loaded;
+
+            always @(posedge read_clk or posedge read_reset) begin
+                if (read_reset)
+                    plain_loaded <= 1'b0;
+                else if (read_enable)
+                    plain_loaded <= 1'b1;
+            end
+
+            always @(posedge read_clk) begin
+                if (read_enable)
+                    plain_data <= memory[read_binary[ADDR_BITS-1:0]];
+                if (READ_AHEAD != 0 && plain_loaded && output_data != plain_data)
+                    $fatal(1, "sdram_fifo: read-ahead output differs from a plain read");
+            end
+`endif
         end
     endgenerate
 

@@ -306,18 +306,26 @@ module castle_img_core #(
         end
     end
 
-    // Look up the timestamp and bank of an image
+    // Look up the timestamp and bank of an image in three registered steps. The
+    // FFT output is copied before any logic because it sits far from this table.
+    reg [31:0] image_seq_copy;
+    reg [3:0]  image_entry;
     reg [47:0] image_dump_timestamp;
     reg        image_dump_bank;
     integer entry;
 
-    always @(*) begin
-        image_dump_timestamp = 48'd0;
-        image_dump_bank      = 1'b0;
+    always @(posedge core_clk) begin
+        image_seq_copy <= image_seq;
+
         for (entry = 0; entry < 4; entry = entry + 1)
-            if (dump_known[entry] & (dump_seq[entry] == image_seq)) begin
-                image_dump_timestamp = dump_timestamp[entry];
-                image_dump_bank      = dump_bank[entry];
+            image_entry[entry] <= dump_known[entry] & (dump_seq[entry] == image_seq_copy);
+
+        image_dump_timestamp <= 48'd0;
+        image_dump_bank      <= 1'b0;
+        for (entry = 0; entry < 4; entry = entry + 1)
+            if (image_entry[entry]) begin
+                image_dump_timestamp <= dump_timestamp[entry];
+                image_dump_bank      <= dump_bank[entry];
             end
     end
 
@@ -588,14 +596,30 @@ module castle_img_core #(
     // keeps the offer until the region is taken, returned or lost, so the region
     // names the dump. The offer drops for a cycle whenever the scheduler returns
     // the other region, which must not restart the count.
+    //
+    // The timer follows registered copies of the offer, because the ingest is placed
+    // far away. The copy still shows the offer in the cycle after a hand-off, which
+    // must not start a new count. The limit compare is registered as well and cleared
+    // on a restart, so that an old count never expires the next dump.
+    reg        offered;
+    reg        offered_region;
+    reg        handed_recent;
     reg        waiting;
     reg        waiting_region;
     reg        wait_released;
     reg  [6:0] wait_cycles;
     reg  [19:0] wait_us;
+    reg        wait_reached;
     reg        wait_expired;
-    wire       wait_restart = binned_valid & ~wait_released & (~waiting | (binned_region != waiting_region));
+    wire       wait_restart = offered & ~handed_recent & ~wait_released &
+                              (~waiting | (offered_region != waiting_region));
     wire       wait_drop;
+
+    always @(posedge core_clk) begin
+        offered        <= binned_valid;
+        offered_region <= binned_region;
+        handed_recent  <= grid_binned_ready;
+    end
 
     always @(posedge core_clk) begin
         if (local_reset | ~p0_port_ready | grid_binned_ready | wait_drop) begin
@@ -605,10 +629,12 @@ module castle_img_core #(
             waiting      <= 1'b1;
             wait_expired <= 1'b0;
         end else
-            wait_expired <= waiting & (wait_us >= grid_limit);
+            wait_expired <= waiting & wait_reached;
+
+        wait_reached <= ~wait_restart & (wait_us >= grid_limit);
 
         if (wait_restart) begin
-            waiting_region <= binned_region;
+            waiting_region <= offered_region;
             wait_cycles    <= 7'd0;
             wait_us        <= 20'd0;
         end else if (wait_cycles == 7'd74) begin
@@ -629,7 +655,7 @@ module castle_img_core #(
     // the scheduler is withdrawn in the cycle the limit is seen, and a hand-off that the
     // scheduler started a cycle before still wins.
     wire hand_blocked = abandoning | fft_abort_busy;
-    wire offer_open   = (hand_state == H_OFFER) & ~wait_expired & ~hand_blocked;
+    reg  offer_open;
 
     assign wait_drop = binned_valid & waiting & wait_expired & ~grid_binned_ready & ~core_event_valid &
                        ((hand_state == H_IDLE) | (hand_state == H_OFFER));
@@ -690,6 +716,7 @@ module castle_img_core #(
 
     // Time the gridding of the dump that the scheduler holds (reason 9)
     reg        gridding_region;
+    reg [31:0] gridding_seq;
     reg [31:0] region_seq [0:1];
     reg        holding;
     reg  [6:0] grid_cycles;
@@ -723,12 +750,10 @@ module castle_img_core #(
     reg streaming;
     reg header_passed;
     reg header_current;
-    reg handed_recent;
 
     always @(posedge core_clk) begin
         header_passed  <= bs_valid & bs_ready & bs_hdr;
-        header_current <= bs_seq == region_seq[gridding_region];
-        handed_recent  <= grid_binned_ready;
+        header_current <= bs_seq == gridding_seq;
         if (local_reset | grid_binned_ready)
             streaming <= 1'b0;
         else if (header_passed & header_current & ~handed_recent)
@@ -775,9 +800,17 @@ module castle_img_core #(
         end
         if (abandon_start) begin
             abandon_slot <= gridding_region;
-            abandon_seq  <= region_seq[gridding_region];
+            abandon_seq  <= gridding_seq;
         end
     end
+
+    // Open the offer from a register, so that the scheduler sees the ingest's valid
+    // through one gate only. The register is closed in every cycle in which the exact
+    // condition can be false, and opens at most one cycle late. It may stay open in the
+    // cycle after a hand-off, because the ingest withdraws its offer in that cycle.
+    always @(posedge core_clk)
+        offer_open <= ~local_reset & (hand_state == H_OFFER) & ~wait_expired & ~(waiting & wait_reached) &
+                      ~abandoning & ~(grid_expired & holding) & ~fft_abort & ~fft_abort_busy;
 
     // Raise the drop events, one at a time
     always @(posedge core_clk)
@@ -796,10 +829,11 @@ module castle_img_core #(
 
     // Pass finished images to the image output one at a time. An image goes on only
     // when the image output has started every image given to it before, so that at
-    // most one waits in its queue. Each image waits one cycle for the registered
-    // compare with the abandoned dump.
+    // most one waits in its queue. Each image waits three cycles for the registered
+    // lookups of its header and the registered compare with the abandoned dump.
     wire output_started;
-    reg  image_seen;
+    reg  [2:0] image_age;
+    wire image_seen = image_age[2];
     reg  image_abandoned;
     wire image_pass    = image_seen & ~image_abandoned & ~abandoning & (images_unstarted == 2'd0);
     wire image_passed  = image_valid & image_pass & core_image_ready;
@@ -810,8 +844,8 @@ module castle_img_core #(
     assign core_image_valid = image_valid & image_pass;
 
     always @(posedge core_clk) begin
-        image_seen      <= ~local_reset & image_valid & ~image_taken;
-        image_abandoned <= abandon_known & (image_seq == abandon_seq);
+        image_age       <= (local_reset | ~image_valid | image_taken) ? 3'd0 : {image_age[1:0], 1'b1};
+        image_abandoned <= abandon_known & (image_seq_copy == abandon_seq);
     end
 
     always @(posedge core_clk)
@@ -831,8 +865,15 @@ module castle_img_core #(
     wire [1:0] slot_reading;
     integer    slot;
 
-    assign buffer_free = (images_expected[binned_region] == 6'd0) &
-                         (images_queued[binned_region] == 6'd0) & ~slot_reading[binned_region];
+    // Register the state of each buffer, so that the offered region only picks one
+    reg [1:0] slot_free;
+
+    always @(posedge core_clk) begin
+        slot_free[0] <= (images_expected[0] == 6'd0) & (images_queued[0] == 6'd0) & ~slot_reading[0];
+        slot_free[1] <= (images_expected[1] == 6'd0) & (images_queued[1] == 6'd0) & ~slot_reading[1];
+    end
+
+    assign buffer_free = slot_free[binned_region];
 
     always @(posedge core_clk) begin
         if (local_reset | output_down) begin
@@ -857,6 +898,7 @@ module castle_img_core #(
         end
         if (grid_binned_ready) begin
             gridding_region           <= binned_region;
+            gridding_seq              <= binned_seq;
             region_seq[binned_region] <= binned_seq;
         end
     end
@@ -966,7 +1008,15 @@ module castle_img_core #(
         if (shift_we)
             dump_shift[{binned_region, shift_channel}] <= shift_data;
 
-    assign image_exponent  = fft_exponent + {4'd0, dump_shift[{image_slot, image_channel}]} - 8'd6;
+    reg [3:0] image_shift;
+    reg [7:0] exponent_sum;
+
+    always @(posedge core_clk) begin
+        image_shift  <= dump_shift[{image_slot, image_channel}];
+        exponent_sum <= fft_exponent + {4'd0, image_shift} - 8'd6;
+    end
+
+    assign image_exponent  = exponent_sum;
     assign image_timestamp = image_dump_timestamp;
     assign image_flags     = {13'd0, image_dump_bank, image_fft_sat, image_grid_sat};
 

@@ -160,6 +160,8 @@ module tb_eth_subsystem;
 
     // Core side: accept table writes with status ok, copy banks on request
     integer table_writes = 0;
+    integer programn_low;
+    integer programn_done;
     reg [56:0] last_table = 57'd0;
     always @(posedge core_clk) begin
         table_status_valid <= table_valid;
@@ -570,6 +572,18 @@ module tb_eth_subsystem;
         send_host;
         wait (programn_out == 1'b0);
         check("PROGRAMN", programn_out, 0);
+
+        // Count the low cycles on the falling edge, clear of the update
+        programn_low = 0;
+        programn_done = 0;
+        while (!programn_done) begin
+            @(negedge clk);
+            if (programn_out)
+                programn_done = 1;
+            else
+                programn_low = programn_low + 1;
+        end
+        check("PROGRAMN low cycles", programn_low, 1025);
 
         $display("%0d passed, %0d failed", checks - failures, failures);
         $finish;

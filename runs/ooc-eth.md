@@ -63,6 +63,7 @@ All runs used Yosys 0.69 and nextpnr 0.11.1. Figures are the routed maximum freq
 | 45 | receive FIFO room judged on a registered fill level (final RTL, seeds 1, 2, 3) | 157.8, 168.6, 165.3 | 209.9, 225.3, 221.9 | 162.8, 221.6, 215.4 | 217.6, 234.5, 227.1 | 6,838 |
 | 46 | bridge's next state after `R_EXEC` chosen in `R_LOCAL`, with the fixes to PPS, drop and duplicate handling (seeds 1, 2, 3) | 155.4, 157.6, 154.5 | 222.5, 206.8, 222.5 | 208.6, 180.4, 212.0 | 209.9, 202.1, 204.3 | 6,925 |
 | 47 | bridge header captured by offset alone, op decode formed in every cycle (final RTL, seeds 1, 2, 3) | 156.1, 169.8, 168.9 | 209.6, 210.1, 214.2 | 195.9, 202.8, 195.7 | 240.3, 218.3, 224.7 | 6,897 |
+| 48 | reboot pin loaded from the timer sign bit, table FIFO written from registers, engine offset enable on positive state tests (seeds 1, 2, 3) | 169.6, 169.4, 159.9 | 185.1, 188.7, 212.5 | 210.5, 191.3, 182.9 | 220.9, 208.9, 234.7 | 6,911 |
 
 Run 16 is the starting point of the second round of work, taken on the RTL as it stood after run 15. Run 9, seed 2, put the receive room check of the correlator FIFO at 143.7 MHz, which led to the two-step conversion of run 10. Runs 10 and 11 on seed 1 show that a change elsewhere can move the clock by 15 MHz through placement alone.
 
@@ -253,3 +254,42 @@ Run 47 uses 6,897 LUT4 sites, 5,603 flip-flops and 10 DP16KD (run 45: 6,838, 5,6
 
 `clk` meets 167 MHz on seeds 2 and 3 of run 47 and misses on seed 1 (156.1 MHz). The receive clocks pass on every seed of runs 46 and 47. The next change would form the engine's offset clear and step conditions from registered state, so that the counter's enable is at most two LUTs deep. The whole-chip route has not been repeated with these changes, and hold is not reported by this flow.
 
+## Fifth round, run 48
+
+The whole-design route of commit 5971ac8 limits `sys_clk` (8 ns) on two Ethernet paths that are mostly routing, and run 47 left the engine's byte position enable as the worst out-of-context path. Run 48 changes all three. It was made on a copy of the working tree with the live `rtl/eth`, running `scripts/ooc/eth_ooc.sh` with `SEED=1` and `SEED=2` side by side on one core each, and `SEED=3` afterwards (`ETH_OOC_DIR=build/etht/r48_sS`).
+
+```
+seed 2  routing  6.00  6.46 Net programn_out_..._LUT4_Z_1_D[0] (45,25) -> (85,92)
+seed 2  setup    0.00  8.58 Source programn_out_..._TRELLIS_FF_Q_1.CE
+seed 1  routing  2.68  3.14 Net u_bridge.resp_last_flag_..._D[0] (37,73) -> (36,33)
+seed 1  routing  2.84  6.18 Net u_bridge.u_table_fifo.wr_push (36,33) -> (37,76)
+seed 1  setup    0.00  8.34 Source u_bridge.u_table_fifo.wr_push_..._TRELLIS_FF_Q.DI
+```
+
+The reboot timer is placed near the bridge, while `programn_out` is placed by its pin at the bottom edge. The pin register loaded `~(reboot | timer != 0)`, and the timer's enable used the same zero test, so four LUTs and a 6 ns wire lay between them. The timer is now 12 bits wide and counts down from 1,024 to -1. Its sign bit is the idle level of the pin, and the pin register loads that bit with no logic between. The pin falls one cycle later than before and the hold is still 1,025 cycles. The Ethernet testbench now counts the low cycles. It gave 1,025 on the old and the new RTL, and it failed with 1,024 when the timer was loaded with 1,023.
+
+The bridge's table FIFO took its push from a register, but the FIFO's ready went straight into the `R_TABLE` logic and its word came from the op register, which probably pulled the FIFO's push gate 40 rows away from the full logic that it feeds. The bridge now writes the FIFO from a push register and a 57-bit word register loaded with it, and it registers the FIFO's ready and up flags before `R_TABLE` and `R_TWAIT` use them. A write that meets the core side going down is refused by the FIFO's own gate and answered busy from `R_TWAIT`, as before.
+
+The engine's byte position enable was six LUTs deep. Yosys decodes a one-hot test such as `state != S_FINISH` as the OR of every other state bit, and the clear took three such tests through `abandon`. The clear now tests only `S_HEADER`, `S_SKIP` and `S_FINISH`, and it takes a receive cut from the cut register and a nonzero offset. The offset is nonzero in every frame state except an idle `S_HEADER` and zero in every other state except `S_FINISH`, so the clear falls in the same cycles as before. The enable is now three LUTs deep, counted on `synth_ecp5 -nowidelut` of `corr_packet_engine` alone with carry chains left out.
+
+| Clock | Target | Run 47 (seeds 1, 2, 3) | Run 48 (seeds 1, 2, 3) |
+|---|---|---|---|
+| `clk` (sys) | 167 | 156.1, 169.8, 168.9 | 169.6, 169.4, 159.9 |
+| `corr_rx_clk` | 167 | 209.6, 210.1, 214.2 | 185.1, 188.7, 212.5 |
+| `host_rx_clk` | 167 | 195.9, 202.8, 195.7 | 210.5, 191.3, 182.9 |
+| `core_clk` | 100 | 240.3, 218.3, 224.7 | 220.9, 208.9, 234.7 |
+
+The worst `clk` path of seed 1 is now the flash controller's reply data capture (5.90 ns, four LUTs, 4.40 ns routing), and on seeds 2 and 3 it is the engine's output handshake (`out_free` through `go`) into a clock enable 26 rows away in the engine, four LUTs with 4.61 and 4.96 ns of routing (5.90 and 6.25 ns):
+
+```
+seed 3  clk-to-q  0.46  0.46 Source smp_ready_..._TRELLIS_FF_CE.Q
+seed 3  logic     0.21  1.33 Source u_engine.out_free_LUT4_Z.F
+seed 3  routing   2.12  5.37 Net u_engine.flight_open_..._LUT4_C_Z[1] (54,52) -> (59,26)
+seed 3  setup     0.00  6.25 Source u_engine.same_seq_..._TRELLIS_FF_Q.CE
+```
+
+Run 48 uses 6,911 LUT4 sites, 5,663 flip-flops and 10 DP16KD (run 47: 6,897, 5,603 and 10). The 60 extra flip-flops are the table word, the two FIFO flags and the timer's sign bit.
+
+### Not met or not checked
+
+`clk` meets 167 MHz on seeds 1 and 2 of run 48 and misses on seed 3 (159.9 MHz), where nextpnr also exits with an error for the missed target. The next change would apply the effects of an emitted event a cycle after `go`, from a registered copy, so that the output handshake reaches only the valid bit. The whole-design route has not been repeated with these changes, so the two whole-design paths are judged only by their logic. The pin register now loads from one flip-flop, and no logic path runs between the bridge and the table FIFO. Hold is not reported by this flow.

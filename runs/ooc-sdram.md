@@ -313,3 +313,46 @@ The 167 MHz target is met on all three seeds. Out of context there are no I/O ce
 `make lint-top` is clean. `make synth-top pack-top` passes, and `scripts/check_iologic.py` finds 106 of 106 SDRAM pins with every register in the I/O cell on `sys_clk`. In the packed netlist, every SDRAM output and tristate register of an I/O cell is driven by a fabric flip-flop (106 outputs and 64 enables). `make check-reset-banks` passes with 4 reset nets and none spanning banks. `make top-sim` passes 221 of 221 checks and its 2 planted faults, and `make top-sim-resets` passes its core, correlator and host reset cases with 128, 128 and 222 checks.
 
 Not checked: the whole-design place and route with the stage, so the cross-die route of the stage is not measured, and hold.
+
+## Read data FIFO output register
+
+### Cause
+
+The whole-design place and route of commit 5971ac8 (seed 2) was limited on `sys_clk` by the read data FIFO of port 5, whose inferred EBR had no output register and was followed by a LUT that yosys adds in its width mapping:
+
+```
+clk-to-q  5.05  u_sdram.g_port[5].u_port.g_read.u_rdata.g_inferred.memory.0.0.DOB5
+logic     0.21  ...g_read.u_rdata.g_inferred.memory_data_LUT4_Z_25.F
+routing   1.53  u_core.img_rdata[23] -> ...u_image_output.u_frame_buffer.bank[1].u_ebr.DIA5
+setup     0.20  total 7.82 ns
+```
+
+### Fix
+
+The read data FIFOs of ports 1, 3 and 5 (every port built for reads) now instantiate the DP16KD with the output register on, like the write data FIFO, with a read-ahead (`READ_AHEAD`). The memory reads the entry at the next read pointer in every cycle and the output register loads on the read enable, so `rdata` and `rdata_valid` keep exactly the cycles of the plain read, including the held word between reads. An entry can be read while it is being written, but that word is never loaded, because the write pointer takes three client cycles to cross. In the synthesized netlist all 96 read data bits of the three ports are driven straight by DP16KD outputs, and no `memory_data` cell is left in the read data FIFOs.
+
+### Runs
+
+Each seed was run with `SEED=n scripts/ooc/sdram_ooc.sh DIR`, two runs side by side with one core each. "Before" is the SDRAM RTL of commit 1930221 (pin stage), "after" adds the read-ahead. Seed 1 before was run again and gave the figure of the previous section.
+
+| Out of context, `sys_clk` (MHz) | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|
+| Before | 175.5 | 171.6 (earlier run) | 169.4 (earlier run) |
+| After, read-ahead | 163.1 | 162.3 | 178.1 |
+
+`core_clk` was between 137.9 and 150.6 MHz. The limit on seeds 1 and 2 is again the update of the controller's entry flags, which the change does not touch:
+
+```
+seed 1: u_ctrl_a.pop -> incoming_write -> decision_bank -> entry flag   6.13 ns (1.71 logic, 4.42 routing, 7 LUTs)
+seed 2: u_ctrl_a.incoming_write -> entry_hit_next -> entry_hit           6.16 ns (1.71 logic, 4.45 routing, 7 LUTs)
+```
+
+The 167 MHz target is missed on seeds 1 and 2 and met on seed 3. Out of context the read data leaves through the block's ports, so these runs do not time the path that motivated the change.
+
+### Checks
+
+`make sdram-lint` is clean. `make sdram-smoke` passes 11 of 11 and its planted faults 3 of 3, in 13,081 cycles for 2,304 bursts as before. The SDRAM unit testbench, built by hand with the command of its runner into a private folder, passes 14 of 14, and its faults fail 1, 13, 2, 14 and 12 cases (`corrupt`, `wdone`, `stale`, `trcd`, `refresh`). `make lint-top` is clean, and `make top-sim` passes 221 of 221 checks and its 2 planted faults.
+
+The new simulation check was seen to fail on two copies of the FIFO. With the read address not stepped ahead, the smoke test stopped with "ERROR port 5: read data 0x1a9f95a1, expected 0xaed56fd2" and the check fired. With the output register loading in every cycle, the data checks passed and only the check stopped the run ("read-ahead output differs from a plain read").
+
+Not checked: the whole-design place and route with the change, hold, and the DP16KD instantiation itself, for which no simulation model was run.

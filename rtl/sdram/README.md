@@ -1,6 +1,6 @@
 # SDRAM controllers and arbiter
 
-The SDRAM side serves six client ports from two 32 MiB SDR SDRAMs (4 banks x 4,096 rows x 512 columns x 32 bits, CL3, burst length 8) at 125 MHz. Every transfer is one full 8-word burst (32 bytes). Consecutive 2 KiB blocks alternate between device A and device B and rotate through the four banks of each device, so a client streaming through memory uses both devices evenly. `sdram_top` contains one `sdram_client_port` per client, the `sdram_arbiter`, and one `sdram_ctrl` and one `sdram_capture` per device. The shared `sync_bit` cell comes from `rtl/common`. The client crossings use the private `sdram_fifo`, because it reports its fill level on both sides, which the 8-word write check and the read space reservation need. The write data FIFO instantiates its DP16KD with the output register on (`OUTPUT_REGISTER`), because yosys does not map a register into it, and simulation uses the inferred memory with the same two-cycle read. Its read side also gives registered flags for at least 1, 8 and 10 entries, each taken from the sign of the synchronised write pointer minus a mark kept that far ahead of the read pointer, and a simulation assertion checks them against the count.
+The SDRAM side serves six client ports from two 32 MiB SDR SDRAMs (4 banks x 4,096 rows x 512 columns x 32 bits, CL3, burst length 8) at 125 MHz. Every transfer is one full 8-word burst (32 bytes). Consecutive 2 KiB blocks alternate between device A and device B and rotate through the four banks of each device, so a client streaming through memory uses both devices evenly. `sdram_top` contains one `sdram_client_port` per client, the `sdram_arbiter`, and one `sdram_ctrl` and one `sdram_capture` per device. The shared `sync_bit` cell comes from `rtl/common`. The client crossings use the private `sdram_fifo`, because it reports its fill level on both sides, which the 8-word write check and the read space reservation need. The write data FIFO instantiates its DP16KD with the output register on (`OUTPUT_REGISTER`), because yosys does not map a register into it, and simulation uses the inferred memory with the same two-cycle read. The read data FIFOs use the same primitive with its output register, but read ahead (`READ_AHEAD`). The memory reads the entry at the next read pointer in every cycle, and the output register loads only when a word is taken, so `rdata` and `rdata_valid` keep the timing of a plain one-cycle read and `rdata` holds the last word between reads. The client therefore sees the EBR output register directly, with no LUT between. The memory can read an entry while it is being written, and that word is never loaded, because the write pointer that makes the entry readable takes three client cycles to cross. In simulation each read data FIFO compares its output in every cycle with a plain read of the same entry and stops on a difference. Its read side also gives registered flags for at least 1, 8 and 10 entries, each taken from the sign of the synchronised write pointer minus a mark kept that far ahead of the read pointer, and a simulation assertion checks them against the count.
 
 ## Parameters of `sdram_top`
 
@@ -162,6 +162,6 @@ The unit testbench in `tests/unit/sdram` is run by `make unit-tests-eth` togethe
 
 ## Known issues
 
-- `sys_clk` reaches the out-of-context target of 167 MHz on seeds 1 to 3 (175.5, 171.6 and 169.4 MHz), with 1% of margin on seed 3. The update of the controller's entry flags after a row command is still the limit. The figures per seed and the limiting paths are in `runs/ooc-sdram.md`. The unit runs at 125 MHz in the design.
+- `sys_clk` misses the out-of-context target of 167 MHz on seeds 1 and 2 (163.1 and 162.3 MHz) and meets it on seed 3 (178.1 MHz) since the read data FIFOs read ahead into the EBR output register. The update of the controller's entry flags after a row command is the limit, and the figures are in `runs/ooc-sdram.md`. The unit runs at 125 MHz in the design.
 - The route from each pin stage register to its I/O cell has not yet been measured in a whole-design place and route.
 - The out-of-context run removes the `syn_useioff` marks, because the block has no pins there, so the pin registers sit in the fabric in that run.

@@ -53,7 +53,7 @@ The testbench models exactly this. At each rising edge of the SDRAM clock pin it
 | Bank copy | `core_bank_copy_done` rises once the bridge requests the copy and the ingest no longer reports `commit_busy`. |
 | Channel shifts | Before the gridder is offered a dump, the 32 shifts of the dump's region are copied from the ingest into the scheduler's shift table. |
 | Image buffers | The dump's region is the buffer of its images. A dump is held back while its buffer still has images to come from the FFT, images queued at the image output, or an image that the output is reading back. The sys side follows the output's reads on SDRAM port 5 and reports the end of each image per buffer, because the image output's own done pulse cannot tell an image taken before a core reset from one taken after it. |
-| Image header | Timestamp and calibration bank come from a table of the last four dump start beats. The flags are {bank, `fft_sat`, `grid_sat`}. The exponent gets the term s_c - 6 of the channel, which the column pass leaves out. |
+| Image header | Timestamp and calibration bank come from a table of the last four dump start beats. The flags are {bank, `fft_sat`, `grid_sat`}. The exponent gets the term s_c - 6 of the channel, which the column pass leaves out. The table lookup and the exponent sum are registered, starting from a registered copy of the FFT's `image_seq`, so an image is passed on no earlier than its fourth cycle of `image_valid`. |
 | Drops | Ingest drops pass through the dump record below and cross to `core_clk` for the image output, with the timestamp of the dump start. Drops with reasons 1 to 3 are discarded, because the packet engine reports those dumps itself. |
 | `CORR_HEADROOM` | The low four bits of the settings word are held for the column pass. |
 | `GRID_LIMIT_US` | Sent to `core_clk` through a handshake that starts again as soon as each transfer ends, so the core copy follows a change within a few cycles. The copy has no reset and starts at 125,000. |
@@ -64,7 +64,7 @@ The testbench models exactly this. At each rising edge of the SDRAM clock pin it
 
 Both waits of a dump in the core are timed in microseconds of `core_clk` (75 cycles each) against `GRID_LIMIT_US`.
 
-A binned dump is timed from the ingest's first offer. The timer follows the offered region, because the ingest keeps offering the older binned region until it is taken, returned or lost, and the offer drops for a cycle whenever the scheduler returns the other region. When the limit is reached, the offer to the scheduler is withdrawn in the same cycle. A hand-off that the scheduler started in the cycle before still wins. Otherwise the region is returned through `region_free_valid` and the dump is dropped with reason 7. The scheduler's returns and these share one registered port, and a return for reason 7 waits a cycle when both fall in one cycle.
+A binned dump is timed from the cycle after the ingest's first offer, because the timer reads registered copies of the offer. The timer follows the offered region, because the ingest keeps offering the older binned region until it is taken, returned or lost, and the offer drops for a cycle whenever the scheduler returns the other region. When the limit is reached, the offer to the scheduler is withdrawn in the same cycle. The offer passes through one gate, whose enable is a register that is closed in every cycle in which the offer must be withdrawn and opens at most one cycle late. A hand-off that the scheduler started in the cycle before still wins. Otherwise the region is returned through `region_free_valid` and the dump is dropped with reason 7. The scheduler's returns and these share one registered port, and a return for reason 7 waits a cycle when both fall in one cycle.
 
 A dump that the scheduler took is timed from the hand-off until the scheduler returns its region. When the limit is reached, the core stops all hand-offs and image passing, and consumes and discards every image of the dump that the FFT presents. The abort fires once no image waits at the output without having started, the first band header of the dump has reached the FFT and `abort_busy` is low. The band condition matters because the scheduler keeps the bands of consecutive dumps in one queue, and `grid_abort` flushes all of it. The core then pulses `grid_abort` (only if the scheduler still holds the dump) and the FFT's `abort`, clears the dump's count of images to come and sends the reason 9 drop. A `sys_clk` reset or a core reset before the abort fires cancels it, and the reset's own reason is sent instead.
 
