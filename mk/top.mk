@@ -135,6 +135,7 @@ TOP_GEN_grid_limit := $(TOP_GEN_SHORT) --dumps 2
 TOP_GEN_host_port := $(TOP_GEN_SHORT) --dumps 1 --timestamp-base 0x0123000000000000
 TOP_GEN_flash := $(TOP_GEN_SHORT) --dumps 0
 TOP_GEN_drop_burst := $(TOP_GEN_SHORT) --dumps 1
+TOP_GEN_grid_wait := $(TOP_GEN_SHORT) --dumps 3
 TOP_WORST_ANTENNAS ?= 256
 TOP_GEN_worst := --case regular_grid --antennas $(TOP_WORST_ANTENNAS) --dumps 1
 
@@ -147,9 +148,10 @@ TOP_SIM_CASE = $(TOP_SIM_BIN) --case $(TOP_BUILD)/case_$(1) --script $(TOP_SCRIP
 
 .PHONY: top-sim-cases top-sim-first top-sim-first-host top-sim-first-corr top-sim-first-core top-sim-reset-sys \
         top-sim-bad-frames top-sim-link-loss top-sim-grid-reset top-sim-commit top-sim-zenith top-sim-grid-limit \
-        top-sim-host-port top-sim-flash top-sim-drop-burst top-sim-worst top-sim-case-faults
+        top-sim-host-port top-sim-flash top-sim-drop-burst top-sim-grid-wait top-sim-worst top-sim-case-faults
 top-sim-cases: top-sim-first top-sim-reset-sys top-sim-bad-frames top-sim-link-loss top-sim-grid-reset \
-               top-sim-commit top-sim-zenith top-sim-grid-limit top-sim-host-port top-sim-flash top-sim-drop-burst
+               top-sim-commit top-sim-zenith top-sim-grid-limit top-sim-host-port top-sim-flash top-sim-drop-burst \
+               top-sim-grid-wait
 top-sim-first: top-sim-first-host top-sim-first-corr top-sim-first-core
 
 test: top-sim-cases top-sim-case-faults
@@ -188,6 +190,11 @@ top-sim-zenith: $(TOP_SIM_BIN) $(TOP_BUILD)/case_zenith/expected/meta.txt
 # Gridding abandoned after GRID_LIMIT_US, then the next dump imaged
 top-sim-grid-limit: $(TOP_SIM_BIN) $(TOP_BUILD)/case_grid_limit/expected/meta.txt
 	$(call TOP_SIM_CASE,grid_limit) --dump-period-ms 5 --expect-drop 1:9 --max-ms 100
+
+# Dump 2 waits for the image buffer that dump 1 still sends from and is dropped with reason 7.
+# The run ends once the first images of dump 3 have been checked, which keeps it short.
+top-sim-grid-wait: $(TOP_SIM_BIN) $(TOP_BUILD)/case_grid_wait/expected/meta.txt
+	$(call TOP_SIM_CASE,grid_wait) --expect-drop 2:7 --until-ms 40.5
 
 # PPS, register map rules, malformed requests and MDIO on both PHYs, over the first images
 top-sim-host-port: $(TOP_SIM_BIN) $(TOP_BUILD)/case_host_port/expected/meta.txt

@@ -568,8 +568,31 @@ module grid_scheduler (
 
     assign flush_all = (main_state == M_ABORT);
 
+    // Accept an offered dump
+    // Decode the idle state into a flag and keep a second copy of it, with its own accept gate,
+    // for binned_ready. The flag leaves only binned_valid and port_ready in front of main_state,
+    // and the copy lets binned_ready sit near its loads outside without pulling the sequencer.
+    // Both follow main_state exactly, which the smoke test checks in every cycle. The keep on
+    // each process stops yosys from merging the two flags.
+    reg  idle;
+    reg  ready_idle;
+    wire accept       = idle && binned_valid && port_ready;
+    wire ready_accept = ready_idle && binned_valid && port_ready;
+    wire idle_next    = !rst && (idle ? !accept :
+                                 ((main_state == M_CLEARWAIT && main_cmd_done) ||
+                                  (main_state == M_NEXT && last_band &&
+                                   !((grid_abort || !port_ready) && dump_active))));
+
+    (* keep *) always @(posedge clk)
+        idle <= idle_next;
+
+    (* keep *) always @(posedge clk)
+        ready_idle <= idle_next;
+
+    (* keep *) always @(posedge clk)
+        binned_ready <= ready_accept;
+
     always @(posedge clk) begin
-        binned_ready      <= 1'b0;
         region_free_valid <= 1'b0;
         band_start        <= 1'b0;
         walk_start        <= 1'b0;
@@ -605,18 +628,19 @@ module grid_scheduler (
                         main_state <= M_IDLE;
                     end
                 end
-                M_IDLE:
-                    if (binned_valid && !binned_ready && port_ready) begin
-                        binned_ready <= 1'b1;
-                        dump_accept  <= 1'b1;
-                        dump_active  <= 1'b1;
-                        region       <= binned_region;
-                        seq          <= binned_seq;
-                        channel      <= 5'd0;
-                        cur_band     <= 3'd0;
-                        dir_addr     <= {binned_region, 5'd0, 3'd0};
-                        main_state   <= M_DIR_A;
+                // Load the offer in every idle cycle, because nothing reads these while idle
+                M_IDLE: begin
+                    region   <= binned_region;
+                    seq      <= binned_seq;
+                    channel  <= 5'd0;
+                    cur_band <= 3'd0;
+                    dir_addr <= {binned_region, 5'd0, 3'd0};
+                    if (accept) begin
+                        dump_accept <= 1'b1;
+                        dump_active <= 1'b1;
+                        main_state  <= M_DIR_A;
                     end
+                end
                 M_DIR_A: begin
                     dir_addr   <= {region, channel, mirror_band};
                     main_state <= M_DIR_B;

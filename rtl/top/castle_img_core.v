@@ -646,19 +646,38 @@ module castle_img_core #(
 
     // Wait for the ingest to withdraw a dropped offer before timing a new one
     always @(posedge core_clk)
-        if (local_reset | ~binned_valid)
+        if (local_reset)
             wait_released <= 1'b0;
         else if (wait_drop)
             wait_released <= 1'b1;
+        else if (~binned_valid)
+            wait_released <= 1'b0;
 
     // Drop the offered dump once it has waited GRID_LIMIT_US (reason 7). The offer to
     // the scheduler is withdrawn in the cycle the limit is seen, and a hand-off that the
     // scheduler started a cycle before still wins.
+    //
+    // The drop is decided in a register from the offer and the scheduler's ready, so it
+    // acts one cycle after the limit is seen, on the sequence number and region of that
+    // cycle. The offer stays closed in between, so the scheduler cannot take the dump
+    // then, and an expired offer never starts a shift copy. An abort that fires in the
+    // same cycle as the decision keeps the event port, and the drop waits.
     wire hand_blocked = abandoning | fft_abort_busy;
     reg  offer_open;
+    reg  drop_due;
+    reg  [31:0] drop_seq;
+    reg  drop_region;
+    wire abort_fire;
 
-    assign wait_drop = binned_valid & waiting & wait_expired & ~grid_binned_ready & ~core_event_valid &
+    always @(posedge core_clk) begin
+        drop_due    <= ~local_reset & binned_valid & waiting & wait_expired & ~grid_binned_ready &
+                       ~core_event_valid & ~abort_fire & ~wait_drop &
                        ((hand_state == H_IDLE) | (hand_state == H_OFFER));
+        drop_seq    <= binned_seq;
+        drop_region <= binned_region;
+    end
+
+    assign wait_drop = drop_due;
 
     always @(posedge core_clk) begin
         shift_we      <= 1'b0;
@@ -670,7 +689,7 @@ module castle_img_core #(
             case (hand_state)
                 H_IDLE:
                     if (binned_valid & buffer_free & ~hand_blocked & ~wait_drop & ~wait_released &
-                        (table_state != T_KERNEL)) begin
+                        ~wait_expired & (table_state != T_KERNEL)) begin
                         copy_index <= 6'd0;
                         hand_state <= H_COPY;
                     end
@@ -711,7 +730,7 @@ module castle_img_core #(
         end
         ingest_free_region <= grid_free_valid ? grid_free_region : free_pending_region;
         if (wait_drop)
-            free_pending_region <= binned_region;
+            free_pending_region <= drop_region;
     end
 
     // Time the gridding of the dump that the scheduler holds (reason 9)
@@ -724,12 +743,26 @@ module castle_img_core #(
     reg        grid_expired;
     wire       abandon_start;
 
+    // Copy the scheduler's returns and aborts before any logic, because the scheduler is
+    // placed far away. The dump is then released a cycle late, and the released term
+    // masks the limit in that cycle so that a finished dump is never abandoned.
+    reg  free_seen;
+    reg  free_seen_region;
+    reg  aborted_seen;
+    wire gridding_released = (free_seen & (free_seen_region == gridding_region)) | aborted_seen;
+
+    always @(posedge core_clk) begin
+        free_seen        <= grid_free_valid;
+        free_seen_region <= grid_free_region;
+        aborted_seen     <= grid_aborted;
+    end
+
     always @(posedge core_clk) begin
         if (local_reset | output_down)
             holding <= 1'b0;
         else if (grid_binned_ready)
             holding <= 1'b1;
-        else if ((grid_free_valid & (grid_free_region == gridding_region)) | grid_aborted | abandon_start)
+        else if (gridding_released | abandon_start)
             holding <= 1'b0;
 
         if (grid_binned_ready) begin
@@ -771,10 +804,11 @@ module castle_img_core #(
     reg        grid_abort;
     reg        fft_abort;
     reg  [1:0] images_unstarted;
-    assign abandon_start = ~abandoning & grid_expired & holding;
+    wire       abandon_released = (free_seen & (free_seen_region == abandon_slot)) | aborted_seen;
+    assign abandon_start = ~abandoning & grid_expired & holding & ~gridding_released;
 
-    wire       abort_fire = abandoning & streaming & (images_unstarted == 2'd0) & ~fft_abort_busy &
-                            ~core_event_valid;
+    assign abort_fire = abandoning & streaming & (images_unstarted == 2'd0) & ~fft_abort_busy &
+                        ~core_event_valid & ~wait_drop;
 
     always @(posedge core_clk) begin
         grid_abort <= 1'b0;
@@ -784,14 +818,14 @@ module castle_img_core #(
             abandon_known   <= 1'b0;
             abandon_holding <= 1'b0;
         end else if (abandoning) begin
-            if (grid_aborted & ~grid_abort)
+            if (aborted_seen & ~grid_abort)
                 abandoning <= 1'b0;
             else if (abort_fire) begin
                 abandoning <= 1'b0;
-                grid_abort <= abandon_holding;
+                grid_abort <= abandon_holding & ~abandon_released;
                 fft_abort  <= 1'b1;
             end
-            if ((grid_free_valid & (grid_free_region == abandon_slot)) | grid_aborted)
+            if (abandon_released)
                 abandon_holding <= 1'b0;
         end else if (abandon_start) begin
             abandoning      <= 1'b1;
@@ -823,7 +857,7 @@ module castle_img_core #(
 
     always @(posedge core_clk)
         if (wait_drop)
-            core_event <= {REASON_GRID_WAIT, binned_seq};
+            core_event <= {REASON_GRID_WAIT, drop_seq};
         else if (abort_fire)
             core_event <= {REASON_GRID_LIMIT, abandon_seq};
 
@@ -840,10 +874,15 @@ module castle_img_core #(
     wire image_dropped = image_valid & image_seen & image_abandoned;
     wire image_taken   = image_passed | image_dropped;
 
-    assign fft_image_ready  = image_seen & (image_abandoned | (image_pass & core_image_ready));
+    // Release the image to the FFT from a register, a cycle after the output took it or
+    // it was discarded. The age clears with the take, so the image is not offered twice.
+    reg image_release;
+
+    assign fft_image_ready  = image_release;
     assign core_image_valid = image_valid & image_pass;
 
     always @(posedge core_clk) begin
+        image_release   <= ~local_reset & image_taken;
         image_age       <= (local_reset | ~image_valid | image_taken) ? 3'd0 : {image_age[1:0], 1'b1};
         image_abandoned <= abandon_known & (image_seq_copy == abandon_seq);
     end
@@ -885,7 +924,7 @@ module castle_img_core #(
             for (slot = 0; slot < 2; slot = slot + 1) begin
                 if (grid_binned_ready & (binned_region == slot[0]))
                     images_expected[slot] <= 6'd32;
-                else if ((grid_aborted & (gridding_region == slot[0])) |
+                else if ((aborted_seen & (gridding_region == slot[0])) |
                          (fft_abort & (abandon_slot == slot[0])))
                     images_expected[slot] <= 6'd0;
                 else if (image_taken & (image_slot == slot[0]) & (images_expected[slot] != 6'd0))
@@ -976,8 +1015,13 @@ module castle_img_core #(
     wire        image_fft_sat;
     wire [7:0]  fft_exponent;
 
-    // Give the row pass the image buffer of the dump that the band stream belongs to
-    wire dump_slot = (bs_seq == region_seq[1]);
+    // Give the row pass the image buffer of the dump that the band stream belongs to.
+    // Register the compare, because bs_seq settles two cycles before its band header is
+    // offered and region_seq only changes at a hand-off, long before the dump's first band.
+    reg dump_slot;
+
+    always @(posedge core_clk)
+        dump_slot <= (bs_seq == region_seq[1]);
 
     fft_top u_fft (
         .clk(core_clk), .rst(fft_reset),

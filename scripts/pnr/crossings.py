@@ -7,14 +7,12 @@ import sys
 
 # Destination periods in ns
 PERIODS = {"sys_clk": 8.0, "core_clk": 1000.0 / 75.0, "corr_rgmii_rxc": 8.0, "host_rgmii_rxc": 8.0,
-           "sdram_capture_clk": 8.0, "tx_clk90": 8.0}
+           "tx_clk90": 8.0}
 
-# Clock pairs that the crossing list of the specification covers
+# Clock pairs that the crossing list of the specification covers. The SDRAM read data is
+# captured on sys_clk in the I/O cells, so it crosses no clock.
 REQUIRED_PAIRS = [("core_clk", "sys_clk"), ("sys_clk", "core_clk"), ("corr_rgmii_rxc", "sys_clk"),
-                  ("host_rgmii_rxc", "sys_clk"), ("sdram_capture_clk", "sys_clk")]
-
-# The read budget of the clocking section allows this much from capture register to sys_clk register
-CAPTURE_LIMIT = 6.0
+                  ("host_rgmii_rxc", "sys_clk")]
 
 GRAY = re.compile(r"_gray$")
 LOG_DELAY = re.compile(r"Max delay (\S+ \S+|<async>)\s+-> (\S+ \S+|<async>)\s*: ([\d.]+) ns")
@@ -31,8 +29,6 @@ def bus_name(net):
 
 def limit_of(launch, capture, bus):
     """Limit from the crossing list, its kind, and whether it bounds skew or delay."""
-    if launch == "sdram_capture_clk":
-        return CAPTURE_LIMIT, "capture register", "delay"
     if GRAY.search(bus):
         return PERIODS[capture], "gray pointer", "skew"
     return None, "data, level or handshake", None

@@ -61,6 +61,8 @@ module grid_top_tb;
     integer passed = 0;
     integer failed = 0;
     integer band_failed = 0;
+    integer flag_errors = 0;
+    integer handoffs = 0;
 
     task check;
         input condition;
@@ -505,12 +507,33 @@ module grid_top_tb;
         check(!grid_busy, "idle after the repeat");
         check(saturated_bands == 2, "saturation seen again");
 
+        check(flag_errors == 0, "idle flags follow the sequencer");
+        check(handoffs == 3, "one hand-off per dump");
+        $display("grid_top_tb: %0d hand-offs, %0d idle flag errors", handoffs, flag_errors);
         $display("grid_top_tb: %0d headers, %0d cells", headers, beats);
         $display("grid_top_tb: %0d passed, %0d failed", passed, failed);
         if (failed != 0)
             $fatal(1, "grid_top_tb failed");
         $finish;
     end
+
+    // Check the decoded idle flags and the hand-off
+    always @(posedge clk)
+        if (!rst && !dut.scheduler_reset) begin
+            if (dut.scheduler.idle !== (dut.scheduler.main_state == 4'd2) ||
+                dut.scheduler.ready_idle !== dut.scheduler.idle) begin
+                flag_errors = flag_errors + 1;
+                if (flag_errors < 5)
+                    $display("FAIL: idle flags %b %b in state %0d at %0t", dut.scheduler.idle,
+                             dut.scheduler.ready_idle, dut.scheduler.main_state, $time);
+            end
+            if (binned_ready) begin
+                handoffs = handoffs + 1;
+                if (!binned_valid)
+                    $display("FAIL: binned_ready without an offer at %0t", $time);
+                check(binned_valid, "offer present at the hand-off");
+            end
+        end
 
     // Stop a hung run
     initial begin

@@ -64,11 +64,26 @@ The testbench models exactly this. At each rising edge of the SDRAM clock pin it
 
 Both waits of a dump in the core are timed in microseconds of `core_clk` (75 cycles each) against `GRID_LIMIT_US`.
 
-A binned dump is timed from the cycle after the ingest's first offer, because the timer reads registered copies of the offer. The timer follows the offered region, because the ingest keeps offering the older binned region until it is taken, returned or lost, and the offer drops for a cycle whenever the scheduler returns the other region. When the limit is reached, the offer to the scheduler is withdrawn in the same cycle. The offer passes through one gate, whose enable is a register that is closed in every cycle in which the offer must be withdrawn and opens at most one cycle late. A hand-off that the scheduler started in the cycle before still wins. Otherwise the region is returned through `region_free_valid` and the dump is dropped with reason 7. The scheduler's returns and these share one registered port, and a return for reason 7 waits a cycle when both fall in one cycle.
+A binned dump is timed from the cycle after the ingest's first offer, because the timer reads registered copies of the offer. The timer follows the offered region, because the ingest keeps offering the older binned region until it is taken, returned or lost, and the offer drops for a cycle whenever the scheduler returns the other region. When the limit is reached, the offer to the scheduler is withdrawn in the same cycle. The offer passes through one gate, whose enable is a register that is closed in every cycle in which the offer must be withdrawn and opens at most one cycle late. A hand-off that the scheduler started in the cycle before still wins. Otherwise the drop is decided in the cycle after the limit is seen, the region is returned through `region_free_valid` and the dump is dropped with reason 7. The offer stays closed between the two cycles, and an expired offer never starts a shift copy. The scheduler's returns and these share one registered port, and a return for reason 7 waits a cycle when both fall in one cycle. A reason 7 drop and a reason 9 abort never share a cycle. The abort waits while a drop is being raised, and a drop is not decided in the cycle in which the abort fires.
 
-A dump that the scheduler took is timed from the hand-off until the scheduler returns its region. When the limit is reached, the core stops all hand-offs and image passing, and consumes and discards every image of the dump that the FFT presents. The abort fires once no image waits at the output without having started, the first band header of the dump has reached the FFT and `abort_busy` is low. The band condition matters because the scheduler keeps the bands of consecutive dumps in one queue, and `grid_abort` flushes all of it. The core then pulses `grid_abort` (only if the scheduler still holds the dump) and the FFT's `abort`, clears the dump's count of images to come and sends the reason 9 drop. A `sys_clk` reset or a core reset before the abort fires cancels it, and the reset's own reason is sent instead.
+A dump that the scheduler took is timed from the hand-off until the scheduler returns its region. When the limit is reached, the core stops all hand-offs and image passing, and consumes and discards every image of the dump that the FFT presents. The abort fires once no image waits at the output without having started, the first band header of the dump has reached the FFT and `abort_busy` is low. The band condition matters because the scheduler keeps the bands of consecutive dumps in one queue, and `grid_abort` flushes all of it. The core then pulses `grid_abort` (only if the scheduler still holds the dump) and the FFT's `abort`, clears the dump's count of images to come and sends the reason 9 drop. A `sys_clk` reset or a core reset before the abort fires cancels it, and the reset's own reason is sent instead. The core sees the scheduler's returns and its `grid_aborted` a cycle late, and a return seen in the same cycle as the limit masks the limit, so a dump whose region has come back is never abandoned.
 
 Reasons 7 and 9 cross to `sys_clk` through a FIFO of four entries and enter the dump record like a drop from the ingest, which has priority.
+
+## Registered inputs from other units
+
+The scheduler, the readout, the ingest, the FFT and the image output are placed apart on the die. The paths below crossed from one of them through more than one LUT of the core or the scheduler, and each now meets a register first. The table gives what each change costs in cycles. Other inputs from the ingest still reach the hand-off state through one or two LUTs (`binned_valid` into the start of the shift copy, `binned_region` into the buffer check).
+
+| Path | Register | Cycles |
+|---|---|---|
+| Offer to the scheduler | `offer_open`, the gate in front of `binned_valid` | opens at most one cycle late, closes on time |
+| Scheduler accept | `idle` and `ready_idle` in `grid_scheduler`, decoded from the next state, with a separate accept gate for `binned_ready` | none, the hand-off happens in the same cycle as before |
+| Reason 7 drop | `drop_due` from `binned_valid`, `binned_ready` and the timer, with the sequence number and region of that cycle | the drop, its event and the region return act one cycle later |
+| Image buffer of a band | `dump_slot`, the compare of `bs_seq` with the buffer's sequence number | none at the FFT, because `bs_seq` settles two cycles before the band header |
+| Image release | `fft_image_ready` from a register set when the image output takes an image or the core discards one | the FFT leaves its image one cycle later |
+| End of gridding | `free_seen`, `free_seen_region` and `aborted_seen`, copies of the scheduler's return and abort | `holding`, `abandon_holding` and the count of images to come are cleared one cycle later |
+
+The scheduler's idle flags must follow its state exactly, and the gridder smoke test checks in every cycle that both equal `main_state == M_IDLE` and that `binned_ready` only rises with an offer present.
 
 ## Core reset and dumps in flight
 
