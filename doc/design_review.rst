@@ -24,11 +24,12 @@ make targets are in ``mk/``, the model checks in ``tests/model/run_checks.py`` (
 ``tests/cases/top``: ``top-sim-first-host``, ``-first-corr`` and ``-first-core`` (a reset alone in
 mid-traffic and a register request started in the first receive cycle after it ends),
 ``top-sim-reset-sys``, ``top-sim-bad-frames``, ``top-sim-link-loss``, ``top-sim-grid-reset``,
-``top-sim-commit``, ``top-sim-zenith``, ``top-sim-grid-limit``, ``top-sim-host-port`` (PPS, MDIO,
+``top-sim-commit``, ``top-sim-zenith``, ``top-sim-grid-limit``, ``top-sim-grid-wait`` (reason 7),
+``top-sim-host-port`` (PPS, MDIO,
 register map rules and malformed requests), ``top-sim-flash`` and ``top-sim-drop-burst``.
 ``top-sim-case-faults`` shows each script check failing on a planted fault, and ``top-sim-worst``
-runs the worst-alignment layout at 256 antennas outside CI. These targets are not part of
-``make test`` yet.
+runs the worst-alignment layout at 256 antennas outside CI. Every case target except
+``top-sim-worst`` runs in ``make test``.
 
 First review
 ============
@@ -170,8 +171,11 @@ First review
      - Budget in the specification. ``make top-sim-worst`` (regular 16 by 16 layout, 4 m apart at
        one cell per metre, so every footprint falls on the same lanes, 256 antennas at line rate,
        outside CI). ``make top-sim-grid-limit`` (``GRID_LIMIT_US`` set to 20, dump 1 dropped with
-       reason 9, the limit restored and dump 2 bit-exact).
-     - budget passes, ``top-sim-worst`` not run, ``top-sim-grid-limit`` fails (no ``GRID_LIMIT_US`` in the RTL of commit 1adaa96)
+       reason 9, the limit restored and dump 2 bit-exact). ``make top-sim-grid-wait`` (dump 2
+       waits for the image buffer that dump 1 still sends from, with ``GRID_LIMIT_US`` lowered to
+       100 once dump 1 has left the gridder, and is dropped with reason 7, then dump 3 images
+       bit-exact with the default limit).
+     - budget passes, ``top-sim-grid-limit`` passes on commit 9b99a77, ``top-sim-grid-wait`` passes, ``top-sim-worst`` fails, because the regular layout overflows the correlator receive FIFO behind the ingest's four-entry burst queue and the dump is lost before gridding
 
 Second review
 =============
@@ -298,33 +302,23 @@ The statuses above come from these runs of the make targets and from the run rec
    * - ``runs/pnr-full.md``, run 3
      - ``core_clk`` met, ``sys_clk`` and read capture not met
      - see the specification's timing results
-   * - ``make top-sim-first-host``, ``-first-corr``, ``-first-core``
-     - 133 to 135 passed, 0 failed
-     - on the RTL of commit 1adaa96, the request after each reset answered
-   * - ``make top-sim-link-loss``, ``top-sim-grid-reset``, ``top-sim-zenith``, ``top-sim-commit``
-     - 132, 132, 125 and 231 passed, 0 failed
-     - on the RTL of commit 1adaa96
-   * - ``make top-sim-reset-sys``
-     - 4 failed
-     - on the RTL of commit 1adaa96, dump 1 gets no reason-4 frame and dump 2 gets two, the
-       second with timestamp 0, as the ``sys_clk`` reset clears the dump record
-   * - ``make top-sim-grid-limit``
-     - failed
-     - on the RTL of commit 1adaa96, which has no ``GRID_LIMIT_US``
-   * - ``make top-sim-bad-frames``
-     - 127 passed, 2 failed
-     - on the RTL of commit 1adaa96 the dump images bit-exactly, but the duplicate of packet 2
-       is counted in ``PACKETS_DROPPED`` (4) instead of ``DUPLICATES`` (0)
-   * - ``make top-sim-host-port``
-     - 2 failed
-     - ``PPS_CYCLES`` holds the ``CYCLES`` value at the last edge, not the cycles since it
-   * - ``make top-sim-drop-burst``
-     - failed
-     - no status frame for 20 new dumps with a wrong antenna count, which ``PACKETS_DROPPED``
-       counts
-   * - ``make top-sim-flash``, ``top-sim-case-faults``
-     - 227 passed, 4 of 4 planted faults caught
-     -
+   * - ``make test`` with ``top-sim-cases`` and ``top-sim-case-faults``
+     - passed
+     - on commit 9b99a77: every reset alone with the access after it, ``sys_clk`` reset with its
+       reason-4 frames, bad frames, link loss, core reset and link loss while gridding, commit,
+       zenith sky, grid limit (reason 9), host port, flash and drop burst, and 4 of 4 planted
+       script faults caught
+   * - ``make top-sim-full``
+     - 149 passed, 0 failed
+     - one dump on commit 9b99a77, last image 95.6 ms after the last packet
+   * - ``runs/pnr-full.md``, run 9
+     - every clock met on seeds 1 to 4, no hold violation, 57 crossing buses met
+     - commit 9b99a77, ``make pnr`` without allow-fail
+   * - ``make top-sim-grid-wait``
+     - 157 passed, 0 failed
+     - dump 2 dropped with reason 7 at 36.96 ms, dump 1 whole and bit-exact, channel 0 of dump 3
+       bit-exact, the other 31 images of dump 3 not checked because the run ends at 40.5 ms.
+       Fails as it should with ``--expect-drop 2:9``. On the working tree after commit 9b99a77.
    * - ``runs/murphi.md``
      - 7 passed, 0 failed
      - both models and five seeded faults
@@ -337,8 +331,7 @@ against the model, the drop list and the 250 ms latency from each dump's last pa
 the time of each dump's last image, and it does not report the gridding time per channel, the lane
 utilisation or the efficiency and peak throughput of the SDRAM controllers, so R1, R8 and R10 rest
 on the budget for those figures. The run used the unit RTL as it stood before the final timing
-fixes, and only one full dump has been run on the final RTL. ``top-sim-reset-sys`` resets
-``sys_clk`` alone, and it fails on the RTL of commit 1adaa96.
+fixes. ``top-sim-reset-sys`` resets ``sys_clk`` alone and passes on commit 9b99a77.
 
 Changes made while writing the specification
 ============================================

@@ -996,13 +996,13 @@ record gives the placed TRELLIS_COMB count.
      - EBR est.
      - MULT18
      - MULT est.
-   * - MACs, packet engine, bridge, image output, control (``ooc-eth``, run 27)
+   * - MACs, packet engine, bridge, image output, control (``ooc-eth``, run 48)
      - |res_eth_lut| (|req_eth_lut|)
      - |res_eth_ebr|
      - |req_eth_ebr|
      - |res_eth_mult|
      - |req_eth_mult|
-   * - Ingest (``ooc-ingest``, run 12)
+   * - Ingest (``ooc-ingest``, block RAM tables)
      - |res_ingest_lut| (|req_ingest_lut|)
      - |res_ingest_ebr|
      - |req_ingest_ebr|
@@ -1014,7 +1014,7 @@ record gives the placed TRELLIS_COMB count.
      - |req_grid_ebr|
      - |res_grid_mult|
      - |req_grid_mult|
-   * - FFT, transpose, correction, image write (``ooc-fft``, run 11)
+   * - FFT, transpose, correction, image write (``ooc-fft``, band stream slice)
      - |res_fft_lut| (|req_fft_lut|)
      - |res_fft_ebr|
      - |req_fft_ebr|
@@ -1026,7 +1026,7 @@ record gives the placed TRELLIS_COMB count.
      - |req_sdram_ebr|
      - |res_sdram_mult|
      - |req_sdram_mult|
-   * - Whole design, placed (``pnr-full``, run 3)
+   * - Whole design, placed (``pnr-full``, run 9)
      - |res_total_lut| (|req_total_lut|)
      - |res_total_ebr|
      - |req_total_ebr|
@@ -1090,11 +1090,12 @@ together with the read latency of 5 cycles that the core gives ``sdram_top``. Th
 Timing results
 --------------
 
-The whole design was placed and routed with ``nextpnr-ecp5 --placer static`` on seeds 1 to 4
-(``runs/pnr-full.md``, run 3). ``core_clk`` and both receive clocks close on every seed, while
-``sys_clk`` and the read capture do not, and both remain open. Run 4 of the same record, made on
-a later netlist with the dump record that reports core-reset drops, is worse: ``core_clk`` reaches
-75.2, 73.0 and 78.8 MHz and ``sys_clk`` 102.9, 100.1 and 99.8 MHz on the three seeds that finished.
+You place and route the whole design with ``make pnr SEED=n``, which runs ``nextpnr-ecp5
+--placer static`` without ``--timing-allow-fail``, then ``ecppack`` and the report scripts
+(``runs/pnr-full.md``, runs 9 and 10). On commit 9b99a77 every clock is met on seeds 1 to 4, as
+the table gives. Commit f9e3344 registers more inputs of the core and the scheduler, and there
+seeds 1 to 3 meet every clock (``sys_clk`` 128.9 to 130.8 MHz, ``core_clk`` 91.3 to 98.6 MHz)
+while seed 4 misses ``sys_clk`` at 121.2 MHz on the dump record's sequence compare.
 
 .. list-table::
    :header-rows: 1
@@ -1106,29 +1107,31 @@ a later netlist with the dump record that reports core-reset drops, is worse: ``
      - Result
    * - ``core_clk``
      - 75 MHz
-     - 81.6 to 84.0 MHz
+     - 94.6 to 97.1 MHz
      - met
    * - ``sys_clk``
      - 125 MHz
-     - 106.8 to 114.8 MHz
-     - not met
+     - 128.5 to 130.5 MHz
+     - met
    * - ``corr_rgmii_rxc``, ``host_rgmii_rxc``
      - 125 MHz
-     - 180.3 MHz or more
+     - 163.4 MHz or more
      - met
-   * - DQ pad to the capture register
-     - inside the I/O cell
-     - 4.40 ns (seed 4), 6.46 ns worst, fabric register
-     - not met, moved into the I/O cell since
+   * - Hold within each clock and between related clocks
+     - no violation
+     - none reported
+     - met
+   * - Gray-pointer buses between unrelated clocks
+     - skew below one destination period
+     - 0.80 ns at most, 57 buses
+     - met
 
-Routing takes 80 to 93 % of each failing ``sys_clk`` path, and the worst path differs by seed (the
-PPS synchronizer, the packet engine's emission decision, and the SDRAM write buffer into the DQ
-output register). In those runs the read capture register sat in the fabric. It now sits in the
-DQ input register on ``sys_clk`` with the output and tristate registers, the SDRAM clock is
-forwarded from ``sdram_forward_clk``, and ``make pack-top`` checks that every SDRAM pin register is
-in its I/O cell. No whole-design place and route has been run on this structure yet. The SPI flash input path rests
-on an assumed flash output delay of 8 ns and a ``USRMCLK`` clock path below 10 ns, and neither has
-been checked.
+Every SDRAM pin register sits in its I/O cell behind a fabric pin stage, and every RGMII pin has
+its DDR registers in its I/O cell, so no fabric route enters the interface budgets
+(``scripts/io_budget.py``). nextpnr does not check hold between clocks that it treats as
+unrelated, which covers every crossing of the list below, and it does not time the asynchronous
+inputs. The SPI flash input path rests on an assumed flash output delay of 8 ns and a
+``USRMCLK`` clock path below 10 ns, and neither has been checked.
 
 Resets
 ======
@@ -1456,31 +1459,31 @@ remedy, and must be closed again.
 .. |req_total_ebr| replace:: 126
 .. |req_total_lut| replace:: 52,500
 .. |req_total_mult| replace:: 80
-.. |res_eth_ebr| replace:: 8
-.. |res_eth_lut| replace:: 6,891
+.. |res_eth_ebr| replace:: 10
+.. |res_eth_lut| replace:: 6,911
 .. |res_eth_mult| replace:: 0
 .. |res_fft_ebr| replace:: 18
-.. |res_fft_lut| replace:: 9,347
+.. |res_fft_lut| replace:: 10,010
 .. |res_fft_mult| replace:: 14
 .. |res_grid_ebr| replace:: 82
 .. |res_grid_lut| replace:: 28,106
 .. |res_grid_mult| replace:: 48
-.. |res_ingest_ebr| replace:: 15
-.. |res_ingest_lut| replace:: 5,571
+.. |res_ingest_ebr| replace:: 20
+.. |res_ingest_lut| replace:: 5,084
 .. |res_ingest_mult| replace:: 18
 .. |res_lane_ebr| replace:: 5
 .. |res_lane_lut| replace:: 1,650
 .. |res_lane_mult| replace:: 3
-.. |res_pct_ebr| replace:: 62 %
-.. |res_pct_lut| replace:: 70 %
+.. |res_pct_ebr| replace:: 65 %
+.. |res_pct_lut| replace:: 73 %
 .. |res_pct_mult| replace:: 51 %
 .. |res_sdram_ebr| replace:: 6
 .. |res_sdram_lut| replace:: 3,386
 .. |res_sdram_mult| replace:: 0
-.. |res_total_ebr| replace:: 129
-.. |res_total_ff| replace:: 41,697
+.. |res_total_ebr| replace:: 136
+.. |res_total_ff| replace:: 44,123
 .. |res_total_io| replace:: 157
-.. |res_total_lut| replace:: 58,559
+.. |res_total_lut| replace:: 60,762
 .. |res_total_mult| replace:: 80
 .. |sample_burst_rate| replace:: 15.6 M/s
 .. |staging_uniform| replace:: 10.5 MiB

@@ -454,16 +454,16 @@ REQUIREMENT = {
 
 # Figures as the run records give them: LUT4, EBR, MULT18
 MEASURED = {
-    "eth": (6891, 8, 0),        # runs/ooc-eth.md, run 27 (EBR from its resource section)
-    "ingest": (5571, 15, 18),   # runs/ooc-ingest.md, run 12, TRELLIS_COMB after packing
+    "eth": (6911, 10, 0),       # runs/ooc-eth.md, run 48
+    "ingest": (5084, 20, 18),   # runs/ooc-ingest.md, block RAM snapshot and scales, TRELLIS_COMB
     "grid": (28106, 82, 48),    # runs/ooc-grid.md, all-r6
-    "fft": (9347, 18, 14),      # runs/ooc-fft.md, fft_top run 11
+    "fft": (10010, 18, 14),     # runs/ooc-fft.md, fft_top with the band stream slice
     "sdram": (3386, 6, 0),      # runs/ooc-sdram.md, final RTL, LUT4 without carry cells
 }
 LANE_MEASURED = (1650, 5, 3)    # runs/ooc-grid.md, lane-r5
 
-# Whole design, runs/pnr-full.md, run 3
-FULL_DESIGN = {"lut": 58559, "ff": 41697, "ebr": 129, "mult": 80, "io": 157}
+# Whole design, runs/pnr-full.md, run 9
+FULL_DESIGN = {"lut": 60762, "ff": 44123, "ebr": 136, "mult": 80, "io": 157}
 
 
 def resource_figures():

@@ -263,3 +263,103 @@ RAM. The other worst paths, each with one cause:
 Next: a registered pin stage in front of every SDRAM I/O register, the read FIFOs' output
 registers, registered inputs to the grid-limit and image tracking logic of the core, and the
 reboot counter and the bridge's table FIFO push registered where they start.
+
+## Run 8: commit f0b79e0, seeds 1 and 2
+
+The SDRAM pin registers now load from a fabric stage, the lanes' record queue is back in
+distributed RAM, and the packet engine and PPS fixes are in. Both seeds ran side by side with
+`--threads 2 --timing-allow-fail --detailed-timing-report`, about 30 minutes each. Seed 1 meets
+every clock, the first seed to do so.
+
+| Clock | Target | Run 7b seed 1 | Run 7b seed 2 | Run 8 seed 1 | Run 8 seed 2 |
+|---|---|---|---|---|---|
+| `core_clk` | 75 MHz | 91.0 | 75.0 | 92.1 | 95.9 |
+| `sys_clk` | 125 MHz | 120.3 | 127.9 | 126.8 | 106.2 |
+| `corr_rgmii_rxc` | 125 MHz | 184.6 | 193.3 | 184.1 | 178.3 |
+| `host_rgmii_rxc` | 125 MHz | 187.4 | 193.4 | 196.5 | 202.7 |
+
+Seed 2 misses on the reboot counter, whose chain sits at (60,20) and whose enable logic sits by
+the `programn` pin at (116,90), 8.12 ns of routing. Seed 1's worst `sys_clk` path is local to the
+dump record, eleven LUTs of sequence compare within four rows (7.89 ns):
+
+```
+seed 2 sys  9.42 ns, 8.12 ns routing  reboot counter (60,20) -> 4 LUTs at (116,90) -> programn_out CE
+seed 1 sys  7.89 ns, 5.34 ns routing  dump_record[1].images_last -> dump_record[2].drop_equal (11 LUTs)
+                                      -> dump_record[4].taken
+seed 1 core 10.85 ns, 8.52 ns routing u_fft.columns.image_seq -> castle_img_core image lookup
+```
+
+The next netlist loads `programn_out` from the counter's sign bit, registers the bridge's table FIFO
+write and the packet engine's offset enable, gives the SDRAM read FIFOs their output registers, and
+registers the far inputs of the core's grid-limit and image logic.
+
+## Run 9: commit 9b99a77, seeds 1 to 4 with `make pnr`, no allow-fail
+
+This run is the committed flow: a clean export of commit 9b99a77, `make synth-top`, then
+`make pnr SEED=n` for seeds 1 to 4 side by side. `make pnr` runs nextpnr-ecp5 0.11.1 with
+`--placer static --threads 1`, the floorplan script through `--pre-place` (64 capture registers
+fixed), `--detailed-timing-report` and no `--timing-allow-fail` or `--lpf-allow-unconstrained`,
+then `ecppack` and the report scripts. Each seed took 25 to 27 minutes. nextpnr finished normally
+on every seed and every bitstream packed. `make pnr` still ended with an error on each seed,
+because the crossing script of that commit asked for a capture clock crossing that the design no
+longer has. The script was corrected and rerun on the same reports, and the figures below come
+from it.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| `core_clk` | 75 MHz | 96.8 | 94.6 | 96.3 | 97.1 |
+| `sys_clk` | 125 MHz | 130.1 | 130.5 | 130.2 | 128.5 |
+| `corr_rgmii_rxc` | 125 MHz | 184.7 | 192.8 | 203.7 | 163.4 |
+| `host_rgmii_rxc` | 125 MHz | 206.1 | 194.8 | 193.2 | 197.7 |
+| Hold (`hold_check.py`) | | no violation | no violation | no violation | no violation |
+| Crossings (`crossings.py`) | | 57 buses met | met | met | met |
+
+TRELLIS_COMB is 60,762 (73%), TRELLIS_FF 44,123, DP16KD 136, MULT18X18D 80, IOLOGIC 108. Every
+clock is met on every seed, with 2.8 to 4.4% of margin on `sys_clk`. The worst paths are now
+spread over units, none of them a reset or a path through the pins:
+
+```
+seed 1 sys   7.69 ns, 5.98 ns routing  dump_record[5].fresh -> sys_reset_end CE
+seed 4 sys   7.78 ns, 6.70 ns routing  u_ctrl_b.read_active -> u_arbiter.reads_next
+seed 1 core 10.34 ns, 6.80 ns routing  u_fft.columns.product_2 -> corrected_3
+seed 4 core 10.30 ns, 8.59 ns routing  lane[15].started -> touched_0
+```
+
+Hold was checked by nextpnr within each clock and between related clocks, and no violation was
+reported. The crossings between unrelated clocks get no hold check from nextpnr. The largest
+routed skew of a gray-pointer bus is 0.80 ns against a destination period of 8.0 or 13.33 ns,
+and the worst crossing paths per clock pair are 3.1 to 5.2 ns.
+
+## Run 10: commit f9e3344, seeds 1 to 4 with `make pnr`, no allow-fail
+
+This commit adds to run 9 a registered idle copy in the scheduler that drives `binned_ready`, and
+registered far inputs in the core's drop, abort and image logic (`rtl/top/README.md`, "Registered
+inputs from other units"). One of those changes fixes a fault: a reason-7 drop and a reason-9
+abort in one cycle overwrote the reason-9 event. The flow is that of run 9, in a clean export,
+with the corrected crossing script, and each seed took 27 to 30 minutes.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| `core_clk` | 75 MHz | 91.3 | 98.6 | 93.9 | 95.1 |
+| `sys_clk` | 125 MHz | 129.1 | 128.9 | 130.8 | 121.2 (missed) |
+| `corr_rgmii_rxc` | 125 MHz | 198.3 | 178.0 | 196.4 | 192.8 |
+| `host_rgmii_rxc` | 125 MHz | 189.5 | 200.3 | 211.2 | 198.6 |
+| Hold (`hold_check.py`) | | no violation | no violation | no violation | no violation |
+| Crossings, largest gray-pointer skew | | 0.81 ns | 0.79 ns | 1.00 ns | 0.74 ns |
+| `make pnr` | | passed, bitstream packed | passed | passed | nextpnr stopped on `sys_clk` |
+
+TRELLIS_COMB is 60,823 (72.7%), TRELLIS_FF 44,164, DP16KD 136, MULT18X18D 80. Seed 1, the
+committed seed (`SEED ?= 1`), and seeds 2 and 3 meet every clock. Seed 4 misses `sys_clk` by
+0.25 ns on the dump record's sequence compare, the path that also leads seeds 1 and 2:
+
+```
+seed 4 sys   8.25 ns, 5.71 ns routing  dump_record[0].images_last -> dump_record[7].drop_equal
+                                       (11 LUT levels) -> dump_record[5].taken
+seed 3 sys   7.65 ns, 6.36 ns routing  u_bridge.u_table_fifo.ready_next -> table_word CE
+seed 1 core 10.96 ns, 7.00 ns routing  u_fft.transform.tw1.weight -> multiplier -> p_rr
+seed 3 core 10.65 ns, 7.74 ns routing  lane[4].head -> fifo_afull
+```
+
+The sequence compare of the dump record is the next path to pipeline: it compares a held drop
+with eight records through eleven LUT levels inside a few rows, so its delay is mostly logic depth
+and short routes, and it decides the margin of `sys_clk` on three of the four seeds.

@@ -44,11 +44,11 @@ The full design simulates at 0.31 to 0.38 ms of device time per second on one th
 dumps are 2.04 s of device time, so they take 1.5 to 1.9 hours. Two Verilator threads ran about
 three times slower (0.11 ms/s).
 
-## Not run
+## Not run at the time
 
-A sys_clk reset alone, and an access in the first cycle after each reset ends, have no top-level
-case yet. A core reset while images of a dump are still queued for output loses those images
-without a status frame (`--reset-at-ms 10:1` on the short case delivers 8 of 64 images).
+At the time of these runs a sys_clk reset alone, and an access in the first cycle after each reset
+ends, had no top-level case. Both are now cases of `make test` (`top-sim-reset-sys` and
+`top-sim-first-*`).
 
 ## One full dump on commit 0223e95
 
@@ -63,3 +63,20 @@ tb: 98 passed, 0 failed
 ```
 
 All 32 images of the 256-antenna dump are bit-exact against the model.
+
+## One full dump on commit 9b99a77
+
+`make top-sim-full` in a clean export of commit 9b99a77, which adds the grid limit, the dump record
+that keeps its entries through a sys_clk reset, the FFT abort, the SDRAM pin stage and the
+registered far inputs of the core:
+
+```
+tb: image dump 1 channel 31 done at 167.712 ms, 95.554 ms after the last packet
+tb: 3568848 read captures, setup margin 1.93 ns, hold margin 3.17 ns
+tb: simulated 167.712 ms in 747 s, 0.224 ms/s
+tb: 149 passed, 0 failed
+```
+
+All 32 images are bit-exact, and the last leaves 95.6 ms after the last packet, 9 us later than on
+commit 0223e95. The read capture margins of the testbench's SDRAM model moved with the new clock
+phase of the SDRAM pins.
