@@ -144,7 +144,7 @@ unchanged.
      - assumed
    * - Skew between the two clock networks at the I/O cells
      - 0.2 ns
-     - assumed, to be replaced by the routed figure
+     - assumed, nextpnr reports no clock network delay
    * - PLL output jitter
      - 0.1 ns
      - assumed
@@ -240,7 +240,7 @@ for every SDRAM and RGMII pin the registers in its I/O cell and any routed
 path between the pad and a fabric register, and it fails when a pin has
 neither.
 
-.. list-table:: Routed I/O figures of the committed seed
+.. list-table:: Routed I/O figures of the committed seed (run 10, seed 1, commit f9e3344)
    :header-rows: 1
    :widths: 45 25 30
 
@@ -249,13 +249,13 @@ neither.
      - Routed
    * - SDRAM pins with every register in the I/O cell
      - 106 of 106
-     - to be filled from the committed seed
+     - 106 of 106, no fabric route to a pad
    * - RGMII pins with their DDR registers in the I/O cell
      - 22 of 22
-     - to be filled from the committed seed
+     - 22 of 22
    * - Delay line to IDDRX1F on RXD and RX_CTL
      - not budgeted, inside the I/O cell
-     - to be filled from the committed seed
+     - 0.600 ns on each of the 10 inputs
 
 RGMII budget
 ------------

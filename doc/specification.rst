@@ -1328,6 +1328,45 @@ reported from nextpnr at a release.
      - two flops in the domain
      - asynchronous assertion
 
+The routed delays of the crossings come from ``scripts/pnr/crossings.py`` on seed 1 of commit
+f9e3344 (``runs/pnr-full.md``, run 10). A gray-pointer bus is bounded by the skew between its bits,
+which must stay below one period of the destination clock. The other crossings carry levels, pulses
+or FIFO memory words that the pointers or a handshake qualify, so their delay has no limit of its
+own, and the script lists them with ``--all``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 18 18 22
+
+   * - From, to
+     - Gray buses
+     - Largest delay
+     - Largest skew
+     - Limit on the skew
+   * - ``core_clk``, ``sys_clk``
+     - 23
+     - 1.85 ns
+     - 0.81 ns
+     - 8.0 ns
+   * - ``sys_clk``, ``core_clk``
+     - 28
+     - 1.59 ns
+     - 0.63 ns
+     - 13.33 ns
+   * - receive clocks, ``sys_clk``
+     - 2
+     - 1.63 ns
+     - 0.80 ns
+     - 8.0 ns
+   * - ``sys_clk``, receive clocks
+     - 4
+     - 1.62 ns
+     - 0.59 ns
+     - 8.0 ns
+
+The worst path of any kind between two unrelated clocks is 4.89 ns (``sys_clk`` to
+``corr_rx_clk``), a reset into a synchronizer's reset input.
+
 Model checking
 ==============
 

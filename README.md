@@ -31,8 +31,8 @@ review cases and the cases written from the interface document, synthesis of the
 with `synth_ecp5`, packing for LFE5U-85F CABGA554 with the checks that every SDRAM pin register
 sits in its I/O cell and that no reset net of those registers spans two banks, and the planted
 faults of `tests/faults/table.csv`. `.ci/run` runs one make job per core, up to twelve.
-`make test` passed on a clean export of commit 9b99a77 in 934 s at -j8, on a machine busy with
-place and route.
+On commit 6d13ab9 `.ci/run` passed in a fresh clone with an empty HOME in 791 s (13.2 minutes)
+at -j12 on a 15-core machine.
 
 Full-size runs are separate make targets and are not part of CI:
 
@@ -68,9 +68,9 @@ The figures below come from the run records named beside them.
 | Every port pinned with its I/O standard, no bank mixing 2.5 and 3.3 V | met | `make lpf-check`, `constraints/castle_img.lpf` |
 | Bitstream packs | met, `ecppack` in `make pnr` on seeds 1 to 3 of run 10 and all four of run 9 | `runs/pnr-full.md` |
 | One full 256-antenna dump bit-exact at line rate | met on commit 9b99a77 (149 checks, last image 95.6 ms after the last packet), not rerun on f9e3344, whose changes are registered paths in the core and scheduler | `runs/top-sim.md` |
-| Sixteen full dumps at line rate, no dump lost, images within 250 ms | met on the unit RTL of 15:54 UTC of the previous landing (512 images bit-exact, worst 98.5 ms). A rerun on 9b99a77 was stopped at 258 ms of 2,300, because at 0.2 ms/s it would not finish within the session | `runs/top-sim.md` |
+| Sixteen full dumps at line rate, no dump lost, images within 250 ms | met on the unit RTL of 15:54 UTC on 20 December (512 images bit-exact, worst 98.5 ms). A rerun on 9b99a77 was stopped at 258 ms of 2,300, because at 0.2 ms/s it needs about three hours | `runs/top-sim.md` |
 | Dump buffer and lane pipeline protocols model-checked | met, both models in line with the RTL, seven seeded faults give counterexamples | `runs/murphi.md` |
-| A lost link or incomplete dump is dropped and flagged, the next dump images with no reset | met in the top-level cases (link loss, bad frames, drop burst, resets of each domain, grid limit) | `make test` |
+| A lost link or incomplete dump is dropped and flagged, the next dump images with no reset | met in the top-level cases (link loss, bad frames, drop burst, resets of each domain, grid limit and wait). On the regular layout a dump is lost in the ingest before it completes (known issue 1) | `make test` |
 | Out-of-context timing a third above each clock | met for the lane, ingest and FFT; met on some seeds only for the SDRAM controller and the Ethernet side | `runs/ooc-*.md` |
 | 90% line coverage, netlist smoke test, four-state run | not done | known issue 7 |
 

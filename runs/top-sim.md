@@ -80,3 +80,33 @@ tb: 149 passed, 0 failed
 All 32 images are bit-exact, and the last leaves 95.6 ms after the last packet, 9 us later than on
 commit 0223e95. The read capture margins of the testbench's SDRAM model moved with the new clock
 phase of the SDRAM pins.
+
+## Worst alignment on commit 9b99a77, failed
+
+`make top-sim-worst` sends one dump of the `regular_grid` sky over the regular 16 by 16 layout,
+4 m apart, at 256 antennas and line rate. Every packet leaves the testbench by about 72 ms, and the
+run ended at its 400 ms limit with no image and no status frame:
+
+```
+tb: 275.0 ms, 48/48 register responses, 6528/6528 correlator frames, 0 images, 0 drops
+```
+
+Monitors added to a private copy of the same commit showed the cause. On this layout the 32
+channel records of a baseline land in one band, so the channel bins fill in step and emit their
+4-record bursts together, 64 at a time when the record window crosses a band edge. The binner's
+burst queue holds four bursts and the writer needs 8 `core_clk` cycles per burst, so the bin
+pipeline stalls for about 400 of every 750 cycles in those phases. The sample FIFOs fill, the
+packet engine falls behind line rate, and the correlator receive FIFO overflows 49 times by 74 ms.
+A dump with a lost packet never completes, and with one dump in the case no later dump reports it
+with reason 1.
+
+| 256-antenna regular layout | Burst queue of 4 (9b99a77) | Burst queue of 64 (private copy) |
+|---|---|---|
+| Receive FIFO overflows by 74 ms | 49 | 0 |
+| Binner stall cycles by 41 ms | 876,433 | 0 |
+| Dump handed to the gridder | never | at 72.18 ms |
+| Images by 92 ms | 0 | 4, bit-exact |
+
+The same layout at 64 antennas images bit-exact, because its record window never crosses a band
+edge. The deeper queue was not synthesized or placed, and the images after the fourth, the last
+image's latency and the reason-9 path on this layout were not checked.
