@@ -1,6 +1,7 @@
 # Fixed-point model checks
 MODEL_BUILD := $(BUILD)/model
-MODEL_FAULTS := tables:tables fft:fft packet:packet r9:r9 r1:r1 saturation:saturation scaling:scaling registers:testbench_files
+MODEL_FAULTS := tables:tables fft:fft packet:packet r9:r9 r1:r1 saturation:saturation scaling:scaling registers:testbench_files \
+    header:packet mask_words:testbench_files
 
 .PHONY: model-check model-faults model-tables model-accuracy model-gen-full
 test: model-check model-tables
@@ -25,14 +26,14 @@ model-tables:
 
 model-accuracy:
 	@mkdir -p $(MODEL_BUILD)
-	python3 -m model.accuracy --jobs 2 --table $(MODEL_BUILD)/accuracy_table.md
+	python3 -m model.accuracy --jobs 2 --antennas 256 264 --table $(MODEL_BUILD)/accuracy_table.md
 
 # Every layout must fit the accumulators at full scale, which a 3-bit s_c cannot do
 .PHONY: model-headroom
 test: model-headroom
 model-headroom:
 	@mkdir -p $(MODEL_BUILD)
-	@if python3 -m model.headroom --shift-bits 3 --channels 0 > $(MODEL_BUILD)/headroom_fault.log 2>&1; then \
+	@if python3 -m model.headroom --shift-bits 3 --channels 0 --antennas 256 > $(MODEL_BUILD)/headroom_fault.log 2>&1; then \
 	  echo "headroom: 3-bit s_c MISSED"; exit 1; \
 	else echo "headroom: 3-bit s_c caught"; fi
 	python3 -m model.headroom

@@ -51,67 +51,76 @@ def run_sky(job):
     conditions = "noise %s, %d antennas flagged" % (case.sky.get("receiver_noise_rms", 0),
                                                    int(case.calibration.antenna_mask.sum()))
     worst = min(row[6] for row in rows)
-    print("%-16s worst %.1f dB %s, %s, %d channels (%.0f s)"
-          % (sky, worst, "pass" if worst >= LIMIT_DB else "FAIL", conditions, len(rows), time.time() - start),
-          flush=True)
-    return sky, conditions, rows
+    print("%-16s %d antennas, worst %.1f dB %s, %s, %d channels (%.0f s)"
+          % (sky, antennas, worst, "pass" if worst >= LIMIT_DB else "FAIL", conditions, len(rows),
+             time.time() - start), flush=True)
+    return (sky, antennas), conditions, rows
 
 
-def write_table(path, skies, outcomes):
+def write_table(path, keys, outcomes):
     with open(path, "w") as handle:
-        handle.write("| Sky | Conditions | " + " | ".join("ch %d-%d" % span for span in CHANNEL_RANGES) + " |\n")
-        handle.write("|---|---|" + "---|" * len(CHANNEL_RANGES) + "\n")
-        for sky in skies:
-            conditions, rows = outcomes[sky]
+        handle.write("| Sky | Antennas | Conditions | " + " | ".join("ch %d-%d" % span for span in CHANNEL_RANGES)
+                     + " | Worst |\n")
+        handle.write("|---|---|---|" + "---|" * len(CHANNEL_RANGES) + "---|\n")
+        for sky, antennas in keys:
+            conditions, rows = outcomes[sky, antennas]
             cells = []
             for low, high in CHANNEL_RANGES:
                 figures = [row[6] for row in rows if low <= row[1] <= high]
                 cells.append("%.1f" % min(figures) if figures else "-")
-            handle.write("| %s | %s | %s |\n" % (sky, conditions, " | ".join(cells)))
-        handle.write("\n| Sky | Channel | MHz | s_c | E | Peak | Error (dB) | Flags |\n")
-        handle.write("|---|---|---|---|---|---|---|---|\n")
-        for sky in skies:
-            for row in outcomes[sky][1]:
-                handle.write("| %s | %d | %.1f | %d | %d | %d | %.1f | %s |\n" % row)
+            worst = min(row[6] for row in rows)
+            handle.write("| %s | %d | %s | %s | %.1f |\n" % (sky, antennas, conditions, " | ".join(cells), worst))
+        handle.write("\n| Sky | Antennas | Channel | MHz | s_c | E | Peak | Error (dB) | Flags |\n")
+        handle.write("|---|---|---|---|---|---|---|---|---|\n")
+        for sky, antennas in keys:
+            for row in outcomes[sky, antennas][1]:
+                handle.write("| %s | %d | %d | %.1f | %d | %d | %d | %.1f | %s |\n" % ((row[0], antennas) + row[1:]))
 
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Model image error in dB below the image peak")
     parser.add_argument("--skies", nargs="*", default=None)
     parser.add_argument("--channels", type=int, nargs="*", default=list(range(CHANNELS)))
-    parser.add_argument("--antennas", type=int, default=256)
+    parser.add_argument("--antennas", type=int, nargs="*", default=[256], help="antenna counts, each run in turn")
     parser.add_argument("--jobs", type=int, default=MAX_JOBS, help="worker processes, at most %d" % MAX_JOBS)
     parser.add_argument("--table", help="write the results as markdown tables to this file")
     args = parser.parse_args(argv)
 
     skies = args.skies or sky_names()
+    keys = [(sky, antennas) for antennas in args.antennas for sky in skies]
     jobs = max(1, min(args.jobs, MAX_JOBS))
     start = time.time()
-    print("accuracy: %d skies, %d channels each, %d antennas, %d processes"
-          % (len(skies), len(args.channels), args.antennas, jobs), flush=True)
+    print("accuracy: %d skies, %d channels each, %s antennas, %d processes"
+          % (len(skies), len(args.channels), " and ".join(map(str, args.antennas)), jobs), flush=True)
 
-    # Image the skies in parallel, one sky per task
-    tasks = [(sky, args.channels, args.antennas) for sky in skies]
+    # Image the skies in parallel, one sky and antenna count per task
+    tasks = [(sky, args.channels, antennas) for sky, antennas in keys]
     if jobs == 1:
         finished = [run_sky(task) for task in tasks]
     else:
         with multiprocessing.Pool(jobs) as pool:
             finished = list(pool.imap_unordered(run_sky, tasks))
-    outcomes = {sky: (conditions, rows) for sky, conditions, rows in finished}
+    outcomes = {key: (conditions, rows) for key, conditions, rows in finished}
 
     # Report every channel below the limit
     failed = 0
-    for sky in skies:
-        low = [row for row in outcomes[sky][1] if row[6] < LIMIT_DB]
+    for sky, antennas in keys:
+        low = [row for row in outcomes[sky, antennas][1] if row[6] < LIMIT_DB]
         for row in low:
-            print("accuracy: %s channel %d at %.1f dB is below %.0f dB" % (sky, row[1], row[6], LIMIT_DB))
+            print("accuracy: %s at %d antennas, channel %d at %.1f dB is below %.0f dB"
+                  % (sky, antennas, row[1], row[6], LIMIT_DB))
         failed += bool(low)
 
+    # Give the worst figure of each sky and antenna count
+    for sky, antennas in keys:
+        worst = min(row[6] for row in outcomes[sky, antennas][1])
+        print("accuracy: %-16s %3d antennas  worst %5.1f dB" % (sky, antennas, worst))
+
     if args.table:
-        write_table(args.table, skies, outcomes)
+        write_table(args.table, keys, outcomes)
         print("accuracy: table written to %s" % args.table)
     print("accuracy: %.0f s in all" % (time.time() - start))
-    print("%d passed, %d failed" % (len(skies) - failed, failed))
+    print("%d passed, %d failed" % (len(keys) - failed, failed))
     return 1 if failed else 0
 
 

@@ -6,7 +6,7 @@ import numpy as np
 
 from . import grid, ingest, kernel
 from .ingest import CHANNELS, Calibration
-from .packet import baseline_pairs
+from .packet import ANTENNAS_MAX, baseline_pairs
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASE_DIR = os.path.join(ROOT, "tests", "cases")
@@ -87,8 +87,11 @@ class Case:
     def __init__(self, name, antennas=256, seed=1):
         self.name = name
         self.sky = load_sky(name)
-        layout = load_layout(self.sky["layout"])[:antennas]
-        self.antennas = len(layout)
+        layout = load_layout(self.sky["layout"])
+        if not 2 <= antennas <= len(layout):
+            raise ValueError("layout %s has %d antennas, %d asked for" % (self.sky["layout"], len(layout), antennas))
+        layout = layout[:antennas]
+        self.antennas = antennas
         self.positions = np.floor(layout * 256 + 0.5).astype(np.int64)
         if "scale_cells_per_metre" in self.sky:
             pattern = np.array(self.sky["scale_cells_per_metre"])
@@ -106,7 +109,7 @@ class Case:
         self.calibration = Calibration(
             gains=self.gains, positions=self.positions, scale=scale,
             shift=np.zeros(CHANNELS, dtype=np.int64),
-            antenna_mask=np.zeros(256, dtype=bool), channel_mask=np.zeros(CHANNELS, dtype=bool),
+            antenna_mask=np.zeros(ANTENNAS_MAX, dtype=bool), channel_mask=np.zeros(CHANNELS, dtype=bool),
             headroom=kernel.headroom(self.correction))
         self.calibration.shift = self.safe_shifts()
 

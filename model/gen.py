@@ -15,6 +15,7 @@ from .pipeline import flags_word, image_dump
 from .registers import calibration_frames, setup_frames
 
 ABORT_INCOMPLETE = 1
+ABORT_ANTENNA_COUNT = 3
 CALIBRATION_BANK_FLAG = 1 << 2
 DUMP_PERIOD_NS = 125_000_000
 
@@ -45,6 +46,18 @@ def parse_packet_list(items):
     return chosen
 
 
+def parse_antenna_list(text, antennas):
+    """Antenna numbers from a list such as 8-255,263."""
+    chosen = set()
+    for item in text.split(","):
+        first, _, last = item.partition("-")
+        first, last = int(first), int(last or first)
+        if not 0 <= first <= last < antennas:
+            raise SystemExit("gen: antennas %s are not within 0 to %d" % (item, antennas - 1))
+        chosen.update(range(first, last + 1))
+    return sorted(chosen)
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Write correlator frames, host frames and expected images")
     parser.add_argument("--case", default="zenith_bright", choices=sky_names())
@@ -66,6 +79,10 @@ def main(argv=None):
     parser.add_argument("--recalibrate", type=int, metavar="DUMP",
                         help="from this dump on, image with new gains that the testbench loads and commits")
     parser.add_argument("--channels", type=int, nargs="*", default=list(range(32)))
+    parser.add_argument("--header-version", type=int, choices=packet.HEADER_VERSIONS,
+                        help="correlator header version (default 1 up to 256 antennas, 2 above)")
+    parser.add_argument("--flag-antennas", metavar="LIST",
+                        help="set the mask bits of these antennas, for example 8-255,263")
     args = parser.parse_args(argv)
 
     start = time.time()
@@ -74,6 +91,22 @@ def main(argv=None):
           % (args.case, case.antennas, " ".join(map(str, case.calibration.shift)), case.calibration.headroom),
           flush=True)
     os.makedirs(os.path.join(args.out, "expected"), exist_ok=True)
+
+    # flag the chosen antennas
+    flagged = []
+    if args.flag_antennas:
+        flagged = parse_antenna_list(args.flag_antennas, case.antennas)
+        case.calibration.antenna_mask[flagged] = True
+        print("flagged %d antennas through the mask" % len(flagged), flush=True)
+
+    # find what the packet engine makes of the header
+    version = packet.header_version(case.antennas, args.header_version)
+    probe = packet.correlator_packet(0, 0, 0, 1, 0, case.antennas, np.zeros((1, 32, 4), dtype=np.int64), version)
+    carried = packet.parse_correlator(probe)["antennas"]
+    wrong_count = carried != case.antennas
+    accepted = "packets_dropped" if wrong_count else "packets"
+    print("header version %d, antenna count %d in the header%s"
+          % (version, carried, ", every dump dropped with reason 3" if wrong_count else ""), flush=True)
 
     # register set-up
     host = setup_frames(case.calibration, case.antennas, case.kernel, case.correction)
@@ -112,38 +145,46 @@ def main(argv=None):
         for index in range(count):
             seq = next_seq & 0xFFFFFFFF
             next_seq += args.seq_step
-            start = timestamp - (count - index) * 1000
-            frames.append(packet.dump_packets(seq, start, case.antennas, samples)[0])
-            counters["packets"] += 1
-            dumps.append(dict(seq=seq, timestamp=start, packets=1, lost=[], duplicated=[], status="dropped",
-                              reason=ABORT_INCOMPLETE))
+            opened = timestamp - (count - index) * 1000
+            frames.append(packet.dump_packets(seq, opened, case.antennas, samples, version)[0])
+            counters[accepted] += 1
+            dumps.append(dict(seq=seq, timestamp=opened, packets=1, lost=[], duplicated=[], status="dropped",
+                              reason=ABORT_ANTENNA_COUNT if wrong_count else ABORT_INCOMPLETE))
         if count:
             print("%d dumps of one packet before dump %d" % (count, dump), flush=True)
 
         seq = next_seq & 0xFFFFFFFF
         next_seq += args.seq_step
-        packets = packet.dump_packets(seq, timestamp, case.antennas, samples)
+        packets = packet.dump_packets(seq, timestamp, case.antennas, samples, version)
         for index, frame in enumerate(packets):
             for kind in injections.get((dump, index), ()):
                 if kind == "stale" and previous is None:
                     # a packet of the dump before the first one, which is older than the current dump
                     previous = packet.dump_packets((seq - 1) & 0xFFFFFFFF, timestamp - DUMP_PERIOD_NS, case.antennas,
-                                                   samples)[0]
+                                                   samples, version)[0]
                 frames.append(injected_frame(kind, frame, previous))
                 counters["fcs_errors" if kind == "badfcs" else "packets_dropped"] += 1
             if index in losses.get(dump, ()):
                 continue
             frames.append(frame)
-            counters["packets"] += 1
+            counters[accepted] += 1
             if index in duplicates.get(dump, ()):
                 frames.append(frame)
-                counters["duplicates"] += 1
+                counters["packets_dropped" if wrong_count else "duplicates"] += 1
         previous = packets[0]
         if args.recalibrate is not None and dump == args.recalibrate:
             calibration = second
             bank_flag = 0
         record = dict(seq=seq, timestamp=timestamp, packets=len(packets),
                       lost=sorted(losses.get(dump, ())), duplicated=sorted(duplicates.get(dump, ())))
+
+        # a header count other than ANTENNA_COUNT drops the dump at its first packet
+        if wrong_count:
+            record["status"] = "dropped"
+            record["reason"] = ABORT_ANTENNA_COUNT
+            dumps.append(record)
+            print("dump %d seq %d dropped (antenna count %d)" % (dump, seq, carried), flush=True)
+            continue
 
         # a dump missing a packet is aborted when the next one starts
         if losses.get(dump):
@@ -173,6 +214,12 @@ def main(argv=None):
                 headroom=int(case.calibration.headroom), channels=args.channels, dumps=dumps, counters=counters, recalibrate=args.recalibrate,
                 injected=sorted("%s:%d:%d" % (kind, key[0], key[1]) for key, kinds in injections.items()
                                 for kind in kinds))
+
+    # add the new keys only when asked for, so earlier cases keep their meta
+    if args.header_version is not None:
+        meta["header_version"] = version
+    if flagged:
+        meta["flagged_antennas"] = flagged
     with open(os.path.join(args.out, "expected", "meta.json"), "w") as handle:
         json.dump(meta, handle, indent=1)
     print("wrote %d correlator frames to %s (%.0f s), counters %s" % (len(frames), args.out, time.time() - start,

@@ -48,41 +48,45 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description="Accumulator headroom of the channel product shift")
     parser.add_argument("--shift-bits", type=int, default=4, help="width of s_c (3 plants the old width)")
     parser.add_argument("--channels", type=int, nargs="*", default=[0, 1])
+    parser.add_argument("--antennas", type=int, nargs="*", default=[256, 264], help="antenna counts, each run in turn")
     args = parser.parse_args(argv)
     shift_max = (1 << args.shift_bits) - 1
     failed = 0
 
-    # Check that every layout fits at full scale
-    cases = {}
-    for sky in LAYOUT_SKIES:
-        start = time.time()
-        case = Case(sky)
-        shifts, bounds = shift_bounds(case, shift_max)
-        case.calibration.shift = shifts
-        cases[sky] = case
-        worst = int(np.argmax(bounds))
-        fits = bounds.max() <= grid.ACCUMULATOR_LIMIT
-        failed += not fits
-        print("headroom: %-18s %s  s_c %2d to %2d, largest cell sum %.2f of the range (channel %d) %s (%.0f s)"
-              % (sky, case.sky["layout"], shifts.min(), shifts.max(), bounds[worst] / grid.ACCUMULATOR_LIMIT,
-                 worst, "fits" if fits else "EXCEEDS", time.time() - start), flush=True)
+    for antennas in args.antennas:
+        # Check that every layout fits at full scale
+        cases = {}
+        for sky in LAYOUT_SKIES:
+            start = time.time()
+            case = Case(sky, antennas=antennas)
+            shifts, bounds = shift_bounds(case, shift_max)
+            case.calibration.shift = shifts
+            cases[sky] = case
+            worst = int(np.argmax(bounds))
+            fits = bounds.max() <= grid.ACCUMULATOR_LIMIT
+            failed += not fits
+            print("headroom: %-18s %s %d antennas  s_c %2d to %2d, largest cell sum %.2f of the range (channel %d) "
+                  "%s (%.0f s)" % (sky, case.sky["layout"], antennas, shifts.min(), shifts.max(),
+                                   bounds[worst] / grid.ACCUMULATOR_LIMIT, worst, "fits" if fits else "EXCEEDS",
+                                   time.time() - start), flush=True)
 
-    # Image a full-scale zenith source over the east-west line
-    case = cases[FULL_SCALE_SKY]
-    samples = case.samples()
-    ingested, results = image_dump(case.calibration, case.p, case.q, samples, case.kernel,
-                                   case.correction, channels=args.channels)
-    for channel in args.channels:
-        result = results[channel]
-        figure = error_db(result["image"], result["exponent"],
-                          reference_image(case, samples, ingested, channel))
-        ok = not result["grid_sat"] and not result["fft_sat"] and figure >= LIMIT_DB
-        failed += not ok
-        print("headroom: %s ch %d %.1f MHz s_c %d grid_sat %d fft_sat %d error %.1f dB %s"
-              % (FULL_SCALE_SKY, channel, case.frequencies[channel] / 1e6, case.calibration.shift[channel],
-                 result["grid_sat"], result["fft_sat"], figure, "pass" if ok else "FAIL"), flush=True)
+        # Image a full-scale zenith source over the east-west line
+        case = cases[FULL_SCALE_SKY]
+        samples = case.samples()
+        ingested, results = image_dump(case.calibration, case.p, case.q, samples, case.kernel,
+                                       case.correction, channels=args.channels)
+        for channel in args.channels:
+            result = results[channel]
+            figure = error_db(result["image"], result["exponent"],
+                              reference_image(case, samples, ingested, channel))
+            ok = not result["grid_sat"] and not result["fft_sat"] and figure >= LIMIT_DB
+            failed += not ok
+            print("headroom: %s %d antennas ch %d %.1f MHz s_c %d grid_sat %d fft_sat %d error %.1f dB %s"
+                  % (FULL_SCALE_SKY, antennas, channel, case.frequencies[channel] / 1e6,
+                     case.calibration.shift[channel], result["grid_sat"], result["fft_sat"], figure,
+                     "pass" if ok else "FAIL"), flush=True)
 
-    checks = len(LAYOUT_SKIES) + len(args.channels)
+    checks = (len(LAYOUT_SKIES) + len(args.channels)) * len(args.antennas)
     print("%d passed, %d failed" % (checks - failed, failed))
     return 1 if failed else 0
 

@@ -17,7 +17,7 @@ class Calibration:
     positions: np.ndarray            # (antennas, axis) Q8.8 metres
     scale: np.ndarray                # (32,) Q3.15 cells per metre
     shift: np.ndarray                # (32,) s_c
-    antenna_mask: np.ndarray         # (256,) True = flagged
+    antenna_mask: np.ndarray         # (264,) True = flagged
     channel_mask: np.ndarray         # (32,) True = flagged
     headroom: int = 0
     extra: dict = field(default_factory=dict)

@@ -23,6 +23,7 @@ PPS_SECONDS = 0x000040
 PPS_CYCLES = 0x000044
 CYCLES = 0x000048
 MDIO = 0x000050
+REQUESTS_DROPPED = 0x000054
 PHY_RESET = 0x000058
 GAINS = 0x010000
 POSITIONS = 0x014000
@@ -36,6 +37,18 @@ FLASH_WINDOW = 0x100000
 
 RUN = 1 << 0
 COMMIT = 1 << 1
+
+ANTENNAS_MAX = packet.ANTENNAS_MAX
+MASK_WORDS = (ANTENNAS_MAX + 31) // 32
+
+
+def mask_words(antenna_mask, antennas):
+    """Antenna mask words, eight while the station has at most 256 antennas and nine above."""
+    words = 8 if antennas <= 256 else MASK_WORDS
+    mask = np.zeros(32 * words, dtype=bool)
+    flagged = np.asarray(antenna_mask, dtype=bool)[:32 * words]
+    mask[:len(flagged)] = flagged
+    return [int(sum(1 << bit for bit in range(32) if mask[32 * word + bit])) for word in range(words)]
 
 
 def setup_writes(calibration, antennas, kernel, correction):
@@ -52,10 +65,8 @@ def setup_writes(calibration, antennas, kernel, correction):
             writes.append((POSITIONS + 4 * (antenna * 2 + axis), int(calibration.positions[antenna, axis])))
     writes += [(SCALE + 4 * c, int(value)) for c, value in enumerate(calibration.scale)]
     writes += [(SHIFT + 4 * c, int(value)) for c, value in enumerate(calibration.shift)]
-    mask = np.zeros(256, dtype=bool)
-    mask[:len(calibration.antenna_mask)] = calibration.antenna_mask
-    for word in range(8):
-        writes.append((ANTENNA_MASK + 4 * word, int(sum(1 << bit for bit in range(32) if mask[32 * word + bit]))))
+    writes += [(ANTENNA_MASK + 4 * word, value)
+               for word, value in enumerate(mask_words(calibration.antenna_mask, antennas))]
     writes.append((CHANNEL_MASK, int(sum(1 << c for c in range(32) if calibration.channel_mask[c]))))
     return writes
 

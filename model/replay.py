@@ -36,11 +36,12 @@ def apply_registers(frames):
 
     gains = table(registers.GAINS, antennas * 4, 18).reshape(antennas, 2, 2)
     positions = table(registers.POSITIONS, antennas * 2, 17).reshape(antennas, 2)
-    mask_words = [space.get(registers.ANTENNA_MASK + 4 * word, 0) for word in range(8)]
+    mask_words = [space.get(registers.ANTENNA_MASK + 4 * word, 0) for word in range(registers.MASK_WORDS)]
     calibration = Calibration(
         gains=gains, positions=positions, scale=table(registers.SCALE, CHANNELS, 18),
-        shift=table(registers.SHIFT, CHANNELS, 4) & 7,
-        antenna_mask=np.array([(mask_words[a // 32] >> (a % 32)) & 1 for a in range(256)], dtype=bool),
+        shift=np.array([space.get(registers.SHIFT + 4 * c, 0) & 15 for c in range(CHANNELS)], dtype=np.int64),
+        antenna_mask=np.array([(mask_words[a // 32] >> (a % 32)) & 1
+                               for a in range(registers.ANTENNAS_MAX)], dtype=bool),
         channel_mask=np.array([(space.get(registers.CHANNEL_MASK, 0) >> c) & 1 for c in range(CHANNELS)], dtype=bool),
         headroom=space.get(registers.CORR_HEADROOM, 0))
     kernel = table(registers.KERNEL, 1024, 18)
@@ -53,11 +54,12 @@ def newer(seq, current):
 
 
 def collect_dumps(frames, antennas):
-    """Packet engine rules: bitmap per dump, duplicates and older dumps dropped, a newer dump aborts."""
+    """Packet engine rules: bitmap per dump, duplicates and older dumps dropped, a newer dump aborts,
+    a wrong antenna count drops its dump."""
     dumps, current = [], None
     for frame in frames:
         item = packet.parse_correlator(frame)
-        if item is None or item["antennas"] != antennas:
+        if item is None:
             continue
         if current is not None and item["seq"] != current["seq"] and not newer(item["seq"], current["seq"]):
             continue
@@ -66,7 +68,10 @@ def collect_dumps(frames, antennas):
                 current["status"] = "dropped"
             current = dict(seq=item["seq"], count=item["count"], received={}, complete=False, status=None)
             dumps.append(current)
-        if item["index"] in current["received"]:
+        if item["antennas"] != antennas:
+            current["status"] = "dropped"
+            current["wrong_count"] = True
+        if item["index"] in current["received"] or current.get("wrong_count"):
             continue
         current["received"][item["index"]] = item
         if len(current["received"]) == current["count"]:

@@ -8,6 +8,7 @@ import numpy as np
 from . import fft, grid, image, ingest
 from .cases import Case, sky_names
 from .fixed import bit_reverse8
+from .packet import ANTENNAS_MAX, sample_beat
 from .pipeline import image_channel
 from .registers import setup_writes
 
@@ -31,7 +32,7 @@ def prepare(case, seed):
     calibration = case.calibration
     calibration.positions = calibration.positions.copy()
     calibration.positions[-1] = (45 * 256, -30 * 256)
-    calibration.antenna_mask = np.zeros(256, dtype=bool)
+    calibration.antenna_mask = np.zeros(ANTENNAS_MAX, dtype=bool)
     calibration.antenna_mask[min(3, case.antennas - 1)] = True
     calibration.channel_mask = np.zeros(32, dtype=bool)
     calibration.channel_mask[5] = True
@@ -55,10 +56,7 @@ def write_ingest(case, samples, out):
         stream_in.write("1 %s\n" % hexed((timestamp << 32) | seq, 22))
         for baseline in range(len(case.p)):
             for channel in range(32):
-                parts = samples[baseline, channel]
-                data = (int(case.p[baseline]) << 80) | (int(case.q[baseline]) << 72) | (channel << 67)
-                for index, part in enumerate(parts):
-                    data |= (int(part) & 0xFFFF) << (48 - 16 * index)
+                data = sample_beat(case.p[baseline], case.q[baseline], channel, samples[baseline, channel])
                 stream_in.write("0 %s\n" % hexed(data, 22))
                 if result["written"][baseline, channel]:
                     low, high = result["bin_low"][baseline, channel], result["bin_high"][baseline, channel]

@@ -5,8 +5,11 @@ import os
 import numpy as np
 
 ANTENNAS = 256
+ADDED = 8
 RADIUS = 20.0
 MINIMUM_SPACING = 1.6
+REGULAR_SIDE = 16
+REGULAR_SPACING = 4.0
 HERE = os.path.dirname(os.path.abspath(__file__))
 
 
@@ -20,6 +23,10 @@ def write(name, positions, note):
     print("wrote %s (%d antennas)" % (path, len(positions)))
 
 
+def clear_of(point, positions):
+    return all(np.hypot(*(point - other)) >= MINIMUM_SPACING for other in positions)
+
+
 def dense_core(rng):
     # Draw radii with density falling off from the centre and reject close pairs.
     positions = []
@@ -27,34 +34,79 @@ def dense_core(rng):
         radius = RADIUS * rng.random() ** 0.65
         angle = 2 * np.pi * rng.random()
         point = np.array([radius * np.cos(angle), radius * np.sin(angle)])
-        if all(np.hypot(*(point - other)) >= MINIMUM_SPACING for other in positions):
+        if clear_of(point, positions):
             positions.append(point)
-    return np.round(np.array(positions) * 256) / 256
+    positions = list(np.round(np.array(positions) * 256) / 256)
+
+    # Add the later antennas on the edge, each moved along it from its even share of the circle
+    # until it is clear of the others.
+    for index in range(ADDED):
+        nominal = 2 * np.pi * (index + 0.5) / ADDED
+        for step in range(1, 400):
+            angle = nominal + 0.005 * (step // 2) * (1 if step % 2 else -1)
+            point = np.round(RADIUS * np.array([np.cos(angle), np.sin(angle)]) * 256) / 256
+            if clear_of(point, positions):
+                break
+        else:
+            raise SystemExit("make_layouts: no room on the edge for added antenna %d" % index)
+        positions.append(point)
+    return np.array(positions)
 
 
 def east_west(rng):
     x = np.linspace(-RADIUS, RADIUS, ANTENNAS) + rng.uniform(-0.05, 0.05, ANTENNAS)
     y = rng.uniform(-0.4, 0.4, ANTENNAS)
-    return np.round(np.stack([x, y], axis=1) * 256) / 256
+
+    # Extend the line at both ends with the same spacing
+    step = 2 * RADIUS / (ANTENNAS - 1)
+    ends = RADIUS + step * np.arange(1, ADDED // 2 + 1)
+    added_x = np.concatenate([-ends, ends]) + rng.uniform(-0.05, 0.05, ADDED)
+    added_y = rng.uniform(-0.4, 0.4, ADDED)
+    positions = np.stack([np.concatenate([x, added_x]), np.concatenate([y, added_y])], axis=1)
+    return np.round(positions * 256) / 256
 
 
 def whole_metres(rng):
     # Keep positions on a one-metre grid so that a scale of 0.5 cells/m gives half-cell v.
-    points = set()
-    while len(points) < ANTENNAS:
+    def draw():
         radius = RADIUS * rng.random() ** 0.65
         angle = 2 * np.pi * rng.random()
-        points.add((int(round(radius * np.cos(angle))), int(round(radius * np.sin(angle)))))
-    return np.array(sorted(points, key=lambda point: rng.random()), dtype=float)
+        return int(round(radius * np.cos(angle))), int(round(radius * np.sin(angle)))
+
+    points = set()
+    while len(points) < ANTENNAS:
+        points.add(draw())
+    positions = sorted(points, key=lambda point: rng.random())
+
+    # Append the later antennas after the shuffled first ones
+    while len(positions) < ANTENNAS + ADDED:
+        point = draw()
+        if point not in points:
+            points.add(point)
+            positions.append(point)
+    return np.array(positions, dtype=float)
+
+
+def regular():
+    # Place a square grid centred on the station, then part of a seventeenth row centred above it,
+    # so that every baseline stays a multiple of the spacing.
+    offset = (REGULAR_SIDE - 1) / 2
+    cells = [(index % REGULAR_SIDE, index // REGULAR_SIDE) for index in range(REGULAR_SIDE * REGULAR_SIDE)]
+    first = (REGULAR_SIDE - ADDED) // 2
+    cells += [(first + index, REGULAR_SIDE) for index in range(ADDED)]
+    return np.array([((column - offset) * REGULAR_SPACING, (row - offset) * REGULAR_SPACING)
+                     for column, row in cells])
 
 
 def main():
     write("layout_dense_core.csv", dense_core(np.random.default_rng(20240611)),
-          "dense core, 256 antennas within 20 m of the centre")
+          "dense core, 256 antennas within 20 m of the centre and 8 on its edge")
     write("layout_east_west.csv", east_west(np.random.default_rng(7)),
-          "east-west line, 256 antennas, y within 0.4 m")
+          "east-west line, 256 antennas and 8 more at its ends, y within 0.4 m")
     write("layout_whole_metres.csv", whole_metres(np.random.default_rng(11)),
-          "dense core on a one-metre grid")
+          "dense core on a one-metre grid, 264 antennas")
+    write(os.path.join("top", "layout_regular.csv"), regular(),
+          "regular grid, 16 by 16 antennas 4 m apart and 8 more in a seventeenth row")
 
 
 if __name__ == "__main__":

@@ -27,6 +27,8 @@ FAULTS = {
     "saturation": "no replay of cells whose partial sums leave 24 bits",
     "scaling": "image rounding shift k_img two bits larger",
     "registers": "antenna positions written with x and y swapped",
+    "header": "version 2 antenna count packed little-endian",
+    "mask_words": "eight antenna mask words written at every antenna count",
 }
 
 
@@ -77,6 +79,18 @@ def plant(fault):
             swapped["positions"] = calibration.positions[:, ::-1]
             return original(ingest.Calibration(**swapped), antennas, kernel_values, correction)
         registers.setup_writes = broken
+    elif fault == "header":
+        original = packet.correlator_packet
+
+        def broken(*args, **kwargs):
+            frame = bytearray(original(*args, **kwargs)[:-4])
+            if frame[16] == 2:
+                frame[38], frame[39] = frame[39], frame[38]
+            return packet.ethernet(bytes(frame[:6]), bytes(frame[6:12]), packet.CORR_ETHERTYPE, bytes(frame[14:]))
+        packet.correlator_packet = broken
+    elif fault == "mask_words":
+        original = registers.mask_words
+        registers.mask_words = lambda antenna_mask, antennas: original(antenna_mask, min(antennas, 256))
     elif fault == "scaling":
         original = image.column_schedule
 
@@ -149,6 +163,35 @@ def check_packet():
     bad = bytearray(frames[5])
     bad[100] ^= 1
     ok &= expect(packet.parse_correlator(bytes(bad)) is None, "a frame with one flipped bit is refused")
+
+    # repeat at 264 antennas, where the default header is version 2
+    samples = rng.integers(-32768, 32768, (34716, 32, 4))
+    frames = packet.dump_packets(78, 123456789, 264, samples)
+    parsed = [packet.parse_correlator(frame) for frame in frames]
+    ok &= expect(len(frames) == 6944 and all(item is not None for item in parsed),
+                 "6,944 packets of a 264-antenna dump pass the FCS and header checks")
+    if all(item is not None for item in parsed):
+        joined = np.concatenate([item["samples"] for item in parsed])
+        ok &= expect(np.array_equal(joined, samples), "samples survive the round trip")
+        last = parsed[-1]
+        ok &= expect(last["first"] == 34715 and len(last["samples"]) == 1 and len(frames[-1]) == 306,
+                     "last packet holds baseline 34,715 alone in 306 bytes")
+        ok &= expect({item["version"] for item in parsed} == {2} and {item["antennas"] for item in parsed} == {264},
+                     "version 2 headers carry 264 antennas")
+    header = frames[0][14:46]
+    ok &= expect(header[2] == 2 and header[23] == 0 and header[24:26] == bytes([1, 8]) and header[26:] == bytes(6),
+                 "version 2 header: byte 23 zero, count 264 big-endian in bytes 24 and 25, bytes 26 to 31 zero")
+
+    # force each version against the antenna count
+    chunk = samples[:5]
+    forced = packet.parse_correlator(packet.correlator_packet(1, 0, 0, 6944, 0, 264, chunk, version=1))
+    ok &= expect(forced["version"] == 1 and forced["antennas"] == 8, "version 1 forced at 264 antennas says 8")
+    forced = packet.parse_correlator(packet.correlator_packet(1, 0, 0, 6528, 0, 256, chunk, version=2))
+    ok &= expect(forced["version"] == 2 and forced["antennas"] == 256, "version 2 forced at 256 antennas says 256")
+    other = bytearray(packet.correlator_packet(1, 0, 0, 6528, 0, 256, chunk)[:-4])
+    other[16] = 3
+    ok &= expect(packet.parse_correlator(packet.ethernet(bytes(other[:6]), bytes(other[6:12]), packet.CORR_ETHERTYPE,
+                                                         bytes(other[14:]))) is None, "version 3 is refused")
     return ok
 
 
@@ -274,6 +317,13 @@ def check_testbench_files():
                        "--out", directory])
     ok = expect(status == 0, "generator ran")
     ok &= expect(replay.main([directory]) == 0, "frames replayed through the packet rules match the expected files")
+
+    # replay a 264-antenna dump whose mask flags antenna 263 through word 8
+    directory = os.path.join(BUILD, "check_gen_264")
+    status = gen.main(["--case", "mixed_points", "--antennas", "264", "--dumps", "1", "--flag-antennas", "8-255,263",
+                       "--channels", "0", "31", "--out", directory])
+    ok &= expect(status == 0, "generator ran at 264 antennas")
+    ok &= expect(replay.main([directory]) == 0, "264-antenna frames and nine mask words replay to the expected files")
     return ok
 
 
