@@ -1,8 +1,8 @@
 # Planted faults: each drawn fault must be caught by the check its area names
 
-.PHONY: faults faults-full ingest-faults-check grid-faults-check fft-faults-check eth-faults-check sdram-faults-check flow-faults-check \
-        top-faults-check
-test: faults
+.PHONY: faults faults-full faults-locate-check ingest-faults-check grid-faults-check fft-faults-check eth-faults-check \
+        sdram-faults-check flow-faults-check top-faults-check
+test: faults faults-locate-check
 
 # CI runs the first three rows, one in the constraints and one each in two units. Every row,
 # including those that a top-level case must catch, runs in the release checks.
@@ -11,6 +11,11 @@ faults:
 
 faults-full:
 	python3 scripts/plant_faults.py run
+
+# The runner must follow a row through later edits and refuse a tie, an uncommitted row and a
+# line that never held the row's text
+faults-locate-check:
+	python3 tests/faults/test_locate.py
 
 ingest-faults-check:
 	UNIT_TIMEOUT=240 $(MAKE) --no-print-directory unit-tests UNIT_TESTS=ingest

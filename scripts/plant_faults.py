@@ -2,6 +2,8 @@
 # Planted fault runner
 import argparse
 import csv
+import difflib
+import io
 import os
 import random
 import re
@@ -11,7 +13,8 @@ import sys
 import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-TABLE = os.path.join(ROOT, "tests", "faults", "table.csv")
+TABLE_PATH = "tests/faults/table.csv"
+TABLE = os.path.join(ROOT, TABLE_PATH)
 FIELDS = ["id", "path", "line", "operator", "original", "planted", "check", "state"]
 
 # Areas that can receive a fault, and the make target that must catch it
@@ -117,6 +120,80 @@ def draw(count, seed, areas):
     return 0
 
 
+class Unlocated(Exception):
+    pass
+
+
+def git(*args):
+    result = subprocess.run(["git", "-C", ROOT] + list(args), stdout=subprocess.PIPE, stderr=subprocess.PIPE)
+    if result.returncode != 0:
+        raise Unlocated(f"git {' '.join(args)} failed: {result.stderr.decode(errors='replace').strip()}")
+    return result.stdout.decode(errors="replace")
+
+
+def same_row(one, other):
+    return all(one[field] == other[field] for field in ("id", "path", "line", "original", "planted"))
+
+
+def added_commit(row):
+    # Find the oldest commit whose table holds the row as it stands
+    for commit in git("log", "--format=%H", "--reverse", "--", TABLE_PATH).split():
+        if any(same_row(row, other) for other in csv.DictReader(io.StringIO(git("show", f"{commit}:{TABLE_PATH}")))):
+            return commit
+    raise Unlocated("the row is in no committed table, so it cannot be run")
+
+
+def drawn_version(row, commit):
+    # Walk back from that commit to the newest version of the file with the text at the recorded line
+    number = int(row["line"])
+    for version in git("log", "--format=%H", commit, "--", row["path"]).split():
+        lines = git("show", f"{version}:{row['path']}").split("\n")
+        if number <= len(lines) and lines[number - 1].strip() == row["original"]:
+            return version, lines
+    raise Unlocated(f"no version of {row['path']} up to {commit[:7]} has the row's text at line {number}")
+
+
+def map_line(old_lines, new_lines, number):
+    # Carry a line number through the edits between two versions of a file
+    index = number - 1
+    matcher = difflib.SequenceMatcher(None, old_lines, new_lines, autojunk=False)
+    for tag, old_first, old_last, new_first, new_last in matcher.get_opcodes():
+        if old_first <= index < old_last:
+            if tag == "equal":
+                return new_first + index - old_first + 1
+            return new_first + min(index - old_first, max(new_last - new_first - 1, 0)) + 1
+    return len(new_lines)
+
+
+def locate(row, lines):
+    """Line of the working file that the row names, None when its text is gone.
+
+    The recorded line is carried through every edit since the row was drawn, and the occurrence of
+    the row's text nearest that line is taken. Two occurrences at the same distance are refused.
+    """
+    places = [index + 1 for index, line in enumerate(lines) if line.strip() == row["original"]]
+    if not places:
+        return None, "its text is gone"
+    commit = added_commit(row)
+    version, drawn = drawn_version(row, commit)
+    mapped = map_line(drawn, lines, int(row["line"]))
+    distance = min(abs(place - mapped) for place in places)
+    nearest = [place for place in places if abs(place - mapped) == distance]
+    note = (f"table commit {commit[:7]}, drawn on {version[:7]}, line {row['line']} maps to {mapped}, "
+            f"text at {', '.join(map(str, places))}")
+    if len(nearest) > 1:
+        raise Unlocated(f"{note}: lines {nearest[0]} and {nearest[1]} are equally near")
+    return nearest[0], note
+
+
+def working_lines(row):
+    path = os.path.join(ROOT, row["path"])
+    if not os.path.exists(path):
+        return []
+    with open(path) as handle:
+        return handle.read().split("\n")
+
+
 def copy_tree(destination):
     if os.path.exists(destination):
         shutil.rmtree(destination)
@@ -125,29 +202,55 @@ def copy_tree(destination):
     os.makedirs(os.path.join(destination, "build"), exist_ok=True)
 
 
+def locate_rows(rows):
+    # Report where each row lands, without running anything
+    failed = 0
+    for row in rows:
+        if row["state"] in ("gone", "no-build", "equivalent"):
+            print(f"fault {row['id']}: {row['state']}, listed and not located")
+            continue
+        try:
+            number, note = locate(row, working_lines(row))
+        except Unlocated as error:
+            print(f"fault {row['id']}: {row['path']}:{row['line']} cannot be located, {error}")
+            failed += 1
+            continue
+        if number is None:
+            print(f"fault {row['id']}: {row['path']}:{row['line']} is gone, {note}")
+            failed += 1
+        else:
+            print(f"fault {row['id']}: {row['path']}:{row['line']} is line {number} ({note})")
+    print(f"{len(rows) - failed} located, {failed} not located")
+    return 1 if failed else 0
+
+
 def run(rows, timeout):
-    caught = missed = broken = 0
+    caught = missed = broken = gone = 0
     base = os.path.join(ROOT, "build", "faults")
     for row in rows:
         if row["state"] in ("gone", "no-build", "equivalent"):
             print(f"fault {row['id']}: {row['state']}, listed and not run")
             continue
+
+        # find the line in the working tree before copying it
+        try:
+            number, note = locate(row, working_lines(row))
+        except Unlocated as error:
+            print(f"fault {row['id']}: {row['path']}:{row['line']} cannot be located, {error}")
+            broken += 1
+            continue
+        if number is None:
+            print(f"fault {row['id']}: {row['path']}:{row['line']} is GONE ({note}), neither caught nor passed")
+            gone += 1
+            continue
+        if number != int(row["line"]):
+            print(f"fault {row['id']}: {row['path']}:{row['line']} is now line {number} ({note})")
+
         work = os.path.join(base, f"fault{row['id']}")
         copy_tree(work)
         target = os.path.join(work, row["path"])
         with open(target) as handle:
             lines = handle.read().split("\n")
-        number = int(row["line"])
-        if number > len(lines) or lines[number - 1].strip() != row["original"]:
-            # Follow a line that edits above it have moved, if it is still there exactly once
-            places = [index + 1 for index, line in enumerate(lines) if line.strip() == row["original"]]
-            if len(places) != 1:
-                print(f"fault {row['id']}: line {row['path']}:{number} is gone "
-                      f"({len(places)} matches of its text), the row must be redrawn")
-                broken += 1
-                continue
-            print(f"fault {row['id']}: line {row['path']}:{number} has moved to line {places[0]}")
-            number = places[0]
         indent = lines[number - 1][: len(lines[number - 1]) - len(lines[number - 1].lstrip())]
         lines[number - 1] = indent + row["planted"]
         with open(target, "w") as handle:
@@ -168,13 +271,14 @@ def run(rows, timeout):
         else:
             missed += 1
             print(f"  MISSED in {elapsed:.0f} s")
-    print(f"{caught} passed, {missed + broken} failed")
-    return 0 if missed == 0 and broken == 0 and caught > 0 else 1
+    print(f"{caught} caught, {missed} missed, {broken} not located, {gone} gone")
+    print(f"{caught} passed, {missed + broken + gone} failed")
+    return 0 if missed == 0 and broken == 0 and gone == 0 and caught > 0 else 1
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("command", choices=["draw", "run", "list"])
+    parser.add_argument("command", choices=["draw", "run", "list", "locate"])
     parser.add_argument("--count", type=int, default=1)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--area", action="append", help="limit the draw to these areas")
@@ -196,6 +300,8 @@ def main():
         for row in rows:
             print(",".join(row[field] for field in FIELDS))
         return 0
+    if args.command == "locate":
+        return locate_rows(rows)
     return run(rows, args.timeout)
 
 

@@ -5,6 +5,38 @@ operators on a line of an area, and `make faults` (CI) or `make faults-full` (re
 row in a copy of the tree and runs the check that its area names. A row counts as caught when the
 check fails, and the runner fails when a row is missed or its line cannot be found.
 
+## Locating a row
+
+A row names its line by number in the version of the file that it was drawn on, and later edits
+move the line. The runner finds the line in the working tree as follows:
+
+1. It finds the oldest commit whose table holds the row as it stands. A row that is in no
+   committed table is refused, because the table is committed before a row runs.
+2. From that commit it walks back through the versions of the row's file, newest first, to the
+   first one whose recorded line holds the row's text. That is the version the row was drawn on.
+   Rows 4 to 12 need this step, because they were drawn on the file of commit f9e3344 and
+   committed with 6b31695. A row whose line holds its text in no version is refused.
+3. It carries the recorded line through the differences between that version and the working
+   file, compared line by line with Python's `difflib` and its junk heuristic off. A line inside
+   an edited block maps to the same offset in the new block, or to the block's last line.
+4. It takes the occurrence of the row's text nearest the mapped line. Two occurrences equally
+   near are refused. A row whose text no longer occurs in the file is reported as gone, which
+   counts neither as caught nor as passed.
+
+A refused or gone row fails the run. `python3 scripts/plant_faults.py locate` prints where each
+row lands without running anything. Row 7, whose text stands in both branches of the
+`word_settle` reset, lands on the second one, under `core_reset_begins`, as it was drawn:
+
+```
+fault 7: rtl/top/castle_img_core.v:1379 is line 1475 (table commit 6b31695, drawn on f9e3344, line 1379 maps to 1475, text at 1471, 1475)
+```
+
+`make faults-locate-check` (CI) runs the rule on a small git repository of its own. The row must
+follow its line past inserted lines and past a table committed after the file moved on, and the
+runner must refuse two equally near copies, a row that is not committed and a line that never
+held the row's text. A copy of the runner that takes the first of two equally near copies fails
+the check, and so does one that accepts an uncommitted row.
+
 ## Rows 4 to 12, release commit 667b779
 
 Rows 4 to 12 were drawn in `rtl/top` against commit f777ad4, with `top-faults-check` (the short
