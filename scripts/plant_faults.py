@@ -202,25 +202,28 @@ def copy_tree(destination):
     os.makedirs(os.path.join(destination, "build"), exist_ok=True)
 
 
+LISTED = ("gone", "no-build", "equivalent")
+
+
+def find_line(row):
+    # Print where the row lands in the working tree
+    where = f"fault {row['id']}: {row['path']}:{row['line']}"
+    try:
+        number, note = locate(row, working_lines(row))
+    except Unlocated as error:
+        print(f"{where} cannot be located, {error}")
+        return "unlocated", None
+    if number is None:
+        print(f"{where} is GONE ({note}), neither caught nor passed")
+        return "gone", None
+    print(f"{where} is line {number} ({note})")
+    return "located", number
+
+
 def locate_rows(rows):
-    # Report where each row lands, without running anything
-    failed = 0
-    for row in rows:
-        if row["state"] in ("gone", "no-build", "equivalent"):
-            print(f"fault {row['id']}: {row['state']}, listed and not located")
-            continue
-        try:
-            number, note = locate(row, working_lines(row))
-        except Unlocated as error:
-            print(f"fault {row['id']}: {row['path']}:{row['line']} cannot be located, {error}")
-            failed += 1
-            continue
-        if number is None:
-            print(f"fault {row['id']}: {row['path']}:{row['line']} is gone, {note}")
-            failed += 1
-        else:
-            print(f"fault {row['id']}: {row['path']}:{row['line']} is line {number} ({note})")
-    print(f"{len(rows) - failed} located, {failed} not located")
+    outcomes = [find_line(row)[0] for row in rows if row["state"] not in LISTED]
+    failed = sum(outcome != "located" for outcome in outcomes)
+    print(f"{len(outcomes) - failed} located, {failed} not located, {len(rows) - len(outcomes)} listed only")
     return 1 if failed else 0
 
 
@@ -228,23 +231,18 @@ def run(rows, timeout):
     caught = missed = broken = gone = 0
     base = os.path.join(ROOT, "build", "faults")
     for row in rows:
-        if row["state"] in ("gone", "no-build", "equivalent"):
+        if row["state"] in LISTED:
             print(f"fault {row['id']}: {row['state']}, listed and not run")
             continue
 
         # find the line in the working tree before copying it
-        try:
-            number, note = locate(row, working_lines(row))
-        except Unlocated as error:
-            print(f"fault {row['id']}: {row['path']}:{row['line']} cannot be located, {error}")
+        outcome, number = find_line(row)
+        if outcome == "unlocated":
             broken += 1
             continue
-        if number is None:
-            print(f"fault {row['id']}: {row['path']}:{row['line']} is GONE ({note}), neither caught nor passed")
+        if outcome == "gone":
             gone += 1
             continue
-        if number != int(row["line"]):
-            print(f"fault {row['id']}: {row['path']}:{row['line']} is now line {number} ({note})")
 
         work = os.path.join(base, f"fault{row['id']}")
         copy_tree(work)
