@@ -10,7 +10,7 @@ faults:
 	python3 scripts/plant_faults.py run --only 1 --only 2 --only 3
 
 faults-full:
-	python3 scripts/plant_faults.py run
+	python3 scripts/plant_faults.py run --baseline
 
 # The runner must follow a row through later edits and refuse a tie, an uncommitted row and a
 # line that never held the row's text
@@ -32,9 +32,16 @@ eth-faults-check sdram-faults-check:
 flow-faults-check:
 	$(MAKE) --no-print-directory ingest-ooc
 
-# The short top-level case, which compares every image bit for bit, and the core reset
-# case, which checks the drop reasons of the dump record
+# The short top-level case compares every image bit for bit, the core reset case checks the drop
+# reasons of the dump record, and the grid-limit and grid-wait cases reach reason 9 and reason 7.
+# Run two at a time, longest first, to stay well within the runner's time-out.
+TOP_FAULT_CASES := top-faults-short top-sim-grid-limit top-sim-grid-wait top-sim-reset-core
+
+# Build the simulation first, because this file is read before the one that names it.
+.PHONY: top-faults-short
 top-faults-check:
 	$(MAKE) --no-print-directory $(TOP_SIM_BIN) $(TOP_CASE_SHORT)/expected/meta.txt
+	$(MAKE) --no-print-directory -j2 $(TOP_FAULT_CASES)
+
+top-faults-short:
 	$(TOP_SIM_BIN) --case $(TOP_CASE_SHORT) --max-ms 100
-	$(MAKE) --no-print-directory top-sim-reset-core

@@ -227,12 +227,53 @@ def locate_rows(rows):
     return 1 if failed else 0
 
 
-def run(rows, timeout):
+def run_check(work, check, timeout):
+    # Run one check in a copy and return whether it failed, its time and its last lines
+    started = time.time()
+    try:
+        result = subprocess.run(["make", "-C", work, check], stdout=subprocess.PIPE,
+                                stderr=subprocess.STDOUT, timeout=timeout, env=dict(os.environ, TMPDIR="/tmp"))
+        failed = result.returncode != 0
+        tail = result.stdout.decode(errors="replace").strip().split("\n")[-3:]
+    except subprocess.TimeoutExpired:
+        failed, tail = True, ["time-out"]
+    return failed, time.time() - started, tail
+
+
+def baseline(checks, timeout):
+    """Time-out of each check that passes on an unfaulted copy.
+
+    A check that fails without a fault catches nothing, and one that runs close to the time-out
+    would count a slow run as a catch, so its rows get twice its own time.
+    """
+    limits = {}
+    for check in checks:
+        work = os.path.join(ROOT, "build", "faults", f"baseline-{check}")
+        copy_tree(work)
+        print(f"baseline: running make {check} on an unfaulted copy")
+        failed, elapsed, tail = run_check(work, check, timeout)
+        if failed:
+            print(f"  FAILED in {elapsed:.0f} s without a fault: {' | '.join(tail)}")
+            continue
+        limits[check] = max(timeout, 2 * elapsed)
+        print(f"  passed in {elapsed:.0f} s, its rows time out after {limits[check]:.0f} s")
+    return limits
+
+
+def run(rows, timeout, check_first):
     caught = missed = broken = gone = 0
     base = os.path.join(ROOT, "build", "faults")
+    runnable = [row for row in rows if row["state"] not in LISTED]
+    limits = {}
+    if check_first:
+        limits = baseline(sorted({row["check"] for row in runnable}), timeout)
     for row in rows:
         if row["state"] in LISTED:
             print(f"fault {row['id']}: {row['state']}, listed and not run")
+            continue
+        if check_first and row["check"] not in limits:
+            print(f"fault {row['id']}: not run, make {row['check']} fails without a fault")
+            broken += 1
             continue
 
         # find the line in the working tree before copying it
@@ -254,15 +295,7 @@ def run(rows, timeout):
         with open(target, "w") as handle:
             handle.write("\n".join(lines))
         print(f"fault {row['id']}: {row['path']}:{number} {row['operator']}, running make {row['check']}")
-        started = time.time()
-        try:
-            result = subprocess.run(["make", "-C", work, row["check"]], stdout=subprocess.PIPE,
-                                    stderr=subprocess.STDOUT, timeout=timeout, env=dict(os.environ, TMPDIR="/tmp"))
-            failed = result.returncode != 0
-            tail = result.stdout.decode(errors="replace").strip().split("\n")[-3:]
-        except subprocess.TimeoutExpired:
-            failed, tail = True, ["time-out"]
-        elapsed = time.time() - started
+        failed, elapsed, tail = run_check(work, row["check"], limits.get(row["check"], timeout))
         if failed:
             caught += 1
             print(f"  caught in {elapsed:.0f} s: {' | '.join(tail)}")
@@ -282,6 +315,8 @@ def main():
     parser.add_argument("--area", action="append", help="limit the draw to these areas")
     parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--only", action="append", help="fault ids to run")
+    parser.add_argument("--baseline", action="store_true",
+                        help="first run each check on an unfaulted copy, and time its rows out after twice that")
     args = parser.parse_args()
 
     if args.command == "draw":
@@ -300,7 +335,7 @@ def main():
         return 0
     if args.command == "locate":
         return locate_rows(rows)
-    return run(rows, args.timeout)
+    return run(rows, args.timeout, args.baseline)
 
 
 if __name__ == "__main__":
