@@ -39,8 +39,10 @@ model-headroom:
 	python3 -m model.headroom
 
 # Sixteen full dumps for the long top-level run, outside CI
+MODEL_FULL_ANTENNAS ?= 256
 model-gen-full:
-	python3 -m model.gen --case mixed_points --dumps 16 --antennas 256 --out $(MODEL_BUILD)/full16
+	python3 -m model.gen --case mixed_points --dumps 16 --antennas $(MODEL_FULL_ANTENNAS) \
+	    --out $(MODEL_BUILD)/full16_$(MODEL_FULL_ANTENNAS)
 
 # The top-level short case must scale bands whose peak is away from the first row
 .PHONY: model-band-peaks
