@@ -34,10 +34,10 @@ VCO runs at 25 MHz x 5 x 6 = 750 MHz.
      - 345 degrees
    * - CLKOS2
      - ``core_clk``
-     - 10
+     - 9
      - 3
      - 0
-     - 75 MHz
+     - 83.33 MHz
      - 0 degrees
    * - CLKOS3
      - ``tx_clk90``
@@ -53,14 +53,15 @@ The other parameters are ``CLKI_DIV`` = 1, ``CLKFB_DIV`` = 5 and
 
 Note that ``ecppll`` cannot produce this set directly. For equal errors it
 prefers the VCO nearest 600 MHz, so ``ecppll -i 25 -o 125`` chooses 625 MHz,
-where the core clock comes out at 78.125 MHz. The dividers above are set for
+where no integer divider gives 83.33 MHz. The dividers above are set for
 750 MHz, and the phase words follow the rules of ``ecppll``: CLKOP gets
 ``CPHASE`` = ``CLKOP_DIV`` / 2, and every other output adds the whole VCO
 periods of its shift to that ``CPHASE`` and the remaining eighths to
 ``FPHASE``. You can confirm the offsets with
-``ecppll -i 25 -o 375 --clkout1 125 --phase1 345 --clkout2 75 --clkout3 125 --phase3 82.5``,
-which is forced onto the 750 MHz VCO and reports the ``CPHASE`` offsets 5, 0 and 1 and the
-``FPHASE`` values 6, 0 and 3. The run of ``ecppll`` with ``--phase1 345`` was made, and it gave
+``ecppll -i 25 -o 375 --clkout1 125 --phase1 345 --clkout2 83.33 --clkout3 125 --phase3 82.5``,
+which is forced onto the 750 MHz VCO and reports ``CLKOS2_DIV`` 9, the ``CPHASE`` offsets 5, 0
+and 1 and the ``FPHASE`` values 6, 0 and 3. Release 1.0 ran ``core_clk`` at 75 MHz with
+``CLKOS2_DIV`` 10. The run of ``ecppll`` with ``--phase1 345`` was made, and it gave
 ``CLKOS_CPHASE`` 5 and ``CLKOS_FPHASE`` 6 against ``CLKOP_CPHASE`` 0.
 
 nextpnr derives the frequency of every PLL output from these parameters, so

@@ -43,8 +43,8 @@ Clocks
      - derived, phase by the SDRAM budget
      - the ODDRX1F cells of ``sdram_a_clk`` and ``sdram_b_clk`` only
    * - ``core_clk``
-     - PLL CLKOS2, VCO/10
-     - 75 MHz
+     - PLL CLKOS2, VCO/9
+     - 83.33 MHz
      - 0 degrees
      - derived by nextpnr from the PLL parameters
      - ingest datapath, tile scheduler and crossbar, gridder lanes, readout, FFT, grid
@@ -79,7 +79,9 @@ must change them together.
 ``sys_clk`` and ``core_clk`` come from one VCO, but no path between them is timed as
 synchronous. Every signal between two of ``sys_clk``, ``core_clk`` and the receive clocks goes
 through a gray-pointer FIFO, a handshake, a pulse synchronizer or two flops, as the specification
-lists in section Clock domain crossings. ``sdram_forward_clk`` and ``tx_clk90`` clock only output
+lists in section Clock domain crossings. The core's microsecond timers count a level that
+``sys_clk`` toggles every microsecond, because a one-cycle pulse from ``sys_clk`` can fall between
+two ``core_clk`` edges and be lost. ``sdram_forward_clk`` and ``tx_clk90`` clock only output
 cells, so no register-to-register path leaves either of them. The receive clocks come from the
 PHYs and are unrelated to every internal clock.
 

@@ -140,8 +140,8 @@ First review
        stalls every lane, giving 9.40 M cycles before R1.
      - Lane FIFOs hold 32 records, and only the move takes slots from the read-modify-write
        pipeline.
-     - Budget in the specification (depth 32 loses |fifo_32_over| against an unbounded FIFO,
-       depth 1 loses |fifo_1_over|). ``make unit-tests``, unit ``lane`` (chained records finish
+     - Budget in the specification (depth 32 loses |fifo_32_over_256| against an unbounded FIFO,
+       depth 1 loses |fifo_1_over_256|). ``make unit-tests``, unit ``lane`` (chained records finish
        within four cycles per record plus 40). ``make top-sim-full`` with ``TOP_FULL_DUMPS=16``.
      - budget passes, ``lane`` passes (80 chained records in 340 cycles), sixteen dumps imaged
        in time, lane utilisation not reported
@@ -159,7 +159,7 @@ First review
      - low
      - The SDRAM peak in the gridding window is about 610 MB/s, 87 % of 700 MB/s, not the
        590 MB/s claimed.
-     - Budget corrected. The specification derives |mbs_peak| MB/s at most.
+     - Budget corrected. The specification derives |mbs_peak_256_75| MB/s at most at 75 MHz.
      - Budget in the specification. SDRAM smoke test efficiency with six streams
        (``runs/ooc-sdram.md``, 70.5 %). ``make top-sim-full`` with ``TOP_FULL_DUMPS=16``.
      - budget passes, smoke efficiency recorded, sixteen dumps imaged in time, SDRAM efficiency
@@ -168,16 +168,20 @@ First review
      - low
      - Worst-alignment gridding with band splits costs 8.81 M cycles, not 8.36 M, which leaves 3 %
        margin at 256 antennas and none at 264.
-     - Budget corrected. The later release needs a faster core clock or another remedy. A dump
-       that finds no free staging region is dropped with reason 5.
+     - Budget corrected. Release 1.1 raises ``core_clk`` to 83.33 MHz for 264 antennas (T1 to T3
+       below). A dump that finds no free staging region is dropped with reason 5.
      - Budget in the specification. ``make top-sim-worst`` (regular 16 by 16 layout, 4 m apart at
        one cell per metre, so every footprint falls on the same lanes, 256 antennas at line rate,
        outside CI). ``make top-sim-grid-limit`` (``GRID_LIMIT_US`` set to 20, dump 1 dropped with
        reason 9, the limit restored and dump 2 bit-exact). ``make top-sim-grid-wait`` (dump 2
        waits for the image buffer that dump 1 still sends from, with ``GRID_LIMIT_US`` lowered to
        100 once dump 1 has left the gridder, and is dropped with reason 7, then dump 3 images
-       bit-exact with the default limit).
-     - budget passes, ``top-sim-grid-limit`` passes on commit 9b99a77, ``top-sim-grid-wait`` passes, ``top-sim-worst`` passes on commit 5dce602 with two dumps (gridding 118.3 and 116.4 ms against the 125 ms period, latency at most 118.4 ms), after the ingest's burst queue was sized for bins that fill in step
+       bit-exact with the default limit). ``make top-sim-worst-264`` (regular 264-antenna layout,
+       two dumps at the 125 ms cadence on the 83.33 MHz image, each gridded within the period).
+     - budget passes, ``top-sim-grid-limit`` passes on commit 9b99a77, ``top-sim-grid-wait`` passes,
+       ``top-sim-worst`` passes on commit 5dce602 with two dumps (gridding 118.3 and 116.4 ms
+       against the 125 ms period, latency at most 118.4 ms), after the ingest's burst queue was
+       sized for bins that fill in step. ``top-sim-worst-264`` planned
 
 Second review
 =============
@@ -250,6 +254,67 @@ Second review
      - Model check ``r9`` over every v in Q.7, which also shows the one-row rule failing at
        v = 19.5. ``make top-sim-half-cell``.
      - model check passes, ``top-sim-half-cell`` passes
+
+Review of the 264-antenna release
+=================================
+
+A reviewer who had no part in the plan read the requirements and the plan's section on the
+264-antenna release, worked cases at 264 antennas, across changes of ``ANTENNA_COUNT`` and against
+the budgets, and recomputed the new figures. The plan was fixed as the table states. Three figures
+of the plan were corrected on the way: the realistic load at 264 antennas at both core clocks and
+the worst-case staging of 17.5 MiB.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 26 24 26 12
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Status
+   * - T1
+     - high
+     - Only counts of 20 bits or less per dump and 16 bits or less per channel were widened. With a
+       15-bit baseline index, packet 6,553 carries baselines 32,765 to 32,769, baseline 32,768
+       (antennas 201 and 207) wraps to baseline 0 (antennas 0 and 1), and the 1,948 wrapped
+       baselines get the wrong gains, positions and flags with nothing to catch it. Per-dump
+       visibility and sample counts, worst-case reads and staging byte totals cross powers of two
+       as well.
+     - Every count, index, address and byte total is sized from its 264-antenna maximum, the
+       baseline index at 16 bits. The specification's table Counts and widths lists each one.
+     - Counts and widths in the specification. ``make top-sim-264`` (264 antennas, header version
+       2, packets at baselines 32,765 and above, antennas 256 to 263 with gains, positions and
+       flags that differ from antennas 0 to 7, antenna 263 flagged through mask word 8). ``make
+       top-sim-modes`` (``ANTENNA_COUNT`` from 256 to 264 and back, each followed by a dump imaged
+       bit-exact, a version-1 packet at 264 and a version-2 packet at 256). ``make top-sim-full``
+       with ``TOP_FULL_ANTENNAS=264`` and ``TOP_FULL_DUMPS=16``, every image bit-exact.
+     - table written, tests planned
+   * - T2
+     - medium
+     - A one-cycle microsecond pulse from ``sys_clk`` (8 ns) into the 83.33 MHz core (12 ns)
+       through two flops: in the 24 ns pattern of three ``sys_clk`` cycles and two core edges, one
+       ``sys_clk`` cycle holds no core edge, and 125 mod 3 = 2 walks successive pulses through all
+       three, so one pulse in three is lost and every timer runs 1.5 times long. Counting 250 core
+       cycles per 3 us instead runs 11 % long at the 75 MHz fallback.
+     - ``sys_clk`` toggles a level every microsecond, the level crosses through two flops, and the
+       core counts its changes. This works at 75 and at 83.33 MHz. The specification gives the
+       window in which each drop falls.
+     - ``make top-sim-grid-limit`` and ``make top-sim-grid-ready`` on the 83.33 MHz image, with
+       the time of each reason 7 and reason 9 drop checked against ``GRID_LIMIT_US``. ``make
+       unit-us-timer``, the timer over at least 1,000 us of both clocks.
+     - planned
+   * - T3
+     - low
+     - The faster core shortens the gridding window for both stations. A 256-antenna station on
+       the 83.33 MHz image has the higher SDRAM peak, and only the short CI runs would cover it.
+     - The 256-antenna station is named as the SDRAM worst case, and the specification states
+       that refresh and pointer chasing fall inside the 700 MB/s.
+     - SDRAM bandwidth in the specification. ``make top-sim-full`` with ``TOP_FULL_DUMPS=16`` and
+       ``TOP_FULL_ANTENNAS`` set to 256 and to 264 on the 83.33 MHz image, each reporting the peak
+       SDRAM rate of each controller and no dump lost.
+     - budget passes, runs planned
 
 Runs behind the status
 ======================
@@ -392,6 +457,6 @@ the units were built. They have not had the same review yet.
        4. The bitmap is cleared in 16-bit words, one half at a time, and a new dump's first packet
        is held until its half is clear, so the first dump after a reset keeps every packet.
 
-.. |fifo_1_over| replace:: 22.3 %
-.. |fifo_32_over| replace:: 0.6 %
-.. |mbs_peak| replace:: 609
+.. |fifo_1_over_256| replace:: 22.3 %
+.. |fifo_32_over_256| replace:: 0.6 %
+.. |mbs_peak_256_75| replace:: 609

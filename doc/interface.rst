@@ -137,65 +137,134 @@ Correlator packets
 A correlator packet is an Ethernet II frame with EtherType 0x88B5. A 32-byte header follows the
 Ethernet header, then ``baseline count`` x 256 bytes of samples and the FCS. A full packet is
 1,330 bytes from destination address to FCS. castle-img accepts a packet whatever its destination
-address.
+address. The header has two versions, which differ only in where the antenna count sits. Version 2
+carries it in 16 bits, so it serves stations of more than 256 antennas.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 10 78
+   :widths: 10 8 41 41
 
    * - Offset
      - Bytes
-     - Field
+     - Version 1
+     - Version 2
    * - 0
      - 2
      - magic 0xCA57
+     - magic 0xCA57
    * - 2
      - 1
-     - version 1
+     - version, 1
+     - version, 2
    * - 3
      - 1
+     - reserved, 0
      - reserved, 0
    * - 4
      - 4
      - dump sequence number
+     - dump sequence number
    * - 8
      - 8
+     - dump timestamp in ns of correlator time
      - dump timestamp in ns of correlator time
    * - 16
      - 2
      - packet index, 0 to packets per dump - 1
+     - packet index, 0 to packets per dump - 1
    * - 18
      - 2
+     - packets per dump
      - packets per dump
    * - 20
      - 2
      - first baseline index
+     - first baseline index
    * - 22
      - 1
+     - baseline count, 1 to 5
      - baseline count, 1 to 5
    * - 23
      - 1
      - antenna count N of the correlator, 0 meaning 256
+     - reserved, sent as 0 and ignored
    * - 24
-     - 8
+     - 2
+     - reserved, 0
+     - antenna count N of the correlator
+   * - 26
+     - 6
+     - reserved, 0
      - reserved, 0
 
 Baseline b numbers the pairs p < q row by row: (0, 1), (0, 2) to (0, N - 1), then (1, 2) and so on,
 N (N - 1) / 2 baselines in all. Packet i holds baselines 5i to min(5i + 4, B - 1), so a dump has
-ceil(B / 5) packets (6,528 for N = 256). A baseline's 256 bytes hold, for channel 0 to 31, XX real,
-XX imaginary, YY real and YY imaginary as int16. The value -32768 in either part of a polarization
-marks that sample invalid, and the sample is flagged.
+ceil(B / 5) packets. A baseline's 256 bytes hold, for channel 0 to 31, XX real, XX imaginary, YY
+real and YY imaginary as int16. The value -32768 in either part of a polarization marks that sample
+invalid, and the sample is flagged.
 
-A packet is dropped and counted in ``PACKETS_DROPPED`` when its EtherType, magic or version is
-wrong, when its baseline count is outside 1 to 5 or its length does not match the baseline count,
-when its antenna count differs from ``ANTENNA_COUNT``, when its packet index, packets per dump,
-first baseline or baseline count does not fit the layout above for ``ANTENNA_COUNT``, when it
-belongs to an older dump or when ``RUN`` is 0. A frame with a bad FCS is counted in ``FCS_ERRORS``
-instead. A wrong antenna count also drops a dump, and the layout of such a packet is not judged,
-because it follows the correlator's own antenna count. If the packet belongs to the dump in
-progress, that dump is dropped with reason 3. If it is the first packet of a new dump, the dump in
-progress is dropped with reason 1 and the new dump with reason 3. A copy of a packet that arrives
-after its dump completed is counted in ``DUPLICATES``.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Station
+     - Baselines
+     - Packets
+     - Baselines in the last packet
+   * - N = 256
+     - 32,640
+     - 6,528
+     - 5
+   * - N = 264
+     - 34,716
+     - 6,944
+     - 1
+
+The antenna count that a packet is judged by is byte 23 in version 1 and bytes 24 and 25 in
+version 2. It must equal ``ANTENNA_COUNT``. Version 1 can express at most 256 antennas, so a
+version-1 packet is always a wrong antenna count while ``ANTENNA_COUNT`` is 257 to 264. A version-2
+packet is accepted at every ``ANTENNA_COUNT``, 256 included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 30 40
+
+   * - Version
+     - ``ANTENNA_COUNT``
+     - Antenna count of the packet
+     - Outcome
+   * - 1
+     - 2 to 256
+     - equal
+     - accepted, counted in ``PACKETS``
+   * - 1
+     - 257 to 264
+     - any
+     - wrong antenna count
+   * - 2
+     - 2 to 264
+     - equal
+     - accepted, counted in ``PACKETS``
+   * - 1 or 2
+     - any
+     - not equal
+     - wrong antenna count
+   * - any other
+     - any
+     - not read
+     - bad header, dropped and counted in ``PACKETS_DROPPED``, no dump is dropped
+
+A packet with a wrong antenna count is counted in ``PACKETS_DROPPED`` and drops a dump. If the
+packet belongs to the dump in progress, that dump is dropped with reason 3. If it is the first
+packet of a new dump, the dump in progress is dropped with reason 1 and the new dump with reason 3.
+The layout of such a packet is not judged, because it follows the correlator's own antenna count.
+
+A packet is also dropped and counted in ``PACKETS_DROPPED`` when its EtherType or magic is wrong,
+when its baseline count is outside 1 to 5 or its length does not match the baseline count, when
+its packet index, packets per dump, first baseline or baseline count does not fit the layout above
+for ``ANTENNA_COUNT``, when it belongs to an older dump or when ``RUN`` is 0. A frame with a bad FCS
+is counted in ``FCS_ERRORS`` instead. A copy of a packet that arrives after its dump completed is
+counted in ``DUPLICATES``.
 
 Host frames
 ===========
@@ -310,7 +379,8 @@ overflow.
    * - 2
      - correlator link lost during the dump
    * - 3
-     - a packet of the dump had an antenna count other than ``ANTENNA_COUNT``
+     - a packet of the dump had an antenna count other than ``ANTENNA_COUNT``, which includes
+       every version-1 packet while ``ANTENNA_COUNT`` is above 256
    * - 4
      - ``sys_clk`` reset before all of the dump's images had started to leave
    * - 5
@@ -359,7 +429,7 @@ to a read-only location and a read of a write-only location are answered refused
    * - 0x00000C
      - ``ANTENNA_COUNT``
      - RW, only while ``RUN`` = 0
-     - 2 to 256, reset value 256
+     - 2 to 264, reset value 256. A write of any other value is refused.
    * - 0x000010
      - ``CORR_HEADROOM``
      - RW, only while ``RUN`` = 0
@@ -377,9 +447,10 @@ to a read-only location and a read of a write-only location are answered refused
      - ``GRID_LIMIT_US``
      - RW, only while ``RUN`` = 0
      - time limit in microseconds for a binned dump to start gridding and for its gridding to
-       run, 1 to 1,048,575, reset value 125,000 (one period). A write of 0 is refused. Both are
-       counted in whole microseconds of ``core_clk``, so the drop comes less than 2 us after the
-       limit, and a reason 9 abort may also wait for an image that has started to leave.
+       run, 1 to 1,048,575, reset value 125,000 (one period). A write of 0 is refused. The core
+       decides each drop at least ``GRID_LIMIT_US`` and at most ``GRID_LIMIT_US`` + 1 us + 8
+       ``core_clk`` cycles after the wait or the gridding began. A reason 9 abort may then also
+       wait for an image that has started to leave.
    * - 0x000020
      - ``DUMPS_RECEIVED``
      - RO
@@ -436,6 +507,10 @@ to a read-only location and a read of a write-only location are answered refused
        address, bits 20:16 register, bits 15:0 data. Read: bit 31 busy, bit 17 host and bit 16
        correlator PHY interrupt, bits 15:0 data of the last read. A write while busy is answered
        busy.
+   * - 0x000054
+     - ``REQUESTS_DROPPED``
+     - RO
+     - host register request frames dropped because the host receive FIFO was full
    * - 0x000058
      - ``PHY_RESET``
      - RW
@@ -443,11 +518,12 @@ to a read-only location and a read of a write-only location are answered refused
    * - 0x010000 + 4 (4 ant + 2 pol + part)
      - gains
      - W, double-banked
-     - 18-bit Q2.15, ant 0 to 255, pol 0 XX and 1 YY, part 0 real and 1 imaginary
+     - 18-bit Q2.15, ant 0 to 263 (up to 0x01107C), pol 0 XX and 1 YY, part 0 real and 1
+       imaginary
    * - 0x014000 + 4 (2 ant + axis)
      - positions
      - W, double-banked
-     - 17-bit Q8.8 metres, axis 0 x and 1 y
+     - 17-bit Q8.8 metres, ant 0 to 263 (up to 0x01483C), axis 0 x and 1 y
    * - 0x015000 + 4 chan
      - channel scales
      - W, double-banked
@@ -455,11 +531,12 @@ to a read-only location and a read of a write-only location are answered refused
    * - 0x015100 + 4 chan
      - channel shifts
      - W, double-banked
-     - s_c, 3 bits
+     - s_c, 4 bits
    * - 0x015200 + 4 word
      - antenna mask
      - W, double-banked
-     - 8 words, bit a of word w set flags antenna 32w + a
+     - words 0 to 8 (up to 0x015220), bit a of word w set flags antenna 32w + a, bits 8 to 31
+       of word 8 ignored
    * - 0x015280
      - channel mask
      - W, double-banked
@@ -477,9 +554,16 @@ to a read-only location and a read of a write-only location are answered refused
      - RW
      - four flash bytes at flash address ``offset`` (0 to 0xEFFFFC), first byte in bits 31:24
 
-Signed table entries are written sign-extended to 32 bits. The tables at 0x010000 to 0x015283 and
-0x020000 to 0x0213FF are write-only. The PHYs are held in reset for 10 ms after the ``sys_clk``
-reset. The counters count from the ``sys_clk`` reset and wrap at 2^32. A counter adds every event
+Signed table entries are written sign-extended to 32 bits. The gain, position and antenna mask
+tables hold 264 antennas at every ``ANTENNA_COUNT``. The tables at 0x010000 to 0x015283 and
+0x020000 to 0x0213FF are write-only, and a read anywhere in those two ranges is refused. A write to
+an address in the first range that holds no entry is answered bad address, as at any unmapped
+address. This includes the ends of the table windows (gains 0x011080 to 0x013FFF, positions
+0x014840 to 0x014FFF, antenna mask 0x015224 to 0x01527C). A write to a ``RUN``-only register or
+table while ``RUN`` = 1 is refused, and a kernel write is also refused while the gridder holds or
+reads out a dump. The PHYs are held in reset for 10 ms after the ``sys_clk`` reset.
+
+The counters count from the ``sys_clk`` reset and wrap at 2^32. A counter adds every event
 of a cycle, so a packet that the engine drops and a frame that the receive FIFO drops in the same
 cycle raise ``PACKETS_DROPPED`` by 2.
 
@@ -491,10 +575,7 @@ receive FIFO full. Two frames are lost without a count: the frame on the wire wh
 correlator receive domain is reset, and a frame that a stopped receive clock cuts inside the MAC,
 which is counted in ``FCS_ERRORS`` if its end reaches the FIFO. After a ``sys_clk`` reset the
 packets of the dump that the reset cut off start no dump and are counted in ``PACKETS_DROPPED``.
-
-A write to a ``RUN``-only
-register or table while ``RUN`` = 1 is refused, and a kernel write is also refused while the
-gridder holds or reads out a dump.
+A host request frame that finds the host receive FIFO full is counted in ``REQUESTS_DROPPED``.
 
 Flash
 -----
@@ -563,7 +644,7 @@ shown by any test yet.
    * - Request frames back to back
      - The bridge serves one frame at a time, in arrival order, with one response each. Frames wait
        in the host receive FIFO (4 KiB and 32 frames). A frame that finds the FIFO full is dropped
-       without a response and is not counted.
+       without a response and counted in ``REQUESTS_DROPPED``.
      - ``make unit-tests-eth``, host bridge ``register_frames`` (four frames at the minimum gap).
        None for a full FIFO.
    * - Double-banked write while a dump runs

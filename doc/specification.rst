@@ -2,13 +2,14 @@
 castle-img specification
 =========================
 
-castle-img turns the correlator dumps of a 256-antenna station into 32 dirty images every 125 ms
-on an LFE5U-85F-7 in the CABGA554 package. Each dump arrives on the correlator Ethernet port, is
-checked, calibrated and binned by grid band into SDRAM, and is then gridded by sixteen lanes into a
-256 by 256 grid per channel. A single 256-point FFT transforms the rows of every band as it leaves
-the lanes and the columns of every channel once its rows are in SDRAM. The images are corrected,
-rounded to 16 bits and sent to the host on the second Ethernet port, which also carries the host's
-register reads and writes.
+castle-img turns the correlator dumps of a station of up to 264 antennas into 32 dirty images every
+125 ms on an LFE5U-85F-7 in the CABGA554 package. One image serves every station size from 2 to 264
+antennas, set in ``ANTENNA_COUNT``, and the figures below are given for stations of 256 and 264.
+Each dump arrives on the correlator Ethernet port, is checked, calibrated and binned by grid band
+into SDRAM, and is then gridded by sixteen lanes into a 256 by 256 grid per channel. A single
+256-point FFT transforms the rows of every band as it leaves the lanes and the columns of every
+channel once its rows are in SDRAM. The images are corrected, rounded to 16 bits and sent to the
+host on the second Ethernet port, which also carries the host's register reads and writes.
 
 The NumPy model in ``model/`` is the reference for every word width and rounding rule. The RTL
 matches it bit for bit, and the rules below are the ones the model implements. The ports, frames
@@ -70,17 +71,20 @@ and committed only when its FCS is correct, so a frame with a bad FCS, a receive
 reset in the middle never reaches the ``sys_clk`` side. Transmit runs on ``sys_clk`` through
 ODDRX1F cells, and TXC is forwarded from ``tx_clk90`` so that it leaves 90 degrees after the data.
 
-The packet engine checks every correlator frame for EtherType 0x88B5, magic, version, baseline count
-1 to 5, a frame length that matches the baseline count, and an antenna count equal to
-``ANTENNA_COUNT``. When the antenna count is right, the packet index, the packets per dump, the
-first baseline and the baseline count must also fit the layout for ``ANTENNA_COUNT``. A frame that
-fails a check is dropped and counted. For each accepted frame it looks up the packet index in the
-received bitmap of the current dump. A set bit means a duplicate, which is dropped and counted. A
-packet of the current dump that arrives after the dump completed is a duplicate too, because every
-bit was set. Otherwise the bit is set and the samples are emitted on the sample
-stream, baseline by baseline and channel by channel within a baseline. The bitmap holds two dumps of
-|packets| bits (|bitmap_bits| bits) in one EBR of 1,024 words of 16 bits, one half for the current
-dump and one half being cleared for the next.
+The packet engine checks every correlator frame for EtherType 0x88B5, magic, header version 1 or 2,
+baseline count 1 to 5, a frame length that matches the baseline count, and an antenna count equal to
+``ANTENNA_COUNT``. The antenna count is byte 23 of a version-1 header (0 meaning 256) and bytes 24
+and 25 of a version-2 header, so a version-1 packet never matches an ``ANTENNA_COUNT`` above 256.
+The interface document gives the outcome of each version at each ``ANTENNA_COUNT``. When the antenna
+count is right, the packet index, the packets per dump, the first baseline and the baseline count
+must also fit the layout for ``ANTENNA_COUNT``. A frame that fails a check is dropped and counted.
+For each accepted frame it looks up the packet index in the received bitmap of the current dump. A
+set bit means a duplicate, which is dropped and counted. A packet of the current dump that arrives
+after the dump completed is a duplicate too, because every bit was set. Otherwise the bit is set and
+the samples are emitted on the sample stream, baseline by baseline and channel by channel within a
+baseline. The bitmap holds two dumps of up to |packets_264| bits (|bitmap_bits_264| bits) in one EBR
+of 1,024 words of 16 bits, one half of 8,192 bits for the current dump and one half being cleared
+for the next.
 
 A half is cleared in the background when its dump ends, one word per cycle (512 cycles), and a
 reset marks both halves for clearing. A packet that starts a new dump is held while the half it
@@ -123,8 +127,8 @@ status event per correlator packet at every packet size, as long as the host sen
 only after the response to the previous one. Core drops that were waiting in the crossing FIFO
 when the hold-off began count among the six. A host that sends its requests back to back can hold
 the transmitter for longer, and the drops beyond the free entries are then counted in
-``STATUS_OVERFLOWS``. At 256 antennas every packet occupies 1,350 byte times (10.8 us), so at most
-two events arrive during a hold-off.
+``STATUS_OVERFLOWS``. A full packet occupies 1,350 byte times (10.8 us), so with full packets at
+most two events arrive during a hold-off.
 
 A link loss is acted on between frames. The engine leaves for the lost-link state only with its
 byte position at zero, and in that cycle it takes no byte, so a frame that starts then is parsed
@@ -156,7 +160,8 @@ The packet engine hands the dump to the ingest as a stream of 88-bit beats (``sm
      - ``smp_data``
    * - 0
      - sample
-     - {p[7:0], q[7:0], channel[4:0], 3'b000, XX re, XX im, YY re, YY im}, int16 each
+     - {p[8:0], q[8:0], channel[4:0], 1'b0, XX re, XX im, YY re, YY im}, int16 each, so p is
+       in bits 87:79, q in 78:70, the channel in 69:65 and bit 64 is 0
    * - 1
      - dump start
      - {7'b0, bank, timestamp[47:0], seq[31:0]}
@@ -167,13 +172,14 @@ The packet engine hands the dump to the ingest as a stream of 88-bit beats (``sm
      - dump abort
      - reason in bits 39:32, seq in bits 31:0
 
-The dump start beat carries the calibration bank that was active when the engine accepted the
-dump's first packet, so a bank swap always falls on a dump boundary. The beat reaches the ingest
-unchanged, and the ingest takes the sequence number from bits 31:0 and the bank from bit 80. This
-is also the layout of the model's sample stream. The core top level keeps the sequence number, the
-timestamp and the bank of the last four dump starts for the image headers. Only the low 48 bits of
-the timestamp enter the core, and the image output restores the upper 16 bits as the image output
-section describes.
+Antenna indices are 9 bits wide, so a sample of any antenna from 0 to 263 keeps its own index
+through the ingest tables. The dump start beat carries the calibration bank that was active when the
+engine accepted the dump's first packet, so a bank swap always falls on a dump boundary. The beat
+reaches the ingest unchanged, and the ingest takes the sequence number from bits 31:0 and the bank
+from bit 80. This is also the layout of the model's sample stream. The core top level keeps the
+sequence number, the timestamp and the bank of the last four dump starts for the image headers. Only
+the low 48 bits of the timestamp enter the core, and the image output restores the upper 16 bits as
+the image output section describes.
 
 Register bridge
 ===============
@@ -199,7 +205,7 @@ leaves the Ethernet subsystem as ``grid_limit_us[19:0]`` on ``sys_clk`` and chan
 Ingest
 ======
 
-The ingest takes at most one sample (one baseline and channel) per core cycle, which is 75 M
+The ingest takes at most one sample (one baseline and channel) per core cycle, which is 83.33 M
 samples per second against |sample_burst_rate| within a packet at line rate. It calibrates, forms
 Stokes I, computes u and v and writes a record into at most two bins.
 
@@ -239,7 +245,8 @@ the symmetric range [-(2^(n-1) - 1), 2^(n-1) - 1], so -2^(n-1) is never produced
 A sample is flagged and writes no record when antenna p or q has its mask bit set, the channel has
 its mask bit set, XX or YY holds -32768 in either part, or any of c0, r0, c0', r0' lies outside 3
 to 252. Table entries are written sign-extended to 32 bits, and the ingest keeps the low bits of
-each field.
+each field. The gain and position tables hold 264 antennas in each bank, and the antenna mask holds
+264 bits in nine words, whatever ``ANTENNA_COUNT`` is.
 
 Band binning
 ------------
@@ -255,7 +262,8 @@ which maps band k onto band M(k). The conjugate centre is 256 - r0, or 257 - r0 
 exactly half-way between two cells, so the conjugate footprint mirrors onto rows r0 - 5 to r0 + 2
 at most. A window of nine rows crosses a band edge at 8 of the 32 row positions in a band, so a
 record is in two bins at most and 1.25 copies are written on average when rows are spread evenly.
-The dense-core layout gives |layout_copies| copies.
+The dense-core layout gives |layout_copies_256| copies at 256 antennas and |layout_copies_264| at
+264.
 
 Bins and write combining
 ------------------------
@@ -272,8 +280,8 @@ At the dump complete beat the ingest sweeps all 256 bins, pads every partial bur
 writes it and writes the directory entry of every bin. It then waits for ``wdone`` of every burst
 of the region before it hands the region to the scheduler. The sweep issues one bin per cycle, and
 the sample stream is held until the last of its bursts has completed. Burst queue below gives the
-length of that hold. After a dropped dump or a core reset the ingest runs a 256-cycle clearing
-sweep over the bin state before the next dump starts.
+length of that hold. After a dropped dump or a core reset the ingest runs a 256-cycle
+clearing sweep (|ingest_clear_us_83|) over the bin state before the next dump starts.
 
 A core reset clears only the ingest's control state: region states, dump flags, pointers, counters
 and valid bits. The bin state, the directory, the dump and region records, the shift snapshots and
@@ -310,9 +318,9 @@ their records into the same bands, those bins reach their fourth record together
 within the samples of one baseline. The bin pipeline must not stall in such a step, because at
 line rate a stall is recovered only by the 20 bytes of preamble and gap of each frame. The packet
 engine reads the receive FIFO at one byte per ``sys_clk`` cycle. Within a frame a sample arrives
-every 4.8 core cycles, and the pipeline issues one record per cycle (two for a split sample), so a
-step lasts as long as its samples take to arrive. The regular 16 by 16 layout of ``top-sim-worst``
-has steps of both of the first two kinds below.
+every |sample_cycles_83| core cycles, and the pipeline issues one record per cycle (two for a split
+sample), so a step lasts as long as its samples take to arrive. The regular 16 by 16 layout of
+``top-sim-worst`` has steps of both of the first two kinds below.
 
 .. list-table::
    :header-rows: 1
@@ -325,82 +333,87 @@ has steps of both of the first two kinds below.
      - Queue peak
    * - Every record of a baseline in one band
      - 32
-     - 154
-     - 19
-     - 13
+     - |step_one_cycles_83|
+     - |step_one_sent_83|
+     - |step_one_peak_83|
    * - Every record of a baseline split over two bands
      - 64
-     - 154
-     - 19
-     - 45
+     - |step_split_cycles_83|
+     - |step_split_sent_83|
+     - |step_split_peak_83|
    * - Four baselines on four band pairs, every bin in step
      - 256
-     - 614
-     - 76
-     - 180
+     - |step_every_cycles_83|
+     - |step_every_sent_83|
+     - |step_every_peak_83|
    * - Flush sweep at the dump end, every bin partial
      - 256
      - 256
      - 32
      - 224
 
-The 257 bursts leave a margin of 212 over the split step, 77 over a step of every bin and 33 over
-the flush sweep. A step of every bin is the largest, because a bin emits again only after four more
-records. At a block boundary a bin emits a burst of three records and the link and then one of four
-records three records later, which shortens the next gap but adds no burst to a step. After a
-hold, while samples wait in the FIFOs, the pipeline issues a record in every cycle. The split step
-then peaks at 56 bursts and a step of every bin at 224, the same as the flush sweep.
+A step of every bin is the largest, because a bin emits again only after four more records. At a
+block boundary a bin emits a burst of three records and the link and then one of four records three
+records later, which shortens the next gap but adds no burst to a step. After a hold, while samples
+wait in the FIFOs, the pipeline issues a record in every cycle. The split step then peaks at 56
+bursts and a step of every bin at 224, the same as the flush sweep. The 257 bursts that can wait
+therefore leave a margin of 33 in the worst case.
 
 The queue only smooths the steps. Their average must also stay within what port 0 takes. A step
-repeats every four baselines. With frames back to back, a sample arrives every 5.06 core cycles
-(1,350 bytes on the wire per 160 samples), and four baselines take 648 cycles.
+repeats every four baselines. With frames back to back, a sample arrives every
+|sample_cycles_b2b_83| core cycles (1,350 bytes on the wire per 160 samples), and four baselines
+take |four_baselines_cycles_83| cycles.
 
 .. list-table::
    :header-rows: 1
    :widths: 46 18 18 18
 
    * - Records of a baseline
-     - Bursts per 648 cycles
+     - Bursts per four baselines
      - Cycles per burst
      - Port 0 rate
    * - In one band
      - 32
-     - 20.3
-     - 119 MB/s
+     - |average_one_cycles_83|
+     - |mbs_port0_one| MB/s
    * - 1.25 copies, rows spread evenly
      - 40
-     - 16.2
-     - 148 MB/s
+     - |average_spread_cycles_83|
+     - |mbs_port0_spread| MB/s
    * - Every record split over two bands
      - 64
-     - 10.1
-     - 237 MB/s
+     - |average_split_cycles_83|
+     - |mbs_port0_split| MB/s
 
-The writer gives a burst every 8 cycles. Under the arbiter's worst share, port 0 waits for one burst
-of port 2 and one of an ordinary port before each of its own on a device. It then gets a burst every
-24 ``sys_clk`` cycles, which is 14.4 core cycles (167 MB/s) before refresh and row changes. The
-first two cases hold at that share. The bank preference of the arbiter can also make port 0 wait
-while port 2 writes up to 64 bursts into an open row (512 ``sys_clk`` cycles, or 307 core cycles).
-That wait spans at most two baselines, and the queue holds the steps that arrive in it. A dump in
-which every record is split, sent with its frames back to back while the row pass writes at its
-peak, gets 70 % of the bursts it needs and would fill the free part of the receive FIFO in about
-76 us. No queue depth changes that, because it is a limit of the port's share. At the correlator's
-average of 535 Mb/s the same dump needs only 134 MB/s.
+The writer gives a burst every 8 cycles (|mbs_writer_83| MB/s). Under the arbiter's worst share,
+port 0 waits for one burst of port 2 and one of an ordinary port before each of its own on a device.
+It then gets a burst every 24 ``sys_clk`` cycles, which is |port0_share_cycles_83| core cycles
+(|mbs_port0_share| MB/s) before refresh and row changes. The first two cases hold at that share. The
+bank preference of the arbiter can also make port 0 wait while port 2 writes up to 64 bursts into an
+open row (512 ``sys_clk`` cycles, or |row_wait_cycles_83| core cycles). That wait spans at most two
+baselines, and the queue holds the steps that arrive in it. A dump in which every record is split,
+sent with its frames back to back while the row pass writes at its peak, gets |split_share_pct| of
+the bursts it needs and would fill the free part of the receive FIFO in about |split_fill_us|. No
+queue depth changes that, because it is a limit of the port's share. At the correlator's average
+rate the same dump needs only |mbs_split_average_256| MB/s at 256 antennas and
+|mbs_split_average_264| MB/s at 264.
 
 At the dump end the sample stream is held from the complete beat until the last burst of the
 region has returned ``wdone``. The hold is (q + S) x 8 cycles and about 50 cycles of completion
 latency, where q is the number of bursts queued at the beat and S the number of partial bins (256
 at most). The receive FIFO keeps a whole frame until its FCS is checked, so it holds up to 1,330
-bytes of the next frame already, and 2,766 bytes of its 4,096 remain. At line rate it fills by
-1.64 bytes per core cycle and covers a hold of 1,684 cycles, which is q + S up to 204. At the
-correlator's average rate it fills by 0.94 bytes per core cycle, and the longest hold (2,098 cycles
-with q = 0 and S = 256) brings 1,972 bytes. The boundary is therefore safe at the average rate. If
-the next dump follows at full line rate without a gap, q + S must not exceed 204. With every bin
-partial and port 0 at its worst share the hold reaches about 256 x 14.4 + 50 = 3,740 cycles, of
-which the FIFO covers 1,684, so a correlator that sends at full line rate must leave at least 27 us
-between the last packet of a dump and the first of the next. ``make ingest-rate`` sends its dumps
-40 us apart. ``make ingest-rate-back-to-back`` sends them with no gap, outside CI, and fails on this
-limit.
+bytes of the next frame already, and |rx_room| bytes of its |rx_fifo_bytes| remain. At line rate it
+fills by |rx_fill_line_83| bytes per core cycle and covers a hold of |rx_cover_cycles_83| cycles,
+which is q + S up to |rx_hold_limit_83|. At the correlator's average rate for 264 antennas it fills
+by |rx_fill_average_83| bytes per core cycle, and the longest hold (|hold_longest_cycles| cycles,
+|hold_longest_us_83|, with q = 0 and S = 256) brings |hold_longest_bytes_83| bytes. The boundary is
+therefore safe at the average rate. If the next dump follows at full line rate without a gap,
+q + S must not exceed |rx_hold_limit_83|. With every bin partial and port 0 at its worst share the
+hold reaches 256 x |port0_share_cycles_83| + 50 = |hold_share_cycles_83| cycles, of which the FIFO
+covers |rx_cover_cycles_83|, so a correlator that sends at full line rate must leave at least
+|hold_gap_us_83| between the last packet of a dump and the first of the next. ``make ingest-rate``
+sends its dumps 40 us apart. ``make ingest-rate-back-to-back`` sends them with no gap, outside CI,
+and fails on this limit.
 
 Calibration banks
 -----------------
@@ -408,13 +421,13 @@ Calibration banks
 Gains, positions, channel scales, channel shifts and both masks are double-banked. A write to
 ``CONTROL.COMMIT`` makes the bridge swap its active bank at the next dump start that the packet
 engine accepts, and that dump is the first to use the new bank. The ingest then copies the newly
-active set into the other bank. The channel scales are kept in one EBR, whose read port serves
-both the sample issue and the copy, because the two never read in the same cycle. The copy writes
-every row of gains, positions and scales one cycle after it reads it. From the commit until the
-ingest reports the bank of the swap as applied and the copy as finished, the bridge answers every
-double-banked write, and every further commit, with status busy. The later writes go to the inactive bank. A dump therefore never mixes two
-sets, and a partial update after a swap starts from the set in use. A ``sys_clk`` reset returns
-both the bridge's bank and the ingest's applied bank to 0.
+active set into the other bank. The channel scales are kept in one EBR, whose read port serves both
+the sample issue and the copy, because the two never read in the same cycle. The copy writes every
+row of gains, positions and scales one cycle after it reads it. From the commit until the ingest
+reports the bank of the swap as applied and the copy as finished, the bridge answers every
+double-banked write, and every further commit, with status busy. The later writes go to the inactive
+bank. A dump therefore never mixes two sets, and a partial update after a swap starts from the set
+in use. A ``sys_clk`` reset returns both the bridge's bank and the ingest's applied bank to 0.
 
 Tile scheduler and bank crossbar
 ================================
@@ -438,7 +451,8 @@ on order.
 The scheduler waits for the lane pipelines to drain before each scan and keeps a guard of four
 cycles after every lane command. After the last band of a dump it frees the region
 (``region_free_valid``). After reset and after an abandoned dump it clears both bank halves and
-the outbox of every lane before it takes the next dump, because only the move clears a half.
+the outbox of every lane before it takes the next dump, because only the move clears a half. The
+clear takes 1,024 cycles (|lane_clear_us_83|).
 
 .. list-table:: Gridder control ports of ``grid_top``
    :header-rows: 1
@@ -821,14 +835,17 @@ Arbitration
 -----------
 
 Ports 0 and 2 form the urgent class, because a stall on either costs time that nothing gives back.
-Port 0 carries the line-rate staging write (|mbs_staging_write| MB/s), which cannot pause the
-correlator. Port 2 writes the row pass in peaks. The FFT fills a group of eight rows (2,048 words)
-in 2,048 core cycles (27.3 us) while the previous group of 8 KiB is written, which is
-|mbs_fft_rows| MB/s. As one of five busy ordinary ports it would get (700 - 84) / 5 = 123 MB/s, so
-a group would take 67 us and hold the lanes for 39 us more, which over 32 groups of 32 channels can
-add 40 ms to a dump. At the row-pass peak the urgent class takes 84 + 300 = 384 MB/s, and the four
-ordinary ports share the remaining 316 MB/s at 79 MB/s each. An image frame fetch then takes 13 us,
-within the 30.5 us per frame that 4,096 frames per period allow.
+Port 0 carries the line-rate staging write (|mbs_staging_write_264| MB/s at 264 antennas), which
+cannot pause the correlator. Port 2 writes the row pass in peaks. The FFT fills a group of eight
+rows (2,048 words) in 2,048 core cycles (|row_group_us_83|) while the previous group of 8 KiB is
+written, which is |mbs_fft_rows_83| MB/s. As one of five busy ordinary ports it would get
+(700 - |mbs_staging_write_264|) / 5 = |mbs_ordinary_share| MB/s, so a group would take
+|row_group_share_us| and hold the lanes for |row_group_held_us_83| more, which over 32 groups of 32
+channels can add |row_group_dump_ms_83| to a dump. At the row-pass peak the urgent class takes
+|mbs_staging_write_264| + |mbs_fft_rows_83| = |mbs_urgent_peak_83| MB/s, and the four ordinary ports
+share the remaining |mbs_ordinary_left_83| MB/s at |mbs_ordinary_each_83| MB/s each. An image frame
+fetch then takes |frame_fetch_us_83|, within the |frame_period_us| per frame that 4,096 frames per
+period allow.
 
 For each device the arbiter applies these rules:
 
@@ -869,11 +886,11 @@ Link recovery
 
 The correlator link is down when the PHY reports it down or when the receive clock stops. A watchdog
 in ``sys_clk`` sees the top bit of a 3-bit counter of the receive domain toggle every 4 receive
-cycles and calls the clock stopped after 127 ``sys_clk`` cycles without a toggle. The link state from the receive domain is kept through a receive reset.
-When the link goes down the packet engine aborts the current dump (reason 2), and the next dump
-that arrives is processed normally without a reset. An incomplete dump is dropped in the same way
-when the next dump starts (reason 1). Every drop sends a status frame and increments the dropped
-counter.
+cycles and calls the clock stopped after 127 ``sys_clk`` cycles without a toggle. The link state
+from the receive domain is kept through a receive reset. When the link goes down the packet engine
+aborts the current dump (reason 2), and the next dump that arrives is processed normally without a
+reset. An incomplete dump is dropped in the same way when the next dump starts (reason 1). Every
+drop sends a status frame and increments the dropped counter.
 
 Field update
 ------------
@@ -916,60 +933,258 @@ Sizes and margins
 =================
 
 The figures in this section are computed by ``scripts/budget.py`` from the dense-core layout in
-``tests/cases/`` and 32 channels spread evenly from 50 to 350 MHz. ``make doc-check`` recomputes
-them and fails when a figure here differs.
+``tests/cases/`` and 32 channels spread evenly from 50 to 350 MHz. The 264-antenna station is that
+layout with eight antennas added evenly on a circle of 20 m radius at the station edge. ``make
+doc-check`` recomputes the figures and fails when one here differs. To budget another station or
+clock, run ``python3 scripts/budget.py --antennas N --core-mhz F``.
 
 Dump
 ----
 
-A dump holds |baselines| baselines, two polarizations and 32 channels, which is |payload_rate| of
-sample data in |packets| packets of |corr_frame_wire| on the wire (|corr_link_rate|). It gives
-|records| records and |gridded_vis| gridded visibilities with their conjugates, or |accumulate_rate|
-accumulates against a lane capacity of |lane_capacity|. The core has |core_cycles_dump| cycles per
-dump. The images leave at |image_rate| of pixels, |host_link_rate| with headers.
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Per dump
+     - 256 antennas
+     - 264 antennas
+   * - Baselines
+     - |baselines_256|
+     - |baselines_264|
+   * - Packets (baselines in the last)
+     - |packets_256| (|last_baselines_256|)
+     - |packets_264| (|last_baselines_264|)
+   * - Sample data
+     - |payload_rate_256|
+     - |payload_rate_264|
+   * - Correlator link, on the wire
+     - |corr_link_rate_256|
+     - |corr_link_rate_264|
+   * - Records
+     - |records_256|
+     - |records_264|
+   * - Gridded visibilities with their conjugates
+     - |gridded_vis_256|
+     - |gridded_vis_264|
+   * - Accumulates
+     - |accumulate_rate_256|
+     - |accumulate_rate_264|
+
+A full packet takes |corr_frame_wire| on the wire. The lanes can do |lane_capacity_83| accumulates
+at 83.33 MHz, and the core has |core_cycles_dump_83| cycles per dump. The images leave at
+|image_rate| of pixels, |host_link_rate| with headers.
+
+Counts and widths
+-----------------
+
+Every count, index, address and byte total is sized from its maximum at 264 antennas. At 256
+antennas the baseline count is 128 under 2^15, so each quantity that is the baseline count times a
+power of two sat just under a power of two, and crosses it at 264 antennas. A 15-bit baseline index,
+for example, would wrap baseline 32,768 (antennas 201 and 207) to baseline 0 (antennas 0 and 1)
+and image 1,948 baselines with the wrong gains, positions and flags, with nothing to catch it. The
+table lists every such quantity in the units between the packet engine and the status path, as the
+release 1.0 RTL holds it and as release 1.1 must hold it. Quantities of the grid, the bands, the
+FFT and the images do not depend on the antenna count and are left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 34 14 14 14
+
+   * - Quantity
+     - Unit and signals
+     - Maximum at 264
+     - Bits, 1.0
+     - Bits, 1.1
+   * - Baseline index
+     - packet engine: first-baseline field, ``next_baseline``, row start table and
+       ``setup_start``, ``index_times_five``
+     - 34,715
+     - 15 in the row table, 16 in the fields
+     - 16, changed
+   * - Baselines of the layout
+     - packet engine: ``divide_bits``
+     - 34,716
+     - 15
+     - 16, changed
+   * - Antenna index p, q
+     - packet engine: ``p_index``, ``q_index``, ``next_p``, ``next_q``, ``search_p``,
+       ``locate_p``, ``locate_q``, ``setup_row``, row table address. Sample beat. Ingest
+       tables: read addresses, copy row
+     - 263
+     - 8
+     - 9, changed
+   * - Antenna count
+     - bridge: ``ANTENNA_COUNT``. Packet engine: ``antennas``, ``setup_count``, ``active_count``,
+       ``last_q``, ``search_limit``
+     - 264
+     - 9
+     - 9
+   * - Antenna count in the header
+     - packet engine: ``header_antennas``
+     - 264, version 2 only
+     - 8
+     - 16, changed
+   * - Packet index, packets per dump
+     - packet engine: header fields, ``received``, ``packet_total``, ``packet_last_index``,
+       ``quotient``
+     - 6,943 and 6,944
+     - 16 in the fields, 13 in the counters
+     - unchanged
+   * - Received bitmap address
+     - packet engine: half and word (packet index / 16)
+     - half 1, word 433
+     - 10
+     - 10
+   * - Gain entry, 4 ant + 2 pol + part
+     - ingest configuration: ``table_index``, config op index
+     - 1,055
+     - 10
+     - 11, changed
+   * - Position entry, 2 ant + axis
+     - ingest configuration: ``table_index``
+     - 527
+     - 9
+     - 10, changed
+   * - Antenna mask word
+     - ingest configuration: ``table_index``
+     - 8
+     - 3
+     - 4, changed
+   * - Gain and position table row, bank and antenna
+     - ingest tables: write address, read addresses of p and q
+     - bank 1, antenna 263
+     - 9 (256 rows a bank)
+     - 10 (264 rows a bank), changed
+   * - Rows of a bank copy
+     - ingest tables: ``loop_count``, ``loop_index``
+     - 264
+     - 9
+     - 9
+   * - Records of one bin
+     - binner: bin state and directory count. Scheduler: ``bin_count``, ``walk_left``
+     - 34,716
+     - 18
+     - 18
+   * - Block number
+     - binner: ``free_pointer``, head, current block, link. Scheduler: ``walk_block``,
+       ``link_block``
+     - 20,479
+     - 15
+     - 15
+   * - Blocks left in a region
+     - binner: ``blocks_left``
+     - 10,240
+     - 15
+     - 15
+   * - Burst address
+     - binner, scheduler, SDRAM ports
+     - 2^21 - 1
+     - 21
+     - 21
+   * - Bursts queued and completed
+     - binner: ``enqueue_count``, ``done_count``, ``region_mark``, compared only as differences
+     - apart by the bursts queued and in port 0
+     - 16
+     - 16
+   * - Records, samples, flags and bursts since reset
+     - ingest: ``count_records``, ``count_samples``, ``count_flagged``, ``count_bursts``, which
+       wrap
+     - |records_264| records and |gridded_vis_264| samples a dump
+     - 32
+     - 32
+   * - Direct and conjugate visibilities of one channel
+     - scheduler: counted only per bin (``walk_left``)
+     - |channel_vis_264|
+     - 18 per bin
+     - 18 per bin
+   * - Records read in a dump, worst case
+     - scheduler: no counter, bins are walked by ``walk_left``
+     - |reads_worst_264|
+     - none
+     - none
+   * - Staging bytes in a dump, worst case
+     - binner: counted in blocks (``blocks_left``)
+     - |staging_bytes_worst_264|
+     - none
+     - none
+   * - Dump sequence number
+     - packet engine, ingest, core, image output
+     - 2^32 - 1
+     - 32
+     - 32
+   * - Register counters
+     - bridge and control, ``REQUESTS_DROPPED`` new
+     - wrap at 2^32
+     - 32
+     - 32
+   * - Grid limit and its timers
+     - core: ``grid_limit``, ``wait_us``, ``age_us``, ``grid_us``
+     - 1,048,575 us
+     - 20
+     - 20
 
 Lane cycles and FIFO depth
 --------------------------
 
 A record costs each lane as many cycles as it has cells in that lane. With perfect balance the
-lanes need |cycles_balanced| cycles per dump. In a band, the lanes run ahead of one another only as
-far as the FIFOs allow, so the FIFO depth decides how close the band comes to its busiest lane's
-total. The broadcast and FIFO recurrence over every band of the layout gives:
+lanes need |cycles_balanced_256| cycles per dump at 256 antennas and |cycles_balanced_264| at 264.
+In a band, the lanes run ahead of one another only as far as the FIFOs allow, so the FIFO depth
+decides how close the band comes to its busiest lane's total. The broadcast and FIFO recurrence
+over every band of the layout gives these lane cycles per dump:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 20 20 20 20 20
 
    * - Lane FIFO depth
-     - Lane cycles per dump
+     - 256 antennas
+     - Over unbounded
+     - 264 antennas
      - Over unbounded
    * - 1
-     - |fifo_1|
-     - |fifo_1_over|
+     - |fifo_1_256|
+     - |fifo_1_over_256|
+     - |fifo_1_264|
+     - |fifo_1_over_264|
    * - 2
-     - |fifo_2|
-     - |fifo_2_over|
+     - |fifo_2_256|
+     - |fifo_2_over_256|
+     - |fifo_2_264|
+     - |fifo_2_over_264|
    * - 4
-     - |fifo_4|
-     - |fifo_4_over|
+     - |fifo_4_256|
+     - |fifo_4_over_256|
+     - |fifo_4_264|
+     - |fifo_4_over_264|
    * - 8
-     - |fifo_8|
-     - |fifo_8_over|
+     - |fifo_8_256|
+     - |fifo_8_over_256|
+     - |fifo_8_264|
+     - |fifo_8_over_264|
    * - 16
-     - |fifo_16|
-     - |fifo_16_over|
+     - |fifo_16_256|
+     - |fifo_16_over_256|
+     - |fifo_16_264|
+     - |fifo_16_over_264|
    * - 32
-     - |fifo_32|
-     - |fifo_32_over|
+     - |fifo_32_256|
+     - |fifo_32_over_256|
+     - |fifo_32_264|
+     - |fifo_32_over_264|
    * - 64
-     - |fifo_64|
-     - |fifo_64_over|
+     - |fifo_64_256|
+     - |fifo_64_over_256|
+     - |fifo_64_264|
+     - |fifo_64_over_264|
    * - unbounded
-     - |fifo_unbounded|
+     - |fifo_unbounded_256|
+     -
+     - |fifo_unbounded_264|
      -
 
-A depth of 32 is the smallest power of two that loses less than 1 %, and its remaining loss
-against perfect balance is |imbalance|, most of it from band splits and uneven bands.
+A depth of 32 is the smallest power of two that loses less than 1 % at both station sizes, and its
+remaining loss against perfect balance is |imbalance_264| at 264 antennas, most of it from band
+splits and uneven bands.
 
 Chained dump
 ------------
@@ -982,62 +1197,104 @@ budget chains every band of the dump through the lanes, the outbox and the FFT, 
 passes fill the FFT's gaps after each channel's rows. The image of a channel leaves after its
 column pass, in channel order, at 1 Gb/s. The chain leaves out pipeline latencies of a few tens of
 cycles per band and assumes that the SDRAM never stalls the lanes or the FFT. The layout grids
-|layout_gridded_bands| of 256 bands.
+|layout_gridded_bands_264| of 256 bands at 264 antennas, and the FFT columns take |fft_columns|
+cycles a dump.
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 40 30 30
 
-   * - Case
-     - Core cycles
-     - Time
+   * - Core cycles per dump
+     - 256 antennas
+     - 264 antennas
    * - Lanes, realistic (FIFO depth 32)
-     - |lanes_realistic|
-     - |lanes_realistic_ms|
+     - |lanes_realistic_256|
+     - |lanes_realistic_264|
    * - Lanes, worst alignment
-     - |lanes_worst|
-     - |lanes_worst_ms|
+     - |lanes_worst_256|
+     - |lanes_worst_264|
    * - FFT rows, touched rows only
-     - |fft_rows|
-     -
-   * - FFT columns
-     - |fft_columns|
-     -
-   * - Last image leaves after the last packet, realistic
-     -
-     - |latency_realistic|
-   * - Last image leaves after the last packet, worst alignment
-     -
-     - |latency_worst|
-
-The realistic dump uses |lanes_realistic_pct| of the period and the worst alignment
-|lanes_worst_pct|, a margin of |margin_worst|.
+     - |fft_rows_256|
+     - |fft_rows_264|
 
 Worst alignment puts every footprint on the same lane residues, so every record costs its busiest
 lane: 4 cycles, or 6 when a band edge splits the footprint into 1 and 6 or 2 and 5 rows (3 and 4
-rows cost 4). On the layout this is |cycles_busiest| of lane time (|busiest_mean| cycles per
-visibility) before scan and move. Note that this is a bound, not a reachable case. The footprints
-of a dump can share residues only when every u and v is a multiple of four cells, because the
-residues of three baselines that close a triangle add up. Then r0 is a multiple of four, as are the
-band edges, so every split is 3 and 4 rows and the dump costs |cycles_regular|.
-Six cycles for every visibility would take |cycles_six| and would overrun the period. If gridding
-ever overruns, the dump that finds no free staging region is dropped with reason 5.
+rows cost 4). On the 264-antenna layout this is |cycles_busiest_264| of lane time
+(|busiest_mean_264| cycles per visibility) before scan and move. Note that this is a bound, not a
+reachable case. The footprints of a dump can share residues only when every u and v is a multiple
+of four cells, because the residues of three baselines that close a triangle add up. Then r0 is a
+multiple of four, as are the band edges, so every split is 3 and 4 rows and the dump costs
+|cycles_regular_264| at 264 antennas. Six cycles for every visibility would take |cycles_six_264|
+and would overrun the period. If gridding ever overruns, the dump that finds no free staging region
+is dropped with reason 5.
+
+Core clock
+----------
+
+The gridding load sets the core clock. The table gives the chained dump against the period at the
+75 MHz of release 1.0 and at the 83.33 MHz of release 1.1. The latency is the time from a dump's
+last packet until its last image has left.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - Case
+     - 256 at 75 MHz
+     - 264 at 75 MHz
+     - 256 at 83.33 MHz
+     - 264 at 83.33 MHz
+   * - Lanes, realistic
+     - |lanes_realistic_pct_256_75|
+     - |lanes_realistic_pct_264_75|
+     - |lanes_realistic_pct_256_83|
+     - |lanes_realistic_pct_264_83|
+   * - Lanes, worst alignment
+     - |lanes_worst_pct_256_75|
+     - |lanes_worst_pct_264_75|
+     - |lanes_worst_pct_256_83|
+     - |lanes_worst_pct_264_83|
+   * - Lanes, regular layout
+     - |regular_pct_256_75|
+     - |regular_pct_264_75|
+     - |regular_pct_256_83|
+     - |regular_pct_264_83|
+   * - Latency, realistic
+     - |latency_realistic_256_75|
+     - |latency_realistic_264_75|
+     - |latency_realistic_256_83|
+     - |latency_realistic_264_83|
+   * - Latency, worst alignment
+     - |latency_worst_256_75|
+     - |latency_worst_264_75|
+     - |latency_worst_256_83|
+     - |latency_worst_264_83|
+
+At 75 MHz a 264-antenna dump at worst alignment needs |lanes_worst_ms_264_75| of lane time, more
+than the 125 ms period, so a regular station would lose dumps. Keeping the 3 % margin that release
+1.0 had at 256 antennas needs |core_mhz_needed|. The PLL makes ``core_clk`` by dividing its 750 MHz
+VCO, and the largest divider that reaches that clock is |core_divider|, which gives 83.33 MHz and
+|core_cycles_dump_83| cycles a dump. The worst alignment at 264 antennas then takes
+|lanes_worst_ms_264_83| (a margin of |margin_worst_264_83|) and a realistic dump
+|lanes_realistic_ms_264_83|. Release 1.0 reached 87.7 to 98.3 MHz for ``core_clk`` in the whole
+design, so 83.33 MHz asks for the margin that the units already had.
 
 Latency
 -------
 
-Gridding starts when the last packet has been binned, which adds the dump-boundary sweep of about
-28 us (2,098 cycles, Burst queue above). In every case the budget covers, the predecessor's lanes have finished by then, so the last
-image leaves within the figures of the table above. If a dump that is BINNED waited one full period
-for its predecessor, the last image would leave within |latency_bound| of the last packet (one
-period of waiting and the worst-alignment figure), against the specification's 250 ms.
-``GRID_LIMIT_US`` (one period at reset) bounds both waits. The core times them with two separate
-counters at 75 ``core_clk`` cycles per microsecond, so neither limit depends on the other.
+Gridding starts when the last packet has been binned, which adds the dump-boundary sweep of at most
+|hold_longest_cycles| cycles (|hold_longest_us_83|, Burst queue above). In every case the budget
+covers, the predecessor's lanes have finished by then, so the last image leaves within the latency
+figures above. If a dump that is BINNED waited one full period for its predecessor, the last image
+would leave within |latency_bound_264_83| of the last packet at 264 antennas (one period of waiting
+and the worst-alignment figure), against the specification's 250 ms. ``GRID_LIMIT_US`` (one period
+at reset) bounds both waits. The core times them with separate timers, so neither limit depends on
+the other.
 
-A dump that the ingest has offered for ``GRID_LIMIT_US`` without a hand-off is dropped with reason
-7, and its staging region is returned. The wait is timed from the ingest's first offer of the dump.
-The ingest offers the older of two binned dumps first, and the core does not see the younger one
-until it is offered, so the younger dump is timed from its own offer.
+A binned dump that the scheduler has not taken within ``GRID_LIMIT_US`` of the end of its binning
+is dropped with reason 7, and its staging region is returned. Each staging region is timed from the
+end of its own binning, whether the ingest offers its dump at once or first offers the older dump of
+the other region.
 
 A dump that has been gridded for ``GRID_LIMIT_US`` since the scheduler took it is abandoned and
 dropped with reason 9, however far its gridding has got. The core then holds every image and waits
@@ -1047,6 +1304,29 @@ band of the dump from then on, and the scheduler flushes its work once the bands
 have left its queue, as the scheduler section describes. Images of the dump that had started to
 leave are sent whole, no other image of it is sent, and the next dump is imaged with no reset.
 
+Microsecond timers
+------------------
+
+The core counts microseconds that ``sys_clk`` measures. The ``sys_clk`` side toggles a level
+(``us_level``) every 125 cycles, which is exactly 1 us. The level crosses into ``core_clk`` through
+two flops (``sync_bit``), and each change of the synchronized level, in either direction, is one
+microsecond to every timer of the core. This holds at any core clock, 75 MHz included.
+
+A one-cycle pulse must not cross instead. The two clocks repeat a pattern every 24 ns, in which
+three ``sys_clk`` cycles meet two ``core_clk`` edges, so one ``sys_clk`` cycle of the three holds no
+core edge and a pulse in it is never sampled. Because 125 mod 3 = 2, successive pulses fall in each
+of the three cycles in turn, one pulse in three would be lost, and every timer would run 1.5 times
+long.
+
+A timer starts at its event (the end of binning for reason 7, the hand-off to the scheduler for
+reason 9) and counts level changes. The first change comes anywhere up to a microsecond after the
+start, so it only ends a partial microsecond, and a limit of L = ``GRID_LIMIT_US`` is reached at
+the change that makes the count L + 1. A change reaches the counter 2 to 4 core cycles after its
+toggle, because the first flop can miss it by a cycle and the change is detected behind the second
+flop. The compare and the drop decision take 3 more cycles. The drop of reason 7 or 9 is therefore
+decided at least L us and at most L us + 1 us + 8 core cycles (96 ns) after the start. The
+testbench checks every such drop against this window.
+
 SDRAM bandwidth
 ---------------
 
@@ -1054,52 +1334,114 @@ Per dump, with 1.25 copies and the link word of every block (256/255):
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 15 15 15 15
 
    * - Stream
-     - MB per dump
-     - MB/s
+     - MB per dump, 256
+     - MB/s, 256
+     - MB per dump, 264
+     - MB/s, 264
    * - Staging write, port 0
-     - |mb_staging_write|
-     - |mbs_staging_write|
+     - |mb_staging_write_256|
+     - |mbs_staging_write_256|
+     - |mb_staging_write_264|
+     - |mbs_staging_write_264|
    * - Staging read, direct and conjugate, port 1
-     - |mb_staging_read|
-     - |mbs_staging_read|
+     - |mb_staging_read_256|
+     - |mbs_staging_read_256|
+     - |mb_staging_read_264|
+     - |mbs_staging_read_264|
    * - Row-pass write, port 2
-     - |mb_row_write|
-     - |mbs_row_write|
+     - |mb_row_write_256|
+     - |mbs_row_write_256|
+     - |mb_row_write_264|
+     - |mbs_row_write_264|
    * - Column-pass read, port 3
-     - |mb_column_read|
-     - |mbs_column_read|
+     - |mb_column_read_256|
+     - |mbs_column_read_256|
+     - |mb_column_read_264|
+     - |mbs_column_read_264|
    * - Image write, port 4
-     - |mb_image_write|
-     - |mbs_image_write|
+     - |mb_image_write_256|
+     - |mbs_image_write_256|
+     - |mb_image_write_264|
+     - |mbs_image_write_264|
    * - Image read, port 5
-     - |mb_image_read|
-     - |mbs_image_read|
+     - |mb_image_read_256|
+     - |mbs_image_read_256|
+     - |mb_image_read_264|
+     - |mbs_image_read_264|
    * - Total
-     - |mb_total|
-     - |mbs_total|
+     - |mb_total_256|
+     - |mbs_total_256|
+     - |mb_total_264|
+     - |mbs_total_264|
 
-The average is |mbs_total_pct| of the 700 MB/s that two controllers give at 70 % efficiency. The
-staging write and the image read run at the link rates over the whole period, and the other
-streams fall inside the gridding window. That window is never shorter than perfect lane balance
-(|window_shortest_ms|), so the peak is at most |mbs_peak| MB/s, |mbs_peak_pct| of 700 MB/s and
-|mbs_peak_raw_pct| of the raw 1,000 MB/s. On the realistic window it is |mbs_peak_realistic| MB/s.
-Skipped row groups lower the row and column pass figures on sparse channels. If every record were
-in two bins, the average would rise to |mbs_total_copies2| MB/s.
+The average is |mbs_total_pct_256| and |mbs_total_pct_264| of the 700 MB/s that two controllers
+give at 70 % efficiency. The staging write and the image read run at the link rates over the whole
+period, and the other streams (|mb_window_256| and |mb_window_264| MB) fall inside the gridding
+window. That window is never shorter than perfect lane balance, so the peak is bounded by the
+traffic over that window.
 
-While the FFT runs a column pass it reads and writes |mbs_fft_columns| MB/s, and during a row pass
-it writes |mbs_fft_rows| MB/s. Together with a dense band's staging read this can exceed 700 MB/s
-for short stretches. The urgent class keeps ports 0 and 2 moving, and ports 1, 3, 4 and 5 absorb
-the stall, which the window figure above already averages. The SDRAM smoke test measured 70.5 %
-efficiency with six streams that all start in bank 0 of one device (``runs/ooc-sdram.md``).
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Gridding window
+     - 256 at 75 MHz
+     - 264 at 75 MHz
+     - 256 at 83.33 MHz
+     - 264 at 83.33 MHz
+   * - Shortest window (perfect balance)
+     - |window_shortest_ms_256_75|
+     - |window_shortest_ms_264_75|
+     - |window_shortest_ms_256_83|
+     - |window_shortest_ms_264_83|
+   * - Peak, MB/s
+     - |mbs_peak_256_75|
+     - |mbs_peak_264_75|
+     - |mbs_peak_256_83|
+     - |mbs_peak_264_83|
+   * - Peak against 700 MB/s
+     - |mbs_peak_pct_256_75|
+     - |mbs_peak_pct_264_75|
+     - |mbs_peak_pct_256_83|
+     - |mbs_peak_pct_264_83|
+   * - Realistic window
+     - |window_realistic_ms_256_75|
+     - |window_realistic_ms_264_75|
+     - |window_realistic_ms_256_83|
+     - |window_realistic_ms_264_83|
+   * - Peak on the realistic window, MB/s
+     - |mbs_peak_realistic_256_75|
+     - |mbs_peak_realistic_264_75|
+     - |mbs_peak_realistic_256_83|
+     - |mbs_peak_realistic_264_83|
+
+The faster core shortens the window for both stations. A 256-antenna station on the 83.33 MHz image
+is the SDRAM worst case, because its window shrinks more than its traffic, and its peak is
+|mbs_peak_pct_256_83| of 700 MB/s and |mbs_peak_raw_pct_256_83| of the raw 1,000 MB/s. Skipped row
+groups lower the row and column pass figures on sparse channels. If every record were in two bins,
+the average would rise to |mbs_total_copies2_264| MB/s at 264 antennas.
+
+Refresh and pointer chasing are inside the 700 MB/s. The 70 % efficiency comes from the SDRAM
+smoke test, which ran with refresh every 1,861 cycles and measured 70.5 % with six streams that all
+start in bank 0 of one device (``runs/ooc-sdram.md``). The link word of every block is part of the
+staging streams above (the factor 256/255). The scheduler issues the reads of a bin's next block
+only once the link word has returned, which delays port 1 by one read latency per 2 KiB block and
+leaves those slots to the other ports.
+
+While the FFT runs a column pass it reads and writes |mbs_fft_columns_83| MB/s, and during a row
+pass it writes |mbs_fft_rows_83| MB/s. Together with a dense band's staging read this can exceed
+700 MB/s for short stretches. The urgent class keeps ports 0 and 2 moving, and ports 1, 3, 4 and 5
+absorb the stall, which the window figures above already average.
 
 The requirements estimate |mbs_requirement| MB/s from four full and two half passes of 32-bit
-cells per image (|mbs_req_passes| MB/s) and one staging write per record (|mbs_req_staging| MB/s).
-This design has no grid write and grid read passes, because the row pass reads the lanes directly,
-and it pays more for staging, because every record is written with its copies and read twice. The
-external limit of 700 MB/s at 70 % efficiency is kept, and the figure above replaces the estimate.
+cells per image (|mbs_req_passes| MB/s) and one staging write per record (|mbs_req_staging| MB/s)
+at 256 antennas. This design has no grid write and grid read passes, because the row pass reads the
+lanes directly, and it pays more for staging, because every record is written with its copies and
+read twice. The external limit of 700 MB/s at 70 % efficiency is kept, and the figures above
+replace the estimate.
 
 SDRAM capacity
 --------------
@@ -1115,14 +1457,14 @@ filled block per bin (256 blocks).
      - 256 antennas
      - 264 antennas
    * - 1.25 copies (rows spread evenly)
-     - |staging_uniform|
+     - |staging_uniform_256|
      - |staging_uniform_264|
    * - 2 copies (every record on a band edge)
-     - |staging_worst|
+     - |staging_worst_256|
      - |staging_worst_264|
 
-Every case fits the 20 MiB region, so reason 6 cannot occur and remains as a guard. Both regions,
-the row-pass output and both image buffers take 56 MiB of the 64 MiB.
+Every case fits the 20 MiB region (10,240 blocks), so reason 6 cannot occur and remains as a
+guard. Both regions, the row-pass output and both image buffers take 56 MiB of the 64 MiB.
 
 Resources
 ---------
@@ -1218,7 +1560,7 @@ Clocks
      - 125 MHz, 345 degrees
      - the two SDRAM clock pins only
    * - ``core_clk``
-     - 75 MHz
+     - 83.33 MHz
      - ingest datapath, scheduler, lanes, FFT, correction
    * - ``tx_clk90``
      - 125 MHz, 82.5 degrees
@@ -1227,8 +1569,8 @@ Clocks
      - 125 MHz from the PHY
      - MAC receive
 
-The PLL runs its VCO at 750 MHz from ``clk25_in`` (``CLKFB_DIV`` 5), with ``sys_clk`` and the
-125 MHz outputs at VCO/6 and ``core_clk`` at VCO/10. The SDRAM clock phase is set in
+The PLL runs its VCO at 750 MHz from ``clk25_in`` (``CLKFB_DIV`` 5), with ``sys_clk`` and the 125
+MHz outputs at VCO/6 and ``core_clk`` at VCO/9 (Core clock above). The SDRAM clock phase is set in
 ``castle_pll.v`` (``FORWARD_CPHASE`` 8, ``FORWARD_FPHASE`` 6, which is 345 degrees), and it belongs
 together with the read latency of 5 cycles that the core gives ``sdram_top``. The core still has an
 ``sdram_capture_clk`` input, which the top level ties to ``sys_clk``.
@@ -1240,9 +1582,11 @@ Timing results
 
 You place and route the whole design with ``make pnr SEED=n``, which runs ``nextpnr-ecp5
 --placer static`` without ``--timing-allow-fail``, then ``ecppack`` and the report scripts. The
-release run (``runs/pnr-full.md``, run 12, commit 667b779) meets every clock and hold on all four
-seeds. Run 11 (commit 6b31695) met them on seeds 1 and 3 and missed ``sys_clk`` by 0.12 ns on
-seeds 2 and 4 in the SDRAM subsystem.
+table gives the release 1.0 run (``runs/pnr-full.md``, run 12, commit 667b779), which met every
+clock and hold on all four seeds with ``core_clk`` constrained to 75 MHz. Run 11 (commit 6b31695)
+met them on seeds 1 and 3 and missed ``sys_clk`` by 0.12 ns on seeds 2 and 4 in the SDRAM
+subsystem. Release 1.1 requires 83.33 MHz for ``core_clk``, and the whole design has not been
+placed and routed at that clock yet.
 
 .. list-table::
    :header-rows: 1
@@ -1253,9 +1597,9 @@ seeds 2 and 4 in the SDRAM subsystem.
      - Routed, seeds 1 to 4
      - Result
    * - ``core_clk``
-     - 75 MHz
+     - 75 MHz in release 1.0
      - 87.7 to 98.3 MHz
-     - met
+     - met, and above 83.33 MHz
    * - ``sys_clk``
      - 125 MHz
      - 131.7 to 136.3 MHz
@@ -1433,6 +1777,10 @@ reported from nextpnr at a release.
      - ``sys_clk``, ``core_clk``
      - handshake, 20 bits
      - sent again as soon as each transfer ends
+   * - Microsecond level ``us_level``
+     - ``sys_clk``, ``core_clk``
+     - two flops (``sync_bit``)
+     - toggles every 125 ``sys_clk`` cycles, each change counted
    * - SDRAM ports 0 to 4
      - ``core_clk``, ``sys_clk``
      - async FIFOs for request, write data and read data
@@ -1551,9 +1899,11 @@ seed 1 of the release run (``runs/pnr-full.md``, run 12, commit 667b779).
      - 0.60 ns
      - 8.0 ns
 
-The largest handshake word delay is 1.51 ns (``GRID_LIMIT_US``, limit 26.67 ns), the largest
-other word delay is 1.44 ns (limit 8.0 ns), and the largest distributed RAM bound is 5.93 ns
-(sample stream FIFO, limit 40.0 ns). The worst path of any kind between two unrelated clocks is
+The largest handshake word delay is 1.51 ns (``GRID_LIMIT_US``, limit |limit_handshake_75| at
+75 MHz), the largest other word delay is 1.44 ns (limit 8.0 ns), and the largest distributed RAM
+bound is 5.93 ns (sample stream FIFO, limit |limit_ram_word_75|). At 83.33 MHz the limits into
+``core_clk`` become |limit_handshake_83| and |limit_ram_word_83|, and the release 1.0 delays are
+within them as well. The worst path of any kind between two unrelated clocks is
 4.40 ns (``sys_clk`` to ``host_rx_clk``), a reset into a synchronizer's reset input.
 
 Model checking
@@ -1565,107 +1915,222 @@ Verification
 ============
 
 The RTL must match the model bit for bit on every image that has neither ``grid_sat`` nor
-``fft_sat`` set, and on every dropped dump and its reason. The model's images must keep their RMS
-error at least 50 dB below the image peak against a double-precision gridding and FFT with the same
-kernel, on the project's skies over the dense-core layout. ``runs/model-accuracy.md`` records the
-figure for all 32 channels of every sky, two of them with receiver noise and flagged antennas, and
-the lowest is 56.3 dB. A Verilator run of sixteen full dumps at line
-rate must lose no dump, and every image must leave within 250 ms of its dump's last packet. The
-top-level testbench runs short dumps with stalls, errors, every domain reset alone and drifting
-receive clocks, and a short four-state run in Icarus must show no unknown control output after
-reset. The design review document lists the tests that cover each review finding and their status.
+``fft_sat`` set, and on every dropped dump and its reason. The model takes the antenna count as a
+parameter. Its images must keep their RMS error at least 50 dB below the image peak against a
+double-precision gridding and FFT with the same kernel, on the project's skies over the dense-core
+layouts of 256 and 264 antennas. ``runs/model-accuracy.md`` records the figure for all 32 channels
+of every sky, two of them with receiver noise and flagged antennas, and the lowest is 56.3 dB at 256
+antennas. A Verilator run of sixteen full dumps at line rate, made at 256 and at 264 antennas on the
+83.33 MHz image, must lose no dump, and every image must leave within 250 ms of its dump's last
+packet. Each run reports the peak SDRAM rate of each controller. The top-level testbench runs short
+dumps with stalls, errors, every domain reset alone and drifting receive clocks, and a short
+four-state run in Icarus must show no unknown control output after reset. The design review document
+lists the tests that cover each review finding and their status.
 
-Later release
-=============
+Release 1.1
+===========
 
-With 264 antennas a dump holds |records_264| records, 6.4 % more. The staging need stays within a
-region in every case above. On the dense-core layout with eight antennas added on the station
-edge, the realistic lanes need |lanes_realistic_264| (|lanes_realistic_264_pct| of the period),
-but worst alignment needs |lanes_worst_264| (|lanes_worst_264_pct|), which exceeds the period. The
-later release therefore needs a faster core clock (|core_mhz_264| restores a 3 % margin) or another
-remedy, and must be closed again.
+Release 1.1 carries a station of 264 antennas at the same 125 ms cadence and 250 ms latency, and a
+256-antenna station keeps working on the same image with ``ANTENNA_COUNT`` set to 256. These are
+the changes against release 1.0:
 
-.. |accumulate_rate| replace:: 819 M/s
-.. |baselines| replace:: 32,640
-.. |bitmap_bits| replace:: 13,056
-.. |busiest_mean| replace:: 4.219
-.. |core_cycles_dump| replace:: 9,375,000
-.. |core_mhz_264| replace:: 79 MHz
+* The correlator header has a version 2 with a 16-bit antenna count. Version 1 stays valid while
+  ``ANTENNA_COUNT`` is at most 256. The interface document gives both versions.
+* ``ANTENNA_COUNT`` takes 2 to 264. The gain, position and antenna mask tables hold 264 antennas,
+  with nine mask words, and the ends of their address windows are answered bad address.
+* Every count, index and address between the packet engine and the status path is as wide as its
+  264-antenna maximum needs (Counts and widths). The baseline index and the antenna indices are the
+  ones that grow.
+* ``core_clk`` runs at 83.33 MHz (Core clock), and every figure in core cycles in this document is
+  given at that clock.
+* The grid limit timers count a microsecond level from ``sys_clk`` instead of core cycles
+  (Microsecond timers).
+* The register ``REQUESTS_DROPPED`` counts host request frames that find the host receive FIFO full.
+
+If ``core_clk`` cannot be closed at 83.33 MHz, the image can run at 75 MHz with the PLL divider of
+release 1.0. Every 256-antenna figure of release 1.0 then holds, and a 264-antenna dump at worst
+alignment overruns the period as the Core clock table shows.
+
+.. |accumulate_rate_256| replace:: 819 M/s
+.. |accumulate_rate_264| replace:: 871 M/s
+.. |average_one_cycles_83| replace:: 22.5
+.. |average_split_cycles_83| replace:: 11.2
+.. |average_spread_cycles_83| replace:: 18.0
+.. |baselines_256| replace:: 32,640
+.. |baselines_264| replace:: 34,716
+.. |bitmap_bits_264| replace:: 13,888
+.. |busiest_mean_264| replace:: 4.220
+.. |channel_vis_264| replace:: 69,432
+.. |core_cycles_dump_83| replace:: 10,416,666
+.. |core_divider| replace:: 9
+.. |core_mhz_needed| replace:: 79.3 MHz
 .. |corr_frame_wire| replace:: 1,350 B
-.. |corr_link_rate| replace:: 564 Mb/s
-.. |cycles_balanced| replace:: 6.40 M
-.. |cycles_busiest| replace:: 8.81 M
-.. |cycles_regular| replace:: 8.36 M
-.. |cycles_six| replace:: 12.53 M
+.. |corr_link_rate_256| replace:: 564 Mb/s
+.. |corr_link_rate_264| replace:: 600 Mb/s
+.. |cycles_balanced_256| replace:: 6.40 M
+.. |cycles_balanced_264| replace:: 6.80 M
+.. |cycles_busiest_264| replace:: 9.38 M
+.. |cycles_regular_264| replace:: 8.89 M
+.. |cycles_six_264| replace:: 13.33 M
 .. |fft_columns| replace:: 2.10 M
-.. |fft_rows| replace:: 0.92 M
-.. |fifo_1| replace:: 8.14 M
-.. |fifo_16| replace:: 6.75 M
-.. |fifo_16_over| replace:: 1.3 %
-.. |fifo_1_over| replace:: 22.3 %
-.. |fifo_2| replace:: 7.45 M
-.. |fifo_2_over| replace:: 11.9 %
-.. |fifo_32| replace:: 6.70 M
-.. |fifo_32_over| replace:: 0.6 %
-.. |fifo_4| replace:: 7.05 M
-.. |fifo_4_over| replace:: 5.9 %
-.. |fifo_64| replace:: 6.67 M
-.. |fifo_64_over| replace:: 0.2 %
-.. |fifo_8| replace:: 6.85 M
-.. |fifo_8_over| replace:: 2.8 %
-.. |fifo_unbounded| replace:: 6.66 M
-.. |gridded_vis| replace:: 2,088,960
+.. |fft_rows_256| replace:: 0.92 M
+.. |fft_rows_264| replace:: 0.92 M
+.. |fifo_16_256| replace:: 6.75 M
+.. |fifo_16_264| replace:: 7.18 M
+.. |fifo_16_over_256| replace:: 1.3 %
+.. |fifo_16_over_264| replace:: 1.4 %
+.. |fifo_1_256| replace:: 8.14 M
+.. |fifo_1_264| replace:: 8.68 M
+.. |fifo_1_over_256| replace:: 22.3 %
+.. |fifo_1_over_264| replace:: 22.6 %
+.. |fifo_2_256| replace:: 7.45 M
+.. |fifo_2_264| replace:: 7.94 M
+.. |fifo_2_over_256| replace:: 11.9 %
+.. |fifo_2_over_264| replace:: 12.2 %
+.. |fifo_32_256| replace:: 6.70 M
+.. |fifo_32_264| replace:: 7.12 M
+.. |fifo_32_over_256| replace:: 0.6 %
+.. |fifo_32_over_264| replace:: 0.6 %
+.. |fifo_4_256| replace:: 7.05 M
+.. |fifo_4_264| replace:: 7.51 M
+.. |fifo_4_over_256| replace:: 5.9 %
+.. |fifo_4_over_264| replace:: 6.1 %
+.. |fifo_64_256| replace:: 6.67 M
+.. |fifo_64_264| replace:: 7.09 M
+.. |fifo_64_over_256| replace:: 0.2 %
+.. |fifo_64_over_264| replace:: 0.2 %
+.. |fifo_8_256| replace:: 6.85 M
+.. |fifo_8_264| replace:: 7.29 M
+.. |fifo_8_over_256| replace:: 2.8 %
+.. |fifo_8_over_264| replace:: 3.0 %
+.. |fifo_unbounded_256| replace:: 6.66 M
+.. |fifo_unbounded_264| replace:: 7.08 M
+.. |four_baselines_cycles_83| replace:: 720
+.. |frame_fetch_us_83| replace:: 14.8 us
+.. |frame_period_us| replace:: 30.5 us
+.. |gridded_vis_256| replace:: 2,088,960
+.. |gridded_vis_264| replace:: 2,221,824
+.. |hold_gap_us_83| replace:: 27 us
+.. |hold_longest_bytes_83| replace:: 1,860
+.. |hold_longest_cycles| replace:: 2,098
+.. |hold_longest_us_83| replace:: 25.2 us
+.. |hold_share_cycles_83| replace:: 4,146
 .. |host_link_rate| replace:: 287 Mb/s
 .. |image_frame_wire| replace:: 1,094 B
 .. |image_rate| replace:: 268 Mb/s
 .. |image_send_ms| replace:: 1.12 ms
-.. |imbalance| replace:: 4.7 %
-.. |lane_capacity| replace:: 1.2 G/s
-.. |lanes_realistic| replace:: 6.95 M
+.. |imbalance_264| replace:: 4.7 %
+.. |ingest_clear_us_83| replace:: 3.07 us
+.. |lane_capacity_83| replace:: 1.33 G/s
+.. |lane_clear_us_83| replace:: 12.3 us
+.. |lanes_realistic_256| replace:: 6.95 M
 .. |lanes_realistic_264| replace:: 7.37 M
-.. |lanes_realistic_264_pct| replace:: 79 %
-.. |lanes_realistic_ms| replace:: 92.6 ms
-.. |lanes_realistic_pct| replace:: 74 %
-.. |lanes_worst| replace:: 9.06 M
+.. |lanes_realistic_ms_264_83| replace:: 88.4 ms
+.. |lanes_realistic_pct_256_75| replace:: 74.1 %
+.. |lanes_realistic_pct_256_83| replace:: 66.7 %
+.. |lanes_realistic_pct_264_75| replace:: 78.6 %
+.. |lanes_realistic_pct_264_83| replace:: 70.7 %
+.. |lanes_worst_256| replace:: 9.06 M
 .. |lanes_worst_264| replace:: 9.62 M
-.. |lanes_worst_264_pct| replace:: 103 %
-.. |lanes_worst_ms| replace:: 120.8 ms
-.. |lanes_worst_pct| replace:: 97 %
-.. |latency_bound| replace:: 247.9 ms
-.. |latency_realistic| replace:: 94.7 ms
-.. |latency_worst| replace:: 122.9 ms
-.. |layout_copies| replace:: 1.219
-.. |layout_gridded_bands| replace:: 150
-.. |margin_worst| replace:: 3.3 %
-.. |mb_column_read| replace:: 8.4
-.. |mb_image_read| replace:: 4.2
-.. |mb_image_write| replace:: 4.2
-.. |mb_row_write| replace:: 8.4
-.. |mb_staging_read| replace:: 21.0
-.. |mb_staging_write| replace:: 10.5
-.. |mb_total| replace:: 56.6
-.. |mbs_column_read| replace:: 67
-.. |mbs_fft_columns| replace:: 450
-.. |mbs_fft_rows| replace:: 300
-.. |mbs_image_read| replace:: 34
-.. |mbs_image_write| replace:: 34
-.. |mbs_peak| replace:: 609
-.. |mbs_peak_pct| replace:: 87 %
-.. |mbs_peak_raw_pct| replace:: 61 %
-.. |mbs_peak_realistic| replace:: 570
+.. |lanes_worst_ms_264_75| replace:: 128.3 ms
+.. |lanes_worst_ms_264_83| replace:: 115.4 ms
+.. |lanes_worst_pct_256_75| replace:: 96.7 %
+.. |lanes_worst_pct_256_83| replace:: 87.0 %
+.. |lanes_worst_pct_264_75| replace:: 102.6 %
+.. |lanes_worst_pct_264_83| replace:: 92.3 %
+.. |last_baselines_256| replace:: 5
+.. |last_baselines_264| replace:: 1
+.. |latency_bound_264_83| replace:: 242.4 ms
+.. |latency_realistic_256_75| replace:: 94.7 ms
+.. |latency_realistic_256_83| replace:: 85.4 ms
+.. |latency_realistic_264_75| replace:: 100.3 ms
+.. |latency_realistic_264_83| replace:: 90.4 ms
+.. |latency_worst_256_75| replace:: 122.9 ms
+.. |latency_worst_256_83| replace:: 110.7 ms
+.. |latency_worst_264_75| replace:: 130.3 ms
+.. |latency_worst_264_83| replace:: 117.4 ms
+.. |layout_copies_256| replace:: 1.219
+.. |layout_copies_264| replace:: 1.220
+.. |layout_gridded_bands_264| replace:: 150
+.. |limit_handshake_75| replace:: 26.67 ns
+.. |limit_handshake_83| replace:: 24.00 ns
+.. |limit_ram_word_75| replace:: 40.00 ns
+.. |limit_ram_word_83| replace:: 36.00 ns
+.. |margin_worst_264_83| replace:: 7.7 %
+.. |mb_column_read_256| replace:: 8.4
+.. |mb_column_read_264| replace:: 8.4
+.. |mb_image_read_256| replace:: 4.2
+.. |mb_image_read_264| replace:: 4.2
+.. |mb_image_write_256| replace:: 4.2
+.. |mb_image_write_264| replace:: 4.2
+.. |mb_row_write_256| replace:: 8.4
+.. |mb_row_write_264| replace:: 8.4
+.. |mb_staging_read_256| replace:: 21.0
+.. |mb_staging_read_264| replace:: 22.3
+.. |mb_staging_write_256| replace:: 10.5
+.. |mb_staging_write_264| replace:: 11.2
+.. |mb_total_256| replace:: 56.6
+.. |mb_total_264| replace:: 58.6
+.. |mb_window_256| replace:: 41.9
+.. |mb_window_264| replace:: 43.3
+.. |mbs_column_read_256| replace:: 67
+.. |mbs_column_read_264| replace:: 67
+.. |mbs_fft_columns_83| replace:: 500
+.. |mbs_fft_rows_83| replace:: 333
+.. |mbs_image_read_256| replace:: 34
+.. |mbs_image_read_264| replace:: 34
+.. |mbs_image_write_256| replace:: 34
+.. |mbs_image_write_264| replace:: 34
+.. |mbs_ordinary_each_83| replace:: 69
+.. |mbs_ordinary_left_83| replace:: 277
+.. |mbs_ordinary_share| replace:: 122
+.. |mbs_peak_256_75| replace:: 609
+.. |mbs_peak_256_83| replace:: 664
+.. |mbs_peak_264_75| replace:: 600
+.. |mbs_peak_264_83| replace:: 653
+.. |mbs_peak_pct_256_75| replace:: 87 %
+.. |mbs_peak_pct_256_83| replace:: 95 %
+.. |mbs_peak_pct_264_75| replace:: 86 %
+.. |mbs_peak_pct_264_83| replace:: 93 %
+.. |mbs_peak_raw_pct_256_83| replace:: 66 %
+.. |mbs_peak_realistic_256_75| replace:: 570
+.. |mbs_peak_realistic_256_83| replace:: 620
+.. |mbs_peak_realistic_264_75| replace:: 563
+.. |mbs_peak_realistic_264_83| replace:: 612
+.. |mbs_port0_one| replace:: 119
+.. |mbs_port0_share| replace:: 167
+.. |mbs_port0_split| replace:: 237
+.. |mbs_port0_spread| replace:: 148
 .. |mbs_req_passes| replace:: 335.5
 .. |mbs_req_staging| replace:: 66.8
 .. |mbs_requirement| replace:: 402
-.. |mbs_row_write| replace:: 67
-.. |mbs_staging_read| replace:: 168
-.. |mbs_staging_write| replace:: 84
-.. |mbs_total| replace:: 453
-.. |mbs_total_copies2| replace:: 604
-.. |mbs_total_pct| replace:: 65 %
-.. |packets| replace:: 6,528
-.. |payload_rate| replace:: 535 Mb/s
-.. |records| replace:: 1,044,480
+.. |mbs_row_write_256| replace:: 67
+.. |mbs_row_write_264| replace:: 67
+.. |mbs_split_average_256| replace:: 134
+.. |mbs_split_average_264| replace:: 142
+.. |mbs_staging_read_256| replace:: 168
+.. |mbs_staging_read_264| replace:: 178
+.. |mbs_staging_write_256| replace:: 84
+.. |mbs_staging_write_264| replace:: 89
+.. |mbs_total_256| replace:: 453
+.. |mbs_total_264| replace:: 469
+.. |mbs_total_copies2_264| replace:: 630
+.. |mbs_total_pct_256| replace:: 65 %
+.. |mbs_total_pct_264| replace:: 67 %
+.. |mbs_urgent_peak_83| replace:: 423
+.. |mbs_writer_83| replace:: 333
+.. |packets_256| replace:: 6,528
+.. |packets_264| replace:: 6,944
+.. |payload_rate_256| replace:: 535 Mb/s
+.. |payload_rate_264| replace:: 569 Mb/s
+.. |port0_share_cycles_83| replace:: 16.0
+.. |reads_worst_264| replace:: 4,443,648
+.. |records_256| replace:: 1,044,480
 .. |records_264| replace:: 1,110,912
+.. |regular_pct_256_75| replace:: 89.1 %
+.. |regular_pct_256_83| replace:: 80.2 %
+.. |regular_pct_264_75| replace:: 94.8 %
+.. |regular_pct_264_83| replace:: 85.3 %
 .. |req_eth_ebr| replace:: 14
 .. |req_eth_lut| replace:: 6,300
 .. |req_eth_mult| replace:: 0
@@ -1713,9 +2178,41 @@ remedy, and must be closed again.
 .. |res_total_io| replace:: 157
 .. |res_total_lut| replace:: 62,189
 .. |res_total_mult| replace:: 80
+.. |row_group_dump_ms_83| replace:: 44 ms
+.. |row_group_held_us_83| replace:: 42 us
+.. |row_group_share_us| replace:: 67 us
+.. |row_group_us_83| replace:: 24.6 us
+.. |row_wait_cycles_83| replace:: 341
+.. |rx_cover_cycles_83| replace:: 1,872
+.. |rx_fifo_bytes| replace:: 4,096
+.. |rx_fill_average_83| replace:: 0.89
+.. |rx_fill_line_83| replace:: 1.48
+.. |rx_hold_limit_83| replace:: 227
+.. |rx_room| replace:: 2,766
 .. |sample_burst_rate| replace:: 15.6 M/s
-.. |staging_uniform| replace:: 10.5 MiB
+.. |sample_cycles_83| replace:: 5.33
+.. |sample_cycles_b2b_83| replace:: 5.62
+.. |split_fill_us| replace:: 76 us
+.. |split_share_pct| replace:: 70 %
+.. |staging_bytes_worst_264| replace:: 17,774,592
+.. |staging_uniform_256| replace:: 10.5 MiB
 .. |staging_uniform_264| replace:: 11.1 MiB
-.. |staging_worst| replace:: 16.5 MiB
+.. |staging_worst_256| replace:: 16.5 MiB
 .. |staging_worst_264| replace:: 17.5 MiB
-.. |window_shortest_ms| replace:: 85.3 ms
+.. |step_every_cycles_83| replace:: 683
+.. |step_every_peak_83| replace:: 171
+.. |step_every_sent_83| replace:: 85
+.. |step_one_cycles_83| replace:: 171
+.. |step_one_peak_83| replace:: 11
+.. |step_one_sent_83| replace:: 21
+.. |step_split_cycles_83| replace:: 171
+.. |step_split_peak_83| replace:: 43
+.. |step_split_sent_83| replace:: 21
+.. |window_realistic_ms_256_75| replace:: 92.6 ms
+.. |window_realistic_ms_256_83| replace:: 83.4 ms
+.. |window_realistic_ms_264_75| replace:: 98.3 ms
+.. |window_realistic_ms_264_83| replace:: 88.4 ms
+.. |window_shortest_ms_256_75| replace:: 85.3 ms
+.. |window_shortest_ms_256_83| replace:: 76.8 ms
+.. |window_shortest_ms_264_75| replace:: 90.7 ms
+.. |window_shortest_ms_264_83| replace:: 81.7 ms

@@ -9,10 +9,14 @@ import sys
 
 import numpy as np
 
-CORE_HZ = 75e6
 SYS_HZ = 125e6
+VCO_HZ = 750e6
 PERIOD_S = 0.125
-CYCLES_PER_DUMP = int(CORE_HZ * PERIOD_S)
+# Release 1.0 ran the core at VCO/10, release 1.1 runs it at VCO/9
+CORE_CLOCKS = {"75": VCO_HZ / 10, "83": VCO_HZ / 9}
+RELEASE_CLOCK = "83"
+CLOCK_MARGIN = 0.03
+STATIONS = (256, 264)
 CHANNELS = 32
 BANDS = 8
 LANES = 16
@@ -30,6 +34,9 @@ BURST_BYTES = 32
 REGION_BLOCKS = 10240
 SDRAM_LIMIT_MBS = 700.0
 SDRAM_RAW_MBS = 2 * 4 * SYS_HZ / 1e6
+RX_FIFO_BYTES = 4096
+FRAME_BYTES = 1330
+HOLD_LATENCY = 50
 
 FREQ_LOW_HZ = 50e6
 FREQ_HIGH_HZ = 350e6
@@ -269,168 +276,277 @@ def fmt_m(cycles):
     return f"{cycles / 1e6:.2f} M"
 
 
-def figures(quick=False):
+def pct(part, whole, digits=0):
+    return f"{100 * part / whole:.{digits}f} %"
+
+
+def dump_sizes(antennas):
+    # Count baselines, packets and link rates of one dump
+    baselines = antennas * (antennas - 1) // 2
+    packets = math.ceil(baselines / 5)
+    last = baselines - 5 * (packets - 1)
+    frame_wire = 14 + 32 + 5 * 256 + 4 + 20
+    last_wire = 14 + 32 + last * 256 + 4 + 20
+    return {
+        "baselines": baselines,
+        "records": baselines * CHANNELS,
+        "packets": packets,
+        "last_baselines": last,
+        "wire_bytes": (packets - 1) * frame_wire + last_wire,
+    }
+
+
+def station_work(antennas, depths):
+    # Derive the clock-free figures of one station in core cycles
+    sizes = dump_sizes(antennas)
+    work = compute(antennas)
+    sweep = {}
+    for depth in depths + [None]:
+        print(f"  {antennas} antennas: lane FIFO depth {depth or 'unbounded'}", flush=True)
+        sweep[depth] = lane_time(work["bands"], depth)
+    lane_end, column_end, fft_rows = chain(work["bands"], sweep[FIFO_DEPTH])
+    worst_lane = np.array([int(b["cells"].max(axis=1).sum()) if len(b["cells"]) else 0
+                           for b in work["bands"]])
+    lane_end_w, column_end_w, _ = chain(work["bands"], worst_lane)
+    return {"sizes": sizes, "work": work, "sweep": sweep, "lane_end": lane_end,
+            "column_end": column_end, "fft_rows": fft_rows, "lane_end_w": lane_end_w,
+            "column_end_w": column_end_w}
+
+
+def sdram_streams(records, copy_factor):
+    # Bytes of each SDRAM stream per dump
+    staging = records * copy_factor * RECORD_BYTES * 256 / 255
+    rows = CHANNELS * 256 * 256 * 4
+    image = CHANNELS * 256 * 256 * 2
+    return {"staging_write": staging, "staging_read": 2 * staging,
+            "row_write": rows, "column_read": rows,
+            "image_write": image, "image_read": image}
+
+
+def figures(stations=STATIONS, clocks=CORE_CLOCKS, quick=False):
     fig = {}
     log = []
 
     def put(name, value, note=""):
         fig[name] = value
-        log.append(f"  {name:24s} {value:>16s}  {note}")
+        log.append(f"  {name:30s} {value:>16s}  {note}")
 
-    # Dump sizes
-    n = 256
-    baselines = n * (n - 1) // 2
-    records = baselines * CHANNELS
-    put("baselines", f"{baselines:,}")
-    put("records", f"{records:,}", "baselines x 32 channels")
-    put("gridded_vis", f"{2 * records:,}", "records and their conjugates")
-    put("packets", f"{math.ceil(baselines / 5):,}")
-    put("core_cycles_dump", f"{CYCLES_PER_DUMP:,}", "75 MHz x 125 ms")
-    accumulates = 2 * records * 49 / PERIOD_S
-    put("accumulate_rate", f"{accumulates / 1e6:.0f} M/s")
-    put("lane_capacity", f"{LANES * CORE_HZ / 1e9:.1f} G/s")
-    put("payload_rate", f"{baselines * 256 * 8 / PERIOD_S / 1e6:.0f} Mb/s")
-    put("image_rate", f"{CHANNELS * 65536 * 16 / PERIOD_S / 1e6:.0f} Mb/s")
-    put("bitmap_bits", f"{2 * math.ceil(baselines / 5):,}", "two dumps in one EBR of 18,432 bits")
+    # Link and image figures shared by every station
     frame_bytes = 14 + 32 + 5 * 256 + 4
     put("corr_frame_wire", f"{frame_bytes + 20:,} B")
-    corr_rate = math.ceil(baselines / 5) * (frame_bytes + 20) * 8 / PERIOD_S
-    put("corr_link_rate", f"{corr_rate / 1e6:.0f} Mb/s")
-    sample_burst = 1e9 / 8 / 256 * 32
-    put("sample_burst_rate", f"{sample_burst / 1e6:.1f} M/s", "samples per second within a packet")
+    put("sample_burst_rate", f"{1e9 / 8 / 256 * 32 / 1e6:.1f} M/s", "samples per second within a packet")
     send_s, frame_wire = image_send_seconds()
     put("image_frame_wire", f"{frame_wire:,} B")
+    put("image_rate", f"{CHANNELS * 65536 * 16 / PERIOD_S / 1e6:.0f} Mb/s")
     put("host_link_rate", f"{4096 * frame_wire * 8 / PERIOD_S / 1e6:.0f} Mb/s")
     put("image_send_ms", f"{send_s * 1e3:.2f} ms", "128 frames at 1 Gb/s")
+    put("fft_columns", fmt_m(CHANNELS * COLUMN_PASS_CYCLES))
+
+    # Clock figures
+    for tag, core_hz in clocks.items():
+        put(f"core_mhz_{tag}", f"{core_hz / 1e6:.2f} MHz")
+        put(f"core_cycles_dump_{tag}", f"{int(core_hz * PERIOD_S):,}", "core cycles in 125 ms")
+        put(f"lane_capacity_{tag}", f"{LANES * core_hz / 1e9:.2f} G/s")
+        put(f"core_period_{tag}", f"{1e9 / core_hz:.2f} ns")
+        put(f"limit_handshake_{tag}", f"{2e9 / core_hz:.2f} ns", "two core periods")
+        put(f"limit_ram_word_{tag}", f"{3e9 / core_hz:.2f} ns", "three core periods")
+        put(f"lane_clear_us_{tag}", f"{1024 / core_hz * 1e6:.1f} us", "1,024 cycles")
+        put(f"ingest_clear_us_{tag}", f"{256 / core_hz * 1e6:.2f} us", "256 cycles")
+        put(f"mbs_fft_columns_{tag}", f"{6 * core_hz / 1e6:.0f}", "column read and image write")
+        put(f"mbs_fft_rows_{tag}", f"{4 * core_hz / 1e6:.0f}")
+        put(f"mbs_writer_{tag}", f"{32 / (8 / core_hz) / 1e6:.0f}", "one burst every 8 cycles")
+        put(f"row_group_us_{tag}", f"{2048 / core_hz * 1e6:.1f} us", "eight rows of 256 cycles")
 
     # Staging capacity
     def staging_blocks(recs, copy_factor):
         return math.ceil(recs * copy_factor / RECORDS_PER_BLOCK) + CHANNELS * BANDS
 
-    for tag, ant in (("", 256), ("_264", 264)):
-        recs = ant * (ant - 1) // 2 * CHANNELS
+    for antennas in stations:
+        recs = dump_sizes(antennas)["records"]
         for ctag, factor in (("uniform", 1.25), ("worst", 2.0)):
             blocks = staging_blocks(recs, factor)
-            put(f"staging_{ctag}{tag}", f"{blocks * BLOCK_BYTES / 2**20:.1f} MiB",
+            put(f"staging_{ctag}_{antennas}", f"{blocks * BLOCK_BYTES / 2**20:.1f} MiB",
                 f"{blocks:,} blocks of {REGION_BLOCKS:,}")
             if blocks > REGION_BLOCKS:
                 raise SystemExit(f"staging region overflows: {blocks} blocks")
-    put("records_264", f"{264 * 263 // 2 * CHANNELS:,}")
+        put(f"staging_bytes_worst_{antennas}", f"{int(recs * 2 * RECORD_BYTES):,}",
+            "every record in two bins")
 
-    # Layout work per band
-    log.append("building the dense-core layout and band sequences")
-    work = compute(256)
-    visits = work["visits"]
-    put("layout_records", f"{work['records']:,}", "after flags")
-    put("layout_copies", f"{work['copies'] / work['records']:.3f}", "bins per record")
-    put("layout_visits", f"{visits:,}", "broadcast records")
-    put("layout_gridded_bands", f"{work['gridded']}", "of 256")
-    balanced = work["cells"] / LANES
-    put("cycles_balanced", fmt_m(balanced), "49 cells over 16 lanes")
-    put("cycles_busiest", fmt_m(work["busiest"]), "every record costs its busiest lane")
-    put("busiest_mean", f"{work['busiest'] / (2 * work['records']):.3f}", "cycles per visibility")
-
-    # FIFO depth sweep
+    # Station figures in core cycles
     depths = [1, 2, 4, 8, 16, 32, 64] if not quick else [FIFO_DEPTH]
-    sweep = {}
-    for depth in depths + [None]:
-        log.append(f"lane FIFO depth {depth or 'unbounded'}")
-        sweep[depth] = lane_time(work["bands"], depth)
-    unbounded = int(sweep[None].sum())
-    put("fifo_unbounded", fmt_m(unbounded))
-    for depth in depths:
-        total = int(sweep[depth].sum())
-        put(f"fifo_{depth}", fmt_m(total))
-        put(f"fifo_{depth}_over", f"{100 * (total / unbounded - 1):.1f} %", "over unbounded")
-    fifo_total = int(sweep[FIFO_DEPTH].sum())
-    put("imbalance", f"{100 * (fifo_total / balanced - 1):.1f} %", "depth 32 over perfect balance")
-    put("scan_move", fmt_m(work["gridded"] * (SCAN_CYCLES + MOVE_CYCLES)))
+    results = {}
+    for antennas in stations:
+        log.append(f"building the {antennas}-antenna layout and band sequences")
+        print(f"budget: {antennas}-antenna layout", flush=True)
+        result = station_work(antennas, depths)
+        results[antennas] = result
+        sizes, work, sweep = result["sizes"], result["work"], result["sweep"]
+        a = antennas
+        put(f"baselines_{a}", f"{sizes['baselines']:,}")
+        put(f"records_{a}", f"{sizes['records']:,}", "baselines x 32 channels")
+        put(f"gridded_vis_{a}", f"{2 * sizes['records']:,}", "records and their conjugates")
+        put(f"channel_vis_{a}", f"{2 * sizes['baselines']:,}", "direct and conjugate of one channel")
+        put(f"reads_worst_{a}", f"{4 * sizes['records']:,}", "two copies, each read twice")
+        put(f"packets_{a}", f"{sizes['packets']:,}")
+        put(f"last_baselines_{a}", f"{sizes['last_baselines']}")
+        put(f"bitmap_bits_{a}", f"{2 * sizes['packets']:,}", "two dumps")
+        put(f"payload_rate_{a}", f"{sizes['baselines'] * 256 * 8 / PERIOD_S / 1e6:.0f} Mb/s")
+        put(f"corr_link_rate_{a}", f"{sizes['wire_bytes'] * 8 / PERIOD_S / 1e6:.0f} Mb/s")
+        accumulates = 2 * sizes["records"] * 49 / PERIOD_S
+        put(f"accumulate_rate_{a}", f"{accumulates / 1e6:.0f} M/s")
+        put(f"layout_records_{a}", f"{work['records']:,}", "after flags")
+        put(f"layout_copies_{a}", f"{work['copies'] / work['records']:.3f}", "bins per record")
+        put(f"layout_gridded_bands_{a}", f"{work['gridded']}", "of 256")
+        balanced = work["cells"] / LANES
+        put(f"cycles_balanced_{a}", fmt_m(balanced), "49 cells over 16 lanes")
+        put(f"cycles_busiest_{a}", fmt_m(work["busiest"]), "every record costs its busiest lane")
+        put(f"busiest_mean_{a}", f"{work['busiest'] / (2 * work['records']):.3f}", "cycles per visibility")
+        unbounded = int(sweep[None].sum())
+        put(f"fifo_unbounded_{a}", fmt_m(unbounded))
+        for depth in depths:
+            total = int(sweep[depth].sum())
+            put(f"fifo_{depth}_{a}", fmt_m(total))
+            put(f"fifo_{depth}_over_{a}", pct(total / unbounded - 1, 1, 1), "over unbounded")
+        fifo_total = int(sweep[FIFO_DEPTH].sum())
+        put(f"imbalance_{a}", pct(fifo_total / balanced - 1, 1, 1), "depth 32 over perfect balance")
+        put(f"lanes_realistic_{a}", fmt_m(result["lane_end"]))
+        put(f"lanes_worst_{a}", fmt_m(result["lane_end_w"]))
+        put(f"fft_rows_{a}", fmt_m(result["fft_rows"]))
+        put(f"cycles_regular_{a}", fmt_m(4 * 2 * sizes["records"]), "4 cycles per visibility")
+        put(f"cycles_six_{a}", fmt_m(6 * 2 * sizes["records"]), "6 cycles per visibility")
 
-    # Chained dump, realistic
-    lane_end, column_end, fft_rows = chain(work["bands"], sweep[FIFO_DEPTH])
-    put("lanes_realistic", fmt_m(lane_end), f"{100 * lane_end / CYCLES_PER_DUMP:.0f} % of the dump")
-    put("lanes_realistic_pct", f"{100 * lane_end / CYCLES_PER_DUMP:.0f} %")
-    put("lanes_realistic_ms", f"{lane_end / CORE_HZ * 1e3:.1f} ms")
-    put("fft_rows", fmt_m(fft_rows))
-    put("fft_columns", fmt_m(CHANNELS * COLUMN_PASS_CYCLES))
-    put("fft_full", fmt_m(2 * CHANNELS * COLUMN_PASS_CYCLES), "all rows touched")
-    latency = latency_s(column_end)
-    put("latency_realistic", f"{latency * 1e3:.1f} ms")
-    put("column_end_realistic", f"{column_end[-1] / CORE_HZ * 1e3:.1f} ms")
+        # SDRAM traffic per dump
+        streams = sdram_streams(sizes["records"], 1.25)
+        for name, value in streams.items():
+            put(f"mb_{name}_{a}", f"{value / 1e6:.1f}")
+            put(f"mbs_{name}_{a}", f"{value / 1e6 / PERIOD_S:.0f}")
+        total = sum(streams.values())
+        put(f"mb_total_{a}", f"{total / 1e6:.1f}")
+        put(f"mbs_total_{a}", f"{total / 1e6 / PERIOD_S:.0f}")
+        put(f"mbs_total_pct_{a}", pct(total / 1e6 / PERIOD_S, SDRAM_LIMIT_MBS))
+        worst_total = sum(sdram_streams(sizes["records"], 2.0).values())
+        put(f"mbs_total_copies2_{a}", f"{worst_total / 1e6 / PERIOD_S:.0f}")
+        steady = (streams["staging_write"] + streams["image_read"]) / PERIOD_S
+        window_traffic = total - streams["staging_write"] - streams["image_read"]
+        put(f"mb_window_{a}", f"{window_traffic / 1e6:.1f}", "streams inside the gridding window")
 
-    # Chained dump, worst alignment
-    worst_lane = np.array([int(b["cells"].max(axis=1).sum()) if len(b["cells"]) else 0
-                           for b in work["bands"]])
-    lane_end_w, column_end_w, _ = chain(work["bands"], worst_lane)
-    put("lanes_worst", fmt_m(lane_end_w), f"{100 * lane_end_w / CYCLES_PER_DUMP:.0f} % of the dump")
-    put("lanes_worst_pct", f"{100 * lane_end_w / CYCLES_PER_DUMP:.0f} %")
-    put("lanes_worst_ms", f"{lane_end_w / CORE_HZ * 1e3:.1f} ms")
-    put("margin_worst", f"{100 * (1 - lane_end_w / CYCLES_PER_DUMP):.1f} %")
-    latency_w = latency_s(column_end_w)
-    put("latency_worst", f"{latency_w * 1e3:.1f} ms")
-    put("latency_bound", f"{(PERIOD_S + latency_w) * 1e3:.1f} ms", "a period of waiting, then the worst dump")
-    if PERIOD_S + latency_w > LATENCY_LIMIT_S:
-        raise SystemExit("latency bound exceeds the limit")
-    put("column_end_worst", f"{column_end_w[-1] / CORE_HZ * 1e3:.1f} ms")
-    regular = 4 * 2 * records
-    put("cycles_regular", fmt_m(regular), "4 cycles per visibility")
-    put("cycles_six", fmt_m(6 * 2 * records), "6 cycles per visibility")
+        # Budgets against each core clock
+        for tag, core_hz in clocks.items():
+            cycles = core_hz * PERIOD_S
+            key = f"{a}_{tag}"
+            put(f"lanes_realistic_pct_{key}", pct(result["lane_end"], cycles, 1))
+            put(f"lanes_realistic_ms_{key}", f"{result['lane_end'] / core_hz * 1e3:.1f} ms")
+            put(f"lanes_worst_pct_{key}", pct(result["lane_end_w"], cycles, 1))
+            put(f"lanes_worst_ms_{key}", f"{result['lane_end_w'] / core_hz * 1e3:.1f} ms")
+            put(f"margin_worst_{key}", pct(1 - result["lane_end_w"] / cycles, 1, 1))
+            put(f"regular_pct_{key}", pct(4 * 2 * sizes["records"], cycles, 1))
+            put(f"latency_realistic_{key}", f"{latency_s(result['column_end'], core_hz) * 1e3:.1f} ms")
+            latency_w = latency_s(result["column_end_w"], core_hz)
+            put(f"latency_worst_{key}", f"{latency_w * 1e3:.1f} ms")
+            put(f"latency_bound_{key}", f"{(PERIOD_S + latency_w) * 1e3:.1f} ms",
+                "a period of waiting, then the worst dump")
+            if tag == RELEASE_CLOCK and PERIOD_S + latency_w > LATENCY_LIMIT_S:
+                raise SystemExit(f"latency bound exceeds the limit at {a} antennas")
+            shortest = balanced / core_hz
+            peak = (window_traffic / shortest + steady) / 1e6
+            put(f"window_shortest_ms_{key}", f"{shortest * 1e3:.1f} ms")
+            put(f"mbs_peak_{key}", f"{peak:.0f}")
+            put(f"mbs_peak_pct_{key}", pct(peak, SDRAM_LIMIT_MBS))
+            put(f"mbs_peak_raw_pct_{key}", pct(peak, SDRAM_RAW_MBS))
+            realistic_window = result["lane_end"] / core_hz
+            put(f"window_realistic_ms_{key}", f"{realistic_window * 1e3:.1f} ms")
+            put(f"mbs_peak_realistic_{key}", f"{(window_traffic / realistic_window + steady) / 1e6:.0f}")
+            if tag == RELEASE_CLOCK and peak > SDRAM_LIMIT_MBS:
+                raise SystemExit(f"SDRAM peak {peak:.0f} MB/s exceeds the limit at {a} antennas")
 
-    # Later release, 264 antennas
-    log.append("building the 264-antenna layout")
-    work264 = compute(264)
-    put("busiest_264", fmt_m(work264["busiest"]))
-    put("busiest_264_pct", f"{100 * work264['busiest'] / CYCLES_PER_DUMP:.0f} %")
-    put("balanced_264", fmt_m(work264["cells"] / LANES))
-    put("balanced_264_pct", f"{100 * work264['cells'] / LANES / CYCLES_PER_DUMP:.0f} %")
-    log.append("lane FIFO depth 32 at 264 antennas")
-    lane_264 = lane_time(work264["bands"], FIFO_DEPTH)
-    end_264, _, _ = chain(work264["bands"], lane_264)
-    put("lanes_realistic_264", fmt_m(end_264))
-    put("lanes_realistic_264_pct", f"{100 * end_264 / CYCLES_PER_DUMP:.0f} %")
-    worst_264 = np.array([int(b["cells"].max(axis=1).sum()) if len(b["cells"]) else 0
-                          for b in work264["bands"]])
-    end_w264, _, _ = chain(work264["bands"], worst_264)
-    put("lanes_worst_264", fmt_m(end_w264))
-    put("lanes_worst_264_pct", f"{100 * end_w264 / CYCLES_PER_DUMP:.0f} %")
-    put("core_mhz_264", f"{75 * end_w264 / CYCLES_PER_DUMP / 0.97:.0f} MHz",
-        "core clock that restores a 3 % margin")
+    # Core clock from the worst alignment at the largest station
+    largest = max(stations)
+    worst = results[largest]["lane_end_w"]
+    needed = worst / PERIOD_S / (1 - CLOCK_MARGIN)
+    put("core_mhz_needed", f"{needed / 1e6:.1f} MHz", "worst alignment with a 3 % margin")
+    divider = int(VCO_HZ // needed)
+    put("core_divider", f"{divider}", "largest VCO divider at or above that clock")
+    if RELEASE_CLOCK in clocks and abs(VCO_HZ / divider - clocks[RELEASE_CLOCK]) > 1:
+        raise SystemExit(f"the VCO divider gives {VCO_HZ / divider / 1e6:.2f} MHz, "
+                         f"not the release clock")
 
-    # SDRAM traffic per dump
-    def traffic(copy_factor, row_fraction=1.0):
-        staging = records * copy_factor * RECORD_BYTES * 256 / 255
-        rows = CHANNELS * 256 * 256 * 4 * row_fraction
-        image = CHANNELS * 256 * 256 * 2
-        return {"staging_write": staging, "staging_read": 2 * staging,
-                "row_write": rows, "column_read": rows,
-                "image_write": image, "image_read": image}
+    # Port 0 share and the burst queue, per core clock
+    staging_mbs = sdram_streams(dump_sizes(largest)["records"], 1.25)["staging_write"] / PERIOD_S / 1e6
+    share_ordinary = (SDRAM_LIMIT_MBS - staging_mbs) / 5
+    put("mbs_ordinary_share", f"{share_ordinary:.0f}", "one of five busy ordinary ports")
+    group_us = 8192 / share_ordinary
+    put("row_group_share_us", f"{group_us:.0f} us", "8 KiB at the ordinary share")
+    for tag, core_hz in clocks.items():
+        fill_us = 2048 / core_hz * 1e6
+        held_us = group_us - fill_us
+        put(f"row_group_held_us_{tag}", f"{held_us:.0f} us")
+        put(f"row_group_dump_ms_{tag}", f"{CHANNELS * 32 * held_us / 1e3:.0f} ms", "32 groups of 32 channels")
+        urgent = staging_mbs + 4 * core_hz / 1e6
+        put(f"mbs_urgent_peak_{tag}", f"{urgent:.0f}")
+        put(f"mbs_ordinary_left_{tag}", f"{SDRAM_LIMIT_MBS - urgent:.0f}")
+        per_port = (SDRAM_LIMIT_MBS - urgent) / 4
+        put(f"mbs_ordinary_each_{tag}", f"{per_port:.0f}")
+        put(f"frame_fetch_us_{tag}", f"{1024 / per_port:.1f} us")
+    put("frame_period_us", f"{PERIOD_S / 4096 * 1e6:.1f} us", "4,096 frames per period")
 
-    streams = traffic(1.25)
-    for name, value in streams.items():
-        put(f"mb_{name}", f"{value / 1e6:.1f}")
-        put(f"mbs_{name}", f"{value / 1e6 / PERIOD_S:.0f}")
-    total = sum(streams.values())
-    put("mb_total", f"{total / 1e6:.1f}")
-    put("mbs_total", f"{total / 1e6 / PERIOD_S:.0f}")
-    put("mbs_total_pct", f"{100 * total / 1e6 / PERIOD_S / SDRAM_LIMIT_MBS:.0f} %")
-    steady = (streams["staging_write"] + streams["image_read"]) / PERIOD_S
-    window_traffic = total - streams["staging_write"] - streams["image_read"]
-    shortest = balanced / CORE_HZ
-    peak = (window_traffic / shortest + steady) / 1e6
-    put("window_shortest_ms", f"{shortest * 1e3:.1f} ms")
-    put("mbs_peak", f"{peak:.0f}")
-    put("mbs_peak_pct", f"{100 * peak / SDRAM_LIMIT_MBS:.0f} %")
-    put("mbs_peak_raw_pct", f"{100 * peak / SDRAM_RAW_MBS:.0f} %")
-    realistic_window = lane_end / CORE_HZ
-    peak_r = (window_traffic / realistic_window + steady) / 1e6
-    put("mbs_peak_realistic", f"{peak_r:.0f}")
-    worst_streams = traffic(2.0)
-    worst_total = sum(worst_streams.values())
-    put("mbs_total_copies2", f"{worst_total / 1e6 / PERIOD_S:.0f}")
-    put("mbs_fft_columns", f"{6 * CORE_HZ / 1e6:.0f}", "column read and image write while the FFT runs columns")
-    put("mbs_fft_rows", f"{4 * CORE_HZ / 1e6:.0f}")
+    sample_ns = 8 * 8
+    back_to_back_ns = frame_bytes_wire() * 8 / 160
+    room = RX_FIFO_BYTES - FRAME_BYTES
+    longest = 256 * 8 + HOLD_LATENCY
+    average_fill_s = dump_sizes(largest)["packets"] * FRAME_BYTES / PERIOD_S
+    four_s = 4 * 32 * back_to_back_ns * 1e-9
+    for name, bursts in (("one", 32), ("spread", 40), ("split", 64)):
+        put(f"mbs_port0_{name}", f"{bursts * 32 / four_s / 1e6:.0f}", "frames back to back")
+    split_mbs = 64 * 32 / four_s / 1e6
+    share_mbs = 32 / (24 / SYS_HZ) / 1e6
+    put("mbs_port0_share", f"{share_mbs:.0f}", "a burst every 24 sys_clk cycles")
+    put("split_share_pct", pct(share_mbs, split_mbs), "of the bursts an all-split dump needs")
+    line_mbs = FRAME_BYTES / frame_bytes_wire() * 125
+    put("split_fill_us", f"{room / (line_mbs * (1 - share_mbs / split_mbs)):.0f} us",
+        "until the free part of the receive FIFO is full")
+    for antennas in stations:
+        average = split_mbs * dump_sizes(antennas)["wire_bytes"] * 8 / PERIOD_S / 1e9
+        put(f"mbs_split_average_{antennas}", f"{average:.0f}", "all-split dump at the average rate")
+    put("rx_fifo_bytes", f"{RX_FIFO_BYTES:,}")
+    put("rx_room", f"{room:,}", "bytes left beside a whole frame")
+    put("hold_longest_cycles", f"{longest:,}", "every bin partial, port 0 at full speed")
+    for tag, core_hz in clocks.items():
+        cycle_ns = 1e9 / core_hz
+        put(f"sample_cycles_{tag}", f"{sample_ns / cycle_ns:.2f}", "core cycles per sample in a frame")
+        steps = (("one", 32, 32), ("split", 64, 32), ("every", 256, 128))
+        for name, bursts, samples in steps:
+            length = round(samples * sample_ns / cycle_ns)
+            sent = length // 8
+            put(f"step_{name}_cycles_{tag}", f"{length:,}")
+            put(f"step_{name}_sent_{tag}", f"{sent}")
+            put(f"step_{name}_peak_{tag}", f"{bursts - sent}")
+        put(f"sample_cycles_b2b_{tag}", f"{back_to_back_ns / cycle_ns:.2f}", "frames back to back")
+        four = round(4 * 32 * back_to_back_ns / cycle_ns)
+        put(f"four_baselines_cycles_{tag}", f"{four:,}")
+        for name, bursts in (("one", 32), ("spread", 40), ("split", 64)):
+            put(f"average_{name}_cycles_{tag}", f"{four / bursts:.1f}")
+        share_cycles = 24 * 8 / cycle_ns
+        put(f"port0_share_cycles_{tag}", f"{share_cycles:.1f}", "a burst every 24 sys_clk cycles")
+        put(f"row_wait_cycles_{tag}", f"{round(512 * 8 / cycle_ns):,}", "512 sys_clk cycles")
+
+        # Hold the sample stream at the dump end against the receive FIFO
+        line_fill = FRAME_BYTES / frame_bytes_wire() * 125e6 / core_hz
+        covered = room / line_fill
+        put(f"rx_fill_line_{tag}", f"{line_fill:.2f}", "bytes per core cycle at line rate")
+        put(f"rx_cover_cycles_{tag}", f"{covered:,.0f}")
+        put(f"rx_hold_limit_{tag}", f"{int((covered - HOLD_LATENCY) // 8)}", "q + S")
+        average_fill = average_fill_s / core_hz
+        put(f"rx_fill_average_{tag}", f"{average_fill:.2f}", "bytes per core cycle")
+        put(f"hold_longest_us_{tag}", f"{longest / core_hz * 1e6:.1f} us")
+        put(f"hold_longest_bytes_{tag}", f"{average_fill * longest:,.0f}")
+        hold_share = 256 * share_cycles + HOLD_LATENCY
+        put(f"hold_share_cycles_{tag}", f"{hold_share:,.0f}")
+        gap_us = max(0.0, (hold_share - covered) / core_hz * 1e6)
+        put(f"hold_gap_us_{tag}", f"{gap_us:.0f} us", "gap the correlator must leave")
+
+    # Requirement estimate of the SDRAM traffic at 256 antennas
     passes = 5 * CHANNELS * 256 * 256 * 4 / PERIOD_S / 1e6
-    staging_once = records * RECORD_BYTES / PERIOD_S / 1e6
+    staging_once = dump_sizes(256)["records"] * RECORD_BYTES / PERIOD_S / 1e6
     put("mbs_req_passes", f"{passes:.1f}", "four full and two half passes of 32-bit cells")
     put("mbs_req_staging", f"{staging_once:.1f}", "each record written once")
     put("mbs_requirement", f"{passes + staging_once:.0f}")
@@ -439,6 +555,10 @@ def figures(quick=False):
     for name, value in resource_figures().items():
         put(name, value)
     return fig, log
+
+
+def frame_bytes_wire():
+    return 14 + 32 + 5 * 256 + 4 + 20
 
 
 DEVICE = {"lut": 83640, "ebr": 208, "mult": 156}
@@ -504,13 +624,13 @@ def resource_figures():
     return fig
 
 
-def latency_s(column_end):
+def latency_s(column_end, core_hz):
     # Send each image after its column pass, in channel order, at link rate
     send_s, _ = image_send_seconds()
     flush_s = 256 * 8 / SYS_HZ
     link_free = 0.0
     for end in column_end:
-        start = max(end / CORE_HZ, link_free)
+        start = max(end / core_hz, link_free)
         link_free = start + send_s
     return flush_s + link_free
 
@@ -588,14 +708,34 @@ def planted(fig, path):
     return caught
 
 
+def station_size(text):
+    antennas = int(text)
+    if not 2 <= antennas <= 264:
+        raise argparse.ArgumentTypeError(f"{antennas} antennas is outside 2 to 264")
+    return antennas
+
+
 def main():
     parser = argparse.ArgumentParser(description="Derive the budget figures of the specification.")
     parser.add_argument("--check", nargs="*", metavar="RST", help="compare documents with the budget")
     parser.add_argument("--rst-for", metavar="RST", help="print the substitutions that a document uses")
+    parser.add_argument("--core-mhz", type=float, help="budget one core clock instead of 75 and 83.33 MHz")
+    parser.add_argument("--antennas", type=station_size, metavar="N",
+                        help="budget one station of N antennas (2 to 264) instead of 256 and 264")
     args = parser.parse_args()
 
-    print("budget: computing figures", flush=True)
-    fig, log = figures()
+    stations = STATIONS if args.antennas is None else (args.antennas,)
+    clocks = CORE_CLOCKS
+    if args.core_mhz is not None:
+        if args.check is not None or args.rst_for:
+            parser.error("--core-mhz and --antennas only print a budget, they do not check documents")
+        clocks = {"x": args.core_mhz * 1e6}
+    if args.antennas is not None and (args.check is not None or args.rst_for):
+        parser.error("--core-mhz and --antennas only print a budget, they do not check documents")
+
+    print(f"budget: computing figures for {', '.join(map(str, stations))} antennas at "
+          f"{', '.join(f'{hz / 1e6:.2f}' for hz in clocks.values())} MHz", flush=True)
+    fig, log = figures(stations, clocks)
     for line in log:
         print(line, flush=True)
     print(f"budget: {len(fig)} figures", flush=True)
