@@ -448,9 +448,10 @@ to a read-only location and a read of a write-only location are answered refused
      - RW, only while ``RUN`` = 0
      - time limit in microseconds for a binned dump to start gridding and for its gridding to
        run, 1 to 1,048,575, reset value 125,000 (one period). A write of 0 is refused. The core
-       decides each drop at least ``GRID_LIMIT_US`` and at most ``GRID_LIMIT_US`` + 1 us + 8
-       ``core_clk`` cycles after the wait or the gridding began. A reason 9 abort may then also
-       wait for an image that has started to leave.
+       raises each drop more than ``GRID_LIMIT_US`` and less than ``GRID_LIMIT_US`` + 1 us + 6
+       ``core_clk`` cycles after the end of the dump's binning (reason 7) or its hand-off to the
+       scheduler (reason 9). A reason 9 abort may then also wait for an image that has started to
+       leave.
    * - 0x000020
      - ``DUMPS_RECEIVED``
      - RO
@@ -629,7 +630,7 @@ Where requests meet
 The table gives the outcome wherever two requests or events can meet on one address or resource,
 or states that their order is free. The last column names the test that shows the outcome: a make
 target, a unit test within it, or a Murphi model run by ``make model``. A row marked "none" is not
-shown by any test yet.
+shown by any test yet, and a test marked "planned" is defined but has not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -714,6 +715,17 @@ shown by any test yet.
        A sequence number is newer when it is 1 to 2^31 - 1 ahead, modulo 2^32.
      - ``make top-sim-lose``, ``make unit-tests-eth`` (packet engine ``older_dump``, across the
        wrap), ``make eth-smoke`` (``tb_eth_smoke``, dump 9)
+   * - Version-1 packet while ``ANTENNA_COUNT`` is 257 to 264, version-2 packet at 256
+     - The version-1 packet has a wrong antenna count and drops its dump (reason 3, or 1 and 3 for
+       a new dump). The version-2 packet is accepted when its count is 256.
+     - ``make top-sim-modes`` (planned)
+   * - Correlator packet while the packet engine builds the layout of a new ``ANTENNA_COUNT``
+     - The packet is held in the receive FIFO until the layout is built (at most 300 ``sys_clk``
+       cycles after the write) and is then judged against the new count.
+     - ``make top-sim-modes`` (planned, ``RUN`` set in the frame that changes ``ANTENNA_COUNT``)
+   * - Write to the end of a gain, position or antenna mask window
+     - Bad address, and nothing is written, at every ``ANTENNA_COUNT``.
+     - ``make top-sim-264`` (planned)
    * - Packet of an older dump
      - Dropped and counted in ``PACKETS_DROPPED``.
      - ``make top-sim-bad-frames``, ``make unit-tests-eth`` (packet engine ``older_dump``)

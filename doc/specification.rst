@@ -1118,10 +1118,11 @@ FFT and the images do not depend on the antenna count and are left out.
      - 32
      - 32
    * - Grid limit and its timers
-     - core: ``grid_limit``, ``wait_us``, ``age_us``, ``grid_us``
-     - 1,048,575 us
+     - core: ``grid_limit``, and the timers ``wait_us``, ``age_us``, ``grid_us``, which count
+       to one above the limit
+     - 1,048,575 and 1,048,576
      - 20
-     - 20
+     - 20 and 21, changed
 
 Lane cycles and FIFO depth
 --------------------------
@@ -1320,12 +1321,13 @@ long.
 
 A timer starts at its event (the end of binning for reason 7, the hand-off to the scheduler for
 reason 9) and counts level changes. The first change comes anywhere up to a microsecond after the
-start, so it only ends a partial microsecond, and a limit of L = ``GRID_LIMIT_US`` is reached at
-the change that makes the count L + 1. A change reaches the counter 2 to 4 core cycles after its
-toggle, because the first flop can miss it by a cycle and the change is detected behind the second
-flop. The compare and the drop decision take 3 more cycles. The drop of reason 7 or 9 is therefore
-decided at least L us and at most L us + 1 us + 8 core cycles (96 ns) after the start. The
-testbench checks every such drop against this window.
+start, so it only ends a partial microsecond, and a limit of L = ``GRID_LIMIT_US`` is reached when
+the count exceeds L. The first flop takes a change at the first or the second core edge after its
+toggle, and the count holds it three edges later, so a change is counted 3 to 5 core cycles after
+its toggle. Counts are therefore 1 us apart within 2 core cycles. The core raises the drop 3 cycles
+after the count for reason 9 and 4 cycles after it for reason 7. Every drop of reason 7 or 9 is
+therefore raised more than L us and less than L us + 1 us + 6 core cycles (72 ns) after its start.
+A reason 9 abort waits beyond that only for an image that has started to leave.
 
 SDRAM bandwidth
 ---------------
