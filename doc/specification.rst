@@ -1272,13 +1272,15 @@ last packet until its last image has left.
      - |latency_worst_264_83|
 
 At 75 MHz a 264-antenna dump at worst alignment needs |lanes_worst_ms_264_75| of lane time, more
-than the 125 ms period, so a regular station would lose dumps. Keeping the 3 % margin that release
-1.0 had at 256 antennas needs |core_mhz_needed|. The PLL makes ``core_clk`` by dividing its 750 MHz
-VCO, and the largest divider that reaches that clock is |core_divider|, which gives 83.33 MHz and
+than the 125 ms period. The regular layout already took 118.3 ms of the period at 256 antennas
+(``top-sim-worst`` on commit 5dce602, ``runs/top-sim.md``), and 6.4 % more visibilities would take
+it past the period, so a regular station would lose dumps. Keeping the 3 % margin that release 1.0
+had at 256 antennas needs |core_mhz_needed|. The PLL makes ``core_clk`` by dividing its 750 MHz VCO,
+and the largest divider that reaches that clock is |core_divider|, which gives 83.33 MHz and
 |core_cycles_dump_83| cycles a dump. The worst alignment at 264 antennas then takes
 |lanes_worst_ms_264_83| (a margin of |margin_worst_264_83|) and a realistic dump
-|lanes_realistic_ms_264_83|. Release 1.0 reached 87.7 to 98.3 MHz for ``core_clk`` in the whole
-design, so 83.33 MHz asks for the margin that the units already had.
+|lanes_realistic_ms_264_83|. The whole design of release 1.0 routed ``core_clk`` at 87.7 to 98.3 MHz
+on four seeds, which is above 83.33 MHz already.
 
 Latency
 -------
