@@ -23,10 +23,6 @@ def write(name, positions, note):
     print("wrote %s (%d antennas)" % (path, len(positions)))
 
 
-def clear_of(point, positions):
-    return all(np.hypot(*(point - other)) >= MINIMUM_SPACING for other in positions)
-
-
 def dense_core(rng):
     # Draw radii with density falling off from the centre and reject close pairs.
     positions = []
@@ -34,23 +30,13 @@ def dense_core(rng):
         radius = RADIUS * rng.random() ** 0.65
         angle = 2 * np.pi * rng.random()
         point = np.array([radius * np.cos(angle), radius * np.sin(angle)])
-        if clear_of(point, positions):
+        if all(np.hypot(*(point - other)) >= MINIMUM_SPACING for other in positions):
             positions.append(point)
-    positions = list(np.round(np.array(positions) * 256) / 256)
 
-    # Add the later antennas on the edge, each moved along it from its even share of the circle
-    # until it is clear of the others.
-    for index in range(ADDED):
-        nominal = 2 * np.pi * (index + 0.5) / ADDED
-        for step in range(1, 400):
-            angle = nominal + 0.005 * (step // 2) * (1 if step % 2 else -1)
-            point = np.round(RADIUS * np.array([np.cos(angle), np.sin(angle)]) * 256) / 256
-            if clear_of(point, positions):
-                break
-        else:
-            raise SystemExit("make_layouts: no room on the edge for added antenna %d" % index)
-        positions.append(point)
-    return np.array(positions)
+    # Add the later antennas evenly on the station edge
+    angle = 2 * np.pi * (np.arange(ADDED) + 0.5) / ADDED
+    edge = RADIUS * np.stack([np.cos(angle), np.sin(angle)], axis=1)
+    return np.round(np.concatenate([positions, edge]) * 256) / 256
 
 
 def east_west(rng):
