@@ -228,16 +228,22 @@ def locate_rows(rows):
 
 
 def run_check(work, check, timeout):
-    # Run one check in a copy and return whether it failed, its time and its last lines
+    """Run one check in a copy, keep its output beside the copy, and return whether it failed,
+    its time and the lines that tell why."""
     started = time.time()
     try:
         result = subprocess.run(["make", "-C", work, check], stdout=subprocess.PIPE,
                                 stderr=subprocess.STDOUT, timeout=timeout, env=dict(os.environ, TMPDIR="/tmp"))
         failed = result.returncode != 0
-        tail = result.stdout.decode(errors="replace").strip().split("\n")[-3:]
-    except subprocess.TimeoutExpired:
-        failed, tail = True, ["time-out"]
-    return failed, time.time() - started, tail
+        output = result.stdout.decode(errors="replace")
+    except subprocess.TimeoutExpired as error:
+        failed = True
+        output = (error.stdout or b"").decode(errors="replace") + "\ntime-out\n"
+    with open(work + ".log", "w") as handle:
+        handle.write(output)
+    lines = output.strip().split("\n")
+    reasons = [line for line in lines if "FAIL" in line or "MISSED" in line][:3]
+    return failed, time.time() - started, reasons + lines[-1:] + [f"log {work}.log"]
 
 
 def baseline(checks, timeout):
