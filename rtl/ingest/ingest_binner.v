@@ -1,6 +1,7 @@
 // Band binning and bin write combining
 module ingest_binner #(
-    parameter REGION_BLOCKS = 10240
+    parameter REGION_BLOCKS = 10240,
+    parameter QUEUE_LOG2    = 8
 ) (
     input  wire         clk,
     input  wire         rst,
@@ -271,8 +272,6 @@ module ingest_binner #(
     // Burst queue in block RAM
     // The full flag is registered from the pointers of the cycle before, so it
     // asserts one entry early and the bin stall never waits on the pointer compare.
-    localparam QUEUE_LOG2 = 8;
-
     reg  [QUEUE_LOG2:0]   queue_write;
     reg  [QUEUE_LOG2:0]   queue_read;
     reg                   queue_full_flag;

@@ -1,6 +1,7 @@
 // Ingest unit
 module ingest_top #(
-    parameter REGION_BLOCKS = 10240
+    parameter REGION_BLOCKS = 10240,
+    parameter QUEUE_LOG2    = 8
 ) (
     input  wire         sys_clk,
     input  wire         sys_rst,
@@ -231,7 +232,7 @@ module ingest_top #(
     wire [31:0] drop_seq_core;
     wire [7:0]  drop_reason_core;
 
-    ingest_binner #(.REGION_BLOCKS(REGION_BLOCKS)) u_binner (
+    ingest_binner #(.REGION_BLOCKS(REGION_BLOCKS), .QUEUE_LOG2(QUEUE_LOG2)) u_binner (
         .clk(core_clk), .rst(core_rst),
         .in_valid(skid_valid), .in_ready(skid_ready),
         .in_kind(skid_data[76:75]), .in_record(skid_data[74:11]), .in_channel(skid_data[10:6]),
