@@ -17,7 +17,7 @@ module ingest_config (
 
     output reg         op_valid,
     input  wire        op_ready,
-    output reg  [45:0] op_data,
+    output reg  [46:0] op_data,
     input  wire        op_up,
     input  wire        done_valid,
     output wire        done_ready,
@@ -76,6 +76,8 @@ module ingest_config (
 
     // Match each table's range in the next cycle. The ranges are disjoint, so at
     // most one hit is set and the decode below can merge them with plain ORs.
+    // Gains, positions and the antenna mask end at antenna 263, partway into
+    // the last aligned block of each window, and the rest of the block is unmapped.
     reg aligned;
     reg hit_gain;
     reg hit_position;
@@ -87,11 +89,11 @@ module ingest_config (
     always @(posedge sys_clk) begin
         if (state == STATE_MATCH) begin
             aligned      <= (request_address[1:0] == 2'b00);
-            hit_gain     <= (request_address[23:12] == 12'h010);
-            hit_position <= (request_address[23:11] == 13'h0028);
+            hit_gain     <= (request_address[23:12] == 12'h010) | (request_address[23:7] == 17'h00220);
+            hit_position <= (request_address[23:11] == 13'h0028) | (request_address[23:6] == 18'h00520);
             hit_scale    <= (request_address[23:7] == 17'h002A0);
             hit_shift    <= (request_address[23:7] == 17'h002A2);
-            hit_antenna  <= (request_address[23:5] == 19'h00A90);
+            hit_antenna  <= (request_address[23:5] == 19'h00A90) | (request_address[23:2] == 22'h005488);
             hit_channel  <= (request_address[23:2] == 22'h0054A0);
         end
     end
@@ -99,16 +101,16 @@ module ingest_config (
     // Register the table code and row
     reg        mapped;
     reg [2:0]  table_code;
-    reg [9:0]  table_index;
+    reg [10:0] table_index;
 
     always @(posedge sys_clk) begin
         if (state == STATE_DECODE) begin
             mapped      <= aligned & (hit_gain | hit_position | hit_scale | hit_shift | hit_antenna | hit_channel);
             table_code  <= {hit_antenna | hit_channel, hit_scale | hit_shift, hit_position | hit_shift | hit_channel};
-            table_index <= ({10{hit_gain}} & request_address[11:2])
-                         | ({10{hit_position}} & {1'b0, request_address[10:2]})
-                         | ({10{hit_scale | hit_shift}} & {5'd0, request_address[6:2]})
-                         | ({10{hit_antenna}} & {7'd0, request_address[4:2]});
+            table_index <= ({11{hit_gain}} & request_address[12:2])
+                         | ({11{hit_position}} & {1'b0, request_address[11:2]})
+                         | ({11{hit_scale | hit_shift}} & {6'd0, request_address[6:2]})
+                         | ({11{hit_antenna}} & {7'd0, request_address[5:2]});
         end
     end
 
@@ -117,7 +119,7 @@ module ingest_config (
         if (sys_rst) begin
             state           <= STATE_IDLE;
             op_valid        <= 1'b0;
-            op_data         <= 46'd0;
+            op_data         <= 47'd0;
             cfg_resp_valid  <= 1'b0;
             cfg_resp_status <= STATUS_OK;
         end else begin

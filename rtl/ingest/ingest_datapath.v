@@ -72,7 +72,7 @@ module ingest_datapath (
             valid_line <= {valid_line[STAGES-2:0], in_valid};
 
         kind_line[0]    <= in_kind;
-        channel_line[0] <= in_data[71:67];
+        channel_line[0] <= in_data[69:65];
         token_line[0]   <= {token_reason, token_seq};
         flag_line[0]    <= input_flag;
         for (stage = 1; stage < STAGES; stage = stage + 1) begin

@@ -10,7 +10,7 @@ module ingest_tables (
 
     input  wire        config_valid,
     output wire        config_ready,
-    input  wire [45:0] config_op,
+    input  wire [46:0] config_op,
     output reg         config_done_valid,
     input  wire        config_done_ready,
 
@@ -68,15 +68,15 @@ module ingest_tables (
     end
 
     // Decode the queued write
-    wire        op_bank  = config_op[45];
-    wire [2:0]  op_table = config_op[44:42];
-    wire [9:0]  op_index = config_op[41:32];
+    wire        op_bank  = config_op[46];
+    wire [2:0]  op_table = config_op[45:43];
+    wire [10:0] op_index = config_op[42:32];
     wire [31:0] op_data  = config_op[31:0];
 
-    wire [1:0]  kind    = sample_data[89:88];
-    wire [7:0]  antenna_p = sample_data[87:80];
-    wire [7:0]  antenna_q = sample_data[79:72];
-    wire [4:0]  channel = sample_data[71:67];
+    wire [1:0]  kind      = sample_data[89:88];
+    wire [8:0]  antenna_p = sample_data[87:79];
+    wire [8:0]  antenna_q = sample_data[78:70];
+    wire [4:0]  channel   = sample_data[69:65];
 
     // Compare the start's bank with the set last copied here, or after a core
     // reset with the bank that the sys side reports as applied
@@ -95,13 +95,13 @@ module ingest_tables (
     reg [8:0]  loop_count;
     reg [8:0]  loop_index;
     reg        loop_write;
-    reg [7:0]  loop_write_row;
-    reg [45:0] loop_op;
+    reg [8:0]  loop_write_row;
+    reg [46:0] loop_op;
     reg        source_bank;
 
-    wire [7:0] loop_row = loop_copy ? loop_index[7:0]
-                        : (loop_op[44:42] == TABLE_ANTENNA) ? {loop_op[34:32], loop_index[4:0]}
-                        : (loop_op[44:42] == TABLE_GAIN) ? loop_op[41:34] : loop_op[40:33];
+    wire [8:0] loop_row = loop_copy ? loop_index
+                        : (loop_op[45:43] == TABLE_ANTENNA) ? {loop_op[35:32], loop_index[4:0]}
+                        : (loop_op[45:43] == TABLE_GAIN) ? loop_op[42:34] : loop_op[41:33];
     wire       loop_reading = (state == STATE_LOOP);
 
     // Table memories, one copy for each antenna of the baseline
@@ -109,10 +109,10 @@ module ingest_tables (
     wire [71:0] gain_write_data;
     wire        position_write;
     wire [34:0] position_write_data;
-    wire [8:0]  write_address = {loop_copy ? ~source_bank : loop_op[45], loop_write_row};
-    wire [8:0]  read_address_p = loop_reading ? {loop_copy ? source_bank : loop_op[45], loop_row}
+    wire [9:0]  write_address = {loop_copy ? ~source_bank : loop_op[46], loop_write_row};
+    wire [9:0]  read_address_p = loop_reading ? {loop_copy ? source_bank : loop_op[46], loop_row}
                                               : {bank, antenna_p};
-    wire [8:0]  read_address_q = {bank, antenna_q};
+    wire [9:0]  read_address_q = {bank, antenna_q};
     wire        read_enable = pop | loop_reading;
 
     wire [71:0] gain_p_raw;
@@ -120,22 +120,22 @@ module ingest_tables (
     wire [34:0] position_p_raw;
     wire [34:0] position_q_raw;
 
-    ingest_ram #(.WIDTH(72), .DEPTH_LOG2(9)) u_gain_p (
+    ingest_ram #(.WIDTH(72), .DEPTH_LOG2(10)) u_gain_p (
         .clk(clk),
         .write_enable(gain_write), .write_address(write_address), .write_data(gain_write_data),
         .read_enable(read_enable), .read_address(read_address_p), .read_data(gain_p_raw));
 
-    ingest_ram #(.WIDTH(72), .DEPTH_LOG2(9)) u_gain_q (
+    ingest_ram #(.WIDTH(72), .DEPTH_LOG2(10)) u_gain_q (
         .clk(clk),
         .write_enable(gain_write), .write_address(write_address), .write_data(gain_write_data),
         .read_enable(pop), .read_address(read_address_q), .read_data(gain_q_raw));
 
-    ingest_ram #(.WIDTH(35), .DEPTH_LOG2(9)) u_position_p (
+    ingest_ram #(.WIDTH(35), .DEPTH_LOG2(10)) u_position_p (
         .clk(clk),
         .write_enable(position_write), .write_address(write_address), .write_data(position_write_data),
         .read_enable(read_enable), .read_address(read_address_p), .read_data(position_p_raw));
 
-    ingest_ram #(.WIDTH(35), .DEPTH_LOG2(9)) u_position_q (
+    ingest_ram #(.WIDTH(35), .DEPTH_LOG2(10)) u_position_q (
         .clk(clk),
         .write_enable(position_write), .write_address(write_address), .write_data(position_write_data),
         .read_enable(pop), .read_address(read_address_q), .read_data(position_q_raw));
@@ -155,7 +155,7 @@ module ingest_tables (
         endcase
 
         position_merged = position_p_raw;
-        if (loop_op[44:42] == TABLE_ANTENNA)
+        if (loop_op[45:43] == TABLE_ANTENNA)
             position_merged[34] = loop_op[{1'b0, loop_write_row[4:0]}];
         else if (loop_op[32])
             position_merged[33:17] = loop_op[16:0];
@@ -197,7 +197,7 @@ module ingest_tables (
                         loop_gain     <= (op_table == TABLE_GAIN);
                         loop_position <= (op_table == TABLE_POSITION) | (op_table == TABLE_ANTENNA);
                         loop_index    <= 9'd0;
-                        loop_count    <= (op_table == TABLE_ANTENNA) ? 9'd31 : 9'd0;
+                        loop_count    <= (op_table != TABLE_ANTENNA) ? 9'd0 : (op_index[3:0] == 4'd8) ? 9'd7 : 9'd31;
                         if ((op_table == TABLE_GAIN) | (op_table == TABLE_POSITION) | (op_table == TABLE_ANTENNA))
                             state <= STATE_LOOP;
                         else
@@ -211,7 +211,7 @@ module ingest_tables (
                             loop_gain     <= 1'b1;
                             loop_position <= 1'b1;
                             loop_index    <= 9'd0;
-                            loop_count    <= 9'd255;
+                            loop_count    <= 9'd263;
                             state         <= STATE_LOOP;
                         end
                     end
@@ -285,7 +285,7 @@ module ingest_tables (
     wire        scale_read = pop | loop_reading;
     wire [5:0]  scale_read_address = loop_reading ? {source_bank, loop_index[4:0]} : {bank, channel};
     wire        scale_host_write = (state == STATE_RUN) & config_valid & (op_table == TABLE_SCALE);
-    wire        scale_copy_write = loop_write & loop_copy & (loop_write_row[7:5] == 3'd0);
+    wire        scale_copy_write = loop_write & loop_copy & (loop_write_row[8:5] == 4'd0);
     wire [5:0]  scale_write_address = scale_host_write ? {op_bank, op_index[4:0]}
                                                        : {~source_bank, loop_write_row[4:0]};
     wire [17:0] scale_write_data = scale_host_write ? op_data[17:0] : scale_word;

@@ -81,11 +81,11 @@ module ingest_top #(
     // Table write crossing and replies
     wire        op_valid;
     wire        op_ready;
-    wire [45:0] op_data;
+    wire [46:0] op_data;
     wire        op_up;
     wire        core_op_valid;
     wire        core_op_ready;
-    wire [45:0] core_op_data;
+    wire [46:0] core_op_data;
     wire        done_valid_core;
     wire        done_ready_core;
     wire        done_valid_sys;
@@ -105,7 +105,7 @@ module ingest_top #(
         .done_valid(done_valid_sys), .done_ready(done_ready_sys),
         .swap_valid(swap_valid_sys), .swap_ready(), .swap_bank(swap_bank_sys));
 
-    async_fifo #(.WIDTH(46), .DEPTH_LOG2(2)) u_config_fifo (
+    async_fifo #(.WIDTH(47), .DEPTH_LOG2(2)) u_config_fifo (
         .wr_clk(sys_clk), .wr_rst(sys_rst),
         .wr_valid(op_valid), .wr_ready(op_ready), .wr_data(op_data), .wr_up(op_up),
         .rd_clk(core_clk), .rd_rst(core_rst),

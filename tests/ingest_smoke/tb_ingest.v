@@ -10,8 +10,10 @@ module tb_ingest;
     reg sys_rst  = 1'b1;
     reg core_rst = 1'b1;
 
+    localparam real CORE_PERIOD = 12.0;
+
     always #4.000 sys_clk  = ~sys_clk;
-    always #6.667 core_clk = ~core_clk;
+    always #(CORE_PERIOD / 2) core_clk = ~core_clk;
 
     integer passed = 0;
     integer failed = 0;
@@ -155,7 +157,8 @@ module tb_ingest;
     always @(posedge sys_clk) begin
         if (drop_valid) begin
             $display("  drop event: dump %0d reason %0d", drop_seq, drop_reason);
-            drops[drop_count] <= {drop_reason, drop_seq};
+            if (drop_count < 16)
+                drops[drop_count] <= {drop_reason, drop_seq};
             drop_count <= drop_count + 1;
         end
     end
@@ -205,9 +208,9 @@ module tb_ingest;
         end
     endtask
 
-    task sample(input [7:0] p, input [7:0] q, input [4:0] channel,
+    task sample(input [8:0] p, input [8:0] q, input [4:0] channel,
                 input [15:0] xx_re, input [15:0] xx_im, input [15:0] yy_re, input [15:0] yy_im);
-        send(2'd0, {p, q, channel, 3'b000, xx_re, xx_im, yy_re, yy_im});
+        send(2'd0, {p, q, channel, 1'b0, xx_re, xx_im, yy_re, yy_im});
     endtask
 
     // Start beat: bank in bit 80, timestamp in 79:32, sequence number in 31:0
@@ -296,6 +299,7 @@ module tb_ingest;
     localparam [31:0] S9_WORD0 = 32'hf7800000, S9_WORD1 = 32'h00020009;
 
     integer n;
+    integer flagged_before;
     integer mismatches;
     integer drops_checked;
     integer records_before;
@@ -326,6 +330,21 @@ module tb_ingest;
         cfg_write(24'h015200, 32'h0000_0008, 2'd0);
         cfg_write(24'h015300, 0, 2'd3);
         cfg_write(24'h010002, 0, 2'd3);
+
+        // Antennas 256 to 263 take the rows above 255 of every table
+        $display("ingest smoke: table writes above antenna 255");
+        gain(258, 16384, 16384, 32768, -8192);
+        position(258, 2560, -1408);
+        gain(259, 32768, 0, 32768, 0);
+        gain(263, 32768, 0, 32768, 0);
+        position(263, -256, 256);
+        cfg_write(24'h015220, 32'hFFFF_FF80, 2'd0);
+        cfg_write(24'h011080, 0, 2'd3);
+        cfg_write(24'h013FFC, 0, 2'd3);
+        cfg_write(24'h014840, 0, 2'd3);
+        cfg_write(24'h014FFC, 0, 2'd3);
+        cfg_write(24'h015224, 0, 2'd3);
+        cfg_write(24'h01527C, 0, 2'd3);
         check(applied_bank == 1'b0 && commit_busy == 1'b0, "bank before commit");
 
         $display("ingest smoke: commit, writes refused until the swap");
@@ -544,6 +563,24 @@ module tb_ingest;
             drops[2] == {8'd5, 32'd9} && drops[3] == {8'd6, 32'd10} &&
             drops[4] == {8'd8, 32'd13};
         check(drops_checked, "drop events");
+
+        // Antenna 259 has the calibration of antenna 0 and 258 that of antenna 1, while
+        // antennas 3 and 2 differ, so a lost index bit changes the record
+        $display("ingest smoke: antennas above 255");
+        accept_binned;
+        free_region(1'b0);
+        flagged_before = count_flagged;
+        dump_start(18);
+        sample(259, 258, 0, 1000, -2000, 3000, 500);
+        sample(0, 263, 0, 1000, -2000, 3000, 500);
+        sample(263, 259, 0, 1000, -2000, 3000, 500);
+        sample(0, 7, 0, 1000, -2000, 3000, 500);
+        dump_complete(18);
+        wait_binned(18, 1'b0);
+        check(count_flagged == flagged_before + 2, "antenna 263 flagged by mask word 8");
+        directory(9'd3, 18'd2, 15'd0);
+        record(0, 0, S1_WORD0, S1_WORD1);
+        record(0, 1, 32'h0000_0000, 32'h0000_0000);
 
         $display("ingest smoke: %0d passed, %0d failed", passed, failed);
         $finish;

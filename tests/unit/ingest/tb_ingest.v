@@ -9,7 +9,7 @@ module tb_ingest;
     reg sys_rst = 1'b1;
     reg core_rst = 1'b1;
     always #4 sys_clk = ~sys_clk;
-    always #6.667 core_clk = ~core_clk;
+    always #6.000 core_clk = ~core_clk;
 
     reg         smp_valid = 1'b0;
     wire        smp_ready;

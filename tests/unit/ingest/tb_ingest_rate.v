@@ -8,8 +8,10 @@ module tb_ingest_rate;
     reg core_clk = 1'b0;
     reg sys_rst = 1'b1;
     reg core_rst = 1'b1;
+    real core_ns = 12.0;
+
     always #4 sys_clk = ~sys_clk;
-    always #6.667 core_clk = ~core_clk;
+    always #(core_ns / 2) core_clk = ~core_clk;
 
     reg         smp_valid = 1'b0;
     wire        smp_ready;
@@ -134,7 +136,7 @@ module tb_ingest_rate;
             next_accept = $realtime + burst_ns;
             p0_req_ready <= 1'b0;
         end else
-            p0_req_ready <= $realtime + 13.334 >= next_accept;
+            p0_req_ready <= $realtime + core_ns >= next_accept;
         if (p0_wdata_valid) begin
             pending_data[data_tail % 1024] = p0_wdata;
             data_tail = data_tail + 1;
@@ -309,6 +311,8 @@ module tb_ingest_rate;
             $display("FAIL cannot open rate_in.hex");
             $finish;
         end
+        if ($value$plusargs("core_ns=%f", core_ns))
+            $display("ingest rate: core_clk period %0.3f ns", core_ns);
         if ($value$plusargs("burst_ns=%f", burst_ns))
             $display("ingest rate: port 0 takes a burst every %0.2f ns", burst_ns);
         if ($value$plusargs("dump_gap=%d", dump_gap))

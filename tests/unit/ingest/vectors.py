@@ -52,7 +52,7 @@ def samples_of_dump(rng, baselines):
 
 
 def sample_word(p, q, channel, parts):
-    data = (int(p) << 80) | (int(q) << 72) | (channel << 67)
+    data = (int(p) << 79) | (int(q) << 70) | (channel << 65)
     for index, part in enumerate(parts):
         data |= word(part, 16) << (48 - 16 * index)
     return data
