@@ -69,12 +69,15 @@ ingest-rate:
 	cd $(INGEST_BUILD)/rate && timeout 600 vvp -n tb.vvp +dump_gap=5000 | tee sim.log
 	@grep -q "^PASS ingest rate" $(INGEST_BUILD)/rate/sim.log || { echo "ingest: rate test FAILED"; exit 1; }
 
-# The same dumps with no idle link between them, which the specification's dump boundary does not
-# cover. Outside CI, and a listed miss.
+# The same dumps with no idle link between them
 .PHONY: ingest-rate-back-to-back
+test: ingest-rate-back-to-back
+
 ingest-rate-back-to-back:
 	@mkdir -p $(INGEST_BUILD)/rate-back
+	@echo "ingest: back-to-back rate vectors"
 	PYTHONPATH=tests/unit python3 tests/unit/ingest/rate.py --out $(INGEST_BUILD)/rate-back
+	@echo "ingest: back-to-back rate simulation"
 	iverilog -g2012 -Wno-timescale -s tb_ingest_rate -o $(INGEST_BUILD)/rate-back/tb.vvp tests/unit/ingest/tb_ingest_rate.v $(INGEST_RTL) $(INGEST_COMMON)
 	cd $(INGEST_BUILD)/rate-back && timeout 600 vvp -n tb.vvp | tee sim.log
 	@grep -q "^PASS ingest rate" $(INGEST_BUILD)/rate-back/sim.log || { echo "ingest: rate test FAILED"; exit 1; }

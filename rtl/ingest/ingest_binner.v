@@ -93,6 +93,8 @@ module ingest_binner #(
     reg        sweep_tail;
     reg [7:0]  sweep_index;
     reg        state_dirty;
+    reg [7:0]  epoch;
+    reg [7:0]  epochs_left;
     reg        exhausted_pending;
 
     reg [15:0] enqueue_count;
@@ -110,12 +112,13 @@ module ingest_binner #(
     reg        b_flush;
     reg [7:0]  b_bin;
     reg [63:0] b_record;
-    reg [56:0] b_state;
+    reg [55:0] b_state;
+    reg        b_touched;
     reg        b_block_full;
     reg        b_burst_three;
     reg [63:0] b_slot [0:2];
 
-    wire [56:0] state_q;
+    wire [64:0] state_q;
     wire [63:0] slot_q [0:2];
 
     wire        queue_full;
@@ -149,10 +152,10 @@ module ingest_binner #(
     wire        b_commit;
     wire        record_commit;
     wire        state_write;
-    wire [56:0] state_write_data;
+    wire [64:0] state_write_data;
     wire [2:0]  slot_write;
 
-    ingest_ram #(.WIDTH(57), .DEPTH_LOG2(8)) u_state (
+    ingest_ram #(.WIDTH(65), .DEPTH_LOG2(8)) u_state (
         .clk(clk),
         .write_enable(state_write), .write_address(b_bin), .write_data(state_write_data),
         .read_enable(issue), .read_address(issue_bin), .read_data(state_q));
@@ -183,7 +186,6 @@ module ingest_binner #(
         shift_data <= region_shift[shift_addr[5]][4 * shift_addr[4:0] +: 4];
 
     // Update one bin
-    wire        b_touched     = b_state[56];
     wire [14:0] head          = b_state[14:0];
     wire [14:0] current_block = b_state[29:15];
     wire [7:0]  block_records = b_state[37:30];
@@ -209,8 +211,8 @@ module ingest_binner #(
     // Sweeps leave every bin empty for the next dump
     assign record_commit    = b_commit & record_write;
     assign state_write      = record_commit | (b_commit & b_flush);
-    assign state_write_data = b_flush ? 57'd0 :
-                              {1'b1,
+    assign state_write_data = b_flush ? 65'd0 :
+                              {epoch, 1'b1,
                                (b_touched ? record_count : 18'd0) + 18'd1,
                                slot_records + 8'd1,
                                allocate ? free_pointer : current_block,
@@ -256,12 +258,15 @@ module ingest_binner #(
             r_bin    <= issue_bin;
             r_record <= in_record;
         end
+        // A bin written under an older epoch reads as untouched, which is how an
+        // aborted dump's bins are emptied without a sweep
         if (~b_stall & r_valid) begin
             b_flush   <= r_flush;
             b_bin     <= r_bin;
             b_record  <= r_record;
-            b_state       <= state_q;
-            b_block_full  <= state_q[56] & (state_q[37:30] == 8'd255);
+            b_state       <= state_q[55:0];
+            b_touched     <= state_q[56] & (state_q[64:57] == epoch);
+            b_block_full  <= state_q[56] & (state_q[64:57] == epoch) & (state_q[37:30] == 8'd255);
             b_burst_three <= (state_q[31:30] == 2'd3);
             b_slot[0] <= slot_q[0];
             b_slot[1] <= slot_q[1];
@@ -388,9 +393,13 @@ module ingest_binner #(
     reg  [1:0]  caught_up;
     reg  [1:0]  mark_fresh;
 
+    // Hold a region caught up until it leaves BINNED. The next dump's completions
+    // move the 16-bit difference on, and would turn it positive again after 2^15.
     always @(posedge clk) begin
-        caught_up[0] <= pending0[15] | (pending0 == 16'd0);
-        caught_up[1] <= pending1[15] | (pending1 == 16'd0);
+        caught_up[0] <= (region_state[0] == BINNED) &
+                        ((caught_up[0] & ~mark_fresh[0]) | pending0[15] | (pending0 == 16'd0));
+        caught_up[1] <= (region_state[1] == BINNED) &
+                        ((caught_up[1] & ~mark_fresh[1]) | pending1[15] | (pending1 == 16'd0));
     end
 
     wire        candidate = (region_state[older] == BINNED) ? older : ~older;
@@ -445,13 +454,11 @@ module ingest_binner #(
         seq_match    <= (in_record[31:0] == dump_seq);
     end
 
-    // Take no dump start while the port is down or a finished dump still waits
-    // for its completions, so a hand-off never counts bursts of a later dump.
-    wire awaiting = ((region_state[0] == BINNED) & ~caught_up[0]) |
-                    ((region_state[1] == BINNED) & ~caught_up[1]) | (|mark_fresh);
-
+    // Take no dump start while the port is down. A finished dump that still waits
+    // for completions does not hold the start, because its mark lies ahead of
+    // every burst of the next dump and completions return in order.
     assign token_ready = token_head & head_waiting & pipeline_idle &
-                         ((in_kind != KIND_START) | (snapshot_present & p0_port_ready & ~awaiting));
+                         ((in_kind != KIND_START) | (snapshot_present & p0_port_ready));
 
     // Decide in one cycle and act in the next. Nothing else can change the
     // state that a decision reads in between, because decisions wait for an
@@ -495,7 +502,7 @@ module ingest_binner #(
         end else if (token_ready) begin
             case (in_kind)
                 KIND_START: begin
-                    if (state_dirty & ~dump_live)
+                    if (state_dirty & ~dump_live & (epochs_left == 8'd0))
                         next_action = ACT_CLEAR;
                     else if (dump_live)
                         next_action = ACT_DROP_OLD;
@@ -666,6 +673,8 @@ module ingest_binner #(
             sweep_tail      <= 1'b0;
             sweep_index     <= 8'd0;
             state_dirty     <= 1'b1;
+            epoch           <= 8'd0;
+            epochs_left     <= 8'd0;
             exhausted_pending <= 1'b0;
             drop_valid      <= 1'b0;
             count_records   <= 32'd0;
@@ -731,8 +740,15 @@ module ingest_binner #(
                         sweep_flush  <= 1'b0;
                         sweep_index  <= 8'd0;
                         state_dirty  <= 1'b0;
+                        epochs_left  <= 8'd255;
                     end
                     ACT_START: begin
+                        // Leave the bins of a dropped dump behind in their old epoch
+                        if (state_dirty) begin
+                            epoch       <= epoch + 1'b1;
+                            epochs_left <= epochs_left - 1'b1;
+                            state_dirty <= 1'b0;
+                        end
                         dump_active  <= 1'b1;
                         dump_dropped <= 1'b0;
                         fill_region  <= action_region;
@@ -751,6 +767,7 @@ module ingest_binner #(
                         sweep_flush  <= 1'b1;
                         sweep_index  <= 8'd0;
                         state_dirty  <= 1'b0;
+                        epochs_left  <= 8'd255;
                     end
                     default: begin
                         dump_active <= 1'b0;

@@ -298,8 +298,13 @@ module tb_ingest;
     localparam [31:0] S8_WORD0 = 32'h00000000, S8_WORD1 = 32'h7fff7fff;
     localparam [31:0] S9_WORD0 = 32'hf7800000, S9_WORD1 = 32'h00020009;
 
+    localparam STORM_DUMPS = 300;
+
     integer n;
     integer flagged_before;
+    integer drops_before;
+    integer storm_cycles;
+    real    storm_start;
     integer mismatches;
     integer drops_checked;
     integer records_before;
@@ -581,6 +586,41 @@ module tb_ingest;
         directory(9'd3, 18'd2, 15'd0);
         record(0, 0, S1_WORD0, S1_WORD1);
         record(0, 1, 32'h0000_0000, 32'h0000_0000);
+
+        // Abort dumps after a few samples each. Every one must leave its bins behind
+        // without a sweep, and more than 255 of them wrap the bin epoch once.
+        $display("ingest smoke: %0d aborted dumps in a row", STORM_DUMPS);
+        accept_binned;
+        free_region(1'b0);
+        drops_before = drop_count;
+        records_before = count_records;
+        storm_start = $realtime;
+        for (n = 0; n < STORM_DUMPS; n = n + 1) begin
+            dump_start(1000 + n);
+            sample(0, 1, 0, 1000, -2000, 3000, 500);
+            sample(0, 1, 0, 1000, -2000, 3000, 500);
+            sample(0, 1, 1, -32767, 32767, -32767, 32767);
+            dump_abort(1000 + n, 8'd1);
+        end
+        n = 0;
+        while (drop_count != drops_before + STORM_DUMPS && n < 100000) begin
+            @(posedge core_clk);
+            n = n + 1;
+        end
+        storm_cycles = ($realtime - storm_start) / CORE_PERIOD;
+        $display("ingest smoke: %0d aborted dumps in %0d core cycles, %0d cycles each",
+                 STORM_DUMPS, storm_cycles, storm_cycles / STORM_DUMPS);
+        check(drop_count == drops_before + STORM_DUMPS, "every aborted dump reported");
+        check(count_records == records_before + 3 * STORM_DUMPS, "records of the aborted dumps binned");
+        check(storm_cycles / STORM_DUMPS <= 40, "aborted dump cost");
+        dump_start(2000);
+        sample(0, 1, 0, 1000, -2000, 3000, 500);
+        dump_complete(2000);
+        wait_binned(2000, 1'b0);
+        directory(9'd3, 18'd1, 15'd0);
+        directory(9'd27, 18'd0, 15'd0);
+        directory(9'd11, 18'd0, 15'd0);
+        record(0, 0, S1_WORD0, S1_WORD1);
 
         $display("ingest smoke: %0d passed, %0d failed", passed, failed);
         $finish;
