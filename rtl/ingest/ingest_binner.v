@@ -93,8 +93,8 @@ module ingest_binner #(
     reg        sweep_tail;
     reg [7:0]  sweep_index;
     reg        state_dirty;
-    reg [7:0]  epoch;
-    reg [7:0]  epochs_left;
+    reg [3:0]  epoch;
+    reg [3:0]  epochs_left;
     reg        exhausted_pending;
 
     reg [15:0] enqueue_count;
@@ -115,14 +115,18 @@ module ingest_binner #(
     reg [55:0] b_state;
     reg        b_touched;
     reg        b_block_full;
-    reg        b_burst_three;
+    reg        b_allocate;
+    reg        b_emits;
+    reg        b_partial;
     reg [63:0] b_slot [0:2];
 
-    wire [64:0] state_q;
+    wire [61:0] state_q;
     wire [63:0] slot_q [0:2];
 
     wire        queue_full;
     wire        b_stall;
+    wire        port_lost;
+    wire        exhaust_now;
 
     // Issue flush sweeps and record updates
     reg second_pending;
@@ -152,23 +156,36 @@ module ingest_binner #(
     wire        b_commit;
     wire        record_commit;
     wire        state_write;
-    wire [64:0] state_write_data;
+    wire [61:0] state_write_data;
     wire [2:0]  slot_write;
 
-    ingest_ram #(.WIDTH(65), .DEPTH_LOG2(8)) u_state (
+    // Read in every cycle except while stage R holds a bin for a stalled stage B,
+    // to keep the bin compare of the issue off the block RAM enables. A read
+    // that is not issued may meet the write of stage B and is never used.
+    wire bin_read = ~(r_valid & b_stall);
+
+    ingest_ram #(.WIDTH(62), .DEPTH_LOG2(8), .CHECK(0)) u_state (
         .clk(clk),
         .write_enable(state_write), .write_address(b_bin), .write_data(state_write_data),
-        .read_enable(issue), .read_address(issue_bin), .read_data(state_q));
+        .read_enable(bin_read), .read_address(issue_bin), .read_data(state_q));
 
     genvar s;
     generate
         for (s = 0; s < 3; s = s + 1) begin : combining
-            ingest_ram #(.WIDTH(64), .DEPTH_LOG2(8)) u_slot (
+            ingest_ram #(.WIDTH(64), .DEPTH_LOG2(8), .CHECK(0)) u_slot (
                 .clk(clk),
                 .write_enable(slot_write[s]), .write_address(b_bin), .write_data(b_record),
-                .read_enable(issue), .read_address(issue_bin), .read_data(slot_q[s]));
+                .read_enable(bin_read), .read_address(issue_bin), .read_data(slot_q[s]));
         end
     endgenerate
+
+`ifndef SYNTHESIS
+    // Check that an issued read never meets the write of stage B
+    always @(posedge clk) begin
+        if (issue && state_write && issue_bin == b_bin)
+            $display("ingest_ram: read-write collision at %m, bin %0d, time %0t", issue_bin, $time);
+    end
+`endif
 
     // Directory, one half per region, written by the flush sweep only
     wire        directory_write;
@@ -191,28 +208,34 @@ module ingest_binner #(
     wire [7:0]  block_records = b_state[37:30];
     wire [17:0] record_count  = b_state[55:38];
 
+    // Registered liveness of the fill region. It lags the dump flags and the
+    // lost flags by a cycle, so an exhausted region and a port reset also stop
+    // the record behind them through their own flags of the cycle before.
+    reg fill_live;
+    reg exhaust_last;
+    reg port_lost_last;
+
     wire        block_full   = b_block_full;
-    wire        allocate     = ~b_touched | block_full;
+    wire        allocate     = b_allocate;
     wire        exhausted    = allocate & region_full;
     wire [7:0]  slot_records = allocate ? 8'd0 : block_records;
-    wire        burst_full   = ~allocate & b_burst_three;
     // Updates for a region whose port was reset are dropped, so they never wait on the port
     wire        b_lost       = region_lost[fill_region];
-    wire        record_live  = b_valid & ~b_flush & dump_live & ~b_lost;
+    wire        record_live  = b_valid & ~b_flush & fill_live & ~exhaust_last & ~port_lost_last;
     wire        record_write = record_live & ~exhausted;
 
-    wire        flush_emit   = b_valid & b_flush & sweep_flush & ~b_lost & b_touched &
-                               (block_records[1:0] != 2'd0);
-    wire        emit         = flush_emit | (record_write & (block_full | burst_full));
+    wire        flush_emit   = b_valid & b_flush & sweep_flush & ~b_lost & b_partial;
+    wire        emit         = flush_emit | (record_write & b_emits);
+    wire        port_busy    = queue_full | ~p0_port_ready;
 
-    assign b_stall  = emit & (queue_full | ~p0_port_ready);
+    assign b_stall  = emit & port_busy;
     assign b_commit = b_valid & ~b_stall;
 
     // Sweeps leave every bin empty for the next dump
-    assign record_commit    = b_commit & record_write;
+    assign record_commit    = record_write & ~(b_emits & port_busy);
     assign state_write      = record_commit | (b_commit & b_flush);
-    assign state_write_data = b_flush ? 65'd0 :
-                              {epoch, 1'b1,
+    assign state_write_data = b_flush ? 62'd0 :
+                              {epoch, ~allocate & (block_records == 8'd254), 1'b1,
                                (b_touched ? record_count : 18'd0) + 18'd1,
                                slot_records + 8'd1,
                                allocate ? free_pointer : current_block,
@@ -237,12 +260,27 @@ module ingest_binner #(
     wire [20:0] burst_address = {current_block, burst_index};
     wire        push          = b_commit & emit;
 
+    // Keep the halves of the epoch compare and the burst flags as LUTs of their own,
+    // so that each stage B flag takes two LUT levels after the block RAM. Left to
+    // itself, the mapper chains the compare into three.
+    (* keep *) wire tag_low   = (state_q[59:58] == epoch[1:0]);
+    (* keep *) wire tag_high  = (state_q[61:60] == epoch[3:2]);
+    (* keep *) wire emits_if  = state_q[57] | (state_q[31:30] == 2'd3);
+    (* keep *) wire partial_if = (state_q[31:30] != 2'd0);
+    wire state_touched = state_q[56] & tag_low & tag_high;
+
     always @(posedge clk) begin
         if (rst) begin
             r_valid        <= 1'b0;
             b_valid        <= 1'b0;
             second_pending <= 1'b0;
+            fill_live      <= 1'b0;
+            exhaust_last   <= 1'b0;
+            port_lost_last <= 1'b0;
         end else begin
+            fill_live      <= dump_live & ~region_lost[fill_region];
+            exhaust_last   <= exhaust_now;
+            port_lost_last <= port_lost;
             if (~b_stall) begin
                 r_valid <= issue;
                 b_valid <= r_valid;
@@ -259,15 +297,18 @@ module ingest_binner #(
             r_record <= in_record;
         end
         // A bin written under an older epoch reads as untouched, which is how an
-        // aborted dump's bins are emptied without a sweep
+        // aborted dump's bins are emptied without a sweep. The state keeps its own
+        // block-full bit, so the block RAM output reaches these flags through two LUTs.
         if (~b_stall & r_valid) begin
             b_flush   <= r_flush;
             b_bin     <= r_bin;
             b_record  <= r_record;
             b_state       <= state_q[55:0];
-            b_touched     <= state_q[56] & (state_q[64:57] == epoch);
-            b_block_full  <= state_q[56] & (state_q[64:57] == epoch) & (state_q[37:30] == 8'd255);
-            b_burst_three <= (state_q[31:30] == 2'd3);
+            b_touched     <= state_touched;
+            b_block_full  <= state_touched & state_q[57];
+            b_allocate    <= ~state_touched | state_q[57];
+            b_emits       <= state_touched & emits_if;
+            b_partial     <= state_touched & partial_if;
             b_slot[0] <= slot_q[0];
             b_slot[1] <= slot_q[1];
             b_slot[2] <= slot_q[2];
@@ -297,26 +338,28 @@ module ingest_binner #(
         .write_data({burst_address, burst_words}),
         .read_enable(head_fetch), .read_address(queue_read[QUEUE_LOG2-1:0]), .read_data(head_burst));
 
-    // Writer: request and data are sent independently from the burst at the head
+    // Writer: request and data are sent independently from the burst at the head.
+    // The next burst loads only once the last one has left, which costs a cycle
+    // a burst and keeps the port handshakes off the 256 shift register enables.
     reg         burst_loaded;
     reg         burst_requested;
+    reg         burst_sending;
     reg [3:0]   burst_words_left;
     reg [20:0]  burst_out_address;
     reg [255:0] burst_out_words;
     reg         port_ready_last;
 
-    wire port_lost = port_ready_last & ~p0_port_ready;
+    assign port_lost = port_ready_last & ~p0_port_ready;
     wire request_accept = p0_req_valid & p0_req_ready;
     wire word_accept    = p0_wdata_valid & p0_wdata_ready;
-    wire burst_finished = burst_loaded &
-                          (burst_requested | request_accept) &
-                          ((burst_words_left == 4'd0) | ((burst_words_left == 4'd1) & word_accept));
-    assign burst_load   = head_valid & (~burst_loaded | burst_finished);
+    wire last_word      = (burst_words_left == 4'd1) & word_accept;
+    wire burst_finished = burst_loaded & (burst_requested | request_accept) & (~burst_sending | last_word);
+    assign burst_load   = head_valid & ~burst_loaded;
 
     assign p0_req_valid   = burst_loaded & ~burst_requested & p0_port_ready;
     assign p0_req_write   = 1'b1;
     assign p0_req_addr    = burst_out_address;
-    assign p0_wdata_valid = burst_loaded & (burst_words_left != 4'd0) & p0_port_ready;
+    assign p0_wdata_valid = burst_sending & p0_port_ready;
     assign p0_wdata       = burst_out_words[31:0];
 
     always @(posedge clk) begin
@@ -335,6 +378,7 @@ module ingest_binner #(
             head_valid       <= 1'b0;
             burst_loaded     <= 1'b0;
             burst_requested  <= 1'b0;
+            burst_sending    <= 1'b0;
             burst_words_left <= 4'd0;
             enqueue_count    <= 16'd0;
             done_count       <= 16'd0;
@@ -352,6 +396,7 @@ module ingest_binner #(
                 head_valid      <= 1'b0;
                 burst_loaded    <= 1'b0;
                 burst_requested <= 1'b0;
+                burst_sending   <= 1'b0;
                 done_count      <= enqueue_count;
             end else begin
                 if (push) begin
@@ -371,12 +416,15 @@ module ingest_binner #(
                 if (burst_load) begin
                     burst_loaded     <= 1'b1;
                     burst_requested  <= 1'b0;
+                    burst_sending    <= 1'b1;
                     burst_words_left <= 4'd8;
                 end else begin
                     if (burst_finished)
                         burst_loaded <= 1'b0;
                     if (request_accept)
                         burst_requested <= 1'b1;
+                    if (last_word)
+                        burst_sending <= 1'b0;
                     if (word_accept)
                         burst_words_left <= burst_words_left - 1'b1;
                 end
@@ -502,7 +550,7 @@ module ingest_binner #(
         end else if (token_ready) begin
             case (in_kind)
                 KIND_START: begin
-                    if (state_dirty & ~dump_live & (epochs_left == 8'd0))
+                    if (state_dirty & ~dump_live & (epochs_left == 4'd0))
                         next_action = ACT_CLEAR;
                     else if (dump_live)
                         next_action = ACT_DROP_OLD;
@@ -615,7 +663,7 @@ module ingest_binner #(
     // Each region has its own register with the reset ahead of every write, so the
     // reset reaches it through one LUT at most. Written as an indexed array, the
     // state took the reset through six LUT levels of write decode.
-    wire      exhaust_now   = b_commit & record_live & exhausted;
+    assign    exhaust_now   = b_commit & record_live & exhausted;
     wire      action_target = ((action == ACT_LOST_BINNED) | (action == ACT_START)) ? action_region : fill_region;
     reg       action_moves;
     reg [1:0] action_state;
@@ -673,8 +721,8 @@ module ingest_binner #(
             sweep_tail      <= 1'b0;
             sweep_index     <= 8'd0;
             state_dirty     <= 1'b1;
-            epoch           <= 8'd0;
-            epochs_left     <= 8'd0;
+            epoch           <= 4'd0;
+            epochs_left     <= 4'd0;
             exhausted_pending <= 1'b0;
             drop_valid      <= 1'b0;
             count_records   <= 32'd0;
@@ -740,7 +788,7 @@ module ingest_binner #(
                         sweep_flush  <= 1'b0;
                         sweep_index  <= 8'd0;
                         state_dirty  <= 1'b0;
-                        epochs_left  <= 8'd255;
+                        epochs_left  <= 4'd15;
                     end
                     ACT_START: begin
                         // Leave the bins of a dropped dump behind in their old epoch
@@ -767,7 +815,7 @@ module ingest_binner #(
                         sweep_flush  <= 1'b1;
                         sweep_index  <= 8'd0;
                         state_dirty  <= 1'b0;
-                        epochs_left  <= 8'd255;
+                        epochs_left  <= 4'd15;
                     end
                     default: begin
                         dump_active <= 1'b0;

@@ -76,27 +76,37 @@ module ingest_config (
 
     // Match each table's range in the next cycle. The ranges are disjoint, so at
     // most one hit is set and the decode below can merge them with plain ORs.
-    // Gains, positions and the antenna mask end at antenna 263, partway into
-    // the last aligned block of each window, and the rest of the block is unmapped.
+    // Gains, positions and the antenna mask end at antenna 263, partway into an
+    // aligned block, so each of them is matched as a block and a tail.
     reg aligned;
     reg hit_gain;
+    reg hit_gain_tail;
     reg hit_position;
+    reg hit_position_tail;
     reg hit_scale;
     reg hit_shift;
     reg hit_antenna;
+    reg hit_antenna_tail;
     reg hit_channel;
 
     always @(posedge sys_clk) begin
         if (state == STATE_MATCH) begin
-            aligned      <= (request_address[1:0] == 2'b00);
-            hit_gain     <= (request_address[23:12] == 12'h010) | (request_address[23:7] == 17'h00220);
-            hit_position <= (request_address[23:11] == 13'h0028) | (request_address[23:6] == 18'h00520);
-            hit_scale    <= (request_address[23:7] == 17'h002A0);
-            hit_shift    <= (request_address[23:7] == 17'h002A2);
-            hit_antenna  <= (request_address[23:5] == 19'h00A90) | (request_address[23:2] == 22'h005488);
-            hit_channel  <= (request_address[23:2] == 22'h0054A0);
+            aligned           <= (request_address[1:0] == 2'b00);
+            hit_gain          <= (request_address[23:12] == 12'h010);
+            hit_gain_tail     <= (request_address[23:7] == 17'h00220);
+            hit_position      <= (request_address[23:11] == 13'h0028);
+            hit_position_tail <= (request_address[23:6] == 18'h00520);
+            hit_scale         <= (request_address[23:7] == 17'h002A0);
+            hit_shift         <= (request_address[23:7] == 17'h002A2);
+            hit_antenna       <= (request_address[23:5] == 19'h00A90);
+            hit_antenna_tail  <= (request_address[23:2] == 22'h005488);
+            hit_channel       <= (request_address[23:2] == 22'h0054A0);
         end
     end
+
+    wire gain     = hit_gain | hit_gain_tail;
+    wire position = hit_position | hit_position_tail;
+    wire antenna  = hit_antenna | hit_antenna_tail;
 
     // Register the table code and row
     reg        mapped;
@@ -105,12 +115,12 @@ module ingest_config (
 
     always @(posedge sys_clk) begin
         if (state == STATE_DECODE) begin
-            mapped      <= aligned & (hit_gain | hit_position | hit_scale | hit_shift | hit_antenna | hit_channel);
-            table_code  <= {hit_antenna | hit_channel, hit_scale | hit_shift, hit_position | hit_shift | hit_channel};
-            table_index <= ({11{hit_gain}} & request_address[12:2])
-                         | ({11{hit_position}} & {1'b0, request_address[11:2]})
+            mapped      <= aligned & (gain | position | hit_scale | hit_shift | antenna | hit_channel);
+            table_code  <= {antenna | hit_channel, hit_scale | hit_shift, position | hit_shift | hit_channel};
+            table_index <= ({11{gain}} & request_address[12:2])
+                         | ({11{position}} & {1'b0, request_address[11:2]})
                          | ({11{hit_scale | hit_shift}} & {6'd0, request_address[6:2]})
-                         | ({11{hit_antenna}} & {7'd0, request_address[5:2]});
+                         | ({11{antenna}} & {7'd0, request_address[5:2]});
         end
     end
 
