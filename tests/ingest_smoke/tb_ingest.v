@@ -588,7 +588,7 @@ module tb_ingest;
         record(0, 1, 32'h0000_0000, 32'h0000_0000);
 
         // Abort dumps after a few samples each. Every one must leave its bins behind
-        // without a sweep, and more than 255 of them wrap the bin epoch once.
+        // without a sweep, and every sixteenth start runs the clearing sweep.
         $display("ingest smoke: %0d aborted dumps in a row", STORM_DUMPS);
         accept_binned;
         free_region(1'b0);

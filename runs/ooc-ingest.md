@@ -4,9 +4,10 @@ The ingest unit is synthesized with `synth_ecp5 -nowidelut` and placed and route
 `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static`. The top of
 the run is `ingest_ooc_top` (`scripts/ooc/ingest_ooc_top.v`), which registers every port of
 `ingest_top` in its own clock. Paths that enter or leave the ingest are then timed from and to a
-flip-flop, as they are in the full image. The targets are 100 MHz for `core_clk` (75 MHz in the
-design) and 200 MHz for `sys_clk` (125 MHz in the design). They are set in
-`scripts/ooc/ingest_clocks.py`, and the script reads them from there. You run it with
+flip-flop, as they are in the full image. The targets are 111.11 MHz for `core_clk` (83.33 MHz
+in the design) and 200 MHz for `sys_clk` (125 MHz in the design). The sections before "264
+antennas and the 83.33 MHz core" were run against 100 MHz for a 75 MHz core clock. The targets are
+set in `scripts/ooc/ingest_clocks.py`, and the script reads them from there. You run it with
 
     make ingest-ooc                                              # synthesis and seed 1
     SEED=2 scripts/ooc/ingest_ooc.sh build/ingest/ooc-s2 build/ingest/ooc/ingest_top.json
@@ -274,6 +275,63 @@ built with four entries, where both testbenches pass. In that copy, a full flag 
 early makes the unit testbench fail with 2,248 mismatches and block RAM read-write collisions.
 A copy that keeps the head valid across a port reset passes both testbenches, so no test shows
 that the burst at the head is discarded with the queue.
+
+## 264 antennas and the 83.33 MHz core
+
+The core clock rises to 83.33 MHz, so the core target of `ingest_clocks.py` rises to 111.11 MHz.
+In the same change the gain and position tables grow to 1,024 rows (264 antennas a bank), every
+bin state carries a 4-bit epoch, so that an aborted dump leaves its bins behind without a sweep,
+and a dump start no longer waits for the completions of the dump before it.
+
+The ingest of 00b92f7 (release 1.0 with the queue depth as a parameter) already missed 111.11 MHz
+on seed 1 at 105.94 MHz, on a path from the dump flags through the record commit into the write
+enable of a combining slot (9.44 ns, 6 logic cells). The first version of the epoch compare added
+a path from the bin state block RAM through five LUTs (9.38 ns). Four changes close both:
+
+- Stage B takes allocate, the burst flags and the partial flag as registers loaded with the bin
+  state. The liveness of the fill region is registered, and the cycle in which it lags behind an
+  exhausted region or a port reset is covered by a registered copy of each of those events.
+- The bin RAMs read in every cycle except while stage R holds a bin for a stalled stage B, so the
+  bin compare of the issue no longer reaches the block RAM enables. A check in the binner reports
+  an issued read that meets the write of stage B, in place of the RAM's own check. Without the
+  stage B compare of the issue, the smoke test reports 618 such collisions and fails.
+- The epoch is 4 bits, the bin state keeps a block-full bit of its own, and the two halves of the
+  epoch compare are kept as separate LUTs. The worst core path is now the block RAM output
+  (5.05 ns clock to output) and three LUTs.
+- The burst writer loads the next burst only once the last one has left, which takes the port
+  handshakes off the enables of its 256-bit shift register and costs one cycle a burst.
+
+The sys decode of the table writes matches each of the gain, position and antenna mask windows as
+an aligned block and a tail, because each ends at antenna 263 partway into a block.
+
+Each version was synthesized once and placed with seeds 1 and 2 at the targets of this section:
+
+    SEED=1 scripts/ooc/ingest_ooc.sh OUT
+    SEED=2 scripts/ooc/ingest_ooc.sh OUT-s2 OUT/ingest_top.json
+
+| Version | TRELLIS_COMB | TRELLIS_RAMW | FF | DP16KD | `core_clk` seed 1 / 2 | `sys_clk` seed 1 / 2 |
+|---|---|---|---|---|---|---|
+| 00b92f7 | 4,730 | 97 | 5,224 | 28 | 105.94 / 121.89 | 216.45 / 217.30 |
+| 6001f11 | 4,831 | 97 | 5,249 | 34 | 115.23 / 116.70 | 198.33 / 180.83 |
+
+Figures are in MHz. The six further DP16KD are the deeper gain and position tables. The worst core
+path of 6001f11 on seed 1:
+
+    Info:   clk-to-q  5.05  5.05 Source u_ingest.u_binner.u_state.memory.0.1.DOB5
+    Info:      logic  0.21  6.32 Source u_ingest.u_binner.tag_low_LUT4_Z.F
+    Info:      logic  0.21  7.14 Source u_ingest.u_binner.state_touched_LUT4_Z.F
+    Info:      setup  0.00  8.68 Source u_ingest.u_binner.b_emits_TRELLIS_FF_Q.DI
+
+The sys side misses the script's 200 MHz on both seeds of 6001f11 and stays above 167 MHz, a third
+above 125 MHz. Its worst paths are the write side of the sample crossing on seed 1 (5.04 ns, 5 logic
+cells) and the table-write handshake from `op_up` into the state of `ingest_config` on seed 2
+(5.53 ns, 4 logic cells, 3.57 ns of it routing). Neither path changed, so `make ingest-ooc` still
+fails on the sys target. The reset check passes with 23 register pins behind LUTs and at most two
+levels. Seed 3 was not run.
+
+`make ingest-lint`, `make ingest-smoke` (129 checks), `make ingest-smoke-fault`,
+`make ingest-reset-check`, `tests/unit/run.sh ingest`, `make ingest-rate`,
+`make ingest-rate-corrupt` and `make ingest-rate-back-to-back` pass on 6001f11.
 
 ## Not checked
 
