@@ -87,9 +87,9 @@ module corr_packet_engine (
 
     reg  [1:0]  setup_state;
     reg  [8:0]  setup_count;
-    reg  [7:0]  setup_row;
-    reg  [14:0] setup_start;
-    reg  [14:0] divide_bits;
+    reg  [8:0]  setup_row;
+    reg  [15:0] setup_start;
+    reg  [15:0] divide_bits;
     reg  [12:0] quotient;
     reg  [2:0]  remainder;
     reg  [3:0]  divide_count;
@@ -100,12 +100,12 @@ module corr_packet_engine (
     reg  [2:0]  last_packet_size;
     reg         setup_done;
 
-    wire [7:0]  row_address;
-    wire [14:0] row_value_held;
+    wire [8:0]  row_address;
+    wire [15:0] row_value_held;
 
     assign configured = setup_done;
 
-    eth_ram #(.WIDTH(15), .ADDRESS_WIDTH(8)) u_row_table (
+    eth_ram #(.WIDTH(16), .ADDRESS_WIDTH(9)) u_row_table (
         .write_clk(clk), .write_enable(setup_state == C_ROWS), .write_address(setup_row),
         .write_data(setup_start), .read_clk(clk), .read_enable(1'b1), .read_address(row_address),
         .output_enable(1'b1), .read_data(row_value_held));
@@ -124,9 +124,9 @@ module corr_packet_engine (
             antennas_valid   <= 1'b0;
             setup_state      <= C_IDLE;
             setup_count      <= 9'd0;
-            setup_row        <= 8'd0;
-            setup_start      <= 15'd0;
-            divide_bits      <= 15'd0;
+            setup_row        <= 9'd0;
+            setup_start      <= 16'd0;
+            divide_bits      <= 16'd0;
             quotient         <= 13'd0;
             remainder        <= 3'd0;
             divide_count     <= 4'd0;
@@ -139,15 +139,15 @@ module corr_packet_engine (
         end else begin
             antennas         <= antenna_count;
             antennas_changed <= (antennas != setup_count);
-            antennas_valid   <= (antennas >= 9'd2) & (antennas <= 9'd256);
+            antennas_valid   <= (antennas >= 9'd2) & (antennas <= 9'd264);
 
             case (setup_state)
                 C_IDLE: begin
                     if (antennas_changed) begin
                         setup_done  <= 1'b0;
                         setup_count <= antennas;
-                        setup_row   <= 8'd0;
-                        setup_start <= 15'd0;
+                        setup_row   <= 9'd0;
+                        setup_start <= 16'd0;
                         setup_step  <= antennas - 9'd1;
                         if (antennas_valid)
                             setup_state <= C_ROWS;
@@ -156,27 +156,27 @@ module corr_packet_engine (
 
                 // Row p starts at the sum of the lengths N-1, N-2, ... of the rows before it
                 C_ROWS: begin
-                    setup_start <= setup_start + {6'd0, setup_step};
+                    setup_start <= setup_start + {7'd0, setup_step};
                     setup_step  <= setup_step - 1'b1;
                     setup_row   <= setup_row + 1'b1;
                     if (setup_step == 9'd1) begin
                         setup_state  <= C_DIVIDE;
-                        divide_bits  <= setup_start + 15'd1;
+                        divide_bits  <= setup_start + 16'd1;
                         quotient     <= 13'd0;
                         remainder    <= 3'd0;
-                        divide_count <= 4'd14;
+                        divide_count <= 4'd15;
                     end
                 end
 
                 // Divide the baseline count by five, one quotient bit a cycle
                 C_DIVIDE: begin
-                    divide_bits  <= {divide_bits[13:0], 1'b0};
+                    divide_bits  <= {divide_bits[14:0], 1'b0};
                     divide_count <= divide_count - 1'b1;
-                    if ({remainder, divide_bits[14]} >= 4'd5) begin
-                        remainder <= {remainder[1:0], divide_bits[14]} - 3'd5;
+                    if ({remainder, divide_bits[15]} >= 4'd5) begin
+                        remainder <= {remainder[1:0], divide_bits[15]} - 3'd5;
                         quotient  <= {quotient[11:0], 1'b1};
                     end else begin
-                        remainder <= {remainder[1:0], divide_bits[14]};
+                        remainder <= {remainder[1:0], divide_bits[15]};
                         quotient  <= {quotient[11:0], 1'b0};
                     end
                     if (divide_count == 4'd0)
@@ -209,7 +209,8 @@ module corr_packet_engine (
     reg [15:0] packets_per_dump;
     reg [15:0] first_baseline;
     reg [7:0]  baseline_count;
-    reg [7:0]  header_antennas;
+    reg [7:0]  version1_antennas;
+    reg [15:0] version2_antennas;
 
     // Dump state
     reg        dump_open;
@@ -226,6 +227,8 @@ module corr_packet_engine (
     reg        frame_cut;
 
     // Bitmap, two dump slots of 512 words of 16 bits
+    // A released slot is cleared through both ports, a pair of words a cycle,
+    // so that a whole slot clears in 256 cycles, within the shortest packet.
     wire [15:0] bitmap_word;
     reg [15:0] bitmap_word_held;
     reg        bitmap_held;
@@ -241,18 +244,20 @@ module corr_packet_engine (
     reg [15:0] bitmap_set_word;
     reg [1:0]  clear_pending;
     reg        clear_active;
-    reg [9:0]  clear_address;
+    reg [8:0]  clear_pair;
+    reg        bitmap_reading;
     reg        new_slot_busy;
 
-    wire        clear_write = clear_active & ~bitmap_set;
-    wire        bitmap_write = bitmap_set | clear_write;
-    wire [9:0]  bitmap_write_address = bitmap_set ? bitmap_set_address : clear_address;
-    wire [15:0] bitmap_write_word = bitmap_set ? bitmap_set_word : 16'd0;
+    // Pause the clear for a set on port A and for the judge's read on port B
+    wire        clear_write = clear_active & ~bitmap_set & ~bitmap_reading;
+    wire [9:0]  bitmap_a_address = bitmap_set ? bitmap_set_address : {clear_pair, 1'b0};
+    wire [15:0] bitmap_a_word = bitmap_set ? bitmap_set_word : 16'd0;
+    wire [9:0]  bitmap_b_address = clear_write ? {clear_pair, 1'b1} : bitmap_read_address;
 
-    eth_ram #(.WIDTH(16), .ADDRESS_WIDTH(10)) u_bitmap (
-        .write_clk(clk), .write_enable(bitmap_write), .write_address(bitmap_write_address),
-        .write_data(bitmap_write_word), .read_clk(clk), .read_enable(1'b1),
-        .read_address(bitmap_read_address), .output_enable(1'b1), .read_data(bitmap_word));
+    eth_ram_two_write #(.WIDTH(16)) u_bitmap (
+        .clk(clk),
+        .a_write(bitmap_set | clear_write), .a_address(bitmap_a_address), .a_data(bitmap_a_word),
+        .b_write(clear_write), .b_address(bitmap_b_address), .b_data(16'd0), .b_read_data(bitmap_word));
 
     // Dump in flight, kept through a sys reset
     // These registers have no reset, so that the dump that a sys reset cut
@@ -283,8 +288,8 @@ module corr_packet_engine (
     end
 
     // Payload position
-    reg [7:0]  p_index;
-    reg [7:0]  q_index;
+    reg [8:0]  p_index;
+    reg [8:0]  q_index;
     reg [4:0]  channel;
     reg        channel_last;
     reg [2:0]  byte_in_sample;
@@ -293,32 +298,36 @@ module corr_packet_engine (
 
     // Next baseline after the last packet, used to skip the row search
     reg [15:0] next_baseline;
-    reg [7:0]  next_p;
-    reg [7:0]  next_q;
+    reg [8:0]  next_p;
+    reg [8:0]  next_q;
     reg        next_known;
 
     // Row search state
-    reg [3:0]  search_step;
+    reg [8:0]  search_bit;
     reg [1:0]  search_phase;
-    reg [7:0]  search_p;
-    reg [7:0]  search_start;
+    reg [8:0]  search_p;
+    reg [8:0]  search_start;
+    reg [8:0]  search_try;
+    reg [8:0]  try_start;
     reg        search_done;
     reg        search_run;
     reg        search_settled;
     reg        try_in_range;
     reg        row_fits;
     reg [8:0]  search_limit;
+    reg [8:0]  search_first;
     reg        search_trigger;
-    reg [7:0]  locate_p;
-    reg [7:0]  locate_q;
+    reg [8:0]  locate_p;
+    reg [8:0]  locate_q;
     reg        follows_last;
     reg        q_at_end;
     reg        row_end_due;
     reg [8:0]  last_q;
     reg [31:0] seq_difference;
 
-    wire [7:0] search_try = search_p | (8'd1 << search_step[2:0]);
-    assign row_address = search_try;
+    // Take the last row that fitted and test the next bit below it
+    wire [8:0] search_base = row_fits ? search_try : search_p;
+    assign row_address = search_base | search_bit;
 
     // Judgement. The sequence compares are registered while the header is
     // still arriving, because the fields are complete long before byte 46.
@@ -337,12 +346,14 @@ module corr_packet_engine (
     reg         antennas_good;
     wire [2:0]  expected_size = last_packet ? last_packet_size : 3'd5;
 
-    wire header_ok = (ether_type == 16'h88B5) & (magic == 16'hCA57) & (version == 8'd1) &
+    wire header_ok = (ether_type == 16'h88B5) & (magic == 16'hCA57) &
+                     ((version == 8'd1) | (version == 8'd2)) &
                      (baseline_count != 8'd0) & (baseline_count <= 8'd5) &
                      (frame_length == expected_length);
     wire layout_ok = (packets_per_dump == {3'd0, packet_total}) & index_ok & size_ok;
-    wire antennas_ok = ({1'b0, header_antennas} == active_count) |
-                       ((header_antennas == 8'd0) & (active_count == 9'd256));
+    wire antennas_ok = (version == 8'd2) ? (version2_antennas == {7'd0, active_count}) :
+                       (({1'b0, version1_antennas} == active_count) |
+                        ((version1_antennas == 8'd0) & (active_count == 9'd256)));
 
     // Accept bytes in the header, payload and skip states
     // The payload stalls on a held sample without looking at smp_ready,
@@ -472,7 +483,7 @@ module corr_packet_engine (
         end
     end
 
-    wire [87:0] sample_word = {p_index, q_index, channel, 3'b000, sample_bytes, frame_data};
+    wire [87:0] sample_word = {p_index, q_index, channel, 1'b0, sample_bytes, frame_data};
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -499,7 +510,8 @@ module corr_packet_engine (
             packets_per_dump    <= 16'd0;
             first_baseline      <= 16'd0;
             baseline_count      <= 8'd0;
-            header_antennas     <= 8'd0;
+            version1_antennas   <= 8'd0;
+            version2_antennas   <= 16'd0;
         end else begin
             case (offset)
                 11'd12: ether_type[15:8]       <= frame_data;
@@ -526,7 +538,9 @@ module corr_packet_engine (
                 11'd34: first_baseline[15:8]   <= frame_data;
                 11'd35: first_baseline[7:0]    <= frame_data;
                 11'd36: baseline_count         <= frame_data;
-                11'd37: header_antennas        <= frame_data;
+                11'd37: version1_antennas      <= frame_data;
+                11'd38: version2_antennas[15:8] <= frame_data;
+                11'd39: version2_antennas[7:0]  <= frame_data;
                 default: ;
             endcase
         end
@@ -546,9 +560,10 @@ module corr_packet_engine (
             try_in_range        <= 1'b0;
             row_fits            <= 1'b0;
             search_limit        <= 9'd0;
+            search_first        <= 9'd0;
             search_trigger      <= 1'b0;
-            locate_p            <= 8'd0;
-            locate_q            <= 8'd0;
+            locate_p            <= 9'd0;
+            locate_q            <= 9'd0;
             follows_last        <= 1'b0;
             q_at_end            <= 1'b0;
             row_end_due         <= 1'b0;
@@ -582,10 +597,11 @@ module corr_packet_engine (
             bitmap_set_word     <= 16'd0;
             clear_pending       <= 2'b11;
             clear_active        <= 1'b0;
-            clear_address       <= 10'd0;
+            clear_pair          <= 9'd0;
+            bitmap_reading      <= 1'b0;
             new_slot_busy       <= 1'b1;
-            p_index             <= 8'd0;
-            q_index             <= 8'd0;
+            p_index             <= 9'd0;
+            q_index             <= 9'd0;
             channel             <= 5'd0;
             channel_last        <= 1'b0;
             frame_cut           <= 1'b0;
@@ -593,13 +609,15 @@ module corr_packet_engine (
             sample_bytes        <= 56'd0;
             baselines_left      <= 3'd0;
             next_baseline       <= 16'd0;
-            next_p              <= 8'd0;
-            next_q              <= 8'd0;
+            next_p              <= 9'd0;
+            next_q              <= 9'd0;
             next_known          <= 1'b0;
-            search_step         <= 4'd0;
+            search_bit          <= 9'd0;
             search_phase        <= 2'd0;
-            search_p            <= 8'd0;
-            search_start        <= 8'd0;
+            search_p            <= 9'd0;
+            search_start        <= 9'd0;
+            search_try          <= 9'd0;
+            try_start           <= 9'd0;
             search_done         <= 1'b0;
             emit_valid          <= 1'b0;
             emit_armed          <= 1'b0;
@@ -631,14 +649,15 @@ module corr_packet_engine (
             seq_equal       <= (seq_difference == 32'd0);
             search_settled  <= search_done;
             search_limit    <= active_count - 9'd2;
+            search_first    <= (active_count > 9'd257) ? 9'h100 : 9'h080;
             locate_p        <= follows_last ? next_p : search_p;
-            locate_q        <= follows_last ? next_q : first_baseline[7:0] - search_start + 8'd1 + search_p;
-            follows_last    <= next_known & (first_baseline == next_baseline);
+            locate_q        <= follows_last ? next_q : index_times_five[8:0] - search_start + 9'd1 + search_p;
+            follows_last    <= next_known & (index_times_five == next_baseline);
 
             // The last column is judged a sample ahead, and q changes only
             // once per 32 samples
             last_q          <= active_count - 9'd1;
-            q_at_end        <= ({1'b0, q_index} == last_q);
+            q_at_end        <= (q_index == last_q);
             row_end_due     <= q_at_end & channel_last;
             index_times_five <= {packet_index[13:0], 2'b00} + packet_index;
             index_ok        <= (packet_index < {3'd0, packet_total}) & (first_baseline == index_times_five);
@@ -651,6 +670,7 @@ module corr_packet_engine (
             count_duplicate <= 1'b0;
             count_dropped   <= 1'b0;
             bitmap_set      <= 1'b0;
+            bitmap_reading  <= (state == S_LOOKUP);
             link_up_last    <= link_up;
             run_last        <= run;
             emit_armed      <= 1'b0;
@@ -663,15 +683,15 @@ module corr_packet_engine (
 
             // Clear released slots in the background, one at a time
             if (clear_write) begin
-                clear_address <= clear_address + 1'b1;
-                if (clear_address[8:0] == 9'h1FF)
+                clear_pair <= clear_pair + 1'b1;
+                if (clear_pair[7:0] == 8'hFF)
                     clear_active <= 1'b0;
             end else if (~clear_active & (clear_pending != 2'b00)) begin
                 clear_active                   <= 1'b1;
-                clear_address                  <= {clear_pending[1], 9'd0};
+                clear_pair                     <= {clear_pending[1], 8'd0};
                 clear_pending[clear_pending[1]] <= 1'b0;
             end
-            new_slot_busy <= clear_pending[~slot] | (clear_active & (clear_address[9] == ~slot));
+            new_slot_busy <= clear_pending[~slot] | (clear_active & (clear_pair[8] == ~slot));
 
             if (~setup_done)
                 next_known <= 1'b0;
@@ -686,23 +706,40 @@ module corr_packet_engine (
             end
 
             // Search for the row of the first baseline while the header is
-            // still arriving. Each step takes four cycles, so that the table
-            // output and then the compare are registered before the choice.
+            // still arriving, one bit of p in three cycles
+            // The target is five times the packet index, which is known four
+            // bytes before the first baseline. A packet whose first baseline
+            // differs is dropped by the layout check, so the search is not used.
+            // The table output and the compare are registered, and the choice
+            // is made in the address of the next read. Row 256 is tried only
+            // when there are more than 257 antennas.
             if (search_run) begin
-                search_phase   <= search_phase + 1'b1;
-                try_in_range   <= ({1'b0, search_try} <= search_limit);
-                row_fits       <= try_in_range & (row_value_held <= first_baseline[14:0]);
-                if (search_phase == 2'd3) begin
-                    if (row_fits) begin
-                        search_p     <= search_try;
-                        search_start <= row_value_held[7:0];
+                case (search_phase)
+                    2'd0: begin
+                        search_p     <= search_base;
+                        search_try   <= row_address;
+                        if (row_fits)
+                            search_start <= try_start;
+                        search_phase <= 2'd1;
                     end
-                    if (search_step == 4'd0) begin
+                    2'd1: begin
+                        try_in_range <= (search_try <= search_limit);
+                        search_phase <= 2'd2;
+                    end
+                    2'd2: begin
+                        row_fits     <= try_in_range & (row_value_held <= index_times_five);
+                        try_start    <= row_value_held[8:0];
+                        search_bit   <= search_bit >> 1;
+                        search_phase <= search_bit[0] ? 2'd3 : 2'd0;
+                    end
+                    default: begin
+                        search_p    <= search_base;
+                        if (row_fits)
+                            search_start <= try_start;
                         search_done <= 1'b1;
                         search_run  <= 1'b0;
-                    end else
-                        search_step <= search_step - 1'b1;
-                end
+                    end
+                endcase
             end
 
             // Emit a prepared event
@@ -768,20 +805,21 @@ module corr_packet_engine (
             end
             if (sample_take & row_end_due) begin
                 p_index <= p_index + 1'b1;
-                q_index <= p_index + 8'd2;
+                q_index <= p_index + 9'd2;
             end
 
-            // Reuse the row of the previous packet when this one follows it
-            // The search starts a cycle after byte 37 is taken, when the follow
-            // check on the whole first baseline is a register.
-            search_trigger <= header_take & (offset == 11'd37);
+            // Search for every packet as soon as its packet index is taken
+            // S_LOCATE reuses the row of the previous packet instead when this
+            // one follows it, without waiting for the search.
+            search_trigger <= header_take & (offset == 11'd31);
             if (search_trigger) begin
-                search_step  <= 4'd7;
+                search_bit   <= search_first;
                 search_phase <= 2'd0;
-                search_p     <= 8'd0;
-                search_start <= 8'd0;
-                search_done  <= follows_last;
-                search_run   <= ~follows_last;
+                search_p     <= 9'd0;
+                search_start <= 9'd0;
+                row_fits     <= 1'b0;
+                search_done  <= 1'b0;
+                search_run   <= 1'b1;
             end
 
             case (state)
@@ -881,7 +919,7 @@ module corr_packet_engine (
                 end
 
                 S_LOCATE: begin
-                    if (search_done & search_settled) begin
+                    if (follows_last | (search_done & search_settled)) begin
                         p_index        <= locate_p;
                         q_index        <= locate_q;
                         channel        <= 5'd0;

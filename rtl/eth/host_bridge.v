@@ -260,7 +260,7 @@ module host_bridge #(
         word_reset         <= (op_address[7:2] == 6'h05);
         word_erase         <= (op_address[7:2] == 6'h06);
         word_phy_reset     <= (op_address[7:2] == 6'h16);
-        count_out_of_range <= (op_data < 32'd2) | (op_data > 32'd256);
+        count_out_of_range <= (op_data < 32'd2) | (op_data > 32'd264);
         headroom_too_large <= (op_data > 32'd255);
         limit_out_of_range <= (op_data == 32'd0) | (op_data > 32'hFFFFF);
 

@@ -12,7 +12,7 @@ echo "eth-ooc: synthesis of eth_core"
 yosys -q -l "$out/synth.log" -p "read_verilog rtl/common/reset_sync.v rtl/common/sync_bit.v \
     rtl/common/pulse_sync.v rtl/common/async_fifo.v rtl/common/sync_fifo.v rtl/common/handshake.v rtl/common/skid_buffer.v \
     rtl/eth/crc32_step.v rtl/eth/rx_frame_fifo.v rtl/eth/mac_rx.v rtl/eth/mac_tx.v \
-    rtl/eth/eth_ram.v rtl/eth/corr_packet_engine.v rtl/eth/host_bridge.v rtl/eth/image_output.v \
+    rtl/eth/eth_ram.v rtl/eth/eth_ram_two_write.v rtl/eth/corr_packet_engine.v rtl/eth/host_bridge.v rtl/eth/image_output.v \
     rtl/eth/eth_control.v rtl/eth/flash_ctrl.v rtl/eth/eth_core.v; \
     synth_ecp5 -nowidelut -top eth_core -json $out/eth_core.json; tee -o $out/stat.txt stat" \
     || { echo "eth-ooc: FAIL synthesis"; exit 1; }

@@ -4,6 +4,7 @@
 module tb_eth_smoke;
 
     integer antennas = 4;
+    integer version = 1;
     reg [8:0] antenna_register = 9'd4;
 
     reg clk = 1'b0;
@@ -144,13 +145,18 @@ module tb_eth_smoke;
             for (i = 6; i < 12; i = i + 1) frame[i] = 8'h02 + i;
             frame[12] = 8'h88; frame[13] = 8'hB5;
             for (i = 14; i < 46; i = i + 1) frame[i] = 8'h00;
-            frame[14] = 8'hCA; frame[15] = 8'h57; frame[16] = 8'd1;
+            frame[14] = 8'hCA; frame[15] = 8'h57; frame[16] = version[7:0];
             frame[18] = seq[31:24]; frame[19] = seq[23:16]; frame[20] = seq[15:8]; frame[21] = seq[7:0];
             frame[28] = 8'h12; frame[29] = seq[7:0];
             frame[30] = index[15:8]; frame[31] = index[7:0];
             frame[32] = ((baselines + 4) / 5) >> 8; frame[33] = (baselines + 4) / 5;
             frame[34] = first[15:8]; frame[35] = first[7:0];
-            frame[36] = count; frame[37] = antennas[7:0];
+            frame[36] = count;
+            if (version == 2) begin
+                frame[38] = antennas[15:8]; frame[39] = antennas[7:0];
+            end else begin
+                frame[37] = antennas[7:0];
+            end
             position = 46;
             for (b = first; b < first + count; b = b + 1)
                 for (c = 0; c < 32; c = c + 1)
@@ -211,17 +217,18 @@ module tb_eth_smoke;
     always @(posedge clk) begin
         if (smp_valid & smp_ready) begin
             if (smp_kind == 2'd0) begin
-                if (smp_data[87:80] == 254) begin
-                    last_p = smp_data[87:80];
-                    last_q = smp_data[79:72];
+                if (smp_data[87:79] == antennas - 2) begin
+                    last_p = smp_data[87:79];
+                    last_q = smp_data[78:70];
                 end
                 samples = samples + 1;
                 checks = checks + 1;
-                if (smp_data[63:48] !== sample_part(expected_seq, baseline_of(smp_data[87:80], smp_data[79:72]), smp_data[71:67], 0) ||
+                if (smp_data[63:48] !== sample_part(expected_seq, baseline_of(smp_data[87:79], smp_data[78:70]), smp_data[69:65], 0) ||
                     smp_data[47:32] !== expected_seq[15:0] ||
-                    smp_data[15:0] !== sample_part(expected_seq, baseline_of(smp_data[87:80], smp_data[79:72]), smp_data[71:67], 3)) begin
+                    smp_data[15:0] !== sample_part(expected_seq, baseline_of(smp_data[87:79], smp_data[78:70]), smp_data[69:65], 3) ||
+                    smp_data[64] !== 1'b0) begin
                     failures = failures + 1;
-                    $display("FAIL sample p=%0d q=%0d chan=%0d data=%h", smp_data[87:80], smp_data[79:72], smp_data[71:67], smp_data[63:0]);
+                    $display("FAIL sample p=%0d q=%0d chan=%0d data=%h", smp_data[87:79], smp_data[78:70], smp_data[69:65], smp_data[64:0]);
                 end
             end else begin
                 if (smp_kind == 2'd1)
@@ -258,6 +265,19 @@ module tb_eth_smoke;
         input integer cycles;
         begin
             repeat (cycles) @(posedge clk);
+        end
+    endtask
+
+    // Set ANTENNA_COUNT and wait for the engine to rebuild its tables
+    task change_antennas;
+        input integer count;
+        input integer header_version;
+        begin
+            antenna_register <= count;
+            antennas = count;
+            version = header_version;
+            idle(4);
+            wait (configured);
         end
     endtask
 
@@ -312,10 +332,7 @@ module tb_eth_smoke;
         expect_value("event order", events[47:0], 48'h01_02_01_03_01_02);
 
         $display("256 antennas: packets out of order locate their baselines");
-        antenna_register <= 9'd256;
-        antennas = 256;
-        idle(4);
-        wait (configured);
+        change_antennas(256, 1);
         build_packet(20, 6527); send_frame;
         build_packet(20, 3000); send_frame;
         build_packet(20, 1); send_frame;
@@ -346,6 +363,31 @@ module tb_eth_smoke;
         expect_value("events after dump 30", events[15:0], 16'h03_03);
         expect_value("drop reason of dump 30", last_reason, 3);
         expect_value("dropped packets", dropped_packets, 2);
+
+        $display("264 antennas, header version 2: packets out of order, baselines past 32,767");
+        change_antennas(264, 2);
+        build_packet(40, 6943); send_frame;
+        build_packet(40, 6553); send_frame;
+        build_packet(40, 1); send_frame;
+        build_packet(40, 6000); send_frame;
+        idle(3000);
+        expect_value("samples", samples, 6 * 32 + 32 + 6 * 32 + 5 * 5 * 32 + 10 * 32 + 16 * 32);
+        expect_value("last sample p", last_p, 262);
+        expect_value("last sample q", last_q, 263);
+
+        $display("a version 1 packet while ANTENNA_COUNT is 264 drops the dump with reason 3");
+        version = 1;
+        build_packet(40, 2); send_frame;
+        idle(3000);
+        expect_value("drop reason of dump 40", last_reason, 3);
+        expect_value("dropped packets", dropped_packets, 3);
+
+        $display("a version 2 packet while ANTENNA_COUNT is 256 is taken");
+        change_antennas(256, 2);
+        build_packet(41, 6527); send_frame;
+        idle(3000);
+        expect_value("dump after the change", expected_seq, 41);
+        expect_value("samples", samples, 6 * 32 + 32 + 6 * 32 + 5 * 5 * 32 + 10 * 32 + 16 * 32 + 5 * 32);
 
         $display("%0d passed, %0d failed", checks - failures, failures);
         $finish;

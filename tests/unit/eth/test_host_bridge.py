@@ -91,6 +91,11 @@ def register_frames(vvp):
         ("r", 0x000002, 0, BAD_ADDRESS, None),
         ("w", 0x00FFFC, 1, BAD_ADDRESS, None),
         ("r", ANTENNA_COUNT, 0, OK, 200),
+        ("w", ANTENNA_COUNT, 1, REFUSED, None),
+        ("w", ANTENNA_COUNT, 265, REFUSED, None),
+        ("r", ANTENNA_COUNT, 0, OK, 200),
+        ("w", ANTENNA_COUNT, 264, OK, 264),
+        ("r", ANTENNA_COUNT, 0, OK, 264),
     ])
     write_only, want_write_only = ops([
         ("r", GAIN + 4 * 5, 0, REFUSED, 0),
@@ -105,7 +110,8 @@ def register_frames(vvp):
     scenario.run(vvp)
     got = by_tag(scenario)
     expect_ops(got.get(0x1101), want_first, "12 ops in one frame run in order, read after write sees the new value")
-    expect_ops(got.get(0x1102), want_bad, "unused and unaligned addresses answer status 3, later op still served")
+    expect_ops(got.get(0x1102), want_bad, "unused and unaligned addresses answer status 3, later op still served, "
+               "ANTENNA_COUNT refuses 1 and 265 and takes 264")
     expect_ops(got.get(0x1103), want_write_only, "a write-only table location reads 0 with status refused")
     expect_ops(got.get(0x1104), want_reset, "RESET register accepts a write of 0")
     problems = []

@@ -33,7 +33,7 @@ class Dump:
         for b in range(index * 5, min(index * 5 + 5, len(self.p))):
             for channel in range(32):
                 parts = [int(v) & 0xFFFF for v in self.samples[b, channel]]
-                word = (int(self.p[b]) << 80) | (int(self.q[b]) << 72) | (channel << 67)
+                word = (int(self.p[b]) << 79) | (int(self.q[b]) << 70) | (channel << 65)
                 word |= (parts[0] << 48) | (parts[1] << 32) | (parts[2] << 16) | parts[3]
                 result.append((0, word))
         return result
@@ -63,7 +63,7 @@ def same_item(got, want):
 def describe(item):
     kind, data = item
     if kind == 0:
-        return "sample p %d q %d chan %d data %012x" % (data >> 80, (data >> 72) & 255, (data >> 67) & 31,
+        return "sample p %d q %d chan %d data %012x" % (data >> 79, (data >> 70) & 511, (data >> 65) & 31,
                                                         data & ((1 << 64) - 1))
     names = {1: "start", 2: "complete", 3: "abort"}
     text = "%s seq %d" % (names[kind], data & 0xFFFFFFFF)
@@ -578,9 +578,7 @@ def new_dump_every_full_packet(vvp):
 
 
 def new_dump_every_short_packet(vvp):
-    # A new dump waits for its bitmap half to clear (512 cycles), so 306-byte packets back to back
-    # overrun the receive FIFO by design. Only the accounting is checked here, not the absence of drops.
-    new_dump_every_packet(vvp, "engine_new_dump_short", 7, 4, 300, 1, 24, False)
+    new_dump_every_packet(vvp, "engine_new_dump_short", 7, 4, 300, 1, 24, True)
 
 
 def run_tests(bench, tests):
