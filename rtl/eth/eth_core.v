@@ -1,6 +1,8 @@
 // Ethernet logic behind the pins
 module eth_core #(
-    parameter PHY_RESET_CYCLES = 1250000
+    parameter PHY_RESET_CYCLES = 1250000,
+    parameter CORR_FIFO_DEPTH_LOG2 = 14,
+    parameter HOST_FIFO_DEPTH_LOG2 = 12
 ) (
     input  wire        clk,
     input  wire        rst,
@@ -125,7 +127,9 @@ module eth_core #(
     wire        corr_fcs_error;
     wire        corr_frame_dropped;
 
-    mac_rx u_corr_mac_rx (
+    // The correlator FIFO holds 16 KiB, so that it absorbs the ingest's hold
+    // at the end of a dump while the next dump arrives at line rate
+    mac_rx #(.FIFO_DEPTH_LOG2(CORR_FIFO_DEPTH_LOG2)) u_corr_mac_rx (
         .rx_clk(corr_rx_clk), .rx_rst(corr_rx_rst), .rx_data(corr_rx_data), .rx_dv(corr_rx_dv),
         .rx_er(corr_rx_er), .rx_link_status(corr_rx_link_status),
         .clk(clk), .rst(rst),
@@ -140,7 +144,7 @@ module eth_core #(
     wire [10:0] host_frame_length;
     wire        host_frame_up;
 
-    mac_rx u_host_mac_rx (
+    mac_rx #(.FIFO_DEPTH_LOG2(HOST_FIFO_DEPTH_LOG2)) u_host_mac_rx (
         .rx_clk(host_rx_clk), .rx_rst(host_rx_rst), .rx_data(host_rx_data), .rx_dv(host_rx_dv),
         .rx_er(host_rx_er), .rx_link_status(host_rx_link_status),
         .clk(clk), .rst(rst),

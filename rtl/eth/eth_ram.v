@@ -19,18 +19,22 @@ module eth_ram #(
     // to read_data when output_enable is set in a later cycle. The second
     // register is the EBR's own output register, because the unregistered
     // EBR output takes 5 ns and leaves no room for routing at the sys_clk
-    // margin. Up to 1,024 words use 18-bit blocks, and up to 4,096 words
-    // 4-bit blocks.
+    // margin. Up to 1,024 words use 18-bit blocks, up to 4,096 words 4-bit
+    // blocks, up to 8,192 words 2-bit blocks and up to 16,384 words 1-bit blocks.
 `ifdef SYNTHESIS
-    localparam BLOCK_WIDTH = (ADDRESS_WIDTH > 10) ? 4 : 18;
+    localparam BLOCK_WIDTH = (ADDRESS_WIDTH > 13) ? 1 : (ADDRESS_WIDTH > 12) ? 2 :
+                             (ADDRESS_WIDTH > 10) ? 4 : 18;
     localparam BLOCKS      = (WIDTH + BLOCK_WIDTH - 1) / BLOCK_WIDTH;
     localparam PAD         = BLOCK_WIDTH * BLOCKS - WIDTH;
-    localparam SHIFT       = (ADDRESS_WIDTH > 10) ? 2 : 4;
+    localparam SHIFT       = (ADDRESS_WIDTH > 13) ? 0 : (ADDRESS_WIDTH > 12) ? 1 :
+                             (ADDRESS_WIDTH > 10) ? 2 : 4;
 
     wire [BLOCK_WIDTH*BLOCKS-1:0] write_padded = {{(PAD + 1){1'b0}}, write_data};
     wire [BLOCK_WIDTH*BLOCKS-1:0] read_padded;
-    wire [13:0] write_bits = {{(14-ADDRESS_WIDTH){1'b0}}, write_address} << SHIFT;
-    wire [13:0] read_bits  = {{(14-ADDRESS_WIDTH){1'b0}}, read_address} << SHIFT;
+    wire [14:0] write_wide = {{(15-ADDRESS_WIDTH){1'b0}}, write_address} << SHIFT;
+    wire [14:0] read_wide  = {{(15-ADDRESS_WIDTH){1'b0}}, read_address} << SHIFT;
+    wire [13:0] write_bits = write_wide[13:0];
+    wire [13:0] read_bits  = read_wide[13:0];
     wire [1:0]  write_low  = (BLOCK_WIDTH == 18) ? 2'b11 : 2'b00;
 
     assign read_data = read_padded[WIDTH-1:0];

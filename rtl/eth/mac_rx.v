@@ -1,5 +1,7 @@
 // Receive MAC
-module mac_rx (
+module mac_rx #(
+    parameter FIFO_DEPTH_LOG2 = 12
+) (
     input  wire        rx_clk,
     /* verilator lint_off SYNCASYNCNET */
     input  wire        rx_rst,
@@ -139,7 +141,7 @@ module mac_rx (
     wire [10:0] fifo_length;
     wire [7:0]  stage_byte;
 
-    rx_frame_fifo #(.DEPTH_LOG2(12)) u_fifo (
+    rx_frame_fifo #(.DEPTH_LOG2(FIFO_DEPTH_LOG2)) u_fifo (
         .wr_clk(rx_clk), .wr_rst(rx_rst), .wr_valid(push), .wr_data(delay[7:0]),
         .wr_end(end_pulse), .wr_good(end_good),
         .wr_discarded(discarded),
