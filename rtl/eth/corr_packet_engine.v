@@ -199,6 +199,7 @@ module corr_packet_engine (
     reg [10:0] offset;
     // Offset flags, kept beside the counter
     reg        offset_zero;
+    reg [39:0] header_at;
     reg        header_end;
     reg [15:0] ether_type;
     reg [15:0] magic;
@@ -397,7 +398,8 @@ module corr_packet_engine (
     // The word and the flags are registered a cycle ahead of their use, so
     // every event state spends one arming cycle before it may emit. The
     // output register then chooses only between this word and the sample
-    // word, and the dump registers load a cycle after the emission.
+    // word, and the dump registers load a cycle after the emission. The word
+    // is loaded in every state, so that it carries no clock enable.
     reg         item_event;
     reg  [1:0]  item_kind;
     reg  [87:0] item_data;
@@ -432,6 +434,7 @@ module corr_packet_engine (
         end else begin
             item_event     <= 1'b1;
             item_kind      <= KIND_ABORT;
+            item_data      <= {48'd0, lost_reason, current_seq};
             item_timestamp <= current_timestamp;
             item_emits     <= 1'b1;
             item_drop      <= 1'b0;
@@ -470,7 +473,6 @@ module corr_packet_engine (
                     item_drop      <= 1'b1;
                 end
                 S_LOST: begin
-                    item_data  <= {48'd0, lost_reason, current_seq};
                     item_emits <= dump_open;
                     item_drop  <= dump_open;
                     item_close <= dump_open;
@@ -498,7 +500,8 @@ module corr_packet_engine (
     // Capture each header field at its offset
     // The capture needs neither the state nor the handshake. The byte at the
     // head of the FIFO at that offset is always the header byte, and every
-    // later offset is past the header.
+    // later offset is past the header. The offset is decoded by a one-hot copy
+    // of the counter, so that every field enable comes from one flip-flop.
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             ether_type          <= 16'd0;
@@ -513,36 +516,33 @@ module corr_packet_engine (
             version1_antennas   <= 8'd0;
             version2_antennas   <= 16'd0;
         end else begin
-            case (offset)
-                11'd12: ether_type[15:8]       <= frame_data;
-                11'd13: ether_type[7:0]        <= frame_data;
-                11'd14: magic[15:8]            <= frame_data;
-                11'd15: magic[7:0]             <= frame_data;
-                11'd16: version                <= frame_data;
-                11'd18: seq[31:24]             <= frame_data;
-                11'd19: seq[23:16]             <= frame_data;
-                11'd20: seq[15:8]              <= frame_data;
-                11'd21: seq[7:0]               <= frame_data;
-                11'd22: timestamp[63:56]       <= frame_data;
-                11'd23: timestamp[55:48]       <= frame_data;
-                11'd24: timestamp[47:40]       <= frame_data;
-                11'd25: timestamp[39:32]       <= frame_data;
-                11'd26: timestamp[31:24]       <= frame_data;
-                11'd27: timestamp[23:16]       <= frame_data;
-                11'd28: timestamp[15:8]        <= frame_data;
-                11'd29: timestamp[7:0]         <= frame_data;
-                11'd30: packet_index[15:8]     <= frame_data;
-                11'd31: packet_index[7:0]      <= frame_data;
-                11'd32: packets_per_dump[15:8] <= frame_data;
-                11'd33: packets_per_dump[7:0]  <= frame_data;
-                11'd34: first_baseline[15:8]   <= frame_data;
-                11'd35: first_baseline[7:0]    <= frame_data;
-                11'd36: baseline_count         <= frame_data;
-                11'd37: version1_antennas      <= frame_data;
-                11'd38: version2_antennas[15:8] <= frame_data;
-                11'd39: version2_antennas[7:0]  <= frame_data;
-                default: ;
-            endcase
+            if (header_at[12]) ether_type[15:8]        <= frame_data;
+            if (header_at[13]) ether_type[7:0]         <= frame_data;
+            if (header_at[14]) magic[15:8]             <= frame_data;
+            if (header_at[15]) magic[7:0]              <= frame_data;
+            if (header_at[16]) version                 <= frame_data;
+            if (header_at[18]) seq[31:24]              <= frame_data;
+            if (header_at[19]) seq[23:16]              <= frame_data;
+            if (header_at[20]) seq[15:8]               <= frame_data;
+            if (header_at[21]) seq[7:0]                <= frame_data;
+            if (header_at[22]) timestamp[63:56]        <= frame_data;
+            if (header_at[23]) timestamp[55:48]        <= frame_data;
+            if (header_at[24]) timestamp[47:40]        <= frame_data;
+            if (header_at[25]) timestamp[39:32]        <= frame_data;
+            if (header_at[26]) timestamp[31:24]        <= frame_data;
+            if (header_at[27]) timestamp[23:16]        <= frame_data;
+            if (header_at[28]) timestamp[15:8]         <= frame_data;
+            if (header_at[29]) timestamp[7:0]          <= frame_data;
+            if (header_at[30]) packet_index[15:8]      <= frame_data;
+            if (header_at[31]) packet_index[7:0]       <= frame_data;
+            if (header_at[32]) packets_per_dump[15:8]  <= frame_data;
+            if (header_at[33]) packets_per_dump[7:0]   <= frame_data;
+            if (header_at[34]) first_baseline[15:8]    <= frame_data;
+            if (header_at[35]) first_baseline[7:0]     <= frame_data;
+            if (header_at[36]) baseline_count          <= frame_data;
+            if (header_at[37]) version1_antennas       <= frame_data;
+            if (header_at[38]) version2_antennas[15:8] <= frame_data;
+            if (header_at[39]) version2_antennas[7:0]  <= frame_data;
         end
     end
 
@@ -629,6 +629,7 @@ module corr_packet_engine (
             fired_close         <= 1'b0;
             sample_complete     <= 1'b0;
             offset_zero         <= 1'b1;
+            header_at           <= 40'd1;
             header_end          <= 1'b0;
             last_packet_due     <= 1'b0;
             count_packet        <= 1'b0;
@@ -989,9 +990,11 @@ module corr_packet_engine (
             if (offset_clear) begin
                 offset      <= 11'd0;
                 offset_zero <= 1'b1;
+                header_at   <= 40'd1;
             end else if (offset_step) begin
                 offset      <= offset + 1'b1;
                 offset_zero <= 1'b0;
+                header_at   <= {header_at[38:0], 1'b0};
             end
 
             // Abandon a frame cut off by a receive reset
