@@ -3,6 +3,7 @@
 MURPHI_BUILD := $(BUILD)/murphi
 MURPHI_MODELS := dump_buffers lane_pipeline
 MURPHI_SEEDED := dump_buffers:1 dump_buffers:2 dump_buffers:3 dump_buffers:4 dump_buffers:5 \
+                 dump_buffers:6 dump_buffers:7 dump_buffers:8 dump_buffers:9 \
                  lane_pipeline:1 lane_pipeline:2
 MURPHI_SECONDS := 300
 RUMUR_FLAGS := --threads 2 --deadlock-detection stuck
@@ -34,7 +35,9 @@ model:
 	  elif [ $$bug -eq 0 ] && [ $$status -eq 0 ] && grep -q "No error found" $(MURPHI_BUILD)/$$name.log; then \
 	    echo "  pass: $$summary ($$seconds s wall)"; passed=$$((passed+1)); \
 	  elif [ $$bug -ne 0 ] && [ $$status -ne 0 ] && grep -q "error(s) found" $(MURPHI_BUILD)/$$name.log; then \
-	    echo "  caught: $$(grep -A3 'error trace for the error' $(MURPHI_BUILD)/$$name.log | sed -n 's/^[[:space:]]\+//p' | head -1)"; \
+	    message=$$(grep -A3 'error trace for the error' $(MURPHI_BUILD)/$$name.log | sed -n 's/^[[:space:]]\+//p' | head -1); \
+	    [ -n "$$message" ] || message=$$(grep -m1 -o 'liveness property .* violated' $(MURPHI_BUILD)/$$name.log); \
+	    echo "  caught: $$message"; \
 	    passed=$$((passed+1)); \
 	  else \
 	    grep -A1 "error trace for the error" $(MURPHI_BUILD)/$$name.log | tail -1; \

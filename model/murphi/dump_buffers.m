@@ -7,12 +7,24 @@ const
   RESETS : 2;
   DEPTH : 2;
 
+  -- Two epochs stand for the 16 of the bin state, so the clearing sweep
+  -- runs on every second start in a run of dropped dumps.
+  EPOCHS : 2;
+
+  -- The completion count wraps at 8 where the RTL wraps at 2^16. Half the
+  -- modulus must exceed the ingest writes that can be outstanding (DEPTH).
+  MODULUS : 8;
+
   -- 0 is the design. 1 frees a staging region when its last read is
-  -- requested instead of returned. 2 announces a binned dump before the
-  -- completion of its last write. 3 makes core ports ready at once after a
+  -- requested instead of returned. 2 offers a binned dump before its own
+  -- completion mark is reached. 3 makes core ports ready at once after a
   -- core reset, without finishing the requests they had accepted. 4 lets the
   -- hand-off ignore an image buffer that the image output still reads. 5 lets
   -- an abandoned dump free its staging region before its reads have returned.
+  -- 6 starts a dump after a dropped dump in the same epoch. 7 keeps the
+  -- caught-up flag of a region after it leaves BINNED. 8 lets the caught-up
+  -- flag follow the wrapping count instead of holding. 9 leaves the older
+  -- region unchanged when a dump is binned while the other region is binned.
   SEEDED_BUG : 0;
 
   STAGING_ADDRESSES : REGIONS * BLOCKS;
@@ -40,6 +52,8 @@ type
   depth_t : 0..DEPTH;
   outstanding_t : 0..BLOCKS + DEPTH;
   events_t : 0..REGIONS;
+  epoch_t : 0..EPOCHS - 1;
+  pending_t : 0..MODULUS - 1;
 
   request_t : record
     address : address_t;
@@ -62,7 +76,7 @@ type
   area_state_t : enum { AREA_FREE, AREA_WRITING, AREA_READY, AREA_READING };
   fate_t : enum { PENDING, DROPPED, SENT };
 
-  ingest_state_t : enum { INGEST_IDLE, INGEST_FILL, INGEST_CLOSE, INGEST_SKIP };
+  ingest_state_t : enum { INGEST_IDLE, INGEST_FILL, INGEST_SKIP };
   scheduler_state_t : enum { SCHEDULER_IDLE, SCHEDULER_READ, SCHEDULER_ABORT };
   row_state_t : enum { ROW_IDLE, ROW_WRITE };
   column_state_t : enum { COLUMN_IDLE, COLUMN_READ, COLUMN_WRITE, COLUMN_CLOSE };
@@ -72,11 +86,27 @@ var
   memory : array [address_t] of content_t;
   ports : array [port_t] of port_state_t;
 
+  -- directory and completion mark of each staging region
   region : array [region_t] of record
     state : region_state_t;
     dump : dump_t;
     blocks : count_t;
+    chain : array [block_t] of address_t;
+    pending : pending_t;
+    caught : boolean;
   end;
+  older : region_t;
+
+  -- one bin stands for all 256, one block per burst
+  bin : record
+    touched : boolean;
+    tag : epoch_t;
+    length : count_t;
+    chain : array [block_t] of address_t;
+  end;
+  epoch : epoch_t;
+  epochs_left : epoch_t;
+  dirty : boolean;
 
   started : started_t;
   resets : 0..RESETS;
@@ -87,12 +117,6 @@ var
     dump : dump_t;
     written : count_t;
     outstanding : outstanding_t;
-  end;
-
-  binned : record
-    valid : boolean;
-    region : region_t;
-    dump : dump_t;
   end;
 
   scheduler : record
@@ -231,16 +255,17 @@ end;
 
 -- ingest side
 
-procedure drop_staged_dump();
+function bin_current() : boolean;
 begin
-  drop(ingest.dump);
-  region[ingest.region].state := FREE;
-  undefine region[ingest.region].dump;
-  region[ingest.region].blocks := 0;
-  ingest.state := INGEST_SKIP;
-  undefine ingest.region;
-  undefine ingest.dump;
-  ingest.written := 0;
+  return bin.touched & bin.tag = epoch;
+end;
+
+procedure clear_bin();
+begin
+  bin.touched := false;
+  bin.tag := 0;
+  bin.length := 0;
+  undefine bin.chain;
 end;
 
 procedure free_region(r : region_t);
@@ -248,12 +273,52 @@ begin
   region[r].state := FREE;
   undefine region[r].dump;
   region[r].blocks := 0;
+  undefine region[r].chain;
+  undefine region[r].pending;
+  if SEEDED_BUG != 7 then
+    undefine region[r].caught;
+  endif;
+
+  -- the older region only decides between two binned regions
+  if SEEDED_BUG != 9 then
+    older := 0;
+  endif;
+end;
+
+procedure drop_staged_dump();
+begin
+  drop(ingest.dump);
+  free_region(ingest.region);
+  ingest.state := INGEST_SKIP;
+  undefine ingest.region;
+  undefine ingest.dump;
+  ingest.written := 0;
+end;
+
+-- compare a region's mark with the completions, caught up at zero or below
+function mark_reached(r : region_t) : boolean;
+begin
+  return region[r].pending = 0 | region[r].pending >= MODULUS / 2;
+end;
+
+procedure settle_mark(r : region_t);
+begin
+  if SEEDED_BUG = 8 then
+    region[r].caught := mark_reached(r);
+  elsif SEEDED_BUG = 7 then
+    region[r].caught := region[r].caught | mark_reached(r);
+  else
+    region[r].caught := mark_reached(r);
+    if region[r].caught then
+      undefine region[r].pending;
+    endif;
+  endif;
 end;
 
 -- correlator events
 
 rule "dump start"
-  started < DUMPS & ingest.state != INGEST_CLOSE & !ports[INGEST_PORT].flushing
+  started < DUMPS & !ports[INGEST_PORT].flushing
 ==>
 var d : dump_t;
 begin
@@ -265,13 +330,31 @@ begin
     drop_staged_dump();
   endif;
 
+  -- sweep the bins after a run of dropped dumps
+  if dirty & epochs_left = 0 then
+    clear_bin();
+    dirty := false;
+    epochs_left := EPOCHS - 1;
+  endif;
+
   -- take a free staging region or drop the new dump as an overrun
   ingest.state := INGEST_SKIP;
   for r : region_t do
     if ingest.state = INGEST_SKIP & region[r].state = FREE then
+
+      -- leave the bins of a dropped dump behind in their epoch
+      if dirty & SEEDED_BUG != 6 then
+        epoch := (epoch + 1) % EPOCHS;
+        epochs_left := epochs_left - 1;
+        dirty := false;
+        if !bin_current() then
+          undefine bin.length;
+          undefine bin.chain;
+        endif;
+      endif;
+
       region[r].state := FILLING;
       region[r].dump := d;
-      region[r].blocks := 0;
       ingest.state := INGEST_FILL;
       ingest.region := r;
       ingest.dump := d;
@@ -290,21 +373,31 @@ begin
   drop_staged_dump();
 end;
 
-rule "dump complete"
-  ingest.state = INGEST_FILL & ingest.written > 0
-==>
-begin
-  ingest.state := INGEST_CLOSE;
-end;
-
 rule "ingest writes block"
   ingest.state = INGEST_FILL & ingest.written < BLOCKS & port_ready(INGEST_PORT)
 ==>
+var a : address_t;
 begin
-  push_request(INGEST_PORT, staging_address(ingest.region, ingest.written), ingest.dump);
+  a := staging_address(ingest.region, ingest.written);
+  push_request(INGEST_PORT, a, ingest.dump);
   ingest.outstanding := ingest.outstanding + 1;
   ingest.written := ingest.written + 1;
-  region[ingest.region].blocks := ingest.written;
+
+  -- chain the block to the bin, or start the bin afresh in this epoch
+  if bin_current() then
+    if bin.length = BLOCKS then
+      error "bin chain longer than a staging region";
+    endif;
+    bin.chain[bin.length] := a;
+    bin.length := bin.length + 1;
+  else
+    bin.touched := true;
+    bin.tag := epoch;
+    undefine bin.chain;
+    bin.chain[0] := a;
+    bin.length := 1;
+  endif;
+  dirty := true;
 end;
 
 rule "staging overflow"
@@ -314,15 +407,46 @@ begin
   drop_staged_dump();
 end;
 
-rule "ingest announces binned dump"
-  ingest.state = INGEST_CLOSE & !binned.valid
-  & (ingest.outstanding = 0 | SEEDED_BUG = 2)
+-- The flush sweep writes the directory, empties the bins and sets the mark.
+-- The next dump can start at once, ahead of the completions of this one.
+rule "dump complete"
+  ingest.state = INGEST_FILL & ingest.written > 0
 ==>
+var r : region_t;
 begin
-  region[ingest.region].state := BINNED;
-  binned.valid := true;
-  binned.region := ingest.region;
-  binned.dump := ingest.dump;
+  r := ingest.region;
+  if !bin_current() then
+    error "completed dump with no bin of its epoch";
+  endif;
+  for i : block_t do
+    if i < bin.length then
+      if address_region(bin.chain[i]) != r then
+        error "directory names a block outside its region";
+      endif;
+      region[r].chain[i] := bin.chain[i];
+    endif;
+  endfor;
+  region[r].blocks := bin.length;
+  clear_bin();
+  dirty := false;
+  epochs_left := EPOCHS - 1;
+
+  if ingest.outstanding >= MODULUS / 2 then
+    error "mark further ahead than the completion count can tell";
+  endif;
+  region[r].state := BINNED;
+  region[r].pending := ingest.outstanding;
+  settle_mark(r);
+
+  -- name the other region older while it still holds a binned dump
+  if region[1 - r].state = BINNED then
+    if SEEDED_BUG != 9 then
+      older := 1 - r;
+    endif;
+  else
+    older := r;
+  endif;
+
   ingest.state := INGEST_IDLE;
   undefine ingest.region;
   undefine ingest.dump;
@@ -331,35 +455,50 @@ end;
 
 -- hand-off and gridder
 
-rule "gridder takes binned dump"
-  binned.valid & scheduler.state = SCHEDULER_IDLE & !ports[SCHEDULER_PORT].flushing
-  & buffer_free(binned.region)
-==>
+function offer_region() : region_t;
 begin
-  if region[binned.region].state != BINNED | region[binned.region].dump != binned.dump then
-    error "binned message for a region that is not binned";
+  if region[older].state = BINNED then
+    return older;
+  else
+    return 1 - older;
   endif;
-  region[binned.region].state := GRIDDING;
-  expected[binned.region] := true;
+end;
+
+function offer_valid() : boolean;
+begin
+  return region[offer_region()].state = BINNED
+         & (region[offer_region()].caught | SEEDED_BUG = 2);
+end;
+
+rule "gridder takes binned dump"
+  offer_valid() & scheduler.state = SCHEDULER_IDLE & !ports[SCHEDULER_PORT].flushing
+  & buffer_free(offer_region())
+==>
+var r : region_t;
+begin
+  r := offer_region();
+  region[r].state := GRIDDING;
+  undefine region[r].pending;
+  if SEEDED_BUG != 7 then
+    undefine region[r].caught;
+  endif;
+  if SEEDED_BUG != 9 then
+    older := 0;
+  endif;
+  expected[r] := true;
   scheduler.state := SCHEDULER_READ;
-  scheduler.region := binned.region;
-  scheduler.dump := binned.dump;
+  scheduler.region := r;
+  scheduler.dump := region[r].dump;
   scheduler.requested := 0;
   scheduler.received := 0;
-  binned.valid := false;
-  undefine binned.region;
-  undefine binned.dump;
 end;
 
 rule "grid limit drops binned dump"
-  binned.valid
+  offer_valid()
 ==>
 begin
-  drop(binned.dump);
-  free_region(binned.region);
-  binned.valid := false;
-  undefine binned.region;
-  undefine binned.dump;
+  drop(region[offer_region()].dump);
+  free_region(offer_region());
 end;
 
 rule "scheduler requests block"
@@ -367,7 +506,7 @@ rule "scheduler requests block"
   & port_ready(SCHEDULER_PORT)
 ==>
 begin
-  push_request(SCHEDULER_PORT, staging_address(scheduler.region, scheduler.requested), NEVER);
+  push_request(SCHEDULER_PORT, region[scheduler.region].chain[scheduler.requested], NEVER);
   scheduler.requested := scheduler.requested + 1;
   if SEEDED_BUG = 1 & scheduler.requested = region[scheduler.region].blocks then
     free_region(scheduler.region);
@@ -525,8 +664,9 @@ ruleset p : port_t do
 
       -- never write a region that a reader owns
       if p = INGEST_PORT then
-        if region[address_region(a)].state = BINNED | region[address_region(a)].state = GRIDDING then
-          error "staging write lands in a region that is binned or being read";
+        if region[address_region(a)].state = GRIDDING
+           | (region[address_region(a)].state = BINNED & region[address_region(a)].caught) then
+          error "staging write lands in a region that is caught up or being read";
         endif;
       elsif p = ROW_WRITE_PORT then
         if row_area.state = AREA_READING then
@@ -546,6 +686,14 @@ ruleset p : port_t do
         if p = INGEST_PORT then
           if ingest.outstanding = 0 then error "wdone with no write outstanding"; endif;
           ingest.outstanding := ingest.outstanding - 1;
+
+          -- count the completion against every binned mark
+          for r : region_t do
+            if region[r].state = BINNED & (!region[r].caught | SEEDED_BUG = 8) then
+              region[r].pending := (region[r].pending + MODULUS - 1) % MODULUS;
+              settle_mark(r);
+            endif;
+          endfor;
         elsif p = ROW_WRITE_PORT then
           if row_pass.outstanding = 0 then error "wdone with no write outstanding"; endif;
           row_pass.outstanding := row_pass.outstanding - 1;
@@ -624,7 +772,7 @@ rule "core reset"
 ==>
 begin
   resets := resets + 1;
-  if ingest.state = INGEST_FILL | ingest.state = INGEST_CLOSE then
+  if ingest.state = INGEST_FILL then
     drop(ingest.dump);
     free_region(ingest.region);
   endif;
@@ -634,13 +782,18 @@ begin
   ingest.written := 0;
   ingest.outstanding := 0;
 
-  if binned.valid then
-    drop(binned.dump);
-    free_region(binned.region);
-  endif;
-  binned.valid := false;
-  undefine binned.region;
-  undefine binned.dump;
+  for r : region_t do
+    if region[r].state = BINNED then
+      drop(region[r].dump);
+      free_region(r);
+    endif;
+  endfor;
+  older := 0;
+
+  -- keep the bins, sweep them at the next dump start
+  epoch := 0;
+  epochs_left := 0;
+  dirty := true;
 
   if scheduler.state != SCHEDULER_IDLE then
     free_region(scheduler.region);
@@ -707,7 +860,7 @@ end;
 
 invariant "one owner per staging region"
   forall r : region_t do
-    (ingest.state = INGEST_FILL | ingest.state = INGEST_CLOSE) & ingest.region = r
+    ingest.state = INGEST_FILL & ingest.region = r
       -> region[r].state = FILLING
   endforall
   & forall r : region_t do
@@ -715,7 +868,7 @@ invariant "one owner per staging region"
   endforall
   & forall r : region_t do
     region[r].state = FILLING
-      -> (ingest.state = INGEST_FILL | ingest.state = INGEST_CLOSE) & ingest.region = r
+      -> ingest.state = INGEST_FILL & ingest.region = r
   endforall;
 
 invariant "one writer of the row pass set"
@@ -727,7 +880,7 @@ invariant "one image of a buffer in flight"
   endforall;
 
 liveness "pipeline can drain"
-  ingest.state != INGEST_FILL & ingest.state != INGEST_CLOSE & !binned.valid
+  ingest.state != INGEST_FILL
   & scheduler.state = SCHEDULER_IDLE & !stream.valid & row_pass.state = ROW_IDLE
   & row_area.state = AREA_FREE & column.state = COLUMN_IDLE & event_count = 0
   & output.state = OUTPUT_IDLE
@@ -735,13 +888,14 @@ liveness "pipeline can drain"
   & forall p : port_t do ports[p].count = 0 endforall;
 
 rule "correlator stops"
-  started = DUMPS & ingest.state != INGEST_FILL & ingest.state != INGEST_CLOSE
+  started = DUMPS & ingest.state != INGEST_FILL
 ==>
 begin
 end;
 
 invariant "every dump is imaged or dropped"
-  started = DUMPS & ingest.state != INGEST_FILL & ingest.state != INGEST_CLOSE & !binned.valid
+  started = DUMPS & ingest.state != INGEST_FILL
+  & forall r : region_t do region[r].state != BINNED endforall
   & scheduler.state = SCHEDULER_IDLE & !stream.valid & row_area.state = AREA_FREE
   & column.state = COLUMN_IDLE & event_count = 0 & output.state = OUTPUT_IDLE
   -> forall d : dump_t do fate[d] != PENDING endforall;
@@ -762,6 +916,13 @@ begin
     region[r].state := FREE;
     undefine region[r].dump;
     region[r].blocks := 0;
+    undefine region[r].chain;
+    undefine region[r].pending;
+    if SEEDED_BUG = 7 then
+      region[r].caught := false;
+    else
+      undefine region[r].caught;
+    endif;
     expected[r] := false;
     queued[r] := 0;
     done_pulse[r] := false;
@@ -777,9 +938,11 @@ begin
   undefine ingest.dump;
   ingest.written := 0;
   ingest.outstanding := 0;
-  binned.valid := false;
-  undefine binned.region;
-  undefine binned.dump;
+  older := 0;
+  clear_bin();
+  epoch := 0;
+  epochs_left := 0;
+  dirty := true;
   scheduler.state := SCHEDULER_IDLE;
   undefine scheduler.region;
   undefine scheduler.dump;
