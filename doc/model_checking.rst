@@ -21,11 +21,13 @@ Dump buffer model
 
 ``dump_buffers.m`` follows a dump through two staging regions, the gridder,
 the row pass area, the column pass and two image buffers. The ingest fills a
-staging region and announces it as binned. The core hands the dump to the
-gridder, which reads the region, returns it to the ingest and passes the
-gridded bands on. The row pass writes the row pass area, and the column pass
-reads it and writes the image buffer of the dump. The image output reads the
-image back and sends it. Every transfer goes through the SDRAM client port of
+staging region through one bin, writes the region's directory from that bin
+at the dump end and sets the region's completion mark. The region is offered
+once its own write bursts have completed. The core hands the dump to the
+gridder, which reads the blocks that the directory names, returns the region
+to the ingest and passes the gridded bands on. The row pass writes the row
+pass area, and the column pass reads it and writes the image buffer of the
+dump. The image output reads the image back and sends it. Every transfer goes through the SDRAM client port of
 its unit. Each port accepts up to two requests and issues them in order, and
 the controller issues any port's next request at any time, so the order
 between ports is free. The content of every address is modelled as the number
@@ -40,10 +42,13 @@ at any point.
 The model checks these properties:
 
 * Ownership. A staging region has exactly one owner, the ingest while it fills
-  and the gridder while it reads. No staging write lands in a region that is
-  binned or being read, no row pass write lands in the row pass area while the
-  column pass reads it, and no image write lands in an image buffer whose
-  image is queued for the image output or being read by it.
+  and the gridder while it reads. No staging write lands in a region that has
+  reached its completion mark or is being read, no row pass write lands in the
+  row pass area while the column pass reads it, and no image write lands in an
+  image buffer whose image is queued for the image output or being read by it.
+* Bins. A directory names only blocks of its own region, a bin chain never
+  holds more blocks than a region, and a completed dump always has a bin of
+  the current epoch.
 * Data. Every read returns the number of the dump that the reader is working
   on, so no reader sees stale data.
 * Order. Images leave in dump order, no dump leaves twice, and a dump that is
@@ -51,20 +56,42 @@ The model checks these properties:
   dropped.
 * Progress. There is no state without a successor, and from every state the
   pipeline can drain to empty (a Rumur liveness property).
-* Messages. A binned announcement for a region that is not binned, a region
-  free for a region that is not being gridded, a ``wdone`` with no write
-  outstanding, and read data with no read outstanding are all errors.
+* Messages. A region free for a region that is not being gridded, a
+  ``wdone`` with no write outstanding, and read data with no read outstanding
+  are all errors. The offer to the gridder is a level that follows the region
+  states, as in the RTL, so it carries no message of its own.
 
 Decisions
 ~~~~~~~~~
 
 The model and the RTL share the following rules:
 
-* The ingest counts its accepted write bursts and the ``wdone`` pulses. It
-  announces a binned dump only when the count is zero. The count includes
-  bursts of dumps that were dropped.
-* While a completed dump waits for its last ``wdone``, the ingest takes no
-  new dump start from the sample stream.
+* The ingest counts the write bursts that it queues and the ``wdone`` pulses
+  in 16-bit counters. At the end of the flush sweep the region becomes BINNED
+  and its mark is set to the queued count, which includes bursts of dropped
+  dumps. The region is offered once the ``wdone`` count has reached the mark.
+* A dump start does not wait for the completions of the dump before it.
+  Completions return in order, so the mark of a binned region lies ahead of
+  every burst of the next dump.
+* The caught-up flag of a region holds until the region leaves BINNED. The
+  completions of later dumps move the 16-bit difference on, and after 2^15
+  of them it would read as positive again. The model counts modulo 8, which
+  is more than twice the two writes that port 0 can hold, so the wrap is
+  reached with four dumps.
+* The ingest offers the older of two binned regions first. When a dump is
+  binned while the other region holds a binned dump, the other region becomes
+  the older one. The ingest binner as built leaves the older region unchanged
+  in that case, which is variant 9 below. After a reason 7 drop has returned
+  the older region, the next dump binned there is offered ahead of the dump
+  that still waits in the other region, and the images leave out of order.
+* An aborted dump returns its region at once, with no flush and no directory
+  write. Its bursts can still be queued, and they land before any burst of a
+  later dump, so they never reach a region that has reached its mark.
+* Every bin carries the epoch that it was written in, and a bin of another
+  epoch reads as untouched. A dump start after a dropped dump moves to the
+  next epoch. The clearing sweep runs instead after a core reset and on every
+  sixteenth start in a run of dropped dumps. The model has two epochs, so the
+  sweep runs on every second start.
 * The image buffer of a dump is the number of its staging region. The core
   offers a binned dump to the gridder only when that buffer is free, which
   means that no image of the buffer is still to come from the FFT, none is
@@ -89,8 +116,8 @@ The model and the RTL share the following rules:
 * After a core reset, every core port finishes the requests it had accepted
   and discards their ``wdone`` pulses and read data. ``port_ready`` stays low
   until then, and the ingest takes no dump start while its port is not ready.
-* The grid limit can drop a binned dump at the hand-off at any time before
-  the gridder takes it, and its region is returned at once. A dump that is
+* The grid limit can drop the offered dump at any time before the gridder
+  takes it, and its region is returned at once. A dump that is
   abandoned while it is gridded clears its buffer's count of images to come,
   and the gridder returns its region only when every read it had accepted has
   returned. The RTL abandons a dump this way when port 1 goes down, and the
@@ -114,10 +141,16 @@ the flag reaches ``core_clk`` through two flops, so a core reset that falls in
 that gap is covered by the 16-cycle length of the reset, which the model does
 not check.
 
-The model also leaves out the packet bitmap and duplicates, the bin directory
-and block chains (a staging region is two blocks), write combining, the lane
-clear after an abort, the sys and receive domain resets, refresh, and the
-dump record on ``sys_clk`` with its status frames. A ghost record of each
+One bin stands for all 256, and a block holds one burst. A staging region is
+two blocks. The combining slots, partial bursts, block links and record
+counts are therefore not modelled, and the wrap of the 4-bit epoch, which
+needs a bin that one dropped dump writes and the next does not, is not
+checked. The 300 aborted dumps of the ingest smoke test cover that wrap.
+
+The model also leaves out the packet bitmap and duplicates, the lane clear
+after an abort, the sys and receive domain resets (and with them the loss of
+port 0 alone), refresh, and the dump record on ``sys_clk`` with its status
+frames. A ghost record of each
 dump's fate (pending, dropped, sent) stands for the status frames, and every
 drop in the model is one frame. It is bounded to four dumps, two core resets
 and two accepted requests per port, so a property that needs more than four
@@ -190,7 +223,7 @@ on the first half only as bubbles.
 Results
 -------
 
-.. list-table:: Model checking results (Rumur 2025.02.02, two threads)
+.. list-table:: Model checking results (``make model``, Rumur 2025.02.02, two threads)
    :header-rows: 1
    :widths: 30 20 20 30
 
@@ -199,16 +232,21 @@ Results
      - Rules fired
      - Result
    * - ``dump_buffers``
-     - 2,790,705
-     - 12,291,744
-     - no error, 52 s
+     - 3,973,910
+     - 17,840,986
+     - no error, 75 s
    * - ``lane_pipeline``
      - 169,189
      - 320,584
-     - no error, 1 s
+     - no error, under 1 s
 
-Each seeded fault gives a counterexample, and each counterexample is a test
-that the RTL testbenches must contain.
+The whole target, with the nine ``dump_buffers`` and two ``lane_pipeline``
+variants, took about four minutes in that run, most of it in building the
+verifiers and in the design runs. Variant 8 took 71 s, because a liveness
+failure is reported only after the whole state space has been explored.
+Each seeded fault gives a
+counterexample, and each counterexample is a test that the RTL testbenches
+must contain.
 
 .. list-table:: Seeded faults and the tests they define
    :header-rows: 1
@@ -220,8 +258,8 @@ that the RTL testbenches must contain.
    * - ``dump_buffers`` 1, region freed when the last read is requested
      - The gridder reads a region after it was freed
      - Hold the scheduler's last bin read in the arbiter while the next dump starts. No write may reach the region before the read data returns, and the gridded records must belong to the old dump.
-   * - ``dump_buffers`` 2, binned announced before the last ``wdone``
-     - A staging write lands in a binned region
+   * - ``dump_buffers`` 2, binned dump offered before its own mark
+     - A staging write lands in a region that the gridder can take
      - Delay the ingest's final flush burst in the controller (refresh, other ports) when the dump completes. The scheduler must not read the bin before the burst has been issued.
    * - ``dump_buffers`` 3, core ports ready at once after a core reset
      - A ``wdone`` arrives with no write outstanding
@@ -232,6 +270,18 @@ that the RTL testbenches must contain.
    * - ``dump_buffers`` 5, abandoned dump returns its region at once
      - Read data of the abandoned dump arrives at the idle gridder
      - Abandon a dump (``grid_abort``, or port 1 going down) while port 1 holds accepted reads. The region must not be returned, and no dump taken, before their data has returned.
+   * - ``dump_buffers`` 6, no new epoch after a dropped dump
+     - The next dump extends the bin chain of the dropped dump past the region
+     - Abort a dump after a few samples in a bin and complete the next dump in the same region. The directory must hold only the records of the new dump.
+   * - ``dump_buffers`` 7, caught-up flag kept after the region leaves BINNED
+     - The next dump in the region is offered before its own burst completes
+     - Let the grid limit drop a binned dump, then complete the next dump in the same region while its last burst waits in the controller. The region must not be offered before that burst's ``wdone``.
+   * - ``dump_buffers`` 8, caught-up flag follows the wrapped count
+     - A binned region is never offered again, and the pipeline cannot drain
+     - Hold a binned dump (its image buffer busy) while more than 2^15 bursts of later dumps complete. It must still be offered.
+   * - ``dump_buffers`` 9, older region left unchanged when both are binned
+     - A dump binned after a reason 7 drop is gridded and sent before the dump that waited
+     - Bin dumps in both regions with both image buffers held, let the grid limit drop the first, and bin the next dump in its region while the second still waits. The second must be offered and imaged first.
    * - ``lane_pipeline`` 1, no forwarding from the write two edges back
      - An update reads a cell whose write shares the read's clock edge
      - Send updates to one cell 1, 2, 3 and 4 cycles apart, and a scan 3 cycles after the last update. Every sum must match the model.
