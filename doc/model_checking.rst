@@ -241,9 +241,9 @@ Results
      - no error, under 1 s
 
 The whole target, with the nine ``dump_buffers`` and two ``lane_pipeline``
-variants, took about four minutes in that run, most of it in building the
-verifiers and in the design runs. Variant 8 took 71 s, because a liveness
-failure is reported only after the whole state space has been explored.
+variants, took about four minutes in that run. Variant 8 took 71 s of it,
+because a liveness failure is reported only after the whole state space has
+been explored, and every other variant took under 5 s.
 Each seeded fault gives a
 counterexample, and each counterexample is a test that the RTL testbenches
 must contain.
