@@ -6,9 +6,10 @@ import os
 import re
 import sys
 
+from clock_targets import targets_mhz
+
 # Clock periods in ns
-PERIODS = {"sys_clk": 8.0, "core_clk": 1000.0 / 75.0, "corr_rgmii_rxc": 8.0, "host_rgmii_rxc": 8.0,
-           "tx_clk90": 8.0}
+PERIODS = {name: 1000.0 / mhz for name, mhz in targets_mhz().items() if name != "sdram_forward_clk"}
 
 # Clock pairs that the crossing list of the specification covers. The SDRAM read data is
 # captured on sys_clk in the I/O cells, so it crosses no clock.

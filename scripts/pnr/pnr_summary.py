@@ -7,9 +7,10 @@ import re
 import subprocess
 import sys
 
-# Clock targets of the requirements in MHz, by the name nextpnr gives each clock net
-TARGETS = {"sys_clk": 125.0, "core_clk": 75.0, "sdram_forward_clk": 125.0, "tx_clk90": 125.0,
-           "corr_rgmii_rxc": 125.0, "host_rgmii_rxc": 125.0}
+from clock_targets import targets_mhz
+
+# Clock targets in MHz, by the name nextpnr gives each clock net
+TARGETS = targets_mhz()
 UTILISATION = ["TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "TRELLIS_IO", "EHXPLLL",
                "IOLOGIC", "SIOLOGIC"]
 CAPTURE_BUDGET = 1.4
