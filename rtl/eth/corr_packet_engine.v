@@ -315,9 +315,13 @@ module corr_packet_engine (
     reg        search_settled;
     reg        try_in_range;
     reg        row_fits;
+    reg        search_tested;
     reg [8:0]  search_limit;
     reg [8:0]  search_first;
     reg        search_trigger;
+    reg        search_stale;
+    reg [3:0]  setup_age;
+    reg        decided_configured;
     reg [8:0]  locate_p;
     reg [8:0]  locate_q;
     reg        follows_last;
@@ -327,7 +331,7 @@ module corr_packet_engine (
     reg [31:0] seq_difference;
 
     // Take the last row that fitted and test the next bit below it
-    wire [8:0] search_base = row_fits ? search_try : search_p;
+    wire [8:0] search_base = (search_tested & row_fits) ? search_try : search_p;
     assign row_address = search_base | search_bit;
 
     // Judgement. The sequence compares are registered while the header is
@@ -559,9 +563,13 @@ module corr_packet_engine (
             search_run          <= 1'b0;
             try_in_range        <= 1'b0;
             row_fits            <= 1'b0;
+            search_tested       <= 1'b0;
             search_limit        <= 9'd0;
             search_first        <= 9'd0;
             search_trigger      <= 1'b0;
+            search_stale        <= 1'b0;
+            setup_age           <= 4'd0;
+            decided_configured  <= 1'b0;
             locate_p            <= 9'd0;
             locate_q            <= 9'd0;
             follows_last        <= 1'b0;
@@ -651,6 +659,12 @@ module corr_packet_engine (
             search_settled  <= search_done;
             search_limit    <= active_count - 9'd2;
             search_first    <= (active_count > 9'd257) ? 9'h100 : 9'h080;
+            setup_age       <= {setup_age[2:0], setup_done};
+
+            // Compare the row start in every cycle, without an enable behind the
+            // carry chain. Only the result of the third phase is used.
+            row_fits        <= try_in_range & (row_value_held <= index_times_five);
+            try_start       <= row_value_held[8:0];
             locate_p        <= follows_last ? next_p : search_p;
             locate_q        <= follows_last ? next_q : index_times_five[8:0] - search_start + 9'd1 + search_p;
             follows_last    <= next_known & (index_times_five == next_baseline);
@@ -719,7 +733,7 @@ module corr_packet_engine (
                     2'd0: begin
                         search_p     <= search_base;
                         search_try   <= row_address;
-                        if (row_fits)
+                        if (search_tested & row_fits)
                             search_start <= try_start;
                         search_phase <= 2'd1;
                     end
@@ -728,14 +742,13 @@ module corr_packet_engine (
                         search_phase <= 2'd2;
                     end
                     2'd2: begin
-                        row_fits     <= try_in_range & (row_value_held <= index_times_five);
-                        try_start    <= row_value_held[8:0];
+                        search_tested <= 1'b1;
                         search_bit   <= search_bit >> 1;
                         search_phase <= search_bit[0] ? 2'd3 : 2'd0;
                     end
                     default: begin
                         search_p    <= search_base;
-                        if (row_fits)
+                        if (search_tested & row_fits)
                             search_start <= try_start;
                         search_done <= 1'b1;
                         search_run  <= 1'b0;
@@ -818,9 +831,10 @@ module corr_packet_engine (
                 search_phase <= 2'd0;
                 search_p     <= 9'd0;
                 search_start <= 9'd0;
-                row_fits     <= 1'b0;
+                search_tested <= 1'b0;
                 search_done  <= 1'b0;
                 search_run   <= 1'b1;
+                search_stale <= 1'b0;
             end
 
             case (state)
@@ -847,6 +861,7 @@ module corr_packet_engine (
                 // unless its antenna count is wrong, which must not drop the
                 // completed dump.
                 S_DECIDE: begin
+                    decided_configured <= setup_age[3];
                     checks_ok      <= run & header_good & (layout_good | ~antennas_good) &
                                       (new_seq | same_seq | (late_seq & antennas_good));
                     antennas_match <= antennas_good;
@@ -878,8 +893,12 @@ module corr_packet_engine (
                 // Hold a packet while the row table is still being built after a
                 // reset, rather than dropping it. ANTENNA_COUNT is always valid, so
                 // the build ends.
+                // The checks that depend on ANTENNA_COUNT settle four cycles after
+                // the build, so the packet is judged again until S_DECIDE saw them
+                // settled, and its row search is repeated on the finished table.
                 S_JUDGE: begin
-                    if (~setup_done) begin
+                    if (~decided_configured) begin
+                        search_stale <= 1'b1;
                         state <= S_DECIDE;
                     end else if (~checks_ok) begin
                         count_dropped <= 1'b1;
@@ -920,7 +939,11 @@ module corr_packet_engine (
                 end
 
                 S_LOCATE: begin
-                    if (follows_last | (search_done & search_settled)) begin
+                    if (search_stale) begin
+                        search_stale   <= 1'b0;
+                        search_trigger <= 1'b1;
+                        search_done    <= 1'b0;
+                    end else if (follows_last | (search_done & search_settled)) begin
                         p_index        <= locate_p;
                         q_index        <= locate_q;
                         channel        <= 5'd0;

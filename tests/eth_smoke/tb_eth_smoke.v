@@ -389,6 +389,22 @@ module tb_eth_smoke;
         expect_value("dump after the change", expected_seq, 41);
         expect_value("samples", samples, 6 * 32 + 32 + 6 * 32 + 5 * 5 * 32 + 10 * 32 + 16 * 32 + 5 * 32);
 
+        $display("ANTENNA_COUNT changed to 264 while a packet for 264 is on its way");
+        antennas = 264;
+        build_packet(42, 6943);
+        last_p = 0;
+        fork
+            send_frame;
+            begin
+                idle(250);
+                antenna_register <= 9'd264;
+            end
+        join
+        idle(3000);
+        expect_value("dump of the held packet", expected_seq, 42);
+        expect_value("samples", samples, 6 * 32 + 32 + 6 * 32 + 5 * 5 * 32 + 10 * 32 + 16 * 32 + 6 * 32);
+        expect_value("last sample p", last_p, 262);
+
         $display("%0d passed, %0d failed", checks - failures, failures);
         $finish;
     end
