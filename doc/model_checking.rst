@@ -80,10 +80,11 @@ The model and the RTL share the following rules:
   reached with four dumps.
 * The ingest offers the older of two binned regions first. When a dump is
   binned while the other region holds a binned dump, the other region becomes
-  the older one. The ingest binner as built leaves the older region unchanged
-  in that case, which is variant 9 below. After a reason 7 drop has returned
-  the older region, the next dump binned there is offered ahead of the dump
-  that still waits in the other region, and the images leave out of order.
+  the older one. Variant 9 below leaves the older region unchanged in that
+  case, as the binner did up to release 1.0. After a reason 7 drop has
+  returned the older region, the next dump binned there is then offered ahead
+  of the dump that still waits in the other region, and the images leave out
+  of order. The binner now takes the rule of the model.
 * An aborted dump returns its region at once, with no flush and no directory
   write. Its bursts can still be queued, and they land before any burst of a
   later dump, so they never reach a region that has reached its mark.

@@ -776,8 +776,7 @@ module ingest_binner #(
                         sweep_tail <= 1'b0;
                         if (sweep_flush) begin
                             mark_fresh[fill_region]   <= 1'b1;
-                            if (region_state[~fill_region] != BINNED)
-                                older <= fill_region;
+                            older <= fill_region ^ (region_state[~fill_region] == BINNED);
                         end
                     end
                     ACT_LOST_BINNED: begin
