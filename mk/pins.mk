@@ -57,14 +57,15 @@ lpf-check:
 lpf-pnr:
 	@mkdir -p $(PINS_BUILD)
 	python3 scripts/pin_plan.py --stub $(PINS_BUILD)/stub.v
-	yosys -q -l $(PINS_BUILD)/stub_yosys.log -p "read_verilog $(PINS_BUILD)/stub.v; synth_ecp5 -top castle_img_top -json $(PINS_BUILD)/stub.json"
+	yosys -q -l $(PINS_BUILD)/stub_yosys.log -p "read_verilog $(PINS_BUILD)/stub.v rtl/top/castle_pll.v; \
+	    synth_ecp5 -top castle_img_top -json $(PINS_BUILD)/stub.json"
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $(PINS_BUILD)/stub.json --lpf $(PINS_LPF) \
 	  --textcfg $(PINS_BUILD)/stub.config --log $(PINS_BUILD)/stub_pnr.log --quiet
 	@passed=0; failed=0; \
-	for pattern in "placed PLL 'pll' at bel 'X[0-9]*/Y[0-9]*/EHXPLL_LL'" \
+	for pattern in "placed PLL 'u_pll.pll' at bel 'X[0-9]*/Y[0-9]*/EHXPLL_LL'" \
 	    "Derived frequency constraint of 125.0 MHz for net sys_clk" \
-	    "Derived frequency constraint of 125.0 MHz for net sdram_capture_clk" \
-	    "Derived frequency constraint of 75.0 MHz for net core_clk" \
+	    "Derived frequency constraint of 125.0 MHz for net sdram_forward_clk" \
+	    "constraining clock net 'core_clk' to 83.33 MHz" \
 	    "Derived frequency constraint of 125.0 MHz for net tx_clk90" \
 	    "constraining clock net 'corr_rgmii_rxc' to 125.00 MHz" \
 	    "constraining clock net 'host_rgmii_rxc' to 125.00 MHz"; do \

@@ -182,6 +182,7 @@ FREQUENCIES = [
     ("PORT", "clk25_in", 25),
     ("PORT", "corr_rgmii_rxc", 125),
     ("PORT", "host_rgmii_rxc", 125),
+    ("NET", "core_clk", 83.333),
 ]
 
 
@@ -196,7 +197,7 @@ def write_lpf(path, ports, site):
         "# Clocks",
     ]
     for kind, name, mhz in FREQUENCIES:
-        lines.append('FREQUENCY %s "%s" %d MHZ;' % (kind, name, mhz))
+        lines.append('FREQUENCY %s "%s" %g MHZ;' % (kind, name, mhz))
     for title, member in GROUPS:
         lines += ["", "# " + title]
         for name, direction, width in ports:
@@ -329,19 +330,9 @@ def write_rst(path, ports, site, pins):
 
 
 STUB_PLL = """\
-    wire sys_clk, sdram_capture_clk, core_clk, tx_clk90, locked;
-    EHXPLLL #(
-        .CLKI_DIV(1), .CLKFB_DIV(5), .FEEDBK_PATH("CLKOP"),
-        .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(6), .CLKOP_CPHASE(3), .CLKOP_FPHASE(0),
-        .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(6), .CLKOS_CPHASE(3), .CLKOS_FPHASE(6),
-        .CLKOS2_ENABLE("ENABLED"), .CLKOS2_DIV(10), .CLKOS2_CPHASE(3), .CLKOS2_FPHASE(0),
-        .CLKOS3_ENABLE("ENABLED"), .CLKOS3_DIV(6), .CLKOS3_CPHASE(4), .CLKOS3_FPHASE(4)
-    ) pll (
-        .CLKI(clk25_in), .CLKFB(sys_clk), .CLKOP(sys_clk), .CLKOS(sdram_capture_clk),
-        .CLKOS2(core_clk), .CLKOS3(tx_clk90), .LOCK(locked), .RST(1'b0), .STDBY(1'b0),
-        .PHASESEL0(1'b0), .PHASESEL1(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0),
-        .PHASELOADREG(1'b0), .PLLWAKESYNC(1'b0), .ENCLKOP(1'b0)
-    );
+    wire sys_clk, sdram_forward_clk, core_clk, tx_clk90, locked;
+    castle_pll u_pll (.clk25(clk25_in), .sys_clk(sys_clk), .sdram_forward_clk(sdram_forward_clk),
+                      .core_clk(core_clk), .tx_clk90(tx_clk90), .locked(locked));
 """
 
 
@@ -384,10 +375,11 @@ def write_stub(path, ports):
     for device in ("a", "b"):
         prefix = "sdram_" + device
         lines += [
-            "    ODDRX1F %s_clock (.D0(1'b0), .D1(1'b1), .SCLK(sys_clk), .RST(1'b0), .Q(%s_clk));" % (prefix, prefix),
+            "    ODDRX1F %s_clock (.D0(1'b0), .D1(1'b1), .SCLK(sdram_forward_clk), .RST(1'b0), .Q(%s_clk));"
+            % (prefix, prefix),
             "    reg [31:0] %s_out;" % prefix,
             "    always @(posedge sys_clk) %s_out <= {4{state ^ core_state}};" % prefix,
-            "    always @(posedge sdram_capture_clk) capture_%s <= %s_dq;" % (device, prefix),
+            "    always @(posedge sys_clk) capture_%s <= %s_dq;" % (device, prefix),
             "    assign %s_dq = state[7] ? 32'bz : %s_out;" % (prefix, prefix),
         ]
         for name, width in (("cke", 1), ("cs_n", 1), ("ras_n", 1), ("cas_n", 1), ("we_n", 1),

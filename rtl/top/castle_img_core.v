@@ -598,6 +598,15 @@ module castle_img_core #(
         if (limit_valid)
             grid_limit <= limit_word;
 
+    // Microsecond tick. A count starts between two ticks, so its first tick can come at once.
+    // Every limit compare is therefore on the count above the limit, which places each drop
+    // after the limit and less than 1.2 us after it.
+    wire us_tick;
+
+    us_timer u_us_timer (
+        .sys_clk(sys_clk), .sys_rst(sys_local_reset), .us_level(),
+        .core_clk(core_clk), .core_rst(local_reset), .us_tick(us_tick));
+
     // Drops raised in the core (reasons 7 and 9), on their way to the dump record
     localparam [7:0] REASON_GRID_WAIT  = 8'd7;
     localparam [7:0] REASON_GRID_LIMIT = 8'd9;
@@ -662,8 +671,7 @@ module castle_img_core #(
     reg        waiting;
     reg        waiting_region;
     reg        wait_released;
-    reg  [6:0] wait_cycles;
-    reg  [19:0] wait_us;
+    reg  [20:0] wait_us;
     reg        wait_reached;
     reg        wait_expired;
     wire       wait_restart = offered & ~handed_recent & ~wait_released &
@@ -681,8 +689,7 @@ module castle_img_core #(
     // other region is timed from when it was ready.
     reg  [1:0]  ready_seen;
     reg  [1:0]  ready_last;
-    reg  [6:0]  age_cycles [0:1];
-    reg  [19:0] age_us     [0:1];
+    reg  [20:0] age_us     [0:1];
     wire [1:0]  ready_rise = ready_seen & ~ready_last;
 
     always @(posedge core_clk) begin
@@ -694,14 +701,10 @@ module castle_img_core #(
     generate
         for (aged = 0; aged < 2; aged = aged + 1) begin : region_age
             always @(posedge core_clk) begin
-                if (ready_rise[aged]) begin
-                    age_cycles[aged] <= 7'd2;
-                    age_us[aged]     <= 20'd0;
-                end else if (age_cycles[aged] == 7'd74) begin
-                    age_cycles[aged] <= 7'd0;
-                    age_us[aged]     <= age_us[aged] + {19'd0, ~&age_us[aged]};
-                end else
-                    age_cycles[aged] <= age_cycles[aged] + 1'b1;
+                if (ready_rise[aged])
+                    age_us[aged] <= 21'd0;
+                else if (us_tick & ~age_us[aged][20])
+                    age_us[aged] <= age_us[aged] + 1'b1;
             end
         end
     endgenerate
@@ -716,17 +719,14 @@ module castle_img_core #(
         end else
             wait_expired <= waiting & wait_reached;
 
-        wait_reached <= ~wait_restart & (wait_us >= grid_limit);
+        wait_reached <= ~wait_restart & (wait_us > {1'b0, grid_limit});
 
         if (wait_restart) begin
             waiting_region <= offered_region;
-            wait_cycles    <= ready_rise[offered_region] ? 7'd2 : age_cycles[offered_region];
-            wait_us        <= ready_rise[offered_region] ? 20'd0 : age_us[offered_region];
-        end else if (wait_cycles == 7'd74) begin
-            wait_cycles <= 7'd0;
-            wait_us     <= wait_us + 1'b1;
-        end else
-            wait_cycles <= wait_cycles + 1'b1;
+            wait_us        <= ready_rise[offered_region] ? 21'd0 :
+                              age_us[offered_region] + {20'd0, us_tick & ~age_us[offered_region][20]};
+        end else if (us_tick & ~wait_us[20])
+            wait_us <= wait_us + 1'b1;
     end
 
     // Wait for the ingest to withdraw a dropped offer before timing a new one
@@ -822,8 +822,7 @@ module castle_img_core #(
     reg        gridding_region;
     reg [31:0] gridding_seq;
     reg        holding;
-    reg  [6:0] grid_cycles;
-    reg  [19:0] grid_us;
+    reg  [20:0] grid_us;
     reg        grid_expired;
     wire       abandon_start;
 
@@ -849,16 +848,12 @@ module castle_img_core #(
         else if (gridding_released | abandon_start)
             holding <= 1'b0;
 
-        if (grid_binned_ready) begin
-            grid_cycles <= 7'd0;
-            grid_us     <= 20'd0;
-        end else if (grid_cycles == 7'd74) begin
-            grid_cycles <= 7'd0;
-            grid_us     <= grid_us + 1'b1;
-        end else
-            grid_cycles <= grid_cycles + 1'b1;
+        if (grid_binned_ready)
+            grid_us <= 21'd0;
+        else if (us_tick & ~grid_us[20])
+            grid_us <= grid_us + 1'b1;
 
-        grid_expired <= holding & ~grid_binned_ready & (grid_us >= grid_limit);
+        grid_expired <= holding & ~grid_binned_ready & (grid_us > {1'b0, grid_limit});
     end
 
     // Abandon a dump that has been gridded for GRID_LIMIT_US, however far it has got.

@@ -9,7 +9,7 @@ module castle_pll (
     output wire locked
 );
 
-    // VCO at 750 MHz: 125 MHz is VCO/6 and 75 MHz is VCO/10.
+    // VCO at 750 MHz: 125 MHz is VCO/6 and 83.33 MHz is VCO/9.
     // Zero phase is CPHASE 3 for every output. Steps are one VCO cycle (CPHASE) and an
     // eighth of one (FPHASE), so 90 degrees of a 6-cycle output is 1.5 cycles.
     // The SDRAM clock leads sys_clk by 15 degrees (345 degrees, 5.75 cycles), which
@@ -21,7 +21,7 @@ module castle_pll (
     (* FREQUENCY_PIN_CLKI = "25" *)
     (* FREQUENCY_PIN_CLKOP = "125" *)
     (* FREQUENCY_PIN_CLKOS = "125" *)
-    (* FREQUENCY_PIN_CLKOS2 = "75" *)
+    (* FREQUENCY_PIN_CLKOS2 = "83.3333" *)
     (* FREQUENCY_PIN_CLKOS3 = "125" *)
     (* ICP_CURRENT = "12" *) (* LPF_RESISTOR = "8" *) (* MFG_ENABLE_FILTEROPAMP = "1" *) (* MFG_GMCREF_SEL = "2" *)
     EHXPLLL #(
@@ -45,7 +45,7 @@ module castle_pll (
         .CLKOS_CPHASE(FORWARD_CPHASE),
         .CLKOS_FPHASE(FORWARD_FPHASE),
         .CLKOS2_ENABLE("ENABLED"),
-        .CLKOS2_DIV(10),
+        .CLKOS2_DIV(9),
         .CLKOS2_CPHASE(3),
         .CLKOS2_FPHASE(0),
         .CLKOS3_ENABLE("ENABLED"),
