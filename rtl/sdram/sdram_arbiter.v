@@ -69,14 +69,13 @@ module sdram_arbiter #(
     reg       reads_none [0:1][0:PORTS-1];
     reg [3:0] writes_out [0:PORTS-1];
 
-    integer d, p, j;
-
     // Split the port buses
     reg [1:0]  head_device [0:PORTS-1];
     reg [1:0]  head_bank   [0:PORTS-1];
     reg [11:0] head_row    [0:PORTS-1];
 
-    always @* begin
+    always @* begin : head_fields
+        integer p;
         for (p = 0; p < PORTS; p = p + 1) begin
             head_device[p] = {head_addr[p*21+6], !head_addr[p*21+6]};
             head_bank[p]   = head_addr[p*21+7 +: 2];
@@ -114,7 +113,8 @@ module sdram_arbiter #(
     // An offer made in the last two cycles of a copy reaches the grant in the
     // first idle cycles, while its burst level still counts up to two words of the
     // burst being copied. The copying port then needs ten words.
-    always @* begin
+    always @* begin : offer_form
+        integer d, p;
         for (d = 0; d < 2; d = d + 1)
             for (p = 0; p < PORTS; p = p + 1)
                 offer[d][p] = head_valid[p] && head_device[p][d] && !head_pop[p] &&
@@ -124,7 +124,8 @@ module sdram_arbiter #(
     end
 
     // Form the key of every offer
-    always @* begin
+    always @* begin : key_form
+        integer d, p;
         for (d = 0; d < 2; d = d + 1)
             for (p = 0; p < PORTS; p = p + 1)
                 key[d][p] = {URGENT_PORTS[p] == streak_open[d], near[d][p], after_last[d][p]};
@@ -133,7 +134,8 @@ module sdram_arbiter #(
     // Compare the keys of every pair of ports, lower port first on equal keys.
     // The bank preference lags the head and the last grant by a cycle, which
     // only delays the preference and never makes a grant wrong.
-    always @(posedge clk or posedge reset) begin
+    always @(posedge clk or posedge reset) begin : key_compare
+        integer d, j, p;
         if (reset) begin
             for (d = 0; d < 2; d = d + 1) begin
                 near[d]      <= 0;
@@ -162,7 +164,8 @@ module sdram_arbiter #(
     // Pick the port that beats every other request
     reg [PORTS-1:0] onehot [0:1];
 
-    always @* begin
+    always @* begin : onehot_form
+        integer d, p;
         for (d = 0; d < 2; d = d + 1)
             for (p = 0; p < PORTS; p = p + 1)
                 onehot[d][p] = requested[d][p] && (beats[d][p] | ~requested[d]) == {PORTS{1'b1}};
@@ -170,7 +173,8 @@ module sdram_arbiter #(
 
     // The winner is urgent when the preferred class is urgent and has a request,
     // or when it is ordinary and has none
-    always @(posedge clk or posedge reset) begin
+    always @(posedge clk or posedge reset) begin : winner_select
+        integer d;
         if (reset) begin
             selected[0]      <= 0;
             selected[1]      <= 0;
@@ -196,7 +200,8 @@ module sdram_arbiter #(
     reg [1:0]       grant;
     reg [PORTS-1:0] pop_next;
 
-    always @* begin
+    always @* begin : grant_select
+        integer d, p;
         pop_next   = 0;
         wdata_read = 0;
         for (d = 0; d < 2; d = d + 1) begin
@@ -234,7 +239,8 @@ module sdram_arbiter #(
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge clk) begin : grant_check
+        integer d;
         for (d = 0; d < 2; d = d + 1)
             if (grant[d] && (granted[d] & offered_two & ~head_pop) == 0)
                 $fatal(1, "sdram_arbiter: device %0d granted a head not offered two cycles before or popped since", d);
@@ -247,7 +253,8 @@ module sdram_arbiter #(
     // head cannot reach the other device's eligibility stage before then.
     reg [PORTS-1:0] read_granted [0:1];
 
-    always @(posedge clk or posedge reset) begin
+    always @(posedge clk or posedge reset) begin : head_grant
+        integer d;
         if (reset) begin
             head_pop        <= 0;
             read_granted[0] <= 0;
@@ -263,7 +270,8 @@ module sdram_arbiter #(
     reg        grant_write  [0:1];
     reg [20:0] grant_addr   [0:1];
 
-    always @* begin
+    always @* begin : grant_fields
+        integer d, p;
         for (d = 0; d < 2; d = d + 1) begin
             grant_write[d] = 1'b0;
             grant_addr[d]  = 0;
@@ -277,7 +285,8 @@ module sdram_arbiter #(
     end
 
     // Dispatch to the controllers
-    always @(posedge clk or posedge reset) begin
+    always @(posedge clk or posedge reset) begin : dispatch
+        integer d, p;
         if (reset) begin
             cmd_valid  <= 0;
             cmd_write  <= 0;
@@ -372,7 +381,8 @@ module sdram_arbiter #(
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge clk) begin : write_load
+        integer d, p;
         for (d = 0; d < 2; d = d + 1)
             for (p = 0; p < PORTS; p = p + 1)
                 if (staged_port[d] == p[2:0])
@@ -380,7 +390,8 @@ module sdram_arbiter #(
     end
 
     // Read data and write completions back to the ports
-    always @(posedge clk or posedge reset) begin
+    always @(posedge clk or posedge reset) begin : read_return
+        integer p;
         if (reset)
             rdata_push <= 0;
         else
@@ -389,7 +400,8 @@ module sdram_arbiter #(
                                  (read_valid[1] && read_tag[5:3] == p[2:0]);
     end
 
-    always @(posedge clk) begin
+    always @(posedge clk) begin : read_data_select
+        integer p;
         for (p = 0; p < PORTS; p = p + 1)
             rdata[p*32 +: 32] <= (read_valid[1] && read_tag[5:3] == p[2:0]) ? read_data[63:32]
                                                                            : read_data[31:0];
@@ -397,7 +409,8 @@ module sdram_arbiter #(
 
     // Register the completions, because the ports that count them are spread
     // across the block
-    always @(posedge clk or posedge reset) begin
+    always @(posedge clk or posedge reset) begin : write_completions
+        integer p;
         if (reset)
             wdone_count <= 0;
         else
@@ -410,7 +423,8 @@ module sdram_arbiter #(
     // its last word, which only delays the next read to the other device.
     reg [PORTS-1:0] read_finished [0:1];
 
-    always @(posedge clk or posedge reset) begin
+    always @(posedge clk or posedge reset) begin : read_finish
+        integer d, p;
         if (reset) begin
             read_finished[0] <= 0;
             read_finished[1] <= 0;
@@ -422,14 +436,16 @@ module sdram_arbiter #(
         end
     end
 
-    always @* begin
+    always @* begin : read_counts
+        integer d, p;
         for (d = 0; d < 2; d = d + 1)
             for (p = 0; p < PORTS; p = p + 1)
                 reads_next[d][p] = reads_out[d][p] + {6'd0, read_granted[d][p]} -
                                    {6'd0, read_finished[d][p]};
     end
 
-    always @(posedge clk or posedge reset) begin
+    always @(posedge clk or posedge reset) begin : port_outstanding
+        integer d, p;
         if (reset) begin
             port_idle <= {PORTS{1'b1}};
             for (p = 0; p < PORTS; p = p + 1) begin
@@ -457,7 +473,8 @@ module sdram_arbiter #(
     // Counters for efficiency measurements, fed from registered events
     reg [1:0] write_finished [0:PORTS-1];
 
-    always @(posedge clk or posedge reset) begin
+    always @(posedge clk or posedge reset) begin : port_counters
+        integer p;
         if (reset) begin
             port_bursts      <= 0;
             port_busy_cycles <= 0;

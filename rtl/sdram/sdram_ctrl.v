@@ -189,7 +189,6 @@ module sdram_ctrl #(
     reg [1:0]       issue_bank;
     reg [11:0]      issue_row;
     reg             issue_column;
-    integer i, j;
 
     // Bank timer flags two cycles ahead. Each is the timer bit "at most 2" of the
     // issue cycle, loaded in the choice cycle before it, where no command is in
@@ -233,7 +232,8 @@ module sdram_ctrl #(
     reg [DEPTH-1:0] row_next;
     reg             shadowed;
 
-    always @* begin
+    always @* begin : row_shadow
+        integer i, j;
         for (i = 0; i < DEPTH; i = i + 1) begin
             shadowed = 1'b0;
             for (j = 0; j < i; j = j + 1)
@@ -311,7 +311,8 @@ module sdram_ctrl #(
     reg [1:0]       decision_bank;
     reg [11:0]      decision_row;
 
-    always @* begin
+    always @* begin : first_ready
+        integer i;
         first = 0;
         for (i = DEPTH - 1; i >= 0; i = i - 1)
             if (row_ready[i])
@@ -367,7 +368,8 @@ module sdram_ctrl #(
     wire [2:0]       count_next    = count + {2'b00, push} - {2'b00, pop};
     wire [2:0]       position_next = issue_column ? count_next - 3'd1 : count_next;
 
-    always @(posedge clk or posedge reset) begin
+    always @(posedge clk or posedge reset) begin : push_position
+        integer i;
         if (reset)
             push_at <= 0;
         else
@@ -409,7 +411,8 @@ module sdram_ctrl #(
     reg [3:0] write_load;
     reg [3:0] act_load_all;
 
-    always @* begin
+    always @* begin : timer_loads
+        integer i;
         act_load       = 0;
         column_load    = 0;
         precharge_load = 0;
@@ -477,7 +480,8 @@ module sdram_ctrl #(
         end
     endfunction
 
-    always @(posedge clk or posedge reset) begin
+    always @(posedge clk or posedge reset) begin : issued_flags
+        integer i;
         if (reset) begin
             issued_act       <= 0;
             issued_act_row   <= 0;
@@ -507,7 +511,8 @@ module sdram_ctrl #(
     reg [3:0]       accept_open;
     reg [3:0]       accept_row_equal;
 
-    always @* begin
+    always @* begin : entry_flags
+        integer i;
         for (i = 0; i < DEPTH; i = i + 1) begin
             entry_hit_now[i]    = issued_act[i] ? issued_act_row[i] : entry_hit[i] && !issued_precharge[i];
             entry_closed_now[i] = !issued_act[i] && (entry_closed[i] || issued_precharge[i]);
@@ -546,7 +551,8 @@ module sdram_ctrl #(
     end
 
     // Load the timer flags two cycles ahead
-    always @(posedge clk or posedge reset) begin
+    always @(posedge clk or posedge reset) begin : flag_load
+        integer i;
         if (reset) begin
             entry_act_soon          <= {DEPTH{1'b1}};
             entry_precharge_soon    <= {DEPTH{1'b1}};
@@ -580,7 +586,8 @@ module sdram_ctrl #(
 
 `ifndef SYNTHESIS
     // The early flags must equal the timers in every issue cycle
-    always @(posedge clk)
+    always @(posedge clk) begin : flag_check
+        integer i;
         if (phase) begin
             for (i = 0; i < DEPTH; i = i + 1)
                 if (i < count && (entry_act_soon[i] != act_wait[entry_bank[i]][2] ||
@@ -591,6 +598,7 @@ module sdram_ctrl #(
             if (refresh_zero != (init_done && refresh_timer == 0))
                 $fatal(1, "sdram_ctrl: refresh flag differs from the refresh timer");
         end
+    end
 
     // Check the registered choice against a choice made from the bank timers
     // in the choice cycle itself, over the entries that stay in the queue and
@@ -609,7 +617,8 @@ module sdram_ctrl #(
     always @(posedge clk)
         pushed_in_issue <= phase && push;
 
-    always @* begin
+    always @* begin : reference_choice
+        integer i, j;
         reference_count         = count - {2'b00, pushed_in_issue};
         reference_all_act       = act_gap[1];
         reference_all_precharge = 1'b1;
@@ -690,7 +699,8 @@ module sdram_ctrl #(
 `endif
 
     // Queue, bank state and timers
-    always @(posedge clk or posedge reset) begin
+    always @(posedge clk or posedge reset) begin : queue_state
+        integer i;
         if (reset) begin
             count       <= 0;
             tail_slot   <= 0;
@@ -1000,7 +1010,8 @@ module sdram_ctrl #(
     end
 
     // Read data return
-    always @(posedge clk or posedge reset) begin
+    always @(posedge clk or posedge reset) begin : read_return
+        integer i;
         if (reset) begin
             read_pipe_valid <= 0;
             for (i = 0; i < READ_PIPE; i = i + 1)

@@ -323,9 +323,9 @@ module castle_img_core #(
     reg [1:0]         held_seen;
     reg [63:0]        held_seqs_seen;
     reg [1:0]         expected_seen;
-    integer           kept;
 
-    always @(posedge core_clk) begin
+    always @(posedge core_clk) begin : kept_compare
+        integer kept;
         held_seen      <= held_regions;
         held_seqs_seen <= held_seqs;
         expected_seen  <= {images_expected[1] != 6'd0, images_expected[0] != 6'd0};
@@ -341,7 +341,8 @@ module castle_img_core #(
     wire [ENTRIES-1:0] dump_open   = ~(dump_kept | dump_newest | dump_newer);
     wire [ENTRIES-1:0] dump_target = dump_open & ~(dump_open - 1'b1);
 
-    always @(posedge core_clk) begin
+    always @(posedge core_clk) begin : entry_write
+        integer kept;
         if (local_reset) begin
             dump_known  <= {ENTRIES{1'b0}};
             dump_newest <= {ENTRIES{1'b0}};
@@ -1316,8 +1317,6 @@ module castle_img_core #(
     // why a stale pick never selects a record twice.
     localparam RECORDS = 8;
 
-    integer index;
-
     wire [RECORDS-1:0] record_free;
     wire [RECORDS-1:0] record_open;
     wire [RECORDS-1:0] record_closed;
@@ -1343,7 +1342,8 @@ module castle_img_core #(
     reg  [RECORDS-1:0] reusable_first;
     reg                free_any;
 
-    always @(posedge sys_clk) begin
+    always @(posedge sys_clk) begin : record_pick
+        integer index;
         free_flag     <= record_free;
         reusable_flag <= record_closed & ~word_sending;
         free_any      <= |free_flag;
@@ -1538,7 +1538,8 @@ module castle_img_core #(
     reg [47:0] picked_timestamp;
     reg [7:0]  picked_reason;
 
-    always @(*) begin
+    always @(*) begin : picked_fields
+        integer index;
         picked_seq       = 32'd0;
         picked_timestamp = 48'd0;
         picked_reason    = 8'd0;
