@@ -16,16 +16,19 @@ eth-lint:
 	done
 
 eth-smoke:
-	tests/eth_smoke/run.sh
+	ETH_BUILD_DIR=$(BUILD)/eth/smoke tests/eth_smoke/run.sh
 
 eth-ooc:
-	scripts/ooc/eth_ooc.sh
+	ETH_OOC_DIR=$(BUILD)/eth/ooc scripts/ooc/eth_ooc.sh
+
+# Output folder of the unit harness in tests/unit/eth, which runs from its own folder
+export ETH_UNIT_BUILD_DIR := $(abspath $(BUILD))/unit_eth
 
 # Flash image for field update, from a packed bitstream (outside CI)
 # This ecpmulti needs a second input when --golden is given, so the update
 # image is placed a second time at 0x800000, above the golden image.
 ETH_GOLDEN_ADDRESS ?= 0x400000
-ETH_FLASH_IMAGE := build/eth/flash/castle_img_flash.bin
+ETH_FLASH_IMAGE := $(BUILD)/eth/flash/castle_img_flash.bin
 
 .PHONY: eth-flash-image
 eth-flash-image:

@@ -10,7 +10,7 @@ sys.path.insert(0, ROOT)
 
 from model import packet  # noqa: E402
 
-BUILD = os.path.join(ROOT, "build", "unit_eth")
+BUILD = os.environ.get("ETH_UNIT_BUILD_DIR", os.path.join(ROOT, "build", "unit_eth"))
 IVERILOG = "/usr/local/bin/iverilog"
 VVP = "/usr/local/bin/vvp"
 
