@@ -131,7 +131,7 @@ module eth_core #(
         .clk(clk), .rst(rst),
         .frame_valid(corr_frame_valid), .frame_ready(corr_frame_ready), .frame_data(corr_frame_data),
         .frame_last(corr_frame_last), .frame_length(corr_frame_length), .frame_up(corr_frame_up),
-        .fcs_error(corr_fcs_error), .frame_dropped(corr_frame_dropped));
+        .fcs_error(corr_fcs_error), .frame_dropped(corr_frame_dropped), .frame_discarded());
 
     wire        host_frame_valid;
     wire        host_frame_ready;
@@ -139,6 +139,7 @@ module eth_core #(
     wire        host_frame_last;
     wire [10:0] host_frame_length;
     wire        host_frame_up;
+    wire        host_frame_discarded;
 
     mac_rx u_host_mac_rx (
         .rx_clk(host_rx_clk), .rx_rst(host_rx_rst), .rx_data(host_rx_data), .rx_dv(host_rx_dv),
@@ -146,7 +147,7 @@ module eth_core #(
         .clk(clk), .rst(rst),
         .frame_valid(host_frame_valid), .frame_ready(host_frame_ready), .frame_data(host_frame_data),
         .frame_last(host_frame_last), .frame_length(host_frame_length), .frame_up(host_frame_up),
-        .fcs_error(), .frame_dropped());
+        .fcs_error(), .frame_dropped(), .frame_discarded(host_frame_discarded));
 
     // Control and registers
     wire        run;
@@ -215,7 +216,7 @@ module eth_core #(
         .count_fcs_error(corr_fcs_error), .count_packet_dropped(count_dropped),
         .count_frame_dropped(corr_frame_dropped),
         .count_packet(count_packet), .count_image_sent(image_sent),
-        .count_status_overflow(status_overflow),
+        .count_status_overflow(status_overflow), .count_request_dropped(host_frame_discarded),
         .pps_seconds(pps_seconds), .pps_cycles(pps_cycles), .cycle_count(cycle_count),
         .flash_request_valid(flash_request_valid), .flash_request_op(flash_request_op),
         .flash_request_address(flash_request_address), .flash_request_data(flash_request_data),

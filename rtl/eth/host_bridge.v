@@ -56,6 +56,7 @@ module host_bridge #(
     input  wire        count_packet,
     input  wire        count_image_sent,
     input  wire        count_status_overflow,
+    input  wire        count_request_dropped,
     input  wire [31:0] pps_seconds,
     input  wire [31:0] pps_cycles,
     input  wire [31:0] cycle_count,
@@ -160,6 +161,7 @@ module host_bridge #(
     reg [31:0] packets;
     reg [31:0] images_sent;
     reg [31:0] status_overflows;
+    reg [31:0] requests_dropped;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -172,6 +174,7 @@ module host_bridge #(
             packets         <= 32'd0;
             images_sent     <= 32'd0;
             status_overflows <= 32'd0;
+            requests_dropped <= 32'd0;
         end else begin
             dumps_received  <= dumps_received  + {31'd0, count_dump_received};
             dumps_imaged    <= dumps_imaged    + {31'd0, count_dump_imaged};
@@ -182,6 +185,7 @@ module host_bridge #(
             packets         <= packets         + {31'd0, count_packet};
             images_sent     <= images_sent     + {31'd0, count_image_sent};
             status_overflows <= status_overflows + {31'd0, count_status_overflow};
+            requests_dropped <= requests_dropped + {31'd0, count_request_dropped};
         end
     end
 
@@ -238,7 +242,7 @@ module host_bridge #(
         case (op_address[7:2])
             6'h00, 6'h01, 6'h02, 6'h03, 6'h04, 6'h05, 6'h06, 6'h07: ;
             6'h08, 6'h09, 6'h0A, 6'h0B, 6'h0C, 6'h0D, 6'h0E, 6'h0F: ;
-            6'h10, 6'h11, 6'h12, 6'h13, 6'h14, 6'h16: ;
+            6'h10, 6'h11, 6'h12, 6'h13, 6'h14, 6'h15, 6'h16: ;
             default: word_known = 1'b0;
         endcase
     end
@@ -250,7 +254,8 @@ module host_bridge #(
         address_bad        <= (op_address[23:8] != 16'd0) | (op_address[1:0] != 2'b00) |
                               (~op_is_write & (op_code != 2'd0)) | ~word_known;
         word_read_only     <= (op_address[7:2] == 6'h00) | (op_address[7:2] == 6'h02) |
-                              ((op_address[7:2] >= 6'h08) & (op_address[7:2] <= 6'h13));
+                              ((op_address[7:2] >= 6'h08) & (op_address[7:2] <= 6'h13)) |
+                              (op_address[7:2] == 6'h15);
         word_write_only    <= (op_address[7:2] == 6'h05) | (op_address[7:2] == 6'h06);
         word_control       <= (op_address[7:2] == 6'h01);
         word_antennas      <= (op_address[7:2] == 6'h03);
@@ -289,6 +294,7 @@ module host_bridge #(
             3'd2:    group_data[2] <= cycle_count;
             3'd3:    group_data[2] <= status_overflows;
             3'd4:    group_data[2] <= {mdio_busy, 13'd0, phy_interrupt, mdio_rdata};
+            3'd5:    group_data[2] <= requests_dropped;
             3'd6:    group_data[2] <= {30'd0, phy_reset};
             default: group_data[2] <= 32'd0;
         endcase

@@ -18,7 +18,8 @@ module mac_rx (
     output wire [10:0] frame_length,
     output wire        frame_up,
     output wire        fcs_error,
-    output wire        frame_dropped
+    output wire        frame_dropped,
+    output wire        frame_discarded
 );
 
     localparam MIN_LENGTH = 11'd64;
@@ -179,5 +180,7 @@ module mac_rx (
                             .dst_clk(clk), .dst_rst(rst), .dst_pulse(fcs_error));
     pulse_sync u_drop_pulse (.src_clk(rx_clk), .src_rst(rx_rst), .src_pulse(discarded | wrote_short),
                              .dst_clk(clk), .dst_rst(rst), .dst_pulse(frame_dropped));
+    pulse_sync u_discard_pulse (.src_clk(rx_clk), .src_rst(rx_rst), .src_pulse(discarded),
+                                .dst_clk(clk), .dst_rst(rst), .dst_pulse(frame_discarded));
 
 endmodule

@@ -22,14 +22,15 @@ static const std::map<std::string, uint32_t> register_names = {
     {"DUPLICATES", 0x00002c}, {"FCS_ERRORS", 0x000030}, {"PACKETS_DROPPED", 0x000034},
     {"PACKETS", 0x000038}, {"IMAGES_SENT", 0x00003c}, {"PPS_SECONDS", 0x000040},
     {"PPS_CYCLES", 0x000044}, {"CYCLES", 0x000048}, {"STATUS_OVERFLOWS", 0x00004c}, {"MDIO", 0x000050},
-    {"PHY_RESET", 0x000058},
+    {"REQUESTS_DROPPED", 0x000054}, {"PHY_RESET", 0x000058},
     {"GAINS", 0x010000}, {"POSITIONS", 0x014000}, {"SCALE", 0x015000}, {"SHIFT", 0x015100},
     {"ANTENNA_MASK", 0x015200}, {"CHANNEL_MASK", 0x015280}, {"KERNEL", 0x020000},
     {"CORRECTION", 0x021000}, {"FLASH", 0x100000}};
 
 // Counters read at the end of every case, in the order of the final request
 static const char *const counter_names[] = {"DUMPS_RECEIVED", "DUMPS_IMAGED", "DUMPS_DROPPED", "DUPLICATES",
-                                            "FCS_ERRORS", "PACKETS_DROPPED", "PACKETS", "STATUS_OVERFLOWS"};
+                                            "FCS_ERRORS", "PACKETS_DROPPED", "PACKETS", "STATUS_OVERFLOWS",
+                                            "REQUESTS_DROPPED"};
 static const int COUNTERS = sizeof counter_names / sizeof counter_names[0];
 
 static int counter_index(const std::string &name) {

@@ -22,6 +22,7 @@ fails if a dump was sent that the case neither expects to image nor to drop.
 | `PACKETS_DROPPED` | frames with a good FCS that are not a valid correlator packet, packets of an older dump and packets with a wrong antenna count |
 | `PACKETS` | packets accepted into a dump |
 | `STATUS_OVERFLOWS` | 0 |
+| `REQUESTS_DROPPED` | 0, because the testbench sends each request after the response to the one before |
 
 The testbench sorts the frames by the rules of the interface document, from the end of the last
 `sys_clk` reset, because the counters start again there. A frame cut on the wire by a link loss or
