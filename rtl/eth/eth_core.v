@@ -99,7 +99,8 @@ module eth_core #(
     output wire        core_drop_ready,
     input  wire [31:0] core_drop_seq,
     input  wire [47:0] core_drop_timestamp,
-    input  wire [7:0]  core_drop_reason
+    input  wire [7:0]  core_drop_reason,
+    output wire        image_sent
 );
 
     // Receive domain resets
@@ -181,7 +182,6 @@ module eth_core #(
     wire [31:0] dump_seq;
     wire [63:0] dump_timestamp;
     wire        drop_room;
-    wire        image_sent;
     wire        dump_imaged;
     wire        status_sent;
 
@@ -273,6 +273,7 @@ module eth_core #(
     wire       host_tx_ready;
     wire [7:0] host_tx_frame_data;
     wire       host_tx_last;
+    wire       host_tx_sent;
 
     image_output u_image_output (
         .clk(clk), .rst(rst), .destination_mac(48'h02_00_00_00_00_20),
@@ -294,13 +295,13 @@ module eth_core #(
         .port_ready(img_port_ready),
         .resp_valid(resp_valid), .resp_ready(resp_ready), .resp_data(resp_data), .resp_last(resp_last),
         .tx_valid(host_tx_valid), .tx_ready(host_tx_ready), .tx_data(host_tx_frame_data),
-        .tx_last(host_tx_last),
+        .tx_last(host_tx_last), .tx_frame_sent(host_tx_sent),
         .image_sent(image_sent), .dump_imaged(dump_imaged), .dump_dropped(status_sent));
 
     mac_tx u_host_mac_tx (
         .clk(clk), .rst(rst),
         .frame_valid(host_tx_valid), .frame_ready(host_tx_ready), .frame_data(host_tx_frame_data),
         .frame_last(host_tx_last),
-        .tx_data(host_tx_data), .tx_en(host_tx_en), .tx_er(host_tx_er));
+        .tx_data(host_tx_data), .tx_en(host_tx_en), .tx_er(host_tx_er), .frame_sent(host_tx_sent));
 
 endmodule

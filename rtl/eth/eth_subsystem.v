@@ -101,7 +101,8 @@ module eth_subsystem #(
     output wire        core_drop_ready,
     input  wire [31:0] core_drop_seq,
     input  wire [47:0] core_drop_timestamp,
-    input  wire [7:0]  core_drop_reason
+    input  wire [7:0]  core_drop_reason,
+    output wire        image_sent
 );
 
     wire       corr_rx_clk;
@@ -157,7 +158,7 @@ module eth_subsystem #(
         .core_image_slot(core_image_slot), .core_image_done(core_image_done),
         .core_drop_valid(core_drop_valid), .core_drop_ready(core_drop_ready),
         .core_drop_seq(core_drop_seq), .core_drop_timestamp(core_drop_timestamp),
-        .core_drop_reason(core_drop_reason));
+        .core_drop_reason(core_drop_reason), .image_sent(image_sent));
 
     // Transmit pins
     rgmii_tx u_host_rgmii_tx (

@@ -19,7 +19,7 @@ module image_output #(
     input  wire        core_image_slot,
     output wire        core_image_done,
 
-    // dropped dumps from the core
+    // dropped dumps from the core's dump record, on clk
     input  wire        core_drop_valid,
     output wire        core_drop_ready,
     input  wire [31:0] core_drop_seq,
@@ -62,6 +62,7 @@ module image_output #(
     input  wire        tx_ready,
     output wire [7:0]  tx_data,
     output wire        tx_last,
+    input  wire        tx_frame_sent,
 
     output reg         image_sent,
     output reg         dump_imaged,
@@ -74,7 +75,7 @@ module image_output #(
     assign wdata_valid = 1'b0;
     assign wdata       = 32'd0;
 
-    // Cross image and drop events into sys_clk
+    // Cross image events into sys_clk
     wire         image_valid;
     reg          image_pop;
     wire [109:0] image_info;
@@ -86,16 +87,6 @@ module image_output #(
         .wr_up(),
         .rd_clk(clk), .rd_rst(rst), .rd_valid(image_valid), .rd_ready(image_pop),
         .rd_data(image_info), .rd_up());
-
-    wire        core_drop_at_sys;
-    wire [87:0] core_drop_info;
-    reg         core_drop_pop;
-
-    async_fifo #(.WIDTH(88), .DEPTH_LOG2(4)) u_drop_events (
-        .wr_clk(core_clk), .wr_rst(core_rst), .wr_valid(core_drop_valid), .wr_ready(core_drop_ready),
-        .wr_data({core_drop_reason, core_drop_timestamp, core_drop_seq}), .wr_up(),
-        .rd_clk(clk), .rd_rst(rst), .rd_valid(core_drop_at_sys), .rd_ready(core_drop_pop),
-        .rd_data(core_drop_info), .rd_up());
 
     // Timestamp tops of the last four dumps
     // The core side carries 48 timestamp bits. The top 16 bits of a dump are
@@ -134,63 +125,72 @@ module image_output #(
 
     // Queue both sources of drops for status frames
     reg          status_queued;
-    reg          status_queue_pop;
+    wire         status_queue_pop;
     reg          status_pending;
+    reg          status_leaving;
     reg  [103:0] status_info;
     reg          status_pop;
     reg          pick_hold;
     reg          core_room;
+    reg          drop_port_open;
     wire         core_drop_push = (core_drop_step == 3'd4) & ~drop_valid & core_room;
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
-            core_drop_step       <= 3'd0;
-            core_drop_match      <= 1'b0;
-            core_drop_match_high <= 1'b0;
-            core_drop_pop        <= 1'b0;
-            core_drop_held       <= 88'd0;
-            core_drop_known_seq  <= 32'd0;
-            core_drop_known_high <= 16'd0;
-            core_drop_known      <= 1'b0;
-            core_drop_high       <= 16'd0;
-        end else begin
-            core_drop_pop <= 1'b0;
-            case (core_drop_step)
-                3'd0: if (core_drop_at_sys & ~core_drop_pop) begin
-                    core_drop_held <= core_drop_info;
-                    core_drop_pop  <= 1'b1;
-                    core_drop_step <= 3'd1;
-                end
-                3'd1: begin
-                    core_drop_known_seq  <= known_seq[core_drop_held[1:0]];
-                    core_drop_known_high <= known_high[core_drop_held[1:0]];
-                    core_drop_known      <= known_valid[core_drop_held[1:0]];
-                    core_drop_step       <= 3'd2;
-                end
-                3'd2: begin
-                    core_drop_match      <= core_drop_known & (core_drop_known_seq[15:0] == core_drop_held[15:0]);
-                    core_drop_match_high <= (core_drop_known_seq[31:16] == core_drop_held[31:16]);
-                    core_drop_step       <= 3'd3;
-                end
-                3'd3: begin
-                    core_drop_high <= (core_drop_match & core_drop_match_high) ? core_drop_known_high : 16'd0;
-                    core_drop_step <= 3'd4;
-                end
-                default: if (core_drop_push)
-                    core_drop_step <= 3'd0;
-            endcase
-        end
+    // The drop steps and the status queue have no reset, so that a drop that has
+    // entered them outlives a sys or board reset. The port is closed while the
+    // reset is held, and the record keeps any word it offers meanwhile.
+    initial begin
+        core_drop_step       = 3'd0;
+        core_drop_held       = 88'd0;
+        core_drop_known_seq  = 32'd0;
+        core_drop_known_high = 16'd0;
+        core_drop_known      = 1'b0;
+        core_drop_match      = 1'b0;
+        core_drop_match_high = 1'b0;
+        core_drop_high       = 16'd0;
     end
 
-    // Status queue, eight entries in distributed RAM
+    always @(posedge clk or posedge rst)
+        if (rst)
+            drop_port_open <= 1'b0;
+        else
+            drop_port_open <= 1'b1;
+
+    assign core_drop_ready = drop_port_open & (core_drop_step == 3'd0);
+
+    always @(posedge clk)
+        case (core_drop_step)
+            3'd0: if (core_drop_valid & core_drop_ready) begin
+                core_drop_held <= {core_drop_reason, core_drop_timestamp, core_drop_seq};
+                core_drop_step <= 3'd1;
+            end
+            3'd1: begin
+                core_drop_known_seq  <= known_seq[core_drop_held[1:0]];
+                core_drop_known_high <= known_high[core_drop_held[1:0]];
+                core_drop_known      <= known_valid[core_drop_held[1:0]];
+                core_drop_step       <= 3'd2;
+            end
+            3'd2: begin
+                core_drop_match      <= core_drop_known & (core_drop_known_seq[15:0] == core_drop_held[15:0]);
+                core_drop_match_high <= (core_drop_known_seq[31:16] == core_drop_held[31:16]);
+                core_drop_step       <= 3'd3;
+            end
+            3'd3: begin
+                core_drop_high <= (core_drop_match & core_drop_match_high) ? core_drop_known_high : 16'd0;
+                core_drop_step <= 3'd4;
+            end
+            default: if (core_drop_push)
+                core_drop_step <= 3'd0;
+        endcase
+
+    // Status queue, sixteen entries in distributed RAM
     // No push looks at a full flag. A core drop waits for its registered room
     // flag. The engine is held off while fewer than three entries are free,
     // because its flag is registered, its push comes two cycles after it, and
     // one core drop can enter in between.
-    reg  [103:0] status_memory [0:7];
-    reg  [2:0]   status_write_pointer;
-    reg  [2:0]   status_read_pointer;
-    reg  [3:0]   status_count;
+    reg  [103:0] status_memory [0:15];
+    reg  [3:0]   status_write_pointer;
+    reg  [3:0]   status_read_pointer;
+    reg  [4:0]   status_count;
     wire         status_push = drop_valid | core_drop_push;
     wire [103:0] status_push_data = drop_valid ? {drop_reason, drop_timestamp, drop_seq} :
                                     {core_drop_held[87:80], core_drop_high, core_drop_held[79:0]};
@@ -200,58 +200,65 @@ module image_output #(
             status_memory[status_write_pointer] <= status_push_data;
 
     // Count the entries and prepare the flags for the next cycle
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
-            status_write_pointer <= 3'd0;
-            status_read_pointer  <= 3'd0;
-            status_count         <= 4'd0;
-            status_queued        <= 1'b0;
-            drop_room            <= 1'b0;
-            core_room            <= 1'b0;
+    initial begin
+        status_write_pointer = 4'd0;
+        status_read_pointer  = 4'd0;
+        status_count         = 5'd0;
+        status_queued        = 1'b0;
+        drop_room            = 1'b1;
+        core_room            = 1'b1;
+    end
+
+    always @(posedge clk) begin
+        if (status_push)
+            status_write_pointer <= status_write_pointer + 1'b1;
+        if (status_queue_pop)
+            status_read_pointer <= status_read_pointer + 1'b1;
+        if (status_push & ~status_queue_pop) begin
+            status_count  <= status_count + 1'b1;
+            status_queued <= 1'b1;
+            drop_room     <= (status_count <= 5'd12);
+            core_room     <= (status_count <= 5'd14);
+        end else if (~status_push & status_queue_pop) begin
+            status_count  <= status_count - 1'b1;
+            status_queued <= (status_count != 5'd1);
+            drop_room     <= (status_count <= 5'd14);
+            core_room     <= 1'b1;
         end else begin
-            if (status_push)
-                status_write_pointer <= status_write_pointer + 1'b1;
-            if (status_queue_pop)
-                status_read_pointer <= status_read_pointer + 1'b1;
-            if (status_push & ~status_queue_pop) begin
-                status_count  <= status_count + 1'b1;
-                status_queued <= 1'b1;
-                drop_room     <= (status_count <= 4'd4);
-                core_room     <= (status_count <= 4'd6);
-            end else if (~status_push & status_queue_pop) begin
-                status_count  <= status_count - 1'b1;
-                status_queued <= (status_count != 4'd1);
-                drop_room     <= (status_count <= 4'd6);
-                core_room     <= 1'b1;
-            end else begin
-                status_queued <= (status_count != 4'd0);
-                drop_room     <= (status_count <= 4'd5);
-                core_room     <= (status_count <= 4'd7);
-            end
+            status_queued <= (status_count != 5'd0);
+            drop_room     <= (status_count <= 5'd13);
+            core_room     <= (status_count <= 5'd15);
         end
     end
 
 `ifndef SYNTHESIS
     // Report a push into a full queue
     always @(posedge clk)
-        if (status_push & (status_count == 4'd8) & ~status_queue_pop)
+        if (status_push & (status_count == 5'd16) & ~status_queue_pop)
             $display("image_output: status queue overrun at %m, time %0t", $time);
 `endif
 
-    // Hold the next status frame in a register, off the queue memory
+    // Hold the head of the queue in a register, off the queue memory, and take it off
+    // the queue only in the cycle in which the MAC passes the frame's last byte to the
+    // pins. A sys reset before then cuts the frame and leaves the entry at the head, so
+    // the frame is sent again whole. The pop depends on registers of this module and
+    // the MAC alone, so a reset cannot fall between the frame and its pop.
+    assign status_queue_pop = status_leaving & tx_frame_sent;
+
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            status_pending   <= 1'b0;
-            status_info      <= 104'd0;
-            status_queue_pop <= 1'b0;
+            status_pending <= 1'b0;
+            status_leaving <= 1'b0;
+            status_info    <= 104'd0;
         end else begin
-            status_queue_pop <= 1'b0;
             if (status_pop) begin
                 status_pending <= 1'b0;
-            end else if (~status_pending & status_queued & ~status_queue_pop) begin
-                status_pending   <= 1'b1;
-                status_info      <= status_memory[status_read_pointer];
-                status_queue_pop <= 1'b1;
+                status_leaving <= 1'b1;
+            end else if (status_queue_pop) begin
+                status_leaving <= 1'b0;
+            end else if (~status_pending & ~status_leaving & status_queued) begin
+                status_pending <= 1'b1;
+                status_info    <= status_memory[status_read_pointer];
             end
         end
     end
@@ -325,6 +332,7 @@ module image_output #(
     wire [10:0] send_next = send_count + 1'b1;
     reg         load_due;
     reg         frame_ended;
+    reg         image_leaving;
 
     // Load a word before byte 46 and every fourth byte after it. The test is
     // made on the next count, so the load needs only the handshake.
@@ -439,6 +447,7 @@ module image_output #(
             in_pixels            <= 1'b0;
             first_byte           <= 1'b0;
             frame_ended          <= 1'b0;
+            image_leaving        <= 1'b0;
             status_pop           <= 1'b0;
             pick_hold            <= 1'b0;
             source               <= SRC_RESPONSE;
@@ -529,11 +538,9 @@ module image_output #(
                 first_byte <= load_due;
             end
 
-            // Pop a sent status a cycle late and pick nothing in that cycle
-            // The hold lasts one more cycle after a status frame, because the
-            // next queued status needs it to reach status_pending. Without it
-            // an image frame is picked first, and a full queue takes eight
-            // image frames to drain.
+            // Release a status frame handed to the MAC a cycle late and pick
+            // nothing in that cycle. Image frames wait while any status entry is
+            // queued, also while the last one is still leaving the MAC.
             status_pop <= send_take & arbiter_last & (source == SRC_STATUS);
             pick_hold  <= (send_take & arbiter_last) | status_pop;
 
@@ -546,7 +553,7 @@ module image_output #(
                 end else if (~pick_hold & status_pending) begin
                     source  <= SRC_STATUS;
                     sending <= 1'b1;
-                end else if (~pick_hold & image_frame_ready) begin
+                end else if (~pick_hold & ~status_queued & image_frame_ready) begin
                     source  <= SRC_IMAGE;
                     sending <= 1'b1;
                 end
@@ -559,19 +566,27 @@ module image_output #(
             // Account for a sent frame a cycle after its last byte
             frame_ended <= send_take & arbiter_last;
             if (frame_ended) begin
-                if (source == SRC_STATUS)
-                    dump_dropped <= 1'b1;
                 if (source == SRC_IMAGE) begin
                     half_full[send_frame[0]] <= 1'b0;
                     send_frame               <= send_frame_next;
                     send_frame_next          <= send_frame_next + 1'b1;
-                    if (send_frame == 8'd127) begin
-                        image_active     <= 1'b0;
-                        image_done_pulse <= 1'b1;
-                        image_sent       <= 1'b1;
-                        dump_imaged      <= (image_channel == 5'd31);
-                    end
+                    if (send_frame == 8'd127)
+                        image_leaving <= 1'b1;
                 end
+            end
+
+            // Count a status frame when it is taken off the queue
+            dump_dropped <= status_queue_pop;
+
+            // End the image once the MAC passes the last byte of its last frame to the
+            // pins, so that the next image starts only after it and a sys reset before it
+            // leaves the dump open
+            if (image_leaving & tx_frame_sent) begin
+                image_leaving    <= 1'b0;
+                image_active     <= 1'b0;
+                image_done_pulse <= 1'b1;
+                image_sent       <= 1'b1;
+                dump_imaged      <= (image_channel == 5'd31);
             end
         end
     end

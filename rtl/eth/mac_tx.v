@@ -10,7 +10,8 @@ module mac_tx (
 
     output reg  [7:0] tx_data,
     output reg        tx_en,
-    output reg        tx_er
+    output reg        tx_er,
+    output wire       frame_sent
 );
 
     localparam IDLE     = 3'd0;
@@ -33,6 +34,9 @@ module mac_tx (
 
     // The source must keep frame_valid high from the first byte to the last
     assign frame_ready = (state == BODY);
+
+    // Flag the edge at which the last FCS byte goes to the pins
+    assign frame_sent = (state == GAP) & tx_en;
 
     always @(*) begin
         case (count[1:0])

@@ -182,6 +182,7 @@ module castle_img_core #(
     wire [31:0] core_drop_seq;
     wire [47:0] core_drop_timestamp;
     wire [7:0]  core_drop_reason;
+    wire        image_left;
 
     eth_subsystem #(.PHY_RESET_CYCLES(PHY_RESET_CYCLES)) u_eth (
         .clk(sys_clk), .rst(eth_sys_reset), .clk90(tx_clk90),
@@ -221,7 +222,7 @@ module castle_img_core #(
         .core_image_done(image_done),
         .core_drop_valid(core_drop_valid), .core_drop_ready(core_drop_ready),
         .core_drop_seq(core_drop_seq), .core_drop_timestamp(core_drop_timestamp),
-        .core_drop_reason(core_drop_reason));
+        .core_drop_reason(core_drop_reason), .image_sent(image_left));
 
     // Answer every access with status bad address
     always @(posedge sys_clk or posedge sys_local_reset)
@@ -1309,7 +1310,7 @@ module castle_img_core #(
     endgenerate
 
     // Record of the last dumps started. A record is open from the dump start until all
-    // 32 images have started to leave, or until a status frame is sent for the dump.
+    // 32 images have left, or until a status frame is sent for the dump.
     // A closed record stays until it is reused, so that a late drop of the same dump
     // from the ingest is discarded. Two image buffers and two staging regions let at
     // most four dumps be open at once, and a fifth for the few cycles until the ingest
@@ -1325,6 +1326,7 @@ module castle_img_core #(
 
     wire [RECORDS-1:0] record_free;
     wire [RECORDS-1:0] record_open;
+    wire [RECORDS-1:0] record_leaving;
     wire [RECORDS-1:0] record_closed;
     wire [RECORDS-1:0] record_owed;
     wire [31:0]        record_seq       [0:RECORDS-1];
@@ -1336,9 +1338,9 @@ module castle_img_core #(
     // registered steps: the state of each record, the first record of each kind, the
     // pick. A dump start therefore uses a pick that is three cycles old. Only a dump
     // start takes a record out of the free state, or out of the closed state once its
-    // status word has settled, and two dump starts are a whole packet header apart,
+    // status word has been taken, and two dump starts are a whole packet header apart,
     // so the pick has always seen the last record taken. A closed record whose status
-    // word is still in flight is skipped, because a core reset in that time makes the
+    // word is still in flight is skipped, because a sys reset in that time makes the
     // record owe the frame again.
     reg  [RECORDS-1:0] new_pick;
     wire               allocating = beat_start & (|new_pick);
@@ -1445,7 +1447,6 @@ module castle_img_core #(
     reg                word_valid;
     reg  [87:0]        word;
     reg                word_busy;
-    wire               drop_fifo_ready;
     wire [RECORDS-1:0] drop_same;
     wire [RECORDS-1:0] record_fresh;
 
@@ -1453,42 +1454,18 @@ module castle_img_core #(
     wire owed_step = ~word_busy & ~core_reset_begins & (|owed_pick);
     assign drop_step = ~word_busy & ~core_reset_begins & drop_compared & ~owed_any;
 
-    // Keep the record of a word in flight until the image output has taken the word
-    // from the crossing and a settling time has passed. A core reset before then
-    // flushes the crossings, and the record owes its frame again. The settling time
-    // covers the image output's own crossing when its status queue has room.
-    localparam [4:0] SETTLE_CYCLES = 5'd24;
-
-    wire               drop_delivered;
-    reg                word_waiting;
-    reg  [4:0]         word_settle;
-    wire               word_settled = (word_settle == 5'd1);
+    // Keep the record of a word in flight until the image output takes the word. Its
+    // status queue is on sys_clk and has no reset, so the word is safe from then on.
+    // A sys reset before then makes the record owe the frame again.
+    wire word_taken = word_valid & core_drop_ready;
 
     always @(posedge sys_clk or posedge sys_local_reset)
-        if (sys_local_reset) begin
-            word_busy    <= 1'b0;
-            word_waiting <= 1'b0;
-            word_settle  <= 5'd0;
-        end else if (core_reset_begins) begin
-            word_busy    <= 1'b0;
-            word_waiting <= 1'b0;
-            word_settle  <= 5'd0;
-        end else begin
-            if (owed_step | drop_step)
-                word_busy <= 1'b1;
-            else if ((word_forming & ~word_forward) | word_settled)
-                word_busy <= 1'b0;
-
-            if (word_valid & drop_fifo_ready)
-                word_waiting <= 1'b1;
-            else if (drop_delivered)
-                word_waiting <= 1'b0;
-
-            if (word_waiting & drop_delivered)
-                word_settle <= SETTLE_CYCLES;
-            else if (word_settle != 5'd0)
-                word_settle <= word_settle - 1'b1;
-        end
+        if (sys_local_reset)
+            word_busy <= 1'b0;
+        else if (owed_step | drop_step)
+            word_busy <= 1'b1;
+        else if ((word_forming & ~word_forward) | word_taken)
+            word_busy <= 1'b0;
 
     wire               drop_forward;
     wire [RECORDS-1:0] drop_open;
@@ -1496,7 +1473,7 @@ module castle_img_core #(
     always @(posedge sys_clk or posedge board_rst)
         if (board_rst)
             word_sending <= {RECORDS{1'b0}};
-        else if (core_reset_begins | sys_reset_end | word_settled)
+        else if (sys_reset_end | word_taken)
             word_sending <= {RECORDS{1'b0}};
         else if (owed_step)
             word_sending <= owed_pick;
@@ -1522,7 +1499,7 @@ module castle_img_core #(
     // every dump it aborted (reasons 1 to 3), and a closed or owed record has had or will
     // have its frame, so such drops are discarded.
     wire [RECORDS-1:0] drop_match = drop_same & ~record_fresh & ~record_free;
-    assign drop_open    = drop_same & ~record_fresh & record_open;
+    assign drop_open    = drop_same & ~record_fresh & record_open & ~record_leaving;
     assign drop_forward = ~drop_held_by_engine & (~(|drop_match) | (|drop_open));
 
     always @(posedge sys_clk or posedge sys_local_reset)
@@ -1557,11 +1534,9 @@ module castle_img_core #(
     always @(posedge sys_clk or posedge sys_local_reset)
         if (sys_local_reset)
             word_valid <= 1'b0;
-        else if (core_reset_begins)
-            word_valid <= 1'b0;
         else if (word_forming)
             word_valid <= word_forward;
-        else if (drop_fifo_ready)
+        else if (core_drop_ready)
             word_valid <= 1'b0;
 
     always @(posedge sys_clk)
@@ -1578,6 +1553,7 @@ module castle_img_core #(
             reg        ended;
             reg [5:0]  images;
             reg        images_last;
+            reg        leaving;
             reg [7:0]  reason;
             reg        owing;
             reg        owing_sys;
@@ -1593,6 +1569,7 @@ module castle_img_core #(
 
             assign record_free[record]      = (state == RECORD_FREE);
             assign record_open[record]      = (state == RECORD_OPEN);
+            assign record_leaving[record]   = leaving;
             assign record_closed[record]    = (state == RECORD_CLOSED);
             assign record_owed[record]      = (state == RECORD_OWED);
             assign record_seq[record]       = seq;
@@ -1630,21 +1607,26 @@ module castle_img_core #(
             wire counted   = image_hit & open_now & ~fresh;
             wire finished  = end_hit & open_now & ~fresh;
             wire aborted   = abort_hit & open_now & ~fresh;
-            wire dropped   = drop_step & drop_equal & open_now & ~fresh;
-            wire resend    = word_sending[record] & (core_reset_begins | sys_reset_end);
+            wire dropped   = drop_step & drop_equal & open_now & ~leaving & ~fresh;
+            wire left      = image_left & leaving & open_now;
+            wire resend    = word_sending[record] & sys_reset_end;
 
-            // Later events win. Owe a reason 8 frame for a dump that the core reset took.
+            // Later events win. Once all 32 images have started, the record waits for the
+            // last one to leave. A core reset cannot stop it then, and a drop is discarded.
+            // Owe a reason 8 frame for a dump that the core reset took.
             // A dump whose last beat has not reached the ingest yet is left open, because
             // the ingest or the engine will report it when that beat arrives. Close on an
             // engine abort and on a drop from the ingest, which then sends the only frame.
             // After a sys reset, owe a reason 4 frame for every open dump whose last beat
             // the ingest had taken, and close the one still arriving, which the packet
-            // engine reports from its own registers. A frame lost in a crossing is owed again.
+            // engine reports from its own registers. A word that the image output had not
+            // taken when a sys reset began is owed again.
             initial begin
-                state  = RECORD_FREE;
-                reason = 8'd0;
-                ended  = 1'b0;
-                images = 6'd0;
+                state   = RECORD_FREE;
+                reason  = 8'd0;
+                ended   = 1'b0;
+                images  = 6'd0;
+                leaving = 1'b0;
             end
 
             always @(posedge sys_clk or posedge board_rst)
@@ -1654,13 +1636,13 @@ module castle_img_core #(
                     state <= RECORD_OPEN;
                 else if (aborted | dropped)
                     state <= RECORD_CLOSED;
-                else if (counted & images_last)
+                else if (left)
                     state <= RECORD_FREE;
                 else if (resend)
                     state <= RECORD_OWED;
                 else if (owed_sent)
                     state <= RECORD_CLOSED;
-                else if (owing & open_now)
+                else if (owing & open_now & ~leaving)
                     state <= RECORD_OWED;
                 else if (owing_sys & open_now)
                     state <= (ended | (end_kept & (&beat_nibbles))) ? RECORD_OWED : RECORD_CLOSED;
@@ -1668,7 +1650,7 @@ module castle_img_core #(
             always @(posedge sys_clk)
                 if (dropped)
                     reason <= drop_held_reason;
-                else if (owing & open_now)
+                else if (owing & open_now & ~leaving)
                     reason <= REASON_CORE_RESET;
                 else if (owing_sys & open_now)
                     reason <= REASON_SYS_RESET;
@@ -1676,16 +1658,20 @@ module castle_img_core #(
             // Count images that have started to leave, and note the end of the packets
             always @(posedge sys_clk or posedge board_rst)
                 if (board_rst) begin
-                    ended  <= 1'b0;
-                    images <= 6'd0;
+                    ended   <= 1'b0;
+                    images  <= 6'd0;
+                    leaving <= 1'b0;
                 end else if (taken) begin
-                    ended  <= 1'b0;
-                    images <= 6'd0;
+                    ended   <= 1'b0;
+                    images  <= 6'd0;
+                    leaving <= 1'b0;
                 end else begin
                     if (finished)
                         ended <= 1'b1;
                     if (counted)
                         images <= images + 1'b1;
+                    if (counted & images_last)
+                        leaving <= 1'b1;
                 end
 
             always @(posedge sys_clk)
@@ -1696,23 +1682,11 @@ module castle_img_core #(
         end
     endgenerate
 
-    // Send drops to the core, where the image output takes them
-    wire [87:0] drop_info;
-
-    async_fifo #(.WIDTH(88), .DEPTH_LOG2(2)) u_drop_fifo (
-        .wr_clk(sys_clk), .wr_rst(sys_local_reset),
-        .wr_valid(word_valid), .wr_ready(drop_fifo_ready), .wr_data(word), .wr_up(),
-        .rd_clk(core_clk), .rd_rst(local_reset),
-        .rd_valid(core_drop_valid), .rd_ready(core_drop_ready), .rd_data(drop_info), .rd_up());
-
-    // Tell the record when the image output has taken a word
-    pulse_sync u_drop_delivered (.src_clk(core_clk), .src_rst(local_reset),
-                                 .src_pulse(core_drop_valid & core_drop_ready),
-                                 .dst_clk(sys_clk), .dst_rst(sys_local_reset), .dst_pulse(drop_delivered));
-
-    assign core_drop_seq       = drop_info[31:0];
-    assign core_drop_timestamp = drop_info[79:32];
-    assign core_drop_reason    = drop_info[87:80];
+    // Offer each word to the image output's status queue
+    assign core_drop_valid     = word_valid;
+    assign core_drop_seq       = word[31:0];
+    assign core_drop_timestamp = word[79:32];
+    assign core_drop_reason    = word[87:80];
 
     // SDRAM controllers and client ports
 

@@ -35,7 +35,7 @@ module tb_status_burst;
     integer     core_sent = 0;
     integer     taken_in_reset = 0;
 
-    always @(posedge core_clk) begin
+    always @(posedge clk) begin
         if (core_drop_valid & core_drop_ready) begin
             if (rst)
                 taken_in_reset = taken_in_reset + 1;
@@ -83,6 +83,13 @@ module tb_status_burst;
         tx_ready    <= stall_state[3:0] != 4'd0;
     end
 
+    // Report each frame sent four cycles after its last byte, as the MAC does after its FCS
+    reg [3:0] fcs_delay = 4'd0;
+    wire      tx_frame_sent = fcs_delay[3];
+
+    always @(posedge clk)
+        fcs_delay <= {fcs_delay[2:0], tx_valid & tx_ready & tx_last};
+
     image_output u_dut (
         .clk(clk), .rst(rst), .destination_mac(48'h02_00_00_00_00_20),
         .core_clk(core_clk), .core_rst(core_rst),
@@ -99,7 +106,7 @@ module tb_status_burst;
         .wdata(), .rdata_valid(1'b0), .rdata(32'd0), .wdone(1'b0), .port_ready(1'b0),
         .resp_valid(1'b0), .resp_ready(), .resp_data(8'd0), .resp_last(1'b0),
         .tx_valid(tx_valid), .tx_ready(tx_ready), .tx_data(tx_data), .tx_last(tx_last),
-        .image_sent(), .dump_imaged(), .dump_dropped(status_sent));
+        .tx_frame_sent(tx_frame_sent), .image_sent(), .dump_imaged(), .dump_dropped(status_sent));
 
     // Collect the sequence number and reason of every status frame
     reg  [7:0] frame [0:2047];
@@ -151,7 +158,7 @@ module tb_status_burst;
         repeat (50) @(posedge clk);
         $display("status burst: sys reset with %0d core drops waiting", CORE_DROPS);
         rst = 1'b1;
-        @(posedge core_clk);
+        @(posedge clk);
         core_drop_valid <= 1'b1;
         repeat (40) @(posedge clk);
         check(core_sent == 0 && taken_in_reset == 0, "core drops taken during the reset", core_sent, 0);

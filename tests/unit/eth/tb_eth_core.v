@@ -327,14 +327,14 @@ module tb_eth_core;
 
     task post_drop(input [31:0] seq, input [47:0] stamp, input [7:0] reason);
         begin
-            @(posedge core_clk);
+            @(posedge clk);
             core_drop_valid     <= 1'b1;
             core_drop_seq       <= seq;
             core_drop_timestamp <= stamp;
             core_drop_reason    <= reason;
-            @(posedge core_clk);
+            @(posedge clk);
             while (~core_drop_ready)
-                @(posedge core_clk);
+                @(posedge clk);
             core_drop_valid <= 1'b0;
             $fdisplay(log, "DROPPED %0d", $time / 1000);
         end

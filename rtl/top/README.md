@@ -41,7 +41,7 @@ The testbench models the device's read timing. At each rising edge of the SDRAM 
 | Channel shifts | Before the gridder is offered a dump, the 32 shifts of the dump's region are copied from the ingest into the scheduler's shift table. |
 | Image buffers | The dump's region is the buffer of its images. A dump is held back while its buffer still has images to come from the FFT, images queued at the image output, or an image that the output is reading back. The sys side follows the output's reads on SDRAM port 5 and reports the end of each image per buffer, because the image output's own done pulse cannot tell an image taken before a core reset from one taken after it. |
 | Image header | Timestamp and calibration bank come from a table of the last four dump start beats. The flags are {bank, `fft_sat`, `grid_sat`}. The exponent gets the term s_c - 6 of the channel, which the column pass leaves out. The table lookup and the exponent sum are registered, starting from a registered copy of the FFT's `image_seq`, so an image is passed on no earlier than its fourth cycle of `image_valid`. |
-| Drops | Ingest drops pass through the dump record below and cross to `core_clk` for the image output, with the timestamp of the dump start. Drops with reasons 1 to 3 are discarded, because the packet engine reports those dumps itself. |
+| Drops | Ingest drops pass through the dump record below and go to the image output's status queue on `sys_clk`, with the timestamp of the dump start. Drops with reasons 1 to 3 are discarded, because the packet engine reports those dumps itself. |
 | `CORR_HEADROOM` | The low four bits of the settings word are held for the column pass. |
 | `GRID_LIMIT_US` | Sent to `core_clk` through a handshake that starts again as soon as each transfer ends, so the core copy follows a change within a few cycles. The copy has no reset and starts at 125,000. |
 | Image events | An image goes to the image output only when every image given to it before has started to leave (its first burst read on port 5, reported back to `core_clk`). At most one image therefore waits in the output's queue. |
@@ -83,7 +83,7 @@ A reset of `core_clk` alone clears the ingest, the gridder, the FFT and the imag
 | Images started | first burst read of each image on SDRAM port 5, with the buffer matched to the dump at its hand-off to the gridder |
 | State | free, open, owed or closed |
 
-A record opens at the dump start and becomes free once 32 images of the dump have started to leave. When the core reset ends, every open record whose last beat had already been accepted by the ingest is owed a status frame with reason 8, and these frames are sent ahead of any further drop from the ingest. Each record keeps the reason of the frame that it owes or has sent. The images of such a dump that had started to leave before the reset are sent whole, and no other image of it is sent, because none survives in the core. The host therefore receives between 0 and 31 whole images of the dump and exactly one status frame, and never a partial image.
+A record opens at the dump start and becomes free once the last of the dump's 32 images has left the MAC. Once all 32 have started to leave, a core reset no longer makes the record owe a frame, because the image output runs on `sys_clk` and sends that image whole, and a drop of the dump is discarded. When the core reset ends, every open record whose last beat had already been accepted by the ingest is owed a status frame with reason 8, and these frames are sent ahead of any further drop from the ingest. Each record keeps the reason of the frame that it owes or has sent. The images of such a dump that had started to leave before the reset are sent whole, and no other image of it is sent, because none survives in the core. The host therefore receives between 0 and 31 whole images of the dump and exactly one status frame, and never a partial image.
 
 A dump whose last beat had not reached the ingest when the reset began stays open. When that beat arrives, the ingest drops the dump with reason 8, or the packet engine aborts it with its own reason 1 to 3. Any drop from the ingest for a record that is owed or closed is discarded, and an abort with reason 1 to 3 closes the record, so no dump gets a second frame.
 
@@ -91,9 +91,11 @@ The image output may still be reading an image that it took before the reset. It
 
 The record works in registered steps, so that no sys path runs through a sequence compare, a pick and a multiplexer in one cycle. The pick of a record for a new dump takes three registered steps (the state of each record, the first free and the first reusable record, the pick), so a dump start uses a pick that is three cycles old. Only a dump start takes a record out of the free state, or out of the closed state once its status word has settled, and dump starts are a packet header apart, so the pick has always seen the last record taken. A simulation check stops the testbench if a dump start ever finds its pick no longer free or closed. The pick skips a closed record whose status word is still in flight. Each sequence number is compared nibble by nibble in one cycle and the nibbles are combined in the next, so the record acts on an end beat three cycles after the ingest takes it and on an image start four cycles after its first read. A drop from the ingest is decided two cycles after it is held, and its status word is formed in the cycle after and written into the FIFO from a register.
 
-Two staging regions and two image buffers allow at most four open dumps, plus one for the few cycles until the ingest drops it for overrun. A new dump that finds all eight records open or owed is not followed.
+Two staging regions and two image buffers allow at most four open dumps, plus one whose last image leaves from a buffer that a new dump has already taken, and one for the few cycles until the ingest drops it for overrun. A new dump that finds all eight records open or owed is not followed.
 
-A status word crosses into `core_clk` and back to `sys_clk` inside the image output, through FIFOs that a core reset flushes. The record therefore sends one word at a time and keeps the record of that word marked until the image output has taken it on `core_clk` and 24 `sys_clk` cycles have passed, which covers the image output's own crossing while its status queue has room. A core reset that begins before then makes the record owe the frame again. A core reset that begins after the image output's crossing has delivered the word, but inside those 24 cycles, sends the frame twice. A word that waits longer than that in the image output's crossing, because its status queue is full, can still be lost.
+The record offers one status word at a time to the image output on `sys_clk` and keeps the record of that word marked until the image output takes it. A `sys_clk` reset before then makes the record owe the frame again. The steps that add the upper timestamp bits and the status queue behind them have no reset, and the port is closed while the reset is held, so a word that the image output has taken is sent exactly once. No crossing lies on the path, so a core reset never loses or repeats a status frame, and a word that waits for room in a full queue stays in the record.
+
+The image output takes an entry off its status queue only in the cycle in which the MAC hands the frame's last FCS byte to the output registers of the pins, and it ends an image at the same point of its last frame. A `sys_clk` reset before that cuts the frame, and the entry stays at the head of the queue and is sent again whole after the reset. Image frames are not picked while a status entry is queued, so status frames keep their place ahead of images.
 
 ## Reset of `sys_clk`
 
