@@ -91,20 +91,23 @@ module eth_control #(
         end
     end
 
-    // Hold both PHYs in reset for 10 ms after power-up
+    // Hold both PHYs in reset for 10 ms after configuration
+    // The hold has no reset, so a sys or board reset leaves both links up and the
+    // status frames that follow it reach the host.
     reg [20:0] reset_timer;
     reg        powerup_hold;
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
-            reset_timer  <= 21'd0;
-            powerup_hold <= 1'b1;
-        end else if (powerup_hold) begin
+    initial begin
+        reset_timer  = 21'd0;
+        powerup_hold = 1'b1;
+    end
+
+    always @(posedge clk)
+        if (powerup_hold) begin
             reset_timer <= reset_timer + 1'b1;
             if (reset_timer == PHY_RESET_CYCLES - 1)
                 powerup_hold <= 1'b0;
         end
-    end
 
     assign corr_phy_reset_n = ~(powerup_hold | phy_reset_request[0]);
     assign host_phy_reset_n = ~(powerup_hold | phy_reset_request[1]);

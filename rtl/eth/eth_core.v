@@ -295,7 +295,7 @@ module eth_core #(
         .port_ready(img_port_ready),
         .resp_valid(resp_valid), .resp_ready(resp_ready), .resp_data(resp_data), .resp_last(resp_last),
         .tx_valid(host_tx_valid), .tx_ready(host_tx_ready), .tx_data(host_tx_frame_data),
-        .tx_last(host_tx_last), .tx_frame_sent(host_tx_sent),
+        .tx_last(host_tx_last), .tx_frame_sent(host_tx_sent), .link_up(host_link_up),
         .image_sent(image_sent), .dump_imaged(dump_imaged), .dump_dropped(status_sent));
 
     mac_tx u_host_mac_tx (

@@ -63,6 +63,7 @@ module image_output #(
     output wire [7:0]  tx_data,
     output wire        tx_last,
     input  wire        tx_frame_sent,
+    input  wire        link_up,
 
     output reg         image_sent,
     output reg         dump_imaged,
@@ -539,10 +540,11 @@ module image_output #(
             end
 
             // Release a status frame handed to the MAC a cycle late and pick
-            // nothing in that cycle. Image frames wait while any status entry is
+            // nothing in that cycle, nor while the host link is down, where the PHY
+            // would lose the frame. Image frames wait while any status entry is
             // queued, also while the last one is still leaving the MAC.
             status_pop <= send_take & arbiter_last & (source == SRC_STATUS);
-            pick_hold  <= (send_take & arbiter_last) | status_pop;
+            pick_hold  <= (send_take & arbiter_last) | status_pop | ~link_up;
 
             if (~sending) begin
                 send_count <= 11'd0;

@@ -5,7 +5,6 @@ module castle_img_core #(
 ) (
     input  wire        sys_clk,
     input  wire        sys_rst,
-    input  wire        board_rst,
     input  wire        core_clk,
     input  wire        core_rst,
     input  wire        tx_clk90,
@@ -276,21 +275,19 @@ module castle_img_core #(
     end
 
     // Keep the sequence number of the last start, complete or abort beat offered, and
-    // note whether it was a complete beat that the ingest took. Neither has a sys_clk
-    // reset, so a dump whose complete beat was taken just before a sys reset is still
+    // note whether it was a complete beat that the ingest took. Neither has a reset,
+    // so a dump whose complete beat was taken just before a sys or board reset is still
     // known as ended, even if the registered end check below was cleared.
     wire event_offered = smp_valid & (smp_kind != 2'd0);
     reg  end_kept;
 
-    always @(posedge sys_clk)
-        if (event_offered)
-            beat_seq <= smp_data[31:0];
+    initial end_kept = 1'b0;
 
-    always @(posedge sys_clk or posedge board_rst)
-        if (board_rst)
-            end_kept <= 1'b0;
-        else if (event_offered)
+    always @(posedge sys_clk)
+        if (event_offered) begin
+            beat_seq <= smp_data[31:0];
             end_kept <= smp_ready & (smp_kind == KIND_COMPLETE);
+        end
 
     // Send seq, timestamp and bank of every dump to the core for the image headers
     wire        start_info_valid;
@@ -1148,8 +1145,8 @@ module castle_img_core #(
     localparam [7:0] REASON_SYS_RESET  = 8'd4;
     localparam [7:0] REASON_CORE_RESET = 8'd8;
 
-    // Mark the sys reset and the first cycle after it. The record itself is cleared
-    // only by the board reset, so it still knows every dump that the sys reset took.
+    // Mark the sys reset and the first cycle after it. The record itself has no reset,
+    // so it still knows every dump that a sys or board reset took.
     reg sys_reset_end;
 
     always @(posedge sys_clk or posedge sys_local_reset)
@@ -1470,10 +1467,10 @@ module castle_img_core #(
     wire               drop_forward;
     wire [RECORDS-1:0] drop_open;
 
-    always @(posedge sys_clk or posedge board_rst)
-        if (board_rst)
-            word_sending <= {RECORDS{1'b0}};
-        else if (sys_reset_end | word_taken)
+    initial word_sending = {RECORDS{1'b0}};
+
+    always @(posedge sys_clk)
+        if (sys_reset_end | word_taken)
             word_sending <= {RECORDS{1'b0}};
         else if (owed_step)
             word_sending <= owed_pick;
@@ -1629,10 +1626,8 @@ module castle_img_core #(
                 leaving = 1'b0;
             end
 
-            always @(posedge sys_clk or posedge board_rst)
-                if (board_rst)
-                    state <= RECORD_FREE;
-                else if (taken)
+            always @(posedge sys_clk)
+                if (taken)
                     state <= RECORD_OPEN;
                 else if (aborted | dropped)
                     state <= RECORD_CLOSED;
@@ -1656,12 +1651,8 @@ module castle_img_core #(
                     reason <= REASON_SYS_RESET;
 
             // Count images that have started to leave, and note the end of the packets
-            always @(posedge sys_clk or posedge board_rst)
-                if (board_rst) begin
-                    ended   <= 1'b0;
-                    images  <= 6'd0;
-                    leaving <= 1'b0;
-                end else if (taken) begin
+            always @(posedge sys_clk)
+                if (taken) begin
                     ended   <= 1'b0;
                     images  <= 6'd0;
                     leaving <= 1'b0;

@@ -83,7 +83,6 @@ module castle_img_top #(
     // Resets, asserted at once and released in each domain
     wire async_reset = ~board_reset_n | ~pll_locked;
     wire sys_rst;
-    wire board_rst;
     wire core_rst;
 
     // Hold a reset of one domain alone for 16 sys_clk cycles. The timers are cleared
@@ -108,7 +107,6 @@ module castle_img_top #(
     endgenerate
 
     reset_sync u_sys_reset (.clk(sys_clk), .async_reset(async_reset | domain_hold[3]), .reset(sys_rst));
-    reset_sync u_board_reset (.clk(sys_clk), .async_reset(async_reset), .reset(board_rst));
     reset_sync u_core_reset (.clk(core_clk), .async_reset(async_reset | domain_hold[0]), .reset(core_rst));
 
     // PHY management data
@@ -157,7 +155,7 @@ module castle_img_top #(
         .PHY_RESET_CYCLES(PHY_RESET_CYCLES),
         .SDRAM_INIT_WAIT(SDRAM_INIT_WAIT)
     ) u_core (
-        .sys_clk(sys_clk), .sys_rst(sys_rst), .board_rst(board_rst), .core_clk(core_clk), .core_rst(core_rst),
+        .sys_clk(sys_clk), .sys_rst(sys_rst), .core_clk(core_clk), .core_rst(core_rst),
         .tx_clk90(tx_clk90), .sdram_capture_clk(sys_clk),
         .corr_rx_async_reset(async_reset | domain_hold[1]),
         .host_rx_async_reset(async_reset | domain_hold[2]),

@@ -106,7 +106,7 @@ module tb_status_burst;
         .wdata(), .rdata_valid(1'b0), .rdata(32'd0), .wdone(1'b0), .port_ready(1'b0),
         .resp_valid(1'b0), .resp_ready(), .resp_data(8'd0), .resp_last(1'b0),
         .tx_valid(tx_valid), .tx_ready(tx_ready), .tx_data(tx_data), .tx_last(tx_last),
-        .tx_frame_sent(tx_frame_sent), .image_sent(), .dump_imaged(), .dump_dropped(status_sent));
+        .tx_frame_sent(tx_frame_sent), .link_up(1'b1), .image_sent(), .dump_imaged(), .dump_dropped(status_sent));
 
     // Collect the sequence number and reason of every status frame
     reg  [7:0] frame [0:2047];

@@ -205,7 +205,7 @@ module tb_fourstate;
 
     // Watch the control outputs once every reset of sys_clk has ended
     wire sys_clk = dut.sys_clk;
-    wire in_reset = dut.sys_rst | dut.board_rst | dut.core_rst;
+    wire in_reset = dut.sys_rst | dut.core_rst;
     integer settled = 0;
     integer failures = 0;
     integer checks = 0;

@@ -4,7 +4,7 @@
 
 ## Clocks and resets
 
-`castle_pll` makes every internal clock from `clk25_in`. The phase of `sdram_capture_clk` (45 degrees, `CAPTURE_CPHASE` 3 and `CAPTURE_FPHASE` 6) and the SDRAM read latency of 5 cycles (`READ_LATENCY` of `sdram_top`) belong together and must be changed together.
+`castle_pll` makes every internal clock from `clk25_in`. Both PHYs are held in reset for 10 ms after configuration by a timer without reset, so that no later reset of the FPGA takes the links down and the status frames sent after it reach the host. The image output starts no frame while the host link is down. The phase of `sdram_capture_clk` (45 degrees, `CAPTURE_CPHASE` 3 and `CAPTURE_FPHASE` 6) and the SDRAM read latency of 5 cycles (`READ_LATENCY` of `sdram_top`) belong together and must be changed together.
 
 A low `board_reset_n` or a PLL without lock asserts the reset of every domain at once. `sys_clk` and `core_clk` are released by their own `reset_sync`, and the two receive domains by the synchronizers inside the Ethernet subsystem. Inside `castle_img_core` the `core_clk` reset is registered once more for each unit (ingest, FFT, SDRAM client ports, image output queue and the core's own hand-off logic), and `grid_top` does the same for its scheduler, its readout and each lane. The `sys_clk` reset gets the same treatment, with one copy each for the Ethernet subsystem, the ingest's sys side, the SDRAM ports and arbiter, and the core's dump record and crossings. `sdram_top` copies the ports' reset once more for each controller and for the pin registers of each SDRAM I/O bank (`bank7_reset` and `bank6_reset` for the command and data pins of SDRAM A, `bank2_reset` and `bank3_reset` for SDRAM B). The copies carry `(* keep *)` on their processes, because yosys would otherwise merge them back into one net that spans the die. Every `core_clk` unit enters and leaves reset one cycle after the synchronizer. The `sys_clk` copies are set asynchronously, so the units enter reset at once, and they are released one cycle after the synchronizer, two cycles for the SDRAM controllers and pin registers. `make check-reset-banks` reads the synthesized netlist and fails if one reset net drives the pin registers of more than one SDRAM I/O bank. A write to the `RESET` register resets each selected domain alone. The top level holds that domain's asynchronous reset for 16 `sys_clk` cycles with a timer that only the board and lock reset clear, so a reset of `sys_clk` does not cut its own request short.
 
@@ -99,7 +99,7 @@ The image output takes an entry off its status queue only in the cycle in which 
 
 ## Reset of `sys_clk`
 
-The record's state, its end flag and its image count have no `sys_clk` reset. They start at zero and are cleared only by the board and lock reset, which reaches `castle_img_core` as `board_rst`, synchronized to `sys_clk`. While a `sys_clk` reset is held and in the cycle after it, every open record whose last beat the ingest had taken is owed a frame with reason 4, and the open record of the dump that was still arriving is closed, because the packet engine reports that dump from its own registers. A record whose frame was in flight is owed again. A later drop of these dumps by the ingest is discarded. The core sees the reset as its SDRAM ports going down, and it cancels a pending abort and clears its image counts.
+The record's state, its end flag, its image count and its marks of a word in flight have no reset at all and start at zero from configuration. A board or lock reset asserts the `sys_clk` reset together with every other domain, so the record reports the dumps that it loses exactly as a `sys_clk` reset alone does, and the core reset that comes with it finds them already owed. While a `sys_clk` reset is held and in the cycle after it, every open record whose last beat the ingest had taken is owed a frame with reason 4, and the open record of the dump that was still arriving is closed, because the packet engine reports that dump from its own registers. A record whose frame was in flight is owed again. A later drop of these dumps by the ingest is discarded. The core sees the reset as its SDRAM ports going down, and it cancels a pending abort and clears its image counts.
 
 The sequence number of the last start, complete or abort beat offered to the ingest, and whether it was a complete beat that the ingest took, are kept in registers without a `sys_clk` reset. A dump whose complete beat the ingest took in the last cycle before the reset is therefore owed a frame with reason 4 even though the record's own end check was cleared. The packet engine keeps a completed dump in flight until the ingest takes its complete beat, so every dump is reported by exactly one of the two.
 
