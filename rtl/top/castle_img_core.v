@@ -1430,11 +1430,11 @@ module castle_img_core #(
                                    (ingest_drop_reason <= 8'd3);
         end
 
-    // Status word towards the core. A step decides on one owed frame or one held drop
-    // and notes the records that the word takes its fields from. The word is formed in
-    // the next cycle and offered from a register in the cycle after. No step is taken
-    // until the image output has taken the word and it has settled, which also covers
-    // the one-cycle-old owed pick.
+    // Status word towards the image output. A step decides on one owed frame or one
+    // held drop and notes the records that the word takes its fields from. The word is
+    // formed in the next cycle and offered from a register in the cycle after. No step
+    // is taken until the image output has taken the word, which also covers the
+    // one-cycle-old owed pick.
     reg  [RECORDS-1:0] owed_pick;
     reg                owed_any;
     reg  [RECORDS-1:0] word_pick;
