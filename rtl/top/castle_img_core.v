@@ -5,7 +5,6 @@ module castle_img_core #(
 ) (
     input  wire        sys_clk,
     input  wire        sys_rst,
-    input  wire        board_rst,
     input  wire        core_clk,
     input  wire        core_rst,
     input  wire        tx_clk90,
@@ -182,6 +181,7 @@ module castle_img_core #(
     wire [31:0] core_drop_seq;
     wire [47:0] core_drop_timestamp;
     wire [7:0]  core_drop_reason;
+    wire        image_left;
 
     eth_subsystem #(.PHY_RESET_CYCLES(PHY_RESET_CYCLES)) u_eth (
         .clk(sys_clk), .rst(eth_sys_reset), .clk90(tx_clk90),
@@ -221,7 +221,7 @@ module castle_img_core #(
         .core_image_done(image_done),
         .core_drop_valid(core_drop_valid), .core_drop_ready(core_drop_ready),
         .core_drop_seq(core_drop_seq), .core_drop_timestamp(core_drop_timestamp),
-        .core_drop_reason(core_drop_reason));
+        .core_drop_reason(core_drop_reason), .image_sent(image_left));
 
     // Answer every access with status bad address
     always @(posedge sys_clk or posedge sys_local_reset)
@@ -275,21 +275,19 @@ module castle_img_core #(
     end
 
     // Keep the sequence number of the last start, complete or abort beat offered, and
-    // note whether it was a complete beat that the ingest took. Neither has a sys_clk
-    // reset, so a dump whose complete beat was taken just before a sys reset is still
+    // note whether it was a complete beat that the ingest took. Neither has a reset,
+    // so a dump whose complete beat was taken just before a sys or board reset is still
     // known as ended, even if the registered end check below was cleared.
     wire event_offered = smp_valid & (smp_kind != 2'd0);
     reg  end_kept;
 
-    always @(posedge sys_clk)
-        if (event_offered)
-            beat_seq <= smp_data[31:0];
+    initial end_kept = 1'b0;
 
-    always @(posedge sys_clk or posedge board_rst)
-        if (board_rst)
-            end_kept <= 1'b0;
-        else if (event_offered)
+    always @(posedge sys_clk)
+        if (event_offered) begin
+            beat_seq <= smp_data[31:0];
             end_kept <= smp_ready & (smp_kind == KIND_COMPLETE);
+        end
 
     // Send seq, timestamp and bank of every dump to the core for the image headers
     wire        start_info_valid;
@@ -323,9 +321,9 @@ module castle_img_core #(
     reg [1:0]         held_seen;
     reg [63:0]        held_seqs_seen;
     reg [1:0]         expected_seen;
-    integer           kept;
 
-    always @(posedge core_clk) begin
+    always @(posedge core_clk) begin : kept_compare
+        integer kept;
         held_seen      <= held_regions;
         held_seqs_seen <= held_seqs;
         expected_seen  <= {images_expected[1] != 6'd0, images_expected[0] != 6'd0};
@@ -341,7 +339,8 @@ module castle_img_core #(
     wire [ENTRIES-1:0] dump_open   = ~(dump_kept | dump_newest | dump_newer);
     wire [ENTRIES-1:0] dump_target = dump_open & ~(dump_open - 1'b1);
 
-    always @(posedge core_clk) begin
+    always @(posedge core_clk) begin : entry_write
+        integer kept;
         if (local_reset) begin
             dump_known  <= {ENTRIES{1'b0}};
             dump_newest <= {ENTRIES{1'b0}};
@@ -598,6 +597,15 @@ module castle_img_core #(
         if (limit_valid)
             grid_limit <= limit_word;
 
+    // Microsecond tick. A count starts between two ticks, so its first tick can come at once.
+    // Every limit compare is therefore on the count above the limit, which places each drop
+    // after the limit and less than 1.2 us after it.
+    wire us_tick;
+
+    us_timer u_us_timer (
+        .sys_clk(sys_clk), .sys_rst(sys_local_reset), .us_level(),
+        .core_clk(core_clk), .core_rst(local_reset), .us_tick(us_tick));
+
     // Drops raised in the core (reasons 7 and 9), on their way to the dump record
     localparam [7:0] REASON_GRID_WAIT  = 8'd7;
     localparam [7:0] REASON_GRID_LIMIT = 8'd9;
@@ -662,8 +670,7 @@ module castle_img_core #(
     reg        waiting;
     reg        waiting_region;
     reg        wait_released;
-    reg  [6:0] wait_cycles;
-    reg  [19:0] wait_us;
+    reg  [20:0] wait_us;
     reg        wait_reached;
     reg        wait_expired;
     wire       wait_restart = offered & ~handed_recent & ~wait_released &
@@ -681,8 +688,7 @@ module castle_img_core #(
     // other region is timed from when it was ready.
     reg  [1:0]  ready_seen;
     reg  [1:0]  ready_last;
-    reg  [6:0]  age_cycles [0:1];
-    reg  [19:0] age_us     [0:1];
+    reg  [20:0] age_us     [0:1];
     wire [1:0]  ready_rise = ready_seen & ~ready_last;
 
     always @(posedge core_clk) begin
@@ -694,14 +700,10 @@ module castle_img_core #(
     generate
         for (aged = 0; aged < 2; aged = aged + 1) begin : region_age
             always @(posedge core_clk) begin
-                if (ready_rise[aged]) begin
-                    age_cycles[aged] <= 7'd2;
-                    age_us[aged]     <= 20'd0;
-                end else if (age_cycles[aged] == 7'd74) begin
-                    age_cycles[aged] <= 7'd0;
-                    age_us[aged]     <= age_us[aged] + {19'd0, ~&age_us[aged]};
-                end else
-                    age_cycles[aged] <= age_cycles[aged] + 1'b1;
+                if (ready_rise[aged])
+                    age_us[aged] <= 21'd0;
+                else if (us_tick & ~age_us[aged][20])
+                    age_us[aged] <= age_us[aged] + 1'b1;
             end
         end
     endgenerate
@@ -716,17 +718,14 @@ module castle_img_core #(
         end else
             wait_expired <= waiting & wait_reached;
 
-        wait_reached <= ~wait_restart & (wait_us >= grid_limit);
+        wait_reached <= ~wait_restart & (wait_us > {1'b0, grid_limit});
 
         if (wait_restart) begin
             waiting_region <= offered_region;
-            wait_cycles    <= ready_rise[offered_region] ? 7'd2 : age_cycles[offered_region];
-            wait_us        <= ready_rise[offered_region] ? 20'd0 : age_us[offered_region];
-        end else if (wait_cycles == 7'd74) begin
-            wait_cycles <= 7'd0;
-            wait_us     <= wait_us + 1'b1;
-        end else
-            wait_cycles <= wait_cycles + 1'b1;
+            wait_us        <= ready_rise[offered_region] ? 21'd0 :
+                              age_us[offered_region] + {20'd0, us_tick & ~age_us[offered_region][20]};
+        end else if (us_tick & ~wait_us[20])
+            wait_us <= wait_us + 1'b1;
     end
 
     // Wait for the ingest to withdraw a dropped offer before timing a new one
@@ -822,8 +821,7 @@ module castle_img_core #(
     reg        gridding_region;
     reg [31:0] gridding_seq;
     reg        holding;
-    reg  [6:0] grid_cycles;
-    reg  [19:0] grid_us;
+    reg  [20:0] grid_us;
     reg        grid_expired;
     wire       abandon_start;
 
@@ -849,16 +847,12 @@ module castle_img_core #(
         else if (gridding_released | abandon_start)
             holding <= 1'b0;
 
-        if (grid_binned_ready) begin
-            grid_cycles <= 7'd0;
-            grid_us     <= 20'd0;
-        end else if (grid_cycles == 7'd74) begin
-            grid_cycles <= 7'd0;
-            grid_us     <= grid_us + 1'b1;
-        end else
-            grid_cycles <= grid_cycles + 1'b1;
+        if (grid_binned_ready)
+            grid_us <= 21'd0;
+        else if (us_tick & ~grid_us[20])
+            grid_us <= grid_us + 1'b1;
 
-        grid_expired <= holding & ~grid_binned_ready & (grid_us >= grid_limit);
+        grid_expired <= holding & ~grid_binned_ready & (grid_us > {1'b0, grid_limit});
     end
 
     // Abandon a dump that has been gridded for GRID_LIMIT_US, however far it has got.
@@ -1147,8 +1141,8 @@ module castle_img_core #(
     localparam [7:0] REASON_SYS_RESET  = 8'd4;
     localparam [7:0] REASON_CORE_RESET = 8'd8;
 
-    // Mark the sys reset and the first cycle after it. The record itself is cleared
-    // only by the board reset, so it still knows every dump that the sys reset took.
+    // Mark the sys reset and the first cycle after it. The record itself has no reset,
+    // so it still knows every dump that a sys or board reset took.
     reg sys_reset_end;
 
     always @(posedge sys_clk or posedge sys_local_reset)
@@ -1309,7 +1303,7 @@ module castle_img_core #(
     endgenerate
 
     // Record of the last dumps started. A record is open from the dump start until all
-    // 32 images have started to leave, or until a status frame is sent for the dump.
+    // 32 images have left, or until a status frame is sent for the dump.
     // A closed record stays until it is reused, so that a late drop of the same dump
     // from the ingest is discarded. Two image buffers and two staging regions let at
     // most four dumps be open at once, and a fifth for the few cycles until the ingest
@@ -1321,10 +1315,9 @@ module castle_img_core #(
     // why a stale pick never selects a record twice.
     localparam RECORDS = 8;
 
-    integer index;
-
     wire [RECORDS-1:0] record_free;
     wire [RECORDS-1:0] record_open;
+    wire [RECORDS-1:0] record_leaving;
     wire [RECORDS-1:0] record_closed;
     wire [RECORDS-1:0] record_owed;
     wire [31:0]        record_seq       [0:RECORDS-1];
@@ -1336,9 +1329,9 @@ module castle_img_core #(
     // registered steps: the state of each record, the first record of each kind, the
     // pick. A dump start therefore uses a pick that is three cycles old. Only a dump
     // start takes a record out of the free state, or out of the closed state once its
-    // status word has settled, and two dump starts are a whole packet header apart,
+    // status word has been taken, and two dump starts are a whole packet header apart,
     // so the pick has always seen the last record taken. A closed record whose status
-    // word is still in flight is skipped, because a core reset in that time makes the
+    // word is still in flight is skipped, because a sys reset in that time makes the
     // record owe the frame again.
     reg  [RECORDS-1:0] new_pick;
     wire               allocating = beat_start & (|new_pick);
@@ -1348,7 +1341,8 @@ module castle_img_core #(
     reg  [RECORDS-1:0] reusable_first;
     reg                free_any;
 
-    always @(posedge sys_clk) begin
+    always @(posedge sys_clk) begin : record_pick
+        integer index;
         free_flag     <= record_free;
         reusable_flag <= record_closed & ~word_sending;
         free_any      <= |free_flag;
@@ -1431,11 +1425,11 @@ module castle_img_core #(
                                    (ingest_drop_reason <= 8'd3);
         end
 
-    // Status word towards the core. A step decides on one owed frame or one held drop
-    // and notes the records that the word takes its fields from. The word is formed in
-    // the next cycle and offered from a register in the cycle after. No step is taken
-    // until the image output has taken the word and it has settled, which also covers
-    // the one-cycle-old owed pick.
+    // Status word towards the image output. A step decides on one owed frame or one
+    // held drop and notes the records that the word takes its fields from. The word is
+    // formed in the next cycle and offered from a register in the cycle after. No step
+    // is taken until the image output has taken the word, which also covers the
+    // one-cycle-old owed pick.
     reg  [RECORDS-1:0] owed_pick;
     reg                owed_any;
     reg  [RECORDS-1:0] word_pick;
@@ -1445,7 +1439,6 @@ module castle_img_core #(
     reg                word_valid;
     reg  [87:0]        word;
     reg                word_busy;
-    wire               drop_fifo_ready;
     wire [RECORDS-1:0] drop_same;
     wire [RECORDS-1:0] record_fresh;
 
@@ -1453,50 +1446,26 @@ module castle_img_core #(
     wire owed_step = ~word_busy & ~core_reset_begins & (|owed_pick);
     assign drop_step = ~word_busy & ~core_reset_begins & drop_compared & ~owed_any;
 
-    // Keep the record of a word in flight until the image output has taken the word
-    // from the crossing and a settling time has passed. A core reset before then
-    // flushes the crossings, and the record owes its frame again. The settling time
-    // covers the image output's own crossing when its status queue has room.
-    localparam [4:0] SETTLE_CYCLES = 5'd24;
-
-    wire               drop_delivered;
-    reg                word_waiting;
-    reg  [4:0]         word_settle;
-    wire               word_settled = (word_settle == 5'd1);
+    // Keep the record of a word in flight until the image output takes the word. Its
+    // status queue is on sys_clk and has no reset, so the word is safe from then on.
+    // A sys reset before then makes the record owe the frame again.
+    wire word_taken = word_valid & core_drop_ready;
 
     always @(posedge sys_clk or posedge sys_local_reset)
-        if (sys_local_reset) begin
-            word_busy    <= 1'b0;
-            word_waiting <= 1'b0;
-            word_settle  <= 5'd0;
-        end else if (core_reset_begins) begin
-            word_busy    <= 1'b0;
-            word_waiting <= 1'b0;
-            word_settle  <= 5'd0;
-        end else begin
-            if (owed_step | drop_step)
-                word_busy <= 1'b1;
-            else if ((word_forming & ~word_forward) | word_settled)
-                word_busy <= 1'b0;
-
-            if (word_valid & drop_fifo_ready)
-                word_waiting <= 1'b1;
-            else if (drop_delivered)
-                word_waiting <= 1'b0;
-
-            if (word_waiting & drop_delivered)
-                word_settle <= SETTLE_CYCLES;
-            else if (word_settle != 5'd0)
-                word_settle <= word_settle - 1'b1;
-        end
+        if (sys_local_reset)
+            word_busy <= 1'b0;
+        else if (owed_step | drop_step)
+            word_busy <= 1'b1;
+        else if ((word_forming & ~word_forward) | word_taken)
+            word_busy <= 1'b0;
 
     wire               drop_forward;
     wire [RECORDS-1:0] drop_open;
 
-    always @(posedge sys_clk or posedge board_rst)
-        if (board_rst)
-            word_sending <= {RECORDS{1'b0}};
-        else if (core_reset_begins | sys_reset_end | word_settled)
+    initial word_sending = {RECORDS{1'b0}};
+
+    always @(posedge sys_clk)
+        if (sys_reset_end | word_taken)
             word_sending <= {RECORDS{1'b0}};
         else if (owed_step)
             word_sending <= owed_pick;
@@ -1522,7 +1491,7 @@ module castle_img_core #(
     // every dump it aborted (reasons 1 to 3), and a closed or owed record has had or will
     // have its frame, so such drops are discarded.
     wire [RECORDS-1:0] drop_match = drop_same & ~record_fresh & ~record_free;
-    assign drop_open    = drop_same & ~record_fresh & record_open;
+    assign drop_open    = drop_same & ~record_fresh & record_open & ~record_leaving;
     assign drop_forward = ~drop_held_by_engine & (~(|drop_match) | (|drop_open));
 
     always @(posedge sys_clk or posedge sys_local_reset)
@@ -1543,7 +1512,8 @@ module castle_img_core #(
     reg [47:0] picked_timestamp;
     reg [7:0]  picked_reason;
 
-    always @(*) begin
+    always @(*) begin : picked_fields
+        integer index;
         picked_seq       = 32'd0;
         picked_timestamp = 48'd0;
         picked_reason    = 8'd0;
@@ -1557,11 +1527,9 @@ module castle_img_core #(
     always @(posedge sys_clk or posedge sys_local_reset)
         if (sys_local_reset)
             word_valid <= 1'b0;
-        else if (core_reset_begins)
-            word_valid <= 1'b0;
         else if (word_forming)
             word_valid <= word_forward;
-        else if (drop_fifo_ready)
+        else if (core_drop_ready)
             word_valid <= 1'b0;
 
     always @(posedge sys_clk)
@@ -1578,6 +1546,7 @@ module castle_img_core #(
             reg        ended;
             reg [5:0]  images;
             reg        images_last;
+            reg        leaving;
             reg [7:0]  reason;
             reg        owing;
             reg        owing_sys;
@@ -1593,6 +1562,7 @@ module castle_img_core #(
 
             assign record_free[record]      = (state == RECORD_FREE);
             assign record_open[record]      = (state == RECORD_OPEN);
+            assign record_leaving[record]   = leaving;
             assign record_closed[record]    = (state == RECORD_CLOSED);
             assign record_owed[record]      = (state == RECORD_OWED);
             assign record_seq[record]       = seq;
@@ -1630,37 +1600,40 @@ module castle_img_core #(
             wire counted   = image_hit & open_now & ~fresh;
             wire finished  = end_hit & open_now & ~fresh;
             wire aborted   = abort_hit & open_now & ~fresh;
-            wire dropped   = drop_step & drop_equal & open_now & ~fresh;
-            wire resend    = word_sending[record] & (core_reset_begins | sys_reset_end);
+            wire dropped   = drop_step & drop_equal & open_now & ~leaving & ~fresh;
+            wire left      = image_left & leaving & open_now;
+            wire resend    = word_sending[record] & sys_reset_end;
 
-            // Later events win. Owe a reason 8 frame for a dump that the core reset took.
+            // Later events win. Once all 32 images have started, the record waits for the
+            // last one to leave. A core reset cannot stop it then, and a drop is discarded.
+            // Owe a reason 8 frame for a dump that the core reset took.
             // A dump whose last beat has not reached the ingest yet is left open, because
             // the ingest or the engine will report it when that beat arrives. Close on an
             // engine abort and on a drop from the ingest, which then sends the only frame.
             // After a sys reset, owe a reason 4 frame for every open dump whose last beat
             // the ingest had taken, and close the one still arriving, which the packet
-            // engine reports from its own registers. A frame lost in a crossing is owed again.
+            // engine reports from its own registers. A word that the image output had not
+            // taken when a sys reset began is owed again.
             initial begin
-                state  = RECORD_FREE;
-                reason = 8'd0;
-                ended  = 1'b0;
-                images = 6'd0;
+                state   = RECORD_FREE;
+                reason  = 8'd0;
+                ended   = 1'b0;
+                images  = 6'd0;
+                leaving = 1'b0;
             end
 
-            always @(posedge sys_clk or posedge board_rst)
-                if (board_rst)
-                    state <= RECORD_FREE;
-                else if (taken)
+            always @(posedge sys_clk)
+                if (taken)
                     state <= RECORD_OPEN;
                 else if (aborted | dropped)
                     state <= RECORD_CLOSED;
-                else if (counted & images_last)
+                else if (left)
                     state <= RECORD_FREE;
                 else if (resend)
                     state <= RECORD_OWED;
                 else if (owed_sent)
                     state <= RECORD_CLOSED;
-                else if (owing & open_now)
+                else if (owing & open_now & ~leaving)
                     state <= RECORD_OWED;
                 else if (owing_sys & open_now)
                     state <= (ended | (end_kept & (&beat_nibbles))) ? RECORD_OWED : RECORD_CLOSED;
@@ -1668,24 +1641,24 @@ module castle_img_core #(
             always @(posedge sys_clk)
                 if (dropped)
                     reason <= drop_held_reason;
-                else if (owing & open_now)
+                else if (owing & open_now & ~leaving)
                     reason <= REASON_CORE_RESET;
                 else if (owing_sys & open_now)
                     reason <= REASON_SYS_RESET;
 
             // Count images that have started to leave, and note the end of the packets
-            always @(posedge sys_clk or posedge board_rst)
-                if (board_rst) begin
-                    ended  <= 1'b0;
-                    images <= 6'd0;
-                end else if (taken) begin
-                    ended  <= 1'b0;
-                    images <= 6'd0;
+            always @(posedge sys_clk)
+                if (taken) begin
+                    ended   <= 1'b0;
+                    images  <= 6'd0;
+                    leaving <= 1'b0;
                 end else begin
                     if (finished)
                         ended <= 1'b1;
                     if (counted)
                         images <= images + 1'b1;
+                    if (counted & images_last)
+                        leaving <= 1'b1;
                 end
 
             always @(posedge sys_clk)
@@ -1696,23 +1669,11 @@ module castle_img_core #(
         end
     endgenerate
 
-    // Send drops to the core, where the image output takes them
-    wire [87:0] drop_info;
-
-    async_fifo #(.WIDTH(88), .DEPTH_LOG2(2)) u_drop_fifo (
-        .wr_clk(sys_clk), .wr_rst(sys_local_reset),
-        .wr_valid(word_valid), .wr_ready(drop_fifo_ready), .wr_data(word), .wr_up(),
-        .rd_clk(core_clk), .rd_rst(local_reset),
-        .rd_valid(core_drop_valid), .rd_ready(core_drop_ready), .rd_data(drop_info), .rd_up());
-
-    // Tell the record when the image output has taken a word
-    pulse_sync u_drop_delivered (.src_clk(core_clk), .src_rst(local_reset),
-                                 .src_pulse(core_drop_valid & core_drop_ready),
-                                 .dst_clk(sys_clk), .dst_rst(sys_local_reset), .dst_pulse(drop_delivered));
-
-    assign core_drop_seq       = drop_info[31:0];
-    assign core_drop_timestamp = drop_info[79:32];
-    assign core_drop_reason    = drop_info[87:80];
+    // Offer each word to the image output's status queue
+    assign core_drop_valid     = word_valid;
+    assign core_drop_seq       = word[31:0];
+    assign core_drop_timestamp = word[79:32];
+    assign core_drop_reason    = word[87:80];
 
     // SDRAM controllers and client ports
 
