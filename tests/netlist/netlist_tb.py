@@ -23,8 +23,9 @@ PROBES = {
     "dut.sdram_capture_clk": ("dut.sys_clk", "sys_clk"),
 }
 
-# Probes of the complete beat and the hand-over. The netlist keeps no smp_valid or smp_ready, and
-# both reports only serve optional triggers, so the netlist variant ties all of them to zero.
+# Probes of the complete beat, the hand-over, the binned regions and the core's drops. The netlist
+# keeps no smp_valid or smp_ready, and the reports only serve optional triggers and the timing of
+# reasons 7 and 9, so the netlist variant ties all of them to zero.
 TIED = {
     "dut.u_core.smp_valid": "1'b0",
     "dut.u_core.smp_ready": "1'b0",
@@ -32,6 +33,9 @@ TIED = {
     "dut.u_core.smp_data[31:0]": "32'd0",
     "dut.u_core.grid_binned_ready": "1'b0",
     "dut.u_core.binned_seq": "32'd0",
+    "dut.u_core.binned_regions": "2'd0",
+    "dut.u_core.core_event_valid": "1'b0",
+    "dut.u_core.core_event": "40'd0",
 }
 
 FORCE = re.compile(r"\bforce\s+dut\.([\w.]+(?:\[\d+\])?)\s*=[^;]*;")

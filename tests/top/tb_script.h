@@ -22,7 +22,7 @@ static const std::map<std::string, uint32_t> register_names = {
     {"DUPLICATES", 0x00002c}, {"FCS_ERRORS", 0x000030}, {"PACKETS_DROPPED", 0x000034},
     {"PACKETS", 0x000038}, {"IMAGES_SENT", 0x00003c}, {"PPS_SECONDS", 0x000040},
     {"PPS_CYCLES", 0x000044}, {"CYCLES", 0x000048}, {"STATUS_OVERFLOWS", 0x00004c}, {"MDIO", 0x000050},
-    {"PHY_RESET", 0x000058},
+    {"REQUESTS_DROPPED", 0x000054}, {"PHY_RESET", 0x000058},
     {"GAINS", 0x010000}, {"POSITIONS", 0x014000}, {"SCALE", 0x015000}, {"SHIFT", 0x015100},
     {"ANTENNA_MASK", 0x015200}, {"CHANNEL_MASK", 0x015280}, {"KERNEL", 0x020000},
     {"CORRECTION", 0x021000}, {"FLASH", 0x100000}};
@@ -135,6 +135,7 @@ struct Declarations {
     std::map<int, uint32_t> counters;
     std::vector<uint32_t> open_dumps;
     bool overflows_missing = false;
+    int timed_drops = -1;
 };
 
 // A value, or for STATUS_OVERFLOWS "missing": the expected drops that got no status frame
@@ -174,9 +175,11 @@ static bool load_script(const std::string &path, std::vector<Step> &steps, Decla
         if (kind == "expect") {
             bool good = words.size() == 3;
             if (good && words[1] == "open") declared.open_dumps.push_back((uint32_t)strtoul(words[2].c_str(), nullptr, 0));
+            else if (good && words[1] == "timed-drops") declared.timed_drops = atoi(words[2].c_str());
             else good = good && declare_counter(words[1], words[2], declared);
             if (!good) {
-                fprintf(stderr, "tb: script line %d: expect needs a counter name and value, or open SEQ\n", number);
+                fprintf(stderr, "tb: script line %d: expect needs a counter name and value, open SEQ or timed-drops N\n",
+                        number);
                 return false;
             }
             continue;

@@ -19,6 +19,7 @@
 #include "device_models.h"
 #include "rgmii_phy.h"
 #include "sdram_model.h"
+#include "station.h"
 #include "tb_script.h"
 
 struct Options {
@@ -50,6 +51,8 @@ struct Options {
     double sdram_round_trip_ns = 5.0;
     double sdram_setup_ns = 0.68;
     double sdram_hold_ns = 0.59;
+    double drop_bound_us = 1.096;
+    bool report_rates = false;
 };
 
 // One SDRAM with the timing of its read data on DQ. The word for clock edge E is driven
@@ -186,6 +189,8 @@ int main(int argc, char **argv) {
         else if (arg == "--sdram-round-trip-ns") options.sdram_round_trip_ns = atof(value().c_str());
         else if (arg == "--sdram-tac-ns") options.sdram_tac_ns = atof(value().c_str());
         else if (arg == "--sdram-toh-ns") options.sdram_toh_ns = atof(value().c_str());
+        else if (arg == "--drop-bound-us") options.drop_bound_us = atof(value().c_str());
+        else if (arg == "--report-rates") options.report_rates = true;
         else if (arg.rfind("+", 0) == 0) continue;
         else {
             fprintf(stderr, "tb: unknown option %s\n", arg.c_str());
@@ -304,6 +309,12 @@ int main(int argc, char **argv) {
     SdramBus sdram_a("sdram_a"), sdram_b("sdram_b");
     MdioPhy corr_phy("correlator PHY", 1, 0x0022, 0x1620), host_phy("host PHY", 2, 0x0022, 0x1621);
     SpiFlash flash;
+    RegisterShadow shadow;
+    DropTiming drop_timing;
+    drop_timing.bound_us = options.drop_bound_us;
+    TrafficRates rates;
+    double worst_latency_ms = 0.0;
+    auto sdram_bytes = [](const SdramBus &bus) { return (bus.device.reads + bus.device.writes) * 32; };
     flash.fill(0x010000, 0x10000, flash_pattern);
     flash.fill(0x400000, 0x10000, flash_pattern);
 
@@ -326,6 +337,10 @@ int main(int argc, char **argv) {
         else host_source.push(request.frame);
         requests[request.tag] = request;
     };
+
+    // Frames of a load step go one at a time, each once the one before has its response
+    std::deque<Request> load_queue;
+    std::set<uint16_t> load_tags;
 
     // Counters as read at the end
     int counter_status[COUNTERS] = {0};
@@ -380,6 +395,10 @@ int main(int argc, char **argv) {
         if (request.answered) fail("second response to tag 0x%04x", tag);
         request.answered = true;
         request.answered_at = now;
+        if (load_tags.count(tag) && !load_queue.empty()) {
+            send_request(load_queue.front(), false);
+            load_queue.pop_front();
+        }
         if (!request.expect_response) {
             fail("request 0x%04x should get no response but got one", tag);
             return;
@@ -405,6 +424,7 @@ int main(int argc, char **argv) {
             int status = (word0 >> 28) & 3;
             uint32_t address = word0 & 0xffffff;
             bool write = ((word0 >> 30) & 3) == 1;
+            if (write && status == 0) shadow.written(address, data, now);
             if (address != op.address || write != op.write)
                 fail("response 0x%04x op %d is for 0x%06x, the request for 0x%06x", tag, index, address, op.address);
             if (request.kind == REQUEST_POLL) {
@@ -485,12 +505,14 @@ int main(int argc, char **argv) {
             if (image.frames.empty()) {
                 images_open++;
                 images_started.insert(key);
+                drop_timing.image_start(now);
                 check_timestamp("image", seq, be64(header + 8));
                 if (drops_seen.count(seq)) fail("image dump %u channel %d starts after the dump's status frame", seq, channel);
             }
             image.exponent = (int8_t)header[17];
             image.flags = be16(header + 18);
             image.frames.insert(index);
+            rates.image_frame(seq, now);
             for (int i = 0; i < 512; i++) {
                 int column = 2 * index + i / 256, row = i % 256;
                 image.pixels[column * 256 + row] = (int16_t)be16(header + 32 + 2 * i);
@@ -512,6 +534,7 @@ int main(int argc, char **argv) {
                 }
                 found->second.received = true;
                 double latency_ms = (now - dump_last_packet_ps[seq]) * 1e-9;
+                worst_latency_ms = std::max(worst_latency_ms, latency_ms);
                 int expected_flags = found->second.flags;
                 for (auto &entry : bank_from)
                     if (seq >= entry.first) expected_flags = (expected_flags & ~4) | (entry.second << 2);
@@ -544,6 +567,7 @@ int main(int argc, char **argv) {
                        now * 1e-9, latency_ms);
                 if (channel == 31) {
                     last_image_ps.push_back(now);
+                    rates.gridding(seq, true, now, sdram_bytes(sdram_a), sdram_bytes(sdram_b));
                     auto handed = handover_ps.find(seq);
                     if (handed == handover_ps.end()) {
                         printf("tb: dump %u imaged with no hand-over seen\n", seq);
@@ -618,6 +642,23 @@ int main(int argc, char **argv) {
     uint8_t last_reset[DOMAINS] = {1, 1, 1, 1};
     bool reset_seen_low[DOMAINS] = {false, false, false, false};
     uint64_t tx_errors_excused = 0;
+
+    // Request of a register frame from a file of the case, every op expected done
+    auto frame_request = [&](const Frame &frame, int index) {
+        Request request;
+        request.tag = be16(&frame[14 + 2]);
+        request.step = index;
+        request.frame = frame;
+        int count = frame[14 + 16];
+        for (int op = 0; op < count; op++) {
+            RegisterOp entry;
+            entry.write = (frame[14 + 32 + 8 * op] >> 6) == 1;
+            entry.address = be32(&frame[14 + 32 + 8 * op]) & 0xffffff;
+            entry.data = be32(&frame[14 + 36 + 8 * op]);
+            request.ops.push_back(entry);
+        }
+        return request;
+    };
 
     auto run_action = [&](int index) -> bool {
         Step &step = steps[index];
@@ -701,20 +742,26 @@ int main(int argc, char **argv) {
                 return false;
             }
             for (const Frame &frame : read_frames(options.case_dir + "/" + words[1])) {
-                Request request;
-                request.tag = be16(&frame[14 + 2]);
-                request.step = index;
-                request.frame = frame;
-                int count = frame[14 + 16];
-                for (int op = 0; op < count; op++) {
-                    RegisterOp entry;
-                    entry.write = (frame[14 + 32 + 8 * op] >> 6) == 1;
-                    entry.address = be32(&frame[14 + 32 + 8 * op]) & 0xffffff;
-                    entry.data = be32(&frame[14 + 36 + 8 * op]);
-                    request.ops.push_back(entry);
-                }
+                Request request = frame_request(frame, index);
                 step.outstanding++;
                 send_request(request, false);
+            }
+        } else if (verb == "load") {
+            // Register frames from a file of the case, sent one at a time, every op answered done
+            if (words.size() != 2 || !load_queue.empty()) {
+                fprintf(stderr, "tb: script line %d: load needs FILE, and one load at a time\n", step.line);
+                return false;
+            }
+            for (const Frame &frame : read_frames(options.case_dir + "/" + words[1])) {
+                Request request = frame_request(frame, index);
+                load_tags.insert(request.tag);
+                load_queue.push_back(request);
+            }
+            step.outstanding = (int)load_queue.size();
+            printf("tb: loading %zu register frames from %s\n", load_queue.size(), words[1].c_str());
+            if (!load_queue.empty()) {
+                send_request(load_queue.front(), false);
+                load_queue.pop_front();
             }
         } else if (verb == "host-cut") {
             host_source.abort();
@@ -938,6 +985,7 @@ int main(int argc, char **argv) {
         if (top->dump_complete && !complete_ps.count(top->dump_complete_seq)) {
             uint32_t seq = top->dump_complete_seq;
             complete_ps[seq] = now;
+            drop_timing.complete(seq);
             auto last = dump_last_packet_ps.find(seq);
             if (last != dump_last_packet_ps.end() && now >= last->second)
                 printf("tb: complete beat of dump %u at %.6f ms, %.0f ns after its last packet\n", seq, now * 1e-9,
@@ -947,8 +995,14 @@ int main(int argc, char **argv) {
         }
         if (top->handover && !handover_ps.count(top->handover_seq)) {
             handover_ps[top->handover_seq] = now;
+            rates.gridding(top->handover_seq, false, now, sdram_bytes(sdram_a), sdram_bytes(sdram_b));
             printf("tb: dump %u handed to the scheduler at %.6f ms\n", top->handover_seq, now * 1e-9);
         }
+
+        // Time the core's drops and count the SDRAM traffic
+        drop_timing.regions(top->binned_regions, now);
+        drop_timing.event(top->drop_event, top->drop_event_word, now, handover_ps, shadow);
+        rates.sample(now, sdram_bytes(sdram_a), sdram_bytes(sdram_b));
 
         // Sample the PHY transmit pins
         corr_sink.sample(top->corr_rgmii_txc, top->corr_rgmii_tx_ctl, top->corr_rgmii_txd);
@@ -1024,7 +1078,10 @@ int main(int argc, char **argv) {
                 if (domain == DOMAIN_SYS && reset_seen_low[domain]) tx_errors_excused = corr_sink.fcs_errors + host_sink.fcs_errors;
                 if (reset_seen_low[domain]) {
                     resets_ended[domain]++;
-                    if (domain == DOMAIN_SYS) sys_reset_end_ps = now;
+                    if (domain == DOMAIN_SYS) {
+                        sys_reset_end_ps = now;
+                        shadow.reset(now);
+                    }
                     printf("tb: %s reset ends at %.6f ms\n", domain_names[domain], now * 1e-9);
                 }
                 reset_seen_low[domain] = true;
@@ -1141,7 +1198,9 @@ int main(int argc, char **argv) {
                                        dump_first_packet_ps + (uint64_t)(options.dump_period_ms * 1e9));
             } else {
                 corr_source.push(frame);
-                sent_frames.push_back({&frame, now + (uint64_t)(frame.size() + 20) * 8000, false, false});
+                sent_frames.push_back({&frame, now + (uint64_t)(frame.size() + 20) * 8000, false,
+                                       wrong_antenna_count(frame, shadow.antenna_count)});
+                if (frame.size() > 14 + 32 + 4) rates.packet(seq, frame.size() - 14 - 32 - 4, now);
                 if (dump_last_index.count(seq) && corr_index <= dump_last_index[seq] &&
                     corr_index >= dump_first_index[seq])
                     dump_last_packet_ps[seq] = now + (uint64_t)(frame.size() + 20) * 8000;
@@ -1233,7 +1292,8 @@ int main(int argc, char **argv) {
                 continue;
             }
             const uint8_t *header = &frame[14];
-            bool good = size >= 14 + 32 + 4 && be16(&frame[12]) == 0x88b5 && be16(header) == 0xca57 && header[2] == 1;
+            bool good = size >= 14 + 32 + 4 && be16(&frame[12]) == 0x88b5 && be16(header) == 0xca57 &&
+                        header_antenna_count(header) >= 0;
             int baselines = good ? header[22] : 0;
             good = good && baselines >= 1 && baselines <= 5 && size == 14 + 32 + 256 * (size_t)baselines + 4;
             uint32_t seq = good ? be32(header + 4) : 0;
@@ -1340,6 +1400,20 @@ int main(int argc, char **argv) {
             fail("%llu read captures while DQ changes", (unsigned long long)bus->unstable_captures);
         else if (bus->min_setup < options.sdram_setup_ns * 1000.0 || bus->min_hold < options.sdram_hold_ns * 1000.0)
             fail("read capture margin below %.2f ns setup or %.2f ns hold", options.sdram_setup_ns, options.sdram_hold_ns);
+    }
+    drop_timing.finish();
+    checks += drop_timing.timed;
+    for (const std::string &message : drop_timing.failures) fail("%s", message.c_str());
+    if (drop_timing.timed) printf("tb: %d drops of reasons 7 and 9 timed\n", drop_timing.timed);
+    if (declared.timed_drops >= 0) {
+        checks++;
+        if (drop_timing.timed != declared.timed_drops)
+            fail("%d drops of reasons 7 and 9 timed, the case expects %d", drop_timing.timed, declared.timed_drops);
+    }
+    if (options.report_rates) {
+        uint64_t last_packet = 0;
+        for (auto &entry : dump_last_packet_ps) last_packet = std::max(last_packet, entry.second);
+        rates.report(last_packet, last_image_ps.empty() ? now : last_image_ps.back(), worst_latency_ms);
     }
     double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();
     printf("tb: simulated %.3f ms in %.0f s, %.3f ms/s\n", now * 1e-9, wall, now * 1e-9 / wall);

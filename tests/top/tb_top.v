@@ -86,6 +86,9 @@ module tb_top #(
     output wire [31:0] dump_complete_seq,
     output wire        handover,
     output wire [31:0] handover_seq,
+    output wire [1:0]  binned_regions,
+    output wire        drop_event,
+    output wire [39:0] drop_event_word,
     input  wire        hold_ingest,
     input  wire [3:0]  pulse_reset
 );
@@ -116,6 +119,12 @@ module tb_top #(
     assign dump_complete_seq = dut.u_core.smp_data[31:0];
     assign handover          = dut.u_core.grid_binned_ready;
     assign handover_seq      = dut.u_core.binned_seq;
+
+    // Show the regions that hold a binned dump and the drops that the core raises, so that
+    // the testbench can time reasons 7 and 9
+    assign binned_regions  = dut.u_core.binned_regions;
+    assign drop_event      = dut.u_core.core_event_valid;
+    assign drop_event_word = dut.u_core.core_event;
 
     // Hold the ingest's sample input not ready, a planted fault that overflows the
     // correlator receive FIFO. The force goes on the FIFO's ready register, because a

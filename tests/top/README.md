@@ -24,7 +24,10 @@ fails if a dump was sent that the case neither expects to image nor to drop.
 | `STATUS_OVERFLOWS` | 0 |
 
 The testbench sorts the frames by the rules of the interface document, from the end of the last
-`sys_clk` reset, because the counters start again there. A frame cut on the wire by a link loss or
+`sys_clk` reset, because the counters start again there. A packet of header version 1 or 2 whose
+antenna count, read from the field of its own version, differs from `ANTENNA_COUNT` is a wrong
+antenna count. The testbench follows `ANTENNA_COUNT` from the writes that are answered done and
+returns it to 256 at a `sys_clk` reset. A frame cut on the wire by a link loss or
 a receive reset is not counted. A case declares its own value where the interface gives one that
 the frames alone do not show, for example a packet lost in a correlator receive reset.
 
@@ -43,11 +46,35 @@ the frames alone do not show, for example a packet lost in a correlator receive 
 | `--gridding-limit-ms MS` | every dump must go from its hand-over to the scheduler to its last image within this time |
 | `--hold-ingest MS:US` | planted fault, the ingest's sample input is held not ready |
 | `--sdram-round-trip-ns NS` | SDRAM read round trip, 8 ns is a planted fault |
+| `--drop-bound-us US` | latest time of a reason-7 or reason-9 drop after `GRID_LIMIT_US`, by default 1.096 (1 us and 8 cycles of the 83.33 MHz `core_clk`) |
+| `--report-rates` | print the input, output and SDRAM rates and the worst latency at the end |
+
+## Drop timing
+
+Every drop of reason 7 or 9 that the core raises is timed, in every case. A reason-7 drop is timed
+from the end of the dump's binning (a region of the ingest reports a binned dump) and a reason-9
+drop from the hand-over to the scheduler. The drop must come no earlier than `GRID_LIMIT_US` and
+less than the bound after it, which the specification derives in its section Microsecond timers. When the limit is lowered after the start, the bound counts from
+the response to that write. A reason-9 drop may come later if the core waits for a queued image to
+start leaving. It must then come before the first frame of the next image reaches the host port,
+and at most 20 us before it. A case declares the number of drops that must be timed with
+`expect timed-drops N`.
+
+## Rates
+
+With `--report-rates` the testbench prints the correlator payload rate and the image pixel rate
+over the dump period (the bytes of every dump but the last, over the time from the first dump's
+start to the last dump's start), the worst latency from a dump's last packet to its last image,
+and two SDRAM rates for each controller. The peak is the highest rate over ten consecutive 1 ms
+steps, counting 32 bytes for every READ or WRITE command that the device model takes. The
+gridding rate is the average over each dump's window from its hand-over to its last image. A run
+of one dump gives the rates of its own burst instead of the dump period.
 
 ## Case scripts
 
 A script line is a trigger followed by an action. `#` starts a comment, and a line `expect NAME
 VALUE` (or `expect open SEQ`) declares a counter value or an open dump like the options above.
+`expect timed-drops N` declares the number of timed drops.
 
 | Trigger | Fires |
 |---|---|
@@ -71,7 +98,8 @@ VALUE` (or `expect open SEQ`) declares a counter value or an open dump like the 
 | `drop SEQ REASON`, `bank SEQ BANK` | expected drop, calibration bank flag from that dump on |
 | `burst COUNT SEQ` | one-baseline packets of new dumps with a wrong antenna count |
 | `silent KIND`, `send FILE`, `host-cut`, `pps`, `pps-check`, `interrupt PHY 0/1` | host port and board events |
+| `load FILE` | register frames of a file of the case, one at a time, each sent once the one before has its response |
 
-`after-complete`, `handed-over`, `pulse` and `--hold-ingest` reach into the design through
-hierarchical names in `tb_top.v`, so they follow the names of `castle_img_core` and the ingest's
-sample FIFO.
+`after-complete`, `handed-over`, `pulse`, `--hold-ingest` and the drop timing reach into the
+design through hierarchical names in `tb_top.v`, so they follow the names of `castle_img_core`
+and the ingest's sample FIFO.
