@@ -55,7 +55,7 @@ struct RegisterShadow {
 // hand-over to the scheduler. The limit in force is the last GRID_LIMIT_US written, and a
 // limit lowered after the start counts from the response to that write.
 struct DropTiming {
-    double bound_us = 1.096;
+    double bound_us = 1.072;
     std::deque<uint32_t> binning;
     std::map<uint32_t, uint64_t> binned_ps;
     std::set<uint64_t> events_seen;
@@ -109,9 +109,9 @@ struct DropTiming {
         double late_us = ((double)now - (double)due_ps) * 1e-6;
         printf("tb: dump %u reason %d drop %.3f us after %s, GRID_LIMIT_US %.0f, %.3f us after the limit\n", seq,
                reason, elapsed_us, from, limit_us, late_us);
-        if (elapsed_us < limit_us) {
-            failure("dump %u reason %d drop %.3f us after %s, before GRID_LIMIT_US %.0f", seq, reason, elapsed_us, from,
-                    limit_us);
+        if (elapsed_us <= limit_us) {
+            failure("dump %u reason %d drop %.3f us after %s, not later than GRID_LIMIT_US %.0f", seq, reason, elapsed_us,
+                    from, limit_us);
             return;
         }
         if (late_us < bound_us) return;

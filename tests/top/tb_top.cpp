@@ -51,7 +51,7 @@ struct Options {
     double sdram_round_trip_ns = 5.0;
     double sdram_setup_ns = 0.68;
     double sdram_hold_ns = 0.59;
-    double drop_bound_us = 1.096;
+    double drop_bound_us = 1.072;
     bool report_rates = false;
 };
 

@@ -46,14 +46,14 @@ the frames alone do not show, for example a packet lost in a correlator receive 
 | `--gridding-limit-ms MS` | every dump must go from its hand-over to the scheduler to its last image within this time |
 | `--hold-ingest MS:US` | planted fault, the ingest's sample input is held not ready |
 | `--sdram-round-trip-ns NS` | SDRAM read round trip, 8 ns is a planted fault |
-| `--drop-bound-us US` | latest time of a reason-7 or reason-9 drop after `GRID_LIMIT_US`, by default 1.096 (1 us and 8 cycles of the 83.33 MHz `core_clk`) |
+| `--drop-bound-us US` | latest time of a reason-7 or reason-9 drop after `GRID_LIMIT_US`, by default 1.072 (1 us and 6 cycles of the 83.33 MHz `core_clk`) |
 | `--report-rates` | print the input, output and SDRAM rates and the worst latency at the end |
 
 ## Drop timing
 
 Every drop of reason 7 or 9 that the core raises is timed, in every case. A reason-7 drop is timed
 from the end of the dump's binning (a region of the ingest reports a binned dump) and a reason-9
-drop from the hand-over to the scheduler. The drop must come no earlier than `GRID_LIMIT_US` and
+drop from the hand-over to the scheduler. The drop must come later than `GRID_LIMIT_US` and
 less than the bound after it, which the specification derives in its section Microsecond timers. When the limit is lowered after the start, the bound counts from
 the response to that write. A reason-9 drop may come later if the core waits for a queued image to
 start leaving. It must then come before the first frame of the next image reaches the host port,
