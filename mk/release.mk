@@ -1,7 +1,7 @@
 # Release checks, outside CI
 
 # Run this as make -j8 release or wider. The checks are independent after the prepare step, and
-# one after another they take about seven hours.
+# the two sixteen-dump runs take the longest.
 
 REL_BUILD := $(BUILD)/release
 REL_LOGS := $(REL_BUILD)/logs
@@ -10,8 +10,9 @@ REL_FULL_DUMPS := 16
 REL_BITSTREAM := $(BUILD)/pnr/seed1/castle_img.bit
 REL_FLASH_IMAGE := build/eth/flash/castle_img_flash.bin
 
-REL_CHECKS := checkout prepare top-sim-full $(addprefix pnr-seed,$(REL_SEEDS)) top-sim-worst coverage model \
-              model-accuracy netlist-smoke fourstate flash-image faults-full doc-check
+REL_CHECKS := checkout prepare top-sim-full top-sim-full-264 $(addprefix pnr-seed,$(REL_SEEDS)) top-sim-worst \
+              top-sim-worst-264 top-sim-modes coverage model model-accuracy netlist-smoke fourstate flash-image \
+              faults-full doc-check
 
 .PHONY: release release-summary release-flash-fault $(addprefix release-,$(REL_CHECKS))
 
@@ -49,12 +50,21 @@ release-prepare: release-checkout
 	$(call release_run,prepare,$(TOP_SIM_BIN) $(COV_BIN) $(TOP_JSON) $(BUILD)/top/case_short/expected/meta.txt \
 	    $(BUILD)/top/case_worst/expected/meta.txt)
 
-# Start the sixteen dumps first, they take about three hours
+# Start the sixteen dumps of each station first, they take about three hours
 release-top-sim-full: release-prepare
 	$(call release_run,top-sim-full,top-sim-full TOP_FULL_DUMPS=$(REL_FULL_DUMPS))
 
+release-top-sim-full-264: release-prepare
+	$(call release_run,top-sim-full-264,top-sim-full TOP_FULL_DUMPS=$(REL_FULL_DUMPS) TOP_FULL_ANTENNAS=264)
+
 release-top-sim-worst: release-prepare
 	$(call release_run,top-sim-worst,top-sim-worst)
+
+release-top-sim-worst-264: release-prepare
+	$(call release_run,top-sim-worst-264,top-sim-worst-264)
+
+release-top-sim-modes: release-prepare
+	$(call release_run,top-sim-modes,top-sim-modes)
 
 $(addprefix release-pnr-seed,$(REL_SEEDS)): release-pnr-seed%: release-prepare
 	$(call release_run,pnr-seed$*,pnr SEED=$* && $(MAKE) --no-print-directory crossings-fault PNR_BUILD=$(BUILD)/pnr/seed$*)
@@ -105,7 +115,10 @@ REL_RESULT_prepare = $(BUILD)/top/synth_stat.txt
 REL_RESULT_model = $(BUILD)/murphi
 REL_RESULT_model-accuracy = $(BUILD)/model/accuracy_table.md
 REL_RESULT_top-sim-full = $(REL_LOGS)/top-sim-full.log
+REL_RESULT_top-sim-full-264 = $(REL_LOGS)/top-sim-full-264.log
 REL_RESULT_top-sim-worst = $(REL_LOGS)/top-sim-worst.log
+REL_RESULT_top-sim-worst-264 = $(REL_LOGS)/top-sim-worst-264.log
+REL_RESULT_top-sim-modes = $(REL_LOGS)/top-sim-modes.log
 REL_RESULT_coverage = $(COV_BUILD)/coverage.md
 REL_RESULT_netlist-smoke = $(REL_LOGS)/netlist-smoke.log
 REL_RESULT_fourstate = $(BUILD)/fourstate/fourstate_full.log
@@ -118,7 +131,7 @@ REL_CLOSE := )
 release-summary:
 	@failed=0; pnr_others=0; \
 	echo; echo "release summary for commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)"; \
-	printf "%-16s %-8s %8s  %s\n" check result seconds where; \
+	printf "%-18s %-8s %8s  %s\n" check result seconds where; \
 	for check in $(REL_CHECKS); do \
 	  if [ -f $(REL_BUILD)/$$check.status ]; then read status seconds < $(REL_BUILD)/$$check.status; \
 	  else status=missing; seconds=-; fi; \
@@ -129,7 +142,7 @@ release-summary:
 	    *) [ $$result = pass ] || failed=$$((failed + 1)) ;; \
 	  esac; \
 	  case $$check in $(foreach check,$(REL_CHECKS),$(check)$(REL_CLOSE) where="$(REL_RESULT_$(check))" ;;) esac; \
-	  printf "%-16s %-8s %8s  %s\n" $$check $$result $$seconds "$$where"; \
+	  printf "%-18s %-8s %8s  %s\n" $$check $$result $$seconds "$$where"; \
 	done; \
 	if [ $$pnr_others -eq 0 ]; then echo "release: no seed other than 1 met every clock"; failed=$$((failed + 1)); fi; \
 	echo "release: logs in $(REL_LOGS)"; \

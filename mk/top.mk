@@ -262,17 +262,22 @@ top-sim-case-faults: $(TOP_SIM_BIN) $(TOP_BUILD)/case_flash/expected/meta.txt $(
 top-sim-worst: $(TOP_SIM_BIN) $(TOP_BUILD)/case_worst/expected/meta.txt
 	$(TOP_SIM_BIN) --case $(TOP_BUILD)/case_worst --dump-period-ms 125 --gridding-limit-ms 125 --max-ms 550
 
-# One full 256-antenna dump at line rate, outside CI
+# Full dense-core dumps at line rate, outside CI. TOP_FULL_ANTENNAS picks the station, and
+# a station of more than 256 antennas sends header version 2.
 TOP_FULL_DUMPS ?= 1
-TOP_CASE_FULL := $(TOP_BUILD)/case_full_$(TOP_FULL_DUMPS)
+TOP_FULL_ANTENNAS ?= 256
+TOP_FULL_VERSION := $(shell test $(TOP_FULL_ANTENNAS) -gt 256 && echo 2 || echo 1)
+TOP_CASE_FULL := $(TOP_BUILD)/case_full_$(TOP_FULL_ANTENNAS)_$(TOP_FULL_DUMPS)
 
 $(TOP_CASE_FULL)/expected/meta.txt: $(wildcard model/*.py) tests/top/meta_to_txt.py
 	@mkdir -p $(TOP_CASE_FULL)
-	python3 -m model.gen --case mixed_points --antennas 256 --dumps $(TOP_FULL_DUMPS) --out $(TOP_CASE_FULL)
+	python3 -m model.gen --case mixed_points --antennas $(TOP_FULL_ANTENNAS) --header-version $(TOP_FULL_VERSION) \
+	    --dumps $(TOP_FULL_DUMPS) --out $(TOP_CASE_FULL)
 	python3 tests/top/meta_to_txt.py $(TOP_CASE_FULL)/expected/meta.json $@
 
 top-sim-full: $(TOP_SIM_BIN) $(TOP_CASE_FULL)/expected/meta.txt
-	$(TOP_SIM_BIN) --case $(TOP_CASE_FULL) --dump-period-ms 125 --max-ms $$(( 125 * $(TOP_FULL_DUMPS) + 300 ))
+	$(TOP_SIM_BIN) --case $(TOP_CASE_FULL) --dump-period-ms 125 --max-ms $$(( 125 * $(TOP_FULL_DUMPS) + 300 )) \
+	    --report-rates
 
 # Synthesis of the whole design. Every SDRAM pin register carries syn_useioff in the
 # RTL, which places it in the I/O cell of its pin.

@@ -3,7 +3,21 @@
 `Vtb_top` runs `tb_top`, a wrapper of `castle_img_top`, in Verilator. It sends the host register
 frames and correlator frames of a case written by `python3 -m model.gen`, compares every image
 with the model bit for bit, and checks every status frame against the drops that the case
-expects. You build and run it through the `top-sim` targets of `mk/top.mk`.
+expects. You build and run it through the `top-sim` targets of `mk/top.mk`, and the cases of the
+264-antenna station through those of `mk/top264.mk`.
+
+## Station cases
+
+| Target | Case | Where |
+|---|---|---|
+| `top-sim-264` | one `mixed_points` dump of 264 antennas with header version 2, all 6,944 packets. Antennas 8 to 255 are flagged so that gridding is short, and antenna 263 through mask word 8. The pairs of antennas 256 to 262, which lie at baselines 34,688 and above, are imaged with their own gains and positions. The script then writes the last entry of each table and the first address past it, and `ANTENNA_COUNT` values out of range | CI |
+| `top-sim-modes` | `ANTENNA_COUNT` 256, 264 and 256 again, one dump each imaged bit-exact, with the tables of each station loaded between dumps (`load`). A version-1 packet while `ANTENNA_COUNT` is 264 starts a dump that is dropped with reason 3, and the last dump at 256 uses header version 2 | release |
+| `top-sim-worst-264` | two dumps of the regular 264-antenna layout at the 125 ms cadence, each gridded within the period | release |
+| `top-sim-full TOP_FULL_ANTENNAS=264` | dense-core dumps of 264 antennas at line rate, with the rates reported (`TOP_FULL_DUMPS` sets the number, 1 by default) | release |
+
+`tests/top/join_cases.py` joins cases of `model.gen` into the one case of `top-sim-modes`. It
+writes the set-up of each later part into `load_N.bin`, behind a write of `CONTROL` = 0, and sets
+the calibration bank of each part's images, because every load ends with a commit.
 
 ## Counters at the end of a case
 
