@@ -2,8 +2,8 @@
 
 $(TOP_SIM_BIN): tests/top/station.h
 
-.PHONY: top-sim-264 top-sim-modes top-sim-worst-264
-test: top-sim-264
+.PHONY: top-sim-264 top-sim-versions top-sim-versions-fault top-sim-modes top-sim-worst-264
+test: top-sim-264 top-sim-versions
 
 # One full 264-antenna dump with header version 2, every packet sent. Antennas 8 to 255 are
 # flagged so that gridding is short, and antenna 263 through mask word 8. Baselines from 32,765
@@ -23,6 +23,30 @@ top-sim-264: $(TOP_SIM_BIN) $(TOP_CASE_264)/expected/meta.txt
 	@start=$$(date +%s); \
 	$(TOP_SIM_BIN) --case $(TOP_CASE_264) --script $(TOP_SCRIPTS)/station_264.tbs --max-ms 200 || exit 1; \
 	echo "top-sim-264: passed in $$(( $$(date +%s) - start )) s"
+
+# One packet of each header version at ANTENNA_COUNT 264 and then 256, each the first of a new
+# dump: a version-1 packet at 264 is a wrong antenna count whatever its byte 23 says, a version-2
+# packet is judged by its 16-bit count at both, and version 3 is a bad header
+TOP_CASE_VERSIONS := $(TOP_BUILD)/case_versions
+
+$(TOP_CASE_VERSIONS)/expected/meta.txt: $(wildcard model/*.py) tests/top/meta_to_txt.py tests/top/version_case.py
+	@mkdir -p $(TOP_CASE_VERSIONS)
+	python3 tests/top/version_case.py --out $(TOP_CASE_VERSIONS)
+	python3 tests/top/meta_to_txt.py $(TOP_CASE_VERSIONS)/expected/meta.json $@
+
+top-sim-versions: $(TOP_SIM_BIN) $(TOP_CASE_VERSIONS)/expected/meta.txt
+	$(TOP_SIM_BIN) --case $(TOP_CASE_VERSIONS) --script $(TOP_SCRIPTS)/versions.tbs --max-ms 20
+	$(MAKE) --no-print-directory top-sim-versions-fault
+
+# The same run must fail when the case expects the version-1 packet at 264 antennas to be taken
+top-sim-versions-fault: $(TOP_SIM_BIN) $(TOP_CASE_VERSIONS)/expected/meta.txt
+	@rm -rf $(TOP_BUILD)/case_versions_fault && cp -r $(TOP_CASE_VERSIONS) $(TOP_BUILD)/case_versions_fault
+	sed -i '/^drop 4 3$$/d' $(TOP_BUILD)/case_versions_fault/expected/meta.txt
+	@if $(TOP_SIM_BIN) --case $(TOP_BUILD)/case_versions_fault --script $(TOP_SCRIPTS)/versions.tbs --max-ms 20 \
+	    > $(TOP_BUILD)/fault_versions.log 2>&1; then echo "top-sim-versions-fault: version-1 packet taken MISSED"; exit 1; \
+	elif grep -q "unexpected drop of dump 4 reason 3" $(TOP_BUILD)/fault_versions.log; then \
+	    echo "top-sim-versions-fault: version-1 packet taken caught"; \
+	else echo "top-sim-versions-fault: the run failed for another reason"; tail -5 $(TOP_BUILD)/fault_versions.log; exit 1; fi
 
 # ANTENNA_COUNT from 256 to 264 and back between dumps, each dump imaged bit-exact, with a
 # version-1 packet at 264 antennas (reason 3) and version-2 dumps at 256

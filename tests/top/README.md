@@ -11,6 +11,7 @@ expects. You build and run it through the `top-sim` targets of `mk/top.mk`, and 
 | Target | Case | Where |
 |---|---|---|
 | `top-sim-264` | one `mixed_points` dump of 264 antennas with header version 2, all 6,944 packets. Antennas 8 to 255 are flagged so that gridding is short, and antenna 263 through mask word 8. The pairs of antennas 256 to 262, which lie at baselines 34,688 and above, are imaged with their own gains and positions. The script then writes the last entry of each table and the first address past it, and `ANTENNA_COUNT` values out of range | CI |
+| `top-sim-versions` | one packet of each kind, each the first of a new dump (`tests/top/version_case.py`): at `ANTENNA_COUNT` 264 a version-1 packet whose byte 23 reads 8, one whose byte 23 reads 0, and version-2 packets carrying 264 and 256. At 256 version-2 and version-1 packets carrying 256, a version-2 packet carrying 264 and a version-3 packet. Every drop and counter is checked, and a copy of the case that expects the version-1 packet at 264 to be taken must fail | CI |
 | `top-sim-modes` | `ANTENNA_COUNT` 256, 264 and 256 again, one dump each imaged bit-exact, with the tables of each station loaded between dumps (`load`). A version-1 packet while `ANTENNA_COUNT` is 264 starts a dump that is dropped with reason 3, and the last dump at 256 uses header version 2 | release |
 | `top-sim-worst-264` | two dumps of the regular 264-antenna layout at the 125 ms cadence, each gridded within the period | release |
 | `top-sim-full TOP_FULL_ANTENNAS=264` | dense-core dumps of 264 antennas at line rate, with the rates reported (`TOP_FULL_DUMPS` sets the number, 1 by default) | release |
