@@ -101,7 +101,8 @@ module eth_core #(
     output wire        core_drop_ready,
     input  wire [31:0] core_drop_seq,
     input  wire [47:0] core_drop_timestamp,
-    input  wire [7:0]  core_drop_reason
+    input  wire [7:0]  core_drop_reason,
+    output wire        image_sent
 );
 
     // Receive domain resets
@@ -135,7 +136,7 @@ module eth_core #(
         .clk(clk), .rst(rst),
         .frame_valid(corr_frame_valid), .frame_ready(corr_frame_ready), .frame_data(corr_frame_data),
         .frame_last(corr_frame_last), .frame_length(corr_frame_length), .frame_up(corr_frame_up),
-        .fcs_error(corr_fcs_error), .frame_dropped(corr_frame_dropped));
+        .fcs_error(corr_fcs_error), .frame_dropped(corr_frame_dropped), .frame_discarded());
 
     wire        host_frame_valid;
     wire        host_frame_ready;
@@ -143,6 +144,7 @@ module eth_core #(
     wire        host_frame_last;
     wire [10:0] host_frame_length;
     wire        host_frame_up;
+    wire        host_frame_discarded;
 
     mac_rx #(.FIFO_DEPTH_LOG2(HOST_FIFO_DEPTH_LOG2)) u_host_mac_rx (
         .rx_clk(host_rx_clk), .rx_rst(host_rx_rst), .rx_data(host_rx_data), .rx_dv(host_rx_dv),
@@ -150,7 +152,7 @@ module eth_core #(
         .clk(clk), .rst(rst),
         .frame_valid(host_frame_valid), .frame_ready(host_frame_ready), .frame_data(host_frame_data),
         .frame_last(host_frame_last), .frame_length(host_frame_length), .frame_up(host_frame_up),
-        .fcs_error(), .frame_dropped());
+        .fcs_error(), .frame_dropped(), .frame_discarded(host_frame_discarded));
 
     // Control and registers
     wire        run;
@@ -184,7 +186,6 @@ module eth_core #(
     wire [31:0] dump_seq;
     wire [63:0] dump_timestamp;
     wire        drop_room;
-    wire        image_sent;
     wire        dump_imaged;
     wire        status_sent;
 
@@ -219,7 +220,7 @@ module eth_core #(
         .count_fcs_error(corr_fcs_error), .count_packet_dropped(count_dropped),
         .count_frame_dropped(corr_frame_dropped),
         .count_packet(count_packet), .count_image_sent(image_sent),
-        .count_status_overflow(status_overflow),
+        .count_status_overflow(status_overflow), .count_request_dropped(host_frame_discarded),
         .pps_seconds(pps_seconds), .pps_cycles(pps_cycles), .cycle_count(cycle_count),
         .flash_request_valid(flash_request_valid), .flash_request_op(flash_request_op),
         .flash_request_address(flash_request_address), .flash_request_data(flash_request_data),
@@ -276,6 +277,7 @@ module eth_core #(
     wire       host_tx_ready;
     wire [7:0] host_tx_frame_data;
     wire       host_tx_last;
+    wire       host_tx_sent;
 
     image_output u_image_output (
         .clk(clk), .rst(rst), .destination_mac(48'h02_00_00_00_00_20),
@@ -297,13 +299,13 @@ module eth_core #(
         .port_ready(img_port_ready),
         .resp_valid(resp_valid), .resp_ready(resp_ready), .resp_data(resp_data), .resp_last(resp_last),
         .tx_valid(host_tx_valid), .tx_ready(host_tx_ready), .tx_data(host_tx_frame_data),
-        .tx_last(host_tx_last),
+        .tx_last(host_tx_last), .tx_frame_sent(host_tx_sent), .link_up(host_link_up),
         .image_sent(image_sent), .dump_imaged(dump_imaged), .dump_dropped(status_sent));
 
     mac_tx u_host_mac_tx (
         .clk(clk), .rst(rst),
         .frame_valid(host_tx_valid), .frame_ready(host_tx_ready), .frame_data(host_tx_frame_data),
         .frame_last(host_tx_last),
-        .tx_data(host_tx_data), .tx_en(host_tx_en), .tx_er(host_tx_er));
+        .tx_data(host_tx_data), .tx_en(host_tx_en), .tx_er(host_tx_er), .frame_sent(host_tx_sent));
 
 endmodule

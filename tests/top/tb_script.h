@@ -29,7 +29,8 @@ static const std::map<std::string, uint32_t> register_names = {
 
 // Counters read at the end of every case, in the order of the final request
 static const char *const counter_names[] = {"DUMPS_RECEIVED", "DUMPS_IMAGED", "DUMPS_DROPPED", "DUPLICATES",
-                                            "FCS_ERRORS", "PACKETS_DROPPED", "PACKETS", "STATUS_OVERFLOWS"};
+                                            "FCS_ERRORS", "PACKETS_DROPPED", "PACKETS", "STATUS_OVERFLOWS",
+                                            "REQUESTS_DROPPED"};
 static const int COUNTERS = sizeof counter_names / sizeof counter_names[0];
 
 static int counter_index(const std::string &name) {
