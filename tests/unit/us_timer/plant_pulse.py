@@ -23,8 +23,12 @@ def main():
         return 1
     text = connection.sub(".d(level_pulse)", text)
 
-    # Make the pulse one clock long at every change of the level, ahead of the synchronizer
-    start = text.index("\n", text.rindex(";", 0, found[0].start())) + 1
+    # Make the pulse one clock long at every change of the level, right after the port list
+    ports = re.compile(r"\)\s*;[^\n]*\n").search(text, text.find("module"))
+    if "module" not in text or not ports:
+        print("plant_pulse: no port list found in %s" % args.source)
+        return 1
+    start = ports.end()
     pulse = ("    reg level_pulse_last = 1'b0;\n    reg level_pulse = 1'b0;\n\n"
              "    always @(posedge %s) begin\n        level_pulse_last <= %s;\n"
              "        level_pulse      <= %s != level_pulse_last;\n    end\n\n" % (args.clock, args.level, args.level))

@@ -22,19 +22,19 @@ module tb_us_timer;
         forever #(CORE_HALF_PS) core_clk = ~core_clk;
     end
 
+    wire us_level;
     wire us_change;
 
     us_timer dut (
-        .sys_clk(sys_clk), .sys_rst(sys_rst),
-        .core_clk(core_clk), .core_rst(core_rst),
-        .us_change(us_change)
+        .sys_clk(sys_clk), .sys_rst(sys_rst), .us_level(us_level),
+        .core_clk(core_clk), .core_rst(core_rst), .us_tick(us_change)
     );
 
     // Follow the level in sys_clk cycles
     reg level_seen = 1'b0;
 
     always @(posedge sys_clk)
-        level_seen <= dut.us_level;
+        level_seen <= us_level;
 
     // Print the first ten failures only, and count them all
     integer failures = 0;
@@ -49,7 +49,7 @@ module tb_us_timer;
     always @(posedge sys_clk) begin
         if (!sys_rst)
             sys_cycles <= sys_cycles + 1;
-        if (!sys_rst && dut.us_level != level_seen && sys_cycles > 1) begin
+        if (!sys_rst && us_level != level_seen && sys_cycles > 1) begin
             if (last_toggle_cycle >= 0) begin
                 checks = checks + 1;
                 if (sys_cycles - last_toggle_cycle != 125) begin
@@ -63,7 +63,7 @@ module tb_us_timer;
         end
     end
 
-    always @(dut.us_level)
+    always @(us_level)
         if (!sys_rst && $time > 0) begin
             toggle_ps[toggles % 4096] = $time;
             toggles = toggles + 1;
