@@ -245,18 +245,25 @@ struct TrafficRates {
         printf("tb: input rate %.1f Mb/s of correlator payload %s, %zu dumps\n", input, how_in, first_packet_ps.size());
         printf("tb: output rate %.1f Mb/s of image pixels %s, %zu dumps\n", output, how_out, first_image_ps.size());
         printf("tb: worst latency %.3f ms from a dump's last packet to its last image\n", worst_latency_ms);
-        for (int controller = 0; controller < 2; controller++) {
+
+        // Find each controller's peak, then that of both together
+        for (int controller = 0; controller < 3; controller++) {
             double peak = 0.0;
             size_t at = 0;
-            const std::vector<uint64_t> &steps = bytes[controller];
-            for (size_t end = WINDOW_STEPS; end <= steps.size(); end++) {
+            size_t steps = std::min(bytes[0].size(), bytes[1].size());
+            for (size_t end = WINDOW_STEPS; end <= steps; end++) {
                 uint64_t sum = 0;
-                for (size_t step = end - WINDOW_STEPS; step < end; step++) sum += steps[step];
+                for (size_t step = end - WINDOW_STEPS; step < end; step++)
+                    sum += controller == 2 ? bytes[0][step] + bytes[1][step] : bytes[controller][step];
                 double rate = sum / (WINDOW_STEPS * STEP_PS * 1e-12) * 1e-6;
                 if (rate > peak) {
                     peak = rate;
                     at = end;
                 }
+            }
+            if (controller == 2) {
+                printf("tb: SDRAM both controllers peak %.1f MB/s over the 10 ms ending at %zu ms\n", peak, at);
+                continue;
             }
             printf("tb: SDRAM controller %c peak %.1f MB/s over the 10 ms ending at %zu ms\n", 'A' + controller, peak, at);
             for (auto &entry : gridding_rate[controller])

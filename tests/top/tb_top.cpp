@@ -836,7 +836,8 @@ int main(int argc, char **argv) {
                 for (int b = 0; b < 8; b++) frame[14 + 8 + b] = (uint8_t)(timestamp >> (56 - 8 * b));
                 frame[14 + 16] = frame[14 + 17] = 0;
                 frame[14 + 22] = 1;
-                frame[14 + 23] = (uint8_t)(frame[14 + 23] + 1);
+                if (frame[14 + 2] == 2) frame[14 + 25] = (uint8_t)(frame[14 + 25] + 1);
+                else frame[14 + 23] = (uint8_t)(frame[14 + 23] + 1);
                 frame.resize(frame.size() + 256, 0);
                 uint32_t crc = crc32_ethernet(frame.data(), frame.size());
                 for (int b = 0; b < 4; b++) frame.push_back((uint8_t)(crc >> (8 * b)));

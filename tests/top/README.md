@@ -83,8 +83,9 @@ over the dump period (the bytes of every dump but the last, over the time from t
 start to the last dump's start), the worst latency from a dump's last packet to its last image,
 and two SDRAM rates for each controller. The peak is the highest rate over ten consecutive 1 ms
 steps, counting 32 bytes for every READ or WRITE command that the device model takes. The
-gridding rate is the average over each dump's window from its hand-over to its last image. A run
-of one dump gives the rates of its own burst instead of the dump period.
+gridding rate is the average over each dump's window from its hand-over to its last image. The
+peak of both controllers together is printed as well, for comparison with the 700 MB/s of the
+specification. A run of one dump gives the rates of its own burst instead of the dump period.
 
 ## Case scripts
 
