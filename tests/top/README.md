@@ -3,7 +3,22 @@
 `Vtb_top` runs `tb_top`, a wrapper of `castle_img_top`, in Verilator. It sends the host register
 frames and correlator frames of a case written by `python3 -m model.gen`, compares every image
 with the model bit for bit, and checks every status frame against the drops that the case
-expects. You build and run it through the `top-sim` targets of `mk/top.mk`.
+expects. You build and run it through the `top-sim` targets of `mk/top.mk`, and the cases of the
+264-antenna station through those of `mk/top264.mk`.
+
+## Station cases
+
+| Target | Case | Where |
+|---|---|---|
+| `top-sim-264` | one `mixed_points` dump of 264 antennas with header version 2, all 6,944 packets. Antennas 8 to 255 are flagged so that gridding is short, and antenna 263 through mask word 8. The pairs of antennas 256 to 262, which lie at baselines 34,688 and above, are imaged with their own gains and positions. The script then writes the last entry of each table and the first address past it, and `ANTENNA_COUNT` values out of range | CI |
+| `top-sim-versions` | one packet of each kind, each the first of a new dump (`tests/top/version_case.py`): at `ANTENNA_COUNT` 264 a version-1 packet whose byte 23 reads 8, one whose byte 23 reads 0, and version-2 packets carrying 264 and 256. At 256 version-2 and version-1 packets carrying 256, a version-2 packet carrying 264 and a version-3 packet. Every drop and counter is checked, and a copy of the case that expects the version-1 packet at 264 to be taken must fail | CI |
+| `top-sim-modes` | `ANTENNA_COUNT` 256, 264 and 256 again, one dump each imaged bit-exact, with the tables of each station loaded between dumps (`load`). A version-1 packet while `ANTENNA_COUNT` is 264 starts a dump that is dropped with reason 3, and the last dump at 256 uses header version 2 | release |
+| `top-sim-worst-264` | two dumps of the regular 264-antenna layout at the 125 ms cadence, each gridded within the period | release |
+| `top-sim-full TOP_FULL_ANTENNAS=264` | dense-core dumps of 264 antennas at line rate, with the rates reported (`TOP_FULL_DUMPS` sets the number, 1 by default) | release |
+
+`tests/top/join_cases.py` joins cases of `model.gen` into the one case of `top-sim-modes`. It
+writes the set-up of each later part into `load_N.bin`, behind a write of `CONTROL` = 0, and sets
+the calibration bank of each part's images, because every load ends with a commit.
 
 ## Counters at the end of a case
 
@@ -25,7 +40,10 @@ fails if a dump was sent that the case neither expects to image nor to drop.
 | `REQUESTS_DROPPED` | 0, because the testbench sends each request after the response to the one before |
 
 The testbench sorts the frames by the rules of the interface document, from the end of the last
-`sys_clk` reset, because the counters start again there. A frame cut on the wire by a link loss or
+`sys_clk` reset, because the counters start again there. A packet of header version 1 or 2 whose
+antenna count, read from the field of its own version, differs from `ANTENNA_COUNT` is a wrong
+antenna count. The testbench follows `ANTENNA_COUNT` from the writes that are answered done and
+returns it to 256 at a `sys_clk` reset. A frame cut on the wire by a link loss or
 a receive reset is not counted. A case declares its own value where the interface gives one that
 the frames alone do not show, for example a packet lost in a correlator receive reset.
 
@@ -44,11 +62,36 @@ the frames alone do not show, for example a packet lost in a correlator receive 
 | `--gridding-limit-ms MS` | every dump must go from its hand-over to the scheduler to its last image within this time |
 | `--hold-ingest MS:US` | planted fault, the ingest's sample input is held not ready |
 | `--sdram-round-trip-ns NS` | SDRAM read round trip, 8 ns is a planted fault |
+| `--drop-bound-us US` | latest time of a reason-7 or reason-9 drop after `GRID_LIMIT_US`, by default 1.072 (1 us and 6 cycles of the 83.33 MHz `core_clk`) |
+| `--report-rates` | print the input, output and SDRAM rates and the worst latency at the end |
+
+## Drop timing
+
+Every drop of reason 7 or 9 that the core raises is timed, in every case. A reason-7 drop is timed
+from the end of the dump's binning (a region of the ingest reports a binned dump) and a reason-9
+drop from the hand-over to the scheduler. The drop must come later than `GRID_LIMIT_US` and
+less than the bound after it, which the specification derives in its section Microsecond timers. When the limit is lowered after the start, the bound counts from
+the response to that write. A reason-9 drop may come later if the core waits for a queued image to
+start leaving. It must then come before the first frame of the next image reaches the host port,
+and at most 20 us before it. A case declares the number of drops that must be timed with
+`expect timed-drops N`.
+
+## Rates
+
+With `--report-rates` the testbench prints the correlator payload rate and the image pixel rate
+over the dump period (the bytes of every dump but the last, over the time from the first dump's
+start to the last dump's start), the worst latency from a dump's last packet to its last image,
+and two SDRAM rates for each controller. The peak is the highest rate over ten consecutive 1 ms
+steps, counting 32 bytes for every READ or WRITE command that the device model takes. The
+gridding rate is the average over each dump's window from its hand-over to its last image. The
+peak of both controllers together is printed as well, for comparison with the 700 MB/s of the
+specification. A run of one dump gives the rates of its own burst instead of the dump period.
 
 ## Case scripts
 
 A script line is a trigger followed by an action. `#` starts a comment, and a line `expect NAME
 VALUE` (or `expect open SEQ`) declares a counter value or an open dump like the options above.
+`expect timed-drops N` declares the number of timed drops.
 
 | Trigger | Fires |
 |---|---|
@@ -72,7 +115,8 @@ VALUE` (or `expect open SEQ`) declares a counter value or an open dump like the 
 | `drop SEQ REASON`, `bank SEQ BANK` | expected drop, calibration bank flag from that dump on |
 | `burst COUNT SEQ` | one-baseline packets of new dumps with a wrong antenna count |
 | `silent KIND`, `send FILE`, `host-cut`, `pps`, `pps-check`, `interrupt PHY 0/1` | host port and board events |
+| `load FILE` | register frames of a file of the case, one at a time, each sent once the one before has its response |
 
-`after-complete`, `handed-over`, `pulse` and `--hold-ingest` reach into the design through
-hierarchical names in `tb_top.v`, so they follow the names of `castle_img_core` and the ingest's
-sample FIFO.
+`after-complete`, `handed-over`, `pulse`, `--hold-ingest` and the drop timing reach into the
+design through hierarchical names in `tb_top.v`, so they follow the names of `castle_img_core`
+and the ingest's sample FIFO.
