@@ -90,3 +90,38 @@ ingest-rate-corrupt:
 	else \
 		echo "ingest: corrupted record NOT reported"; exit 1; \
 	fi
+
+# Binner with a burst queue of four entries. The full-queue stall must lose no record, and a port
+# reset must discard every queued burst with the dump it belongs to. Two copies must fail: one that
+# keeps the head burst across a port reset, and one that pushes into a full queue.
+BINNER_QUEUE_BUILD := $(INGEST_BUILD)/binner_queue
+BINNER_QUEUE_TB := tests/ingest_smoke/tb_binner_queue.v
+
+.PHONY: binner-queue binner-queue-fault
+test: binner-queue binner-queue-fault
+
+binner-queue:
+	@mkdir -p $(BINNER_QUEUE_BUILD)
+	iverilog -g2012 -Wno-timescale -o $(BINNER_QUEUE_BUILD)/tb.vvp $(BINNER_QUEUE_TB) rtl/ingest/ingest_binner.v rtl/ingest/ingest_ram.v
+	scripts/ooc/ingest_run_smoke.sh $(BINNER_QUEUE_BUILD)/tb.vvp
+
+binner-queue-fault:
+	@mkdir -p $(BINNER_QUEUE_BUILD)/keep_head $(BINNER_QUEUE_BUILD)/push_full
+	sed '/if (port_lost) begin/,/end else begin/{/head_valid *<= 1.b0;/d}' rtl/ingest/ingest_binner.v \
+	    > $(BINNER_QUEUE_BUILD)/keep_head/ingest_binner.v
+	sed 's/^\( *assign b_stall *= emit & \)(queue_full | ~p0_port_ready);/\1~p0_port_ready;/' rtl/ingest/ingest_binner.v \
+	    > $(BINNER_QUEUE_BUILD)/push_full/ingest_binner.v
+	@failed=0; \
+	for fault in keep_head push_full; do \
+	    dir=$(BINNER_QUEUE_BUILD)/$$fault; \
+	    if cmp -s rtl/ingest/ingest_binner.v $$dir/ingest_binner.v; then \
+	        echo "binner-queue-fault: $$fault was not planted"; failed=$$((failed + 1)); continue; fi; \
+	    iverilog -g2012 -Wno-timescale -o $$dir/tb.vvp $(BINNER_QUEUE_TB) $$dir/ingest_binner.v rtl/ingest/ingest_ram.v || \
+	        { echo "binner-queue-fault: $$fault does not build"; failed=$$((failed + 1)); continue; }; \
+	    if scripts/ooc/ingest_run_smoke.sh $$dir/tb.vvp > $$dir/sim.log; then \
+	        echo "binner-queue-fault: $$fault MISSED"; failed=$$((failed + 1)); \
+	    else \
+	        echo "binner-queue-fault: $$fault caught"; grep -m 3 "^FAIL" $$dir/sim.log; \
+	    fi; \
+	done; \
+	test $$failed -eq 0
