@@ -22,7 +22,7 @@ static const std::map<std::string, uint32_t> register_names = {
     {"DUPLICATES", 0x00002c}, {"FCS_ERRORS", 0x000030}, {"PACKETS_DROPPED", 0x000034},
     {"PACKETS", 0x000038}, {"IMAGES_SENT", 0x00003c}, {"PPS_SECONDS", 0x000040},
     {"PPS_CYCLES", 0x000044}, {"CYCLES", 0x000048}, {"STATUS_OVERFLOWS", 0x00004c}, {"MDIO", 0x000050},
-    {"PHY_RESET", 0x000058},
+    {"REQUESTS_DROPPED", 0x000054}, {"PHY_RESET", 0x000058},
     {"GAINS", 0x010000}, {"POSITIONS", 0x014000}, {"SCALE", 0x015000}, {"SHIFT", 0x015100},
     {"ANTENNA_MASK", 0x015200}, {"CHANNEL_MASK", 0x015280}, {"KERNEL", 0x020000},
     {"CORRECTION", 0x021000}, {"FLASH", 0x100000}};
@@ -73,7 +73,8 @@ struct RegisterOp {
     uint32_t mask = 0xffffffffu;
 };
 
-enum RequestKind { REQUEST_PLAIN, REQUEST_SILENT, REQUEST_POLL, REQUEST_PPS, REQUEST_SETUP, REQUEST_COUNTERS };
+enum RequestKind { REQUEST_PLAIN, REQUEST_SILENT, REQUEST_POLL, REQUEST_PPS, REQUEST_SETUP, REQUEST_COUNTERS, REQUEST_FLOOD,
+                   REQUEST_CYCLES, REQUEST_PPS_PAIRS };
 
 struct Request {
     uint16_t tag = 0;
@@ -111,7 +112,8 @@ static Frame host_request_frame(uint16_t tag, const std::vector<RegisterOp> &ops
     return frame;
 }
 
-enum Trigger { AT, FRAMES, RESET_START, RESET_END, AFTER_LAST, AFTER_COMPLETE, HANDED_OVER, IMAGE_START, IMAGE_DONE, THEN };
+enum Trigger { AT, FRAMES, RESET_START, RESET_END, AFTER_LAST, AFTER_COMPLETE, HANDED_OVER, IMAGE_START, IMAGE_DONE, THEN,
+               STATUS_WORD };
 
 struct Step {
     int line = 0;
@@ -206,9 +208,10 @@ static bool load_script(const std::string &path, std::vector<Step> &steps, Decla
             uint64_t occurrence = 1;
             if (words.size() > 2 && parse_number(words[2], occurrence)) used = 3;
             step.number = (double)occurrence;
-        } else if (kind == "after-last" || kind == "after-complete" || kind == "handed-over") {
+        } else if (kind == "after-last" || kind == "after-complete" || kind == "handed-over" || kind == "status-word") {
             if (!need(3)) return false;
-            step.trigger = kind == "after-last" ? AFTER_LAST : kind == "after-complete" ? AFTER_COMPLETE : HANDED_OVER;
+            step.trigger = kind == "after-last" ? AFTER_LAST : kind == "after-complete" ? AFTER_COMPLETE
+                         : kind == "handed-over" ? HANDED_OVER : STATUS_WORD;
             step.seq = (uint32_t)strtoul(words[1].c_str(), nullptr, 0);
             step.number = atof(words[2].c_str());
             used = 3;

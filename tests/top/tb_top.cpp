@@ -320,6 +320,7 @@ int main(int argc, char **argv) {
     std::map<uint16_t, Request> requests;
     uint16_t next_tag = 0x1000;
     size_t setup_responses = 0;
+    std::vector<uint16_t> flood_tags;
     auto send_request = [&](Request request, bool first) {
         request.sent_at = now;
         if (first) host_source.push_front(request.frame);
@@ -353,7 +354,7 @@ int main(int argc, char **argv) {
     std::vector<SentFrame> sent_frames;
     std::deque<Frame> burst_frames;
     std::vector<uint64_t> status_frame_ps, last_image_ps;
-    std::map<uint32_t, uint64_t> complete_ps, handover_ps;
+    std::map<uint32_t, uint64_t> complete_ps, handover_ps, status_word_ps;
     uint64_t sys_reset_end_ps = 0;
     int pps_edges = 0;
     uint64_t pps_edge_ps = 0;
@@ -435,6 +436,39 @@ int main(int argc, char **argv) {
                      op.address, request.step >= 0 ? (*script)[request.step].line : 0, data, expected_value, mask);
             else
                 printf("tb: register 0x%06x reads 0x%08x as expected\n", op.address, data);
+        }
+        if (request.kind == REQUEST_CYCLES && count == 64) {
+            // Every read of CYCLES lands in an increment cycle, so a read that mixed two counts
+            // would break the steady step between reads
+            uint32_t first = be32(header + 36), low = UINT32_MAX, high = 0;
+            for (int index = 1; index < count; index++) {
+                uint32_t step = be32(header + 36 + 8 * index) - be32(header + 28 + 8 * index);
+                low = std::min(low, step);
+                high = std::max(high, step);
+            }
+            printf("tb: 64 counter reads from %u, %u to %u cycles apart\n", first, low, high);
+            if (low == 0 || high > 2 * low + 2) fail("counter reads of tag 0x%04x step from %u to %u", tag, low, high);
+        }
+        if (request.kind == REQUEST_PPS_PAIRS) {
+            // Pairs of PPS_SECONDS and PPS_CYCLES with a flash read between them. Exactly one pair
+            // must see the edge between its two reads, and it gives the old second and a small count.
+            int pairs = count / 3, edge = -1;
+            uint32_t seconds[22], cycles[22];
+            for (int pair = 0; pair < pairs; pair++) {
+                seconds[pair] = be32(header + 36 + 24 * pair);
+                cycles[pair] = be32(header + 36 + 24 * pair + 16);
+                if (pair > 0 && cycles[pair] < cycles[pair - 1] && edge < 0) edge = pair;
+            }
+            bool straddle = edge > 0 && edge + 1 < pairs && seconds[edge] == seconds[edge - 1] &&
+                            seconds[edge + 1] == seconds[edge] + 1;
+            for (int pair = 1; pair < pairs && straddle; pair++)
+                straddle = seconds[pair] == seconds[pair - 1] + (pair == edge + 1 ? 1u : 0u) &&
+                           (pair == edge || cycles[pair] > cycles[pair - 1]);
+            if (edge > 0)
+                printf("tb: PPS edge in pair %d of %d, seconds %u then %u then %u, cycles %u then %u\n", edge, pairs,
+                       seconds[edge - 1], seconds[edge], edge + 1 < pairs ? seconds[edge + 1] : 0, cycles[edge - 1],
+                       cycles[edge]);
+            if (!straddle) fail("PPS pairs of tag 0x%04x: no pair with the old second and a small count", tag);
         }
         if (request.kind == REQUEST_PPS && count == 3) {
             uint32_t seconds = be32(header + 32 + 4), cycles = be32(header + 40 + 4), counter = be32(header + 48 + 4);
@@ -611,6 +645,7 @@ int main(int argc, char **argv) {
     bool corr_paused = false;
     long cut_frame = -1;
     uint64_t link_restore_at = UINT64_MAX, pps_fall_at = UINT64_MAX, pulse_end_at = UINT64_MAX;
+    uint64_t reset_release = 1000000, lock_restore_at = UINT64_MAX;
     uint64_t hold_start_at = options.hold_ingest_us > 0 ? (uint64_t)(options.hold_ingest_at_ms * 1e9) : UINT64_MAX;
     uint64_t hold_end_at = UINT64_MAX;
     int link_step = -1;
@@ -810,6 +845,94 @@ int main(int argc, char **argv) {
             top->pulse_reset = bits;
             pulse_end_at = now + 16000;
             printf("tb: reset 0x%x requested at %.6f ms\n", bits, now * 1e-9);
+        } else if (verb == "board-reset" || verb == "lock-loss") {
+            // Every domain reset at once, from the board pin or from the PLL lock
+            double us = words.size() > 1 ? atof(words[1].c_str()) : 0.0;
+            if (us <= 0.0) {
+                fprintf(stderr, "tb: script line %d: %s needs a time in us\n", step.line, verb.c_str());
+                return false;
+            }
+            if (verb == "board-reset") {
+                top->board_reset_n = 0;
+                reset_release = now + (uint64_t)(us * 1e6);
+            } else {
+                top->lock_loss = 1;
+                lock_restore_at = now + (uint64_t)(us * 1e6);
+            }
+            printf("tb: %s for %.1f us at %.6f ms\n", verb == "board-reset" ? "board reset" : "PLL lock lost", us, now * 1e-9);
+        } else if (verb == "flood") {
+            // flood FRAMES OPS WAIT_US op list: frames of OPS ops sent back to back, the op list
+            // repeated to fill each. A frame may find the host receive FIFO full and get no response.
+            std::vector<RegisterOp> pattern, ops;
+            int frames = words.size() > 3 ? atoi(words[1].c_str()) : 0;
+            int count = words.size() > 3 ? atoi(words[2].c_str()) : 0;
+            if (frames < 1 || count < 1 || count > 64 || !parse_ops(words, 4, pattern, error)) {
+                fprintf(stderr, "tb: script line %d: flood needs FRAMES, OPS up to 64, WAIT_US and ops %s\n", step.line,
+                        error.c_str());
+                return false;
+            }
+            for (int n = 0; n < count; n++) ops.push_back(pattern[n % pattern.size()]);
+            for (int n = 0; n < frames; n++) {
+                Request request;
+                request.tag = next_tag++;
+                request.kind = REQUEST_FLOOD;
+                request.ops = ops;
+                request.frame = host_request_frame(request.tag, ops);
+                send_request(request, false);
+                flood_tags.push_back(request.tag);
+            }
+            step.quiet_until = now + (uint64_t)(atof(words[3].c_str()) * 1e6);
+            printf("tb: %d request frames of %d ops sent back to back at %.6f ms\n", frames, count, now * 1e-9);
+        } else if (verb == "cycles-check" || verb == "pps-pairs") {
+            // Frames of 64 CYCLES reads, or one frame of PPS_SECONDS, a flash read and PPS_CYCLES 21 times.
+            // Another counter can stand in for CYCLES to show that the check fails.
+            int frames = verb == "pps-pairs" ? 1 : words.size() > 1 ? atoi(words[1].c_str()) : 0;
+            std::string counter = verb == "pps-pairs" ? "PPS_CYCLES" : words.size() > 2 ? words[2] : "CYCLES";
+            if (frames < 1 || !register_names.count(counter)) {
+                fprintf(stderr, "tb: script line %d: cycles-check needs FRAMES and an optional register\n", step.line);
+                return false;
+            }
+            for (int n = 0; n < frames; n++) {
+                Request request;
+                request.tag = next_tag++;
+                request.step = index;
+                request.kind = verb == "pps-pairs" ? REQUEST_PPS_PAIRS : REQUEST_CYCLES;
+                RegisterOp seconds, flash, cycles;
+                seconds.address = register_names.at("PPS_SECONDS");
+                flash.address = register_names.at("FLASH") + 0x10000;
+                flash.flash_value = true;
+                cycles.address = register_names.at(counter);
+                for (int op = 0; op < (verb == "pps-pairs" ? 21 : 64); op++) {
+                    if (verb == "pps-pairs") {
+                        request.ops.push_back(seconds);
+                        request.ops.push_back(flash);
+                    }
+                    request.ops.push_back(cycles);
+                }
+                request.frame = host_request_frame(request.tag, request.ops);
+                step.outstanding++;
+                send_request(request, false);
+            }
+        } else if (verb == "flood-check") {
+            // REQUESTS_DROPPED must count every flood frame that got no response
+            uint32_t unanswered = 0;
+            for (uint16_t tag : flood_tags) unanswered += !requests[tag].answered;
+            printf("tb: %u of %zu flood frames got no response\n", unanswered, flood_tags.size());
+            bool any = words.size() > 1 && words[1] == "any";
+            if (unanswered == 0 && !any)
+                fail("script line %d: every flood frame was answered, the host receive FIFO never filled", step.line);
+            if (counter_index("REQUESTS_DROPPED") >= 0) declared.counters[counter_index("REQUESTS_DROPPED")] = unanswered;
+            Request request;
+            request.tag = next_tag++;
+            request.step = index;
+            RegisterOp op;
+            op.address = register_names.at("REQUESTS_DROPPED");
+            op.check_value = true;
+            op.value = unanswered;
+            request.ops.push_back(op);
+            request.frame = host_request_frame(request.tag, request.ops);
+            step.outstanding = 1;
+            send_request(request, false);
         } else if (verb == "interrupt") {
             bool asserted = words.size() > 2 && words[2] == "1";
             if (words.size() > 1 && words[1] == "corr") top->corr_phy_int_n = !asserted;
@@ -829,8 +952,8 @@ int main(int argc, char **argv) {
     top->pps_in = 0;
     top->hold_ingest = 0;
     top->pulse_reset = 0;
+    top->lock_loss = 0;
     uint64_t clk25_next = 20000;
-    uint64_t reset_release = 1000000;
     uint64_t limit = (uint64_t)(options.max_ms * 1e9);
     uint64_t until = options.until_ms > 0 ? (uint64_t)(options.until_ms * 1e9) : UINT64_MAX;
     uint64_t last_report = 0;
@@ -878,14 +1001,17 @@ int main(int argc, char **argv) {
         next = std::min(next, sdram_a.next_event());
         next = std::min(next, sdram_b.next_event());
         next = std::min({next, corr_phy.next_event(), host_phy.next_event(), flash.next_event()});
-        next = std::min({next, link_restore_at, pps_fall_at, pulse_end_at, hold_start_at, hold_end_at});
+        next = std::min({next, link_restore_at, pps_fall_at, pulse_end_at, hold_start_at, hold_end_at, lock_restore_at});
         if (now < reset_release) next = std::min(next, reset_release);
         if (next <= now) next = now + 1;
         now = next;
         context->time(now);
 
         // Apply the testbench events due now
-        if (now >= reset_release) top->board_reset_n = 1;
+        if (now >= reset_release) {
+            top->board_reset_n = 1;
+            reset_release = UINT64_MAX;
+        }
         if (now >= clk25_next) {
             top->clk25_in = !top->clk25_in;
             clk25_next += 20000;
@@ -897,6 +1023,10 @@ int main(int argc, char **argv) {
         if (now >= pulse_end_at) {
             top->pulse_reset = 0;
             pulse_end_at = UINT64_MAX;
+        }
+        if (now >= lock_restore_at) {
+            top->lock_loss = 0;
+            lock_restore_at = UINT64_MAX;
         }
         if (now >= hold_start_at) {
             top->hold_ingest = 1;
@@ -944,6 +1074,10 @@ int main(int argc, char **argv) {
                        (now - last->second) * 1e-3);
             else
                 printf("tb: complete beat of dump %u at %.6f ms\n", seq, now * 1e-9);
+        }
+        if (top->status_taken && !status_word_ps.count(top->status_taken_seq)) {
+            status_word_ps[top->status_taken_seq] = now;
+            printf("tb: status word of dump %u taken by the image output at %.6f ms\n", top->status_taken_seq, now * 1e-9);
         }
         if (top->handover && !handover_ps.count(top->handover_seq)) {
             handover_ps[top->handover_seq] = now;
@@ -1066,6 +1200,11 @@ int main(int argc, char **argv) {
                 case AFTER_COMPLETE: {
                     auto complete = complete_ps.find(step.seq);
                     due = complete != complete_ps.end() && now >= complete->second + (uint64_t)(step.number * 8000.0);
+                    break;
+                }
+                case STATUS_WORD: {
+                    auto taken = status_word_ps.find(step.seq);
+                    due = taken != status_word_ps.end() && now >= taken->second + (uint64_t)(step.number * 8000.0);
                     break;
                 }
                 case HANDED_OVER: {
@@ -1310,7 +1449,9 @@ int main(int argc, char **argv) {
     }
     for (auto &entry : requests) {
         const Request &request = entry.second;
-        if (request.kind == REQUEST_SILENT || !request.expect_response || request.kind == REQUEST_SETUP) continue;
+        if (request.kind == REQUEST_SILENT || !request.expect_response || request.kind == REQUEST_SETUP ||
+            request.kind == REQUEST_FLOOD)
+            continue;
         if (!request.answered && request.sent_at) fail("request 0x%04x never answered", request.tag);
     }
     checks += 3;

@@ -87,7 +87,10 @@ module tb_top #(
     output wire        handover,
     output wire [31:0] handover_seq,
     input  wire        hold_ingest,
-    input  wire [3:0]  pulse_reset
+    input  wire [3:0]  pulse_reset,
+    output wire        status_taken,
+    output wire [31:0] status_taken_seq,
+    input  wire        lock_loss
 );
 
     wire [31:0] sdram_a_dq;
@@ -132,6 +135,17 @@ module tb_top #(
             force dut.domain_reset = pulse_reset;
         else
             release dut.domain_reset;
+
+    // Show the image output taking a status word of the core from its crossing
+    assign status_taken     = dut.u_core.core_drop_valid & dut.u_core.core_drop_ready;
+    assign status_taken_seq = dut.u_core.core_drop_seq;
+
+    // Drop the PLL lock as a lost reference would, with the clocks still running
+    always @(lock_loss)
+        if (lock_loss)
+            force dut.pll_locked = 1'b0;
+        else
+            release dut.pll_locked;
 
     // Resolve the bidirectional pins
     assign sdram_a_dq = sdram_a_dq_drive_en ? sdram_a_dq_drive : 32'bz;

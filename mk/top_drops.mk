@@ -1,0 +1,79 @@
+# Top-level cases of the drop rules, the status path and the request meetings
+
+test: top-sim-host-meetings top-sim-drops-faults
+
+TOP_GEN_requests_dropped := $(TOP_GEN_SHORT) --dumps 0
+
+.PHONY: top-sim-drops top-sim-requests-dropped
+top-sim-drops: top-sim-requests-dropped
+
+# Request frames that find the host receive FIFO full, counted in REQUESTS_DROPPED
+top-sim-requests-dropped: $(TOP_SIM_BIN) $(TOP_BUILD)/case_requests_dropped/expected/meta.txt
+	$(call TOP_SIM_CASE,requests_dropped) --max-ms 10
+
+# A core reset at each offset from 0 to 31 sys_clk cycles after the image output took a status
+# word of the core. Each status frame is sent exactly once.
+TOP_GEN_status_word := $(TOP_GEN_SHORT) --dumps 33
+
+top-sim-drops: top-sim-status-word
+.PHONY: top-sim-status-word
+top-sim-status-word: $(TOP_SIM_BIN) $(TOP_BUILD)/case_status_word/expected/meta.txt
+	$(call TOP_SIM_CASE,status_word) --dump-period-ms 0.5 --until-ms 19.5 --max-ms 60
+
+# sys_clk reset while an image leaves with status frames queued behind it
+TOP_GEN_reset_leaving := $(TOP_GEN_SHORT) --dumps 2 --dump-per-packet 1:4
+
+top-sim-drops: top-sim-reset-leaving
+.PHONY: top-sim-reset-leaving
+top-sim-reset-leaving: $(TOP_SIM_BIN) $(TOP_BUILD)/case_reset_leaving/expected/meta.txt
+	$(call TOP_SIM_CASE,reset_leaving) --dump-gap-us 0 --until-ms 40.5 --max-ms 60
+
+# Board reset and PLL lock loss in mid-traffic, with a dump leaving and one binned
+TOP_GEN_board_reset := $(TOP_GEN_SHORT) --dumps 3
+TOP_GEN_lock_loss := $(TOP_GEN_SHORT) --dumps 3
+
+top-sim-drops: top-sim-board-reset top-sim-lock-loss
+.PHONY: top-sim-board-reset top-sim-lock-loss
+top-sim-board-reset: $(TOP_SIM_BIN) $(TOP_BUILD)/case_board_reset/expected/meta.txt
+	$(call TOP_SIM_CASE,board_reset) --dump-period-ms 5 --max-ms 90
+
+top-sim-lock-loss: $(TOP_SIM_BIN) $(TOP_BUILD)/case_lock_loss/expected/meta.txt
+	$(call TOP_SIM_CASE,lock_loss) --dump-period-ms 5 --max-ms 90
+
+# Counter reads in their increment cycle and a PPS edge inside a pair of PPS reads
+TOP_GEN_host_meetings := $(TOP_GEN_SHORT) --dumps 0
+
+top-sim-drops: top-sim-host-meetings
+.PHONY: top-sim-host-meetings
+top-sim-host-meetings: $(TOP_SIM_BIN) $(TOP_BUILD)/case_host_meetings/expected/meta.txt
+	$(call TOP_SIM_CASE,host_meetings) --max-ms 5
+
+# The dump storm with register requests back to back, which reaches STATUS_OVERFLOWS
+TOP_GEN_status_overflow := $(TOP_GEN_dump_storm)
+
+top-sim-drops: top-sim-status-overflow
+.PHONY: top-sim-status-overflow
+top-sim-status-overflow: $(TOP_SIM_BIN) $(TOP_BUILD)/case_status_overflow/expected/meta.txt
+	$(call TOP_SIM_CASE,status_overflow) --dump-gap-us 0 --until-ms 43 --max-ms 60
+
+# Grid limit passing while an image of the dump waits at the image output
+TOP_GEN_grid_limit_output := $(TOP_GEN_SHORT) --dumps 2
+
+top-sim-drops: top-sim-grid-limit-output
+.PHONY: top-sim-grid-limit-output
+top-sim-grid-limit-output: $(TOP_SIM_BIN) $(TOP_BUILD)/case_grid_limit_output/expected/meta.txt
+	$(call TOP_SIM_CASE,grid_limit_output) --until-ms 14 --max-ms 40
+
+# Each check of these cases must fail on its planted fault
+top-sim-drops: top-sim-drops-faults
+.PHONY: top-sim-drops-faults
+top-sim-drops-faults: $(TOP_SIM_BIN) $(TOP_BUILD)/case_host_meetings/expected/meta.txt
+	@$(TOP_SIM_BIN) --case $(TOP_BUILD)/case_host_meetings --script $(TOP_SCRIPTS)/drops_faults.tbs --max-ms 3 \
+	    > $(TOP_BUILD)/drops_faults.log 2>&1; \
+	failed=0; \
+	for pattern in "no pair with the old second and a small count" "counter reads of tag 0x[0-9a-f]* step from 0 to 0" \
+	               "every flood frame was answered"; do \
+	    if grep -q "$$pattern" $(TOP_BUILD)/drops_faults.log; then echo "top-sim-drops-faults: caught: $$pattern"; \
+	    else echo "top-sim-drops-faults: MISSED: $$pattern"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "top-sim-drops-faults: $$((3 - failed)) caught, $$failed missed"; test $$failed -eq 0
