@@ -2,6 +2,11 @@
 
 test: top-sim-host-meetings top-sim-drops-faults
 
+# Write a case again when its generator options here change
+TOP_DROPS_CASES := requests_dropped status_word reset_leaving board_reset lock_loss host_meetings status_worst \
+                   grid_limit_output
+$(foreach case,$(TOP_DROPS_CASES),$(TOP_BUILD)/case_$(case)/expected/meta.txt): mk/top_drops.mk
+
 TOP_GEN_requests_dropped := $(TOP_GEN_SHORT) --dumps 0
 
 .PHONY: top-sim-drops top-sim-requests-dropped
@@ -21,12 +26,12 @@ top-sim-status-word: $(TOP_SIM_BIN) $(TOP_BUILD)/case_status_word/expected/meta.
 	$(call TOP_SIM_CASE,status_word) --dump-period-ms 0.5 --until-ms 19.5 --max-ms 60
 
 # sys_clk reset while an image leaves with status frames queued behind it
-TOP_GEN_reset_leaving := $(TOP_GEN_SHORT) --dumps 2 --dump-per-packet 1:4
+TOP_GEN_reset_leaving := $(TOP_GEN_SHORT) --dumps 2 --seq-step 10
 
 top-sim-drops: top-sim-reset-leaving
 .PHONY: top-sim-reset-leaving
 top-sim-reset-leaving: $(TOP_SIM_BIN) $(TOP_BUILD)/case_reset_leaving/expected/meta.txt
-	$(call TOP_SIM_CASE,reset_leaving) --dump-gap-us 0 --until-ms 40.5 --max-ms 60
+	$(call TOP_SIM_CASE,reset_leaving) --until-ms 41.5 --max-ms 60
 
 # Board reset and PLL lock loss in mid-traffic, with a dump leaving and one binned
 TOP_GEN_board_reset := $(TOP_GEN_SHORT) --dumps 3
@@ -35,10 +40,10 @@ TOP_GEN_lock_loss := $(TOP_GEN_SHORT) --dumps 3
 top-sim-drops: top-sim-board-reset top-sim-lock-loss
 .PHONY: top-sim-board-reset top-sim-lock-loss
 top-sim-board-reset: $(TOP_SIM_BIN) $(TOP_BUILD)/case_board_reset/expected/meta.txt
-	$(call TOP_SIM_CASE,board_reset) --dump-period-ms 5 --max-ms 90
+	$(call TOP_SIM_CASE,board_reset) --dump-period-ms 5 --until-ms 14.5 --max-ms 30
 
 top-sim-lock-loss: $(TOP_SIM_BIN) $(TOP_BUILD)/case_lock_loss/expected/meta.txt
-	$(call TOP_SIM_CASE,lock_loss) --dump-period-ms 5 --max-ms 90
+	$(call TOP_SIM_CASE,lock_loss) --dump-period-ms 5 --until-ms 14.5 --max-ms 30
 
 # Counter reads in their increment cycle and a PPS edge inside a pair of PPS reads
 TOP_GEN_host_meetings := $(TOP_GEN_SHORT) --dumps 0
@@ -48,13 +53,13 @@ top-sim-drops: top-sim-host-meetings
 top-sim-host-meetings: $(TOP_SIM_BIN) $(TOP_BUILD)/case_host_meetings/expected/meta.txt
 	$(call TOP_SIM_CASE,host_meetings) --max-ms 5
 
-# The dump storm with register requests back to back, which reaches STATUS_OVERFLOWS
-TOP_GEN_status_overflow := $(TOP_GEN_dump_storm)
+# The status path under its worst traffic, dumps dropped every 2.6 us with requests back to back
+TOP_GEN_status_worst := $(TOP_GEN_SHORT) --dumps 2 --seq-step 1000
 
-top-sim-drops: top-sim-status-overflow
-.PHONY: top-sim-status-overflow
-top-sim-status-overflow: $(TOP_SIM_BIN) $(TOP_BUILD)/case_status_overflow/expected/meta.txt
-	$(call TOP_SIM_CASE,status_overflow) --dump-gap-us 0 --until-ms 43 --max-ms 60
+top-sim-drops: top-sim-status-worst
+.PHONY: top-sim-status-worst
+top-sim-status-worst: $(TOP_SIM_BIN) $(TOP_BUILD)/case_status_worst/expected/meta.txt
+	$(call TOP_SIM_CASE,status_worst) --until-ms 43 --max-ms 60
 
 # Grid limit passing while an image of the dump waits at the image output
 TOP_GEN_grid_limit_output := $(TOP_GEN_SHORT) --dumps 2
