@@ -140,12 +140,18 @@ module tb_top #(
     assign status_taken     = dut.u_core.core_drop_valid & dut.u_core.core_drop_ready;
     assign status_taken_seq = dut.u_core.core_drop_seq;
 
-    // Drop the PLL lock as a lost reference would, with the clocks still running
+    // Drop the PLL lock as a lost reference would, with the clocks still running. A release
+    // would leave the net low, because the model's lock never changes after power-up, so the
+    // lock is forced high again instead.
+    reg lock_lost = 1'b0;
+
     always @(lock_loss)
-        if (lock_loss)
+        if (lock_loss) begin
+            lock_lost = 1'b1;
             force dut.pll_locked = 1'b0;
-        else
-            release dut.pll_locked;
+        end else if (lock_lost) begin
+            force dut.pll_locked = 1'b1;
+        end
 
     // Resolve the bidirectional pins
     assign sdram_a_dq = sdram_a_dq_drive_en ? sdram_a_dq_drive : 32'bz;
