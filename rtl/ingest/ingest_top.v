@@ -1,6 +1,7 @@
 // Ingest unit
 module ingest_top #(
-    parameter REGION_BLOCKS = 10240
+    parameter REGION_BLOCKS = 10240,
+    parameter QUEUE_LOG2    = 8
 ) (
     input  wire         sys_clk,
     input  wire         sys_rst,
@@ -80,11 +81,11 @@ module ingest_top #(
     // Table write crossing and replies
     wire        op_valid;
     wire        op_ready;
-    wire [45:0] op_data;
+    wire [46:0] op_data;
     wire        op_up;
     wire        core_op_valid;
     wire        core_op_ready;
-    wire [45:0] core_op_data;
+    wire [46:0] core_op_data;
     wire        done_valid_core;
     wire        done_ready_core;
     wire        done_valid_sys;
@@ -104,7 +105,7 @@ module ingest_top #(
         .done_valid(done_valid_sys), .done_ready(done_ready_sys),
         .swap_valid(swap_valid_sys), .swap_ready(), .swap_bank(swap_bank_sys));
 
-    async_fifo #(.WIDTH(46), .DEPTH_LOG2(2)) u_config_fifo (
+    async_fifo #(.WIDTH(47), .DEPTH_LOG2(2)) u_config_fifo (
         .wr_clk(sys_clk), .wr_rst(sys_rst),
         .wr_valid(op_valid), .wr_ready(op_ready), .wr_data(op_data), .wr_up(op_up),
         .rd_clk(core_clk), .rd_rst(core_rst),
@@ -231,7 +232,7 @@ module ingest_top #(
     wire [31:0] drop_seq_core;
     wire [7:0]  drop_reason_core;
 
-    ingest_binner #(.REGION_BLOCKS(REGION_BLOCKS)) u_binner (
+    ingest_binner #(.REGION_BLOCKS(REGION_BLOCKS), .QUEUE_LOG2(QUEUE_LOG2)) u_binner (
         .clk(core_clk), .rst(core_rst),
         .in_valid(skid_valid), .in_ready(skid_ready),
         .in_kind(skid_data[76:75]), .in_record(skid_data[74:11]), .in_channel(skid_data[10:6]),
