@@ -112,7 +112,7 @@ binner-queue-fault:
 	@mkdir -p $(BINNER_QUEUE_BUILD)/keep_head $(BINNER_QUEUE_BUILD)/push_full
 	sed '/if (port_lost) begin/,/end else begin/{/head_valid *<= 1.b0;/d}' rtl/ingest/ingest_binner.v \
 	    > $(BINNER_QUEUE_BUILD)/keep_head/ingest_binner.v
-	sed 's/^\( *assign b_stall *= emit & \)(queue_full | ~p0_port_ready);/\1~p0_port_ready;/' rtl/ingest/ingest_binner.v \
+	sed 's/^\( *wire *port_busy *= \)queue_full | ~p0_port_ready;/\1~p0_port_ready;/' rtl/ingest/ingest_binner.v \
 	    > $(BINNER_QUEUE_BUILD)/push_full/ingest_binner.v
 	@failed=0; \
 	for fault in keep_head push_full; do \

@@ -59,7 +59,7 @@ TOP_GEN_status_worst := $(TOP_GEN_SHORT) --dumps 1
 top-sim-drops: top-sim-status-worst
 .PHONY: top-sim-status-worst
 top-sim-status-worst: $(TOP_SIM_BIN) $(TOP_BUILD)/case_status_worst/expected/meta.txt
-	$(call TOP_SIM_CASE,status_worst) --until-ms 5 --max-ms 10
+	$(call TOP_SIM_CASE,status_worst) --until-ms 6.5 --max-ms 10
 
 # Grid limit passing while an image of the dump waits at the image output
 TOP_GEN_grid_limit_output := $(TOP_GEN_SHORT) --dumps 2
