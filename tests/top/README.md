@@ -59,7 +59,7 @@ VALUE` (or `expect open SEQ`) declares a counter value or an open dump like the 
 | `after-complete SEQ CYCLES` | that many `sys_clk` cycles after the ingest took the complete beat of the dump |
 | `handed-over SEQ US` | US microseconds after the dump was handed over to the grid scheduler |
 | `image-start SEQ CHANNEL`, `image-done SEQ CHANNEL` | at the first or last frame of that image |
-| `status-word SEQ CYCLES` | that many `sys_clk` cycles after the image output took the dump's status word from the core |
+| `status-word SEQ CYCLES` | that many `sys_clk` cycles after the image output took the dump's status word from the core's dump record, seen through hierarchical names in `tb_top.v` |
 
 | Action | Effect |
 |---|---|
@@ -70,14 +70,14 @@ VALUE` (or `expect open SEQ`) declares a counter value or an open dump like the 
 | `corr cut`, `corr resend`, `corr pause`, `corr resume` | correlator stream control |
 | `link-down MS` | correlator link lost for that time |
 | `drop SEQ REASON`, `bank SEQ BANK` | expected drop, calibration bank flag from that dump on |
-| `burst COUNT SEQ` | one-baseline packets of new dumps with a wrong antenna count |
-| `silent KIND`, `send FILE`, `host-cut`, `pps`, `pps-check`, `interrupt PHY 0/1` | host port and board events |
-| `board-reset US`, `lock-loss US` | every domain reset for that time, from the board pin or from a lost PLL lock |
+| `board-reset US`, `lock-loss US` | every domain reset for that time, from the board pin or from a lost PLL lock forced in `castle_img_top` |
 | `flood FRAMES OPS US r ADDR ...` | request frames of OPS ops back to back, the op list repeated to fill each, done after US |
 | `flood-check [any]` | `REQUESTS_DROPPED` must equal the flood frames that got no response, and without `any` at least one must have got none |
 | `cycles-check FRAMES [REGISTER]` | frames of 64 reads of `CYCLES` (or of the register given), which must step evenly |
 | `pps-pairs` | one frame of `PPS_SECONDS`, a flash read and `PPS_CYCLES` 21 times, in which one pair must give the old second and a small count |
+| `burst COUNT SEQ` | one-baseline packets of new dumps with a wrong antenna count |
+| `silent KIND`, `send FILE`, `host-cut`, `pps`, `pps-check`, `interrupt PHY 0/1` | host port and board events |
 
-`after-complete`, `handed-over`, `status-word`, `pulse`, `lock-loss` and `--hold-ingest` reach into
-the design through hierarchical names in `tb_top.v`, so they follow the names of `castle_img_top`,
-`castle_img_core` and the ingest's sample FIFO.
+`after-complete`, `handed-over`, `pulse` and `--hold-ingest` reach into the design through
+hierarchical names in `tb_top.v`, so they follow the names of `castle_img_core` and the ingest's
+sample FIFO.
