@@ -41,8 +41,9 @@ top-sim: $(TOP_SIM_BIN) $(TOP_CASE_SHORT)/expected/meta.txt
 
 # Each check must fail on its planted fault: a wrong pixel in the expected image, read data
 # that reaches the FPGA too late for the capture phase, and an ingest that stops taking
-# samples for 400 us, which overflows the correlator receive FIFO
-top-sim-faults: $(TOP_SIM_BIN) $(TOP_CASE_SHORT)/expected/meta.txt
+# samples for 1 ms while thirteen dumps arrive back to back, which overflows the 16 KiB
+# correlator receive FIFO
+top-sim-faults: $(TOP_SIM_BIN) $(TOP_CASE_SHORT)/expected/meta.txt $(TOP_BUILD)/case_reset_close/expected/meta.txt
 	@rm -rf $(TOP_BUILD)/case_fault && cp -r $(TOP_CASE_SHORT) $(TOP_BUILD)/case_fault
 	python3 -c "import sys; f = open(sys.argv[1], 'r+b'); f.seek(2 * (130 * 256 + 120)); \
 	    v = f.read(2); f.seek(2 * (130 * 256 + 120)); f.write(bytes([v[0] ^ 1, v[1]]))" \
@@ -56,7 +57,8 @@ top-sim-faults: $(TOP_SIM_BIN) $(TOP_CASE_SHORT)/expected/meta.txt
 	    grep -q "read captures while DQ changes" $(TOP_BUILD)/fault_capture.log; then \
 	    echo "top-sim-faults: late read data caught"; \
 	else echo "top-sim-faults: late read data MISSED"; failed=$$((failed + 1)); fi; \
-	if $(TOP_SIM_BIN) --case $(TOP_CASE_SHORT) --max-ms 6 --hold-ingest 0.55:400 > $(TOP_BUILD)/fault_overflow.log 2>&1 || true; \
+	if $(TOP_SIM_BIN) --case $(TOP_BUILD)/case_reset_close --max-ms 6 --dump-gap-us 0 --hold-ingest 0.55:1000 \
+	    > $(TOP_BUILD)/fault_overflow.log 2>&1 || true; \
 	    grep -q "counter PACKETS_DROPPED reads [1-9][0-9]*, expected 0" $(TOP_BUILD)/fault_overflow.log; then \
 	    echo "top-sim-faults: receive FIFO overflow caught"; \
 	else echo "top-sim-faults: receive FIFO overflow MISSED"; failed=$$((failed + 1)); fi; \

@@ -69,16 +69,18 @@ top-sim-drops: top-sim-grid-limit-output
 top-sim-grid-limit-output: $(TOP_SIM_BIN) $(TOP_BUILD)/case_grid_limit_output/expected/meta.txt
 	$(call TOP_SIM_CASE,grid_limit_output) --until-ms 14 --max-ms 40
 
-# Each check of these cases must fail on its planted fault
+# Each check of these cases must fail on its planted fault, and the SDRAM grant monitor must
+# fail when it is told that only three urgent grants may follow each other
 top-sim-drops: top-sim-drops-faults
 .PHONY: top-sim-drops-faults
-top-sim-drops-faults: $(TOP_SIM_BIN) $(TOP_BUILD)/case_host_meetings/expected/meta.txt
+top-sim-drops-faults: $(TOP_SIM_BIN) $(TOP_BUILD)/case_host_meetings/expected/meta.txt $(TOP_CASE_SHORT)/expected/meta.txt
 	@$(TOP_SIM_BIN) --case $(TOP_BUILD)/case_host_meetings --script $(TOP_SCRIPTS)/drops_faults.tbs --max-ms 3 \
 	    > $(TOP_BUILD)/drops_faults.log 2>&1; \
+	$(TOP_SIM_BIN) --case $(TOP_CASE_SHORT) --until-ms 1.2 +urgent_streak=3 >> $(TOP_BUILD)/drops_faults.log 2>&1; \
 	failed=0; \
 	for pattern in "no pair with the old second and a small count" "counter reads of tag 0x[0-9a-f]* step from 0 to 0" \
-	               "every flood frame was answered"; do \
+	               "every flood frame was answered" "SDRAM grants broke the urgent share"; do \
 	    if grep -q "$$pattern" $(TOP_BUILD)/drops_faults.log; then echo "top-sim-drops-faults: caught: $$pattern"; \
 	    else echo "top-sim-drops-faults: MISSED: $$pattern"; failed=$$((failed + 1)); fi; \
 	done; \
-	echo "top-sim-drops-faults: $$((3 - failed)) caught, $$failed missed"; test $$failed -eq 0
+	echo "top-sim-drops-faults: $$((4 - failed)) caught, $$failed missed"; test $$failed -eq 0

@@ -1482,6 +1482,10 @@ int main(int argc, char **argv) {
         else if (bus->min_setup < options.sdram_setup_ns * 1000.0 || bus->min_hold < options.sdram_hold_ns * 1000.0)
             fail("read capture margin below %.2f ns setup or %.2f ns hold", options.sdram_setup_ns, options.sdram_hold_ns);
     }
+    checks++;
+    printf("tb: SDRAM grants: %u urgent streaks ended by an ordinary grant, a waiting port passed over at most %u "
+           "times within its class\n", top->grant_full_streaks, top->grant_worst_pass);
+    if (top->grant_violations) fail("%u SDRAM grants broke the urgent share or the bank preference bound", top->grant_violations);
     double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();
     printf("tb: simulated %.3f ms in %.0f s, %.3f ms/s\n", now * 1e-9, wall, now * 1e-9 / wall);
     printf("tb: %d passed, %d failed\n", checks - failures < 0 ? 0 : checks - failures, failures);

@@ -90,7 +90,10 @@ module tb_top #(
     input  wire [3:0]  pulse_reset,
     output wire        status_taken,
     output wire [31:0] status_taken_seq,
-    input  wire        lock_loss
+    input  wire        lock_loss,
+    output wire [31:0] grant_violations,
+    output wire [31:0] grant_full_streaks,
+    output wire [15:0] grant_worst_pass
 );
 
     wire [31:0] sdram_a_dq;
@@ -152,6 +155,13 @@ module tb_top #(
         end else if (lock_lost) begin
             force dut.pll_locked = 1'b1;
         end
+
+    // Watch the SDRAM arbiter's grants against the urgent share and the bank preference bound
+    sdram_grant_monitor u_grant_monitor (
+        .clk(dut.u_core.u_sdram.u_arbiter.clk), .reset(dut.u_core.u_sdram.u_arbiter.reset),
+        .head_pop(dut.u_core.u_sdram.u_arbiter.head_pop), .head_addr(dut.u_core.u_sdram.u_arbiter.head_addr),
+        .offer_a(dut.u_core.u_sdram.u_arbiter.offer[0]), .offer_b(dut.u_core.u_sdram.u_arbiter.offer[1]),
+        .violations(grant_violations), .full_streaks(grant_full_streaks), .worst_pass(grant_worst_pass));
 
     // Resolve the bidirectional pins
     assign sdram_a_dq = sdram_a_dq_drive_en ? sdram_a_dq_drive : 32'bz;
@@ -219,5 +229,108 @@ module tb_top #(
         .programn_out(programn_out),
         .led(led)
     );
+
+endmodule
+
+// SDRAM grant monitor
+// A port counts as waiting on a device once it has offered there for three cycles without a
+// grant, because the pick is formed from registered offers. While an ordinary port waits, at
+// most URGENT_STREAK urgent grants may follow each other. A waiting port may be passed over by
+// grants to other ports of its own class for at most one 2 KiB block (64 bursts) of each of them
+// and a round of the class.
+module sdram_grant_monitor #(
+    parameter [5:0] URGENT_PORTS = 6'b000101
+) (
+    input  wire         clk,
+    input  wire         reset,
+    input  wire [5:0]   head_pop,
+    input  wire [125:0] head_addr,
+    input  wire [5:0]   offer_a,
+    input  wire [5:0]   offer_b,
+    output reg  [31:0]  violations,
+    output reg  [31:0]  full_streaks,
+    output reg  [15:0]  worst_pass
+);
+
+    localparam integer URGENT_COUNT = $countones(URGENT_PORTS);
+
+    integer urgent_streak = 4;
+    integer device, port, granted, class_size;
+    integer run [0:1];
+    integer age [0:1][0:5];
+    integer passes [0:1][0:5];
+    reg     ordinary_waiting;
+    reg [5:0] offer;
+
+    initial begin
+        if ($value$plusargs("urgent_streak=%d", urgent_streak))
+            $display("sdram_grant_monitor: urgent streak of %0d", urgent_streak);
+        violations = 0;
+        full_streaks = 0;
+        worst_pass = 0;
+    end
+
+    always @(posedge clk) begin
+        if (reset) begin
+            for (device = 0; device < 2; device = device + 1) begin
+                run[device] = 0;
+                for (port = 0; port < 6; port = port + 1) begin
+                    age[device][port] = 0;
+                    passes[device][port] = 0;
+                end
+            end
+        end else begin
+            for (device = 0; device < 2; device = device + 1) begin
+                offer = device == 0 ? offer_a : offer_b;
+
+                // Find the grant of this device, seen as the pop of the granted head
+                granted = -1;
+                for (port = 0; port < 6; port = port + 1)
+                    if (head_pop[port] && head_addr[port * 21 + 6] == device[0])
+                        granted = port;
+
+                // Judge the urgent streak
+                ordinary_waiting = 1'b0;
+                for (port = 0; port < 6; port = port + 1)
+                    if (!URGENT_PORTS[port] && age[device][port] >= 3)
+                        ordinary_waiting = 1'b1;
+                if (granted >= 0) begin
+                    if (URGENT_PORTS[granted] && ordinary_waiting) begin
+                        run[device] = run[device] + 1;
+                        if (run[device] > urgent_streak) begin
+                            violations = violations + 1;
+                            if (violations <= 4)
+                                $display("sdram_grant_monitor: device %0d gave urgent grant %0d in a row at %0t while an ordinary port waited",
+                                         device, run[device], $time);
+                        end
+                    end else begin
+                        if (!URGENT_PORTS[granted] && run[device] >= urgent_streak)
+                            full_streaks = full_streaks + 1;
+                        run[device] = 0;
+                    end
+                end
+
+                // Count how often each waiting port is passed over within its class
+                for (port = 0; port < 6; port = port + 1) begin
+                    class_size = URGENT_PORTS[port] ? URGENT_COUNT : 6 - URGENT_COUNT;
+                    if (granted == port || !offer[port]) begin
+                        passes[device][port] = 0;
+                    end else if (granted >= 0 && URGENT_PORTS[granted] == URGENT_PORTS[port] &&
+                                 age[device][port] >= 3) begin
+                        passes[device][port] = passes[device][port] + 1;
+                        if (passes[device][port] > worst_pass)
+                            worst_pass = passes[device][port][15:0];
+                        if (passes[device][port] > 64 * (class_size - 1) + class_size) begin
+                            violations = violations + 1;
+                            if (violations <= 4)
+                                $display("sdram_grant_monitor: device %0d passed port %0d over %0d times at %0t",
+                                         device, port, passes[device][port], $time);
+                        end
+                    end
+                    age[device][port] = offer[port] && granted != port ? age[device][port] + 1 : 0;
+                end
+            end
+        end
+    end
 
 endmodule

@@ -40,6 +40,7 @@ the frames alone do not show, for example a packet lost in a correlator receive 
 | `--expect-drop SEQ:REASON` | the dump must be dropped with this reason, and images that had started to leave are allowed |
 | `--expect-counter NAME=VALUE` | declared counter value, or `STATUS_OVERFLOWS=missing` for the expected drops that got no status frame |
 | `--expect-open SEQ` | the dump may stay open at the end, because no later dump closes it |
+| `+urgent_streak=N` | planted fault of the SDRAM grant monitor, which allows 4 urgent grants in a row while an ordinary port waits and, within a class, passes over a waiting port at most 64 times for each other port of the class and one round more. It then allows only N |
 | `--gridding-limit-ms MS` | every dump must go from its hand-over to the scheduler to its last image within this time |
 | `--hold-ingest MS:US` | planted fault, the ingest's sample input is held not ready |
 | `--sdram-round-trip-ns NS` | SDRAM read round trip, 8 ns is a planted fault |
