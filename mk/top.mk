@@ -234,7 +234,8 @@ top-sim-grid-ready: $(TOP_SIM_BIN) $(TOP_BUILD)/case_grid_ready/expected/meta.tx
 	$(call TOP_SIM_CASE,grid_ready) --expect-drop 2:9 --expect-drop 3:7 --max-ms 120
 
 # A correlator that starts a new dump with every packet, at line rate, while a dump is gridded.
-# Outside CI, and a listed miss: the receive FIFO overflows and the dump after the storm is lost.
+# Every storm dump must be reported and the dump after the storm imaged whole.
+test: top-sim-dump-storm
 top-sim-dump-storm: $(TOP_SIM_BIN) $(TOP_BUILD)/case_dump_storm/expected/meta.txt
 	$(call TOP_SIM_CASE,dump_storm) --dump-gap-us 0 --max-ms 120
 
