@@ -933,8 +933,8 @@ Sizes and margins
 =================
 
 The figures in this section are computed by ``scripts/budget.py`` from the dense-core layout in
-``tests/cases/`` and 32 channels spread evenly from 50 to 350 MHz. The 264-antenna station is that
-layout with eight antennas added evenly on a circle of 20 m radius at the station edge. ``make
+``tests/cases/`` and 32 channels spread evenly from 50 to 350 MHz. The layout holds 264 antennas,
+and its first 256 are the 256-antenna station. The other eight sit evenly on the 20 m edge. ``make
 doc-check`` recomputes the figures and fails when one here differs. To budget another station or
 clock, run ``python3 scripts/budget.py --antennas N --core-mhz F``.
 

@@ -41,21 +41,17 @@ HOLD_LATENCY = 50
 FREQ_LOW_HZ = 50e6
 FREQ_HIGH_HZ = 350e6
 LIGHT_SPEED = 299792458.0
-STATION_DIAMETER_M = 40.0
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 LAYOUT_PATH = os.path.join(ROOT, "tests", "cases", "layout_dense_core.csv")
 
 
 def station_layout(antennas):
-    # Read the dense-core layout and add the later antennas on the station edge
+    # Read the first antennas of the dense-core layout in 1/256 m
     rows = np.loadtxt(LAYOUT_PATH, delimiter=",", skiprows=2)
-    metres = rows[:, 1:3]
-    extra = antennas - len(metres)
-    if extra > 0:
-        angle = 2 * math.pi * (np.arange(extra) + 0.5) / extra
-        edge = STATION_DIAMETER_M / 2 * np.stack([np.cos(angle), np.sin(angle)], axis=1)
-        metres = np.concatenate([metres, edge])
-    return np.floor(metres[:antennas] * 256 + 0.5).astype(np.int64)
+    if len(rows) < antennas:
+        raise SystemExit(f"{LAYOUT_PATH} holds {len(rows)} antennas, not {antennas}")
+    metres = rows[:antennas, 1:3]
+    return np.floor(metres * 256 + 0.5).astype(np.int64)
 
 
 def channel_scales():
