@@ -730,7 +730,7 @@ shown by any test yet, and a test marked "planned" is defined but has not run ye
      - Dropped and counted in ``PACKETS_DROPPED``.
      - ``make top-sim-bad-frames``, ``make unit-tests-eth`` (packet engine ``older_dump``)
    * - First packet of a new dump while its bitmap half is still being cleared
-     - Held in the receive FIFO until the clear ends (512 ``sys_clk`` cycles per half, and both
+     - Held in the receive FIFO until the clear ends (256 ``sys_clk`` cycles per half, and both
        halves after a reset), then accepted. The first dump after a reset keeps every packet.
      - ``make unit-tests-eth`` (packet engine ``first_dump_after_reset``)
    * - Dump complete while the staging write of the previous dump is still waiting for ``wdone``

@@ -66,10 +66,11 @@ Ethernet MACs and packet engine
 ===============================
 
 Both MACs are the same RGMII MAC. Receive runs on the PHY's own receive clock, uses IDDRX1F input
-cells and relies on the PHY's internal receive delay. A frame is written into a 4 KiB receive FIFO
-and committed only when its FCS is correct, so a frame with a bad FCS, a receive error or a receive
-reset in the middle never reaches the ``sys_clk`` side. Transmit runs on ``sys_clk`` through
-ODDRX1F cells, and TXC is forwarded from ``tx_clk90`` so that it leaves 90 degrees after the data.
+cells and relies on the PHY's internal receive delay. A frame is written into a receive FIFO of 16
+KiB on the correlator side and 4 KiB on the host side, with 32 frame descriptors each, and committed
+only when its FCS is correct, so a frame with a bad FCS, a receive error or a receive reset in the
+middle never reaches the ``sys_clk`` side. Transmit runs on ``sys_clk`` through ODDRX1F cells, and
+TXC is forwarded from ``tx_clk90`` so that it leaves 90 degrees after the data.
 
 The packet engine checks every correlator frame for EtherType 0x88B5, magic, header version 1 or 2,
 baseline count 1 to 5, a frame length that matches the baseline count, and an antenna count equal to
@@ -86,11 +87,11 @@ baseline. The bitmap holds two dumps of up to |packets_264| bits (|bitmap_bits_2
 of 1,024 words of 16 bits, one half of 8,192 bits for the current dump and one half being cleared
 for the next.
 
-A half is cleared in the background when its dump ends, one word per cycle (512 cycles), and a
-reset marks both halves for clearing. A packet that starts a new dump is held while the half it
-needs is still being cleared, so it waits in the receive FIFO instead of being dropped.
-The first dump after a reset therefore keeps every packet. The engine keeps the full 64-bit
-timestamp of the current dump and puts it into the status frames that it sends itself.
+A half is cleared in the background when its dump ends, two words per cycle through both ports of
+the block RAM (256 cycles), and a reset marks both halves for clearing. A packet that starts a new
+dump is held while the half it needs is still being cleared, so it waits in the receive FIFO instead
+of being dropped. The first dump after a reset therefore keeps every packet. The engine keeps the
+full 64-bit timestamp of the current dump and puts it into the status frames that it sends itself.
 
 The dump sequence number decides which dump a packet belongs to:
 
@@ -277,11 +278,17 @@ the dump end with a link of 0. The bin directory in EBR holds the head block (15
 record count (18 bits) of every bin of both regions. A bin with zero records is empty.
 
 At the dump complete beat the ingest sweeps all 256 bins, pads every partial burst with zero words,
-writes it and writes the directory entry of every bin. It then waits for ``wdone`` of every burst
-of the region before it hands the region to the scheduler. The sweep issues one bin per cycle, and
-the sample stream is held until the last of its bursts has completed. Burst queue below gives the
-length of that hold. After a dropped dump or a core reset the ingest runs a 256-cycle
-clearing sweep (|ingest_clear_us_83|) over the bin state before the next dump starts.
+writes it and writes the directory entry of every bin. The sweep issues one bin per cycle, and the
+sample stream is held until the sweep has left the bin pipeline. The ingest hands the region to the
+scheduler once every burst of it has returned ``wdone``. Burst queue below gives the length of the
+hold and of the wait.
+
+Every bin state carries the 4-bit epoch in which it was written, and a bin of another epoch reads
+as empty. A dump start after a dropped dump that had written records moves to the next epoch, so
+the dropped dump's bins are emptied without a sweep and without SDRAM traffic. The ingest runs a
+clearing sweep of 256 cycles (|ingest_clear_us_83|) over the bin state instead at the first dump
+start after a core reset and after 15 such dropped dumps in a row, before the epoch would come
+round again. A dump that completes starts a new run of 15.
 
 A core reset clears only the ingest's control state: region states, dump flags, pointers, counters
 and valid bits. The bin state, the directory, the dump and region records, the shift snapshots and
@@ -292,8 +299,9 @@ survive a core reset. ``scripts/ooc/ingest_ooc.sh`` checks the LUT levels on the
 netlist.
 
 Each staging region moves through FREE, FILLING (ingest), BINNED, GRIDDING (scheduler) and back to
-FREE. A dump start waits while port 0 is not ready or while a finished dump still waits for its
-``wdone`` count. A dump that starts with no FREE region is dropped (reason 5), and a dump that runs
+FREE. A dump start waits while port 0 is not ready. It does not wait for the completions of the
+dump before it, because that dump's last completion comes ahead of every burst of the new dump. A
+dump that starts with no FREE region is dropped (reason 5), and a dump that runs
 out of blocks in its region is dropped (reason 6). The ingest also keeps a snapshot of the 32
 channel shifts s_c per region, taken at the dump start. The snapshot waits in a FIFO of 32 entries
 in block RAM until the binner takes that start. The core copies it into the scheduler's shift
@@ -304,9 +312,10 @@ Burst queue
 -----------
 
 Every burst that the bin pipeline emits waits in the burst queue until the writer sends it to SDRAM
-port 0. The queue holds 256 bursts of 277 bits (the burst address and eight words) in 8 EBR. The
-writer loads the burst at the head into a shift register and gives one word per core cycle, which
-is a burst every 8 cycles (300 MB/s) while the port takes every word. The full flag is registered
+port 0. The queue holds 256 bursts of 277 bits (the burst address and eight words) in 8 EBR
+(``QUEUE_LOG2`` = 8). The writer loads the burst at the head into a shift register and gives one
+word per core cycle. It loads the next burst only after the last word has left, so it sends a burst
+every 9 cycles (|mbs_writer_83| MB/s) while the port takes every word. The full flag is registered
 from the pointers of the cycle before, so the bin pipeline stalls at 255 queued bursts. Together
 with the burst at the head and the one being sent, 257 bursts can wait before the pipeline stalls.
 At a port reset every queued burst, the one at the head included, is discarded with the dumps it
@@ -349,15 +358,15 @@ sample), so a step lasts as long as its samples take to arrive. The regular 16 b
    * - Flush sweep at the dump end, every bin partial
      - 256
      - 256
-     - 32
-     - 224
+     - |sweep_sent|
+     - |sweep_peak|
 
 A step of every bin is the largest, because a bin emits again only after four more records. At a
 block boundary a bin emits a burst of three records and the link and then one of four records three
 records later, which shortens the next gap but adds no burst to a step. After a hold, while samples
-wait in the FIFOs, the pipeline issues a record in every cycle. The split step then peaks at 56
-bursts and a step of every bin at 224, the same as the flush sweep. The 257 bursts that can wait
-therefore leave a margin of 33 in the worst case.
+wait in the FIFOs, the pipeline issues a record in every cycle. The split step then peaks at
+|split_after_hold_peak| bursts and a step of every bin at |sweep_peak|, the same as the flush sweep.
+The 257 bursts that can wait therefore leave a margin of |queue_margin| in the worst case.
 
 The queue only smooths the steps. Their average must also stay within what port 0 takes. A step
 repeats every four baselines. With frames back to back, a sample arrives every
@@ -398,22 +407,25 @@ queue depth changes that, because it is a limit of the port's share. At the corr
 rate the same dump needs only |mbs_split_average_256| MB/s at 256 antennas and
 |mbs_split_average_264| MB/s at 264.
 
-At the dump end the sample stream is held from the complete beat until the last burst of the
-region has returned ``wdone``. The hold is (q + S) x 8 cycles and about 50 cycles of completion
-latency, where q is the number of bursts queued at the beat and S the number of partial bins (256
-at most). The receive FIFO keeps a whole frame until its FCS is checked, so it holds up to 1,330
-bytes of the next frame already, and |rx_room| bytes of its |rx_fifo_bytes| remain. At line rate it
-fills by |rx_fill_line_83| bytes per core cycle and covers a hold of |rx_cover_cycles_83| cycles,
-which is q + S up to |rx_hold_limit_83|. At the correlator's average rate for 264 antennas it fills
-by |rx_fill_average_83| bytes per core cycle, and the longest hold (|hold_longest_cycles| cycles,
-|hold_longest_us_83|, with q = 0 and S = 256) brings |hold_longest_bytes_83| bytes. The boundary is
-therefore safe at the average rate. If the next dump follows at full line rate without a gap,
-q + S must not exceed |rx_hold_limit_83|. With every bin partial and port 0 at its worst share the
-hold reaches 256 x |port0_share_cycles_83| + 50 = |hold_share_cycles_83| cycles, of which the FIFO
-covers |rx_cover_cycles_83|, so a correlator that sends at full line rate must leave at least
-|hold_gap_us_83| between the last packet of a dump and the first of the next. ``make ingest-rate``
-sends its dumps 40 us apart. ``make ingest-rate-back-to-back`` sends them with no gap, outside CI,
-and fails on this limit.
+At the dump complete beat the sample stream is held while the flush sweep passes the bin pipeline.
+The next dump's start beat is taken as soon as the sweep has left the pipeline, and it does not
+wait for the completions of the swept dump. The region of that dump is offered to the scheduler
+once its last burst has returned ``wdone``, which is at most |drain_worst_us_83| after the beat
+(257 queued bursts and 256 sweep bursts at port 0's worst share). With room in the queue the sweep
+takes 256 cycles. It stalls only while the queue is full, and then each partial bin waits for one
+burst to leave. The longest hold is therefore 256 bursts at port 0's worst share and about 50
+cycles for the pipeline and the port, 256 x |port0_share_cycles_83| + 50 =
+|hold_worst_cycles_83| cycles (|hold_worst_us_83|).
+
+The correlator receive FIFO keeps a whole frame until its FCS is checked, so it holds up to 1,330
+bytes of the next frame already, and |rx_room| bytes of its |rx_fifo_bytes| remain. At full line
+rate it fills by |rx_fill_line_83| bytes per core cycle and covers a hold of |rx_cover_cycles_83|
+cycles (|rx_cover_us_83|). The longest hold brings |hold_worst_bytes_83| bytes and leaves a margin
+of |hold_margin_us_83|, so a correlator can send the next dump straight after the last packet of a
+dump at full line rate. ``make ingest-rate-back-to-back`` sends three dumps with no gap at line
+rate against port 0 at its worst share. On commit 01ba336 at 83.33 MHz it passed with a receive
+FIFO peak of 1,569 bytes in the 4,096 bytes that its testbench models and the stream held at most
+260 cycles in a row.
 
 Calibration banks
 -----------------
@@ -1020,10 +1032,10 @@ FFT and the images do not depend on the antenna count and are left out.
      - 9
      - 9
    * - Antenna count in the header
-     - packet engine: ``header_antennas``
-     - 264, version 2 only
+     - packet engine: ``version1_antennas``, ``version2_antennas``
+     - 256 in version 1, 264 in version 2
      - 8
-     - 16, changed
+     - 8 and 16, changed
    * - Packet index, packets per dump
      - packet engine: header fields, ``received``, ``packet_total``, ``packet_last_index``,
        ``quotient``
@@ -1285,8 +1297,8 @@ on four seeds, which is above 83.33 MHz already.
 Latency
 -------
 
-Gridding starts when the last packet has been binned, which adds the dump-boundary sweep of at most
-|hold_longest_cycles| cycles (|hold_longest_us_83|, Burst queue above). In every case the budget
+Gridding starts when the last burst of the dump has completed, at most |drain_worst_us_83| after its
+complete beat (Burst queue above). In every case the budget
 covers, the predecessor's lanes have finished by then, so the last image leaves within the latency
 figures above. If a dump that is BINNED waited one full period for its predecessor, the last image
 would leave within |latency_bound_264_83| of the last packet at 264 antennas (one period of waiting
@@ -1739,7 +1751,7 @@ reported from nextpnr at a release.
      - Notes
    * - Correlator receive frames
      - ``corr_rx_clk``, ``sys_clk``
-     - async FIFO, 4 KiB and 32 descriptors
+     - async FIFO, 16 KiB and 32 descriptors
      - committed at a good FCS
    * - Host receive frames
      - ``host_rx_clk``, ``sys_clk``
@@ -1976,6 +1988,7 @@ alignment overruns the period as the Core clock table shows.
 .. |cycles_busiest_264| replace:: 9.38 M
 .. |cycles_regular_264| replace:: 8.89 M
 .. |cycles_six_264| replace:: 13.33 M
+.. |drain_worst_us_83| replace:: 99 us
 .. |fft_columns| replace:: 2.10 M
 .. |fft_rows_256| replace:: 0.92 M
 .. |fft_rows_264| replace:: 0.92 M
@@ -2014,11 +2027,10 @@ alignment overruns the period as the Core clock table shows.
 .. |frame_period_us| replace:: 30.5 us
 .. |gridded_vis_256| replace:: 2,088,960
 .. |gridded_vis_264| replace:: 2,221,824
-.. |hold_gap_us_83| replace:: 27 us
-.. |hold_longest_bytes_83| replace:: 1,860
-.. |hold_longest_cycles| replace:: 2,098
-.. |hold_longest_us_83| replace:: 25.2 us
-.. |hold_share_cycles_83| replace:: 4,146
+.. |hold_margin_us_83| replace:: 72 us
+.. |hold_worst_bytes_83| replace:: 6,127
+.. |hold_worst_cycles_83| replace:: 4,146
+.. |hold_worst_us_83| replace:: 50 us
 .. |host_link_rate| replace:: 287 Mb/s
 .. |image_frame_wire| replace:: 1,094 B
 .. |image_rate| replace:: 268 Mb/s
@@ -2122,12 +2134,13 @@ alignment overruns the period as the Core clock table shows.
 .. |mbs_total_pct_256| replace:: 65 %
 .. |mbs_total_pct_264| replace:: 67 %
 .. |mbs_urgent_peak_83| replace:: 423
-.. |mbs_writer_83| replace:: 333
+.. |mbs_writer_83| replace:: 296
 .. |packets_256| replace:: 6,528
 .. |packets_264| replace:: 6,944
 .. |payload_rate_256| replace:: 535 Mb/s
 .. |payload_rate_264| replace:: 569 Mb/s
 .. |port0_share_cycles_83| replace:: 16.0
+.. |queue_margin| replace:: 29
 .. |reads_worst_264| replace:: 4,443,648
 .. |records_256| replace:: 1,044,480
 .. |records_264| replace:: 1,110,912
@@ -2187,16 +2200,16 @@ alignment overruns the period as the Core clock table shows.
 .. |row_group_share_us| replace:: 67 us
 .. |row_group_us_83| replace:: 24.6 us
 .. |row_wait_cycles_83| replace:: 341
-.. |rx_cover_cycles_83| replace:: 1,872
-.. |rx_fifo_bytes| replace:: 4,096
-.. |rx_fill_average_83| replace:: 0.89
+.. |rx_cover_cycles_83| replace:: 10,187
+.. |rx_cover_us_83| replace:: 122 us
+.. |rx_fifo_bytes| replace:: 16,384
 .. |rx_fill_line_83| replace:: 1.48
-.. |rx_hold_limit_83| replace:: 227
-.. |rx_room| replace:: 2,766
+.. |rx_room| replace:: 15,054
 .. |sample_burst_rate| replace:: 15.6 M/s
 .. |sample_cycles_83| replace:: 5.33
 .. |sample_cycles_b2b_83| replace:: 5.62
-.. |split_fill_us| replace:: 76 us
+.. |split_after_hold_peak| replace:: 57
+.. |split_fill_us| replace:: 412 us
 .. |split_share_pct| replace:: 70 %
 .. |staging_bytes_worst_264| replace:: 17,774,592
 .. |staging_uniform_256| replace:: 10.5 MiB
@@ -2204,14 +2217,16 @@ alignment overruns the period as the Core clock table shows.
 .. |staging_worst_256| replace:: 16.5 MiB
 .. |staging_worst_264| replace:: 17.5 MiB
 .. |step_every_cycles_83| replace:: 683
-.. |step_every_peak_83| replace:: 171
-.. |step_every_sent_83| replace:: 85
+.. |step_every_peak_83| replace:: 181
+.. |step_every_sent_83| replace:: 75
 .. |step_one_cycles_83| replace:: 171
-.. |step_one_peak_83| replace:: 11
-.. |step_one_sent_83| replace:: 21
+.. |step_one_peak_83| replace:: 13
+.. |step_one_sent_83| replace:: 19
 .. |step_split_cycles_83| replace:: 171
-.. |step_split_peak_83| replace:: 43
-.. |step_split_sent_83| replace:: 21
+.. |step_split_peak_83| replace:: 45
+.. |step_split_sent_83| replace:: 19
+.. |sweep_peak| replace:: 228
+.. |sweep_sent| replace:: 28
 .. |window_realistic_ms_256_75| replace:: 92.6 ms
 .. |window_realistic_ms_256_83| replace:: 83.4 ms
 .. |window_realistic_ms_264_75| replace:: 98.3 ms

@@ -34,7 +34,9 @@ BURST_BYTES = 32
 REGION_BLOCKS = 10240
 SDRAM_LIMIT_MBS = 700.0
 SDRAM_RAW_MBS = 2 * 4 * SYS_HZ / 1e6
-RX_FIFO_BYTES = 4096
+RX_FIFO_BYTES = 16384
+QUEUE_WAITING = 257
+WRITER_CYCLES = 9
 FRAME_BYTES = 1330
 HOLD_LATENCY = 50
 
@@ -350,7 +352,7 @@ def figures(stations=STATIONS, clocks=CORE_CLOCKS, quick=False):
         put(f"ingest_clear_us_{tag}", f"{256 / core_hz * 1e6:.2f} us", "256 cycles")
         put(f"mbs_fft_columns_{tag}", f"{6 * core_hz / 1e6:.0f}", "column read and image write")
         put(f"mbs_fft_rows_{tag}", f"{4 * core_hz / 1e6:.0f}")
-        put(f"mbs_writer_{tag}", f"{32 / (8 / core_hz) / 1e6:.0f}", "one burst every 8 cycles")
+        put(f"mbs_writer_{tag}", f"{32 / (WRITER_CYCLES / core_hz) / 1e6:.0f}", "one burst every 9 cycles")
         put(f"row_group_us_{tag}", f"{2048 / core_hz * 1e6:.1f} us", "eight rows of 256 cycles")
 
     # Staging capacity
@@ -488,8 +490,6 @@ def figures(stations=STATIONS, clocks=CORE_CLOCKS, quick=False):
     sample_ns = 8 * 8
     back_to_back_ns = frame_bytes_wire() * 8 / 160
     room = RX_FIFO_BYTES - FRAME_BYTES
-    longest = 256 * 8 + HOLD_LATENCY
-    average_fill_s = dump_sizes(largest)["packets"] * FRAME_BYTES / PERIOD_S
     four_s = 4 * 32 * back_to_back_ns * 1e-9
     for name, bursts in (("one", 32), ("spread", 40), ("split", 64)):
         put(f"mbs_port0_{name}", f"{bursts * 32 / four_s / 1e6:.0f}", "frames back to back")
@@ -505,14 +505,20 @@ def figures(stations=STATIONS, clocks=CORE_CLOCKS, quick=False):
         put(f"mbs_split_average_{antennas}", f"{average:.0f}", "all-split dump at the average rate")
     put("rx_fifo_bytes", f"{RX_FIFO_BYTES:,}")
     put("rx_room", f"{room:,}", "bytes left beside a whole frame")
-    put("hold_longest_cycles", f"{longest:,}", "every bin partial, port 0 at full speed")
+
+    # Size the burst queue against the steps, the flush sweep and the steps after a hold
+    sweep_peak = 256 - 256 // WRITER_CYCLES
+    put("sweep_sent", f"{256 // WRITER_CYCLES}")
+    put("sweep_peak", f"{sweep_peak}")
+    put("split_after_hold_peak", f"{64 - 64 // WRITER_CYCLES}", "a record in every cycle")
+    put("queue_margin", f"{QUEUE_WAITING - sweep_peak}")
     for tag, core_hz in clocks.items():
         cycle_ns = 1e9 / core_hz
         put(f"sample_cycles_{tag}", f"{sample_ns / cycle_ns:.2f}", "core cycles per sample in a frame")
         steps = (("one", 32, 32), ("split", 64, 32), ("every", 256, 128))
         for name, bursts, samples in steps:
             length = round(samples * sample_ns / cycle_ns)
-            sent = length // 8
+            sent = length // WRITER_CYCLES
             put(f"step_{name}_cycles_{tag}", f"{length:,}")
             put(f"step_{name}_sent_{tag}", f"{sent}")
             put(f"step_{name}_peak_{tag}", f"{bursts - sent}")
@@ -530,15 +536,16 @@ def figures(stations=STATIONS, clocks=CORE_CLOCKS, quick=False):
         covered = room / line_fill
         put(f"rx_fill_line_{tag}", f"{line_fill:.2f}", "bytes per core cycle at line rate")
         put(f"rx_cover_cycles_{tag}", f"{covered:,.0f}")
-        put(f"rx_hold_limit_{tag}", f"{int((covered - HOLD_LATENCY) // 8)}", "q + S")
-        average_fill = average_fill_s / core_hz
-        put(f"rx_fill_average_{tag}", f"{average_fill:.2f}", "bytes per core cycle")
-        put(f"hold_longest_us_{tag}", f"{longest / core_hz * 1e6:.1f} us")
-        put(f"hold_longest_bytes_{tag}", f"{average_fill * longest:,.0f}")
-        hold_share = 256 * share_cycles + HOLD_LATENCY
-        put(f"hold_share_cycles_{tag}", f"{hold_share:,.0f}")
-        gap_us = max(0.0, (hold_share - covered) / core_hz * 1e6)
-        put(f"hold_gap_us_{tag}", f"{gap_us:.0f} us", "gap the correlator must leave")
+        put(f"rx_cover_us_{tag}", f"{covered / core_hz * 1e6:.0f} us")
+        hold_worst = 256 * share_cycles + HOLD_LATENCY
+        put(f"hold_worst_cycles_{tag}", f"{hold_worst:,.0f}", "full queue, port 0 at its worst share")
+        put(f"hold_worst_us_{tag}", f"{hold_worst / core_hz * 1e6:.0f} us")
+        put(f"hold_worst_bytes_{tag}", f"{hold_worst * line_fill:,.0f}")
+        if hold_worst > covered:
+            raise SystemExit(f"the dump-end hold overflows the receive FIFO at {core_hz / 1e6:.2f} MHz")
+        put(f"hold_margin_us_{tag}", f"{(covered - hold_worst) / core_hz * 1e6:.0f} us")
+        drain = (QUEUE_WAITING + 256) * share_cycles + HOLD_LATENCY
+        put(f"drain_worst_us_{tag}", f"{drain / core_hz * 1e6:.0f} us", "last burst of a dump completed")
 
     # Requirement estimate of the SDRAM traffic at 256 antennas
     passes = 5 * CHANNELS * 256 * 256 * 4 / PERIOD_S / 1e6
