@@ -406,25 +406,30 @@ module grid_lane #(
         p3_wprod <= tap_product[35:15];
 
     // Round and saturate weight
+    // Test the bounds on the product itself, so that the compares run beside the rounding
+    // add and not after it. The rounded weight passes W_MAX exactly when the product is at
+    // least 262,143, and W_MIN when it is at most -262,144.
+    /* verilator lint_off UNUSEDSIGNAL */
     wire signed [20:0] weight_round = (p3_wprod + 21'sd1) >>> 1;
-    reg  signed [17:0] p4_weight;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire               weight_high  = (p3_wprod > 21'sd262142);
+    wire               weight_low   = (p3_wprod < -21'sd262143);
+    wire signed [17:0] weight_next  = weight_high ? W_MAX[17:0] : weight_low ? W_MIN[17:0] : weight_round[17:0];
+    reg  signed [17:0] p4_weight_re;
+    reg  signed [17:0] p4_weight_im;
 
-    always @(posedge clk) begin
-        if (weight_round > W_MAX)
-            p4_weight <= W_MAX[17:0];
-        else if (weight_round < W_MIN)
-            p4_weight <= W_MIN[17:0];
-        else
-            p4_weight <= weight_round[17:0];
-    end
+    // Give each data multiplier its own copy of the weight, so that each copy can be placed
+    // beside its multiplier. The keep stops yosys from merging the two.
+    (* keep *) always @(posedge clk) p4_weight_re <= weight_next;
+    (* keep *) always @(posedge clk) p4_weight_im <= weight_next;
 
     // Multiply data
     reg signed [33:0] p5_prod_re;
     reg signed [33:0] p5_prod_im;
 
     always @(posedge clk) begin
-        p5_prod_re <= $signed(p4_re) * p4_weight;
-        p5_prod_im <= $signed(p4_im) * p4_weight;
+        p5_prod_re <= $signed(p4_re) * p4_weight_re;
+        p5_prod_im <= $signed(p4_im) * p4_weight_im;
     end
 
     // Shift by k_c - 1
@@ -462,7 +467,6 @@ module grid_lane #(
     // Write flags per stage
     wire p7_writes = pv[7] && (pk[7] != OP_SCAN);
     wire p8_writes = pv[8] && (pk[8] != OP_SCAN);
-    wire p9_writes = pv[9] && (pk[9] != OP_SCAN);
 
     // Forward older writes
     reg  [47:0] sum_q;
@@ -471,13 +475,40 @@ module grid_lane #(
     reg         p7_forward;
     reg signed [24:0] p7_term_re;
     reg signed [24:0] p7_term_im;
+    reg signed [2:0]  p7_high_re;
+    reg signed [2:0]  p7_high_im;
+    reg signed [25:0] p7_low_re;
+    reg signed [25:0] p7_low_im;
 
-    wire match_7 = p7_writes && (pa[7] == pa[6]);
-    wire match_8 = p8_writes && (pa[8] == pa[6]);
-    wire match_9 = p9_writes && (pa[9] == pa[6]);
+    // Compare the addresses a stage early. The op pipeline never stalls, so the flags equal
+    // the compares of pa[6] with pa[7], pa[8] and pa[9] in the cycle that uses them.
+    wire p6_writes = pv[6] && (pk[6] != OP_SCAN);
+    reg  match_7;
+    reg  match_8;
+    reg  match_9;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            match_7 <= 1'b0;
+            match_8 <= 1'b0;
+            match_9 <= 1'b0;
+        end else begin
+            match_7 <= p6_writes && (pa[6] == pa[5]);
+            match_8 <= p7_writes && (pa[7] == pa[5]);
+            match_9 <= p8_writes && (pa[8] == pa[5]);
+        end
+    end
 
     wire signed [24:0] term_re = (p6_half_re + 25'sd1) >>> 1;
     wire signed [24:0] term_im = (p6_half_im + 25'sd1) >>> 1;
+
+    // Prepare the saturation bounds a stage early, so that the loop tests sum >= 2^23 and
+    // sum <= -2^23 in carry chains beside the sum rather than after it. The high term is the
+    // term minus 2^23, and the low term is the term plus 2^23 - 1, formed as (half + 2^24 - 1) / 2.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire signed [26:0] low_round_re = $signed({{2{p6_half_re[24]}}, p6_half_re}) + 27'sd16777215;
+    wire signed [26:0] low_round_im = $signed({{2{p6_half_im[24]}}, p6_half_im}) + 27'sd16777215;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     reg p7_zero;
 
@@ -492,16 +523,28 @@ module grid_lane #(
             p7_base <= bank_q;
         p7_term_re <= term_re;
         p7_term_im <= term_im;
+        p7_high_re <= $signed({term_re[24], term_re[24:23]}) - 3'sd1;
+        p7_high_im <= $signed({term_im[24], term_im[24:23]}) - 3'sd1;
+        p7_low_re  <= low_round_re[26:1];
+        p7_low_im  <= low_round_im[26:1];
     end
 
     // Accumulate with saturation
     wire [47:0] operand = p7_forward ? sum_q : p7_base;
-    wire signed [25:0] sum_re = $signed({{2{operand[23]}}, operand[23:0]}) + p7_term_re;
-    wire signed [25:0] sum_im = $signed({{2{operand[47]}}, operand[47:24]}) + p7_term_im;
-    wire sat_re_hi = (sum_re > ACC_MAX);
-    wire sat_re_lo = (sum_re < ACC_MIN);
-    wire sat_im_hi = (sum_im > ACC_MAX);
-    wire sat_im_lo = (sum_im < ACC_MIN);
+    wire signed [25:0] operand_re = $signed({{2{operand[23]}}, operand[23:0]});
+    wire signed [25:0] operand_im = $signed({{2{operand[47]}}, operand[47:24]});
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire signed [25:0] sum_re     = operand_re + p7_term_re;
+    wire signed [25:0] sum_im     = operand_im + p7_term_im;
+    wire signed [25:0] high_re    = operand_re + $signed({p7_high_re, p7_term_re[22:0]});
+    wire signed [25:0] high_im    = operand_im + $signed({p7_high_im, p7_term_im[22:0]});
+    wire signed [25:0] low_re     = operand_re + p7_low_re;
+    wire signed [25:0] low_im     = operand_im + p7_low_im;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire sat_re_hi = ~high_re[25];
+    wire sat_re_lo = low_re[25];
+    wire sat_im_hi = ~high_im[25];
+    wire sat_im_lo = low_im[25];
     wire [23:0] clip_re = sat_re_hi ? ACC_MAX[23:0] : sat_re_lo ? ACC_MIN[23:0] : sum_re[23:0];
     wire [23:0] clip_im = sat_im_hi ? ACC_MAX[23:0] : sat_im_lo ? ACC_MIN[23:0] : sum_im[23:0];
     wire [47:0] sum_next = p7_zero ? 48'd0 : {clip_im, clip_re};

@@ -127,7 +127,7 @@ running=0
 for seed in $seeds; do
     echo "placing and routing $top (seed $seed)"
     timeout "${PNR_TIMEOUT:-1200}" nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context \
-        --placer static --seed "$seed" --freq 100 --json "$outdir/$top.json" \
+        --placer static --seed "$seed" --freq "${FREQ:-111}" --json "$outdir/$top.json" \
         --report "$outdir/$top.seed$seed.report.json" --log "$outdir/$top.seed$seed.pnr.log" --quiet \
         > /dev/null 2>&1 &
     running=$((running + 1))

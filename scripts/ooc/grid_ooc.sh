@@ -5,7 +5,7 @@ export TMPDIR=/tmp
 
 top=${1:?top module}
 out=${2:?output directory}
-freq=${FREQ:-100}
+freq=${FREQ:-111}
 seeds=${SEEDS:-"1 2 3"}
 root=$(cd "$(dirname "$0")/../.." && pwd)
 mkdir -p "$out"
