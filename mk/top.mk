@@ -142,6 +142,7 @@ TOP_GEN_grid_limit := $(TOP_GEN_SHORT) --dumps 2
 TOP_GEN_host_port := $(TOP_GEN_SHORT) --dumps 1 --timestamp-base 0x0123000000000000
 TOP_GEN_flash := $(TOP_GEN_SHORT) --dumps 0
 TOP_GEN_drop_burst := $(TOP_GEN_SHORT) --dumps 1
+TOP_GEN_status_overflow := $(TOP_GEN_SHORT) --dumps 1
 TOP_GEN_grid_wait := $(TOP_GEN_SHORT) --dumps 3
 TOP_GEN_reset_close := $(TOP_GEN_SHORT) --dumps 13
 TOP_GEN_grid_limit_band := $(TOP_GEN_SHORT) --dumps 3
@@ -160,10 +161,11 @@ TOP_SIM_CASE = $(TOP_SIM_BIN) --case $(TOP_BUILD)/case_$(1) --script $(TOP_SCRIP
 .PHONY: top-sim-cases top-sim-first top-sim-first-host top-sim-first-corr top-sim-first-core top-sim-reset-sys \
         top-sim-bad-frames top-sim-link-loss top-sim-grid-reset top-sim-commit top-sim-zenith top-sim-grid-limit \
         top-sim-host-port top-sim-flash top-sim-drop-burst top-sim-grid-wait top-sim-worst top-sim-case-faults \
-        top-sim-reset-close top-sim-grid-limit-band top-sim-grid-ready top-sim-dump-storm
+        top-sim-reset-close top-sim-grid-limit-band top-sim-grid-ready top-sim-dump-storm top-sim-status-overflow
 top-sim-cases: top-sim-first top-sim-reset-sys top-sim-bad-frames top-sim-link-loss top-sim-grid-reset \
                top-sim-commit top-sim-zenith top-sim-grid-limit top-sim-host-port top-sim-flash top-sim-drop-burst \
-               top-sim-grid-wait top-sim-reset-close top-sim-grid-limit-band top-sim-grid-ready
+               top-sim-grid-wait top-sim-reset-close top-sim-grid-limit-band top-sim-grid-ready \
+               top-sim-status-overflow
 top-sim-first: top-sim-first-host top-sim-first-corr top-sim-first-core
 
 test: top-sim-cases top-sim-case-faults
@@ -218,6 +220,11 @@ top-sim-flash: $(TOP_SIM_BIN) $(TOP_BUILD)/case_flash/expected/meta.txt
 # More drop events than the status path can send while an image leaves
 top-sim-drop-burst: $(TOP_SIM_BIN) $(TOP_BUILD)/case_drop_burst/expected/meta.txt
 	$(call TOP_SIM_CASE,drop_burst) --until-ms 6
+
+# Twenty status events while the host link is down. Fourteen fill the status queue as far as
+# the packet engine may, and leave once the link is up. The other six count in STATUS_OVERFLOWS.
+top-sim-status-overflow: $(TOP_SIM_BIN) $(TOP_BUILD)/case_status_overflow/expected/meta.txt
+	$(call TOP_SIM_CASE,status_overflow) --until-ms 6
 
 # A sys_clk reset from 3 cycles before to 20 cycles after the complete beat of each of
 # twelve dumps. Every one of them must get its reason-4 frame, and dump 13 images.

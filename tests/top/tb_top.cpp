@@ -716,6 +716,10 @@ int main(int argc, char **argv) {
                 step.outstanding++;
                 send_request(request, false);
             }
+        } else if (verb == "host-link") {
+            bool up = words.size() > 1 && words[1] == "1";
+            host_source.set_link(up);
+            printf("tb: host link %s at %.6f ms\n", up ? "up" : "down", now * 1e-9);
         } else if (verb == "host-cut") {
             host_source.abort();
         } else if (verb == "pps") {

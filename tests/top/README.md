@@ -69,6 +69,7 @@ VALUE` (or `expect open SEQ`) declares a counter value or an open dump like the 
 | `pulse BITS` | the same domain resets, requested directly at the register's output to avoid the bridge latency |
 | `corr cut`, `corr resend`, `corr pause`, `corr resume` | correlator stream control |
 | `link-down MS` | correlator link lost for that time |
+| `host-link 0/1` | in-band link status of the host PHY down or up |
 | `drop SEQ REASON`, `bank SEQ BANK` | expected drop, calibration bank flag from that dump on |
 | `burst COUNT SEQ` | one-baseline packets of new dumps with a wrong antenna count |
 | `silent KIND`, `send FILE`, `host-cut`, `pps`, `pps-check`, `interrupt PHY 0/1` | host port and board events |
