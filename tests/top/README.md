@@ -114,6 +114,7 @@ VALUE` (or `expect open SEQ`) declares a counter value or an open dump like the 
 | `pulse BITS` | the same domain resets, requested directly at the register's output to avoid the bridge latency |
 | `corr cut`, `corr resend`, `corr pause`, `corr resume` | correlator stream control |
 | `link-down MS` | correlator link lost for that time |
+| `host-link 0/1` | in-band link status of the host PHY down or up |
 | `drop SEQ REASON`, `bank SEQ BANK` | expected drop, calibration bank flag from that dump on |
 | `board-reset US`, `lock-loss US` | every domain reset for that time, from the board pin or from a lost PLL lock forced in `castle_img_top` |
 | `flood FRAMES OPS US r ADDR ...` | request frames of OPS ops back to back, the op list repeated to fill each, done after US |
