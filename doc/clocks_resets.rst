@@ -134,11 +134,12 @@ Reset sources
      - ``programn_out`` is held low for 1,025 ``sys_clk`` cycles, and the device loads its
        configuration from flash again. Nothing survives.
 
-The PHY reset pins are outputs, not domain resets. ``corr_phy_reset_n`` and ``host_phy_reset_n``
-are held low for 10 ms (1,250,000 ``sys_clk`` cycles) after every ``sys_clk`` reset, and while
-bit 0 or bit 1 of ``PHY_RESET`` is set. No watchdog resets any part of the design. The receive
-clock watchdog on ``sys_clk`` only marks the correlator link down when the heartbeat of the
-receive domain stops for 127 ``sys_clk`` cycles, and the packet engine then drops the dump in
+The PHY reset pins are outputs, not domain resets. ``corr_phy_reset_n`` and ``host_phy_reset_n`` are
+held low for 10 ms (1,250,000 ``sys_clk`` cycles) after configuration, and while bit 0 or bit 1 of
+``PHY_RESET`` is set. The hold has no reset, so a ``sys_clk``, board or lock reset leaves both links
+up and the status frames that follow it reach the host. No watchdog resets any part of the design.
+The receive clock watchdog on ``sys_clk`` only marks the correlator link down when the heartbeat of
+the receive domain stops for 127 ``sys_clk`` cycles, and the packet engine then drops the dump in
 progress with reason 2.
 
 Synchronizers
@@ -171,10 +172,6 @@ otherwise merge them into one net.
      - second register behind the SDRAM ports' copy
      - each SDRAM controller, and the pin registers of each SDRAM I/O bank (2, 3, 6 and 7)
      - set at once, released two cycles after the synchronizer
-   * - ``board_rst``
-     - ``u_board_reset`` on ``sys_clk``, board and lock only
-     - dump record state, end flags, image counts and sending marks
-     - set at once, released with the synchronizer
    * - ``corr_rx_rst``, ``host_rx_rst``
      - ``reset_sync`` in the Ethernet core
      - none
@@ -209,20 +206,22 @@ Effect of each reset
        image output and any image that has started to leave
      - Reason 8 for every dump that the core held with fewer than 32 images started, and for
        the dump being staged once its last packet reaches the ingest. Each frame counts in
-       ``DUMPS_DROPPED``.
+       ``DUMPS_DROPPED``. The status words never cross ``core_clk``, so each frame is sent
+       exactly once.
      - ``make top-sim-reset-core``, ``top-sim-first-core``, ``top-sim-reset-images``,
-       ``top-sim-grid-reset``
+       ``top-sim-grid-reset``, ``top-sim-status-word``
    * - ``sys_clk``
      - Registers to their reset values (``RUN`` = 0, ``ANTENNA_COUNT`` = 256, bank 0 active),
-       every counter including ``PPS_SECONDS``, ``PPS_CYCLES`` and ``CYCLES``, the status and
-       image output queues. Both SDRAMs run their power-up sequence again. An image that was
-       leaving is cut off. Both PHYs are held in reset for 10 ms, so both links go down.
+       every counter including ``PPS_SECONDS``, ``PPS_CYCLES`` and ``CYCLES``, the image event
+       queue of the image output. Both SDRAMs run their power-up sequence again. An image that was
+       leaving is cut off.
      - Tables, the dump record, the packet engine's record of the dump it was receiving, the
-       timestamp table of the image output
-     - Reason 4 for every open dump (started, with fewer than 32 images started to leave). A
-       dump whose drop frame was still owed gets it with its own reason.
-     - ``make top-sim-reset-sys``, ``make unit-tests-eth`` (host bridge ``resets``, SDRAM sys
-       reset)
+       status queue and the timestamp table of the image output, the hold of the PHY resets
+     - Reason 4 for every open dump (started, and its last image not yet left). A dump whose drop
+       frame was still owed gets it with its own reason. A status frame that the reset cut is
+       sent again whole.
+     - ``make top-sim-reset-sys``, ``top-sim-reset-close``, ``top-sim-reset-leaving``, ``make
+       unit-tests-eth`` (host bridge ``resets``, SDRAM sys reset)
    * - ``corr_rx_clk``
      - The frame being received, which is lost without being counted
      - Frames already checked, the link state, the dump in progress
@@ -235,11 +234,10 @@ Effect of each reset
      - nothing
      - ``make top-sim-reset-host``, ``top-sim-first-host``
    * - board or lock
-     - Every domain as above, and the dump record
-     - Table contents
-     - Reason 4 for the dump that was arriving. Dumps already binned or gridded get no status
-       frame, because the dump record is cleared.
-     - none
+     - Every domain as above
+     - Table contents, the dump record, the status queue, the hold of the PHY resets
+     - Reason 4 for every open dump, as after a ``sys_clk`` reset alone
+     - ``make top-sim-board-reset``, ``top-sim-lock-loss``
 
 A dump that gets a status frame counts in ``DUMPS_DROPPED`` after the reset of ``sys_clk``, and
 the counters restart from zero with that reset. After a ``sys_clk`` reset you must set up

@@ -289,8 +289,12 @@ the worst-case staging of 17.5 MiB.
        flags that differ from antennas 0 to 7, antenna 263 flagged through mask word 8). ``make
        top-sim-modes`` (``ANTENNA_COUNT`` from 256 to 264 and back, each followed by a dump imaged
        bit-exact, a version-1 packet at 264 and a version-2 packet at 256). ``make top-sim-full``
-       with ``TOP_FULL_ANTENNAS=264`` and ``TOP_FULL_DUMPS=16``, every image bit-exact.
-     - table written, tests planned
+       with ``TOP_FULL_ANTENNAS=264`` and ``TOP_FULL_DUMPS=16``, every image bit-exact. ``make
+       top-sim-versions`` (one packet of each header version at 264 and at 256 antennas, and a
+       bad version 3). ``make eth-smoke`` (``tb_eth_smoke``, a 264-antenna dump with baselines
+       past 32,767 and packets out of order).
+     - table written, ``top-sim-versions`` and ``eth-smoke`` pass on b088407, the others not run
+       here
    * - T2
      - medium
      - A one-cycle microsecond pulse from ``sys_clk`` (8 ns) into the 83.33 MHz core (12 ns)
@@ -301,10 +305,15 @@ the worst-case staging of 17.5 MiB.
      - ``sys_clk`` toggles a level every microsecond, the level crosses through two flops, and the
        core counts its changes. This works at 75 and at 83.33 MHz. The specification gives the
        window in which each drop falls.
-     - ``make top-sim-grid-limit`` and ``make top-sim-grid-ready`` on the 83.33 MHz image, with
-       the time of each reason 7 and reason 9 drop checked against ``GRID_LIMIT_US``. ``make
-       unit-us-timer``, the timer over at least 1,000 us of both clocks.
-     - planned
+     - ``make top-sim-grid-limit``, ``make top-sim-grid-limit-band`` and ``make top-sim-grid-ready``
+       on the 83.33 MHz image, with the time of each reason 7 and reason 9 drop checked against
+       ``GRID_LIMIT_US``. ``make unit-us-timer``, the timer alone over 1,099 us at 83.33 and
+       75 MHz, two start phases each, with a one-cycle pulse as its planted fault.
+     - on b088407 ``unit-us-timer`` passes (every toggle counted, lag 39.1 to 53.3 ns, the pulse
+       caught at both clocks), ``top-sim-grid-limit`` passes (reason 9 0.976 us after a limit of
+       20 us), ``top-sim-grid-limit-band`` passes, and ``top-sim-grid-ready`` fails: its reason 7
+       drop falls 0.136 us after the limit, but an image of the reason 9 dump starts after that
+       dump's status frame
    * - T3
      - low
      - The faster core shortens the gridding window for both stations. A 256-antenna station on

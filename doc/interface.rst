@@ -361,11 +361,11 @@ Status frames
 -------------
 
 A status frame (type 4) is sent for every dropped dump. It carries the dump's sequence number and
-timestamp and the reason in byte 16, and it has no payload. The exponent and flags are 0. When the
-packet engine drops a dump while the status queue is full, the dump gets no status frame and is
-counted in ``STATUS_OVERFLOWS`` instead, so ``DUMPS_DROPPED`` plus ``STATUS_OVERFLOWS`` is the number
-of dropped dumps. The specification gives the traffic that the status queue carries without
-overflow.
+timestamp and the reason in byte 16, and it has no payload. The exponent and flags are 0. Status
+frames wait in the queue while the host link is down. When the packet engine drops a dump while the
+status queue is full, the dump gets no status frame and is counted in ``STATUS_OVERFLOWS`` instead,
+so ``DUMPS_DROPPED`` plus ``STATUS_OVERFLOWS`` is the number of dropped dumps. The specification
+gives the traffic that the status queue carries without overflow.
 
 .. list-table::
    :header-rows: 1
@@ -562,7 +562,8 @@ an address in the first range that holds no entry is answered bad address, as at
 address. This includes the ends of the table windows (gains 0x011080 to 0x013FFF, positions
 0x014840 to 0x014FFF, antenna mask 0x015224 to 0x01527C). A write to a ``RUN``-only register or
 table while ``RUN`` = 1 is refused, and a kernel write is also refused while the gridder holds or
-reads out a dump. The PHYs are held in reset for 10 ms after the ``sys_clk`` reset.
+reads out a dump. The PHYs are held in reset for 10 ms after configuration. A ``sys_clk``, board
+or lock reset leaves them running.
 
 The counters count from the ``sys_clk`` reset and wrap at 2^32. A counter adds every event
 of a cycle, so a packet that the engine drops and a frame that the receive FIFO drops in the same
@@ -647,7 +648,8 @@ shown by any test yet, and a test marked "planned" is defined but has not run ye
        in the host receive FIFO (4 KiB and 32 frames). A frame that finds the FIFO full is dropped
        without a response and counted in ``REQUESTS_DROPPED``.
      - ``make unit-tests-eth``, host bridge ``register_frames`` (four frames at the minimum gap).
-       None for a full FIFO.
+       ``make top-sim-requests-dropped`` (twelve frames of 64 flash reads back to back fill the
+       FIFO)
    * - Double-banked write while a dump runs
      - The write goes to the inactive bank and is not seen by the running dump.
      - ``make top-sim-commit``, ``make unit-tests`` (ingest), ``make unit-tests-eth`` (host
@@ -792,11 +794,14 @@ shown by any test yet, and a test marked "planned" is defined but has not run ye
    * - Dump dropped while the status path is full
      - No status frame is sent, and the drop is counted in ``STATUS_OVERFLOWS``. Status frames
        received plus ``STATUS_OVERFLOWS`` equal the dumps dropped.
-     - ``make unit-tests-eth-trains`` (dump-per-packet trains, accounting). The overflow itself
-       is not reached there, because status frames go ahead of image frames.
+     - ``make top-sim-status-overflow`` (twenty events while the host link is down, fourteen
+       queued and six counted). ``make top-sim-status-worst`` (a hundred dumps dropped 2.6 us
+       apart while an image leaves and the host sends requests back to back, every dump
+       reported). ``make unit-tests-eth-trains`` (dump-per-packet trains, accounting)
    * - Register response, status frame and image frames on the host port
      - The port switches only between frames. At each switch it takes a waiting register
-       response first, then a status frame, then the next image frame. A response therefore waits
+       response first, then a status frame, then the next image frame. No image frame starts
+       while a status frame is queued, and no frame starts while the host link is down. A response therefore waits
        at most for the frame in flight, and a status frame also for the responses before it. The
        order of frames within an image is kept.
      - ``make unit-tests-eth`` (image output ``image_frames``), ``make top-sim-drop-burst``
@@ -844,6 +849,21 @@ shown by any test yet, and a test marked "planned" is defined but has not run ye
        kept. A dump whose packets were all checked before the reset completes and is imaged.
      - ``make top-sim-reset-corr``, ``make top-sim-first-corr``, ``make unit-tests-eth`` (packet
        engine ``receive_reset``)
+   * - ``sys_clk`` reset while a status frame or an image leaves
+     - A status frame that the reset cuts is sent again whole after the reset, and the frames
+       queued behind it are sent as well. The dump of a cut image gets reason 4, because a dump
+       stays open until its last image has left.
+     - ``make top-sim-reset-leaving`` (the last image of dump 1 cut with three status frames
+       queued)
+   * - Core reset in the cycles after the image output took a status word
+     - The frame is sent exactly once. The dump record hands its words to the image output on
+       ``sys_clk``, so a core reset cannot repeat or lose one.
+     - ``make top-sim-status-word`` (a second core reset 0 to 31 ``sys_clk`` cycles after each
+       word)
+   * - Board reset or loss of PLL lock in mid-traffic
+     - Every open dump gets one reason 4 frame once the resets end, and the next dump images with
+       no further reset.
+     - ``make top-sim-board-reset``, ``make top-sim-lock-loss`` (a dump leaving and one binned)
    * - ``sys_clk`` reset in the few cycles after the packet engine closed a dump
      - The dump gets a status frame with reason 4, or with the reason it was dropped with before,
        unless all 32 of its images had started to leave.

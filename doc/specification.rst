@@ -107,27 +107,32 @@ every bit of the current dump is set, the engine emits the dump complete beat. W
 written to 0 during a dump, the dump is aborted with reason 1, and while ``RUN`` is 0 every
 correlator packet is dropped and counted.
 
-The engine's drops and the drops that the core reports share a queue of eight entries in the image
+The engine's drops and the drops of the dump record share a status queue of 16 entries in the image
 output, from which the status frames are sent. The engine pushes a drop only while at least three
-entries are free, because its room flag is registered and one core drop can enter between the flag
-and the engine's push. A drop that finds less room is not queued. The engine counts it in
+entries are free, because its room flag is registered and one drop of the record can enter between
+the flag and the engine's push. A drop that finds less room is not queued. The engine counts it in
 ``STATUS_OVERFLOWS`` and goes on at once, because an engine that waited for room would leave the
 correlator frames to pile up in the receive FIFO. The dump abort beat still goes to the ingest. The
-core's drops enter through a crossing FIFO of 16 entries and leave it only when the queue has room,
-so they are never lost.
+dump record runs on ``sys_clk`` and offers each of its words to the queue until the queue takes it,
+so its drops are never lost.
 
-The queue overflows only when more than six status events arrive while other frames hold the
+The queue and the steps in front of it have no reset. An entry leaves the queue only in the cycle
+in which the MAC passes the last byte of its frame to the pins. A ``sys_clk`` reset that cuts a
+status frame therefore leaves the entry at the head, and the frame is sent again whole after the
+reset. No status frame is started while the host link is down, because the PHY would lose it.
+
+The queue overflows only when more than 14 status events arrive while other frames hold the
 transmitter. Every status event ends a dump that a packet started, or refuses the packet that
 would have started one, so correlator traffic raises at most one status event per packet. The
 shortest packet that can raise one has a frame of 302 bytes and occupies 326 byte times (2.6 us) on
-the wire. A status frame occupies 84 bytes (0.67 us) and is picked ahead of any image frame, so the
-queue drains about four times faster than the correlator can fill it. It fills only while other
-frames hold the transmitter, which is at most one image frame (8.7 us) and one response of 64 ops
-(4.7 us), and at most six events arrive in those 13.4 us. The status path therefore carries one
-status event per correlator packet at every packet size, as long as the host sends each request
-only after the response to the previous one. Core drops that were waiting in the crossing FIFO
-when the hold-off began count among the six. A host that sends its requests back to back can hold
-the transmitter for longer, and the drops beyond the free entries are then counted in
+the wire. A status frame occupies 84 bytes (0.67 us), and no image frame starts while a status
+frame is queued, so the queue drains about four times faster than the correlator can fill it. It
+fills only while other frames hold the transmitter, which is at most one image frame (8.7 us) and
+one response of 64 ops (4.7 us), and at most six events arrive in those 13.4 us. The status path
+therefore carries one status event per correlator packet at every packet size, as long as the host
+link is up and the host sends each request only after the response to the previous one. A host
+that sends its requests back to back can hold the transmitter for longer, and a host link that is
+down holds it for as long as it is down. The drops beyond the free entries are then counted in
 ``STATUS_OVERFLOWS``. A full packet occupies 1,350 byte times (10.8 us), so with full packets at
 most two events arrive during a hold-off.
 
@@ -788,7 +793,8 @@ table of four entries, indexed by the low two bits of the sequence number, which
 that it outlives a ``sys_clk`` reset. An image, and a status frame raised by the ingest (reasons 4
 to 6 and 8), takes its upper 16 bits from the entry whose sequence number matches, and 0 when none
 matches. The core holds a binned dump back while its image buffer still has images to come from the
-FFT or to be sent, and counts an image as sent when its last frame has left.
+FFT or to be sent. An image counts as sent, and the next image starts, only in the cycle in which
+the MAC passes the last byte of the image's last frame to the pins.
 
 SDRAM controllers and arbiter
 =============================
@@ -1662,8 +1668,8 @@ no reset net has to reach across the die.
      - register
      - 1 cycle
    * - ``sys_clk``
-     - Ethernet subsystem, sys side of the ingest, SDRAM client ports and arbiter, dump record
-       and its crossings
+     - Ethernet subsystem, sys side of the ingest, SDRAM client ports and arbiter, the crossings
+       of the dump record
      - register, set asynchronously
      - 1 cycle
    * - ``sys_clk``
@@ -1700,16 +1706,18 @@ transfer offered in the first cycle after a reset ends is accepted normally.
    * - ``sys_clk``
      - Both SDRAMs are initialised again. Every dump that was open when the reset began gets
        exactly one status frame with reason 4 once the reset ends. A dump is open from its start
-       until 32 of its images have started to leave or its status frame has been sent. The packet
+       until its last image has left or its status frame has been sent. An image has left when the
+       MAC has passed the last byte of its last frame to the pins. The packet
        engine reports the dump it was receiving from registers that the reset does not clear, and
        a dump counts as being received until the ingest has taken its complete beat. The dump
        record on ``sys_clk`` has no ``sys_clk`` reset and reports every other open dump. It keeps
        the sequence number of the last complete beat that the ingest took in registers that the
        reset does not clear, so a dump whose complete beat was taken in the last cycle before the
        reset is reported as well. A later drop of such a dump by the ingest is discarded. The
-       gridder sees port 1 not ready and abandons the dump it grids, the FFT drops its work, and
-       the image output queue is emptied. An image that was leaving is cut off.
-       Registers return to their reset values, with ``RUN`` = 0, ``ANTENNA_COUNT`` = 256 and bank
+       gridder sees port 1 not ready and abandons the dump it grids, and the FFT drops its work. An
+       image that was leaving is cut off, and its dump gets reason 4 because it is still open. The
+       status queue of the image output has no reset, so every status frame queued at the reset is
+       sent after it, and a status frame that the reset cut is sent again whole. Registers return to their reset values, with ``RUN`` = 0, ``ANTENNA_COUNT`` = 256 and bank
        0 active, so you must set them up again. The tables keep their contents.
    * - ``core_clk``
      - The ingest, the gridder and the FFT restart. The dump being staged is dropped with reason 8
@@ -1722,12 +1730,18 @@ transfer offered in the first cycle after a reset ends is accepted normally.
        words where data was missing, and drops their queued reads before those ports report ready.
        The lanes are cleared before the next dump. The tables, the active bank, ``RUN`` and
        ``CORR_HEADROOM`` keep their values, because they are held in ``sys_clk`` or have no reset.
-       A status frame that a second core reset flushes from a crossing before the image output
-       has taken it is owed again and sent after that reset.
+       The dump record and the status queue run on ``sys_clk``, so a core reset never repeats or
+       loses a status frame.
    * - SDRAM pin registers
      - ``sys_clk`` reset, through the copy of their I/O bank. Each I/O cell has one set/reset input,
        so the DQ input, output and tristate registers share it, and the drivers are off during the
        reset.
+
+A board reset or a loss of PLL lock resets every domain at once, with the effect of each reset
+alone. The dump record, the status queue and the 10 ms hold of the PHY resets after configuration
+have no reset. Every dump that was open therefore gets one reason 4 frame once the resets end, as
+after a ``sys_clk`` reset alone, and both links stay up so that the frames reach the host. Nothing
+else of the dumps in flight survives, and the tables keep their contents.
 
 The testbench must reset each domain alone in the middle of traffic and offer an access in the
 first cycle after each reset ends. The next complete dump after the reset must image bit-exactly.
@@ -1779,7 +1793,7 @@ reported from nextpnr at a release.
      - into the ingest tables
    * - Ingest configuration, swap and done
      - ``sys_clk``, ``core_clk``
-     - async FIFO 4 x 46 bits, handshakes
+     - async FIFO 4 x 47 bits, handshakes
      - inside the ingest
    * - Bank copy request and done
      - ``sys_clk``, ``core_clk`` both ways
@@ -1802,24 +1816,28 @@ reported from nextpnr at a release.
      - async FIFOs for request, write data and read data
      - ``wdone`` count, ``port_ready`` and flush through two flops
    * - Ingest drops
-     - ``core_clk``, ``sys_clk``, ``core_clk``
-     - async FIFOs, 8 x 40 and 4 x 40 bits
-     - sequence number and reason
+     - ``core_clk``, ``sys_clk``
+     - async FIFO, 8 x 40 bits
+     - sequence number and reason, into the dump record
    * - Grid limit drops (reasons 7 and 9)
      - ``core_clk``, ``sys_clk``
      - async FIFO, 4 x 40 bits
      - into the dump record
-   * - Status word taken by the image output
+   * - Dump hand-off to the gridder
      - ``core_clk``, ``sys_clk``
-     - pulse synchronizer
-     - one word in flight at a time
+     - async FIFO, 4 x 33 bits
+     - image buffer and sequence number, into the dump record
+   * - Image buffer being read
+     - ``sys_clk``, ``core_clk``
+     - two flops per buffer
+     - holds a binned dump back from a buffer still in use
    * - Image started
      - ``sys_clk``, ``core_clk``
      - pulse synchronizer
      - releases the next image to the output
-   * - Image and drop events
+   * - Image events
      - ``core_clk``, ``sys_clk``
-     - async FIFOs, 32 x 110 and 16 x 88 bits
+     - async FIFO, 32 x 110 bits
      - in the image output
    * - Image sent
      - ``sys_clk``, ``core_clk``
