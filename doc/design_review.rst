@@ -293,8 +293,8 @@ the worst-case staging of 17.5 MiB.
        top-sim-versions`` (one packet of each header version at 264 and at 256 antennas, and a
        bad version 3). ``make eth-smoke`` (``tb_eth_smoke``, a 264-antenna dump with baselines
        past 32,767 and packets out of order).
-     - table written, ``top-sim-versions`` and ``eth-smoke`` pass on b088407, the others not run
-       here
+     - table written, ``top-sim-264`` (165 checks, 536 s), ``top-sim-versions`` and ``eth-smoke``
+       pass on b088407, ``top-sim-modes`` and the sixteen-dump run not run here
    * - T2
      - medium
      - A one-cycle microsecond pulse from ``sys_clk`` (8 ns) into the 83.33 MHz core (12 ns)
