@@ -74,7 +74,8 @@ struct RegisterOp {
     uint32_t mask = 0xffffffffu;
 };
 
-enum RequestKind { REQUEST_PLAIN, REQUEST_SILENT, REQUEST_POLL, REQUEST_PPS, REQUEST_SETUP, REQUEST_COUNTERS };
+enum RequestKind { REQUEST_PLAIN, REQUEST_SILENT, REQUEST_POLL, REQUEST_PPS, REQUEST_SETUP, REQUEST_COUNTERS, REQUEST_FLOOD,
+                   REQUEST_CYCLES, REQUEST_PPS_PAIRS };
 
 struct Request {
     uint16_t tag = 0;
@@ -112,7 +113,8 @@ static Frame host_request_frame(uint16_t tag, const std::vector<RegisterOp> &ops
     return frame;
 }
 
-enum Trigger { AT, FRAMES, RESET_START, RESET_END, AFTER_LAST, AFTER_COMPLETE, HANDED_OVER, IMAGE_START, IMAGE_DONE, THEN };
+enum Trigger { AT, FRAMES, RESET_START, RESET_END, AFTER_LAST, AFTER_COMPLETE, HANDED_OVER, IMAGE_START, IMAGE_DONE, THEN,
+               STATUS_WORD };
 
 struct Step {
     int line = 0;
@@ -136,6 +138,7 @@ struct Declarations {
     std::map<int, uint32_t> counters;
     std::vector<uint32_t> open_dumps;
     bool overflows_missing = false;
+    int timed_drops = -1;
 };
 
 // A value, or for STATUS_OVERFLOWS "missing": the expected drops that got no status frame
@@ -175,9 +178,11 @@ static bool load_script(const std::string &path, std::vector<Step> &steps, Decla
         if (kind == "expect") {
             bool good = words.size() == 3;
             if (good && words[1] == "open") declared.open_dumps.push_back((uint32_t)strtoul(words[2].c_str(), nullptr, 0));
+            else if (good && words[1] == "timed-drops") declared.timed_drops = atoi(words[2].c_str());
             else good = good && declare_counter(words[1], words[2], declared);
             if (!good) {
-                fprintf(stderr, "tb: script line %d: expect needs a counter name and value, or open SEQ\n", number);
+                fprintf(stderr, "tb: script line %d: expect needs a counter name and value, open SEQ or timed-drops N\n",
+                        number);
                 return false;
             }
             continue;
@@ -207,9 +212,10 @@ static bool load_script(const std::string &path, std::vector<Step> &steps, Decla
             uint64_t occurrence = 1;
             if (words.size() > 2 && parse_number(words[2], occurrence)) used = 3;
             step.number = (double)occurrence;
-        } else if (kind == "after-last" || kind == "after-complete" || kind == "handed-over") {
+        } else if (kind == "after-last" || kind == "after-complete" || kind == "handed-over" || kind == "status-word") {
             if (!need(3)) return false;
-            step.trigger = kind == "after-last" ? AFTER_LAST : kind == "after-complete" ? AFTER_COMPLETE : HANDED_OVER;
+            step.trigger = kind == "after-last" ? AFTER_LAST : kind == "after-complete" ? AFTER_COMPLETE
+                         : kind == "handed-over" ? HANDED_OVER : STATUS_WORD;
             step.seq = (uint32_t)strtoul(words[1].c_str(), nullptr, 0);
             step.number = atof(words[2].c_str());
             used = 3;

@@ -19,6 +19,7 @@
 #include "device_models.h"
 #include "rgmii_phy.h"
 #include "sdram_model.h"
+#include "station.h"
 #include "tb_script.h"
 
 struct Options {
@@ -50,6 +51,8 @@ struct Options {
     double sdram_round_trip_ns = 5.0;
     double sdram_setup_ns = 0.68;
     double sdram_hold_ns = 0.59;
+    double drop_bound_us = 1.072;
+    bool report_rates = false;
 };
 
 // One SDRAM with the timing of its read data on DQ. The word for clock edge E is driven
@@ -186,6 +189,8 @@ int main(int argc, char **argv) {
         else if (arg == "--sdram-round-trip-ns") options.sdram_round_trip_ns = atof(value().c_str());
         else if (arg == "--sdram-tac-ns") options.sdram_tac_ns = atof(value().c_str());
         else if (arg == "--sdram-toh-ns") options.sdram_toh_ns = atof(value().c_str());
+        else if (arg == "--drop-bound-us") options.drop_bound_us = atof(value().c_str());
+        else if (arg == "--report-rates") options.report_rates = true;
         else if (arg.rfind("+", 0) == 0) continue;
         else {
             fprintf(stderr, "tb: unknown option %s\n", arg.c_str());
@@ -304,6 +309,12 @@ int main(int argc, char **argv) {
     SdramBus sdram_a("sdram_a"), sdram_b("sdram_b");
     MdioPhy corr_phy("correlator PHY", 1, 0x0022, 0x1620), host_phy("host PHY", 2, 0x0022, 0x1621);
     SpiFlash flash;
+    RegisterShadow shadow;
+    DropTiming drop_timing;
+    drop_timing.bound_us = options.drop_bound_us;
+    TrafficRates rates;
+    double worst_latency_ms = 0.0;
+    auto sdram_bytes = [](const SdramBus &bus) { return (bus.device.reads + bus.device.writes) * 32; };
     flash.fill(0x010000, 0x10000, flash_pattern);
     flash.fill(0x400000, 0x10000, flash_pattern);
 
@@ -320,12 +331,17 @@ int main(int argc, char **argv) {
     std::map<uint16_t, Request> requests;
     uint16_t next_tag = 0x1000;
     size_t setup_responses = 0;
+    std::vector<uint16_t> flood_tags;
     auto send_request = [&](Request request, bool first) {
         request.sent_at = now;
         if (first) host_source.push_front(request.frame);
         else host_source.push(request.frame);
         requests[request.tag] = request;
     };
+
+    // Frames of a load step go one at a time, each once the one before has its response
+    std::deque<Request> load_queue;
+    std::set<uint16_t> load_tags;
 
     // Counters as read at the end
     int counter_status[COUNTERS] = {0};
@@ -353,7 +369,7 @@ int main(int argc, char **argv) {
     std::vector<SentFrame> sent_frames;
     std::deque<Frame> burst_frames;
     std::vector<uint64_t> status_frame_ps, last_image_ps;
-    std::map<uint32_t, uint64_t> complete_ps, handover_ps;
+    std::map<uint32_t, uint64_t> complete_ps, handover_ps, status_word_ps;
     uint64_t sys_reset_end_ps = 0;
     int pps_edges = 0;
     uint64_t pps_edge_ps = 0;
@@ -380,6 +396,10 @@ int main(int argc, char **argv) {
         if (request.answered) fail("second response to tag 0x%04x", tag);
         request.answered = true;
         request.answered_at = now;
+        if (load_tags.count(tag) && !load_queue.empty()) {
+            send_request(load_queue.front(), false);
+            load_queue.pop_front();
+        }
         if (!request.expect_response) {
             fail("request 0x%04x should get no response but got one", tag);
             return;
@@ -405,6 +425,7 @@ int main(int argc, char **argv) {
             int status = (word0 >> 28) & 3;
             uint32_t address = word0 & 0xffffff;
             bool write = ((word0 >> 30) & 3) == 1;
+            if (write && status == 0) shadow.written(address, data, now);
             if (address != op.address || write != op.write)
                 fail("response 0x%04x op %d is for 0x%06x, the request for 0x%06x", tag, index, address, op.address);
             if (request.kind == REQUEST_POLL) {
@@ -435,6 +456,39 @@ int main(int argc, char **argv) {
                      op.address, request.step >= 0 ? (*script)[request.step].line : 0, data, expected_value, mask);
             else
                 printf("tb: register 0x%06x reads 0x%08x as expected\n", op.address, data);
+        }
+        if (request.kind == REQUEST_CYCLES && count == 64) {
+            // Every read of CYCLES lands in an increment cycle, so a read that mixed two counts
+            // would break the steady step between reads
+            uint32_t first = be32(header + 36), low = UINT32_MAX, high = 0;
+            for (int index = 1; index < count; index++) {
+                uint32_t step = be32(header + 36 + 8 * index) - be32(header + 28 + 8 * index);
+                low = std::min(low, step);
+                high = std::max(high, step);
+            }
+            printf("tb: 64 counter reads from %u, %u to %u cycles apart\n", first, low, high);
+            if (low == 0 || high > 2 * low + 2) fail("counter reads of tag 0x%04x step from %u to %u", tag, low, high);
+        }
+        if (request.kind == REQUEST_PPS_PAIRS) {
+            // Pairs of PPS_SECONDS and PPS_CYCLES with a flash read between them. Exactly one pair
+            // must see the edge between its two reads, and it gives the old second and a small count.
+            int pairs = count / 3, edge = -1;
+            uint32_t seconds[22], cycles[22];
+            for (int pair = 0; pair < pairs; pair++) {
+                seconds[pair] = be32(header + 36 + 24 * pair);
+                cycles[pair] = be32(header + 36 + 24 * pair + 16);
+                if (pair > 0 && cycles[pair] < cycles[pair - 1] && edge < 0) edge = pair;
+            }
+            bool straddle = edge > 0 && edge + 1 < pairs && seconds[edge] == seconds[edge - 1] &&
+                            seconds[edge + 1] == seconds[edge] + 1;
+            for (int pair = 1; pair < pairs && straddle; pair++)
+                straddle = seconds[pair] == seconds[pair - 1] + (pair == edge + 1 ? 1u : 0u) &&
+                           (pair == edge || cycles[pair] > cycles[pair - 1]);
+            if (edge > 0)
+                printf("tb: PPS edge in pair %d of %d, seconds %u then %u then %u, cycles %u then %u\n", edge, pairs,
+                       seconds[edge - 1], seconds[edge], edge + 1 < pairs ? seconds[edge + 1] : 0, cycles[edge - 1],
+                       cycles[edge]);
+            if (!straddle) fail("PPS pairs of tag 0x%04x: no pair with the old second and a small count", tag);
         }
         if (request.kind == REQUEST_PPS && count == 3) {
             uint32_t seconds = be32(header + 32 + 4), cycles = be32(header + 40 + 4), counter = be32(header + 48 + 4);
@@ -485,12 +539,14 @@ int main(int argc, char **argv) {
             if (image.frames.empty()) {
                 images_open++;
                 images_started.insert(key);
+                drop_timing.image_start(now);
                 check_timestamp("image", seq, be64(header + 8));
                 if (drops_seen.count(seq)) fail("image dump %u channel %d starts after the dump's status frame", seq, channel);
             }
             image.exponent = (int8_t)header[17];
             image.flags = be16(header + 18);
             image.frames.insert(index);
+            rates.image_frame(seq, now);
             for (int i = 0; i < 512; i++) {
                 int column = 2 * index + i / 256, row = i % 256;
                 image.pixels[column * 256 + row] = (int16_t)be16(header + 32 + 2 * i);
@@ -512,6 +568,7 @@ int main(int argc, char **argv) {
                 }
                 found->second.received = true;
                 double latency_ms = (now - dump_last_packet_ps[seq]) * 1e-9;
+                worst_latency_ms = std::max(worst_latency_ms, latency_ms);
                 int expected_flags = found->second.flags;
                 for (auto &entry : bank_from)
                     if (seq >= entry.first) expected_flags = (expected_flags & ~4) | (entry.second << 2);
@@ -544,6 +601,7 @@ int main(int argc, char **argv) {
                        now * 1e-9, latency_ms);
                 if (channel == 31) {
                     last_image_ps.push_back(now);
+                    rates.gridding(seq, true, now, sdram_bytes(sdram_a), sdram_bytes(sdram_b));
                     auto handed = handover_ps.find(seq);
                     if (handed == handover_ps.end()) {
                         printf("tb: dump %u imaged with no hand-over seen\n", seq);
@@ -611,6 +669,7 @@ int main(int argc, char **argv) {
     bool corr_paused = false;
     long cut_frame = -1;
     uint64_t link_restore_at = UINT64_MAX, pps_fall_at = UINT64_MAX, pulse_end_at = UINT64_MAX;
+    uint64_t reset_release = 1000000, lock_restore_at = UINT64_MAX;
     uint64_t hold_start_at = options.hold_ingest_us > 0 ? (uint64_t)(options.hold_ingest_at_ms * 1e9) : UINT64_MAX;
     uint64_t hold_end_at = UINT64_MAX;
     int link_step = -1;
@@ -618,6 +677,23 @@ int main(int argc, char **argv) {
     uint8_t last_reset[DOMAINS] = {1, 1, 1, 1};
     bool reset_seen_low[DOMAINS] = {false, false, false, false};
     uint64_t tx_errors_excused = 0;
+
+    // Request of a register frame from a file of the case, every op expected done
+    auto frame_request = [&](const Frame &frame, int index) {
+        Request request;
+        request.tag = be16(&frame[14 + 2]);
+        request.step = index;
+        request.frame = frame;
+        int count = frame[14 + 16];
+        for (int op = 0; op < count; op++) {
+            RegisterOp entry;
+            entry.write = (frame[14 + 32 + 8 * op] >> 6) == 1;
+            entry.address = be32(&frame[14 + 32 + 8 * op]) & 0xffffff;
+            entry.data = be32(&frame[14 + 36 + 8 * op]);
+            request.ops.push_back(entry);
+        }
+        return request;
+    };
 
     auto run_action = [&](int index) -> bool {
         Step &step = steps[index];
@@ -701,21 +777,31 @@ int main(int argc, char **argv) {
                 return false;
             }
             for (const Frame &frame : read_frames(options.case_dir + "/" + words[1])) {
-                Request request;
-                request.tag = be16(&frame[14 + 2]);
-                request.step = index;
-                request.frame = frame;
-                int count = frame[14 + 16];
-                for (int op = 0; op < count; op++) {
-                    RegisterOp entry;
-                    entry.write = (frame[14 + 32 + 8 * op] >> 6) == 1;
-                    entry.address = be32(&frame[14 + 32 + 8 * op]) & 0xffffff;
-                    entry.data = be32(&frame[14 + 36 + 8 * op]);
-                    request.ops.push_back(entry);
-                }
+                Request request = frame_request(frame, index);
                 step.outstanding++;
                 send_request(request, false);
             }
+        } else if (verb == "load") {
+            // Register frames from a file of the case, sent one at a time, every op answered done
+            if (words.size() != 2 || !load_queue.empty()) {
+                fprintf(stderr, "tb: script line %d: load needs FILE, and one load at a time\n", step.line);
+                return false;
+            }
+            for (const Frame &frame : read_frames(options.case_dir + "/" + words[1])) {
+                Request request = frame_request(frame, index);
+                load_tags.insert(request.tag);
+                load_queue.push_back(request);
+            }
+            step.outstanding = (int)load_queue.size();
+            printf("tb: loading %zu register frames from %s\n", load_queue.size(), words[1].c_str());
+            if (!load_queue.empty()) {
+                send_request(load_queue.front(), false);
+                load_queue.pop_front();
+            }
+        } else if (verb == "host-link") {
+            bool up = words.size() > 1 && words[1] == "1";
+            host_source.set_link(up);
+            printf("tb: host link %s at %.6f ms\n", up ? "up" : "down", now * 1e-9);
         } else if (verb == "host-cut") {
             host_source.abort();
         } else if (verb == "pps") {
@@ -789,7 +875,8 @@ int main(int argc, char **argv) {
                 for (int b = 0; b < 8; b++) frame[14 + 8 + b] = (uint8_t)(timestamp >> (56 - 8 * b));
                 frame[14 + 16] = frame[14 + 17] = 0;
                 frame[14 + 22] = 1;
-                frame[14 + 23] = (uint8_t)(frame[14 + 23] + 1);
+                if (frame[14 + 2] == 2) frame[14 + 25] = (uint8_t)(frame[14 + 25] + 1);
+                else frame[14 + 23] = (uint8_t)(frame[14 + 23] + 1);
                 frame.resize(frame.size() + 256, 0);
                 uint32_t crc = crc32_ethernet(frame.data(), frame.size());
                 for (int b = 0; b < 4; b++) frame.push_back((uint8_t)(crc >> (8 * b)));
@@ -810,6 +897,94 @@ int main(int argc, char **argv) {
             top->pulse_reset = bits;
             pulse_end_at = now + 16000;
             printf("tb: reset 0x%x requested at %.6f ms\n", bits, now * 1e-9);
+        } else if (verb == "board-reset" || verb == "lock-loss") {
+            // Every domain reset at once, from the board pin or from the PLL lock
+            double us = words.size() > 1 ? atof(words[1].c_str()) : 0.0;
+            if (us <= 0.0) {
+                fprintf(stderr, "tb: script line %d: %s needs a time in us\n", step.line, verb.c_str());
+                return false;
+            }
+            if (verb == "board-reset") {
+                top->board_reset_n = 0;
+                reset_release = now + (uint64_t)(us * 1e6);
+            } else {
+                top->lock_loss = 1;
+                lock_restore_at = now + (uint64_t)(us * 1e6);
+            }
+            printf("tb: %s for %.1f us at %.6f ms\n", verb == "board-reset" ? "board reset" : "PLL lock lost", us, now * 1e-9);
+        } else if (verb == "flood") {
+            // flood FRAMES OPS WAIT_US op list: frames of OPS ops sent back to back, the op list
+            // repeated to fill each. A frame may find the host receive FIFO full and get no response.
+            std::vector<RegisterOp> pattern, ops;
+            int frames = words.size() > 3 ? atoi(words[1].c_str()) : 0;
+            int count = words.size() > 3 ? atoi(words[2].c_str()) : 0;
+            if (frames < 1 || count < 1 || count > 64 || !parse_ops(words, 4, pattern, error)) {
+                fprintf(stderr, "tb: script line %d: flood needs FRAMES, OPS up to 64, WAIT_US and ops %s\n", step.line,
+                        error.c_str());
+                return false;
+            }
+            for (int n = 0; n < count; n++) ops.push_back(pattern[n % pattern.size()]);
+            for (int n = 0; n < frames; n++) {
+                Request request;
+                request.tag = next_tag++;
+                request.kind = REQUEST_FLOOD;
+                request.ops = ops;
+                request.frame = host_request_frame(request.tag, ops);
+                send_request(request, false);
+                flood_tags.push_back(request.tag);
+            }
+            step.quiet_until = now + (uint64_t)(atof(words[3].c_str()) * 1e6);
+            printf("tb: %d request frames of %d ops sent back to back at %.6f ms\n", frames, count, now * 1e-9);
+        } else if (verb == "cycles-check" || verb == "pps-pairs") {
+            // Frames of 64 CYCLES reads, or one frame of PPS_SECONDS, a flash read and PPS_CYCLES 21 times.
+            // Another counter can stand in for CYCLES to show that the check fails.
+            int frames = verb == "pps-pairs" ? 1 : words.size() > 1 ? atoi(words[1].c_str()) : 0;
+            std::string counter = verb == "pps-pairs" ? "PPS_CYCLES" : words.size() > 2 ? words[2] : "CYCLES";
+            if (frames < 1 || !register_names.count(counter)) {
+                fprintf(stderr, "tb: script line %d: cycles-check needs FRAMES and an optional register\n", step.line);
+                return false;
+            }
+            for (int n = 0; n < frames; n++) {
+                Request request;
+                request.tag = next_tag++;
+                request.step = index;
+                request.kind = verb == "pps-pairs" ? REQUEST_PPS_PAIRS : REQUEST_CYCLES;
+                RegisterOp seconds, flash, cycles;
+                seconds.address = register_names.at("PPS_SECONDS");
+                flash.address = register_names.at("FLASH") + 0x10000;
+                flash.flash_value = true;
+                cycles.address = register_names.at(counter);
+                for (int op = 0; op < (verb == "pps-pairs" ? 21 : 64); op++) {
+                    if (verb == "pps-pairs") {
+                        request.ops.push_back(seconds);
+                        request.ops.push_back(flash);
+                    }
+                    request.ops.push_back(cycles);
+                }
+                request.frame = host_request_frame(request.tag, request.ops);
+                step.outstanding++;
+                send_request(request, false);
+            }
+        } else if (verb == "flood-check") {
+            // REQUESTS_DROPPED must count every flood frame that got no response
+            uint32_t unanswered = 0;
+            for (uint16_t tag : flood_tags) unanswered += !requests[tag].answered;
+            printf("tb: %u of %zu flood frames got no response\n", unanswered, flood_tags.size());
+            bool any = words.size() > 1 && words[1] == "any";
+            if (unanswered == 0 && !any)
+                fail("script line %d: every flood frame was answered, the host receive FIFO never filled", step.line);
+            if (counter_index("REQUESTS_DROPPED") >= 0) declared.counters[counter_index("REQUESTS_DROPPED")] = unanswered;
+            Request request;
+            request.tag = next_tag++;
+            request.step = index;
+            RegisterOp op;
+            op.address = register_names.at("REQUESTS_DROPPED");
+            op.check_value = true;
+            op.value = unanswered;
+            request.ops.push_back(op);
+            request.frame = host_request_frame(request.tag, request.ops);
+            step.outstanding = 1;
+            send_request(request, false);
         } else if (verb == "interrupt") {
             bool asserted = words.size() > 2 && words[2] == "1";
             if (words.size() > 1 && words[1] == "corr") top->corr_phy_int_n = !asserted;
@@ -829,8 +1004,8 @@ int main(int argc, char **argv) {
     top->pps_in = 0;
     top->hold_ingest = 0;
     top->pulse_reset = 0;
+    top->lock_loss = 0;
     uint64_t clk25_next = 20000;
-    uint64_t reset_release = 1000000;
     uint64_t limit = (uint64_t)(options.max_ms * 1e9);
     uint64_t until = options.until_ms > 0 ? (uint64_t)(options.until_ms * 1e9) : UINT64_MAX;
     uint64_t last_report = 0;
@@ -878,14 +1053,17 @@ int main(int argc, char **argv) {
         next = std::min(next, sdram_a.next_event());
         next = std::min(next, sdram_b.next_event());
         next = std::min({next, corr_phy.next_event(), host_phy.next_event(), flash.next_event()});
-        next = std::min({next, link_restore_at, pps_fall_at, pulse_end_at, hold_start_at, hold_end_at});
+        next = std::min({next, link_restore_at, pps_fall_at, pulse_end_at, hold_start_at, hold_end_at, lock_restore_at});
         if (now < reset_release) next = std::min(next, reset_release);
         if (next <= now) next = now + 1;
         now = next;
         context->time(now);
 
         // Apply the testbench events due now
-        if (now >= reset_release) top->board_reset_n = 1;
+        if (now >= reset_release) {
+            top->board_reset_n = 1;
+            reset_release = UINT64_MAX;
+        }
         if (now >= clk25_next) {
             top->clk25_in = !top->clk25_in;
             clk25_next += 20000;
@@ -897,6 +1075,10 @@ int main(int argc, char **argv) {
         if (now >= pulse_end_at) {
             top->pulse_reset = 0;
             pulse_end_at = UINT64_MAX;
+        }
+        if (now >= lock_restore_at) {
+            top->lock_loss = 0;
+            lock_restore_at = UINT64_MAX;
         }
         if (now >= hold_start_at) {
             top->hold_ingest = 1;
@@ -938,6 +1120,7 @@ int main(int argc, char **argv) {
         if (top->dump_complete && !complete_ps.count(top->dump_complete_seq)) {
             uint32_t seq = top->dump_complete_seq;
             complete_ps[seq] = now;
+            drop_timing.complete(seq);
             auto last = dump_last_packet_ps.find(seq);
             if (last != dump_last_packet_ps.end() && now >= last->second)
                 printf("tb: complete beat of dump %u at %.6f ms, %.0f ns after its last packet\n", seq, now * 1e-9,
@@ -945,10 +1128,20 @@ int main(int argc, char **argv) {
             else
                 printf("tb: complete beat of dump %u at %.6f ms\n", seq, now * 1e-9);
         }
+        if (top->status_taken && !status_word_ps.count(top->status_taken_seq)) {
+            status_word_ps[top->status_taken_seq] = now;
+            printf("tb: status word of dump %u taken by the image output at %.6f ms\n", top->status_taken_seq, now * 1e-9);
+        }
         if (top->handover && !handover_ps.count(top->handover_seq)) {
             handover_ps[top->handover_seq] = now;
+            rates.gridding(top->handover_seq, false, now, sdram_bytes(sdram_a), sdram_bytes(sdram_b));
             printf("tb: dump %u handed to the scheduler at %.6f ms\n", top->handover_seq, now * 1e-9);
         }
+
+        // Time the core's drops and count the SDRAM traffic
+        drop_timing.regions(top->binned_regions, now);
+        drop_timing.event(top->drop_event, top->drop_event_word, now, handover_ps, shadow);
+        rates.sample(now, sdram_bytes(sdram_a), sdram_bytes(sdram_b));
 
         // Sample the PHY transmit pins
         corr_sink.sample(top->corr_rgmii_txc, top->corr_rgmii_tx_ctl, top->corr_rgmii_txd);
@@ -1024,7 +1217,10 @@ int main(int argc, char **argv) {
                 if (domain == DOMAIN_SYS && reset_seen_low[domain]) tx_errors_excused = corr_sink.fcs_errors + host_sink.fcs_errors;
                 if (reset_seen_low[domain]) {
                     resets_ended[domain]++;
-                    if (domain == DOMAIN_SYS) sys_reset_end_ps = now;
+                    if (domain == DOMAIN_SYS) {
+                        sys_reset_end_ps = now;
+                        shadow.reset(now);
+                    }
                     printf("tb: %s reset ends at %.6f ms\n", domain_names[domain], now * 1e-9);
                 }
                 reset_seen_low[domain] = true;
@@ -1066,6 +1262,11 @@ int main(int argc, char **argv) {
                 case AFTER_COMPLETE: {
                     auto complete = complete_ps.find(step.seq);
                     due = complete != complete_ps.end() && now >= complete->second + (uint64_t)(step.number * 8000.0);
+                    break;
+                }
+                case STATUS_WORD: {
+                    auto taken = status_word_ps.find(step.seq);
+                    due = taken != status_word_ps.end() && now >= taken->second + (uint64_t)(step.number * 8000.0);
                     break;
                 }
                 case HANDED_OVER: {
@@ -1141,7 +1342,9 @@ int main(int argc, char **argv) {
                                        dump_first_packet_ps + (uint64_t)(options.dump_period_ms * 1e9));
             } else {
                 corr_source.push(frame);
-                sent_frames.push_back({&frame, now + (uint64_t)(frame.size() + 20) * 8000, false, false});
+                sent_frames.push_back({&frame, now + (uint64_t)(frame.size() + 20) * 8000, false,
+                                       wrong_antenna_count(frame, shadow.antenna_count)});
+                if (frame.size() > 14 + 32 + 4) rates.packet(seq, frame.size() - 14 - 32 - 4, now);
                 if (dump_last_index.count(seq) && corr_index <= dump_last_index[seq] &&
                     corr_index >= dump_first_index[seq])
                     dump_last_packet_ps[seq] = now + (uint64_t)(frame.size() + 20) * 8000;
@@ -1233,7 +1436,8 @@ int main(int argc, char **argv) {
                 continue;
             }
             const uint8_t *header = &frame[14];
-            bool good = size >= 14 + 32 + 4 && be16(&frame[12]) == 0x88b5 && be16(header) == 0xca57 && header[2] == 1;
+            bool good = size >= 14 + 32 + 4 && be16(&frame[12]) == 0x88b5 && be16(header) == 0xca57 &&
+                        header_antenna_count(header) >= 0;
             int baselines = good ? header[22] : 0;
             good = good && baselines >= 1 && baselines <= 5 && size == 14 + 32 + 256 * (size_t)baselines + 4;
             uint32_t seq = good ? be32(header + 4) : 0;
@@ -1310,7 +1514,9 @@ int main(int argc, char **argv) {
     }
     for (auto &entry : requests) {
         const Request &request = entry.second;
-        if (request.kind == REQUEST_SILENT || !request.expect_response || request.kind == REQUEST_SETUP) continue;
+        if (request.kind == REQUEST_SILENT || !request.expect_response || request.kind == REQUEST_SETUP ||
+            request.kind == REQUEST_FLOOD)
+            continue;
         if (!request.answered && request.sent_at) fail("request 0x%04x never answered", request.tag);
     }
     checks += 3;
@@ -1341,6 +1547,24 @@ int main(int argc, char **argv) {
         else if (bus->min_setup < options.sdram_setup_ns * 1000.0 || bus->min_hold < options.sdram_hold_ns * 1000.0)
             fail("read capture margin below %.2f ns setup or %.2f ns hold", options.sdram_setup_ns, options.sdram_hold_ns);
     }
+    drop_timing.finish();
+    checks += drop_timing.timed;
+    for (const std::string &message : drop_timing.failures) fail("%s", message.c_str());
+    if (drop_timing.timed) printf("tb: %d drops of reasons 7 and 9 timed\n", drop_timing.timed);
+    if (declared.timed_drops >= 0) {
+        checks++;
+        if (drop_timing.timed != declared.timed_drops)
+            fail("%d drops of reasons 7 and 9 timed, the case expects %d", drop_timing.timed, declared.timed_drops);
+    }
+    if (options.report_rates) {
+        uint64_t last_packet = 0;
+        for (auto &entry : dump_last_packet_ps) last_packet = std::max(last_packet, entry.second);
+        rates.report(last_packet, last_image_ps.empty() ? now : last_image_ps.back(), worst_latency_ms);
+    }
+    checks++;
+    printf("tb: SDRAM grants: %u urgent streaks ended by an ordinary grant, a waiting port passed over at most %u "
+           "times within its class\n", top->grant_full_streaks, top->grant_worst_pass);
+    if (top->grant_violations) fail("%u SDRAM grants broke the urgent share or the bank preference bound", top->grant_violations);
     double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();
     printf("tb: simulated %.3f ms in %.0f s, %.3f ms/s\n", now * 1e-9, wall, now * 1e-9 / wall);
     printf("tb: %d passed, %d failed\n", checks - failures < 0 ? 0 : checks - failures, failures);
