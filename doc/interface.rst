@@ -661,13 +661,17 @@ shown by any test yet, and a test marked "planned" is defined but has not run ye
        unit-tests`` (ingest)
    * - Commit and dump start in the same cycle
      - The commit applies to the next dump start.
-     - none
+     - none. The testbench cannot place a register op on the cycle of a dump start from the ports,
+       because both pass pipelines of unequal length in the Ethernet core. A host bridge unit test
+       that drives the start in the cycle of the commit op would reach it.
    * - Kernel write while the gridder holds a dump
      - Refused, also with ``RUN`` = 0. The kernel table is unchanged.
      - ``make top-sim-commit`` (write at the first image of dump 2)
    * - Kernel write while the channel shifts of a dump are copied into the gridder
      - The write waits until the copy ends and is then taken.
-     - none
+     - none. The copy takes 32 core cycles just before a hand-off, and the testbench sees neither its
+       start nor the cycle in which a table write reaches ``core_clk``. A testbench of
+       ``castle_img_core`` that offers the write on the copy's first cycle would reach it.
    * - Kernel write during the lane clear after a reset
      - Taken.
      - ``make unit-tests`` (lane, tables written from the first cycle after reset)
@@ -694,17 +698,19 @@ shown by any test yet, and a test marked "planned" is defined but has not run ye
    * - Counter read in the cycle the counter is incremented
      - The read returns the count from just before or just after that increment, never a mix of
        the two. Every counter is a single ``sys_clk`` register, and the bridge copies it whole.
-     - none
+     - ``make top-sim-host-meetings`` (six frames of 64 ``CYCLES`` reads, each read in the cycle
+       the counter steps)
    * - PPS edge between the ``PPS_SECONDS`` and ``PPS_CYCLES`` ops of one frame
      - Each op reads its register in its own cycle, so the pair is not taken at one instant. A
        pair that straddles an edge gives the old second with a small cycle count. For a
        consistent pair, read ``PPS_CYCLES``, ``PPS_SECONDS`` and ``PPS_CYCLES`` in one frame, and
        repeat when the second ``PPS_CYCLES`` is smaller than the first.
-     - none (``make top-sim-host-port`` reads the pair 300 and 700 us after an edge)
+     - ``make top-sim-host-meetings`` (a PPS edge inside a frame of pairs), ``make
+       top-sim-host-port`` (the pair read 300 and 700 us after an edge)
    * - PPS edge and the dump timestamps
      - No time is latched on a PPS edge. Image and status frames carry the timestamp from the
        correlator header, so a PPS edge never changes them.
-     - none
+     - ``make top-sim-grid-limit-output`` (two PPS edges while the images of dump 2 leave)
    * - Duplicate correlator packet
      - Dropped by the received bitmap and counted in ``DUPLICATES``. The dump completes with the
        first copy. A copy that arrives after its dump completed is counted in ``DUPLICATES`` as
@@ -768,7 +774,9 @@ shown by any test yet, and a test marked "planned" is defined but has not run ye
      - ``make unit-tests`` (lane, every band stream word of 32 channels compared with the model)
    * - Grid limit reached in the cycle the scheduler takes the dump
      - The hand-off wins and the dump is gridded. Its gridding is then timed.
-     - none
+     - none. The limit falls on a count of microsecond level changes, which the testbench cannot
+       place on the hand-off cycle from the ports. A testbench of ``castle_img_core`` that drives
+       the level would reach it.
    * - Grid limit reached while the dump is gridded, whatever its progress
      - The dump is abandoned with reason 9, also when its first band has not reached the FFT.
        Gridding is timed from the moment the scheduler takes the binned dump.
@@ -778,7 +786,8 @@ shown by any test yet, and a test marked "planned" is defined but has not run ye
    * - Grid limit reached while an image of the dump waits at the image output
      - The abort waits until that image has started to leave, and the image is sent whole. No
        image of the dump leaves after its status frame.
-     - none
+     - ``make top-sim-grid-limit-output`` (the limit lowered to 1 us while image 5 of the dump
+       waits)
    * - Binned dump not taken by the scheduler within ``GRID_LIMIT_US``
      - Dropped with reason 7, whether it was offered or not and whether or not a reason 9 fired
        for another dump. The wait is timed from the end of its binning.
@@ -817,13 +826,16 @@ shown by any test yet, and a test marked "planned" is defined but has not run ye
        its open row, is preferred. Ties go round robin from the port after the last grant. A port
        is passed over at most until the other port leaves its 2 KiB block (64 bursts). Otherwise
        the order is free.
-     - none for the preference. ``make unit-tests-eth`` (SDRAM, random traffic on all six ports)
-       shows data and order within each port.
+     - Every top-level case: a monitor fails the run when a waiting port is passed over within its
+       class more often than that bound allows. It does not check which port is preferred. ``make
+       unit-tests-eth`` (SDRAM, random traffic on all six ports) shows data and order within each
+       port.
    * - Urgent and ordinary SDRAM ports on one device
      - Ports 0 and 2 win, but after 4 urgent grants in a row while an ordinary port waits, the
        ordinary port is served.
-     - none for the share of grants. ``make unit-tests-eth`` (SDRAM, a held-back write port loses
-       no word) shows that the ordinary port completes.
+     - Every top-level case: the same monitor fails the run on a fifth urgent grant in a row while
+       an ordinary port waits, and ``make top-sim-drops-faults`` shows it failing when it allows
+       only three. ``make unit-tests-eth`` (SDRAM, a held-back write port loses no word).
    * - Reads of one port to both SDRAM devices
      - A read to the other device waits until the last word of the port's earlier reads has
        returned, so read data comes back in request order.
