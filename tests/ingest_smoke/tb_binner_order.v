@@ -86,8 +86,9 @@ module tb_binner_order;
 
     // Port 0 model
     // Every request is taken at once. A burst is written when its request and eight words have
-    // arrived, and its wdone follows in order after WDONE_LATENCY cycles unless wdone_held is set.
-    reg     wdone_held = 1'b0;
+    // arrived, and its wdone follows in order after WDONE_LATENCY cycles. No wdone is returned
+    // once the count of completions has reached wdone_limit.
+    integer wdone_limit = 32'h7fffffff;
     reg     request_region [0:1023];
     integer request_head = 0, request_tail = 0;
     integer words_waiting = 0;
@@ -137,7 +138,7 @@ module tb_binner_order;
         end
 
         // Return wdone in order
-        if (!wdone_held && wdone_head != wdone_tail && cycle >= wdone_due[wdone_head % 1024]) begin
+        if (completions < wdone_limit && wdone_head != wdone_tail && cycle >= wdone_due[wdone_head % 1024]) begin
             p0_wdone <= 1'b1;
             region = wdone_region[wdone_head % 1024];
             unfinished[region] = unfinished[region] - 1;
@@ -204,7 +205,7 @@ module tb_binner_order;
     task wait_port_idle;
         begin
             @(negedge clk);
-            while (cycle - last_request < 200 || (!wdone_held && wdone_head != wdone_tail))
+            while (cycle - last_request < 200 || (completions < wdone_limit && wdone_head != wdone_tail))
                 @(negedge clk);
         end
     endtask
@@ -291,8 +292,21 @@ module tb_binner_order;
 
     // Region reused after a drop
     // Dump D is offered from region 0, which is then returned without a take. Dump E fills the
-    // same region while every wdone is held, and must not be offered until they return.
+    // same region while every wdone is held. The wdone pulses are then let through one short of
+    // the last, and E must not be offered until that last one returns.
     integer offers_held;
+    integer bursts_held;
+
+    task watch_hold(input integer cycles);
+        integer waited;
+        begin
+            for (waited = 0; waited < cycles; waited = waited + 1) begin
+                @(negedge clk);
+                if (binned_valid)
+                    offers_held = offers_held + 1;
+            end
+        end
+    endtask
 
     task case_reuse;
         begin
@@ -303,21 +317,23 @@ module tb_binner_order;
             check(binned_valid && binned_region == 1'b0 && binned_seq == 32'd201, "dump D offered from region 0");
             free_region(1'b0);
 
-            wdone_held = 1'b1;
+            wdone_limit = completions;
             send_dump(32'd202, 1024, 2'd2);
             offers_held = 0;
-            while (cycle - last_request < 2000) begin
-                @(negedge clk);
-                if (binned_valid)
-                    offers_held = offers_held + 1;
-            end
-            $display("binner order: dump E binned with %0d bursts held, offered in %0d cycles of the hold",
-                     unfinished[0], offers_held);
+            while (cycle - last_request < 2000)
+                watch_hold(1);
+            bursts_held = unfinished[0];
             check(binned_regions == 2'b01 && held_seqs[31:0] == 32'd202, "dump E binned in region 0");
-            check(unfinished[0] > 0, "bursts of dump E held at the port");
+            check(bursts_held > 1, "bursts of dump E held at the port");
+
+            $display("binner order: dump E binned with %0d bursts held, all but the last now complete", bursts_held);
+            wdone_limit = completions + bursts_held - 1;
+            watch_hold(bursts_held + WDONE_LATENCY + 2000);
+            check(unfinished[0] == 1, "every burst of dump E but the last completed");
+            $display("binner order: offer seen in %0d cycles of the hold", offers_held);
             check(offers_held == 0, "no offer while the last burst waits for wdone");
 
-            wdone_held = 1'b0;
+            wdone_limit = 32'h7fffffff;
             wait_offer(20000);
             check(binned_valid && binned_region == 1'b0 && binned_seq == 32'd202 && unfinished[0] == 0,
                   "dump E offered after its last wdone");
