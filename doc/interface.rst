@@ -448,10 +448,10 @@ to a read-only location and a read of a write-only location are answered refused
      - RW, only while ``RUN`` = 0
      - time limit in microseconds for a binned dump to start gridding and for its gridding to
        run, 1 to 1,048,575, reset value 125,000 (one period). A write of 0 is refused. The core
-       raises each drop more than ``GRID_LIMIT_US`` and less than ``GRID_LIMIT_US`` + 1 us + 6
-       ``core_clk`` cycles after the end of the dump's binning (reason 7) or its hand-off to the
-       scheduler (reason 9). A reason 9 abort may then also wait for an image that has started to
-       leave.
+       raises each drop after ``GRID_LIMIT_US`` and within 1.2 us of it, timed from the end of the
+       dump's binning (reason 7) or its hand-off to the scheduler (reason 9). The specification
+       gives the exact bound at each core clock. A reason 9 abort may then also wait for an image
+       that has started to leave.
    * - 0x000020
      - ``DUMPS_RECEIVED``
      - RO

@@ -140,16 +140,43 @@ A link loss is acted on between frames. The engine leaves for the lost-link stat
 byte position at zero, and in that cycle it takes no byte, so a frame that starts then is parsed
 from its first byte once the lost dump is reported.
 
-The engine keeps up with line rate with 16 cycles to spare per packet of 1,326 bytes when a packet
-continues the dump of the one before it. A packet that starts a new dump spends six cycles on the
-abort and start events, which fit in that spare time when its first baseline follows the previous
-packet's last. Otherwise the engine waits 32 cycles for the row search and needs 1,354 cycles for a
-packet that occupies 1,350 byte times, so a correlator that sends such packets back to back, each
-with a new dump, fills the receive FIFO by 4 bytes per packet. After about 690 of them in a row the
-FIFO drops frames, which are counted in ``PACKETS_DROPPED``. With packets of one baseline (302
-bytes), each with a new dump, the bitmap clear of 512 cycles sets the pace at about 515 cycles per
-326 byte times, and the FIFO drops frames after about 20 of them. These cycle counts are taken
-from the RTL and were not simulated.
+The engine reads the receive FIFO at one byte per ``sys_clk`` cycle, and a frame of L bytes
+without its FCS occupies L + 24 byte times on the wire. The row search for a packet's first
+baseline starts from five times its packet index in the cycle after header byte 31, takes three
+cycles for each bit of p (nine bits above 257 antennas, eight otherwise) and ends by cycle 62 of
+the frame, while the header is still arriving. The abort and start events of a new dump end by
+cycle 58. The cycles per packet are then these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Packet
+     - Engine cycles
+     - Byte times
+     - Spare
+   * - Full packet that continues its dump
+     - L + 8 = 1,334
+     - 1,350
+     - 16
+   * - Full packet that starts a new dump, 264 antennas
+     - L + 18 = 1,344
+     - 1,350
+     - 6
+   * - Full packet that starts a new dump, 256 antennas
+     - L + 15 = 1,341
+     - 1,350
+     - 9
+   * - One-baseline packet that starts a new dump, 264 antennas
+     - 320
+     - 326
+     - 6
+
+The bitmap clear of 256 cycles ends 56 to 59 cycles before a run of one-baseline dumps needs the
+cleared half again. A correlator that starts a new dump with every packet therefore keeps up with
+line rate at every packet size and station, and 6 spare cycles per packet are far more than the
+0.07 cycles that a 200 ppm difference between the PHY clock and ``sys_clk`` costs. These cycle
+counts come from a bench of the engine alone that is not part of the repository.
 
 Sample stream
 -------------
@@ -289,11 +316,14 @@ scheduler once every burst of it has returned ``wdone``. Burst queue below gives
 hold and of the wait.
 
 Every bin state carries the 4-bit epoch in which it was written, and a bin of another epoch reads
-as empty. A dump start after a dropped dump that had written records moves to the next epoch, so
-the dropped dump's bins are emptied without a sweep and without SDRAM traffic. The ingest runs a
-clearing sweep of 256 cycles (|ingest_clear_us_83|) over the bin state instead at the first dump
-start after a core reset and after 15 such dropped dumps in a row, before the epoch would come
-round again. A dump that completes starts a new run of 15.
+as empty. A dump that the ingest drops frees its region at once and raises its drop, with no flush
+sweep and no directory write, and its bins are left behind in their epoch. The next dump start
+moves to the next epoch, so the dropped dump costs about 8 cycles for its start and abort tokens and
+one cycle for each record copy it wrote, and no SDRAM traffic beyond the bursts that its records
+had already filled. The ingest runs a clearing sweep of 256 cycles (|ingest_clear_us_83|) over the
+bin state instead at the first dump start after a core reset and at every sixteenth start in a run
+of dropped dumps, before an epoch could come round again. A one-baseline dump therefore costs at
+most about 88 cycles against the 217 core cycles of its 2.6 us on the wire.
 
 A core reset clears only the ingest's control state: region states, dump flags, pointers, counters
 and valid bits. The bin state, the directory, the dump and region records, the shift snapshots and
@@ -304,14 +334,19 @@ survive a core reset. ``scripts/ooc/ingest_ooc.sh`` checks the LUT levels on the
 netlist.
 
 Each staging region moves through FREE, FILLING (ingest), BINNED, GRIDDING (scheduler) and back to
-FREE. A dump start waits while port 0 is not ready. It does not wait for the completions of the
-dump before it, because that dump's last completion comes ahead of every burst of the new dump. A
-dump that starts with no FREE region is dropped (reason 5), and a dump that runs
-out of blocks in its region is dropped (reason 6). The ingest also keeps a snapshot of the 32
-channel shifts s_c per region, taken at the dump start. The snapshot waits in a FIFO of 32 entries
-in block RAM until the binner takes that start. The core copies it into the scheduler's shift
-table through ``shift_addr`` and ``shift_data`` before it offers the dump to the gridder. A kernel
-write waits while that copy runs.
+FREE. A dump start waits while port 0 is not ready. It does not wait for the completions of the dump
+before it, because that dump's last completion comes ahead of every burst of the new dump. When the
+flush sweep of a dump ends, its region records the enqueue count as its mark, and the region is
+caught up once the completion count reaches the mark. Both counts are 16 bits and only their
+difference is used, which the queue (257 bursts) and port 0 (64) bound. The caught-up flag holds
+until the region leaves BINNED, so the completions of the next dump cannot withdraw its offer. Of
+two BINNED regions the older dump is offered first, and a region that is binned while the other
+waits in BINNED becomes the younger one. A dump that starts with no FREE region is dropped (reason
+5), and a dump that runs out of blocks in its region is dropped (reason 6). The ingest also keeps a
+snapshot of the 32 channel shifts s_c per region, taken at the dump start. The snapshot waits in a
+FIFO of 32 entries in block RAM until the binner takes that start. The core copies it into the
+scheduler's shift table through ``shift_addr`` and ``shift_data`` before it offers the dump to the
+gridder. A kernel write waits while that copy runs.
 
 Burst queue
 -----------
@@ -416,21 +451,24 @@ At the dump complete beat the sample stream is held while the flush sweep passes
 The next dump's start beat is taken as soon as the sweep has left the pipeline, and it does not
 wait for the completions of the swept dump. The region of that dump is offered to the scheduler
 once its last burst has returned ``wdone``, which is at most |drain_worst_us_83| after the beat
-(257 queued bursts and 256 sweep bursts at port 0's worst share). With room in the queue the sweep
-takes 256 cycles. It stalls only while the queue is full, and then each partial bin waits for one
-burst to leave. The longest hold is therefore 256 bursts at port 0's worst share and about 50
-cycles for the pipeline and the port, 256 x |port0_share_cycles_83| + 50 =
-|hold_worst_cycles_83| cycles (|hold_worst_us_83|).
+(257 queued bursts and 256 sweep bursts at port 0's worst share, one open-row wait and about 50
+cycles of completion latency). With room in the queue the sweep takes 256 cycles. It stalls only
+while the queue is full, and then each partial bin waits for one burst to leave. The longest hold
+is therefore the sweep, 256 bursts at port 0's worst share and one open-row wait,
+256 + 256 x |port0_share_cycles_83| + |row_wait_cycles_83| = |hold_worst_cycles_83| cycles
+(|hold_worst_us_83|) before refresh, which adds about 1 %. The hold does not depend on the antenna
+count, because the queue and the number of bins do not.
 
 The correlator receive FIFO keeps a whole frame until its FCS is checked, so it holds up to 1,330
 bytes of the next frame already, and |rx_room| bytes of its |rx_fifo_bytes| remain. At full line
 rate it fills by |rx_fill_line_83| bytes per core cycle and covers a hold of |rx_cover_cycles_83|
-cycles (|rx_cover_us_83|). The longest hold brings |hold_worst_bytes_83| bytes and leaves a margin
-of |hold_margin_us_83|, so a correlator can send the next dump straight after the last packet of a
-dump at full line rate. ``make ingest-rate-back-to-back`` sends three dumps with no gap at line
-rate against port 0 at its worst share. On commit 01ba336 at 83.33 MHz it passed with a receive
-FIFO peak of 1,569 bytes in the 4,096 bytes that its testbench models and the stream held at most
-260 cycles in a row.
+cycles (|rx_cover_us_83|). The longest hold brings |hold_worst_bytes_83| bytes, so the FIFO covers
+it |hold_cover_ratio_83| times with a margin of |hold_margin_us_83|, and a correlator can send the
+next dump straight after the last packet of a dump at full line rate. A FIFO of 4 KiB would cover
+the usual hold with an empty queue (about 3 us) but not a full queue at the complete beat. ``make
+ingest-rate-back-to-back`` sends three dumps with no gap at line rate against port 0 at its worst
+share, in CI. On commit 01ba336 at 83.33 MHz it passed with a receive FIFO peak of 1,569 bytes in
+the 4,096 bytes that its testbench models and the stream held at most 260 cycles in a row.
 
 Calibration banks
 -----------------
@@ -1342,11 +1380,29 @@ long.
 A timer starts at its event (the end of binning for reason 7, the hand-off to the scheduler for
 reason 9) and counts level changes. The first change comes anywhere up to a microsecond after the
 start, so it only ends a partial microsecond, and a limit of L = ``GRID_LIMIT_US`` is reached when
-the count exceeds L. The first flop takes a change at the first or the second core edge after its
-toggle, and the count holds it three edges later, so a change is counted 3 to 5 core cycles after
-its toggle. Counts are therefore 1 us apart within 2 core cycles. The core raises the drop 3 cycles
-after the count for reason 9 and 4 cycles after it for reason 7. Every drop of reason 7 or 9 is
-therefore raised more than L us and less than L us + 1 us + 6 core cycles (72 ns) after its start.
+the count exceeds L. The timers count to 2^20 and stop there, so they need 21 bits. Both clocks
+come from one VCO, so the changes are exactly 1 us apart in ``sys_clk`` time. The core sees each of
+them as a one-cycle tick 3 to 5 core cycles after its toggle, because the first flop can miss a
+change by a cycle, so the ticks are 1 us apart within 2 core cycles (T). The reason 9 count clears
+at the hand-off and its decision comes two cycles after the count. The reason 7 count starts two
+cycles after the binning ends and its decision comes three cycles after the count. Every drop of
+reason 7 or 9 is therefore raised more than L us after its start, and at most (L + 1) us + 6T
+after it for reason 9 and (L + 1) us + 9T for reason 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Latest drop after the start
+     - 83.33 MHz
+     - 75 MHz
+   * - Reason 9
+     - L + 1.072 us
+     - L + 1.080 us
+   * - Reason 7
+     - L + 1.108 us
+     - L + 1.120 us
+
 A reason 9 abort waits beyond that only for an image that has started to leave.
 
 SDRAM bandwidth
@@ -2006,7 +2062,7 @@ alignment overruns the period as the Core clock table shows.
 .. |cycles_busiest_264| replace:: 9.38 M
 .. |cycles_regular_264| replace:: 8.89 M
 .. |cycles_six_264| replace:: 13.33 M
-.. |drain_worst_us_83| replace:: 99 us
+.. |drain_worst_us_83| replace:: 103 us
 .. |fft_columns| replace:: 2.10 M
 .. |fft_rows_256| replace:: 0.92 M
 .. |fft_rows_264| replace:: 0.92 M
@@ -2045,10 +2101,11 @@ alignment overruns the period as the Core clock table shows.
 .. |frame_period_us| replace:: 30.5 us
 .. |gridded_vis_256| replace:: 2,088,960
 .. |gridded_vis_264| replace:: 2,221,824
-.. |hold_margin_us_83| replace:: 72 us
-.. |hold_worst_bytes_83| replace:: 6,127
-.. |hold_worst_cycles_83| replace:: 4,146
-.. |hold_worst_us_83| replace:: 50 us
+.. |hold_cover_ratio_83| replace:: 2.2
+.. |hold_margin_us_83| replace:: 66 us
+.. |hold_worst_bytes_83| replace:: 6,936
+.. |hold_worst_cycles_83| replace:: 4,693
+.. |hold_worst_us_83| replace:: 56 us
 .. |host_link_rate| replace:: 287 Mb/s
 .. |image_frame_wire| replace:: 1,094 B
 .. |image_rate| replace:: 268 Mb/s

@@ -537,14 +537,16 @@ def figures(stations=STATIONS, clocks=CORE_CLOCKS, quick=False):
         put(f"rx_fill_line_{tag}", f"{line_fill:.2f}", "bytes per core cycle at line rate")
         put(f"rx_cover_cycles_{tag}", f"{covered:,.0f}")
         put(f"rx_cover_us_{tag}", f"{covered / core_hz * 1e6:.0f} us")
-        hold_worst = 256 * share_cycles + HOLD_LATENCY
+        row_wait = 512 * 8 / cycle_ns
+        hold_worst = 256 + 256 * share_cycles + row_wait
         put(f"hold_worst_cycles_{tag}", f"{hold_worst:,.0f}", "full queue, port 0 at its worst share")
         put(f"hold_worst_us_{tag}", f"{hold_worst / core_hz * 1e6:.0f} us")
         put(f"hold_worst_bytes_{tag}", f"{hold_worst * line_fill:,.0f}")
         if hold_worst > covered:
             raise SystemExit(f"the dump-end hold overflows the receive FIFO at {core_hz / 1e6:.2f} MHz")
         put(f"hold_margin_us_{tag}", f"{(covered - hold_worst) / core_hz * 1e6:.0f} us")
-        drain = (QUEUE_WAITING + 256) * share_cycles + HOLD_LATENCY
+        put(f"hold_cover_ratio_{tag}", f"{covered / hold_worst:.1f}")
+        drain = (QUEUE_WAITING + 256) * share_cycles + row_wait + HOLD_LATENCY
         put(f"drain_worst_us_{tag}", f"{drain / core_hz * 1e6:.0f} us", "last burst of a dump completed")
 
     # Requirement estimate of the SDRAM traffic at 256 antennas
