@@ -64,9 +64,12 @@ and 1 and the ``FPHASE`` values 6, 0 and 3. Release 1.0 ran ``core_clk`` at 75 M
 ``CLKOS2_DIV`` 10. The run of ``ecppll`` with ``--phase1 345`` was made, and it gave
 ``CLKOS_CPHASE`` 5 and ``CLKOS_FPHASE`` 6 against ``CLKOP_CPHASE`` 0.
 
-nextpnr derives the frequency of every PLL output from these parameters, so
-the LPF constrains only the three clock input ports (``clk25_in`` at 25 MHz
-and both receive clocks at 125 MHz). ``sdram_forward_clk`` drives only the two
+nextpnr derives the frequency of every PLL output from these parameters. The
+LPF constrains the three clock input ports (``clk25_in`` at 25 MHz and both
+receive clocks at 125 MHz) and the ``core_clk`` net at 83.333 MHz. That line
+only restates the derived constraint, and ``make lpf-pnr`` fails when nextpnr
+reports that it overrides a different one, so the divider and the LPF cannot
+drift apart. ``sdram_forward_clk`` drives only the two
 ODDRX1F cells of the SDRAM clock pins, and ``tx_clk90`` only the two TXC
 ODDRX1F cells, so no register-to-register path crosses from either of them to
 ``sys_clk``. Their phases are covered by the budgets below.

@@ -46,7 +46,7 @@ Clocks
      - PLL CLKOS2, VCO/9
      - 83.33 MHz
      - 0 degrees
-     - derived by nextpnr from the PLL parameters
+     - ``FREQUENCY NET "core_clk" 83.333 MHZ``, equal to the constraint that nextpnr derives
      - ingest datapath, tile scheduler and crossbar, gridder lanes, readout, FFT, grid
        correction, client side of SDRAM ports 0 to 4, the core's hand-off logic
    * - ``tx_clk90``
@@ -70,8 +70,8 @@ Clocks
      - the same for the host PHY
 
 The VCO runs at 750 MHz (``CLKI_DIV`` 1, ``CLKFB_DIV`` 5), and a phase step is 7.5 degrees of a
-125 MHz output. The LPF constrains only the three clock input ports, and nextpnr derives the
-four PLL outputs from them. The specification gives the divider and phase words in section PLL
+125 MHz output. The LPF constrains the three clock input ports and the ``core_clk`` net, and
+nextpnr derives the four PLL outputs from the input. The specification gives the divider and phase words in section PLL
 settings and the reasons for the two phases in sections SDRAM interface budget and RGMII budget.
 The phase of ``sdram_forward_clk`` and the SDRAM ``READ_LATENCY`` of 5 belong together, so you
 must change them together.

@@ -311,9 +311,10 @@ the worst-case staging of 17.5 MiB.
        75 MHz, two start phases each, with a one-cycle pulse as its planted fault.
      - on b088407 ``unit-us-timer`` passes (every toggle counted, lag 39.1 to 53.3 ns, the pulse
        caught at both clocks), ``top-sim-grid-limit`` passes (reason 9 0.976 us after a limit of
-       20 us), ``top-sim-grid-limit-band`` passes, and ``top-sim-grid-ready`` fails: its reason 7
-       drop falls 0.136 us after the limit, but an image of the reason 9 dump starts after that
-       dump's status frame
+       20 us), ``top-sim-grid-limit-band`` passes, and ``top-sim-grid-ready`` fails. Its reason 7
+       drop falls 0.136 us after the limit, but with the faster core channel 1 of the reason 9
+       dump is queued at the output before the 2 ms limit, the abort fires when that image starts,
+       and the status frame leaves ahead of the image's first frame
    * - T3
      - low
      - The faster core shortens the gridding window for both stations. A 256-antenna station on

@@ -326,6 +326,11 @@ direction l = m = 0. The images of a dump leave in channel order, and the frames
 index order. A pixel of an image with ``grid_sat`` or ``fft_sat`` set is not defined. Bit 2 of the
 flags is the calibration bank that the dump was processed with.
 
+A ``sys_clk``, board or lock reset cuts the frame on the wire, which then arrives with a bad FCS,
+and its dump gets a status frame with reason 4. You must discard every image of a reason 4 dump
+that did not arrive as 128 frames. Status frames are never cut short this way, because a status
+frame that a reset cuts is sent again whole.
+
 Register frames
 ---------------
 
@@ -382,7 +387,7 @@ gives the traffic that the status queue carries without overflow.
      - a packet of the dump had an antenna count other than ``ANTENNA_COUNT``, which includes
        every version-1 packet while ``ANTENNA_COUNT`` is above 256
    * - 4
-     - ``sys_clk`` reset before all of the dump's images had started to leave
+     - ``sys_clk``, board or lock reset before all of the dump's images had left
    * - 5
      - no free staging region when the dump started
    * - 6
@@ -511,7 +516,8 @@ to a read-only location and a read of a write-only location are answered refused
    * - 0x000054
      - ``REQUESTS_DROPPED``
      - RO
-     - host register request frames dropped because the host receive FIFO was full
+     - host frames with a good FCS and a length of 64 to 1,522 bytes that the host receive FIFO
+       could not keep (4,096 bytes or 32 frames full), of any EtherType
    * - 0x000058
      - ``PHY_RESET``
      - RW
@@ -577,7 +583,11 @@ receive FIFO full. Two frames are lost without a count: the frame on the wire wh
 correlator receive domain is reset, and a frame that a stopped receive clock cuts inside the MAC,
 which is counted in ``FCS_ERRORS`` if its end reaches the FIFO. After a ``sys_clk`` reset the
 packets of the dump that the reset cut off start no dump and are counted in ``PACKETS_DROPPED``.
-A host request frame that finds the host receive FIFO full is counted in ``REQUESTS_DROPPED``.
+A host request frame that finds the host receive FIFO full is counted in ``REQUESTS_DROPPED`` and
+gets no response, so the responses received plus ``REQUESTS_DROPPED`` equal the requests sent. A
+host frame that arrives while ``sys_clk`` is in reset is lost without a count. ``DUMPS_DROPPED``,
+``IMAGES_SENT`` and ``DUMPS_IMAGED`` count a frame in the cycle in which the MAC passes its last FCS
+byte to the pins.
 
 Flash
 -----
@@ -729,7 +739,7 @@ shown by any test yet, and a test marked "planned" is defined but has not run ye
      - ``make eth-smoke`` (``tb_eth_smoke``, dumps 40 and 41), ``make top-sim-modes`` (planned)
    * - Correlator packet while the packet engine builds the layout of a new ``ANTENNA_COUNT``
      - The packet is held in the receive FIFO until the layout has been built and has stood for
-       four cycles (at most 300 ``sys_clk`` cycles after the write). It is then judged against the
+       four cycles (at most 340 ``sys_clk`` cycles after the write). It is then judged against the
        new count, and its row is searched in the new layout.
      - ``make eth-smoke`` (``tb_eth_smoke``, dump 42, the count changed while its packet arrives)
    * - Write to the end of a gain, position or antenna mask window
@@ -878,5 +888,5 @@ shown by any test yet, and a test marked "planned" is defined but has not run ye
      - ``make top-sim-board-reset``, ``make top-sim-lock-loss`` (a dump leaving and one binned)
    * - ``sys_clk`` reset in the few cycles after the packet engine closed a dump
      - The dump gets a status frame with reason 4, or with the reason it was dropped with before,
-       unless all 32 of its images had started to leave.
+       unless all 32 of its images had left.
      - ``make top-sim-reset-close`` (resets from 4 cycles before to 21 cycles after the complete beat)

@@ -129,12 +129,14 @@ the wire. A status frame occupies 84 bytes (0.67 us), and no image frame starts 
 frame is queued, so the queue drains about four times faster than the correlator can fill it. It
 fills only while other frames hold the transmitter, which is at most one image frame (8.7 us) and
 one response of 64 ops (4.7 us), and at most six events arrive in those 13.4 us. The status path
-therefore carries one status event per correlator packet at every packet size, as long as the host
-link is up and the host sends each request only after the response to the previous one. A host
-that sends its requests back to back can hold the transmitter for longer, and a host link that is
-down holds it for as long as it is down. The drops beyond the free entries are then counted in
-``STATUS_OVERFLOWS``. A full packet occupies 1,350 byte times (10.8 us), so with full packets at
-most two events arrive during a hold-off.
+therefore carries one status event per correlator packet at every packet size while the host
+link is up. A host that sends requests of 64 ops back to back does not hold the transmitter longer,
+because the bridge takes longer to serve a request than the wire takes to carry its response, and
+the responses leave gaps (``make top-sim-status-worst`` sends a hundred such dumps 2.6 us apart with
+40 requests back to back and an image leaving, and the queue peaks at seven frames). While the host
+link is down every frame is held, and the drops beyond the free entries are counted in
+``STATUS_OVERFLOWS`` (``make top-sim-status-overflow``). A full packet occupies 1,350 byte times
+(10.8 us), so with full packets at most two events arrive during a hold-off.
 
 A link loss is acted on between frames. The engine leaves for the lost-link state only with its
 byte position at zero, and in that cycle it takes no byte, so a frame that starts then is parsed
@@ -1797,7 +1799,9 @@ A board reset or a loss of PLL lock resets every domain at once, with the effect
 alone. The dump record, the status queue and the 10 ms hold of the PHY resets after configuration
 have no reset. Every dump that was open therefore gets one reason 4 frame once the resets end, as
 after a ``sys_clk`` reset alone, and both links stay up so that the frames reach the host. Nothing
-else of the dumps in flight survives, and the tables keep their contents.
+else of the dumps in flight survives, and the tables keep their contents. After a loss of lock the
+kept state is right only if ``sys_clk`` had no short cycle while the PLL was out of lock, which the
+PLL does not promise, so the reports after a lock loss cannot be relied on.
 
 The testbench must reset each domain alone in the middle of traffic and offer an access in the
 first cycle after each reset ends. The next complete dump after the reset must image bit-exactly.
