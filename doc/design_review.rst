@@ -30,8 +30,14 @@ register map rules and malformed requests), ``top-sim-flash`` and ``top-sim-drop
 ``top-sim-case-faults`` shows each script check failing on a planted fault, and ``top-sim-worst``
 runs the worst-alignment layout at 256 antennas outside CI. ``top-sim-reset-close``,
 ``top-sim-grid-limit-band`` and ``top-sim-grid-ready`` cover the drop rules at a dump's close and
-at the grid limit. Every case target except ``top-sim-worst`` and ``top-sim-dump-storm``, which
-fails and is listed in the README, runs in ``make test``.
+at the grid limit, and ``top-sim-dump-storm`` and ``top-sim-status-overflow`` the status path.
+Every case target except ``top-sim-worst`` runs in ``make test``. The cases of the 264-antenna
+release are in ``mk/top264.mk`` (``top-sim-264`` and ``top-sim-versions`` in ``make test``,
+``top-sim-modes`` and ``top-sim-worst-264`` in ``make release``), those of the drop rules and the
+request meetings in ``mk/top_drops.mk`` (``top-sim-host-meetings`` and ``top-sim-drops-faults``
+in ``make test``, the others run by ``make top-sim-drops``), and ``unit-us-timer`` in
+``mk/unit_timer.mk``. ``make release`` runs ``top-sim-full`` with sixteen dumps at 256 and at 264
+antennas (``TOP_FULL_ANTENNAS``).
 
 First review
 ============

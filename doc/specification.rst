@@ -122,21 +122,21 @@ status frame therefore leaves the entry at the head, and the frame is sent again
 reset. No status frame is started while the host link is down, because the PHY would lose it.
 
 The queue overflows only when more than 14 status events arrive while other frames hold the
-transmitter. Every status event ends a dump that a packet started, or refuses the packet that
-would have started one, so correlator traffic raises at most one status event per packet. The
-shortest packet that can raise one has a frame of 302 bytes and occupies 326 byte times (2.6 us) on
-the wire. A status frame occupies 84 bytes (0.67 us), and no image frame starts while a status
-frame is queued, so the queue drains about four times faster than the correlator can fill it. It
-fills only while other frames hold the transmitter, which is at most one image frame (8.7 us) and
-one response of 64 ops (4.7 us), and at most six events arrive in those 13.4 us. The status path
-therefore carries one status event per correlator packet at every packet size while the host
-link is up. A host that sends requests of 64 ops back to back does not hold the transmitter longer,
-because the bridge takes longer to serve a request than the wire takes to carry its response, and
-the responses leave gaps (``make top-sim-status-worst`` sends a hundred such dumps 2.6 us apart with
-40 requests back to back and an image leaving, and the queue peaks at seven frames). While the host
-link is down every frame is held, and the drops beyond the free entries are counted in
-``STATUS_OVERFLOWS`` (``make top-sim-status-overflow``). A full packet occupies 1,350 byte times
-(10.8 us), so with full packets at most two events arrive during a hold-off.
+transmitter. Every status event ends a dump that a packet started, or refuses the packet that would
+have started one, so correlator traffic raises at most one status event per packet. The shortest
+packet that can raise one has a frame of 302 bytes and occupies 326 byte times (2.6 us) on the wire.
+A status frame occupies 84 bytes (0.67 us), and no image frame starts while a status frame is
+queued, so the queue drains about four times faster than the correlator can fill it. It fills only
+while other frames hold the transmitter, which is at most one image frame (8.7 us) and one response
+of 64 ops (4.7 us), and at most six events arrive in those 13.4 us. The status path therefore
+carries one status event per correlator packet at every packet size while the host link is up. A
+host that sends requests of 64 ops back to back does not hold the transmitter longer, because the
+bridge takes longer to serve a request than the wire takes to carry its response, and the responses
+leave gaps. ``make top-sim-status-worst`` sends a hundred such dumps 2.6 us apart with 40 requests
+back to back while an image leaves, and every dump gets its status frame with ``STATUS_OVERFLOWS``
+at 0. While the host link is down every frame is held, and the drops beyond the free entries are
+counted in ``STATUS_OVERFLOWS`` (``make top-sim-status-overflow``). A full packet occupies 1,350
+byte times (10.8 us), so with full packets at most two events arrive during a hold-off.
 
 A link loss is acted on between frames. The engine leaves for the lost-link state only with its
 byte position at zero, and in that cycle it takes no byte, so a frame that starts then is parsed
