@@ -361,11 +361,11 @@ Status frames
 -------------
 
 A status frame (type 4) is sent for every dropped dump. It carries the dump's sequence number and
-timestamp and the reason in byte 16, and it has no payload. The exponent and flags are 0. When the
-packet engine drops a dump while the status queue is full, the dump gets no status frame and is
-counted in ``STATUS_OVERFLOWS`` instead, so ``DUMPS_DROPPED`` plus ``STATUS_OVERFLOWS`` is the number
-of dropped dumps. The specification gives the traffic that the status queue carries without
-overflow.
+timestamp and the reason in byte 16, and it has no payload. The exponent and flags are 0. Status
+frames wait in the queue while the host link is down. When the packet engine drops a dump while the
+status queue is full, the dump gets no status frame and is counted in ``STATUS_OVERFLOWS`` instead,
+so ``DUMPS_DROPPED`` plus ``STATUS_OVERFLOWS`` is the number of dropped dumps. The specification
+gives the traffic that the status queue carries without overflow.
 
 .. list-table::
    :header-rows: 1
@@ -562,7 +562,8 @@ an address in the first range that holds no entry is answered bad address, as at
 address. This includes the ends of the table windows (gains 0x011080 to 0x013FFF, positions
 0x014840 to 0x014FFF, antenna mask 0x015224 to 0x01527C). A write to a ``RUN``-only register or
 table while ``RUN`` = 1 is refused, and a kernel write is also refused while the gridder holds or
-reads out a dump. The PHYs are held in reset for 10 ms after the ``sys_clk`` reset.
+reads out a dump. The PHYs are held in reset for 10 ms after configuration. A ``sys_clk``, board
+or lock reset leaves them running.
 
 The counters count from the ``sys_clk`` reset and wrap at 2^32. A counter adds every event
 of a cycle, so a packet that the engine drops and a frame that the receive FIFO drops in the same
@@ -647,7 +648,8 @@ shown by any test yet, and a test marked "planned" is defined but has not run ye
        in the host receive FIFO (4 KiB and 32 frames). A frame that finds the FIFO full is dropped
        without a response and counted in ``REQUESTS_DROPPED``.
      - ``make unit-tests-eth``, host bridge ``register_frames`` (four frames at the minimum gap).
-       None for a full FIFO.
+       ``make top-sim-requests-dropped`` (twelve frames of 64 flash reads back to back fill the
+       FIFO)
    * - Double-banked write while a dump runs
      - The write goes to the inactive bank and is not seen by the running dump.
      - ``make top-sim-commit``, ``make unit-tests`` (ingest), ``make unit-tests-eth`` (host
@@ -659,13 +661,17 @@ shown by any test yet, and a test marked "planned" is defined but has not run ye
        unit-tests`` (ingest)
    * - Commit and dump start in the same cycle
      - The commit applies to the next dump start.
-     - none
+     - none. The testbench cannot place a register op on the cycle of a dump start from the ports,
+       because both pass pipelines of unequal length in the Ethernet core. A host bridge unit test
+       that drives the start in the cycle of the commit op would reach it.
    * - Kernel write while the gridder holds a dump
      - Refused, also with ``RUN`` = 0. The kernel table is unchanged.
      - ``make top-sim-commit`` (write at the first image of dump 2)
    * - Kernel write while the channel shifts of a dump are copied into the gridder
      - The write waits until the copy ends and is then taken.
-     - none
+     - none. The copy takes 32 core cycles just before a hand-off, and the testbench sees neither its
+       start nor the cycle in which a table write reaches ``core_clk``. A testbench of
+       ``castle_img_core`` that offers the write on the copy's first cycle would reach it.
    * - Kernel write during the lane clear after a reset
      - Taken.
      - ``make unit-tests`` (lane, tables written from the first cycle after reset)
@@ -692,17 +698,19 @@ shown by any test yet, and a test marked "planned" is defined but has not run ye
    * - Counter read in the cycle the counter is incremented
      - The read returns the count from just before or just after that increment, never a mix of
        the two. Every counter is a single ``sys_clk`` register, and the bridge copies it whole.
-     - none
+     - ``make top-sim-host-meetings`` (six frames of 64 ``CYCLES`` reads, each read in the cycle
+       the counter steps)
    * - PPS edge between the ``PPS_SECONDS`` and ``PPS_CYCLES`` ops of one frame
      - Each op reads its register in its own cycle, so the pair is not taken at one instant. A
        pair that straddles an edge gives the old second with a small cycle count. For a
        consistent pair, read ``PPS_CYCLES``, ``PPS_SECONDS`` and ``PPS_CYCLES`` in one frame, and
        repeat when the second ``PPS_CYCLES`` is smaller than the first.
-     - none (``make top-sim-host-port`` reads the pair 300 and 700 us after an edge)
+     - ``make top-sim-host-meetings`` (a PPS edge inside a frame of pairs), ``make
+       top-sim-host-port`` (the pair read 300 and 700 us after an edge)
    * - PPS edge and the dump timestamps
      - No time is latched on a PPS edge. Image and status frames carry the timestamp from the
        correlator header, so a PPS edge never changes them.
-     - none
+     - ``make top-sim-grid-limit-output`` (two PPS edges while the images of dump 2 leave)
    * - Duplicate correlator packet
      - Dropped by the received bitmap and counted in ``DUPLICATES``. The dump completes with the
        first copy. A copy that arrives after its dump completed is counted in ``DUPLICATES`` as
@@ -766,7 +774,9 @@ shown by any test yet, and a test marked "planned" is defined but has not run ye
      - ``make unit-tests`` (lane, every band stream word of 32 channels compared with the model)
    * - Grid limit reached in the cycle the scheduler takes the dump
      - The hand-off wins and the dump is gridded. Its gridding is then timed.
-     - none
+     - none. The limit falls on a count of microsecond level changes, which the testbench cannot
+       place on the hand-off cycle from the ports. A testbench of ``castle_img_core`` that drives
+       the level would reach it.
    * - Grid limit reached while the dump is gridded, whatever its progress
      - The dump is abandoned with reason 9, also when its first band has not reached the FFT.
        Gridding is timed from the moment the scheduler takes the binned dump.
@@ -776,7 +786,8 @@ shown by any test yet, and a test marked "planned" is defined but has not run ye
    * - Grid limit reached while an image of the dump waits at the image output
      - The abort waits until that image has started to leave, and the image is sent whole. No
        image of the dump leaves after its status frame.
-     - none
+     - ``make top-sim-grid-limit-output`` (the limit lowered to 1 us while image 5 of the dump
+       waits)
    * - Binned dump not taken by the scheduler within ``GRID_LIMIT_US``
      - Dropped with reason 7, whether it was offered or not and whether or not a reason 9 fired
        for another dump. The wait is timed from the end of its binning.
@@ -792,11 +803,14 @@ shown by any test yet, and a test marked "planned" is defined but has not run ye
    * - Dump dropped while the status path is full
      - No status frame is sent, and the drop is counted in ``STATUS_OVERFLOWS``. Status frames
        received plus ``STATUS_OVERFLOWS`` equal the dumps dropped.
-     - ``make unit-tests-eth-trains`` (dump-per-packet trains, accounting). The overflow itself
-       is not reached there, because status frames go ahead of image frames.
+     - ``make top-sim-status-overflow`` (twenty events while the host link is down, fourteen
+       queued and six counted). ``make top-sim-status-worst`` (a hundred dumps dropped 2.6 us
+       apart while an image leaves and the host sends requests back to back, every dump
+       reported). ``make unit-tests-eth-trains`` (dump-per-packet trains, accounting)
    * - Register response, status frame and image frames on the host port
      - The port switches only between frames. At each switch it takes a waiting register
-       response first, then a status frame, then the next image frame. A response therefore waits
+       response first, then a status frame, then the next image frame. No image frame starts
+       while a status frame is queued, and no frame starts while the host link is down. A response therefore waits
        at most for the frame in flight, and a status frame also for the responses before it. The
        order of frames within an image is kept.
      - ``make unit-tests-eth`` (image output ``image_frames``), ``make top-sim-drop-burst``
@@ -812,13 +826,16 @@ shown by any test yet, and a test marked "planned" is defined but has not run ye
        its open row, is preferred. Ties go round robin from the port after the last grant. A port
        is passed over at most until the other port leaves its 2 KiB block (64 bursts). Otherwise
        the order is free.
-     - none for the preference. ``make unit-tests-eth`` (SDRAM, random traffic on all six ports)
-       shows data and order within each port.
+     - Every top-level case: a monitor fails the run when a waiting port is passed over within its
+       class more often than that bound allows. It does not check which port is preferred. ``make
+       unit-tests-eth`` (SDRAM, random traffic on all six ports) shows data and order within each
+       port.
    * - Urgent and ordinary SDRAM ports on one device
      - Ports 0 and 2 win, but after 4 urgent grants in a row while an ordinary port waits, the
        ordinary port is served.
-     - none for the share of grants. ``make unit-tests-eth`` (SDRAM, a held-back write port loses
-       no word) shows that the ordinary port completes.
+     - Every top-level case: the same monitor fails the run on a fifth urgent grant in a row while
+       an ordinary port waits, and ``make top-sim-drops-faults`` shows it failing when it allows
+       only three. ``make unit-tests-eth`` (SDRAM, a held-back write port loses no word).
    * - Reads of one port to both SDRAM devices
      - A read to the other device waits until the last word of the port's earlier reads has
        returned, so read data comes back in request order.
@@ -844,6 +861,21 @@ shown by any test yet, and a test marked "planned" is defined but has not run ye
        kept. A dump whose packets were all checked before the reset completes and is imaged.
      - ``make top-sim-reset-corr``, ``make top-sim-first-corr``, ``make unit-tests-eth`` (packet
        engine ``receive_reset``)
+   * - ``sys_clk`` reset while a status frame or an image leaves
+     - A status frame that the reset cuts is sent again whole after the reset, and the frames
+       queued behind it are sent as well. The dump of a cut image gets reason 4, because a dump
+       stays open until its last image has left.
+     - ``make top-sim-reset-leaving`` (the last image of dump 1 cut with three status frames
+       queued)
+   * - Core reset in the cycles after the image output took a status word
+     - The frame is sent exactly once. The dump record hands its words to the image output on
+       ``sys_clk``, so a core reset cannot repeat or lose one.
+     - ``make top-sim-status-word`` (a second core reset 0 to 31 ``sys_clk`` cycles after each
+       word)
+   * - Board reset or loss of PLL lock in mid-traffic
+     - Every open dump gets one reason 4 frame once the resets end, and the next dump images with
+       no further reset.
+     - ``make top-sim-board-reset``, ``make top-sim-lock-loss`` (a dump leaving and one binned)
    * - ``sys_clk`` reset in the few cycles after the packet engine closed a dump
      - The dump gets a status frame with reason 4, or with the reason it was dropped with before,
        unless all 32 of its images had started to leave.
