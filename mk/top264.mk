@@ -80,3 +80,9 @@ $(TOP_CASE_WORST_264)/expected/meta.txt: $(wildcard model/*.py) tests/top/meta_t
 
 top-sim-worst-264: $(TOP_SIM_BIN) $(TOP_CASE_WORST_264)/expected/meta.txt
 	$(TOP_SIM_BIN) --case $(TOP_CASE_WORST_264) --dump-period-ms 125 --gridding-limit-ms 125 --max-ms 550 --report-rates
+
+# Check of the planted faults drawn in the packet engine's 264-antenna code
+.PHONY: top264-faults-check
+top264-faults-check:
+	$(MAKE) --no-print-directory $(TOP_SIM_BIN) $(TOP_CASE_264)/expected/meta.txt $(TOP_CASE_VERSIONS)/expected/meta.txt
+	$(MAKE) --no-print-directory -j2 top-sim-264 top-sim-versions

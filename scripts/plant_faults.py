@@ -26,6 +26,8 @@ AREAS = [
     ("rtl/sdram/", "sdram-faults-check"),
     ("rtl/top/", "top-faults-check"),
     ("rtl/grid/grid_readout.v", "top-faults-check"),
+    ("rtl/common/us_timer.v", "top-faults-check"),
+    ("rtl/eth/corr_packet_engine.v", "top264-faults-check"),
     ("constraints/castle_img.lpf", "lpf-check"),
     ("scripts/ooc/", "flow-faults-check"),
 ]
@@ -88,11 +90,36 @@ def candidates(path):
     return result, lines
 
 
-def draw(count, seed, areas):
+def lines_added_by(path, commit):
+    """Numbers of the lines of path that commit wrote and no later commit changed."""
+    full = git("rev-parse", "--verify", commit + "^{commit}").strip()
+    blame = git("blame", "--line-porcelain", "HEAD", "--", path)
+    numbers = set()
+    for match in re.finditer(r"^([0-9a-f]{40}) \d+ (\d+)", blame, re.M):
+        if match.group(1) == full:
+            numbers.add(int(match.group(2)))
+    return numbers
+
+
+def draw(count, seed, areas, added_by=None):
     rows = read_table()
     random.seed(seed)
     next_id = 1 + max([int(row["id"]) for row in rows] or [0])
     drawn = 0
+
+    # Keep only the lines that the named commit added, and stop when an area has none
+    usable = {}
+    for area, _ in areas:
+        for path in area_files(area):
+            options, lines = candidates(path)
+            if added_by:
+                added = lines_added_by(path, added_by)
+                options = [option for option in options if option[0] in added]
+            usable[path] = (options, lines)
+    if not any(options for options, _ in usable.values()):
+        print("draw: no line to draw in " + ", ".join(area for area, _ in areas)
+              + (f" that {added_by} added" if added_by else ""))
+        return 1
     while drawn < count:
         area, check = random.choice(areas)
         files = area_files(area)
@@ -100,7 +127,7 @@ def draw(count, seed, areas):
             print(f"draw: no files in {area}")
             return 1
         path = random.choice(files)
-        options, lines = candidates(path)
+        options, lines = usable[path]
         if not options:
             continue
         number, name = random.choice(options)
@@ -313,6 +340,7 @@ def main():
     parser.add_argument("--count", type=int, default=1)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--area", action="append", help="limit the draw to these areas")
+    parser.add_argument("--added-by", metavar="COMMIT", help="draw only lines that this commit added and that stand")
     parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--only", action="append", help="fault ids to run")
     parser.add_argument("--baseline", action="store_true",
@@ -321,7 +349,7 @@ def main():
 
     if args.command == "draw":
         areas = [a for a in AREAS if not args.area or a[0] in args.area]
-        return draw(args.count, args.seed, areas)
+        return draw(args.count, args.seed, areas, args.added_by)
 
     rows = read_table()
     if not rows:
