@@ -143,6 +143,7 @@ TOP_GEN_grid_limit := $(TOP_GEN_SHORT) --dumps 2
 TOP_GEN_host_port := $(TOP_GEN_SHORT) --dumps 1 --timestamp-base 0x0123000000000000
 TOP_GEN_flash := $(TOP_GEN_SHORT) --dumps 0
 TOP_GEN_drop_burst := $(TOP_GEN_SHORT) --dumps 1
+TOP_GEN_status_overflow := $(TOP_GEN_SHORT) --dumps 1
 TOP_GEN_grid_wait := $(TOP_GEN_SHORT) --dumps 3
 TOP_GEN_reset_close := $(TOP_GEN_SHORT) --dumps 13
 TOP_GEN_grid_limit_band := $(TOP_GEN_SHORT) --dumps 3
@@ -161,10 +162,11 @@ TOP_SIM_CASE = $(TOP_SIM_BIN) --case $(TOP_BUILD)/case_$(1) --script $(TOP_SCRIP
 .PHONY: top-sim-cases top-sim-first top-sim-first-host top-sim-first-corr top-sim-first-core top-sim-reset-sys \
         top-sim-bad-frames top-sim-link-loss top-sim-grid-reset top-sim-commit top-sim-zenith top-sim-grid-limit \
         top-sim-host-port top-sim-flash top-sim-drop-burst top-sim-grid-wait top-sim-worst top-sim-case-faults \
-        top-sim-reset-close top-sim-grid-limit-band top-sim-grid-ready top-sim-dump-storm
+        top-sim-reset-close top-sim-grid-limit-band top-sim-grid-ready top-sim-dump-storm top-sim-status-overflow
 top-sim-cases: top-sim-first top-sim-reset-sys top-sim-bad-frames top-sim-link-loss top-sim-grid-reset \
                top-sim-commit top-sim-zenith top-sim-grid-limit top-sim-host-port top-sim-flash top-sim-drop-burst \
-               top-sim-grid-wait top-sim-reset-close top-sim-grid-limit-band top-sim-grid-ready
+               top-sim-grid-wait top-sim-reset-close top-sim-grid-limit-band top-sim-grid-ready \
+               top-sim-status-overflow
 top-sim-first: top-sim-first-host top-sim-first-corr top-sim-first-core
 
 test: top-sim-cases top-sim-case-faults
@@ -220,6 +222,11 @@ top-sim-flash: $(TOP_SIM_BIN) $(TOP_BUILD)/case_flash/expected/meta.txt
 top-sim-drop-burst: $(TOP_SIM_BIN) $(TOP_BUILD)/case_drop_burst/expected/meta.txt
 	$(call TOP_SIM_CASE,drop_burst) --until-ms 6
 
+# Twenty status events while the host link is down. Fourteen fill the status queue as far as
+# the packet engine may, and leave once the link is up. The other six count in STATUS_OVERFLOWS.
+top-sim-status-overflow: $(TOP_SIM_BIN) $(TOP_BUILD)/case_status_overflow/expected/meta.txt
+	$(call TOP_SIM_CASE,status_overflow) --until-ms 6
+
 # A sys_clk reset from 3 cycles before to 20 cycles after the complete beat of each of
 # twelve dumps. Every one of them must get its reason-4 frame, and dump 13 images.
 top-sim-reset-close: $(TOP_SIM_BIN) $(TOP_BUILD)/case_reset_close/expected/meta.txt
@@ -234,7 +241,8 @@ top-sim-grid-ready: $(TOP_SIM_BIN) $(TOP_BUILD)/case_grid_ready/expected/meta.tx
 	$(call TOP_SIM_CASE,grid_ready) --expect-drop 2:9 --expect-drop 3:7 --max-ms 120
 
 # A correlator that starts a new dump with every packet, at line rate, while a dump is gridded.
-# Outside CI, and a listed miss: the receive FIFO overflows and the dump after the storm is lost.
+# Every storm dump must be reported and the dump after the storm imaged whole.
+test: top-sim-dump-storm
 top-sim-dump-storm: $(TOP_SIM_BIN) $(TOP_BUILD)/case_dump_storm/expected/meta.txt
 	$(call TOP_SIM_CASE,dump_storm) --dump-gap-us 0 --max-ms 120
 

@@ -59,6 +59,7 @@ the frames alone do not show, for example a packet lost in a correlator receive 
 | `--expect-drop SEQ:REASON` | the dump must be dropped with this reason, and images that had started to leave are allowed |
 | `--expect-counter NAME=VALUE` | declared counter value, or `STATUS_OVERFLOWS=missing` for the expected drops that got no status frame |
 | `--expect-open SEQ` | the dump may stay open at the end, because no later dump closes it |
+| `+urgent_streak=N` | planted fault of the SDRAM grant monitor, which allows 4 urgent grants in a row while an ordinary port waits and, within a class, passes over a waiting port at most 64 times for each other port of the class and one round more. It then allows only N |
 | `--gridding-limit-ms MS` | every dump must go from its hand-over to the scheduler to its last image within this time |
 | `--hold-ingest MS:US` | planted fault, the ingest's sample input is held not ready |
 | `--sdram-round-trip-ns NS` | SDRAM read round trip, 8 ns is a planted fault |
@@ -103,6 +104,7 @@ VALUE` (or `expect open SEQ`) declares a counter value or an open dump like the 
 | `after-complete SEQ CYCLES` | that many `sys_clk` cycles after the ingest took the complete beat of the dump |
 | `handed-over SEQ US` | US microseconds after the dump was handed over to the grid scheduler |
 | `image-start SEQ CHANNEL`, `image-done SEQ CHANNEL` | at the first or last frame of that image |
+| `status-word SEQ CYCLES` | that many `sys_clk` cycles after the image output took the dump's status word from the core's dump record, seen through hierarchical names in `tb_top.v` |
 
 | Action | Effect |
 |---|---|
@@ -112,7 +114,13 @@ VALUE` (or `expect open SEQ`) declares a counter value or an open dump like the 
 | `pulse BITS` | the same domain resets, requested directly at the register's output to avoid the bridge latency |
 | `corr cut`, `corr resend`, `corr pause`, `corr resume` | correlator stream control |
 | `link-down MS` | correlator link lost for that time |
+| `host-link 0/1` | in-band link status of the host PHY down or up |
 | `drop SEQ REASON`, `bank SEQ BANK` | expected drop, calibration bank flag from that dump on |
+| `board-reset US`, `lock-loss US` | every domain reset for that time, from the board pin or from a lost PLL lock forced in `castle_img_top` |
+| `flood FRAMES OPS US r ADDR ...` | request frames of OPS ops back to back, the op list repeated to fill each, done after US |
+| `flood-check [any]` | `REQUESTS_DROPPED` must equal the flood frames that got no response, and without `any` at least one must have got none |
+| `cycles-check FRAMES [REGISTER]` | frames of 64 reads of `CYCLES` (or of the register given), which must step evenly |
+| `pps-pairs` | one frame of `PPS_SECONDS`, a flash read and `PPS_CYCLES` 21 times, in which one pair must give the old second and a small count |
 | `burst COUNT SEQ` | one-baseline packets of new dumps with a wrong antenna count |
 | `silent KIND`, `send FILE`, `host-cut`, `pps`, `pps-check`, `interrupt PHY 0/1` | host port and board events |
 | `load FILE` | register frames of a file of the case, one at a time, each sent once the one before has its response |
