@@ -1,6 +1,7 @@
 # Top-level cases of the drop rules, the status path and the request meetings
 
-test: top-sim-host-meetings top-sim-drops-faults
+test: top-sim-requests-dropped top-sim-status-word top-sim-reset-leaving top-sim-board-reset top-sim-lock-loss \
+      top-sim-host-meetings top-sim-status-worst top-sim-drops-faults
 
 # Write a case again when its generator options here change
 TOP_DROPS_CASES := requests_dropped status_word reset_leaving board_reset lock_loss host_meetings status_worst \
@@ -61,7 +62,8 @@ top-sim-drops: top-sim-status-worst
 top-sim-status-worst: $(TOP_SIM_BIN) $(TOP_BUILD)/case_status_worst/expected/meta.txt
 	$(call TOP_SIM_CASE,status_worst) --until-ms 6.5 --max-ms 10
 
-# Grid limit passing while an image of the dump waits at the image output
+# Grid limit passing while an image of the dump waits at the image output. Outside CI, and a listed
+# miss: the status frame goes out ahead of the first frame of the waiting image.
 TOP_GEN_grid_limit_output := $(TOP_GEN_SHORT) --dumps 2
 
 top-sim-drops: top-sim-grid-limit-output
