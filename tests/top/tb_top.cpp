@@ -646,6 +646,8 @@ int main(int argc, char **argv) {
     long cut_frame = -1;
     uint64_t link_restore_at = UINT64_MAX, pps_fall_at = UINT64_MAX, pulse_end_at = UINT64_MAX;
     uint64_t reset_release = 1000000, lock_restore_at = UINT64_MAX;
+    bool kernel_waiting = false, kernel_replied = false;
+    int kernel_copy_writes = 0;
     uint64_t hold_start_at = options.hold_ingest_us > 0 ? (uint64_t)(options.hold_ingest_at_ms * 1e9) : UINT64_MAX;
     uint64_t hold_end_at = UINT64_MAX;
     int link_step = -1;
@@ -913,6 +915,12 @@ int main(int argc, char **argv) {
                 step.outstanding++;
                 send_request(request, false);
             }
+        } else if (verb == "kernel-copy-check") {
+            int wanted = words.size() > 1 ? atoi(words[1].c_str()) : 1;
+            printf("tb: %d kernel writes waited for the channel shift copy\n", kernel_copy_writes);
+            checks++;
+            if (kernel_copy_writes < wanted)
+                fail("script line %d: %d kernel writes met the channel shift copy, %d wanted", step.line, kernel_copy_writes, wanted);
         } else if (verb == "flood-check") {
             // REQUESTS_DROPPED must count every flood frame that got no response
             uint32_t unanswered = 0;
@@ -1075,6 +1083,19 @@ int main(int argc, char **argv) {
             else
                 printf("tb: complete beat of dump %u at %.6f ms\n", seq, now * 1e-9);
         }
+        // A kernel write that waited for the channel shift copy must be taken once the copy ends
+        if (top->kernel_waits && !kernel_waiting) {
+            kernel_waiting = true;
+            printf("tb: kernel write waits for the channel shift copy at %.6f ms\n", now * 1e-9);
+        }
+        if (top->table_reply && kernel_waiting && !kernel_replied) {
+            kernel_waiting = false;
+            kernel_copy_writes++;
+            checks++;
+            printf("tb: kernel write after the copy answered with status %d at %.6f ms\n", top->table_reply_status, now * 1e-9);
+            if (top->table_reply_status != 0) fail("kernel write that waited for the shift copy got status %d", top->table_reply_status);
+        }
+        kernel_replied = top->table_reply;
         if (top->status_taken && !status_word_ps.count(top->status_taken_seq)) {
             status_word_ps[top->status_taken_seq] = now;
             printf("tb: status word of dump %u taken by the image output at %.6f ms\n", top->status_taken_seq, now * 1e-9);

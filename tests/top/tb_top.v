@@ -93,7 +93,10 @@ module tb_top #(
     input  wire        lock_loss,
     output wire [31:0] grant_violations,
     output wire [31:0] grant_full_streaks,
-    output wire [15:0] grant_worst_pass
+    output wire [15:0] grant_worst_pass,
+    output wire        kernel_waits,
+    output wire        table_reply,
+    output wire [1:0]  table_reply_status
 );
 
     wire [31:0] sdram_a_dq;
@@ -155,6 +158,11 @@ module tb_top #(
         end else if (lock_lost) begin
             force dut.pll_locked = 1'b1;
         end
+
+    // Show a kernel write held back by the channel shift copy, and the core's reply to table writes
+    assign kernel_waits       = (dut.u_core.table_state == 3'd1) & dut.u_core.shift_copy_active;
+    assign table_reply        = dut.u_core.table_status_valid;
+    assign table_reply_status = dut.u_core.table_status;
 
     // Watch the SDRAM arbiter's grants against the urgent share and the bank preference bound
     sdram_grant_monitor u_grant_monitor (

@@ -77,6 +77,7 @@ VALUE` (or `expect open SEQ`) declares a counter value or an open dump like the 
 | `flood-check [any]` | `REQUESTS_DROPPED` must equal the flood frames that got no response, and without `any` at least one must have got none |
 | `cycles-check FRAMES [REGISTER]` | frames of 64 reads of `CYCLES` (or of the register given), which must step evenly |
 | `pps-pairs` | one frame of `PPS_SECONDS`, a flash read and `PPS_CYCLES` 21 times, in which one pair must give the old second and a small count |
+| `kernel-copy-check N` | at least N kernel writes must have waited for a channel shift copy. Every such write must be answered done, which the testbench checks in every case through hierarchical names |
 | `burst COUNT SEQ` | one-baseline packets of new dumps with a wrong antenna count |
 | `silent KIND`, `send FILE`, `host-cut`, `pps`, `pps-check`, `interrupt PHY 0/1` | host port and board events |
 
