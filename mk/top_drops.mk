@@ -5,7 +5,7 @@ test: top-sim-requests-dropped top-sim-status-word top-sim-reset-leaving top-sim
 
 # Write a case again when its generator options here change
 TOP_DROPS_CASES := requests_dropped status_word reset_leaving board_reset lock_loss host_meetings status_worst \
-                   grid_limit_output kernel_copy
+                   grid_limit_output kernel_copy commit_start
 $(foreach case,$(TOP_DROPS_CASES),$(TOP_BUILD)/case_$(case)/expected/meta.txt): mk/top_drops.mk
 
 TOP_GEN_requests_dropped := $(TOP_GEN_SHORT) --dumps 0
@@ -82,11 +82,12 @@ top-sim-drops-faults: $(TOP_SIM_BIN) $(TOP_BUILD)/case_host_meetings/expected/me
 	failed=0; \
 	for pattern in "no pair with the old second and a small count" "counter reads of tag 0x[0-9a-f]* step from 0 to 0" \
 	               "every flood frame was answered" "SDRAM grants broke the urgent share" \
-	               "0 kernel writes met the channel shift copy"; do \
+	               "0 kernel writes met the channel shift copy" "0 commits met a dump start in their cycle" \
+	               "register read 0x000008 (script line [0-9]*) gave"; do \
 	    if grep -q "$$pattern" $(TOP_BUILD)/drops_faults.log; then echo "top-sim-drops-faults: caught: $$pattern"; \
 	    else echo "top-sim-drops-faults: MISSED: $$pattern"; failed=$$((failed + 1)); fi; \
 	done; \
-	echo "top-sim-drops-faults: $$((5 - failed)) caught, $$failed missed"; test $$failed -eq 0
+	echo "top-sim-drops-faults: $$((7 - failed)) caught, $$failed missed"; test $$failed -eq 0
 
 # Kernel writes around the channel shift copy, one of which must wait for it and then be taken
 TOP_GEN_kernel_copy := $(TOP_GEN_SHORT) --dumps 14
@@ -96,3 +97,12 @@ top-sim-drops: top-sim-kernel-copy
 .PHONY: top-sim-kernel-copy
 top-sim-kernel-copy: $(TOP_SIM_BIN) $(TOP_BUILD)/case_kernel_copy/expected/meta.txt
 	$(call TOP_SIM_CASE,kernel_copy) --dump-period-ms 1 --until-ms 16.5 --max-ms 30
+
+# Commits written around a dump start, one of which must fall in the cycle of the start
+TOP_GEN_commit_start := $(TOP_GEN_SHORT) --dumps 13
+
+test: top-sim-commit-start
+top-sim-drops: top-sim-commit-start
+.PHONY: top-sim-commit-start
+top-sim-commit-start: $(TOP_SIM_BIN) $(TOP_BUILD)/case_commit_start/expected/meta.txt
+	$(call TOP_SIM_CASE,commit_start) --dump-period-ms 1 --max-ms 16

@@ -648,6 +648,7 @@ int main(int argc, char **argv) {
     uint64_t reset_release = 1000000, lock_restore_at = UINT64_MAX;
     bool kernel_waiting = false, kernel_replied = false;
     int kernel_copy_writes = 0;
+    uint8_t commit_meetings_seen = 0;
     uint64_t hold_start_at = options.hold_ingest_us > 0 ? (uint64_t)(options.hold_ingest_at_ms * 1e9) : UINT64_MAX;
     uint64_t hold_end_at = UINT64_MAX;
     int link_step = -1;
@@ -915,6 +916,28 @@ int main(int argc, char **argv) {
                 step.outstanding++;
                 send_request(request, false);
             }
+        } else if (verb == "bank-check") {
+            // STATUS bit 0 must give the bank that the commit rule predicts. The word flip expects the
+            // other bank, to show that the check fails.
+            bool flip = words.size() > 1 && words[1] == "flip";
+            Request request;
+            request.tag = next_tag++;
+            request.step = index;
+            RegisterOp op;
+            op.address = register_names.at("STATUS");
+            op.check_value = true;
+            op.value = top->bank_reference ^ (flip ? 1u : 0u);
+            op.mask = 1;
+            request.ops.push_back(op);
+            request.frame = host_request_frame(request.tag, request.ops);
+            step.outstanding = 1;
+            send_request(request, false);
+        } else if (verb == "commit-meets-check") {
+            int wanted = words.size() > 1 ? atoi(words[1].c_str()) : 1;
+            printf("tb: %d commits written in the cycle of a dump start\n", top->commit_meetings);
+            checks++;
+            if (top->commit_meetings < wanted)
+                fail("script line %d: %d commits met a dump start in their cycle, %d wanted", step.line, top->commit_meetings, wanted);
         } else if (verb == "kernel-copy-check") {
             int wanted = words.size() > 1 ? atoi(words[1].c_str()) : 1;
             printf("tb: %d kernel writes waited for the channel shift copy\n", kernel_copy_writes);
@@ -1096,6 +1119,10 @@ int main(int argc, char **argv) {
             if (top->table_reply_status != 0) fail("kernel write that waited for the shift copy got status %d", top->table_reply_status);
         }
         kernel_replied = top->table_reply;
+        if (top->commit_meetings != commit_meetings_seen) {
+            commit_meetings_seen = top->commit_meetings;
+            printf("tb: commit written in the cycle of a dump start at %.6f ms\n", now * 1e-9);
+        }
         if (top->status_taken && !status_word_ps.count(top->status_taken_seq)) {
             status_word_ps[top->status_taken_seq] = now;
             printf("tb: status word of dump %u taken by the image output at %.6f ms\n", top->status_taken_seq, now * 1e-9);

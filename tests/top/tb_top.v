@@ -96,7 +96,9 @@ module tb_top #(
     output wire [15:0] grant_worst_pass,
     output wire        kernel_waits,
     output wire        table_reply,
-    output wire [1:0]  table_reply_status
+    output wire [1:0]  table_reply_status,
+    output reg         bank_reference,
+    output reg  [7:0]  commit_meetings
 );
 
     wire [31:0] sdram_a_dq;
@@ -163,6 +165,40 @@ module tb_top #(
     assign kernel_waits       = (dut.u_core.table_state == 3'd1) & dut.u_core.shift_copy_active;
     assign table_reply        = dut.u_core.table_status_valid;
     assign table_reply_status = dut.u_core.table_status;
+
+    // Follow the calibration bank by the commit rule. A commit swaps the bank at the first dump
+    // start after the cycle of its write, so a start in that same cycle leaves the bank. The write
+    // cycle is the one before the bridge shows the commit pending, so both events are taken a
+    // cycle late.
+    wire commit_pending = dut.u_core.u_eth.u_core.u_bridge.commit_requested;
+    wire dump_start     = dut.u_core.u_eth.u_core.dump_start;
+    reg  commit_last    = 1'b0;
+    reg  start_last     = 1'b0;
+    reg  swap_waiting   = 1'b0;
+
+    initial begin
+        bank_reference  = 1'b0;
+        commit_meetings = 8'd0;
+    end
+
+    always @(posedge dut.sys_clk) begin
+        commit_last <= commit_pending;
+        start_last  <= dump_start;
+        if (dut.sys_rst) begin
+            bank_reference <= 1'b0;
+            swap_waiting   <= 1'b0;
+        end else begin
+            if (start_last & swap_waiting) begin
+                bank_reference <= ~bank_reference;
+                swap_waiting   <= 1'b0;
+            end
+            if (commit_pending & ~commit_last) begin
+                swap_waiting <= 1'b1;
+                if (start_last)
+                    commit_meetings <= commit_meetings + 1'b1;
+            end
+        end
+    end
 
     // Watch the SDRAM arbiter's grants against the urgent share and the bank preference bound
     sdram_grant_monitor u_grant_monitor (

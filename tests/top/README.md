@@ -77,6 +77,8 @@ VALUE` (or `expect open SEQ`) declares a counter value or an open dump like the 
 | `flood-check [any]` | `REQUESTS_DROPPED` must equal the flood frames that got no response, and without `any` at least one must have got none |
 | `cycles-check FRAMES [REGISTER]` | frames of 64 reads of `CYCLES` (or of the register given), which must step evenly |
 | `pps-pairs` | one frame of `PPS_SECONDS`, a flash read and `PPS_CYCLES` 21 times, in which one pair must give the old second and a small count |
+| `bank-check [flip]` | `STATUS` bit 0 must give the bank that the commit rule predicts from the cycles of the commit writes and dump starts, seen through hierarchical names (`flip` expects the other bank) |
+| `commit-meets-check N` | at least N commits must have been written in the cycle of a dump start |
 | `kernel-copy-check N` | at least N kernel writes must have waited for a channel shift copy. Every such write must be answered done, which the testbench checks in every case through hierarchical names |
 | `burst COUNT SEQ` | one-baseline packets of new dumps with a wrong antenna count |
 | `silent KIND`, `send FILE`, `host-cut`, `pps`, `pps-check`, `interrupt PHY 0/1` | host port and board events |
