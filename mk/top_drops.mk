@@ -82,7 +82,8 @@ top-sim-drops-faults: $(TOP_SIM_BIN) $(TOP_BUILD)/case_host_meetings/expected/me
 	failed=0; \
 	for pattern in "no pair with the old second and a small count" "counter reads of tag 0x[0-9a-f]* step from 0 to 0" \
 	               "every flood frame was answered" "SDRAM grants broke the urgent share" \
-	               "0 kernel writes met the channel shift copy" "0 commits met a dump start in their cycle" \
+	               "0 kernel writes waited for the channel shift copy, 1 wanted" \
+	               "0 commits written in the cycle of a dump start, 1 wanted" \
 	               "register read 0x000008 (script line [0-9]*) gave"; do \
 	    if grep -q "$$pattern" $(TOP_BUILD)/drops_faults.log; then echo "top-sim-drops-faults: caught: $$pattern"; \
 	    else echo "top-sim-drops-faults: MISSED: $$pattern"; failed=$$((failed + 1)); fi; \

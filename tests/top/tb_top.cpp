@@ -657,6 +657,30 @@ int main(int argc, char **argv) {
     bool reset_seen_low[DOMAINS] = {false, false, false, false};
     uint64_t tx_errors_excused = 0;
 
+    // One register read for a script step, checked against a value the testbench works out
+    auto send_checked_read = [&](int index, uint32_t address, uint32_t value, uint32_t mask) {
+        Request request;
+        request.tag = next_tag++;
+        request.step = index;
+        RegisterOp op;
+        op.address = address;
+        op.check_value = true;
+        op.value = value;
+        op.mask = mask;
+        request.ops.push_back(op);
+        request.frame = host_request_frame(request.tag, request.ops);
+        steps[index].outstanding = 1;
+        send_request(request, false);
+    };
+
+    // A count of meetings that the case must have reached
+    auto check_count = [&](const Step &step, int seen, const char *what) {
+        int wanted = step.action.size() > 1 ? atoi(step.action[1].c_str()) : 1;
+        printf("tb: %d %s\n", seen, what);
+        checks++;
+        if (seen < wanted) fail("script line %d: %d %s, %d wanted", step.line, seen, what, wanted);
+    };
+
     auto run_action = [&](int index) -> bool {
         Step &step = steps[index];
         const std::vector<std::string> &words = step.action;
@@ -920,30 +944,11 @@ int main(int argc, char **argv) {
             // STATUS bit 0 must give the bank that the commit rule predicts. The word flip expects the
             // other bank, to show that the check fails.
             bool flip = words.size() > 1 && words[1] == "flip";
-            Request request;
-            request.tag = next_tag++;
-            request.step = index;
-            RegisterOp op;
-            op.address = register_names.at("STATUS");
-            op.check_value = true;
-            op.value = top->bank_reference ^ (flip ? 1u : 0u);
-            op.mask = 1;
-            request.ops.push_back(op);
-            request.frame = host_request_frame(request.tag, request.ops);
-            step.outstanding = 1;
-            send_request(request, false);
+            send_checked_read(index, register_names.at("STATUS"), top->bank_reference ^ (flip ? 1u : 0u), 1);
         } else if (verb == "commit-meets-check") {
-            int wanted = words.size() > 1 ? atoi(words[1].c_str()) : 1;
-            printf("tb: %d commits written in the cycle of a dump start\n", top->commit_meetings);
-            checks++;
-            if (top->commit_meetings < wanted)
-                fail("script line %d: %d commits met a dump start in their cycle, %d wanted", step.line, top->commit_meetings, wanted);
+            check_count(step, top->commit_meetings, "commits written in the cycle of a dump start");
         } else if (verb == "kernel-copy-check") {
-            int wanted = words.size() > 1 ? atoi(words[1].c_str()) : 1;
-            printf("tb: %d kernel writes waited for the channel shift copy\n", kernel_copy_writes);
-            checks++;
-            if (kernel_copy_writes < wanted)
-                fail("script line %d: %d kernel writes met the channel shift copy, %d wanted", step.line, kernel_copy_writes, wanted);
+            check_count(step, kernel_copy_writes, "kernel writes waited for the channel shift copy");
         } else if (verb == "flood-check") {
             // REQUESTS_DROPPED must count every flood frame that got no response
             uint32_t unanswered = 0;
@@ -953,17 +958,7 @@ int main(int argc, char **argv) {
             if (unanswered == 0 && !any)
                 fail("script line %d: every flood frame was answered, the host receive FIFO never filled", step.line);
             if (counter_index("REQUESTS_DROPPED") >= 0) declared.counters[counter_index("REQUESTS_DROPPED")] = unanswered;
-            Request request;
-            request.tag = next_tag++;
-            request.step = index;
-            RegisterOp op;
-            op.address = register_names.at("REQUESTS_DROPPED");
-            op.check_value = true;
-            op.value = unanswered;
-            request.ops.push_back(op);
-            request.frame = host_request_frame(request.tag, request.ops);
-            step.outstanding = 1;
-            send_request(request, false);
+            send_checked_read(index, register_names.at("REQUESTS_DROPPED"), unanswered, 0xffffffffu);
         } else if (verb == "interrupt") {
             bool asserted = words.size() > 2 && words[2] == "1";
             if (words.size() > 1 && words[1] == "corr") top->corr_phy_int_n = !asserted;
