@@ -143,6 +143,7 @@ TOP_GEN_grid_limit := $(TOP_GEN_SHORT) --dumps 2
 TOP_GEN_host_port := $(TOP_GEN_SHORT) --dumps 1 --timestamp-base 0x0123000000000000
 TOP_GEN_flash := $(TOP_GEN_SHORT) --dumps 0
 TOP_GEN_drop_burst := $(TOP_GEN_SHORT) --dumps 1
+TOP_GEN_status_overflow := $(TOP_GEN_SHORT) --dumps 1
 TOP_GEN_grid_wait := $(TOP_GEN_SHORT) --dumps 3
 TOP_GEN_reset_close := $(TOP_GEN_SHORT) --dumps 13
 TOP_GEN_grid_limit_band := $(TOP_GEN_SHORT) --dumps 3
@@ -161,10 +162,11 @@ TOP_SIM_CASE = $(TOP_SIM_BIN) --case $(TOP_BUILD)/case_$(1) --script $(TOP_SCRIP
 .PHONY: top-sim-cases top-sim-first top-sim-first-host top-sim-first-corr top-sim-first-core top-sim-reset-sys \
         top-sim-bad-frames top-sim-link-loss top-sim-grid-reset top-sim-commit top-sim-zenith top-sim-grid-limit \
         top-sim-host-port top-sim-flash top-sim-drop-burst top-sim-grid-wait top-sim-worst top-sim-case-faults \
-        top-sim-reset-close top-sim-grid-limit-band top-sim-grid-ready top-sim-dump-storm
+        top-sim-reset-close top-sim-grid-limit-band top-sim-grid-ready top-sim-dump-storm top-sim-status-overflow
 top-sim-cases: top-sim-first top-sim-reset-sys top-sim-bad-frames top-sim-link-loss top-sim-grid-reset \
                top-sim-commit top-sim-zenith top-sim-grid-limit top-sim-host-port top-sim-flash top-sim-drop-burst \
-               top-sim-grid-wait top-sim-reset-close top-sim-grid-limit-band top-sim-grid-ready
+               top-sim-grid-wait top-sim-reset-close top-sim-grid-limit-band top-sim-grid-ready \
+               top-sim-status-overflow
 top-sim-first: top-sim-first-host top-sim-first-corr top-sim-first-core
 
 test: top-sim-cases top-sim-case-faults
@@ -220,6 +222,11 @@ top-sim-flash: $(TOP_SIM_BIN) $(TOP_BUILD)/case_flash/expected/meta.txt
 top-sim-drop-burst: $(TOP_SIM_BIN) $(TOP_BUILD)/case_drop_burst/expected/meta.txt
 	$(call TOP_SIM_CASE,drop_burst) --until-ms 6
 
+# Twenty status events while the host link is down. Fourteen fill the status queue as far as
+# the packet engine may, and leave once the link is up. The other six count in STATUS_OVERFLOWS.
+top-sim-status-overflow: $(TOP_SIM_BIN) $(TOP_BUILD)/case_status_overflow/expected/meta.txt
+	$(call TOP_SIM_CASE,status_overflow) --until-ms 6
+
 # A sys_clk reset from 3 cycles before to 20 cycles after the complete beat of each of
 # twelve dumps. Every one of them must get its reason-4 frame, and dump 13 images.
 top-sim-reset-close: $(TOP_SIM_BIN) $(TOP_BUILD)/case_reset_close/expected/meta.txt
@@ -264,17 +271,22 @@ top-sim-case-faults: $(TOP_SIM_BIN) $(TOP_BUILD)/case_flash/expected/meta.txt $(
 top-sim-worst: $(TOP_SIM_BIN) $(TOP_BUILD)/case_worst/expected/meta.txt
 	$(TOP_SIM_BIN) --case $(TOP_BUILD)/case_worst --dump-period-ms 125 --gridding-limit-ms 125 --max-ms 550
 
-# One full 256-antenna dump at line rate, outside CI
+# Full dense-core dumps at line rate, outside CI. TOP_FULL_ANTENNAS picks the station, and
+# a station of more than 256 antennas sends header version 2.
 TOP_FULL_DUMPS ?= 1
-TOP_CASE_FULL := $(TOP_BUILD)/case_full_$(TOP_FULL_DUMPS)
+TOP_FULL_ANTENNAS ?= 256
+TOP_FULL_VERSION := $(shell test $(TOP_FULL_ANTENNAS) -gt 256 && echo 2 || echo 1)
+TOP_CASE_FULL := $(TOP_BUILD)/case_full_$(TOP_FULL_ANTENNAS)_$(TOP_FULL_DUMPS)
 
 $(TOP_CASE_FULL)/expected/meta.txt: $(wildcard model/*.py) tests/top/meta_to_txt.py
 	@mkdir -p $(TOP_CASE_FULL)
-	python3 -m model.gen --case mixed_points --antennas 256 --dumps $(TOP_FULL_DUMPS) --out $(TOP_CASE_FULL)
+	python3 -m model.gen --case mixed_points --antennas $(TOP_FULL_ANTENNAS) --header-version $(TOP_FULL_VERSION) \
+	    --dumps $(TOP_FULL_DUMPS) --out $(TOP_CASE_FULL)
 	python3 tests/top/meta_to_txt.py $(TOP_CASE_FULL)/expected/meta.json $@
 
 top-sim-full: $(TOP_SIM_BIN) $(TOP_CASE_FULL)/expected/meta.txt
-	$(TOP_SIM_BIN) --case $(TOP_CASE_FULL) --dump-period-ms 125 --max-ms $$(( 125 * $(TOP_FULL_DUMPS) + 300 ))
+	$(TOP_SIM_BIN) --case $(TOP_CASE_FULL) --dump-period-ms 125 --max-ms $$(( 125 * $(TOP_FULL_DUMPS) + 300 )) \
+	    --report-rates
 
 # Synthesis of the whole design. Every SDRAM pin register carries syn_useioff in the
 # RTL, which places it in the I/O cell of its pin.

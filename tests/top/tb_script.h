@@ -138,6 +138,7 @@ struct Declarations {
     std::map<int, uint32_t> counters;
     std::vector<uint32_t> open_dumps;
     bool overflows_missing = false;
+    int timed_drops = -1;
 };
 
 // A value, or for STATUS_OVERFLOWS "missing": the expected drops that got no status frame
@@ -177,9 +178,11 @@ static bool load_script(const std::string &path, std::vector<Step> &steps, Decla
         if (kind == "expect") {
             bool good = words.size() == 3;
             if (good && words[1] == "open") declared.open_dumps.push_back((uint32_t)strtoul(words[2].c_str(), nullptr, 0));
+            else if (good && words[1] == "timed-drops") declared.timed_drops = atoi(words[2].c_str());
             else good = good && declare_counter(words[1], words[2], declared);
             if (!good) {
-                fprintf(stderr, "tb: script line %d: expect needs a counter name and value, or open SEQ\n", number);
+                fprintf(stderr, "tb: script line %d: expect needs a counter name and value, open SEQ or timed-drops N\n",
+                        number);
                 return false;
             }
             continue;
