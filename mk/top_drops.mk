@@ -1,10 +1,11 @@
 # Top-level cases of the drop rules, the status path and the request meetings
 
-test: top-sim-host-meetings top-sim-drops-faults
+test: top-sim-requests-dropped top-sim-status-word top-sim-reset-leaving top-sim-board-reset top-sim-lock-loss \
+      top-sim-host-meetings top-sim-status-worst top-sim-drops-faults
 
 # Write a case again when its generator options here change
 TOP_DROPS_CASES := requests_dropped status_word reset_leaving board_reset lock_loss host_meetings status_worst \
-                   grid_limit_output
+                   grid_limit_output kernel_copy commit_start
 $(foreach case,$(TOP_DROPS_CASES),$(TOP_BUILD)/case_$(case)/expected/meta.txt): mk/top_drops.mk
 
 TOP_GEN_requests_dropped := $(TOP_GEN_SHORT) --dumps 0
@@ -61,7 +62,8 @@ top-sim-drops: top-sim-status-worst
 top-sim-status-worst: $(TOP_SIM_BIN) $(TOP_BUILD)/case_status_worst/expected/meta.txt
 	$(call TOP_SIM_CASE,status_worst) --until-ms 6.5 --max-ms 10
 
-# Grid limit passing while an image of the dump waits at the image output
+# Grid limit passing while an image of the dump waits at the image output. Outside CI, and a listed
+# miss: the status frame goes out ahead of the first frame of the waiting image.
 TOP_GEN_grid_limit_output := $(TOP_GEN_SHORT) --dumps 2
 
 top-sim-drops: top-sim-grid-limit-output
@@ -79,8 +81,29 @@ top-sim-drops-faults: $(TOP_SIM_BIN) $(TOP_BUILD)/case_host_meetings/expected/me
 	$(TOP_SIM_BIN) --case $(TOP_CASE_SHORT) --until-ms 1.2 +urgent_streak=3 >> $(TOP_BUILD)/drops_faults.log 2>&1; \
 	failed=0; \
 	for pattern in "no pair with the old second and a small count" "counter reads of tag 0x[0-9a-f]* step from 0 to 0" \
-	               "every flood frame was answered" "SDRAM grants broke the urgent share"; do \
+	               "every flood frame was answered" "SDRAM grants broke the urgent share" \
+	               "0 kernel writes waited for the channel shift copy, 1 wanted" \
+	               "0 commits written in the cycle of a dump start, 1 wanted" \
+	               "register read 0x000008 (script line [0-9]*) gave"; do \
 	    if grep -q "$$pattern" $(TOP_BUILD)/drops_faults.log; then echo "top-sim-drops-faults: caught: $$pattern"; \
 	    else echo "top-sim-drops-faults: MISSED: $$pattern"; failed=$$((failed + 1)); fi; \
 	done; \
-	echo "top-sim-drops-faults: $$((4 - failed)) caught, $$failed missed"; test $$failed -eq 0
+	echo "top-sim-drops-faults: $$((7 - failed)) caught, $$failed missed"; test $$failed -eq 0
+
+# Kernel writes around the channel shift copy, one of which must wait for it and then be taken
+TOP_GEN_kernel_copy := $(TOP_GEN_SHORT) --dumps 14
+
+test: top-sim-kernel-copy
+top-sim-drops: top-sim-kernel-copy
+.PHONY: top-sim-kernel-copy
+top-sim-kernel-copy: $(TOP_SIM_BIN) $(TOP_BUILD)/case_kernel_copy/expected/meta.txt
+	$(call TOP_SIM_CASE,kernel_copy) --dump-period-ms 1 --until-ms 16.5 --max-ms 30
+
+# Commits written around a dump start, one of which must fall in the cycle of the start
+TOP_GEN_commit_start := $(TOP_GEN_SHORT) --dumps 13
+
+test: top-sim-commit-start
+top-sim-drops: top-sim-commit-start
+.PHONY: top-sim-commit-start
+top-sim-commit-start: $(TOP_SIM_BIN) $(TOP_BUILD)/case_commit_start/expected/meta.txt
+	$(call TOP_SIM_CASE,commit_start) --dump-period-ms 1 --max-ms 16

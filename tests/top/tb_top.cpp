@@ -670,6 +670,9 @@ int main(int argc, char **argv) {
     long cut_frame = -1;
     uint64_t link_restore_at = UINT64_MAX, pps_fall_at = UINT64_MAX, pulse_end_at = UINT64_MAX;
     uint64_t reset_release = 1000000, lock_restore_at = UINT64_MAX;
+    bool kernel_waiting = false, kernel_replied = false;
+    int kernel_copy_writes = 0;
+    uint8_t commit_meetings_seen = 0;
     uint64_t hold_start_at = options.hold_ingest_us > 0 ? (uint64_t)(options.hold_ingest_at_ms * 1e9) : UINT64_MAX;
     uint64_t hold_end_at = UINT64_MAX;
     int link_step = -1;
@@ -677,6 +680,30 @@ int main(int argc, char **argv) {
     uint8_t last_reset[DOMAINS] = {1, 1, 1, 1};
     bool reset_seen_low[DOMAINS] = {false, false, false, false};
     uint64_t tx_errors_excused = 0;
+
+    // One register read for a script step, checked against a value the testbench works out
+    auto send_checked_read = [&](int index, uint32_t address, uint32_t value, uint32_t mask) {
+        Request request;
+        request.tag = next_tag++;
+        request.step = index;
+        RegisterOp op;
+        op.address = address;
+        op.check_value = true;
+        op.value = value;
+        op.mask = mask;
+        request.ops.push_back(op);
+        request.frame = host_request_frame(request.tag, request.ops);
+        steps[index].outstanding = 1;
+        send_request(request, false);
+    };
+
+    // A count of meetings that the case must have reached
+    auto check_count = [&](const Step &step, int seen, const char *what) {
+        int wanted = step.action.size() > 1 ? atoi(step.action[1].c_str()) : 1;
+        printf("tb: %d %s\n", seen, what);
+        checks++;
+        if (seen < wanted) fail("script line %d: %d %s, %d wanted", step.line, seen, what, wanted);
+    };
 
     // Request of a register frame from a file of the case, every op expected done
     auto frame_request = [&](const Frame &frame, int index) {
@@ -965,6 +992,15 @@ int main(int argc, char **argv) {
                 step.outstanding++;
                 send_request(request, false);
             }
+        } else if (verb == "bank-check") {
+            // STATUS bit 0 must give the bank that the commit rule predicts. The word flip expects the
+            // other bank, to show that the check fails.
+            bool flip = words.size() > 1 && words[1] == "flip";
+            send_checked_read(index, register_names.at("STATUS"), top->bank_reference ^ (flip ? 1u : 0u), 1);
+        } else if (verb == "commit-meets-check") {
+            check_count(step, top->commit_meetings, "commits written in the cycle of a dump start");
+        } else if (verb == "kernel-copy-check") {
+            check_count(step, kernel_copy_writes, "kernel writes waited for the channel shift copy");
         } else if (verb == "flood-check") {
             // REQUESTS_DROPPED must count every flood frame that got no response
             uint32_t unanswered = 0;
@@ -974,17 +1010,7 @@ int main(int argc, char **argv) {
             if (unanswered == 0 && !any)
                 fail("script line %d: every flood frame was answered, the host receive FIFO never filled", step.line);
             if (counter_index("REQUESTS_DROPPED") >= 0) declared.counters[counter_index("REQUESTS_DROPPED")] = unanswered;
-            Request request;
-            request.tag = next_tag++;
-            request.step = index;
-            RegisterOp op;
-            op.address = register_names.at("REQUESTS_DROPPED");
-            op.check_value = true;
-            op.value = unanswered;
-            request.ops.push_back(op);
-            request.frame = host_request_frame(request.tag, request.ops);
-            step.outstanding = 1;
-            send_request(request, false);
+            send_checked_read(index, register_names.at("REQUESTS_DROPPED"), unanswered, 0xffffffffu);
         } else if (verb == "interrupt") {
             bool asserted = words.size() > 2 && words[2] == "1";
             if (words.size() > 1 && words[1] == "corr") top->corr_phy_int_n = !asserted;
@@ -1127,6 +1153,23 @@ int main(int argc, char **argv) {
                        (now - last->second) * 1e-3);
             else
                 printf("tb: complete beat of dump %u at %.6f ms\n", seq, now * 1e-9);
+        }
+        // A kernel write that waited for the channel shift copy must be taken once the copy ends
+        if (top->kernel_waits && !kernel_waiting) {
+            kernel_waiting = true;
+            printf("tb: kernel write waits for the channel shift copy at %.6f ms\n", now * 1e-9);
+        }
+        if (top->table_reply && kernel_waiting && !kernel_replied) {
+            kernel_waiting = false;
+            kernel_copy_writes++;
+            checks++;
+            printf("tb: kernel write after the copy answered with status %d at %.6f ms\n", top->table_reply_status, now * 1e-9);
+            if (top->table_reply_status != 0) fail("kernel write that waited for the shift copy got status %d", top->table_reply_status);
+        }
+        kernel_replied = top->table_reply;
+        if (top->commit_meetings != commit_meetings_seen) {
+            commit_meetings_seen = top->commit_meetings;
+            printf("tb: commit written in the cycle of a dump start at %.6f ms\n", now * 1e-9);
         }
         if (top->status_taken && !status_word_ps.count(top->status_taken_seq)) {
             status_word_ps[top->status_taken_seq] = now;
