@@ -9,8 +9,11 @@ test: faults faults-locate-check
 faults:
 	python3 scripts/plant_faults.py run --only 1 --only 2 --only 3
 
+# Rows run four at a time, each in its own copy of the tree
+FAULT_JOBS ?= 4
+
 faults-full:
-	python3 scripts/plant_faults.py run --baseline
+	python3 scripts/plant_faults.py run --baseline --jobs $(FAULT_JOBS)
 
 # The runner must follow a row through later edits and refuse a tie, an uncommitted row and a
 # line that never held the row's text

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Planted fault runner
 import argparse
+import concurrent.futures
 import csv
 import difflib
 import io
@@ -273,33 +274,53 @@ def run_check(work, check, timeout):
     return failed, time.time() - started, reasons + lines[-1:] + [f"log {work}.log"]
 
 
-def baseline(checks, timeout):
+def baseline(checks, timeout, jobs=1):
     """Time-out of each check that passes on an unfaulted copy.
 
     A check that fails without a fault catches nothing, and one that runs close to the time-out
     would count a slow run as a catch, so its rows get twice its own time.
     """
     limits = {}
-    for check in checks:
+
+    def unfaulted(check):
         work = os.path.join(ROOT, "build", "faults", f"baseline-{check}")
         copy_tree(work)
-        print(f"baseline: running make {check} on an unfaulted copy")
-        failed, elapsed, tail = run_check(work, check, timeout)
-        if failed:
-            print(f"  FAILED in {elapsed:.0f} s without a fault: {' | '.join(tail)}")
-            continue
-        limits[check] = max(timeout, 2 * elapsed)
-        print(f"  passed in {elapsed:.0f} s, its rows time out after {limits[check]:.0f} s")
+        print(f"baseline: running make {check} on an unfaulted copy", flush=True)
+        return check, run_check(work, check, timeout)
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, jobs)) as pool:
+        for check, (failed, elapsed, tail) in pool.map(unfaulted, checks):
+            if failed:
+                print(f"baseline: make {check} FAILED in {elapsed:.0f} s without a fault: {' | '.join(tail)}")
+                continue
+            limits[check] = max(timeout, 2 * elapsed)
+            print(f"baseline: make {check} passed in {elapsed:.0f} s, its rows time out after {limits[check]:.0f} s")
     return limits
 
 
-def run(rows, timeout, check_first):
+def plant(row, number):
+    """Copy the tree and write the row's fault into its line, returning the copy."""
+    work = os.path.join(ROOT, "build", "faults", f"fault{row['id']}")
+    copy_tree(work)
+    target = os.path.join(work, row["path"])
+    with open(target) as handle:
+        lines = handle.read().split("\n")
+    indent = lines[number - 1][: len(lines[number - 1]) - len(lines[number - 1].lstrip())]
+    lines[number - 1] = indent + row["planted"]
+    with open(target, "w") as handle:
+        handle.write("\n".join(lines))
+    return work
+
+
+def run(rows, timeout, check_first, jobs):
     caught = missed = broken = gone = 0
-    base = os.path.join(ROOT, "build", "faults")
     runnable = [row for row in rows if row["state"] not in LISTED]
     limits = {}
     if check_first:
-        limits = baseline(sorted({row["check"] for row in runnable}), timeout)
+        limits = baseline(sorted({row["check"] for row in runnable}), timeout, jobs)
+
+    # Locate and plant every row first, so that a row that cannot run is known at once
+    planted = []
     for row in rows:
         if row["state"] in LISTED:
             print(f"fault {row['id']}: {row['state']}, listed and not run")
@@ -308,8 +329,6 @@ def run(rows, timeout, check_first):
             print(f"fault {row['id']}: not run, make {row['check']} fails without a fault")
             broken += 1
             continue
-
-        # find the line in the working tree before copying it
         outcome, number = find_line(row)
         if outcome == "unlocated":
             broken += 1
@@ -317,24 +336,22 @@ def run(rows, timeout, check_first):
         if outcome == "gone":
             gone += 1
             continue
+        planted.append((row, plant(row, number), number))
 
-        work = os.path.join(base, f"fault{row['id']}")
-        copy_tree(work)
-        target = os.path.join(work, row["path"])
-        with open(target) as handle:
-            lines = handle.read().split("\n")
-        indent = lines[number - 1][: len(lines[number - 1]) - len(lines[number - 1].lstrip())]
-        lines[number - 1] = indent + row["planted"]
-        with open(target, "w") as handle:
-            handle.write("\n".join(lines))
-        print(f"fault {row['id']}: {row['path']}:{number} {row['operator']}, running make {row['check']}")
-        failed, elapsed, tail = run_check(work, row["check"], limits.get(row["check"], timeout))
-        if failed:
-            caught += 1
-            print(f"  caught in {elapsed:.0f} s: {' | '.join(tail)}")
-        else:
-            missed += 1
-            print(f"  MISSED in {elapsed:.0f} s")
+    # Run the checks, several rows at a time when asked
+    def check(item):
+        row, work, number = item
+        print(f"fault {row['id']}: {row['path']}:{number} {row['operator']}, running make {row['check']}", flush=True)
+        return row, run_check(work, row["check"], limits.get(row["check"], timeout))
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, jobs)) as pool:
+        for row, (failed, elapsed, tail) in pool.map(check, planted):
+            if failed:
+                caught += 1
+                print(f"fault {row['id']}: caught in {elapsed:.0f} s: {' | '.join(tail)}", flush=True)
+            else:
+                missed += 1
+                print(f"fault {row['id']}: MISSED in {elapsed:.0f} s", flush=True)
     print(f"{caught} caught, {missed} missed, {broken} not located, {gone} gone")
     print(f"{caught} passed, {missed + broken + gone} failed")
     return 0 if missed == 0 and broken == 0 and gone == 0 and caught > 0 else 1
@@ -349,6 +366,7 @@ def main():
     parser.add_argument("--added-by", metavar="COMMIT", help="draw only lines that this commit added and that stand")
     parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--only", action="append", help="fault ids to run")
+    parser.add_argument("--jobs", type=int, default=1, help="rows run at once")
     parser.add_argument("--baseline", action="store_true",
                         help="first run each check on an unfaulted copy, and time its rows out after twice that")
     args = parser.parse_args()
@@ -369,7 +387,7 @@ def main():
         return 0
     if args.command == "locate":
         return locate_rows(rows)
-    return run(rows, args.timeout, args.baseline)
+    return run(rows, args.timeout, args.baseline, args.jobs)
 
 
 if __name__ == "__main__":
