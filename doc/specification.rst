@@ -1040,9 +1040,10 @@ antennas the baseline count is 128 under 2^15, so each quantity that is the base
 power of two sat just under a power of two, and crosses it at 264 antennas. A 15-bit baseline index,
 for example, would wrap baseline 32,768 (antennas 201 and 207) to baseline 0 (antennas 0 and 1)
 and image 1,948 baselines with the wrong gains, positions and flags, with nothing to catch it. The
-table lists every such quantity in the units between the packet engine and the status path, as the
-release 1.0 RTL holds it and as release 1.1 must hold it. Quantities of the grid, the bands, the
-FFT and the images do not depend on the antenna count and are left out.
+table lists every count, index and address in the units between the packet engine and the status
+path, with its width in release 1.0 and in release 1.1. Quantities of the grid, the bands, the
+lanes and the FFT do not depend on the antenna count and are left out. Note that no counter holds
+the per-dump totals of visibilities, reads or staging bytes, so they cannot wrap.
 
 .. list-table::
    :header-rows: 1
@@ -1054,10 +1055,10 @@ FFT and the images do not depend on the antenna count and are left out.
      - Bits, 1.0
      - Bits, 1.1
    * - Baseline index
-     - packet engine: first-baseline field, ``next_baseline``, row start table and
-       ``setup_start``, ``index_times_five``
+     - packet engine: first-baseline field, ``next_baseline``, row start table (512 x 16 in one
+       EBR) and ``setup_start``, ``index_times_five``, which is now the target of the row compare
      - 34,715
-     - 15 in the row table, 16 in the fields
+     - 15 in the row table and its compare, 16 in the fields
      - 16, changed
    * - Baselines of the layout
      - packet engine: ``divide_bits``
@@ -1066,8 +1067,9 @@ FFT and the images do not depend on the antenna count and are left out.
      - 16, changed
    * - Antenna index p, q
      - packet engine: ``p_index``, ``q_index``, ``next_p``, ``next_q``, ``search_p``,
-       ``locate_p``, ``locate_q``, ``setup_row``, row table address. Sample beat. Ingest
-       tables: read addresses, copy row
+       ``search_try``, ``search_start``, ``try_start``, ``locate_p``, ``locate_q``,
+       ``setup_row``, row table address, the one-hot search step ``search_bit``. Sample beat.
+       Ingest tables: read addresses, ``loop_row``, ``loop_write_row``
      - 263
      - 8
      - 9, changed
@@ -1089,12 +1091,13 @@ FFT and the images do not depend on the antenna count and are left out.
      - 16 in the fields, 13 in the counters
      - unchanged
    * - Received bitmap address
-     - packet engine: half and word (packet index / 16)
+     - packet engine: half and word (packet index / 16), and ``clear_pair`` for the clear
      - half 1, word 433
      - 10
-     - 10
+     - 10, and 9 for a pair of words
    * - Gain entry, 4 ant + 2 pol + part
-     - ingest configuration: ``table_index``, config op index
+     - ingest configuration: ``table_index``, the index of the config op, whose word and FIFO grow
+       from 46 to 47 bits
      - 1,055
      - 10
      - 11, changed
@@ -1119,10 +1122,16 @@ FFT and the images do not depend on the antenna count and are left out.
      - 9
      - 9
    * - Records of one bin
-     - binner: bin state and directory count. Scheduler: ``bin_count``, ``walk_left``
+     - binner: bin state and directory count. Scheduler: ``dir_data[32:15]``, ``bin_count``,
+       ``walk_left``
      - 34,716
      - 18
      - 18
+   * - Records left in a block
+     - scheduler: ``walk_in_block``
+     - 255
+     - 8
+     - 8
    * - Block number
      - binner: ``free_pointer``, head, current block, link. Scheduler: ``walk_block``,
        ``link_block``
@@ -1130,7 +1139,7 @@ FFT and the images do not depend on the antenna count and are left out.
      - 15
      - 15
    * - Blocks left in a region
-     - binner: ``blocks_left``
+     - binner: ``blocks_left``, of which the worst dump uses 8,969
      - 10,240
      - 15
      - 15
@@ -1140,8 +1149,9 @@ FFT and the images do not depend on the antenna count and are left out.
      - 21
      - 21
    * - Bursts queued and completed
-     - binner: ``enqueue_count``, ``done_count``, ``region_mark``, compared only as differences
-     - apart by the bursts queued and in port 0
+     - binner: ``enqueue_count``, ``done_count``, ``region_mark``, compared only as differences,
+       which the queue (257) and port 0 (64) bound
+     - 574,016 a dump, differences of 321
      - 16
      - 16
    * - Records, samples, flags and bursts since reset
@@ -1165,6 +1175,11 @@ FFT and the images do not depend on the antenna count and are left out.
      - |staging_bytes_worst_264|
      - none
      - none
+   * - Images of a dump expected and queued
+     - core: ``images_expected``, ``images_queued``
+     - 32
+     - 6
+     - 6
    * - Dump sequence number
      - packet engine, ingest, core, image output
      - 2^32 - 1
