@@ -1638,6 +1638,11 @@ the calibration of both polarizations and 2 for u and v. The FFT takes 14 multip
 three complex twiddle products and 2 for the correction. Its LUT count is above the estimate, mostly
 in the carry chains of the rounding adders after every butterfly.
 
+The figures above are those of release 1.0. Release 1.1 adds 6 EBR to the correlator receive FIFO
+(2 to 8 for 16 KiB) and 6 to the gain and position tables (264 rows a bank), which brings the
+whole design to about 156 EBR (75 %). This count comes from the unit builds and has not yet been
+taken from a placed run of release 1.1.
+
 Clocks
 ======
 
