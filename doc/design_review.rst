@@ -304,7 +304,7 @@ the worst-case staging of 17.5 MiB.
    * - T2
      - medium
      - A one-cycle microsecond pulse from ``sys_clk`` (8 ns) into the 83.33 MHz core (12 ns)
-       through two flops: in the 24 ns pattern of three ``sys_clk`` cycles and two core edges, one
+       through two flops. In the 24 ns pattern of three ``sys_clk`` cycles and two core edges, one
        ``sys_clk`` cycle holds no core edge, and 125 mod 3 = 2 walks successive pulses through all
        three, so one pulse in three is lost and every timer runs 1.5 times long. Counting 250 core
        cycles per 3 us instead runs 11 % long at the 75 MHz fallback.

@@ -679,8 +679,8 @@ shown by any test yet, and a test marked "planned" is defined but has not run ye
      - ``make top-sim-commit`` (write at the first image of dump 2)
    * - Kernel write while the channel shifts of a dump are copied into the gridder
      - The write waits until the copy ends and is then taken.
-     - none. The copy takes 32 core cycles just before a hand-off, and the testbench sees neither its
-       start nor the cycle in which a table write reaches ``core_clk``. A testbench of
+     - none. The copy takes 32 core cycles just before a hand-off, and the testbench sees neither
+       its start nor the cycle in which a table write reaches ``core_clk``. A testbench of
        ``castle_img_core`` that offers the write on the copy's first cycle would reach it.
    * - Kernel write during the lane clear after a reset
      - Taken.
@@ -818,9 +818,9 @@ shown by any test yet, and a test marked "planned" is defined but has not run ye
        apart while an image leaves and the host sends requests back to back, every dump
        reported). ``make unit-tests-eth-trains`` (dump-per-packet trains, accounting)
    * - Register response, status frame and image frames on the host port
-     - The port switches only between frames. At each switch it takes a waiting register
-       response first, then a status frame, then the next image frame. No image frame starts
-       while a status frame is queued, and no frame starts while the host link is down. A response therefore waits
+     - The port switches only between frames. At each switch it takes a waiting register response
+       first, then a status frame, then the next image frame. No image frame starts while a status
+       frame is queued, and no frame starts while the host link is down. A response therefore waits
        at most for the frame in flight, and a status frame also for the responses before it. The
        order of frames within an image is kept.
      - ``make unit-tests-eth`` (image output ``image_frames``), ``make top-sim-drop-burst``
@@ -836,14 +836,14 @@ shown by any test yet, and a test marked "planned" is defined but has not run ye
        its open row, is preferred. Ties go round robin from the port after the last grant. A port
        is passed over at most until the other port leaves its 2 KiB block (64 bursts). Otherwise
        the order is free.
-     - Every top-level case: a monitor fails the run when a waiting port is passed over within its
-       class more often than that bound allows. It does not check which port is preferred. ``make
-       unit-tests-eth`` (SDRAM, random traffic on all six ports) shows data and order within each
-       port.
+     - Every top-level case, whose monitor fails the run when a waiting port is passed over within
+       its class more often than that bound allows. It does not check which port is preferred.
+       ``make unit-tests-eth`` (SDRAM, random traffic on all six ports) shows data and order within
+       each port.
    * - Urgent and ordinary SDRAM ports on one device
      - Ports 0 and 2 win, but after 4 urgent grants in a row while an ordinary port waits, the
        ordinary port is served.
-     - Every top-level case: the same monitor fails the run on a fifth urgent grant in a row while
+     - Every top-level case, whose monitor fails the run on a fifth urgent grant in a row while
        an ordinary port waits, and ``make top-sim-drops-faults`` shows it failing when it allows
        only three. ``make unit-tests-eth`` (SDRAM, a held-back write port loses no word).
    * - Reads of one port to both SDRAM devices
@@ -889,4 +889,5 @@ shown by any test yet, and a test marked "planned" is defined but has not run ye
    * - ``sys_clk`` reset in the few cycles after the packet engine closed a dump
      - The dump gets a status frame with reason 4, or with the reason it was dropped with before,
        unless all 32 of its images had left.
-     - ``make top-sim-reset-close`` (resets from 4 cycles before to 21 cycles after the complete beat)
+     - ``make top-sim-reset-close`` (resets from 4 cycles before to 21 cycles after the complete
+       beat)
