@@ -178,7 +178,10 @@ The bitmap clear of 256 cycles ends 56 to 59 cycles before a run of one-baseline
 cleared half again. A correlator that starts a new dump with every packet therefore keeps up with
 line rate at every packet size and station, and 6 spare cycles per packet are far more than the
 0.07 cycles that a 200 ppm difference between the PHY clock and ``sys_clk`` costs. These cycle
-counts come from a bench of the engine alone that is not part of the repository.
+counts come from a bench of the engine alone that is not part of the repository. ``make
+top-sim-dump-storm`` sends a hundred dumps of one packet each at line rate while a dump is gridded.
+On commit 6eac6a6 every packet was taken, each of the hundred dumps got its status frame with
+reason 1, and the next dump imaged bit-exact.
 
 Sample stream
 -------------
