@@ -22,9 +22,9 @@ module fft_twiddle #(
         (quadrant[1] ? {2'b00, n3} : {(LOG_QUARTER+2){1'b0}});
 
     reg [LOG_QUARTER+1:0] index_q;
-    reg [36:0] data_0, data_1, data_2;
+    reg [36:0] data_0, data_1;
+    reg        flag_1;
     wire [35:0] weight_rom;
-    reg  [35:0] weight;
 
     // register the ROM output before the multipliers
     always @(posedge clk)
@@ -32,9 +32,18 @@ module fft_twiddle #(
             index_q <= index;
             data_0 <= in_data;
             data_1 <= data_0;
-            data_2 <= data_1;
-            weight <= weight_rom;
+            flag_1 <= data_1[36];
         end
+
+    // Give each multiplier its own copy of both operands, so that each copy can be placed
+    // beside its multiplier. The keep stops yosys from merging the copies.
+    reg signed [17:0] x_re_rr, x_re_ri, x_im_ii, x_im_ir;
+    reg signed [17:0] w_re_rr, w_re_ir, w_im_ii, w_im_ri;
+
+    (* keep *) always @(posedge clk) if (step) {x_re_rr, w_re_rr} <= {data_1[17:0], weight_rom[17:0]};
+    (* keep *) always @(posedge clk) if (step) {x_re_ri, w_im_ri} <= {data_1[17:0], weight_rom[35:18]};
+    (* keep *) always @(posedge clk) if (step) {x_im_ii, w_im_ii} <= {data_1[35:18], weight_rom[35:18]};
+    (* keep *) always @(posedge clk) if (step) {x_im_ir, w_re_ir} <= {data_1[35:18], weight_rom[17:0]};
 
     generate
         if (PAIR == 0) begin : g_rom0
@@ -47,20 +56,16 @@ module fft_twiddle #(
     endgenerate
 
     // form the four products
-    wire signed [17:0] x_re = data_2[17:0];
-    wire signed [17:0] x_im = data_2[35:18];
-    wire signed [17:0] w_re = weight[17:0];
-    wire signed [17:0] w_im = weight[35:18];
     reg signed [35:0] p_rr, p_ii, p_ri, p_ir;
     reg flag_2;
 
     always @(posedge clk)
         if (step) begin
-            p_rr <= x_re * w_re;
-            p_ii <= x_im * w_im;
-            p_ri <= x_re * w_im;
-            p_ir <= x_im * w_re;
-            flag_2 <= data_2[36];
+            p_rr <= x_re_rr * w_re_rr;
+            p_ii <= x_im_ii * w_im_ii;
+            p_ri <= x_re_ri * w_im_ri;
+            p_ir <= x_im_ir * w_re_ir;
+            flag_2 <= flag_1;
         end
 
     // combine and round
