@@ -349,3 +349,24 @@ run 51 seed 1  clk-to-q  0.46  0.46 Source cfg_status_..._TRELLIS_FF_CE.Q (host_
 run 51 seed 1  setup     0.00  6.06 Source cfg_status_..._TRELLIS_FF_Q_1.CE (host_bridge.v:507)
                1.50 ns logic, 4.56 ns routing
 ```
+
+## Release 1.1: header version 2, 264 antennas and the 16 KiB correlator FIFO
+
+The packet engine takes header version 2 and 264 antennas, the correlator receive FIFO grows to
+16 KiB (6 more DP16KD, 16 in all) and the bitmap is cleared through both RAM ports. Commit c168871
+enables the header field registers from a one-hot copy of the byte position and loads the event
+word in every state. Commit 9fb6dc2 runs the row compare every cycle. Target 167 MHz for `clk`.
+
+| Run | `clk` | `corr_rx` | `host_rx` | core |
+|---|---|---|---|---|
+| before, seed 1 | 182.5 | 217.9 | 196.4 | 234.5 |
+| before, seed 2 | 154.5 | 207.8 | 214.0 | 193.0 |
+| 9fb6dc2, seed 1 | 170.2 | 199.5 | 212.4 | 212.8 |
+| 9fb6dc2, seed 2 | 166.4 | 203.1 | 184.5 | 214.4 |
+| 9fb6dc2, seed 3 | 163.1 | 195.0 | 211.7 | 229.1 |
+
+Seed 1 meets the target. Seeds 2 and 3 miss on the register bridge's op logic (`cfg_ready` and the
+flash reply into the ready register of the table FIFO, five LUTs with about 4.5 ns of routing), the
+path of run 51, which no release 1.1 change touched. LUT4 went from 6,969 to 7,071 and FF from 5,701
+to 5,818 on seed 1. The status path of the drop-rule changes (status words popped after the MAC) and
+the `REQUESTS_DROPPED` counter came later and have not been run out of context.

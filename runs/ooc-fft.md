@@ -151,3 +151,26 @@ The static placer did not converge on several netlists. Its RAM overlap stayed a
 The LUT count is above the estimate of 4,500 for the FFT and transpose buffer plus 1,800 for the correction and image output. The transform alone takes about 6,200 LUT4, and most of it is in the carry chains, because every butterfly output uses a second adder for its rounding bit.
 
 Every seed that finished placement meets 100 MHz on all three tops, and `make fft-ooc` passes on its default seeds 1, 2 and 4. Seed 3 stalls in the static placer on `fft_top` and `fft_band` and was not run on the final netlists. The smallest margin is 0.77 ns (`fft_band` seed 4), and the worst paths of every seed are routing-bound paths from the slice or the transform's push side into the row pass and the frame owner queue. The whole design has not been placed and routed again with these changes, so the 75 MHz `core_clk` result on the band stream path is still open. Out of context, the paths from `rst` and from the abort ports start at ports of the top and are not timed.
+
+## Release 1.1: 111 MHz for the 83.33 MHz core clock
+
+`fft_ooc.sh` now targets 111 MHz. The FFT RTL did not change for the new clock, and the static
+placer gives the same placement at any target, so these are the figures of the earlier runs read
+against the new target (commit 1fba666).
+
+| Top | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| `fft256` | 126.21 | 124.67 | not run | 130.68 |
+| `fft_top` | 111.40 | 114.47 | not run | 124.84 |
+| `fft_band` | 112.55 | 122.41 | not run | 108.30 |
+
+Every top meets 111 MHz on seed 1 and one other seed. `fft_band` misses on seed 4 on a control path
+(`slice_valid` into the clock enable of `owners[3]`, 7.3 ns of routing), and `fft_top` has 0.4 MHz
+to spare on seed 1. Seed 3 was not run because the static placer stalls on it, as before.
+
+In a whole-image run on the RTL before 7c788eb, `core_clk` reached 82.92 MHz on seed 1. Its worst
+path ran from a twiddle weight register across the die into a multiplier and back into a product
+register (8.10 ns of 12.06 ns routing). Commit 454713c gives each of the four twiddle multipliers
+its own kept copy of both operands, loaded on the same step, so that each copy can be placed beside
+its multiplier. The FFT unit tests (`fft-smoke`, `fft-top-smoke`, `fft-abort-smoke`, `unit-tests
+fft column`) pass on it unchanged. The whole-image result is in the place and route record.

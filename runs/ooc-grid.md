@@ -180,3 +180,24 @@ Hold time and the paths to and from the ports are not reported by these runs. Th
 register copies rely on the `keep` attribute of yosys, and the full-image flow must keep it to
 reproduce these figures. The figures hold for this flow and these seeds, not for the gridder
 inside the full image, where the FFT competes for the same multiplier columns.
+
+## Release 1.1: 111 MHz for the 83.33 MHz core clock
+
+The core clock rises to 83.33 MHz, so `grid_ooc.sh` now targets 111 MHz. On the RTL of 698c0d3 the
+gridder missed on both seeds run (`grid_top` 103.79 and 105.44 MHz). The worst paths ran through
+two compares that followed their adders as a second carry chain: the weight saturation after the
+weight product and the accumulator bounds after the sum. Commit 1fba666 tests the saturation on
+the raw product (above 262,142 or below -262,143) and forms the accumulator bounds from terms
+prepared one stage earlier, registers the forwarding address compares a stage earlier and gives
+each data multiplier its own copy of the weight. The new saturation was compared with the old one
+in Python over all 1.45 M values that the multipliers can produce, with no mismatch.
+
+| Top | Commit | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| `grid_top` | 698c0d3 | 103.79 | 105.44 | not run | not run |
+| `grid_top` | 1fba666 | 119.39 | 115.90 | 120.96 | not run |
+| `grid_lane` | 1fba666 | 138.43 | 139.76 | 140.57 | not run |
+
+`grid_top` went from 16,827 to 16,852 LUT4, from 4,143 to 4,670 CCU2C and from 22,003 to 23,187 FF.
+No gridder count needed a wider register for 264 antennas: the gridder holds no per-dump total, and
+the bin record count (18 bits, at most 34,716) comes from the ingest.
