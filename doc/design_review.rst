@@ -10,34 +10,32 @@ faults they could show with a failing case. The plan was then fixed as the table
 review of the fixed plan, also made from the requirements and the plan alone, found the cases S1 to
 S5. Any later change to the architecture gets the same review.
 
-Each finding keeps the tests and runs that cover it, named as you run them. The status says what
-was seen: passes (a run or run record shows it), fails, not built yet (the part or the test does
-not exist), or planned (the test is defined, but the target or case does not exist yet). The
-make targets are in ``mk/``, the model checks in ``tests/model/run_checks.py`` (run by
-``make model-check``), the unit testbenches in ``tests/unit/`` and the top-level testbench in
-``tests/top/``. The top-level targets are ``top-sim`` (8 antennas, 2 dumps of the
-``mixed_points`` sky, then ``top-sim-faults``), ``top-sim-resets`` (``top-sim-reset-core``,
-``-corr`` and ``-host``), ``top-sim-review`` (``top-sim-one-band``, ``top-sim-half-cell`` and
-``top-sim-lose``) and ``top-sim-full`` (one 256-antenna dump at line rate, or sixteen with
-``TOP_FULL_DUMPS=16``). Every target except ``top-sim-full`` runs in ``make test``.
-``top-sim-cases`` runs the cases written from the specification, each with its script in
-``tests/cases/top``: ``top-sim-first-host``, ``-first-corr`` and ``-first-core`` (a reset alone in
-mid-traffic and a register request started in the first receive cycle after it ends),
-``top-sim-reset-sys``, ``top-sim-bad-frames``, ``top-sim-link-loss``, ``top-sim-grid-reset``,
-``top-sim-commit``, ``top-sim-zenith``, ``top-sim-grid-limit``, ``top-sim-grid-wait`` (reason 7),
-``top-sim-host-port`` (PPS, MDIO,
-register map rules and malformed requests), ``top-sim-flash`` and ``top-sim-drop-burst``.
+Each finding keeps the tests and runs that cover it, named as you run them. The status says what was
+seen: passes (a run or run record shows it), fails, not built yet (the part or the test does not
+exist), or planned (the test is defined, but the target or case does not exist yet). The make
+targets are in ``mk/``, the model checks in ``tests/model/run_checks.py`` (run by ``make
+model-check``), the unit testbenches in ``tests/unit/`` and the top-level testbench in
+``tests/top/``. The top-level targets are ``top-sim`` (8 antennas, 2 dumps of the ``mixed_points``
+sky, then ``top-sim-faults``), ``top-sim-resets`` (``top-sim-reset-core``, ``-corr`` and ``-host``),
+``top-sim-review`` (``top-sim-one-band``, ``top-sim-half-cell`` and ``top-sim-lose``) and
+``top-sim-full`` (one 256-antenna dump at line rate, or sixteen with ``TOP_FULL_DUMPS=16``). Every
+target except ``top-sim-full`` runs in ``make test``. ``top-sim-cases`` runs the cases written from
+the specification, each with its script in ``tests/cases/top``: ``top-sim-first-host``,
+``-first-corr`` and ``-first-core`` (a reset alone in mid-traffic and a register request started in
+the first receive cycle after it ends), ``top-sim-reset-sys``, ``top-sim-bad-frames``,
+``top-sim-link-loss``, ``top-sim-grid-reset``, ``top-sim-commit``, ``top-sim-zenith``,
+``top-sim-grid-limit``, ``top-sim-grid-wait`` (reason 7), ``top-sim-host-port`` (PPS, MDIO, register
+map rules and malformed requests), ``top-sim-flash`` and ``top-sim-drop-burst``.
 ``top-sim-case-faults`` shows each script check failing on a planted fault, and ``top-sim-worst``
 runs the worst-alignment layout at 256 antennas outside CI. ``top-sim-reset-close``,
-``top-sim-grid-limit-band`` and ``top-sim-grid-ready`` cover the drop rules at a dump's close and
-at the grid limit, and ``top-sim-dump-storm`` and ``top-sim-status-overflow`` the status path.
-Every case target except ``top-sim-worst`` runs in ``make test``. The cases of the 264-antenna
-release are in ``mk/top264.mk`` (``top-sim-264`` and ``top-sim-versions`` in ``make test``,
-``top-sim-modes`` and ``top-sim-worst-264`` in ``make release``), those of the drop rules and the
-request meetings in ``mk/top_drops.mk`` (``top-sim-host-meetings`` and ``top-sim-drops-faults``
-in ``make test``, the others run by ``make top-sim-drops``), and ``unit-us-timer`` in
-``mk/unit_timer.mk``. ``make release`` runs ``top-sim-full`` with sixteen dumps at 256 and at 264
-antennas (``TOP_FULL_ANTENNAS``).
+``top-sim-grid-limit-band`` and ``top-sim-grid-ready`` cover the drop rules at a dump's close and at
+the grid limit, and ``top-sim-dump-storm`` and ``top-sim-status-overflow`` the status path. Every
+case target except ``top-sim-worst`` runs in ``make test``. The cases of the 264-antenna release are
+in ``mk/top264.mk`` (``top-sim-264`` and ``top-sim-versions`` in ``make test``, ``top-sim-modes``
+and ``top-sim-worst-264`` in ``make release``), those of the drop rules and the request meetings in
+``mk/top_drops.mk`` (all in ``make test`` except ``top-sim-grid-limit-output``, which fails and is
+run by ``make top-sim-drops``), and ``unit-us-timer`` in ``mk/unit_timer.mk``. ``make release`` runs
+``top-sim-full`` with sixteen dumps at 256 and at 264 antennas (``TOP_FULL_ANTENNAS``).
 
 First review
 ============

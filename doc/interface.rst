@@ -671,17 +671,15 @@ shown by any test yet, and a test marked "planned" is defined but has not run ye
        unit-tests`` (ingest)
    * - Commit and dump start in the same cycle
      - The commit applies to the next dump start.
-     - none. The testbench cannot place a register op on the cycle of a dump start from the ports,
-       because both pass pipelines of unequal length in the Ethernet core. A host bridge unit test
-       that drives the start in the cycle of the commit op would reach it.
+     - ``make top-sim-commit-start`` (twelve commits against dump starts, two of them in the start
+       cycle)
    * - Kernel write while the gridder holds a dump
      - Refused, also with ``RUN`` = 0. The kernel table is unchanged.
      - ``make top-sim-commit`` (write at the first image of dump 2)
    * - Kernel write while the channel shifts of a dump are copied into the gridder
      - The write waits until the copy ends and is then taken.
-     - none. The copy takes 32 core cycles just before a hand-off, and the testbench sees neither
-       its start nor the cycle in which a table write reaches ``core_clk``. A testbench of
-       ``castle_img_core`` that offers the write on the copy's first cycle would reach it.
+     - ``make top-sim-kernel-copy`` (thirteen kernel writes around hand-offs, six of them during
+       the copy)
    * - Kernel write during the lane clear after a reset
      - Taken.
      - ``make unit-tests`` (lane, tables written from the first cycle after reset)
@@ -720,7 +718,8 @@ shown by any test yet, and a test marked "planned" is defined but has not run ye
    * - PPS edge and the dump timestamps
      - No time is latched on a PPS edge. Image and status frames carry the timestamp from the
        correlator header, so a PPS edge never changes them.
-     - ``make top-sim-grid-limit-output`` (two PPS edges while the images of dump 2 leave)
+     - ``make top-sim-grid-limit-output`` (two PPS edges while the images of dump 2 leave), which
+       fails on its grid-limit check
    * - Duplicate correlator packet
      - Dropped by the received bitmap and counted in ``DUPLICATES``. The dump completes with the
        first copy. A copy that arrives after its dump completed is counted in ``DUPLICATES`` as
@@ -797,7 +796,8 @@ shown by any test yet, and a test marked "planned" is defined but has not run ye
      - The abort waits until that image has started to leave, and the image is sent whole. No
        image of the dump leaves after its status frame.
      - ``make top-sim-grid-limit-output`` (the limit lowered to 1 us while image 5 of the dump
-       waits)
+       waits), which fails: the status frame leaves before the first frame of the waiting image,
+       because no image frame starts while a status frame is queued
    * - Binned dump not taken by the scheduler within ``GRID_LIMIT_US``
      - Dropped with reason 7, whether it was offered or not and whether or not a reason 9 fired
        for another dump. The wait is timed from the end of its binning.
