@@ -10,28 +10,32 @@ faults they could show with a failing case. The plan was then fixed as the table
 review of the fixed plan, also made from the requirements and the plan alone, found the cases S1 to
 S5. Any later change to the architecture gets the same review.
 
-Each finding keeps the tests and runs that cover it, named as you run them. The status says what
-was seen: passes (a run or run record shows it), fails, not built yet (the part or the test does
-not exist), or planned (the test is defined, but the target or case does not exist yet). The
-make targets are in ``mk/``, the model checks in ``tests/model/run_checks.py`` (run by
-``make model-check``), the unit testbenches in ``tests/unit/`` and the top-level testbench in
-``tests/top/``. The top-level targets are ``top-sim`` (8 antennas, 2 dumps of the
-``mixed_points`` sky, then ``top-sim-faults``), ``top-sim-resets`` (``top-sim-reset-core``,
-``-corr`` and ``-host``), ``top-sim-review`` (``top-sim-one-band``, ``top-sim-half-cell`` and
-``top-sim-lose``) and ``top-sim-full`` (one 256-antenna dump at line rate, or sixteen with
-``TOP_FULL_DUMPS=16``). Every target except ``top-sim-full`` runs in ``make test``.
-``top-sim-cases`` runs the cases written from the specification, each with its script in
-``tests/cases/top``: ``top-sim-first-host``, ``-first-corr`` and ``-first-core`` (a reset alone in
-mid-traffic and a register request started in the first receive cycle after it ends),
-``top-sim-reset-sys``, ``top-sim-bad-frames``, ``top-sim-link-loss``, ``top-sim-grid-reset``,
-``top-sim-commit``, ``top-sim-zenith``, ``top-sim-grid-limit``, ``top-sim-grid-wait`` (reason 7),
-``top-sim-host-port`` (PPS, MDIO,
-register map rules and malformed requests), ``top-sim-flash`` and ``top-sim-drop-burst``.
+Each finding keeps the tests and runs that cover it, named as you run them. The status says what was
+seen: passes (a run or run record shows it), fails, not built yet (the part or the test does not
+exist), or planned (the test is defined, but the target or case does not exist yet). The make
+targets are in ``mk/``, the model checks in ``tests/model/run_checks.py`` (run by ``make
+model-check``), the unit testbenches in ``tests/unit/`` and the top-level testbench in
+``tests/top/``. The top-level targets are ``top-sim`` (8 antennas, 2 dumps of the ``mixed_points``
+sky, then ``top-sim-faults``), ``top-sim-resets`` (``top-sim-reset-core``, ``-corr`` and ``-host``),
+``top-sim-review`` (``top-sim-one-band``, ``top-sim-half-cell`` and ``top-sim-lose``) and
+``top-sim-full`` (one 256-antenna dump at line rate, or sixteen with ``TOP_FULL_DUMPS=16``). Every
+target except ``top-sim-full`` runs in ``make test``. ``top-sim-cases`` runs the cases written from
+the specification, each with its script in ``tests/cases/top``: ``top-sim-first-host``,
+``-first-corr`` and ``-first-core`` (a reset alone in mid-traffic and a register request started in
+the first receive cycle after it ends), ``top-sim-reset-sys``, ``top-sim-bad-frames``,
+``top-sim-link-loss``, ``top-sim-grid-reset``, ``top-sim-commit``, ``top-sim-zenith``,
+``top-sim-grid-limit``, ``top-sim-grid-wait`` (reason 7), ``top-sim-host-port`` (PPS, MDIO, register
+map rules and malformed requests), ``top-sim-flash`` and ``top-sim-drop-burst``.
 ``top-sim-case-faults`` shows each script check failing on a planted fault, and ``top-sim-worst``
 runs the worst-alignment layout at 256 antennas outside CI. ``top-sim-reset-close``,
-``top-sim-grid-limit-band`` and ``top-sim-grid-ready`` cover the drop rules at a dump's close and
-at the grid limit. Every case target except ``top-sim-worst`` and ``top-sim-dump-storm``, which
-fails and is listed in the README, runs in ``make test``.
+``top-sim-grid-limit-band`` and ``top-sim-grid-ready`` cover the drop rules at a dump's close and at
+the grid limit, and ``top-sim-dump-storm`` and ``top-sim-status-overflow`` the status path. Every
+case target except ``top-sim-worst`` runs in ``make test``. The cases of the 264-antenna release are
+in ``mk/top264.mk`` (``top-sim-264`` and ``top-sim-versions`` in ``make test``, ``top-sim-modes``
+and ``top-sim-worst-264`` in ``make release``), those of the drop rules and the request meetings in
+``mk/top_drops.mk`` (all in ``make test`` except ``top-sim-grid-limit-output``, which fails and is
+run by ``make top-sim-drops``), and ``unit-us-timer`` in ``mk/unit_timer.mk``. ``make release`` runs
+``top-sim-full`` with sixteen dumps at 256 and at 264 antennas (``TOP_FULL_ANTENNAS``).
 
 First review
 ============
@@ -298,7 +302,7 @@ the worst-case staging of 17.5 MiB.
    * - T2
      - medium
      - A one-cycle microsecond pulse from ``sys_clk`` (8 ns) into the 83.33 MHz core (12 ns)
-       through two flops: in the 24 ns pattern of three ``sys_clk`` cycles and two core edges, one
+       through two flops. In the 24 ns pattern of three ``sys_clk`` cycles and two core edges, one
        ``sys_clk`` cycle holds no core edge, and 125 mod 3 = 2 walks successive pulses through all
        three, so one pulse in three is lost and every timer runs 1.5 times long. Counting 250 core
        cycles per 3 us instead runs 11 % long at the 75 MHz fallback.
@@ -311,9 +315,10 @@ the worst-case staging of 17.5 MiB.
        75 MHz, two start phases each, with a one-cycle pulse as its planted fault.
      - on b088407 ``unit-us-timer`` passes (every toggle counted, lag 39.1 to 53.3 ns, the pulse
        caught at both clocks), ``top-sim-grid-limit`` passes (reason 9 0.976 us after a limit of
-       20 us), ``top-sim-grid-limit-band`` passes, and ``top-sim-grid-ready`` fails: its reason 7
-       drop falls 0.136 us after the limit, but an image of the reason 9 dump starts after that
-       dump's status frame
+       20 us), ``top-sim-grid-limit-band`` passes, and ``top-sim-grid-ready`` fails. Its reason 7
+       drop falls 0.136 us after the limit, but with the faster core channel 1 of the reason 9
+       dump is queued at the output before the 2 ms limit, the abort fires when that image starts,
+       and the status frame leaves ahead of the image's first frame
    * - T3
      - low
      - The faster core shortens the gridding window for both stations. A 256-antenna station on

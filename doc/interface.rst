@@ -326,6 +326,11 @@ direction l = m = 0. The images of a dump leave in channel order, and the frames
 index order. A pixel of an image with ``grid_sat`` or ``fft_sat`` set is not defined. Bit 2 of the
 flags is the calibration bank that the dump was processed with.
 
+A ``sys_clk``, board or lock reset cuts the frame on the wire, which then arrives with a bad FCS,
+and its dump gets a status frame with reason 4. You must discard every image of a reason 4 dump
+that did not arrive as 128 frames. Status frames are never cut short this way, because a status
+frame that a reset cuts is sent again whole.
+
 Register frames
 ---------------
 
@@ -382,7 +387,7 @@ gives the traffic that the status queue carries without overflow.
      - a packet of the dump had an antenna count other than ``ANTENNA_COUNT``, which includes
        every version-1 packet while ``ANTENNA_COUNT`` is above 256
    * - 4
-     - ``sys_clk`` reset before all of the dump's images had started to leave
+     - ``sys_clk``, board or lock reset before all of the dump's images had left
    * - 5
      - no free staging region when the dump started
    * - 6
@@ -448,10 +453,10 @@ to a read-only location and a read of a write-only location are answered refused
      - RW, only while ``RUN`` = 0
      - time limit in microseconds for a binned dump to start gridding and for its gridding to
        run, 1 to 1,048,575, reset value 125,000 (one period). A write of 0 is refused. The core
-       raises each drop more than ``GRID_LIMIT_US`` and less than ``GRID_LIMIT_US`` + 1 us + 6
-       ``core_clk`` cycles after the end of the dump's binning (reason 7) or its hand-off to the
-       scheduler (reason 9). A reason 9 abort may then also wait for an image that has started to
-       leave.
+       raises each drop after ``GRID_LIMIT_US`` and within 1.2 us of it, timed from the end of the
+       dump's binning (reason 7) or its hand-off to the scheduler (reason 9). The specification
+       gives the exact bound at each core clock. A reason 9 abort may then also wait for an image
+       that has started to leave.
    * - 0x000020
      - ``DUMPS_RECEIVED``
      - RO
@@ -511,7 +516,8 @@ to a read-only location and a read of a write-only location are answered refused
    * - 0x000054
      - ``REQUESTS_DROPPED``
      - RO
-     - host register request frames dropped because the host receive FIFO was full
+     - host frames with a good FCS and a length of 64 to 1,522 bytes that the host receive FIFO
+       could not keep (4,096 bytes or 32 frames full), of any EtherType
    * - 0x000058
      - ``PHY_RESET``
      - RW
@@ -577,7 +583,11 @@ receive FIFO full. Two frames are lost without a count: the frame on the wire wh
 correlator receive domain is reset, and a frame that a stopped receive clock cuts inside the MAC,
 which is counted in ``FCS_ERRORS`` if its end reaches the FIFO. After a ``sys_clk`` reset the
 packets of the dump that the reset cut off start no dump and are counted in ``PACKETS_DROPPED``.
-A host request frame that finds the host receive FIFO full is counted in ``REQUESTS_DROPPED``.
+A host request frame that finds the host receive FIFO full is counted in ``REQUESTS_DROPPED`` and
+gets no response, so the responses received plus ``REQUESTS_DROPPED`` equal the requests sent. A
+host frame that arrives while ``sys_clk`` is in reset is lost without a count. ``DUMPS_DROPPED``,
+``IMAGES_SENT`` and ``DUMPS_IMAGED`` count a frame in the cycle in which the MAC passes its last FCS
+byte to the pins.
 
 Flash
 -----
@@ -661,17 +671,15 @@ shown by any test yet, and a test marked "planned" is defined but has not run ye
        unit-tests`` (ingest)
    * - Commit and dump start in the same cycle
      - The commit applies to the next dump start.
-     - none. The testbench cannot place a register op on the cycle of a dump start from the ports,
-       because both pass pipelines of unequal length in the Ethernet core. A host bridge unit test
-       that drives the start in the cycle of the commit op would reach it.
+     - ``make top-sim-commit-start`` (twelve commits against dump starts, two of them in the start
+       cycle)
    * - Kernel write while the gridder holds a dump
      - Refused, also with ``RUN`` = 0. The kernel table is unchanged.
      - ``make top-sim-commit`` (write at the first image of dump 2)
    * - Kernel write while the channel shifts of a dump are copied into the gridder
      - The write waits until the copy ends and is then taken.
-     - none. The copy takes 32 core cycles just before a hand-off, and the testbench sees neither its
-       start nor the cycle in which a table write reaches ``core_clk``. A testbench of
-       ``castle_img_core`` that offers the write on the copy's first cycle would reach it.
+     - ``make top-sim-kernel-copy`` (thirteen kernel writes around hand-offs, six of them during
+       the copy)
    * - Kernel write during the lane clear after a reset
      - Taken.
      - ``make unit-tests`` (lane, tables written from the first cycle after reset)
@@ -710,7 +718,8 @@ shown by any test yet, and a test marked "planned" is defined but has not run ye
    * - PPS edge and the dump timestamps
      - No time is latched on a PPS edge. Image and status frames carry the timestamp from the
        correlator header, so a PPS edge never changes them.
-     - ``make top-sim-grid-limit-output`` (two PPS edges while the images of dump 2 leave)
+     - ``make top-sim-grid-limit-output`` (two PPS edges while the images of dump 2 leave), which
+       fails on its grid-limit check
    * - Duplicate correlator packet
      - Dropped by the received bitmap and counted in ``DUPLICATES``. The dump completes with the
        first copy. A copy that arrives after its dump completed is counted in ``DUPLICATES`` as
@@ -729,7 +738,7 @@ shown by any test yet, and a test marked "planned" is defined but has not run ye
      - ``make eth-smoke`` (``tb_eth_smoke``, dumps 40 and 41), ``make top-sim-modes`` (planned)
    * - Correlator packet while the packet engine builds the layout of a new ``ANTENNA_COUNT``
      - The packet is held in the receive FIFO until the layout has been built and has stood for
-       four cycles (at most 300 ``sys_clk`` cycles after the write). It is then judged against the
+       four cycles (at most 340 ``sys_clk`` cycles after the write). It is then judged against the
        new count, and its row is searched in the new layout.
      - ``make eth-smoke`` (``tb_eth_smoke``, dump 42, the count changed while its packet arrives)
    * - Write to the end of a gain, position or antenna mask window
@@ -787,7 +796,8 @@ shown by any test yet, and a test marked "planned" is defined but has not run ye
      - The abort waits until that image has started to leave, and the image is sent whole. No
        image of the dump leaves after its status frame.
      - ``make top-sim-grid-limit-output`` (the limit lowered to 1 us while image 5 of the dump
-       waits)
+       waits), which fails: the status frame leaves before the first frame of the waiting image,
+       because no image frame starts while a status frame is queued
    * - Binned dump not taken by the scheduler within ``GRID_LIMIT_US``
      - Dropped with reason 7, whether it was offered or not and whether or not a reason 9 fired
        for another dump. The wait is timed from the end of its binning.
@@ -808,9 +818,9 @@ shown by any test yet, and a test marked "planned" is defined but has not run ye
        apart while an image leaves and the host sends requests back to back, every dump
        reported). ``make unit-tests-eth-trains`` (dump-per-packet trains, accounting)
    * - Register response, status frame and image frames on the host port
-     - The port switches only between frames. At each switch it takes a waiting register
-       response first, then a status frame, then the next image frame. No image frame starts
-       while a status frame is queued, and no frame starts while the host link is down. A response therefore waits
+     - The port switches only between frames. At each switch it takes a waiting register response
+       first, then a status frame, then the next image frame. No image frame starts while a status
+       frame is queued, and no frame starts while the host link is down. A response therefore waits
        at most for the frame in flight, and a status frame also for the responses before it. The
        order of frames within an image is kept.
      - ``make unit-tests-eth`` (image output ``image_frames``), ``make top-sim-drop-burst``
@@ -826,14 +836,14 @@ shown by any test yet, and a test marked "planned" is defined but has not run ye
        its open row, is preferred. Ties go round robin from the port after the last grant. A port
        is passed over at most until the other port leaves its 2 KiB block (64 bursts). Otherwise
        the order is free.
-     - Every top-level case: a monitor fails the run when a waiting port is passed over within its
-       class more often than that bound allows. It does not check which port is preferred. ``make
-       unit-tests-eth`` (SDRAM, random traffic on all six ports) shows data and order within each
-       port.
+     - Every top-level case, whose monitor fails the run when a waiting port is passed over within
+       its class more often than that bound allows. It does not check which port is preferred.
+       ``make unit-tests-eth`` (SDRAM, random traffic on all six ports) shows data and order within
+       each port.
    * - Urgent and ordinary SDRAM ports on one device
      - Ports 0 and 2 win, but after 4 urgent grants in a row while an ordinary port waits, the
        ordinary port is served.
-     - Every top-level case: the same monitor fails the run on a fifth urgent grant in a row while
+     - Every top-level case, whose monitor fails the run on a fifth urgent grant in a row while
        an ordinary port waits, and ``make top-sim-drops-faults`` shows it failing when it allows
        only three. ``make unit-tests-eth`` (SDRAM, a held-back write port loses no word).
    * - Reads of one port to both SDRAM devices
@@ -878,5 +888,6 @@ shown by any test yet, and a test marked "planned" is defined but has not run ye
      - ``make top-sim-board-reset``, ``make top-sim-lock-loss`` (a dump leaving and one binned)
    * - ``sys_clk`` reset in the few cycles after the packet engine closed a dump
      - The dump gets a status frame with reason 4, or with the reason it was dropped with before,
-       unless all 32 of its images had started to leave.
-     - ``make top-sim-reset-close`` (resets from 4 cycles before to 21 cycles after the complete beat)
+       unless all 32 of its images had left.
+     - ``make top-sim-reset-close`` (resets from 4 cycles before to 21 cycles after the complete
+       beat)
