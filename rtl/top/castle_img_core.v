@@ -1318,6 +1318,7 @@ module castle_img_core #(
     wire [RECORDS-1:0] record_free;
     wire [RECORDS-1:0] record_open;
     wire [RECORDS-1:0] record_leaving;
+    wire [RECORDS-1:0] record_closing;
     wire [RECORDS-1:0] record_closed;
     wire [RECORDS-1:0] record_owed;
     wire [31:0]        record_seq       [0:RECORDS-1];
@@ -1491,7 +1492,7 @@ module castle_img_core #(
     // every dump it aborted (reasons 1 to 3), and a closed or owed record has had or will
     // have its frame, so such drops are discarded.
     wire [RECORDS-1:0] drop_match = drop_same & ~record_fresh & ~record_free;
-    assign drop_open    = drop_same & ~record_fresh & record_open & ~record_leaving;
+    assign drop_open    = drop_same & ~record_fresh & record_open & ~record_leaving & ~record_closing;
     assign drop_forward = ~drop_held_by_engine & (~(|drop_match) | (|drop_open));
 
     always @(posedge sys_clk or posedge sys_local_reset)
@@ -1547,6 +1548,8 @@ module castle_img_core #(
             reg [5:0]  images;
             reg        images_last;
             reg        leaving;
+            reg        image_out;
+            reg        closing;
             reg [7:0]  reason;
             reg        owing;
             reg        owing_sys;
@@ -1563,6 +1566,7 @@ module castle_img_core #(
             assign record_free[record]      = (state == RECORD_FREE);
             assign record_open[record]      = (state == RECORD_OPEN);
             assign record_leaving[record]   = leaving;
+            assign record_closing[record]   = closing | image_out;
             assign record_closed[record]    = (state == RECORD_CLOSED);
             assign record_owed[record]      = (state == RECORD_OWED);
             assign record_seq[record]       = seq;
@@ -1600,13 +1604,19 @@ module castle_img_core #(
             wire counted   = image_hit & open_now & ~fresh;
             wire finished  = end_hit & open_now & ~fresh;
             wire aborted   = abort_hit & open_now & ~fresh;
-            wire dropped   = drop_step & drop_equal & open_now & ~leaving & ~fresh;
+            wire dropped   = drop_step & drop_equal & open_now & ~leaving & ~closing & ~fresh;
+            wire held      = dropped & image_out;
             wire left      = image_left & leaving & open_now;
             wire resend    = word_sending[record] & sys_reset_end;
+            wire reset_hit = owing & open_now & ~leaving & ~closing;
+            wire released  = closing & ~image_out & open_now;
 
             // Later events win. Once all 32 images have started, the record waits for the
             // last one to leave. A core reset cannot stop it then, and a drop is discarded.
             // Owe a reason 8 frame for a dump that the core reset took.
+            // A drop or core reset that finds an image of the dump leaving keeps its reason
+            // and holds the frame until that image has left, because status frames overtake
+            // image frames at the output. Later drops of the dump are discarded meanwhile.
             // A dump whose last beat has not reached the ingest yet is left open, because
             // the ingest or the engine will report it when that beat arrives. Close on an
             // engine abort and on a drop from the ingest, which then sends the only frame.
@@ -1615,17 +1625,19 @@ module castle_img_core #(
             // engine reports from its own registers. A word that the image output had not
             // taken when a sys reset began is owed again.
             initial begin
-                state   = RECORD_FREE;
-                reason  = 8'd0;
-                ended   = 1'b0;
-                images  = 6'd0;
-                leaving = 1'b0;
+                state     = RECORD_FREE;
+                reason    = 8'd0;
+                ended     = 1'b0;
+                images    = 6'd0;
+                leaving   = 1'b0;
+                image_out = 1'b0;
+                closing   = 1'b0;
             end
 
             always @(posedge sys_clk)
                 if (taken)
                     state <= RECORD_OPEN;
-                else if (aborted | dropped)
+                else if (aborted | (dropped & ~held))
                     state <= RECORD_CLOSED;
                 else if (left)
                     state <= RECORD_FREE;
@@ -1633,18 +1645,35 @@ module castle_img_core #(
                     state <= RECORD_OWED;
                 else if (owed_sent)
                     state <= RECORD_CLOSED;
-                else if (owing & open_now & ~leaving)
+                else if (reset_hit & ~image_out)
                     state <= RECORD_OWED;
                 else if (owing_sys & open_now)
                     state <= (ended | (end_kept & (&beat_nibbles))) ? RECORD_OWED : RECORD_CLOSED;
+                else if (released)
+                    state <= RECORD_OWED;
 
             always @(posedge sys_clk)
                 if (dropped)
                     reason <= drop_held_reason;
-                else if (owing & open_now & ~leaving)
+                else if (reset_hit)
                     reason <= REASON_CORE_RESET;
                 else if (owing_sys & open_now)
                     reason <= REASON_SYS_RESET;
+
+            // Note an image of the dump between its start and its last frame, and a frame
+            // held for it. A sys reset cuts the image, and the record owes reason 4 instead.
+            always @(posedge sys_clk)
+                if (taken | owing_sys) begin
+                    image_out <= 1'b0;
+                    closing   <= 1'b0;
+                end else begin
+                    if (counted)
+                        image_out <= 1'b1;
+                    else if (image_left)
+                        image_out <= 1'b0;
+                    if (held | (reset_hit & image_out))
+                        closing <= 1'b1;
+                end
 
             // Count images that have started to leave, and note the end of the packets
             always @(posedge sys_clk)
