@@ -1,10 +1,10 @@
 # Top-level cases of the drop rules, the status path and the request meetings
 
-test: top-sim-host-meetings top-sim-drops-faults
+test: top-sim-host-meetings top-sim-drops-faults top-sim-core-reset-leaving
 
 # Write a case again when its generator options here change
 TOP_DROPS_CASES := requests_dropped status_word reset_leaving board_reset lock_loss host_meetings status_worst \
-                   grid_limit_output
+                   grid_limit_output core_reset_leaving
 $(foreach case,$(TOP_DROPS_CASES),$(TOP_BUILD)/case_$(case)/expected/meta.txt): mk/top_drops.mk
 
 TOP_GEN_requests_dropped := $(TOP_GEN_SHORT) --dumps 0
@@ -68,6 +68,14 @@ top-sim-drops: top-sim-grid-limit-output
 .PHONY: top-sim-grid-limit-output
 top-sim-grid-limit-output: $(TOP_SIM_BIN) $(TOP_BUILD)/case_grid_limit_output/expected/meta.txt
 	$(call TOP_SIM_CASE,grid_limit_output) --until-ms 14 --max-ms 40
+
+# Core reset while an image of the dump leaves. The image goes whole and the status frame after it.
+TOP_GEN_core_reset_leaving := $(TOP_GEN_SHORT) --dumps 1
+
+top-sim-drops: top-sim-core-reset-leaving
+.PHONY: top-sim-core-reset-leaving
+top-sim-core-reset-leaving: $(TOP_SIM_BIN) $(TOP_BUILD)/case_core_reset_leaving/expected/meta.txt
+	$(call TOP_SIM_CASE,core_reset_leaving) --max-ms 20
 
 # Each check of these cases must fail on its planted fault, and the SDRAM grant monitor must
 # fail when it is told that only three urgent grants may follow each other

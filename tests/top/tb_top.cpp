@@ -621,6 +621,12 @@ int main(int argc, char **argv) {
             if (drops_seen.count(seq)) fail("second status frame for dump %u", seq);
             drops_seen.insert(seq);
             status_frame_ps.push_back(now);
+
+            // Fail a status frame that overtakes a started image of its dump, except a reason 4 one, whose image was cut
+            for (auto it = images.lower_bound(std::make_pair(seq, 0)); it != images.end() && it->first.first == seq; ++it)
+                if (reason != 4 && !it->second.frames.empty() && it->second.frames.size() < 128)
+                    fail("dump %u status frame arrives while its channel %d image is leaving", seq, it->first.second);
+
             auto handed = handover_ps.find(seq);
             if (handed != handover_ps.end())
                 printf("tb: dump %u dropped, reason %d, at %.3f ms, %.1f us after its hand-over\n", seq, reason, now * 1e-9,
