@@ -1224,6 +1224,7 @@ module castle_img_core #(
     reg        image_started_slot;
     reg        image_looked_up;
     reg        image_counted;
+    reg        image_matched;
     reg [31:0] image_seq_at_sys;
     reg        image_seq_known;
 
@@ -1233,17 +1234,33 @@ module castle_img_core #(
             image_started_slot <= 1'b0;
             image_looked_up    <= 1'b0;
             image_counted      <= 1'b0;
+            image_matched      <= 1'b0;
             image_seq_known    <= 1'b0;
         end else begin
             image_started      <= image_start;
             image_started_slot <= start_slot;
             image_looked_up    <= image_started;
             image_counted      <= image_looked_up & image_seq_known;
+            image_matched      <= image_counted;
             image_seq_known    <= slot_known[image_started_slot];
         end
 
     always @(posedge sys_clk)
         image_seq_at_sys <= slot_seq[image_started_slot];
+
+    // Hold drops and the end of a core reset for the five cycles in which an image start
+    // is matched to its record. A status word decided then would miss the image and
+    // overtake it at the output.
+    wire image_matching = image_start | image_started | image_looked_up | image_counted | image_matched;
+    reg  core_reset_waiting;
+
+    always @(posedge sys_clk or posedge sys_local_reset)
+        if (sys_local_reset)
+            core_reset_waiting <= 1'b0;
+        else
+            core_reset_waiting <= (core_reset_ends | core_reset_waiting) & image_matching;
+
+    wire core_reset_settled = (core_reset_ends | core_reset_waiting) & ~image_matching;
 
     reg        reading;
     reg        reading_slot;
@@ -1445,7 +1462,7 @@ module castle_img_core #(
 
     // A drop is only compared while it is held, so drop_compared implies drop_held
     wire owed_step = ~word_busy & ~core_reset_begins & (|owed_pick);
-    assign drop_step = ~word_busy & ~core_reset_begins & drop_compared & ~owed_any;
+    assign drop_step = ~word_busy & ~core_reset_begins & ~image_matching & drop_compared & ~owed_any;
 
     // Keep the record of a word in flight until the image output takes the word. Its
     // status queue is on sys_clk and has no reset, so the word is safe from then on.
@@ -1474,7 +1491,7 @@ module castle_img_core #(
             word_sending <= drop_open;
 
     // Owed frames go first, lowest record first. The records become owed two cycles
-    // after the core reset ends, which owed_any covers from the first.
+    // after the end of a core reset has settled, which owed_any covers from the first.
     reg core_reset_ended;
 
     always @(posedge sys_clk or posedge sys_local_reset)
@@ -1484,8 +1501,8 @@ module castle_img_core #(
             core_reset_ended <= 1'b0;
         end else begin
             owed_pick        <= record_owed & ~(record_owed - 1'b1);
-            owed_any         <= (|record_owed) | core_reset_ends | core_reset_ended;
-            core_reset_ended <= core_reset_ends;
+            owed_any         <= (|record_owed) | core_reset_settled | core_reset_ended;
+            core_reset_ended <= core_reset_settled;
         end
 
     // Decide on the held drop. The packet engine has already sent the status frame of
@@ -1591,7 +1608,7 @@ module castle_img_core #(
                 end
                 fresh       <= taken;
                 images_last <= images == 6'd31;
-                owing       <= core_reset_ends & ended;
+                owing       <= core_reset_settled & ended;
                 owing_sys   <= sys_reset_end;
                 end_hit     <= end_check & open_now & ~fresh & (&beat_nibbles);
                 abort_hit   <= end_by_engine & open_now & ~fresh & (&beat_nibbles);
