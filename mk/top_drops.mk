@@ -1,11 +1,12 @@
 # Top-level cases of the drop rules, the status path and the request meetings
 
 test: top-sim-requests-dropped top-sim-status-word top-sim-reset-leaving top-sim-board-reset top-sim-lock-loss \
-      top-sim-host-meetings top-sim-status-worst top-sim-drops-faults
+      top-sim-host-meetings top-sim-status-worst top-sim-drops-faults top-sim-core-reset-leaving \
+      top-sim-grid-limit-output
 
 # Write a case again when its generator options here change
 TOP_DROPS_CASES := requests_dropped status_word reset_leaving board_reset lock_loss host_meetings status_worst \
-                   grid_limit_output kernel_copy commit_start
+                   grid_limit_output kernel_copy commit_start core_reset_leaving
 $(foreach case,$(TOP_DROPS_CASES),$(TOP_BUILD)/case_$(case)/expected/meta.txt): mk/top_drops.mk
 
 TOP_GEN_requests_dropped := $(TOP_GEN_SHORT) --dumps 0
@@ -62,14 +63,22 @@ top-sim-drops: top-sim-status-worst
 top-sim-status-worst: $(TOP_SIM_BIN) $(TOP_BUILD)/case_status_worst/expected/meta.txt
 	$(call TOP_SIM_CASE,status_worst) --until-ms 6.5 --max-ms 10
 
-# Grid limit passing while an image of the dump waits at the image output. Outside CI, and a listed
-# miss: the status frame goes out ahead of the first frame of the waiting image.
+# Grid limit passing while an image of the dump waits at the image output. The image leaves whole
+# and the status frame follows its last frame.
 TOP_GEN_grid_limit_output := $(TOP_GEN_SHORT) --dumps 2
 
 top-sim-drops: top-sim-grid-limit-output
 .PHONY: top-sim-grid-limit-output
 top-sim-grid-limit-output: $(TOP_SIM_BIN) $(TOP_BUILD)/case_grid_limit_output/expected/meta.txt
 	$(call TOP_SIM_CASE,grid_limit_output) --until-ms 14 --max-ms 40
+
+# Core reset while an image of the dump leaves. The image goes whole and the status frame after it.
+TOP_GEN_core_reset_leaving := $(TOP_GEN_SHORT) --dumps 1
+
+top-sim-drops: top-sim-core-reset-leaving
+.PHONY: top-sim-core-reset-leaving
+top-sim-core-reset-leaving: $(TOP_SIM_BIN) $(TOP_BUILD)/case_core_reset_leaving/expected/meta.txt
+	$(call TOP_SIM_CASE,core_reset_leaving) --max-ms 20
 
 # Each check of these cases must fail on its planted fault, and the SDRAM grant monitor must
 # fail when it is told that only three urgent grants may follow each other
