@@ -8,7 +8,7 @@ REL_LOGS := $(REL_BUILD)/logs
 REL_SEEDS := 1 2 3 4
 REL_FULL_DUMPS := 16
 REL_BITSTREAM := $(BUILD)/pnr/seed1/castle_img.bit
-REL_FLASH_IMAGE := build/eth/flash/castle_img_flash.bin
+REL_FLASH_IMAGE := $(ETH_FLASH_IMAGE)
 
 REL_CHECKS := checkout prepare top-sim-full top-sim-full-264 $(addprefix pnr-seed,$(REL_SEEDS)) top-sim-worst \
               top-sim-worst-264 top-sim-modes coverage model model-accuracy netlist-smoke fourstate flash-image \
