@@ -372,6 +372,11 @@ status queue is full, the dump gets no status frame and is counted in ``STATUS_O
 so ``DUMPS_DROPPED`` plus ``STATUS_OVERFLOWS`` is the number of dropped dumps. The specification
 gives the traffic that the status queue carries without overflow.
 
+A status frame of a dump is never sent ahead of an image of that dump that has started to leave.
+When a dump is dropped while one of its images is leaving (reasons 8 and 9), the status frame
+follows the last frame of that image, so when you receive it the dump is over. Reason 4 differs,
+because the reset cuts the image that was leaving (Image frames above).
+
 .. list-table::
    :header-rows: 1
    :widths: 12 88
@@ -399,8 +404,8 @@ gives the traffic that the status queue carries without overflow.
      - ``core_clk`` reset before all of the dump's images had started to leave
    * - 9
      - gridding of the dump ran for ``GRID_LIMIT_US`` from the hand-off to the scheduler and was
-       abandoned, however far it had got. Images that had started to leave are sent whole, and no
-       other image of the dump is sent.
+       abandoned, however far it had got. An image that had started to leave is sent whole, and
+       the status frame follows it. No other image of the dump is sent.
 
 Registers
 =========
@@ -455,8 +460,8 @@ to a read-only location and a read of a write-only location are answered refused
        run, 1 to 1,048,575, reset value 125,000 (one period). A write of 0 is refused. The core
        raises each drop after ``GRID_LIMIT_US`` and within 1.2 us of it, timed from the end of the
        dump's binning (reason 7) or its hand-off to the scheduler (reason 9). The specification
-       gives the exact bound at each core clock. A reason 9 abort may then also wait for an image
-       that has started to leave.
+       gives the exact bound at each core clock. The status frame of a reason 9 drop may then wait
+       for an image of the dump that has started to leave (at most one image time).
    * - 0x000020
      - ``DUMPS_RECEIVED``
      - RO
@@ -718,8 +723,7 @@ shown by any test yet, and a test marked "planned" is defined but has not run ye
    * - PPS edge and the dump timestamps
      - No time is latched on a PPS edge. Image and status frames carry the timestamp from the
        correlator header, so a PPS edge never changes them.
-     - ``make top-sim-grid-limit-output`` (two PPS edges while the images of dump 2 leave), which
-       fails on its grid-limit check
+     - ``make top-sim-grid-limit-output`` (two PPS edges while the images of dump 2 leave)
    * - Duplicate correlator packet
      - Dropped by the received bitmap and counted in ``DUPLICATES``. The dump completes with the
        first copy. A copy that arrives after its dump completed is counted in ``DUPLICATES`` as
@@ -752,8 +756,11 @@ shown by any test yet, and a test marked "planned" is defined but has not run ye
        halves after a reset), then accepted. The first dump after a reset keeps every packet.
      - ``make unit-tests-eth`` (packet engine ``first_dump_after_reset``)
    * - Dump complete while the staging write of the previous dump is still waiting for ``wdone``
-     - The next dump start waits, and the packet engine holds the packets behind it.
-     - ``make model`` (``dump_buffers``)
+     - The next dump start does not wait for those completions. The previous dump is offered to the
+       scheduler only after its last burst has returned ``wdone``.
+     - ``make ingest-rate-back-to-back`` (three dumps back to back at line rate), ``make
+       binner-order`` (a region reused while its ``wdone`` pulses are held), ``make model``
+       (``dump_buffers``)
    * - Correlator link lost while the packet engine's byte offset is zero, with a frame starting
        in that cycle
      - The dump in progress is dropped (reason 2). The new frame is parsed from its first byte and
@@ -793,11 +800,10 @@ shown by any test yet, and a test marked "planned" is defined but has not run ye
        ``make top-sim-grid-limit-band`` (limit of 2 us set right after the hand-off, before the
        first band reaches the FFT)
    * - Grid limit reached while an image of the dump waits at the image output
-     - The abort waits until that image has started to leave, and the image is sent whole. No
-       image of the dump leaves after its status frame.
-     - ``make top-sim-grid-limit-output`` (the limit lowered to 1 us while image 5 of the dump
-       waits), which fails: the status frame leaves before the first frame of the waiting image,
-       because no image frame starts while a status frame is queued
+     - The abort waits until that image has started to leave, and the image is sent whole. The
+       status frame follows that image's last frame.
+     - ``make top-sim-grid-ready`` (channel 1 of dump 2 queued when the limit passes), ``make
+       top-sim-grid-limit-output`` (the limit lowered to 1 us while image 5 of the dump waits)
    * - Binned dump not taken by the scheduler within ``GRID_LIMIT_US``
      - Dropped with reason 7, whether it was offered or not and whether or not a reason 9 fired
        for another dump. The wait is timed from the end of its binning.
@@ -822,7 +828,8 @@ shown by any test yet, and a test marked "planned" is defined but has not run ye
        first, then a status frame, then the next image frame. No image frame starts while a status
        frame is queued, and no frame starts while the host link is down. A response therefore waits
        at most for the frame in flight, and a status frame also for the responses before it. The
-       order of frames within an image is kept.
+       order of frames within an image is kept. A status frame enters the queue only after every
+       started image of its dump has left.
      - ``make unit-tests-eth`` (image output ``image_frames``), ``make top-sim-drop-burst``
    * - Two SDRAM ports on one address
      - The order between ports is free. Within a port, requests are served and read data returned
@@ -837,7 +844,8 @@ shown by any test yet, and a test marked "planned" is defined but has not run ye
        is passed over at most until the other port leaves its 2 KiB block (64 bursts). Otherwise
        the order is free.
      - Every top-level case, whose monitor fails the run when a waiting port is passed over within
-       its class more often than that bound allows. It does not check which port is preferred.
+       its class more than 64 times for each other port of the class and one round (66 times for
+       an urgent port, 196 for an ordinary one). It does not check which port is preferred.
        ``make unit-tests-eth`` (SDRAM, random traffic on all six ports) shows data and order within
        each port.
    * - Urgent and ordinary SDRAM ports on one device
@@ -877,6 +885,9 @@ shown by any test yet, and a test marked "planned" is defined but has not run ye
        stays open until its last image has left.
      - ``make top-sim-reset-leaving`` (the last image of dump 1 cut with three status frames
        queued)
+   * - Core reset while an image of a dump leaves
+     - The image is sent whole, and the reason 8 frame follows its last frame.
+     - ``make top-sim-core-reset-leaving`` (a core reset 300 us into image 3 of the dump)
    * - Core reset in the cycles after the image output took a status word
      - The frame is sent exactly once. The dump record hands its words to the image output on
        ``sys_clk``, so a core reset cannot repeat or lose one.

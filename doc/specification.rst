@@ -116,6 +116,15 @@ correlator frames to pile up in the receive FIFO. The dump abort beat still goes
 dump record runs on ``sys_clk`` and offers each of its words to the queue until the queue takes it,
 so its drops are never lost.
 
+The image output picks a status frame ahead of the next image frame, so the dump record must hold
+back a dump's word while an image of that dump is leaving. Each record notes an image from the
+cycle in which its start is matched to the record until the image has left. A drop or the end of a
+core reset that finds such an image keeps its reason, and the record queues the word once the
+image has left. Later drops of the dump are discarded meanwhile. An image start takes five
+``sys_clk`` cycles to reach its record, so a drop, or the end of a core reset, waits while a match
+is in those cycles. Neither the status queue nor the image output waits on the record, and only one
+image leaves at a time, so a word is held for one image time at most.
+
 The queue and the steps in front of it have no reset. An entry leaves the queue only in the cycle
 in which the MAC passes the last byte of its frame to the pins. A ``sys_clk`` reset that cuts a
 status frame therefore leaves the entry at the head, and the frame is sent again whole after the
@@ -439,18 +448,17 @@ take |four_baselines_cycles_83| cycles.
      - |average_split_cycles_83|
      - |mbs_port0_split| MB/s
 
-The writer gives a burst every 8 cycles (|mbs_writer_83| MB/s). Under the arbiter's worst share,
-port 0 waits for one burst of port 2 and one of an ordinary port before each of its own on a device.
-It then gets a burst every 24 ``sys_clk`` cycles, which is |port0_share_cycles_83| core cycles
-(|mbs_port0_share| MB/s) before refresh and row changes. The first two cases hold at that share. The
-bank preference of the arbiter can also make port 0 wait while port 2 writes up to 64 bursts into an
-open row (512 ``sys_clk`` cycles, or |row_wait_cycles_83| core cycles). That wait spans at most two
-baselines, and the queue holds the steps that arrive in it. A dump in which every record is split,
-sent with its frames back to back while the row pass writes at its peak, gets |split_share_pct| of
-the bursts it needs and would fill the free part of the receive FIFO in about |split_fill_us|. No
-queue depth changes that, because it is a limit of the port's share. At the correlator's average
-rate the same dump needs only |mbs_split_average_256| MB/s at 256 antennas and
-|mbs_split_average_264| MB/s at 264.
+The writer keeps up with all three. Under the arbiter's worst share, port 0 waits for one burst of
+port 2 and one of an ordinary port before each of its own on a device. It then gets a burst every 24
+``sys_clk`` cycles, which is |port0_share_cycles_83| core cycles (|mbs_port0_share| MB/s) before
+refresh and row changes. The first two cases hold at that share. The bank preference of the arbiter
+can also make port 0 wait while port 2 writes up to 64 bursts into an open row (512 ``sys_clk``
+cycles, or |row_wait_cycles_83| core cycles). That wait spans at most two baselines, and the queue
+holds the steps that arrive in it. A dump in which every record is split, sent with its frames back
+to back while the row pass writes at its peak, gets |split_share_pct| of the bursts it needs and
+would fill the free part of the receive FIFO in about |split_fill_us|. No queue depth changes that,
+because it is a limit of the port's share. At the correlator's average rate the same dump needs only
+|mbs_split_average_256| MB/s at 256 antennas and |mbs_split_average_264| MB/s at 264.
 
 At the dump complete beat the sample stream is held while the flush sweep passes the bin pipeline.
 The next dump's start beat is taken as soon as the sweep has left the pipeline, and it does not
@@ -1381,7 +1389,9 @@ until no image is queued at the image output without having started to leave. It
 9 drop and pulses ``grid_abort`` and the FFT's ``abort`` in the same cycle. The FFT discards every
 band of the dump from then on, and the scheduler flushes its work once the bands of earlier dumps
 have left its queue, as the scheduler section describes. Images of the dump that had started to
-leave are sent whole, no other image of it is sent, and the next dump is imaged with no reset.
+leave are sent whole, no other image of it is sent, and the next dump is imaged with no reset. The
+dump record holds the reason 9 word until an image of the dump that is leaving has left, so the
+status frame follows that image's last frame.
 
 Microsecond timers
 ------------------
@@ -1423,7 +1433,8 @@ after it for reason 9 and (L + 1) us + 9T for reason 7.
      - L + 1.108 us
      - L + 1.120 us
 
-A reason 9 abort waits beyond that only for an image that has started to leave.
+Beyond that, a reason 9 abort waits only for an image queued at the image output to start, and its
+status frame then waits for an image of the dump that is leaving.
 
 SDRAM bandwidth
 ---------------
@@ -1785,34 +1796,36 @@ transfer offered in the first cycle after a reset ends is accepted normally.
    * - ``host_rx_clk``
      - The request frame being received is dropped and gets no response. Image output goes on.
    * - ``sys_clk``
-     - Both SDRAMs are initialised again. Every dump that was open when the reset began gets
-       exactly one status frame with reason 4 once the reset ends. A dump is open from its start
-       until its last image has left or its status frame has been sent. An image has left when the
-       MAC has passed the last byte of its last frame to the pins. The packet
-       engine reports the dump it was receiving from registers that the reset does not clear, and
-       a dump counts as being received until the ingest has taken its complete beat. The dump
-       record on ``sys_clk`` has no ``sys_clk`` reset and reports every other open dump. It keeps
-       the sequence number of the last complete beat that the ingest took in registers that the
-       reset does not clear, so a dump whose complete beat was taken in the last cycle before the
-       reset is reported as well. A later drop of such a dump by the ingest is discarded. The
-       gridder sees port 1 not ready and abandons the dump it grids, and the FFT drops its work. An
-       image that was leaving is cut off, and its dump gets reason 4 because it is still open. The
-       status queue of the image output has no reset, so every status frame queued at the reset is
-       sent after it, and a status frame that the reset cut is sent again whole. Registers return to their reset values, with ``RUN`` = 0, ``ANTENNA_COUNT`` = 256 and bank
-       0 active, so you must set them up again. The tables keep their contents.
+     - Both SDRAMs are initialised again. Every dump that was open when the reset began gets exactly
+       one status frame with reason 4 once the reset ends. A dump is open from its start until its
+       last image has left or its status frame has been sent. An image has left when the MAC has
+       passed the last byte of its last frame to the pins. The packet engine reports the dump it was
+       receiving from registers that the reset does not clear, and a dump counts as being received
+       until the ingest has taken its complete beat. The dump record on ``sys_clk`` has no
+       ``sys_clk`` reset and reports every other open dump. It keeps the sequence number of the last
+       complete beat that the ingest took in registers that the reset does not clear, so a dump
+       whose complete beat was taken in the last cycle before the reset is reported as well. A later
+       drop of such a dump by the ingest is discarded. The gridder sees port 1 not ready and
+       abandons the dump it grids, and the FFT drops its work. An image that was leaving is cut off,
+       and its dump gets reason 4 because it is still open. This holds also for a dump whose reason
+       8 or 9 frame was held for that image. The status queue of the image output has no reset, so
+       every status frame queued at the reset is sent after it, and a status frame that the reset
+       cut is sent again whole. Registers return to their reset values, with ``RUN`` = 0,
+       ``ANTENNA_COUNT`` = 256 and bank 0 active, so you must set them up again. The tables keep
+       their contents.
    * - ``core_clk``
      - The ingest, the gridder and the FFT restart. The dump being staged is dropped with reason 8
        when its complete beat reaches the ingest, or with the packet engine's own reason if it was
-       aborted. Every dump whose complete beat had reached the ingest before the reset, and of
-       which fewer than 32 images had started to leave, is dropped with reason 8 when the reset
-       ends. Only its images that had already started to leave are sent, each one whole, and a
-       dump that the ingest or the packet engine has already reported gets no second status
-       frame. The arbiter issues every write it had accepted from ports 0 to 4, with masked filler
-       words where data was missing, and drops their queued reads before those ports report ready.
-       The lanes are cleared before the next dump. The tables, the active bank, ``RUN`` and
-       ``CORR_HEADROOM`` keep their values, because they are held in ``sys_clk`` or have no reset.
-       The dump record and the status queue run on ``sys_clk``, so a core reset never repeats or
-       loses a status frame.
+       aborted. Every dump whose complete beat had reached the ingest before the reset, and of which
+       fewer than 32 images had started to leave, is dropped with reason 8 when the reset ends. Only
+       its images that had already started to leave are sent, each one whole, and the reason 8 frame
+       follows the last of them. A dump that the ingest or the packet engine has already reported
+       gets no second status frame. The arbiter issues every write it had accepted from ports 0 to
+       4, with masked filler words where data was missing, and drops their queued reads before those
+       ports report ready. The lanes are cleared before the next dump. The tables, the active bank,
+       ``RUN`` and ``CORR_HEADROOM`` keep their values, because they are held in ``sys_clk`` or have
+       no reset. The dump record and the status queue run on ``sys_clk``, so a core reset never
+       repeats or loses a status frame.
    * - SDRAM pin registers
      - ``sys_clk`` reset, through the copy of their I/O bank. Each I/O cell has one set/reset input,
        so the DQ input, output and tristate registers share it, and the drivers are off during the
