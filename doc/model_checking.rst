@@ -84,7 +84,7 @@ The model and the RTL share the following rules:
   case, as the binner did up to release 1.0. After a reason 7 drop has
   returned the older region, the next dump binned there is then offered ahead
   of the dump that still waits in the other region, and the images leave out
-  of order. The binner now takes the rule of the model.
+  of order. The binner takes the rule of the model since commit 1d80a63.
 * An aborted dump returns its region at once, with no flush and no directory
   write. Its bursts can still be queued, and they land before any burst of a
   later dump, so they never reach a region that has reached its mark.
@@ -193,9 +193,10 @@ A read that is sampled at the same clock edge as a write to the same address
 returns undefined data in the model. The write of the next edge is not visible
 to that read either. The add stage must therefore forward from three writes:
 the write stage, and the writes of the previous two edges (RTL stages 9 and
-10). When several match, the newest wins. The RTL compares the two older
-writes one stage early, which gives the same choice. An update to one cell on
-every cycle never stalls.
+10). When several match, the newest wins. The RTL registers all three address
+compares at the read issue, two stages before the add, which gives the same
+choice because the lane pipeline never stalls. An update to one cell on every
+cycle never stalls.
 
 The band scan and the read-and-clear move go through the same pipeline. Every
 command zeroes its sum. A scan reads with forwarding and writes nothing, and a
@@ -257,7 +258,7 @@ must contain.
      - Counterexample
      - Test in the RTL testbench
    * - ``dump_buffers`` 1, region freed when the last read is requested
-     - The gridder reads a region after it was freed
+     - The region has two owners, because the gridder frees it while its last read is still out
      - Hold the scheduler's last bin read in the arbiter while the next dump starts. No write may reach the region before the read data returns, and the gridded records must belong to the old dump.
    * - ``dump_buffers`` 2, binned dump offered before its own mark
      - A staging write lands in a region that the gridder can take
@@ -273,19 +274,73 @@ must contain.
      - Abandon a dump (``grid_abort``, or port 1 going down) while port 1 holds accepted reads. The region must not be returned, and no dump taken, before their data has returned.
    * - ``dump_buffers`` 6, no new epoch after a dropped dump
      - The next dump extends the bin chain of the dropped dump past the region
-     - Abort a dump after a few samples in a bin and complete the next dump in the same region. The directory must hold only the records of the new dump.
+     - Abort a dump after a few samples in a bin and complete the next dump in the same region. The directory must hold only the records of the new dump. ``make top-sim-link-loss`` does this, and ``make top-sim-epoch-fault`` runs it on a binner that keeps the epoch.
    * - ``dump_buffers`` 7, caught-up flag kept after the region leaves BINNED
      - The next dump in the region is offered before its own burst completes
-     - Let the grid limit drop a binned dump, then complete the next dump in the same region while its last burst waits in the controller. The region must not be offered before that burst's ``wdone``.
+     - Let the grid limit drop a binned dump, then complete the next dump in the same region while its last burst waits in the controller. The region must not be offered before that burst's ``wdone``. ``make binner-order`` with ``make binner-order-fault-kept``.
    * - ``dump_buffers`` 8, caught-up flag follows the wrapped count
      - A binned region is never offered again, and the pipeline cannot drain
-     - Hold a binned dump (its image buffer busy) while more than 2^15 bursts of later dumps complete. It must still be offered.
+     - Hold a binned dump (its image buffer busy) while more than 2^15 bursts of later dumps complete. It must still be offered. ``make binner-order`` with ``make binner-order-fault-wrap``.
    * - ``dump_buffers`` 9, older region left unchanged when both are binned
      - A dump binned after a reason 7 drop is gridded and sent before the dump that waited
-     - Bin dumps in both regions with both image buffers held, let the grid limit drop the first, and bin the next dump in its region while the second still waits. The second must be offered and imaged first.
+     - Bin dumps in both regions with both image buffers held, let the grid limit drop the first, and bin the next dump in its region while the second still waits. The second must be offered and imaged first. ``make binner-order`` with ``make binner-order-fault-older``. The top-level case ``make top-sim-older-drop`` does not reach this state.
    * - ``lane_pipeline`` 1, no forwarding from the write two edges back
      - An update reads a cell whose write shares the read's clock edge
      - Send updates to one cell 1, 2, 3 and 4 cycles apart, and a scan 3 cycles after the last update. Every sum must match the model.
    * - ``lane_pipeline`` 2, a scan writes its zeroed sum back
      - The move returns zero instead of the band's count
      - Grid a band, scan it and move it, and compare every outbox word with the model.
+
+Variants 7 to 9 are tested at the binner alone
+(``tests/ingest_smoke/tb_binner_order.v``), because the top-level testbench
+does not catch them. The testbench drives the binner with a model of SDRAM
+port 0 that takes every request and returns each ``wdone`` in order 20 cycles
+later unless it is held. A monitor fails any offer of a region with bursts
+still out and any burst that reaches a region after its offer. A region freed
+by the testbench stands in for the reason 7 drop. Each fault target plants its
+fault in a copy of the binner and passes only when the case fails with the
+expected message. All four targets are in ``make test``.
+
+.. list-table:: Dump order tests (run on commit e00ab65)
+   :header-rows: 1
+   :widths: 32 28 40
+
+   * - Target
+     - Variant
+     - Result
+   * - ``make binner-order``
+     - 7, 8 and 9, binner as built
+     - 20 passed, 0 failed, in three cases
+   * - ``make binner-order-fault-kept``
+     - 7
+     - caught, "no offer while the last burst waits for wdone"
+   * - ``make binner-order-fault-wrap``
+     - 8
+     - caught, "offer of dump F withdrawn after 32769 completions"
+   * - ``make binner-order-fault-older``
+     - 9
+     - caught, "dump B offered ahead of dump C"
+
+The wrap case holds dump F in region 0 while nine aborted dumps in region 1
+complete 36,864 bursts, so it covers the first wrap of the completion count
+only. The cases check the order of offers, and they do not check that the
+scheduler images the dumps in that order.
+
+At the top level, ``make top-sim-older-drop`` bins dump 2 in region 0 behind
+its image buffer and dump 3 in region 1, drops dump 2 with reason 7
+(``GRID_LIMIT_US`` set to 300 after image 30 of dump 1) and requires dump 3 to
+be handed over at once, and it checks the first image of dump 3. ``make
+top-sim-epoch-fault`` requires ``top-sim-link-loss`` to fail on the first
+image of dump 2 when the binner keeps the epoch after a dropped dump. Both are
+in ``make test``. ``make top-sim-order-faults`` runs the older-drop case on
+two faulty binners and is not in CI, because it fails. The binner that offers
+the younger region first is caught, but the rule of release 1.0 (variant 9) is
+missed, because its state cannot be reached at the top level. A binned dump
+waits at most about 1 ms for its image buffer, and a grid limit low enough to
+hold it longer drops it with reason 7 first, so the younger dump is never
+still binned when a third dump is binned in the other region. The top level
+also reaches the state of variant 7 without catching it, because the scheduler
+reads the bins in flush order and never overtakes a pending write, and it
+cannot reach variant 8, which needs 2^15 bursts (about 3.1 ms at port 0's
+peak) while a dump stays binned. The top-level testbench does not check the
+order of images across dumps.
