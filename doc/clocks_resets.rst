@@ -205,11 +205,11 @@ Effect of each reset
      - Tables, active bank, ``RUN``, ``CORR_HEADROOM``, ``GRID_LIMIT_US``, the dump record, the
        image output and any image that has started to leave
      - Reason 8 for every dump that the core held with fewer than 32 images started, and for
-       the dump being staged once its last packet reaches the ingest. Each frame counts in
-       ``DUMPS_DROPPED``. The status words never cross ``core_clk``, so each frame is sent
-       exactly once.
+       the dump being staged once its last packet reaches the ingest. The frame of a dump with an
+       image leaving follows that image's last frame. Each frame counts in ``DUMPS_DROPPED``. The
+       status words never cross ``core_clk``, so each frame is sent exactly once.
      - ``make top-sim-reset-core``, ``top-sim-first-core``, ``top-sim-reset-images``,
-       ``top-sim-grid-reset``, ``top-sim-status-word``
+       ``top-sim-grid-reset``, ``top-sim-status-word``, ``top-sim-core-reset-leaving``
    * - ``sys_clk``
      - Registers to their reset values (``RUN`` = 0, ``ANTENNA_COUNT`` = 256, bank 0 active),
        every counter including ``PPS_SECONDS``, ``PPS_CYCLES`` and ``CYCLES``, the image event
@@ -218,8 +218,8 @@ Effect of each reset
      - Tables, the dump record, the packet engine's record of the dump it was receiving, the
        status queue and the timestamp table of the image output, the hold of the PHY resets
      - Reason 4 for every open dump (started, and its last image not yet left). A dump whose drop
-       frame was still owed gets it with its own reason. A status frame that the reset cut is
-       sent again whole.
+       frame was still owed gets it with its own reason, and one whose frame was held for a leaving
+       image gets reason 4. A status frame that the reset cut is sent again whole.
      - ``make top-sim-reset-sys``, ``top-sim-reset-close``, ``top-sim-reset-leaving``, ``make
        unit-tests-eth`` (host bridge ``resets``, SDRAM sys reset)
    * - ``corr_rx_clk``

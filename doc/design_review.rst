@@ -33,9 +33,11 @@ the grid limit, and ``top-sim-dump-storm`` and ``top-sim-status-overflow`` the s
 case target except ``top-sim-worst`` runs in ``make test``. The cases of the 264-antenna release are
 in ``mk/top264.mk`` (``top-sim-264`` and ``top-sim-versions`` in ``make test``, ``top-sim-modes``
 and ``top-sim-worst-264`` in ``make release``), those of the drop rules and the request meetings in
-``mk/top_drops.mk`` (all in ``make test`` except ``top-sim-grid-limit-output``, which fails and is
-run by ``make top-sim-drops``), and ``unit-us-timer`` in ``mk/unit_timer.mk``. ``make release`` runs
-``top-sim-full`` with sixteen dumps at 256 and at 264 antennas (``TOP_FULL_ANTENNAS``).
+``mk/top_drops.mk`` (all in ``make test``), those of the dump order in ``mk/top_order.mk``
+(``top-sim-older-drop`` and ``top-sim-epoch-fault`` in ``make test``, ``top-sim-order-faults``
+outside it because it fails), the binner order tests in ``mk/binner_order.mk`` and ``unit-us-timer``
+in ``mk/unit_timer.mk``. ``make release`` runs ``top-sim-full`` with sixteen dumps at 256 and at 264
+antennas (``TOP_FULL_ANTENNAS``).
 
 First review
 ============
@@ -315,10 +317,11 @@ the worst-case staging of 17.5 MiB.
        75 MHz, two start phases each, with a one-cycle pulse as its planted fault.
      - on b088407 ``unit-us-timer`` passes (every toggle counted, lag 39.1 to 53.3 ns, the pulse
        caught at both clocks), ``top-sim-grid-limit`` passes (reason 9 0.976 us after a limit of
-       20 us), ``top-sim-grid-limit-band`` passes, and ``top-sim-grid-ready`` fails. Its reason 7
-       drop falls 0.136 us after the limit, but with the faster core channel 1 of the reason 9
-       dump is queued at the output before the 2 ms limit, the abort fires when that image starts,
-       and the status frame leaves ahead of the image's first frame
+       20 us) and ``top-sim-grid-limit-band`` passes. ``top-sim-grid-ready`` failed there, because
+       with the faster core channel 1 of the reason 9 dump is queued at the output before the
+       2 ms limit and its status frame left ahead of the image's first frame. With the frame held
+       in the dump record (commit a0c687f) it passes with 470 checks, channel 1 of dump 2 done at
+       41.038 ms and the reason 9 frame at 41.040 ms
    * - T3
      - low
      - The faster core shortens the gridding window for both stations. A 256-antenna station on

@@ -747,7 +747,7 @@ shown by any test yet, and a test marked "planned" is defined but has not run ye
      - ``make eth-smoke`` (``tb_eth_smoke``, dump 42, the count changed while its packet arrives)
    * - Write to the end of a gain, position or antenna mask window
      - Bad address, and nothing is written, at every ``ANTENNA_COUNT``.
-     - ``make top-sim-264`` (planned)
+     - ``make top-sim-264`` (the last entry of each table and the first address past it)
    * - Packet of an older dump
      - Dropped and counted in ``PACKETS_DROPPED``.
      - ``make top-sim-bad-frames``, ``make unit-tests-eth`` (packet engine ``older_dump``)

@@ -49,7 +49,7 @@ The testbench models the device's read timing. At each rising edge of the SDRAM 
 
 ## Grid limit
 
-Both waits of a dump in the core are timed in microseconds of `core_clk` (75 cycles each) against `GRID_LIMIT_US`.
+Both waits of a dump in the core are timed in microseconds against `GRID_LIMIT_US`. `us_timer` (`rtl/common/us_timer.v`) toggles `us_level` every 125 `sys_clk` cycles, passes it through `sync_bit` and gives `us_tick` for one `core_clk` cycle on each change of the level. Every timer counts `us_tick` in 21 bits, stops at 2^20 and drops the dump once its count exceeds `GRID_LIMIT_US`. A one-cycle pulse from `sys_clk` is not used, because a `core_clk` edge can miss it.
 
 A binned dump is timed from the moment its binning completed. The ingest reports each region that holds a binned dump (`binned_regions`), offered or not, and the core keeps the age of each. When the ingest offers a region, the wait timer starts from that region's age, so a dump that waited behind the other binned region is timed from when it was ready, and one that is already past the limit is dropped as soon as it is offered. The timer follows the offered region, because the ingest keeps offering the older binned region until it is taken, returned or lost, and the offer drops for a cycle whenever the scheduler returns the other region. When the limit is reached, the offer to the scheduler is withdrawn in the same cycle. The offer passes through one gate, whose enable is a register that is closed in every cycle in which the offer must be withdrawn and opens at most one cycle late. A hand-off that the scheduler started in the cycle before still wins. Otherwise the drop is decided in the cycle after the limit is seen, the region is returned through `region_free_valid` and the dump is dropped with reason 7. The offer stays closed between the two cycles, and an expired offer never starts a shift copy. The scheduler's returns and these share one registered port, and a return for reason 7 waits a cycle when both fall in one cycle. A reason 7 drop and a reason 9 abort never share a cycle. The abort waits while a drop is being raised, and a drop is not decided in the cycle in which the abort fires.
 
@@ -83,7 +83,9 @@ A reset of `core_clk` alone clears the ingest, the gridder, the FFT and the imag
 | Images started | first burst read of each image on SDRAM port 5, with the buffer matched to the dump at its hand-off to the gridder |
 | State | free, open, owed or closed |
 
-A record opens at the dump start and becomes free once the last of the dump's 32 images has left the MAC. Once all 32 have started to leave, a core reset no longer makes the record owe a frame, because the image output runs on `sys_clk` and sends that image whole, and a drop of the dump is discarded. When the core reset ends, every open record whose last beat had already been accepted by the ingest is owed a status frame with reason 8, and these frames are sent ahead of any further drop from the ingest. Each record keeps the reason of the frame that it owes or has sent. The images of such a dump that had started to leave before the reset are sent whole, and no other image of it is sent, because none survives in the core. The host therefore receives between 0 and 31 whole images of the dump and exactly one status frame, and never a partial image.
+A record opens at the dump start and becomes free once the last of the dump's 32 images has left the MAC. Once all 32 have started to leave, a core reset no longer makes the record owe a frame, because the image output runs on `sys_clk` and sends that image whole, and a drop of the dump is discarded. When the core reset ends, every open record whose last beat had already been accepted by the ingest is owed a status frame with reason 8, and these frames are sent ahead of any further drop from the ingest.
+
+The image output picks status frames ahead of image frames, so a record must not let its frame go while an image of its dump is leaving. Each record notes an image (`image_out`) from the cycle in which its start is matched to the record until `image_sent`. A drop, or the end of a core reset, that finds such an image keeps its reason and marks the record `closing`, and the record owes the frame once the image has left. Later drops of the dump are discarded meanwhile. At most one image leaves at a time, so a frame is held for one image time at most, and neither the status queue nor the image output waits on the record. An image start takes five `sys_clk` cycles to reach its record, so a drop step and the end of a core reset wait while a start is in those cycles (`image_matching`). Each record keeps the reason of the frame that it owes or has sent. The images of such a dump that had started to leave before the reset are sent whole, and no other image of it is sent, because none survives in the core. The host therefore receives between 0 and 31 whole images of the dump and exactly one status frame, and never a partial image.
 
 A dump whose last beat had not reached the ingest when the reset began stays open. When that beat arrives, the ingest drops the dump with reason 8, or the packet engine aborts it with its own reason 1 to 3. Any drop from the ingest for a record that is owed or closed is discarded, and an abort with reason 1 to 3 closes the record, so no dump gets a second frame.
 
@@ -99,13 +101,13 @@ The image output takes an entry off its status queue only in the cycle in which 
 
 ## Reset of `sys_clk`
 
-The record's state, its end flag, its image count and its marks of a word in flight have no reset at all and start at zero from configuration. A board or lock reset asserts the `sys_clk` reset together with every other domain, so the record reports the dumps that it loses exactly as a `sys_clk` reset alone does, and the core reset that comes with it finds them already owed. While a `sys_clk` reset is held and in the cycle after it, every open record whose last beat the ingest had taken is owed a frame with reason 4, and the open record of the dump that was still arriving is closed, because the packet engine reports that dump from its own registers. A record whose frame was in flight is owed again. A later drop of these dumps by the ingest is discarded. The core sees the reset as its SDRAM ports going down, and it cancels a pending abort and clears its image counts.
+The record's state, its end flag, its image count and its marks of a word in flight have no reset at all and start at zero from configuration. A board or lock reset asserts the `sys_clk` reset together with every other domain, so the record reports the dumps that it loses exactly as a `sys_clk` reset alone does, and the core reset that comes with it finds them already owed. While a `sys_clk` reset is held and in the cycle after it, every open record whose last beat the ingest had taken is owed a frame with reason 4, and the open record of the dump that was still arriving is closed, because the packet engine reports that dump from its own registers. A record whose frame was in flight is owed again, and one that held its frame for a leaving image is owed reason 4, because the reset cuts that image. A later drop of these dumps by the ingest is discarded. The core sees the reset as its SDRAM ports going down, and it cancels a pending abort and clears its image counts.
 
 The sequence number of the last start, complete or abort beat offered to the ingest, and whether it was a complete beat that the ingest took, are kept in registers without a `sys_clk` reset. A dump whose complete beat the ingest took in the last cycle before the reset is therefore owed a frame with reason 4 even though the record's own end check was cleared. The packet engine keeps a completed dump in flight until the ingest takes its complete beat, so every dump is reported by exactly one of the two.
 
 ## Testbench
 
-`tests/top/tb_top.cpp` runs `tb_top`, a wrapper of `castle_img_top` with a shortened PHY reset, in Verilator. Two RGMII PHY models drive the receive pins with clocks that are 60 ppm fast and 45 ppm slow and wander by 20 ppm and 15 ppm, and decode the frames on the transmit pins. Two SDRAM device models check every command against the device timing. The testbench sends the host frames of a case made by `model.gen` one at a time, each after the response to the last, then the correlator frames at line rate. It compares every image with the model bit for bit and checks the exponent, the flags, the 250 ms latency from the dump's last packet, every status frame and its reason, and that nothing expected is missing. An image that stops before its 128th frame fails the run. It ends with a line such as `tb: 130 passed, 0 failed`.
+`tests/top/tb_top.cpp` runs `tb_top`, a wrapper of `castle_img_top` with a shortened PHY reset, in Verilator. Two RGMII PHY models drive the receive pins with clocks that are 60 ppm fast and 45 ppm slow and wander by 20 ppm and 15 ppm, and decode the frames on the transmit pins. Two SDRAM device models check every command against the device timing. The testbench sends the host frames of a case made by `model.gen` one at a time, each after the response to the last, then the correlator frames at line rate. It compares every image with the model bit for bit and checks the exponent, the flags, the 250 ms latency from the dump's last packet, every status frame and its reason, and that nothing expected is missing. An image that stops before its 128th frame fails the run. So does a status frame, other than reason 4, that arrives while an image of its dump has started and not all of its 128 frames are in. It ends with a line such as `tb: 130 passed, 0 failed`.
 
 | Option | Default | Meaning |
 |---|---|---|
@@ -134,5 +136,6 @@ The sequence number of the last start, complete or abort beat offered to the ing
 | `make top-sim-faults` | the testbench must fail on a changed expected pixel and on read data that arrives 8 ns after the clock |
 | `make top-sim-resets` | the core, correlator receive and host receive domains each reset alone while dump 1 arrives, and dump 2 imaged bit-exactly |
 | `make top-sim-reset-images` | core reset 6 ms into three dumps 5 ms apart, while dump 1 leaves with its other images queued and dump 2 is gridded. Dumps 1 and 2 are dropped with reason 8 and dump 3 is imaged bit-exactly. |
+| `make top-sim-core-reset-leaving` | core reset 300 us into image 3 of a dump. The image arrives whole, and the reason 8 frame follows its last frame. |
 | `make top-sim-review` | the design review cases with all visibilities in one band, half-cell v and a lost and a duplicate packet |
 | `make top-sim-full` | one 256-antenna dump at line rate (`TOP_FULL_DUMPS=16` for sixteen) |

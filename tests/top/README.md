@@ -3,8 +3,9 @@
 `Vtb_top` runs `tb_top`, a wrapper of `castle_img_top`, in Verilator. It sends the host register
 frames and correlator frames of a case written by `python3 -m model.gen`, compares every image
 with the model bit for bit, and checks every status frame against the drops that the case
-expects. You build and run it through the `top-sim` targets of `mk/top.mk`, and the cases of the
-264-antenna station through those of `mk/top264.mk`.
+expects. You build and run it through the `top-sim` targets of `mk/top.mk`, the cases of the
+264-antenna station through those of `mk/top264.mk`, the drop rules and request meetings through
+`mk/top_drops.mk` and the dump order through `mk/top_order.mk`.
 
 ## Station cases
 
