@@ -460,8 +460,9 @@ to a read-only location and a read of a write-only location are answered refused
        run, 1 to 1,048,575, reset value 125,000 (one period). A write of 0 is refused. The core
        raises each drop after ``GRID_LIMIT_US`` and within 1.2 us of it, timed from the end of the
        dump's binning (reason 7) or its hand-off to the scheduler (reason 9). The specification
-       gives the exact bound at each core clock. The status frame of a reason 9 drop may then wait
-       for an image of the dump that has started to leave (at most one image time).
+       gives the exact bound at each core clock. A reason 9 drop may also wait for an image of the
+       dump that is queued at the image output to start, and its status frame then follows that
+       image.
    * - 0x000020
      - ``DUMPS_RECEIVED``
      - RO

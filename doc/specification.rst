@@ -2076,6 +2076,14 @@ the changes against release 1.0:
 * The grid limit timers count a microsecond level from ``sys_clk`` instead of core cycles
   (Microsecond timers).
 * The register ``REQUESTS_DROPPED`` counts host request frames that find the host receive FIFO full.
+* The correlator receive FIFO holds 16 KiB, and a dump start no longer waits for the completions
+  of the dump before it, so a correlator can send dumps back to back at line rate (Burst queue).
+* A dump that the ingest drops moves the bins to a new epoch instead of running a clearing sweep
+  (Bins and write combining). Two faults of release 1.0 in the offer of a binned region are fixed
+  there. A region no longer loses its offer after 2^15 completions of later dumps, and a dump binned
+  after a reason 7 drop no longer goes ahead of the dump that waited in the other region.
+* The dump record hands its status words to the status queue on ``sys_clk``, and a dump's status
+  frame follows any image of it that has started to leave (Ethernet MACs and packet engine).
 
 If ``core_clk`` cannot be closed at 83.33 MHz, the image can run at 75 MHz with the PLL divider of
 release 1.0. Every 256-antenna figure of release 1.0 then holds, and a 264-antenna dump at worst
