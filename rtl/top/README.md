@@ -53,7 +53,7 @@ Both waits of a dump in the core are timed in microseconds against `GRID_LIMIT_U
 
 A binned dump is timed from the moment its binning completed. The ingest reports each region that holds a binned dump (`binned_regions`), offered or not, and the core keeps the age of each. When the ingest offers a region, the wait timer starts from that region's age, so a dump that waited behind the other binned region is timed from when it was ready, and one that is already past the limit is dropped as soon as it is offered. The timer follows the offered region, because the ingest keeps offering the older binned region until it is taken, returned or lost, and the offer drops for a cycle whenever the scheduler returns the other region. When the limit is reached, the offer to the scheduler is withdrawn in the same cycle. The offer passes through one gate, whose enable is a register that is closed in every cycle in which the offer must be withdrawn and opens at most one cycle late. A hand-off that the scheduler started in the cycle before still wins. Otherwise the drop is decided in the cycle after the limit is seen, the region is returned through `region_free_valid` and the dump is dropped with reason 7. The offer stays closed between the two cycles, and an expired offer never starts a shift copy. The scheduler's returns and these share one registered port, and a return for reason 7 waits a cycle when both fall in one cycle. A reason 7 drop and a reason 9 abort never share a cycle. The abort waits while a drop is being raised, and a drop is not decided in the cycle in which the abort fires.
 
-A dump that the scheduler took is timed from the hand-off until the scheduler returns its region. When the limit is reached, the core stops all hand-offs and image passing, and consumes and discards every image of the dump that the FFT presents. The abort fires once no image waits at the output without having started and `abort_busy` is low, however far the dump has got. The core then pulses `grid_abort` (only if the scheduler still holds the dump) and the FFT's `abort`, clears the dump's count of images to come and sends the reason 9 drop. The FFT discards the dump's band words from then on. The scheduler keeps the bands of consecutive dumps in one queue and an abandon flushes all of it, so it holds the request until every band that was queued or being read out when it took the dump has gone to the FFT, and grids on in between. A `sys_clk` reset or a core reset before the abort fires cancels it, and the reset's own reason is sent instead. The core sees the scheduler's returns and its `grid_aborted` a cycle late, and a return seen in the same cycle as the limit masks the limit, so a dump whose region has come back is never abandoned.
+A dump that the scheduler took is timed from the hand-off until the scheduler returns its region. When the limit is reached, the core stops all hand-offs and image passing, and consumes and discards every image of the dump that the FFT presents. The abort fires once no image waits at the output without having started and `abort_busy` is low, however far the dump has got. The core then pulses `grid_abort` (only if the scheduler still holds the dump) and the FFT's `abort`, clears the dump's count of images to come and sends the reason 9 drop. The dump record holds that drop's frame while an image of the dump is leaving, as the section on core resets below describes. The FFT discards the dump's band words from then on. The scheduler keeps the bands of consecutive dumps in one queue and an abandon flushes all of it, so it holds the request until every band that was queued or being read out when it took the dump has gone to the FFT, and grids on in between. A `sys_clk` reset or a core reset before the abort fires cancels it, and the reset's own reason is sent instead. The core sees the scheduler's returns and its `grid_aborted` a cycle late, and a return seen in the same cycle as the limit masks the limit, so a dump whose region has come back is never abandoned.
 
 Reasons 7 and 9 cross to `sys_clk` through a FIFO of four entries and enter the dump record like a drop from the ingest, which has priority.
 
@@ -83,9 +83,9 @@ A reset of `core_clk` alone clears the ingest, the gridder, the FFT and the imag
 | Images started | first burst read of each image on SDRAM port 5, with the buffer matched to the dump at its hand-off to the gridder |
 | State | free, open, owed or closed |
 
-A record opens at the dump start and becomes free once the last of the dump's 32 images has left the MAC. Once all 32 have started to leave, a core reset no longer makes the record owe a frame, because the image output runs on `sys_clk` and sends that image whole, and a drop of the dump is discarded. When the core reset ends, every open record whose last beat had already been accepted by the ingest is owed a status frame with reason 8, and these frames are sent ahead of any further drop from the ingest.
+A record opens at the dump start and becomes free once the last of the dump's 32 images has left the MAC. Once all 32 have started to leave, a core reset no longer makes the record owe a frame, because the image output runs on `sys_clk` and sends that image whole, and a drop of the dump is discarded. When the core reset ends, every open record whose last beat had already been accepted by the ingest is owed a status frame with reason 8, and these frames are sent ahead of any further drop from the ingest. Each record keeps the reason of the frame that it owes or has sent. The images of such a dump that had started to leave before the reset are sent whole, and no other image of it is sent, because none survives in the core. The host therefore receives between 0 and 31 whole images of the dump and exactly one status frame, and never a partial image.
 
-The image output picks status frames ahead of image frames, so a record must not let its frame go while an image of its dump is leaving. Each record notes an image (`image_out`) from the cycle in which its start is matched to the record until `image_sent`. A drop, or the end of a core reset, that finds such an image keeps its reason and marks the record `closing`, and the record owes the frame once the image has left. Later drops of the dump are discarded meanwhile. At most one image leaves at a time, so a frame is held for one image time at most, and neither the status queue nor the image output waits on the record. An image start takes five `sys_clk` cycles to reach its record, so a drop step and the end of a core reset wait while a start is in those cycles (`image_matching`). Each record keeps the reason of the frame that it owes or has sent. The images of such a dump that had started to leave before the reset are sent whole, and no other image of it is sent, because none survives in the core. The host therefore receives between 0 and 31 whole images of the dump and exactly one status frame, and never a partial image.
+The image output picks status frames ahead of image frames, so a record must not let its frame go while an image of its dump is leaving. Each record notes an image (`image_out`) from the cycle in which its start is matched to the record until `image_sent`. A drop, or the end of a core reset, that finds such an image keeps its reason and marks the record `closing`, and the record owes the frame once the image has left. Later drops of the dump are discarded meanwhile. At most one image leaves at a time, so a frame is held for one image time at most, and neither the status queue nor the image output waits on the record. An image start takes five `sys_clk` cycles to reach its record, so a drop step and the end of a core reset wait while a start is in those cycles (`image_matching`).
 
 A dump whose last beat had not reached the ingest when the reset began stays open. When that beat arrives, the ingest drops the dump with reason 8, or the packet engine aborts it with its own reason 1 to 3. Any drop from the ingest for a record that is owed or closed is discarded, and an abort with reason 1 to 3 closes the record, so no dump gets a second frame.
 
