@@ -23,9 +23,10 @@ PROBES = {
     "dut.sdram_capture_clk": ("dut.sys_clk", "sys_clk"),
 }
 
-# Probes of the complete beat, the hand-over, the binned regions and the core's drops. The netlist
-# keeps no smp_valid or smp_ready, and the reports only serve optional triggers and the timing of
-# reasons 7 and 9, so the netlist variant ties all of them to zero.
+# Probes of the complete beat, the hand-over, the binned regions, the core's drops, the status
+# word, the table state and the commit. The netlist keeps no smp_valid or smp_ready, and the
+# reports only serve optional triggers, the timing of reasons 7 and 9 and the meeting cases, so the
+# netlist variant ties all of them to zero.
 TIED = {
     "dut.u_core.smp_valid": "1'b0",
     "dut.u_core.smp_ready": "1'b0",
@@ -36,7 +37,27 @@ TIED = {
     "dut.u_core.binned_regions": "2'd0",
     "dut.u_core.core_event_valid": "1'b0",
     "dut.u_core.core_event": "40'd0",
+    "dut.u_core.core_drop_valid": "1'b0",
+    "dut.u_core.core_drop_ready": "1'b0",
+    "dut.u_core.core_drop_seq": "32'd0",
+    "dut.u_core.table_state": "3'd0",
+    "dut.u_core.shift_copy_active": "1'b0",
+    "dut.u_core.table_status_valid": "1'b0",
+    "dut.u_core.table_status": "2'd0",
+    "dut.u_core.u_eth.u_core.dump_start": "1'b0",
+    "dut.u_core.u_eth.u_core.u_bridge.commit_requested": "1'b0",
 }
+
+# The SDRAM grant monitor reads the arbiter's offers, which synthesis merges away. The netlist
+# variant holds the monitor in reset with its clock stopped, so it checks nothing there.
+TIED.update({
+    "dut.u_core.u_sdram.u_arbiter.clk": "1'b0",
+    "dut.u_core.u_sdram.u_arbiter.reset": "1'b1",
+    "dut.u_core.u_sdram.u_arbiter.head_pop": "6'd0",
+    "dut.u_core.u_sdram.u_arbiter.head_addr": "126'd0",
+    "dut.u_core.u_sdram.u_arbiter.offer[0]": "6'd0",
+    "dut.u_core.u_sdram.u_arbiter.offer[1]": "6'd0",
+})
 
 FORCE = re.compile(r"\bforce\s+dut\.([\w.]+(?:\[\d+\])?)\s*=[^;]*;")
 RELEASE = re.compile(r"\brelease\s+dut\.[\w.]+(?:\[\d+\])?\s*;")
