@@ -460,3 +460,48 @@ The seed-3 `sys_clk` path is the arbiter-to-controller row path that missed on s
 here with 0.66 ns to spare, so it stays the path to watch. The flash image of the seed-1 bitstream
 passed `eth_flash_image_check.py` in `make release`, which also showed the check refusing a golden
 copy at 0x300000. The placement picture `runs/pnr-placement.png` is drawn from seed 1 of this run.
+
+## Run 13: the release 1.0 netlist with `core_clk` at 83.33 MHz, seeds 1 and 2
+
+Before any release 1.1 RTL change, the PLL's `CLKOS2_DIV` was set to 9 in a scratch copy of commit
+6e26747 and the design placed and routed with `make pnr`. The static placer does not look at the
+clock target, so the placement and the routed figures are those of run 12, now read against
+83.33 MHz:
+
+| Clock | Target | Seed 1 | Seed 2 |
+|---|---|---|---|
+| `core_clk` | 83.33 MHz | 91.4 | 87.7 |
+| `sys_clk` | 125 MHz | 134.5 | 131.7 |
+
+Both seeds meet, so the whole image had the margin for the faster core clock. The summary and the
+crossing check still took the 75 MHz period from constants in the scripts, which commit 6777433
+replaced by the PLL source's `FREQUENCY_PIN_CLKOS2`. On the 12 ns period the crossing check passed
+on seed 1 with 57 gray-pointer buses.
+
+## Run 14: merged release 1.1 RTL of 6b3ed8e, seeds 1 and 2
+
+The 264-antenna packet engine and ingest, the 16 KiB correlator FIFO, the microsecond level timers
+and the drop-rule changes, without the lane timing change of 1fba666:
+
+| Clock | Target | Seed 1 | Seed 2 |
+|---|---|---|---|
+| `core_clk` | 83.33 MHz | 82.92, missed | 96.49 |
+| `sys_clk` | 125 MHz | 136.69 | 134.95 |
+
+The seed-1 miss ran from a twiddle weight register across the die into its multiplier and back into
+a product register, most of it routing:
+
+```
+clk-to-q  0.46  u_core.u_fft.transform.tw0.weight  (8,57)
+routing   4.34  -> p_ir MULT18X18D.B0               (87,58)
+logic     3.50  MULT18X18D P26
+routing   3.77  -> p_ir register                     (23,59)
+3.96 ns logic, 8.10 ns routing
+```
+
+The FFT's multipliers compete with the lanes' 48 for the multiplier columns, and the four
+multipliers of a twiddle share one weight and one data register, so all four sources sit in one
+place. Commit 454713c gives each multiplier its own copy of both operands, loaded on the same step,
+so that each copy can be placed beside its own multiplier. The release run below is the first
+whole-image run with it. A third run of seeds 1, 3 and 4 on the RTL before 454713c was stopped
+during routing once the release run started.
