@@ -114,3 +114,13 @@ alone, and it does not check TXD, MDIO data, `flash_mosi` or DQ data. No SDRAM d
 modelled, so every read returns the pull pattern, and the gridder, the FFT and the image output
 do not run within 900 us. The other functions of the RTL were not reviewed for reads of module
 variables from `always @*` blocks.
+
+## Release 1.1 commit e00ab65
+
+`make release` ran `fourstate-full` and `fourstate-fault` on a fresh clone of e00ab65, with the
+status path on `sys_clk`, the dump record without reset and the microsecond timers:
+
+```
+fourstate: pass, 5171146 checks over 900 us, no unknown control output
+fourstate-fault: reboot timer without reset caught
+```

@@ -107,3 +107,24 @@ accuracy run alone, so the top-level testbench cases do not carry them.
 
 `make release` ran `make model-accuracy` on a fresh clone of commit 667b779 in 151 s. Every sky
 passed with the figures above (worst 56.3 dB on `diffuse_band`, 81.1 dB on `regular_grid`).
+
+## Release 1.1 commit e00ab65
+
+`make model-accuracy` runs every sky at 256 and at 264 antennas. The 264-antenna layouts keep the
+first 256 rows of each 256-antenna layout and add eight antennas (on the dense core, at 20 m from
+the centre, 22.5 degrees plus multiples of 45 degrees). Worst figure over all 32 channels in the
+release run of e00ab65 (16 passed, 0 failed, no image with `grid_sat` or `fft_sat`):
+
+| Sky | 256 antennas | 264 antennas |
+|---|---|---|
+| diffuse_band | 56.3 dB | 56.3 dB |
+| east_west_zenith | 65.2 dB | 66.0 dB |
+| gaussian | 64.0 dB | 64.3 dB |
+| half_cell | 77.6 dB | 78.1 dB |
+| mixed_points | 77.9 dB | 73.5 dB |
+| one_band | 60.5 dB | 60.6 dB |
+| regular_grid | 81.1 dB | 81.6 dB |
+| zenith_bright | 75.8 dB | 76.0 dB |
+
+At 264 antennas the largest full-scale cell sum is 0.98 of the 24-bit accumulator on the dense core
+(`make model-headroom`), and channels 1, 9 and 29 take one more step of s_c than at 256.

@@ -61,3 +61,46 @@ The dump buffer model has one channel, so reason 9 is checked only while the sta
 
 `make release` ran `make model` on a fresh clone of commit 667b779 in 95 s: both models passed,
 and every seeded fault gave its counterexample (9 passed, 0 failed).
+
+## Release 1.1: per-region completion marks and epochs (release commit e00ab65)
+
+The ingest of release 1.1 starts a dump without waiting for the previous dump's completions, offers
+a binned region only once its own completion mark is reached, holds the caught-up flag until the
+region leaves BINNED, and releases an aborted dump's region at once with a new bin epoch instead of
+a clearing sweep. The dump-buffer model took these rules: a mark per region against a completion
+count that wraps at 8, one bin with an epoch tag (two epochs stand for the RTL's sixteen), and
+checks that a staging write never lands in a region that is caught up or being read, that a
+directory names only blocks of its region, and that a bin chain is never longer than a region.
+Idle fields are undefined, and `older` is reset whenever fewer than two regions are binned.
+
+Four seeded variants were added: 6 (no new epoch after a dropped dump), 7 (caught-up flag kept after
+the region leaves BINNED), 8 (caught-up flag from the wrapped count) and 9 (older region left
+unchanged when both are binned). Variant 9 was the rule of the binner as built. Its counterexample:
+
+```
+dump 0 binned in region 0, dump 1 binned in region 1, older stays 0
+grid limit drops dump 0 (reason 7) and returns region 0, older still 0
+dump 2 binned in region 0 while dump 1 waits, candidate is older = 0
+dump 2 offered, gridded and sent first: image leaves out of dump order
+```
+
+Commit 1d80a63 makes the region binned while the other waits in BINNED the younger one
+(`older <= fill_region ^ (region_state[~fill_region] == BINNED)`), which is the model's rule.
+`make model` in the release run of e00ab65:
+
+| Model | Result |
+|---|---|
+| `dump_buffers` | pass, 3,973,910 states, 17,840,986 rules fired in 87 s |
+| `lane_pipeline` | pass, 169,189 states, 320,584 rules fired in under 1 s |
+| `dump_buffers` variants 1 to 9, `lane_pipeline` variants 1 and 2 | every one caught (variant 8 by the liveness property "pipeline can drain") |
+
+```
+13 passed, 0 failed
+```
+
+The state that variant 9 gets wrong cannot be reached at the top level, because a binned dump
+never waits long enough for its image buffer, so `make top-sim-order-faults` misses it. The binner
+unit test `make binner-order` reaches variants 7, 8 and 9, and its three fault targets catch the
+faulty copies. The model still leaves out the combining slots, partial bursts, block links and
+record counts (one bin stands for 256 and a block holds one burst), the 4-bit epoch wrap, and port
+0 going down alone at a `sys_clk` reset.
