@@ -23,6 +23,10 @@ const bool kPortSysClock[kPorts] = {false, false, false, false, false, true};
 const int64_t kSysPeriod = 8000;
 const int64_t kCorePeriod = 13334;
 const int kCounterBits = 24;
+const uint64_t kPassLimit = 16;
+// Read bursts of the other ports can still reach their clients after port 4's
+// wdone: the three in the controller queue and the one on the pins.
+const uint64_t kPassLag = 4;
 
 struct Request {
     bool write;
@@ -456,6 +460,52 @@ int main(int argc, char** argv) {
         std::printf("  port %d: %u bursts, %u busy cycles\n", port,
                     Bench::counter(top->status_port_bursts.data(), port),
                     Bench::counter(top->status_port_busy.data(), port));
+    }
+
+    // Load device A alone with both urgent writers, two ordinary readers and the
+    // image writer. The urgent ports keep their class busy, so every ordinary grant
+    // follows an urgent streak, and port 4 must still be served within its bound.
+    std::printf("ordinary port 4 against ports 0, 1, 2 and 3 on device A\n");
+    before = bench.errors;
+    for (uint32_t k = 0; k < 8; ++k) {
+        for (uint32_t burst = 0; burst < 64; ++burst) {
+            bench.write_burst(0, Bench::burst_address(8000 + 2 * k, burst));
+            bench.write_burst(2, Bench::burst_address(8400 + 2 * k, burst));
+            bench.write_burst(0, Bench::burst_address(8016 + 2 * k, burst));
+            bench.write_burst(2, Bench::burst_address(8416 + 2 * k, burst));
+            if (k < 4) {
+                bench.read_burst(1, Bench::burst_address(8800 + 2 * k, burst));
+                bench.read_burst(3, Bench::burst_address(9200 + 2 * k, burst));
+                bench.write_burst(4, Bench::burst_address(9600 + 2 * k, burst));
+            }
+        }
+    }
+    {
+        const uint64_t pass_bound = kPassLimit + 3 + kPassLag;
+        uint64_t worst = 0;
+        uint64_t wdone_last = bench.ports[4].wdone_seen;
+        uint64_t reads_mark = bench.ports[1].words_read + bench.ports[3].words_read;
+        uint64_t end = bench.sys_cycles + 400000;
+        bool idle = false;
+        while (!idle && bench.sys_cycles < end) {
+            bench.step();
+            Port& image = bench.ports[4];
+            uint64_t reads = bench.ports[1].words_read + bench.ports[3].words_read;
+            if (image.wdone_seen != wdone_last || image.idle()) {
+                wdone_last = image.wdone_seen;
+                reads_mark = reads;
+            }
+            worst = std::max(worst, (reads - reads_mark) / 8);
+            idle = true;
+            for (auto& p : bench.ports)
+                idle = idle && p.idle();
+        }
+        if (!idle)
+            bench.wait_idle(1, "port 4 against the urgent streaks");
+        std::printf("  at most %llu bursts of ports 1 and 3 between two writes of port 4, bound %llu\n",
+                    static_cast<unsigned long long>(worst), static_cast<unsigned long long>(pass_bound));
+        check(idle && bench.errors == before && worst <= pass_bound,
+              "port 4 passed over within its bound while the urgent class is busy", passed, failed);
     }
 
     // Stop the data of a second write to the same device 1 to 7 words short while
