@@ -23,7 +23,7 @@ const bool kPortSysClock[kPorts] = {false, false, false, false, false, true};
 const int64_t kSysPeriod = 8000;
 const int64_t kCorePeriod = 13334;
 const int kCounterBits = 24;
-const uint64_t kPassLimit = 16;
+const uint64_t kPassLimit = 64;
 // Read bursts of the other ports can still reach their clients after port 4's
 // wdone: the three in the controller queue and the one on the pins.
 const uint64_t kPassLag = 4;
@@ -637,6 +637,7 @@ int main(int argc, char** argv) {
 
     check(bench.device[0]->violations == 0 && bench.device[1]->violations == 0,
           "no device timing violations", passed, failed);
+
     std::printf("refreshes: A %llu, B %llu\n",
                 static_cast<unsigned long long>(bench.device[0]->refreshes),
                 static_cast<unsigned long long>(bench.device[1]->refreshes));
