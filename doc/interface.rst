@@ -841,16 +841,16 @@ shown by any test yet, and a test marked "planned" is defined but has not run ye
        (``dump_buffers``)
    * - Two ports of one class with requests for one SDRAM device
      - A port whose request is in another bank than the device's last dispatched request, or in
-       its open row, is preferred, after a port passed over 64 times within its class, which
-       comes first. Ties go round robin from the port after the last grant of the class. A port
-       is passed over at most 65 times (urgent) or 67 times (ordinary). Otherwise the order is
-       free.
+       its open row, is preferred. Ties go round robin from the port after the last grant of the
+       class, and a grant of the other class does not move it. A port is passed over at most until
+       the other port leaves its 2 KiB block (64 bursts). Otherwise the order is free.
      - Every top-level case, whose monitor fails the run when a waiting port is passed over within
        its class more than 64 times for each other port of the class and one round (66 times for
        an urgent port, 196 for an ordinary one). It does not check which port is preferred.
        ``make unit-tests-eth`` (SDRAM, random traffic on all six ports) shows data and order within
-       each port, and port 4 passed over by ports 1 and 3 at most 71 bursts while both urgent
-       ports stream (the bound above and four read bursts still in flight).
+       each port. The SDRAM smoke test fails when port 4 is passed over by ports 1 and 3 more than
+       71 bursts while both urgent ports stream (a block, a round and four read bursts in
+       flight).
    * - Urgent and ordinary SDRAM ports on one device
      - Ports 0 and 2 win, but after 4 urgent grants in a row while an ordinary port waits, the
        ordinary port is served.

@@ -921,16 +921,11 @@ For each device the arbiter applies these rules:
 1. An urgent port is served before an ordinary port, except that after 4 consecutive urgent grants
    made while an ordinary port was waiting, the next grant goes to an ordinary port. An ordinary
    port therefore gets at least 1 grant of every 5.
-2. Within a class, a port that has been passed over 64 times by grants to other ports of its
-   class, while it was requesting, comes first.
-3. Then, within a class, a request in another bank than the device's last request, or in the same
-   row, is preferred.
-4. Ties are broken round robin from the port after the last grant of the same class. A grant of the
+2. Within a class, a request in another bank than the device's last request, or in the same row,
+   is preferred.
+3. Ties are broken round robin from the port after the last grant of the same class. A grant of the
    other class leaves the round robin of a class where it was, so that urgent grants between
-   ordinary ones do not hand every ordinary grant to the ordinary port numbered after them.
-
-A waiting port is therefore passed over within its class at most 64 times and then once by each
-other aged port of the class: 65 times for an urgent port and 67 for an ordinary one.
+   ordinary ones do not hand every ordinary tie to the ordinary port numbered after them.
 
 Refresh is issued by each controller between bursts and delays every port alike.
 

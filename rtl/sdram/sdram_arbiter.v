@@ -3,7 +3,6 @@ module sdram_arbiter #(
     parameter       PORTS         = 6,
     parameter [5:0] URGENT_PORTS  = 6'b000101,
     parameter       URGENT_STREAK = 4,
-    parameter       PASS_LIMIT    = 64,
     parameter       COUNTER_BITS  = 24
 ) (
     input  wire                         clk,
@@ -51,8 +50,6 @@ module sdram_arbiter #(
     localparam STATE_WAIT = 2'd2;
     localparam STATE_COPY = 2'd3;
 
-    localparam PASS_BITS = $clog2(PASS_LIMIT + 1);
-
     reg [1:0] state        [0:1];
     reg [2:0] copy_port    [0:1];
     reg [1:0] copy_slot    [0:1];
@@ -99,19 +96,16 @@ module sdram_arbiter #(
     reg [1:0]       streak_open;
 
     // Writes fed by real-time producers go first, with a guaranteed share for the
-    // rest. Within a class, a port passed over PASS_LIMIT times comes first, then
-    // ports that keep the device's requests in another bank or in the open row,
-    // and ties go round robin from the last grant of the class. Each offer carries
-    // a four-bit key of class, age, bank preference and round robin, and the
-    // highest key wins, the lowest port among equal keys.
+    // rest. Within a class, ports that keep the device's requests in another bank
+    // or in the open row come first, and ties go round robin from the last grant
+    // of the class.
+    // Each offer carries a three-bit key of class, bank preference and round
+    // robin, and the highest key wins, the lowest port among equal keys.
     reg [PORTS-1:0] after_last [0:1];
-    reg [PORTS-1:0] aged       [0:1];
     reg [PORTS-1:0] near       [0:1];
     reg [PORTS-1:0] offer      [0:1];
     reg [PORTS-1:0] requested  [0:1];
-    reg [PORTS-1:0] contested  [0:1];
-    reg [PASS_BITS-1:0] passes [0:1][0:PORTS-1];
-    reg [3:0]       key        [0:1][0:PORTS-1];
+    reg [2:0]       key        [0:1][0:PORTS-1];
     reg [PORTS-1:0] beats      [0:1][0:PORTS-1];
     reg [1:0]       urgent_seen;
     reg [1:0]       ordinary_seen;
@@ -135,7 +129,7 @@ module sdram_arbiter #(
         integer d, p;
         for (d = 0; d < 2; d = d + 1)
             for (p = 0; p < PORTS; p = p + 1)
-                key[d][p] = {URGENT_PORTS[p] == streak_open[d], aged[d][p], near[d][p], after_last[d][p]};
+                key[d][p] = {URGENT_PORTS[p] == streak_open[d], near[d][p], after_last[d][p]};
     end
 
     // Compare the keys of every pair of ports, lower port first on equal keys.
@@ -188,12 +182,9 @@ module sdram_arbiter #(
             selected_any     <= 0;
             selected_urgent  <= 0;
             ordinary_waiting <= 0;
-            contested[0]     <= 0;
-            contested[1]     <= 0;
         end else begin
             for (d = 0; d < 2; d = d + 1) begin
                 selected[d]         <= onehot[d];
-                contested[d]        <= requested[d];
                 selected_any[d]     <= requested[d] != 0;
                 selected_urgent[d]  <= urgent_first[d] ? urgent_seen[d] : urgent_seen[d] && !ordinary_seen[d];
                 ordinary_waiting[d] <= ordinary_seen[d];
@@ -314,7 +305,6 @@ module sdram_arbiter #(
                 copy_slot[d]     <= 0;
                 copy_count[d]    <= 0;
                 after_last[d]    <= 0;
-                aged[d]          <= 0;
                 streak_open[d]   <= 1'b1;
                 last_bank[d]     <= 0;
                 last_row[d]      <= 0;
@@ -327,8 +317,6 @@ module sdram_arbiter #(
                 staged_port[d]   <= 0;
                 staged_slot[d]   <= 0;
                 staged_index[d]  <= 0;
-                for (p = 0; p < PORTS; p = p + 1)
-                    passes[d][p] <= 0;
             end
         end else begin
             for (d = 0; d < 2; d = d + 1) begin
@@ -349,21 +337,12 @@ module sdram_arbiter #(
 
                 case (state[d])
                     STATE_IDLE: if (grant[d]) begin
-                        // Move the round robin and the ages of the winner's class
-                        // only. An urgent grant that reset the ordinary round robin
-                        // would hand every ordinary slot to the port after it.
-                        for (p = 0; p < PORTS; p = p + 1) begin
-                            if (URGENT_PORTS[p] == selected_urgent[d]) begin
+                        // Move the round robin of the winner's class only. An urgent
+                        // grant that moved the ordinary round robin would hand every
+                        // ordinary tie to the ordinary port numbered after it.
+                        for (p = 0; p < PORTS; p = p + 1)
+                            if (URGENT_PORTS[p] == selected_urgent[d])
                                 after_last[d][p] <= p > winner[d];
-                                if (granted[d][p]) begin
-                                    passes[d][p] <= 0;
-                                    aged[d][p]   <= 1'b0;
-                                end else if (contested[d][p] && !aged[d][p]) begin
-                                    passes[d][p] <= passes[d][p] + 1'b1;
-                                    aged[d][p]   <= passes[d][p] == PASS_LIMIT - 1;
-                                end
-                            end
-                        end
                         streak_open[d] <= !(selected_urgent[d] && ordinary_waiting[d]) ||
                                           urgent_run[d] < URGENT_STREAK - 1;
                         last_bank[d] <= grant_addr[d][8:7];

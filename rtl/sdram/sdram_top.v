@@ -5,7 +5,6 @@ module sdram_top #(
     parameter [5:0] PORT_SYS_CLOCK   = 6'b100000,
     parameter [5:0] URGENT_PORTS     = 6'b000101,
     parameter       URGENT_STREAK    = 4,
-    parameter       PASS_LIMIT       = 64,
     parameter       DATA_ADDR_BITS   = 9,
     parameter       COUNTER_BITS     = 24,
     parameter       INIT_WAIT        = 25000,
@@ -177,7 +176,6 @@ module sdram_top #(
         .PORTS(6),
         .URGENT_PORTS(URGENT_PORTS),
         .URGENT_STREAK(URGENT_STREAK),
-        .PASS_LIMIT(PASS_LIMIT),
         .COUNTER_BITS(COUNTER_BITS)
     ) u_arbiter (
         .clk(sys_clk),

@@ -23,7 +23,7 @@ yosys -q -l "$out/yosys.log" -p "
 cat > "$out/clocks.py" <<PY
 ctx.addClock("sys_clk", 167)
 ctx.addClock("sdram_capture_clk", 167)
-ctx.addClock("core_clk", 100)
+ctx.addClock("core_clk", 111)
 PY
 
 echo "place and route, seed $seed"

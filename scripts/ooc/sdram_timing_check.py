@@ -4,7 +4,7 @@ import json
 import re
 import sys
 
-TARGETS = {"sys_clk": 167.0, "sdram_capture_clk": 167.0, "core_clk": 100.0}
+TARGETS = {"sys_clk": 167.0, "sdram_capture_clk": 167.0, "core_clk": 111.0}
 
 
 def main():

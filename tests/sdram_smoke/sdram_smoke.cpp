@@ -23,6 +23,7 @@ const bool kPortSysClock[kPorts] = {false, false, false, false, false, true};
 const int64_t kSysPeriod = 8000;
 const int64_t kCorePeriod = 13334;
 const int kCounterBits = 24;
+// A block of 64 bursts of one other port, then a round of the class
 const uint64_t kPassLimit = 64;
 // Read bursts of the other ports can still reach their clients after port 4's
 // wdone: the three in the controller queue and the one on the pins.
