@@ -8,7 +8,8 @@ limits and errors, or the budgets. They worked concrete cases through the plan s
 buffer depths, clock crossings, resources and pins), recomputed its budgets, and reported only
 faults they could show with a failing case. The plan was then fixed as the table states. A second
 review of the fixed plan, also made from the requirements and the plan alone, found the cases S1 to
-S5. Any later change to the architecture gets the same review.
+S5. The changes made after it were reviewed in the same way (U1). Any later change to the
+architecture gets the same review.
 
 Each finding keeps the tests and runs that cover it, named as you run them. The status says what was
 seen: passes (a run or run record shows it), fails, not built yet (the part or the test does not
@@ -332,6 +333,42 @@ the worst-case staging of 17.5 MiB.
        ``TOP_FULL_ANTENNAS`` set to 256 and to 264 on the 83.33 MHz image, each reporting the peak
        SDRAM rate of each controller and no dump lost.
      - budget passes, runs planned
+
+Review of the later changes
+===========================
+
+The changes made after the second review were reviewed in the same way, from the requirements, the
+plan, the specification and the RTL: the status frame of reasons 8 and 9 held until the dump's
+leaving image has left, the staging regions' completion marks and epochs, the 16 KiB correlator
+receive FIFO that covers the dump-end hold, the status path on ``sys_clk`` with its 16-entry queue
+and ``REQUESTS_DROPPED``, the microsecond level timers, the 83.33 MHz core with the 264-antenna
+widths, and the SDRAM round robin kept per class. One case was found. The hold of the dump-end
+sweep was worked again with write bursts of 9 arbiter cycles instead of 8, which lengthens it by
+about 12 % to some 7,760 bytes of correlator input, within the 15,054 bytes of room.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 26 24 26 12
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Status
+   * - U1
+     - low
+     - ``REQUESTS_DROPPED`` is fed by the host receive FIFO's discard, which counts every good frame
+       that finds the FIFO full, before its EtherType is read. A host that sends 40 requests of 64
+       ops back to back and one LLDP frame while the FIFO is full reads responses plus
+       ``REQUESTS_DROPPED`` one above the requests sent. A malformed request (op count 0) gets no
+       response and is not counted.
+     - The interface document states that the register counts every host frame that the FIFO
+       could not keep, of any EtherType, and that the equality with the requests sent holds only
+       while the host sends nothing else and only well-formed requests. The RTL is unchanged.
+     - ``make top-sim-requests-dropped`` (requests alone). A frame of another EtherType into a
+       full FIFO is not sent by any case.
+     - passes for requests alone, other frames not tested
 
 Runs behind the status
 ======================

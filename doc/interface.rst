@@ -590,7 +590,10 @@ correlator receive domain is reset, and a frame that a stopped receive clock cut
 which is counted in ``FCS_ERRORS`` if its end reaches the FIFO. After a ``sys_clk`` reset the
 packets of the dump that the reset cut off start no dump and are counted in ``PACKETS_DROPPED``.
 A host request frame that finds the host receive FIFO full is counted in ``REQUESTS_DROPPED`` and
-gets no response, so the responses received plus ``REQUESTS_DROPPED`` equal the requests sent. A
+gets no response. The register counts every host frame that the FIFO could not keep, of any
+EtherType, and a malformed request gets no response and no count. The responses received plus
+``REQUESTS_DROPPED`` therefore equal the requests sent only while the host sends well-formed
+requests and no other frames. A
 host frame that arrives while ``sys_clk`` is in reset is lost without a count. ``DUMPS_DROPPED``,
 ``IMAGES_SENT`` and ``DUMPS_IMAGED`` count a frame in the cycle in which the MAC passes its last FCS
 byte to the pins.

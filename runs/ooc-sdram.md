@@ -414,3 +414,60 @@ The old and the new controller were also run side by side in Verilator on random
 The three new simulation checks were each seen to fail in the smoke test. With the push position decoded from `pop` in place of `issue_column`, the smoke test stopped with "push position 000 differs from the count 0". With the effect bits held instead of cleared after a choice cycle, it stopped with "row command effects pending in an issue cycle". With PRECHARGE left out of the mask of the bank in issue, the reference check stopped the run first, and with the reference check also removed the new check stopped it with "chosen entry 001 reads a stale closed flag".
 
 Not checked: hold, the whole-design place and route with the change, and the path from the pin stage to the I/O cells, which the out-of-context run cannot show.
+
+## Release 1.1: the class round robin
+
+### Cause
+
+In the worst-alignment runs of release 1.1 the top-level grant monitor saw the image write port
+(port 4) passed over 352 times at 256 antennas and 404 times at 264 against its bound of 196. A new
+smoke case, port 4 against both urgent writers and the readers on ports 1 and 3 of one device,
+showed why: port 4 waited 254 bursts of ports 1 and 3 before its first grant. Every urgent grant
+reset the round robin of all ports to the port after the urgent winner, so port 3, the first
+ordinary port after port 2, won every ordinary tie.
+
+### Fix
+
+The round robin of a class now moves only on a grant to that class (commit 4489ed8). A first
+version (commit 8cda878) also brought a port passed over 64 times to the front of its class with a
+pass counter per port and device. The counters never engaged in the smoke case, and they cost
+`sys_clk` on two seeds, so they were taken out again.
+
+### Runs
+
+`SEED=n scripts/ooc/sdram_ooc.sh DIR`, one core each, beside the release run. The core target is
+now 111 MHz, a third above 83.33 MHz.
+
+| Out of context (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| `sys_clk`, round robin and pass counters (8cda878) | 167.2 | 173.8 | 158.2 | 165.9 |
+| `sys_clk`, round robin alone (4489ed8) | 164.3 | 155.8 | 169.9 | 177.4 |
+| `core_clk`, round robin alone (4489ed8) | 146.2 | 132.3 | 144.5 | 157.9 |
+
+The round robin alone passes the smoke case with at most 48 bursts of ports 1 and 3 between two
+writes of port 4, against a bound of 71. The arbiter before it fails the same case at 254.
+
+`sys_clk` misses 167 MHz on seeds 1 and 2. The worst paths all end in a controller's row flags
+(`accept_row_equal` into `entry_hit` and the incoming row flags), from the arbiter's command row
+(seeds 2 and 3 with the pass counters, seed 1 alone), from the controller's own decision or issue
+row, or run through a read FIFO's gray count (seeds 2 and 4 alone). They are five to six LUTs deep
+with 3.8 to 4.7 ns of routing, and the command row crosses 1.5 to 1.8 ns from the arbiter to the
+controller. The command row path is the one of run 11 in the place and route record:
+
+```
+seed 1  u_arbiter.cmd_row[17] -> u_ctrl_b.accept_row_equal   6.09 ns (1.71 logic, 4.38 routing)
+seed 2  port 1 read FIFO read_gray_sync -> write_gray carry   6.42 ns (1.71 logic, 4.71 routing)
+```
+
+Two ways of shortening the row compare made it worse on all four seeds, and neither was kept:
+
+| `sys_clk` (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Worst path |
+|---|---|---|---|---|---|
+| row selected before the compare, kept as a wire | 154.5 | 145.1 | 148.2 | 150.0 | `issue` through the select into the compare, eight LUTs |
+| row kept a cycle ahead in registers | 153.6 | 143.4 | 138.8 | 154.3 | the command decision into the enable of the new registers |
+
+### Checks
+
+`make sdram-lint` and `make sdram-smoke` (12 and 3 checks) pass on 4489ed8, and `make
+unit-tests-eth` (106 checks, SDRAM 14) passed on 8cda878. The whole-image result is in the place
+and route record.

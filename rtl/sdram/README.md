@@ -71,7 +71,7 @@ The urgent class cannot starve the others, because its total demand is 151 MB/s 
 
 1. An urgent port is served before an ordinary port, except that after 4 consecutive urgent grants made while an ordinary port was waiting, the next grant goes to an ordinary port (`URGENT_STREAK`). An urgent port therefore gets at least 4 of every 5 grants while it waits, and an ordinary port at least 1 of every 5.
 2. Within the class, a port whose request is in a different bank from the device's last dispatched request, or in the same row, is preferred. This keeps the controller's queue free of row conflicts, so it can open the next row while the current burst transfers.
-3. Ties are broken round robin from the port after the last grant.
+3. Ties are broken round robin from the port after the last grant of the same class. A grant of the other class does not move it, so urgent grants between ordinary ones do not hand every ordinary tie to the ordinary port numbered after them.
 
 Rule 2 can pass over a port of the same class while another port keeps hitting the open row, which lasts at most to the end of that port's 2 KiB block (64 bursts), because the next block of any stream is in another bank or device.
 
