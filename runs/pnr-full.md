@@ -505,3 +505,32 @@ place. Commit 454713c gives each multiplier its own copy of both operands, loade
 so that each copy can be placed beside its own multiplier. The release run below is the first
 whole-image run with it. A third run of seeds 1, 3 and 4 on the RTL before 454713c was stopped
 during routing once the release run started.
+
+## Run 15: commit 4489ed8, seeds 1 to 4 inside `make release`, stopped
+
+`make -j12 release FAULT_JOBS=3` on a fresh clone of commit 4489ed8, the release 1.1 RTL with the
+twiddle operand copies, the held status frames and the class round robin of the SDRAM arbiter.
+Seed 1 finished in 2,852 s and failed both internal clocks:
+
+| Clock | Target | Seed 1 |
+|---|---|---|
+| `core_clk` | 83.33 MHz | 78.44, missed |
+| `sys_clk` | 125 MHz | 103.21, missed |
+| `corr_rgmii_rxc` | 125 MHz | 176.77 |
+| `host_rgmii_rxc` | 125 MHz | 195.27 |
+
+TRELLIS_COMB is 63,423 (75%), TRELLIS_FF 46,212, DP16KD 156 and MULT18X18D 80. The placer's own
+estimates of seeds 2, 3 and 4 were 74.16, 72.93 and 70.45 MHz for `core_clk` and 81.41, 84.82 and
+74.92 MHz for `sys_clk`, against 58.26 and 80.95 MHz for seed 1, so those three were stopped in
+the router. The worst paths of seed 1:
+
+```
+core  12.75 ns, 8.79 ns routing  u_ingest.u_tables.gain_p_reg (35,59) -> MULT18X18D (114,58) -> u_datapath.s1_yy_ri (35,59)
+sys    9.69 ns, 7.42 ns routing  request_first -> image_start (48,25) -> match window (12,5) -> drop of record 5 -> its reason
+```
+
+The `sys_clk` path is new since run 14: the held status frame made the match window of an image
+start a term of every record's drop, and `image_start` was a gate of two registers with a 2.84 ns
+route to the records. The `core_clk` path is the twiddle case of run 14 again, now in the ingest:
+a gain register feeds two multipliers, so it cannot sit beside both, and the placer put one of them
+at the far edge of the multiplier columns.
