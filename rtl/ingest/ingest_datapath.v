@@ -7,6 +7,8 @@ module ingest_datapath (
     input  wire [1:0]  in_kind,
     input  wire [87:0] in_data,
     input  wire [71:0] in_gain_p,
+    input  wire [71:0] in_gain_p_cross,
+    input  wire [71:0] in_gain_q_cross,
     input  wire [71:0] in_gain_q,
     input  wire [34:0] in_position_p,
     input  wire [34:0] in_position_q,
@@ -92,24 +94,34 @@ module ingest_datapath (
     wire signed [17:0] gain_q_xx_im = in_gain_q[35:18];
     wire signed [17:0] gain_q_yy_re = in_gain_q[53:36];
     wire signed [17:0] gain_q_yy_im = in_gain_q[71:54];
+    wire signed [17:0] cross_p_xx_re = in_gain_p_cross[17:0];
+    wire signed [17:0] cross_p_xx_im = in_gain_p_cross[35:18];
+    wire signed [17:0] cross_p_yy_re = in_gain_p_cross[53:36];
+    wire signed [17:0] cross_p_yy_im = in_gain_p_cross[71:54];
+    wire signed [17:0] cross_q_xx_re = in_gain_q_cross[17:0];
+    wire signed [17:0] cross_q_xx_im = in_gain_q_cross[35:18];
+    wire signed [17:0] cross_q_yy_re = in_gain_q_cross[53:36];
+    wire signed [17:0] cross_q_yy_im = in_gain_q_cross[71:54];
 
     reg signed [35:0] s1_xx_rr, s1_xx_ii, s1_xx_ir, s1_xx_ri;
     reg signed [35:0] s1_yy_rr, s1_yy_ii, s1_yy_ir, s1_yy_ri;
     reg signed [17:0] s1_dx, s1_dy, s1_scale;
+    (* keep *) reg signed [17:0] s1_scale_v;
     reg signed [15:0] s1_vis [0:3];
 
     always @(posedge clk) begin
         s1_xx_rr <= gain_p_xx_re * gain_q_xx_re;
         s1_xx_ii <= gain_p_xx_im * gain_q_xx_im;
-        s1_xx_ir <= gain_p_xx_im * gain_q_xx_re;
-        s1_xx_ri <= gain_p_xx_re * gain_q_xx_im;
+        s1_xx_ir <= cross_p_xx_im * cross_q_xx_re;
+        s1_xx_ri <= cross_p_xx_re * cross_q_xx_im;
         s1_yy_rr <= gain_p_yy_re * gain_q_yy_re;
         s1_yy_ii <= gain_p_yy_im * gain_q_yy_im;
-        s1_yy_ir <= gain_p_yy_im * gain_q_yy_re;
-        s1_yy_ri <= gain_p_yy_re * gain_q_yy_im;
+        s1_yy_ir <= cross_p_yy_im * cross_q_yy_re;
+        s1_yy_ri <= cross_p_yy_re * cross_q_yy_im;
         s1_dx    <= {in_position_p[16], in_position_p[16:0]} - {in_position_q[16], in_position_q[16:0]};
         s1_dy    <= {in_position_p[33], in_position_p[33:17]} - {in_position_q[33], in_position_q[33:17]};
         s1_scale <= in_scale;
+        s1_scale_v <= in_scale;
         s1_vis[0] <= xx_re;
         s1_vis[1] <= xx_im;
         s1_vis[2] <= yy_re;
@@ -127,7 +139,7 @@ module ingest_datapath (
         s2_gain[2]   <= s1_yy_rr + s1_yy_ii;
         s2_gain[3]   <= s1_yy_ir - s1_yy_ri;
         s2_u_product <= s1_dx * s1_scale;
-        s2_v_product <= s1_dy * s1_scale;
+        s2_v_product <= s1_dy * s1_scale_v;
         s2_vis[0] <= s1_vis[0];
         s2_vis[1] <= s1_vis[1];
         s2_vis[2] <= s1_vis[2];
@@ -174,6 +186,19 @@ module ingest_datapath (
         s3_v <= s2r_v;
     end
 
+    // Load a second copy of the operands for the cross products, so that each copy
+    // feeds one multiplier and can be placed beside it
+    (* keep *) reg signed [17:0] s3_gain_cross [0:3];
+    (* keep *) reg signed [15:0] s3_vis_cross [0:3];
+
+    always @(posedge clk) begin : cross_copy
+        integer term;
+        for (term = 0; term < 4; term = term + 1) begin
+            s3_gain_cross[term] <= sat18(s2r_gain[term]);
+            s3_vis_cross[term]  <= s2r_vis[term];
+        end
+    end
+
     // Stage 5: calibrate, grid coordinates
     reg signed [33:0] s4_xx_rr, s4_xx_ii, s4_xx_ri, s4_xx_ir;
     reg signed [33:0] s4_yy_rr, s4_yy_ii, s4_yy_ri, s4_yy_ir;
@@ -183,12 +208,12 @@ module ingest_datapath (
     always @(posedge clk) begin
         s4_xx_rr  <= s3_gain[0] * s3_vis[0];
         s4_xx_ii  <= s3_gain[1] * s3_vis[1];
-        s4_xx_ri  <= s3_gain[0] * s3_vis[1];
-        s4_xx_ir  <= s3_gain[1] * s3_vis[0];
+        s4_xx_ri  <= s3_gain_cross[0] * s3_vis_cross[1];
+        s4_xx_ir  <= s3_gain_cross[1] * s3_vis_cross[0];
         s4_yy_rr  <= s3_gain[2] * s3_vis[2];
         s4_yy_ii  <= s3_gain[3] * s3_vis[3];
-        s4_yy_ri  <= s3_gain[2] * s3_vis[3];
-        s4_yy_ir  <= s3_gain[3] * s3_vis[2];
+        s4_yy_ri  <= s3_gain_cross[2] * s3_vis_cross[3];
+        s4_yy_ir  <= s3_gain_cross[3] * s3_vis_cross[2];
         s4_column <= 21'sd16384 + s3_u;
         s4_row    <= 21'sd16384 + s3_v;
         s4_u      <= s3_u;

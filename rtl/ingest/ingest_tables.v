@@ -24,6 +24,8 @@ module ingest_tables (
     output reg  [87:0] out_data,
     output wire [71:0] out_gain_p,
     output wire [71:0] out_gain_q,
+    output wire [71:0] out_gain_p_cross,
+    output wire [71:0] out_gain_q_cross,
     output wire [34:0] out_position_p,
     output wire [34:0] out_position_q,
     output reg  [17:0] out_scale,
@@ -303,6 +305,16 @@ module ingest_tables (
     reg [87:0] issue_data;
     reg        issue_channel_masked;
     reg [71:0] gain_p_reg, gain_q_reg;
+
+    // Give the cross products their own copy of the gains, so that each copy feeds
+    // one multiplier and can be placed beside it. The keep stops yosys from merging
+    // the copies.
+    (* keep *) reg [71:0] gain_p_cross, gain_q_cross;
+
+    always @(posedge clk) begin
+        gain_p_cross <= gain_p_raw;
+        gain_q_cross <= gain_q_raw;
+    end
     reg [34:0] position_p_reg, position_q_reg;
 
     always @(posedge clk) begin
@@ -332,6 +344,8 @@ module ingest_tables (
 
     assign out_gain_p     = gain_p_reg;
     assign out_gain_q     = gain_q_reg;
+    assign out_gain_p_cross = gain_p_cross;
+    assign out_gain_q_cross = gain_q_cross;
     assign out_position_p = position_p_reg;
     assign out_position_q = position_q_reg;
 

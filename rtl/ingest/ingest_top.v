@@ -135,6 +135,8 @@ module ingest_top #(
     wire [87:0] table_data;
     wire [71:0] gain_p;
     wire [71:0] gain_q;
+    wire [71:0] gain_p_cross;
+    wire [71:0] gain_q_cross;
     wire [34:0] position_p;
     wire [34:0] position_q;
     wire [17:0] scale;
@@ -153,6 +155,7 @@ module ingest_top #(
         .swap_done_valid(swap_valid_core), .swap_done_ready(swap_ready_core), .bank(bank),
         .out_valid(table_valid), .out_kind(table_kind), .out_data(table_data),
         .out_gain_p(gain_p), .out_gain_q(gain_q),
+        .out_gain_p_cross(gain_p_cross), .out_gain_q_cross(gain_q_cross),
         .out_position_p(position_p), .out_position_q(position_q),
         .out_scale(scale), .out_channel_masked(channel_masked),
         .snapshot_valid(snapshot_valid), .shift_snapshot(shift_snapshot));
@@ -172,6 +175,7 @@ module ingest_top #(
         .clk(core_clk), .rst(core_rst),
         .in_valid(table_valid), .in_kind(table_kind), .in_data(table_data),
         .in_gain_p(gain_p), .in_gain_q(gain_q),
+        .in_gain_p_cross(gain_p_cross), .in_gain_q_cross(gain_q_cross),
         .in_position_p(position_p), .in_position_q(position_q),
         .in_scale(scale), .in_channel_masked(channel_masked),
         .out_valid(record_valid), .out_kind(record_kind), .out_flagged(record_flagged),

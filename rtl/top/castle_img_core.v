@@ -1251,7 +1251,23 @@ module castle_img_core #(
     // Hold drops and the end of a core reset for the five cycles in which an image start
     // is matched to its record. A status word decided then would miss the image and
     // overtake it at the output.
-    wire image_matching = image_start | image_started | image_looked_up | image_counted | image_matched;
+    reg  image_matching;
+
+    always @(posedge sys_clk or posedge sys_local_reset)
+        if (sys_local_reset)
+            image_matching <= 1'b0;
+        else
+            image_matching <= (img_req_valid & img_req_ready & (img_req_addr[11:0] == 12'd0)) |
+                              image_start | image_started | (image_looked_up & image_seq_known) |
+                              image_counted;
+
+`ifndef SYNTHESIS
+    // The register above must follow the five match steps exactly
+    always @(posedge sys_clk or posedge sys_local_reset)
+        if (!sys_local_reset &&
+            image_matching != (image_start | image_started | image_looked_up | image_counted | image_matched))
+            $fatal(1, "castle_img_core: image_matching differs from the match steps");
+`endif
     reg  core_reset_waiting;
 
     always @(posedge sys_clk or posedge sys_local_reset)
