@@ -106,7 +106,10 @@ module ingest_datapath (
     reg signed [35:0] s1_xx_rr, s1_xx_ii, s1_xx_ir, s1_xx_ri;
     reg signed [35:0] s1_yy_rr, s1_yy_ii, s1_yy_ir, s1_yy_ri;
     reg signed [17:0] s1_dx, s1_dy, s1_scale;
-    (* keep *) reg signed [17:0] s1_scale_v;
+    reg signed [17:0] s1_scale_v;
+
+    (* keep *) always @(posedge clk)
+        s1_scale_v <= in_scale;
     reg signed [15:0] s1_vis [0:3];
 
     always @(posedge clk) begin
@@ -121,7 +124,6 @@ module ingest_datapath (
         s1_dx    <= {in_position_p[16], in_position_p[16:0]} - {in_position_q[16], in_position_q[16:0]};
         s1_dy    <= {in_position_p[33], in_position_p[33:17]} - {in_position_q[33], in_position_q[33:17]};
         s1_scale <= in_scale;
-        s1_scale_v <= in_scale;
         s1_vis[0] <= xx_re;
         s1_vis[1] <= xx_im;
         s1_vis[2] <= yy_re;
@@ -188,10 +190,10 @@ module ingest_datapath (
 
     // Load a second copy of the operands for the cross products, so that each copy
     // feeds one multiplier and can be placed beside it
-    (* keep *) reg signed [17:0] s3_gain_cross [0:3];
-    (* keep *) reg signed [15:0] s3_vis_cross [0:3];
+    reg signed [17:0] s3_gain_cross [0:3];
+    reg signed [15:0] s3_vis_cross [0:3];
 
-    always @(posedge clk) begin : cross_copy
+    (* keep *) always @(posedge clk) begin : cross_copy
         integer term;
         for (term = 0; term < 4; term = term + 1) begin
             s3_gain_cross[term] <= sat18(s2r_gain[term]);

@@ -307,11 +307,11 @@ module ingest_tables (
     reg [71:0] gain_p_reg, gain_q_reg;
 
     // Give the cross products their own copy of the gains, so that each copy feeds
-    // one multiplier and can be placed beside it. The keep stops yosys from merging
-    // the copies.
-    (* keep *) reg [71:0] gain_p_cross, gain_q_cross;
+    // one multiplier and can be placed beside it. The keep on the process stops yosys
+    // from merging the copies, which a keep on the registers alone does not.
+    reg [71:0] gain_p_cross, gain_q_cross;
 
-    always @(posedge clk) begin
+    (* keep *) always @(posedge clk) begin
         gain_p_cross <= gain_p_raw;
         gain_q_cross <= gain_q_raw;
     end

@@ -1252,14 +1252,15 @@ module castle_img_core #(
     // is matched to its record. A status word decided then would miss the image and
     // overtake it at the output.
     reg  image_matching;
+    wire image_matching_next = (img_req_valid & img_req_ready & (img_req_addr[11:0] == 12'd0)) |
+                               image_start | image_started | (image_looked_up & image_seq_known) |
+                               image_counted;
 
     always @(posedge sys_clk or posedge sys_local_reset)
         if (sys_local_reset)
             image_matching <= 1'b0;
         else
-            image_matching <= (img_req_valid & img_req_ready & (img_req_addr[11:0] == 12'd0)) |
-                              image_start | image_started | (image_looked_up & image_seq_known) |
-                              image_counted;
+            image_matching <= image_matching_next;
 
 `ifndef SYNTHESIS
     // The register above must follow the five match steps exactly
@@ -1477,21 +1478,40 @@ module castle_img_core #(
     wire [RECORDS-1:0] record_fresh;
 
     // A drop is only compared while it is held, so drop_compared implies drop_held
+    reg  drop_ready;
     wire owed_step = ~word_busy & ~core_reset_begins & (|owed_pick);
-    assign drop_step = ~word_busy & ~core_reset_begins & ~image_matching & drop_compared & ~owed_any;
+    assign drop_step = drop_ready & ~core_reset_begins;
 
     // Keep the record of a word in flight until the image output takes the word. Its
     // status queue is on sys_clk and has no reset, so the word is safe from then on.
     // A sys reset before then makes the record owe the frame again.
     wire word_taken = word_valid & core_drop_ready;
 
+    wire word_busy_next = owed_step | drop_step |
+                          (word_busy & ~((word_forming & ~word_forward) | word_taken));
+
     always @(posedge sys_clk or posedge sys_local_reset)
         if (sys_local_reset)
             word_busy <= 1'b0;
-        else if (owed_step | drop_step)
-            word_busy <= 1'b1;
-        else if ((word_forming & ~word_forward) | word_taken)
-            word_busy <= 1'b0;
+        else
+            word_busy <= word_busy_next;
+
+    // Form the registered terms of the drop step from their next values, so that the
+    // step that reaches every record's drop and reason is one gate deep
+    wire drop_compared_next = drop_held & ~drop_step & ~allocating & drop_waited;
+    wire owed_any_next;
+
+    always @(posedge sys_clk or posedge sys_local_reset)
+        if (sys_local_reset)
+            drop_ready <= 1'b0;
+        else
+            drop_ready <= ~word_busy_next & ~image_matching_next & drop_compared_next & ~owed_any_next;
+
+`ifndef SYNTHESIS
+    always @(posedge sys_clk or posedge sys_local_reset)
+        if (!sys_local_reset && drop_ready != (~word_busy & ~image_matching & drop_compared & ~owed_any))
+            $fatal(1, "castle_img_core: drop_ready differs from its terms");
+`endif
 
     wire               drop_forward;
     wire [RECORDS-1:0] drop_open;
@@ -1510,6 +1530,8 @@ module castle_img_core #(
     // after the end of a core reset has settled, which owed_any covers from the first.
     reg core_reset_ended;
 
+    assign owed_any_next = (|record_owed) | core_reset_settled | core_reset_ended;
+
     always @(posedge sys_clk or posedge sys_local_reset)
         if (sys_local_reset) begin
             owed_pick        <= {RECORDS{1'b0}};
@@ -1517,7 +1539,7 @@ module castle_img_core #(
             core_reset_ended <= 1'b0;
         end else begin
             owed_pick        <= record_owed & ~(record_owed - 1'b1);
-            owed_any         <= (|record_owed) | core_reset_settled | core_reset_ended;
+            owed_any         <= owed_any_next;
             core_reset_ended <= core_reset_settled;
         end
 
@@ -1587,14 +1609,14 @@ module castle_img_core #(
             reg        owing;
             reg        owing_sys;
             reg        fresh;
-            reg [7:0]  beat_nibbles;
-            reg [7:0]  image_nibbles;
-            reg [7:0]  drop_nibbles;
+            reg [3:0]  beat_bytes;
+            reg [3:0]  image_bytes;
+            reg [3:0]  drop_bytes;
             reg        end_hit;
             reg        abort_hit;
             reg        image_hit;
             reg        drop_equal;
-            integer    nibble;
+            integer    part;
 
             assign record_free[record]      = (state == RECORD_FREE);
             assign record_open[record]      = (state == RECORD_OPEN);
@@ -1612,24 +1634,24 @@ module castle_img_core #(
             wire taken    = beat_start & new_pick[record] &
                             ((state == RECORD_FREE) | (state == RECORD_CLOSED));
 
-            // Compare the sequence numbers in two registered steps, nibbles first, so that
-            // neither step is more than a few LUTs deep. A record taken during the compare
-            // is marked fresh for a cycle and its result is ignored. Image starts are far
-            // apart, so the registered count of 31 is never a cycle old when it is used.
+            // Compare the sequence numbers in two registered steps, bytes first, so that
+            // the second step is one LUT deep. A record taken during the compare is marked
+            // fresh for a cycle and its result is ignored. Image starts are far apart, so
+            // the registered count of 31 is never a cycle old when it is used.
             always @(posedge sys_clk) begin
-                for (nibble = 0; nibble < 8; nibble = nibble + 1) begin
-                    beat_nibbles[nibble]  <= seq[4*nibble +: 4] == beat_seq[4*nibble +: 4];
-                    image_nibbles[nibble] <= seq[4*nibble +: 4] == image_seq_at_sys[4*nibble +: 4];
-                    drop_nibbles[nibble]  <= seq[4*nibble +: 4] == drop_held_seq[4*nibble +: 4];
+                for (part = 0; part < 4; part = part + 1) begin
+                    beat_bytes[part]  <= seq[8*part +: 8] == beat_seq[8*part +: 8];
+                    image_bytes[part] <= seq[8*part +: 8] == image_seq_at_sys[8*part +: 8];
+                    drop_bytes[part]  <= seq[8*part +: 8] == drop_held_seq[8*part +: 8];
                 end
                 fresh       <= taken;
                 images_last <= images == 6'd31;
                 owing       <= core_reset_settled & ended;
                 owing_sys   <= sys_reset_end;
-                end_hit     <= end_check & open_now & ~fresh & (&beat_nibbles);
-                abort_hit   <= end_by_engine & open_now & ~fresh & (&beat_nibbles);
-                image_hit   <= image_counted & open_now & ~fresh & (&image_nibbles);
-                drop_equal  <= ~fresh & (&drop_nibbles);
+                end_hit     <= end_check & open_now & ~fresh & (&beat_bytes);
+                abort_hit   <= end_by_engine & open_now & ~fresh & (&beat_bytes);
+                image_hit   <= image_counted & open_now & ~fresh & (&image_bytes);
+                drop_equal  <= ~fresh & (&drop_bytes);
             end
 
             // Events of this record
@@ -1681,7 +1703,7 @@ module castle_img_core #(
                 else if (reset_hit & ~image_out)
                     state <= RECORD_OWED;
                 else if (owing_sys & open_now)
-                    state <= (ended | (end_kept & (&beat_nibbles))) ? RECORD_OWED : RECORD_CLOSED;
+                    state <= (ended | (end_kept & (&beat_bytes))) ? RECORD_OWED : RECORD_CLOSED;
                 else if (released)
                     state <= RECORD_OWED;
 

@@ -91,7 +91,7 @@ A dump whose last beat had not reached the ingest when the reset began stays ope
 
 The image output may still be reading an image that it took before the reset. Its buffer stays held until that read ends, and the end is not reported to the core, whose image counts start again at zero.
 
-The record works in registered steps, so that no sys path runs through a sequence compare, a pick and a multiplexer in one cycle. The pick of a record for a new dump takes three registered steps (the state of each record, the first free and the first reusable record, the pick), so a dump start uses a pick that is three cycles old. Only a dump start takes a record out of the free state, or out of the closed state once its status word has settled, and dump starts are a packet header apart, so the pick has always seen the last record taken. A simulation check stops the testbench if a dump start ever finds its pick no longer free or closed. The pick skips a closed record whose status word is still in flight. Each sequence number is compared nibble by nibble in one cycle and the nibbles are combined in the next, so the record acts on an end beat three cycles after the ingest takes it and on an image start four cycles after its first read. A drop from the ingest is decided two cycles after it is held, and its status word is formed in the cycle after and written into the FIFO from a register.
+The record works in registered steps, so that no sys path runs through a sequence compare, a pick and a multiplexer in one cycle. The pick of a record for a new dump takes three registered steps (the state of each record, the first free and the first reusable record, the pick), so a dump start uses a pick that is three cycles old. Only a dump start takes a record out of the free state, or out of the closed state once its status word has settled, and dump starts are a packet header apart, so the pick has always seen the last record taken. A simulation check stops the testbench if a dump start ever finds its pick no longer free or closed. The pick skips a closed record whose status word is still in flight. Each sequence number is compared byte by byte in one cycle and the bytes are combined in the next, so the record acts on an end beat three cycles after the ingest takes it and on an image start four cycles after its first read. A drop from the ingest is decided two cycles after it is held, and its status word is formed in the cycle after and written into the FIFO from a register.
 
 Two staging regions and two image buffers allow at most four open dumps, plus one whose last image leaves from a buffer that a new dump has already taken, and one for the few cycles until the ingest drops it for overrun. A new dump that finds all eight records open or owed is not followed.
 
