@@ -9,11 +9,14 @@ test: faults faults-locate-check
 faults:
 	python3 scripts/plant_faults.py run --only 1 --only 2 --only 3
 
-# Rows run four at a time, each in its own copy of the tree
+# Rows run four at a time, each in its own copy of the tree. A baseline that runs past the
+# time-out fails every row of its check, so the time-out leaves room for a loaded machine: the
+# top-level checks took 440 s alone and timed out at 900 s beside the other release checks.
 FAULT_JOBS ?= 4
+FAULT_TIMEOUT ?= 2400
 
 faults-full:
-	python3 scripts/plant_faults.py run --baseline --jobs $(FAULT_JOBS)
+	python3 scripts/plant_faults.py run --baseline --jobs $(FAULT_JOBS) --timeout $(FAULT_TIMEOUT)
 
 # The runner must follow a row through later edits and refuse a tie, an uncommitted row and a
 # line that never held the row's text
