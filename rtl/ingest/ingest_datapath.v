@@ -109,6 +109,9 @@ module ingest_datapath (
     reg signed [17:0] s1_scale_v;
 
     (* keep *) always @(posedge clk)
+        s1_scale <= in_scale;
+
+    (* keep *) always @(posedge clk)
         s1_scale_v <= in_scale;
     reg signed [15:0] s1_vis [0:3];
 
@@ -123,7 +126,6 @@ module ingest_datapath (
         s1_yy_ri <= cross_p_yy_re * cross_q_yy_im;
         s1_dx    <= {in_position_p[16], in_position_p[16:0]} - {in_position_q[16], in_position_q[16:0]};
         s1_dy    <= {in_position_p[33], in_position_p[33:17]} - {in_position_q[33], in_position_q[33:17]};
-        s1_scale <= in_scale;
         s1_vis[0] <= xx_re;
         s1_vis[1] <= xx_im;
         s1_vis[2] <= yy_re;
@@ -178,18 +180,22 @@ module ingest_datapath (
     end
 
     // Stage 4: saturate the gain product
-    integer lane;
-    always @(posedge clk) begin
-        for (lane = 0; lane < 4; lane = lane + 1) begin
-            s3_gain[lane] <= sat18(s2r_gain[lane]);
-            s3_vis[lane]  <= s2r_vis[lane];
+    (* keep *) always @(posedge clk) begin : direct_copy
+        integer term;
+        for (term = 0; term < 4; term = term + 1) begin
+            s3_gain[term] <= sat18(s2r_gain[term]);
+            s3_vis[term]  <= s2r_vis[term];
         end
+    end
+
+    always @(posedge clk) begin
         s3_u <= s2r_u;
         s3_v <= s2r_v;
     end
 
     // Load a second copy of the operands for the cross products, so that each copy
-    // feeds one multiplier and can be placed beside it
+    // feeds one multiplier and can be placed beside it. Yosys merges two equal
+    // registers unless both processes carry a keep.
     reg signed [17:0] s3_gain_cross [0:3];
     reg signed [15:0] s3_vis_cross [0:3];
 

@@ -307,9 +307,14 @@ module ingest_tables (
     reg [71:0] gain_p_reg, gain_q_reg;
 
     // Give the cross products their own copy of the gains, so that each copy feeds
-    // one multiplier and can be placed beside it. The keep on the process stops yosys
-    // from merging the copies, which a keep on the registers alone does not.
+    // one multiplier and can be placed beside it. Yosys merges two equal registers
+    // unless both processes carry a keep.
     reg [71:0] gain_p_cross, gain_q_cross;
+
+    (* keep *) always @(posedge clk) begin
+        gain_p_reg <= gain_p_raw;
+        gain_q_reg <= gain_q_raw;
+    end
 
     (* keep *) always @(posedge clk) begin
         gain_p_cross <= gain_p_raw;
@@ -336,8 +341,6 @@ module ingest_tables (
         out_data           <= issue_data;
         out_scale          <= scale_word;
         out_channel_masked <= issue_channel_masked;
-        gain_p_reg         <= gain_p_raw;
-        gain_q_reg         <= gain_q_raw;
         position_p_reg     <= position_p_raw;
         position_q_reg     <= position_q_raw;
     end
