@@ -534,3 +534,33 @@ start a term of every record's drop, and `image_start` was a gate of two registe
 route to the records. The `core_clk` path is the twiddle case of run 14 again, now in the ingest:
 a gain register feeds two multipliers, so it cannot sit beside both, and the placer put one of them
 at the far edge of the multiplier columns.
+
+## Run 16: commit f8209ee, seeds 1 to 4 inside `make release`
+
+The match window of an image start is one register, and the ingest's cross products were meant to
+get operand copies of their own. Seeds 2, 3 and 4 finished in 2,436 to 3,076 s. Seed 1 was still
+in the router after 1,400 s when the run was stopped for the changes of run 17.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| `core_clk` | 83.33 MHz | stopped | 86.63 | 97.48 | 86.19 |
+| `sys_clk` | 125 MHz | stopped | 124.55, missed | 124.69, missed | 112.06, missed |
+| `corr_rgmii_rxc` | 125 MHz | | 180.44 | 179.15 | 171.79 |
+| `host_rgmii_rxc` | 125 MHz | | 190.73 | 190.84 | 187.37 |
+
+`core_clk` is met on three seeds, but seeds 2 and 4 still run from a gain register through a
+multiplier at the far edge (`gain_q_reg` to `s1_yy_ir`, 7.59 and 7.64 ns of routing): yosys had
+merged the copies with the original registers, because a keep on the copy's process alone does not
+stop it. Every `sys_clk` miss is in the dump records:
+
+```
+seed 2  8.03 ns, 5.97 ns routing  core_rst_at_sys -> drop step -> record 3 drop -> reason (LSR)
+seed 3  8.02 ns, 6.10 ns routing  record 5 sequence nibbles -> end compare -> record 5 state
+seed 4  8.92 ns, 6.86 ns routing  core_rst_at_sys -> drop step -> record 3 drop -> reason (LSR)
+```
+
+Commit 196b3e4 answers each path. The records compare sequence numbers by bytes, so the second
+step is one LUT instead of two. The drop step is the core reset edge and one register
+(`drop_ready`) formed from the next values of its other terms, which a simulation check compares
+with the terms in every cycle. Both processes of every operand copy carry a keep, and a synthesis
+of the ingest then shows no bit shared between a copy and its original.
