@@ -174,3 +174,20 @@ register (8.10 ns of 12.06 ns routing). Commit 454713c gives each of the four tw
 its own kept copy of both operands, loaded on the same step, so that each copy can be placed beside
 its multiplier. The FFT unit tests (`fft-smoke`, `fft-top-smoke`, `fft-abort-smoke`, `unit-tests
 fft column`) pass on it unchanged. The whole-image result is in the place and route record.
+
+## Release 1.1: the twiddle operand copies
+
+Commit 454713c gives each twiddle multiplier its own copy of both operands. The FFT RTL of the
+release has not changed since, and these runs of `SEEDS="1 2" scripts/ooc/fft_ooc.sh TOP DIR` were
+made on commit 4489ed8 beside the release run, against 111 MHz:
+
+| Top | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| `fft256` | 128.29 | 131.16 | not run | not run |
+| `fft_top` | 122.90 | 124.98 | not run | not run |
+| `fft_band` | placer stalled | 113.66 | 125.42 | placer stalled |
+
+`fft_top` gains 11.5 and 10.5 MHz on seeds 1 and 2 over the figures before the copies. On two seeds
+of `fft_band` the static placer did not finish within the script's 1,200 s (`no routed frequency`),
+as on seed 3 before, so `fft_band` meets the target on seeds 2 and 3 only, neither of which is the
+committed seed.

@@ -333,6 +333,21 @@ levels. Seed 3 was not run.
 `make ingest-reset-check`, `tests/unit/run.sh ingest`, `make ingest-rate`,
 `make ingest-rate-corrupt` and `make ingest-rate-back-to-back` pass on 6001f11.
 
+## Operand copies of the multipliers
+
+In the whole image the gain registers sat between two multipliers each, and the placer put one of
+them at the far edge of the multiplier columns (run 15 of the place and route record). Commit
+196b3e4 gives each gain, scale and stage-4 operand a copy per multiplier. Yosys merges two equal
+registers unless both processes carry a keep, so both do. The ingest was synthesized once and placed
+with `SEED=1 scripts/ooc/ingest_ooc.sh OUT` and seed 2 on the same netlist:
+
+| Version | FF | `core_clk` seed 1 / 2 | `sys_clk` seed 1 / 2 |
+|---|---|---|---|
+| 6001f11 | 5,249 | 115.23 / 116.70 | 198.33 / 180.83 |
+| 196b3e4 | 5,547 | 112.47 / 113.71 | 206.44 / 228.15 |
+
+Both clocks meet their targets on both seeds, so `make ingest-ooc` passes again.
+
 ## Not checked
 
 nextpnr does not report hold time in this flow, so hold is unchecked here. The crossings are not
