@@ -341,3 +341,34 @@ All 512 images were bit-exact and no dump or frame was lost. The last image of a
 between 95.5 and 98.73 ms after its last packet, against the 250 ms limit. The input was 6,528
 correlator frames per dump, one dump every 125 ms (535 Mb/s of visibility payload), sent at the
 link's line rate, and the output 32 images of 131,072 bytes per dump (268 Mb/s of image data).
+
+## Release 1.1: worst alignment at both stations, commit 196b3e4
+
+`make release` on a fresh clone of commit 196b3e4 ran `make top-sim-worst` (regular 16 by 16 layout,
+256 antennas, header version 1) and `make top-sim-worst-264` (regular layout of 264 antennas,
+header version 2), two dumps each at the 125 ms cadence on the 83.33 MHz core:
+
+| | 256 antennas | 264 antennas |
+|---|---|---|
+| Gridding, dump 1 and dump 2 (hand-over to last image) | 109.2 and 105.7 ms | 116.4 and 112.0 ms |
+| Latency, last packet to last image | at most 109.2 ms | at most 116.4 ms |
+| Images | 64 bit-exact | 64 bit-exact |
+| Checks | 258 passed, 0 failed | 258 passed, 0 failed |
+| Longest wait of a port within its class | 109 grants | 111 grants |
+
+```
+tb: input rate 568.8 Mb/s of correlator payload per dump period, 2 dumps
+tb: output rate 268.5 Mb/s of image pixels per dump period, 2 dumps
+tb: SDRAM controller A peak 275.0 MB/s over the 10 ms ending at 179 ms
+tb: SDRAM controller B peak 275.0 MB/s over the 10 ms ending at 153 ms
+tb: SDRAM both controllers peak 505.8 MB/s over the 10 ms ending at 149 ms
+```
+
+The same two runs on commit e00ab65, before the SDRAM round robin was kept per class, gridded in
+the same time but failed on the grant monitor: port 4 was passed over 352 times at 256 antennas and
+404 times at 264 against the bound of 196 (`runs/ooc-sdram.md`). The runs of commit 4489ed8 give
+the same figures as those of 196b3e4, whose changes are timing changes that keep every cycle.
+
+`make top-sim-modes` passed in the same run with 468 checks: `ANTENNA_COUNT` set to 256, 264 and
+256 again, each followed by a dump imaged bit-exact, a version-1 packet dropped at 264 antennas
+(reason 3) and a version-2 packet accepted at 256.
