@@ -244,7 +244,7 @@ for every SDRAM and RGMII pin the registers in its I/O cell and any routed
 path between the pad and a fabric register, and it fails when a pin has
 neither.
 
-.. list-table:: Routed I/O figures of the committed seed (run 12, seed 1, commit 667b779)
+.. list-table:: Routed I/O figures of the committed seed (run 17, seed 1, commit 196b3e4)
    :header-rows: 1
    :widths: 45 25 30
 

@@ -188,7 +188,9 @@ First review
      - budget passes, ``top-sim-grid-limit`` passes on commit 9b99a77, ``top-sim-grid-wait`` passes,
        ``top-sim-worst`` passes on commit 5dce602 with two dumps (gridding 118.3 and 116.4 ms
        against the 125 ms period, latency at most 118.4 ms), after the ingest's burst queue was
-       sized for bins that fill in step. ``top-sim-worst-264`` planned
+       sized for bins that fill in step. On commit 196b3e4 at 83.33 MHz ``top-sim-worst`` passes
+       (gridding 109.2 and 105.7 ms) and ``top-sim-worst-264`` passes (116.4 and 112.0 ms), every
+       image bit-exact
 
 Second review
 =============
@@ -301,7 +303,8 @@ the worst-case staging of 17.5 MiB.
        bad version 3). ``make eth-smoke`` (``tb_eth_smoke``, a 264-antenna dump with baselines
        past 32,767 and packets out of order).
      - table written, ``top-sim-264`` (165 checks, 536 s), ``top-sim-versions`` and ``eth-smoke``
-       pass on b088407, ``top-sim-modes`` and the sixteen-dump run not run here
+       pass on b088407, ``top-sim-modes`` passes on 196b3e4 (468 checks), the sixteen-dump run
+       @@T1_FULL@@
    * - T2
      - medium
      - A one-cycle microsecond pulse from ``sys_clk`` (8 ns) into the 83.33 MHz core (12 ns)

@@ -8,8 +8,8 @@ the floorplan script ``constraints/floorplan.py`` fixes only the 64 fabric regis
 the SDRAM read data from the DQ input registers. Everything else is placed freely, and the SDRAM
 pin stages and the registered inputs between units absorb the distances that result.
 
-The figures in this document come from run 12 of the place-and-route record, the release run
-of commit 667b779 (seed 1, the committed seed, ``make pnr`` inside ``make release``). Tile coordinates run from X 0 (left pins) to X 126 (right pins) and from Y 0 (top pins) to
+The figures in this document come from run 17 of the place-and-route record, the release run
+of commit 196b3e4 (seed 1, the committed seed, ``make pnr`` inside ``make release``). Tile coordinates run from X 0 (left pins) to X 126 (right pins) and from Y 0 (top pins) to
 Y 95 (bottom pins). The picture of this run is ``runs/pnr-placement.png``, drawn by
 ``scripts/pnr/placement_png.py``, with each tile in the colour of the unit that has most cells
 there.
@@ -22,7 +22,7 @@ each cell to a unit by its name and, for cells that synthesis renamed, by its ne
 ranges hold the middle 80% of each unit's cells (10th to 90th percentile of X and of Y), from
 the same script with ``--extent``, which also counts the block RAM and multiplier sites by row.
 
-.. list-table:: Cells per unit, run 12, seed 1
+.. list-table:: Cells per unit, run 17, seed 1
    :header-rows: 1
    :widths: 18 11 10 9 9 9 34
 
@@ -34,85 +34,86 @@ the same script with ``--extent``, which also counts the block RAM and multiplie
      - MULT18X18D
      - Placed at
    * - Gridder lanes
-     - 28,580
-     - 20,400
+     - 29,862
+     - 21,584
      - 576
      - 80
      - 48
-     - right half, X 71 to 119, Y 9 to 84
+     - right half, X 68 to 119, Y 9 to 83
    * - FFT
-     - 9,933
-     - 5,430
+     - 9,950
+     - 5,682
      - 100
      - 18
      - 14
-     - left edge, X 8 to 61, Y 8 to 91, in an upper and a lower part
+     - left and centre, X 6 to 66, Y 13 to 88
    * - Ethernet
-     - 6,825
-     - 5,617
-     - 155
-     - 10
+     - 6,937
+     - 5,631
+     - 133
+     - 16
      - 0
-     - upper centre, X 29 to 57, Y 5 to 48
+     - upper left, X 14 to 41, Y 4 to 63
    * - Core glue
-     - 5,269
-     - 3,259
-     - 74
+     - 5,151
+     - 3,030
+     - 52
      - 0
      - 0
-     - left, X 5 to 40, Y 25 to 54
+     - lower left, X 3 to 35, Y 48 to 90
+   * - Ingest
+     - 4,852
+     - 5,089
+     - 112
+     - 34
+     - 18
+     - lower left and centre, X 8 to 46, Y 47 to 88
    * - SDRAM
-     - 4,930
-     - 3,841
+     - 4,821
+     - 3,802
      - 72
      - 6
      - 0
-     - centre, X 16 to 62, Y 21 to 81
-   * - Ingest
-     - 4,668
-     - 4,757
-     - 112
-     - 28
-     - 18
-     - lower left, X 4 to 30, Y 54 to 87
+     - centre, X 40 to 61, Y 9 to 79
    * - Scheduler and readout
-     - 1,974
+     - 1,976
      - 1,583
      - 35
      - 2
      - 0
-     - centre, X 36 to 87, Y 47 to 83
+     - centre, X 48 to 90, Y 45 to 72
    * - Not attributed
-     - 10
-     - 2
+     - 45
+     - 13
      - 0
      - 0
      - 0
      -
    * - Total
-     - 62,189
-     - 44,889
-     - 1,124
-     - 144
+     - 63,594
+     - 46,414
+     - 1,080
+     - 156
      - 80
      -
 
-The whole design uses 74% of TRELLIS_COMB, 54% of TRELLIS_FF, 69% of DP16KD and 51% of
+The whole design uses 76% of TRELLIS_COMB, 55% of TRELLIS_FF, 75% of DP16KD and 51% of
 MULT18X18D. The 16 lanes fill the right half of the die, and the scheduler and the readout sit
-at their left edge. The rest shares the left half: the ingest in the lower left corner, the FFT
-along the left edge above and below the core glue, the Ethernet logic in the upper centre below
-the correlator PHY's pins, and the SDRAM arbiter and ports in the centre. The placement differs
-from seed to seed and from commit to commit, because only the pins and the capture registers are
-fixed. Run 11 (commit 6b31695) placed the FFT whole in the lower left quarter.
+at their left edge. The rest shares the left half: the Ethernet logic in the upper left below the
+correlator PHY's pins, the core glue and the ingest in the lower left, the FFT spread over the
+left and centre, and the SDRAM arbiter and ports in the centre. The placement differs from seed
+to seed and from commit to commit, because only the pins and the capture registers are fixed. Run
+12 (release 1.0) placed the Ethernet logic in the upper centre and the FFT along the left edge.
 
 Block RAM and multipliers
 -------------------------
 
 The LFE5U-85F has its DP16KD sites in rows Y 22, 46, 70 and 82 and its MULT18X18D sites in rows
 Y 10, 34 and 58. The lanes take block RAM in all four rows and multipliers in all three. Row
-Y 58 holds 48 of the 80 multipliers, shared by the lanes, the ingest and the FFT.
+Y 58 holds 48 of the 80 multipliers, shared by the lanes, the ingest and the FFT, and all 18 of
+the ingest's multipliers sit there.
 
-.. list-table:: Block RAM and multipliers by row, run 12, seed 1
+.. list-table:: Block RAM and multipliers by row, run 17, seed 1
    :header-rows: 1
    :widths: 22 13 13 13 13 13 13
 
@@ -124,28 +125,28 @@ Y 58 holds 48 of the 80 multipliers, shared by the lanes, the ingest and the FFT
      - MULT Y 10 and 34
      - MULT Y 58
    * - Gridder lanes
-     - 25
+     - 28
      - 29
-     - 16
-     - 10
+     - 14
+     - 9
      - 24
      - 24
    * - FFT
-     - 4
-     - 0
-     - 1
-     - 13
+     - 3
+     - 2
+     - 5
+     - 8
      - 8
      - 6
    * - Ingest
      - 0
-     - 0
-     - 22
-     - 6
+     - 4
+     - 5
+     - 25
      - 0
      - 18
    * - Ethernet
-     - 8
+     - 14
      - 2
      - 0
      - 0
@@ -153,29 +154,31 @@ Y 58 holds 48 of the 80 multipliers, shared by the lanes, the ingest and the FFT
      - 0
    * - SDRAM
      - 0
-     - 1
      - 3
      - 2
+     - 1
      - 0
      - 0
    * - Scheduler and readout
      - 0
+     - 2
      - 0
-     - 1
-     - 1
+     - 0
      - 0
      - 0
 
 SDRAM controllers
 -----------------
 
-Controller A is placed towards its pins on the left edge (X 2 to 35). Controller B is placed at
-X 52 to 73, about 50 tiles from its pins on the right edge, next to the arbiter (X 43 to 58) and
-the ports. This is allowed because every SDRAM output, DQM and tristate register in an I/O cell
+Controller A is placed at X 32 to 45, about 30 tiles from its pins on the left edge, and
+controller B at X 50 to 76, about 50 tiles from its pins on the right edge, on either side of the
+arbiter (X 47 to 55) and the ports. This is allowed because every SDRAM output, DQM and tristate register in an I/O cell
 loads from a fabric pin stage with no logic between. The route from the pin stage to the I/O cell
 has the whole 8 ns period, and the SDRAM budget in the specification does not depend on where
 the controllers sit. The distance shows elsewhere: on seed 3 of run 12 and seed 2 of run 11 the
-worst ``sys_clk`` path runs from the arbiter's command row into controller A's queue logic.
+worst ``sys_clk`` path runs from the arbiter's command row into controller A's queue logic. On
+seed 1 of run 17 the worst ``sys_clk`` path runs from a port's pointer reset into the dump records'
+drop logic, 7.89 ns with 6.39 ns of routing.
 
 Fixed cells
 ===========
@@ -205,9 +208,9 @@ Fixed cells
 
 ``make pnr`` runs the floorplan script through ``--pre-place``. The script takes, for each DQ
 pin, a free flip-flop in the slice column next to the pad, in the pad's own row or the nearest
-row with slices, and stops with an error unless exactly 64 registers are fixed. Run 12 reports::
+row with slices, and stops with an error unless exactly 64 registers are fixed. Run 17 reports::
 
-   floorplan: scope capture, 108721 cells
+   floorplan: scope capture, 111619 cells
    floorplan: 64 capture registers fixed beside their pads
 
 Set ``FLOORPLAN=`` to run without the script.
@@ -267,4 +270,4 @@ flow.
      - two gridder lanes each
 
 Note that the region plan puts the FFT in the upper right and the lanes in the lower half, while
-the free placement of run 12 puts the lanes on the right and the FFT along the left edge.
+the free placement of run 17 puts the lanes on the right and the FFT over the left and centre.

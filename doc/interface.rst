@@ -743,7 +743,7 @@ shown by any test yet, and a test marked "planned" is defined but has not run ye
    * - Version-1 packet while ``ANTENNA_COUNT`` is 257 to 264, version-2 packet at 256
      - The version-1 packet has a wrong antenna count and drops its dump (reason 3, or 1 and 3 for
        a new dump). The version-2 packet is accepted when its count is 256.
-     - ``make eth-smoke`` (``tb_eth_smoke``, dumps 40 and 41), ``make top-sim-modes`` (planned)
+     - ``make eth-smoke`` (``tb_eth_smoke``, dumps 40 and 41), ``make top-sim-modes``
    * - Correlator packet while the packet engine builds the layout of a new ``ANTENNA_COUNT``
      - The packet is held in the receive FIFO until the layout has been built and has stood for
        four cycles (at most 340 ``sys_clk`` cycles after the write). It is then judged against the

@@ -1580,12 +1580,12 @@ guard. Both regions, the row-pass output and both image buffers take 56 MiB of t
 Resources
 ---------
 
-Each unit was synthesized with ``synth_ecp5 -nowidelut`` and placed and routed on its own, and the
-whole design was placed and routed on four seeds, which give the same utilisation. The table gives
-the figures of the run records beside the requirement estimates, grouped the way the units are
-built. The LUT figure is the one that each record gives. The gridder, FFT and SDRAM records count
-LUT4 cells, the Ethernet record counts LUT4 with carry and distributed-RAM cells, and the ingest
-record gives the placed TRELLIS_COMB count.
+The whole design was placed and routed on four seeds, which give the same utilisation. The table
+gives the cells of each block in the placed design of the committed seed beside the requirement
+estimates, grouped the way the units are built. ``scripts/pnr/unit_cells.py`` attributes each cell
+to a unit by its name, or by its neighbours where synthesis renamed it. The LUT figure counts
+TRELLIS_COMB cells (LUT4 and carry halves), and the core glue between the units (5,151 of them,
+with the dump records and the status path) is counted in the whole design only.
 
 .. list-table::
    :header-rows: 1
@@ -1597,37 +1597,37 @@ record gives the placed TRELLIS_COMB count.
      - EBR est.
      - MULT18
      - MULT est.
-   * - MACs, packet engine, bridge, image output, control (``ooc-eth``, run 51)
+   * - MACs, packet engine, bridge, image output, control
      - |res_eth_lut| (|req_eth_lut|)
      - |res_eth_ebr|
      - |req_eth_ebr|
      - |res_eth_mult|
      - |req_eth_mult|
-   * - Ingest (``ooc-ingest``, burst queue in block RAM)
+   * - Ingest
      - |res_ingest_lut| (|req_ingest_lut|)
      - |res_ingest_ebr|
      - |req_ingest_ebr|
      - |res_ingest_mult|
      - |req_ingest_mult|
-   * - Scheduler, 16 lanes, readout (``ooc-grid``, all-r6)
+   * - Scheduler, 16 lanes, readout
      - |res_grid_lut| (|req_grid_lut|)
      - |res_grid_ebr|
      - |req_grid_ebr|
      - |res_grid_mult|
      - |req_grid_mult|
-   * - FFT, transpose, correction, image write (``ooc-fft``, band stream slice)
+   * - FFT, transpose, correction, image write
      - |res_fft_lut| (|req_fft_lut|)
      - |res_fft_ebr|
      - |req_fft_ebr|
      - |res_fft_mult|
      - |req_fft_mult|
-   * - SDRAM controllers and arbiter (``ooc-sdram``, row flags a cycle late)
+   * - SDRAM controllers and arbiter
      - |res_sdram_lut| (|req_sdram_lut|)
      - |res_sdram_ebr|
      - |req_sdram_ebr|
      - |res_sdram_mult|
      - |req_sdram_mult|
-   * - Whole design, placed (``pnr-full``, run 12)
+   * - Whole design
      - |res_total_lut| (|req_total_lut|)
      - |res_total_ebr|
      - |req_total_ebr|
@@ -1654,10 +1654,9 @@ the calibration of both polarizations and 2 for u and v. The FFT takes 14 multip
 three complex twiddle products and 2 for the correction. Its LUT count is above the estimate, mostly
 in the carry chains of the rounding adders after every butterfly.
 
-The figures above are those of release 1.0. Release 1.1 adds 6 EBR to the correlator receive FIFO
-(2 to 8 for 16 KiB) and 6 to the gain and position tables (264 rows a bank), which brings the
-whole design to about 156 EBR (75 %). This count comes from the unit builds and has not yet been
-taken from a placed run of release 1.1.
+The figures are those of run 17, seed 1 (``runs/pnr-full.md``, commit 196b3e4). Against release
+1.0 the correlator receive FIFO takes 6 more EBR (16 KiB) and the gain and position tables 6 more
+(264 rows a bank).
 
 Clocks
 ======
@@ -1698,11 +1697,11 @@ Timing results
 
 You place and route the whole design with ``make pnr SEED=n``, which runs ``nextpnr-ecp5
 --placer static`` without ``--timing-allow-fail``, then ``ecppack`` and the report scripts. The
-table gives the release 1.0 run (``runs/pnr-full.md``, run 12, commit 667b779), which met every
-clock and hold on all four seeds with ``core_clk`` constrained to 75 MHz. Run 11 (commit 6b31695)
-met them on seeds 1 and 3 and missed ``sys_clk`` by 0.12 ns on seeds 2 and 4 in the SDRAM
-subsystem. Release 1.1 requires 83.33 MHz for ``core_clk``, and the whole design has not been
-placed and routed at that clock yet.
+table gives the release 1.1 run (``runs/pnr-full.md``, run 17, commit 196b3e4) with ``core_clk``
+constrained to 83.33 MHz. Seeds 1, 3 and 4 met every clock and hold. Seed 2 missed ``sys_clk`` at
+115.79 MHz, on a path from the end of a core reset through the drop step into the set and reset of
+a dump record's reason register (6.57 ns of routing), and its other clocks were met. The margin on ``sys_clk`` is small on every seed (1 to 2 %), and its
+worst paths run through the dump records of the status path.
 
 .. list-table::
    :header-rows: 1
@@ -1710,27 +1709,27 @@ placed and routed at that clock yet.
 
    * - Clock or path
      - Required
-     - Routed, seeds 1 to 4
+     - Routed, seeds 1, 3 and 4 (seed 2)
      - Result
    * - ``core_clk``
-     - 75 MHz in release 1.0
-     - 87.7 to 98.3 MHz
-     - met, and above 83.33 MHz
+     - 83.33 MHz
+     - 87.5 to 94.4 MHz (90.2 MHz)
+     - met on every seed
    * - ``sys_clk``
      - 125 MHz
-     - 131.7 to 136.3 MHz
-     - met
+     - 126.2 to 127.8 MHz (115.8 MHz)
+     - met on seeds 1, 3 and 4
    * - ``corr_rgmii_rxc``, ``host_rgmii_rxc``
      - 125 MHz
-     - 174.2 MHz or more
+     - 159.6 MHz or more on every seed
      - met
    * - Hold within each clock and between related clocks
      - no violation
-     - none reported
+     - none reported on seeds 1, 3 and 4
      - met
    * - Gray-pointer buses between unrelated clocks
      - skew below the shorter period
-     - 1.00 ns at most, 57 buses
+     - 1.01 ns at most, 53 buses
      - met
 
 Every SDRAM pin register sits in its I/O cell behind a fabric pin stage, and every RGMII pin has
@@ -1999,7 +1998,7 @@ passes only when it fails.
 The script showed one real fault on run 10 (commit f9e3344): the two image buffer ``reading``
 levels were decoded from the slot number on their way into the synchronizer, so a change of slot
 could glitch through. They are now registered in ``sys_clk`` first. The figures below come from
-seed 1 of the release run (``runs/pnr-full.md``, run 12, commit 667b779).
+seed 1 of the release run (``runs/pnr-full.md``, run 17, commit 196b3e4).
 
 .. list-table::
    :header-rows: 1
@@ -2011,32 +2010,31 @@ seed 1 of the release run (``runs/pnr-full.md``, run 12, commit 667b779).
      - Largest skew
      - Limit on the skew
    * - ``core_clk``, ``sys_clk``
-     - 23
-     - 1.80 ns
-     - 0.83 ns
+     - 21
+     - 1.83 ns
+     - 0.82 ns
      - 8.0 ns
    * - ``sys_clk``, ``core_clk``
-     - 28
-     - 1.94 ns
-     - 0.69 ns
+     - 26
+     - 2.06 ns
+     - 1.01 ns
      - 8.0 ns
    * - receive clocks, ``sys_clk``
      - 2
-     - 1.30 ns
-     - 0.29 ns
+     - 1.31 ns
+     - 0.34 ns
      - 8.0 ns
    * - ``sys_clk``, receive clocks
      - 4
      - 1.63 ns
-     - 0.60 ns
+     - 0.48 ns
      - 8.0 ns
 
-The largest handshake word delay is 1.51 ns (``GRID_LIMIT_US``, limit |limit_handshake_75| at
-75 MHz), the largest other word delay is 1.44 ns (limit 8.0 ns), and the largest distributed RAM
-bound is 5.93 ns (sample stream FIFO, limit |limit_ram_word_75|). At 83.33 MHz the limits into
-``core_clk`` become |limit_handshake_83| and |limit_ram_word_83|, and the release 1.0 delays are
-within them as well. The worst path of any kind between two unrelated clocks is
-4.40 ns (``sys_clk`` to ``host_rx_clk``), a reset into a synchronizer's reset input.
+The largest handshake word delay is 1.86 ns (``GRID_LIMIT_US``, limit |limit_handshake_83| at
+83.33 MHz) and the largest other word delay is 1.63 ns (limit 8.0 ns). The worst path of any kind
+between two unrelated clocks is 4.33 ns (``sys_clk`` to ``core_clk``). The distributed RAM bounds
+of the FIFO memories are checked by the script but not listed in its summary, and they are not
+repeated here.
 
 Model checking
 ==============
@@ -2294,31 +2292,31 @@ alignment overruns the period as the Core clock table shows.
 .. |req_total_ebr| replace:: 126
 .. |req_total_lut| replace:: 52,500
 .. |req_total_mult| replace:: 80
-.. |res_eth_ebr| replace:: 10
-.. |res_eth_lut| replace:: 6,944
+.. |res_eth_ebr| replace:: 16
+.. |res_eth_lut| replace:: 6,937
 .. |res_eth_mult| replace:: 0
 .. |res_fft_ebr| replace:: 18
-.. |res_fft_lut| replace:: 10,010
+.. |res_fft_lut| replace:: 9,950
 .. |res_fft_mult| replace:: 14
 .. |res_grid_ebr| replace:: 82
-.. |res_grid_lut| replace:: 28,106
+.. |res_grid_lut| replace:: 31,838
 .. |res_grid_mult| replace:: 48
-.. |res_ingest_ebr| replace:: 28
-.. |res_ingest_lut| replace:: 4,715
+.. |res_ingest_ebr| replace:: 34
+.. |res_ingest_lut| replace:: 4,852
 .. |res_ingest_mult| replace:: 18
 .. |res_lane_ebr| replace:: 5
 .. |res_lane_lut| replace:: 1,650
 .. |res_lane_mult| replace:: 3
-.. |res_pct_ebr| replace:: 69 %
-.. |res_pct_lut| replace:: 74 %
+.. |res_pct_ebr| replace:: 75 %
+.. |res_pct_lut| replace:: 76 %
 .. |res_pct_mult| replace:: 51 %
 .. |res_sdram_ebr| replace:: 6
-.. |res_sdram_lut| replace:: 3,206
+.. |res_sdram_lut| replace:: 4,821
 .. |res_sdram_mult| replace:: 0
-.. |res_total_ebr| replace:: 144
-.. |res_total_ff| replace:: 44,889
+.. |res_total_ebr| replace:: 156
+.. |res_total_ff| replace:: 46,414
 .. |res_total_io| replace:: 157
-.. |res_total_lut| replace:: 62,189
+.. |res_total_lut| replace:: 63,594
 .. |res_total_mult| replace:: 80
 .. |row_group_dump_ms_83| replace:: 44 ms
 .. |row_group_held_us_83| replace:: 42 us

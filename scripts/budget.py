@@ -577,18 +577,18 @@ REQUIREMENT = {
     "sdram": (3200, 6, 0),
 }
 
-# Figures as the run records give them: LUT4, EBR, MULT18
+# Placed cells of each block, TRELLIS_COMB, DP16KD, MULT18X18D, runs/pnr-full.md run 17, seed 1
 MEASURED = {
-    "eth": (6944, 10, 0),       # runs/ooc-eth.md, run 51
-    "ingest": (4715, 28, 18),   # runs/ooc-ingest.md, burst queue of 256 entries in block RAM, TRELLIS_COMB
-    "grid": (28106, 82, 48),    # runs/ooc-grid.md, all-r6
-    "fft": (10010, 18, 14),     # runs/ooc-fft.md, fft_top with the band stream slice
-    "sdram": (3206, 6, 0),      # runs/ooc-sdram.md, row flags a cycle late, LUT4 without carry cells
+    "eth": (6937, 16, 0),
+    "ingest": (4852, 34, 18),
+    "grid": (29862 + 1976, 82, 48),
+    "fft": (9950, 18, 14),
+    "sdram": (4821, 6, 0),
 }
 LANE_MEASURED = (1650, 5, 3)    # runs/ooc-grid.md, lane-r5
 
-# Whole design, runs/pnr-full.md, run 12
-FULL_DESIGN = {"lut": 62189, "ff": 44889, "ebr": 144, "mult": 80, "io": 157}
+# Whole design, runs/pnr-full.md, run 17, seed 1
+FULL_DESIGN = {"lut": 63594, "ff": 46414, "ebr": 156, "mult": 80, "io": 157}
 
 
 def resource_figures():

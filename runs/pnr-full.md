@@ -564,3 +564,41 @@ step is one LUT instead of two. The drop step is the core reset edge and one reg
 (`drop_ready`) formed from the next values of its other terms, which a simulation check compares
 with the terms in every cycle. Both processes of every operand copy carry a keep, and a synthesis
 of the ingest then shows no bit shared between a copy and its original.
+
+## Run 17: release commit 196b3e4, seeds 1 to 4 inside `make release`, no allow-fail
+
+`make -j12 release FAULT_JOBS=3` on a fresh clone of commit 196b3e4, started at 16:02 UTC. The four
+seeds ran side by side with the other release checks, each with `make pnr` and then `make
+crossings-fault` on its own result, and took 2,589 to 4,483 s.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| `core_clk` | 83.33 MHz | 94.38 | 90.22 | 87.47 | 92.12 |
+| `sys_clk` | 125 MHz | 126.74 | 115.79, missed | 127.81 | 126.18 |
+| `corr_rgmii_rxc` | 125 MHz | 188.1 | 159.62 | 181.06 | 181.5 |
+| `host_rgmii_rxc` | 125 MHz | 192.0 | 205.47 | 182.52 | 186.5 |
+| Hold (`hold_check.py`) | | no violation | not run | no violation | no violation |
+| Crossings (`crossings.py`), largest gray-pointer skew | | 1.01 ns | not run | 1.05 ns | 1.00 ns |
+| Planted word limit (`crossings-fault`) | | caught | not run | caught | caught |
+| `make pnr` | | passed, bitstream packed | failed | passed, bitstream packed | passed, bitstream packed |
+
+TRELLIS_COMB is 63,594 (76%), TRELLIS_FF 46,414, TRELLIS_RAMW 1,080, DP16KD 156 (75%) and
+MULT18X18D 80 on seed 1. The committed seed and two others meet every clock and hold. Seed 2 stops
+at nextpnr's error, so its reports were not made. The worst paths:
+
+```
+seed 1 sys    7.89 ns, 6.39 ns routing  port 5 pointer reset -> drop logic of the dump records
+seed 2 sys    8.64 ns, 6.57 ns routing  end of a core reset -> drop step -> record 2 reason (LSR)
+seed 3 sys    7.82 ns, 5.76 ns routing  core_rst_at_sys -> drop step -> record 3 reason (LSR)
+seed 4 sys    7.92 ns, 5.86 ns routing  core_rst_at_sys -> drop step -> record 1 reason (LSR)
+seed 1 core  10.59 ns, 8.47 ns routing  u_fft.rows.band_cancel -> u_fft.transform.step
+seed 2 core  11.08 ns, 7.61 ns routing  u_fft.columns.product_2 -> correction
+seed 3 core  11.43 ns, 7.90 ns routing  u_fft.columns.product_2 -> corrected_3 (LSR)
+seed 4 core  10.86 ns, 7.71 ns routing  u_fft.columns.product_2 -> corrected_3
+```
+
+`sys_clk` has 1 to 2 % to spare on the seeds that meet it, and every worst `sys_clk` path now ends
+in the dump records, most of them in the set and reset of a record's reason register after the drop
+step. The ingest's multiplier paths of runs 15 and 16 are gone. The flash image of the seed-1
+bitstream passed `eth_flash_image_check.py` in `make release`. The placement picture
+`runs/pnr-placement.png` is drawn from seed 1 of this run.
