@@ -124,3 +124,12 @@ status path on `sys_clk`, the dump record without reset and the microsecond time
 fourstate: pass, 5171146 checks over 900 us, no unknown control output
 fourstate-fault: reboot timer without reset caught
 ```
+
+## Release commit 196b3e4
+
+`make release` ran `fourstate-full` and `fourstate-fault` on a fresh clone of 196b3e4 in 757 s:
+
+```
+fourstate: pass, 5171146 checks over 900 us, no unknown control output
+fourstate-fault: reboot timer without reset caught
+```

@@ -128,3 +128,8 @@ release run of e00ab65 (16 passed, 0 failed, no image with `grid_sat` or `fft_sa
 
 At 264 antennas the largest full-scale cell sum is 0.98 of the 24-bit accumulator on the dense core
 (`make model-headroom`), and channels 1, 9 and 29 take one more step of s_c than at 256.
+
+## Release commit 196b3e4
+
+`make model-accuracy` in the release run of commit 196b3e4 passed in 579 s with the table above
+(16 passed, 0 failed, worst 56.3 dB at both station sizes). The model did not change after e00ab65.

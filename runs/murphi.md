@@ -104,3 +104,9 @@ unit test `make binner-order` reaches variants 7, 8 and 9, and its three fault t
 faulty copies. The model still leaves out the combining slots, partial bursts, block links and
 record counts (one bin stands for 256 and a block holds one burst), the 4-bit epoch wrap, and port
 0 going down alone at a `sys_clk` reset.
+
+## Release commit 196b3e4
+
+`make model` in the release run of commit 196b3e4 gave the figures of e00ab65 again (the models
+did not change): `dump_buffers` 3,973,910 states in 86 s, `lane_pipeline` 169,189 states, and each
+of the eleven seeded variants caught, 13 passed and 0 failed in 292 s.
