@@ -304,7 +304,7 @@ the worst-case staging of 17.5 MiB.
        past 32,767 and packets out of order).
      - table written, ``top-sim-264`` (165 checks, 536 s), ``top-sim-versions`` and ``eth-smoke``
        pass on b088407, ``top-sim-modes`` passes on 196b3e4 (468 checks), the sixteen-dump run
-       @@T1_FULL@@
+       not finished here
    * - T2
      - medium
      - A one-cycle microsecond pulse from ``sys_clk`` (8 ns) into the 83.33 MHz core (12 ns)
