@@ -16,6 +16,31 @@ which builds the counting binary, runs the cases of `make test` on it, merges th
 and fails below 90% of lines or when a counter file is missing or cannot be parsed.
 `make release` adds the worst-alignment layout and one full 256-antenna dump to the merge.
 
+## Result on the release commit 196b3e4
+
+`make release` ran `make coverage` on a fresh clone of commit 196b3e4 in 7,106 s: the runs of the
+cases of `make test`, the 264-antenna cases among them, and, on the counting build, the two-dump
+worst-alignment layout and one full 256-antenna dump, 33 runs merged. Every case passed.
+
+| Unit | Lines | Covered | Line % | Points | Covered | Point % |
+|---|---:|---:|---:|---:|---:|---:|
+| common | 116 | 116 | 100.0 | 57 | 57 | 100.0 |
+| eth | 1,682 | 1,604 | 95.4 | 748 | 706 | 94.4 |
+| fft | 811 | 778 | 95.9 | 475 | 451 | 94.9 |
+| grid | 763 | 752 | 98.6 | 418 | 408 | 97.6 |
+| ingest | 720 | 656 | 91.1 | 361 | 331 | 91.7 |
+| sdram | 989 | 982 | 99.3 | 553 | 548 | 99.1 |
+| top | 555 | 539 | 97.1 | 329 | 320 | 97.3 |
+| total | 5,636 | 5,427 | 96.3 | 2,941 | 2,821 | 95.9 |
+
+```
+coverage: 96.3% of lines (target 90.0%)
+coverage-fault: truncated file caught (coverage_report: line 15 of build/coverage/truncated.dat is not a coverage point: ...)
+```
+
+The twiddle tables are left out as before. The 209 uncovered lines were not read line by line for
+this commit.
+
 ## Result on the release commit 667b779
 
 `make release` ran `make coverage` with the full-size cases on a fresh clone of commit 667b779 in
