@@ -1,9 +1,12 @@
 # castle-img
 
-castle-img is the FPGA image of an all-sky imaging back end for 256-antenna low-frequency
-stations. Correlator dumps arrive over one gigabit RGMII port, and 32 channel images of 256 by 256
-pixels leave over another, eight dumps a second. The target is the LFE5U-85F, speed grade 7, in the
-CABGA554 package. The design is written in Verilog.
+castle-img is the FPGA image of an all-sky imaging back end for low-frequency stations of 256
+antennas (release 1.0) and 264 antennas (release 1.1). One image serves both stations: you set
+`ANTENNA_COUNT` and load the layout, gains and positions of your station through the host port.
+Correlator dumps arrive over one gigabit RGMII port, and 32 channel images of 256 by 256 pixels
+leave over another, eight dumps a second. The target is the LFE5U-85F, speed grade 7, in the
+CABGA554 package. The design is written in Verilog, and its core (ingest, gridder and FFT) runs at
+83.33 MHz.
 
 | Document | Content |
 |---|---|
@@ -27,35 +30,39 @@ CI runs `.ci/run`, which installs its packages and then runs
 make test
 ```
 
-This lints every unit and the whole design, runs the model checks, the documents' figure check,
-the LPF check, every unit testbench, the top-level testbench on short dumps with resets, the
-review cases and the cases written from the interface document, each of which checks every
-counter at its end, the short four-state run in Icarus, synthesis of the whole design with
-`synth_ecp5`, packing for LFE5U-85F CABGA554 with the checks that every SDRAM pin register sits in
-its I/O cell and that no reset net of those registers spans two banks, and the first three planted
-faults of `tests/faults/table.csv`. `.ci/run` runs one make job per core, up to twelve.
-On the release commit 667b779 `.ci/run` passed in a fresh clone with an empty HOME in 1,175 s
-(19.6 minutes) at -j12 on a 15-core machine that was running the release checks at the same time,
-and on commit 8a606e3, which follows it, in 825 s (13.7 minutes) with the sixteen-dump run beside
-it.
+This lints every unit and the whole design, runs the model checks, the documents' figure check, the
+LPF check, every unit testbench, the top-level testbench on short dumps with resets at 8 and at 264
+antennas, the review cases, the cases written from the interface document and the drop-rule cases,
+each of which checks every counter at its end, three back-to-back dumps at line rate into the
+ingest, a storm of a hundred single-packet dumps, the short four-state run in Icarus, synthesis of
+the whole design with `synth_ecp5`, packing for LFE5U-85F CABGA554 with the checks that every SDRAM
+pin register sits in its I/O cell and that no reset net of those registers spans two banks, and the
+first three planted faults of `tests/faults/table.csv`. `.ci/run` runs one make job per core, up to
+twelve. On commit a2408f6, whose RTL is that of the release commit 196b3e4, `.ci/run` passed in a
+fresh clone with an empty HOME in 2,734 s (45.6 minutes) at -j12 on a 15-core machine that was
+running the sixteen-dump runs, the netlist smoke test, coverage and planted faults of the release
+checks at the same time, against the twenty minutes that CI aims at. Release 1.0's CI took 825 to
+1,175 s on the same kind of machine. The 264-antenna cases added for release 1.1 take part of the
+difference: `top-sim-264` alone took 991 s there.
 
 Full-size runs are separate make targets and are not part of CI:
 
 | Target | What it runs |
 |---|---|
-| `make model` | Murphi models of the dump buffers and the lane pipeline (Rumur) |
-| `make model-accuracy` | model images of all 32 channels of every sky against the double-precision reference |
-| `make top-sim-full` | full 256-antenna dumps in the top-level testbench (`TOP_FULL_DUMPS=16` for sixteen) |
-| `make top-sim-worst` | the worst-alignment layout (regular, four cells apart) at 256 antennas |
+| `make model` | Murphi models of the dump buffers and the lane pipeline with their seeded faults (Rumur, Debian package `rumur`) |
+| `make model-accuracy` | model images of all 32 channels of every sky at 256 and at 264 antennas against the double-precision reference |
+| `make top-sim-full` | full dense-core dumps at line rate in the top-level testbench, with rates, latency and SDRAM peaks (`TOP_FULL_DUMPS=16` for sixteen, `TOP_FULL_ANTENNAS=264` for the larger station) |
+| `make top-sim-worst`, `make top-sim-worst-264` | two dumps of the worst-alignment layout (regular, four cells apart) at 256 and at 264 antennas |
+| `make top-sim-modes` | `ANTENNA_COUNT` changed from 256 to 264 and back between runs, each followed by a dump imaged bit-exact, and the header version that does not fit each count |
 | `make pnr SEED=n` | place and route of the whole design, then `pnr-reports` (hold, crossings, cells per unit, picture, summary) |
 | `make pnr-allow-fail SEED=n` | the same with `--timing-allow-fail`, to read the figures of a failing run |
 | `make eth-flash-image BITSTREAM=...` | the flash image with `ecpmulti`, and its layout check |
-| `make coverage` | line coverage of the top-level testbench over the cases of `make test` |
-| `make netlist-smoke` | the synthesized netlist under the top-level testbench, images compared with the model |
+| `make coverage` | line coverage of the top-level testbench over the cases of `make test`, the worst layouts and one full dump |
+| `make netlist-smoke` | the synthesized netlist under the top-level testbench on a 264-antenna dump, images compared with the model |
 | `make fourstate-full` | the four-state run in Icarus over both short dumps |
 | `make faults-full` | every row of the planted-fault table, including those that top-level cases must catch |
-| `make ingest-rate-back-to-back`, `make top-sim-dump-storm` | two failing cases kept as listed misses |
-| `make release` | from a clean git checkout: the models, the accuracy run, sixteen dumps, the worst layout, coverage with the full-size runs, the netlist smoke test, the four-state run, place and route on seeds 1 to 4 with their crossing checks, the flash image, every planted fault and the document check, with one summary of where each result is (`make -j10 release`) |
+| `make top-sim-order-faults` | the older-drop case on two faulty binners, failing and kept as a listed miss |
+| `make release` | from a clean git checkout, every target above except `top-sim-order-faults`, place and route on seeds 1 to 4 with their crossing checks and the document check, with one summary of where each result is (`make -j12 release FAULT_JOBS=3`) |
 
 `make pnr` runs the floorplan script `constraints/floorplan.py` through `--pre-place`. Its default
 scope fixes the fabric register behind each SDRAM DQ input register beside its pad. The region
@@ -63,48 +70,58 @@ scopes (`FLOORPLAN_SCOPE=pins` or `all`) are kept for reference and do not compl
 0.11.1 (see known issues). Set `FLOORPLAN=` to run without the script.
 
 Set `build/` to a link into a cache folder before a long run, for example
-`ln -s /var/cache/castle-img-build build`.
+`ln -s /var/cache/castle-img-build build`. Every stage writes under `BUILD`, which defaults to
+`build`.
 
 ## Status
 
-The figures below come from the run records named beside them. Release 1.0 below names the
-commit of each.
+The figures below come from the release run of release 1.1 on commit 196b3e4 (section "Release
+1.1") unless another commit or run is named beside them. Both stations run on the same image: the
+256-antenna cases set `ANTENNA_COUNT` to 256 and send header version 1, the 264-antenna cases set
+it to 264 and send version 2.
 
-| Requirement | Status | Evidence |
-|---|---|---|
-| Model error at least 50 dB below the image peak on every sky | met, worst 56.3 dB over all 32 channels of eight skies, two with receiver noise and flagged antennas (`make model-accuracy` in the release run) | `runs/model-accuracy.md` |
-| Every clock met in the whole design with real I/O, no allow-fail, on the committed seed and one other | met on all four seeds of the release run: `core_clk` 87.7 to 98.3 MHz, `sys_clk` 131.7 to 136.3 MHz, receive clocks 174.2 MHz or more | `runs/pnr-full.md` run 12 |
-| Hold met | met, no violation on any seed of run 12 within each clock and between related clocks. nextpnr does not check crossings between unrelated clocks (known issue 3) | `scripts/pnr/hold_check.py`, `runs/pnr-full.md` |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met on run 12: 57 gray-pointer buses with skew at most 1.00 ns against the shorter period, handshake and FIFO words at most 5.93 ns against two or three destination periods, no logic of several inputs ahead of a synchronizer | `scripts/pnr/crossings.py`, `runs/pnr-full.md` |
-| Each external interface has a timing budget with its assumed figures marked | met for SDRAM and RGMII with every pin register in its I/O cell; device, PHY and board figures assumed | `doc/clocking.rst` |
-| Every port pinned with its I/O standard, no bank mixing 2.5 and 3.3 V | met | `make lpf-check`, `doc/pins.rst` |
-| Bitstream packs, flash image with golden and update images | met, `ecppack` on all four seeds of run 12; the flash image of seed 1 built with `ecpmulti` and its layout checked (golden image at 0x400000, update image at 0, jump table in the last sector), a wrong layout refused | `runs/pnr-full.md` |
-| Regular layout at line rate, no dump lost | met in the release run: two 256-antenna dumps of the regular 16 by 16 layout, every image bit-exact, no frame lost, gridding 118.3 ms of the 125 ms period, latency at most 118.4 ms | `runs/top-sim.md` |
-| Sixteen full dumps at line rate, no dump lost, images within 250 ms | met in the release run: 512 images bit-exact, no dump dropped, no frame lost, worst latency 98.7 ms (also on commits 5dce602 and f777ad4) | `runs/top-sim.md` |
-| Dump buffer and lane pipeline protocols model-checked | met, both models in line with the RTL, seven seeded faults give counterexamples (`make model` in the release run) | `runs/murphi.md` |
-| A lost link or incomplete dump is dropped and flagged, the next dump images with no reset | met in the top-level cases (link loss, bad frames, drop burst, resets of each domain and at a dump's close, grid limit before the first band, grid wait from binning). A correlator that starts a new dump with every packet while a dump is gridded loses the dump after it (known issue 8) | `make test`, `runs/top-sim.md` |
-| Out-of-context timing a third above each clock | met for the lane, the FFT, the ingest (seeds 1 and 2) and the SDRAM controller (all four seeds, 172.3 MHz or more); the Ethernet side meets it on seeds 2 and 3 and misses on seed 1 at 165.0 MHz (known issue 1) | `runs/ooc-*.md` |
-| 90% line coverage of the testbench | met in the release run, 96.3% of the RTL's lines over the cases of `make test`, the worst-alignment layout and one full dump (every unit 90.0% or more); the generated twiddle tables are left out | `runs/coverage.md` |
-| Smoke test on the synthesized netlist | met in the release run: the netlist of the release commit under the top-level testbench, the register script and channels 0 to 9 of one dump bit-exact, a wrong expected pixel caught; all 32 channels bit-exact on commit 6b31695; the block RAM and multiplier models tested alone (known issue 6 for the 36-bit read order) | `runs/netlist-smoke.md` |
-| Short four-state run in Icarus, no unknown control output after reset | met in the release run, 5,170,692 checks over 900 us and both short dumps; a register without reset is caught; the short run is part of CI | `runs/fourstate.md` |
-| Planted faults caught by CI | met for the three rows that CI runs (one in the constraints, one each in the ingest and the FFT); of the eleven rows that a top-level case must catch, eight are caught, one of them (row 13) by images that differ from the model, two are missed and one cannot be located (known issue 11) | `tests/faults/table.csv`, `make faults-full` |
+| Requirement | 264 antennas | 256 antennas | Evidence |
+|---|---|---|---|
+| Model error at least 50 dB below the image peak on every sky | met, worst 56.3 dB over all 32 channels of eight skies | met, worst 56.3 dB | `make model-accuracy` in the release run, `runs/model-accuracy.md` |
+| Every clock met in the whole design with real I/O, no allow-fail, on the committed seed and one other | met on the committed seed 1 and on seeds 3 and 4: `core_clk` 87.5 to 94.4 MHz against 83.33 MHz, `sys_clk` 126.2 to 127.8 MHz against 125 MHz, receive clocks 181.1 MHz or more. Seed 2 misses `sys_clk` at 115.8 MHz (known issue 2) | same image | `runs/pnr-full.md` run 17 |
+| Hold met | met, no violation on seeds 1, 3 and 4 within each clock and between related clocks. nextpnr does not check crossings between unrelated clocks (known issue 3) | same image | `scripts/pnr/hold_check.py`, `runs/pnr-full.md` |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met on seeds 1, 3 and 4: 53 gray-pointer buses with skew at most 1.05 ns against the shorter period, handshake and other words at most 1.86 ns against their limits, a planted limit caught on each seed | same image | `scripts/pnr/crossings.py`, `runs/pnr-full.md` |
+| Each external interface has a timing budget with its assumed figures marked | met for SDRAM and RGMII with every pin register in its I/O cell; device, PHY and board figures assumed (known issues 5 and 6) | same image | `doc/clocking.rst` |
+| Every port pinned with its I/O standard, no bank mixing 2.5 and 3.3 V | met | same image | `make lpf-check`, `doc/pins.rst` |
+| Bitstream packs, flash image with golden and update images | met, `ecppack` on seeds 1, 3 and 4; the flash image of seed 1 built with `ecpmulti` and its layout checked (golden image at 0x400000, update image at 0, jump table in the last sector), a wrong layout refused | same image | `runs/pnr-full.md` |
+| Gridding within the period at worst alignment (regular layout) | met, two dumps gridded in 116.4 and 112.0 ms of the 125 ms period, bit-exact | met, 109.2 and 105.7 ms, bit-exact | `make top-sim-worst-264`, `make top-sim-worst`, `runs/top-sim.md` |
+| Sixteen full dense-core dumps at line rate, no dump lost, images within 250 ms | running in the release run: dumps 1 to 5 of 16 imaged at 18:10 UTC with no failed check, no drop, latency 97.3 to 97.5 ms; not finished when this was written (known issue 15) | running in the same way: dumps 1 to 5 imaged, latency 91.4 to 91.5 ms (known issue 15) | `runs/top-sim.md` |
+| Input and output rates | input 568.8 Mb/s of correlator payload and output 268.5 Mb/s of image pixels per dump period (regular layout, two dumps) | 535 Mb/s in and 268 Mb/s out by the packet and image formats; the measured figures come with the sixteen-dump run (known issue 15) | `runs/top-sim.md` |
+| SDRAM peak within 700 MB/s (review finding T3) | met on the regular layout: peak over 10 ms 275.0 MB/s on each controller and 505.8 MB/s on both together; the dense-core figures come with the sixteen-dump run | the specification names the 256-antenna station as the SDRAM worst case; its measured peak comes with the sixteen-dump run (known issue 15) | `runs/top-sim.md` |
+| Header versions and station changes without a rebuild | met: version 2 at 264 antennas, version 1 refused (reason 3); `ANTENNA_COUNT` changed 256, 264, 256 between runs with a bit-exact dump after each | met: versions 1 and 2 accepted | `make top-sim-modes` (release run, 468 checks), `make top-sim-264` and `make top-sim-versions` (CI) |
+| A lost link or incomplete dump is dropped and flagged, the next dump images with no reset | met in the top-level cases at 8 antennas (link loss, bad frames, drop burst, resets of each domain and at a dump's close, grid limit, grid wait, a storm of a hundred single-packet dumps, three dumps back to back at line rate) | same cases | `make test` |
+| Dump buffer and lane pipeline protocols model-checked | met, both models pass and each of the eleven seeded faults gives a counterexample | same models | `make model` in the release run, `runs/murphi.md` |
+| Out-of-context timing a third above each clock | met for the lane, the gridder and the ingest on seeds 1 and 2; missed on some seeds by the Ethernet side, the SDRAM subsystem and `fft_band` (known issue 1) | same units | `runs/ooc-*.md` |
+| 90% line coverage of the testbench | met, 96.3% of the RTL's lines over the cases of `make test` (the 264-antenna cases among them), the worst-alignment layout and one full dump, every unit 91.1% or more; the generated twiddle tables are left out | same build | `runs/coverage.md` |
+| Smoke test on the synthesized netlist | running in the release run on a 264-antenna dump, not finished when this was written (known issue 15) | not run at 256 on this netlist | `runs/netlist-smoke.md` |
+| Short four-state run in Icarus, no unknown control output after reset | met, 5,171,146 checks over 900 us and both short dumps; a register without reset is caught | same run | `runs/fourstate.md` |
+| Planted faults caught | rows 1 to 4 caught in the release run, one each in the constraints, the ingest, the FFT and the reason-9 event; rows 5 to 18 running (known issues 9 and 15) | | `tests/faults/table.csv`, `runs/faults.md` |
 
 ## Known issues
 
-Misses, failing tests, weaknesses and parts not built, each with its reason.
+Misses, failing tests, weaknesses and parts not built, each with its reason. The numbers of
+release 1.0 are not kept: its issues 7, 8, 9 and 16 are closed, and the rest are restated here.
 
-1. The Ethernet side alone misses the out-of-context target of a third above its clock on seed 1
-   (165.0 MHz against 167 MHz), after three changes that each moved the worst path: the packet
-   engine's emission a cycle after its handshake (run 50), the bridge's wait counter from a
-   registered flag (run 50) and the flash controller's last gap cycle flagged ahead (run 51).
-   The path left runs in the register bridge from an op register through the MDIO word decode,
-   the flash reply and the table FIFO's ready into a clock enable (five LUTs, 4.56 ns of routing).
-   Seeds 2 and 3 meet every target.
-2. Place and route leaves little margin on `sys_clk` in the SDRAM subsystem. Run 11 (commit
-   6b31695) missed `sys_clk` by 0.12 ns on seeds 2 and 4, on the arbiter's command row into
-   controller A's row compare and on a reset that yosys shares between the arbiter and a port
-   FIFO. The release run meets every seed, but seed 3 still has that row path as its worst
-   `sys_clk` path with 0.66 ns to spare.
+1. Out of context, three units miss the target of a third above their clock on some seeds. The
+   Ethernet side (packet engine, MACs and register bridge) reaches 170.2 MHz on seed 1 but 166.4
+   and 163.1 MHz on seeds 2 and 3 against 167 MHz, on the register bridge's op logic (`cfg_ready`
+   and the flash reply into the ready register of the table FIFO, five LUTs with about 4.5 ns of
+   routing), a path that no release 1.1 change touched (`runs/ooc-eth.md`). The SDRAM subsystem
+   reaches 169.9 and 177.4 MHz for `sys_clk` on seeds 3 and 4 but 164.3 and 155.8 MHz on seeds 1
+   and 2, on the controllers' row flags and a read FIFO's gray count (`runs/ooc-sdram.md`). Two
+   changes of the row compare made it worse and were not kept. `fft_band` (the FFT with the
+   gridder readout in front) reaches 113.7 and 125.4 MHz on seeds 2 and 3, but the static placer
+   did not finish seeds 1 and 4 within the script's 1,200 s (`runs/ooc-fft.md`).
+2. `sys_clk` has 1 to 2 % to spare in the whole image (126.2 to 127.8 MHz on seeds 1, 3 and 4 of
+   run 17), and seed 2 misses it at 115.8 MHz. Every worst `sys_clk` path now runs through the dump
+   records of the status path, most from the drop step into the set and reset of a record's reason
+   register, with 5.8 to 6.6 ns of routing (`runs/pnr-full.md`, run 17). The SDRAM subsystem's own
+   margin is small as well (known issue 1).
 3. nextpnr 0.11.1 checks hold only within a clock and between related clocks. Every crossing here
    is between clocks that nextpnr treats as unrelated, and the asynchronous inputs are not timed,
    so neither gets a hold check. `scripts/pnr/hold_check.py` fails unless the log shows the
@@ -121,66 +138,68 @@ Misses, failing tests, weaknesses and parts not built, each with its reason.
    of a 36-bit DP16KD word is not settled: yosys reads the low half on `DOA`, nextpnr's own
    lowering of the 36-bit primitive puts it on `DOB`, and no document found gives the device's
    order. The netlist smoke test passes with the yosys order and fails with the other (65,515 of
-   65,536 pixels of channel 0 wrong, commit f777ad4), so the 57 of the 144 block RAMs of the
-   release netlist that use the 36-bit mode are right only if the device follows yosys. A test of one RAM on a board, or 36-bit
-   memories built from two 18-bit RAMs, would settle it.
-7. A correlator that sends at full line rate must leave at least 27 us between the last packet of
-   a dump and the first of the next, because the ingest holds the stream at the dump end until
-   every partial bin has been written (specification, Burst queue). At the correlator's average of
-   535 Mb/s no gap is needed. `make ingest-rate-back-to-back` sends three dumps with no gap and
-   fails (receive FIFO peak 4,501 of 4,096 bytes); `make ingest-rate` in CI leaves 40 us.
-8. `make top-sim-dump-storm` fails and stays outside CI: a hundred single-packet dumps at line rate
-   while a dump is gridded overflow the receive FIFO (11 of 112 frames, all counted), ten of the
-   dumps are never started, and the dump that follows loses packets and is not imaged. The ingest
-   has one free staging region then and cannot take new dumps at that pace. The packet engine's
-   own limits are in the specification (about 690 packets in a row that each need the row search,
-   about 20 one-baseline packets, because of the 512-cycle bitmap clear). No test reaches
-   `STATUS_OVERFLOWS`, because status frames go ahead of image frames.
-9. Weaknesses of the drop rules left, found by reading the code: a `sys_clk` reset cuts an image
-   that is leaving, so a dump whose last image had started ends with a partial image and no
-   status frame; it also empties the image output's status queue, and frames still queued there
-   are lost; a board or PLL lock reset clears the dump record, so dumps already binned or being
-   gridded get no status frame; a core reset that begins in the 24 cycles after the image output
-   delivered a status word sends that frame twice; a full host receive FIFO drops request frames
-   without a count.
-10. The Murphi models leave out the packet bitmap, the bin directory, the 32 channels, the
-    `sys_clk` reset and refresh (dump buffers), and the arithmetic, saturation, touched rows and
-    the second bank half (lane pipeline), as `doc/model_checking.rst` lists.
-11. Planted faults: rows 4 and 9 (the reason-9 event and the reason-7 timer) are missed by
-    `top-faults-check`, whose two cases never reach those drops, and row 7 cannot be run, because
-    its text now occurs twice in `castle_img_core.v`. Rows 4 to 12 were drawn and first run on a
-    copy before the table was committed. Rows 2, 8 and 14 are caught by a time-out, row 14 because
-    its loop never ends. `make faults-full` therefore fails (`runs/faults.md`).
-12. The 264-antenna extension of the later release is not built. The budget gives 103% of the
-    period at worst alignment for it, so it needs a faster core clock or another remedy.
-13. The 205 lines that the testbench leaves uncovered hide behaviour that no case shows: bins longer
-    than one block with 8 antennas, the saturation paths, several binner drop reasons, error paths
-    of the register bridge and the packet engine, and a write of `REBOOT` (`runs/coverage.md`).
-14. Rows of the request-meeting table in `doc/interface.rst` without a test: a request frame that
-    finds the host receive FIFO full, a commit and a dump start in one cycle, a kernel write during
-    the channel-shift copy, a counter read in its increment cycle, a PPS edge between the
-    `PPS_SECONDS` and `PPS_CYCLES` reads of one frame, the grid limit in the cycle the scheduler
-    takes the dump and while an image waits at the output, the SDRAM arbiter's bank and row
-    preference and the urgent ports' share, and a board or lock reset in mid-traffic.
-15. The testbench reaches into the RTL by name (`u_core.smp_*`, `grid_binned_ready`, `binned_seq`,
+   65,536 pixels of channel 0 wrong, commit f777ad4), so the block RAMs of the netlist that use
+   the 36-bit mode are right only if the device follows yosys. A test of one RAM on a board, or
+   36-bit memories built from two 18-bit RAMs, would settle it.
+7. The Murphi models leave out the packet bitmap, the bin directory, the 32 channels, the
+   combining slots, partial bursts, block links and record counts, the 4-bit epoch wrap, port 0
+   going down alone at a `sys_clk` reset and refresh (dump buffers), and the arithmetic,
+   saturation, touched rows and the second bank half (lane pipeline), as `doc/model_checking.rst`
+   lists.
+8. `make top-sim-order-faults` fails and is not in CI. Of its two faulty binners, the one that
+   offers the younger of two binned regions first is caught, but the binner rule of release 1.0
+   (dump-buffer variant 9) is missed, because its state cannot be reached at the top level: a
+   binned dump waits at most about 1 ms for its image buffer, and a grid limit low enough to hold
+   it longer drops it first. The binner unit test `make binner-order` (in CI) reaches variants 7,
+   8 and 9 and catches all three faulty copies.
+9. Planted faults: CI runs rows 1 to 3 and catches each. In the release run every baseline passed
+   unfaulted and rows 1 to 4 were caught, row 4 (the reason-9 event, missed in release 1.0) by
+   `top-faults-check`, which now reaches reason 9 and reason 7. The run of rows 5 to 18 is listed
+   under issue 15. Rows 7 and 11 are listed as gone, because the status path rewrite of release 1.1
+   removed their lines (`word_settle` and `drop_fifo_ready`), and rows 15 and 16 were drawn in the
+   same files in their place. Rows 2, 8 and 14 are caught by a time-out, row 14 because its loop
+   never ends.
+10. The 209 lines that the testbench leaves uncovered hide behaviour that no case shows. For
+    release 1.0 they were read and found to be bins longer than one block with 8 antennas, the
+    saturation paths, several binner drop reasons, error paths of the register bridge and the
+    packet engine, and a write of `REBOOT` (`runs/coverage.md`). They were not read again for
+    release 1.1.
+11. Rows of the request-meeting table in `doc/interface.rst` without a test: the grid limit in the
+    cycle in which the scheduler takes the dump (the limit falls on a count of microsecond level
+    changes, which the testbench cannot place on one core cycle from the ports), and a host frame
+    of another EtherType into a full host receive FIFO, which `REQUESTS_DROPPED` counts as well
+    (design review U1).
+12. The testbench reaches into the RTL by name (`u_core.smp_*`, `grid_binned_ready`, `binned_seq`,
     `domain_reset` and the ready register of the ingest's sample FIFO), and
     `top-sim-grid-limit-band` and `top-sim-grid-ready` depend on the present FFT and image buffer
     timing, which their logs print so that a shift shows.
-16. The binner's full-queue stall is no longer reached by any test at 256 entries, and its discard
-    of the queue at a port reset is not tested (a copy that keeps the head burst across a port
-    reset passes both testbenches).
-17. The four-state run holds the SDRAM DQ with weak pulls instead of a device model and shortens
-    the PHY reset and the SDRAM power-up wait. Synthesis warns of conflicting drivers for loop
-    integers declared at module level (`sdram_arbiter`, `sdram_ctrl`, `castle_img_core`), which
-    drive no logic. The trial top level of `scripts/pin_plan.py` and the `lpf-pnr` target still
-    use older PLL phases and capture clock names, and `eth-flash-image` and the Ethernet unit
-    harness write into `build/` whatever `BUILD` is.
+13. The four-state run holds the SDRAM DQ with weak pulls instead of a device model and shortens
+    the PHY reset and the SDRAM power-up wait. `make ingest-rate-back-to-back` models a
+    correlator receive FIFO of 4,096 bytes, not 16 KiB, so it shows the usual dump-end hold but
+    not the hold with a full burst queue, which only the specification's derivation covers (about
+    7,760 bytes against 15,054 bytes of room with write bursts of 9 arbiter cycles, design review
+    section "Review of the later changes").
+14. The SDRAM arbiter bounds a port's wait within its class by the bank preference and the round
+    robin, not by a count: a port that keeps hitting the open row holds another back to the end
+    of its 2 KiB block. The top-level monitor fails a run at 196 passes of an ordinary port, and
+    the SDRAM smoke test at 71 bursts in its case.
+15. The release run of 196b3e4 had not finished every check when this was written: the two
+    sixteen-dump runs, the netlist smoke test on a 264-antenna dump and planted-fault rows 5 to 18
+    were still running (section "Release 1.1"). The machine ran CI and further timing runs beside
+    them, and the sixteen-dump runs went at 0.07 to 0.18 ms of device time a second. An earlier
+    `faults-full` of the same run was stopped after rows 1 to 4, because its top-level rows took
+    over 2,000 s each on the loaded machine, and the remaining rows were started again alone.
+16. CI took 45.6 minutes on commit a2408f6 against the twenty minutes it aims at, on a machine
+    that was running the release checks beside it. It has not been timed on an idle machine for
+    release 1.1.
+17. The Ethernet side was last run out of context on commit 9fb6dc2, before the status path moved
+    to `sys_clk` and `REQUESTS_DROPPED` was added, so its out-of-context figures do not cover
+    them. The whole image covers them in run 17.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 667b779. Its RTL is that of commit 30d5514, to which 667b779 adds the
-netlist smoke test. `make -j10 release` ran on a fresh clone of 667b779 from 05:02 UTC on
-21 December with these tools:
+Release 1.1 is commit 196b3e4. `make -j12 release FAULT_JOBS=3` ran on a fresh clone of it from
+16:02 UTC on 21 December with these tools:
 
 | Tool | Version |
 |---|---|
@@ -194,32 +213,54 @@ netlist smoke test. `make -j10 release` ran on a fresh clone of 667b779 from 05:
 
 | Check | Result | Seconds | Record |
 |---|---|---|---|
-| checkout | clean at 667b779 | | |
-| `model` | passed | 95 | `runs/murphi.md` |
-| `model-accuracy` | passed, worst 56.3 dB | 152 | `runs/model-accuracy.md` |
-| `doc-check` | passed | 41 | |
-| prepare (simulation binaries, netlist, cases) | passed | 405 | |
-| `fourstate-full`, `fourstate-fault` | passed | 506 | `runs/fourstate.md` |
-| `top-sim-worst` | passed, two regular dumps bit-exact, latency at most 118.4 ms | 1,406 | `runs/top-sim.md` |
-| `pnr` seeds 1 to 4, `crossings-fault` | passed on every seed | 1,678 to 2,078 | `runs/pnr-full.md` run 12 |
-| flash image | passed, wrong layout refused | 4 | `runs/pnr-full.md` run 12 |
-| `netlist-smoke` | passed, channels 0 to 9 bit-exact | 3,366 | `runs/netlist-smoke.md` |
-| `coverage` | passed, 96.3% | 4,348 | `runs/coverage.md` |
-| `faults-full` | failed, rows 4 and 9 missed and row 7 not located (known issue 11) | 5,404 | `runs/faults.md` |
-| `top-sim-full`, sixteen dumps | passed, 512 images bit-exact, latency at most 98.7 ms | 9,326 | `runs/top-sim.md` |
+| checkout | clean at 196b3e4 | | |
+| `model` | passed, 13 of 13 | 290 | `runs/murphi.md` |
+| `model-accuracy` | passed, worst 56.3 dB at both stations | 579 | `runs/model-accuracy.md` |
+| `doc-check` | passed | 107 | |
+| prepare (simulation binaries, netlist, cases) | passed | 544 | |
+| `fourstate-full`, `fourstate-fault` | passed | 757 | `runs/fourstate.md` |
+| `top-sim-worst` | passed, two regular dumps bit-exact, latency at most 109.2 ms | 1,979 | `runs/top-sim.md` |
+| `top-sim-worst-264` | passed, two regular dumps bit-exact, latency at most 116.4 ms | 2,124 | `runs/top-sim.md` |
+| `top-sim-modes` | passed, 468 checks | 2,308 | `runs/top-sim.md` |
+| `pnr` seeds 1, 3 and 4, `crossings-fault` | passed | 3,152, 4,483, 4,263 | `runs/pnr-full.md` run 17 |
+| `pnr` seed 2 | failed, `sys_clk` 115.79 MHz | 2,589 | `runs/pnr-full.md` run 17 |
+| flash image | passed, wrong layout refused | 17 | `runs/pnr-full.md` run 17 |
+| `coverage` | passed, 96.3% | 7,106 | `runs/coverage.md` |
+| `faults-full` | stopped after rows 1 to 4 (all caught), rows 5 to 18 started again alone | 3,220 | `runs/faults.md` |
+| `netlist-smoke` | running | | `runs/netlist-smoke.md` |
+| `top-sim-full`, sixteen dumps at 256 antennas | running, dumps 1 to 5 imaged | | `runs/top-sim.md` |
+| `top-sim-full`, sixteen dumps at 264 antennas | running, dumps 1 to 5 imaged | | `runs/top-sim.md` |
 
-The summary that `make release` printed:
+`make release` counts seed 2 as one of the three other seeds, of which one must pass, so the place
+and route part of the release passes. The summary of the whole run has not been printed yet.
+Commits after 196b3e4 change only documents, run records and the figures that
+`scripts/budget.py` checks the documents against.
 
-```
-release summary for commit 667b779
-faults-full      FAIL         5404  build/release/logs/faults-full.log
-release: 1 checks FAILED or did not run
-```
+Against release 1.0 it carries:
 
-Every other check passed, and `make release` therefore fails on this commit because of the
-planted-fault rows alone.
+- the correlator header version 2 with a 16-bit antenna count, `ANTENNA_COUNT` from 2 to 264,
+  gain, position and mask tables for 264 antennas (nine mask words) and a 16-bit baseline index;
+- the core clock at 83.33 MHz (the 750 MHz VCO divided by 9), with every budget in core cycles
+  derived again, and the microsecond timers of the core counting a level that `sys_clk` toggles
+  every microsecond;
+- a 16 KiB correlator receive FIFO, so that a correlator can send dumps back to back at line rate,
+  and the packet engine's bitmap cleared through both RAM ports;
+- staging regions with a completion mark each and a 4-bit bin epoch, so that an aborted dump
+  leaves its bins behind without a sweep, a dump storm no longer starves the next dump, and the
+  younger of two binned dumps is marked as such;
+- the status path on `sys_clk` with a 16-entry queue popped after the MAC, a dump record kept
+  through a board or lock reset, status frames of reasons 8 and 9 held until the dump's leaving
+  image has left, and `REQUESTS_DROPPED` at 0x54;
+- an SDRAM round robin kept per class, operand copies for the multipliers of the FFT twiddles and
+  the ingest, and the lane timing changes of the gridder;
+- the planted-fault runner's row location, and rows 15 to 18 in the new code.
 
-Later commits add rows 13 and 14 to the planted-fault table, with the grid readout as one more
-area of the script, give the SDRAM controllers' place on their own in `scripts/pnr/unit_cells.py`,
-update the figures of `scripts/budget.py`, and change documents and run records. The RTL and every
-other test are those of 667b779.
+## Release 1.0
+
+Release 1.0 is commit 667b779, for the 256-antenna station with the core at 75 MHz. `make -j10
+release` on a fresh clone of it passed every check except `faults-full` (rows 4 and 9 missed and
+row 7 not located): the models, the accuracy run (worst 56.3 dB), sixteen dumps (512 images
+bit-exact, latency at most 98.7 ms), the worst layout (latency at most 118.4 ms), coverage of
+96.3%, the netlist smoke test, the four-state run, place and route on all four seeds (`core_clk`
+87.7 to 98.3 MHz, `sys_clk` 131.7 to 136.3 MHz, run 12 of `runs/pnr-full.md`) and the flash image.
+Its records stay in `runs/` under the headings that name 667b779.

@@ -87,3 +87,26 @@ tb: FAIL image dump 1 channel 1: 65507 pixels differ, first at column 0 row 0 (-
 
 The pixel lines come from running the faulty copy's testbench again by hand, because the runner
 keeps only the last lines of each check.
+
+## Release commit 196b3e4
+
+`make faults-full` in the release run of 196b3e4 ran with a baseline time-out of 2,400 s, because
+on the loaded machine the top-level baselines had timed out at 900 s in the run of f8209ee. Every
+baseline passed unfaulted:
+
+```
+baseline: make fft-faults-check passed in 77 s, its rows time out after 2400 s
+baseline: make ingest-faults-check passed in 15 s, its rows time out after 2400 s
+baseline: make top-faults-check passed in 974 s, its rows time out after 2400 s
+baseline: make top264-faults-check passed in 909 s, its rows time out after 2400 s
+fault 1: caught in 2 s:   FAIL: constraints/castle_img.lpf or doc/pins.rst differs from scripts/pin_plan.py output
+fault 2: caught in 241 s: unit ingest: FAIL (simulator exit 124)
+fault 3: caught in 103 s: FAIL fft: 25 of 34 frames differ
+fault 4: caught in 2214 s: tb: FAIL unexpected drop of dump 0 reason 9 | tb: FAIL drop of dump 1 never reported
+```
+
+Row 4, the reason-9 event that release 1.0 missed, is caught now that `top-faults-check` runs the
+grid-limit case. Each top-level row took over 2,000 s beside the other release checks, so the run
+was stopped after row 4 and rows 4 to 18 (without 7 and 11, which are gone) were started again with
+`python3 scripts/plant_faults.py run --jobs 3 --timeout 2400 --only N ...` on the same clone, while
+the sixteen-dump runs, the netlist smoke test, the coverage run and CI were still running.
