@@ -335,7 +335,9 @@ the worst-case staging of 17.5 MiB.
      - SDRAM bandwidth in the specification. ``make top-sim-full`` with ``TOP_FULL_DUMPS=16`` and
        ``TOP_FULL_ANTENNAS`` set to 256 and to 264 on the 83.33 MHz image, each reporting the peak
        SDRAM rate of each controller and no dump lost.
-     - budget passes, runs planned
+     - budget passes. Two full dense-core dumps on commit 196b3e4 give SDRAM peaks over 10 ms of
+       285.6 and 288.3 MB/s per controller at 256 antennas and 279.3 and 281.3 MB/s at 264, no dump
+       lost. The sixteen-dump runs had not finished
 
 Review of the later changes
 ===========================

@@ -91,8 +91,8 @@ it to 264 and send version 2.
 | Bitstream packs, flash image with golden and update images | met, `ecppack` on seeds 1, 3 and 4; the flash image of seed 1 built with `ecpmulti` and its layout checked (golden image at 0x400000, update image at 0, jump table in the last sector), a wrong layout refused | same image | `runs/pnr-full.md` |
 | Gridding within the period at worst alignment (regular layout) | met, two dumps gridded in 116.4 and 112.0 ms of the 125 ms period, bit-exact | met, 109.2 and 105.7 ms, bit-exact | `make top-sim-worst-264`, `make top-sim-worst`, `runs/top-sim.md` |
 | Sixteen full dense-core dumps at line rate, no dump lost, images within 250 ms | running in the release run: dumps 1 to 5 of 16 imaged at 18:10 UTC with no failed check, no drop, latency 97.3 to 97.5 ms; not finished when this was written (known issue 15) | running in the same way: dumps 1 to 5 imaged, latency 91.4 to 91.5 ms (known issue 15) | `runs/top-sim.md` |
-| Input and output rates | input 568.8 Mb/s of correlator payload and output 268.5 Mb/s of image pixels per dump period (regular layout, two dumps) | 535 Mb/s in and 268 Mb/s out by the packet and image formats; the measured figures come with the sixteen-dump run (known issue 15) | `runs/top-sim.md` |
-| SDRAM peak within 700 MB/s (review finding T3) | met on the regular layout: peak over 10 ms 275.0 MB/s on each controller and 505.8 MB/s on both together; the dense-core figures come with the sixteen-dump run | the specification names the 256-antenna station as the SDRAM worst case; its measured peak comes with the sixteen-dump run (known issue 15) | `runs/top-sim.md` |
+| Input and output rates | input 568.8 Mb/s of correlator payload and output 268.5 Mb/s of image pixels per dump period (two dense-core dumps) | input 534.8 Mb/s, output 268.5 Mb/s (two dense-core dumps) | `runs/top-sim.md` |
+| SDRAM peak within 700 MB/s (review finding T3) | met on two dense-core dumps: peak over 10 ms 279.3 MB/s on controller A, 281.3 MB/s on B, 557.3 MB/s on both | met, the higher of the two stations: 285.6, 288.3 and 566.7 MB/s; the sixteen-dump runs had not printed theirs (known issue 15) | `runs/top-sim.md` |
 | Header versions and station changes without a rebuild | met: version 2 at 264 antennas, version 1 refused (reason 3); `ANTENNA_COUNT` changed 256, 264, 256 between runs with a bit-exact dump after each | met: versions 1 and 2 accepted | `make top-sim-modes` (release run, 468 checks), `make top-sim-264` and `make top-sim-versions` (CI) |
 | A lost link or incomplete dump is dropped and flagged, the next dump images with no reset | met in the top-level cases at 8 antennas (link loss, bad frames, drop burst, resets of each domain and at a dump's close, grid limit, grid wait, a storm of a hundred single-packet dumps, three dumps back to back at line rate) | same cases | `make test` |
 | Dump buffer and lane pipeline protocols model-checked | met, both models pass and each of the eleven seeded faults gives a counterexample | same models | `make model` in the release run, `runs/murphi.md` |

@@ -372,3 +372,29 @@ the same figures as those of 196b3e4, whose changes are timing changes that keep
 `make top-sim-modes` passed in the same run with 468 checks: `ANTENNA_COUNT` set to 256, 264 and
 256 again, each followed by a dump imaged bit-exact, a version-1 packet dropped at 264 antennas
 (reason 3) and a version-2 packet accepted at 256.
+
+## Release 1.1: two full dense-core dumps at both stations, commit 196b3e4
+
+The sixteen-dump runs of the release run went at 0.07 to 0.15 ms of device time a second and could
+not finish within the session (see below), so the rates and SDRAM peaks that they report at their
+end were taken from two-dump runs on the same clone and binary, made beside them:
+
+```
+make -o build/top/sim/Vtb_top top-sim-full TOP_FULL_DUMPS=2 TOP_FULL_ANTENNAS=256
+make -o build/top/sim/Vtb_top top-sim-full TOP_FULL_DUMPS=2 TOP_FULL_ANTENNAS=264
+```
+
+| | 256 antennas, header version 1 | 264 antennas, header version 2 |
+|---|---|---|
+| Latency, last packet to last image | 91.4 and 87.5 ms | 97.3 and 92.6 ms |
+| Input, correlator payload per dump period | 534.8 Mb/s | 568.8 Mb/s |
+| Output, image pixels per dump period | 268.5 Mb/s | 268.5 Mb/s |
+| SDRAM peak over 10 ms, controller A | 285.6 MB/s | 279.3 MB/s |
+| SDRAM peak over 10 ms, controller B | 288.3 MB/s | 281.3 MB/s |
+| SDRAM peak over 10 ms, both controllers | 566.7 MB/s | 557.3 MB/s |
+| Images, dumps lost | 64 bit-exact, none | 64 bit-exact, none |
+| Checks | 258 passed, 0 failed | 258 passed, 0 failed |
+
+The 256-antenna station has the higher SDRAM peak on the 83.33 MHz image, as review finding T3
+expects, and both stay within the 700 MB/s of the two controllers. The second dump's latency is shorter than the first's because no third
+dump follows it into the ingest.
