@@ -100,7 +100,7 @@ it to 264 and send version 2.
 | 90% line coverage of the testbench | met, 96.3% of the RTL's lines over the cases of `make test` (the 264-antenna cases among them), the worst-alignment layout and one full dump, every unit 91.1% or more; the generated twiddle tables are left out | same build | `runs/coverage.md` |
 | Smoke test on the synthesized netlist | running in the release run on a 264-antenna dump, not finished when this was written (known issue 15) | not run at 256 on this netlist | `runs/netlist-smoke.md` |
 | Short four-state run in Icarus, no unknown control output after reset | met, 5,171,146 checks over 900 us and both short dumps; a register without reset is caught | same run | `runs/fourstate.md` |
-| Planted faults caught | rows 1 to 4 caught in the release run, one each in the constraints, the ingest, the FFT and the reason-9 event; rows 5 to 18 running (known issues 9 and 15) | | `tests/faults/table.csv`, `runs/faults.md` |
+| Planted faults caught | met: every one of the 16 rows that still has its line caught on the release commit, rows 1 to 3 in CI; rows 7 and 11 gone (known issue 9) | same rows | `tests/faults/table.csv`, `runs/faults.md` |
 
 ## Known issues
 
@@ -152,13 +152,15 @@ release 1.0 are not kept: its issues 7, 8, 9 and 16 are closed, and the rest are
    binned dump waits at most about 1 ms for its image buffer, and a grid limit low enough to hold
    it longer drops it first. The binner unit test `make binner-order` (in CI) reaches variants 7,
    8 and 9 and catches all three faulty copies.
-9. Planted faults: CI runs rows 1 to 3 and catches each. In the release run every baseline passed
-   unfaulted and rows 1 to 4 were caught, row 4 (the reason-9 event, missed in release 1.0) by
-   `top-faults-check`, which now reaches reason 9 and reason 7. The run of rows 5 to 18 is listed
-   under issue 15. Rows 7 and 11 are listed as gone, because the status path rewrite of release 1.1
-   removed their lines (`word_settle` and `drop_fifo_ready`), and rows 15 and 16 were drawn in the
-   same files in their place. Rows 2, 8 and 14 are caught by a time-out, row 14 because its loop
-   never ends.
+9. Planted faults: CI runs rows 1 to 3 and catches each. On the release commit every row that still
+   has its line was caught, 16 rows, among them row 4 (the reason-9 event) and row 9 (the reason-7
+   timer) that release 1.0 missed, now that `top-faults-check` runs the grid-limit and grid-wait
+   cases. The release run's `faults-full` was stopped after rows 1 to 4 on the loaded machine and
+   the other rows were run by the runner on the same clone, so no single `make faults-full` shows
+   all of them (`runs/faults.md`). Rows 7 and 11 are listed as gone, because the status path
+   rewrite of release 1.1 removed their lines (`word_settle` and `drop_fifo_ready`), and rows 15
+   and 16 were drawn in the same files in their place. Rows 2, 8 and 14 are caught by a time-out,
+   row 14 because its loop never ends.
 10. The 209 lines that the testbench leaves uncovered hide behaviour that no case shows. For
     release 1.0 they were read and found to be bins longer than one block with 8 antennas, the
     saturation paths, several binner drop reasons, error paths of the register bridge and the
@@ -184,11 +186,11 @@ release 1.0 are not kept: its issues 7, 8, 9 and 16 are closed, and the rest are
     of its 2 KiB block. The top-level monitor fails a run at 196 passes of an ordinary port, and
     the SDRAM smoke test at 71 bursts in its case.
 15. The release run of 196b3e4 had not finished every check when this was written: the two
-    sixteen-dump runs, the netlist smoke test on a 264-antenna dump and planted-fault rows 5 to 18
-    were still running (section "Release 1.1"). The machine ran CI and further timing runs beside
-    them, and the sixteen-dump runs went at 0.07 to 0.18 ms of device time a second. An earlier
-    `faults-full` of the same run was stopped after rows 1 to 4, because its top-level rows took
-    over 2,000 s each on the loaded machine, and the remaining rows were started again alone.
+    sixteen-dump runs and the netlist smoke test on a 264-antenna dump were still running (section
+    "Release 1.1"). The machine ran CI and the planted faults beside them, and the sixteen-dump runs
+    went at 0.07 to 0.15 ms of device time a second. The release run's `faults-full` was stopped
+    after rows 1 to 4, because its top-level rows took over 2,000 s each on the loaded machine, and
+    the other rows were run by the runner directly on the same clone.
 16. CI took 45.6 minutes on commit a2408f6 against the twenty minutes it aims at, on a machine
     that was running the release checks beside it. It has not been timed on an idle machine for
     release 1.1.
@@ -226,7 +228,7 @@ Release 1.1 is commit 196b3e4. `make -j12 release FAULT_JOBS=3` ran on a fresh c
 | `pnr` seed 2 | failed, `sys_clk` 115.79 MHz | 2,589 | `runs/pnr-full.md` run 17 |
 | flash image | passed, wrong layout refused | 17 | `runs/pnr-full.md` run 17 |
 | `coverage` | passed, 96.3% | 7,106 | `runs/coverage.md` |
-| `faults-full` | stopped after rows 1 to 4 (all caught), rows 5 to 18 started again alone | 3,220 | `runs/faults.md` |
+| `faults-full` | stopped after rows 1 to 4 (all caught); rows 4 to 18 then run by the runner, all caught | 3,220 | `runs/faults.md` |
 | `netlist-smoke` | running | | `runs/netlist-smoke.md` |
 | `top-sim-full`, sixteen dumps at 256 antennas | running, dumps 1 to 5 imaged | | `runs/top-sim.md` |
 | `top-sim-full`, sixteen dumps at 264 antennas | running, dumps 1 to 5 imaged | | `runs/top-sim.md` |

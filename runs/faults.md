@@ -110,3 +110,28 @@ grid-limit case. Each top-level row took over 2,000 s beside the other release c
 was stopped after row 4 and rows 4 to 18 (without 7 and 11, which are gone) were started again with
 `python3 scripts/plant_faults.py run --jobs 3 --timeout 2400 --only N ...` on the same clone, while
 the sixteen-dump runs, the netlist smoke test, the coverage run and CI were still running.
+
+The rows started again all ran to their end:
+
+```
+fault 4: caught in 1205 s
+fault 5: caught in 1578 s: tb: FAIL drop of dump 1 never reported
+fault 6: caught in 995 s: tb: FAIL image dump 1 channel 0 never arrived
+fault 8: caught in 1011 s: tb: FAIL drop of dump 1 never reported
+fault 9: caught in 981 s: tb: FAIL dump 2 dropped with reason 9, expected 7
+fault 10: caught in 1069 s: tb: FAIL image dump 2 channel 0 never arrived
+fault 12: caught in 1073 s: tb: FAIL image dump 2 channel 0 never arrived
+fault 13: caught in 647 s: tb: FAIL image dump 1 channel 0: 65521 pixels differ
+fault 14: caught in 2400 s: time-out
+fault 15: caught in 645 s: tb: FAIL status frame of dump 1 carries timestamp 0x0000000000000000, expected 0x0000000007735940
+fault 16: caught in 794 s: tb: FAIL image dump 1 channel 0 never arrived
+fault 17: caught in 923 s: tb: FAIL unexpected drop of dump 2 reason 7 | tb: FAIL unexpected drop of dump 1 reason 9
+fault 18: caught in 930 s: tb: FAIL register read 0x000020 (script line 7) gave 0x00000005, expected 0x00000007
+13 caught, 0 missed, 0 not located, 0 gone
+```
+
+With rows 1 to 3 of the first part, every row that still has its line is caught on the release
+commit: 16 rows, rows 7 and 11 listed as gone. Row 9, the reason-7 timer that release 1.0 missed,
+is caught by the grid-wait case, and row 14 by a time-out, because its loop never ends. The rows
+were run by the runner directly and not by `make faults-full`, so no single `make` call of the
+release run shows all of them passing.
