@@ -104,11 +104,11 @@ it to 264 and send version 2.
 
 ## Known issues
 
-Misses, failing tests, weaknesses and parts not built, each with its reason. The numbers of
-release 1.0 are not kept. Its issues 7 (back-to-back dumps), 8 (the dump storm), 9 (the drop-rule
+Misses, failing tests, weaknesses and parts not built, each with its reason. The numbers of release
+1.0 are not kept. Its issues 7 (back-to-back dumps), 8 (the dump storm), 9 (the drop-rule
 weaknesses), 11 (planted faults), 12 (the 264-antenna extension), 16 (the binner queue tests) and
-17 (housekeeping) are closed,
-issue 14 is down to the two rows of issue 11 below, and the rest are restated here.
+17 (housekeeping) are closed, issue 14 is down to the two rows of issue 11 below, and the rest are
+restated here.
 
 1. Out of context, three units miss the target of a third above their clock on some seeds. The
    Ethernet side (packet engine, MACs and register bridge) reaches 170.2 MHz on seed 1 but 166.4
