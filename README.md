@@ -98,7 +98,7 @@ it to 264 and send version 2.
 | Dump buffer and lane pipeline protocols model-checked | met, both models pass and each of the eleven seeded faults gives a counterexample | same models | `make model` in the release run, `runs/murphi.md` |
 | Out-of-context timing a third above each clock | met for the lane, the gridder and the ingest on seeds 1 and 2; missed on some seeds by the Ethernet side, the SDRAM subsystem and `fft_band` (known issue 1) | same units | `runs/ooc-*.md` |
 | 90% line coverage of the testbench | met, 96.3% of the RTL's lines over the cases of `make test` (the 264-antenna cases among them), the worst-alignment layout and one full dump, every unit 91.1% or more; the generated twiddle tables are left out | same build | `runs/coverage.md` |
-| Smoke test on the synthesized netlist | running in the release run on a 264-antenna dump, not finished when this was written (known issue 15) | not run at 256 on this netlist | `runs/netlist-smoke.md` |
+| Smoke test on the synthesized netlist | met: the netlist of the release commit under the top-level testbench on a 264-antenna dump, the register script and channels 0 to 9 bit-exact, a wrong expected pixel caught | not run at 256 on this netlist | `runs/netlist-smoke.md` |
 | Short four-state run in Icarus, no unknown control output after reset | met, 5,171,146 checks over 900 us and both short dumps; a register without reset is caught | same run | `runs/fourstate.md` |
 | Planted faults caught | met: every one of the 16 rows that still has its line caught on the release commit, rows 1 to 3 in CI; rows 7 and 11 gone (known issue 9) | same rows | `tests/faults/table.csv`, `runs/faults.md` |
 
@@ -189,8 +189,8 @@ restated here.
     of its 2 KiB block. The top-level monitor fails a run at 196 passes of an ordinary port, and
     the SDRAM smoke test at 71 bursts in its case.
 15. The release run of 196b3e4 had not finished every check when this was written: the two
-    sixteen-dump runs and the netlist smoke test on a 264-antenna dump were still running (section
-    "Release 1.1"). The machine ran CI and the planted faults beside them, and the sixteen-dump runs
+    sixteen-dump runs were still running (section "Release 1.1"). The machine ran CI, the planted
+    faults and the netlist smoke test beside them, and the sixteen-dump runs
     went at 0.07 to 0.15 ms of device time a second. The release run's `faults-full` was stopped
     after rows 1 to 4, because its top-level rows took over 2,000 s each on the loaded machine, and
     the other rows were run by the runner directly on the same clone.
@@ -232,7 +232,7 @@ Release 1.1 is commit 196b3e4. `make -j12 release FAULT_JOBS=3` ran on a fresh c
 | flash image | passed, wrong layout refused | 17 | `runs/pnr-full.md` run 17 |
 | `coverage` | passed, 96.3% | 7,106 | `runs/coverage.md` |
 | `faults-full` | stopped after rows 1 to 4 (all caught); rows 4 to 18 then run by the runner, all caught | 3,220 | `runs/faults.md` |
-| `netlist-smoke` | running | | `runs/netlist-smoke.md` |
+| `netlist-smoke` | passed, 264-antenna dump, channels 0 to 9 bit-exact | 14,766 | `runs/netlist-smoke.md` |
 | `top-sim-full`, sixteen dumps at 256 antennas | running, dumps 1 to 5 imaged | | `runs/top-sim.md` |
 | `top-sim-full`, sixteen dumps at 264 antennas | running, dumps 1 to 5 imaged | | `runs/top-sim.md` |
 

@@ -328,3 +328,23 @@ netlist followed it to within 2 us from the last correlator packet to each image
 - The models were not compared line by line with the text of the ECP5 family data sheet and the
   memory and sysDSP usage guides.
 - Verilator threads were not tried on the netlist.
+
+## Release commit 196b3e4, 264 antennas
+
+`make release` ran `make netlist-smoke` on a fresh clone of commit 196b3e4: the synthesized netlist
+under the top-level testbench on one dense-core dump of 264 antennas with header version 2 (6,944
+correlator frames), until 100 ms of device time. It passed in 14,766 s, build and primitive tests
+included, beside the other release checks:
+
+```
+tb_primitives: 122074 checks, 0 failed
+smoke_check: image dump 1 channel 0 whole and compared at 88.766 ms
+smoke_check: image dump 1 channel 9 whole and compared at 98.917 ms
+smoke_check: 13 register reads matched
+smoke_check: 100.008 ms of device time in 11722 s, 0.009 ms/s
+smoke_check: passed
+```
+
+Channels 0 to 9 of the dump were whole and bit-exact against the model, and every register read of
+the script matched (126 checks passed). In the same target `netlist-faults` showed a held ingest
+input stopping the run and a wrong expected pixel caught.
