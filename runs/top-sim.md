@@ -398,3 +398,18 @@ make -o build/top/sim/Vtb_top top-sim-full TOP_FULL_DUMPS=2 TOP_FULL_ANTENNAS=26
 The 256-antenna station has the higher SDRAM peak on the 83.33 MHz image, as review finding T3
 expects, and both stay within the 700 MB/s of the two controllers. The second dump's latency is shorter than the first's because no third
 dump follows it into the ingest.
+
+## Release 1.1: sixteen full dense-core dumps, commit 196b3e4, not finished
+
+`make release` started `make top-sim-full TOP_FULL_DUMPS=16` at 256 and at 264 antennas on a fresh
+clone of 196b3e4 at about 16:12 UTC. They shared the machine with the other release checks and CI
+and went at 0.07 to 0.15 ms of device time a second. At 20:30 UTC, at 1,913 and 1,923 ms of
+device time, each had imaged dumps 1 to 14 (448 images each) with no failed check, no dropped
+dump and no lost frame:
+
+| | 256 antennas | 264 antennas |
+|---|---|---|
+| Dumps imaged | 14 of 16 | 14 of 16 |
+| Latency, last packet to last image | 91.4 to 91.6 ms | 97.3 to 97.5 ms |
+
+The rates and SDRAM peaks that the runs print at their end are in the two-dump section above.
