@@ -304,7 +304,7 @@ the worst-case staging of 17.5 MiB.
        past 32,767 and packets out of order).
      - table written, ``top-sim-264`` (165 checks, 536 s), ``top-sim-versions`` and ``eth-smoke``
        pass on b088407, ``top-sim-modes`` passes on 196b3e4 (468 checks), the sixteen-dump run
-       not finished here
+       passes on 196b3e4 (512 images bit-exact, latency at most 97.5 ms)
    * - T2
      - medium
      - A one-cycle microsecond pulse from ``sys_clk`` (8 ns) into the 83.33 MHz core (12 ns)
@@ -337,7 +337,8 @@ the worst-case staging of 17.5 MiB.
        SDRAM rate of each controller and no dump lost.
      - budget passes. Two full dense-core dumps on commit 196b3e4 give SDRAM peaks over 10 ms of
        285.6 and 288.3 MB/s per controller at 256 antennas and 279.3 and 281.3 MB/s at 264, no dump
-       lost. The sixteen-dump runs had not finished
+       lost. Sixteen dumps on 196b3e4 pass at both stations (peaks 287.4 and 289.9 MB/s at 256,
+       280.8 and 281.7 MB/s at 264, every image bit-exact)
 
 Review of the later changes
 ===========================

@@ -90,9 +90,9 @@ it to 264 and send version 2.
 | Every port pinned with its I/O standard, no bank mixing 2.5 and 3.3 V | met | same image | `make lpf-check`, `doc/pins.rst` |
 | Bitstream packs, flash image with golden and update images | met, `ecppack` on seeds 1, 3 and 4; the flash image of seed 1 built with `ecpmulti` and its layout checked (golden image at 0x400000, update image at 0, jump table in the last sector), a wrong layout refused | same image | `runs/pnr-full.md` |
 | Gridding within the period at worst alignment (regular layout) | met, two dumps gridded in 116.4 and 112.0 ms of the 125 ms period, bit-exact | met, 109.2 and 105.7 ms, bit-exact | `make top-sim-worst-264`, `make top-sim-worst`, `runs/top-sim.md` |
-| Sixteen full dense-core dumps at line rate, no dump lost, images within 250 ms | not finished: at 20:30 UTC dumps 1 to 14 of 16 had been imaged with no failed check and no drop, latency 97.3 to 97.5 ms (known issue 15) | not finished: dumps 1 to 14 imaged in the same way, latency 91.4 to 91.6 ms (known issue 15) | `runs/top-sim.md` |
-| Input and output rates | input 568.8 Mb/s of correlator payload and output 268.5 Mb/s of image pixels per dump period (two dense-core dumps) | input 534.8 Mb/s, output 268.5 Mb/s (two dense-core dumps) | `runs/top-sim.md` |
-| SDRAM peak within 700 MB/s (review finding T3) | met on two dense-core dumps: peak over 10 ms 279.3 MB/s on controller A, 281.3 MB/s on B, 557.3 MB/s on both | met, the higher of the two stations: 285.6, 288.3 and 566.7 MB/s; the sixteen-dump runs had not printed theirs (known issue 15) | `runs/top-sim.md` |
+| Sixteen full dense-core dumps at line rate, no dump lost, images within 250 ms | met: 512 images bit-exact, no dump or frame lost, worst latency 97.5 ms, 1,616 checks passed | met: 512 images bit-exact, worst latency 91.6 ms, 1,616 checks passed | `runs/top-sim.md` |
+| Input and output rates | input 568.8 Mb/s of correlator payload and output 268.4 Mb/s of image pixels per dump period over sixteen dumps | input 534.8 Mb/s, output 268.4 Mb/s over sixteen dumps | `runs/top-sim.md` |
+| SDRAM peak within 700 MB/s (review finding T3) | met over sixteen dumps: peak over 10 ms 280.8 MB/s on controller A, 281.7 MB/s on B, 558.7 MB/s on both | met, the higher of the two stations: 287.4, 289.9 and 569.7 MB/s | `runs/top-sim.md` |
 | Header versions and station changes without a rebuild | met: version 2 at 264 antennas, version 1 refused (reason 3); `ANTENNA_COUNT` changed 256, 264, 256 between runs with a bit-exact dump after each | met: versions 1 and 2 accepted | `make top-sim-modes` (release run, 468 checks), `make top-sim-264` and `make top-sim-versions` (CI) |
 | A lost link or incomplete dump is dropped and flagged, the next dump images with no reset | met in the top-level cases at 8 antennas (link loss, bad frames, drop burst, resets of each domain and at a dump's close, grid limit, grid wait, a storm of a hundred single-packet dumps, three dumps back to back at line rate) | same cases | `make test` |
 | Dump buffer and lane pipeline protocols model-checked | met, both models pass and each of the eleven seeded faults gives a counterexample | same models | `make model` in the release run, `runs/murphi.md` |
@@ -188,8 +188,8 @@ restated here.
     robin, not by a count: a port that keeps hitting the open row holds another back to the end
     of its 2 KiB block. The top-level monitor fails a run at 196 passes of an ordinary port, and
     the SDRAM smoke test at 71 bursts in its case.
-15. The release run of 196b3e4 had not finished every check when this was written: the two
-    sixteen-dump runs were still running (section "Release 1.1"). The machine ran CI, the planted
+15. The release run of 196b3e4 finished its sixteen-dump runs at 20:45 UTC, after the other
+    checks had been recorded, so `make release` printed no summary that this README quotes. The machine ran CI, the planted
     faults and the netlist smoke test beside them, and the sixteen-dump runs
     went at 0.07 to 0.15 ms of device time a second. The release run's `faults-full` was stopped
     after rows 1 to 4, because its top-level rows took over 2,000 s each on the loaded machine, and
@@ -233,8 +233,8 @@ Release 1.1 is commit 196b3e4. `make -j12 release FAULT_JOBS=3` ran on a fresh c
 | `coverage` | passed, 96.3% | 7,106 | `runs/coverage.md` |
 | `faults-full` | stopped after rows 1 to 4 (all caught); rows 4 to 18 then run by the runner, all caught | 3,220 | `runs/faults.md` |
 | `netlist-smoke` | passed, 264-antenna dump, channels 0 to 9 bit-exact | 14,766 | `runs/netlist-smoke.md` |
-| `top-sim-full`, sixteen dumps at 256 antennas | running, dumps 1 to 14 imaged at 20:30 UTC | | `runs/top-sim.md` |
-| `top-sim-full`, sixteen dumps at 264 antennas | running, dumps 1 to 14 imaged at 20:30 UTC | | `runs/top-sim.md` |
+| `top-sim-full`, sixteen dumps at 256 antennas | passed, 512 images bit-exact, latency at most 91.6 ms | about 16,100 | `runs/top-sim.md` |
+| `top-sim-full`, sixteen dumps at 264 antennas | passed, 512 images bit-exact, latency at most 97.5 ms | about 16,100 | `runs/top-sim.md` |
 
 `make release` counts seed 2 as one of the three other seeds, of which one must pass, so the place
 and route part of the release passes. The summary of the whole run has not been printed yet.

@@ -399,7 +399,7 @@ The 256-antenna station has the higher SDRAM peak on the 83.33 MHz image, as rev
 expects, and both stay within the 700 MB/s of the two controllers. The second dump's latency is shorter than the first's because no third
 dump follows it into the ingest.
 
-## Release 1.1: sixteen full dense-core dumps, commit 196b3e4, not finished
+## Release 1.1: sixteen full dense-core dumps, commit 196b3e4
 
 `make release` started `make top-sim-full TOP_FULL_DUMPS=16` at 256 and at 264 antennas on a fresh
 clone of 196b3e4 at about 16:12 UTC. They shared the machine with the other release checks and CI
@@ -413,3 +413,13 @@ dump and no lost frame:
 | Latency, last packet to last image | 91.4 to 91.6 ms | 97.3 to 97.5 ms |
 
 The rates and SDRAM peaks that the runs print at their end are in the two-dump section above.
+
+Both runs finished at about 20:45 UTC, every one of the 512 images of each bit-exact:
+
+| | 256 antennas | 264 antennas |
+|---|---|---|
+| Dumps imaged, dropped | 16, 0 | 16, 0 |
+| Worst latency | 91.6 ms | 97.5 ms |
+| Input, output per dump period | 534.8 Mb/s, 268.4 Mb/s | 568.8 Mb/s, 268.4 Mb/s |
+| SDRAM peak over 10 ms, A, B, both | 287.4, 289.9, 569.7 MB/s | 280.8, 281.7, 558.7 MB/s |
+| Checks | 1,616 passed, 0 failed | 1,616 passed, 0 failed |
