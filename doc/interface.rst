@@ -125,7 +125,8 @@ bank mixes the two voltages. The ``host_`` set repeats the ``corr_`` set for the
    * - ``led``
      - out
      - 4
-     - status lights
+     - status lights. Bit 0 is high while the correlator link is up, bit 1 while the host link is
+       up and bit 2 while ``RUN`` is 1, and bit 3 toggles at each PPS edge.
 
 The pin plan below gives the pin, bank and I/O standard of every bit.
 
@@ -313,7 +314,9 @@ The timestamp of a status frame for reasons 1 to 3, and for reason 4 of the dump
 received, is the full 64-bit value from the correlator header. Images and the other status frames
 get the low 48 bits from the dump start. Their upper 16 bits come from a table of four dump starts
 indexed by the low two bits of the sequence number, and are 0 when the entry holds another
-sequence number. With consecutive sequence numbers, a dump keeps its upper bits until the fourth
+sequence number. The table is read once for an image, when the image output takes the image, and
+once for a status frame raised in the core, when the image output takes it on its way into the
+status queue. With consecutive sequence numbers, a dump keeps its upper bits until the fourth
 dump after it starts.
 
 Image frames
@@ -443,12 +446,16 @@ to a read-only location and a read of a write-only location are answered refused
    * - 0x000010
      - ``CORR_HEADROOM``
      - RW, only while ``RUN`` = 0
-     - H, the bit length of the largest squared correction value, 0 to 255, reset value 0
+     - H, the bit length of the largest squared correction value, 0 to 255, reset value 0. A write
+       above 255 is refused.
    * - 0x000014
      - ``RESET``
      - W
      - write 1 to reset one domain alone: bit 0 ``core_clk``, bit 1 ``corr_rx_clk``, bit 2
-       ``host_rx_clk``, bit 3 ``sys_clk``. A request that sets bit 3 gets no response.
+       ``host_rx_clk``, bit 3 ``sys_clk``. A request that sets bit 3 gets no response, and the ops
+       after that write in the same request are not run. Send a request whose only op is such a
+       write once every earlier request has its response, and the next request at least 1 us
+       after its end, so that the next request arrives after the reset has ended.
    * - 0x000018
      - ``FLASH_ERASE``
      - W
@@ -457,12 +464,16 @@ to a read-only location and a read of a write-only location are answered refused
      - ``GRID_LIMIT_US``
      - RW, only while ``RUN`` = 0
      - time limit in microseconds for a binned dump to start gridding and for its gridding to
-       run, 1 to 1,048,575, reset value 125,000 (one period). A write of 0 is refused. The core
-       raises each drop after ``GRID_LIMIT_US`` and within 1.2 us of it, timed from the end of the
-       dump's binning (reason 7) or its hand-off to the scheduler (reason 9). The specification
-       gives the exact bound at each core clock. A reason 9 drop may also wait for an image of the
-       dump that is queued at the image output to start, and its status frame then follows that
-       image.
+       run, 1 to 1,048,575, reset value 125,000 (one period). A write of 0 or above 1,048,575 is
+       refused. The core raises each drop after ``GRID_LIMIT_US`` and within 1.2 us of it, timed
+       from the end of the dump's binning (reason 7) or its hand-off to the scheduler (reason 9).
+       The specification gives the exact bound at each core clock. A reason 9 drop may also wait
+       for an image of the dump that is queued at the image output to start, and its status frame
+       then follows that image. Gridding lasts until the scheduler returns the dump's region after
+       channel 31, which waits for the images of the earlier channels to leave. However small the
+       dump, it therefore lasts at least |grid_hold_ms_83| at 83.33 MHz and |grid_hold_ms_75| at
+       75 MHz (two column passes and 26 image times), and a lower limit abandons every dump that
+       the scheduler takes (reason 9).
    * - 0x000020
      - ``DUMPS_RECEIVED``
      - RO
@@ -523,7 +534,7 @@ to a read-only location and a read of a write-only location are answered refused
      - ``REQUESTS_DROPPED``
      - RO
      - host frames with a good FCS and a length of 64 to 1,522 bytes that the host receive FIFO
-       could not keep (4,096 bytes or 32 frames full), of any EtherType
+       could not keep (4,096 bytes or 32 frames full, or a ``sys_clk`` reset), of any EtherType
    * - 0x000058
      - ``PHY_RESET``
      - RW
@@ -585,16 +596,18 @@ Every correlator frame that reaches the MAC whole is counted once: in ``PACKETS`
 accepted into a dump, in ``DUPLICATES`` when it repeats a packet already received (also when its
 dump has completed), in ``FCS_ERRORS`` when its FCS is bad, and in ``PACKETS_DROPPED`` otherwise,
 which includes a packet of an older dump that was never received and a frame that finds the
-receive FIFO full. Two frames are lost without a count: the frame on the wire while the
-correlator receive domain is reset, and a frame that a stopped receive clock cuts inside the MAC,
-which is counted in ``FCS_ERRORS`` if its end reaches the FIFO. After a ``sys_clk`` reset the
-packets of the dump that the reset cut off start no dump and are counted in ``PACKETS_DROPPED``.
+receive FIFO full. A packet of a dump that the packet engine has dropped (reasons 1 to 3) is
+counted in ``PACKETS_DROPPED``, also when it repeats a packet already received. Two frames are
+lost without a count: the frame on the wire while the correlator receive domain is reset, and a
+frame that a stopped receive clock cuts inside the MAC, which is counted in ``FCS_ERRORS`` if its
+end reaches the FIFO. After a ``sys_clk`` reset the packets of the dump that the reset cut off
+start no dump and are counted in ``PACKETS_DROPPED``.
 A host request frame that finds the host receive FIFO full is counted in ``REQUESTS_DROPPED`` and
 gets no response. The register counts every host frame that the FIFO could not keep, of any
 EtherType, and a malformed request gets no response and no count. The responses received plus
 ``REQUESTS_DROPPED`` therefore equal the requests sent only while the host sends well-formed
-requests and no other frames. A
-host frame that arrives while ``sys_clk`` is in reset is lost without a count. ``DUMPS_DROPPED``,
+requests and no other frames. A host frame that arrives before a ``sys_clk`` reset has ended, in
+whole or in part, is lost and may be counted in ``REQUESTS_DROPPED``. ``DUMPS_DROPPED``,
 ``IMAGES_SENT`` and ``DUMPS_IMAGED`` count a frame in the cycle in which the MAC passes its last FCS
 byte to the pins.
 
@@ -637,12 +650,12 @@ Commit rule
 You load a calibration set by writing the double-banked tables and then writing 1 to
 ``CONTROL.COMMIT``. The commit marks the inactive bank for activation at the next dump start. From
 the commit until the swap and the copy of the newly active set into the other bank have finished,
-``STATUS`` bit 1 reads 1 and every double-banked write, and every write of ``CONTROL`` with bit 1
-set, is answered busy. After that, writes go to the new inactive bank, which starts as a copy of
-the active set, so you can change a single entry and commit again. The swap happens at the first
-dump start that the packet engine accepts after the commit was written, so it applies at the latest
-to the dump whose first packet arrives after the commit's response. The calibration bank of each
-image is in bit 2 of its flags.
+``STATUS`` bit 1 reads 1, and every write of ``CONTROL`` with bit 1 set and every write to a word
+address anywhere in 0x010000 to 0x015283, holes included, is answered busy. After that, writes go
+to the new inactive bank, which starts as a copy of the active set, so you can change a single
+entry and commit again. The swap happens at the first dump start that the packet engine accepts
+after the commit was written, so it applies at the latest to the dump whose first packet arrives
+after the commit's response. The calibration bank of each image is in bit 2 of its flags.
 
 Where requests meet
 ===================
@@ -908,3 +921,6 @@ shown by any test yet, and a test marked "planned" is defined but has not run ye
        unless all 32 of its images had left.
      - ``make top-sim-reset-close`` (resets from 4 cycles before to 21 cycles after the complete
        beat)
+
+.. |grid_hold_ms_75| replace:: 30.9 ms
+.. |grid_hold_ms_83| replace:: 30.7 ms

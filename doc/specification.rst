@@ -836,8 +836,11 @@ Image output
 ------------
 
 The image output reads a finished image through SDRAM port 5 and sends it as 128 frames of two
-columns each (|image_frame_wire| on the wire, |image_send_ms| per image). It fetches a frame (1,024
-bytes, 32 bursts) into one half of its frame buffer while the other half is sent. The header takes
+columns each (|image_frame_wire| each on the wire). It fetches a frame (1,024 bytes, 32 bursts)
+into one half of its frame buffer while the other half is sent. While every fetch keeps up with the
+wire, an image takes |image_send_ms| on the wire plus the fetch of its first frame, which comes
+first and takes at least |image_first_fetch_us|. Under SDRAM load a frame waits for its fetch, and
+the Arbitration section gives the fetch time at the row-pass peak. The header takes
 the calibration bank and the low 48 bits of the timestamp of the image's dump from the core's table
 of dump starts. The image output keeps the upper 16 bits of the timestamp of every dump start in a
 table of four entries, indexed by the low two bits of the sequence number, which has no reset so
@@ -955,13 +958,16 @@ no logic between them.
 Link recovery
 -------------
 
-The correlator link is down when the PHY reports it down or when the receive clock stops. A watchdog
-in ``sys_clk`` sees the top bit of a 3-bit counter of the receive domain toggle every 4 receive
-cycles and calls the clock stopped after 127 ``sys_clk`` cycles without a toggle. The link state
-from the receive domain is kept through a receive reset. When the link goes down the packet engine
-aborts the current dump (reason 2), and the next dump that arrives is processed normally without a
-reset. An incomplete dump is dropped in the same way when the next dump starts (reason 1). Every
-drop sends a status frame and increments the dropped counter.
+A link is up while its PHY is out of reset, its receive clock runs and its RGMII in-band status
+(RXD[0] between frames) reports link up, so the PHY must send in-band status. A watchdog in
+``sys_clk`` sees the top bit of a 3-bit counter of the receive domain toggle every 4 receive cycles
+and calls the clock stopped after 127 ``sys_clk`` cycles without a toggle. The link state from the
+receive domain is kept through a receive reset. When the correlator link goes down the packet
+engine aborts the current dump (reason 2), and the next dump that arrives is processed normally
+without a reset. The loss is acted on at the packet engine's next frame boundary, which can lag the
+wire by the frames in the receive FIFO. Packets of the lost dump that are still in the FIFO are
+then counted in ``PACKETS_DROPPED``. An incomplete dump is dropped in the same way when the next
+dump starts (reason 1). Every drop sends a status frame and increments the dropped counter.
 
 Field update
 ------------
@@ -2155,6 +2161,7 @@ alignment overruns the period as the Core clock table shows.
 .. |hold_worst_cycles_83| replace:: 4,693
 .. |hold_worst_us_83| replace:: 56 us
 .. |host_link_rate| replace:: 287 Mb/s
+.. |image_first_fetch_us| replace:: 2.0 us
 .. |image_frame_wire| replace:: 1,094 B
 .. |image_rate| replace:: 268 Mb/s
 .. |image_send_ms| replace:: 1.12 ms

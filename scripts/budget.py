@@ -338,6 +338,8 @@ def figures(stations=STATIONS, clocks=CORE_CLOCKS, quick=False):
     put("image_rate", f"{CHANNELS * 65536 * 16 / PERIOD_S / 1e6:.0f} Mb/s")
     put("host_link_rate", f"{4096 * frame_wire * 8 / PERIOD_S / 1e6:.0f} Mb/s")
     put("image_send_ms", f"{send_s * 1e3:.2f} ms", "128 frames at 1 Gb/s")
+    first_fetch_s = 256 / SYS_HZ
+    put("image_first_fetch_us", f"{first_fetch_s * 1e6:.1f} us", "256 words at one a cycle")
     put("fft_columns", fmt_m(CHANNELS * COLUMN_PASS_CYCLES))
 
     # Clock figures
@@ -354,6 +356,15 @@ def figures(stations=STATIONS, clocks=CORE_CLOCKS, quick=False):
         put(f"mbs_fft_rows_{tag}", f"{4 * core_hz / 1e6:.0f}")
         put(f"mbs_writer_{tag}", f"{32 / (WRITER_CYCLES / core_hz) / 1e6:.0f}", "one burst every 9 cycles")
         put(f"row_group_us_{tag}", f"{2048 / core_hz * 1e6:.1f} us", "eight rows of 256 cycles")
+
+        # Bound the gridding of the smallest dump from below
+        # Band 0 of channel 30 waits for the row set of channel 28, which the column pass returns
+        # after channel 28, and that pass starts when the image output takes image 26. The band
+        # queue and the readout hold fewer than the 15 bands behind it, so the scheduler returns
+        # the region no earlier. Image 0 waits for the column pass of channel 0.
+        hold_s = 2 * COLUMN_PASS_CYCLES / core_hz + 26 * (send_s + first_fetch_s)
+        put(f"grid_hold_ms_{tag}", f"{math.floor(hold_s * 1e4) / 10:.1f} ms",
+            "two column passes and 26 image times, rounded down")
 
     # Staging capacity
     def staging_blocks(recs, copy_factor):
