@@ -110,10 +110,13 @@ module mac_rx #(
                         if (rx_er)
                             errored <= 1'b1;
                     end else begin
+                        // Judge the FCS whatever RX_ER said, so that a bad FCS always
+                        // counts as an FCS error. A receive clock that stops while high
+                        // turns the last byte of the cut frame into a receive error.
                         end_pulse   <= 1'b1;
                         end_good    <= ~errored & (crc == 32'hDEBB20E3) &
                                        (length >= MIN_LENGTH) & (length <= MAX_LENGTH);
-                        end_fcs_bad <= ~errored & (crc != 32'hDEBB20E3) & (length >= 11'd4);
+                        end_fcs_bad <= (crc != 32'hDEBB20E3) & (length >= 11'd4);
                         state       <= IDLE;
                     end
                 end
