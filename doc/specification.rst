@@ -1802,7 +1802,9 @@ transfer offered in the first cycle after a reset ends is accepted normally.
        last image has left or its status frame has been sent. An image has left when the MAC has
        passed the last byte of its last frame to the pins. The packet engine reports the dump it was
        receiving from registers that the reset does not clear, and a dump counts as being received
-       until the ingest has taken its complete beat. The dump record on ``sys_clk`` has no
+       until the ingest has taken its complete beat. The engine then keeps that dump as its current
+       dump, closed and not complete, so a later packet of it is dropped like a packet of an older
+       dump, and a packet of a newer dump starts that dump. The dump record on ``sys_clk`` has no
        ``sys_clk`` reset and reports every other open dump. It keeps the sequence number of the last
        complete beat that the ingest took in registers that the reset does not clear, so a dump
        whose complete beat was taken in the last cycle before the reset is reported as well. A later

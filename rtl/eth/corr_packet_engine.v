@@ -994,6 +994,14 @@ module corr_packet_engine (
                     emit_armed <= flight_open & drop_room;
                     if (~flight_open | fired)
                         state <= S_HEADER;
+
+                    // Keep the reported dump as the current one, closed and not
+                    // complete, so that its later packets are dropped instead of
+                    // starting it again
+                    if (fired) begin
+                        have_reference <= 1'b1;
+                        current_seq    <= flight_seq;
+                    end
                 end
 
                 default: begin
