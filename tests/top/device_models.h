@@ -236,6 +236,15 @@ private:
             commands++;
             output_ = false;
             if (busy(now) && command != 0x05) fail(now, "command other than READ STATUS while a write is in progress");
+            ignored_ = busy(now) && command != 0x05;
+        }
+
+        // Ignore a command taken while busy, leaving MISO undriven at its last level
+        if (ignored_) {
+            output_ = false;
+            return;
+        }
+        if (bytes_.size() == 1) {
             if (command == 0x05) {
                 output_ = true;
                 out_bit_ = 0;
@@ -253,7 +262,10 @@ private:
     void finish(uint64_t now) {
         output_ = false;
         if (bits_ % 8) fail(now, "chip select raised in the middle of a byte");
-        if (bytes_.empty()) return;
+        if (bytes_.empty() || ignored_) {
+            ignored_ = false;
+            return;
+        }
         uint8_t command = bytes_[0];
         if (command == 0x06 || command == 0x04) {
             if (bytes_.size() != 1) fail(now, "WREN or WRDI with extra bytes");
@@ -296,6 +308,7 @@ private:
     std::vector<uint8_t> memory_;
     std::vector<uint8_t> bytes_;
     bool last_cs_n_ = true, last_sck_ = false, output_ = false, write_enabled_ = false;
+    bool ignored_ = false;
     int bits_ = 0, out_bit_ = 0;
     uint8_t shift_ = 0, out_byte_ = 0, miso_next_ = 0;
     uint32_t read_address_ = 0;

@@ -79,6 +79,20 @@ public:
     // Corrupt the next frame's last byte to produce an FCS error.
     void corrupt_next() { corrupt_next_ = true; }
 
+    // Raise RX_ER on one byte of the next frame, counted from the destination address
+    void error_next(int byte) { error_next_ = byte; }
+
+    // Stop RXC at its present level with the pins held, cutting the frame on the wire.
+    // The clock restarts with 12 idle bytes, so a clock stopped high restarts with a falling edge.
+    void freeze() {
+        abort();
+        stopped_ = true;
+        gap_left_ = 12;
+    }
+
+    // Bytes of the frame on the wire not yet sent, preamble included, 0 between frames
+    size_t bytes_left() const { return active_ ? wire_.size() - position_ : 0; }
+
 private:
     struct Queued { Frame frame; int gap; };
 
@@ -100,12 +114,15 @@ private:
             wire_.push_back(0xd5);
             wire_.insert(wire_.end(), next.frame.begin(), next.frame.end());
             if (corrupt_next_) { wire_.back() ^= 0x01; corrupt_next_ = false; }
+            error_at_ = error_next_ < 0 ? -1 : error_next_ + 8;
+            error_next_ = -1;
             gap_after_ = next.gap;
             position_ = 0;
             active_ = true;
         }
         current_ = wire_[position_++];
         valid_ = 1;
+        error_ = (long)position_ - 1 == error_at_;
         if (position_ == wire_.size()) {
             active_ = false;
             gap_left_ = gap_after_;
@@ -124,6 +141,7 @@ private:
     uint8_t current_ = 0, valid_ = 0, error_ = 0;
     bool link_up_ = true, corrupt_next_ = false, stopped_ = false;
     uint64_t frames_sent_ = 0;
+    long error_next_ = -1, error_at_ = -1;
 };
 
 // PHY transmit side: samples TXD and TX_CTL on both edges of the forwarded TXC.

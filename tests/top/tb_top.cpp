@@ -117,6 +117,18 @@ static uint32_t be32(const uint8_t *p) { return ((uint32_t)p[0] << 24) | (p[1] <
 static uint16_t be16(const uint8_t *p) { return (uint16_t)((p[0] << 8) | p[1]); }
 static uint64_t be64(const uint8_t *p) { return ((uint64_t)be32(p) << 32) | be32(p + 4); }
 
+// Set the op code of every op in a register request and write its FCS again
+static void set_op_codes(Frame &frame, int code) {
+    int count = frame[14 + 16];
+    for (int op = 0; op < count; op++) {
+        uint8_t &first = frame[14 + 32 + 8 * op];
+        first = (uint8_t)((first & 0x3f) | (code << 6));
+    }
+    frame.resize(frame.size() - 4);
+    uint32_t crc = crc32_ethernet(frame.data(), frame.size());
+    for (int i = 0; i < 4; i++) frame.push_back((uint8_t)(crc >> (8 * i)));
+}
+
 static uint8_t flash_pattern(uint32_t address) { return (uint8_t)(address * 13 + (address >> 8) * 7 + 0x5a); }
 
 
@@ -687,6 +699,11 @@ int main(int argc, char **argv) {
     bool reset_seen_low[DOMAINS] = {false, false, false, false};
     uint64_t tx_errors_excused = 0;
 
+    // Correlator receive clock stop asked for by a clock-stop step
+    int clock_stop_level = -1, clock_stop_step = -1;
+    size_t clock_stop_bytes = 0;
+    double clock_stop_us = 0.0;
+
     // One register read for a script step, checked against a value the testbench works out
     auto send_checked_read = [&](int index, uint32_t address, uint32_t value, uint32_t mask) {
         Request request;
@@ -1021,6 +1038,61 @@ int main(int argc, char **argv) {
             bool asserted = words.size() > 2 && words[2] == "1";
             if (words.size() > 1 && words[1] == "corr") top->corr_phy_int_n = !asserted;
             else top->host_phy_int_n = !asserted;
+        } else if (verb == "opcode") {
+            // opcode CODE ADDR [sN] ...: one request whose ops carry op code 2 or 3, each expected bad address
+            int code = words.size() > 2 ? atoi(words[1].c_str()) : 0;
+            std::vector<std::string> reads;
+            for (size_t i = 2; i < words.size(); i++) {
+                if (words[i][0] != 's') {
+                    reads.push_back("r");
+                    reads.push_back(words[i]);
+                }
+                reads.push_back(words[i][0] == 's' ? words[i] : "s3");
+            }
+            Request request;
+            request.tag = next_tag++;
+            request.step = index;
+            if ((code != 2 && code != 3) || !parse_ops(reads, 0, request.ops, error)) {
+                fprintf(stderr, "tb: script line %d: opcode needs 2 or 3 and addresses %s\n", step.line, error.c_str());
+                return false;
+            }
+            request.frame = host_request_frame(request.tag, request.ops);
+            set_op_codes(request.frame, code);
+            step.outstanding = 1;
+            send_request(request, false);
+        } else if (verb == "flash-erase-us") {
+            double us = words.size() > 1 ? atof(words[1].c_str()) : 0.0;
+            if (us <= 0.0) {
+                fprintf(stderr, "tb: script line %d: flash-erase-us needs a time in us\n", step.line);
+                return false;
+            }
+            flash.erase_ps = (uint64_t)(us * 1e6);
+            printf("tb: flash erase takes %.1f us\n", us);
+        } else if (verb == "clock-stop") {
+            // clock-stop high|low BYTES US: stop RXC at that level once the frame on the wire has BYTES bytes left
+            bool good = words.size() == 4 && (words[1] == "high" || words[1] == "low");
+            clock_stop_bytes = good ? strtoul(words[2].c_str(), nullptr, 0) : 0;
+            clock_stop_us = good ? atof(words[3].c_str()) : 0.0;
+            if (!good || clock_stop_bytes == 0 || clock_stop_us <= 0.0) {
+                fprintf(stderr, "tb: script line %d: clock-stop needs high or low, BYTES and US\n", step.line);
+                return false;
+            }
+            clock_stop_level = words[1] == "high" ? 1 : 0;
+            clock_stop_step = index;
+            step.outstanding = 1;
+        } else if (verb == "corr-error") {
+            // corr-error BYTE good|bad: a copy of correlator frame 0 with RX_ER on that byte, its FCS kept or broken
+            bool good = words.size() == 3 && (words[2] == "good" || words[2] == "bad") && !corr_frames.empty();
+            if (!good) {
+                fprintf(stderr, "tb: script line %d: corr-error needs BYTE and good or bad\n", step.line);
+                return false;
+            }
+            Frame frame = corr_frames[0];
+            if (words[2] == "bad") frame.back() ^= 0x01;
+            corr_source.error_next(atoi(words[1].c_str()));
+            corr_source.push(frame, 12);
+            printf("tb: copy of correlator frame 0 with RX_ER on byte %s and a %s FCS at %.6f ms\n", words[1].c_str(),
+                   words[2].c_str(), now * 1e-9);
         } else {
             fprintf(stderr, "tb: script line %d: unknown action %s\n", step.line, verb.c_str());
             return false;
@@ -1131,6 +1203,19 @@ int main(int argc, char **argv) {
             printf("tb: correlator link up at %.3f ms\n", now * 1e-9);
         }
         corr_source.step(now, top->corr_rgmii_rxc, top->corr_rgmii_rx_ctl, top->corr_rgmii_rxd);
+
+        // Stop the correlator receive clock where a clock-stop step asked, and restart it through the link restore
+        if (clock_stop_level >= 0 && corr_source.bytes_left() > 0 && corr_source.bytes_left() <= clock_stop_bytes &&
+            top->corr_rgmii_rxc == clock_stop_level) {
+            printf("tb: correlator receive clock stopped %s with %zu bytes of frame %zu left at %.6f ms\n",
+                   clock_stop_level ? "high" : "low", corr_source.bytes_left(), corr_index - 1, now * 1e-9);
+            corr_source.freeze();
+            if (!sent_frames.empty()) sent_frames.back().cut = true;
+            corr_paused = true;
+            link_restore_at = now + (uint64_t)(clock_stop_us * 1e6);
+            link_step = clock_stop_step;
+            clock_stop_level = -1;
+        }
         host_source.step(now, top->host_rgmii_rxc, top->host_rgmii_rx_ctl, top->host_rgmii_rxd);
         auto apply_changes = [&](SdramBus &bus, uint32_t &pins_value, uint8_t &pins_enable) {
             while (!bus.changes.empty() && bus.changes.front().at <= now) {
