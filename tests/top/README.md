@@ -17,6 +17,25 @@ expects. You build and run it through the `top-sim` targets of `mk/top.mk`, the 
 | `top-sim-worst-264` | two dumps of the regular 264-antenna layout at the 125 ms cadence, each gridded within the period | release |
 | `top-sim-full TOP_FULL_ANTENNAS=264` | dense-core dumps of 264 antennas at line rate, with the rates reported (`TOP_FULL_DUMPS` sets the number, 1 by default) | release |
 
+## Reset, flash and receive cases
+
+These cases run in CI from `mk/top_mends_ports.mk`, together with the Icarus unit testbench of
+`sync_fifo`.
+
+| Target | Case |
+|---|---|
+| `top-sim-reset-cut-dump` | `ANTENNA_COUNT` 6, three packets per dump. Packet 0 of dump 1, a `sys_clk` reset, the set-up of `ANTENNA_COUNT`, `CORR_HEADROOM`, `GRID_LIMIT_US` and `RUN`, then packets 1 and 2. They must read as `PACKETS` 0, `PACKETS_DROPPED` 2 and `DUMPS_RECEIVED` 0, dump 1 must get only its reason-4 frame, and dump 2 must image from bank 0 |
+| `top-sim-board-cut-dump` | the same with a board reset of 2 us in place of the `RESET` write |
+| `top-sim-flash-reset` | `RESET` bit 3 written 5 us and 55 us into a 200 us sector erase. After the set-up, `STATUS` bit 4 must read 1, a flash read and a flash program must be answered busy, and once bit 4 clears the reads must return the flash contents |
+| `top-sim-flash-board-reset` | the same with a board reset 30 us into the erase |
+| `top-sim-clock-stop` | the correlator receive clock stopped for 10 us inside packet 1 of three dumps, low with 600 bytes left, high with 1,300 and high with 20. Each stop must add 1 to `FCS_ERRORS` and nothing to `PACKETS_DROPPED`, and the dump is dropped with reason 2 |
+| `top-sim-receive-error` | two copies of packet 0 of an imaged dump, each with RX_ER on byte 200. The copy with a wrong FCS must count in `FCS_ERRORS` and the copy with a good FCS in `PACKETS_DROPPED` |
+| `top-sim-table-opcodes` | op codes 2 and 3 at 0x010000, 0x014004, 0x015280, 0x020000, 0x0213FC and `ANTENNA_COUNT`, one op per request, each answered bad address |
+| `unit-sync-fifo` | `sync_fifo` with `WIDTH` 8 and `DEPTH_LOG2` 2. Three words, then `rst` high over two edges with `wr_valid` high and `wr_data` 0x77, during which `wr_ready` and `rd_valid` must stay low and no write may be taken. Then fall-through of the first word, refusal of a write while full with a read in the same cycle, and the order of 2,000 cycles of random traffic |
+
+The flash model fails every command other than READ STATUS that reaches it while a program or
+erase runs, and it ignores that command, so MISO keeps its last level.
+
 `tests/top/join_cases.py` joins cases of `model.gen` into the one case of `top-sim-modes`. It
 writes the set-up of each later part into `load_N.bin`, behind a write of `CONTROL` = 0, and sets
 the calibration bank of each part's images, because every load ends with a commit.
@@ -125,6 +144,10 @@ VALUE` (or `expect open SEQ`) declares a counter value or an open dump like the 
 | `bank-check [flip]` | `STATUS` bit 0 must give the bank that the commit rule predicts from the cycles of the commit writes and dump starts, seen through hierarchical names (`flip` expects the other bank) |
 | `commit-meets-check N` | at least N commits must have been written in the cycle of a dump start |
 | `kernel-copy-check N` | at least N kernel writes must have waited for a channel shift copy. Every such write must be answered done, which the testbench checks in every case through hierarchical names |
+| `clock-stop high/low BYTES US` | correlator receive clock stopped at that level once the frame on the wire has at most BYTES bytes left (preamble included), the frame cut, and the clock restarted after US with 12 idle bytes. The step completes at the restart |
+| `corr-error BYTE good/bad` | a copy of correlator frame 0 with RX_ER on that byte (counted from the destination address) and its own or a wrong FCS. It is not counted in the expected counters, so the case declares them |
+| `opcode CODE ADDR [sN] ...` | one register frame of reads whose op code is set to CODE (2 or 3), each op expected to get status 3 unless `sN` follows it |
+| `flash-erase-us US` | erase time of the flash model, 300 us by default |
 | `burst COUNT SEQ` | one-baseline packets of new dumps with a wrong antenna count |
 | `silent KIND`, `send FILE`, `host-cut`, `pps`, `pps-check`, `interrupt PHY 0/1` | host port and board events |
 | `load FILE` | register frames of a file of the case, one at a time, each sent once the one before has its response |
