@@ -113,8 +113,10 @@ class Case:
             headroom=kernel.headroom(self.correction))
         self.calibration.shift = self.safe_shifts()
 
-    def safe_shifts(self):
-        u, v = ingest.uv(self.positions, self.calibration.scale, self.p, self.q)
+    def safe_shifts(self, positions=None, scale=None):
+        positions = self.positions if positions is None else positions
+        scale = self.calibration.scale if scale is None else scale
+        u, v = ingest.uv(positions, scale, self.p, self.q)
         shifts = np.zeros(CHANNELS, dtype=np.int64)
         for channel in range(CHANNELS):
             column, row = 16384 + u[:, channel], 16384 + v[:, channel]
@@ -133,6 +135,23 @@ class Case:
             scale=self.calibration.scale, shift=self.calibration.shift,
             antenna_mask=self.calibration.antenna_mask, channel_mask=self.calibration.channel_mask,
             headroom=self.calibration.headroom)
+
+    def second_set(self, seed=2):
+        """A calibration set that differs from the first in every double-banked table."""
+        rng = np.random.default_rng(seed)
+        positions = self.calibration.positions[::-1].copy()
+        scale = self.calibration.scale[::-1].copy()
+
+        # Take one step more than the safe shift, which stays safe and moves every channel
+        shift = np.minimum(self.safe_shifts(positions, scale) + 1, grid.SHIFT_MAX)
+
+        antenna_mask = self.calibration.antenna_mask.copy()
+        antenna_mask[self.antennas - 1] = True
+        channel_mask = self.calibration.channel_mask.copy()
+        channel_mask[[5, 17]] = True
+        return Calibration(
+            gains=make_gains(self.antennas, "random", rng), positions=positions, scale=scale, shift=shift,
+            antenna_mask=antenna_mask, channel_mask=channel_mask, headroom=self.calibration.headroom)
 
     def true_visibilities(self, dump=0):
         """Sky visibilities in counts; later dumps rotate the phase slowly so dumps differ."""

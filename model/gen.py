@@ -12,7 +12,7 @@ import numpy as np
 from . import packet
 from .cases import Case, sky_names
 from .pipeline import flags_word, image_dump
-from .registers import calibration_frames, setup_frames
+from .registers import bank_frames, calibration_frames, setup_frames
 
 ABORT_INCOMPLETE = 1
 ABORT_ANTENNA_COUNT = 3
@@ -83,10 +83,19 @@ def main(argv=None):
                         help="correlator header version (default 1 up to 256 antennas, 2 above)")
     parser.add_argument("--flag-antennas", metavar="LIST",
                         help="set the mask bits of these antennas, for example 8-255,263")
+    parser.add_argument("--headroom", type=int, metavar="H",
+                        help="CORR_HEADROOM written in the set-up and used by the model, 0 to 255")
+    parser.add_argument("--second-set", type=int, metavar="DUMP",
+                        help="from this dump on, image with a second set of every double-banked table, whose "
+                             "writes the testbench sends and commits (second_set_frames.bin)")
     args = parser.parse_args(argv)
 
     start = time.time()
     case = Case(args.case, antennas=args.antennas)
+    if args.headroom is not None:
+        if not 0 <= args.headroom <= 255:
+            raise SystemExit("gen: CORR_HEADROOM %d is not within 0 to 255" % args.headroom)
+        case.calibration.headroom = args.headroom
     print("case %s, %d antennas, s_c %s, CORR_HEADROOM %d"
           % (args.case, case.antennas, " ".join(map(str, case.calibration.shift)), case.calibration.headroom),
           flush=True)
@@ -121,6 +130,16 @@ def main(argv=None):
         recalibration = calibration_frames(second, case.antennas, first_tag=0x800)
         packet.write_records(os.path.join(args.out, "recal_frames.bin"), recalibration)
         print("wrote %d frames of the second calibration set" % len(recalibration), flush=True)
+
+    # second complete set, sent and committed by the testbench
+    if args.second_set is not None:
+        if args.recalibrate is not None:
+            raise SystemExit("gen: --second-set and --recalibrate each load a second set, give one of them")
+        second = case.second_set()
+        set_frames = bank_frames(second, case.antennas, first_tag=0xC00)
+        packet.write_records(os.path.join(args.out, "second_set_frames.bin"), set_frames)
+        print("wrote %d frames of the second set, s_c %s" % (len(set_frames), " ".join(map(str, second.shift))),
+              flush=True)
 
     duplicates = parse_packet_list(args.duplicate)
     losses = parse_packet_list(args.lose)
@@ -175,6 +194,8 @@ def main(argv=None):
         if args.recalibrate is not None and dump == args.recalibrate:
             calibration = second
             bank_flag = 0
+        if args.second_set is not None and dump == args.second_set:
+            calibration = second
         record = dict(seq=seq, timestamp=timestamp, packets=len(packets),
                       lost=sorted(losses.get(dump, ())), duplicated=sorted(duplicates.get(dump, ())))
 
@@ -220,6 +241,8 @@ def main(argv=None):
         meta["header_version"] = version
     if flagged:
         meta["flagged_antennas"] = flagged
+    if args.second_set is not None:
+        meta["second_set"] = args.second_set
     with open(os.path.join(args.out, "expected", "meta.json"), "w") as handle:
         json.dump(meta, handle, indent=1)
     print("wrote %d correlator frames to %s (%.0f s), counters %s" % (len(frames), args.out, time.time() - start,

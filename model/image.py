@@ -64,7 +64,8 @@ def correct(real, correction, k_img, flags=None):
     """
     product = round_shift(real * correction[:, None], 14)
     z = round_shift(sat(product, 18) * correction[None, :], 14)
-    pixel = round_shift(z, k_img)
+    # Shift by at most 62 to stay within int64. z has at most 18 bits, so every shift from 19 up gives 0.
+    pixel = round_shift(z, min(k_img, 62))
     if flags is not None:
         flags[0] |= overflows(product, 18) or bool(np.any(np.abs(pixel) > (1 << 15)))
     return sat(pixel, 16)

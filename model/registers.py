@@ -94,3 +94,11 @@ def setup_frames(calibration, antennas, kernel, correction):
     frames.append(packet.register_request(len(frames), [(True, CONTROL, COMMIT)]))
     frames.append(packet.register_request(len(frames), [(True, CONTROL, RUN)]))
     return frames
+
+
+def bank_frames(calibration, antennas, first_tag=0):
+    """Writes of every double-banked table, without the commit."""
+    writes = [(address, data) for address, data in setup_writes(calibration, antennas, [], [])
+              if GAINS <= address < KERNEL]
+    return [packet.register_request(first_tag + index, [(True, address, data) for address, data in writes[start:start + 64]])
+            for index, start in enumerate(range(0, len(writes), 64))]
