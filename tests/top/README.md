@@ -21,6 +21,34 @@ expects. You build and run it through the `top-sim` targets of `mk/top.mk`, the 
 writes the set-up of each later part into `load_N.bin`, behind a write of `CONTROL` = 0, and sets
 the calibration bank of each part's images, because every load ends with a commit.
 
+## Bank copy and headroom cases
+
+`mk/top_mends_banks.mk` runs these cases, all in CI but `top-sim-bank-copy-full`. The bank copy
+cases share one case of `ANTENNA_COUNT` 4 (`model.gen --second-set 2`), in which dumps 1 to 3 send
+packet 0 alone. Dump 1 swaps to set A in bank 1, a second commit takes dump 2 back to bank 0, and
+dump 3 swaps to set B, which the script has loaded into bank 1 and committed. The ingest then
+copies set B into bank 0 from 0.54 us to 3.7 us after the last byte of the packet, and the shifts
+and the channel mask move in the last cycle of the copy. Dump 4 must image bit-exact with set B.
+Each run stops at 9.5 ms, and its last script line fails the run unless the channel 5 image of
+dump 4, which set B flags, has been checked by then.
+
+| Target | Reset after the last byte of dump 3 | Dump 3 | Bank of dump 4 |
+|---|---|---|---|
+| `top-sim-bank-copy-board-early` | board reset at 0.7 us for 1 us | reason 4 | 0 |
+| `top-sim-bank-copy-board-mid` | board reset at 1.6 us for 2 us | reason 4 | 0 |
+| `top-sim-bank-copy-board-late` | board reset at 2.8 us for 3 us | reason 4 | 0 |
+| `top-sim-bank-copy-sys` | `sys_clk` reset alone at 1.6 us | reason 4 | 0 |
+| `top-sim-bank-copy-core` | `core_clk` reset alone at 1.6 us | reason 1, at the start of dump 4 | 1 |
+| `top-sim-bank-copy-full` | as `board-mid`, with every image of dumps 4 and 5 | reason 4 | 0 |
+
+After a board or `sys_clk` reset the script writes `ANTENNA_COUNT`, `CORR_HEADROOM`,
+`GRID_LIMIT_US` and `RUN` again before dump 4 is sent.
+
+`top-sim-headroom-H` (H is 15, 16, 31 or 80) writes `CORR_HEADROOM` = H with `RUN` 0 in the set-up
+(`model.gen --headroom H`) and images one dump of the short case. The exponent and the pixels of
+channels 0 to 3 must match the model, which takes k_img from the whole H. H 15 is the largest
+value of four bits, and at H 80 every pixel rounds to 0.
+
 ## Counters at the end of a case
 
 When a case is over, the testbench holds the correlator stream and reads eight counters through
