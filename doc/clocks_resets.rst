@@ -203,7 +203,8 @@ Effect of each reset
        next dump. SDRAM ports 0 to 4 issue every accepted write (with masked filler words) and
        drop their queued reads before they report ready.
      - Tables, active bank, ``RUN``, ``CORR_HEADROOM``, ``GRID_LIMIT_US``, the dump record, the
-       image output and any image that has started to leave
+       image output and any image that has started to leave. A bank copy that the reset cut runs
+       again from its first row when the reset ends.
      - Reason 8 for every dump that the core held with fewer than 32 images started, and for
        the dump being staged once its last packet reaches the ingest. The frame of a dump with an
        image leaving follows that image's last frame. Each frame counts in ``DUMPS_DROPPED``. The
@@ -235,7 +236,8 @@ Effect of each reset
      - ``make top-sim-reset-host``, ``top-sim-first-host``
    * - board or lock
      - Every domain as above
-     - Table contents, the dump record, the status queue, the hold of the PHY resets
+     - Table contents, the dump record, the status queue, the hold of the PHY resets. A bank copy
+       that the reset cut runs again, so bank 0 holds the set of the swap whole.
      - Reason 4 for every open dump, as after a ``sys_clk`` reset alone
      - ``make top-sim-board-reset``, ``top-sim-lock-loss``
 

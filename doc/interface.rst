@@ -644,6 +644,13 @@ dump start that the packet engine accepts after the commit was written, so it ap
 to the dump whose first packet arrives after the commit's response. The calibration bank of each
 image is in bit 2 of its flags.
 
+A ``sys_clk`` or board reset ends a pending commit, and bank 0 is then active with one whole set.
+Bank 0 holds the committed set if the commit was to bank 0, or if the ingest had taken the dump
+start of the swap to bank 1, because the ingest then finishes the copy into bank 0 and runs it
+again if the reset cut it. Otherwise bank 0 keeps the set that it held. After a board reset
+``STATUS`` bit 1 reads 0 while the copy runs again, and a double-banked write that arrives then
+waits for the copy to end.
+
 Where requests meet
 ===================
 
@@ -678,6 +685,10 @@ shown by any test yet, and a test marked "planned" is defined but has not run ye
        and the copy into the other bank have finished.
      - ``make top-sim-commit``, ``make unit-tests-eth`` (host bridge ``commit_rule``), ``make
        unit-tests`` (ingest)
+   * - Double-banked write while a bank copy runs again after a board reset
+     - The write waits until the copy ends, at most 266 ``core_clk`` cycles after the core reset
+       ends, and is then taken.
+     - none
    * - Commit and dump start in the same cycle
      - The commit applies to the next dump start.
      - ``make top-sim-commit-start`` (twelve commits against dump starts, two of them in the start

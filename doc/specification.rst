@@ -497,6 +497,16 @@ double-banked write, and every further commit, with status busy. The later write
 bank. A dump therefore never mixes two sets, and a partial update after a swap starts from the set
 in use. A ``sys_clk`` reset returns both the bridge's bank and the ingest's applied bank to 0.
 
+The ingest keeps the source bank of the copy, and a flag that marks the copy unfinished, in
+registers without a reset, like the tables themselves. A copy cut by a ``core_clk`` reset, alone or
+within a board reset, runs again from its first row as soon as the reset ends, before the ingest
+takes a sample or a table write. The repeated copy sends no swap report. After a ``core_clk`` reset
+alone the next dump start still names a bank that the ``sys_clk`` side has not applied, and that
+start copies and reports again. After a board reset that cut the copy, both banks hold the set of
+the swap, and bank 0 is active. A ``sys_clk`` or board reset ends a pending commit. If it comes
+before the ingest has taken the dump start of the swap, no copy is owed, and bank 0 is used with the
+set that it holds.
+
 Tile scheduler and bank crossbar
 ================================
 
@@ -1825,8 +1835,9 @@ transfer offered in the first cycle after a reset ends is accepted normally.
        4, with masked filler words where data was missing, and drops their queued reads before those
        ports report ready. The lanes are cleared before the next dump. The tables, the active bank,
        ``RUN`` and ``CORR_HEADROOM`` keep their values, because they are held in ``sys_clk`` or have
-       no reset. The dump record and the status queue run on ``sys_clk``, so a core reset never
-       repeats or loses a status frame.
+       no reset. A bank copy that the reset cut runs again when it ends, as section Calibration
+       banks describes. The dump record and the status queue run on ``sys_clk``, so a core reset
+       never repeats or loses a status frame.
    * - SDRAM pin registers
      - ``sys_clk`` reset, through the copy of their I/O bank. Each I/O cell has one set/reset input,
        so the DQ input, output and tristate registers share it, and the drivers are off during the
@@ -1836,9 +1847,10 @@ A board reset or a loss of PLL lock resets every domain at once, with the effect
 alone. The dump record, the status queue and the 10 ms hold of the PHY resets after configuration
 have no reset. Every dump that was open therefore gets one reason 4 frame once the resets end, as
 after a ``sys_clk`` reset alone, and both links stay up so that the frames reach the host. Nothing
-else of the dumps in flight survives, and the tables keep their contents. After a loss of lock the
-kept state is right only if ``sys_clk`` had no short cycle while the PLL was out of lock, which the
-PLL does not promise, so the reports after a lock loss cannot be relied on.
+else of the dumps in flight survives. The tables keep their contents, and a bank copy that the
+reset cut runs again before the first dump after it. After a loss of lock the kept state is right
+only if ``sys_clk`` had no short cycle while the PLL was out of lock, which the PLL does not
+promise, so the reports after a lock loss cannot be relied on.
 
 The testbench must reset each domain alone in the middle of traffic and offer an access in the
 first cycle after each reset ends. The next complete dump after the reset must image bit-exactly.

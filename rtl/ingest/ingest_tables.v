@@ -49,6 +49,7 @@ module ingest_tables (
     localparam STATE_LAST = 3'd2;
     localparam STATE_SWAP = 3'd3;
     localparam STATE_DONE = 3'd4;
+    localparam STATE_RESUME = 3'd5;
 
     reg [2:0] state;
 
@@ -86,6 +87,19 @@ module ingest_tables (
     reg  known_bank;
     reg  known_valid;
     wire start_pending = start_bank != (known_valid ? known_bank : applied_bank);
+
+    // Keep an unfinished copy across resets
+    // Neither register has a reset, because no reset restores the tables. A copy cut by
+    // a reset runs again from its first row as the reset ends, before any sample or table
+    // write is taken, so no dump reads a half-copied bank.
+    reg source_bank;
+    reg copy_owed;
+
+    initial begin
+        source_bank = 1'b0;
+        copy_owed   = 1'b0;
+    end
+
     wire pop = (state == STATE_RUN) & ~config_valid & sample_valid & credit_available;
     assign sample_ready = pop;
     assign config_ready = (state == STATE_RUN);
@@ -99,7 +113,7 @@ module ingest_tables (
     reg        loop_write;
     reg [8:0]  loop_write_row;
     reg [46:0] loop_op;
-    reg        source_bank;
+    reg        loop_resume;
 
     wire [8:0] loop_row = loop_copy ? loop_index
                         : (loop_op[45:43] == TABLE_ANTENNA) ? {loop_op[35:32], loop_index[4:0]}
@@ -178,14 +192,14 @@ module ingest_tables (
         snapshot_valid <= ~rst & pop & (kind == KIND_START);
 
         if (rst) begin
-            state             <= STATE_RUN;
+            state             <= copy_owed ? STATE_RESUME : STATE_RUN;
             bank              <= 1'b0;
             loop_copy         <= 1'b0;
+            loop_resume       <= 1'b0;
             loop_gain         <= 1'b0;
             loop_position     <= 1'b0;
             loop_count        <= 9'd0;
             loop_index        <= 9'd0;
-            source_bank       <= 1'b0;
             loop_write        <= 1'b0;
             config_done_valid <= 1'b0;
             swap_done_valid   <= 1'b0;
@@ -209,6 +223,7 @@ module ingest_tables (
                         bank <= start_bank;
                         if (start_pending) begin
                             source_bank   <= start_bank;
+                            copy_owed     <= 1'b1;
                             loop_copy     <= 1'b1;
                             loop_gain     <= 1'b1;
                             loop_position <= 1'b1;
@@ -219,6 +234,20 @@ module ingest_tables (
                     end
                 end
 
+                // Repeat the cut copy
+                // It sends no swap report. After a core reset alone the next start still
+                // differs from the applied bank, so that copy reports, and after a board
+                // reset the sys side is back at bank 0 and waits for no report.
+                STATE_RESUME: begin
+                    loop_copy     <= 1'b1;
+                    loop_resume   <= 1'b1;
+                    loop_gain     <= 1'b1;
+                    loop_position <= 1'b1;
+                    loop_index    <= 9'd0;
+                    loop_count    <= 9'd263;
+                    state         <= STATE_LOOP;
+                end
+
                 STATE_LOOP: begin
                     loop_index <= loop_index + 1'b1;
                     if (loop_index == loop_count)
@@ -226,9 +255,14 @@ module ingest_tables (
                 end
 
                 STATE_LAST: begin
-                    if (loop_copy) begin
-                        known_bank  <= source_bank;
-                        known_valid <= 1'b1;
+                    if (loop_copy)
+                        copy_owed <= 1'b0;
+                    loop_resume <= 1'b0;
+                    if (loop_resume) begin
+                        state <= STATE_RUN;
+                    end else if (loop_copy) begin
+                        known_bank      <= source_bank;
+                        known_valid     <= 1'b1;
                         swap_done_valid <= 1'b1;
                         state           <= STATE_SWAP;
                     end else begin
