@@ -114,7 +114,7 @@ static Frame host_request_frame(uint16_t tag, const std::vector<RegisterOp> &ops
 }
 
 enum Trigger { AT, FRAMES, RESET_START, RESET_END, AFTER_LAST, AFTER_COMPLETE, HANDED_OVER, IMAGE_START, IMAGE_DONE, THEN,
-               STATUS_WORD };
+               STATUS_WORD, DUMP_START };
 
 struct Step {
     int line = 0;
@@ -224,6 +224,12 @@ static bool load_script(const std::string &path, std::vector<Step> &steps, Decla
             step.trigger = kind == "image-start" ? IMAGE_START : IMAGE_DONE;
             step.seq = (uint32_t)strtoul(words[1].c_str(), nullptr, 0);
             step.channel = atoi(words[2].c_str());
+            used = 3;
+        } else if (kind == "dump-start") {
+            if (!need(3)) return false;
+            step.trigger = DUMP_START;
+            step.seq = (uint32_t)strtoul(words[1].c_str(), nullptr, 0);
+            step.number = atof(words[2].c_str());
             used = 3;
         } else {
             fprintf(stderr, "tb: script line %d: unknown trigger %s\n", number, kind.c_str());

@@ -370,6 +370,8 @@ int main(int argc, char **argv) {
     std::deque<Frame> burst_frames;
     std::vector<uint64_t> status_frame_ps, last_image_ps;
     std::map<uint32_t, uint64_t> complete_ps, handover_ps, status_word_ps;
+    std::map<uint32_t, uint64_t> dump_start_ps;
+    std::map<uint32_t, std::set<int>> other_reasons;
     uint64_t sys_reset_end_ps = 0;
     int pps_edges = 0;
     uint64_t pps_edge_ps = 0;
@@ -636,7 +638,8 @@ int main(int argc, char **argv) {
             checks++;
             auto found = expected_drops.find(seq);
             if (found == expected_drops.end()) fail("unexpected drop of dump %u reason %d", seq, reason);
-            else if (found->second != reason) fail("dump %u dropped with reason %d, expected %d", seq, reason, found->second);
+            else if (found->second != reason && !other_reasons[seq].count(reason))
+                fail("dump %u dropped with reason %d, expected %d", seq, reason, found->second);
             check_timestamp("status frame", seq, be64(header + 8));
         } else {
             fail("host frame of type %d", type);
@@ -1017,6 +1020,15 @@ int main(int argc, char **argv) {
                 fail("script line %d: every flood frame was answered, the host receive FIFO never filled", step.line);
             if (counter_index("REQUESTS_DROPPED") >= 0) declared.counters[counter_index("REQUESTS_DROPPED")] = unanswered;
             send_checked_read(index, register_names.at("REQUESTS_DROPPED"), unanswered, 0xffffffffu);
+        } else if (verb == "drop-either") {
+            // Expected drop that may come with either reason, where the order of two events decides
+            if (words.size() != 4) {
+                fprintf(stderr, "tb: script line %d: drop-either needs SEQ REASON REASON\n", step.line);
+                return false;
+            }
+            uint32_t seq = (uint32_t)strtoul(words[1].c_str(), nullptr, 0);
+            expect_drop(seq, atoi(words[2].c_str()));
+            other_reasons[seq].insert(atoi(words[3].c_str()));
         } else if (verb == "interrupt") {
             bool asserted = words.size() > 2 && words[2] == "1";
             if (words.size() > 1 && words[1] == "corr") top->corr_phy_int_n = !asserted;
@@ -1181,6 +1193,10 @@ int main(int argc, char **argv) {
             status_word_ps[top->status_taken_seq] = now;
             printf("tb: status word of dump %u taken by the image output at %.6f ms\n", top->status_taken_seq, now * 1e-9);
         }
+        if (top->dump_started && !dump_start_ps.count(top->dump_started_seq)) {
+            dump_start_ps[top->dump_started_seq] = now;
+            printf("tb: dump %u started by the packet engine at %.6f ms\n", top->dump_started_seq, now * 1e-9);
+        }
         if (top->handover && !handover_ps.count(top->handover_seq)) {
             handover_ps[top->handover_seq] = now;
             rates.gridding(top->handover_seq, false, now, sdram_bytes(sdram_a), sdram_bytes(sdram_b));
@@ -1321,6 +1337,11 @@ int main(int argc, char **argv) {
                 case HANDED_OVER: {
                     auto handed = handover_ps.find(step.seq);
                     due = handed != handover_ps.end() && now >= handed->second + (uint64_t)(step.number * 1e6);
+                    break;
+                }
+                case DUMP_START: {
+                    auto started = dump_start_ps.find(step.seq);
+                    due = started != dump_start_ps.end() && now >= started->second + (uint64_t)(step.number * 8000.0);
                     break;
                 }
                 case IMAGE_START: due = images_started.count({step.seq, step.channel}) > 0; break;

@@ -101,7 +101,9 @@ module tb_top #(
     output wire        table_reply,
     output wire [1:0]  table_reply_status,
     output reg         bank_reference,
-    output reg  [7:0]  commit_meetings
+    output reg  [7:0]  commit_meetings,
+    output wire        dump_started,
+    output wire [31:0] dump_started_seq
 );
 
     wire [31:0] sdram_a_dq;
@@ -156,6 +158,10 @@ module tb_top #(
     // Show the image output taking a status word of the core from its crossing
     assign status_taken     = dut.u_core.core_drop_valid & dut.u_core.core_drop_ready;
     assign status_taken_seq = dut.u_core.core_drop_seq;
+
+    // Show each dump start of the packet engine
+    assign dump_started     = dut.u_core.u_eth.u_core.dump_start;
+    assign dump_started_seq = dut.u_core.u_eth.u_core.dump_seq;
 
     // Drop the PLL lock as a lost reference would, with the clocks still running. A release
     // would leave the net low, because the model's lock never changes after power-up, so the
