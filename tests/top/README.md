@@ -78,6 +78,26 @@ start leaving. It must then come before the first frame of the next image reache
 and at most 20 us before it. A case declares the number of drops that must be timed with
 `expect timed-drops N`.
 
+## Status path cases
+
+The cases of `mk/top_mends_status.mk` fill the status path in two ways. One-packet dumps at
+`ANTENNA_COUNT` 2 arrive at line rate while the host link is down, and two-packet dumps at
+`ANTENNA_COUNT` 4 arrive while both staging regions are taken. A second status frame for one dump
+fails the run, and so does a status frame whose timestamp differs from its dump's, which the
+testbench checks in every case. It compares all 64 bits, and the generated timestamps have their
+upper 16 bits at 0 unless `--timestamp-base` is given, so a frame that finds another dump in the
+table of four dump starts still matches. All of these cases run in CI.
+
+| Target | Case |
+|---|---|
+| `top-sim-link-down-drops` | 32 dumps, the link up 200 us after the last. Dumps 3 to 32 are dropped with reason 5, and `DUMPS_DROPPED` plus `STATUS_OVERFLOWS` must be 30 |
+| `top-sim-link-down-reset` | 35 dumps, `RESET` bit 3 written 50 us after the last and the link up 250 us later. After the reset `DUMPS_DROPPED` plus `STATUS_OVERFLOWS` must be 35, with reason 4 for dumps 1 and 2 and reason 5 or 4 for the others |
+| `top-sim-link-down-board` | the same with a board reset of 2 us |
+| `top-sim-staging-drop` | four complete dumps 300 us apart, then packet 0 of dumps 5 and 6. Dumps 3 to 6 are dropped with reason 5, and dump 5 must get no reason-1 frame when dump 6 starts |
+| `top-sim-staging-drop-reset`, `top-sim-staging-drop-board` | `RESET` bit 3 or a board reset 50 us after packet 0 of dump 5, in place of dump 6. Dump 5 keeps its one reason-5 frame, and dumps 1 and 2 get reason 4 |
+| `top-sim-staging-drop-queued` | a `sys_clk` reset in the cycle in which the image output takes the reason-5 word of dump 5. Its frame leaves after the reset, and no other frame for dump 5 does |
+| `top-sim-staging-drop-early`, `top-sim-staging-drop-word` | a `sys_clk` reset 0 or 40 cycles after dump 5 starts. Dump 5 gets one frame with reason 4 or 5 |
+
 ## Rates
 
 With `--report-rates` the testbench prints the correlator payload rate and the image pixel rate
@@ -106,6 +126,7 @@ VALUE` (or `expect open SEQ`) declares a counter value or an open dump like the 
 | `handed-over SEQ US` | US microseconds after the dump was handed over to the grid scheduler |
 | `image-start SEQ CHANNEL`, `image-done SEQ CHANNEL` | at the first or last frame of that image |
 | `status-word SEQ CYCLES` | that many `sys_clk` cycles after the image output took the dump's status word from the core's dump record, seen through hierarchical names in `tb_top.v` |
+| `dump-start SEQ CYCLES` | that many `sys_clk` cycles after the packet engine started the dump, seen through hierarchical names in `tb_top.v` |
 
 | Action | Effect |
 |---|---|
@@ -117,6 +138,7 @@ VALUE` (or `expect open SEQ`) declares a counter value or an open dump like the 
 | `link-down MS` | correlator link lost for that time |
 | `host-link 0/1` | in-band link status of the host PHY down or up |
 | `drop SEQ REASON`, `bank SEQ BANK` | expected drop, calibration bank flag from that dump on |
+| `drop-either SEQ REASON REASON` | expected drop that may carry either reason, for a dump whose two drops meet inside the design |
 | `board-reset US`, `lock-loss US` | every domain reset for that time, from the board pin or from a lost PLL lock forced in `castle_img_top` |
 | `flood FRAMES OPS US r ADDR ...` | request frames of OPS ops back to back, the op list repeated to fill each, done after US |
 | `flood-check [any]` | `REQUESTS_DROPPED` must equal the flood frames that got no response, and without `any` at least one must have got none |
