@@ -1852,6 +1852,11 @@ ready of the FIFO cell is a register, loaded from the read side's alive flag and
 so a producer's logic never follows the pointer compare. The routed delay of every crossing is
 reported from nextpnr at a release.
 
+The single-clock FIFO among the common blocks (``sync_fifo``) is a first-word-fall-through FIFO of
+2^``DEPTH_LOG2`` words with valid and ready on both sides and an asynchronous active-high reset.
+While ``rst`` is high it takes no write and offers no word, and it takes no write while full, even
+when a word is read in the same cycle. No unit of the present image instantiates it.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 18 22 30

@@ -21,12 +21,17 @@ module sync_fifo #(
     wire full  = (wr_pointer[DEPTH_LOG2-1:0] == rd_pointer[DEPTH_LOG2-1:0]) &
                  (wr_pointer[DEPTH_LOG2] != rd_pointer[DEPTH_LOG2]);
 
-    assign wr_ready = ~full;
-    assign rd_valid = ~empty;
+    // Close both sides while rst is high, because the pointers are held there
+    // and a handshake would be lost
+    assign wr_ready = ~rst & ~full;
+    assign rd_valid = ~rst & ~empty;
     assign rd_data  = memory[rd_pointer[DEPTH_LOG2-1:0]];
 
+    wire write = wr_valid & wr_ready;
+    wire read  = rd_ready & rd_valid;
+
     always @(posedge clk) begin
-        if (wr_valid & ~full)
+        if (write)
             memory[wr_pointer[DEPTH_LOG2-1:0]] <= wr_data;
     end
 
@@ -35,9 +40,9 @@ module sync_fifo #(
             wr_pointer <= 0;
             rd_pointer <= 0;
         end else begin
-            if (wr_valid & ~full)
+            if (write)
                 wr_pointer <= wr_pointer + 1'b1;
-            if (rd_ready & ~empty)
+            if (read)
                 rd_pointer <= rd_pointer + 1'b1;
         end
     end
