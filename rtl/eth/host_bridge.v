@@ -609,7 +609,7 @@ module host_bridge #(
 
             // Choose the state after R_EXEC and its status in the same way
             exec_flash  <= is_flash & (op_address[1:0] == 2'b00) & ~op_code[1];
-            exec_config <= ~is_local & ~is_flash & ~is_table;
+            exec_config <= ~is_local & ~is_flash & ~is_table & ~op_code[1];
             if (is_local) begin
                 exec_status <= decode_status;
                 exec_next   <= (op_is_write & ~address_bad & word_erase) ? R_FLASH : R_STORE0;
@@ -618,7 +618,7 @@ module host_bridge #(
                 exec_next   <= ((op_address[1:0] != 2'b00) | op_code[1]) ? R_STORE0 : R_FLASH;
             end else if (is_table) begin
                 exec_next <= R_STORE0;
-                if (op_address[1:0] != 2'b00)
+                if ((op_address[1:0] != 2'b00) | op_code[1])
                     exec_status <= ST_ADDRESS;
                 else if (~op_is_write)
                     exec_status <= ST_REFUSED;
@@ -630,6 +630,9 @@ module host_bridge #(
                     exec_status <= ST_OK;
                     exec_next   <= R_TABLE;
                 end
+            end else if (op_code[1]) begin
+                exec_status <= ST_ADDRESS;
+                exec_next   <= R_STORE0;
             end else begin
                 exec_status <= ST_OK;
                 exec_next   <= R_CFG;
