@@ -629,7 +629,10 @@ window programs four bytes, and a write of ``FLASH_ERASE`` erases a sector. A pr
 is refused (status 2) when its address lies in a protected sector or at 16 MiB or above, and the
 flash is not touched. The write is answered done once the command has been sent. While the flash
 then programs or erases, ``STATUS`` bit 4 reads 1 and every flash access is answered busy, so you
-poll ``STATUS`` before the next access.
+poll ``STATUS`` before the next access. A reset does not stop a program or erase in the flash, so
+bit 4 also reads 1 from every ``sys_clk``, board or lock reset, power-up included, until the flash
+reports no write in progress. With an idle flash this takes 75 ``sys_clk`` cycles (0.6 us) after
+the reset ends.
 
 Commit rule
 -----------

@@ -996,9 +996,10 @@ time. It drives the flash in SPI mode 0 at ``sys_clk``/4 (31.25 MHz), with its c
 Chip select stays high for at least 8 cycles between commands. A program or erase is answered done
 once its command has been sent, and the controller then reads the status register (0x05), at least
 64 cycles apart, until the write-in-progress bit clears. Until then ``STATUS`` bit 4 reads 1 and
-every flash access is answered busy. A program or erase of a protected address is refused without a
-command on the bus. MISO is sampled as the clock falls, a full bit after the flash drove it, because
-the clock path through ``USRMCLK`` is long.
+every flash access is answered busy. The controller leaves every reset in this poll with bit 4 set,
+because a program or erase that the flash began before the reset is still running. A program or
+erase of a protected address is refused without a command on the bus. MISO is sampled as the clock
+falls, a full bit after the flash drove it, because the clock path through ``USRMCLK`` is long.
 
 Sizes and margins
 =================

@@ -104,11 +104,13 @@ module flash_ctrl #(
                                    (sector == LAST_SECTOR);
     reg        protected_sector;
 
+    // Leave every reset through a status poll with busy set, because a reset of the
+    // FPGA does not stop a program or erase that the flash is running
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            state        <= F_IDLE;
-            after_gap    <= F_IDLE;
-            gap          <= 7'd0;
+            state        <= F_GAP;
+            after_gap    <= F_POLL;
+            gap          <= 7'd8;
             gap_over     <= 1'b0;
             pending      <= 1'b0;
             protected_sector <= 1'b0;
@@ -119,7 +121,7 @@ module flash_ctrl #(
             start_word   <= 64'd0;
             start_bits   <= 7'd0;
             spi_cs_n     <= 1'b1;
-            busy         <= 1'b0;
+            busy         <= 1'b1;
             reply_valid  <= 1'b0;
             reply_status <= ST_OK;
             reply_data   <= 32'd0;
