@@ -690,7 +690,8 @@ Arithmetic
        ``CORR_HEADROOM``
    * - Image exponent
      - E = (k_c - 16) + X + 8 - 1 + S + k_img, so pixel x 2^E is the value in record units times
-       kernel weight
+       kernel weight. The header carries 127 when E is larger. Every pixel of such an image is 0,
+       because k_img is then at least 88.
    * - Pixel order
      - row-pass bin k goes to image column p = k xor 128, column-pass bin k to image row q = k
        xor 128
@@ -698,8 +699,10 @@ Arithmetic
 The butterfly pairing, the -j rotations of stages 2, 4, 6 and 8 and the twiddle exponents of each
 stream position follow the FFT algorithm section of ``model/README.rst``, which the RTL twiddle
 tables and the model share. A channel with no touched row has X = B = S = 0 and an all-zero image.
-The column pass of ``fft_top`` computes X + 7 + S + k_img, and the core adds the term s_c - 6 of the
-channel from the dump's shift snapshot.
+The column pass of ``fft_top`` computes X + 7 + S + k_img from the whole of H, and the core adds the
+term s_c - 6 of the channel from the dump's shift snapshot and limits the sum to 127. The column
+pass shifts the pixels by 22 at most, which changes no pixel, because z lies within 2^20 and every
+pixel rounds to 0 from a shift of 21.
 
 The correction table c has 256 entries indexed by image coordinate. It holds the inverse of the
 kernel transform at (p - 128)/256 cycles per cell, multiplied by (-1)^p, and scaled so that its

@@ -18,7 +18,12 @@ def round_shift(x, shift):
     shift = np.asarray(shift, dtype=np.int64)
     if shift.ndim == 0:
         s = int(shift)
-        return x if s == 0 else (x + (1 << (s - 1))) >> s
+        if s == 0:
+            return x
+        if s > 62:
+            # Work in Python integers, because half no longer fits int64
+            return ((x.astype(object) + (1 << (s - 1))) >> s).astype(np.int64)
+        return (x + (1 << (s - 1))) >> s
     half = np.where(shift > 0, np.left_shift(1, np.maximum(shift - 1, 0)), 0)
     return (x + half) >> shift
 

@@ -71,4 +71,5 @@ def correct(real, correction, k_img, flags=None):
 
 
 def image_exponent(shift, exponent, stages, k_img):
-    return (10 + int(shift) - 16) + exponent + 8 - 1 + stages + k_img
+    """E of the rule, sent as 127 when larger, because the header field is an int8."""
+    return min(127, (10 + int(shift) - 16) + exponent + 8 - 1 + stages + k_img)

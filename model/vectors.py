@@ -186,8 +186,8 @@ def write_column(case, samples, out, channels):
             records = ingest.records_of_channel(result, channel)
             item = image_channel(records, case.calibration, channel, case.kernel, case.correction, keep=True)
             stored_re, stored_im = item["stored"]
-            handle_in.write("C %s %x %x\n" % (hexed(channel, 2), case.calibration.shift[channel],
-                                              case.calibration.headroom))
+            handle_in.write("C %s %x %s\n" % (hexed(channel, 2), case.calibration.shift[channel],
+                                              hexed(case.calibration.headroom, 2)))
             for row in range(256):
                 handle_in.write("Y %s %x %x %s\n" % (hexed(row, 2), int(item["touched"][row]),
                                                      item["row_exponent"][row], hexed(item["row_max"][row], 5)))
@@ -197,7 +197,7 @@ def write_column(case, samples, out, channels):
                                                     hexed(pack(stored_im[row, k], stored_re[row, k], 16), 8)))
             handle_out.write("C %s %x %s %x %s %s %x\n" % (
                 hexed(channel, 2), item["column_exponent"], hexed(item["bound"], 7), item["stages"],
-                hexed(item["k_img"], 2), hexed(item["exponent"], 2), int(item["fft_sat"])))
+                hexed(item["k_img"], 3), hexed(item["exponent"], 2), int(item["fft_sat"])))
             for value in item["image"].ravel():
                 handle_out.write("%s\n" % hexed(value, 4))
             print("column: channel %d, X %d, B %d, S %d, k_img %d, E %d"

@@ -20,7 +20,7 @@ module fft_col (
     output reg  [8:0]  info_address,
     input  wire [20:0] info_data,
 
-    input  wire [3:0]  corr_headroom,
+    input  wire [7:0]  corr_headroom,
     input  wire        corr_write,
     input  wire [7:0]  corr_address,
     input  wire [17:0] corr_data,
@@ -63,7 +63,7 @@ module fft_col (
     output reg  [4:0]  image_channel,
     output reg         image_slot,
     output reg  [31:0] image_seq,
-    output reg  [7:0]  image_exponent,
+    output reg  [8:0]  image_exponent,
     output reg         image_grid_sat,
     output reg         image_fft_sat
 );
@@ -90,6 +90,7 @@ module fft_col (
     reg [3:0]  exponent_max;
     reg [25:0] bound;
     reg [3:0]  stages;
+    reg [8:0]  k_img;
     reg [4:0]  image_shift;
     reg [22:0] image_half;
     reg [4:0]  touched_list [0:31];
@@ -116,25 +117,30 @@ module fft_col (
     wire [3:0]  scan_gap = exponent_max - scan_exp_3;
     wire [25:0] scan_term = {8'd0, scan_max_3, 1'b0} >> scan_gap;
 
-    // Derive the column schedule through six registers while the group list is built. PLAN lasts 33
+    // Derive the column schedule through seven registers while the group list is built. PLAN lasts 33
     // cycles and latches the result in each of them, so the last copy is settled.
     reg  [4:0]  bound_length;
     reg  [3:0]  plan_stages;
     reg  [25:0] reduced;
     reg  [4:0]  reduced_length;
+    reg  [8:0]  plan_k_img;
     reg  [4:0]  plan_shift;
     reg  [22:0] plan_half;
     /* verilator lint_off UNUSEDSIGNAL */
     wire [4:0]  stage_excess = bound_length - 5'd17;
-    wire [5:0]  shift_sum = {1'b0, reduced_length} + {2'b00, corr_headroom};
     /* verilator lint_on UNUSEDSIGNAL */
+    wire [8:0]  headroom_sum = {4'd0, reduced_length} + {1'b0, corr_headroom};
 
+    // Hold the pixel shift at 22 at most, while the exponent takes the whole k_img. z stays
+    // within 2^20, so every pixel is already 0 from a shift of 21, and z plus half still fits
+    // the 23-bit rounding sum at 22.
     always @(posedge clk) begin
         bound_length <= bit_length(bound);
         plan_stages <= bound_length > 5'd17 ? stage_excess[3:0] : 4'd0;
         reduced <= bound >> plan_stages;
         reduced_length <= bit_length(reduced);
-        plan_shift <= shift_sum > 6'd15 ? shift_sum[4:0] - 5'd15 : 5'd0;
+        plan_k_img <= headroom_sum > 9'd15 ? headroom_sum - 9'd15 : 9'd0;
+        plan_shift <= plan_k_img > 9'd22 ? 5'd22 : plan_k_img[4:0];
         plan_half <= plan_shift == 5'd0 ? 23'd0 : 23'd1 << (plan_shift - 5'd1);
     end
 
@@ -224,6 +230,7 @@ module fft_col (
                 end
                 PLAN: begin
                     stages <= plan_stages;
+                    k_img <= plan_k_img;
                     image_shift <= plan_shift;
                     image_half <= plan_half;
                     if (list_index != 6'd32) begin
@@ -248,7 +255,7 @@ module fft_col (
                     if (completed == target) begin
                         state <= ANNOUNCE;
                         image_valid <= 1'b1;
-                        image_exponent <= {4'd0, exponent_max} + 8'd7 + {4'd0, stages} + {3'd0, image_shift};
+                        image_exponent <= {5'd0, exponent_max} + 9'd7 + {5'd0, stages} + k_img;
                         image_fft_sat <= fft_sat | column_sat;
                     end
                 ANNOUNCE:

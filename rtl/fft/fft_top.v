@@ -22,7 +22,7 @@ module fft_top (
 
     input  wire        dump_slot,
     input  wire [31:0] dump_seq,
-    input  wire [3:0]  corr_headroom,
+    input  wire [7:0]  corr_headroom,
     input  wire        corr_write,
     input  wire [7:0]  corr_address,
     input  wire [17:0] corr_data,
@@ -71,7 +71,7 @@ module fft_top (
     output wire [4:0]  image_channel,
     output wire        image_slot,
     output wire [31:0] image_seq,
-    output wire [7:0]  image_exponent,
+    output wire [8:0]  image_exponent,
     output wire        image_grid_sat,
     output wire        image_fft_sat
 );

@@ -571,11 +571,11 @@ module castle_img_core #(
 
     // Correction headroom for the column pass. It is kept over a core reset, because
     // the bridge sends the settings only when they change.
-    reg [3:0] corr_headroom;
+    reg [7:0] corr_headroom;
 
     always @(posedge core_clk)
         if (settings_valid)
-            corr_headroom <= settings[3:0];
+            corr_headroom <= settings[7:0];
 
     // Grid limit
 
@@ -1076,7 +1076,7 @@ module castle_img_core #(
 
     wire        image_grid_sat;
     wire        image_fft_sat;
-    wire [7:0]  fft_exponent;
+    wire [8:0]  fft_exponent;
 
     // Give the row pass the image buffer of the dump that the band stream belongs to.
     // Register the compare, because bs_seq settles two cycles before its band header is
@@ -1115,12 +1115,15 @@ module castle_img_core #(
         if (shift_we)
             dump_shift[{binned_region, shift_channel}] <= shift_data;
 
-    reg [3:0] image_shift;
-    reg [7:0] exponent_sum;
+    reg  [3:0] image_shift;
+    reg  [7:0] exponent_sum;
+    wire [9:0] exponent_full = {1'b0, fft_exponent} + {6'd0, image_shift} - 10'd6;
 
+    // Send 127 in place of a larger exponent, which the int8 header field cannot carry.
+    // Only an image whose pixels are all 0 gets there.
     always @(posedge core_clk) begin
         image_shift  <= dump_shift[{image_slot, image_channel}];
-        exponent_sum <= fft_exponent + {4'd0, image_shift} - 8'd6;
+        exponent_sum <= (exponent_full > 10'd127) ? 8'd127 : exponent_full[7:0];
     end
 
     assign image_exponent  = exponent_sum;

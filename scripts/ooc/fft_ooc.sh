@@ -34,7 +34,7 @@ module fft_band (
     output wire [8:0]   ob_addr,
     input  wire [575:0] ob_data,
     input  wire [31:0]  region_seq,
-    input  wire [3:0]   corr_headroom,
+    input  wire [7:0]   corr_headroom,
     input  wire         corr_write,
     input  wire [7:0]   corr_address,
     input  wire [17:0]  corr_data,
@@ -71,7 +71,7 @@ module fft_band (
     output wire [4:0]   image_channel,
     output wire         image_slot,
     output wire [31:0]  image_seq,
-    output wire [7:0]   image_exponent,
+    output wire [8:0]   image_exponent,
     output wire         image_grid_sat,
     output wire         image_fft_sat
 );

@@ -40,9 +40,9 @@ The testbench models the device's read timing. At each rising edge of the SDRAM 
 | Bank copy | `core_bank_copy_done` rises once the bridge requests the copy and the ingest no longer reports `commit_busy`. |
 | Channel shifts | Before the gridder is offered a dump, the 32 shifts of the dump's region are copied from the ingest into the scheduler's shift table. |
 | Image buffers | The dump's region is the buffer of its images. A dump is held back while its buffer still has images to come from the FFT, images queued at the image output, or an image that the output is reading back. The sys side follows the output's reads on SDRAM port 5 and reports the end of each image per buffer, because the image output's own done pulse cannot tell an image taken before a core reset from one taken after it. |
-| Image header | Timestamp and calibration bank come from a table of the last four dump start beats. The flags are {bank, `fft_sat`, `grid_sat`}. The exponent gets the term s_c - 6 of the channel, which the column pass leaves out. The table lookup and the exponent sum are registered, starting from a registered copy of the FFT's `image_seq`, so an image is passed on no earlier than its fourth cycle of `image_valid`. |
+| Image header | Timestamp and calibration bank come from a table of the last four dump start beats. The flags are {bank, `fft_sat`, `grid_sat`}. The exponent gets the term s_c - 6 of the channel, which the column pass leaves out, and is limited to 127. The table lookup and the exponent sum are registered, starting from a registered copy of the FFT's `image_seq`, so an image is passed on no earlier than its fourth cycle of `image_valid`. |
 | Drops | Ingest drops pass through the dump record below and go to the image output's status queue on `sys_clk`, with the timestamp of the dump start. Drops with reasons 1 to 3 are discarded, because the packet engine reports those dumps itself. |
-| `CORR_HEADROOM` | The low four bits of the settings word are held for the column pass. |
+| `CORR_HEADROOM` | The low eight bits of the settings word, the whole register, are held for the column pass. |
 | `GRID_LIMIT_US` | Sent to `core_clk` through a handshake that starts again as soon as each transfer ends, so the core copy follows a change within a few cycles. The copy has no reset and starts at 125,000. |
 | Image events | An image goes to the image output only when every image given to it before has started to leave (its first burst read on port 5, reported back to `core_clk`). At most one image therefore waits in the output's queue. |
 | FFT abort | `abort`, `abort_seq` and `abort_busy` of `fft_top`. The abort is a one-cycle pulse, given only while `abort_busy` is low. |
