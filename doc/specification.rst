@@ -700,7 +700,8 @@ Arithmetic
        ``CORR_HEADROOM``
    * - Image exponent
      - E = (k_c - 16) + X + 8 - 1 + S + k_img, so pixel x 2^E is the value in record units times
-       kernel weight
+       kernel weight. The header carries 127 when E is larger. Every pixel of such an image is 0,
+       because k_img is then at least 88.
    * - Pixel order
      - row-pass bin k goes to image column p = k xor 128, column-pass bin k to image row q = k
        xor 128
@@ -708,8 +709,10 @@ Arithmetic
 The butterfly pairing, the -j rotations of stages 2, 4, 6 and 8 and the twiddle exponents of each
 stream position follow the FFT algorithm section of ``model/README.rst``, which the RTL twiddle
 tables and the model share. A channel with no touched row has X = B = S = 0 and an all-zero image.
-The column pass of ``fft_top`` computes X + 7 + S + k_img, and the core adds the term s_c - 6 of the
-channel from the dump's shift snapshot.
+The column pass of ``fft_top`` computes X + 7 + S + k_img from the whole of H, and the core adds the
+term s_c - 6 of the channel from the dump's shift snapshot and limits the sum to 127. The column
+pass shifts the pixels by 22 at most, which changes no pixel, because z lies within 2^20 and every
+pixel rounds to 0 from a shift of 21.
 
 The correction table c has 256 entries indexed by image coordinate. It holds the inverse of the
 kernel transform at (p - 128)/256 cycles per cell, multiplied by (-1)^p, and scaled so that its
@@ -1012,9 +1015,10 @@ time. It drives the flash in SPI mode 0 at ``sys_clk``/4 (31.25 MHz), with its c
 Chip select stays high for at least 8 cycles between commands. A program or erase is answered done
 once its command has been sent, and the controller then reads the status register (0x05), at least
 64 cycles apart, until the write-in-progress bit clears. Until then ``STATUS`` bit 4 reads 1 and
-every flash access is answered busy. A program or erase of a protected address is refused without a
-command on the bus. MISO is sampled as the clock falls, a full bit after the flash drove it, because
-the clock path through ``USRMCLK`` is long.
+every flash access is answered busy. The controller leaves every reset in this poll with bit 4 set,
+because a program or erase that the flash began before the reset is still running. A program or
+erase of a protected address is refused without a command on the bus. MISO is sampled as the clock
+falls, a full bit after the flash drove it, because the clock path through ``USRMCLK`` is long.
 
 Sizes and margins
 =================
@@ -1871,6 +1875,11 @@ request and acknowledge handshake, and every single-bit level goes through two f
 ready of the FIFO cell is a register, loaded from the read side's alive flag and the next full flag,
 so a producer's logic never follows the pointer compare. The routed delay of every crossing is
 reported from nextpnr at a release.
+
+The single-clock FIFO among the common blocks (``sync_fifo``) is a first-word-fall-through FIFO of
+2^``DEPTH_LOG2`` words with valid and ready on both sides and an asynchronous active-high reset.
+While ``rst`` is high it takes no write and offers no word, and it takes no write while full, even
+when a word is read in the same cycle. No unit of the present image instantiates it.
 
 .. list-table::
    :header-rows: 1
