@@ -102,7 +102,20 @@ module eth_core #(
     input  wire [31:0] core_drop_seq,
     input  wire [47:0] core_drop_timestamp,
     input  wire [7:0]  core_drop_reason,
-    output wire        image_sent
+    output wire        image_sent,
+
+    // engine drops out to the dump record, and the record's words of them back
+    output wire        engine_drop_valid,
+    output wire [31:0] engine_drop_seq,
+    output wire [63:0] engine_drop_timestamp,
+    output wire [7:0]  engine_drop_reason,
+    input  wire        engine_drop_room,
+    input  wire        status_drop_valid,
+    input  wire [31:0] status_drop_seq,
+    input  wire [63:0] status_drop_timestamp,
+    input  wire [7:0]  status_drop_reason,
+    input  wire        status_drop_overflow,
+    output wire        status_drop_room
 );
 
     // Receive domain resets
@@ -182,10 +195,10 @@ module eth_core #(
     wire        dump_counted;
     wire        dump_dropped;
     wire        status_overflow;
+    wire        overflow_counted;
     wire [7:0]  dump_drop_reason;
     wire [31:0] dump_seq;
     wire [63:0] dump_timestamp;
-    wire        drop_room;
     wire        dump_imaged;
     wire        status_sent;
 
@@ -220,7 +233,7 @@ module eth_core #(
         .count_fcs_error(corr_fcs_error), .count_packet_dropped(count_dropped),
         .count_frame_dropped(corr_frame_dropped),
         .count_packet(count_packet), .count_image_sent(image_sent),
-        .count_status_overflow(status_overflow), .count_request_dropped(host_frame_discarded),
+        .count_status_overflow(overflow_counted), .count_request_dropped(host_frame_discarded),
         .pps_seconds(pps_seconds), .pps_cycles(pps_cycles), .cycle_count(cycle_count),
         .flash_request_valid(flash_request_valid), .flash_request_op(flash_request_op),
         .flash_request_address(flash_request_address), .flash_request_data(flash_request_data),
@@ -265,12 +278,17 @@ module eth_core #(
         .frame_valid(corr_frame_valid), .frame_ready(corr_frame_ready), .frame_data(corr_frame_data),
         .frame_last(corr_frame_last), .frame_length(corr_frame_length), .frame_up(corr_frame_up),
         .run(run), .link_up(corr_link_up), .antenna_count(antenna_count),
-        .calibration_bank(calibration_bank), .configured(), .drop_room(drop_room),
+        .calibration_bank(calibration_bank), .configured(), .drop_room(engine_drop_room),
         .smp_valid(smp_valid), .smp_ready(smp_ready), .smp_kind(smp_kind), .smp_data(smp_data),
         .count_packet(count_packet), .count_duplicate(count_duplicate), .count_dropped(count_dropped),
         .dump_start(dump_start), .dump_counted(dump_counted), .dump_complete(), .dump_dropped(dump_dropped),
         .status_overflow(status_overflow),
         .dump_drop_reason(dump_drop_reason), .dump_seq(dump_seq), .dump_timestamp(dump_timestamp));
+
+    assign engine_drop_valid     = dump_dropped;
+    assign engine_drop_seq       = dump_seq;
+    assign engine_drop_timestamp = dump_timestamp;
+    assign engine_drop_reason    = dump_drop_reason;
 
     // Host transmit
     wire       host_tx_valid;
@@ -291,8 +309,9 @@ module eth_core #(
         .core_drop_seq(core_drop_seq), .core_drop_timestamp(core_drop_timestamp),
         .core_drop_reason(core_drop_reason),
         .start_valid(dump_start), .start_seq(dump_seq), .start_timestamp_high(dump_timestamp[63:48]),
-        .drop_valid(dump_dropped), .drop_seq(dump_seq), .drop_timestamp(dump_timestamp),
-        .drop_reason(dump_drop_reason), .drop_room(drop_room),
+        .drop_valid(status_drop_valid), .drop_seq(status_drop_seq), .drop_timestamp(status_drop_timestamp),
+        .drop_reason(status_drop_reason), .drop_room(status_drop_room),
+        .drop_overflow({1'b0, status_drop_overflow} + {1'b0, status_overflow}),
         .req_valid(img_req_valid), .req_ready(img_req_ready), .req_write(img_req_write),
         .req_addr(img_req_addr), .wdata_valid(img_wdata_valid), .wdata_ready(img_wdata_ready),
         .wdata(img_wdata), .rdata_valid(img_rdata_valid), .rdata(img_rdata), .wdone(img_wdone),
@@ -300,7 +319,8 @@ module eth_core #(
         .resp_valid(resp_valid), .resp_ready(resp_ready), .resp_data(resp_data), .resp_last(resp_last),
         .tx_valid(host_tx_valid), .tx_ready(host_tx_ready), .tx_data(host_tx_frame_data),
         .tx_last(host_tx_last), .tx_frame_sent(host_tx_sent), .link_up(host_link_up),
-        .image_sent(image_sent), .dump_imaged(dump_imaged), .dump_dropped(status_sent));
+        .image_sent(image_sent), .dump_imaged(dump_imaged), .dump_dropped(status_sent),
+        .status_overflow(overflow_counted));
 
     mac_tx u_host_mac_tx (
         .clk(clk), .rst(rst),

@@ -102,7 +102,18 @@ module eth_subsystem #(
     input  wire [31:0] core_drop_seq,
     input  wire [47:0] core_drop_timestamp,
     input  wire [7:0]  core_drop_reason,
-    output wire        image_sent
+    output wire        image_sent,
+    output wire        engine_drop_valid,
+    output wire [31:0] engine_drop_seq,
+    output wire [63:0] engine_drop_timestamp,
+    output wire [7:0]  engine_drop_reason,
+    input  wire        engine_drop_room,
+    input  wire        status_drop_valid,
+    input  wire [31:0] status_drop_seq,
+    input  wire [63:0] status_drop_timestamp,
+    input  wire [7:0]  status_drop_reason,
+    input  wire        status_drop_overflow,
+    output wire        status_drop_room
 );
 
     wire       corr_rx_clk;
@@ -158,7 +169,13 @@ module eth_subsystem #(
         .core_image_slot(core_image_slot), .core_image_done(core_image_done),
         .core_drop_valid(core_drop_valid), .core_drop_ready(core_drop_ready),
         .core_drop_seq(core_drop_seq), .core_drop_timestamp(core_drop_timestamp),
-        .core_drop_reason(core_drop_reason), .image_sent(image_sent));
+        .core_drop_reason(core_drop_reason), .image_sent(image_sent),
+        .engine_drop_valid(engine_drop_valid), .engine_drop_seq(engine_drop_seq),
+        .engine_drop_timestamp(engine_drop_timestamp), .engine_drop_reason(engine_drop_reason),
+        .engine_drop_room(engine_drop_room),
+        .status_drop_valid(status_drop_valid), .status_drop_seq(status_drop_seq),
+        .status_drop_timestamp(status_drop_timestamp), .status_drop_reason(status_drop_reason),
+        .status_drop_overflow(status_drop_overflow), .status_drop_room(status_drop_room));
 
     // Transmit pins
     rgmii_tx u_host_rgmii_tx (

@@ -26,7 +26,7 @@ module image_output #(
     input  wire [47:0] core_drop_timestamp,
     input  wire [7:0]  core_drop_reason,
 
-    // dump starts and dropped dumps from the packet engine
+    // dump starts from the packet engine, and the record's words of engine drops
     input  wire        start_valid,
     input  wire [31:0] start_seq,
     input  wire [15:0] start_timestamp_high,
@@ -35,6 +35,7 @@ module image_output #(
     input  wire [63:0] drop_timestamp,
     input  wire [7:0]  drop_reason,
     output reg         drop_room,
+    input  wire [1:0]  drop_overflow,
 
     // SDRAM client port 5
     output reg         req_valid,
@@ -67,7 +68,8 @@ module image_output #(
 
     output reg         image_sent,
     output reg         dump_imaged,
-    output reg         dump_dropped
+    output reg         dump_dropped,
+    output reg         status_overflow
 );
 
     localparam [20:0] IMAGE_BASE = 21'h180000;
@@ -134,7 +136,8 @@ module image_output #(
     reg          pick_hold;
     reg          core_room;
     reg          drop_port_open;
-    wire         core_drop_push = (core_drop_step == 3'd4) & ~drop_valid & core_room;
+    wire         core_drop_push     = (core_drop_step == 3'd4) & ~drop_valid & core_room;
+    wire         core_drop_overflow = (core_drop_step == 3'd4) & ~drop_valid & ~core_room;
 
     // The drop steps and the status queue have no reset, so that a drop that has
     // entered them outlives a sys or board reset. The port is closed while the
@@ -179,15 +182,35 @@ module image_output #(
                 core_drop_high <= (core_drop_match & core_drop_match_high) ? core_drop_known_high : 16'd0;
                 core_drop_step <= 3'd4;
             end
-            default: if (core_drop_push)
+            default: if (core_drop_push | core_drop_overflow)
                 core_drop_step <= 3'd0;
         endcase
 
+    // Count a core word that finds the queue full in STATUS_OVERFLOWS, together with the
+    // overflows of engine drops. Several can fall in one cycle, so they are summed and
+    // any excess is paid out in later cycles.
+    reg  [2:0] overflow_owed;
+    wire [2:0] overflow_total = overflow_owed + {2'd0, core_drop_overflow} + {1'b0, drop_overflow};
+
+    initial begin
+        overflow_owed   = 3'd0;
+        status_overflow = 1'b0;
+    end
+
+    always @(posedge clk)
+        if (overflow_total != 3'd0) begin
+            status_overflow <= 1'b1;
+            overflow_owed   <= overflow_total - 3'd1;
+        end else begin
+            status_overflow <= 1'b0;
+        end
+
     // Status queue, sixteen entries in distributed RAM
-    // No push looks at a full flag. A core drop waits for its registered room
-    // flag. The engine is held off while fewer than three entries are free,
-    // because its flag is registered, its push comes two cycles after it, and
-    // one core drop can enter in between.
+    // No push looks at a full flag. A core word is pushed when its registered
+    // room flag allows and counted as an overflow otherwise. Engine words are
+    // held off while fewer than three entries are free, because their flag is
+    // registered, the push comes two cycles after it, and one core word can
+    // enter in between.
     reg  [103:0] status_memory [0:15];
     reg  [3:0]   status_write_pointer;
     reg  [3:0]   status_read_pointer;

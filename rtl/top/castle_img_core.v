@@ -182,6 +182,17 @@ module castle_img_core #(
     wire [47:0] core_drop_timestamp;
     wire [7:0]  core_drop_reason;
     wire        image_left;
+    wire        engine_drop_valid;
+    wire [31:0] engine_drop_seq;
+    wire [63:0] engine_drop_timestamp;
+    wire [7:0]  engine_drop_reason;
+    reg         engine_drop_room;
+    reg         status_drop_valid;
+    reg  [31:0] status_drop_seq;
+    reg  [63:0] status_drop_timestamp;
+    reg  [7:0]  status_drop_reason;
+    reg         status_drop_overflow;
+    wire        status_drop_room;
 
     eth_subsystem #(.PHY_RESET_CYCLES(PHY_RESET_CYCLES)) u_eth (
         .clk(sys_clk), .rst(eth_sys_reset), .clk90(tx_clk90),
@@ -221,7 +232,13 @@ module castle_img_core #(
         .core_image_done(image_done),
         .core_drop_valid(core_drop_valid), .core_drop_ready(core_drop_ready),
         .core_drop_seq(core_drop_seq), .core_drop_timestamp(core_drop_timestamp),
-        .core_drop_reason(core_drop_reason), .image_sent(image_left));
+        .core_drop_reason(core_drop_reason), .image_sent(image_left),
+        .engine_drop_valid(engine_drop_valid), .engine_drop_seq(engine_drop_seq),
+        .engine_drop_timestamp(engine_drop_timestamp), .engine_drop_reason(engine_drop_reason),
+        .engine_drop_room(engine_drop_room),
+        .status_drop_valid(status_drop_valid), .status_drop_seq(status_drop_seq),
+        .status_drop_timestamp(status_drop_timestamp), .status_drop_reason(status_drop_reason),
+        .status_drop_overflow(status_drop_overflow), .status_drop_room(status_drop_room));
 
     // Answer every access with status bad address
     always @(posedge sys_clk or posedge sys_local_reset)
@@ -252,8 +269,6 @@ module castle_img_core #(
 
     reg        beat_start;
     reg        beat_end;
-    reg        beat_abort;
-    reg        beat_by_engine;
     reg        beat_bank;
     reg [47:0] beat_timestamp;
     reg [31:0] beat_seq;
@@ -268,8 +283,6 @@ module castle_img_core #(
         end
 
     always @(posedge sys_clk) begin
-        beat_abort     <= smp_kind == KIND_ABORT;
-        beat_by_engine <= (smp_data[39:32] >= 8'd1) & (smp_data[39:32] <= 8'd3);
         beat_bank      <= smp_data[80];
         beat_timestamp <= smp_data[79:32];
     end
@@ -1337,24 +1350,25 @@ module castle_img_core #(
     endgenerate
 
     // Record of the last dumps started. A record is open from the dump start until all
-    // 32 images have left, or until a status frame is sent for the dump.
-    // A closed record stays until it is reused, so that a late drop of the same dump
-    // from the ingest is discarded. Two image buffers and two staging regions let at
-    // most four dumps be open at once, and a fifth for the few cycles until the ingest
-    // drops it for overrun, so eight records leave room for closed ones.
+    // 32 images have left, or until the first drop of the dump reaches it. A closed
+    // record stays until it is reused, so that a later drop of the same dump is
+    // discarded. Two image buffers and two staging regions let at most four dumps be
+    // open at once, plus one whose last image leaves from a buffer that a new dump has
+    // already taken and one until the ingest drops it for overrun, so eight records
+    // leave room for closed ones. A drop never waits for room in the status queue, so
+    // records are freed within a few cycles of the drop.
     //
-    // Every decision below reads registered compares and one-hot picks, so no record
-    // path runs through a sequence compare, a priority encoder and a multiplexer in one
-    // cycle. A pick is used a cycle or more after it is made, and the guards explain
-    // why a stale pick never selects a record twice.
+    // Every decision below reads registered compares and one-hot picks, and a record
+    // acts on a decided drop or owed word one cycle later, from a register of its own.
+    // The guards explain why a decision made on one-cycle-old record state holds.
     localparam RECORDS = 8;
 
     wire [RECORDS-1:0] record_free;
-    wire [RECORDS-1:0] record_open;
-    wire [RECORDS-1:0] record_leaving;
-    wire [RECORDS-1:0] record_closing;
     wire [RECORDS-1:0] record_closed;
     wire [RECORDS-1:0] record_owed;
+    wire [RECORDS-1:0] record_drop_open;
+    wire [RECORDS-1:0] record_drop_match;
+    wire [RECORDS-1:0] record_drop_pick;
     wire [31:0]        record_seq       [0:RECORDS-1];
     wire [47:0]        record_timestamp [0:RECORDS-1];
     wire [7:0]         record_reason    [0:RECORDS-1];
@@ -1370,6 +1384,7 @@ module castle_img_core #(
     // record owe the frame again.
     reg  [RECORDS-1:0] new_pick;
     wire               allocating = beat_start & (|new_pick);
+    reg  [RECORDS-1:0] last_taken;
     reg  [RECORDS-1:0] free_flag;
     reg  [RECORDS-1:0] reusable_flag;
     reg  [RECORDS-1:0] free_first;
@@ -1379,7 +1394,7 @@ module castle_img_core #(
     always @(posedge sys_clk) begin : record_pick
         integer index;
         free_flag     <= record_free;
-        reusable_flag <= record_closed & ~word_sending;
+        reusable_flag <= record_closed & ~word_sending & ~last_taken;
         free_any      <= |free_flag;
         for (index = 0; index < RECORDS; index = index + 1) begin
             free_first[index]     <= free_flag[index] & ~(|(free_flag & ({RECORDS{1'b1}} >> (RECORDS - index))));
@@ -1394,42 +1409,99 @@ module castle_img_core #(
         else
             new_pick <= free_any ? free_first : reusable_first;
 
-`ifndef SYNTHESIS
-    // Stop on a dump start whose pick is no longer free or closed
+    // Keep the record of the latest dump out of the next pick. The packet engine drops
+    // only its latest dump, and that drop can reach the record a few cycles after the
+    // next dump start, which must not take the record away from it.
+    initial last_taken = {RECORDS{1'b0}};
+
     always @(posedge sys_clk)
+        if (allocating)
+            last_taken <= new_pick;
+
+`ifndef SYNTHESIS
+    // Stop on a dump start whose pick is no longer free or closed, or that finds none
+    always @(posedge sys_clk) begin
         if (beat_start & (|new_pick) & ~(|(new_pick & (record_free | record_closed))))
             $fatal(1, "castle_img_core: dump start picked record %b, which is no longer free or closed", new_pick);
+        if (beat_start & ~(|new_pick))
+            $fatal(1, "castle_img_core: dump start of %0d found no free or closed record", beat_seq);
+    end
 `endif
 
     // Check an end beat against the records once its compare has settled
     reg end_check;
-    reg end_by_engine;
 
     always @(posedge sys_clk or posedge sys_local_reset)
-        if (sys_local_reset) begin
-            end_check     <= 1'b0;
-            end_by_engine <= 1'b0;
-        end else begin
-            end_check     <= beat_end;
-            end_by_engine <= beat_end & beat_abort & beat_by_engine;
-        end
+        if (sys_local_reset)
+            end_check <= 1'b0;
+        else
+            end_check <= beat_end;
 
-    // Hold a drop from the ingest, or else one raised in the core, and compare it with
-    // the records over the next two cycles. A record that takes a new dump meanwhile
-    // needs another compare.
+    // Buffer the engine's drops. The buffer has no reset, and an entry leaves it only
+    // when the record decides on it, so a drop raised before a sys or board reset is
+    // decided after the reset. The engine sees room while at most one entry is taken,
+    // because up to two more of its drops can follow a stale flag.
+    reg  [103:0] engine_memory [0:3];
+    reg  [1:0]   engine_write_pointer;
+    reg  [1:0]   engine_read_pointer;
+    reg  [2:0]   engine_count;
+    reg          engine_waiting;
+    wire         engine_pop;
+    wire [103:0] engine_head = engine_memory[engine_read_pointer];
+
+    initial begin
+        engine_write_pointer = 2'd0;
+        engine_read_pointer  = 2'd0;
+        engine_count         = 3'd0;
+        engine_waiting       = 1'b0;
+        engine_drop_room     = 1'b1;
+    end
+
+    always @(posedge sys_clk)
+        if (engine_drop_valid)
+            engine_memory[engine_write_pointer] <= {engine_drop_reason, engine_drop_timestamp, engine_drop_seq};
+
+    always @(posedge sys_clk) begin
+        if (engine_drop_valid)
+            engine_write_pointer <= engine_write_pointer + 1'b1;
+        if (engine_pop)
+            engine_read_pointer <= engine_read_pointer + 1'b1;
+
+        if (engine_drop_valid & ~engine_pop) begin
+            engine_count     <= engine_count + 1'b1;
+            engine_waiting   <= 1'b1;
+            engine_drop_room <= engine_count == 3'd0;
+        end else if (~engine_drop_valid & engine_pop) begin
+            engine_count     <= engine_count - 1'b1;
+            engine_waiting   <= engine_count != 3'd1;
+            engine_drop_room <= engine_count <= 3'd2;
+        end
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge sys_clk)
+        if (engine_drop_valid & (engine_count == 3'd4) & ~engine_pop)
+            $fatal(1, "castle_img_core: engine drop buffer overrun");
+`endif
+
+    // Hold the next drop, from the engine first, then the ingest, then the core, and
+    // compare it with the records over the next three cycles. A record that takes a
+    // new dump meanwhile needs another compare.
     reg         drop_held;
     reg  [31:0] drop_held_seq;
     reg  [7:0]  drop_held_reason;
-    reg         drop_held_by_engine;
+    reg         drop_held_engine;
+    reg         drop_held_copy;
     reg         drop_waited;
+    reg         drop_settled;
     reg         drop_compared;
     wire        drop_step;
 
     wire        core_drop_held_valid;
     wire [39:0] core_drop_word;
-    wire        core_drop_take = ~drop_held & ~ingest_drop_valid;
+    wire        core_drop_take = ~drop_held & ~engine_waiting & ~ingest_drop_valid;
 
-    assign ingest_drop_ready = ~drop_held;
+    assign ingest_drop_ready = ~drop_held & ~engine_waiting;
 
     async_fifo #(.WIDTH(40), .DEPTH_LOG2(2)) u_core_event_fifo (
         .wr_clk(core_clk), .wr_rst(local_reset),
@@ -1441,30 +1513,38 @@ module castle_img_core #(
         if (sys_local_reset) begin
             drop_held     <= 1'b0;
             drop_waited   <= 1'b0;
+            drop_settled  <= 1'b0;
             drop_compared <= 1'b0;
         end else if (~drop_held) begin
-            drop_held     <= ingest_drop_valid | core_drop_held_valid;
+            drop_held     <= engine_waiting | ingest_drop_valid | core_drop_held_valid;
             drop_waited   <= 1'b0;
+            drop_settled  <= 1'b0;
             drop_compared <= 1'b0;
         end else begin
             drop_held     <= ~drop_step;
             drop_waited   <= ~drop_step & ~allocating;
-            drop_compared <= ~drop_step & ~allocating & drop_waited;
+            drop_settled  <= ~drop_step & ~allocating & drop_waited;
+            drop_compared <= ~drop_step & ~allocating & drop_settled;
         end
 
+    // The ingest passes every engine abort (reasons 1 to 3) on as a drop of its own.
+    // The engine's own drop decides, so these copies are discarded.
     always @(posedge sys_clk)
         if (~drop_held) begin
-            drop_held_seq       <= ingest_drop_valid ? ingest_drop_seq : core_drop_word[31:0];
-            drop_held_reason    <= ingest_drop_valid ? ingest_drop_reason : core_drop_word[39:32];
-            drop_held_by_engine <= ingest_drop_valid & (ingest_drop_reason >= 8'd1) &
-                                   (ingest_drop_reason <= 8'd3);
+            drop_held_seq    <= engine_waiting ? engine_head[31:0] :
+                                ingest_drop_valid ? ingest_drop_seq : core_drop_word[31:0];
+            drop_held_reason <= engine_waiting ? engine_head[103:96] :
+                                ingest_drop_valid ? ingest_drop_reason : core_drop_word[39:32];
+            drop_held_engine <= engine_waiting;
+            drop_held_copy   <= ~engine_waiting & ingest_drop_valid & (ingest_drop_reason >= 8'd1) &
+                                (ingest_drop_reason <= 8'd3);
         end
 
     // Status word towards the image output. A step decides on one owed frame or one
     // held drop and notes the records that the word takes its fields from. The word is
     // formed in the next cycle and offered from a register in the cycle after. No step
-    // is taken until the image output has taken the word, which also covers the
-    // one-cycle-old owed pick.
+    // is taken until the image output has taken the word, which also covers the owed
+    // pick, two cycles old by the time the record leaves the owed state.
     reg  [RECORDS-1:0] owed_pick;
     reg                owed_any;
     reg  [RECORDS-1:0] word_pick;
@@ -1474,8 +1554,6 @@ module castle_img_core #(
     reg                word_valid;
     reg  [87:0]        word;
     reg                word_busy;
-    wire [RECORDS-1:0] drop_same;
-    wire [RECORDS-1:0] record_fresh;
 
     // A drop is only compared while it is held, so drop_compared implies drop_held
     reg  drop_ready;
@@ -1496,25 +1574,65 @@ module castle_img_core #(
         else
             word_busy <= word_busy_next;
 
-    // Form the registered terms of the drop step from their next values, so that the
-    // step that reaches every record's drop and reason is one gate deep
-    wire drop_compared_next = drop_held & ~drop_step & ~allocating & drop_waited;
+    // Form the registered terms of the drop step from their next values. The step also
+    // waits while an image start was matched in the cycle before, because the records
+    // are judged from state one cycle old and the count of a start lands a cycle late.
+    wire drop_compared_next = drop_held & ~drop_step & ~allocating & drop_settled;
     wire owed_any_next;
 
     always @(posedge sys_clk or posedge sys_local_reset)
         if (sys_local_reset)
             drop_ready <= 1'b0;
         else
-            drop_ready <= ~word_busy_next & ~image_matching_next & drop_compared_next & ~owed_any_next;
+            drop_ready <= ~word_busy_next & ~image_matching_next & ~image_matching & drop_compared_next &
+                          ~owed_any_next;
 
 `ifndef SYNTHESIS
+    reg image_matching_before;
+
     always @(posedge sys_clk or posedge sys_local_reset)
-        if (!sys_local_reset && drop_ready != (~word_busy & ~image_matching & drop_compared & ~owed_any))
+        if (sys_local_reset)
+            image_matching_before <= 1'b0;
+        else
+            image_matching_before <= image_matching;
+
+    always @(posedge sys_clk or posedge sys_local_reset)
+        if (!sys_local_reset && drop_ready != (~word_busy & ~image_matching & ~image_matching_before &
+                                               drop_compared & ~owed_any))
             $fatal(1, "castle_img_core: drop_ready differs from its terms");
 `endif
 
-    wire               drop_forward;
-    wire [RECORDS-1:0] drop_open;
+    // Summarize the compare one cycle ahead of the step, from the same record state as
+    // the one-hot pick that each record registers
+    reg drop_open_any;
+    reg drop_match_any;
+
+    always @(posedge sys_clk) begin
+        drop_open_any  <= |record_drop_open;
+        drop_match_any <= |record_drop_match;
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge sys_clk)
+        if (drop_open_any != (|record_drop_pick))
+            $fatal(1, "castle_img_core: drop summary differs from the record picks");
+`endif
+
+    // Decide on the held drop. A drop for an open record closes it and sends the only
+    // frame of the dump. A drop for a record that is closed, owed or waiting for a
+    // leaving image is discarded, because the dump has had or will have its frame. An
+    // engine drop that finds no record belongs to a dump that the ingest never saw
+    // start, and is sent as well. Any other drop that finds no record is discarded,
+    // because the record that it had has been reused after its frame.
+    wire engine_forward = drop_open_any | ~drop_match_any;
+    wire drop_forward   = ~drop_held_engine & ~drop_held_copy & drop_open_any;
+
+    assign engine_pop = drop_step & drop_held_engine;
+
+    reg [7:0] drop_reason_decided;
+
+    always @(posedge sys_clk)
+        drop_reason_decided <= drop_held_reason;
 
     initial word_sending = {RECORDS{1'b0}};
 
@@ -1524,7 +1642,7 @@ module castle_img_core #(
         else if (owed_step)
             word_sending <= owed_pick;
         else if (drop_step & drop_forward)
-            word_sending <= drop_open;
+            word_sending <= record_drop_pick;
 
     // Owed frames go first, lowest record first. The records become owed two cycles
     // after the end of a core reset has settled, which owed_any covers from the first.
@@ -1543,13 +1661,6 @@ module castle_img_core #(
             core_reset_ended <= core_reset_settled;
         end
 
-    // Decide on the held drop. The packet engine has already sent the status frame of
-    // every dump it aborted (reasons 1 to 3), and a closed or owed record has had or will
-    // have its frame, so such drops are discarded.
-    wire [RECORDS-1:0] drop_match = drop_same & ~record_fresh & ~record_free;
-    assign drop_open    = drop_same & ~record_fresh & record_open & ~record_leaving & ~record_closing;
-    assign drop_forward = ~drop_held_by_engine & (~(|drop_match) | (|drop_open));
-
     always @(posedge sys_clk or posedge sys_local_reset)
         if (sys_local_reset) begin
             word_forming <= 1'b0;
@@ -1560,7 +1671,7 @@ module castle_img_core #(
             word_forming <= owed_step | drop_step;
             word_forward <= owed_any | drop_forward;
             word_owed    <= owed_any;
-            word_pick    <= owed_any ? owed_pick : drop_open;
+            word_pick    <= owed_any ? owed_pick : record_drop_pick;
         end
 
     // Form the word from the picked record
@@ -1593,6 +1704,39 @@ module castle_img_core #(
             word <= word_owed ? {picked_reason, picked_timestamp, picked_seq}
                               : {drop_held_reason, picked_timestamp, drop_held_seq};
 
+    // Send the word of an engine drop straight into the status queue, with the engine's
+    // own 64-bit timestamp. Its registers have no reset, so a reset after the step can
+    // neither lose it nor send it twice. The queue's room flag is registered here once
+    // more, two cycles before the push, as the engine used it. A word that finds less
+    // than three free entries is counted in STATUS_OVERFLOWS.
+    reg status_room;
+    wire engine_sends = drop_step & drop_held_engine & engine_forward;
+
+    initial status_drop_valid = 1'b0;
+
+    always @(posedge sys_clk) begin
+        status_room       <= status_drop_room;
+        status_drop_valid <= engine_sends & status_room;
+        if (drop_step) begin
+            status_drop_seq       <= drop_held_seq;
+            status_drop_timestamp <= engine_head[95:32];
+            status_drop_reason    <= drop_held_reason;
+        end
+    end
+
+    always @(posedge sys_clk or posedge sys_local_reset)
+        if (sys_local_reset)
+            status_drop_overflow <= 1'b0;
+        else
+            status_drop_overflow <= engine_sends & ~status_room;
+
+    // Give the reason of a reset to the records in a register, so that no record
+    // loads a constant into its reason
+    reg [7:0] reset_reason;
+
+    always @(posedge sys_clk)
+        reset_reason <= sys_reset_end ? REASON_SYS_RESET : REASON_CORE_RESET;
+
     genvar record;
     generate
         for (record = 0; record < RECORDS; record = record + 1) begin : dump_record
@@ -1606,38 +1750,45 @@ module castle_img_core #(
             reg        image_out;
             reg        closing;
             reg [7:0]  reason;
-            reg        owing;
+            reg        reset_due;
             reg        owing_sys;
+            reg        sys_due;
             reg        fresh;
             reg [3:0]  beat_bytes;
             reg [3:0]  image_bytes;
             reg [3:0]  drop_bytes;
             reg        end_hit;
-            reg        abort_hit;
             reg        image_hit;
             reg        drop_equal;
+            reg        drop_open;
+            reg        drop_hold;
+            reg        drop_close;
+            reg        drop_keep;
+            reg        owed_send;
             integer    part;
-
-            assign record_free[record]      = (state == RECORD_FREE);
-            assign record_open[record]      = (state == RECORD_OPEN);
-            assign record_leaving[record]   = leaving;
-            assign record_closing[record]   = closing | image_out;
-            assign record_closed[record]    = (state == RECORD_CLOSED);
-            assign record_owed[record]      = (state == RECORD_OWED);
-            assign record_seq[record]       = seq;
-            assign record_timestamp[record] = timestamp;
-            assign record_reason[record]    = reason;
-            assign drop_same[record]        = drop_equal;
-            assign record_fresh[record]     = fresh;
 
             wire open_now = (state == RECORD_OPEN);
             wire taken    = beat_start & new_pick[record] &
                             ((state == RECORD_FREE) | (state == RECORD_CLOSED));
+            wire eligible = drop_equal & ~fresh & open_now & ~leaving & ~closing;
+
+            assign record_free[record]       = (state == RECORD_FREE);
+            assign record_closed[record]     = (state == RECORD_CLOSED);
+            assign record_owed[record]       = (state == RECORD_OWED);
+            assign record_drop_open[record]  = eligible & ~image_out;
+            assign record_drop_match[record] = drop_equal & ~fresh & (state != RECORD_FREE);
+            assign record_drop_pick[record]  = drop_open;
+            assign record_seq[record]        = seq;
+            assign record_timestamp[record]  = timestamp;
+            assign record_reason[record]     = reason;
 
             // Compare the sequence numbers in two registered steps, bytes first, so that
             // the second step is one LUT deep. A record taken during the compare is marked
             // fresh for a cycle and its result is ignored. Image starts are far apart, so
-            // the registered count of 31 is never a cycle old when it is used.
+            // the registered count of 31 is never a cycle old when it is used. Judge the
+            // end of a reset a cycle ahead as well. The end of a core reset settles for
+            // one cycle only and never beside an image match, so only a held drop and a
+            // new dump can change the terms in between.
             always @(posedge sys_clk) begin
                 for (part = 0; part < 4; part = part + 1) begin
                     beat_bytes[part]  <= seq[8*part +: 8] == beat_seq[8*part +: 8];
@@ -1646,39 +1797,52 @@ module castle_img_core #(
                 end
                 fresh       <= taken;
                 images_last <= images == 6'd31;
-                owing       <= core_reset_settled & ended;
+                reset_due   <= core_reset_settled & ended & ~leaving & ~closing & ~drop_keep & ~taken;
                 owing_sys   <= sys_reset_end;
+                sys_due     <= sys_reset_end & (ended | (end_kept & (&beat_bytes)));
                 end_hit     <= end_check & open_now & ~fresh & (&beat_bytes);
-                abort_hit   <= end_by_engine & open_now & ~fresh & (&beat_bytes);
                 image_hit   <= image_counted & open_now & ~fresh & (&image_bytes);
                 drop_equal  <= ~fresh & (&drop_bytes);
+                drop_open   <= eligible & ~image_out;
+                drop_hold   <= eligible & image_out;
+            end
+
+            // Register the decided drop and owed word, and act on them a cycle later.
+            // These registers have no reset, so a decision is always carried out.
+            initial begin
+                drop_close = 1'b0;
+                drop_keep  = 1'b0;
+                owed_send  = 1'b0;
+            end
+
+            always @(posedge sys_clk) begin
+                drop_close <= drop_step & drop_open;
+                drop_keep  <= drop_step & drop_hold;
+                owed_send  <= owed_step & owed_pick[record];
             end
 
             // Events of this record
-            wire owed_sent = owed_step & owed_pick[record];
             wire counted   = image_hit & open_now & ~fresh;
             wire finished  = end_hit & open_now & ~fresh;
-            wire aborted   = abort_hit & open_now & ~fresh;
-            wire dropped   = drop_step & drop_equal & open_now & ~leaving & ~closing & ~fresh;
-            wire held      = dropped & image_out;
             wire left      = image_left & leaving & open_now;
             wire resend    = word_sending[record] & sys_reset_end;
-            wire reset_hit = owing & open_now & ~leaving & ~closing;
+            wire reset_hit = reset_due & open_now;
             wire released  = closing & ~image_out & open_now;
+            wire sys_owed  = sys_due & open_now;
 
-            // Later events win. Once all 32 images have started, the record waits for the
-            // last one to leave. A core reset cannot stop it then, and a drop is discarded.
+            // Once all 32 images have started, the record waits for the last one to
+            // leave. A core reset cannot stop it then, and a drop is discarded.
             // Owe a reason 8 frame for a dump that the core reset took.
             // A drop or core reset that finds an image of the dump leaving keeps its reason
             // and holds the frame until that image has left, because status frames overtake
             // image frames at the output. Later drops of the dump are discarded meanwhile.
             // A dump whose last beat has not reached the ingest yet is left open, because
-            // the ingest or the engine will report it when that beat arrives. Close on an
-            // engine abort and on a drop from the ingest, which then sends the only frame.
+            // the ingest or the engine will report it when that beat arrives.
             // After a sys reset, owe a reason 4 frame for every open dump whose last beat
-            // the ingest had taken, and close the one still arriving, which the packet
-            // engine reports from its own registers. A word that the image output had not
-            // taken when a sys reset began is owed again.
+            // the ingest had taken, and leave the one still arriving open for the packet
+            // engine, which reports it from its own registers. A word that the image
+            // output had not taken when a sys reset began is owed again, also when its
+            // drop is carried out in the first cycle of the reset.
             initial begin
                 state     = RECORD_FREE;
                 reason    = 8'd0;
@@ -1692,28 +1856,26 @@ module castle_img_core #(
             always @(posedge sys_clk)
                 if (taken)
                     state <= RECORD_OPEN;
-                else if (aborted | (dropped & ~held))
+                else if (resend)
+                    state <= RECORD_OWED;
+                else if (drop_close)
                     state <= RECORD_CLOSED;
                 else if (left)
                     state <= RECORD_FREE;
-                else if (resend)
-                    state <= RECORD_OWED;
-                else if (owed_sent)
+                else if (owed_send)
                     state <= RECORD_CLOSED;
                 else if (reset_hit & ~image_out)
                     state <= RECORD_OWED;
-                else if (owing_sys & open_now)
-                    state <= (ended | (end_kept & (&beat_bytes))) ? RECORD_OWED : RECORD_CLOSED;
+                else if (sys_owed)
+                    state <= RECORD_OWED;
                 else if (released)
                     state <= RECORD_OWED;
 
             always @(posedge sys_clk)
-                if (dropped)
-                    reason <= drop_held_reason;
-                else if (reset_hit)
-                    reason <= REASON_CORE_RESET;
-                else if (owing_sys & open_now)
-                    reason <= REASON_SYS_RESET;
+                if (drop_close | drop_keep)
+                    reason <= drop_reason_decided;
+                else if (reset_hit | sys_owed)
+                    reason <= reset_reason;
 
             // Note an image of the dump between its start and its last frame, and a frame
             // held for it. A sys reset cuts the image, and the record owes reason 4 instead.
@@ -1726,7 +1888,7 @@ module castle_img_core #(
                         image_out <= 1'b1;
                     else if (image_left)
                         image_out <= 1'b0;
-                    if (held | (reset_hit & image_out))
+                    if (drop_keep | (reset_hit & image_out))
                         closing <= 1'b1;
                 end
 

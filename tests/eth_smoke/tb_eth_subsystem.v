@@ -114,6 +114,14 @@ module tb_eth_subsystem;
     wire        programn_out;
     wire [3:0]  led;
 
+    // The engine's drops reach the status queue through the dump record of the core,
+    // which is not part of this bench, so they are looped straight back
+    wire        engine_drop_valid;
+    wire [31:0] engine_drop_seq;
+    wire [63:0] engine_drop_timestamp;
+    wire [7:0]  engine_drop_reason;
+    wire        status_drop_room;
+
     // Flash on the configuration pins
     integer flash_byte;
     wire flash_sck;
@@ -153,7 +161,13 @@ module tb_eth_subsystem;
         .core_image_channel(5'd3), .core_image_exponent(8'hFA), .core_image_flags(16'h0004),
         .core_image_slot(1'b1), .core_image_done(image_done),
         .core_drop_valid(core_drop_valid), .core_drop_ready(core_drop_ready),
-        .core_drop_seq(32'd30), .core_drop_timestamp(48'd0), .core_drop_reason(8'd7));
+        .core_drop_seq(32'd30), .core_drop_timestamp(48'd0), .core_drop_reason(8'd7),
+        .engine_drop_valid(engine_drop_valid), .engine_drop_seq(engine_drop_seq),
+        .engine_drop_timestamp(engine_drop_timestamp), .engine_drop_reason(engine_drop_reason),
+        .engine_drop_room(status_drop_room),
+        .status_drop_valid(engine_drop_valid), .status_drop_seq(engine_drop_seq),
+        .status_drop_timestamp(engine_drop_timestamp), .status_drop_reason(engine_drop_reason),
+        .status_drop_overflow(1'b0), .status_drop_room(status_drop_room));
 
     // Register bus answers one cycle later
     always @(posedge clk) cfg_rvalid <= cfg_valid;

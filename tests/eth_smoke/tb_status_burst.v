@@ -101,12 +101,13 @@ module tb_status_burst;
         .core_drop_reason(8'd4),
         .start_valid(1'b0), .start_seq(32'd0), .start_timestamp_high(16'd0),
         .drop_valid(drop_valid), .drop_seq(drop_seq), .drop_timestamp(64'h0123_4567_89AB_CDEF),
-        .drop_reason(8'd1), .drop_room(drop_room),
+        .drop_reason(8'd1), .drop_room(drop_room), .drop_overflow(2'd0),
         .req_valid(), .req_ready(1'b0), .req_write(), .req_addr(), .wdata_valid(), .wdata_ready(1'b0),
         .wdata(), .rdata_valid(1'b0), .rdata(32'd0), .wdone(1'b0), .port_ready(1'b0),
         .resp_valid(1'b0), .resp_ready(), .resp_data(8'd0), .resp_last(1'b0),
         .tx_valid(tx_valid), .tx_ready(tx_ready), .tx_data(tx_data), .tx_last(tx_last),
-        .tx_frame_sent(tx_frame_sent), .link_up(1'b1), .image_sent(), .dump_imaged(), .dump_dropped(status_sent));
+        .tx_frame_sent(tx_frame_sent), .link_up(1'b1), .image_sent(), .dump_imaged(), .dump_dropped(status_sent),
+        .status_overflow());
 
     // Collect the sequence number and reason of every status frame
     reg  [7:0] frame [0:2047];

@@ -94,6 +94,14 @@ module tb_eth_core;
     wire corr_phy_reset_n, host_phy_reset_n, programn_out;
     wire [3:0] led;
 
+    // The engine's drops reach the status queue through the dump record of the core,
+    // which is not part of this bench, so they are looped straight back
+    wire        engine_drop_valid;
+    wire [31:0] engine_drop_seq;
+    wire [63:0] engine_drop_timestamp;
+    wire [7:0]  engine_drop_reason;
+    wire        status_drop_room;
+
     eth_core #(.PHY_RESET_CYCLES(16)) dut (
         .clk(clk), .rst(rst),
         .corr_rx_async_reset(corr_rx_async_reset), .host_rx_async_reset(host_rx_async_reset),
@@ -124,7 +132,13 @@ module tb_eth_core;
         .core_image_done(core_image_done),
         .core_drop_valid(core_drop_valid), .core_drop_ready(core_drop_ready),
         .core_drop_seq(core_drop_seq), .core_drop_timestamp(core_drop_timestamp),
-        .core_drop_reason(core_drop_reason));
+        .core_drop_reason(core_drop_reason),
+        .engine_drop_valid(engine_drop_valid), .engine_drop_seq(engine_drop_seq),
+        .engine_drop_timestamp(engine_drop_timestamp), .engine_drop_reason(engine_drop_reason),
+        .engine_drop_room(status_drop_room),
+        .status_drop_valid(engine_drop_valid), .status_drop_seq(engine_drop_seq),
+        .status_drop_timestamp(engine_drop_timestamp), .status_drop_reason(engine_drop_reason),
+        .status_drop_overflow(1'b0), .status_drop_room(status_drop_room));
 
     integer log;
     integer seed = 1;
