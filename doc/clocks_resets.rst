@@ -215,11 +215,13 @@ Effect of each reset
        every counter including ``PPS_SECONDS``, ``PPS_CYCLES`` and ``CYCLES``, the image event
        queue of the image output. Both SDRAMs run their power-up sequence again. An image that was
        leaving is cut off.
-     - Tables, the dump record, the packet engine's record of the dump it was receiving, the
-       status queue and the timestamp table of the image output, the hold of the PHY resets
+     - Tables, the dump record and its buffer of engine drops, the packet engine's record of the
+       dump it was receiving, the status queue and the timestamp table of the image output, the
+       hold of the PHY resets
      - Reason 4 for every open dump (started, and its last image not yet left). A dump whose drop
-       frame was still owed gets it with its own reason, and one whose frame was held for a leaving
-       image gets reason 4. A status frame that the reset cut is sent again whole.
+       frame was still owed, or whose engine drop was still in the buffer, gets it with its own
+       reason, and one whose frame was held for a leaving image gets reason 4. A status frame that
+       the reset cut is sent again whole.
      - ``make top-sim-reset-sys``, ``top-sim-reset-close``, ``top-sim-reset-leaving``, ``make
        unit-tests-eth`` (host bridge ``resets``, SDRAM sys reset)
    * - ``corr_rx_clk``

@@ -309,12 +309,12 @@ the FCS.
      - 12
      - reserved, 0
 
-The timestamp of a status frame for reasons 1 to 3, and for reason 4 of the dump that was being
-received, is the full 64-bit value from the correlator header. Images and the other status frames
-get the low 48 bits from the dump start. Their upper 16 bits come from a table of four dump starts
-indexed by the low two bits of the sequence number, and are 0 when the entry holds another
-sequence number. With consecutive sequence numbers, a dump keeps its upper bits until the fourth
-dump after it starts.
+The timestamp of a status frame that the packet engine raises (reasons 1 to 3, and reason 4 of the
+dump that was being received) is the full 64-bit value from the correlator header. Images and the
+other status frames get the low 48 bits from the dump start. Their upper 16 bits come from a table
+of four dump starts indexed by the low two bits of the sequence number, and are 0 when the entry
+holds another sequence number. With consecutive sequence numbers, a dump keeps its upper bits until
+the fourth dump after it starts.
 
 Image frames
 ------------
@@ -366,11 +366,14 @@ Status frames
 -------------
 
 A status frame (type 4) is sent for every dropped dump. It carries the dump's sequence number and
-timestamp and the reason in byte 16, and it has no payload. The exponent and flags are 0. Status
-frames wait in the queue while the host link is down. When the packet engine drops a dump while the
-status queue is full, the dump gets no status frame and is counted in ``STATUS_OVERFLOWS`` instead,
-so ``DUMPS_DROPPED`` plus ``STATUS_OVERFLOWS`` is the number of dropped dumps. The specification
-gives the traffic that the status queue carries without overflow.
+timestamp and the reason in byte 16, and it has no payload. The exponent and flags are 0. A dump
+gets one status frame, with the reason of the first drop to reach the dump record, whether that
+drop comes from the packet engine, the ingest or the core. Status frames wait in the queue while
+the host link is down. When a dump is dropped while the status queue is full, the dump gets no
+status frame and is counted in ``STATUS_OVERFLOWS`` instead, so ``DUMPS_DROPPED`` plus
+``STATUS_OVERFLOWS`` is the number of dropped dumps. A ``sys_clk`` reset clears both counters like
+every other, and the frames queued before it are counted in ``DUMPS_DROPPED`` when they leave after
+it. The specification gives the traffic that the status queue carries without overflow.
 
 A status frame of a dump is never sent ahead of an image of that dump that has started to leave.
 When a dump is dropped while one of its images is leaving (reasons 8 and 9), the status frame
@@ -511,7 +514,7 @@ to a read-only location and a read of a write-only location are answered refused
    * - 0x00004C
      - ``STATUS_OVERFLOWS``
      - RO
-     - dumps dropped by the packet engine whose status frame found the status queue full
+     - dropped dumps whose status frame found the status queue full
    * - 0x000050
      - ``MDIO``
      - RW
@@ -813,13 +816,15 @@ shown by any test yet, and a test marked "planned" is defined but has not run ye
        for another dump. The wait is timed from the end of its binning.
      - ``make top-sim-grid-wait`` (a dump held back by its image buffer),
        ``make top-sim-grid-ready`` (a second binned dump that waits unoffered behind the first)
-   * - Two drops of one dump (ingest, grid limit, core or ``sys_clk`` reset)
+   * - Two drops of one dump (packet engine, ingest, grid limit, core or ``sys_clk`` reset)
      - The first one to reach the dump record sends the status frame, and the later ones are
-       discarded.
+       discarded. An ingest drop for lack of a staging region (reason 5) followed by the engine's
+       abort of the same dump gives one frame with reason 5.
      - ``make top-sim-first-core`` (dump 1 reported once)
-   * - Drops from the packet engine and from the core at the same time
-     - Both enter the status queue, and each dump gets exactly one status frame.
-     - ``make eth-smoke`` (``tb_status_burst``)
+   * - Drops of different dumps from the packet engine and from the core at the same time
+     - Both pass the dump record and enter the status queue, and each dump gets exactly one
+       status frame.
+     - ``make eth-smoke`` (``tb_status_burst``, the queue alone), ``make top-sim-dump-storm``
    * - Dump dropped while the status path is full
      - No status frame is sent, and the drop is counted in ``STATUS_OVERFLOWS``. Status frames
        received plus ``STATUS_OVERFLOWS`` equal the dumps dropped.

@@ -107,23 +107,34 @@ every bit of the current dump is set, the engine emits the dump complete beat. W
 written to 0 during a dump, the dump is aborted with reason 1, and while ``RUN`` is 0 every
 correlator packet is dropped and counted.
 
-The engine's drops and the drops of the dump record share a status queue of 16 entries in the image
-output, from which the status frames are sent. The engine pushes a drop only while at least three
-entries are free, because its room flag is registered and one drop of the record can enter between
-the flag and the engine's push. A drop that finds less room is not queued. The engine counts it in
-``STATUS_OVERFLOWS`` and goes on at once, because an engine that waited for room would leave the
-correlator frames to pile up in the receive FIFO. The dump abort beat still goes to the ingest. The
-dump record runs on ``sys_clk`` and offers each of its words to the queue until the queue takes it,
-so its drops are never lost.
+Every drop of a dump passes the dump record in the core, which sends the status frame of the
+first drop to reach it and discards the later ones. The record runs on ``sys_clk`` and takes the
+engine's drops from a buffer of four entries, the ingest's drops and the core's drops of reasons 7
+and 9. The engine's drops go first. The engine raises a drop only while at most one entry of the
+buffer is taken, because its room flag is registered and two more of its drops can follow the
+flag. A drop that finds less room is counted in ``STATUS_OVERFLOWS``, and the engine goes on at
+once, because an engine that waited for room would leave the correlator frames to pile up in the
+receive FIFO. The buffer empties within a few cycles of each drop, so this does not happen in
+service. The dump abort beat still goes to the ingest, which passes it on as a drop of its own
+(reasons 1 to 3). The record discards these copies.
+
+The record sends its words into a status queue of 16 entries in the image output, from which the
+status frames are sent. A word of an engine drop keeps the engine's 64-bit timestamp and is pushed
+only while at least three entries are free, because the room flag is registered twice and one word
+of the other kind can enter between the flag and the push. Any other word is pushed while one
+entry is free. A word that finds less room is not queued and is counted in ``STATUS_OVERFLOWS``, so
+no drop waits for the host link, and a dump's record is free for the next dump within a few cycles
+of its drop.
 
 The image output picks a status frame ahead of the next image frame, so the dump record must hold
-back a dump's word while an image of that dump is leaving. Each record notes an image from the
-cycle in which its start is matched to the record until the image has left. A drop or the end of a
-core reset that finds such an image keeps its reason, and the record queues the word once the
-image has left. Later drops of the dump are discarded meanwhile. An image start takes five
-``sys_clk`` cycles to reach its record, so a drop, or the end of a core reset, waits while a match
-is in those cycles. Neither the status queue nor the image output waits on the record, and only one
-image leaves at a time, so a word is held for one image time at most.
+back a dump's word while an image of that dump is leaving. Each record notes an image from the cycle
+in which its start is matched to the record until the image has left. A drop or the end of a core
+reset that finds such an image keeps its reason, and the record queues the word once the image has
+left. Later drops of the dump are discarded meanwhile. An image start takes five ``sys_clk`` cycles
+to reach its record, so a drop, or the end of a core reset, waits while a match is in those cycles.
+A drop waits one cycle more, because the record acts on it a cycle after the decision, from record
+state that is one cycle old. Neither the status queue nor the image output waits on the record, and
+only one image leaves at a time, so a word is held for one image time at most.
 
 The queue and the steps in front of it have no reset. An entry leaves the queue only in the cycle
 in which the MAC passes the last byte of its frame to the pins. A ``sys_clk`` reset that cuts a
@@ -841,11 +852,12 @@ bytes, 32 bursts) into one half of its frame buffer while the other half is sent
 the calibration bank and the low 48 bits of the timestamp of the image's dump from the core's table
 of dump starts. The image output keeps the upper 16 bits of the timestamp of every dump start in a
 table of four entries, indexed by the low two bits of the sequence number, which has no reset so
-that it outlives a ``sys_clk`` reset. An image, and a status frame raised by the ingest (reasons 4
-to 6 and 8), takes its upper 16 bits from the entry whose sequence number matches, and 0 when none
-matches. The core holds a binned dump back while its image buffer still has images to come from the
-FFT or to be sent. An image counts as sent, and the next image starts, only in the cycle in which
-the MAC passes the last byte of the image's last frame to the pins.
+that it outlives a ``sys_clk`` reset. An image, and a status frame that the dump record forms from
+its own fields (every frame but those of engine drops), takes its upper 16 bits from the entry whose
+sequence number matches, and 0 when none matches. The core holds a binned dump back while its image
+buffer still has images to come from the FFT or to be sent. An image counts as sent, and the next
+image starts, only in the cycle in which the MAC passes the last byte of the image's last frame to
+the pins.
 
 SDRAM controllers and arbiter
 =============================
@@ -1798,22 +1810,25 @@ transfer offered in the first cycle after a reset ends is accepted normally.
      - The request frame being received is dropped and gets no response. Image output goes on.
    * - ``sys_clk``
      - Both SDRAMs are initialised again. Every dump that was open when the reset began gets exactly
-       one status frame with reason 4 once the reset ends. A dump is open from its start until its
-       last image has left or its status frame has been sent. An image has left when the MAC has
-       passed the last byte of its last frame to the pins. The packet engine reports the dump it was
-       receiving from registers that the reset does not clear, and a dump counts as being received
-       until the ingest has taken its complete beat. The dump record on ``sys_clk`` has no
-       ``sys_clk`` reset and reports every other open dump. It keeps the sequence number of the last
-       complete beat that the ingest took in registers that the reset does not clear, so a dump
-       whose complete beat was taken in the last cycle before the reset is reported as well. A later
-       drop of such a dump by the ingest is discarded. The gridder sees port 1 not ready and
-       abandons the dump it grids, and the FFT drops its work. An image that was leaving is cut off,
-       and its dump gets reason 4 because it is still open. This holds also for a dump whose reason
-       8 or 9 frame was held for that image. The status queue of the image output has no reset, so
-       every status frame queued at the reset is sent after it, and a status frame that the reset
-       cut is sent again whole. Registers return to their reset values, with ``RUN`` = 0,
-       ``ANTENNA_COUNT`` = 256 and bank 0 active, so you must set them up again. The tables keep
-       their contents.
+       one status frame once the reset ends, with reason 4 unless an earlier drop of it had reached
+       the dump record, or is counted in ``STATUS_OVERFLOWS`` when the status queue is full. A dump
+       is open from its start until its last image has left or its status frame has been sent. An
+       image has left when the MAC has passed the last byte of its last frame to the pins. The
+       packet engine reports the dump it was receiving from registers that the reset does not clear,
+       and a dump counts as being received until the ingest has taken its complete beat. The dump
+       record on ``sys_clk`` has no ``sys_clk`` reset. It leaves the record of that dump open for
+       the engine's drop, and reports every other open dump. The engine's drops that wait in their
+       buffer at the reset are decided after it, because the buffer has no reset either. The record
+       keeps the sequence number of the last complete beat that the ingest took in registers that
+       the reset does not clear, so a dump whose complete beat was taken in the last cycle before
+       the reset is reported as well. A later drop of such a dump by the ingest is discarded. The
+       gridder sees port 1 not ready and abandons the dump it grids, and the FFT drops its work. An
+       image that was leaving is cut off, and its dump gets reason 4 because it is still open. This
+       holds also for a dump whose reason 8 or 9 frame was held for that image. The status queue of
+       the image output has no reset, so every status frame queued at the reset is sent after it,
+       and a status frame that the reset cut is sent again whole. Registers return to their reset
+       values, with ``RUN`` = 0, ``ANTENNA_COUNT`` = 256 and bank 0 active, so you must set them up
+       again. The tables keep their contents.
    * - ``core_clk``
      - The ingest, the gridder and the FFT restart. The dump being staged is dropped with reason 8
        when its complete beat reaches the ingest, or with the packet engine's own reason if it was

@@ -41,7 +41,7 @@ The testbench models the device's read timing. At each rising edge of the SDRAM 
 | Channel shifts | Before the gridder is offered a dump, the 32 shifts of the dump's region are copied from the ingest into the scheduler's shift table. |
 | Image buffers | The dump's region is the buffer of its images. A dump is held back while its buffer still has images to come from the FFT, images queued at the image output, or an image that the output is reading back. The sys side follows the output's reads on SDRAM port 5 and reports the end of each image per buffer, because the image output's own done pulse cannot tell an image taken before a core reset from one taken after it. |
 | Image header | Timestamp and calibration bank come from a table of the last four dump start beats. The flags are {bank, `fft_sat`, `grid_sat`}. The exponent gets the term s_c - 6 of the channel, which the column pass leaves out. The table lookup and the exponent sum are registered, starting from a registered copy of the FFT's `image_seq`, so an image is passed on no earlier than its fourth cycle of `image_valid`. |
-| Drops | Ingest drops pass through the dump record below and go to the image output's status queue on `sys_clk`, with the timestamp of the dump start. Drops with reasons 1 to 3 are discarded, because the packet engine reports those dumps itself. |
+| Drops | The packet engine's drops, the ingest's drops and the core's own pass through the dump record below, which sends the first drop of each dump to the image output's status queue on `sys_clk`. An engine drop keeps its 64-bit timestamp, and the others get the timestamp of the dump start. The ingest's drops with reasons 1 to 3 are its copies of engine aborts and are discarded. |
 | `CORR_HEADROOM` | The low four bits of the settings word are held for the column pass. |
 | `GRID_LIMIT_US` | Sent to `core_clk` through a handshake that starts again as soon as each transfer ends, so the core copy follows a change within a few cycles. The copy has no reset and starts at 125,000. |
 | Image events | An image goes to the image output only when every image given to it before has started to leave (its first burst read on port 5, reported back to `core_clk`). At most one image therefore waits in the output's queue. |
@@ -55,7 +55,7 @@ A binned dump is timed from the moment its binning completed. The ingest reports
 
 A dump that the scheduler took is timed from the hand-off until the scheduler returns its region. When the limit is reached, the core stops all hand-offs and image passing, and consumes and discards every image of the dump that the FFT presents. The abort fires once no image waits at the output without having started and `abort_busy` is low, however far the dump has got. The core then pulses `grid_abort` (only if the scheduler still holds the dump) and the FFT's `abort`, clears the dump's count of images to come and sends the reason 9 drop. The dump record holds that drop's frame while an image of the dump is leaving, as the section on core resets below describes. The FFT discards the dump's band words from then on. The scheduler keeps the bands of consecutive dumps in one queue and an abandon flushes all of it, so it holds the request until every band that was queued or being read out when it took the dump has gone to the FFT, and grids on in between. A `sys_clk` reset or a core reset before the abort fires cancels it, and the reset's own reason is sent instead. The core sees the scheduler's returns and its `grid_aborted` a cycle late, and a return seen in the same cycle as the limit masks the limit, so a dump whose region has come back is never abandoned.
 
-Reasons 7 and 9 cross to `sys_clk` through a FIFO of four entries and enter the dump record like a drop from the ingest, which has priority.
+Reasons 7 and 9 cross to `sys_clk` through a FIFO of four entries and enter the dump record like a drop from the ingest. The engine's drops go first, then the ingest's, then these.
 
 ## Registered inputs from other units
 
@@ -83,27 +83,31 @@ A reset of `core_clk` alone clears the ingest, the gridder, the FFT and the imag
 | Images started | first burst read of each image on SDRAM port 5, with the buffer matched to the dump at its hand-off to the gridder |
 | State | free, open, owed or closed |
 
-A record opens at the dump start and becomes free once the last of the dump's 32 images has left the MAC. Once all 32 have started to leave, a core reset no longer makes the record owe a frame, because the image output runs on `sys_clk` and sends that image whole, and a drop of the dump is discarded. When the core reset ends, every open record whose last beat had already been accepted by the ingest is owed a status frame with reason 8, and these frames are sent ahead of any further drop from the ingest. Each record keeps the reason of the frame that it owes or has sent. The images of such a dump that had started to leave before the reset are sent whole, and no other image of it is sent, because none survives in the core. The host therefore receives between 0 and 31 whole images of the dump and exactly one status frame, and never a partial image.
+A record opens at the dump start and becomes free once the last of the dump's 32 images has left the MAC. The first drop of the dump that reaches an open record closes it and sends the dump's only status frame, and any later drop of the dump is discarded. Once all 32 have started to leave, a core reset no longer makes the record owe a frame, because the image output runs on `sys_clk` and sends that image whole, and a drop of the dump is discarded. When the core reset ends, every open record whose last beat had already been accepted by the ingest is owed a status frame with reason 8, and these frames are sent ahead of any further drop from the ingest. Each record keeps the reason of the frame that it owes or has sent. The images of such a dump that had started to leave before the reset are sent whole, and no other image of it is sent, because none survives in the core. The host therefore receives between 0 and 31 whole images of the dump and exactly one status frame, and never a partial image.
 
 The image output picks status frames ahead of image frames, so a record must not let its frame go while an image of its dump is leaving. Each record notes an image (`image_out`) from the cycle in which its start is matched to the record until `image_sent`. A drop, or the end of a core reset, that finds such an image keeps its reason and marks the record `closing`, and the record owes the frame once the image has left. Later drops of the dump are discarded meanwhile. At most one image leaves at a time, so a frame is held for one image time at most, and neither the status queue nor the image output waits on the record. An image start takes five `sys_clk` cycles to reach its record, so a drop step and the end of a core reset wait while a start is in those cycles (`image_matching`).
 
-A dump whose last beat had not reached the ingest when the reset began stays open. When that beat arrives, the ingest drops the dump with reason 8, or the packet engine aborts it with its own reason 1 to 3. Any drop from the ingest for a record that is owed or closed is discarded, and an abort with reason 1 to 3 closes the record, so no dump gets a second frame.
+A dump whose last beat had not reached the ingest when the reset began stays open. When that beat arrives, the ingest drops the dump with reason 8, or the packet engine aborts it with its own reason 1 to 3. Whichever drop reaches the record first closes it, and any drop for a record that is owed or closed is discarded, so no dump gets a second frame. The abort beat itself only marks the record ended, because the engine's drop may reach the record a few cycles after the ingest has taken the beat.
 
 The image output may still be reading an image that it took before the reset. Its buffer stays held until that read ends, and the end is not reported to the core, whose image counts start again at zero.
 
-The record works in registered steps, so that no sys path runs through a sequence compare, a pick and a multiplexer in one cycle. The pick of a record for a new dump takes three registered steps (the state of each record, the first free and the first reusable record, the pick), so a dump start uses a pick that is three cycles old. Only a dump start takes a record out of the free state, or out of the closed state once its status word has settled, and dump starts are a packet header apart, so the pick has always seen the last record taken. A simulation check stops the testbench if a dump start ever finds its pick no longer free or closed. The pick skips a closed record whose status word is still in flight. Each sequence number is compared byte by byte in one cycle and the bytes are combined in the next, so the record acts on an end beat three cycles after the ingest takes it and on an image start four cycles after its first read. A drop from the ingest is decided two cycles after it is held, and its status word is formed in the cycle after and written into the FIFO from a register.
+The record works in registered steps, so that no sys path runs through a sequence compare, a pick and a multiplexer in one cycle. The pick of a record for a new dump takes three registered steps (the state of each record, the first free and the first reusable record, the pick), so a dump start uses a pick that is three cycles old. Only a dump start takes a record out of the free state, or out of the closed state once its status word has settled, and dump starts are a packet header apart, so the pick has always seen the last record taken. The pick also skips a closed record whose status word is still in flight, and the record of the latest dump, whose engine drop can arrive a few cycles after the next dump start. A simulation check stops the testbench if a dump start ever finds its pick no longer free or closed, or finds no record. Each sequence number is compared byte by byte in one cycle and the bytes are combined in the next, so the record acts on an end beat three cycles after the ingest takes it and on an image start four cycles after its first read.
 
-Two staging regions and two image buffers allow at most four open dumps, plus one whose last image leaves from a buffer that a new dump has already taken, and one for the few cycles until the ingest drops it for overrun. A new dump that finds all eight records open or owed is not followed.
+A held drop is compared with the records over three cycles, and each record registers whether the drop would close it or be kept for a leaving image. The drop step is decided from these registers and a registered summary of them, and each record acts on the step a cycle later from a register of its own, as it does on the pick of an owed word. No record register is therefore loaded through the step logic. The step waits while an image start is matched and for one cycle after, because the decision is made on record state that is one cycle old. The status word of a drop is formed in the cycle after the step and offered to the image output from a register.
 
-The record offers one status word at a time to the image output on `sys_clk` and keeps the record of that word marked until the image output takes it. A `sys_clk` reset before then makes the record owe the frame again. The steps that add the upper timestamp bits and the status queue behind them have no reset, and the port is closed while the reset is held, so a word that the image output has taken is sent exactly once. No crossing lies on the path, so a core reset never loses or repeats a status frame, and a word that waits for room in a full queue stays in the record.
+Two staging regions and two image buffers allow at most four open dumps, plus one whose last image leaves from a buffer that a new dump has already taken, and one for the few cycles until the ingest drops it for overrun. No drop waits for room in the status queue, so the records of dropped dumps are closed within a few cycles and every dump start finds a record.
+
+The engine's drops wait in a buffer of four entries without reset, and an entry leaves it only when the record decides on it. A drop for an open record closes it, and a drop that finds no record belongs to a dump that the ingest never saw start (a new dump with a wrong antenna count, or the dump in flight at a `sys_clk` reset), so both are sent. Its word goes straight into the status queue with the engine's own timestamp from registers without reset, while at least three entries are free, and is counted in `STATUS_OVERFLOWS` otherwise. The engine sees room in the buffer while at most one entry is taken, and it counts a drop that finds no room in `STATUS_OVERFLOWS` as well, which the decision rate of the record leaves for faults only.
+
+The record offers its other words one at a time to the image output on `sys_clk` and keeps the record of that word marked until the image output takes it. A `sys_clk` reset before then makes the record owe the frame again. The steps that add the upper timestamp bits and the status queue behind them have no reset, and the port is closed while the reset is held, so a word that the image output has taken is sent exactly once. The image output pushes the word when its registered room flag shows a free entry and counts it in `STATUS_OVERFLOWS` otherwise, so the record is never held by a full queue. No crossing lies on the path, so a core reset never loses or repeats a status frame.
 
 The image output takes an entry off its status queue only in the cycle in which the MAC hands the frame's last FCS byte to the output registers of the pins, and it ends an image at the same point of its last frame. A `sys_clk` reset before that cuts the frame, and the entry stays at the head of the queue and is sent again whole after the reset. Image frames are not picked while a status entry is queued, so status frames keep their place ahead of images.
 
 ## Reset of `sys_clk`
 
-The record's state, its end flag, its image count and its marks of a word in flight have no reset at all and start at zero from configuration. A board or lock reset asserts the `sys_clk` reset together with every other domain, so the record reports the dumps that it loses exactly as a `sys_clk` reset alone does, and the core reset that comes with it finds them already owed. While a `sys_clk` reset is held and in the cycle after it, every open record whose last beat the ingest had taken is owed a frame with reason 4, and the open record of the dump that was still arriving is closed, because the packet engine reports that dump from its own registers. A record whose frame was in flight is owed again, and one that held its frame for a leaving image is owed reason 4, because the reset cuts that image. A later drop of these dumps by the ingest is discarded. The core sees the reset as its SDRAM ports going down, and it cancels a pending abort and clears its image counts.
+The record's state, its end flag, its image count and its marks of a word in flight have no reset at all and start at zero from configuration. A board or lock reset asserts the `sys_clk` reset together with every other domain, so the record reports the dumps that it loses exactly as a `sys_clk` reset alone does, and the core reset that comes with it finds them already owed. While a `sys_clk` reset is held and in the cycle after it, every open record whose last beat the ingest had taken is owed a frame with reason 4, and the open record of the dump that was still arriving stays open for the packet engine, which reports that dump from its own registers or from the drop that it had raised before the reset. A record whose frame was in flight is owed again, and one that held its frame for a leaving image is owed reason 4, because the reset cuts that image. A later drop of these dumps by the ingest is discarded. The core sees the reset as its SDRAM ports going down, and it cancels a pending abort and clears its image counts.
 
-The sequence number of the last start, complete or abort beat offered to the ingest, and whether it was a complete beat that the ingest took, are kept in registers without a `sys_clk` reset. A dump whose complete beat the ingest took in the last cycle before the reset is therefore owed a frame with reason 4 even though the record's own end check was cleared. The packet engine keeps a completed dump in flight until the ingest takes its complete beat, so every dump is reported by exactly one of the two.
+The sequence number of the last start, complete or abort beat offered to the ingest, and whether it was a complete beat that the ingest took, are kept in registers without a `sys_clk` reset. A dump whose complete beat the ingest took in the last cycle before the reset is therefore owed a frame with reason 4 even though the record's own end check was cleared. The packet engine keeps a completed dump in flight until the ingest takes its complete beat, so every dump is reported by one of the two, and the record discards the second drop where both raise one.
 
 ## Testbench
 
