@@ -314,10 +314,10 @@ The timestamp of a status frame that the packet engine raises (reasons 1 to 3, a
 dump that was being received) is the full 64-bit value from the correlator header. Images and the
 other status frames get the low 48 bits from the dump start. Their upper 16 bits come from a table
 of four dump starts indexed by the low two bits of the sequence number, and are 0 when the entry
-holds another sequence number. The table is read once for an image, when the image output takes the image, and
-once for a status frame raised in the core, when the image output takes it on its way into the
-status queue. With consecutive sequence numbers, a dump keeps its upper bits until
-the fourth dump after it starts.
+holds another sequence number. The table is read once for an image, when the image output takes the
+image, and once for a status frame raised in the core, when the image output takes it on its way
+into the status queue. With consecutive sequence numbers, a dump keeps its upper bits until the
+fourth dump after it starts.
 
 Image frames
 ------------
