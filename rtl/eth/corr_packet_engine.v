@@ -988,8 +988,9 @@ module corr_packet_engine (
                 end
 
                 // Report the dump that a sys reset cut off
-                // This drop waits for room, which comes within two cycles
-                // because the status queue is reset with the engine.
+                // This drop waits for room in the core's buffer of engine drops,
+                // which the dump record empties within a few cycles because it
+                // never waits for the status queue.
                 S_RECOVER: begin
                     emit_armed <= flight_open & drop_room;
                     if (~flight_open | fired)
