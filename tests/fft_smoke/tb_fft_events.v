@@ -53,7 +53,7 @@ module tb_fft_events;
     wire [4:0]  image_channel;
     wire        image_slot;
     wire [31:0] image_seq;
-    wire [7:0]  image_exponent;
+    wire [8:0]  image_exponent;
     wire        image_grid_sat, image_fft_sat;
 
     fft_top dut (
@@ -61,7 +61,7 @@ module tb_fft_events;
         .bs_valid(bs_valid), .bs_ready(bs_ready), .bs_hdr(bs_hdr), .bs_data(bs_data), .bs_row(bs_row),
         .bs_col(bs_col), .bs_last_col(bs_col == 8'd255), .bs_channel(bs_channel), .bs_band(bs_band),
         .bs_exp(bs_exp), .bs_grid_sat(bs_grid_sat),
-        .dump_slot(1'b0), .dump_seq(bs_seq), .corr_headroom(HEADROOM[3:0]),
+        .dump_slot(1'b0), .dump_seq(bs_seq), .corr_headroom(HEADROOM[7:0]),
         .corr_write(corr_write), .corr_address(corr_address), .corr_data(corr_data),
         .abort(abort), .abort_seq(abort_seq), .abort_busy(abort_busy),
         .p2_req_valid(p2_req_valid), .p2_req_ready(p2_req_ready), .p2_req_write(p2_req_write), .p2_req_addr(p2_req_addr),

@@ -44,7 +44,7 @@ module tb_fft_top;
     wire [4:0]  image_channel;
     wire        image_slot;
     wire [31:0] image_seq;
-    wire [7:0]  image_exponent;
+    wire [8:0]  image_exponent;
     wire        image_grid_sat, image_fft_sat;
 
     fft_top dut (
@@ -52,7 +52,7 @@ module tb_fft_top;
         .bs_valid(bs_valid), .bs_ready(bs_ready), .bs_hdr(bs_hdr), .bs_data(bs_data), .bs_row(bs_row),
         .bs_col(bs_col), .bs_last_col(bs_col == 8'd255), .bs_channel(bs_channel), .bs_band(bs_band),
         .bs_exp(bs_exp), .bs_grid_sat(bs_grid_sat),
-        .dump_slot(1'b0), .dump_seq(32'h00000105), .corr_headroom(HEADROOM[3:0]),
+        .dump_slot(1'b0), .dump_seq(32'h00000105), .corr_headroom(HEADROOM[7:0]),
         .corr_write(corr_write), .corr_address(corr_address), .corr_data(corr_data),
         .p2_req_valid(p2_req_valid), .p2_req_ready(p2_req_ready), .p2_req_write(p2_req_write), .p2_req_addr(p2_req_addr),
         .p2_wdata_valid(p2_wdata_valid), .p2_wdata_ready(p2_wdata_ready), .p2_wdata(p2_wdata), .p2_wdone(p2_wdone),

@@ -17,7 +17,7 @@ module tb_fftsat;
     reg  [4:0]  bs_channel = 5'd0;
     reg  [2:0]  bs_band = 3'd0, bs_exp = 3'd0;
     reg         bs_grid_sat = 1'b0;
-    reg  [3:0]  corr_headroom = 4'd0;
+    reg  [7:0]  corr_headroom = 8'd0;
     reg         corr_write = 1'b0;
     reg  [7:0]  corr_address = 8'd0;
     reg  [17:0] corr_data = 18'd0;
@@ -38,7 +38,7 @@ module tb_fftsat;
     wire [4:0]  image_channel;
     wire        image_slot;
     wire [31:0] image_seq;
-    wire [7:0]  image_exponent;
+    wire [8:0]  image_exponent;
     wire        image_grid_sat, image_fft_sat;
 
     fft_top dut (
