@@ -343,6 +343,7 @@ int main(int argc, char **argv) {
     std::map<uint16_t, Request> requests;
     uint16_t next_tag = 0x1000;
     size_t setup_responses = 0;
+    uint32_t overflows_carried = 0;
     std::vector<uint16_t> flood_tags;
     auto send_request = [&](Request request, bool first) {
         request.sent_at = now;
@@ -782,6 +783,12 @@ int main(int argc, char **argv) {
             if (request.expect_response) step.outstanding = 1;
             else step.quiet_until = now + 200000000ull;
             send_request(request, step.trigger == RESET_END);
+        } else if (verb == "overflow-carry") {
+            // Carry the increments of STATUS_OVERFLOWS so far past a reset that clears it. The
+            // counter cannot be read through the host port while the host link is down.
+            overflows_carried = top->overflow_increments;
+            printf("tb: STATUS_OVERFLOWS counted %u increments so far, carried past the next reset\n",
+                   overflows_carried);
         } else if (verb == "poll") {
             // poll ADDRESS =VALUE[/MASK] TIMEOUT_US
             Request request;
@@ -1639,8 +1646,13 @@ int main(int argc, char **argv) {
     for (auto &entry : declared.counters) expected_counts[entry.first] = entry.second;
     if (declared.overflows_missing) {
         printf("tb: %u dropped dumps got no status frame\n", drops_missing);
-        expected_counts[counter_index("STATUS_OVERFLOWS")] = drops_missing;
-        declared.counters[counter_index("STATUS_OVERFLOWS")] = drops_missing;
+        if (overflows_carried > drops_missing)
+            fail("%u overflows counted before the reset, but only %u dumps got no status frame", overflows_carried,
+                 drops_missing);
+        uint32_t after = overflows_carried > drops_missing ? 0 : drops_missing - overflows_carried;
+        if (overflows_carried) printf("tb: %u of them counted before the reset, %u after it\n", overflows_carried, after);
+        expected_counts[counter_index("STATUS_OVERFLOWS")] = after;
+        declared.counters[counter_index("STATUS_OVERFLOWS")] = after;
     }
     if (!counters_answered) {
         checks++;

@@ -103,7 +103,8 @@ module tb_top #(
     output reg         bank_reference,
     output reg  [7:0]  commit_meetings,
     output wire        dump_started,
-    output wire [31:0] dump_started_seq
+    output wire [31:0] dump_started_seq,
+    output reg  [15:0] overflow_increments
 );
 
     wire [31:0] sdram_a_dq;
@@ -158,6 +159,13 @@ module tb_top #(
     // Show the image output taking a status word of the core from its crossing
     assign status_taken     = dut.u_core.core_drop_valid & dut.u_core.core_drop_ready;
     assign status_taken_seq = dut.u_core.core_drop_seq;
+
+    // Count the increments of STATUS_OVERFLOWS, which a sys_clk reset does not clear here
+    initial overflow_increments = 16'd0;
+
+    always @(posedge dut.sys_clk)
+        if (dut.u_core.u_eth.u_core.overflow_counted)
+            overflow_increments <= overflow_increments + 16'd1;
 
     // Show each dump start of the packet engine
     assign dump_started     = dut.u_core.u_eth.u_core.dump_start;

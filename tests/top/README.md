@@ -138,7 +138,7 @@ table of four dump starts still matches. All of these cases run in CI.
 | Target | Case |
 |---|---|
 | `top-sim-link-down-drops` | 32 dumps, the link up 200 us after the last. Dumps 3 to 32 are dropped with reason 5, and `DUMPS_DROPPED` plus `STATUS_OVERFLOWS` must be 30 |
-| `top-sim-link-down-reset` | 35 dumps, `RESET` bit 3 written 50 us after the last and the link up 250 us later. After the reset `DUMPS_DROPPED` plus `STATUS_OVERFLOWS` must be 35, with reason 4 for dumps 1 and 2 and reason 5 or 4 for the others |
+| `top-sim-link-down-reset` | 35 dumps, `RESET` bit 3 written 50 us after the last and the link up 250 us later. `DUMPS_DROPPED` and `STATUS_OVERFLOWS` after the reset plus the overflows counted before it must be 35, with reason 4 for dumps 1 and 2 and reason 5 or 4 for the others |
 | `top-sim-link-down-board` | the same with a board reset of 2 us |
 | `top-sim-staging-drop` | four complete dumps 300 us apart, then packet 0 of dumps 5 and 6. Dumps 3 to 6 are dropped with reason 5, and dump 5 must get no reason-1 frame when dump 6 starts |
 | `top-sim-staging-drop-reset`, `top-sim-staging-drop-board` | `RESET` bit 3 or a board reset 50 us after packet 0 of dump 5, in place of dump 6. Dump 5 keeps its one reason-5 frame, and dumps 1 and 2 get reason 4 |
@@ -188,6 +188,7 @@ VALUE` (or `expect open SEQ`) declares a counter value or an open dump like the 
 | `drop-either SEQ REASON REASON` | expected drop that may carry either reason, for a dump whose two drops meet inside the design |
 | `board-reset US`, `lock-loss US` | every domain reset for that time, from the board pin or from a lost PLL lock forced in `castle_img_top` |
 | `flood FRAMES OPS US r ADDR ...` | request frames of OPS ops back to back, the op list repeated to fill each, done after US |
+| `overflow-carry` | take the increments of `STATUS_OVERFLOWS` so far, seen through hierarchical names in `tb_top.v` because the host link may be down, and subtract them from the dumps without a status frame that `STATUS_OVERFLOWS missing` expects at the end |
 | `flood-check [any]` | `REQUESTS_DROPPED` must equal the flood frames that got no response, and without `any` at least one must have got none |
 | `cycles-check FRAMES [REGISTER]` | frames of 64 reads of `CYCLES` (or of the register given), which must step evenly |
 | `pps-pairs` | one frame of `PPS_SECONDS`, a flash read and `PPS_CYCLES` 21 times, in which one pair must give the old second and a small count |
