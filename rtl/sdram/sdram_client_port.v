@@ -76,8 +76,11 @@ module sdram_client_port #(
     wire sys_reset_at_client = sys_reset_stage[1];
     wire client_any_reset    = client_reset | sys_reset_at_client;
 
-    wire sys_fifo_reset    = sys_reset | sys_fifo_hold;
-    wire client_fifo_reset = client_any_reset | client_fifo_hold;
+    // Reset the FIFO sides from the hold registers alone. Each hold is set at once by
+    // its domain's reset, so an OR with that reset adds nothing but a LUT on a
+    // reset net that spans the device.
+    wire sys_fifo_reset    = sys_fifo_hold;
+    wire client_fifo_reset = client_fifo_hold;
 
     // The write pointers of the request and write data FIFOs survive a client
     // reset, because the sys side still serves every request accepted before it.
