@@ -23,10 +23,10 @@ PROBES = {
     "dut.sdram_capture_clk": ("dut.sys_clk", "sys_clk"),
 }
 
-# Probes of the complete beat, the hand-over, the binned regions, the core's drops, the status
-# word, the table state and the commit. The netlist keeps no smp_valid or smp_ready, and the
-# reports only serve optional triggers, the timing of reasons 7 and 9 and the meeting cases, so the
-# netlist variant ties all of them to zero.
+# Probes of the complete beat, the hand-over, the binned regions, the core's drops, the status word,
+# the table state, the commit, the dump starts and the status overflows. The netlist keeps no
+# smp_valid or smp_ready, and the reports only serve optional triggers, the timing of reasons 7 and
+# 9 and the meeting cases, so the netlist variant ties all of them to zero.
 TIED = {
     "dut.u_core.smp_valid": "1'b0",
     "dut.u_core.smp_ready": "1'b0",
@@ -45,6 +45,8 @@ TIED = {
     "dut.u_core.table_status_valid": "1'b0",
     "dut.u_core.table_status": "2'd0",
     "dut.u_core.u_eth.u_core.dump_start": "1'b0",
+    "dut.u_core.u_eth.u_core.dump_seq": "32'd0",
+    "dut.u_core.u_eth.u_core.overflow_counted": "1'b0",
     "dut.u_core.u_eth.u_core.u_bridge.commit_requested": "1'b0",
 }
 
