@@ -191,3 +191,10 @@ made on commit 4489ed8 beside the release run, against 111 MHz:
 of `fft_band` the static placer did not finish within the script's 1,200 s (`no routed frequency`),
 as on seed 3 before, so `fft_band` meets the target on seeds 2 and 3 only, neither of which is the
 committed seed.
+
+## Release 1.1: the whole headroom in the column pass
+
+Commit ced6964 carries the 8-bit `CORR_HEADROOM` into `fft_col`, with a 9-bit k_img and exponent and
+the pixel shift held at 22. `scripts/ooc/fft_ooc.sh fft_top` on that commit routed at 119.63 MHz on
+seed 1, against 111 MHz, with its worst path in the row pass. Seed 2 stalled in the placer and was
+stopped after 18 minutes. `fft256` and `fft_band` were not run.

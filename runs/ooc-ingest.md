@@ -348,6 +348,22 @@ with `SEED=1 scripts/ooc/ingest_ooc.sh OUT` and seed 2 on the same netlist:
 
 Both clocks meet their targets on both seeds, so `make ingest-ooc` passes again.
 
+## Release 1.1: the bank copy run again after a reset
+
+Commit 729ae50 keeps the copy's source bank and a copy-owed flag without reset and runs the copy
+again when a core reset ends with a copy owed. `scripts/ooc/ingest_ooc.sh` on that commit, against
+111.11 MHz for `core_clk` and 200 MHz for `sys_clk`:
+
+| Version | `core_clk` seed 1 / 2 / 3 | `sys_clk` seed 1 / 2 / 3 |
+|---|---|---|
+| 196b3e4 | 112.47 / 113.71 / 113.52 | 206.44 / 228.15 / 216.03 |
+| 729ae50 | 108.08 / 119.59 / 115.67 | 247.28 / 219.20 / 212.81 |
+
+Seed 1 misses `core_clk` on the binner's `region_full` loop, which the change does not touch. The
+change adds a state, a multiplexer on the state under reset and two enable registers, and the reset
+check still passes (26 register pins reached through at most 2 LUT levels). Whether the seed-1 miss
+is placement alone was not shown.
+
 ## Not checked
 
 nextpnr does not report hold time in this flow, so hold is unchecked here. The crossings are not
