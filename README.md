@@ -75,32 +75,32 @@ Set `build/` to a link into a cache folder before a long run, for example
 
 ## Status
 
-The figures below come from the release run of release 1.1 on commit 196b3e4 (section "Release
+The figures below come from the release checks of release 1.1 on commit 3346967 (section "Release
 1.1") unless another commit or run is named beside them. Both stations run on the same image: the
 256-antenna cases set `ANTENNA_COUNT` to 256 and send header version 1, the 264-antenna cases set
 it to 264 and send version 2.
 
 | Requirement | 264 antennas | 256 antennas | Evidence |
 |---|---|---|---|
-| Model error at least 50 dB below the image peak on every sky | met, worst 56.3 dB over all 32 channels of eight skies | met, worst 56.3 dB | `make model-accuracy` in the release run, `runs/model-accuracy.md` |
-| Every clock met in the whole design with real I/O, no allow-fail, on the committed seed and one other | met on the committed seed 1 and on seeds 3 and 4: `core_clk` 87.5 to 94.4 MHz against 83.33 MHz, `sys_clk` 126.2 to 127.8 MHz against 125 MHz, receive clocks 181.1 MHz or more. Seed 2 misses `sys_clk` at 115.8 MHz (known issue 2) | same image | `runs/pnr-full.md` run 17 |
-| Hold met | met, no violation on seeds 1, 3 and 4 within each clock and between related clocks. nextpnr does not check crossings between unrelated clocks (known issue 3) | same image | `scripts/pnr/hold_check.py`, `runs/pnr-full.md` |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met on seeds 1, 3 and 4: 53 gray-pointer buses with skew at most 1.05 ns against the shorter period, handshake and other words at most 1.86 ns against their limits, a planted limit caught on each seed | same image | `scripts/pnr/crossings.py`, `runs/pnr-full.md` |
+| Model error at least 50 dB below the image peak on every sky | met, worst 56.3 dB over all 32 channels of eight skies | met, worst 56.3 dB | `make model-accuracy`, `runs/model-accuracy.md` |
+| Every clock met in the whole design with real I/O, no allow-fail, on the committed seed and one other | met on the committed seed 1 and on seeds 3 and 4: `core_clk` 86.8 to 96.0 MHz against 83.33 MHz, `sys_clk` 125.8 to 137.7 MHz against 125 MHz, receive clocks 175.9 MHz or more. Seed 2 misses `sys_clk` at 116.7 MHz (known issue 2) | same image | `runs/pnr-full.md` run 19 |
+| Hold met | met, no violation on seeds 1, 3 and 4 within each clock and between related clocks. nextpnr does not check crossings between unrelated clocks (known issue 3) | same image | `scripts/pnr/hold_check.py`, `runs/pnr-full.md` run 19 |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met on seeds 1, 3 and 4: 53 gray-pointer buses with skew at most 1.09 ns against the shorter period, handshake and other words at most 1.96 ns against their limits, a planted limit caught on each seed | same image | `scripts/pnr/crossings.py`, `runs/pnr-full.md` run 19 |
 | Each external interface has a timing budget with its assumed figures marked | met for SDRAM and RGMII with every pin register in its I/O cell; device, PHY and board figures assumed (known issues 5 and 6) | same image | `doc/clocking.rst` |
 | Every port pinned with its I/O standard, no bank mixing 2.5 and 3.3 V | met | same image | `make lpf-check`, `doc/pins.rst` |
-| Bitstream packs, flash image with golden and update images | met, `ecppack` on seeds 1, 3 and 4; the flash image of seed 1 built with `ecpmulti` and its layout checked (golden image at 0x400000, update image at 0, jump table in the last sector), a wrong layout refused | same image | `runs/pnr-full.md` |
+| Bitstream packs, flash image with golden and update images | met, `ecppack` on seeds 1, 3 and 4; the flash image of seed 1 built with `ecpmulti` and its layout checked (golden image at 0x400000, update image at 0, jump table in the last sector), a wrong layout refused | same image | `runs/pnr-full.md` run 19 |
 | Gridding within the period at worst alignment (regular layout) | met, two dumps gridded in 116.4 and 112.0 ms of the 125 ms period, bit-exact | met, 109.2 and 105.7 ms, bit-exact | `make top-sim-worst-264`, `make top-sim-worst`, `runs/top-sim.md` |
-| Sixteen full dense-core dumps at line rate, no dump lost, images within 250 ms | met: 512 images bit-exact, no dump or frame lost, worst latency 97.5 ms, 1,616 checks passed | met: 512 images bit-exact, worst latency 91.6 ms, 1,616 checks passed | `runs/top-sim.md` |
-| Input and output rates | input 568.8 Mb/s of correlator payload and output 268.4 Mb/s of image pixels per dump period over sixteen dumps | input 534.8 Mb/s, output 268.4 Mb/s over sixteen dumps | `runs/top-sim.md` |
-| SDRAM peak within 700 MB/s (review finding T3) | met over sixteen dumps: peak over 10 ms 280.8 MB/s on controller A, 281.7 MB/s on B, 558.7 MB/s on both | met, the higher of the two stations: 287.4, 289.9 and 569.7 MB/s | `runs/top-sim.md` |
-| Header versions and station changes without a rebuild | met: version 2 at 264 antennas, version 1 refused (reason 3); `ANTENNA_COUNT` changed 256, 264, 256 between runs with a bit-exact dump after each | met: versions 1 and 2 accepted | `make top-sim-modes` (release run, 468 checks), `make top-sim-264` and `make top-sim-versions` (CI) |
-| A lost link or incomplete dump is dropped and flagged, the next dump images with no reset | met in the top-level cases at 8 antennas (link loss, bad frames, drop burst, resets of each domain and at a dump's close, grid limit, grid wait, a storm of a hundred single-packet dumps, three dumps back to back at line rate) | same cases | `make test` |
-| Dump buffer and lane pipeline protocols model-checked | met, both models pass and each of the eleven seeded faults gives a counterexample | same models | `make model` in the release run, `runs/murphi.md` |
-| Out-of-context timing a third above each clock | met for the lane, the gridder and the ingest on seeds 1 and 2; missed on some seeds by the Ethernet side, the SDRAM subsystem and `fft_band` (known issue 1) | same units | `runs/ooc-*.md` |
-| 90% line coverage of the testbench | met, 96.3% of the RTL's lines over the cases of `make test` (the 264-antenna cases among them), the worst-alignment layout and one full dump, every unit 91.1% or more; the generated twiddle tables are left out | same build | `runs/coverage.md` |
-| Smoke test on the synthesized netlist | met: the netlist of the release commit under the top-level testbench on a 264-antenna dump, the register script and channels 0 to 9 bit-exact, a wrong expected pixel caught | not run at 256 on this netlist | `runs/netlist-smoke.md` |
+| Sixteen full dense-core dumps at line rate, no dump lost, images within 250 ms | @@FULL264 | @@FULL256 | `runs/top-sim.md` |
+| Input and output rates | @@RATE264 | @@RATE256 | `runs/top-sim.md` |
+| SDRAM peak within 700 MB/s (review finding T3) | @@SDRAM264 | @@SDRAM256 | `runs/top-sim.md` |
+| Header versions and station changes without a rebuild | met: version 2 at 264 antennas, version 1 refused (reason 3); `ANTENNA_COUNT` changed 256, 264, 256 between runs with a bit-exact dump after each | met: versions 1 and 2 accepted | `make top-sim-modes` (468 checks), `make top-sim-264` and `make top-sim-versions` (CI) |
+| A lost link or incomplete dump is dropped and flagged, the next dump images with no reset | met in the top-level cases at 8 antennas (link loss, bad frames, drop burst, resets of each domain and at a dump's close, grid limit, grid wait, a storm of a hundred single-packet dumps, three dumps back to back at line rate) and in the cases of the nine defects mended for this release (board reset in the bank copy, drops with the host link down, a staging drop reported once, the cut dump after a reset, flash access after a reset, `CORR_HEADROOM` above 15, receive errors, op codes 2 and 3, `sync_fifo` in reset) | same cases | `make test`, `runs/defect-cases.md` |
+| Dump buffer and lane pipeline protocols model-checked | met, both models pass and each of the eleven seeded faults gives a counterexample | same models | `make model`, `runs/murphi.md` |
+| Out-of-context timing a third above each clock | met for the lane and the gridder, and for the ingest on seeds 2 and 3 of the bank-copy mend; missed on some seeds by the Ethernet side (on every seed run since the mends), the SDRAM subsystem, the ingest's seed 1 and `fft_band` (known issue 1) | same units | `runs/ooc-*.md` |
+| 90% line coverage of the testbench | @@COV | same build | `runs/coverage.md` |
+| Smoke test on the synthesized netlist | @@NETLIST | not run at 256 on this netlist | `runs/netlist-smoke.md` |
 | Short four-state run in Icarus, no unknown control output after reset | met, 5,171,146 checks over 900 us and both short dumps; a register without reset is caught | same run | `runs/fourstate.md` |
-| Planted faults caught | met: every one of the 16 rows that still has its line caught on the release commit, rows 1 to 3 in CI; rows 7 and 11 gone (known issue 9) | same rows | `tests/faults/table.csv`, `runs/faults.md` |
+| Planted faults caught | @@FAULTS | same rows | `tests/faults/table.csv`, `runs/faults.md` |
 
 ## Known issues
 
@@ -110,21 +110,23 @@ weaknesses), 11 (planted faults), 12 (the 264-antenna extension), 16 (the binner
 17 (housekeeping) are closed, issue 14 is down to the two rows of issue 11 below, and the rest are
 restated here.
 
-1. Out of context, three units miss the target of a third above their clock on some seeds. The
-   Ethernet side (packet engine, MACs and register bridge) reaches 170.2 MHz on seed 1 but 166.4
-   and 163.1 MHz on seeds 2 and 3 against 167 MHz, on the register bridge's op logic (`cfg_ready`
-   and the flash reply into the ready register of the table FIFO, five LUTs with about 4.5 ns of
-   routing), a path that no release 1.1 change touched (`runs/ooc-eth.md`). The SDRAM subsystem
-   reaches 169.9 and 177.4 MHz for `sys_clk` on seeds 3 and 4 but 164.3 and 155.8 MHz on seeds 1
-   and 2, on the controllers' row flags and a read FIFO's gray count (`runs/ooc-sdram.md`). Two
-   changes of the row compare made it worse and were not kept. `fft_band` (the FFT with the
-   gridder readout in front) reaches 113.7 and 125.4 MHz on seeds 2 and 3, but the static placer
-   did not finish seeds 1 and 4 within the script's 1,200 s (`runs/ooc-fft.md`).
-2. `sys_clk` has 1 to 2 % to spare in the whole image (126.2 to 127.8 MHz on seeds 1, 3 and 4 of
-   run 17), and seed 2 misses it at 115.8 MHz. Every worst `sys_clk` path now runs through the dump
-   records of the status path, most from the drop step into the set and reset of a record's reason
-   register, with 5.8 to 6.6 ns of routing (`runs/pnr-full.md`, run 17). The SDRAM subsystem's own
-   margin is small as well (known issue 1).
+1. Out of context, four units miss the target of a third above their clock on some seeds. The
+   Ethernet side (packet engine, MACs and register bridge) reaches @@ETHOOC against 167 MHz on
+   commit 3346967, on the register bridge's op logic (`cfg_ready` and the flash reply into the
+   ready register of the table FIFO, five LUTs with about 4.7 ns of routing), a path that the
+   release 1.1 changes did not touch (`runs/ooc-eth.md`). The SDRAM subsystem reaches 169.9 and
+   177.4 MHz for `sys_clk` on seeds 3 and 4 but 164.3 and 155.8 MHz on seeds 1 and 2, on the
+   controllers' row flags and a read FIFO's gray count (`runs/ooc-sdram.md`). Two changes of the
+   row compare made it worse and were not kept. The ingest reaches 119.6 and 115.7 MHz for
+   `core_clk` on seeds 2 and 3 of the bank-copy mend but 108.1 MHz on seed 1, on the binner's
+   `region_full` loop, which the mend does not touch (`runs/ooc-ingest.md`). `fft_band` (the FFT
+   with the gridder readout in front) reaches 113.7 and 125.4 MHz on seeds 2 and 3, but the static
+   placer did not finish seeds 1 and 4 within the script's 1,200 s (`runs/ooc-fft.md`).
+2. `sys_clk` has little to spare in the whole image. On commit 3346967 the committed seed 1 meets it
+   at 125.8 MHz (0.7 %) on a path from SDRAM controller B's init flag to a DQM pin stage, whose
+   nets cross the device, and seed 2 misses it at 116.7 MHz on the SDRAM row compare (the arbiter's
+   row into controller A's `accept_row_equal`, seven LUTs), the path of known issue 1. Seeds 3 and
+   4 reach 134.1 and 137.7 MHz (`runs/pnr-full.md`, run 19).
 3. nextpnr 0.11.1 checks hold only within a clock and between related clocks. Every crossing here
    is between clocks that nextpnr treats as unrelated, and the asynchronous inputs are not timed,
    so neither gets a hold check. `scripts/pnr/hold_check.py` fails unless the log shows the
@@ -188,23 +190,50 @@ restated here.
     robin, not by a count: a port that keeps hitting the open row holds another back to the end
     of its 2 KiB block. The top-level monitor fails a run at 196 passes of an ordinary port, and
     the SDRAM smoke test at 71 bursts in its case.
-15. The release run of 196b3e4 finished its sixteen-dump runs at 20:45 UTC, after the other
-    checks had been recorded, so `make release` printed no summary that this README quotes. The machine ran CI, the planted
-    faults and the netlist smoke test beside them, and the sixteen-dump runs
-    went at 0.07 to 0.15 ms of device time a second. The release run's `faults-full` was stopped
-    after rows 1 to 4, because its top-level rows took over 2,000 s each on the loaded machine, and
-    the other rows were run by the runner directly on the same clone.
-16. CI took 45.6 minutes on commit a2408f6 against the twenty minutes it aims at, on a machine
-    that was running the release checks beside it. It has not been timed on an idle machine for
-    release 1.1.
-17. The Ethernet side was last run out of context on commit 9fb6dc2, before the status path moved
-    to `sys_clk` and `REQUESTS_DROPPED` was added, so its out-of-context figures do not cover
-    them. The whole image covers them in run 17.
+15. No single `make release` from a clean checkout ran for commit 3346967. Its release checks ran
+    as the same make targets side by side in one checkout of that commit, outside `make release`,
+    so no release summary was printed (section "Release 1.1"). @@RELEASEMISS
+16. CI took 1,487 s (24.8 minutes) on the landing of commit 0d32ec4, against the twenty minutes it
+    aims at. The cases of the nine defect mends add about 30 top-level runs of 5 to 40 s each.
+    `make -j8 test` passed in about 18 minutes on commit 3346967 in a checkout whose simulation
+    binaries and cases were already built, beside the place and route runs, and `.ci/run` has not
+    been timed on it.
+17. After a `sys_clk` reset alone, a commit written before the first dump never ends when the
+    ingest's last copy ran from bank 1: the dump start names bank 1, the ingest sees no copy
+    pending and sends no swap report, so `STATUS` keeps the commit pending (it read 0xF at the
+    first image of the next dump), and table writes made after the reset are overwritten when that
+    dump starts. This was seen on the release 1.1 RTL before and after the mends and is not mended.
+18. A board or `sys_clk` reset in the roughly 0.6 us between the packet engine taking the swap packet
+    of a commit and the ingest taking its start beat loses the commit, and bank 0 is used whole
+    with the set it held (the interface document states this). The copy-owed flag and the source
+    bank are right after a lock loss only if the clocks had no short cycle, like the other state
+    kept through resets.
+19. The packet engine keeps only the dump it was receiving at a reset as its current, closed dump.
+    A late copy of a packet of a dump that had finished arriving or had been dropped before the
+    reset can still start that dump again after it and give it a second status frame.
+20. The engine drops wait in a four-entry buffer in the core whose size is argued from the engine's
+    room flag and not proven, and an overrun is caught only by a simulation check. An ingest or
+    core drop that finds no dump record is taken to belong to a dump already reported, which
+    rests on the simulation check that every dump start finds a record.
+21. The flash controller answers every flash access busy from any reset until the flash reports no
+    write in progress, so a flash whose status never clears (MISO stuck high) keeps `STATUS` bit 4
+    at 1 for good, and an access in the first 0.6 us after a reset is answered busy.
+22. An image exponent above 127, which `CORR_HEADROOM` above about 121 gives, is sent as 127 because
+    the header field is an int8. Such an image is all zero, so no pixel is wrong, but the exponent
+    does not follow the rule of the specification.
+23. Each defect case runs one seed and one set of offsets. The bank-copy cases in CI check channels
+    0 to 5 of the dump after the reset (every image only in `top-sim-bank-copy-full`, outside CI),
+    the flash window is read once while the flash is busy rather than polled through the erase,
+    and the first-word fall-through check of `unit-sync-fifo` has not been seen to fail
+    (`runs/defect-cases.md`).
 
 ## Release 1.1
 
-Release 1.1 is commit 196b3e4. `make -j12 release FAULT_JOBS=3` ran on a fresh clone of it from
-16:02 UTC on 21 December with these tools:
+Release 1.1 is commit 3346967. It is the 264-antenna release of commit 196b3e4 with nine RTL
+defects mended (`runs/defect-cases.md`) and the reset of the SDRAM port FIFOs taken from their hold
+registers, which the place and route of the mends needed (`runs/pnr-full.md`, runs 18 and 19). The
+checks below ran on 22 December in one checkout of 3346967, each through its own make target,
+side by side on a 15-core machine, with these tools:
 
 | Tool | Version |
 |---|---|
@@ -218,28 +247,22 @@ Release 1.1 is commit 196b3e4. `make -j12 release FAULT_JOBS=3` ran on a fresh c
 
 | Check | Result | Seconds | Record |
 |---|---|---|---|
-| checkout | clean at 196b3e4 | | |
-| `model` | passed, 13 of 13 | 290 | `runs/murphi.md` |
-| `model-accuracy` | passed, worst 56.3 dB at both stations | 579 | `runs/model-accuracy.md` |
-| `doc-check` | passed | 107 | |
-| prepare (simulation binaries, netlist, cases) | passed | 544 | |
-| `fourstate-full`, `fourstate-fault` | passed | 757 | `runs/fourstate.md` |
-| `top-sim-worst` | passed, two regular dumps bit-exact, latency at most 109.2 ms | 1,979 | `runs/top-sim.md` |
-| `top-sim-worst-264` | passed, two regular dumps bit-exact, latency at most 116.4 ms | 2,124 | `runs/top-sim.md` |
-| `top-sim-modes` | passed, 468 checks | 2,308 | `runs/top-sim.md` |
-| `pnr` seeds 1, 3 and 4, `crossings-fault` | passed | 3,152, 4,483, 4,263 | `runs/pnr-full.md` run 17 |
-| `pnr` seed 2 | failed, `sys_clk` 115.79 MHz | 2,589 | `runs/pnr-full.md` run 17 |
-| flash image | passed, wrong layout refused | 17 | `runs/pnr-full.md` run 17 |
-| `coverage` | passed, 96.3% | 7,106 | `runs/coverage.md` |
-| `faults-full` | stopped after rows 1 to 4 (all caught); rows 4 to 18 then run by the runner, all caught | 3,220 | `runs/faults.md` |
-| `netlist-smoke` | passed, 264-antenna dump, channels 0 to 9 bit-exact | 14,766 | `runs/netlist-smoke.md` |
-| `top-sim-full`, sixteen dumps at 256 antennas | passed, 512 images bit-exact, latency at most 91.6 ms | about 16,100 | `runs/top-sim.md` |
-| `top-sim-full`, sixteen dumps at 264 antennas | passed, 512 images bit-exact, latency at most 97.5 ms | about 16,100 | `runs/top-sim.md` |
+| `make test` | passed (at -j8, binaries already built) | about 1,080 | |
+| `model` | passed, 13 of 13 | 164 | `runs/murphi.md` |
+| `model-accuracy` | passed, worst 56.3 dB at both stations | 246 | `runs/model-accuracy.md` |
+| `fourstate-full`, `fourstate-fault` | passed, 5,171,146 checks, planted register without reset caught | 258 | `runs/fourstate.md` |
+| `top-sim-worst` | passed, two regular dumps bit-exact, latency at most 109.2 ms | 916 | `runs/top-sim.md` |
+| `top-sim-worst-264` | passed, two regular dumps bit-exact, latency at most 116.4 ms | 950 | `runs/top-sim.md` |
+| `top-sim-modes` | passed, 468 checks | 1,029 | `runs/top-sim.md` |
+| `pnr` seeds 1, 3 and 4, `crossings-fault` | passed | about 1,500 each | `runs/pnr-full.md` run 19 |
+| `pnr` seed 2 | failed, `sys_clk` 116.69 MHz | about 1,500 | `runs/pnr-full.md` run 19 |
+| flash image of seed 1, wrong layout | passed, wrong golden address refused | | `runs/pnr-full.md` run 19 |
+@@RELROWS
 
-`make release` counts seed 2 as one of the three other seeds, of which one must pass, so the place
-and route part of the release passes. The summary of the whole run has not been printed yet.
-Commits after 196b3e4 change only documents, run records and the figures that
-`scripts/budget.py` checks the documents against.
+Commits after 3346967 change only documents, run records, tests that do not touch the RTL and the
+figures that `scripts/budget.py` checks the documents against. The release before the mends,
+commit 196b3e4, passed the same checks on 21 December except place and route seed 2 and a single
+`faults-full` run, with the figures that `runs/` keeps under its headings.
 
 Against release 1.0 it carries:
 

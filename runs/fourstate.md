@@ -133,3 +133,14 @@ fourstate-fault: reboot timer without reset caught
 fourstate: pass, 5171146 checks over 900 us, no unknown control output
 fourstate-fault: reboot timer without reset caught
 ```
+
+## Release commit 3346967
+
+`make fourstate-full fourstate-fault` on commit 3346967 in 258 s, with the flash controller now
+leaving reset through a status poll and the bank copy's kept registers starting at their power-up
+value:
+
+```
+fourstate: pass, 5171146 checks over 900 us, no unknown control output
+fourstate-fault: reboot timer without reset caught
+```

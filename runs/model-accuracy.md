@@ -133,3 +133,9 @@ At 264 antennas the largest full-scale cell sum is 0.98 of the 24-bit accumulato
 
 `make model-accuracy` in the release run of commit 196b3e4 passed in 579 s with the table above
 (16 passed, 0 failed, worst 56.3 dB at both station sizes). The model did not change after e00ab65.
+
+## Release commit 3346967
+
+`make model-accuracy` on commit 3346967 passed in 246 s with the same table (16 passed, 0 failed,
+worst 56.3 dB at both station sizes). The model now carries the whole `CORR_HEADROOM` and sends an
+exponent above 127 as 127, which none of these skies reaches.

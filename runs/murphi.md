@@ -110,3 +110,9 @@ record counts (one bin stands for 256 and a block holds one burst), the 4-bit ep
 `make model` in the release run of commit 196b3e4 gave the figures of e00ab65 again (the models
 did not change): `dump_buffers` 3,973,910 states in 86 s, `lane_pipeline` 169,189 states, and each
 of the eleven seeded variants caught, 13 passed and 0 failed in 292 s.
+
+## Release commit 3346967
+
+`make model` on commit 3346967 (the models did not change): `dump_buffers` 3,973,910 states in 58 s,
+`lane_pipeline` 169,189 states, each of the eleven seeded variants caught, 13 passed and 0 failed in
+164 s.

@@ -602,3 +602,59 @@ in the dump records, most of them in the set and reset of a record's reason regi
 step. The ingest's multiplier paths of runs 15 and 16 are gone. The flash image of the seed-1
 bitstream passed `eth_flash_image_check.py` in `make release`. The placement picture
 `runs/pnr-placement.png` is drawn from seed 1 of this run.
+
+## Run 18: commit 41a5a97, the nine defect mends, seeds 1 to 4
+
+`make pnr SEED=n` on seeds 1 to 4 side by side, no allow-fail, on the merged RTL of the mends (the
+bank copy run again after a reset, every drop through the dump record, the cut dump kept closed,
+the flash status poll after reset, the whole `CORR_HEADROOM`, the FCS judged through RX_ER, op codes
+2 and 3 and `sync_fifo`). Seeds 2, 3 and 4 met every clock (`core_clk` 88.7, 95.9 and 92.9 MHz,
+`sys_clk` 134.0, 131.8 and 129.7 MHz, hold and crossings passed). Seed 1 missed `sys_clk` at
+117.22 MHz on the release of port 5's read FIFO reset:
+
+```
+seed 1 sys  8.53 ns  u_core.sdram_sys_reset -> client_any_reset (LUT) -> client_fifo_reset (LUT)
+                     -> g_port[5].u_port.rdata_valid (LSR), routing 2.09 + 2.06 + 3.15 ns
+```
+
+Each hold register of `sdram_client_port` is set asynchronously by its own domain's reset, so the
+OR of that reset with the hold changed no register's behaviour and only put two LUTs on a reset net
+that spans the device. Commit 3346967 resets the FIFO sides from the hold registers alone.
+
+## Run 19: commit 3346967, seeds 1 to 4
+
+`make pnr SEED=n` on seeds 1 to 4 side by side, no allow-fail, on the RTL of the release. Each took
+about 25 minutes beside the release simulations.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| `core_clk` | 83.33 MHz | 95.96 | 91.89 | 86.83 | 93.38 |
+| `sys_clk` | 125 MHz | 125.83 | 116.69, missed | 134.10 | 137.72 |
+| `corr_rgmii_rxc` | 125 MHz | 205.8 | | 178.2 | 196.2 |
+| `host_rgmii_rxc` | 125 MHz | 175.9 | | 192.2 | 179.7 |
+| Hold (`hold_check.py`) | | no violation | not run | no violation | no violation |
+| Largest gray-pointer skew, largest word delay | | 0.87, 1.84 ns | not run | 0.92, 1.96 ns | 1.09, 1.83 ns |
+| Planted word limit (`crossings-fault`) | | caught | | caught | caught |
+| `make pnr` | | passed, bitstream packed | failed | passed, bitstream packed | passed, bitstream packed |
+
+TRELLIS_COMB is 63,690 (76%), TRELLIS_FF 46,625, TRELLIS_RAMW 1,106, DP16KD 156 (75%) and
+MULT18X18D 80 on seed 1. The committed seed and two others meet every clock and hold. The worst
+paths:
+
+```
+seed 1 sys    7.95 ns, 7.28 ns routing  u_sdram.u_ctrl_b.init_done -> dqm_next -> g_dqm[1].mask_stage
+seed 2 sys    8.57 ns, 3.34 ns first net  u_sdram.u_arbiter.cmd_row -> u_ctrl_a.accept_row_equal (7 LUTs)
+seed 3 sys    7.46 ns, 5.96 ns routing  u_core.core_rst_at_sys -> drop_step -> owed_any_next
+seed 4 sys    7.26 ns, 5.55 ns routing  u_sdram.u_arbiter.cmd_row -> u_ctrl_a.issue_column
+seed 1 core  10.42 ns, 7.48 ns routing  u_grid.lane[15].head -> fifo_afull
+seed 3 core  11.52 ns, 7.92 ns routing  u_fft.columns.product_2 -> corrected_3 (LSR)
+seed 4 core  10.71 ns, 7.14 ns routing  u_fft.columns.product_2 -> corrected_3 (LSR)
+```
+
+The dump records are no longer the worst `sys_clk` path on seeds 1, 2 and 4. Seed 1 meets
+`sys_clk` by 0.7 %, on a path whose two nets cross the device (the init flag of controller B at
+X 60, Y 7 to a LUT at Y 76 and on to the DQM pin stage at X 122). Seed 2 misses on the SDRAM row
+compare, the path on which the SDRAM subsystem misses out of context as well (known issue 1). The
+flash image of the seed-1 bitstream passed `eth_flash_image_check.py` and the wrong golden address
+was refused. `runs/pnr-placement.png` is drawn from seed 1 of this run. Seed 2's report files were
+not made, because `make pnr` stops at nextpnr's error.

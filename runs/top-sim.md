@@ -423,3 +423,12 @@ Both runs finished at about 20:45 UTC, every one of the 512 images of each bit-e
 | Input, output per dump period | 534.8 Mb/s, 268.4 Mb/s | 568.8 Mb/s, 268.4 Mb/s |
 | SDRAM peak over 10 ms, A, B, both | 287.4, 289.9, 569.7 MB/s | 280.8, 281.7, 558.7 MB/s |
 | Checks | 1,616 passed, 0 failed | 1,616 passed, 0 failed |
+
+## Release 1.1 after the defect mends: worst alignment and station changes, commit 3346967
+
+`make top-sim-worst`, `make top-sim-worst-264` and `make top-sim-modes` on commit 3346967 gave the
+figures of 196b3e4 to the microsecond: gridding 109.199 and 105.721 ms at 256 antennas and 116.418
+and 111.986 ms at 264, 258 checks passed in each, a port passed over at most 109 and 111 times
+within its class, and the same rates and SDRAM peaks (505.8 MB/s on both controllers over 10 ms at
+264 antennas). `top-sim-modes` passed with 468 checks. None of the mends changes the cycle of a
+normal dump.
