@@ -588,18 +588,19 @@ REQUIREMENT = {
     "sdram": (3200, 6, 0),
 }
 
-# Placed cells of each block, TRELLIS_COMB, DP16KD, MULT18X18D, runs/pnr-full.md run 17, seed 1
+# Placed cells of each block, TRELLIS_COMB, DP16KD, MULT18X18D, runs/pnr-full.md run 19, seed 1
+# The grid entry adds the scheduler and readout to the lanes, and the core glue counts only in the whole design
 MEASURED = {
-    "eth": (6937, 16, 0),
-    "ingest": (4852, 34, 18),
-    "grid": (29862 + 1976, 82, 48),
-    "fft": (9950, 18, 14),
-    "sdram": (4821, 6, 0),
+    "eth": (6713, 16, 0),
+    "ingest": (4759, 34, 18),
+    "grid": (29844 + 1984, 82, 48),
+    "fft": (10015, 18, 14),
+    "sdram": (4828, 6, 0),
 }
 LANE_MEASURED = (1650, 5, 3)    # runs/ooc-grid.md, lane-r5
 
-# Whole design, runs/pnr-full.md, run 17, seed 1
-FULL_DESIGN = {"lut": 63594, "ff": 46414, "ebr": 156, "mult": 80, "io": 157}
+# Whole design, runs/pnr-full.md, run 19, seed 1
+FULL_DESIGN = {"lut": 63690, "ff": 46625, "ebr": 156, "mult": 80, "io": 157}
 
 
 def resource_figures():
