@@ -8,11 +8,11 @@ the floorplan script ``constraints/floorplan.py`` fixes only the 64 fabric regis
 the SDRAM read data from the DQ input registers. Everything else is placed freely, and the SDRAM
 pin stages and the registered inputs between units absorb the distances that result.
 
-The figures in this document come from run 17 of the place-and-route record, the release run
-of commit 196b3e4 (seed 1, the committed seed, ``make pnr`` inside ``make release``). Tile coordinates run from X 0 (left pins) to X 126 (right pins) and from Y 0 (top pins) to
-Y 95 (bottom pins). The picture of this run is ``runs/pnr-placement.png``, drawn by
-``scripts/pnr/placement_png.py``, with each tile in the colour of the unit that has most cells
-there.
+The figures in this document come from run 19 of the place-and-route record, seed 1 (the
+committed seed) of ``make pnr`` on commit 3346967, unless another run is named. Tile coordinates
+run from X 0 (left pins) to X 126 (right pins) and from Y 0 (top pins) to Y 95 (bottom pins). The
+picture of this run is ``runs/pnr-placement.png``, drawn by ``scripts/pnr/placement_png.py``, with
+each tile in the colour of the unit that has most cells there.
 
 Placement of the units
 ======================
@@ -22,7 +22,7 @@ each cell to a unit by its name and, for cells that synthesis renamed, by its ne
 ranges hold the middle 80% of each unit's cells (10th to 90th percentile of X and of Y), from
 the same script with ``--extent``, which also counts the block RAM and multiplier sites by row.
 
-.. list-table:: Cells per unit, run 17, seed 1
+.. list-table:: Cells per unit, run 19, seed 1
    :header-rows: 1
    :widths: 18 11 10 9 9 9 34
 
@@ -34,86 +34,87 @@ the same script with ``--extent``, which also counts the block RAM and multiplie
      - MULT18X18D
      - Placed at
    * - Gridder lanes
-     - 29,862
+     - 29,844
      - 21,584
      - 576
      - 80
      - 48
-     - right half, X 68 to 119, Y 9 to 83
+     - right half, X 71 to 119, Y 11 to 84
    * - FFT
-     - 9,950
-     - 5,682
+     - 10,015
+     - 5,701
      - 100
      - 18
      - 14
-     - left and centre, X 6 to 66, Y 13 to 88
+     - left and centre, X 4 to 57, Y 13 to 91
    * - Ethernet
-     - 6,937
-     - 5,631
+     - 6,713
+     - 5,475
      - 133
      - 16
      - 0
-     - upper left, X 14 to 41, Y 4 to 63
+     - upper left, X 14 to 53, Y 4 to 51
    * - Core glue
-     - 5,151
-     - 3,030
-     - 52
+     - 5,417
+     - 3,283
+     - 78
      - 0
      - 0
-     - lower left, X 3 to 35, Y 48 to 90
+     - left edge, X 5 to 30, Y 28 to 76
    * - Ingest
-     - 4,852
-     - 5,089
+     - 4,759
+     - 5,091
      - 112
      - 34
      - 18
-     - lower left and centre, X 8 to 46, Y 47 to 88
+     - lower left, X 18 to 48, Y 56 to 89
    * - SDRAM
-     - 4,821
-     - 3,802
+     - 4,828
+     - 3,801
      - 72
      - 6
      - 0
-     - centre, X 40 to 61, Y 9 to 79
+     - centre, X 36 to 63, Y 16 to 79
    * - Scheduler and readout
-     - 1,976
+     - 1,984
      - 1,583
      - 35
      - 2
      - 0
-     - centre, X 48 to 90, Y 45 to 72
+     - centre, X 53 to 87, Y 44 to 84
    * - Not attributed
-     - 45
-     - 13
+     - 130
+     - 107
      - 0
      - 0
      - 0
-     -
+     - upper centre, X 31 to 45, Y 4 to 20
    * - Total
-     - 63,594
-     - 46,414
-     - 1,080
+     - 63,690
+     - 46,625
+     - 1,106
      - 156
      - 80
      -
 
-The whole design uses 76% of TRELLIS_COMB, 55% of TRELLIS_FF, 75% of DP16KD and 51% of
+The whole design uses 76% of TRELLIS_COMB, 56% of TRELLIS_FF, 75% of DP16KD and 51% of
 MULT18X18D. The 16 lanes fill the right half of the die, and the scheduler and the readout sit
 at their left edge. The rest shares the left half: the Ethernet logic in the upper left below the
-correlator PHY's pins, the core glue and the ingest in the lower left, the FFT spread over the
-left and centre, and the SDRAM arbiter and ports in the centre. The placement differs from seed
-to seed and from commit to commit, because only the pins and the capture registers are fixed. Run
-12 (release 1.0) placed the Ethernet logic in the upper centre and the FFT along the left edge.
+correlator PHY's pins, the core glue along the left edge, the ingest in the lower left, the FFT
+spread over the left and centre, and the SDRAM arbiter and ports in the centre. The placement
+differs from seed to seed and from commit to commit, because only the pins and the capture
+registers are fixed. Run 12 (release 1.0) placed the Ethernet logic in the upper centre and the
+FFT along the left edge.
 
 Block RAM and multipliers
 -------------------------
 
 The LFE5U-85F has its DP16KD sites in rows Y 22, 46, 70 and 82 and its MULT18X18D sites in rows
 Y 10, 34 and 58. The lanes take block RAM in all four rows and multipliers in all three. Row
-Y 58 holds 48 of the 80 multipliers, shared by the lanes, the ingest and the FFT, and all 18 of
+Y 58 holds 49 of the 80 multipliers, shared by the lanes, the ingest and the FFT, and all 18 of
 the ingest's multipliers sit there.
 
-.. list-table:: Block RAM and multipliers by row, run 17, seed 1
+.. list-table:: Block RAM and multipliers by row, run 19, seed 1
    :header-rows: 1
    :widths: 22 13 13 13 13 13 13
 
@@ -125,24 +126,24 @@ the ingest's multipliers sit there.
      - MULT Y 10 and 34
      - MULT Y 58
    * - Gridder lanes
-     - 28
-     - 29
+     - 27
+     - 26
      - 14
-     - 9
-     - 24
-     - 24
+     - 13
+     - 27
+     - 21
    * - FFT
      - 3
-     - 2
-     - 5
-     - 8
-     - 8
-     - 6
+     - 3
+     - 0
+     - 12
+     - 4
+     - 10
    * - Ingest
      - 0
-     - 4
-     - 5
-     - 25
+     - 2
+     - 15
+     - 17
      - 0
      - 18
    * - Ethernet
@@ -161,8 +162,8 @@ the ingest's multipliers sit there.
      - 0
    * - Scheduler and readout
      - 0
-     - 2
      - 0
+     - 2
      - 0
      - 0
      - 0
@@ -170,15 +171,19 @@ the ingest's multipliers sit there.
 SDRAM controllers
 -----------------
 
-Controller A is placed at X 32 to 45, about 30 tiles from its pins on the left edge, and
-controller B at X 50 to 76, about 50 tiles from its pins on the right edge, on either side of the
-arbiter (X 47 to 55) and the ports. This is allowed because every SDRAM output, DQM and tristate register in an I/O cell
-loads from a fabric pin stage with no logic between. The route from the pin stage to the I/O cell
-has the whole 8 ns period, and the SDRAM budget in the specification does not depend on where
-the controllers sit. The distance shows elsewhere: on seed 3 of run 12 and seed 2 of run 11 the
-worst ``sys_clk`` path runs from the arbiter's command row into controller A's queue logic. On
-seed 1 of run 17 the worst ``sys_clk`` path runs from a port's pointer reset into the dump records'
-drop logic, 7.89 ns with 6.39 ns of routing.
+Controller A is placed at X 24 to 43, 24 to 43 tiles from its pins on the left edge, and
+controller B at X 52 to 73, 53 to 74 tiles from its pins on the right edge, on either side of the
+arbiter (X 46 to 59) and the ports. This is allowed because every SDRAM output, DQM and
+tristate register in an I/O cell loads from a fabric pin stage with no logic between. The route
+from the pin stage to the I/O cell has the whole 8 ns period, and the SDRAM budget in the
+specification does not depend on where the controllers sit.
+
+The distance shows in the worst ``sys_clk`` paths instead. On seed 1 the path runs from
+controller B's ``init_done`` register at X 60, Y 7 through its DQM next value at X 75, Y 76 to the
+DQM pin stage at X 122, 7.95 ns with 7.28 ns of routing. On seeds 2 and 4 it runs from the
+arbiter's ``cmd_row`` register into controller A's row compare (``accept_row_equal``), as on
+seed 3 of run 12 and seed 2 of run 11. Seed 2 misses ``sys_clk`` on this path (8.57 ns, with
+3.34 ns on the first net).
 
 Fixed cells
 ===========
@@ -270,4 +275,4 @@ flow.
      - two gridder lanes each
 
 Note that the region plan puts the FFT in the upper right and the lanes in the lower half, while
-the free placement of run 17 puts the lanes on the right and the FFT over the left and centre.
+the free placement of run 19 puts the lanes on the right and the FFT over the left and centre.
