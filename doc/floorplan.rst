@@ -213,9 +213,9 @@ Fixed cells
 
 ``make pnr`` runs the floorplan script through ``--pre-place``. The script takes, for each DQ
 pin, a free flip-flop in the slice column next to the pad, in the pad's own row or the nearest
-row with slices, and stops with an error unless exactly 64 registers are fixed. Run 17 reports::
+row with slices, and stops with an error unless exactly 64 registers are fixed. Run 19 reports::
 
-   floorplan: scope capture, 111619 cells
+   floorplan: scope capture, 111952 cells
    floorplan: 64 capture registers fixed beside their pads
 
 Set ``FLOORPLAN=`` to run without the script.
