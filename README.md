@@ -111,10 +111,10 @@ weaknesses), 11 (planted faults), 12 (the 264-antenna extension), 16 (the binner
 restated here.
 
 1. Out of context, four units miss the target of a third above their clock on some seeds. The
-   Ethernet side (packet engine, MACs and register bridge) reaches @@ETHOOC against 167 MHz on
-   commit 3346967, on the register bridge's op logic (`cfg_ready` and the flash reply into the
-   ready register of the table FIFO, five LUTs with about 4.7 ns of routing), a path that the
-   release 1.1 changes did not touch (`runs/ooc-eth.md`). The SDRAM subsystem reaches 169.9 and
+   Ethernet side (packet engine, MACs and register bridge) reaches 161.9, 148.9 and 155.0 MHz on
+   seeds 1 to 3 against 167 MHz on the RTL of commit 3346967, on the register bridge's op logic
+   (`cfg_ready` into a clock enable, about 5 ns of routing) on seeds 1 and 2 and on the image
+   output's drop step on seed 3 (`runs/ooc-eth.md`). The SDRAM subsystem reaches 169.9 and
    177.4 MHz for `sys_clk` on seeds 3 and 4 but 164.3 and 155.8 MHz on seeds 1 and 2, on the
    controllers' row flags and a read FIFO's gray count (`runs/ooc-sdram.md`). Two changes of the
    row compare made it worse and were not kept. The ingest reaches 119.6 and 115.7 MHz for

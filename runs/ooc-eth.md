@@ -370,3 +370,23 @@ flash reply into the ready register of the table FIFO, five LUTs with about 4.5 
 path of run 51, which no release 1.1 change touched. LUT4 went from 6,969 to 7,071 and FF from 5,701
 to 5,818 on seed 1. The status path of the drop-rule changes (status words popped after the MAC) and
 the `REQUESTS_DROPPED` counter came later and have not been run out of context.
+
+## Release 1.1 after the defect mends, commit 56d7498
+
+`scripts/ooc/eth_ooc.sh` with `SEED` 1, 2 and 3 on the RTL of release commit 3346967 (commit 56d7498
+adds only a testbench change), against 167 MHz for `clk`. The mends add the engine's drop outputs
+to the dump record, the overflow count of the status queue, the kept current dump of the packet
+engine, the FCS rule of `mac_rx`, op codes 2 and 3 in the bridge and the flash status poll after
+reset. LUT4 4,371 and FF 5,716 in synthesis.
+
+| Seed | `clk` | `corr_rx` | `host_rx` | core | Worst `clk` path |
+|---|---|---|---|---|---|
+| 1 | 161.9 | 197.3 | 184.9 | 226.8 | `cfg_ready` op logic into a clock enable, 4.68 ns routing |
+| 2 | 148.9 | 199.2 | 221.0 | 254.0 | `cfg_ready` op logic, 5.22 ns routing |
+| 3 | 155.0 | 205.8 | 189.1 | 232.6 | the image output's `core_drop_step`, 1.86 ns logic and 4.60 ns routing |
+
+`clk` misses the target on every seed, against 170.2, 166.4 and 163.1 MHz on commit 9fb6dc2. Two of
+the three worst paths are the op logic of run 51, which the mends extended by the op-code test, and
+the third is the image output's drop step, which now counts a full queue as an overflow. In the
+whole image `sys_clk` reaches 125.8 to 137.7 MHz on seeds 1, 3 and 4 of run 19, whose worst paths
+lie in the SDRAM subsystem and the dump records, not here.
