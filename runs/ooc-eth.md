@@ -386,7 +386,7 @@ reset. LUT4 4,371 and FF 5,716 in synthesis.
 | 3 | 155.0 | 205.8 | 189.1 | 232.6 | the image output's `core_drop_step`, 1.86 ns logic and 4.60 ns routing |
 
 `clk` misses the target on every seed, against 170.2, 166.4 and 163.1 MHz on commit 9fb6dc2. Two of
-the three worst paths are the op logic of run 51, which the mends extended by the op-code test, and
+the three worst paths are the op logic of run 51, to which the op-code mend adds a term, and
 the third is the image output's drop step, which now counts a full queue as an overflow. In the
 whole image `sys_clk` reaches 125.8 to 137.7 MHz on seeds 1, 3 and 4 of run 19, whose worst paths
 lie in the SDRAM subsystem and the dump records, not here.
