@@ -175,7 +175,8 @@ restated here.
     cycle in which the scheduler takes the dump (the limit falls on a count of microsecond level
     changes, which the testbench cannot place on one core cycle from the ports), and a host frame
     of another EtherType into a full host receive FIFO, which `REQUESTS_DROPPED` counts as well
-    (design review U1).
+    (design review U1), and a double-banked table write that meets the bank copy run again after a
+    core reset (it waits at most 266 `core_clk` cycles).
 12. The testbench reaches into the RTL by name (`u_core.smp_*`, `grid_binned_ready`, `binned_seq`,
     `domain_reset` and the ready register of the ingest's sample FIFO), and
     `top-sim-grid-limit-band` and `top-sim-grid-ready` depend on the present FFT and image buffer
