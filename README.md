@@ -90,9 +90,9 @@ it to 264 and send version 2.
 | Every port pinned with its I/O standard, no bank mixing 2.5 and 3.3 V | met | same image | `make lpf-check`, `doc/pins.rst` |
 | Bitstream packs, flash image with golden and update images | met, `ecppack` on seeds 1, 3 and 4; the flash image of seed 1 built with `ecpmulti` and its layout checked (golden image at 0x400000, update image at 0, jump table in the last sector), a wrong layout refused | same image | `runs/pnr-full.md` run 19 |
 | Gridding within the period at worst alignment (regular layout) | met, two dumps gridded in 116.4 and 112.0 ms of the 125 ms period, bit-exact | met, 109.2 and 105.7 ms, bit-exact | `make top-sim-worst-264`, `make top-sim-worst`, `runs/top-sim.md` |
-| Sixteen full dense-core dumps at line rate, no dump lost, images within 250 ms | @@FULL264 | @@FULL256 | `runs/top-sim.md` |
-| Input and output rates | @@RATE264 | @@RATE256 | `runs/top-sim.md` |
-| SDRAM peak within 700 MB/s (review finding T3) | @@SDRAM264 | @@SDRAM256 | `runs/top-sim.md` |
+| Sixteen full dense-core dumps at line rate, no dump lost, images within 250 ms | met: 512 images bit-exact, no dump or frame lost, worst latency 97.5 ms, 1,616 checks passed | met: 512 images bit-exact, worst latency 91.6 ms, 1,616 checks passed | `runs/top-sim.md` |
+| Input and output rates | input 568.8 Mb/s of correlator payload and output 268.4 Mb/s of image pixels per dump period over sixteen dumps | input 534.8 Mb/s, output 268.4 Mb/s over sixteen dumps | `runs/top-sim.md` |
+| SDRAM peak within 700 MB/s (review finding T3) | met over sixteen dumps: peak over 10 ms 280.8 MB/s on controller A, 281.7 MB/s on B, 558.7 MB/s on both | met, the higher of the two stations: 287.4, 289.9 and 569.7 MB/s | `runs/top-sim.md` |
 | Header versions and station changes without a rebuild | met: version 2 at 264 antennas, version 1 refused (reason 3); `ANTENNA_COUNT` changed 256, 264, 256 between runs with a bit-exact dump after each | met: versions 1 and 2 accepted | `make top-sim-modes` (468 checks), `make top-sim-264` and `make top-sim-versions` (CI) |
 | A lost link or incomplete dump is dropped and flagged, the next dump images with no reset | met in the top-level cases at 8 antennas (link loss, bad frames, drop burst, resets of each domain and at a dump's close, grid limit, grid wait, a storm of a hundred single-packet dumps, three dumps back to back at line rate) and in the cases of the nine defects mended for this release (board reset in the bank copy, drops with the host link down, a staging drop reported once, the cut dump after a reset, flash access after a reset, `CORR_HEADROOM` above 15, receive errors, op codes 2 and 3, `sync_fifo` in reset) | same cases | `make test`, `runs/defect-cases.md` |
 | Dump buffer and lane pipeline protocols model-checked | met, both models pass and each of the eleven seeded faults gives a counterexample | same models | `make model`, `runs/murphi.md` |
@@ -258,6 +258,8 @@ side by side on a 15-core machine, with these tools:
 | `pnr` seeds 1, 3 and 4, `crossings-fault` | passed | about 1,500 each | `runs/pnr-full.md` run 19 |
 | `pnr` seed 2 | failed, `sys_clk` 116.69 MHz | about 1,500 | `runs/pnr-full.md` run 19 |
 | flash image of seed 1, wrong layout | passed, wrong golden address refused | | `runs/pnr-full.md` run 19 |
+| `top-sim-full`, sixteen dumps at 256 antennas | passed, 512 images bit-exact, latency at most 91.6 ms | about 6,000 | `runs/top-sim.md` |
+| `top-sim-full`, sixteen dumps at 264 antennas | passed, 512 images bit-exact, latency at most 97.5 ms | about 6,000 | `runs/top-sim.md` |
 @@RELROWS
 
 Commits after 3346967 change only documents, run records, tests that do not touch the RTL and the

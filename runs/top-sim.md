@@ -432,3 +432,25 @@ and 111.986 ms at 264, 258 checks passed in each, a port passed over at most 109
 within its class, and the same rates and SDRAM peaks (505.8 MB/s on both controllers over 10 ms at
 264 antennas). `top-sim-modes` passed with 468 checks. None of the mends changes the cycle of a
 normal dump.
+
+## Release 1.1 after the defect mends: sixteen full dense-core dumps, commit 3346967
+
+`make top-sim-full TOP_FULL_DUMPS=16` at 256 and at 264 antennas on commit 3346967, side by side
+with the place and route and the other release checks, at about 0.34 ms of device time a second:
+
+```
+256: tb: input rate 534.8 Mb/s of correlator payload per dump period, 16 dumps
+256: tb: worst latency 91.603 ms from a dump's last packet to its last image
+256: tb: SDRAM both controllers peak 569.7 MB/s over the 10 ms ending at 891 ms
+256: tb: simulated 2034.568 ms in 5936 s, 0.343 ms/s
+256: tb: 1616 passed, 0 failed
+264: tb: input rate 568.8 Mb/s of correlator payload per dump period, 16 dumps
+264: tb: worst latency 97.493 ms from a dump's last packet to its last image
+264: tb: SDRAM both controllers peak 558.7 MB/s over the 10 ms ending at 670 ms
+264: tb: simulated 2044.155 ms in 5983 s, 0.342 ms/s
+264: tb: 1616 passed, 0 failed
+```
+
+Every image of both runs was bit-exact, no dump or frame was lost, and the rates, latencies and
+SDRAM peaks per controller (287.4 and 289.9 MB/s at 256, 280.8 and 281.7 MB/s at 264) equal those
+of 196b3e4.
