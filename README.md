@@ -32,18 +32,15 @@ make test
 
 This lints every unit and the whole design, runs the model checks, the documents' figure check, the
 LPF check, every unit testbench, the top-level testbench on short dumps with resets at 8 and at 264
-antennas, the review cases, the cases written from the interface document and the drop-rule cases,
-each of which checks every counter at its end, three back-to-back dumps at line rate into the
-ingest, a storm of a hundred single-packet dumps, the short four-state run in Icarus, synthesis of
-the whole design with `synth_ecp5`, packing for LFE5U-85F CABGA554 with the checks that every SDRAM
-pin register sits in its I/O cell and that no reset net of those registers spans two banks, and the
-first three planted faults of `tests/faults/table.csv`. `.ci/run` runs one make job per core, up to
-twelve. On commit a2408f6, whose RTL is that of the release commit 196b3e4, `.ci/run` passed in a
-fresh clone with an empty HOME in 2,734 s (45.6 minutes) at -j12 on a 15-core machine that was
-running the sixteen-dump runs, the netlist smoke test, coverage and planted faults of the release
-checks at the same time, against the twenty minutes that CI aims at. Release 1.0's CI took 825 to
-1,175 s on the same kind of machine. The 264-antenna cases added for release 1.1 take part of the
-difference: `top-sim-264` alone took 991 s there.
+antennas, the review cases, the cases written from the interface document, the drop-rule cases and
+the cases of the nine defects mended for release 1.1, each of which checks every counter at its
+end, three back-to-back dumps at line rate into the ingest, a storm of a hundred single-packet
+dumps, the short four-state run in Icarus, synthesis of the whole design with `synth_ecp5`, packing
+for LFE5U-85F CABGA554 with the checks that every SDRAM pin register sits in its I/O cell and that
+no reset net of those registers spans two banks, and the first three planted faults of
+`tests/faults/table.csv`. `.ci/run` runs one make job per core, up to twelve. CI passed in 1,487 s
+(24.8 minutes) on the landing of commit 0d32ec4, against the twenty minutes that CI aims at, before
+the defect cases were added (known issue 16).
 
 Full-size runs are separate make targets and are not part of CI:
 
@@ -61,6 +58,7 @@ Full-size runs are separate make targets and are not part of CI:
 | `make netlist-smoke` | the synthesized netlist under the top-level testbench on a 264-antenna dump, images compared with the model |
 | `make fourstate-full` | the four-state run in Icarus over both short dumps |
 | `make faults-full` | every row of the planted-fault table, including those that top-level cases must catch |
+| `make top-sim-bank-copy-full` | a board reset in the bank copy, then every image of the next two dumps compared with the new calibration set |
 | `make top-sim-order-faults` | the older-drop case on two faulty binners, failing and kept as a listed miss |
 | `make release` | from a clean git checkout, every target above except `top-sim-order-faults`, place and route on seeds 1 to 4 with their crossing checks and the document check, with one summary of where each result is (`make -j12 release FAULT_JOBS=3`) |
 
