@@ -41,7 +41,8 @@ flow-faults-check:
 # The short top-level case compares every image bit for bit, the core reset case checks the drop
 # reasons of the dump record, and the grid-limit and grid-wait cases reach reason 9 and reason 7.
 # Run two at a time, longest first, to stay well within the runner's time-out.
-TOP_FAULT_CASES := top-faults-short top-sim-grid-limit top-sim-grid-wait top-sim-reset-core
+# The drop burst sends twenty engine drops in a row through the dump record's buffer
+TOP_FAULT_CASES := top-faults-short top-sim-grid-limit top-sim-grid-wait top-sim-reset-core top-sim-drop-burst
 
 # Build the simulation first, because this file is read before the one that names it.
 .PHONY: top-faults-short
