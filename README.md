@@ -98,7 +98,7 @@ it to 264 and send version 2.
 | 90% line coverage of the testbench | @@COV | same build | `runs/coverage.md` |
 | Smoke test on the synthesized netlist | @@NETLIST | not run at 256 on this netlist | `runs/netlist-smoke.md` |
 | Short four-state run in Icarus, no unknown control output after reset | met, 5,171,146 checks over 900 us and both short dumps; a register without reset is caught | same run | `runs/fourstate.md` |
-| Planted faults caught | @@FAULTS | same rows | `tests/faults/table.csv`, `runs/faults.md` |
+| Planted faults caught | met: every one of the 16 rows that has its line caught on the release RTL, rows 1 to 18 in `faults-full` and row 19 by the runner, rows 1 to 3 in CI; rows 5, 7 and 11 gone (known issue 9) | same rows | `tests/faults/table.csv`, `runs/faults.md` |
 
 ## Known issues
 
@@ -155,15 +155,13 @@ restated here.
    binned dump waits at most about 1 ms for its image buffer, and a grid limit low enough to hold
    it longer drops it first. The binner unit test `make binner-order` (in CI) reaches variants 7,
    8 and 9 and catches all three faulty copies.
-9. Planted faults: CI runs rows 1 to 3 and catches each. On the release commit every row that still
-   has its line was caught, 16 rows, among them row 4 (the reason-9 event) and row 9 (the reason-7
-   timer) that release 1.0 missed, now that `top-faults-check` runs the grid-limit and grid-wait
-   cases. The release run's `faults-full` was stopped after rows 1 to 4 on the loaded machine and
-   the other rows were run by the runner on the same clone, so no single `make faults-full` shows
-   all of them (`runs/faults.md`). Rows 7 and 11 are listed as gone, because the status path
-   rewrite of release 1.1 removed their lines (`word_settle` and `drop_fifo_ready`), and rows 15
-   and 16 were drawn in the same files in their place. Rows 2, 8 and 14 are caught by a time-out,
-   row 14 because its loop never ends.
+9. Planted faults: CI runs rows 1 to 3 and catches each. On the release RTL `faults-full` caught
+   15 rows and failed on row 5, whose line the dump record rewrite removed, so row 5 is now listed
+   as gone beside rows 7 and 11, and row 19 was drawn in the new code. `top-faults-check` missed
+   row 19 until the drop burst was added to it, and the runner then caught it. No single `make
+   faults-full` shows all 16 rows caught, and the rows other than 19 were not run again with the
+   drop burst in the check (`runs/faults.md`). Rows 2, 8 and 14 are caught by a time-out, row 14
+   because its loop never ends.
 10. The 209 lines that the testbench leaves uncovered hide behaviour that no case shows. For
     release 1.0 they were read and found to be bins longer than one block with 8 antennas, the
     saturation paths, several binner drop reasons, error paths of the register bridge and the

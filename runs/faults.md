@@ -135,3 +135,35 @@ commit: 16 rows, rows 7 and 11 listed as gone. Row 9, the reason-7 timer that re
 is caught by the grid-wait case, and row 14 by a time-out, because its loop never ends. The rows
 were run by the runner directly and not by `make faults-full`, so no single `make` call of the
 release run shows all of them passing.
+
+## Release commit 3346967
+
+`make faults-full FAULT_JOBS=3` on commit 56d7498 (the RTL of 3346967) took 3,703 s and failed with
+one row gone:
+
+```
+fault 5: rtl/top/castle_img_core.v:1496 is GONE (its text is gone), neither caught nor passed
+fault 14: caught in 2419 s: time-out
+fault 15: caught in 265 s: tb: FAIL status frame of dump 1 carries timestamp 0x0000000000000000, ...
+fault 18: caught in 407 s: tb: FAIL register read 0x000020 (script line 7) gave 0x00000005, ...
+15 caught, 0 missed, 0 not located, 1 gone
+15 passed, 1 failed
+```
+
+The dump record rewrite of the defect mends removed the line of row 5 (`record_open`), so row 5 is
+now listed as gone beside rows 7 and 11. Row 19 was drawn in the code of that rewrite with
+`python3 scripts/plant_faults.py draw --area rtl/top/ --added-by b4600a2 --seed 24`: it reverses
+the read pointer of the dump record's buffer of engine drops. The draws of seeds 23, 25 and 26 were
+put back, because seed 23 fell on a simulation check (`ifndef SYNTHESIS`). On commit ab807a9
+`top-faults-check` missed row 19 (`0 caught, 1 missed`), since none of its four cases has two engine
+drops waiting in turn. Commit d2bdd04 adds the drop burst, twenty wrong-antenna-count dumps back to
+back, to `top-faults-check`, and the runner then caught row 19:
+
+```
+fault 19: caught in 431 s: tb: FAIL unexpected drop of dump 0 reason 0 | tb: FAIL status frame of dump 0 has no expected timestamp | tb: FAIL drop of dump 119 never reported
+1 caught, 0 missed, 0 not located, 0 gone
+```
+
+Every row that has its line is caught on the release RTL, 16 rows, but in two calls: rows 1 to 18
+in `faults-full` and row 19 by the runner. The other rows were not run again with the drop burst
+added to `top-faults-check`.
