@@ -95,8 +95,8 @@ it to 264 and send version 2.
 | A lost link or incomplete dump is dropped and flagged, the next dump images with no reset | met in the top-level cases at 8 antennas (link loss, bad frames, drop burst, resets of each domain and at a dump's close, grid limit, grid wait, a storm of a hundred single-packet dumps, three dumps back to back at line rate) and in the cases of the nine defects mended for this release (board reset in the bank copy, drops with the host link down, a staging drop reported once, the cut dump after a reset, flash access after a reset, `CORR_HEADROOM` above 15, receive errors, op codes 2 and 3, `sync_fifo` in reset) | same cases | `make test`, `runs/defect-cases.md` |
 | Dump buffer and lane pipeline protocols model-checked | met, both models pass and each of the eleven seeded faults gives a counterexample | same models | `make model`, `runs/murphi.md` |
 | Out-of-context timing a third above each clock | met for the lane and the gridder, and for the ingest on seeds 2 and 3 of the bank-copy mend; missed on some seeds by the Ethernet side (on every seed run since the mends), the SDRAM subsystem, the ingest's seed 1 and `fft_band` (known issue 1) | same units | `runs/ooc-*.md` |
-| 90% line coverage of the testbench | @@COV | same build | `runs/coverage.md` |
-| Smoke test on the synthesized netlist | @@NETLIST | not run at 256 on this netlist | `runs/netlist-smoke.md` |
+| 90% line coverage of the testbench | met over the cases of `make test` alone: 95.8% of the RTL's lines, every unit but the ingest (89.6%) at 95.2% or more. The worst-alignment layout and the full dump had not been merged when the figures were recorded (known issue 10); the generated twiddle tables are left out | same build | `runs/coverage.md` |
+| Smoke test on the synthesized netlist | met: the netlist of the release commit under the top-level testbench on a 264-antenna dump, the register script and channels 0 to 9 bit-exact, a wrong expected pixel caught | not run at 256 on this netlist | `runs/netlist-smoke.md` |
 | Short four-state run in Icarus, no unknown control output after reset | met, 5,171,146 checks over 900 us and both short dumps; a register without reset is caught | same run | `runs/fourstate.md` |
 | Planted faults caught | met: every one of the 16 rows that has its line caught on the release RTL, rows 1 to 18 in `faults-full` and row 19 by the runner, rows 1 to 3 in CI; rows 5, 7 and 11 gone (known issue 9) | same rows | `tests/faults/table.csv`, `runs/faults.md` |
 
@@ -162,11 +162,13 @@ restated here.
    faults-full` shows all 16 rows caught, and the rows other than 19 were not run again with the
    drop burst in the check (`runs/faults.md`). Rows 2, 8 and 14 are caught by a time-out, row 14
    because its loop never ends.
-10. The 209 lines that the testbench leaves uncovered hide behaviour that no case shows. For
-    release 1.0 they were read and found to be bins longer than one block with 8 antennas, the
-    saturation paths, several binner drop reasons, error paths of the register bridge and the
-    packet engine, and a write of `REBOOT` (`runs/coverage.md`). They were not read again for
-    release 1.1.
+10. The 238 lines that the cases of `make test` leave uncovered on commit 3346967 hide behaviour
+    that no case shows. For release 1.0 the uncovered lines were read and found to be bins longer
+    than one block with 8 antennas, the saturation paths, several binner drop reasons, error paths
+    of the register bridge and the packet engine, and a write of `REBOOT` (`runs/coverage.md`).
+    They were not read again for release 1.1. The full-size coverage runs of the release commit
+    (worst layout and one full dump) had not finished when the figures were recorded, so the
+    ingest stands at 89.6 % without them, and the defect cases are not among the coverage cases.
 11. Rows of the request-meeting table in `doc/interface.rst` without a test: the grid limit in the
     cycle in which the scheduler takes the dump (the limit falls on a count of microsecond level
     changes, which the testbench cannot place on one core cycle from the ports), and a host frame
@@ -189,7 +191,7 @@ restated here.
     the SDRAM smoke test at 71 bursts in its case.
 15. No single `make release` from a clean checkout ran for commit 3346967. Its release checks ran
     as the same make targets side by side in one checkout of that commit, outside `make release`,
-    so no release summary was printed (section "Release 1.1"). @@RELEASEMISS
+    so no release summary was printed (section "Release 1.1"). The coverage of the full-size runs did not finish before the figures were recorded, `faults-full` failed on a row that the mends removed, and place and route seed 2 missed `sys_clk`.
 16. CI took 1,487 s (24.8 minutes) on the landing of commit 0d32ec4, against the twenty minutes it
     aims at. The cases of the nine defect mends add about 30 top-level runs of 5 to 40 s each.
     `make -j8 test` passed in about 18 minutes on commit 3346967 in a checkout whose simulation
@@ -256,7 +258,11 @@ side by side on a 15-core machine, with these tools:
 | flash image of seed 1, wrong layout | passed, wrong golden address refused | | `runs/pnr-full.md` run 19 |
 | `top-sim-full`, sixteen dumps at 256 antennas | passed, 512 images bit-exact, latency at most 91.6 ms | about 6,000 | `runs/top-sim.md` |
 | `top-sim-full`, sixteen dumps at 264 antennas | passed, 512 images bit-exact, latency at most 97.5 ms | about 6,000 | `runs/top-sim.md` |
-@@RELROWS
+| `coverage` (cases of `make test`) | passed, 95.8% | about 7,700 | `runs/coverage.md` |
+| `coverage` (full-size runs) | not finished when the figures were recorded | | `runs/coverage.md` |
+| `faults-full` | failed, 15 rows caught and row 5 gone; row 5 then listed as gone and row 19 drawn and caught by the runner | 3,703 | `runs/faults.md` |
+| `netlist-smoke` | passed, 264-antenna dump, channels 0 to 9 bit-exact | 7,200 | `runs/netlist-smoke.md` |
+| `doc-check` | passed | | |
 
 Commits after 3346967 change only documents, run records, tests that do not touch the RTL and the
 figures that `scripts/budget.py` checks the documents against. The release before the mends,

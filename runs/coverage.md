@@ -132,3 +132,24 @@ The full-size runs (`top-sim-worst` and `top-sim-full`) were not merged, so the 
 lines above may be covered in a release run. Toggle and expression coverage were not collected.
 The figures come from the RTL of commit f777ad4 with the coverage build added, not from the
 RTL changes that the four-state run needs.
+
+## Release commit 3346967
+
+The counting build of commit 3346967 ran the coverage cases of `make test` (31 runs) from 19:47 to
+21:55 beside the other release checks. The full-size runs (`top-sim-worst` and one full dump) had
+not finished when this record was written, so the report merges the 31 runs of `make test` alone:
+
+| Unit | Lines | Covered | Line % |
+|---|---:|---:|---:|
+| common | 116 | 116 | 100.0 |
+| eth | 1,697 | 1,616 | 95.2 |
+| fft | 813 | 778 | 95.7 |
+| grid | 763 | 741 | 97.1 |
+| ingest | 737 | 660 | 89.6 |
+| sdram | 989 | 982 | 99.3 |
+| top | 618 | 602 | 97.4 |
+| total | 5,733 | 5,495 | 95.8 |
+
+The total meets the 90 % target. The ingest is at 89.6 % without the full-size runs, which covered
+the bins longer than one block on 196b3e4. The 238 uncovered lines were not read for this commit,
+and the defect cases, which are not among the coverage cases, were not merged.

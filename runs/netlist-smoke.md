@@ -348,3 +348,23 @@ smoke_check: passed
 Channels 0 to 9 of the dump were whole and bit-exact against the model, and every register read of
 the script matched (126 checks passed). In the same target `netlist-faults` showed a held ingest
 input stopping the run and a wrong expected pixel caught.
+
+## Release commit 3346967
+
+`make netlist-smoke BUILD=build/rel` on the netlist of commit 3346967 (run from commit 56d7498,
+whose `netlist_tb.py` ties the two probes that the defect cases added to the top-level testbench,
+the dump start number and the status overflow count) passed in 7,200 s, beside the other release
+checks:
+
+```
+smoke_check: image dump 1 channel 0 whole and compared at 88.766 ms
+smoke_check: image dump 1 channel 9 whole and compared at 98.917 ms
+smoke_check: 13 register reads matched
+smoke_check: 100.008 ms of device time in 5614 s, 0.018 ms/s
+smoke_check: passed
+netlist-faults: wrong expected pixel caught
+```
+
+Channels 0 to 9 of the 264-antenna dump were whole and bit-exact against the model, at the same
+times as on 196b3e4. Before the probes were tied, `netlist_tb.py` refused to write the netlist
+testbench, because the two new hierarchical references have no net in the netlist.
