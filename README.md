@@ -231,8 +231,9 @@ restated here.
 Release 1.1 is commit 3346967. It is the 264-antenna release of commit 196b3e4 with nine RTL
 defects mended (`runs/defect-cases.md`) and the reset of the SDRAM port FIFOs taken from their hold
 registers, which the place and route of the mends needed (`runs/pnr-full.md`, runs 18 and 19). The
-checks below ran on 22 December in one checkout of 3346967, each through its own make target,
-side by side on a 15-core machine, with these tools:
+checks below ran on 22 December in one checkout, each through its own make target, side by side
+on a 15-core machine. `faults-full` and `netlist-smoke` started at commit 56d7498 and the other checks
+at 3346967, and the RTL of both is the same. The tools:
 
 | Tool | Version |
 |---|---|
@@ -262,10 +263,12 @@ side by side on a 15-core machine, with these tools:
 | `coverage` (full-size runs) | not finished when the figures were recorded | | `runs/coverage.md` |
 | `faults-full` | failed, 15 rows caught and row 5 gone; row 5 then listed as gone and row 19 drawn and caught by the runner | 3,703 | `runs/faults.md` |
 | `netlist-smoke` | passed, 264-antenna dump, channels 0 to 9 bit-exact | 7,200 | `runs/netlist-smoke.md` |
-| `doc-check` | passed | | |
+| `doc-check` | passed, 275 figures | | |
 
-Commits after 3346967 change only documents, run records, tests that do not touch the RTL and the
-figures that `scripts/budget.py` checks the documents against. The release before the mends,
+Commits after 3346967 change only documents, run records, the planted-fault table and
+`top-faults-check`, the netlist testbench's probe ties and the figures that `scripts/budget.py`
+checks the documents against. No script or patch of an ECO is kept, because no layout was changed
+by hand. The release before the mends,
 commit 196b3e4, passed the same checks on 21 December except place and route seed 2 and a single
 `faults-full` run, with the figures that `runs/` keeps under its headings.
 
