@@ -38,9 +38,10 @@ end, three back-to-back dumps at line rate into the ingest, a storm of a hundred
 dumps, the short four-state run in Icarus, synthesis of the whole design with `synth_ecp5`, packing
 for LFE5U-85F CABGA554 with the checks that every SDRAM pin register sits in its I/O cell and that
 no reset net of those registers spans two banks, and the first three planted faults of
-`tests/faults/table.csv`. `.ci/run` runs one make job per core, up to twelve. CI passed in 1,487 s
-(24.8 minutes) on the landing of commit 0d32ec4, against the twenty minutes that CI aims at, before
-the defect cases were added (known issue 16).
+`tests/faults/table.csv`. `.ci/run` runs one make job per core, up to twelve. On commit 218ae00,
+whose RTL is that of the release commit 3346967, `.ci/run` passed in a fresh clone with an empty
+HOME in 838 s (14.0 minutes) at -j12 on a 15-core machine that ran one coverage simulation beside
+it, within the twenty minutes that CI aims at.
 
 Full-size runs are separate make targets and are not part of CI:
 
@@ -192,35 +193,30 @@ restated here.
 15. No single `make release` from a clean checkout ran for commit 3346967. Its release checks ran
     as the same make targets side by side in one checkout of that commit, outside `make release`,
     so no release summary was printed (section "Release 1.1"). The coverage of the full-size runs did not finish before the figures were recorded, `faults-full` failed on a row that the mends removed, and place and route seed 2 missed `sys_clk`.
-16. CI took 1,487 s (24.8 minutes) on the landing of commit 0d32ec4, against the twenty minutes it
-    aims at. The cases of the nine defect mends add about 30 top-level runs of 5 to 40 s each.
-    `make -j8 test` passed in about 18 minutes on commit 3346967 in a checkout whose simulation
-    binaries and cases were already built, beside the place and route runs, and `.ci/run` has not
-    been timed on it.
-17. After a `sys_clk` reset alone, a commit written before the first dump never ends when the
+16. After a `sys_clk` reset alone, a commit written before the first dump never ends when the
     ingest's last copy ran from bank 1: the dump start names bank 1, the ingest sees no copy
     pending and sends no swap report, so `STATUS` keeps the commit pending (it read 0xF at the
     first image of the next dump), and table writes made after the reset are overwritten when that
     dump starts. This was seen on the release 1.1 RTL before and after the mends and is not mended.
-18. A board or `sys_clk` reset in the roughly 0.6 us between the packet engine taking the swap packet
+17. A board or `sys_clk` reset in the roughly 0.6 us between the packet engine taking the swap packet
     of a commit and the ingest taking its start beat loses the commit, and bank 0 is used whole
     with the set it held (the interface document states this). The copy-owed flag and the source
     bank are right after a lock loss only if the clocks had no short cycle, like the other state
     kept through resets.
-19. The packet engine keeps only the dump it was receiving at a reset as its current, closed dump.
+18. The packet engine keeps only the dump it was receiving at a reset as its current, closed dump.
     A late copy of a packet of a dump that had finished arriving or had been dropped before the
     reset can still start that dump again after it and give it a second status frame.
-20. The engine drops wait in a four-entry buffer in the core whose size is argued from the engine's
+19. The engine drops wait in a four-entry buffer in the core whose size is argued from the engine's
     room flag and not proven, and an overrun is caught only by a simulation check. An ingest or
     core drop that finds no dump record is taken to belong to a dump already reported, which
     rests on the simulation check that every dump start finds a record.
-21. The flash controller answers every flash access busy from any reset until the flash reports no
+20. The flash controller answers every flash access busy from any reset until the flash reports no
     write in progress, so a flash whose status never clears (MISO stuck high) keeps `STATUS` bit 4
     at 1 for good, and an access in the first 0.6 us after a reset is answered busy.
-22. An image exponent above 127, which `CORR_HEADROOM` above about 121 gives, is sent as 127 because
+21. An image exponent above 127, which `CORR_HEADROOM` above about 121 gives, is sent as 127 because
     the header field is an int8. Such an image is all zero, so no pixel is wrong, but the exponent
     does not follow the rule of the specification.
-23. Each defect case runs one seed and one set of offsets. The bank-copy cases in CI check channels
+22. Each defect case runs one seed and one set of offsets. The bank-copy cases in CI check channels
     0 to 5 of the dump after the reset (every image only in `top-sim-bank-copy-full`, outside CI),
     the flash window is read once while the flash is busy rather than polled through the erase,
     and the first-word fall-through check of `unit-sync-fifo` has not been seen to fail
