@@ -96,7 +96,7 @@ it to 264 and send version 2.
 | A lost link or incomplete dump is dropped and flagged, the next dump images with no reset | met in the top-level cases at 8 antennas (link loss, bad frames, drop burst, resets of each domain and at a dump's close, grid limit, grid wait, a storm of a hundred single-packet dumps, three dumps back to back at line rate) and in the cases of the nine defects mended for this release (board reset in the bank copy, drops with the host link down, a staging drop reported once, the cut dump after a reset, flash access after a reset, `CORR_HEADROOM` above 15, receive errors, op codes 2 and 3, `sync_fifo` in reset) | same cases | `make test`, `runs/defect-cases.md` |
 | Dump buffer and lane pipeline protocols model-checked | met, both models pass and each of the eleven seeded faults gives a counterexample | same models | `make model`, `runs/murphi.md` |
 | Out-of-context timing a third above each clock | met for the lane and the gridder, and for the ingest on seeds 2 and 3 of the bank-copy mend; missed on some seeds by the Ethernet side (on every seed run since the mends), the SDRAM subsystem, the ingest's seed 1 and `fft_band` (known issue 1) | same units | `runs/ooc-*.md` |
-| 90% line coverage of the testbench | met over the cases of `make test` alone: 95.8% of the RTL's lines, every unit but the ingest (89.6%) at 95.2% or more. The worst-alignment layout and the full dump had not been merged when the figures were recorded (known issue 10); the generated twiddle tables are left out | same build | `runs/coverage.md` |
+| 90% line coverage of the testbench | met, 96.1% of the RTL's lines over the cases of `make test` and the worst-alignment layout, every unit but the ingest (89.8%) at 95.2% or more. The full dump had not finished when the figures were recorded (known issue 10); the generated twiddle tables are left out | same build | `runs/coverage.md` |
 | Smoke test on the synthesized netlist | met: the netlist of the release commit under the top-level testbench on a 264-antenna dump, the register script and channels 0 to 9 bit-exact, a wrong expected pixel caught | not run at 256 on this netlist | `runs/netlist-smoke.md` |
 | Short four-state run in Icarus, no unknown control output after reset | met, 5,171,146 checks over 900 us and both short dumps; a register without reset is caught | same run | `runs/fourstate.md` |
 | Planted faults caught | met: every one of the 16 rows that has its line caught on the release RTL, rows 1 to 18 in `faults-full` and row 19 by the runner, rows 1 to 3 in CI; rows 5, 7 and 11 gone (known issue 9) | same rows | `tests/faults/table.csv`, `runs/faults.md` |
@@ -163,13 +163,13 @@ restated here.
    faults-full` shows all 16 rows caught, and the rows other than 19 were not run again with the
    drop burst in the check (`runs/faults.md`). Rows 2, 8 and 14 are caught by a time-out, row 14
    because its loop never ends.
-10. The 238 lines that the cases of `make test` leave uncovered on commit 3346967 hide behaviour
+10. The 224 lines that the cases of `make test` and the worst layout leave uncovered on commit 3346967 hide behaviour
     that no case shows. For release 1.0 the uncovered lines were read and found to be bins longer
     than one block with 8 antennas, the saturation paths, several binner drop reasons, error paths
     of the register bridge and the packet engine, and a write of `REBOOT` (`runs/coverage.md`).
-    They were not read again for release 1.1. The full-size coverage runs of the release commit
-    (worst layout and one full dump) had not finished when the figures were recorded, so the
-    ingest stands at 89.6 % without them, and the defect cases are not among the coverage cases.
+    They were not read again for release 1.1. The full dump of the coverage run of the release
+    commit had not finished when the figures were recorded, so the ingest stands at 89.8 % without
+    it, and the defect cases are not among the coverage cases.
 11. Rows of the request-meeting table in `doc/interface.rst` without a test: the grid limit in the
     cycle in which the scheduler takes the dump (the limit falls on a count of microsecond level
     changes, which the testbench cannot place on one core cycle from the ports), and a host frame
@@ -192,7 +192,7 @@ restated here.
     the SDRAM smoke test at 71 bursts in its case.
 15. No single `make release` from a clean checkout ran for commit 3346967. Its release checks ran
     as the same make targets side by side in one checkout of that commit, outside `make release`,
-    so no release summary was printed (section "Release 1.1"). The coverage of the full-size runs did not finish before the figures were recorded, `faults-full` failed on a row that the mends removed, and place and route seed 2 missed `sys_clk`.
+    so no release summary was printed (section "Release 1.1"). The full dump of the coverage run did not finish before the figures were recorded, `faults-full` failed on a row that the mends removed, and place and route seed 2 missed `sys_clk`.
 16. After a `sys_clk` reset alone, a commit written before the first dump never ends when the
     ingest's last copy ran from bank 1: the dump start names bank 1, the ingest sees no copy
     pending and sends no swap report, so `STATUS` keeps the commit pending (it read 0xF at the
@@ -255,8 +255,8 @@ at 3346967, and the RTL of both is the same. The tools:
 | flash image of seed 1, wrong layout | passed, wrong golden address refused | | `runs/pnr-full.md` run 19 |
 | `top-sim-full`, sixteen dumps at 256 antennas | passed, 512 images bit-exact, latency at most 91.6 ms | about 6,000 | `runs/top-sim.md` |
 | `top-sim-full`, sixteen dumps at 264 antennas | passed, 512 images bit-exact, latency at most 97.5 ms | about 6,000 | `runs/top-sim.md` |
-| `coverage` (cases of `make test`) | passed, 95.8% | about 7,700 | `runs/coverage.md` |
-| `coverage` (full-size runs) | not finished when the figures were recorded | | `runs/coverage.md` |
+| `coverage`, cases of `make test` and the worst layout | 96.1% | about 9,500 | `runs/coverage.md` |
+| `coverage`, one full dump | not finished when the figures were recorded | | `runs/coverage.md` |
 | `faults-full` | failed, 15 rows caught and row 5 gone; row 5 then listed as gone and row 19 drawn and caught by the runner | 3,703 | `runs/faults.md` |
 | `netlist-smoke` | passed, 264-antenna dump, channels 0 to 9 bit-exact | 7,200 | `runs/netlist-smoke.md` |
 | `doc-check` | passed, 275 figures | | |

@@ -153,3 +153,8 @@ not finished when this record was written, so the report merges the 31 runs of `
 The total meets the 90 % target. The ingest is at 89.6 % without the full-size runs, which covered
 the bins longer than one block on 196b3e4. The 238 uncovered lines were not read for this commit,
 and the defect cases, which are not among the coverage cases, were not merged.
+
+With the worst-alignment run merged as well (32 runs, the counting build's `top-sim-worst` finished
+at 22:25), the total is 96.1 % (5,509 of 5,733 lines): grid 98.6 %, fft 95.8 %, ingest 89.8 % and
+224 lines uncovered. The full dump of the counting build had not finished when this record was
+written.
