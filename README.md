@@ -163,13 +163,13 @@ restated here.
    faults-full` shows all 16 rows caught, and the rows other than 19 were not run again with the
    drop burst in the check (`runs/faults.md`). Rows 2, 8 and 14 are caught by a time-out, row 14
    because its loop never ends.
-10. The 224 lines that the cases of `make test` and the worst layout leave uncovered on commit 3346967 hide behaviour
-    that no case shows. For release 1.0 the uncovered lines were read and found to be bins longer
-    than one block with 8 antennas, the saturation paths, several binner drop reasons, error paths
-    of the register bridge and the packet engine, and a write of `REBOOT` (`runs/coverage.md`).
-    They were not read again for release 1.1. The full dump of the coverage run of the release
-    commit had not finished when the figures were recorded, so the ingest stands at 89.8 % without
-    it, and the defect cases are not among the coverage cases.
+10. The 224 lines that the cases of `make test` and the worst layout leave uncovered on commit
+    3346967 hide behaviour that no case shows. For release 1.0 the uncovered lines were read and
+    found to be bins longer than one block with 8 antennas, the saturation paths, several binner
+    drop reasons, error paths of the register bridge and the packet engine, and a write of `REBOOT`
+    (`runs/coverage.md`). They were not read again for release 1.1. The full dump of the coverage
+    run of the release commit had not finished when the figures were recorded, so the ingest stands
+    at 89.8 % without it, and the defect cases are not among the coverage cases.
 11. Rows of the request-meeting table in `doc/interface.rst` without a test: the grid limit in the
     cycle in which the scheduler takes the dump (the limit falls on a count of microsecond level
     changes, which the testbench cannot place on one core cycle from the ports), and a host frame
