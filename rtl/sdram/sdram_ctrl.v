@@ -93,15 +93,15 @@ module sdram_ctrl #(
     reg [1:0]          tail_slot;
     reg [1:0]          head_slot;
 
-    // Accepted request. It joins the queue in the next cycle, and is classified
-    // then against the bank state, which by that cycle holds the row commands of
-    // the cycle of the accept.
+    // Accepted request, classified against the banks before it joins the queue
     reg                incoming_valid;
     reg                incoming_write;
     reg [1:0]          incoming_bank;
     reg [11:0]         incoming_row;
     reg [5:0]          incoming_column;
     reg [TAG_BITS-1:0] incoming_tag;
+    reg [3:0]          incoming_open;
+    reg [3:0]          incoming_row_equal;
 
     // Bank state and timers. A timer is kept as a thermometer code whose bit k
     // is set while at most k cycles remain, so that each flag below is one bit
@@ -469,6 +469,17 @@ module sdram_ctrl #(
     reg [DEPTH-1:0] entry_hit_now;
     reg [DEPTH-1:0] entry_closed_now;
 
+    function flag_closed(input [2:0] command, input [1:0] command_bank, input [1:0] bank, input current);
+        begin
+            if (command == CMD_ACT && command_bank == bank)
+                flag_closed = 1'b0;
+            else if ((command == CMD_PRE && command_bank == bank) || command == CMD_PREA)
+                flag_closed = 1'b1;
+            else
+                flag_closed = current;
+        end
+    endfunction
+
     always @(posedge clk or posedge reset) begin : issued_flags
         integer i;
         if (reset) begin
@@ -497,7 +508,8 @@ module sdram_ctrl #(
     reg [DEPTH-1:0] entry_closed_next;
     reg             incoming_hit;
     reg             incoming_closed;
-    reg [3:0]       incoming_match;
+    reg [3:0]       accept_open;
+    reg [3:0]       accept_row_equal;
 
     always @* begin : entry_flags
         integer i;
@@ -505,14 +517,8 @@ module sdram_ctrl #(
             entry_hit_now[i]    = issued_act[i] ? issued_act_row[i] : entry_hit[i] && !issued_precharge[i];
             entry_closed_now[i] = !issued_act[i] && (entry_closed[i] || issued_precharge[i]);
         end
-        // The incoming request is pushed in the cycle after its accept, so the
-        // open rows now are those after that cycle's row command. Both operands
-        // are registers of this controller: the arbiter's command row reaches
-        // only the incoming registers.
-        for (i = 0; i < 4; i = i + 1)
-            incoming_match[i] = bank_open[i] && bank_row[i] == incoming_row;
-        incoming_hit    = incoming_match[incoming_bank];
-        incoming_closed = !bank_open[incoming_bank];
+        incoming_hit    = incoming_open[incoming_bank] && incoming_row_equal[incoming_bank];
+        incoming_closed = !incoming_open[incoming_bank];
 
         for (i = 0; i < DEPTH; i = i + 1) begin
             if (push_at[i]) begin
@@ -525,6 +531,13 @@ module sdram_ctrl #(
                 entry_hit_next[i]    = entry_hit_now[i];
                 entry_closed_next[i] = entry_closed_now[i];
             end
+        end
+
+        // compare the row with every bank, and select the bank a cycle later
+        for (i = 0; i < 4; i = i + 1) begin
+            accept_open[i]      = !flag_closed(issue, issue_bank, i[1:0], !bank_open[i]);
+            accept_row_equal[i] = issue == CMD_ACT && issue_bank == i[1:0] ? issue_row == cmd_row
+                                                                           : bank_row[i] == cmd_row;
         end
 
         for (i = 0; i < DEPTH; i = i + 1) begin
@@ -698,6 +711,8 @@ module sdram_ctrl #(
             incoming_row    <= 0;
             incoming_column <= 0;
             incoming_tag    <= 0;
+            incoming_open      <= 0;
+            incoming_row_equal <= 0;
             bank_open   <= 0;
             act_gap     <= {TIMER{1'b1}};
             read_wait   <= {TIMER{1'b1}};
@@ -747,6 +762,8 @@ module sdram_ctrl #(
                 incoming_row    <= cmd_row;
                 incoming_column <= cmd_column;
                 incoming_tag    <= cmd_tag;
+                incoming_open      <= accept_open;
+                incoming_row_equal <= accept_row_equal;
                 tail_slot       <= tail_slot + 1'b1;
             end
             count <= count_next;
@@ -919,22 +936,7 @@ module sdram_ctrl #(
     // equal inputs, and a merged one can neither go into the I/O cells nor feed
     // them without a fanout across the bank. The tristate register holds the pad's
     // active-low enable, so no inverter separates it from the pin.
-    //
-    // Outside writes the mask holds the init state through a register of its own,
-    // which the placer can put beside the mask stages: the init flag fans out
-    // across the controller and to the status, and may sit far from the pins.
-    // The mask falls one cycle after the mode register set, well before the
-    // first read, which needs an ACTIVE and tRCD after it.
-    reg init_mask;
-
-    (* keep *)
-    always @(posedge clk or posedge reset)
-        if (reset)
-            init_mask <= 1'b1;
-        else
-            init_mask <= !init_done;
-
-    wire dqm_next = write_out_active ? write_next[32] : init_mask;
+    wire dqm_next = write_out_active ? write_next[32] : !init_done;
 
     genvar pin;
     generate
