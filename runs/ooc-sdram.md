@@ -471,3 +471,39 @@ Two ways of shortening the row compare made it worse on all four seeds, and neit
 `make sdram-lint` and `make sdram-smoke` (12 and 3 checks) pass on 4489ed8, and `make
 unit-tests-eth` (106 checks, SDRAM 14) passed on 8cda878. The whole-image result is in the place
 and route record.
+
+## The row compare in the cycle of the push (not kept)
+
+### Change
+
+Place and route run 19 missed `sys_clk` on seed 2 on the row compare of controller A: the arbiter's
+command row crossed 3.3 ns of the device into seven LUTs before `accept_row_equal`. Commit 645d072
+compared the incoming row with the bank rows one cycle later, when the request joins the queue. By
+then the bank rows hold the row command of the accept cycle, so the result is the same, and both
+operands are registers of the controller. The incoming open and row-equal registers went. The
+same commit gave the idle DQM level a register of its own (the path of run 19 seed 1).
+
+### Runs
+
+`SEED=n scripts/ooc/sdram_ooc.sh DIR` on HEAD before the change (68be36e, whose SDRAM RTL is that
+of 3346967) and on 645d072, four seeds each side by side.
+
+| `sys_clk` out of context (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| 68be36e | 167.0 | 166.0 | 147.3 | 158.0 |
+| 645d072 | 150.4 | 128.9 | 144.4 | 140.7 |
+
+```
+68be36e seed 1  u_arbiter.cmd_row -> u_ctrl_b decision             6 LUTs, 4.28 ns routing
+68be36e seed 3  port 5 read FIFO read_gray_sync -> sys_head_valid   8 LUTs, 4.67 ns routing
+645d072 seed 1  u_ctrl_a.incoming_row -> entry_hit_next             7 LUTs, 4.73 ns routing
+645d072 seed 2  port 1 read FIFO read_gray_sync -> write_gray       8 LUTs, 5.63 ns routing
+```
+
+The compare in the push cycle is as deep as the old one, seven LUTs, and the whole image showed
+that it moved the long net instead of removing it (run 20 of the place and route record). `make
+sdram-smoke` and `make test` passed on 645d072. Commit 29cb192 returns the RTL of 3346967. A
+register stage in front of each controller's command input, which would end the arbiter's net in
+a register with no logic after it, was not tried; it costs a cycle of command latency and a ready
+that allows for one more request in flight.
+

@@ -658,3 +658,26 @@ compare, the path on which the SDRAM subsystem misses out of context as well (kn
 flash image of the seed-1 bitstream passed `eth_flash_image_check.py` and the wrong golden address
 was refused. `runs/pnr-placement.png` is drawn from seed 1 of this run. Seed 2's report files were
 not made, because `make pnr` stops at nextpnr's error.
+
+## Run 20: commit 645d072, the row compare in the push cycle (not kept)
+
+Commit 645d072 compared an SDRAM request's row with the open rows in the cycle it joins the queue,
+from the controller's own incoming row register, in place of the arbiter's command row in the
+cycle of the accept, and gave the idle DQM level a register of its own. `make pnr SEED=n` on seeds
+1 to 4 side by side, no allow-fail:
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| `core_clk` | 83.33 MHz | 83.78 | 85.95 | 93.97 | 98.47 |
+| `sys_clk` | 125 MHz | 133.73 | 111.26, missed | 110.19, missed | 124.27, missed |
+| `make pnr` | | passed (hold and crossings too) | failed | failed | failed |
+
+```
+seed 2 sys  8.99 ns, 7.07 ns routing  u_ctrl_a.incoming_row (44,63) -> 3.25 ns -> 7 LUTs -> entry_hit_next
+seed 3 sys  9.07 ns, 7.16 ns routing  u_ctrl_a.incoming_row (65,76) -> 3.93 ns -> 7 LUTs -> entry_hit_next
+seed 4 sys  8.05 ns, 6.13 ns routing  u_ctrl_a.incoming_row (37,61) -> 2.14 ns -> 7 LUTs -> entry_hit_next
+```
+
+The placer put the incoming row registers beside the arbiter, so the long net now ran from them
+into the compare, which is as deep as before. Three seeds missed `sys_clk` where run 19 missed
+one. Commit 29cb192 returns the RTL of 3346967.
