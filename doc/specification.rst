@@ -1730,7 +1730,8 @@ Timing results
 You place and route the whole design with ``make pnr SEED=n``, which runs ``nextpnr-ecp5
 --placer static`` without ``--timing-allow-fail``, then ``ecppack`` and the report scripts. The
 table gives run 19 of ``runs/pnr-full.md`` (commit 3346967) with ``core_clk`` constrained to 83.33
-MHz. Seeds 1, 3 and 4 met every clock and hold. Seed 2 missed ``sys_clk`` at 116.69 MHz, and its
+MHz. The release run of commit 29cb192 (run 21), with the same RTL, gave the same figures on every
+seed. Seeds 1, 3 and 4 met every clock and hold. Seed 2 missed ``sys_clk`` at 116.69 MHz, and its
 other clocks were met. Its worst path runs from the arbiter's ``cmd_row`` register into the row
 compare of controller A (``accept_row_equal``) through 7 LUT levels, 8.57 ns with 6.65 ns of
 routing, of which 3.34 ns is on the first net.

@@ -74,15 +74,15 @@ Set `build/` to a link into a cache folder before a long run, for example
 
 ## Status
 
-The figures below come from the release checks of release 1.1 on commit 3346967 (section "Release
-1.1") unless another commit or run is named beside them. Both stations run on the same image: the
-256-antenna cases set `ANTENNA_COUNT` to 256 and send header version 1, the 264-antenna cases set
-it to 264 and send version 2.
+The figures below come from `make release` of release 1.1 on commit 29cb192, whose RTL is that of
+commit 3346967 (section "Release 1.1"), unless another commit or run is named beside them. Both
+stations run on the same image: the 256-antenna cases set `ANTENNA_COUNT` to 256 and send header
+version 1, the 264-antenna cases set it to 264 and send version 2.
 
 | Requirement | 264 antennas | 256 antennas | Evidence |
 |---|---|---|---|
 | Model error at least 50 dB below the image peak on every sky | met, worst 56.3 dB over all 32 channels of eight skies | met, worst 56.3 dB | `make model-accuracy`, `runs/model-accuracy.md` |
-| Every clock met in the whole design with real I/O, no allow-fail, on the committed seed and one other | met on the committed seed 1 and on seeds 3 and 4: `core_clk` 86.8 to 96.0 MHz against 83.33 MHz, `sys_clk` 125.8 to 137.7 MHz against 125 MHz, receive clocks 175.9 MHz or more. Seed 2 misses `sys_clk` at 116.7 MHz (known issue 2) | same image | `runs/pnr-full.md` run 19 |
+| Every clock met in the whole design with real I/O, no allow-fail, on the committed seed and one other | met on the committed seed 1 and on seeds 3 and 4: `core_clk` 86.8 to 96.0 MHz against 83.33 MHz, `sys_clk` 125.8 to 137.7 MHz against 125 MHz, receive clocks 175.9 MHz or more. Seed 2 misses `sys_clk` at 116.7 MHz (known issue 2) | same image | `runs/pnr-full.md` runs 19 and 21 |
 | Hold met | met, no violation on seeds 1, 3 and 4 within each clock and between related clocks. nextpnr does not check crossings between unrelated clocks (known issue 3) | same image | `scripts/pnr/hold_check.py`, `runs/pnr-full.md` run 19 |
 | Every clock crossing listed, synchronized and bounded in the routed delays | met on seeds 1, 3 and 4: 53 gray-pointer buses with skew at most 1.09 ns against the shorter period, handshake and other words at most 1.96 ns against their limits, a planted limit caught on each seed | same image | `scripts/pnr/crossings.py`, `runs/pnr-full.md` run 19 |
 | Each external interface has a timing budget with its assumed figures marked | met for SDRAM and RGMII with every pin register in its I/O cell; device, PHY and board figures assumed (known issues 5 and 6) | same image | `doc/clocking.rst` |
@@ -96,10 +96,10 @@ it to 264 and send version 2.
 | A lost link or incomplete dump is dropped and flagged, the next dump images with no reset | met in the top-level cases at 8 antennas (link loss, bad frames, drop burst, resets of each domain and at a dump's close, grid limit, grid wait, a storm of a hundred single-packet dumps, three dumps back to back at line rate) and in the cases of the nine defects mended for this release (board reset in the bank copy, drops with the host link down, a staging drop reported once, the cut dump after a reset, flash access after a reset, `CORR_HEADROOM` above 15, receive errors, op codes 2 and 3, `sync_fifo` in reset) | same cases | `make test`, `runs/defect-cases.md` |
 | Dump buffer and lane pipeline protocols model-checked | met, both models pass and each of the eleven seeded faults gives a counterexample | same models | `make model`, `runs/murphi.md` |
 | Out-of-context timing a third above each clock | met for the lane and the gridder, and for the ingest on seeds 2 and 3 of the bank-copy mend; missed on some seeds by the Ethernet side (on every seed run since the mends), the SDRAM subsystem, the ingest's seed 1 and `fft_band` (known issue 1) | same units | `runs/ooc-*.md` |
-| 90% line coverage of the testbench | met, 96.1% of the RTL's lines over the cases of `make test` and the worst-alignment layout, every unit but the ingest (89.8%) at 95.2% or more. The full dump had not finished when the figures were recorded (known issue 10); the generated twiddle tables are left out | same build | `runs/coverage.md` |
+| 90% line coverage of the testbench | met, 96.1% of the RTL's lines over the cases of `make test`, the worst-alignment layout and one full dump, every unit but the ingest (89.8%, known issue 10) at 95.2% or more; the generated twiddle tables are left out | same build | `runs/coverage.md` |
 | Smoke test on the synthesized netlist | met: the netlist of the release commit under the top-level testbench on a 264-antenna dump, the register script and channels 0 to 9 bit-exact, a wrong expected pixel caught | not run at 256 on this netlist | `runs/netlist-smoke.md` |
 | Short four-state run in Icarus, no unknown control output after reset | met, 5,171,146 checks over 900 us and both short dumps; a register without reset is caught | same run | `runs/fourstate.md` |
-| Planted faults caught | met: every one of the 16 rows that has its line caught on the release RTL, rows 1 to 18 in `faults-full` and row 19 by the runner, rows 1 to 3 in CI; rows 5, 7 and 11 gone (known issue 9) | same rows | `tests/faults/table.csv`, `runs/faults.md` |
+| Planted faults caught | met: every one of the 16 rows that has its line caught by one `faults-full`, rows 1 to 3 in CI; rows 5, 7 and 11 gone (known issue 9) | same rows | `tests/faults/table.csv`, `runs/faults.md` |
 
 ## Known issues
 
@@ -113,19 +113,22 @@ restated here.
    Ethernet side (packet engine, MACs and register bridge) reaches 161.9, 148.9 and 155.0 MHz on
    seeds 1 to 3 against 167 MHz on the RTL of commit 3346967, on the register bridge's op logic
    (`cfg_ready` into a clock enable, about 5 ns of routing) on seeds 1 and 2 and on the image
-   output's drop step on seed 3 (`runs/ooc-eth.md`). The SDRAM subsystem reaches 169.9 and
-   177.4 MHz for `sys_clk` on seeds 3 and 4 but 164.3 and 155.8 MHz on seeds 1 and 2, on the
-   controllers' row flags and a read FIFO's gray count (`runs/ooc-sdram.md`). Two changes of the
-   row compare made it worse and were not kept. The ingest reaches 119.6 and 115.7 MHz for
-   `core_clk` on seeds 2 and 3 of the bank-copy mend but 108.1 MHz on seed 1, on the binner's
-   `region_full` loop, which the mend does not touch (`runs/ooc-ingest.md`). `fft_band` (the FFT
-   with the gridder readout in front) reaches 113.7 and 125.4 MHz on seeds 2 and 3, but the static
-   placer did not finish seeds 1 and 4 within the script's 1,200 s (`runs/ooc-fft.md`).
+   output's drop step on seed 3 (`runs/ooc-eth.md`). The SDRAM subsystem reaches 167.0, 166.0, 147.3
+   and 158.0 MHz for `sys_clk` on seeds 1 to 4 on the RTL of commit 3346967, on the arbiter's
+   command row into a controller's decision and on a read FIFO's gray count (`runs/ooc-sdram.md`).
+   Three changes of the row compare made it worse and were not kept. The ingest reaches 119.6 and
+   115.7 MHz for `core_clk` on seeds 2 and 3 of the bank-copy mend but 108.1 MHz on seed 1, on the
+   binner's `region_full` loop, which the mend does not touch (`runs/ooc-ingest.md`). `fft_band`
+   (the FFT with the gridder readout in front) reaches 113.7 and 125.4 MHz on seeds 2 and 3, but the
+   static placer did not finish seeds 1 and 4 within the script's 1,200 s (`runs/ooc-fft.md`).
 2. `sys_clk` has little to spare in the whole image. On commit 3346967 the committed seed 1 meets it
    at 125.8 MHz (0.7 %) on a path from SDRAM controller B's init flag to a DQM pin stage, whose
    nets cross the device, and seed 2 misses it at 116.7 MHz on the SDRAM row compare (the arbiter's
    row into controller A's `accept_row_equal`, seven LUTs), the path of known issue 1. Seeds 3 and
-   4 reach 134.1 and 137.7 MHz (`runs/pnr-full.md`, run 19).
+   4 reach 134.1 and 137.7 MHz (`runs/pnr-full.md`, run 19, and the same figures in run 21 of the
+   release). A compare of the row one cycle later, from the controller's own incoming row, moved
+   the long net rather than removing it and missed on three seeds (run 20), so it was not kept. A
+   register stage in front of each controller's command input has not been tried.
 3. nextpnr 0.11.1 checks hold only within a clock and between related clocks. Every crossing here
    is between clocks that nextpnr treats as unrelated, and the asynchronous inputs are not timed,
    so neither gets a hold check. `scripts/pnr/hold_check.py` fails unless the log shows the
@@ -156,20 +159,16 @@ restated here.
    binned dump waits at most about 1 ms for its image buffer, and a grid limit low enough to hold
    it longer drops it first. The binner unit test `make binner-order` (in CI) reaches variants 7,
    8 and 9 and catches all three faulty copies.
-9. Planted faults: CI runs rows 1 to 3 and catches each. On the release RTL `faults-full` caught
-   15 rows and failed on row 5, whose line the dump record rewrite removed, so row 5 is now listed
-   as gone beside rows 7 and 11, and row 19 was drawn in the new code. `top-faults-check` missed
-   row 19 until the drop burst was added to it, and the runner then caught it. No single `make
-   faults-full` shows all 16 rows caught, and the rows other than 19 were not run again with the
-   drop burst in the check (`runs/faults.md`). Rows 2, 8 and 14 are caught by a time-out, row 14
-   because its loop never ends.
-10. The 224 lines that the cases of `make test` and the worst layout leave uncovered on commit
-    3346967 hide behaviour that no case shows. For release 1.0 the uncovered lines were read and
-    found to be bins longer than one block with 8 antennas, the saturation paths, several binner
-    drop reasons, error paths of the register bridge and the packet engine, and a write of `REBOOT`
-    (`runs/coverage.md`). They were not read again for release 1.1. The full dump of the coverage
-    run of the release commit had not finished when the figures were recorded, so the ingest stands
-    at 89.8 % without it, and the defect cases are not among the coverage cases.
+9. Planted faults: CI runs rows 1 to 3 and catches each. Rows 5, 7 and 11 are listed as gone,
+   because the rewrites of the dump record and the status path removed their lines, and
+   `faults-full` of the release caught the other 16 (`runs/faults.md`). Rows 2 and 14 were
+   caught there by a time-out, row 14 because its loop never ends.
+10. The 224 lines that the coverage runs of the release leave uncovered hide behaviour that no
+    case shows. For release 1.0 the uncovered lines were read and found to be bins longer than one
+    block with 8 antennas, the saturation paths, several binner drop reasons, error paths of the
+    register bridge and the packet engine, and a write of `REBOOT` (`runs/coverage.md`). They were
+    not read again for release 1.1. The ingest stands at 89.8 % with the full dump merged, and the
+    defect cases are not among the coverage cases.
 11. Rows of the request-meeting table in `doc/interface.rst` without a test: the grid limit in the
     cycle in which the scheduler takes the dump (the limit falls on a count of microsecond level
     changes, which the testbench cannot place on one core cycle from the ports), and a host frame
@@ -190,33 +189,30 @@ restated here.
     robin, not by a count: a port that keeps hitting the open row holds another back to the end
     of its 2 KiB block. The top-level monitor fails a run at 196 passes of an ordinary port, and
     the SDRAM smoke test at 71 bursts in its case.
-15. No single `make release` from a clean checkout ran for commit 3346967. Its release checks ran
-    as the same make targets side by side in one checkout of that commit, outside `make release`,
-    so no release summary was printed (section "Release 1.1"). The full dump of the coverage run did not finish before the figures were recorded, `faults-full` failed on a row that the mends removed, and place and route seed 2 missed `sys_clk`.
-16. After a `sys_clk` reset alone, a commit written before the first dump never ends when the
+15. After a `sys_clk` reset alone, a commit written before the first dump never ends when the
     ingest's last copy ran from bank 1: the dump start names bank 1, the ingest sees no copy
     pending and sends no swap report, so `STATUS` keeps the commit pending (it read 0xF at the
     first image of the next dump), and table writes made after the reset are overwritten when that
     dump starts. This was seen on the release 1.1 RTL before and after the mends and is not mended.
-17. A board or `sys_clk` reset in the roughly 0.6 us between the packet engine taking the swap packet
-    of a commit and the ingest taking its start beat loses the commit, and bank 0 is used whole
-    with the set it held (the interface document states this). The copy-owed flag and the source
-    bank are right after a lock loss only if the clocks had no short cycle, like the other state
-    kept through resets.
-18. The packet engine keeps only the dump it was receiving at a reset as its current, closed dump.
+16. A board or `sys_clk` reset in the roughly 0.6 us between the packet engine taking the swap
+    packet of a commit and the ingest taking its start beat loses the commit, and bank 0 is used
+    whole with the set it held (the interface document states this). The copy-owed flag and the
+    source bank are right after a lock loss only if the clocks had no short cycle, like the other
+    state kept through resets.
+17. The packet engine keeps only the dump it was receiving at a reset as its current, closed dump.
     A late copy of a packet of a dump that had finished arriving or had been dropped before the
     reset can still start that dump again after it and give it a second status frame.
-19. The engine drops wait in a four-entry buffer in the core whose size is argued from the engine's
+18. The engine drops wait in a four-entry buffer in the core whose size is argued from the engine's
     room flag and not proven, and an overrun is caught only by a simulation check. An ingest or
     core drop that finds no dump record is taken to belong to a dump already reported, which
     rests on the simulation check that every dump start finds a record.
-20. The flash controller answers every flash access busy from any reset until the flash reports no
+19. The flash controller answers every flash access busy from any reset until the flash reports no
     write in progress, so a flash whose status never clears (MISO stuck high) keeps `STATUS` bit 4
     at 1 for good, and an access in the first 0.6 us after a reset is answered busy.
-21. An image exponent above 127, which `CORR_HEADROOM` above about 121 gives, is sent as 127 because
+20. An image exponent above 127, which `CORR_HEADROOM` above about 121 gives, is sent as 127 because
     the header field is an int8. Such an image is all zero, so no pixel is wrong, but the exponent
     does not follow the rule of the specification.
-22. Each defect case runs one seed and one set of offsets. The bank-copy cases in CI check channels
+21. Each defect case runs one seed and one set of offsets. The bank-copy cases in CI check channels
     0 to 5 of the dump after the reset (every image only in `top-sim-bank-copy-full`, outside CI),
     the flash window is read once while the flash is busy rather than polled through the erase,
     and the first-word fall-through check of `unit-sync-fifo` has not been seen to fail
@@ -224,12 +220,40 @@ restated here.
 
 ## Release 1.1
 
-Release 1.1 is commit 3346967. It is the 264-antenna release of commit 196b3e4 with nine RTL
-defects mended (`runs/defect-cases.md`) and the reset of the SDRAM port FIFOs taken from their hold
-registers, which the place and route of the mends needed (`runs/pnr-full.md`, runs 18 and 19). The
-checks below ran on 22 December in one checkout, each through its own make target, side by side
-on a 15-core machine. `faults-full` and `netlist-smoke` started at commit 56d7498 and the other checks
-at 3346967, and the RTL of both is the same. The tools:
+Release 1.1 is the RTL of commit 3346967. It is the 264-antenna release of commit 196b3e4 with
+nine RTL defects mended (`runs/defect-cases.md`) and the reset of the SDRAM port FIFOs taken from
+their hold registers, which the place and route of the mends needed (`runs/pnr-full.md`, runs 18
+and 19). `make -j12 release FAULT_JOBS=3` ran on a clean clone of commit 29cb192, whose RTL is
+the same, from 23:40 on 22 December to 02:06 on 23 December on a 15-core machine
+(`runs/release.md`). It printed:
+
+```
+release summary for commit 29cb192
+check              result    seconds
+checkout           pass            0
+prepare            pass          317
+top-sim-full       pass         7607
+top-sim-full-264   pass         7771
+pnr-seed1          pass         2096
+pnr-seed2          FAIL         1984
+pnr-seed3          pass         2306
+pnr-seed4          pass         2079
+top-sim-worst      pass         1112
+top-sim-worst-264  pass         1194
+top-sim-modes      pass         1325
+coverage           pass         3629
+model              pass          183
+model-accuracy     pass          263
+netlist-smoke      pass         8266
+fourstate          pass          348
+flash-image        pass            4
+faults-full        pass         4352
+doc-check          pass           44
+release: every check passed
+```
+
+Place and route passes when the committed seed 1 and at least one other seed meet every clock, as
+the requirements set it, and seed 2 misses `sys_clk` (known issue 2). The tools:
 
 | Tool | Version |
 |---|---|
@@ -241,32 +265,28 @@ at 3346967, and the RTL of both is the same. The tools:
 | Rumur | v2025.02.02-1 |
 | Python | 3.11.7 |
 
-| Check | Result | Seconds | Record |
-|---|---|---|---|
-| `make test` | passed (at -j8, binaries already built) | about 1,080 | |
-| `model` | passed, 13 of 13 | 164 | `runs/murphi.md` |
-| `model-accuracy` | passed, worst 56.3 dB at both stations | 246 | `runs/model-accuracy.md` |
-| `fourstate-full`, `fourstate-fault` | passed, 5,171,146 checks, planted register without reset caught | 258 | `runs/fourstate.md` |
-| `top-sim-worst` | passed, two regular dumps bit-exact, latency at most 109.2 ms | 916 | `runs/top-sim.md` |
-| `top-sim-worst-264` | passed, two regular dumps bit-exact, latency at most 116.4 ms | 950 | `runs/top-sim.md` |
-| `top-sim-modes` | passed, 468 checks | 1,029 | `runs/top-sim.md` |
-| `pnr` seeds 1, 3 and 4, `crossings-fault` | passed | about 1,500 each | `runs/pnr-full.md` run 19 |
-| `pnr` seed 2 | failed, `sys_clk` 116.69 MHz | about 1,500 | `runs/pnr-full.md` run 19 |
-| flash image of seed 1, wrong layout | passed, wrong golden address refused | | `runs/pnr-full.md` run 19 |
-| `top-sim-full`, sixteen dumps at 256 antennas | passed, 512 images bit-exact, latency at most 91.6 ms | about 6,000 | `runs/top-sim.md` |
-| `top-sim-full`, sixteen dumps at 264 antennas | passed, 512 images bit-exact, latency at most 97.5 ms | about 6,000 | `runs/top-sim.md` |
-| `coverage`, cases of `make test` and the worst layout | 96.1% | about 9,500 | `runs/coverage.md` |
-| `coverage`, one full dump | not finished when the figures were recorded | | `runs/coverage.md` |
-| `faults-full` | failed, 15 rows caught and row 5 gone; row 5 then listed as gone and row 19 drawn and caught by the runner | 3,703 | `runs/faults.md` |
-| `netlist-smoke` | passed, 264-antenna dump, channels 0 to 9 bit-exact | 7,200 | `runs/netlist-smoke.md` |
-| `doc-check` | passed, 275 figures | | |
+| Check | Result | Record |
+|---|---|---|
+| `model` | 13 of 13 | `runs/release.md` |
+| `model-accuracy` | worst 56.3 dB at both stations | `runs/release.md` |
+| `fourstate-full`, `fourstate-fault` | 5,171,146 checks, planted register without reset caught | `runs/release.md` |
+| `top-sim-worst`, `top-sim-worst-264` | two regular dumps bit-exact, latency at most 109.2 and 116.4 ms | `runs/top-sim.md` |
+| `top-sim-modes` | 468 checks | `runs/top-sim.md` |
+| `pnr` seeds 1, 3 and 4, `crossings-fault` | every clock and hold met, planted word limit caught | `runs/pnr-full.md` run 21 |
+| `pnr` seed 2 | `sys_clk` 116.69 MHz | `runs/pnr-full.md` run 21 |
+| flash image of seed 1, wrong layout | layout checked, wrong golden address refused | `runs/release.md` |
+| `top-sim-full`, sixteen dumps at 256 and at 264 antennas | 512 images bit-exact each, latency at most 91.6 and 97.5 ms | `runs/top-sim.md` |
+| `coverage` | 96.1 % over the cases of `make test`, the worst layout and one full dump | `runs/coverage.md` |
+| `faults-full` | 16 rows caught, rows 5, 7 and 11 listed as gone | `runs/faults.md` |
+| `netlist-smoke` | 264-antenna dump, channels 0 to 9 bit-exact, wrong expected pixel caught | `runs/netlist-smoke.md` |
+| `doc-check` | 275 figures | |
 
-Commits after 3346967 change only documents, run records, the planted-fault table and
-`top-faults-check`, the netlist testbench's probe ties and the figures that `scripts/budget.py`
-checks the documents against. No script or patch of an ECO is kept, because no layout was changed
-by hand. The release before the mends,
-commit 196b3e4, passed the same checks on 21 December except place and route seed 2 and a single
-`faults-full` run, with the figures that `runs/` keeps under its headings.
+`make test` is not part of `make release`. `.ci/run` passed on a fresh clone of commit 218ae00,
+whose RTL is that of the release, with an empty HOME in 838 s. Commits after 29cb192 change only
+documents and run records. No script or patch of an ECO is kept, because no layout was changed by
+hand. The release before the mends, commit 196b3e4, passed the same checks on 21 December except
+place and route seed 2 and a single `faults-full` run, with the figures that `runs/` keeps under
+its headings.
 
 Against release 1.0 it carries:
 

@@ -158,3 +158,25 @@ With the worst-alignment run merged as well (32 runs, the counting build's `top-
 at 22:25), the total is 96.1 % (5,509 of 5,733 lines): grid 98.6 %, fft 95.8 %, ingest 89.8 % and
 224 lines uncovered. The full dump of the counting build had not finished when this record was
 written.
+
+## Release run of commit 29cb192
+
+`make -j12 release` on a clean clone of commit 29cb192, whose RTL is that of 3346967, ran the
+counting build over the 31 coverage cases of `make test` and both full-size runs (`top-sim-worst`,
+159.6 ms in 1,279 s, and one full dump, 302.8 ms in 2,389 s), 33 runs in all, and passed in
+3,629 s:
+
+| Unit | Lines | Covered | Line % |
+|---|---:|---:|---:|
+| common | 116 | 116 | 100.0 |
+| eth | 1,697 | 1,616 | 95.2 |
+| fft | 813 | 779 | 95.8 |
+| grid | 763 | 752 | 98.6 |
+| ingest | 737 | 662 | 89.8 |
+| sdram | 989 | 982 | 99.3 |
+| top | 618 | 602 | 97.4 |
+| total | 5,733 | 5,509 | 96.1 |
+
+The full dump covers no line that the worst-alignment run does not, so the figures are those of
+the 32 runs above. The truncated coverage file was caught. The ingest stays below 90 %, and the
+224 uncovered lines were not read for this commit.

@@ -167,3 +167,20 @@ fault 19: caught in 431 s: tb: FAIL unexpected drop of dump 0 reason 0 | tb: FAI
 Every row that has its line is caught on the release RTL, 16 rows, but in two calls: rows 1 to 18
 in `faults-full` and row 19 by the runner. The other rows were not run again with the drop burst
 added to `top-faults-check`.
+
+### Release run of commit 29cb192
+
+`faults-full` in `make -j12 release` (three jobs) on a clean clone of commit 29cb192, whose RTL is
+that of 3346967, with the drop burst in `top-faults-check`, passed in 4,352 s:
+
+```
+fault 5: gone, listed and not run
+fault 7: gone, listed and not run
+fault 11: gone, listed and not run
+fault 14: caught in 2400 s: time-out
+fault 19: caught in 500 s: tb: FAIL unexpected drop of dump 0 reason 0 | ...
+16 caught, 0 missed, 0 not located, 0 gone
+16 passed, 0 failed
+```
+
+Every row that has its line is caught in one call. Rows 2 and 14 were caught by a time-out.

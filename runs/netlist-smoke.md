@@ -368,3 +368,17 @@ netlist-faults: wrong expected pixel caught
 Channels 0 to 9 of the 264-antenna dump were whole and bit-exact against the model, at the same
 times as on 196b3e4. Before the probes were tied, `netlist_tb.py` refused to write the netlist
 testbench, because the two new hierarchical references have no net in the netlist.
+
+## Release run of commit 29cb192
+
+`netlist-smoke` in `make release` on a clean clone of commit 29cb192, on a netlist byte for byte
+that of 3346967, passed in 8,266 s:
+
+```
+smoke_check: image dump 1 channel 9 whole and compared at 98.917 ms
+smoke_check: 13 register reads matched
+smoke_check: 100.008 ms of device time in 6556 s, 0.015 ms/s
+smoke_check: passed
+netlist-faults: held ingest input stopped the run
+netlist-faults: wrong expected pixel caught
+```

@@ -681,3 +681,12 @@ seed 4 sys  8.05 ns, 6.13 ns routing  u_ctrl_a.incoming_row (37,61) -> 2.14 ns -
 The placer put the incoming row registers beside the arbiter, so the long net now ran from them
 into the compare, which is as deep as before. Three seeds missed `sys_clk` where run 19 missed
 one. Commit 29cb192 returns the RTL of 3346967.
+
+## Run 21: the release run, commit 29cb192
+
+`make release` on a clean clone of commit 29cb192, whose RTL is that of 3346967, ran `make pnr` on
+seeds 1 to 4 beside the other release checks (2,079 to 2,306 s each). The synthesized netlist was
+byte for byte that of run 19, and every seed gave the figures of run 19: `core_clk` 95.96, 91.89,
+86.83 and 93.38 MHz and `sys_clk` 125.83, 116.69 (missed), 134.10 and 137.72 MHz on seeds 1 to 4.
+Hold, crossings and the planted word limit passed on seeds 1, 3 and 4, and the flash image of seed
+1 passed its layout check with the wrong golden address refused.

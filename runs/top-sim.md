@@ -454,3 +454,24 @@ with the place and route and the other release checks, at about 0.34 ms of devic
 Every image of both runs was bit-exact, no dump or frame was lost, and the rates, latencies and
 SDRAM peaks per controller (287.4 and 289.9 MB/s at 256, 280.8 and 281.7 MB/s at 264) equal those
 of 196b3e4.
+
+## Release run of commit 29cb192
+
+`make release` on a clean clone of commit 29cb192, whose RTL is that of 3346967, at 0.27 ms of
+device time a second beside the other checks:
+
+```
+256: tb: worst latency 91.603 ms from a dump's last packet to its last image
+256: tb: SDRAM both controllers peak 569.7 MB/s over the 10 ms ending at 891 ms
+256: tb: simulated 2034.568 ms in 7445 s, 0.273 ms/s
+256: tb: 1616 passed, 0 failed
+264: tb: worst latency 97.493 ms from a dump's last packet to its last image
+264: tb: SDRAM both controllers peak 558.7 MB/s over the 10 ms ending at 670 ms
+264: tb: simulated 2044.155 ms in 7599 s, 0.269 ms/s
+264: tb: 1616 passed, 0 failed
+```
+
+The sixteen-dump runs gave the figures of 3346967 above: 512 images bit-exact at each station,
+input 534.8 and 568.8 Mb/s, output 268.4 Mb/s, and the same SDRAM peaks per controller.
+`top-sim-worst` and `top-sim-worst-264` passed with 258 checks each and the same latencies (109.2
+and 116.4 ms at most), and `top-sim-modes` with 468 checks.

@@ -1,0 +1,52 @@
+# Release runs
+
+## Release 1.1, commit 29cb192
+
+`make -j12 release FAULT_JOBS=3` on a clean clone of commit 29cb192, whose RTL is that of commit
+3346967, from 23:40 on 22 December to 02:06 on 23 December UTC, on a 15-core machine with four
+place and route runs of another commit beside it for the first 40 minutes. The synthesized netlist
+is byte for byte the one of run 19, so place and route gave the figures of run 19 on every seed
+(run 21 in the place and route record).
+
+```
+release summary for commit 29cb192
+check              result    seconds  where
+checkout           pass            0  build/release/logs/checkout.log
+prepare            pass          317  build/top/synth_stat.txt
+top-sim-full       pass         7607  build/release/logs/top-sim-full.log
+top-sim-full-264   pass         7771  build/release/logs/top-sim-full-264.log
+pnr-seed1          pass         2096  build/pnr/seed1/summary.md
+pnr-seed2          FAIL         1984  build/pnr/seed2/summary.md
+pnr-seed3          pass         2306  build/pnr/seed3/summary.md
+pnr-seed4          pass         2079  build/pnr/seed4/summary.md
+top-sim-worst      pass         1112  build/release/logs/top-sim-worst.log
+top-sim-worst-264  pass         1194  build/release/logs/top-sim-worst-264.log
+top-sim-modes      pass         1325  build/release/logs/top-sim-modes.log
+coverage           pass         3629  build/coverage/coverage.md
+model              pass          183  build/murphi
+model-accuracy     pass          263  build/model/accuracy_table.md
+netlist-smoke      pass         8266  build/release/logs/netlist-smoke.log
+fourstate          pass          348  build/fourstate/fourstate_full.log
+flash-image        pass            4  build/eth/flash/castle_img_flash.bin
+faults-full        pass         4352  build/release/logs/faults-full.log
+doc-check          pass           44  build/release/logs/doc-check.log
+release: logs in build/release/logs
+release: every check passed
+```
+
+Lines from the logs of the shorter checks:
+
+```
+model:           13 passed, 0 failed
+model-accuracy:  diffuse_band 256 antennas worst 56.3 dB, diffuse_band 264 antennas worst 56.3 dB
+fourstate:       pass, 5171146 checks over 900 us, no unknown control output
+fourstate-fault: reboot timer without reset caught
+flash-image:     release-flash-fault: golden image at 0x300000 caught
+doc-check:       budget check: 275 passed, 0 failed
+```
+
+Seed 2 missed `sys_clk` at 116.69 MHz, which the rule of the requirements allows (the committed
+seed and at least one of the three others), and the summary counts it as no failure. The
+figures of the longer checks are in the records of each: `runs/top-sim.md`, `runs/coverage.md`,
+`runs/faults.md`, `runs/netlist-smoke.md` and `runs/pnr-full.md`. `make test` is not part of the
+release target and did not run in this clone.
