@@ -38,10 +38,10 @@ end, three back-to-back dumps at line rate into the ingest, a storm of a hundred
 dumps, the short four-state run in Icarus, synthesis of the whole design with `synth_ecp5`, packing
 for LFE5U-85F CABGA554 with the checks that every SDRAM pin register sits in its I/O cell and that
 no reset net of those registers spans two banks, and the first three planted faults of
-`tests/faults/table.csv`. `.ci/run` runs one make job per core, up to twelve. On commit 218ae00,
+`tests/faults/table.csv`. `.ci/run` runs one make job per core, up to twelve. On commit 99261a9,
 whose RTL is that of the release commit 3346967, `.ci/run` passed in a fresh clone with an empty
-HOME in 838 s (14.0 minutes) at -j12 on a 15-core machine that ran one coverage simulation beside
-it, within the twenty minutes that CI aims at.
+HOME in 801 s (13.4 minutes) at -j12 on an otherwise idle 15-core machine, within the twenty
+minutes that CI aims at.
 
 Full-size runs are separate make targets and are not part of CI:
 
@@ -281,8 +281,8 @@ the requirements set it, and seed 2 misses `sys_clk` (known issue 2). The tools:
 | `netlist-smoke` | 264-antenna dump, channels 0 to 9 bit-exact, wrong expected pixel caught | `runs/netlist-smoke.md` |
 | `doc-check` | 275 figures | |
 
-`make test` is not part of `make release`. `.ci/run` passed on a fresh clone of commit 218ae00,
-whose RTL is that of the release, with an empty HOME in 838 s. Commits after 29cb192 change only
+`make test` is not part of `make release`. `.ci/run` passed on a fresh clone of commit 99261a9,
+whose RTL is that of the release, with an empty HOME in 801 s. Commits after 29cb192 change only
 documents and run records. No script or patch of an ECO is kept, because no layout was changed by
 hand. The release before the mends, commit 196b3e4, passed the same checks on 21 December except
 place and route seed 2 and a single `faults-full` run, with the figures that `runs/` keeps under
