@@ -550,12 +550,44 @@ module corr_packet_engine (
         end
     end
 
+    // Current dump, kept through resets
+    // The sequence number of the last dump that a packet started, and whether it
+    // completed, have no reset, so that after a sys_clk or board reset a later packet
+    // of that dump is judged as before the reset: dropped when the dump was dropped
+    // or cut off, and a duplicate when it had completed. Like the dump in flight they
+    // load only from registered pulses, which the reset clears, so a reset edge leaves
+    // the old or the new value, and they start with no dump at configuration. The dump
+    // that a sys reset cut off becomes the current one, closed and not complete, in
+    // the cycle after S_RECOVER sends its reason-4 drop.
+    wire recover_fired = (state == S_RECOVER) & fired;
+
+    initial begin
+        have_reference   = 1'b0;
+        current_seq      = 32'd0;
+        current_complete = 1'b0;
+    end
+
+    always @(posedge clk) begin
+        if (recover_fired) begin
+            have_reference   <= 1'b1;
+            current_seq      <= flight_seq;
+            current_complete <= 1'b0;
+        end else begin
+            if (load_current) begin
+                have_reference   <= 1'b1;
+                current_seq      <= seq;
+                current_complete <= 1'b0;
+            end
+            if (fired_complete)
+                current_complete <= 1'b1;
+        end
+    end
+
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             state               <= S_RECOVER;
             offset              <= 11'd0;
             dump_open           <= 1'b0;
-            have_reference      <= 1'b0;
             seq_ahead           <= 1'b0;
             seq_equal           <= 1'b0;
             seq_difference      <= 32'd0;
@@ -583,7 +615,6 @@ module corr_packet_engine (
             header_good         <= 1'b0;
             layout_good         <= 1'b0;
             antennas_good       <= 1'b0;
-            current_seq         <= 32'd0;
             current_timestamp   <= 64'd0;
             received            <= 13'd0;
             slot                <= 1'b0;
@@ -599,7 +630,6 @@ module corr_packet_engine (
             seq_is_new          <= 1'b0;
             seq_is_current      <= 1'b0;
             seq_is_late         <= 1'b0;
-            current_complete    <= 1'b0;
             bitmap_set          <= 1'b0;
             bitmap_set_address  <= 10'd0;
             bitmap_set_word     <= 16'd0;
@@ -791,14 +821,8 @@ module corr_packet_engine (
                 bitmap_word_held <= 16'd0;
                 slot             <= ~slot;
             end
-            if (load_current) begin
-                have_reference    <= 1'b1;
-                current_seq       <= seq;
+            if (load_current)
                 current_timestamp <= timestamp;
-                current_complete  <= 1'b0;
-            end
-            if (fired_complete)
-                current_complete <= 1'b1;
 
             // Collect sample bytes and step the baseline at the end of a column
             if (byte_take | sample_take) begin
@@ -996,13 +1020,6 @@ module corr_packet_engine (
                     if (~flight_open | fired)
                         state <= S_HEADER;
 
-                    // Keep the reported dump as the current one, closed and not
-                    // complete, so that its later packets are dropped instead of
-                    // starting it again
-                    if (fired) begin
-                        have_reference <= 1'b1;
-                        current_seq    <= flight_seq;
-                    end
                 end
 
                 default: begin

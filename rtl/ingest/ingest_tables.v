@@ -15,6 +15,7 @@ module ingest_tables (
     input  wire        config_done_ready,
 
     input  wire        applied_bank,
+    input  wire        sys_reset,
     output reg         swap_done_valid,
     input  wire        swap_done_ready,
     output reg         bank,
@@ -81,11 +82,19 @@ module ingest_tables (
     wire [8:0]  antenna_q = sample_data[78:70];
     wire [4:0]  channel   = sample_data[69:65];
 
-    // Compare the start's bank with the set last copied here, or after a core
-    // reset with the bank that the sys side reports as applied
+    // Compare the start's bank with the set last copied here, or after a reset of
+    // either domain with the bank that the sys side reports as applied
+    // A sys_clk reset returns the applied bank to 0 while the tables keep their
+    // contents, so the bank last copied here no longer names the set that the sys
+    // side counts as active. `sys_reset` is that reset through two core_clk flops,
+    // high for ten cycles or more (16 sys_clk cycles at the least). It clears the
+    // known bank, and a copy that a sys_clk reset meets between its start and its
+    // end leaves it cleared, because its swap report may reach the sys side before
+    // or after the reset.
     wire start_bank = sample_data[80];
     reg  known_bank;
     reg  known_valid;
+    reg  copy_reset_seen;
     wire start_pending = start_bank != (known_valid ? known_bank : applied_bank);
 
     // Keep an unfinished copy across resets
@@ -205,7 +214,10 @@ module ingest_tables (
             swap_done_valid   <= 1'b0;
             known_bank        <= 1'b0;
             known_valid       <= 1'b0;
+            copy_reset_seen   <= 1'b0;
         end else begin
+            copy_reset_seen <= (state != STATE_RUN) & (copy_reset_seen | sys_reset);
+
             case (state)
                 STATE_RUN: begin
                     if (config_valid) begin
@@ -237,7 +249,7 @@ module ingest_tables (
                 // Repeat the cut copy
                 // It sends no swap report. After a core reset alone the next start still
                 // differs from the applied bank, so that copy reports, and after a board
-                // reset the sys side is back at bank 0 and waits for no report.
+                // or sys_clk reset the sys side is back at bank 0 and waits for no report.
                 STATE_RESUME: begin
                     loop_copy     <= 1'b1;
                     loop_resume   <= 1'b1;
@@ -262,7 +274,7 @@ module ingest_tables (
                         state <= STATE_RUN;
                     end else if (loop_copy) begin
                         known_bank      <= source_bank;
-                        known_valid     <= 1'b1;
+                        known_valid     <= ~copy_reset_seen;
                         swap_done_valid <= 1'b1;
                         state           <= STATE_SWAP;
                     end else begin
@@ -286,6 +298,9 @@ module ingest_tables (
                     end
                 end
             endcase
+
+            if (sys_reset)
+                known_valid <= 1'b0;
         end
     end
 

@@ -128,6 +128,11 @@ module ingest_top #(
 
     sync_bit u_applied_sync (.clk(core_clk), .rst(1'b0), .d(applied_bank), .q(applied_bank_core));
 
+    // The sys_clk reset as the tables see it, which ends the bank that they last copied from
+    wire sys_reset_core;
+
+    sync_bit u_sys_reset_sync (.clk(core_clk), .rst(1'b0), .d(sys_rst), .q(sys_reset_core));
+
     // Tables and sample issue
     wire        credit_available;
     wire        table_valid;
@@ -151,7 +156,7 @@ module ingest_top #(
         .credit_available(credit_available),
         .config_valid(core_op_valid), .config_ready(core_op_ready), .config_op(core_op_data),
         .config_done_valid(done_valid_core), .config_done_ready(done_ready_core),
-        .applied_bank(applied_bank_core),
+        .applied_bank(applied_bank_core), .sys_reset(sys_reset_core),
         .swap_done_valid(swap_valid_core), .swap_done_ready(swap_ready_core), .bank(bank),
         .out_valid(table_valid), .out_kind(table_kind), .out_data(table_data),
         .out_gain_p(gain_p), .out_gain_q(gain_q),
