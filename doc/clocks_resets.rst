@@ -177,6 +177,11 @@ otherwise merge them into one net.
      - none
      - released two receive cycles after the request ends
 
+The ingest tables also see the ``sys_clk`` reset as a level on ``core_clk``, through two flops
+(``u_sys_reset_sync``), because that reset ends the bank that they last copied from, as the
+specification explains in section Calibration banks. The level only clears that record and resets
+nothing.
+
 No reset net of the SDRAM pin registers reaches into a second I/O bank, and ``make
 check-reset-banks`` fails on a netlist where one does. A receive domain leaves reset only while
 its PHY clock runs, because its synchronizer needs clock edges.
@@ -217,7 +222,7 @@ Effect of each reset
        queue of the image output. Both SDRAMs run their power-up sequence again. An image that was
        leaving is cut off.
      - Tables, the dump record and its buffer of engine drops, the packet engine's record of the
-       dump it was receiving, the status queue and the timestamp table of the image output, the
+       dump it was receiving and its current dump, the status queue and the timestamp table of the image output, the
        hold of the PHY resets
      - Reason 4 for every open dump (started, and its last image not yet left). A dump whose drop
        frame was still owed, or whose engine drop was still in the buffer, gets it with its own

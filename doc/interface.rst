@@ -603,8 +603,10 @@ receive FIFO full. A packet of a dump that the packet engine has dropped (reason
 counted in ``PACKETS_DROPPED``, also when it repeats a packet already received. Two frames are
 lost without a count: the frame on the wire while the correlator receive domain is reset, and a
 frame that a stopped receive clock cuts inside the MAC, which is counted in ``FCS_ERRORS`` if its
-end reaches the FIFO. After a ``sys_clk`` reset the packets of the dump that the reset cut off
-start no dump and are counted in ``PACKETS_DROPPED``.
+end reaches the FIFO. A ``sys_clk`` or board reset does not clear the packet engine's current
+dump. After the reset the packets of the dump that the reset cut off, and of a dump that the engine
+had dropped, start no dump and are counted in ``PACKETS_DROPPED``, and a packet of a dump that had
+completed is counted in ``DUPLICATES``. Only a newer sequence number starts a dump after a reset.
 A host request frame that finds the host receive FIFO full is counted in ``REQUESTS_DROPPED`` and
 gets no response. The register counts every host frame that the FIFO could not keep, of any
 EtherType, and a malformed request gets no response and no count. The responses received plus
@@ -664,6 +666,8 @@ after the commit was written, so it applies at the latest to the dump whose firs
 after the commit's response. The calibration bank of each image is in bit 2 of its flags.
 
 A ``sys_clk`` or board reset ends a pending commit, and bank 0 is then active with one whole set.
+Bank 1 is then the inactive bank, and a set that you write into it after the reset stays there
+until you commit it, whichever bank was active before the reset.
 Bank 0 holds the committed set if the commit was to bank 0, or if the ingest had taken the dump
 start of the swap to bank 1, because the ingest then finishes the copy into bank 0 and runs it
 again if the reset cut it. Otherwise bank 0 keeps the set that it held. After a board reset

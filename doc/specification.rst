@@ -508,6 +508,15 @@ double-banked write, and every further commit, with status busy. The later write
 bank. A dump therefore never mixes two sets, and a partial update after a swap starts from the set
 in use. A ``sys_clk`` reset returns both the bridge's bank and the ingest's applied bank to 0.
 
+The ingest decides whether a dump start needs a copy by comparing the start's bank with the bank it
+last copied from, which it keeps on ``core_clk``. After a reset of either domain it compares with the
+applied bank instead. The ``sys_clk`` reset reaches the tables through two ``core_clk`` flops and
+clears the bank last copied from, and a copy that such a reset meets between its start and its end
+leaves it cleared, because its swap report may reach the ``sys_clk`` side before or after the
+reset. After a ``sys_clk`` reset alone the start of a commit to bank 1 therefore copies and
+reports, and a start in bank 0 copies nothing, so a set written into bank 1 after the reset is kept
+until it is committed.
+
 The ingest keeps the source bank of the copy, and a flag that marks the copy unfinished, in
 registers without a reset, like the tables themselves. A copy cut by a ``core_clk`` reset, alone or
 within a board reset, runs again from its first row as soon as the reset ends, before the ingest
@@ -1841,7 +1850,11 @@ transfer offered in the first cycle after a reset ends is accepted normally.
        packet engine reports the dump it was receiving from registers that the reset does not clear,
        and a dump counts as being received until the ingest has taken its complete beat. The engine
        then keeps that dump as its current dump, closed and not complete, so a later packet of it is
-       dropped like a packet of an older dump, and a packet of a newer dump starts that dump. The dump
+       dropped like a packet of an older dump, and a packet of a newer dump starts that dump. When no
+       dump was being received, the engine keeps its last dump as it was, because the sequence number
+       of the current dump and its complete flag have no reset. A later packet of a dump that the
+       engine had dropped is then counted in ``PACKETS_DROPPED``, and one of a dump that had completed
+       in ``DUPLICATES``, and neither starts the dump again. The dump
        record on ``sys_clk`` has no ``sys_clk`` reset. It leaves the record of that dump open for
        the engine's drop, and reports every other open dump. The engine's drops that wait in their
        buffer at the reset are decided after it, because the buffer has no reset either. The record
@@ -1944,6 +1957,10 @@ when a word is read in the same cycle. No unit of the present image instantiates
      - ``sys_clk``, ``core_clk`` both ways
      - two flops each
      - levels
+   * - Applied bank and the ``sys_clk`` reset, into the ingest tables
+     - ``sys_clk``, ``core_clk``
+     - two flops each
+     - levels, the reset 16 ``sys_clk`` cycles or longer
    * - Settings (``CORR_HEADROOM``)
      - ``sys_clk``, ``core_clk``
      - handshake, 18 bits

@@ -189,30 +189,26 @@ restated here.
     robin, not by a count: a port that keeps hitting the open row holds another back to the end
     of its 2 KiB block. The top-level monitor fails a run at 196 passes of an ordinary port, and
     the SDRAM smoke test at 71 bursts in its case.
-15. After a `sys_clk` reset alone, a commit written before the first dump never ends when the
-    ingest's last copy ran from bank 1: the dump start names bank 1, the ingest sees no copy
-    pending and sends no swap report, so `STATUS` keeps the commit pending (it read 0xF at the
-    first image of the next dump), and table writes made after the reset are overwritten when that
-    dump starts. This was seen on the release 1.1 RTL before and after the mends and is not mended.
-16. A board or `sys_clk` reset in the roughly 0.6 us between the packet engine taking the swap
+15. A board or `sys_clk` reset in the roughly 0.6 us between the packet engine taking the swap
     packet of a commit and the ingest taking its start beat loses the commit, and bank 0 is used
     whole with the set it held (the interface document states this). The copy-owed flag and the
     source bank are right after a lock loss only if the clocks had no short cycle, like the other
     state kept through resets.
-17. The packet engine keeps only the dump it was receiving at a reset as its current, closed dump.
-    A late copy of a packet of a dump that had finished arriving or had been dropped before the
-    reset can still start that dump again after it and give it a second status frame.
-18. The engine drops wait in a four-entry buffer in the core whose size is argued from the engine's
+16. The packet engine keeps its current dump through a `sys_clk` or board reset, so after such a
+    reset it still judges sequence numbers against the last dump it saw. A correlator that restarts
+    its count at a number up to 2^31 behind that dump has its packets dropped as older dumps until
+    its count passes it, and only a new configuration of the device clears the record.
+17. The engine drops wait in a four-entry buffer in the core whose size is argued from the engine's
     room flag and not proven, and an overrun is caught only by a simulation check. An ingest or
     core drop that finds no dump record is taken to belong to a dump already reported, which
     rests on the simulation check that every dump start finds a record.
-19. The flash controller answers every flash access busy from any reset until the flash reports no
+18. The flash controller answers every flash access busy from any reset until the flash reports no
     write in progress, so a flash whose status never clears (MISO stuck high) keeps `STATUS` bit 4
     at 1 for good, and an access in the first 0.6 us after a reset is answered busy.
-20. An image exponent above 127, which `CORR_HEADROOM` above about 121 gives, is sent as 127 because
+19. An image exponent above 127, which `CORR_HEADROOM` above about 121 gives, is sent as 127 because
     the header field is an int8. Such an image is all zero, so no pixel is wrong, but the exponent
     does not follow the rule of the specification.
-21. Each defect case runs one seed and one set of offsets. The bank-copy cases in CI check channels
+20. Each defect case runs one seed and one set of offsets. The bank-copy cases in CI check channels
     0 to 5 of the dump after the reset (every image only in `top-sim-bank-copy-full`, outside CI),
     the flash window is read once while the flash is busy rather than polled through the erase,
     and the first-word fall-through check of `unit-sync-fifo` has not been seen to fail
