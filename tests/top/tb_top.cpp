@@ -386,6 +386,7 @@ int main(int argc, char **argv) {
     std::map<uint32_t, uint64_t> dump_start_ps;
     std::map<uint32_t, std::set<int>> other_reasons;
     uint64_t sys_reset_end_ps = 0;
+    std::vector<uint64_t> sys_reset_start_ps;
     int pps_edges = 0;
     uint64_t pps_edge_ps = 0;
     std::vector<Step> *script = &steps;
@@ -858,10 +859,12 @@ int main(int argc, char **argv) {
                 send_request(load_queue.front(), false);
                 load_queue.pop_front();
             }
-        } else if (verb == "host-link") {
+        } else if (verb == "host-link" || verb == "corr-link") {
             bool up = words.size() > 1 && words[1] == "1";
-            host_source.set_link(up);
-            printf("tb: host link %s at %.6f ms\n", up ? "up" : "down", now * 1e-9);
+            bool host = verb == "host-link";
+            (host ? host_source : corr_source).set_link(up);
+            printf("tb: %s link %s in the in-band status at %.6f ms\n", host ? "host" : "correlator", up ? "up" : "down",
+                   now * 1e-9);
         } else if (verb == "host-cut") {
             host_source.abort();
         } else if (verb == "pps") {
@@ -899,12 +902,24 @@ int main(int argc, char **argv) {
                     printf("tb: correlator frame %ld sent again at %.6f ms\n", cut_frame, now * 1e-9);
                 }
                 corr_paused = false;
+            } else if (what == "repeat") {
+                // A copy of an earlier frame of the case, sent ahead of the stream
+                size_t frame_index = words.size() > 2 ? strtoul(words[2].c_str(), nullptr, 0) : corr_frames.size();
+                if (frame_index >= corr_index) {
+                    fprintf(stderr, "tb: script line %d: corr repeat needs a frame that has been sent\n", step.line);
+                    return false;
+                }
+                const Frame &frame = corr_frames[frame_index];
+                corr_source.push_front(frame, 12);
+                sent_frames.push_back({&frame, now + (uint64_t)(frame.size() + 20) * 8000, false,
+                                       wrong_antenna_count(frame, shadow.antenna_count)});
+                printf("tb: correlator frame %zu sent again at %.6f ms\n", frame_index, now * 1e-9);
             } else if (what == "pause") {
                 corr_paused = true;
             } else if (what == "resume") {
                 corr_paused = false;
             } else {
-                fprintf(stderr, "tb: script line %d: corr needs cut, resend, pause or resume\n", step.line);
+                fprintf(stderr, "tb: script line %d: corr needs cut, resend, repeat, pause or resume\n", step.line);
                 return false;
             }
         } else if (verb == "bank") {
@@ -1383,6 +1398,7 @@ int main(int argc, char **argv) {
                 reset_seen_low[domain] = true;
             } else if (reset_seen_low[domain]) {
                 resets_started[domain]++;
+                if (domain == DOMAIN_SYS) sys_reset_start_ps.push_back(now);
                 printf("tb: %s reset starts at %.6f ms\n", domain_names[domain], now * 1e-9);
                 for (auto &complete : complete_ps)
                     if (now >= complete.second && now - complete.second < 1000000)
@@ -1583,18 +1599,34 @@ int main(int argc, char **argv) {
     }
 
     // Sort the correlator frames that ended after a point in time the way the packet
-    // engine must: FCS errors, other drops, duplicates and packets, and the dump starts
+    // engine must: FCS errors, other drops, duplicates and packets, and the dump starts.
+    // The frames before that point are sorted too, without counting, because the engine
+    // keeps its current dump through a sys_clk reset. A reset closes that dump unless all
+    // of its packets had arrived, so a later packet of it is dropped or a duplicate and
+    // starts no dump.
     auto tally = [&](uint64_t from_ps, uint32_t *counts, std::set<uint32_t> &starts) {
-        bool any = false;
+        bool any = false, closed = false;
         uint32_t latest = 0;
+        int latest_packets = 0, latest_received = 0;
+        size_t resets_passed = 0;
         std::set<std::pair<uint32_t, int>> seen;
+        uint32_t uncounted[COUNTERS] = {0};
+        std::set<uint32_t> starts_before;
         for (const SentFrame &sent : sent_frames) {
-            if (sent.cut || sent.end_ps <= from_ps) continue;
+            if (sent.cut) continue;
+            while (resets_passed < sys_reset_start_ps.size() && sys_reset_start_ps[resets_passed] < sent.end_ps) {
+                resets_passed++;
+                if (any && latest_received < latest_packets) closed = true;
+                for (auto it = seen.begin(); it != seen.end();)
+                    it = it->first == latest ? std::next(it) : seen.erase(it);
+            }
+            uint32_t *target = sent.end_ps > from_ps ? counts : uncounted;
+            std::set<uint32_t> &started = sent.end_ps > from_ps ? starts : starts_before;
             const Frame &frame = *sent.frame;
             size_t size = frame.size();
             uint32_t fcs = frame[size - 4] | (frame[size - 3] << 8) | (frame[size - 2] << 16) | ((uint32_t)frame[size - 1] << 24);
             if (crc32_ethernet(frame.data(), size - 4) != fcs) {
-                counts[counter_index("FCS_ERRORS")]++;
+                target[counter_index("FCS_ERRORS")]++;
                 continue;
             }
             const uint8_t *header = &frame[14];
@@ -1606,33 +1638,39 @@ int main(int argc, char **argv) {
             int index = good ? be16(header + 16) : 0;
             bool newer = !any || (seq != latest && (int32_t)(seq - latest) > 0);
             if (good && sent.wrong_antennas && newer) {
-                counts[counter_index("PACKETS_DROPPED")]++;
-                counts[counter_index("DUMPS_RECEIVED")]++;
-                starts.insert(seq);
+                target[counter_index("PACKETS_DROPPED")]++;
+                target[counter_index("DUMPS_RECEIVED")]++;
+                started.insert(seq);
                 latest = seq;
+                latest_packets = latest_received = 0;
+                closed = false;
                 any = true;
                 continue;
             }
-            if (!good || sent.wrong_antennas) {
-                counts[counter_index("PACKETS_DROPPED")]++;
+            if (!good || sent.wrong_antennas || (seq == latest && closed)) {
+                target[counter_index("PACKETS_DROPPED")]++;
                 continue;
             }
             if (!newer && seq != latest) {
-                counts[counter_index(seen.count({seq, index}) ? "DUPLICATES" : "PACKETS_DROPPED")]++;
+                target[counter_index(seen.count({seq, index}) ? "DUPLICATES" : "PACKETS_DROPPED")]++;
                 continue;
             }
             if (seen.count({seq, index})) {
-                counts[counter_index("DUPLICATES")]++;
+                target[counter_index("DUPLICATES")]++;
                 continue;
             }
             seen.insert({seq, index});
-            counts[counter_index("PACKETS")]++;
+            target[counter_index("PACKETS")]++;
             if (newer) {
-                counts[counter_index("DUMPS_RECEIVED")]++;
-                starts.insert(seq);
+                target[counter_index("DUMPS_RECEIVED")]++;
+                started.insert(seq);
                 latest = seq;
+                latest_packets = be16(header + 18);
+                latest_received = 0;
+                closed = false;
                 any = true;
             }
+            latest_received++;
         }
     };
 

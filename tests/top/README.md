@@ -87,8 +87,13 @@ fails if a dump was sent that the case neither expects to image nor to drop.
 | `STATUS_OVERFLOWS` | 0 |
 | `REQUESTS_DROPPED` | 0, because the testbench sends each request after the response to the one before |
 
-The testbench sorts the frames by the rules of the interface document, from the end of the last
-`sys_clk` reset, because the counters start again there. A packet of header version 1 or 2 whose
+The testbench sorts the frames by the rules of the interface document and counts those that end
+after the last `sys_clk` reset, because the counters start again there. The packet engine keeps its
+current dump through the reset, so the frames before it are sorted too. The reset closes that dump
+unless every one of its packets had arrived. A later packet of a closed dump counts in
+`PACKETS_DROPPED` and one of a complete dump in `DUPLICATES`, and neither starts a dump. The
+sorting does not follow a drop by `RUN` or by the link, so a case that sends packets of such a dump
+with no reset between them declares its counters. A packet of header version 1 or 2 whose
 antenna count, read from the field of its own version, differs from `ANTENNA_COUNT` is a wrong
 antenna count. The testbench follows `ANTENNA_COUNT` from the writes that are answered done and
 returns it to 256 at a `sys_clk` reset. A frame cut on the wire by a link loss or
@@ -182,8 +187,9 @@ VALUE` (or `expect open SEQ`) declares a counter value or an open dump like the 
 | `reset BITS` | `RESET` register write |
 | `pulse BITS` | the same domain resets, requested directly at the register's output to avoid the bridge latency |
 | `corr cut`, `corr resend`, `corr pause`, `corr resume` | correlator stream control |
+| `corr repeat FRAME` | a copy of correlator frame FRAME of the case (counted from 0), sent ahead of the stream. The frame must have been sent already |
 | `link-down MS` | correlator link lost for that time |
-| `host-link 0/1` | in-band link status of the host PHY down or up |
+| `host-link 0/1`, `corr-link 0/1` | in-band link status of the host or correlator PHY down or up |
 | `drop SEQ REASON`, `bank SEQ BANK` | expected drop, calibration bank flag from that dump on |
 | `drop-either SEQ REASON REASON` | expected drop that may carry either reason, for a dump whose two drops meet inside the design |
 | `board-reset US`, `lock-loss US` | every domain reset for that time, from the board pin or from a lost PLL lock forced in `castle_img_top` |
