@@ -150,6 +150,30 @@ table of four dump starts still matches. All of these cases run in CI.
 | `top-sim-staging-drop-queued` | a `sys_clk` reset in the cycle in which the image output takes the reason-5 word of dump 5. Its frame leaves after the reset, and no other frame for dump 5 does |
 | `top-sim-staging-drop-early`, `top-sim-staging-drop-word` | a `sys_clk` reset 0 or 40 cycles after dump 5 starts. Dump 5 gets one frame with reason 4 or 5 |
 
+## Cases after a `sys_clk` reset
+
+`mk/top_mends_resets.mk` runs these cases in CI. In each one `RESET` bit 3 resets the `sys_clk`
+domain alone, unless the table gives a board reset, and the script then sets up `ANTENNA_COUNT`,
+`CORR_HEADROOM`, `GRID_LIMIT_US` and `RUN` again. The bank cases run at
+`ANTENNA_COUNT` 4, two packets per dump, with the second set of `model.gen --second-set`. Dump 1
+swaps to set A in bank 1, `STATUS` must read 0xD 100 us after its last packet, and the reset
+follows at once and gives dump 1 reason 4. After the set-up `STATUS` must read 0xC.
+
+| Target | After the reset | Must see |
+|---|---|---|
+| `top-sim-sys-reset-commit` | set B written into bank 1 and committed, then dump 2 | `STATUS` 0xD 100 us after dump 2 and at its first image, a gain write at 100 us answered done, channels 0 and 1 of dump 2 bit-exact with set B from bank 1 |
+| `top-sim-sys-reset-bank-write` | set B written into bank 1 with no commit, then dump 2. After its first image the commit is written, and a `core_clk` reset ends dump 2 (reason 8) because its gridding would hold dump 3 for 30 ms | channel 0 of dump 2 from bank 0 with set A, channel 0 of dump 3 bit-exact with set B from bank 1 |
+
+The packet cases run at `ANTENNA_COUNT` 6, three packets per dump, and share one case of two
+dumps. Dump 2 must image from bank 0, and each run ends at 5 ms.
+
+| Target | Before the reset | Must see after it |
+|---|---|---|
+| `top-sim-sys-reset-run-drop` | packet 0 of dump 1, then `RUN` 0 and 1 (reason 1). The reset follows 50 us later, and packets 1 and 2 after the set-up | `PACKETS` 0, `PACKETS_DROPPED` 2, `DUMPS_RECEIVED` 0 and `DUMPS_DROPPED` 0 40 us after packet 2, and no second frame for dump 1 |
+| `top-sim-sys-reset-link-drop` | the same with the correlator link down in the in-band status for 10 us (reason 2) | the same |
+| `top-sim-board-run-drop` | as `run-drop`, with a board reset of 2 us in place of the `RESET` write | the same |
+| `top-sim-sys-reset-duplicate` | all of dump 1, and the reset at its first image (reason 4). After the set-up a copy of its packet 0 (`corr repeat 0`) | `PACKETS` 0, `DUPLICATES` 1, `DUMPS_RECEIVED` 0 and `DUMPS_DROPPED` 1 40 us after the copy, and no second frame for dump 1 |
+
 ## Rates
 
 With `--report-rates` the testbench prints the correlator payload rate and the image pixel rate
