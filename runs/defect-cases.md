@@ -61,3 +61,51 @@ Each case runs one seed and one set of offsets. The bank-copy cases in CI check 
 of the dump after the reset, and only `top-sim-bank-copy-full` checks every image. The flash
 window is read once while the flash is busy, not polled through the erase. The first-word
 fall-through check of `unit-sync-fifo` has not been seen to fail.
+
+## Calibration bank and packet engine after a `sys_clk` reset alone
+
+Two more defects showed after a `sys_clk` reset alone. The ingest compared each dump start with
+the bank that it had last copied from, which only a core reset cleared. After a swap to bank 1 and
+a reset that returned the active bank to 0, a commit to bank 1 never ended, and a dump start
+naming bank 0 copied bank 0 over the set written into bank 1. The packet engine cleared its
+current dump at every reset and restored it only for a dump still in flight, so a later packet of
+a dump that had been dropped or had completed before the reset started that dump again.
+
+The mend (commit d96e3c1) clears the ingest's known bank at a `sys_clk` reset, through two
+`core_clk` flops, and gives the engine's current dump registers no reset. The cases below are in
+`mk/top_mends_resets.mk` and were written from the interface document. Each ran on the RTL of
+commit d4054d4 with the same testbench and scripts, and on the mended RTL of d96e3c1.
+
+| Defect | Case | On commit d4054d4 | On commit d96e3c1 |
+|---|---|---|---|
+| Commit after the reset never ends | `top-sim-sys-reset-commit` | fail, `STATUS` reads 0xF 100 us after dump 2 and at its first image, and the gain write is answered busy (3 of 68 checks) | pass, 68 checks |
+| A dump start copies bank 0 over set B in bank 1 | `top-sim-sys-reset-bank-write` | fail, channel 0 of dump 3 does not image with set B, 65,508 pixels differ (1 of 79 checks) | pass, 79 checks |
+| Late packets of a dump dropped by `RUN` start it again | `top-sim-sys-reset-run-drop`, `top-sim-board-run-drop` | fail, `PACKETS` 2, `PACKETS_DROPPED` 0, `DUMPS_RECEIVED` 1 after packet 2, and a second frame for dump 1 with reason 1 (8 of 69 checks each) | pass, 68 checks each |
+| The same after a link drop | `top-sim-sys-reset-link-drop` | fail, the same counts and a second frame with reason 1 (9 of 69 checks) | pass, 68 checks |
+| A copy of a packet of a completed dump starts it again | `top-sim-sys-reset-duplicate` | fail, `DUPLICATES` 0, `DUMPS_RECEIVED` 1 after the copy, and a second frame with reason 1 once dump 2 starts (10 of 64 checks) | pass, 63 checks |
+
+The failing lines on commit d4054d4, for example:
+
+```
+tb: FAIL register read 0x000008 (script line 19) gave 0x0000000f, expected 0x0000000d under mask 0xffffffff
+tb: FAIL register write 0x010000 (tag 0x1004, script line 19) status 1, expected 0
+tb: FAIL image dump 3 channel 0: 65508 pixels differ, first at column 0 row 0 (-1872, expected 1601)
+tb: FAIL register read 0x000034 (script line 19) gave 0x00000000, expected 0x00000002 under mask 0xffffffff
+tb: FAIL second status frame for dump 1
+tb: FAIL register read 0x00002c (script line 15) gave 0x00000000, expected 0x00000001 under mask 0xffffffff
+tb: FAIL counter PACKETS reads 5, expected 3 from the frames
+```
+
+The testbench gained `corr-link` to take the correlator link down in the PHY's in-band status and
+`corr repeat` to send a frame of the case again. Its sorting of the frames for the final counters
+now keeps the engine's current dump through a reset, so `top-sim-reset-cut-dump` and
+`top-sim-board-cut-dump` no longer declare `PACKETS`, `PACKETS_DROPPED` and `DUMPS_RECEIVED`.
+With the earlier sorting and no declarations, `top-sim-reset-cut-dump` expected `PACKETS` 5 and
+`PACKETS_DROPPED` 0 and failed on the mended RTL.
+
+Each case runs one set of offsets. A board reset form of the bank cases was not written or run.
+A board reset also resets `core_clk`, which cleared the known bank on commit d4054d4 as well, so
+such a form would not tell the two commits apart. The bank cases check channels 0 and 1 of the
+dump after the commit in `top-sim-sys-reset-commit` and channel 0 in
+`top-sim-sys-reset-bank-write`, which ends dump 2 with a core reset after its first image rather
+than imaging it whole.
