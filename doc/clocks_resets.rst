@@ -222,14 +222,15 @@ Effect of each reset
        queue of the image output. Both SDRAMs run their power-up sequence again. An image that was
        leaving is cut off.
      - Tables, the dump record and its buffer of engine drops, the packet engine's record of the
-       dump it was receiving and its current dump, the status queue and the timestamp table of the image output, the
-       hold of the PHY resets
+       dump it was receiving and its current dump, the status queue and the timestamp table of
+       the image output, the hold of the PHY resets
      - Reason 4 for every open dump (started, and its last image not yet left). A dump whose drop
        frame was still owed, or whose engine drop was still in the buffer, gets it with its own
        reason, and one whose frame was held for a leaving image gets reason 4. A status frame that
        the reset cut is sent again whole.
-     - ``make top-sim-reset-sys``, ``top-sim-reset-close``, ``top-sim-reset-leaving``, ``make
-       unit-tests-eth`` (host bridge ``resets``, SDRAM sys reset)
+     - ``make top-sim-reset-sys``, ``top-sim-reset-close``, ``top-sim-reset-leaving``,
+       ``top-sim-sys-reset-banks``, ``top-sim-sys-reset-packets``, ``make unit-tests-eth`` (host
+       bridge ``resets``, SDRAM sys reset)
    * - ``corr_rx_clk``
      - The frame being received, which is lost without being counted
      - Frames already checked, the link state, the dump in progress

@@ -708,6 +708,10 @@ shown by any test yet, and a test marked "planned" is defined but has not run ye
        and the copy into the other bank have finished.
      - ``make top-sim-commit``, ``make unit-tests-eth`` (host bridge ``commit_rule``), ``make
        unit-tests`` (ingest)
+   * - Double-banked write or commit after a ``sys_clk`` reset alone that followed a swap to bank 1
+     - The write goes to bank 1, which the next dump start in bank 0 leaves alone. A commit ends
+       once the first dump start after it has swapped to bank 1 and copied the set into bank 0.
+     - ``make top-sim-sys-reset-commit``, ``make top-sim-sys-reset-bank-write``
    * - Double-banked write while a bank copy runs again after a board reset
      - The write waits until the copy ends, at most 266 ``core_clk`` cycles after the core reset
        ends, and is then taken.
@@ -789,6 +793,12 @@ shown by any test yet, and a test marked "planned" is defined but has not run ye
    * - Packet of an older dump
      - Dropped and counted in ``PACKETS_DROPPED``.
      - ``make top-sim-bad-frames``, ``make unit-tests-eth`` (packet engine ``older_dump``)
+   * - Packet of the engine's last dump after a ``sys_clk`` or board reset
+     - Counted in ``PACKETS_DROPPED`` when the engine had dropped the dump or the reset cut it off,
+       and in ``DUPLICATES`` when the dump had completed. It starts no dump, and the dump keeps its
+       one status frame.
+     - ``make top-sim-sys-reset-packets``, ``make top-sim-reset-cut-dump``, ``make
+       top-sim-board-cut-dump``
    * - First packet of a new dump while its bitmap half is still being cleared
      - Held in the receive FIFO until the clear ends (256 ``sys_clk`` cycles per half, and both
        halves after a reset), then accepted. The first dump after a reset keeps every packet.
