@@ -117,7 +117,11 @@ module image_output #(
         end
 
     // Extend a core drop in steps: hold, look up, compare, pick
+    // The first and last steps are also kept as flags of their own, which keeps
+    // the step decode off the port's ready and the status queue.
     reg  [2:0]  core_drop_step;
+    reg         core_drop_idle;
+    reg         core_drop_last;
     reg  [87:0] core_drop_held;
     reg  [31:0] core_drop_known_seq;
     reg  [15:0] core_drop_known_high;
@@ -136,14 +140,17 @@ module image_output #(
     reg          pick_hold;
     reg          core_room;
     reg          drop_port_open;
-    wire         core_drop_push     = (core_drop_step == 3'd4) & ~drop_valid & core_room;
-    wire         core_drop_overflow = (core_drop_step == 3'd4) & ~drop_valid & ~core_room;
+    wire         core_drop_leave    = core_drop_last & ~drop_valid;
+    wire         core_drop_push     = core_drop_leave & core_room;
+    wire         core_drop_overflow = core_drop_leave & ~core_room;
 
     // The drop steps and the status queue have no reset, so that a drop that has
     // entered them outlives a sys or board reset. The port is closed while the
     // reset is held, and the record keeps any word it offers meanwhile.
     initial begin
         core_drop_step       = 3'd0;
+        core_drop_idle       = 1'b1;
+        core_drop_last       = 1'b0;
         core_drop_held       = 88'd0;
         core_drop_known_seq  = 32'd0;
         core_drop_known_high = 16'd0;
@@ -159,14 +166,15 @@ module image_output #(
         else
             drop_port_open <= 1'b1;
 
-    assign core_drop_ready = drop_port_open & (core_drop_step == 3'd0);
+    assign core_drop_ready = drop_port_open & core_drop_idle;
 
-    always @(posedge clk)
+    always @(posedge clk) begin
+        if (core_drop_valid & core_drop_ready) begin
+            core_drop_held <= {core_drop_reason, core_drop_timestamp, core_drop_seq};
+            core_drop_step <= 3'd1;
+            core_drop_idle <= 1'b0;
+        end
         case (core_drop_step)
-            3'd0: if (core_drop_valid & core_drop_ready) begin
-                core_drop_held <= {core_drop_reason, core_drop_timestamp, core_drop_seq};
-                core_drop_step <= 3'd1;
-            end
             3'd1: begin
                 core_drop_known_seq  <= known_seq[core_drop_held[1:0]];
                 core_drop_known_high <= known_high[core_drop_held[1:0]];
@@ -181,26 +189,38 @@ module image_output #(
             3'd3: begin
                 core_drop_high <= (core_drop_match & core_drop_match_high) ? core_drop_known_high : 16'd0;
                 core_drop_step <= 3'd4;
+                core_drop_last <= 1'b1;
             end
-            default: if (core_drop_push | core_drop_overflow)
-                core_drop_step <= 3'd0;
+            default: ;
         endcase
+        if (core_drop_leave) begin
+            core_drop_step <= 3'd0;
+            core_drop_idle <= 1'b1;
+            core_drop_last <= 1'b0;
+        end
+    end
 
     // Count a core word that finds the queue full in STATUS_OVERFLOWS, together with the
     // overflows of engine drops. Several can fall in one cycle, so they are summed and
-    // any excess is paid out in later cycles.
+    // any excess is paid out in later cycles. A flag of a nonzero debt is kept beside
+    // the count, which keeps the adder off the output pulse.
     reg  [2:0] overflow_owed;
-    wire [2:0] overflow_total = overflow_owed + {2'd0, core_drop_overflow} + {1'b0, drop_overflow};
+    reg        overflow_pending;
+    wire [1:0] overflow_new   = {1'b0, core_drop_overflow} + drop_overflow;
+    wire [2:0] overflow_total = overflow_owed + {1'b0, overflow_new};
 
     initial begin
-        overflow_owed   = 3'd0;
-        status_overflow = 1'b0;
+        overflow_owed    = 3'd0;
+        overflow_pending = 1'b0;
+        status_overflow  = 1'b0;
     end
 
     always @(posedge clk)
-        if (overflow_total != 3'd0) begin
-            status_overflow <= 1'b1;
-            overflow_owed   <= overflow_total - 3'd1;
+        if (overflow_pending | (overflow_new != 2'd0)) begin
+            status_overflow  <= 1'b1;
+            overflow_owed    <= overflow_total - 3'd1;
+            overflow_pending <= overflow_owed[2] | overflow_owed[1] | overflow_new[1] |
+                                (overflow_owed[0] & (overflow_new != 2'd0));
         end else begin
             status_overflow <= 1'b0;
         end
@@ -224,6 +244,8 @@ module image_output #(
             status_memory[status_write_pointer] <= status_push_data;
 
     // Count the entries and prepare the flags for the next cycle
+    // A count that does not move keeps its flags, which already hold the
+    // compares of that count, so the push selects only among registers.
     initial begin
         status_write_pointer = 4'd0;
         status_read_pointer  = 4'd0;
@@ -248,10 +270,6 @@ module image_output #(
             status_queued <= (status_count != 5'd1);
             drop_room     <= (status_count <= 5'd14);
             core_room     <= 1'b1;
-        end else begin
-            status_queued <= (status_count != 5'd0);
-            drop_room     <= (status_count <= 5'd13);
-            core_room     <= (status_count <= 5'd15);
         end
     end
 
