@@ -208,7 +208,8 @@ module host_bridge #(
     reg        is_static;
     reg [31:0] local_data;
     reg [7:0]  local_write;
-    reg [3:0]  exec_next;
+    reg        exec_to_flash;
+    reg        exec_to_table;
     reg [1:0]  exec_status;
     reg        exec_flash;
     reg        exec_config;
@@ -539,7 +540,8 @@ module host_bridge #(
             is_static        <= 1'b0;
             local_data       <= 32'd0;
             local_write      <= 8'd0;
-            exec_next        <= R_STORE0;
+            exec_to_flash    <= 1'b0;
+            exec_to_table    <= 1'b0;
             exec_status      <= 2'd0;
             exec_flash       <= 1'b0;
             exec_config      <= 1'b0;
@@ -608,16 +610,18 @@ module host_bridge #(
                              word_control & ~(op_data[1] & commit_pending)};
 
             // Choose the state after R_EXEC and its status in the same way
-            exec_flash  <= is_flash & (op_address[1:0] == 2'b00) & ~op_code[1];
-            exec_config <= ~is_local & ~is_flash & ~is_table & ~op_code[1];
+            // The next state is kept as flags, so that every transition of the
+            // state register is a constant and synthesis encodes it one-hot.
+            exec_flash    <= is_flash & (op_address[1:0] == 2'b00) & ~op_code[1];
+            exec_config   <= ~is_local & ~is_flash & ~is_table & ~op_code[1];
+            exec_to_flash <= (is_local & op_is_write & ~address_bad & word_erase) |
+                             (is_flash & (op_address[1:0] == 2'b00) & ~op_code[1]);
+            exec_to_table <= 1'b0;
             if (is_local) begin
                 exec_status <= decode_status;
-                exec_next   <= (op_is_write & ~address_bad & word_erase) ? R_FLASH : R_STORE0;
             end else if (is_flash) begin
                 exec_status <= ST_ADDRESS;
-                exec_next   <= ((op_address[1:0] != 2'b00) | op_code[1]) ? R_STORE0 : R_FLASH;
             end else if (is_table) begin
-                exec_next <= R_STORE0;
                 if ((op_address[1:0] != 2'b00) | op_code[1])
                     exec_status <= ST_ADDRESS;
                 else if (~op_is_write)
@@ -627,15 +631,13 @@ module host_bridge #(
                 else if (is_static & run)
                     exec_status <= ST_REFUSED;
                 else begin
-                    exec_status <= ST_OK;
-                    exec_next   <= R_TABLE;
+                    exec_status   <= ST_OK;
+                    exec_to_table <= 1'b1;
                 end
             end else if (op_code[1]) begin
                 exec_status <= ST_ADDRESS;
-                exec_next   <= R_STORE0;
             end else begin
                 exec_status <= ST_OK;
-                exec_next   <= R_CFG;
             end
 
             // Swap at the dump start after a commit, finish when the core has copied
@@ -704,7 +706,14 @@ module host_bridge #(
                 R_EXEC: begin
                     result_status <= exec_status;
                     result_data   <= op_is_write ? op_data : local_data;
-                    state         <= exec_next;
+                    if (exec_to_flash)
+                        state <= R_FLASH;
+                    else if (exec_to_table)
+                        state <= R_TABLE;
+                    else if (exec_config)
+                        state <= R_CFG;
+                    else
+                        state <= R_STORE0;
 
                     // Send an erase or a flash access, which gives the status
                     if (local_write[4]) begin
