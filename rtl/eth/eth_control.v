@@ -177,6 +177,8 @@ module eth_control #(
 
     // MDIO frames at clk / 64
     reg [5:0]  divider;
+    reg        divider_half;
+    reg        divider_end;
     reg [63:0] shift;
     reg [5:0]  bit_index;
     reg        selected;
@@ -199,6 +201,8 @@ module eth_control #(
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             divider    <= 6'd0;
+            divider_half <= 1'b0;
+            divider_end  <= 1'b0;
             shift      <= {64{1'b1}};
             bit_index  <= 6'd0;
             selected   <= 1'b0;
@@ -211,6 +215,10 @@ module eth_control #(
         end else begin
             corr_mdc <= mdc & ~selected;
             host_mdc <= mdc & selected;
+
+            // Decode the divider a cycle ahead to keep the compare off the shift enables
+            divider_half <= mdio_busy & (divider == 6'd30);
+            divider_end  <= mdio_busy & (divider == 6'd62);
 
             if (~mdio_busy) begin
                 mdc     <= 1'b0;
@@ -225,11 +233,11 @@ module eth_control #(
                 end
             end else begin
                 divider <= divider + 1'b1;
-                if (divider == 6'd31) begin
+                if (divider_half) begin
                     mdc <= 1'b1;
                     if (reading & (bit_index >= 6'd48))
                         mdio_rdata <= {mdio_rdata[14:0], mdio_in};
-                end else if (divider == 6'd63) begin
+                end else if (divider_end) begin
                     mdc       <= 1'b0;
                     shift     <= {shift[62:0], 1'b1};
                     bit_index <= bit_index + 1'b1;
