@@ -14,7 +14,7 @@ module flash_ctrl #(
     input  wire [31:0] request_data,
     output reg         reply_valid,
     output reg  [1:0]  reply_status,
-    output reg  [31:0] reply_data,
+    output wire [31:0] reply_data,
     output reg         busy,
 
     output reg         spi_clk,
@@ -97,6 +97,15 @@ module flash_ctrl #(
     reg [23:0] address;
     reg [31:0] data;
 
+    // Reply word
+    // A read keeps its word in a register loaded by the read alone, and a
+    // flag zeroes the output after any other reply. The word then has a
+    // shallow enable, and the port holds the same value as a loaded register.
+    reg [31:0] reply_read;
+    reg        reply_zero;
+
+    assign reply_data = reply_zero ? 32'd0 : reply_read;
+
     // Protected sectors, judged as the request is taken
     wire [7:0] sector = request_address[23:16];
     wire       request_protected = (request_address[31:24] != 8'd0) |
@@ -124,7 +133,8 @@ module flash_ctrl #(
             busy         <= 1'b1;
             reply_valid  <= 1'b0;
             reply_status <= ST_OK;
-            reply_data   <= 32'd0;
+            reply_read   <= 32'd0;
+            reply_zero   <= 1'b1;
         end else begin
             start       <= 1'b0;
             reply_valid <= 1'b0;
@@ -138,7 +148,7 @@ module flash_ctrl #(
             if (request_valid & busy) begin
                 reply_valid  <= 1'b1;
                 reply_status <= ST_BUSY;
-                reply_data   <= 32'd0;
+                reply_zero   <= 1'b1;
             end else if (request_valid) begin
                 pending <= 1'b1;
                 protected_sector <= request_protected;
@@ -154,7 +164,7 @@ module flash_ctrl #(
                         if (((op == OP_PROGRAM) | (op == OP_ERASE)) & protected_sector) begin
                             reply_valid  <= 1'b1;
                             reply_status <= ST_REFUSED;
-                            reply_data   <= 32'd0;
+                            reply_zero   <= 1'b1;
                         end else if (op == OP_READ) begin
                             spi_cs_n   <= 1'b0;
                             start      <= 1'b1;
@@ -176,7 +186,8 @@ module flash_ctrl #(
                         spi_cs_n     <= 1'b1;
                         reply_valid  <= 1'b1;
                         reply_status <= ST_OK;
-                        reply_data   <= shift_in;
+                        reply_zero   <= 1'b0;
+                        reply_read   <= shift_in;
                         gap          <= 7'd8;
                         after_gap    <= F_IDLE;
                         state        <= F_GAP;
@@ -220,7 +231,7 @@ module flash_ctrl #(
                         busy         <= 1'b1;
                         reply_valid  <= 1'b1;
                         reply_status <= ST_OK;
-                        reply_data   <= 32'd0;
+                        reply_zero   <= 1'b1;
                         gap          <= POLL_GAP[6:0];
                         after_gap    <= F_POLL;
                         state        <= F_GAP;
