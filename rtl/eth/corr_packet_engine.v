@@ -94,6 +94,7 @@ module corr_packet_engine (
     reg  [2:0]  remainder;
     reg  [3:0]  divide_count;
     reg  [8:0]  setup_step;
+    reg         setup_step_last;
     reg  [8:0]  active_count;
     reg  [12:0] packet_total;
     reg  [12:0] packet_last_index;
@@ -131,6 +132,7 @@ module corr_packet_engine (
             remainder        <= 3'd0;
             divide_count     <= 4'd0;
             setup_step       <= 9'd0;
+            setup_step_last  <= 1'b0;
             active_count     <= 9'd0;
             packet_total     <= 13'd0;
             packet_last_index <= 13'd0;
@@ -149,17 +151,20 @@ module corr_packet_engine (
                         setup_row   <= 9'd0;
                         setup_start <= 16'd0;
                         setup_step  <= antennas - 9'd1;
+                        setup_step_last <= (antennas == 9'd2);
                         if (antennas_valid)
                             setup_state <= C_ROWS;
                     end
                 end
 
                 // Row p starts at the sum of the lengths N-1, N-2, ... of the rows before it
+                // The last row is flagged as setup_step is loaded, a cycle ahead.
                 C_ROWS: begin
                     setup_start <= setup_start + {7'd0, setup_step};
                     setup_step  <= setup_step - 1'b1;
+                    setup_step_last <= (setup_step == 9'd2);
                     setup_row   <= setup_row + 1'b1;
-                    if (setup_step == 9'd1) begin
+                    if (setup_step_last) begin
                         setup_state  <= C_DIVIDE;
                         divide_bits  <= setup_start + 16'd1;
                         quotient     <= 13'd0;
@@ -291,6 +296,7 @@ module corr_packet_engine (
     // Payload position
     reg [8:0]  p_index;
     reg [8:0]  q_index;
+    reg [8:0]  q_following;
     reg [4:0]  channel;
     reg        channel_last;
     reg [2:0]  byte_in_sample;
@@ -640,6 +646,7 @@ module corr_packet_engine (
             new_slot_busy       <= 1'b1;
             p_index             <= 9'd0;
             q_index             <= 9'd0;
+            q_following         <= 9'd1;
             channel             <= 5'd0;
             channel_last        <= 1'b0;
             frame_cut           <= 1'b0;
@@ -704,6 +711,7 @@ module corr_packet_engine (
             last_q          <= active_count - 9'd1;
             q_at_end        <= (q_index == last_q);
             row_end_due     <= q_at_end & channel_last;
+            q_following     <= row_end_due ? p_index + 9'd2 : q_index + 9'd1;
             index_times_five <= {packet_index[13:0], 2'b00} + packet_index;
             index_ok        <= (packet_index < {3'd0, packet_total}) & (first_baseline == index_times_five);
             size_ok         <= (baseline_count[2:0] == expected_size);
@@ -837,14 +845,14 @@ module corr_packet_engine (
             end
             // The row end is judged two cycles after q or the channel changes,
             // long before the next sample completes
+            // Load q of the next column from a register formed from row_end_due,
+            // which settles long before the column ends
             if (column_end) begin
                 baselines_left <= baselines_left - 1'b1;
-                q_index        <= q_index + 1'b1;
+                q_index        <= q_following;
             end
-            if (sample_take & row_end_due) begin
+            if (sample_take & row_end_due)
                 p_index <= p_index + 1'b1;
-                q_index <= p_index + 9'd2;
-            end
 
             // Search for every packet as soon as its packet index is taken
             // S_LOCATE reuses the row of the previous packet instead when this
