@@ -1056,14 +1056,15 @@ module corr_packet_engine (
 
             // Abandon a frame cut off by a receive reset
             frame_cut <= ~frame_up & frame_state;
+            // Note the loss from S_PAYLOAD alone, because a cut there always abandons.
             if (abandon) begin
                 emit_armed  <= 1'b0;
                 header_end  <= 1'b0;
-                if (dump_open & (state == S_PAYLOAD)) begin
-                    link_lost   <= 1'b1;
-                    lost_reason <= REASON_LINK;
-                end
-                state <= S_HEADER;
+                state       <= S_HEADER;
+            end
+            if (frame_cut & dump_open & (state == S_PAYLOAD)) begin
+                link_lost   <= 1'b1;
+                lost_reason <= REASON_LINK;
             end
         end
     end
