@@ -133,6 +133,7 @@ module host_bridge #(
     /* verilator lint_off UNUSEDSIGNAL */
     reg [63:0] op_word;
     /* verilator lint_on UNUSEDSIGNAL */
+    reg [3:0]  data_byte_zero;
     reg [1:0]  result_status;
     reg [31:0] result_data;
     reg [9:0]  timeout;
@@ -249,7 +250,9 @@ module host_bridge #(
     end
 
     // Form the facts in every cycle. op_word holds still from R_DECODE until
-    // the op is stored, so they are settled by R_LOCAL.
+    // the op is stored, so they are settled by R_LOCAL. The range checks take
+    // a zero flag of each data byte, formed as the byte is shifted in, to
+    // avoid a 32-bit compare.
     always @(posedge clk) begin
         address_group      <= op_address[6:5];
         address_bad        <= (op_address[23:8] != 16'd0) | (op_address[1:0] != 2'b00) |
@@ -266,9 +269,10 @@ module host_bridge #(
         word_reset         <= (op_address[7:2] == 6'h05);
         word_erase         <= (op_address[7:2] == 6'h06);
         word_phy_reset     <= (op_address[7:2] == 6'h16);
-        count_out_of_range <= (op_data < 32'd2) | (op_data > 32'd264);
-        headroom_too_large <= (op_data > 32'd255);
-        limit_out_of_range <= (op_data == 32'd0) | (op_data > 32'hFFFFF);
+        count_out_of_range <= (&data_byte_zero[3:1] & (op_data[7:1] == 7'd0)) |
+                              ~&data_byte_zero[3:2] | (op_data[15:0] > 16'd264);
+        headroom_too_large <= ~&data_byte_zero[3:1];
+        limit_out_of_range <= &data_byte_zero | ~data_byte_zero[3] | (op_data[23:20] != 4'd0);
 
         case (op_address[4:2])
             3'd0:    group_data[0] <= ID_VALUE;
@@ -520,6 +524,7 @@ module host_bridge #(
             op_index         <= 7'd0;
             op_byte          <= 3'd0;
             op_word          <= 64'd0;
+            data_byte_zero   <= 4'hF;
             result_status    <= 2'd0;
             result_data      <= 32'd0;
             timeout          <= 10'd0;
@@ -683,6 +688,7 @@ module host_bridge #(
                 R_OP: begin
                     if (take) begin
                         op_word <= {op_word[55:0], frame_data};
+                        data_byte_zero <= {data_byte_zero[2:0], frame_data == 8'd0};
                         op_byte <= op_byte + 1'b1;
                         if (frame_last)
                             request_ended <= 1'b1;
@@ -842,19 +848,9 @@ module host_bridge #(
                     offset <= 11'd0;
                     if (~resp_valid & ~store_enable) begin
                         resp_valid <= 1'b1;
-                    end else if (send_take) begin
-                        send_count     <= send_next;
-                        in_payload     <= (send_count >= 11'd45);
-                        first_byte     <= load_due;
-                        load_due       <= (send_count[1:0] == 2'd0) & (send_count >= 11'd44);
-                        send_remaining <= send_remaining - 1'b1;
-                        resp_last_flag <= (send_remaining == 11'd2);
-                        if (load_word)
-                            read_address <= read_address + 1'b1;
-                        if (resp_last) begin
-                            resp_valid <= 1'b0;
-                            state      <= request_ended ? R_HEADER : R_SKIP;
-                        end
+                    end else if (send_take & resp_last) begin
+                        resp_valid <= 1'b0;
+                        state      <= request_ended ? R_HEADER : R_SKIP;
                     end
                 end
 
@@ -865,6 +861,19 @@ module host_bridge #(
                     end
                 end
             endcase
+
+            // Step the response bytes
+            // resp_valid is set only in R_SEND, so a taken byte needs no state test.
+            if (send_take) begin
+                send_count     <= send_next;
+                in_payload     <= (send_count >= 11'd45);
+                first_byte     <= load_due;
+                load_due       <= (send_count[1:0] == 2'd0) & (send_count >= 11'd44);
+                send_remaining <= send_remaining - 1'b1;
+                resp_last_flag <= (send_remaining == 11'd2);
+                if (load_word)
+                    read_address <= read_address + 1'b1;
+            end
 
             // Drop a request cut off by a receive reset
             // The offset test is a cycle late, which only delays the drop,
