@@ -390,3 +390,63 @@ the three worst paths are the op logic of run 51, to which the op-code mend adds
 the third is the image output's drop step, which now counts a full queue as an overflow. In the
 whole image `sys_clk` reaches 125.8 to 137.7 MHz on seeds 1, 3 and 4 of run 19, whose worst paths
 lie in the SDRAM subsystem and the dump records, not here.
+
+## Timing of the op decode and the drop step, commit 6eae48c
+
+Before the release 1.1 defect mends (commit 0d32ec4) `clk` reached 167.5, 159.3 and 174.6 MHz on
+seeds 1, 2 and 3, and a mend must not leave the Ethernet logic slower than that. Commit 3346967
+gave 161.9, 148.9 and 155.0 MHz. `scripts/ooc/eth_ooc.sh` on commit d96e3c1 gave 165.8, 148.1 and
+169.1 MHz, and there the worst paths had moved from the bridge's op logic and the drop step to the
+packet engine (seeds 1 and 3) and the MDIO divider (seed 2). Every path was four or five LUTs deep
+with 4.4 to 5.5 ns of routing, so the fix takes a level or two off each cone that reached the
+top of the report on d96e3c1 or on one of the working-tree runs in between.
+
+```
+d96e3c1 seed 2  clk-to-q  0.46  0.46 Source u_bridge.mdio_port_..._CCU2C_B1_B0_TRELLIS_FF_Q.Q
+d96e3c1 seed 2  routing   2.33  4.71 Net u_bridge.mdio_port_TRELLIS_FF_DI_CE[1] (52,30) -> (69,19)
+d96e3c1 seed 2  setup     0.00  6.75 Source u_bridge.mdio_port_..._CCU2C_COUT_A0_TRELLIS_FF_Q_2.CE
+                1.29 ns logic, 5.46 ns routing
+6eae48c seed 1  setup     0.00  5.74 Source engine_drop_room_..._TRELLIS_FF_Q.DI
+                1.50 ns logic, 4.24 ns routing
+```
+
+The changes keep the behaviour at every port cycle for cycle:
+
+| Unit | Change |
+|---|---|
+| `image_output` | The first and last drop steps are flags of their own, so the port's ready, the drop step's exit and the status queue's push no longer decode the 3-bit step. The overflow pulse is formed from a flag of a nonzero debt instead of the sum, and a queue count that does not move keeps its flags. |
+| `host_bridge` | The state after `R_EXEC` is chosen from flags, so every transition is a constant and synthesis encodes the state one-hot. The response bytes are stepped outside the state case, because `resp_valid` is set only in `R_SEND`. The range checks of the data word use a zero flag of each byte, formed as the byte is shifted in. |
+| `eth_control` | The MDIO divider's two compares are registered a cycle ahead. |
+| `flash_ctrl` | A read loads its word alone, and a flag zeroes the reply after any other answer, so the 32 data registers no longer see the reply decode. |
+| `corr_packet_engine` | The q of the next column and the last row of the table build are formed a cycle ahead, and a cut in `S_PAYLOAD` notes the link loss without the state tests of `abandon`. |
+
+| Seed | Commit | `clk` | `corr_rx` | `host_rx` | core | Worst `clk` path |
+|---|---|---|---|---|---|---|
+| 1 | d96e3c1 | 165.8 | 218.5 | 182.4 | 244.7 | engine payload handshake into `q_index`, five LUTs, 6.03 ns |
+| 2 | d96e3c1 | 148.1 | 216.3 | 205.0 | 262.4 | MDIO divider into the shift enable, four LUTs, 6.75 ns |
+| 3 | d96e3c1 | 169.1 | 206.0 | 221.4 | 231.7 | engine state logic into a state bit, five LUTs, 5.91 ns |
+| 1 | 6eae48c | 174.1 | 189.1 | 207.7 | 244.9 | engine state logic into a main-block register, five LUTs, 5.74 ns |
+| 2 | 6eae48c | 182.3 | 222.1 | 222.5 | 206.2 | bridge read data, a counter into `group_data`, four LUTs, 5.48 ns |
+| 3 | 6eae48c | 179.5 | 195.8 | 220.0 | 230.4 | bridge word class from `op_word` through a carry chain, 5.57 ns |
+
+`clk` now meets 167 MHz on every seed and is above the figures of commit 0d32ec4 on each of them.
+The receive clocks and `core_clk` meet their targets, and nextpnr exits with status 0 on all three
+seeds. Synthesis gives 4,344 LUT4 and 5,739 flip-flops (d96e3c1: 4,380 and 5,716), and placement
+uses 6,990 LUT4 sites (d96e3c1: 7,064) and 16 DP16KD. Most of the 23 extra flip-flops are the
+one-hot bridge state (15 bits instead of 4) and the engine's next q.
+
+The figures come from `scripts/ooc/eth_ooc.sh` with `SEED` 1, 2 and 3 run side by side on an
+export of commit 6eae48c, and those of d96e3c1 from the same script on its own export. On commit
+6eae48c these targets pass: `eth-lint`, `eth-smoke`, `unit-tests-eth`, `unit-tests-eth-trains`,
+`lint-top`, `top-sim-table-opcodes`, `top-sim-status-overflow`, `top-sim-host-port`,
+`top-sim-host-meetings`, `top-sim-mends-status` (the link-down and staging drop cases),
+`top-sim-status-word` and `top-sim-status-worst`.
+
+### Not met or not checked
+
+The working-tree runs before the final one showed how far these paths move with small changes.
+With only part of the changes, `clk` on seed 3 ranged from 155.6 to 177.6 MHz, so the margins above
+hold for this netlist and not for later changes. The worst paths left are still four or five LUTs
+with over 4 ns of routing, in the engine's state logic and the bridge's op decode. The whole-design
+route has not been repeated with these changes, seeds other than 1 to 3 were not run, and hold is
+not reported by this flow.
