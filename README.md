@@ -33,15 +33,16 @@ make test
 This lints every unit and the whole design, runs the model checks, the documents' figure check, the
 LPF check, every unit testbench, the top-level testbench on short dumps with resets at 8 and at 264
 antennas, the review cases, the cases written from the interface document, the drop-rule cases and
-the cases of the nine defects mended for release 1.1, each of which checks every counter at its
-end, three back-to-back dumps at line rate into the ingest, a storm of a hundred single-packet
+the cases of the nine defects mended for release 1.1 and of a `sys_clk` reset after a swap to bank 1
+or after a dump that the packet engine dropped or completed, each of which checks every counter at
+its end, three back-to-back dumps at line rate into the ingest, a storm of a hundred single-packet
 dumps, the short four-state run in Icarus, synthesis of the whole design with `synth_ecp5`, packing
 for LFE5U-85F CABGA554 with the checks that every SDRAM pin register sits in its I/O cell and that
 no reset net of those registers spans two banks, and the first three planted faults of
 `tests/faults/table.csv`. `.ci/run` runs one make job per core, up to twelve. On commit 99261a9,
 whose RTL is that of the release commit 3346967, `.ci/run` passed in a fresh clone with an empty
-HOME in 801 s (13.4 minutes) at -j12 on an otherwise idle 15-core machine, within the twenty
-minutes that CI aims at.
+HOME in 801 s (13.4 minutes) at -j12 on an otherwise idle 15-core machine, within the twenty minutes
+that CI aims at.
 
 Full-size runs are separate make targets and are not part of CI:
 

@@ -410,7 +410,8 @@ d96e3c1 seed 2  setup     0.00  6.75 Source u_bridge.mdio_port_..._CCU2C_COUT_A0
                 1.50 ns logic, 4.24 ns routing
 ```
 
-The changes keep the behaviour at every port cycle for cycle:
+The changes are meant to keep the behaviour at every port cycle for cycle. No equivalence check
+was run, and the tests listed below pass.
 
 | Unit | Change |
 |---|---|

@@ -375,3 +375,43 @@ LUT depth is read from each clock's worst path only, so a deep path with short r
 unseen. The reset check counts LUT levels only. The routed delay of the
 core reset in the whole image depends on the registered reset copy that the core top gives the
 ingest, and it has not been rerun.
+
+## The known bank cleared at a `sys_clk` reset, commit c979b3f
+
+Commit d96e3c1 brings the `sys_clk` reset into the ingest tables through two `core_clk` flops
+and clears the bank last copied from while it is high, and a copy that the reset meets leaves it
+cleared. The change adds a synchronizer, one register and a few gates on `core_clk`, and nothing
+on `sys_clk`. `scripts/ooc/ingest_ooc.sh` with `SEED` 1, 2 and 3 side by side on commit c979b3f,
+whose ingest RTL is that of d96e3c1, against 111.11 MHz for `core_clk` and 200 MHz for `sys_clk`:
+
+| Version | `core_clk` seed 1 / 2 / 3 | `sys_clk` seed 1 / 2 / 3 |
+|---|---|---|
+| 729ae50 | 108.08 / 119.59 / 115.67 | 247.28 / 219.20 / 212.81 |
+| c979b3f | 110.40 / 119.82 / 125.23 | 216.78 / 199.40 / 207.77 |
+
+Synthesis gives 2,555 LUT4 and 5,549 flip-flops. `core_clk` is as fast as before or faster on
+every seed and still misses 111.11 MHz on seed 1, now on the binner's state RAM through the tag
+compare into `b_allocate`. `sys_clk` is slower on every seed, and seed 2 misses the script's
+200 MHz. None of the worst `sys_clk` paths passes the changed logic:
+
+```
+seed 1 sys  4.61 ns, 3.11 ns routing  u_config.request_address -> 5 LUTs -> hit_antenna_tail
+seed 2 sys  5.01 ns, 3.52 ns routing  smp_valid_q -> u_sample_fifo.wr_push -> 4 LUTs -> ready_next
+seed 3 sys  4.81 ns, 3.31 ns routing  u_sample_fifo.ready_next -> wr_push -> 4 LUTs -> ready_next
+```
+
+The `sys_clk` logic of the ingest is the same as in commit 729ae50. To see how far placement alone
+moves these figures, the script also ran on seeds 4, 5 and 6 of commit d4054d4, whose ingest RTL
+is that of 729ae50, and of commit c979b3f, six runs side by side:
+
+| Version | `core_clk` seed 4 / 5 / 6 | `sys_clk` seed 4 / 5 / 6 |
+|---|---|---|
+| d4054d4 | 124.29 / 122.67 / 122.23 | 182.82 / 199.04 / 226.71 |
+| c979b3f | 121.82 / 114.51 / 120.54 | 204.58 / 197.20 / 195.69 |
+
+Over the six seeds `core_clk` averages 118.8 MHz before the change and 118.7 MHz after it, and
+`sys_clk` 214.6 and 203.6 MHz. Seed 4's `sys_clk` is 22 MHz faster after the change and seed 1's
+31 MHz slower, so the spread of a single seed is larger than the change between the versions. On
+seeds 1 to 3, the seeds that the README states, `sys_clk` is slower after the change on each, and
+this is listed with the out-of-context misses. The reset check still passes (27 register pins
+reached through at most 2 LUT levels).

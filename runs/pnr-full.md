@@ -690,3 +690,62 @@ byte for byte that of run 19, and every seed gave the figures of run 19: `core_c
 86.83 and 93.38 MHz and `sys_clk` 125.83, 116.69 (missed), 134.10 and 137.72 MHz on seeds 1 to 4.
 Hold, crossings and the planted word limit passed on seeds 1, 3 and 4, and the flash image of seed
 1 passed its layout check with the wrong golden address refused.
+
+## Run 22: commit 259dc8c, the two reset mends, seeds 1 to 4
+
+The netlist of commit 259dc8c, whose RTL is that of d96e3c1 (the ingest's known bank cleared at a
+`sys_clk` reset and the packet engine's current dump kept through resets), was placed and routed
+with `make pnr SEED=n` on seeds 1 to 4 side by side, no allow-fail, to see the whole image before
+the Ethernet timing changes landed.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| `core_clk` | 83.33 MHz | not routed | 83.9 | 92.2 | 94.3 |
+| `sys_clk` | 125 MHz | not routed | 140.7 | 131.7 | 133.9 |
+| `corr_rgmii_rxc` | 125 MHz | not routed | 193.9 | 169.5 | 191.6 |
+| `host_rgmii_rxc` | 125 MHz | not routed | 175.8 | 186.7 | 181.0 |
+| `make pnr` | | stopped | passed, hold too | passed, hold too | passed, hold too |
+
+Seed 1 placed, but its router had 245,405 of 277,069 arcs left after 79,000 iterations and
+2,655 s, while seed 2 routed all of its arcs in 567 s. The run was stopped once the final RTL was
+ready, so whether seed 1 would have finished is not known. The netlist differs from the final one
+in the Ethernet logic, so these figures describe only this commit.
+
+```
+Info:      79000 |    21872      57127 |  433   567 |    245405|      41.81    2654.61|
+seed 2  core_clk 11.92 ns, 10.00 ns routing, 17 steps   sys_clk 7.11 ns, 5.82 ns routing
+```
+
+## Run 23: the release run, commit c979b3f
+
+`make release` on a clean clone of commit c979b3f ran `make pnr` on seeds 1 to 4 beside the other
+release checks, no allow-fail (2,147 to 2,555 s each). Its RTL carries the two reset mends of run
+22 and the Ethernet timing changes of commit 6eae48c (`runs/ooc-eth.md`). Every seed met every
+clock, hold within each clock and between related clocks, and the crossing check, and the planted
+word limit was caught on each seed.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| `core_clk` | 83.33 MHz | 85.5 | 93.4 | 93.4 | 95.0 |
+| `sys_clk` | 125 MHz | 128.9 | 128.6 | 130.2 | 128.3 |
+| `corr_rgmii_rxc` | 125 MHz | 173.9 | 189.9 | 184.8 | 193.9 |
+| `host_rgmii_rxc` | 125 MHz | 159.7 | 210.0 | 190.9 | 184.2 |
+| `make pnr` | | passed | passed | passed | passed |
+
+On seed 1 the design uses 63,565 LUT4 sites (76 %), 46,648 flip-flops, 156 DP16KD and 80
+MULT18X18D. The crossing check found 53 gray-pointer buses with a skew of at most 1.04 ns against
+the shorter period and handshake and other words of at most 2.71 ns against their limits, on every
+seed. The worst `sys_clk` path of seeds 1 to 3 runs from the hold and pointer-reset registers of
+SDRAM port 5 into the core's drop step, with more than 6 ns of routing. Seed 4's runs in the image
+output's status queue.
+
+```
+seed 1 sys   7.76 ns, 6.26 ns routing  u_sdram.g_port[5].u_port.pointer_reset -> u_core.drop_step
+seed 2 sys   7.78 ns, 6.28 ns routing  u_sdram.g_port[5].u_port.client_fifo_hold -> u_core.drop_step
+seed 4 sys   7.79 ns, 6.50 ns routing  u_image_output.load_word -> status_queue_pop
+seed 1 core 11.70 ns, 7.74 ns routing  u_fft.transform.tw1.w_re_ir -> p_ir
+```
+
+The SDRAM row compare of known issue 2, which seed 2 missed in runs 19 and 21, is not the worst
+path on any seed of this netlist, although the SDRAM RTL has not changed. `runs/pnr-placement.png`
+is drawn from seed 1 of this run.
