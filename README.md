@@ -83,20 +83,20 @@ version 1, the 264-antenna cases set it to 264 and send version 2.
 | Requirement | 264 antennas | 256 antennas | Evidence |
 |---|---|---|---|
 | Model error at least 50 dB below the image peak on every sky | met, worst 56.3 dB over all 32 channels of eight skies | met, worst 56.3 dB | `make model-accuracy`, `runs/model-accuracy.md` |
-| Every clock met in the whole design with real I/O, no allow-fail, on the committed seed and one other | met on the committed seed 1 and on seeds 3 and 4: `core_clk` 86.8 to 96.0 MHz against 83.33 MHz, `sys_clk` 125.8 to 137.7 MHz against 125 MHz, receive clocks 175.9 MHz or more. Seed 2 misses `sys_clk` at 116.7 MHz (known issue 2) | same image | `runs/pnr-full.md` runs 19 and 21 |
-| Hold met | met, no violation on seeds 1, 3 and 4 within each clock and between related clocks. nextpnr does not check crossings between unrelated clocks (known issue 3) | same image | `scripts/pnr/hold_check.py`, `runs/pnr-full.md` run 19 |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met on seeds 1, 3 and 4: 53 gray-pointer buses with skew at most 1.09 ns against the shorter period, handshake and other words at most 1.96 ns against their limits, a planted limit caught on each seed | same image | `scripts/pnr/crossings.py`, `runs/pnr-full.md` run 19 |
+| Every clock met in the whole design with real I/O, no allow-fail, on the committed seed and one other | met on all four seeds, the committed seed 1 included: `core_clk` 85.5 to 95.0 MHz against 83.33 MHz, `sys_clk` 128.3 to 130.2 MHz against 125 MHz (known issue 2), receive clocks 159.7 MHz or more | same image | `runs/pnr-full.md` run 23 |
+| Hold met | met, no violation on seeds 1 to 4 within each clock and between related clocks. nextpnr does not check crossings between unrelated clocks (known issue 3) | same image | `scripts/pnr/hold_check.py`, `runs/pnr-full.md` run 23 |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met on seeds 1 to 4: 53 gray-pointer buses with skew at most 1.04 ns against the shorter period, handshake and other words at most 2.71 ns against their limits, a planted limit caught on each seed | same image | `scripts/pnr/crossings.py`, `runs/pnr-full.md` run 23 |
 | Each external interface has a timing budget with its assumed figures marked | met for SDRAM and RGMII with every pin register in its I/O cell; device, PHY and board figures assumed (known issues 5 and 6) | same image | `doc/clocking.rst` |
 | Every port pinned with its I/O standard, no bank mixing 2.5 and 3.3 V | met | same image | `make lpf-check`, `doc/pins.rst` |
-| Bitstream packs, flash image with golden and update images | met, `ecppack` on seeds 1, 3 and 4; the flash image of seed 1 built with `ecpmulti` and its layout checked (golden image at 0x400000, update image at 0, jump table in the last sector), a wrong layout refused | same image | `runs/pnr-full.md` run 19 |
+| Bitstream packs, flash image with golden and update images | met, `ecppack` on seeds 1 to 4; the flash image of seed 1 built with `ecpmulti` and its layout checked (golden image at 0x400000, update image at 0, jump table in the last sector), a wrong layout refused | same image | `runs/pnr-full.md` run 23, `runs/release.md` |
 | Gridding within the period at worst alignment (regular layout) | met, two dumps gridded in 116.4 and 112.0 ms of the 125 ms period, bit-exact | met, 109.2 and 105.7 ms, bit-exact | `make top-sim-worst-264`, `make top-sim-worst`, `runs/top-sim.md` |
 | Sixteen full dense-core dumps at line rate, no dump lost, images within 250 ms | met: 512 images bit-exact, no dump or frame lost, worst latency 97.5 ms, 1,616 checks passed | met: 512 images bit-exact, worst latency 91.6 ms, 1,616 checks passed | `runs/top-sim.md` |
 | Input and output rates | input 568.8 Mb/s of correlator payload and output 268.4 Mb/s of image pixels per dump period over sixteen dumps | input 534.8 Mb/s, output 268.4 Mb/s over sixteen dumps | `runs/top-sim.md` |
 | SDRAM peak within 700 MB/s (review finding T3) | met over sixteen dumps: peak over 10 ms 280.8 MB/s on controller A, 281.7 MB/s on B, 558.7 MB/s on both | met, the higher of the two stations: 287.4, 289.9 and 569.7 MB/s | `runs/top-sim.md` |
 | Header versions and station changes without a rebuild | met: version 2 at 264 antennas, version 1 refused (reason 3); `ANTENNA_COUNT` changed 256, 264, 256 between runs with a bit-exact dump after each | met: versions 1 and 2 accepted | `make top-sim-modes` (468 checks), `make top-sim-264` and `make top-sim-versions` (CI) |
-| A lost link or incomplete dump is dropped and flagged, the next dump images with no reset | met in the top-level cases at 8 antennas (link loss, bad frames, drop burst, resets of each domain and at a dump's close, grid limit, grid wait, a storm of a hundred single-packet dumps, three dumps back to back at line rate) and in the cases of the nine defects mended for this release (board reset in the bank copy, drops with the host link down, a staging drop reported once, the cut dump after a reset, flash access after a reset, `CORR_HEADROOM` above 15, receive errors, op codes 2 and 3, `sync_fifo` in reset) | same cases | `make test`, `runs/defect-cases.md` |
+| A lost link or incomplete dump is dropped and flagged, the next dump images with no reset | met in the top-level cases at 8 antennas (link loss, bad frames, drop burst, resets of each domain and at a dump's close, grid limit, grid wait, a storm of a hundred single-packet dumps, three dumps back to back at line rate) and in the cases of the defects mended for this release (board reset in the bank copy, drops with the host link down, a staging drop reported once, the cut dump after a reset, flash access after a reset, `CORR_HEADROOM` above 15, receive errors, op codes 2 and 3, `sync_fifo` in reset, a commit and a bank 1 write after a `sys_clk` reset, late packets of a dropped or completed dump after a `sys_clk` or board reset) | same cases | `make test`, `runs/defect-cases.md` |
 | Dump buffer and lane pipeline protocols model-checked | met, both models pass and each of the eleven seeded faults gives a counterexample | same models | `make model`, `runs/murphi.md` |
-| Out-of-context timing a third above each clock | met for the lane and the gridder, and for the ingest on seeds 2 and 3 of the bank-copy mend; missed on some seeds by the Ethernet side (on every seed run since the mends), the SDRAM subsystem, the ingest's seed 1 and `fft_band` (known issue 1) | same units | `runs/ooc-*.md` |
+| Out-of-context timing a third above each clock | met for the lane, the gridder and the Ethernet side (174.1, 182.3 and 179.5 MHz against 167 MHz on seeds 1 to 3 of commit 6eae48c); missed on some seeds by the SDRAM subsystem, the ingest and `fft_band` (known issue 1) | same units | `runs/ooc-*.md` |
 | 90% line coverage of the testbench | met, 96.1% of the RTL's lines over the cases of `make test`, the worst-alignment layout and one full dump, every unit but the ingest (89.8%, known issue 10) at 95.2% or more; the generated twiddle tables are left out | same build | `runs/coverage.md` |
 | Smoke test on the synthesized netlist | met: the netlist of the release commit under the top-level testbench on a 264-antenna dump, the register script and channels 0 to 9 bit-exact, a wrong expected pixel caught | not run at 256 on this netlist | `runs/netlist-smoke.md` |
 | Short four-state run in Icarus, no unknown control output after reset | met, 5,171,146 checks over 900 us and both short dumps; a register without reset is caught | same run | `runs/fourstate.md` |
@@ -110,26 +110,29 @@ weaknesses), 11 (planted faults), 12 (the 264-antenna extension), 16 (the binner
 17 (housekeeping) are closed, issue 14 is down to the two rows of issue 11 below, and the rest are
 restated here.
 
-1. Out of context, four units miss the target of a third above their clock on some seeds. The
-   Ethernet side (packet engine, MACs and register bridge) reaches 161.9, 148.9 and 155.0 MHz on
-   seeds 1 to 3 against 167 MHz on the RTL of commit 3346967, on the register bridge's op logic
-   (`cfg_ready` into a clock enable, about 5 ns of routing) on seeds 1 and 2 and on the image
-   output's drop step on seed 3 (`runs/ooc-eth.md`). The SDRAM subsystem reaches 167.0, 166.0, 147.3
-   and 158.0 MHz for `sys_clk` on seeds 1 to 4 on the RTL of commit 3346967, on the arbiter's
-   command row into a controller's decision and on a read FIFO's gray count (`runs/ooc-sdram.md`).
-   Three changes of the row compare made it worse and were not kept. The ingest reaches 119.6 and
-   115.7 MHz for `core_clk` on seeds 2 and 3 of the bank-copy mend but 108.1 MHz on seed 1, on the
-   binner's `region_full` loop, which the mend does not touch (`runs/ooc-ingest.md`). `fft_band`
-   (the FFT with the gridder readout in front) reaches 113.7 and 125.4 MHz on seeds 2 and 3, but the
-   static placer did not finish seeds 1 and 4 within the script's 1,200 s (`runs/ooc-fft.md`).
-2. `sys_clk` has little to spare in the whole image. On commit 3346967 the committed seed 1 meets it
-   at 125.8 MHz (0.7 %) on a path from SDRAM controller B's init flag to a DQM pin stage, whose
-   nets cross the device, and seed 2 misses it at 116.7 MHz on the SDRAM row compare (the arbiter's
-   row into controller A's `accept_row_equal`, seven LUTs), the path of known issue 1. Seeds 3 and
-   4 reach 134.1 and 137.7 MHz (`runs/pnr-full.md`, run 19, and the same figures in run 21 of the
-   release). A compare of the row one cycle later, from the controller's own incoming row, moved
-   the long net rather than removing it and missed on three seeds (run 20), so it was not kept. A
-   register stage in front of each controller's command input has not been tried.
+1. Out of context, three units miss the target of a third above their clock on some seeds. The
+   SDRAM subsystem, whose RTL has not changed since commit 3346967, reaches 167.0, 166.0, 147.3 and
+   158.0 MHz for `sys_clk` on seeds 1 to 4, on the arbiter's command row into a controller's
+   decision and on a read FIFO's gray count (`runs/ooc-sdram.md`). Three changes of the row compare
+   made it worse and were not kept. The ingest of commit c979b3f reaches 119.8 and 125.2 MHz for
+   `core_clk` on seeds 2 and 3 but 110.4 MHz on seed 1 against 111.11 MHz, on the binner's state
+   RAM into `b_allocate`. Its `sys_clk` side reaches 216.8, 199.4 and 207.8 MHz on seeds 1 to 3
+   against the script's 200 MHz, slower on each of these seeds than the 247.3, 219.2 and 212.8 MHz
+   of the RTL before the known-bank mend, although that mend adds logic on `core_clk` alone and the
+   worst `sys_clk` paths do not pass it. Over seeds 1 to 6 the `sys_clk` side averages 203.6 MHz
+   after the mend and 214.6 MHz before it, with a spread of single seeds larger than the
+   difference (`runs/ooc-ingest.md`). `fft_band` (the FFT with the gridder readout in front)
+   reaches 113.7 and 125.4 MHz on seeds 2 and 3, but the static placer did not finish seeds 1 and 4
+   within the script's 1,200 s (`runs/ooc-fft.md`).
+2. `sys_clk` has little to spare in the whole image. On commit c979b3f seeds 1 to 4 meet it at
+   128.3 to 130.2 MHz, 2.6 to 4.2 % above 125 MHz (run 23). The worst paths run from the hold and
+   pointer-reset registers of SDRAM port 5 into the core's drop step on seeds 1 to 3, and within
+   the image output's status queue on seed 4, each with more than 6 ns of routing. The SDRAM row
+   compare on which seed 2 missed in runs 19 and 21 (the arbiter's row into controller A's
+   `accept_row_equal`, seven LUTs) is unchanged and can become the worst path again in another
+   placement. A compare of the row one cycle later, from the controller's own incoming row, missed
+   on three seeds (run 20) and was not kept. A register stage in front of each controller's command
+   input has not been tried.
 3. nextpnr 0.11.1 checks hold only within a clock and between related clocks. Every crossing here
    is between clocks that nextpnr treats as unrelated, and the asynchronous inputs are not timed,
    so neither gets a hold check. `scripts/pnr/hold_check.py` fails unless the log shows the
