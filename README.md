@@ -97,7 +97,7 @@ version 1, the 264-antenna cases set it to 264 and send version 2.
 | A lost link or incomplete dump is dropped and flagged, the next dump images with no reset | met in the top-level cases at 8 antennas (link loss, bad frames, drop burst, resets of each domain and at a dump's close, grid limit, grid wait, a storm of a hundred single-packet dumps, three dumps back to back at line rate) and in the cases of the defects mended for this release (board reset in the bank copy, drops with the host link down, a staging drop reported once, the cut dump after a reset, flash access after a reset, `CORR_HEADROOM` above 15, receive errors, op codes 2 and 3, `sync_fifo` in reset, a commit and a bank 1 write after a `sys_clk` reset, late packets of a dropped or completed dump after a `sys_clk` or board reset) | same cases | `make test`, `runs/defect-cases.md` |
 | Dump buffer and lane pipeline protocols model-checked | met, both models pass and each of the eleven seeded faults gives a counterexample | same models | `make model`, `runs/murphi.md` |
 | Out-of-context timing a third above each clock | met for the lane, the gridder and the Ethernet side (174.1, 182.3 and 179.5 MHz against 167 MHz on seeds 1 to 3 of commit 6eae48c); missed on some seeds by the SDRAM subsystem, the ingest and `fft_band` (known issue 1) | same units | `runs/ooc-*.md` |
-| 90% line coverage of the testbench | met, 96.1% of the RTL's lines over the cases of `make test`, the worst-alignment layout and one full dump, every unit but the ingest (89.8%, known issue 10) at 95.2% or more; the generated twiddle tables are left out | same build | `runs/coverage.md` |
+| 90% line coverage of the testbench | met, 96.2% of the RTL's lines over the cases of `make test`, the worst-alignment layout and one full dump, the ingest at 90.8% and every other unit at 95.3% or more (known issue 10); the generated twiddle tables are left out | same build | `runs/coverage.md` |
 | Smoke test on the synthesized netlist | met: the netlist of the release commit under the top-level testbench on a 264-antenna dump, the register script and channels 0 to 9 bit-exact, a wrong expected pixel caught | not run at 256 on this netlist | `runs/netlist-smoke.md` |
 | Short four-state run in Icarus, no unknown control output after reset | met, 5,171,146 checks over 900 us and both short dumps; a register without reset is caught | same run | `runs/fourstate.md` |
 | Planted faults caught | met: every one of the 16 rows that has its line caught by one `faults-full`, rows 1 to 3 in CI; rows 5, 7 and 11 gone (known issue 9) | same rows | `tests/faults/table.csv`, `runs/faults.md` |
@@ -167,11 +167,11 @@ restated here.
    because the rewrites of the dump record and the status path removed their lines, and
    `faults-full` of the release caught the other 16 (`runs/faults.md`). Rows 2 and 14 were
    caught there by a time-out, row 14 because its loop never ends.
-10. The 224 lines that the coverage runs of the release leave uncovered hide behaviour that no
+10. The 217 lines that the coverage run of the release leaves uncovered hide behaviour that no
     case shows. For release 1.0 the uncovered lines were read and found to be bins longer than one
     block with 8 antennas, the saturation paths, several binner drop reasons, error paths of the
     register bridge and the packet engine, and a write of `REBOOT` (`runs/coverage.md`). They were
-    not read again for release 1.1. The ingest stands at 89.8 % with the full dump merged, and the
+    not read again for release 1.1. The ingest stands at 90.8 % with the full dump merged, and the
     defect cases are not among the coverage cases.
 11. Rows of the request-meeting table in `doc/interface.rst` without a test: the grid limit in the
     cycle in which the scheduler takes the dump (the limit falls on a count of microsecond level

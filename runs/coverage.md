@@ -180,3 +180,25 @@ counting build over the 31 coverage cases of `make test` and both full-size runs
 The full dump covers no line that the worst-alignment run does not, so the figures are those of
 the 32 runs above. The truncated coverage file was caught. The ingest stays below 90 %, and the
 224 uncovered lines were not read for this commit.
+
+## Release run of commit c979b3f
+
+`make -j12 release` on a clean clone of commit c979b3f, whose RTL carries the two reset mends and
+the Ethernet timing changes, ran the counting build over the 31 coverage cases of `make test` and
+both full-size runs (`top-sim-worst`, 159.6 ms in 1,254 s, and one full dump, 302.8 ms in
+2,357 s), 33 runs in all, and passed in 3,895 s:
+
+| Unit | Lines | Covered | Line % |
+|---|---:|---:|---:|
+| common | 116 | 116 | 100.0 |
+| eth | 1,725 | 1,644 | 95.3 |
+| fft | 813 | 779 | 95.8 |
+| grid | 763 | 752 | 98.6 |
+| ingest | 741 | 673 | 90.8 |
+| sdram | 989 | 982 | 99.3 |
+| top | 618 | 602 | 97.4 |
+| total | 5,765 | 5,548 | 96.2 |
+
+The truncated coverage file was caught. The 217 uncovered lines were not read for this commit.
+The cases of the defect mends, the new reset cases among them, are not coverage cases, so the
+lines that only they reach count as uncovered.
