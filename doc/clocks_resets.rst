@@ -85,8 +85,9 @@ two ``core_clk`` edges and be lost. ``sdram_forward_clk`` and ``tx_clk90`` clock
 cells, so no register-to-register path leaves either of them. The receive clocks come from the
 PHYs and are unrelated to every internal clock.
 
-In run 19 (commit 3346967, seed 1) nextpnr placed the PLL at ``X2/Y94/EHXPLL_LL`` and promoted
-all six internal and receive clock nets to the global network (6 of 56 DCCA).
+In run 23 (the release run of commit c979b3f, seed 1) nextpnr placed the PLL at
+``X2/Y94/EHXPLL_LL`` and promoted all six internal and receive clock nets to the global network
+(6 of 56 DCCA).
 
 Two interface clocks are made by logic on ``sys_clk`` and are not clock nets:
 

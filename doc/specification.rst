@@ -1625,7 +1625,7 @@ The whole design was placed and routed on four seeds, which give the same utilis
 gives the cells of each block in the placed design of the committed seed beside the requirement
 estimates, grouped the way the units are built. ``scripts/pnr/unit_cells.py`` attributes each cell
 to a unit by its name, or by its neighbours where synthesis renamed it. The LUT figure counts
-TRELLIS_COMB cells (LUT4 and carry halves), and the core glue between the units (5,417 of them,
+TRELLIS_COMB cells (LUT4 and carry halves), and the core glue between the units (5,289 of them,
 with the dump records and the status path) is counted in the whole design only.
 
 .. list-table::
@@ -1695,9 +1695,9 @@ the calibration of both polarizations and 2 for u and v. The FFT takes 14 multip
 three complex twiddle products and 2 for the correction. Its LUT count is above the estimate, mostly
 in the carry chains of the rounding adders after every butterfly.
 
-The figures are those of run 19, seed 1 (``runs/pnr-full.md``, commit 3346967). Against release
-1.0 the correlator receive FIFO takes 6 more EBR (16 KiB) and the gain and position tables 6 more
-(264 rows a bank).
+The figures are those of run 23, seed 1 (``runs/pnr-full.md``, the release run of commit
+c979b3f). Against release 1.0 the correlator receive FIFO takes 6 more EBR (16 KiB) and the gain
+and position tables 6 more (264 rows a bank).
 
 Clocks
 ======
@@ -1738,15 +1738,18 @@ Timing results
 
 You place and route the whole design with ``make pnr SEED=n``, which runs ``nextpnr-ecp5
 --placer static`` without ``--timing-allow-fail``, then ``ecppack`` and the report scripts. The
-table gives run 19 of ``runs/pnr-full.md`` (commit 3346967) with ``core_clk`` constrained to 83.33
-MHz. The release run of commit 29cb192 (run 21), with the same RTL, gave the same figures on every
-seed. Seeds 1, 3 and 4 met every clock and hold. Seed 2 missed ``sys_clk`` at 116.69 MHz, and its
-other clocks were met. Its worst path runs from the arbiter's ``cmd_row`` register into the row
-compare of controller A (``accept_row_equal``) through 7 LUT levels, 8.57 ns with 6.65 ns of
-routing, of which 3.34 ns is on the first net.
-Of the seeds that meet ``sys_clk``, the committed seed has the least margin (125.83 MHz, 0.7 %),
-on a path from controller B's ``init_done`` to its DQM pin stage with 7.28 ns of routing. Seeds 3
-and 4 reach 134.1 and 137.7 MHz.
+table gives run 23 of ``runs/pnr-full.md``, which ``make release`` made on a clean clone of commit
+c979b3f with ``core_clk`` constrained to 83.33 MHz. Every seed met every clock and hold.
+
+The ``sys_clk`` margin is 2.6 to 4.2 % (128.3 to 130.2 MHz). On seeds 1 to 3 the worst path runs
+from the FIFO hold and pointer reset registers of SDRAM port 5 into the core's drop step (7.68 to
+7.78 ns, of which 6.18 to 6.28 ns is routing). On seed 4 it runs in the status queue of the image
+output. The committed seed has the least ``core_clk`` margin (85.5 MHz, 0.30 ns of slack), on a
+path from an FFT twiddle register through one of the FFT multipliers among the lanes, 11.70 ns
+with 7.74 ns of routing. The SDRAM row compare that missed ``sys_clk`` on seed 2 of the release
+run of commit 29cb192 (116.69 MHz) is not the worst path on any seed of run 23, although the SDRAM
+RTL has not changed. Its delay in run 23 is not known, because the reports give only the worst
+path of each clock.
 
 .. list-table::
    :header-rows: 1
@@ -1754,27 +1757,27 @@ and 4 reach 134.1 and 137.7 MHz.
 
    * - Clock or path
      - Required
-     - Routed, seeds 1, 3 and 4 (seed 2)
+     - Routed, seeds 1 to 4
      - Result
    * - ``core_clk``
      - 83.33 MHz
-     - 86.8 to 96.0 MHz (91.9 MHz)
+     - 85.5 to 95.0 MHz
      - met on every seed
    * - ``sys_clk``
      - 125 MHz
-     - 125.8 to 137.7 MHz (116.7 MHz)
-     - met on seeds 1, 3 and 4
+     - 128.3 to 130.2 MHz
+     - met on every seed
    * - ``corr_rgmii_rxc``, ``host_rgmii_rxc``
      - 125 MHz
-     - 166.0 MHz or more on every seed
+     - 159.7 MHz or more on every seed
      - met
    * - Hold within each clock and between related clocks
      - no violation
-     - none reported on seeds 1, 3 and 4
+     - none reported on any seed
      - met
    * - Gray-pointer buses between unrelated clocks
      - skew below the shorter period
-     - 1.09 ns at most, 53 buses on each seed
+     - 1.04 ns at most, 53 buses on each seed
      - met
 
 Every SDRAM pin register sits in its I/O cell behind a fabric pin stage, and every RGMII pin has
@@ -2063,7 +2066,7 @@ passes only when it fails.
 The script showed one real fault on run 10 (commit f9e3344): the two image buffer ``reading``
 levels were decoded from the slot number on their way into the synchronizer, so a change of slot
 could glitch through. They are now registered in ``sys_clk`` first. The figures below come from
-seed 1 of run 19 (``runs/pnr-full.md``, commit 3346967).
+seed 1 of run 23 (``runs/pnr-full.md``, the release run of commit c979b3f).
 
 .. list-table::
    :header-rows: 1
@@ -2076,30 +2079,31 @@ seed 1 of run 19 (``runs/pnr-full.md``, commit 3346967).
      - Limit on the skew
    * - ``core_clk``, ``sys_clk``
      - 21
-     - 1.87 ns
-     - 0.78 ns
+     - 2.01 ns
+     - 1.04 ns
      - 8.0 ns
    * - ``sys_clk``, ``core_clk``
      - 26
-     - 1.83 ns
-     - 0.87 ns
+     - 1.70 ns
+     - 0.74 ns
      - 8.0 ns
    * - receive clocks, ``sys_clk``
      - 2
-     - 1.54 ns
-     - 0.74 ns
+     - 1.52 ns
+     - 0.54 ns
      - 8.0 ns
    * - ``sys_clk``, receive clocks
      - 4
-     - 1.71 ns
-     - 0.52 ns
+     - 1.62 ns
+     - 0.65 ns
      - 8.0 ns
 
-The largest handshake word delay is 1.84 ns (``GRID_LIMIT_US``, limit |limit_handshake_83| at
-83.33 MHz) and the largest other word delay is 1.27 ns (limit 8.0 ns). The worst path of any kind
-between two unrelated clocks is 4.96 ns (``sys_clk`` to ``host_rgmii_rxc``). The distributed RAM bounds
+The largest handshake word delay is 1.79 ns (``GRID_LIMIT_US``, limit |limit_handshake_83| at
+83.33 MHz) and the largest other word delay is 1.59 ns (limit 8.0 ns). The worst path of any kind
+between two unrelated clocks is 4.38 ns (``sys_clk`` to ``core_clk``). The distributed RAM bounds
 of the FIFO memories are checked by the script but not listed in its summary, and they are not
-repeated here.
+repeated here. Seeds 2 to 4 have the same 53 gray buses, with skews of at most 0.96 ns, and their
+largest word delay is 2.71 ns (an SDRAM port's ``client_read`` on seed 4, limit 8.0 ns).
 
 Model checking
 ==============
@@ -2359,16 +2363,16 @@ alignment overruns the period as the Core clock table shows.
 .. |req_total_lut| replace:: 52,500
 .. |req_total_mult| replace:: 80
 .. |res_eth_ebr| replace:: 16
-.. |res_eth_lut| replace:: 6,713
+.. |res_eth_lut| replace:: 6,805
 .. |res_eth_mult| replace:: 0
 .. |res_fft_ebr| replace:: 18
-.. |res_fft_lut| replace:: 10,015
+.. |res_fft_lut| replace:: 10,034
 .. |res_fft_mult| replace:: 14
 .. |res_grid_ebr| replace:: 82
-.. |res_grid_lut| replace:: 31,828
+.. |res_grid_lut| replace:: 31,839
 .. |res_grid_mult| replace:: 48
 .. |res_ingest_ebr| replace:: 34
-.. |res_ingest_lut| replace:: 4,759
+.. |res_ingest_lut| replace:: 4,755
 .. |res_ingest_mult| replace:: 18
 .. |res_lane_ebr| replace:: 5
 .. |res_lane_lut| replace:: 1,650
@@ -2377,12 +2381,12 @@ alignment overruns the period as the Core clock table shows.
 .. |res_pct_lut| replace:: 76 %
 .. |res_pct_mult| replace:: 51 %
 .. |res_sdram_ebr| replace:: 6
-.. |res_sdram_lut| replace:: 4,828
+.. |res_sdram_lut| replace:: 4,769
 .. |res_sdram_mult| replace:: 0
 .. |res_total_ebr| replace:: 156
-.. |res_total_ff| replace:: 46,625
+.. |res_total_ff| replace:: 46,648
 .. |res_total_io| replace:: 157
-.. |res_total_lut| replace:: 63,690
+.. |res_total_lut| replace:: 63,565
 .. |res_total_mult| replace:: 80
 .. |row_group_dump_ms_83| replace:: 44 ms
 .. |row_group_held_us_83| replace:: 42 us
