@@ -184,3 +184,22 @@ fault 19: caught in 500 s: tb: FAIL unexpected drop of dump 0 reason 0 | ...
 ```
 
 Every row that has its line is caught in one call. Rows 2 and 14 were caught by a time-out.
+
+### Release run of commit c979b3f
+
+`faults-full` in `make -j12 release` (three jobs) on a clean clone of commit c979b3f, whose RTL
+carries the two reset mends and the Ethernet timing changes, passed in 4,689 s. Row 18 now stands
+at line 361 of `corr_packet_engine.v`, and the runner located it by its text.
+
+```
+fault 5: gone, listed and not run
+fault 7: gone, listed and not run
+fault 11: gone, listed and not run
+fault 14: caught in 2400 s: time-out
+fault 18: caught in 468 s: tb: FAIL register read 0x000020 (script line 7) gave 0x00000005, ...
+fault 19: caught in 432 s: tb: FAIL unexpected drop of dump 0 reason 0 | ...
+16 caught, 0 missed, 0 not located, 0 gone
+16 passed, 0 failed
+```
+
+Every row that has its line is caught in one call. Rows 2 and 14 were caught by a time-out.
