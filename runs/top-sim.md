@@ -475,3 +475,25 @@ The sixteen-dump runs gave the figures of 3346967 above: 512 images bit-exact at
 input 534.8 and 568.8 Mb/s, output 268.4 Mb/s, and the same SDRAM peaks per controller.
 `top-sim-worst` and `top-sim-worst-264` passed with 258 checks each and the same latencies (109.2
 and 116.4 ms at most), and `top-sim-modes` with 468 checks.
+
+## Release run of commit c979b3f
+
+`make release` on a clean clone of commit c979b3f, whose RTL carries the two reset mends and the
+Ethernet timing changes, at 0.285 ms of device time a second beside the other checks:
+
+```
+256: tb: worst latency 91.603 ms from a dump's last packet to its last image
+256: tb: SDRAM both controllers peak 569.7 MB/s over the 10 ms ending at 891 ms
+256: tb: simulated 2034.568 ms in 7140 s, 0.285 ms/s
+256: tb: 1616 passed, 0 failed
+264: tb: worst latency 97.493 ms from a dump's last packet to its last image
+264: tb: SDRAM both controllers peak 558.7 MB/s over the 10 ms ending at 670 ms
+264: tb: simulated 2044.155 ms in 7160 s, 0.285 ms/s
+264: tb: 1616 passed, 0 failed
+```
+
+The sixteen-dump runs gave the figures of commit 29cb192: 512 images bit-exact at each station,
+input 534.8 and 568.8 Mb/s, output 268.4 Mb/s, and SDRAM peaks of 287.4 and 289.9 MB/s per
+controller at 256 antennas and 280.8 and 281.7 MB/s at 264. `top-sim-worst` and
+`top-sim-worst-264` passed with 258 checks each and the same latencies (109.2 and 116.4 ms at
+most), and `top-sim-modes` with 468 checks.
