@@ -382,3 +382,17 @@ smoke_check: passed
 netlist-faults: held ingest input stopped the run
 netlist-faults: wrong expected pixel caught
 ```
+
+## Release run of commit c979b3f
+
+`netlist-smoke` in `make release` on a clean clone of commit c979b3f, on the netlist of that
+commit, passed in 8,022 s:
+
+```
+smoke_check: image dump 1 channel 9 whole and compared at 98.917 ms
+smoke_check: 13 register reads matched
+smoke_check: 100.008 ms of device time in 5923 s, 0.017 ms/s
+smoke_check: passed
+netlist-faults: held ingest input stopped the run
+netlist-faults: wrong expected pixel caught
+```

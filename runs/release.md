@@ -1,5 +1,57 @@
 # Release runs
 
+## Release 1.1, commit c979b3f
+
+`make -j12 release FAULT_JOBS=3` on a clean clone of commit c979b3f, from 06:49 to 09:09 UTC on 23
+December, on a 15-core machine with a `make -j4 test` of the same RTL beside it for the first 50
+minutes and six out-of-context runs of the ingest for 20 minutes. The RTL carries the clear of the
+ingest's known bank at a `sys_clk` reset, the packet engine's current dump kept through resets and
+the Ethernet timing changes of commit 6eae48c.
+
+```
+release summary for commit c979b3f
+check              result    seconds  where
+checkout           pass            0  build/release/logs/checkout.log
+prepare            pass          395  build/top/synth_stat.txt
+top-sim-full       pass         7341  build/release/logs/top-sim-full.log
+top-sim-full-264   pass         7379  build/release/logs/top-sim-full-264.log
+pnr-seed1          pass         2555  build/pnr/seed1/summary.md
+pnr-seed2          pass         2343  build/pnr/seed2/summary.md
+pnr-seed3          pass         2147  build/pnr/seed3/summary.md
+pnr-seed4          pass         2446  build/pnr/seed4/summary.md
+top-sim-worst      pass         1330  build/release/logs/top-sim-worst.log
+top-sim-worst-264  pass         1435  build/release/logs/top-sim-worst-264.log
+top-sim-modes      pass         1629  build/release/logs/top-sim-modes.log
+coverage           pass         3895  build/coverage/coverage.md
+model              pass          239  build/murphi
+model-accuracy     pass          322  build/model/accuracy_table.md
+netlist-smoke      pass         8022  build/release/logs/netlist-smoke.log
+fourstate          pass          454  build/fourstate/fourstate_full.log
+flash-image        pass            5  build/eth/flash/castle_img_flash.bin
+faults-full        pass         4689  build/release/logs/faults-full.log
+doc-check          pass           72  build/release/logs/doc-check.log
+release: logs in build/release/logs
+release: every check passed
+```
+
+Lines from the logs of the shorter checks:
+
+```
+model:           13 passed, 0 failed
+model-accuracy:  diffuse_band 256 antennas worst 56.3 dB, diffuse_band 264 antennas worst 56.3 dB
+fourstate:       pass, 5171146 checks over 900 us, no unknown control output
+fourstate-fault: reboot timer without reset caught
+flash-image:     release-flash-fault: golden image at 0x300000 caught
+doc-check:       budget check: 275 passed, 0 failed
+```
+
+Every seed of place and route met every clock, so the rule of the requirements (the committed seed
+and at least one of the three others) is met with all four. The figures of the longer checks are
+in the records of each: `runs/top-sim.md`, `runs/coverage.md`, `runs/faults.md`,
+`runs/netlist-smoke.md` and `runs/pnr-full.md` (run 23). `make test` is not part of the release
+target and did not run in this clone. The commits after c979b3f change only documents and run
+records.
+
 ## Release 1.1, commit 29cb192
 
 `make -j12 release FAULT_JOBS=3` on a clean clone of commit 29cb192, whose RTL is that of commit
