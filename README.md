@@ -39,9 +39,9 @@ its end, three back-to-back dumps at line rate into the ingest, a storm of a hun
 dumps, the short four-state run in Icarus, synthesis of the whole design with `synth_ecp5`, packing
 for LFE5U-85F CABGA554 with the checks that every SDRAM pin register sits in its I/O cell and that
 no reset net of those registers spans two banks, and the first three planted faults of
-`tests/faults/table.csv`. `.ci/run` runs one make job per core, up to twelve. On commit 99261a9,
-whose RTL is that of the release commit 3346967, `.ci/run` passed in a fresh clone with an empty
-HOME in 801 s (13.4 minutes) at -j12 on an otherwise idle 15-core machine, within the twenty minutes
+`tests/faults/table.csv`. `.ci/run` runs one make job per core, up to twelve. On commit a8828d9,
+whose RTL is that of the release commit c979b3f, `.ci/run` passed in a fresh clone with an empty
+HOME in 748 s (12.5 minutes) at -j12 on an otherwise idle 15-core machine, within the twenty minutes
 that CI aims at.
 
 Full-size runs are separate make targets and are not part of CI:
@@ -75,10 +75,10 @@ Set `build/` to a link into a cache folder before a long run, for example
 
 ## Status
 
-The figures below come from `make release` of release 1.1 on commit 29cb192, whose RTL is that of
-commit 3346967 (section "Release 1.1"), unless another commit or run is named beside them. Both
-stations run on the same image: the 256-antenna cases set `ANTENNA_COUNT` to 256 and send header
-version 1, the 264-antenna cases set it to 264 and send version 2.
+The figures below come from `make release` of release 1.1 on commit c979b3f (section "Release 1.1"),
+unless another commit or run is named beside them. Both stations run on the same image: the
+256-antenna cases set `ANTENNA_COUNT` to 256 and send header version 1, the 264-antenna cases set it
+to 264 and send version 2.
 
 | Requirement | 264 antennas | 256 antennas | Evidence |
 |---|---|---|---|
@@ -215,45 +215,49 @@ restated here.
 20. Each defect case runs one seed and one set of offsets. The bank-copy cases in CI check channels
     0 to 5 of the dump after the reset (every image only in `top-sim-bank-copy-full`, outside CI),
     the flash window is read once while the flash is busy rather than polled through the erase,
-    and the first-word fall-through check of `unit-sync-fifo` has not been seen to fail
+    and the first-word fall-through check of `unit-sync-fifo` has not been seen to fail. Of the
+    `sys_clk` reset cases, `top-sim-sys-reset-commit` checks channels 0 and 1 of the first dump
+    after the commit and `top-sim-sys-reset-bank-write` channel 0, which ends the dump before it
+    with a core reset after its first image. No board-reset form of these two was written, because
+    a board reset also resets `core_clk` and so could not tell the mended RTL from the one before
     (`runs/defect-cases.md`).
 
 ## Release 1.1
 
-Release 1.1 is the RTL of commit 3346967. It is the 264-antenna release of commit 196b3e4 with
-nine RTL defects mended (`runs/defect-cases.md`) and the reset of the SDRAM port FIFOs taken from
+Release 1.1 is the RTL of commit c979b3f. It is the 264-antenna release of commit 196b3e4 with
+eleven RTL defects mended (`runs/defect-cases.md`), the reset of the SDRAM port FIFOs taken from
 their hold registers, which the place and route of the mends needed (`runs/pnr-full.md`, runs 18
-and 19). `make -j12 release FAULT_JOBS=3` ran on a clean clone of commit 29cb192, whose RTL is
-the same, from 23:40 on 22 December to 02:06 on 23 December on a 15-core machine
-(`runs/release.md`). It printed:
+and 19), and the Ethernet logic shortened so that it is as fast out of context as before the
+mends (`runs/ooc-eth.md`). `make -j12 release FAULT_JOBS=3` ran on a clean clone of commit
+c979b3f from 06:49 to 09:09 on 23 December on a 15-core machine (`runs/release.md`). It printed:
 
 ```
-release summary for commit 29cb192
+release summary for commit c979b3f
 check              result    seconds
 checkout           pass            0
-prepare            pass          317
-top-sim-full       pass         7607
-top-sim-full-264   pass         7771
-pnr-seed1          pass         2096
-pnr-seed2          FAIL         1984
-pnr-seed3          pass         2306
-pnr-seed4          pass         2079
-top-sim-worst      pass         1112
-top-sim-worst-264  pass         1194
-top-sim-modes      pass         1325
-coverage           pass         3629
-model              pass          183
-model-accuracy     pass          263
-netlist-smoke      pass         8266
-fourstate          pass          348
-flash-image        pass            4
-faults-full        pass         4352
-doc-check          pass           44
+prepare            pass          395
+top-sim-full       pass         7341
+top-sim-full-264   pass         7379
+pnr-seed1          pass         2555
+pnr-seed2          pass         2343
+pnr-seed3          pass         2147
+pnr-seed4          pass         2446
+top-sim-worst      pass         1330
+top-sim-worst-264  pass         1435
+top-sim-modes      pass         1629
+coverage           pass         3895
+model              pass          239
+model-accuracy     pass          322
+netlist-smoke      pass         8022
+fourstate          pass          454
+flash-image        pass            5
+faults-full        pass         4689
+doc-check          pass           72
 release: every check passed
 ```
 
 Place and route passes when the committed seed 1 and at least one other seed meet every clock, as
-the requirements set it, and seed 2 misses `sys_clk` (known issue 2). The tools:
+the requirements set it, and all four seeds met every clock. The tools:
 
 | Tool | Version |
 |---|---|
@@ -272,21 +276,21 @@ the requirements set it, and seed 2 misses `sys_clk` (known issue 2). The tools:
 | `fourstate-full`, `fourstate-fault` | 5,171,146 checks, planted register without reset caught | `runs/release.md` |
 | `top-sim-worst`, `top-sim-worst-264` | two regular dumps bit-exact, latency at most 109.2 and 116.4 ms | `runs/top-sim.md` |
 | `top-sim-modes` | 468 checks | `runs/top-sim.md` |
-| `pnr` seeds 1, 3 and 4, `crossings-fault` | every clock and hold met, planted word limit caught | `runs/pnr-full.md` run 21 |
-| `pnr` seed 2 | `sys_clk` 116.69 MHz | `runs/pnr-full.md` run 21 |
+| `pnr` seeds 1 to 4, `crossings-fault` | every clock and hold met, `sys_clk` 128.3 to 130.2 MHz, planted word limit caught | `runs/pnr-full.md` run 23 |
 | flash image of seed 1, wrong layout | layout checked, wrong golden address refused | `runs/release.md` |
 | `top-sim-full`, sixteen dumps at 256 and at 264 antennas | 512 images bit-exact each, latency at most 91.6 and 97.5 ms | `runs/top-sim.md` |
-| `coverage` | 96.1 % over the cases of `make test`, the worst layout and one full dump | `runs/coverage.md` |
+| `coverage` | 96.2 % over the cases of `make test`, the worst layout and one full dump | `runs/coverage.md` |
 | `faults-full` | 16 rows caught, rows 5, 7 and 11 listed as gone | `runs/faults.md` |
 | `netlist-smoke` | 264-antenna dump, channels 0 to 9 bit-exact, wrong expected pixel caught | `runs/netlist-smoke.md` |
 | `doc-check` | 275 figures | |
 
-`make test` is not part of `make release`. `.ci/run` passed on a fresh clone of commit 99261a9,
-whose RTL is that of the release, with an empty HOME in 801 s. Commits after 29cb192 change only
+`make test` is not part of `make release`. `.ci/run` passed on a fresh clone of commit a8828d9,
+whose RTL is that of the release, with an empty HOME in 748 s. Commits after c979b3f change only
 documents and run records. No script or patch of an ECO is kept, because no layout was changed by
-hand. The release before the mends, commit 196b3e4, passed the same checks on 21 December except
-place and route seed 2 and a single `faults-full` run, with the figures that `runs/` keeps under
-its headings.
+hand. The release before the last two mends, commit 29cb192 (the RTL of 3346967), passed the same
+checks on 22 December except place and route seed 2, which missed `sys_clk` at 116.69 MHz (run 21),
+and commit 196b3e4, before all the mends, passed them on 21 December except seed 2 and a single
+`faults-full` run. `runs/` keeps their figures under their headings.
 
 Against release 1.0 it carries:
 
