@@ -82,7 +82,7 @@ to 264 and send version 2.
 
 | Requirement | 264 antennas | 256 antennas | Evidence |
 |---|---|---|---|
-| Model error at least 50 dB below the image peak on every sky | met, worst 56.3 dB over all 32 channels of eight skies | met, worst 56.3 dB | `make model-accuracy`, `runs/model-accuracy.md` |
+| Model error at least 50 dB below the image peak on every sky | met, worst 56.3 dB over all 32 channels of eight skies | met, worst 56.3 dB | `make model-accuracy`, `runs/model-accuracy.md`, `runs/release.md` |
 | Every clock met in the whole design with real I/O, no allow-fail, on the committed seed and one other | met on all four seeds, the committed seed 1 included: `core_clk` 85.5 to 95.0 MHz against 83.33 MHz, `sys_clk` 128.3 to 130.2 MHz against 125 MHz (known issue 2), receive clocks 159.7 MHz or more | same image | `runs/pnr-full.md` run 23 |
 | Hold met | met, no violation on seeds 1 to 4 within each clock and between related clocks. nextpnr does not check crossings between unrelated clocks (known issue 3) | same image | `scripts/pnr/hold_check.py`, `runs/pnr-full.md` run 23 |
 | Every clock crossing listed, synchronized and bounded in the routed delays | met on seeds 1 to 4: 53 gray-pointer buses with skew at most 1.04 ns against the shorter period, handshake and other words at most 2.71 ns against their limits, a planted limit caught on each seed | same image | `scripts/pnr/crossings.py`, `runs/pnr-full.md` run 23 |
@@ -95,11 +95,11 @@ to 264 and send version 2.
 | SDRAM peak within 700 MB/s (review finding T3) | met over sixteen dumps: peak over 10 ms 280.8 MB/s on controller A, 281.7 MB/s on B, 558.7 MB/s on both | met, the higher of the two stations: 287.4, 289.9 and 569.7 MB/s | `runs/top-sim.md` |
 | Header versions and station changes without a rebuild | met: version 2 at 264 antennas, version 1 refused (reason 3); `ANTENNA_COUNT` changed 256, 264, 256 between runs with a bit-exact dump after each | met: versions 1 and 2 accepted | `make top-sim-modes` (468 checks), `make top-sim-264` and `make top-sim-versions` (CI) |
 | A lost link or incomplete dump is dropped and flagged, the next dump images with no reset | met in the top-level cases at 8 antennas (link loss, bad frames, drop burst, resets of each domain and at a dump's close, grid limit, grid wait, a storm of a hundred single-packet dumps, three dumps back to back at line rate) and in the cases of the defects mended for this release (board reset in the bank copy, drops with the host link down, a staging drop reported once, the cut dump after a reset, flash access after a reset, `CORR_HEADROOM` above 15, receive errors, op codes 2 and 3, `sync_fifo` in reset, a commit and a bank 1 write after a `sys_clk` reset, late packets of a dropped or completed dump after a `sys_clk` or board reset) | same cases | `make test`, `runs/defect-cases.md` |
-| Dump buffer and lane pipeline protocols model-checked | met, both models pass and each of the eleven seeded faults gives a counterexample | same models | `make model`, `runs/murphi.md` |
+| Dump buffer and lane pipeline protocols model-checked | met, both models pass and each of the eleven seeded faults gives a counterexample | same models | `make model`, `runs/murphi.md`, `runs/release.md` |
 | Out-of-context timing a third above each clock | met for the lane, the gridder and the Ethernet side (174.1, 182.3 and 179.5 MHz against 167 MHz on seeds 1 to 3 of commit 6eae48c); missed on some seeds by the SDRAM subsystem, the ingest and `fft_band` (known issue 1) | same units | `runs/ooc-*.md` |
 | 90% line coverage of the testbench | met, 96.2% of the RTL's lines over the cases of `make test`, the worst-alignment layout and one full dump, the ingest at 90.8% and every other unit at 95.3% or more (known issue 10); the generated twiddle tables are left out | same build | `runs/coverage.md` |
 | Smoke test on the synthesized netlist | met: the netlist of the release commit under the top-level testbench on a 264-antenna dump, the register script and channels 0 to 9 bit-exact, a wrong expected pixel caught | not run at 256 on this netlist | `runs/netlist-smoke.md` |
-| Short four-state run in Icarus, no unknown control output after reset | met, 5,171,146 checks over 900 us and both short dumps; a register without reset is caught | same run | `runs/fourstate.md` |
+| Short four-state run in Icarus, no unknown control output after reset | met, 5,171,146 checks over 900 us and both short dumps; a register without reset is caught | same run | `runs/fourstate.md`, `runs/release.md` |
 | Planted faults caught | met: every one of the 16 rows that has its line caught by one `faults-full`, rows 1 to 3 in CI; rows 5, 7 and 11 gone (known issue 9) | same rows | `tests/faults/table.csv`, `runs/faults.md` |
 
 ## Known issues
