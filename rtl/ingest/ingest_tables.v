@@ -89,12 +89,20 @@ module ingest_tables (
     // side counts as active. `sys_reset` is that reset through two core_clk flops,
     // high for ten cycles or more (16 sys_clk cycles at the least). It clears the
     // known bank, and a copy that a sys_clk reset meets between its start and its
-    // end leaves it cleared, because its swap report may reach the sys side before
-    // or after the reset.
+    // end leaves it cleared.
+    //
+    // The sys side forgets every request that it made before its reset, so a report
+    // of a copy or a table write that the reset met is not sent: `op_reset_seen`
+    // is set by the reset from the cycle the operation leaves STATE_RUN until it
+    // returns there. A swap report that reached the sys side before the reset is
+    // cleared there by the reset. While the sys side is in reset its crossings take
+    // no report, and they take none until two core_clk cycles after `sys_reset`
+    // falls, so a report is never taken once the reset has begun.
     wire start_bank = sample_data[80];
     reg  known_bank;
     reg  known_valid;
-    reg  copy_reset_seen;
+    reg  op_reset_seen;
+    wire op_reset = op_reset_seen | sys_reset;
     wire start_pending = start_bank != (known_valid ? known_bank : applied_bank);
 
     // Keep an unfinished copy across resets
@@ -214,9 +222,9 @@ module ingest_tables (
             swap_done_valid   <= 1'b0;
             known_bank        <= 1'b0;
             known_valid       <= 1'b0;
-            copy_reset_seen   <= 1'b0;
+            op_reset_seen     <= 1'b0;
         end else begin
-            copy_reset_seen <= (state != STATE_RUN) & (copy_reset_seen | sys_reset);
+            op_reset_seen <= (state != STATE_RUN) & op_reset;
 
             case (state)
                 STATE_RUN: begin
@@ -274,23 +282,24 @@ module ingest_tables (
                         state <= STATE_RUN;
                     end else if (loop_copy) begin
                         known_bank      <= source_bank;
-                        known_valid     <= ~copy_reset_seen;
-                        swap_done_valid <= 1'b1;
-                        state           <= STATE_SWAP;
+                        known_valid     <= ~op_reset;
+                        swap_done_valid <= ~op_reset;
+                        state           <= op_reset ? STATE_RUN : STATE_SWAP;
                     end else begin
-                        state <= STATE_DONE;
+                        state <= op_reset ? STATE_RUN : STATE_DONE;
                     end
                 end
 
+                // Drop a report that waits here when a sys_clk reset comes
                 STATE_SWAP: begin
-                    if (swap_done_ready) begin
+                    if (swap_done_ready | op_reset) begin
                         swap_done_valid <= 1'b0;
                         state           <= STATE_RUN;
                     end
                 end
 
                 default: begin
-                    if (config_done_valid & config_done_ready) begin
+                    if ((config_done_valid & config_done_ready) | op_reset) begin
                         config_done_valid <= 1'b0;
                         state             <= STATE_RUN;
                     end else begin
