@@ -245,8 +245,9 @@ Effect of each reset
      - ``make top-sim-reset-host``, ``top-sim-first-host``
    * - board or lock
      - Every domain as above
-     - Table contents, the dump record, the status queue, the hold of the PHY resets. A bank copy
-       that the reset cut runs again, so bank 0 holds the set of the swap whole.
+     - Table contents, the dump record, the packet engine's record of the dump it was receiving
+       and its current dump, the status queue, the hold of the PHY resets. A bank copy that the
+       reset cut runs again, so bank 0 holds the set of the swap whole.
      - Reason 4 for every open dump, as after a ``sys_clk`` reset alone
      - ``make top-sim-board-reset``, ``top-sim-lock-loss``
 
