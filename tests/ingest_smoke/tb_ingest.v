@@ -196,6 +196,53 @@ module tb_ingest;
         end
     endtask
 
+    // Count every answer of the write port
+    integer answers = 0;
+
+    always @(posedge sys_clk)
+        if (cfg_resp_valid)
+            answers <= answers + 1;
+
+    // Hand a write to the port and leave its answer
+    task cfg_push(input [23:0] address, input [31:0] data);
+        begin
+            @(posedge sys_clk);
+            cfg_valid <= 1'b1;
+            cfg_addr  <= address;
+            cfg_data  <= data;
+            @(posedge sys_clk);
+            while (~cfg_ready) @(posedge sys_clk);
+            cfg_valid <= 1'b0;
+        end
+    endtask
+
+    // Write one gain word into bank 1, whose row must hold it by the time of the answer.
+    // A stale report of an earlier write would answer before the core has taken this one.
+    reg [71:0] gain_row;
+
+    task gain_bank1(input [8:0] antenna, input [1:0] field, input [17:0] value);
+        begin
+            cfg_write(24'h010000 + 4 * (antenna * 4 + field), {14'd0, value}, 2'd0);
+            gain_row = dut.u_tables.u_gain_p.memory[{1'b1, antenna}];
+            if (gain_row[18 * field +: 18] !== value)
+                $display("  gain %0d.%0d: row holds %05x at the answer, expected %05x",
+                         antenna, field, gain_row[18 * field +: 18], value);
+            check(gain_row[18 * field +: 18] === value, "row written before the answer");
+        end
+    endtask
+
+    // Hold sys_rst for 18 sys_clk cycles, as the RESET register does, and return the
+    // bridge's active bank to 0 with it
+    task sys_reset_pulse;
+        begin
+            @(posedge sys_clk);
+            sys_rst     <= 1'b1;
+            active_bank <= 1'b0;
+            repeat (18) @(posedge sys_clk);
+            sys_rst <= 1'b0;
+        end
+    endtask
+
     task send(input [1:0] kind, input [87:0] data);
         begin
             @(posedge sys_clk);
@@ -308,6 +355,8 @@ module tb_ingest;
     integer mismatches;
     integer drops_checked;
     integer records_before;
+    integer offset;
+    integer answers_after;
 
     initial begin
         $display("ingest smoke: reset");
@@ -621,6 +670,81 @@ module tb_ingest;
         directory(9'd27, 18'd0, 15'd0);
         directory(9'd11, 18'd0, 15'd0);
         record(0, 0, S1_WORD0, S1_WORD1);
+
+        // Swap to bank 0, then commit bank 1 and start a copy of it into bank 0
+        $display("ingest smoke: sys_clk reset inside a bank copy");
+        accept_binned;
+        free_region(1'b0);
+        @(posedge sys_clk);
+        active_bank <= 1'b0;
+        dump_start_on(2001, 1'b0);
+        dump_abort(2001, 8'd1);
+        n = 0;
+        while ((applied_bank != 1'b0 || dut.u_tables.state != 3'd0) && n < 4000) begin
+            @(posedge sys_clk);
+            n = n + 1;
+        end
+        check(applied_bank == 1'b0 && commit_busy == 1'b0, "swap to bank 0 before the copy");
+        @(posedge sys_clk);
+        active_bank <= 1'b1;
+        dump_start_on(2002, 1'b1);
+
+        // Reset 40 rows into the copy of 264, so that the reset ends long before the copy does
+        @(negedge core_clk);
+        while (~(dut.u_tables.loop_copy && dut.u_tables.state == 3'd1 && dut.u_tables.loop_index == 9'd40))
+            @(negedge core_clk);
+        sys_reset_pulse;
+        check(dut.u_tables.loop_copy && dut.u_tables.state == 3'd1, "copy still running after the reset");
+        n = 0;
+        while (dut.u_tables.state != 3'd0 && n < 1000) begin
+            @(posedge core_clk);
+            n = n + 1;
+        end
+        settle(40);
+        if (applied_bank != 1'b0 || commit_busy != 1'b0)
+            $display("  applied bank %0d and commit busy %0d after the copy", applied_bank, commit_busy);
+        check(applied_bank == 1'b0 && commit_busy == 1'b0, "no swap report of a copy that a reset met");
+        dump_abort(2002, 8'd4);
+
+        // Write every double-banked table of bank 1, then start a dump on bank 0
+        gain_bank1(9'd6, 2'd0, 18'h0_1234);
+        gain_bank1(9'd6, 2'd3, 18'h3_4321);
+        cfg_write(24'h014000 + 4 * (6 * 2 + 1), 32'h0000_0500, 2'd0);
+        cfg_write(24'h015000 + 4 * 7, 32'h0000_6000, 2'd0);
+        cfg_write(24'h015100 + 4 * 7, 32'h0000_0003, 2'd0);
+        cfg_write(24'h015200, 32'h0000_0040, 2'd0);
+        cfg_write(24'h015280, 32'h0000_0080, 2'd0);
+        check(applied_bank == 1'b0 && commit_busy == 1'b0, "bank 0 active after the writes");
+        dump_start_on(2003, 1'b0);
+        dump_abort(2003, 8'd1);
+        settle(400);
+        gain_row = dut.u_tables.u_gain_p.memory[{1'b1, 9'd6}];
+        check(gain_row[17:0] === 18'h0_1234 && gain_row[71:54] === 18'h3_4321, "bank 1 kept until its commit");
+        check(dut.u_tables.scale[{1'b1, 5'd7}] === 18'h0_6000 && dut.u_tables.shift[{1'b1, 5'd7}] === 4'd3
+              && dut.u_tables.channel_mask[1] === 32'h0000_0080, "bank 1 channel tables kept");
+
+        // Reset from the cycle that the core takes a gain write until its report has crossed
+        $display("ingest smoke: sys_clk reset after the core takes a table write");
+        for (offset = 0; offset < 12; offset = offset + 1) begin
+            cfg_push(24'h010000 + 4 * (8 * 4 + 1), 32'h100 + offset);
+            @(negedge core_clk);
+            while (~(dut.core_op_valid & dut.core_op_ready))
+                @(negedge core_clk);
+            @(posedge core_clk);
+            repeat (offset) @(posedge core_clk);
+            $strobe("  reset %0d core cycles after the take, tables in state %0d", offset, dut.u_tables.state);
+            sys_reset_pulse;
+            answers_after = answers;
+            settle(20);
+            gain_bank1(9'd9, 2'd0, 18'h1000 + 16 * offset);
+            gain_bank1(9'd10, 2'd1, 18'h2000 + 16 * offset);
+            gain_bank1(9'd9, 2'd2, 18'h3000 + 16 * offset);
+            settle(200);
+            if (answers != answers_after + 3)
+                $display("  reset %0d core cycles after the take: %0d answers to 3 writes", offset,
+                         answers - answers_after);
+            check(answers == answers_after + 3, "one answer for every write");
+        end
 
         $display("ingest smoke: %0d passed, %0d failed", passed, failed);
         $finish;
