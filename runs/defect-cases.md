@@ -109,3 +109,50 @@ such a form would not tell the two commits apart. The bank cases check channels 
 dump after the commit in `top-sim-sys-reset-commit` and channel 0 in
 `top-sim-sys-reset-bank-write`, which ends dump 2 with a core reset after its first image rather
 than imaging it whole.
+
+## Bank copy met by a `sys_clk` reset alone
+
+One more defect showed after a `sys_clk` reset alone that started and ended while the ingest copied
+set A into bank 0 after a swap to bank 1. The copy ran on in the core domain and still sent its
+swap report when it ended. The report of bank 1 reached the write port after the reset and set its
+applied bank to 1 while the bridge's active bank was 0, so every double-banked write was answered
+busy until the next dump start, although `STATUS` read 0xC. A table write that the core had taken
+when the reset came left its report in the crossing in the same way, and that report answered the
+next write before the core had written its row.
+
+The mend (commit b44e1e7) sends no swap report and no write report of an operation that a
+`sys_clk` reset met, including one that waits for the crossing when the reset comes. The cases
+below were written from the interface document and the commit rule, and were added in commit
+2566c99 on the RTL of commit 13d808e. They ran there and again after the merge of the mend (commit
+75eb635), with the same testbenches and scripts.
+
+| Defect | Case | On commit 13d808e | With the mend |
+|---|---|---|---|
+| Writes busy after a reset inside the bank copy | `top-sim-sys-reset-copy-early`, `top-sim-sys-reset-copy-mid` (`mk/top_mends_resets.mk`) | fail, all 97 writes of set B answered busy, and channels 0 to 5 of dump 2 image with set A (104 failures each) | pass, 82 checks each, 52 s and 45 s |
+| Swap reported after a reset inside the copy | `ingest-smoke`, reset 40 rows into a copy | fail, applied bank 1 and commit busy after the copy, seven writes to bank 1 answered busy, bank 1 not kept (13 failures) | pass |
+| Stale write report after a reset | `ingest-smoke`, reset 0 to 11 `core_clk` cycles after the core takes a gain write | fail at 0 to 3 cycles, each of the three later writes answered before its row held the word (12 failures). From 4 cycles on the crossing had taken the report before the reset | pass, 228 checks in 3.5 s |
+
+The failing lines on commit 13d808e, for example:
+
+```
+tb: FAIL register write 0x010000 (tag 0x0c00, script line 14) status 1, expected 0
+tb: FAIL image dump 2 channel 5 exponent 6, expected 2
+tb: FAIL image dump 2 channel 0: 65508 pixels differ, first at column 0 row 0 (-1926, expected 1565)
+FAIL no swap report of a copy that a reset met at 218226000
+  gain 9.0: row holds 01000 at the answer, expected 01010
+FAIL row written before the answer at 227084000
+ingest smoke: 203 passed, 25 failed
+```
+
+With the mend, `top-sim-sys-reset-commit` (68 checks), `top-sim-sys-reset-bank-write` (79),
+`top-sim-bank-copy-sys` (97) and `tests/unit/run.sh ingest` pass as well.
+
+The smoke test's count of one answer per write passed on both commits. It failed on a copy of the
+write port that answers the gain write of antenna 10 twice (`4 answers to 3 writes`), which was run
+once and is not kept. The stale write report was reached only in the smoke testbench. At the ports
+the bridge answers a table write after the core's report, before it runs the next op, and a board
+reset resets `core_clk` as well, so no request sequence was found that lets a `sys_clk` reset meet
+a write that the core has taken. The top-level cases do not check by themselves that the reset
+falls inside the copy. In these runs `sys_rst` was high from 1.85 us to 1.99 us and from 2.74 us
+to 2.89 us after the packet, and the copy ran until 3.7 us. Each case runs one seed and checks
+channels 0 to 5 of dump 2.

@@ -164,6 +164,18 @@ follows at once and gives dump 1 reason 4. After the set-up `STATUS` must read 0
 | `top-sim-sys-reset-commit` | set B written into bank 1 and committed, then dump 2 | `STATUS` 0xD 100 us after dump 2 and at its first image, a gain write at 100 us answered done, channels 0 and 1 of dump 2 bit-exact with set B from bank 1 |
 | `top-sim-sys-reset-bank-write` | set B written into bank 1 with no commit, then dump 2. After its first image the commit is written, and a `core_clk` reset ends dump 2 (reason 8) because its gridding would hold dump 3 for 30 ms | channel 0 of dump 2 from bank 0 with set A, channel 0 of dump 3 bit-exact with set B from bank 1 |
 
+The copy cases send packet 0 of dump 1 alone. Its start takes the commit of set A and swaps to
+bank 1, and the ingest copies set A into bank 0 from 0.54 us to 3.7 us after the packet's last
+byte. `RESET` bit 3 is sent during the copy, so `sys_rst` rises and falls before the copy ends.
+After the set-up, every write of set B into bank 1 must be answered done and `STATUS` must read
+0xC, and the commit follows. Channels 0 to 5 of dump 2 must image bit-exact with set B from bank
+1, and `STATUS` must read 0xD 100 us after dump 2, at its first image and after channel 5.
+
+| Target | `RESET` request after the packet | `sys_rst` high after the packet |
+|---|---|---|
+| `top-sim-sys-reset-copy-early` | 0.7 us | 1.85 us to 1.99 us |
+| `top-sim-sys-reset-copy-mid` | 1.6 us | 2.74 us to 2.89 us |
+
 The packet cases run at `ANTENNA_COUNT` 6, three packets per dump, and share one case of two
 dumps. Dump 2 must image from bank 0, and each run ends at 5 ms.
 
