@@ -77,7 +77,7 @@ netlist-faults: $(NETLIST_SIM_BIN) $(NETLIST_FAULT_CASE)/expected/meta.txt $(NET
 	@if $(NETLIST_SIM_BIN) --case $(NETLIST_FAULT_CASE) --script $(NETLIST_FAULT_SCRIPT) --hold-ingest 0.01:5 --until-ms 0.1 \
 	    > $(NETLIST_BUILD)/fault_force.log 2>&1; then \
 	    echo "netlist-faults: held ingest input ran on unforced"; exit 1; \
-	elif grep -q "ready_next cannot be forced in the netlist" $(NETLIST_BUILD)/fault_force.log; then \
+	elif grep -q "ready_level cannot be forced in the netlist" $(NETLIST_BUILD)/fault_force.log; then \
 	    echo "netlist-faults: held ingest input stopped the run"; \
 	else echo "netlist-faults: the force run failed for another reason"; tail -5 $(NETLIST_BUILD)/fault_force.log; exit 1; fi
 	@rm -rf $(NETLIST_BUILD)/case_fault && cp -r $(NETLIST_FAULT_CASE) $(NETLIST_BUILD)/case_fault

@@ -1,7 +1,10 @@
 // Gray-pointer asynchronous FIFO
 module async_fifo #(
-    parameter WIDTH      = 8,
-    parameter DEPTH_LOG2 = 4
+    parameter WIDTH       = 8,
+    parameter DEPTH_LOG2  = 4,
+    // 1: wr_ready is loaded from a registered fill level and falls two entries early,
+    // so that no push reaches it through logic
+    parameter LEVEL_READY = 0
 ) (
     input  wire             wr_clk,
     input  wire             wr_rst,
@@ -49,17 +52,10 @@ module async_fifo #(
     assign rd_up = wr_alive_at_rd;
 
     // Write side, with ready registered from the next pointer
-    reg  ready_next;
-    assign wr_ready = ready_next;
     wire wr_push = wr_valid & wr_ready;
     reg  [DEPTH_LOG2:0] wr_binary_step;
     reg  [DEPTH_LOG2:0] wr_gray_step;
     wire [DEPTH_LOG2:0] wr_binary_after = wr_binary_step + 1'b1;
-    wire [DEPTH_LOG2:0] rd_gray_full = {~rd_gray_at_wr[DEPTH_LOG2:DEPTH_LOG2-1], rd_gray_at_wr[DEPTH_LOG2-2:0]};
-
-    // Work out both outcomes ahead of the push so that it only selects one
-    wire full_after_push = (wr_gray_step == rd_gray_full);
-    wire full_as_is      = (wr_gray == rd_gray_full);
 
     always @(posedge wr_clk) begin
         if (wr_push)
@@ -72,13 +68,11 @@ module async_fifo #(
             wr_gray          <= 0;
             rd_gray_meta     <= 0;
             rd_gray_at_wr    <= 0;
-            ready_next       <= 1'b0;
             wr_binary_step   <= 1;
             wr_gray_step     <= 1;
         end else begin
             rd_gray_meta     <= rd_gray;
             rd_gray_at_wr    <= rd_gray_meta;
-            ready_next       <= rd_alive_at_wr & ~(wr_push ? full_after_push : full_as_is);
             if (wr_push) begin
                 wr_binary      <= wr_binary_step[DEPTH_LOG2-1:0];
                 wr_gray        <= wr_gray_step;
@@ -87,6 +81,62 @@ module async_fifo #(
             end
         end
     end
+
+    // Ready from the fill level, for a writer that needs no logic between its valid
+    // and the ready flip-flop. The level is the write count less the read pointer as
+    // the write side sees it, registered, so it is one cycle old and the read pointer
+    // in it is older still. Two pushes can follow the level that ready is loaded from,
+    // so ready falls at DEPTH - 2 entries and the FIFO never holds more than DEPTH. The
+    // compare is written out as bits to keep it off a carry chain.
+    generate
+        if (LEVEL_READY) begin : level_ready
+            reg  [DEPTH_LOG2:0] wr_count;
+            reg  [DEPTH_LOG2:0] rd_binary_at_wr;
+            reg  [DEPTH_LOG2:0] level;
+            reg                 ready_level;
+            reg  [DEPTH_LOG2:0] rd_binary_decoded;
+            integer bit_index;
+
+            always @(*) begin
+                rd_binary_decoded[DEPTH_LOG2] = rd_gray_at_wr[DEPTH_LOG2];
+                for (bit_index = DEPTH_LOG2 - 1; bit_index >= 0; bit_index = bit_index - 1)
+                    rd_binary_decoded[bit_index] = rd_binary_decoded[bit_index + 1] ^ rd_gray_at_wr[bit_index];
+            end
+
+            always @(posedge wr_clk or posedge wr_flush) begin
+                if (wr_flush) begin
+                    wr_count        <= 0;
+                    rd_binary_at_wr <= 0;
+                    level           <= 0;
+                    ready_level     <= 1'b0;
+                end else begin
+                    if (wr_push)
+                        wr_count <= wr_binary_step;
+                    rd_binary_at_wr <= rd_binary_decoded;
+                    level           <= wr_count - rd_binary_at_wr;
+                    ready_level     <= rd_alive_at_wr & ~(level[DEPTH_LOG2] | (&level[DEPTH_LOG2-1:1]));
+                end
+            end
+
+            assign wr_ready = ready_level;
+        end else begin : next_ready
+            reg  ready_next;
+            wire [DEPTH_LOG2:0] rd_gray_full = {~rd_gray_at_wr[DEPTH_LOG2:DEPTH_LOG2-1], rd_gray_at_wr[DEPTH_LOG2-2:0]};
+
+            // Work out both outcomes ahead of the push so that it only selects one
+            wire full_after_push = (wr_gray_step == rd_gray_full);
+            wire full_as_is      = (wr_gray == rd_gray_full);
+
+            always @(posedge wr_clk or posedge wr_flush) begin
+                if (wr_flush)
+                    ready_next <= 1'b0;
+                else
+                    ready_next <= rd_alive_at_wr & ~(wr_push ? full_after_push : full_as_is);
+            end
+
+            assign wr_ready = ready_next;
+        end
+    endgenerate
 
     // Read side with one prefetched word in the memory output register
     reg  empty;

@@ -7,7 +7,7 @@ module ingest_config (
     output wire        cfg_ready,
     input  wire [23:0] cfg_addr,
     input  wire [31:0] cfg_data,
-    output reg         cfg_resp_valid,
+    output wire        cfg_resp_valid,
     input  wire        cfg_resp_ready,
     output reg  [1:0]  cfg_resp_status,
 
@@ -15,7 +15,7 @@ module ingest_config (
     output reg         applied_bank,
     output wire        commit_busy,
 
-    output reg         op_valid,
+    output wire        op_valid,
     input  wire        op_ready,
     output reg  [46:0] op_data,
     input  wire        op_up,
@@ -31,21 +31,22 @@ module ingest_config (
     localparam STATUS_ERROR   = 2'd2;
     localparam STATUS_ADDRESS = 2'd3;
 
-    localparam STATE_IDLE   = 3'd0;
-    localparam STATE_MATCH  = 3'd1;
-    localparam STATE_DECODE = 3'd2;
-    localparam STATE_CHECK  = 3'd3;
-    localparam STATE_PUSH   = 3'd4;
-    localparam STATE_WAIT   = 3'd5;
-    localparam STATE_RESP   = 3'd6;
-
-    reg [2:0] state;
+    // One flip-flop per state, so that each state and output decides from a few
+    // registered inputs
+    reg s_idle;
+    reg s_match;
+    reg s_class;
+    reg s_decode;
+    reg s_check;
+    reg s_push;
+    reg s_wait;
+    reg s_resp;
 
     // Writes are refused from the commit until the core reports the swap and copy done
     assign commit_busy = (active_bank != applied_bank);
     assign swap_ready  = 1'b1;
-    assign done_ready  = (state == STATE_WAIT);
-    assign cfg_ready   = (state == STATE_IDLE) & op_up;
+    assign done_ready  = s_wait;
+    assign cfg_ready   = s_idle & op_up;
 
     // Track the applied bank and register its compare with the requested one.
     // The write decision reads only the registered compare, because the bank
@@ -63,135 +64,158 @@ module ingest_config (
         end
     end
 
-    // Capture the request as it leaves the crossing, with no logic in front
+    // Capture the request as it leaves the crossing, with no logic in front. The
+    // registers follow the port while idle and hold the request taken from there.
     reg [23:0] request_address;
     reg [31:0] request_data;
 
     always @(posedge sys_clk) begin
-        if (cfg_valid & cfg_ready) begin
+        if (s_idle) begin
             request_address <= cfg_addr;
             request_data    <= cfg_data;
         end
     end
 
-    // Match each table's range in the next cycle. The ranges are disjoint, so at
-    // most one hit is set and the decode below can merge them with plain ORs.
+    // Match the address in three registered stages, each of one or two LUT levels:
+    // the nibbles and bit fields that the table windows are made of, then each
+    // table's window, then the table code, row bits and address check. The stages run
+    // in every cycle, and the request holds still from its capture until the
+    // answer, so the check state reads the stages of its own request.
     // Gains, positions and the antenna mask end at antenna 263, partway into an
-    // aligned block, so each of them is matched as a block and a tail.
+    // aligned block, so each of them is matched as a block and a tail:
+    //   gains      0x010000-0x010FFF and 0x011000-0x01107F
+    //   positions  0x014000-0x0147FF and 0x014800-0x01483F
+    //   scales     0x015000-0x01507F, shifts 0x015100-0x01517F
+    //   antennas   0x015200-0x01521F and 0x015220, channels 0x015280
+    reg base;           // bits 23:16 are 0x01
+    reg page_0;         // bits 15:12
+    reg page_1;
+    reg page_4;
+    reg page_5;
+    reg row_0;          // bits 11:8
+    reg row_1;
+    reg row_8;
+    reg mask_row;       // bits 15:8 are 0x52
+    reg row_low;        // bit 11 is 0
+    reg bit7_zero;
+    reg bits76_zero;
+    reg bits75_zero;
+    reg column_2;       // bits 7:4
+    reg column_8;
+    reg bits32_zero;
     reg aligned;
-    reg hit_gain;
-    reg hit_gain_tail;
-    reg hit_position;
-    reg hit_position_tail;
-    reg hit_scale;
-    reg hit_shift;
-    reg hit_antenna;
-    reg hit_antenna_tail;
-    reg hit_channel;
 
     always @(posedge sys_clk) begin
-        if (state == STATE_MATCH) begin
-            aligned           <= (request_address[1:0] == 2'b00);
-            hit_gain          <= (request_address[23:12] == 12'h010);
-            hit_gain_tail     <= (request_address[23:7] == 17'h00220);
-            hit_position      <= (request_address[23:11] == 13'h0028);
-            hit_position_tail <= (request_address[23:6] == 18'h00520);
-            hit_scale         <= (request_address[23:7] == 17'h002A0);
-            hit_shift         <= (request_address[23:7] == 17'h002A2);
-            hit_antenna       <= (request_address[23:5] == 19'h00A90);
-            hit_antenna_tail  <= (request_address[23:2] == 22'h005488);
-            hit_channel       <= (request_address[23:2] == 22'h0054A0);
-        end
+        base        <= (request_address[23:16] == 8'h01);
+        page_0      <= (request_address[15:12] == 4'h0);
+        page_1      <= (request_address[15:12] == 4'h1);
+        page_4      <= (request_address[15:12] == 4'h4);
+        page_5      <= (request_address[15:12] == 4'h5);
+        row_0       <= (request_address[11:8] == 4'h0);
+        row_1       <= (request_address[11:8] == 4'h1);
+        row_8       <= (request_address[11:8] == 4'h8);
+        mask_row    <= (request_address[15:8] == 8'h52);
+        row_low     <= ~request_address[11];
+        bit7_zero   <= ~request_address[7];
+        bits76_zero <= (request_address[7:6] == 2'b00);
+        bits75_zero <= (request_address[7:5] == 3'b000);
+        column_2    <= (request_address[7:4] == 4'h2);
+        column_8    <= (request_address[7:4] == 4'h8);
+        bits32_zero <= (request_address[3:2] == 2'b00);
+        aligned     <= (request_address[1:0] == 2'b00);
     end
 
-    wire gain     = hit_gain | hit_gain_tail;
-    wire position = hit_position | hit_position_tail;
-    wire antenna  = hit_antenna | hit_antenna_tail;
+    // The windows are disjoint, so at most one is set and the decode below can
+    // merge them with plain ORs
+    reg window_gain;
+    reg window_position;
+    reg window_scale;
+    reg window_shift;
+    reg window_antenna;
+    reg window_channel;
+    reg window_aligned;
 
-    // Register the table code and row
+    always @(posedge sys_clk) begin
+        window_gain     <= base & (page_0 | (page_1 & row_0 & bit7_zero));
+        window_position <= base & page_4 & (row_low | (row_8 & bits76_zero));
+        window_scale    <= base & page_5 & row_0 & bit7_zero;
+        window_shift    <= base & page_5 & row_1 & bit7_zero;
+        window_antenna  <= base & mask_row & (bits75_zero | (column_2 & bits32_zero));
+        window_channel  <= base & mask_row & column_8 & bits32_zero;
+        window_aligned  <= aligned;
+    end
+
+    // Register the table code and which address bits make up the row. Each row bit is
+    // the same address bit for every table that uses it: bit 10 for the gains, bits 9
+    // to 5 for the positions too, bit 4 for the scales and shifts too, and bits 3 to 0
+    // for the antenna mask too.
     reg        mapped;
     reg [2:0]  table_code;
-    reg [10:0] table_index;
+    reg        row_upper;
+    reg        row_middle;
+    reg        row_nibble;
+    reg        row_lower;
 
     always @(posedge sys_clk) begin
-        if (state == STATE_DECODE) begin
-            mapped      <= aligned & (gain | position | hit_scale | hit_shift | antenna | hit_channel);
-            table_code  <= {antenna | hit_channel, hit_scale | hit_shift, position | hit_shift | hit_channel};
-            table_index <= ({11{gain}} & request_address[12:2])
-                         | ({11{position}} & {1'b0, request_address[11:2]})
-                         | ({11{hit_scale | hit_shift}} & {6'd0, request_address[6:2]})
-                         | ({11{antenna}} & {7'd0, request_address[5:2]});
-        end
+        mapped     <= window_aligned & (window_gain | window_position | window_scale | window_shift
+                                        | window_antenna | window_channel);
+        table_code <= {window_antenna | window_channel, window_scale | window_shift,
+                       window_position | window_shift | window_channel};
+        row_upper  <= window_gain;
+        row_middle <= window_gain | window_position;
+        row_nibble <= window_gain | window_position | window_scale | window_shift;
+        row_lower  <= window_gain | window_position | window_scale | window_shift | window_antenna;
     end
 
+    wire [10:0] table_index = request_address[12:2] & {row_upper, {5{row_middle}}, row_nibble, {4{row_lower}}};
+
     // Answer, push and wait for the core
+    // The request is valid towards the core exactly in the push state and the answer
+    // exactly in the answer state. The queued word is loaded in the check state.
+    wire take    = s_idle & cfg_valid & op_up;
+    wire accept  = s_check & mapped & ~busy;
+    wire pushed  = s_push & op_up & op_ready;
+    wire waiting = s_wait & op_up & ~done_valid;
+
+    assign op_valid       = s_push;
+    assign cfg_resp_valid = s_resp;
+
+    always @(posedge sys_clk) begin
+        if (s_check)
+            op_data <= {~applied_bank, table_code, table_index, request_data};
+    end
+
     always @(posedge sys_clk) begin
         if (sys_rst) begin
-            state           <= STATE_IDLE;
-            op_valid        <= 1'b0;
-            op_data         <= 47'd0;
-            cfg_resp_valid  <= 1'b0;
+            s_idle          <= 1'b1;
+            s_match         <= 1'b0;
+            s_class         <= 1'b0;
+            s_decode        <= 1'b0;
+            s_check         <= 1'b0;
+            s_push          <= 1'b0;
+            s_wait          <= 1'b0;
+            s_resp          <= 1'b0;
             cfg_resp_status <= STATUS_OK;
         end else begin
-            case (state)
-                STATE_IDLE: begin
-                    if (cfg_valid & cfg_ready)
-                        state <= STATE_MATCH;
-                end
+            s_idle   <= (s_idle & ~(cfg_valid & op_up)) | (s_resp & cfg_resp_ready);
+            s_match  <= take;
+            s_class  <= s_match;
+            s_decode <= s_class;
+            s_check  <= s_decode;
+            s_push   <= accept | (s_push & op_up & ~op_ready);
+            s_wait   <= pushed | waiting;
+            s_resp   <= (s_check & ~(mapped & ~busy)) | (s_push & ~op_up)
+                      | (s_wait & ~waiting) | (s_resp & ~cfg_resp_ready);
 
-                STATE_MATCH: begin
-                    state <= STATE_DECODE;
-                end
-
-                STATE_DECODE: begin
-                    state <= STATE_CHECK;
-                end
-
-                STATE_CHECK: begin
-                    if (~mapped) begin
-                        cfg_resp_status <= STATUS_ADDRESS;
-                        cfg_resp_valid  <= 1'b1;
-                        state           <= STATE_RESP;
-                    end else if (busy) begin
-                        cfg_resp_status <= STATUS_BUSY;
-                        cfg_resp_valid  <= 1'b1;
-                        state           <= STATE_RESP;
-                    end else begin
-                        op_data  <= {~applied_bank, table_code, table_index, request_data};
-                        op_valid <= 1'b1;
-                        state    <= STATE_PUSH;
-                    end
-                end
-
-                STATE_PUSH: begin
-                    if (~op_up) begin
-                        op_valid        <= 1'b0;
-                        cfg_resp_status <= STATUS_ERROR;
-                        cfg_resp_valid  <= 1'b1;
-                        state           <= STATE_RESP;
-                    end else if (op_ready) begin
-                        op_valid <= 1'b0;
-                        state    <= STATE_WAIT;
-                    end
-                end
-
-                // Answer only once the core has written the row, so that a commit
-                // that follows the reply can never overtake the write.
-                STATE_WAIT: begin
-                    if (done_valid | ~op_up) begin
-                        cfg_resp_status <= done_valid ? STATUS_OK : STATUS_ERROR;
-                        cfg_resp_valid  <= 1'b1;
-                        state           <= STATE_RESP;
-                    end
-                end
-
-                default: begin
-                    if (cfg_resp_ready) begin
-                        cfg_resp_valid <= 1'b0;
-                        state          <= STATE_IDLE;
-                    end
-                end
-            endcase
+            // Status of the answer being formed: address error or busy from the
+            // check, error from a push that the crossing refuses, done or error
+            // from the wait. It is read only in the answer state, where it holds.
+            if (s_check)
+                cfg_resp_status <= mapped ? STATUS_BUSY : STATUS_ADDRESS;
+            else if (s_push)
+                cfg_resp_status <= STATUS_ERROR;
+            else if (s_wait)
+                cfg_resp_status <= done_valid ? STATUS_OK : STATUS_ERROR;
         end
     end
 

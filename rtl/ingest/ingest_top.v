@@ -72,7 +72,9 @@ module ingest_top #(
     wire        sample_ready;
     wire [89:0] sample_data;
 
-    async_fifo #(.WIDTH(90), .DEPTH_LOG2(4)) u_sample_fifo (
+    // Its ready comes from the fill level, which keeps the packet engine's valid off
+    // every path into a flip-flop but the pointers and the memory write
+    async_fifo #(.WIDTH(90), .DEPTH_LOG2(4), .LEVEL_READY(1)) u_sample_fifo (
         .wr_clk(sys_clk), .wr_rst(sys_rst),
         .wr_valid(smp_valid), .wr_ready(smp_ready), .wr_data({smp_kind, smp_data}), .wr_up(),
         .rd_clk(core_clk), .rd_rst(core_rst),
@@ -105,7 +107,7 @@ module ingest_top #(
         .done_valid(done_valid_sys), .done_ready(done_ready_sys),
         .swap_valid(swap_valid_sys), .swap_ready(), .swap_bank(swap_bank_sys));
 
-    async_fifo #(.WIDTH(47), .DEPTH_LOG2(2)) u_config_fifo (
+    async_fifo #(.WIDTH(47), .DEPTH_LOG2(2), .LEVEL_READY(1)) u_config_fifo (
         .wr_clk(sys_clk), .wr_rst(sys_rst),
         .wr_valid(op_valid), .wr_ready(op_ready), .wr_data(op_data), .wr_up(op_up),
         .rd_clk(core_clk), .rd_rst(core_rst),
@@ -260,11 +262,19 @@ module ingest_top #(
         .count_records(count_records), .count_bursts(count_bursts),
         .count_binned(count_binned), .count_dropped(count_dropped));
 
+    // Reset the drop crossing from its own copy of the sys_clk reset. With the same
+    // resets as the table-write crossing, synthesis merges the alive flip-flops of the
+    // two, and the shared flip-flop then drives the read enable from across the unit.
+    (* keep *) reg sys_rst_drop;
+
+    always @(posedge sys_clk)
+        sys_rst_drop <= sys_rst;
+
     async_fifo #(.WIDTH(40), .DEPTH_LOG2(3)) u_drop_fifo (
         .wr_clk(core_clk), .wr_rst(core_rst),
         .wr_valid(drop_valid_core), .wr_ready(drop_ready_core), .wr_data({drop_reason_core, drop_seq_core}),
         .wr_up(),
-        .rd_clk(sys_clk), .rd_rst(sys_rst),
+        .rd_clk(sys_clk), .rd_rst(sys_rst_drop),
         .rd_valid(drop_valid), .rd_ready(drop_ready), .rd_data({drop_reason, drop_seq}), .rd_up());
 
 endmodule

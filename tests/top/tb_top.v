@@ -145,9 +145,9 @@ module tb_top #(
     // force on a port net does not reach the modules that read it in the simulator.
     always @(hold_ingest)
         if (hold_ingest)
-            force dut.u_core.u_ingest.u_sample_fifo.ready_next = 1'b0;
+            force dut.u_core.u_ingest.u_sample_fifo.level_ready.ready_level = 1'b0;
         else
-            release dut.u_core.u_ingest.u_sample_fifo.ready_next;
+            release dut.u_core.u_ingest.u_sample_fifo.level_ready.ready_level;
 
     // Request domain resets as a RESET register write would, without the bridge latency
     always @(pulse_reset)
