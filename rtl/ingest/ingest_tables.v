@@ -117,9 +117,21 @@ module ingest_tables (
         copy_owed   = 1'b0;
     end
 
-    wire pop = (state == STATE_RUN) & ~config_valid & sample_valid & credit_available;
+    // Act on a dump start in the cycle after its pop, from registers, because the pop
+    // and the sample word lie far apart. The sample popped in that cycle reads the new
+    // bank through `read_bank`. A copy starts there and nothing is taken in that cycle,
+    // nor in the first cycle of STATE_RUN straight after a loop, in which the loop's
+    // last row is written.
+    reg  popped_start;
+    reg  popped_bank;
+    reg  popped_pending;
+    reg  hold_run;
+    wire copy_start = popped_start & popped_pending;
+    wire read_bank  = popped_start ? popped_bank : bank;
+    wire idle = (state == STATE_RUN) & ~hold_run & ~copy_start;
+    wire pop  = idle & ~config_valid & sample_valid & credit_available;
     assign sample_ready = pop;
-    assign config_ready = (state == STATE_RUN);
+    assign config_ready = idle;
 
     // Loop over table rows: copy after a swap, or a read-modify-write for a host write
     reg        loop_copy;
@@ -142,10 +154,10 @@ module ingest_tables (
     wire [71:0] gain_write_data;
     wire        position_write;
     wire [34:0] position_write_data;
-    wire [9:0]  write_address = {loop_copy ? ~source_bank : loop_op[46], loop_write_row};
+    wire [9:0]  write_address;
     wire [9:0]  read_address_p = loop_reading ? {loop_copy ? source_bank : loop_op[46], loop_row}
-                                              : {bank, antenna_p};
-    wire [9:0]  read_address_q = {bank, antenna_q};
+                                              : {read_bank, antenna_p};
+    wire [9:0]  read_address_q = {read_bank, antenna_q};
     wire        read_enable = pop | loop_reading;
 
     wire [71:0] gain_p_raw;
@@ -196,10 +208,28 @@ module ingest_tables (
             position_merged[16:0] = loop_op[16:0];
     end
 
-    assign gain_write          = loop_write & (loop_copy | loop_gain);
-    assign gain_write_data     = loop_copy ? gain_p_raw : gain_merged;
-    assign position_write      = loop_write & (loop_copy | loop_position);
-    assign position_write_data = loop_copy ? position_p_raw : position_merged;
+    // Write each row two cycles after its read, from registers, because the read data
+    // leaves the block RAM late and the two copies of each table may lie far apart. No
+    // loop reads a row that it wrote less than two cycles before.
+    reg        gain_write_late;
+    reg        position_write_late;
+    reg [9:0]  write_address_late;
+    reg [71:0] gain_write_data_late;
+    reg [34:0] position_write_data_late;
+
+    always @(posedge clk) begin
+        gain_write_late          <= ~rst & loop_write & (loop_copy | loop_gain);
+        position_write_late      <= ~rst & loop_write & (loop_copy | loop_position);
+        write_address_late       <= {loop_copy ? ~source_bank : loop_op[46], loop_write_row};
+        gain_write_data_late     <= loop_copy ? gain_p_raw : gain_merged;
+        position_write_data_late <= loop_copy ? position_p_raw : position_merged;
+    end
+
+    assign gain_write          = gain_write_late;
+    assign gain_write_data     = gain_write_data_late;
+    assign position_write      = position_write_late;
+    assign position_write_data = position_write_data_late;
+    assign write_address       = write_address_late;
 
     // Sequence samples, swaps and host writes
     integer c;
@@ -207,6 +237,11 @@ module ingest_tables (
         loop_write     <= loop_reading;
         loop_write_row <= loop_row;
         snapshot_valid <= ~rst & pop & (kind == KIND_START);
+        popped_start   <= ~rst & pop & (kind == KIND_START);
+        if (pop) begin
+            popped_bank    <= start_bank;
+            popped_pending <= start_pending;
+        end
 
         if (rst) begin
             state             <= copy_owed ? STATE_RESUME : STATE_RUN;
@@ -218,6 +253,7 @@ module ingest_tables (
             loop_count        <= 9'd0;
             loop_index        <= 9'd0;
             loop_write        <= 1'b0;
+            hold_run          <= 1'b0;
             config_done_valid <= 1'b0;
             swap_done_valid   <= 1'b0;
             known_bank        <= 1'b0;
@@ -226,9 +262,24 @@ module ingest_tables (
         end else begin
             op_reset_seen <= (state != STATE_RUN) & op_reset;
 
+            // Every dump start names its bank, so a core reset never changes it
+            if (popped_start)
+                bank <= popped_bank;
+
             case (state)
                 STATE_RUN: begin
-                    if (config_valid) begin
+                    if (hold_run) begin
+                        hold_run <= 1'b0;
+                    end else if (copy_start) begin
+                        source_bank   <= popped_bank;
+                        copy_owed     <= 1'b1;
+                        loop_copy     <= 1'b1;
+                        loop_gain     <= 1'b1;
+                        loop_position <= 1'b1;
+                        loop_index    <= 9'd0;
+                        loop_count    <= 9'd263;
+                        state         <= STATE_LOOP;
+                    end else if (config_valid) begin
                         loop_copy     <= 1'b0;
                         loop_gain     <= (op_table == TABLE_GAIN);
                         loop_position <= (op_table == TABLE_POSITION) | (op_table == TABLE_ANTENNA);
@@ -238,19 +289,6 @@ module ingest_tables (
                             state <= STATE_LOOP;
                         else
                             state <= STATE_DONE;
-                    end else if (pop & (kind == KIND_START)) begin
-                        // Every dump start names its bank, so a core reset never changes it
-                        bank <= start_bank;
-                        if (start_pending) begin
-                            source_bank   <= start_bank;
-                            copy_owed     <= 1'b1;
-                            loop_copy     <= 1'b1;
-                            loop_gain     <= 1'b1;
-                            loop_position <= 1'b1;
-                            loop_index    <= 9'd0;
-                            loop_count    <= 9'd263;
-                            state         <= STATE_LOOP;
-                        end
                     end
                 end
 
@@ -278,6 +316,7 @@ module ingest_tables (
                     if (loop_copy)
                         copy_owed <= 1'b0;
                     loop_resume <= 1'b0;
+                    hold_run    <= loop_resume | op_reset;
                     if (loop_resume) begin
                         state <= STATE_RUN;
                     end else if (loop_copy) begin
@@ -318,7 +357,7 @@ module ingest_tables (
     // does not reach their enables. Both crossings hold their outputs low during
     // a core reset, so only a bank copy in its last cycle can still write here,
     // and it leaves the other bank as the finished copy would.
-    wire host_write = (state == STATE_RUN) & config_valid;
+    wire host_write = idle & config_valid;
     wire start_pop  = pop & (kind == KIND_START);
     wire copy_last  = (state == STATE_LAST) & loop_copy;
 
@@ -343,8 +382,8 @@ module ingest_tables (
     // The sample issue and the copy never read in the same cycle, so they share the read port.
     reg  [17:0] scale_word;
     wire        scale_read = pop | loop_reading;
-    wire [5:0]  scale_read_address = loop_reading ? {source_bank, loop_index[4:0]} : {bank, channel};
-    wire        scale_host_write = (state == STATE_RUN) & config_valid & (op_table == TABLE_SCALE);
+    wire [5:0]  scale_read_address = loop_reading ? {source_bank, loop_index[4:0]} : {read_bank, channel};
+    wire        scale_host_write = idle & config_valid & (op_table == TABLE_SCALE);
     wire        scale_copy_write = loop_write & loop_copy & (loop_write_row[8:5] == 4'd0);
     wire [5:0]  scale_write_address = scale_host_write ? {op_bank, op_index[4:0]}
                                                        : {~source_bank, loop_write_row[4:0]};
@@ -392,7 +431,7 @@ module ingest_tables (
         if (pop) begin
             issue_kind           <= kind;
             issue_data           <= sample_data[87:0];
-            issue_channel_masked <= channel_mask[bank][channel];
+            issue_channel_masked <= channel_mask[read_bank][channel];
         end
 
         out_kind           <= issue_kind;
