@@ -4,7 +4,10 @@ module async_fifo #(
     parameter DEPTH_LOG2  = 4,
     // 1: wr_ready is loaded from a registered fill level and falls two entries early,
     // so that no push reaches it through logic
-    parameter LEVEL_READY = 0
+    parameter LEVEL_READY = 0,
+    // 1: each half of the two empty compares is a LUT of its own, so that the empty flag
+    // sits three LUT levels behind the pointers
+    parameter SPLIT_EMPTY = 0
 ) (
     input  wire             wr_clk,
     input  wire             wr_rst,
@@ -97,10 +100,11 @@ module async_fifo #(
             reg  [DEPTH_LOG2:0] rd_binary_decoded;
             integer bit_index;
 
+            // Decode each bit from the gray bits above it, not from the bit above, which
+            // the mapper would keep as a chain of one LUT a bit
             always @(*) begin
-                rd_binary_decoded[DEPTH_LOG2] = rd_gray_at_wr[DEPTH_LOG2];
-                for (bit_index = DEPTH_LOG2 - 1; bit_index >= 0; bit_index = bit_index - 1)
-                    rd_binary_decoded[bit_index] = rd_binary_decoded[bit_index + 1] ^ rd_gray_at_wr[bit_index];
+                for (bit_index = 0; bit_index <= DEPTH_LOG2; bit_index = bit_index + 1)
+                    rd_binary_decoded[bit_index] = ^(rd_gray_at_wr >> bit_index);
             end
 
             always @(posedge wr_clk or posedge wr_flush) begin
@@ -144,8 +148,25 @@ module async_fifo #(
     reg  [DEPTH_LOG2:0] rd_binary_step;
     reg  [DEPTH_LOG2:0] rd_gray_step;
     wire [DEPTH_LOG2:0] rd_binary_after = rd_binary_step + 1'b1;
-    wire empty_after_fetch = (rd_gray_step == wr_gray_at_rd);
-    wire empty_as_is       = (rd_gray == wr_gray_at_rd);
+    wire empty_after_fetch;
+    wire empty_as_is;
+
+    generate
+        if (SPLIT_EMPTY) begin : split_empty
+            localparam HALF = (DEPTH_LOG2 + 1) / 2;
+
+            (* keep *) wire after_high = (rd_gray_step[DEPTH_LOG2:HALF] == wr_gray_at_rd[DEPTH_LOG2:HALF]);
+            (* keep *) wire after_low  = (rd_gray_step[HALF-1:0] == wr_gray_at_rd[HALF-1:0]);
+            (* keep *) wire as_is_high = (rd_gray[DEPTH_LOG2:HALF] == wr_gray_at_rd[DEPTH_LOG2:HALF]);
+            (* keep *) wire as_is_low  = (rd_gray[HALF-1:0] == wr_gray_at_rd[HALF-1:0]);
+
+            assign empty_after_fetch = after_high & after_low;
+            assign empty_as_is       = as_is_high & as_is_low;
+        end else begin : whole_empty
+            assign empty_after_fetch = (rd_gray_step == wr_gray_at_rd);
+            assign empty_as_is       = (rd_gray == wr_gray_at_rd);
+        end
+    endgenerate
 
     always @(posedge rd_clk) begin
         if (fetch)

@@ -149,7 +149,8 @@ module ingest_config (
     // the same address bit for every table that uses it: bit 10 for the gains, bits 9
     // to 5 for the positions too, bit 4 for the scales and shifts too, and bits 3 to 0
     // for the antenna mask too.
-    reg        mapped;
+    reg        window_any;
+    reg        address_aligned;
     reg [2:0]  table_code;
     reg        row_upper;
     reg        row_middle;
@@ -157,16 +158,18 @@ module ingest_config (
     reg        row_lower;
 
     always @(posedge sys_clk) begin
-        mapped     <= window_aligned & (window_gain | window_position | window_scale | window_shift
-                                        | window_antenna | window_channel);
-        table_code <= {window_antenna | window_channel, window_scale | window_shift,
-                       window_position | window_shift | window_channel};
-        row_upper  <= window_gain;
-        row_middle <= window_gain | window_position;
-        row_nibble <= window_gain | window_position | window_scale | window_shift;
-        row_lower  <= window_gain | window_position | window_scale | window_shift | window_antenna;
+        window_any      <= window_gain | window_position | window_scale | window_shift | window_antenna
+                           | window_channel;
+        address_aligned <= window_aligned;
+        table_code      <= {window_antenna | window_channel, window_scale | window_shift,
+                            window_position | window_shift | window_channel};
+        row_upper       <= window_gain;
+        row_middle      <= window_gain | window_position;
+        row_nibble      <= window_gain | window_position | window_scale | window_shift;
+        row_lower       <= window_gain | window_position | window_scale | window_shift | window_antenna;
     end
 
+    wire        mapped      = address_aligned & window_any;
     wire [10:0] table_index = request_address[12:2] & {row_upper, {5{row_middle}}, row_nibble, {4{row_lower}}};
 
     // Answer, push and wait for the core

@@ -270,7 +270,7 @@ module ingest_top #(
     always @(posedge sys_clk)
         sys_rst_drop <= sys_rst;
 
-    async_fifo #(.WIDTH(40), .DEPTH_LOG2(3)) u_drop_fifo (
+    async_fifo #(.WIDTH(40), .DEPTH_LOG2(3), .SPLIT_EMPTY(1)) u_drop_fifo (
         .wr_clk(core_clk), .wr_rst(core_rst),
         .wr_valid(drop_valid_core), .wr_ready(drop_ready_core), .wr_data({drop_reason_core, drop_seq_core}),
         .wr_up(),
