@@ -269,6 +269,13 @@ module ingest_binner #(
     (* keep *) wire partial_if = (state_q[31:30] != 2'd0);
     wire state_touched = state_q[56] & tag_low & tag_high;
 
+    // Give each flag its own LUT after the compare. The mapper otherwise shares the
+    // three-input AND of the touched flag and puts a third level in front of all of them.
+    (* keep *) wire block_full_next = state_q[56] & tag_low & tag_high & state_q[57];
+    (* keep *) wire allocate_next   = ~(state_q[56] & tag_low & tag_high) | state_q[57];
+    (* keep *) wire emits_next      = state_q[56] & tag_low & tag_high & emits_if;
+    (* keep *) wire partial_next    = state_q[56] & tag_low & tag_high & partial_if;
+
     always @(posedge clk) begin
         if (rst) begin
             r_valid        <= 1'b0;
@@ -305,10 +312,10 @@ module ingest_binner #(
             b_record  <= r_record;
             b_state       <= state_q[55:0];
             b_touched     <= state_touched;
-            b_block_full  <= state_touched & state_q[57];
-            b_allocate    <= ~state_touched | state_q[57];
-            b_emits       <= state_touched & emits_if;
-            b_partial     <= state_touched & partial_if;
+            b_block_full  <= block_full_next;
+            b_allocate    <= allocate_next;
+            b_emits       <= emits_next;
+            b_partial     <= partial_next;
             b_slot[0] <= slot_q[0];
             b_slot[1] <= slot_q[1];
             b_slot[2] <= slot_q[2];

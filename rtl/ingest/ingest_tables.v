@@ -210,16 +210,22 @@ module ingest_tables (
 
     // Write each row two cycles after its read, from registers, because the read data
     // leaves the block RAM late and the two copies of each table may lie far apart. No
-    // loop reads a row that it wrote less than two cycles before.
+    // loop reads a row that it wrote less than two cycles before. A row read before a
+    // core reset is still written in its first cycle, as the loop would have written it.
     reg        gain_write_late;
     reg        position_write_late;
     reg [9:0]  write_address_late;
     reg [71:0] gain_write_data_late;
     reg [34:0] position_write_data_late;
 
+    initial begin
+        gain_write_late     = 1'b0;
+        position_write_late = 1'b0;
+    end
+
     always @(posedge clk) begin
-        gain_write_late          <= ~rst & loop_write & (loop_copy | loop_gain);
-        position_write_late      <= ~rst & loop_write & (loop_copy | loop_position);
+        gain_write_late          <= loop_write & (loop_copy | loop_gain);
+        position_write_late      <= loop_write & (loop_copy | loop_position);
         write_address_late       <= {loop_copy ? ~source_bank : loop_op[46], loop_write_row};
         gain_write_data_late     <= loop_copy ? gain_p_raw : gain_merged;
         position_write_data_late <= loop_copy ? position_p_raw : position_merged;
