@@ -1,14 +1,16 @@
-# Top-level cases of the reset, flash, receive error and op code rules, and the sync_fifo unit test
+# Top-level cases of the reset, flash, receive error and op code rules, and the FIFO unit tests
 
 test: top-sim-reset-cut-dump top-sim-board-cut-dump top-sim-flash-reset top-sim-flash-board-reset \
-      top-sim-clock-stop top-sim-receive-error top-sim-table-opcodes unit-sync-fifo
+      top-sim-clock-stop top-sim-receive-error top-sim-table-opcodes unit-sync-fifo \
+      unit-async-fifo unit-async-fifo-fault
 
 # Write a case again when its generator options here change
 TOP_PORTS_CASES := reset_cut_dump board_cut_dump flash_reset flash_board_reset clock_stop receive_error table_opcodes
 $(foreach case,$(TOP_PORTS_CASES),$(TOP_BUILD)/case_$(case)/expected/meta.txt): mk/top_mends_ports.mk
 
 .PHONY: top-sim-ports top-sim-reset-cut-dump top-sim-board-cut-dump top-sim-flash-reset top-sim-flash-board-reset \
-        top-sim-clock-stop top-sim-receive-error top-sim-table-opcodes unit-sync-fifo
+        top-sim-clock-stop top-sim-receive-error top-sim-table-opcodes unit-sync-fifo \
+        unit-async-fifo unit-async-fifo-fault
 top-sim-ports: top-sim-reset-cut-dump top-sim-board-cut-dump top-sim-flash-reset top-sim-flash-board-reset \
                top-sim-clock-stop top-sim-receive-error top-sim-table-opcodes
 
@@ -64,3 +66,29 @@ unit-sync-fifo: rtl/common/sync_fifo.v tests/unit/common/tb_sync_fifo.v
 	iverilog -g2012 -s tb_sync_fifo -o $(SYNC_FIFO_BUILD)/tb.vvp tests/unit/common/tb_sync_fifo.v rtl/common/sync_fifo.v
 	vvp -n $(SYNC_FIFO_BUILD)/tb.vvp | tee $(SYNC_FIFO_BUILD)/sim.log
 	@grep -q "^PASS" $(SYNC_FIFO_BUILD)/sim.log && ! grep -q "^FAIL" $(SYNC_FIFO_BUILD)/sim.log
+
+# async_fifo in Icarus, with each option at the depth the ingest gives it and the default options
+ASYNC_FIFO_BUILD := $(BUILD)/unit/async_fifo
+ASYNC_FIFO_TB    := tests/unit/common/tb_async_fifo.v
+ASYNC_FIFO_SYNC  := rtl/common/reset_sync.v rtl/common/sync_bit.v
+
+unit-async-fifo: rtl/common/async_fifo.v $(ASYNC_FIFO_TB) $(ASYNC_FIFO_SYNC)
+	@mkdir -p $(ASYNC_FIFO_BUILD)
+	iverilog -g2012 -s tb_async_fifo -o $(ASYNC_FIFO_BUILD)/tb.vvp $(ASYNC_FIFO_TB) rtl/common/async_fifo.v $(ASYNC_FIFO_SYNC)
+	set -o pipefail; vvp -n $(ASYNC_FIFO_BUILD)/tb.vvp | tee $(ASYNC_FIFO_BUILD)/sim.log
+	@grep -q "^async_fifo: [1-9][0-9]* passed, 0 failed$$" $(ASYNC_FIFO_BUILD)/sim.log
+
+# Plant a level threshold one entry late and require the testbench to fail on it
+unit-async-fifo-fault: $(ASYNC_FIFO_TB) $(ASYNC_FIFO_SYNC)
+	@mkdir -p $(ASYNC_FIFO_BUILD)/fault
+	sed 's/(&level\[DEPTH_LOG2-1:1\])/(\&level[DEPTH_LOG2-1:0])/' rtl/common/async_fifo.v > $(ASYNC_FIFO_BUILD)/fault/async_fifo.v
+	@! cmp -s rtl/common/async_fifo.v $(ASYNC_FIFO_BUILD)/fault/async_fifo.v || { echo "async_fifo: fault was not planted"; exit 1; }
+	iverilog -g2012 -s tb_async_fifo -o $(ASYNC_FIFO_BUILD)/fault/tb.vvp $(ASYNC_FIFO_TB) $(ASYNC_FIFO_BUILD)/fault/async_fifo.v $(ASYNC_FIFO_SYNC)
+	@if vvp -n $(ASYNC_FIFO_BUILD)/fault/tb.vvp > $(ASYNC_FIFO_BUILD)/fault/sim.log 2>&1; then \
+		echo "async_fifo: planted fault was not caught"; exit 1; \
+	elif ! grep -q "^async_fifo: [0-9]* passed, [1-9][0-9]* failed$$" $(ASYNC_FIFO_BUILD)/fault/sim.log; then \
+		echo "async_fifo: fault run ended without its result line"; exit 1; \
+	else \
+		echo "async_fifo: planted fault caught"; grep -m 4 "^FAIL" $(ASYNC_FIFO_BUILD)/fault/sim.log; \
+		grep "^async_fifo:" $(ASYNC_FIFO_BUILD)/fault/sim.log; \
+	fi

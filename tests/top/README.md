@@ -19,8 +19,8 @@ expects. You build and run it through the `top-sim` targets of `mk/top.mk`, the 
 
 ## Reset, flash and receive cases
 
-These cases run in CI from `mk/top_mends_ports.mk`, together with the Icarus unit testbench of
-`sync_fifo`.
+These cases run in CI from `mk/top_mends_ports.mk`, together with the Icarus unit testbenches of
+`sync_fifo` and `async_fifo`.
 
 | Target | Case |
 |---|---|
@@ -32,6 +32,7 @@ These cases run in CI from `mk/top_mends_ports.mk`, together with the Icarus uni
 | `top-sim-receive-error` | two copies of packet 0 of an imaged dump, each with RX_ER on byte 200. The copy with a wrong FCS must count in `FCS_ERRORS` and the copy with a good FCS in `PACKETS_DROPPED` |
 | `top-sim-table-opcodes` | op codes 2 and 3 at 0x010000, 0x014004, 0x015280, 0x020000, 0x0213FC and `ANTENNA_COUNT`, one op per request, each answered bad address |
 | `unit-sync-fifo` | `sync_fifo` with `WIDTH` 8 and `DEPTH_LOG2` 2. Three words, then `rst` high over two edges with `wr_valid` high and `wr_data` 0x77, during which `wr_ready` and `rd_valid` must stay low and no write may be taken. Then fall-through of the first word, refusal of a write while full with a read in the same cycle, and the order of 2,000 cycles of random traffic |
+| `unit-async-fifo` | `async_fifo` with `LEVEL_READY` at `DEPTH_LOG2` 4 and 2, `SPLIT_EMPTY` at 3 and neither at 4, each with a write clock of 8 ns and a read clock of 12 ns and then 13 ns and 7 ns. Over 4,000 words of random traffic with read stalls of up to 400 cycles, every word must be read once and in order, and the words between the pointers must never exceed the depth. Whenever `wr_ready` is low with the reader still, at least depth minus 2 words must be held. A reset of each side in mid-traffic must take no write, and the first word read after it must be the first written after it. The `SPLIT_EMPTY` FIFO must match a twin with the whole compare at every edge. `unit-async-fifo-fault` moves the level threshold one entry later and must fail |
 
 The flash model fails every command other than READ STATUS that reaches it while a program or
 erase runs, and it ignores that command, so MISO keeps its last level.
