@@ -713,8 +713,8 @@ shown by any test yet, and a test marked "planned" is defined but has not run ye
        once the first dump start after it has swapped to bank 1 and copied the set into bank 0.
      - ``make top-sim-sys-reset-commit``, ``make top-sim-sys-reset-bank-write``
    * - Double-banked write after a ``sys_clk`` reset alone that met the bank copy
-     - Bank 0 is active after the reset. The write goes to bank 1 and is answered done, and a
-       commit takes the next dump start to bank 1.
+     - Bank 0 is active after the reset. The write waits until the copy ends, goes to bank 1 and
+       is answered done, and a commit takes the next dump start to bank 1.
      - ``make top-sim-sys-reset-copy-early``, ``make top-sim-sys-reset-copy-mid``, ``make
        ingest-smoke``
    * - Double-banked write while a bank copy runs again after a board reset

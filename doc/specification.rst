@@ -248,8 +248,9 @@ the bridge. A table write crosses to ``core_clk`` through an asynchronous FIFO w
 data, and the status comes back through a second FIFO once the core has written the entry. Table
 writes are sent one at a time. A calibration write is passed on by the core to the ingest, whose
 tables are written on ``sys_clk``, and its status returns the same way. The ingest registers the
-request as it leaves the crossing, matches the table ranges in the next cycle and forms the table
-code in the cycle after, so it writes or refuses the entry three cycles after it takes it. An access
+request as it leaves the crossing and matches the address in three registered stages (the bit
+fields, each table's window, then the table code and row), so it writes or refuses the entry four
+cycles after it takes it. An access
 that finds the core in reset, or that has no status after 1,024 cycles, is answered busy. Flash
 accesses go to the flash controller, and every other address outside the bridge's own registers and
 the tables is answered bad address. The response frame is queued in a 512-byte store and sent
@@ -502,7 +503,8 @@ Gains, positions, channel scales, channel shifts and both masks are double-banke
 engine accepts, and that dump is the first to use the new bank. The ingest then copies the newly
 active set into the other bank. The channel scales are kept in one EBR, whose read port serves both
 the sample issue and the copy, because the two never read in the same cycle. The copy writes every
-row of gains, positions and scales one cycle after it reads it. From the commit until the ingest
+scale one cycle after it reads it, and every row of gains and positions two cycles after, from
+registers. From the commit until the ingest
 reports the bank of the swap as applied and the copy as finished, the bridge answers every
 double-banked write, and every further commit, with status busy. The later writes go to the inactive
 bank. A dump therefore never mixes two sets, and a partial update after a swap starts from the set
@@ -511,9 +513,11 @@ in use. A ``sys_clk`` reset returns both the bridge's bank and the ingest's appl
 The ingest decides whether a dump start needs a copy by comparing the start's bank with the bank it
 last copied from, which it keeps on ``core_clk``. After a reset of either domain it compares with the
 applied bank instead. The ``sys_clk`` reset reaches the tables through two ``core_clk`` flops and
-clears the bank last copied from, and a copy that such a reset meets between its start and its end
-leaves it cleared, because its swap report may reach the ``sys_clk`` side before or after the
-reset. After a ``sys_clk`` reset alone the start of a commit to bank 1 therefore copies and
+clears the bank last copied from. A copy that such a reset meets between its start and its report
+leaves it cleared and sends no swap report, and a table write that the reset meets sends no status.
+The ``sys_clk`` side has forgotten the request at its reset, and a late report of bank 1 would mark
+bank 1 applied while bank 0 is active, which would answer every double-banked write busy until the
+next dump start. After a ``sys_clk`` reset alone the start of a commit to bank 1 therefore copies and
 reports, and a start in bank 0 copies nothing, so a set written into bank 1 after the reset is kept
 until it is committed.
 
@@ -1908,7 +1912,10 @@ Clock domain crossings
 Every crossing between unrelated domains goes through a gray-pointer asynchronous FIFO or a
 request and acknowledge handshake, and every single-bit level goes through two flops. The write
 ready of the FIFO cell is a register, loaded from the read side's alive flag and the next full flag,
-so a producer's logic never follows the pointer compare. The routed delay of every crossing is
+so a producer's logic never follows the pointer compare. The ingest's sample and configuration FIFOs
+load it instead from a registered fill level and let it fall two words early (``LEVEL_READY``), so
+that no push reaches it through logic, and its drop FIFO builds the empty flag from halved compares
+(``SPLIT_EMPTY``). The routed delay of every crossing is
 reported from nextpnr at a release.
 
 The single-clock FIFO among the common blocks (``sync_fifo``) is a first-word-fall-through FIFO of

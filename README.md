@@ -94,9 +94,9 @@ to 264 and send version 2.
 | Input and output rates | input 568.8 Mb/s of correlator payload and output 268.4 Mb/s of image pixels per dump period over sixteen dumps | input 534.8 Mb/s, output 268.4 Mb/s over sixteen dumps | `runs/top-sim.md` |
 | SDRAM peak within 700 MB/s (review finding T3) | met over sixteen dumps: peak over 10 ms 280.8 MB/s on controller A, 281.7 MB/s on B, 558.7 MB/s on both | met, the higher of the two stations: 287.4, 289.9 and 569.7 MB/s | `runs/top-sim.md` |
 | Header versions and station changes without a rebuild | met: version 2 at 264 antennas, version 1 refused (reason 3); `ANTENNA_COUNT` changed 256, 264, 256 between runs with a bit-exact dump after each | met: versions 1 and 2 accepted | `make top-sim-modes` (468 checks), `make top-sim-264` and `make top-sim-versions` (CI) |
-| A lost link or incomplete dump is dropped and flagged, the next dump images with no reset | met in the top-level cases at 8 antennas (link loss, bad frames, drop burst, resets of each domain and at a dump's close, grid limit, grid wait, a storm of a hundred single-packet dumps, three dumps back to back at line rate) and in the cases of the defects mended for this release (board reset in the bank copy, drops with the host link down, a staging drop reported once, the cut dump after a reset, flash access after a reset, `CORR_HEADROOM` above 15, receive errors, op codes 2 and 3, `sync_fifo` in reset, a commit and a bank 1 write after a `sys_clk` reset, late packets of a dropped or completed dump after a `sys_clk` or board reset) | same cases | `make test`, `runs/defect-cases.md` |
+| A lost link or incomplete dump is dropped and flagged, the next dump images with no reset | met in the top-level cases at 8 antennas (link loss, bad frames, drop burst, resets of each domain and at a dump's close, grid limit, grid wait, a storm of a hundred single-packet dumps, three dumps back to back at line rate) and in the cases of the defects mended for this release (board reset in the bank copy, drops with the host link down, a staging drop reported once, the cut dump after a reset, flash access after a reset, `CORR_HEADROOM` above 15, receive errors, op codes 2 and 3, `sync_fifo` in reset, a commit and a bank 1 write after a `sys_clk` reset, also one inside the bank copy, late packets of a dropped or completed dump after a `sys_clk` or board reset) | same cases | `make test`, `runs/defect-cases.md` |
 | Dump buffer and lane pipeline protocols model-checked | met, both models pass and each of the eleven seeded faults gives a counterexample | same models | `make model`, `runs/murphi.md`, `runs/release.md` |
-| Out-of-context timing a third above each clock | met for the lane, the gridder and the Ethernet side (174.1, 182.3 and 179.5 MHz against 167 MHz on seeds 1 to 3 of commit 6eae48c); missed on some seeds by the SDRAM subsystem, the ingest and `fft_band` (known issue 1) | same units | `runs/ooc-*.md` |
+| Out-of-context timing a third above each clock | met for the lane, the gridder, the Ethernet side (174.1, 182.3 and 179.5 MHz against 167 MHz on seeds 1 to 3 of commit 6eae48c) and the ingest (`core_clk` 118.3 to 122.2 MHz against 111.11 MHz, `sys_clk` 267.1 to 282.6 MHz against 200 MHz on seeds 1 to 3 of commit bd4b778); missed on some seeds by the SDRAM subsystem and `fft_band` (known issue 1) | same units | `runs/ooc-*.md` |
 | 90% line coverage of the testbench | met, 96.2% of the RTL's lines over the cases of `make test`, the worst-alignment layout and one full dump, the ingest at 90.8% and every other unit at 95.3% or more (known issue 10); the generated twiddle tables are left out | same build | `runs/coverage.md` |
 | Smoke test on the synthesized netlist | met: the netlist of the release commit under the top-level testbench on a 264-antenna dump, the register script and channels 0 to 9 bit-exact, a wrong expected pixel caught | not run at 256 on this netlist | `runs/netlist-smoke.md` |
 | Short four-state run in Icarus, no unknown control output after reset | met, 5,171,146 checks over 900 us and both short dumps; a register without reset is caught | same run | `runs/fourstate.md`, `runs/release.md` |
@@ -114,14 +114,13 @@ restated here.
    SDRAM subsystem, whose RTL has not changed since commit 3346967, reaches 167.0, 166.0, 147.3 and
    158.0 MHz for `sys_clk` on seeds 1 to 4, on the arbiter's command row into a controller's
    decision and on a read FIFO's gray count (`runs/ooc-sdram.md`). Three changes of the row compare
-   made it worse and were not kept. The ingest of commit c979b3f reaches 119.8 and 125.2 MHz for
-   `core_clk` on seeds 2 and 3 but 110.4 MHz on seed 1 against 111.11 MHz, on the binner's state
-   RAM into `b_allocate`. Its `sys_clk` side reaches 216.8, 199.4 and 207.8 MHz on seeds 1 to 3
-   against the script's 200 MHz, slower on each of these seeds than the 247.3, 219.2 and 212.8 MHz
-   of the RTL before the known-bank mend, although that mend adds logic on `core_clk` alone and the
-   worst `sys_clk` paths do not pass it. Over seeds 1 to 6 the `sys_clk` side averages 203.6 MHz
-   after the mend and 214.6 MHz before it, with a spread of single seeds larger than the
-   difference (`runs/ooc-ingest.md`). `fft_band` (the FFT with the gridder readout in front)
+   made it worse and were not kept. The ingest of commit bd4b778 meets both of its targets on
+   seeds 1 to 3 (`core_clk` 122.2, 121.2 and 118.3 MHz against 111.11 MHz, `sys_clk` 267.1, 282.6
+   and 281.4 MHz against 200 MHz), but its `core_clk` on seed 3 is 6.9 MHz below the 125.2 MHz of
+   commit c979b3f, on the tables' state through the host-write enable into the channel shift
+   registers. Each change of the ingest moved single seeds by up to 40 MHz on `sys_clk` and 16 MHz
+   on `core_clk` (`runs/ooc-ingest.md`). Seeds 4 to 6 were not run on bd4b778. `fft_band` (the FFT
+   with the gridder readout in front)
    reaches 113.7 and 125.4 MHz on seeds 2 and 3, but the static placer did not finish seeds 1 and 4
    within the script's 1,200 s (`runs/ooc-fft.md`).
 2. `sys_clk` has little to spare in the whole image. On commit c979b3f seeds 1 to 4 meet it at
@@ -220,7 +219,20 @@ restated here.
     after the commit and `top-sim-sys-reset-bank-write` channel 0, which ends the dump before it
     with a core reset after its first image. No board-reset form of these two was written, because
     a board reset also resets `core_clk` and so could not tell the mended RTL from the one before
-    (`runs/defect-cases.md`).
+    (`runs/defect-cases.md`). `top-sim-sys-reset-copy-early` and `-mid` check channels 0 to 5 of
+    the dump after the commit, and they do not check by themselves that the reset falls inside the
+    bank copy. That was read from their logs, so a longer bridge latency could move the reset past
+    the copy unseen. A table write that a `sys_clk` reset meets after the core has taken it is
+    reached only in `make ingest-smoke`, because no request sequence at the ports gets there.
+21. The ingest's sample and table-write crossings load their write ready from a fill level that is
+    a cycle or more old and let it fall when the level reads 14 of 16 words (2 of 4). With the
+    reader stalled, `make unit-async-fifo` still sees 16 of 16 words filled, but 3 of 4 at the
+    table-write depth. `make ingest-rate` does not fill the sample crossing to its limit, so the
+    bound is shown by the unit testbench alone, which fails on a ready that falls one word later.
+    `top-sim-commit-start` aims its commits at absolute
+    times, so a change of the set-up's length moves the dump starts away from them. Each table
+    write is answered one `sys_clk` cycle later since commit 8727d29, and its times were moved by
+    2.712 us to match.
 
 ## Release 1.1
 

@@ -415,3 +415,85 @@ Over the six seeds `core_clk` averages 118.8 MHz before the change and 118.7 MHz
 seeds 1 to 3, the seeds that the README states, `sys_clk` is slower after the change on each, and
 this is listed with the out-of-context misses. The reset check still passes (27 register pins
 reached through at most 2 LUT levels).
+
+## Shorter `sys_clk` paths after the known-bank mend, commit bd4b778
+
+On commit 13d808e (ingest RTL of d96e3c1) the `sys_clk` side reached 216.78, 199.40 and
+207.77 MHz on seeds 1 to 3, against 247.28, 219.20 and 212.81 MHz before the known-bank mend
+(commit d4054d4, RTL of 729ae50). The rerun of 13d808e here gave the same figures. Its worst
+`sys_clk` paths on the three seeds were chains of four or five LUTs. The table-write port matched
+each 17- to 22-bit address range in one stage, and the sample crossing fed its push through the
+next full flag back into its own ready:
+
+```
+seed 2 sys  5.01 ns, 3.52 ns routing  smp_valid_q -> wr_push -> 4 LUTs -> ready_next
+seed 1 sys  4.61 ns, 3.11 ns routing  request_address -> 5 LUTs -> hit_antenna_tail
+```
+
+The mend takes every `sys_clk` path of the ingest to at most three LUTs:
+
+- `ingest_config` matches the address in three registered stages (bit fields, table windows, then
+  code, row bits and the window and alignment flags), captures the request while idle and keeps
+  one flip-flop per state. A table write is answered one `sys_clk` cycle later than before.
+- `async_fifo` gains `LEVEL_READY`, a write ready loaded from a registered fill level that falls two
+  words early, and `SPLIT_EMPTY`, an empty flag built from halved compares. The sample and
+  configuration crossings of the ingest set the first and the drop crossing the second. The gray
+  decode of the level takes each bit from the gray bits above it, because the mapper kept the
+  bit-by-bit form as a chain.
+- The drop crossing resets from its own registered copy of `sys_rst`. With the same resets as the
+  configuration crossing, synthesis merged the two alive flip-flops, and the shared one drove the
+  drop FIFO's read enable from 39 columns away (2.45 ns).
+
+Placement moved the `core_clk` paths at each step, and three of them were worst on some seed:
+the tables' state through the sample pop across the unit and back (9.10 ns), the gain and position
+block RAMs through the merge into the other copy's write port (9.46 ns), and the binner's state RAM
+through the shared touched AND into the stage B flags (8.80 ns). The tables now act on a dump start
+in the cycle after its pop, write table rows two cycles after their read from registers, and take
+nothing in the first cycle after a loop. Each stage B flag of the binner is a kept LUT of its own.
+The late write enables carry no reset term, which kept the reset check within its 32 pins (it
+counted 33 with one).
+
+`scripts/ooc/ingest_ooc.sh` with `SEED` 1, and seeds 2 and 3 on the netlist of seed 1, three runs
+side by side. The intermediate netlists are working-tree states between the commits named:
+
+| Netlist | `core_clk` seed 1 / 2 / 3 | `sys_clk` seed 1 / 2 / 3 |
+|---|---|---|
+| d4054d4, before the known-bank mend (from the section above) | 108.08 / 119.59 / 115.67 | 247.28 / 219.20 / 212.81 |
+| 13d808e | 110.40 / 119.82 / 125.23 | 216.78 / 199.40 / 207.77 |
+| staged decode, one-hot control, level ready on the sample crossing | 119.60 / 109.84 / 105.66 | 268.89 / 222.97 / 261.71 |
+| and the dump start a cycle later, late table writes | 113.70 / 109.84 / 121.89 | 243.31 / 291.97 / 249.44 |
+| and the drop reset copy, level ready on the configuration crossing | 109.75 / 105.60 / 115.70 | 256.48 / 276.09 / 256.48 |
+| and the start acted on from registers (commit 3114402) | 116.51 / 117.94 / 124.97 | 267.02 / 272.63 / 272.63 |
+| and the stage B flags kept | 118.88 / 124.49 / 118.76 | 265.11 / 292.91 / 256.02 |
+| and no reset on the late write enables | 116.27 / 119.05 / 116.66 | 238.38 / 286.86 / 270.64 |
+| and split empty, split address check | 119.23 / 120.09 / 120.31 | 229.36 / 289.94 / 291.29 |
+| bd4b778, and the parallel gray decode | 122.17 / 121.20 / 118.34 | 267.09 / 282.57 / 281.37 |
+
+Figures are in MHz. On bd4b778 `sys_clk` is faster than before the known-bank mend on every seed
+(by 19.8, 63.4 and 68.6 MHz), and `core_clk` meets 111.11 MHz on every seed for the first time and
+is faster than before that mend on each. Against 13d808e, `core_clk` is faster on seeds 1 and 2 and
+6.9 MHz slower on seed 3 (118.34 against 125.23 MHz), where the worst path runs from the tables'
+state through the host-write enable into the channel shift registers (8.45 ns, 7 logic cells). The
+rows above show how far single changes move each seed: the drop of seed 1's `sys_clk` to 238.38 MHz
+came from removing two reset terms, which moved the placement, and its worst path was then the
+drop FIFO's empty compare, which the next row split.
+
+The worst paths of bd4b778:
+
+```
+seed 1 core 8.19 ns, 3 cells  u_binner.u_state.memory -> b_partial
+seed 2 core 8.25 ns, 7 cells  u_skid.read_data -> u_binner.r_bin
+seed 3 core 8.45 ns, 7 cells  u_tables.state -> u_tables.shift[22]
+seed 1 sys  3.74 ns, 4 cells  u_config.window_shift -> window_any
+seed 2 sys  3.54 ns, 4 cells  u_config.window_scale -> window_any
+seed 3 sys  3.55 ns, 4 cells  u_config.window_gain -> window_any
+```
+
+Synthesis gives 2,551 LUT4, 693 CCU2C, 97 TRELLIS_DPR16X4 and 5,700 flip-flops (2,555 LUT4 and
+5,549 flip-flops on 13d808e). The reset check passes with 31 register pins reached through at most
+2 LUT levels. `make ingest-lint`, `make ingest-smoke` (228 checks), `make ingest-reset-check`,
+`tests/unit/run.sh ingest` and `make ingest-rate` pass, and `make test` passed on the working tree
+one change before bd4b778 (the parallel gray decode). A copy of `async_fifo` whose level ready falls
+one word later still passed `make ingest-rate`, so that test does not fill the sample crossing to
+its limit. `make unit-async-fifo-fault` plants the same copy, and `make unit-async-fifo` fails on
+it with 17 words held in 16 entries. Seeds 4 to 6 were not run.
