@@ -96,7 +96,7 @@ to 264 and send version 2.
 | Header versions and station changes without a rebuild | met: version 2 at 264 antennas, version 1 refused (reason 3); `ANTENNA_COUNT` changed 256, 264, 256 between runs with a bit-exact dump after each | met: versions 1 and 2 accepted | `make top-sim-modes` (468 checks), `make top-sim-264` and `make top-sim-versions` (CI) |
 | A lost link or incomplete dump is dropped and flagged, the next dump images with no reset | met in the top-level cases at 8 antennas (link loss, bad frames, drop burst, resets of each domain and at a dump's close, grid limit, grid wait, a storm of a hundred single-packet dumps, three dumps back to back at line rate) and in the cases of the defects mended for this release (board reset in the bank copy, drops with the host link down, a staging drop reported once, the cut dump after a reset, flash access after a reset, `CORR_HEADROOM` above 15, receive errors, op codes 2 and 3, `sync_fifo` in reset, a commit and a bank 1 write after a `sys_clk` reset, also one inside the bank copy, late packets of a dropped or completed dump after a `sys_clk` or board reset) | same cases | `make test`, `runs/defect-cases.md` |
 | Dump buffer and lane pipeline protocols model-checked | met, both models pass and each of the eleven seeded faults gives a counterexample | same models | `make model`, `runs/murphi.md`, `runs/release.md` |
-| Out-of-context timing a third above each clock | met for the lane, the gridder, the Ethernet side (174.1, 182.3 and 179.5 MHz against 167 MHz on seeds 1 to 3 of commit 6eae48c) and the ingest (`core_clk` 118.3 to 122.2 MHz against 111.11 MHz, `sys_clk` 267.1 to 282.6 MHz against 200 MHz on seeds 1 to 3 of commit bd4b778); missed on some seeds by the SDRAM subsystem and `fft_band` (known issue 1) | same units | `runs/ooc-*.md` |
+| Out-of-context timing a third above each clock | met for the lane, the gridder, the Ethernet side (177.0, 173.8 and 174.1 MHz against 167 MHz on seeds 1 to 3 of commit fb4dfc8, slower than 6eae48c on two seeds, known issue 1) and the ingest (`core_clk` 118.3 to 122.2 MHz against 111.11 MHz, `sys_clk` 267.1 to 282.6 MHz against 200 MHz on seeds 1 to 3 of commit bd4b778); missed on some seeds by the SDRAM subsystem and `fft_band` (known issue 1) | same units | `runs/ooc-*.md` |
 | 90% line coverage of the testbench | met, 96.2% of the RTL's lines over the cases of `make test`, the worst-alignment layout and one full dump, the ingest at 90.8% and every other unit at 95.3% or more (known issue 10); the generated twiddle tables are left out | same build | `runs/coverage.md` |
 | Smoke test on the synthesized netlist | met: the netlist of the release commit under the top-level testbench on a 264-antenna dump, the register script and channels 0 to 9 bit-exact, a wrong expected pixel caught | not run at 256 on this netlist | `runs/netlist-smoke.md` |
 | Short four-state run in Icarus, no unknown control output after reset | met, 5,171,146 checks over 900 us and both short dumps; a register without reset is caught | same run | `runs/fourstate.md`, `runs/release.md` |
@@ -110,7 +110,7 @@ weaknesses), 11 (planted faults), 12 (the 264-antenna extension), 16 (the binner
 17 (housekeeping) are closed, issue 14 is down to the two rows of issue 11 below, and the rest are
 restated here.
 
-1. Out of context, three units miss the target of a third above their clock on some seeds. The
+1. Out of context, two units miss the target of a third above their clock on some seeds. The
    SDRAM subsystem, whose RTL has not changed since commit 3346967, reaches 167.0, 166.0, 147.3 and
    158.0 MHz for `sys_clk` on seeds 1 to 4, on the arbiter's command row into a controller's
    decision and on a read FIFO's gray count (`runs/ooc-sdram.md`). Three changes of the row compare
@@ -119,19 +119,25 @@ restated here.
    and 281.4 MHz against 200 MHz), but its `core_clk` on seed 3 is 6.9 MHz below the 125.2 MHz of
    commit c979b3f, on the tables' state through the host-write enable into the channel shift
    registers. Each change of the ingest moved single seeds by up to 40 MHz on `sys_clk` and 16 MHz
-   on `core_clk` (`runs/ooc-ingest.md`). Seeds 4 to 6 were not run on bd4b778. `fft_band` (the FFT
-   with the gridder readout in front)
+   on `core_clk` (`runs/ooc-ingest.md`). Seeds 4 to 6 were not run on bd4b778. The FIFO cell's
+   new options changed the Ethernet side's netlist though none of its RTL changed, and its `clk`
+   now reaches 177.0, 173.8 and 174.1 MHz on seeds 1 to 3, still above 167 MHz but 8.5 and 5.4 MHz
+   below commit 6eae48c on seeds 2 and 3 (`runs/ooc-eth.md`). `fft_band` (the FFT with the
+   gridder readout in front)
    reaches 113.7 and 125.4 MHz on seeds 2 and 3, but the static placer did not finish seeds 1 and 4
    within the script's 1,200 s (`runs/ooc-fft.md`).
-2. `sys_clk` has little to spare in the whole image. On commit c979b3f seeds 1 to 4 meet it at
-   128.3 to 130.2 MHz, 2.6 to 4.2 % above 125 MHz (run 23). The worst paths run from the hold and
-   pointer-reset registers of SDRAM port 5 into the core's drop step on seeds 1 to 3, and within
-   the image output's status queue on seed 4, each with more than 6 ns of routing. The SDRAM row
-   compare on which seed 2 missed in runs 19 and 21 (the arbiter's row into controller A's
-   `accept_row_equal`, seven LUTs) is unchanged and can become the worst path again in another
-   placement. A compare of the row one cycle later, from the controller's own incoming row, missed
-   on three seeds (run 20) and was not kept. A register stage in front of each controller's command
-   input has not been tried.
+2. `sys_clk` has little to spare in the whole image, and seed 4 misses it. On commit bd4b778 seeds 1
+   to 3 meet it at 127.3, 129.4 and 126.7 MHz, 1.3 to 3.5 % above 125 MHz, and seed 4 reaches
+   115.4 MHz (run 24). The miss of seed 4 and the worst path of seed 3 run from the image output's
+   request address through the core's compare of its low twelve bits, which holds a drop while an
+   image start is matched to its dump record, into the drop step, with 6.4 and 7.2 ns of routing.
+   That logic did not change, but the placement around it did. Registering the first-word flag in
+   the image output beside the address would take the compare off the path, and has not been
+   tried. The SDRAM row compare on which seed 2 missed in runs 19 and 21 (the arbiter's row into
+   controller A's `accept_row_equal`, seven LUTs) is unchanged and can become the worst path again
+   in another placement. A compare of the row one cycle later missed on three seeds (run 20) and
+   was not kept, and a register stage in front of each controller's command input has not been
+   tried.
 3. nextpnr 0.11.1 checks hold only within a clock and between related clocks. Every crossing here
    is between clocks that nextpnr treats as unrelated, and the asynchronous inputs are not timed,
    so neither gets a hold check. `scripts/pnr/hold_check.py` fails unless the log shows the

@@ -451,3 +451,26 @@ hold for this netlist and not for later changes. The worst paths left are still 
 with over 4 ns of routing, in the engine's state logic and the bridge's op decode. The whole-design
 route has not been repeated with these changes, seeds other than 1 to 3 were not run, and hold is
 not reported by this flow.
+
+## The shared FIFO cell's new options, commit fb4dfc8
+
+Commit 8727d29 gives `async_fifo` two options for the ingest (`LEVEL_READY`, `SPLIT_EMPTY`) and
+moves the default write ready and empty compares into generate branches. No Ethernet RTL changed,
+and the default logic of the cell is the same, but synthesis of the Ethernet side no longer gives
+the same netlist. `scripts/ooc/eth_ooc.sh` with `SEED` 1, 2 and 3 side by side on the tree of
+commit fb4dfc8 (RTL of bd4b778):
+
+| Seed | Commit | `clk` | `corr_rx` | `host_rx` | core |
+|---|---|---|---|---|---|
+| 1 | 6eae48c | 174.1 | 189.1 | 207.7 | 244.9 |
+| 2 | 6eae48c | 182.3 | 222.1 | 222.5 | 206.2 |
+| 3 | 6eae48c | 179.5 | 195.8 | 220.0 | 230.4 |
+| 1 | fb4dfc8 | 177.0 | 215.8 | 194.9 | 237.7 |
+| 2 | fb4dfc8 | 173.8 | 204.4 | 191.8 | 233.3 |
+| 3 | fb4dfc8 | 174.1 | 207.3 | 203.5 | 236.7 |
+
+Every clock meets its target on every seed, but `clk` is 8.5 and 5.4 MHz slower on seeds 2 and 3
+than on 6eae48c. Placement uses 6,967 LUT4 sites and 5,739 flip-flops (6eae48c: 6,990 and 5,739).
+A trial copy of the cell that kept the default path in the text of 13d808e and added the options
+around it gave 173.6 MHz for `clk` on seed 1, so it did not restore the netlist either, and it
+slowed the ingest's `core_clk` to 111.2, 118.4 and 110.5 MHz. It was not kept.

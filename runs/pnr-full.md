@@ -749,3 +749,44 @@ seed 1 core 11.70 ns, 7.74 ns routing  u_fft.transform.tw1.w_re_ir -> p_ir
 The SDRAM row compare of known issue 2, which seed 2 missed in runs 19 and 21, is not the worst
 path on any seed of this netlist, although the SDRAM RTL has not changed. `runs/pnr-placement.png`
 is drawn from seed 1 of this run.
+
+## Run 24: the release run, commit bd4b778
+
+`make release` on a clean clone of commit bd4b778 ran `make pnr` on seeds 1 to 4 beside the other
+release checks, no allow-fail (1,721 to 2,146 s each). Its RTL carries the ingest mends of commits
+b44e1e7 to bd4b778: no swap or write report of an operation that a `sys_clk` reset met, and the
+shorter ingest paths of `runs/ooc-ingest.md`. Seeds 1 to 3 met every clock, hold within each clock
+and between related clocks, and the crossing check, and the planted word limit was caught on each.
+Seed 4 missed `sys_clk`.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| `core_clk` | 83.33 MHz | 94.8 | 87.0 | 91.3 | 89.1 |
+| `sys_clk` | 125 MHz | 127.3 | 129.4 | 126.7 | 115.4 |
+| `corr_rgmii_rxc` | 125 MHz | 187.2 | 211.2 | 180.6 | 198.2 |
+| `host_rgmii_rxc` | 125 MHz | 184.0 | 185.3 | 195.9 | 180.5 |
+| `make pnr` | | passed | passed | passed | failed |
+
+On seed 1 the design uses 63,570 LUT4 sites (76 %), 46,799 flip-flops, 156 DP16KD and 80
+MULT18X18D. The crossing check found 53 gray-pointer buses with a skew of at most 1.44 ns against
+the shorter period, and handshake and other words of at most 2.07 ns, on seeds 1 to 3. Seed 4
+stopped at the `sys_clk` miss, so its hold and crossing checks did not run.
+
+The miss of seed 4, and the worst `sys_clk` path of seed 3, run from the image output's request
+address through the image-start compare of the core (`img_req_addr[11:0] == 0`) and
+`image_matching_next` into the drop step's ready, across the die:
+
+```
+seed 4 sys   8.66 ns, 7.16 ns routing  u_image_output.req_addr -> 5 LUTs -> drop step (owed_any_next)
+seed 3 sys   7.90 ns, 6.40 ns routing  u_image_output.req_addr -> drop step
+seed 2 sys   7.73 ns, 6.23 ns routing  u_sdram.g_port[5].u_port.pointer_reset -> drop step
+seed 1 sys   7.85 ns, 6.56 ns routing  u_image_output.load_word -> u_host_mac_tx
+seed 1 core 10.55 ns, 7.01 ns routing  u_fft.columns.product_2 -> corrected_3 (LSR)
+```
+
+The image-start match is the core's `sys_clk` logic that holds a drop for the five cycles in which
+an image start is matched to its dump record. It is unchanged since run 23, where its drop step was
+already the end of the worst path on seeds 1 to 3, with the SDRAM port 5 registers as the source.
+Its compare of the request address is combinational from the image output, whose registers the
+placer put 40 to 45 columns away on seed 4. No change was made for this run. `runs/pnr-placement.png`
+is drawn from seed 1 of this run.
