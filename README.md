@@ -75,7 +75,7 @@ Set `build/` to a link into a cache folder before a long run, for example
 
 ## Status
 
-The figures below come from `make release` of release 1.1 on commit c979b3f (section "Release 1.1"),
+The figures below come from `make release` of release 1.1 on commit bd4b778 (section "Release 1.1"),
 unless another commit or run is named beside them. Both stations run on the same image: the
 256-antenna cases set `ANTENNA_COUNT` to 256 and send header version 1, the 264-antenna cases set it
 to 264 and send version 2.
@@ -83,23 +83,23 @@ to 264 and send version 2.
 | Requirement | 264 antennas | 256 antennas | Evidence |
 |---|---|---|---|
 | Model error at least 50 dB below the image peak on every sky | met, worst 56.3 dB over all 32 channels of eight skies | met, worst 56.3 dB | `make model-accuracy`, `runs/model-accuracy.md`, `runs/release.md` |
-| Every clock met in the whole design with real I/O, no allow-fail, on the committed seed and one other | met on all four seeds, the committed seed 1 included: `core_clk` 85.5 to 95.0 MHz against 83.33 MHz, `sys_clk` 128.3 to 130.2 MHz against 125 MHz (known issue 2), receive clocks 159.7 MHz or more | same image | `runs/pnr-full.md` run 23 |
-| Hold met | met, no violation on seeds 1 to 4 within each clock and between related clocks. nextpnr does not check crossings between unrelated clocks (known issue 3) | same image | `scripts/pnr/hold_check.py`, `runs/pnr-full.md` run 23 |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met on seeds 1 to 4: 53 gray-pointer buses with skew at most 1.04 ns against the shorter period, handshake and other words at most 2.71 ns against their limits, a planted limit caught on each seed | same image | `scripts/pnr/crossings.py`, `runs/pnr-full.md` run 23 |
+| Every clock met in the whole design with real I/O, no allow-fail, on the committed seed and one other | met on seeds 1 to 3, the committed seed 1 included: `core_clk` 87.0 to 94.8 MHz against 83.33 MHz, `sys_clk` 126.7 to 129.4 MHz against 125 MHz, receive clocks 180.5 MHz or more. Seed 4 misses `sys_clk` at 115.4 MHz (known issue 2) | same image | `runs/pnr-full.md` run 24 |
+| Hold met | met, no violation on seeds 1 to 3 within each clock and between related clocks; not checked on seed 4, which stopped at its `sys_clk` miss. nextpnr does not check crossings between unrelated clocks (known issue 3) | same image | `scripts/pnr/hold_check.py`, `runs/pnr-full.md` run 24 |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met on seeds 1 to 3: 53 gray-pointer buses with skew at most 1.44 ns against the shorter period, handshake and other words at most 2.07 ns against their limits, a planted limit caught on each seed | same image | `scripts/pnr/crossings.py`, `runs/pnr-full.md` run 24 |
 | Each external interface has a timing budget with its assumed figures marked | met for SDRAM and RGMII with every pin register in its I/O cell; device, PHY and board figures assumed (known issues 5 and 6) | same image | `doc/clocking.rst` |
 | Every port pinned with its I/O standard, no bank mixing 2.5 and 3.3 V | met | same image | `make lpf-check`, `doc/pins.rst` |
-| Bitstream packs, flash image with golden and update images | met, `ecppack` on seeds 1 to 4; the flash image of seed 1 built with `ecpmulti` and its layout checked (golden image at 0x400000, update image at 0, jump table in the last sector), a wrong layout refused | same image | `runs/pnr-full.md` run 23, `runs/release.md` |
-| Gridding within the period at worst alignment (regular layout) | met, two dumps gridded in 116.4 and 112.0 ms of the 125 ms period, bit-exact | met, 109.2 and 105.7 ms, bit-exact | `make top-sim-worst-264`, `make top-sim-worst`, `runs/top-sim.md` |
+| Bitstream packs, flash image with golden and update images | met, `ecppack` on seeds 1 to 3; the flash image of seed 1 built with `ecpmulti` and its layout checked (golden image at 0x400000, update image at 0, jump table in the last sector), a wrong layout refused | same image | `runs/pnr-full.md` run 24, `runs/release.md` |
+| Gridding within the period at worst alignment (regular layout) | met, two dumps gridded in 116.5 and 112.0 ms of the 125 ms period, bit-exact | met, 109.2 and 105.7 ms, bit-exact | `make top-sim-worst-264`, `make top-sim-worst`, `runs/top-sim.md` |
 | Sixteen full dense-core dumps at line rate, no dump lost, images within 250 ms | met: 512 images bit-exact, no dump or frame lost, worst latency 97.5 ms, 1,616 checks passed | met: 512 images bit-exact, worst latency 91.6 ms, 1,616 checks passed | `runs/top-sim.md` |
 | Input and output rates | input 568.8 Mb/s of correlator payload and output 268.4 Mb/s of image pixels per dump period over sixteen dumps | input 534.8 Mb/s, output 268.4 Mb/s over sixteen dumps | `runs/top-sim.md` |
-| SDRAM peak within 700 MB/s (review finding T3) | met over sixteen dumps: peak over 10 ms 280.8 MB/s on controller A, 281.7 MB/s on B, 558.7 MB/s on both | met, the higher of the two stations: 287.4, 289.9 and 569.7 MB/s | `runs/top-sim.md` |
+| SDRAM peak within 700 MB/s (review finding T3) | met over sixteen dumps: peak over 10 ms 280.7 MB/s on controller A, 282.6 MB/s on B, 561.2 MB/s on both | met, the higher of the two stations: 287.8, 289.8 and 570.2 MB/s | `runs/top-sim.md` |
 | Header versions and station changes without a rebuild | met: version 2 at 264 antennas, version 1 refused (reason 3); `ANTENNA_COUNT` changed 256, 264, 256 between runs with a bit-exact dump after each | met: versions 1 and 2 accepted | `make top-sim-modes` (468 checks), `make top-sim-264` and `make top-sim-versions` (CI) |
 | A lost link or incomplete dump is dropped and flagged, the next dump images with no reset | met in the top-level cases at 8 antennas (link loss, bad frames, drop burst, resets of each domain and at a dump's close, grid limit, grid wait, a storm of a hundred single-packet dumps, three dumps back to back at line rate) and in the cases of the defects mended for this release (board reset in the bank copy, drops with the host link down, a staging drop reported once, the cut dump after a reset, flash access after a reset, `CORR_HEADROOM` above 15, receive errors, op codes 2 and 3, `sync_fifo` in reset, a commit and a bank 1 write after a `sys_clk` reset, also one inside the bank copy, late packets of a dropped or completed dump after a `sys_clk` or board reset) | same cases | `make test`, `runs/defect-cases.md` |
 | Dump buffer and lane pipeline protocols model-checked | met, both models pass and each of the eleven seeded faults gives a counterexample | same models | `make model`, `runs/murphi.md`, `runs/release.md` |
 | Out-of-context timing a third above each clock | met for the lane, the gridder, the Ethernet side (177.0, 173.8 and 174.1 MHz against 167 MHz on seeds 1 to 3 of commit fb4dfc8, slower than 6eae48c on two seeds, known issue 1) and the ingest (`core_clk` 118.3 to 122.2 MHz against 111.11 MHz, `sys_clk` 267.1 to 282.6 MHz against 200 MHz on seeds 1 to 3 of commit bd4b778); missed on some seeds by the SDRAM subsystem and `fft_band` (known issue 1) | same units | `runs/ooc-*.md` |
-| 90% line coverage of the testbench | met, 96.2% of the RTL's lines over the cases of `make test`, the worst-alignment layout and one full dump, the ingest at 90.8% and every other unit at 95.3% or more (known issue 10); the generated twiddle tables are left out | same build | `runs/coverage.md` |
+| 90% line coverage of the testbench | met, 96.4% of the RTL's lines over the cases of `make test`, the worst-alignment layout and one full dump, the ingest at 92.5% and every other unit at 95.3% or more (known issue 10); the generated twiddle tables are left out | same build | `runs/coverage.md` |
 | Smoke test on the synthesized netlist | met: the netlist of the release commit under the top-level testbench on a 264-antenna dump, the register script and channels 0 to 9 bit-exact, a wrong expected pixel caught | not run at 256 on this netlist | `runs/netlist-smoke.md` |
-| Short four-state run in Icarus, no unknown control output after reset | met, 5,171,146 checks over 900 us and both short dumps; a register without reset is caught | same run | `runs/fourstate.md`, `runs/release.md` |
+| Short four-state run in Icarus, no unknown control output after reset | met, 5,171,058 checks over 900 us and both short dumps; a register without reset is caught | same run | `runs/fourstate.md`, `runs/release.md` |
 | Planted faults caught | met: every one of the 16 rows that has its line caught by one `faults-full`, rows 1 to 3 in CI; rows 5, 7 and 11 gone (known issue 9) | same rows | `tests/faults/table.csv`, `runs/faults.md` |
 
 ## Known issues
@@ -172,11 +172,11 @@ restated here.
    because the rewrites of the dump record and the status path removed their lines, and
    `faults-full` of the release caught the other 16 (`runs/faults.md`). Rows 2 and 14 were
    caught there by a time-out, row 14 because its loop never ends.
-10. The 217 lines that the coverage run of the release leaves uncovered hide behaviour that no
+10. The 206 lines that the coverage run of the release leaves uncovered hide behaviour that no
     case shows. For release 1.0 the uncovered lines were read and found to be bins longer than one
     block with 8 antennas, the saturation paths, several binner drop reasons, error paths of the
     register bridge and the packet engine, and a write of `REBOOT` (`runs/coverage.md`). They were
-    not read again for release 1.1. The ingest stands at 90.8 % with the full dump merged, and the
+    not read again for release 1.1. The ingest stands at 92.5 % with the full dump merged, and the
     defect cases are not among the coverage cases.
 11. Rows of the request-meeting table in `doc/interface.rst` without a test: the grid limit in the
     cycle in which the scheduler takes the dump (the limit falls on a count of microsecond level
@@ -242,40 +242,44 @@ restated here.
 
 ## Release 1.1
 
-Release 1.1 is the RTL of commit c979b3f. It is the 264-antenna release of commit 196b3e4 with
-eleven RTL defects mended (`runs/defect-cases.md`), the reset of the SDRAM port FIFOs taken from
+Release 1.1 is the RTL of commit bd4b778. It is the 264-antenna release of commit 196b3e4 with
+twelve RTL defects mended (`runs/defect-cases.md`), the reset of the SDRAM port FIFOs taken from
 their hold registers, which the place and route of the mends needed (`runs/pnr-full.md`, runs 18
-and 19), and the Ethernet logic shortened so that it is as fast out of context as before the
-mends (`runs/ooc-eth.md`). `make -j12 release FAULT_JOBS=3` ran on a clean clone of commit
-c979b3f from 06:49 to 09:09 on 23 December on a 15-core machine (`runs/release.md`). It printed:
+and 19), the Ethernet logic shortened (`runs/ooc-eth.md`), and the ingest's paths shortened so
+that it is faster out of context than before its known-bank mend (`runs/ooc-ingest.md`).
+`make -j12 release FAULT_JOBS=3` ran on a clean clone of commit bd4b778 from 17:37 on 23 December
+to 20:17 on a 15-core machine (`runs/release.md`). Every check passed except place and route seed
+4. The summary counts place and route as passed when seed 1 and one other seed pass, as the
+requirements set it, so its last line reads as below:
 
 ```
-release summary for commit c979b3f
+release summary for commit bd4b778
 check              result    seconds
 checkout           pass            0
-prepare            pass          395
-top-sim-full       pass         7341
-top-sim-full-264   pass         7379
-pnr-seed1          pass         2555
-pnr-seed2          pass         2343
-pnr-seed3          pass         2147
-pnr-seed4          pass         2446
-top-sim-worst      pass         1330
-top-sim-worst-264  pass         1435
-top-sim-modes      pass         1629
-coverage           pass         3895
-model              pass          239
-model-accuracy     pass          322
-netlist-smoke      pass         8022
-fourstate          pass          454
+prepare            pass          296
+top-sim-full       pass         7971
+top-sim-full-264   pass         8044
+pnr-seed1          pass         1721
+pnr-seed2          pass         2146
+pnr-seed3          pass         2127
+pnr-seed4          FAIL         1861
+top-sim-worst      pass         1223
+top-sim-worst-264  pass         1303
+top-sim-modes      pass         1457
+coverage           pass         3940
+model              pass          176
+model-accuracy     pass          277
+netlist-smoke      pass         8759
+fourstate          pass          465
 flash-image        pass            5
-faults-full        pass         4689
-doc-check          pass           72
+faults-full        pass         4504
+doc-check          pass           44
 release: every check passed
 ```
 
 Place and route passes when the committed seed 1 and at least one other seed meet every clock, as
-the requirements set it, and all four seeds met every clock. The tools:
+the requirements set it. Seeds 1 to 3 met every clock, and seed 4 missed `sys_clk` (known issue
+2). The tools:
 
 | Tool | Version |
 |---|---|
@@ -291,24 +295,25 @@ the requirements set it, and all four seeds met every clock. The tools:
 |---|---|---|
 | `model` | 13 of 13 | `runs/release.md` |
 | `model-accuracy` | worst 56.3 dB at both stations | `runs/release.md` |
-| `fourstate-full`, `fourstate-fault` | 5,171,146 checks, planted register without reset caught | `runs/release.md` |
-| `top-sim-worst`, `top-sim-worst-264` | two regular dumps bit-exact, latency at most 109.2 and 116.4 ms | `runs/top-sim.md` |
+| `fourstate-full`, `fourstate-fault` | 5,171,058 checks, planted register without reset caught | `runs/release.md` |
+| `top-sim-worst`, `top-sim-worst-264` | two regular dumps bit-exact, latency at most 109.2 and 116.5 ms | `runs/top-sim.md` |
 | `top-sim-modes` | 468 checks | `runs/top-sim.md` |
-| `pnr` seeds 1 to 4, `crossings-fault` | every clock and hold met, `sys_clk` 128.3 to 130.2 MHz, planted word limit caught | `runs/pnr-full.md` run 23 |
+| `pnr` seeds 1 to 4, `crossings-fault` | seeds 1 to 3 meet every clock and hold, `sys_clk` 126.7 to 129.4 MHz, planted word limit caught; seed 4 misses `sys_clk` at 115.4 MHz | `runs/pnr-full.md` run 24 |
 | flash image of seed 1, wrong layout | layout checked, wrong golden address refused | `runs/release.md` |
 | `top-sim-full`, sixteen dumps at 256 and at 264 antennas | 512 images bit-exact each, latency at most 91.6 and 97.5 ms | `runs/top-sim.md` |
-| `coverage` | 96.2 % over the cases of `make test`, the worst layout and one full dump | `runs/coverage.md` |
+| `coverage` | 96.4 % over the cases of `make test`, the worst layout and one full dump | `runs/coverage.md` |
 | `faults-full` | 16 rows caught, rows 5, 7 and 11 listed as gone | `runs/faults.md` |
 | `netlist-smoke` | 264-antenna dump, channels 0 to 9 bit-exact, wrong expected pixel caught | `runs/netlist-smoke.md` |
 | `doc-check` | 275 figures | |
 
-`make test` is not part of `make release`. `.ci/run` passed on a fresh clone of commit a8828d9,
-whose RTL is that of the release, with an empty HOME in 748 s. Commits after c979b3f change only
-documents and run records. No script or patch of an ECO is kept, because no layout was changed by
-hand. The release before the last two mends, commit 29cb192 (the RTL of 3346967), passed the same
-checks on 22 December except place and route seed 2, which missed `sys_clk` at 116.69 MHz (run 21),
-and commit 196b3e4, before all the mends, passed them on 21 December except seed 2 and a single
-`faults-full` run. `runs/` keeps their figures under their headings.
+`make test` is not part of `make release`. `.ci/run` passed on a fresh clone of commit 557f71e,
+whose RTL is that of the release, with an empty HOME in 1,135 s beside the release run. Commits
+after bd4b778 add the unit testbench of the FIFO cell's options and change documents and run
+records. No script or patch of an ECO is kept, because no layout was changed by hand. The release
+of commit c979b3f, before the last mends, passed every check on 23 December with all four seeds,
+commit 29cb192 passed them on 22 December except seed 2 (run 21), and commit 196b3e4, before all
+the mends, passed them on 21 December except seed 2 and a single `faults-full` run. `runs/` keeps
+their figures under their headings.
 
 Against release 1.0 it carries:
 

@@ -202,3 +202,25 @@ both full-size runs (`top-sim-worst`, 159.6 ms in 1,254 s, and one full dump, 30
 The truncated coverage file was caught. The 217 uncovered lines were not read for this commit.
 The cases of the defect mends, the new reset cases among them, are not coverage cases, so the
 lines that only they reach count as uncovered.
+
+## Release run of commit bd4b778
+
+`make -j12 release` on a clean clone of commit bd4b778, whose RTL carries the ingest's dropped
+reports after a `sys_clk` reset and its shorter paths, ran the counting build over the same 33 runs
+and passed in 3,940 s:
+
+| Unit | Lines | Covered | Line % |
+|---|---:|---:|---:|
+| common | 133 | 133 | 100.0 |
+| eth | 1,725 | 1,644 | 95.3 |
+| fft | 813 | 779 | 95.8 |
+| grid | 763 | 752 | 98.6 |
+| ingest | 760 | 703 | 92.5 |
+| sdram | 989 | 982 | 99.3 |
+| top | 618 | 602 | 97.4 |
+| total | 5,801 | 5,595 | 96.4 |
+
+The ingest and the FIFO cell have more lines than on c979b3f, and 57 lines of the ingest are
+uncovered against 68 before. Which lines moved was not read. The truncated coverage file was caught. The 206
+uncovered lines were not read for this commit. `make unit-async-fifo` runs in Icarus and is not
+counted.

@@ -203,3 +203,22 @@ fault 19: caught in 432 s: tb: FAIL unexpected drop of dump 0 reason 0 | ...
 ```
 
 Every row that has its line is caught in one call. Rows 2 and 14 were caught by a time-out.
+
+### Release run of commit bd4b778
+
+`faults-full` in `make -j12 release` (three jobs) on a clean clone of commit bd4b778, whose RTL
+carries the ingest's dropped reports after a `sys_clk` reset and its shorter paths, passed in
+4,504 s. No row moved.
+
+```
+fault 5: gone, listed and not run
+fault 7: gone, listed and not run
+fault 11: gone, listed and not run
+fault 2: caught in 241 s: unit ingest: FAIL (simulator exit 124) | ...
+fault 14: caught in 2400 s: time-out
+fault 19: caught in 445 s: tb: FAIL unexpected drop of dump 0 reason 0 | ...
+16 caught, 0 missed, 0 not located, 0 gone
+16 passed, 0 failed
+```
+
+Every row that has its line is caught in one call. Rows 2 and 14 were caught by a time-out.

@@ -1,5 +1,56 @@
 # Release runs
 
+## Release 1.1, commit bd4b778
+
+`make -j12 release FAULT_JOBS=3` on a clean clone of commit bd4b778, from 17:37 to 20:17 UTC on 23
+December, on a 15-core machine with out-of-context runs of the Ethernet side and the ingest and a
+`.ci/run` beside it. The RTL carries the dropped reports of ingest operations that a `sys_clk`
+reset meets and the shorter ingest paths of `runs/ooc-ingest.md`.
+
+```
+release summary for commit bd4b778
+check              result    seconds  where
+checkout           pass            0  build/release/logs/checkout.log
+prepare            pass          296  build/top/synth_stat.txt
+top-sim-full       pass         7971  build/release/logs/top-sim-full.log
+top-sim-full-264   pass         8044  build/release/logs/top-sim-full-264.log
+pnr-seed1          pass         1721  build/pnr/seed1/summary.md
+pnr-seed2          pass         2146  build/pnr/seed2/summary.md
+pnr-seed3          pass         2127  build/pnr/seed3/summary.md
+pnr-seed4          FAIL         1861  build/pnr/seed4/summary.md
+top-sim-worst      pass         1223  build/release/logs/top-sim-worst.log
+top-sim-worst-264  pass         1303  build/release/logs/top-sim-worst-264.log
+top-sim-modes      pass         1457  build/release/logs/top-sim-modes.log
+coverage           pass         3940  build/coverage/coverage.md
+model              pass          176  build/murphi
+model-accuracy     pass          277  build/model/accuracy_table.md
+netlist-smoke      pass         8759  build/release/logs/netlist-smoke.log
+fourstate          pass          465  build/fourstate/fourstate_full.log
+flash-image        pass            5  build/eth/flash/castle_img_flash.bin
+faults-full        pass         4504  build/release/logs/faults-full.log
+doc-check          pass           44  build/release/logs/doc-check.log
+release: logs in build/release/logs
+release: every check passed
+```
+
+Place and route seed 4 missed `sys_clk` (`runs/pnr-full.md` run 24). The summary counts place and
+route as passed when seed 1 and one other seed pass, as the requirements set it, so it printed its
+last line although seed 4 failed. Lines from the logs of the shorter checks:
+
+```
+model:           13 passed, 0 failed
+model-accuracy:  diffuse_band 256 antennas worst 56.3 dB, diffuse_band 264 antennas worst 56.3 dB
+fourstate:       pass, 5171058 checks over 900 us, no unknown control output
+fourstate-fault: reboot timer without reset caught
+flash-image:     release-flash-fault: golden image at 0x300000 caught
+doc-check:       budget check: 275 passed, 0 failed
+netlist-smoke:   image dump 1 channel 9 whole and compared at 98.953 ms, 13 register reads matched
+```
+
+The figures of the longer checks are in `runs/top-sim.md`, `runs/coverage.md`, `runs/faults.md`,
+`runs/netlist-smoke.md` and `runs/pnr-full.md` (run 24). `make test` is not part of the release
+target. `.ci/run` passed on a fresh clone of commit 557f71e in 1,135 s beside the release.
+
 ## Release 1.1, commit c979b3f
 
 `make -j12 release FAULT_JOBS=3` on a clean clone of commit c979b3f, from 06:49 to 09:09 UTC on 23

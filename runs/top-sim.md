@@ -497,3 +497,25 @@ input 534.8 and 568.8 Mb/s, output 268.4 Mb/s, and SDRAM peaks of 287.4 and 289.
 controller at 256 antennas and 280.8 and 281.7 MB/s at 264. `top-sim-worst` and
 `top-sim-worst-264` passed with 258 checks each and the same latencies (109.2 and 116.4 ms at
 most), and `top-sim-modes` with 468 checks.
+
+## Release run of commit bd4b778
+
+`make release` on a clean clone of commit bd4b778, whose RTL carries the ingest's dropped reports
+after a `sys_clk` reset and its shorter paths, at 0.26 ms of device time a second beside the other
+checks:
+
+```
+256: tb: worst latency 91.620 ms from a dump's last packet to its last image
+256: tb: SDRAM both controllers peak 570.2 MB/s over the 10 ms ending at 409 ms
+256: tb: simulated 2034.580 ms in 7805 s, 0.261 ms/s
+256: tb: 1616 passed, 0 failed
+264: tb: worst latency 97.494 ms from a dump's last packet to its last image
+264: tb: SDRAM both controllers peak 561.2 MB/s over the 10 ms ending at 1919 ms
+264: tb: simulated 2044.195 ms in 7866 s, 0.260 ms/s
+264: tb: 1616 passed, 0 failed
+```
+
+512 images were bit-exact at each station, with input 534.8 and 568.8 Mb/s and output 268.4 Mb/s.
+The SDRAM peaks per controller were 287.8 and 289.8 MB/s at 256 antennas and 280.7 and 282.6 MB/s
+at 264. `top-sim-worst` and `top-sim-worst-264` passed with 258 checks each and the latencies of
+commit c979b3f (109.2 and 116.5 ms at most), and `top-sim-modes` with 468 checks.
