@@ -239,6 +239,9 @@ restated here.
     times, so a change of the set-up's length moves the dump starts away from them. Each table
     write is answered one `sys_clk` cycle later since commit 8727d29, and its times were moved by
     2.712 us to match.
+22. `doc/floorplan.rst`, `doc/clocking.rst` and the timing table of `doc/specification.rst` still
+    give the placement and clock figures of run 23 (commit c979b3f). This README and `runs/` give
+    those of run 24.
 
 ## Release 1.1
 
