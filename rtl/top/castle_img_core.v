@@ -1205,29 +1205,26 @@ module castle_img_core #(
             slot_seq[handoff_info[32]] <= handoff_info[31:0];
 
     // Follow the image output through its SDRAM reads. An image starts with the read of
-    // its first burst and ends when its last word has come back. Register the port
-    // handshake first, because its ready comes from the arbiter.
-    reg request_taken;
-    reg request_first;
+    // its first burst and ends when its last word has come back. The port handshake and
+    // the compare of its address go straight into one register, because the ready comes
+    // from the arbiter and the address from the image output, far apart on the die.
+    reg image_start;
     reg request_slot;
     reg word_returned;
 
     always @(posedge sys_clk or posedge sys_local_reset)
         if (sys_local_reset) begin
-            request_taken <= 1'b0;
+            image_start   <= 1'b0;
             word_returned <= 1'b0;
         end else begin
-            request_taken <= img_req_valid & img_req_ready;
+            image_start   <= img_req_valid & img_req_ready & (img_req_addr[11:0] == 12'd0);
             word_returned <= img_rdata_valid;
         end
 
-    always @(posedge sys_clk) begin
-        request_first <= img_req_addr[11:0] == 12'd0;
-        request_slot  <= img_req_addr[17];
-    end
+    always @(posedge sys_clk)
+        request_slot <= img_req_addr[17];
 
-    wire image_start = request_taken & request_first;
-    wire start_slot  = request_slot;
+    wire start_slot = request_slot;
 
     // Report each image start to the core, which passes on the next image. A start
     // during a core reset belongs to an image that the reset has already forgotten.
@@ -1266,17 +1263,18 @@ module castle_img_core #(
 
     // Hold drops and the end of a core reset for the five cycles in which an image start
     // is matched to its record. A status word decided then would miss the image and
-    // overtake it at the output.
-    reg  image_matching;
-    wire image_matching_next = (img_req_valid & img_req_ready & (img_req_addr[11:0] == 12'd0)) |
-                               image_start | image_started | (image_looked_up & image_seq_known) |
-                               image_counted;
+    // overtake it at the output. The first of the five cycles is the start register
+    // itself; a register covers the four after it.
+    reg  image_matching_later;
+    wire image_matching_later_next = image_start | image_started | (image_looked_up & image_seq_known) |
+                                     image_counted;
+    wire image_matching = image_start | image_matching_later;
 
     always @(posedge sys_clk or posedge sys_local_reset)
         if (sys_local_reset)
-            image_matching <= 1'b0;
+            image_matching_later <= 1'b0;
         else
-            image_matching <= image_matching_next;
+            image_matching_later <= image_matching_later_next;
 
 `ifndef SYNTHESIS
     // The register above must follow the five match steps exactly
@@ -1558,10 +1556,13 @@ module castle_img_core #(
     reg  [87:0]        word;
     reg                word_busy;
 
-    // A drop is only compared while it is held, so drop_compared implies drop_held
+    // A drop is only compared while it is held, so drop_compared implies drop_held. The
+    // drop_ready register leaves out an image start in the step's own cycle, which the
+    // step takes from the start register, so that no path runs from the arbiter's ready
+    // through the drop terms.
     reg  drop_ready;
     wire owed_step = ~word_busy & ~core_reset_begins & (|owed_pick);
-    assign drop_step = drop_ready & ~core_reset_begins;
+    assign drop_step = drop_ready & ~core_reset_begins & ~image_start;
 
     // Keep the record of a word in flight until the image output takes the word. Its
     // status queue is on sys_clk and has no reset, so the word is safe from then on.
@@ -1587,10 +1588,12 @@ module castle_img_core #(
         if (sys_local_reset)
             drop_ready <= 1'b0;
         else
-            drop_ready <= ~word_busy_next & ~image_matching_next & ~image_matching & drop_compared_next &
+            drop_ready <= ~word_busy_next & ~image_matching_later_next & ~image_matching & drop_compared_next &
                           ~owed_any_next;
 
 `ifndef SYNTHESIS
+    // The step must be taken exactly when all of its terms hold in its own cycle, an image
+    // start among them, as it was when drop_ready took the port handshake itself
     reg image_matching_before;
 
     always @(posedge sys_clk or posedge sys_local_reset)
@@ -1600,9 +1603,14 @@ module castle_img_core #(
             image_matching_before <= image_matching;
 
     always @(posedge sys_clk or posedge sys_local_reset)
-        if (!sys_local_reset && drop_ready != (~word_busy & ~image_matching & ~image_matching_before &
+        if (!sys_local_reset && drop_ready != (~word_busy & ~image_matching_later & ~image_matching_before &
                                                drop_compared & ~owed_any))
             $fatal(1, "castle_img_core: drop_ready differs from its terms");
+
+    always @(posedge sys_clk or posedge sys_local_reset)
+        if (!sys_local_reset && drop_step != (~word_busy & ~image_matching & ~image_matching_before &
+                                              drop_compared & ~owed_any & ~core_reset_begins))
+            $fatal(1, "castle_img_core: drop_step differs from its terms");
 `endif
 
     // Summarize the compare one cycle ahead of the step, from the same record state as
