@@ -133,7 +133,9 @@ reset that finds such an image keeps its reason, and the record queues the word 
 left. Later drops of the dump are discarded meanwhile. An image start takes five ``sys_clk`` cycles
 to reach its record, so a drop, or the end of a core reset, waits while a match is in those cycles.
 A drop waits one cycle more, because the record acts on it a cycle after the decision, from record
-state that is one cycle old. Neither the status queue nor the image output waits on the record, and
+state that is one cycle old. A drop also waits in the cycle after the image output offers the first
+read of an image, whether the port takes it or not, so that no drop is decided in the cycle in
+which an image start is registered. Neither the status queue nor the image output waits on the record, and
 only one image leaves at a time, so a word is held for one image time at most.
 
 The queue and the steps in front of it have no reset. An entry leaves the queue only in the cycle

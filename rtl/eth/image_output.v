@@ -42,6 +42,7 @@ module image_output #(
     input  wire        req_ready,
     output wire        req_write,
     output reg  [20:0] req_addr,
+    output reg         req_first,
     output wire        wdata_valid,
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire        wdata_ready,
@@ -274,6 +275,14 @@ module image_output #(
     end
 
 `ifndef SYNTHESIS
+    // req_first flags exactly the requests whose low twelve address bits are zero, which
+    // the core takes as an image start
+    always @(posedge clk or posedge rst)
+        if (!rst && req_first != (req_valid && req_addr[11:0] == 12'd0))
+            $fatal(1, "image_output: req_first differs from the request address");
+`endif
+
+`ifndef SYNTHESIS
     // Report a push into a full queue
     always @(posedge clk)
         if (status_push & (status_count == 5'd16) & ~status_queue_pop)
@@ -480,6 +489,7 @@ module image_output #(
             fetch_allowed        <= 1'b0;
             req_valid            <= 1'b0;
             req_addr             <= 21'd0;
+            req_first            <= 1'b0;
             send_frame           <= 8'd0;
             send_frame_next      <= 8'd1;
             send_count           <= 11'd0;
@@ -544,11 +554,14 @@ module image_output #(
                 buffer_write_address <= {fetch_frame[0], 8'd0};
                 req_valid            <= 1'b1;
                 req_addr             <= IMAGE_BASE + {3'd0, image_slot, image_channel, fetch_frame[6:0], 5'd0};
+                req_first            <= fetch_frame[6:0] == 7'd0;
             end
 
+            // Only the first burst of an image has its low twelve address bits at zero
             if (req_valid & req_ready) begin
                 fetch_burst <= fetch_burst + 1'b1;
                 req_addr    <= req_addr + 1'b1;
+                req_first   <= 1'b0;
                 if (fetch_burst == 6'd31)
                     req_valid <= 1'b0;
             end

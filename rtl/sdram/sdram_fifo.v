@@ -36,12 +36,13 @@ module sdram_fifo #(
     reg [ADDR_BITS:0] read_binary_sync;
     reg [ADDR_BITS:0] write_binary_sync;
 
+    // Decode each bit from the gray bits above it, not from the bit above, which the
+    // mapper would keep as a chain of one LUT a bit
     function [ADDR_BITS:0] gray_to_binary(input [ADDR_BITS:0] gray);
         integer i;
         begin
-            gray_to_binary[ADDR_BITS] = gray[ADDR_BITS];
-            for (i = ADDR_BITS - 1; i >= 0; i = i - 1)
-                gray_to_binary[i] = gray_to_binary[i + 1] ^ gray[i];
+            for (i = 0; i <= ADDR_BITS; i = i + 1)
+                gray_to_binary[i] = ^(gray >> i);
         end
     endfunction
 

@@ -100,7 +100,16 @@ module sdram_top #(
     wire [1:0]   data_cycle;
     wire [63:0]  capture_data;
 
-    wire init_done = &status_init_done;
+    // The ports take the end of the power-up sequence from a register of their own, because
+    // each controller sits beside its pins, far from the ports. It rises a cycle after the
+    // later of the two controllers' flags, and it falls with sys_reset as they do.
+    reg init_done;
+
+    always @(posedge sys_clk or posedge sys_reset)
+        if (sys_reset)
+            init_done <= 1'b0;
+        else
+            init_done <= &status_init_done;
 
     // Controller and pin reset copies
 

@@ -141,6 +141,7 @@ module castle_img_core #(
     wire        img_req_ready;
     wire        img_req_write;
     wire [20:0] img_req_addr;
+    wire        img_req_first;
     wire        img_wdata_valid;
     wire        img_wdata_ready;
     wire [31:0] img_wdata;
@@ -216,7 +217,7 @@ module castle_img_core #(
         .cfg_wdata(cfg_wdata), .cfg_rvalid(cfg_rvalid), .cfg_rdata(32'd0),
         .cfg_status(STATUS_ADDRESS),
         .img_req_valid(img_req_valid), .img_req_ready(img_req_ready),
-        .img_req_write(img_req_write), .img_req_addr(img_req_addr),
+        .img_req_write(img_req_write), .img_req_addr(img_req_addr), .img_req_first(img_req_first),
         .img_wdata_valid(img_wdata_valid), .img_wdata_ready(img_wdata_ready),
         .img_wdata(img_wdata), .img_rdata_valid(img_rdata_valid), .img_rdata(img_rdata),
         .img_wdone(img_wdone), .img_port_ready(img_port_ready),
@@ -1205,9 +1206,10 @@ module castle_img_core #(
             slot_seq[handoff_info[32]] <= handoff_info[31:0];
 
     // Follow the image output through its SDRAM reads. An image starts with the read of
-    // its first burst and ends when its last word has come back. The port handshake and
-    // the compare of its address go straight into one register, because the ready comes
-    // from the arbiter and the address from the image output, far apart on the die.
+    // its first burst and ends when its last word has come back. The image output flags
+    // that request (img_req_first, the low twelve address bits at zero) from a register,
+    // and the port handshake goes straight into the start register, because the ready
+    // comes from the arbiter and the image output lies far from both on the die.
     reg image_start;
     reg request_slot;
     reg word_returned;
@@ -1217,7 +1219,7 @@ module castle_img_core #(
             image_start   <= 1'b0;
             word_returned <= 1'b0;
         end else begin
-            image_start   <= img_req_valid & img_req_ready & (img_req_addr[11:0] == 12'd0);
+            image_start   <= img_req_valid & img_req_ready & img_req_first;
             word_returned <= img_rdata_valid;
         end
 
@@ -1556,13 +1558,13 @@ module castle_img_core #(
     reg  [87:0]        word;
     reg                word_busy;
 
-    // A drop is only compared while it is held, so drop_compared implies drop_held. The
-    // drop_ready register leaves out an image start in the step's own cycle, which the
-    // step takes from the start register, so that no path runs from the arbiter's ready
-    // through the drop terms.
+    // A drop is only compared while it is held, so drop_compared implies drop_held. No
+    // step is taken in the cycle after the image output offered the first request of an
+    // image, whether the port took it or not, so that an image start never meets a step
+    // and no path runs from the arbiter's ready or the start register into the step.
     reg  drop_ready;
     wire owed_step = ~word_busy & ~core_reset_begins & (|owed_pick);
-    assign drop_step = drop_ready & ~core_reset_begins & ~image_start;
+    assign drop_step = drop_ready & ~core_reset_begins;
 
     // Keep the record of a word in flight until the image output takes the word. Its
     // status queue is on sys_clk and has no reset, so the word is safe from then on.
@@ -1588,29 +1590,32 @@ module castle_img_core #(
         if (sys_local_reset)
             drop_ready <= 1'b0;
         else
-            drop_ready <= ~word_busy_next & ~image_matching_later_next & ~image_matching & drop_compared_next &
-                          ~owed_any_next;
+            drop_ready <= ~word_busy_next & ~image_matching_later_next & ~(img_req_valid & img_req_first) &
+                          ~image_matching & drop_compared_next & ~owed_any_next;
 
 `ifndef SYNTHESIS
-    // The step must be taken exactly when all of its terms hold in its own cycle, an image
-    // start among them, as it was when drop_ready took the port handshake itself
+    // drop_ready must follow its terms one cycle late, and a step must never meet an image
+    // start or fall in the cycle after one
     reg image_matching_before;
+    reg first_offered_before;
 
     always @(posedge sys_clk or posedge sys_local_reset)
-        if (sys_local_reset)
+        if (sys_local_reset) begin
             image_matching_before <= 1'b0;
-        else
+            first_offered_before  <= 1'b0;
+        end else begin
             image_matching_before <= image_matching;
+            first_offered_before  <= img_req_valid & img_req_first;
+        end
 
     always @(posedge sys_clk or posedge sys_local_reset)
-        if (!sys_local_reset && drop_ready != (~word_busy & ~image_matching_later & ~image_matching_before &
-                                               drop_compared & ~owed_any))
+        if (!sys_local_reset && drop_ready != (~word_busy & ~image_matching_later & ~first_offered_before &
+                                               ~image_matching_before & drop_compared & ~owed_any))
             $fatal(1, "castle_img_core: drop_ready differs from its terms");
 
     always @(posedge sys_clk or posedge sys_local_reset)
-        if (!sys_local_reset && drop_step != (~word_busy & ~image_matching & ~image_matching_before &
-                                              drop_compared & ~owed_any & ~core_reset_begins))
-            $fatal(1, "castle_img_core: drop_step differs from its terms");
+        if (!sys_local_reset && drop_step & (image_matching | image_matching_before))
+            $fatal(1, "castle_img_core: a drop step meets an image start");
 `endif
 
     // Summarize the compare one cycle ahead of the step, from the same record state as

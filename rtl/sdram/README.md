@@ -106,7 +106,7 @@ Between column commands the controller keeps 8 cycles, and 12 cycles from a READ
 
 ### Power-up and refresh
 
-After `sys_reset` the controller waits `INIT_WAIT` cycles with NOP and all DQM bits high, precharges all banks, issues 8 AUTO REFRESH commands and loads the mode register with 0x033 (burst length 8, sequential, CL3, burst writes). `status_init_done` then rises. A refresh is requested every 1,861 cycles. The controller stops issuing column and ACTIVE commands, precharges all banks once the transfers in flight allow it and issues AUTO REFRESH. A refresh waits about 20 cycles at most, so two refreshes stay well inside the 1,953 cycles that the device allows. The device model checks that limit.
+After `sys_reset` the controller waits `INIT_WAIT` cycles with NOP and all DQM bits high, precharges all banks, issues 8 AUTO REFRESH commands and loads the mode register with 0x033 (burst length 8, sequential, CL3, burst writes). `status_init_done` then rises. The ports see the end of the sequence of both devices from a register in `sdram_top`, one cycle after the later of the two flags. A refresh is requested every 1,861 cycles. The controller stops issuing column and ACTIVE commands, precharges all banks once the transfers in flight allow it and issues AUTO REFRESH. A refresh waits about 20 cycles at most, so two refreshes stay well inside the 1,953 cycles that the device allows. The device model checks that limit.
 
 ### Read data path
 

@@ -85,7 +85,7 @@ A reset of `core_clk` alone clears the ingest, the gridder, the FFT and the imag
 
 A record opens at the dump start and becomes free once the last of the dump's 32 images has left the MAC. The first drop of the dump that reaches an open record closes it and sends the dump's only status frame, and any later drop of the dump is discarded. Once all 32 have started to leave, a core reset no longer makes the record owe a frame, because the image output runs on `sys_clk` and sends that image whole, and a drop of the dump is discarded. When the core reset ends, every open record whose last beat had already been accepted by the ingest is owed a status frame with reason 8, and these frames are sent ahead of any further drop from the ingest. Each record keeps the reason of the frame that it owes or has sent. The images of such a dump that had started to leave before the reset are sent whole, and no other image of it is sent, because none survives in the core. The host therefore receives between 0 and 31 whole images of the dump and exactly one status frame, and never a partial image.
 
-The image output picks status frames ahead of image frames, so a record must not let its frame go while an image of its dump is leaving. Each record notes an image (`image_out`) from the cycle in which its start is matched to the record until `image_sent`. A drop, or the end of a core reset, that finds such an image keeps its reason and marks the record `closing`, and the record owes the frame once the image has left. Later drops of the dump are discarded meanwhile. At most one image leaves at a time, so a frame is held for one image time at most, and neither the status queue nor the image output waits on the record. An image start takes five `sys_clk` cycles to reach its record, so a drop step and the end of a core reset wait while a start is in those cycles (`image_matching`).
+The image output picks status frames ahead of image frames, so a record must not let its frame go while an image of its dump is leaving. Each record notes an image (`image_out`) from the cycle in which its start is matched to the record until `image_sent`. A drop, or the end of a core reset, that finds such an image keeps its reason and marks the record `closing`, and the record owes the frame once the image has left. Later drops of the dump are discarded meanwhile. At most one image leaves at a time, so a frame is held for one image time at most, and neither the status queue nor the image output waits on the record. An image start takes five `sys_clk` cycles to reach its record, so a drop step and the end of a core reset wait while a start is in those cycles (`image_matching`). The image output flags the first read of an image from a register (`img_req_first`), and a drop step also waits in the cycle after that read is offered, taken or not, so that the step never falls in the cycle of the start register.
 
 A dump whose last beat had not reached the ingest when the reset began stays open. When that beat arrives, the ingest drops the dump with reason 8, or the packet engine aborts it with its own reason 1 to 3. Whichever drop reaches the record first closes it, and any drop for a record that is owed or closed is discarded, so no dump gets a second frame. The abort beat itself only marks the record ended, because the engine's drop may reach the record a few cycles after the ingest has taken the beat.
 
