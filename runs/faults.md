@@ -222,3 +222,24 @@ fault 19: caught in 445 s: tb: FAIL unexpected drop of dump 0 reason 0 | ...
 ```
 
 Every row that has its line is caught in one call. Rows 2 and 14 were caught by a time-out.
+
+## Hand plants of the image-start checks, commit 239c0df
+
+The simulation checks that commit 239c0df adds (`req_first` against the request address in
+`image_output`, and no drop step in or right after an image start in `castle_img_core`) were run
+on copies of the tree with one line changed each, not through the fault table. Each copy built the
+top-level simulation and ran the named cases.
+
+| Plant | Cases | Result |
+|---|---|---|
+| `req_first` not cleared when the port takes a read | `top-sim-drop-burst` | caught at 1.718 ms: "image_output: req_first differs from the request address" |
+| `drop_step = (drop_ready \| image_start) & ~core_reset_begins` | `top-sim-drop-burst` | caught at 1.718 ms: "castle_img_core: a drop step meets an image start" |
+| `drop_ready` without the term of the offered first read | `top-sim-drop-burst`, `-requests-dropped`, `-status-word`, `-reset-leaving`, `-core-reset-leaving`, `-status-overflow`, `-reset-close` | not caught, every case passed |
+
+The third plant removes the term that keeps a drop step out of the cycle of an image start. None
+of the seven cases holds a drop ready in the cycle after the image output offers the first read of
+an image, so no case reaches the cycle that the term guards, and the check would fire only there.
+On commit 50de8d5, whose step took the start register instead, removing that term was not caught
+by the drop-rule cases (`top-sim-drops`), `top-sim-drop-burst`, `top-sim-status-overflow` or
+`top-sim-reset-close` either, and a plant that left copy drops out of the step was caught by
+`top-sim-drop-burst` at 1.732 ms ("drop_step differs from its terms").

@@ -474,3 +474,27 @@ than on 6eae48c. Placement uses 6,967 LUT4 sites and 5,739 flip-flops (6eae48c: 
 A trial copy of the cell that kept the default path in the text of 13d808e and added the options
 around it gave 173.6 MHz for `clk` on seed 1, so it did not restore the netlist either, and it
 slowed the ingest's `core_clk` to 111.2, 118.4 and 110.5 MHz. It was not kept.
+
+## The image output's first-read flag, commit 239c0df
+
+Commit 239c0df adds one register to `image_output` (`req_first`, set with the first read of an
+image and cleared when the port takes it) and an output port for it through `eth_core` and
+`eth_subsystem`. `scripts/ooc/eth_ooc.sh` with `SEED` 1, 2 and 3 side by side on the working tree
+of 239c0df, whose synthesized `eth_core` netlist is byte for byte that of the commit (the only later
+change to these files is inside a simulation check):
+
+| Seed | Commit | `clk` | `corr_rx` | `host_rx` | core |
+|---|---|---|---|---|---|
+| 1 | fb4dfc8 | 177.0 | 215.8 | 194.9 | 237.7 |
+| 2 | fb4dfc8 | 173.8 | 204.4 | 191.8 | 233.3 |
+| 3 | fb4dfc8 | 174.1 | 207.3 | 203.5 | 236.7 |
+| 1 | 239c0df | 164.8 | 191.1 | 200.0 | 198.9 |
+| 2 | 239c0df | 175.9 | 209.0 | 204.0 | 234.4 |
+| 3 | 239c0df | 184.9 | 208.0 | 217.8 | 247.8 |
+
+`clk` misses 167 MHz on seed 1, by 2.2 MHz, and is 12.2 MHz below fb4dfc8 there; seeds 2 and 3 are
+faster than before. The worst path of seed 1 does not pass the new register: it runs from the
+bridge's `resp_valid` through the response handshake and the last-byte flag into the bridge's
+state, five LUTs with 4.57 ns of routing (6.07 ns). Seed 2 ends in the engine's search logic
+(5.68 ns) and seed 3 starts at the engine's packet index (5.41 ns). Placement uses 6,936 LUT4
+sites and 5,740 flip-flops (fb4dfc8: 6,967 and 5,739). No change was made for seed 1.

@@ -4,7 +4,7 @@
 
 ## Result
 
-Both clocks meet their targets on seeds 1 to 4 since the controller's row flags were split over the command slot (section "Row flags split over the command slot"). `sys_clk` reaches 172.3 to 182.4 MHz and `core_clk` 144.2 to 155.3 MHz.
+On commit 239c0df `sys_clk` reaches 171.6, 168.4, 166.3 and 177.9 MHz on seeds 1 to 4, so seed 3 is 0.7 MHz below 167 MHz, and `core_clk` 131.5 to 153.0 MHz against 111 MHz (section "The ports' `init_done` register and the parallel gray decode"). When the controller's row flags were split over the command slot, both clocks met their targets on seeds 1 to 4 (section "Row flags split over the command slot"); the round robin of release 1.1 lost that on some seeds.
 
 The first round of timing work (runs 18 to 27) ended below the target. `sys_clk` reached 154.4 to 158.4 MHz over seeds 1 to 3, up from 125.5 to 142.0 MHz for the corrected RTL before it.
 
@@ -507,3 +507,50 @@ register stage in front of each controller's command input, which would end the 
 a register with no logic after it, was not tried; it costs a cycle of command latency and a ready
 that allows for one more request in flight.
 
+
+## The ports' `init_done` register and the parallel gray decode
+
+### Cause
+
+Place and route run 25 of the whole image missed `sys_clk` on seed 3 on a net of 5.70 ns from
+controller A's `init_done`, which sits beside its pins, to the state machines of the ports, which
+took the AND of both controllers' flags without a register. Out of context, the worst paths of
+seeds 2 and 3 before (68be36e) and of seeds 1 and 2 with the `init_done` register alone ran through
+a read FIFO's gray count: `sdram_fifo` decoded the synchronized gray pointer from the top bit down,
+one bit from the next, and the mapper kept that as a chain of one LUT a bit (eight to nine LUTs
+before the register).
+
+### Fix
+
+Commit 239c0df gives the ports `init_done` from a register in `sdram_top`, one cycle after the
+later of the two controllers' flags. The flags fall only with `sys_reset`, which clears the
+register at the same edge, so the ports leave `SYS_READY` as before; they enter it one cycle later
+after the power-up sequence. `sdram_fifo` now decodes each bit as the XOR of the gray bits above it,
+as `async_fifo` does, which is the same function.
+
+### Runs
+
+`SEED=n scripts/ooc/sdram_ooc.sh DIR` on seeds 1 to 4 side by side, beside place and route runs of
+the whole image.
+
+| Out of context (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| `sys_clk` before (68be36e, the SDRAM RTL of 3346967) | 167.0 | 166.0 | 147.3 | 158.0 |
+| `sys_clk`, `init_done` register alone | 157.9 | 157.9 | 166.3 | 167.8 |
+| `sys_clk`, 239c0df (register and gray decode) | 171.6 | 168.4 | 166.3 | 177.9 |
+| `core_clk`, `init_done` register alone | 139.5 | 146.4 | 143.8 | 149.3 |
+| `core_clk`, 239c0df | 153.0 | 131.5 | 142.0 | 142.1 |
+
+With the register alone, seeds 1 and 2 ran through the gray count of port 5's and port 3's read
+FIFOs (6.33 and 6.34 ns, nine LUTs). On 239c0df every seed ends in a controller's row logic, six
+LUTs deep: the issue row of controller A (seeds 1 and 3) or B (seed 4), or the arbiter's command
+row (seed 2).
+
+```
+seed 3  u_ctrl_a.issue_row -> ...   6.02 ns (1.71 logic, 4.31 routing)
+seed 2  u_arbiter.cmd_row -> ...    5.94 ns (1.71 logic, 4.23 routing)
+```
+
+### Checks
+
+`make test` passed on the working tree of 239c0df, with `make sdram-smoke` among its targets.

@@ -790,3 +790,59 @@ already the end of the worst path on seeds 1 to 3, with the SDRAM port 5 registe
 Its compare of the request address is combinational from the image output, whose registers the
 placer put 40 to 45 columns away on seed 4. No change was made for this run. `runs/pnr-placement.png`
 is drawn from seed 1 of this run.
+
+## Run 25: commit 50de8d5, the image start in one register, seeds 1 to 4
+
+Commit 50de8d5 took the image output's port handshake and the compare of its request address into
+one register in the core (`image_start`) and took the drop step from `drop_ready` and that
+register, so that the path of seed 4 in run 24 ends in a register. `make pnr SEED=n` on seeds 1 to
+4 side by side, no allow-fail, beside `make test` (1,287 to 1,807 s each).
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| `core_clk` | 83.33 MHz | 92.6 | 92.3 | 91.3 | 89.5 |
+| `sys_clk` | 125 MHz | 117.1 | 111.6 | 110.3 | 135.7 |
+| `corr_rgmii_rxc` | 125 MHz | 176.7 | 201.2 | 182.3 | 202.0 |
+| `host_rgmii_rxc` | 125 MHz | 200.1 | 172.6 | 192.9 | 190.5 |
+| `make pnr` | | failed | failed | failed | passed, hold too |
+
+The placer put the new register beside the SDRAM port, where its inputs come from, and 2.9 to 3.2
+ns from the drop logic, which it still fed through the step into the engine pop and the word
+logic. On seed 3 the worst path ran from controller A's `init_done`, beside its pins, across the
+die into port 5's state machine:
+
+```
+seed 1 sys   8.54 ns, 7.04 ns routing  u_core.image_start (31,19) -> drop_step -> engine_count
+seed 2 sys   8.96 ns, 7.46 ns routing  u_core.image_start (45,30) -> drop_step -> word_busy -> owed_any
+seed 3 sys   9.07 ns, 7.98 ns routing  u_sdram.u_ctrl_a.init_done (9,18) -> 5.70 ns -> port 5 sys_state
+seed 4 sys   7.37 ns, 6.28 ns routing  u_eth.u_core.u_bridge.resp_valid -> ...
+```
+
+## Run 26: the first-read flag and the ports' `init_done` register, seeds 1 to 4
+
+The working tree of commit 239c0df without its change to `sdram_fifo.v`: the image output flags
+the first read of an image from a register, the core's `drop_ready` leaves out the cycle after that
+read is offered, the drop step no longer takes the start register, and the SDRAM ports take
+`init_done` from a register of their own. `make pnr SEED=n` on seeds 1 to 4 side by side, no
+allow-fail, beside the out-of-context runs and `make test` (1,331 to 2,557 s each). Every seed met
+every clock, hold within each clock and between related clocks, and the crossing check.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| `core_clk` | 83.33 MHz | 93.2 | 86.1 | 85.4 | 96.9 |
+| `sys_clk` | 125 MHz | 133.0 | 141.6 | 137.1 | 140.4 |
+| `corr_rgmii_rxc` | 125 MHz | 192.1 | 177.9 | 161.3 | 177.5 |
+| `host_rgmii_rxc` | 125 MHz | 203.2 | 205.3 | 194.7 | 197.0 |
+| `make pnr` | | passed, hold too | passed, hold too | passed, hold too | passed, hold too |
+
+No worst `sys_clk` path of these seeds passes the drop step or `init_done`:
+
+```
+seed 1 sys   7.52 ns, 5.60 ns routing  u_sdram.u_arbiter.cmd_row -> ...
+seed 2 sys   7.06 ns, 5.56 ns routing  u_bridge.u_table_fifo.wr_push -> ready_next
+seed 3 sys   7.30 ns, 5.38 ns routing  u_sdram.u_arbiter.cmd_row -> ...
+seed 4 sys   7.12 ns, 5.20 ns routing  u_image_output.fetching -> ...
+```
+
+The netlist of commit 239c0df differs from this one in the SDRAM FIFOs' gray decode, so its own
+layout is that of run 27.
