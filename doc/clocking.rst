@@ -242,10 +242,10 @@ delay for ECP5. ``scripts/io_budget.py`` reads the routed netlist and the
 report of a whole-design run made with ``--detailed-timing-report``. It lists
 for every SDRAM and RGMII pin the registers in its I/O cell and any routed
 path between the pad and a fabric register, and it fails when a pin has
-neither. It passed on the routed netlist and report of run 23, seed 1, and
+neither. It passed on the routed netlist and report of run 27, seed 1, and
 the table gives what it listed.
 
-.. list-table:: Routed I/O figures of the committed seed (run 23, seed 1, commit c979b3f)
+.. list-table:: Routed I/O figures of the committed seed (run 27, seed 1, commit 239c0df)
    :header-rows: 1
    :widths: 45 25 30
 

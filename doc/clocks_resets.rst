@@ -85,7 +85,7 @@ two ``core_clk`` edges and be lost. ``sdram_forward_clk`` and ``tx_clk90`` clock
 cells, so no register-to-register path leaves either of them. The receive clocks come from the
 PHYs and are unrelated to every internal clock.
 
-In run 23 (the release run of commit c979b3f, seed 1) nextpnr placed the PLL at
+In run 27 (the release run of commit 239c0df, seed 1) nextpnr placed the PLL at
 ``X2/Y94/EHXPLL_LL`` and promoted all six internal and receive clock nets to the global network
 (6 of 56 DCCA).
 

@@ -1631,7 +1631,7 @@ The whole design was placed and routed on four seeds, which give the same utilis
 gives the cells of each block in the placed design of the committed seed beside the requirement
 estimates, grouped the way the units are built. ``scripts/pnr/unit_cells.py`` attributes each cell
 to a unit by its name, or by its neighbours where synthesis renamed it. The LUT figure counts
-TRELLIS_COMB cells (LUT4 and carry halves), and the core glue between the units (5,289 of them,
+TRELLIS_COMB cells (LUT4 and carry halves), and the core glue between the units (5,446 of them,
 with the dump records and the status path) is counted in the whole design only.
 
 .. list-table::
@@ -1701,8 +1701,8 @@ the calibration of both polarizations and 2 for u and v. The FFT takes 14 multip
 three complex twiddle products and 2 for the correction. Its LUT count is above the estimate, mostly
 in the carry chains of the rounding adders after every butterfly.
 
-The figures are those of run 23, seed 1 (``runs/pnr-full.md``, the release run of commit
-c979b3f). Against release 1.0 the correlator receive FIFO takes 6 more EBR (16 KiB) and the gain
+The figures are those of run 27 of the place-and-route record, seed 1 (the release run of commit
+239c0df). Against release 1.0 the correlator receive FIFO takes 6 more EBR (16 KiB) and the gain
 and position tables 6 more (264 rows a bank).
 
 Clocks
@@ -1744,18 +1744,22 @@ Timing results
 
 You place and route the whole design with ``make pnr SEED=n``, which runs ``nextpnr-ecp5
 --placer static`` without ``--timing-allow-fail``, then ``ecppack`` and the report scripts. The
-table gives run 23 of ``runs/pnr-full.md``, which ``make release`` made on a clean clone of commit
-c979b3f with ``core_clk`` constrained to 83.33 MHz. Every seed met every clock and hold.
+table gives run 27 of the place-and-route record, which ``make release`` made on a clean clone of
+commit 239c0df with ``core_clk`` constrained to 83.33 MHz. Seeds 1, 2 and 4 met every clock and
+hold. Seed 3 missed ``core_clk``, and ``make pnr`` stopped there, so its hold and crossing checks
+did not run. A release needs every clock met on the committed seed and on at least one other seed,
+and run 27 meets that.
 
-The ``sys_clk`` margin is 2.6 to 4.2 % (128.3 to 130.2 MHz). On seeds 1 to 3 the worst path runs
-from the FIFO hold and pointer reset registers of SDRAM port 5 into the core's drop step (7.68 to
-7.78 ns, of which 6.18 to 6.28 ns is routing). On seed 4 it runs in the status queue of the image
-output. The committed seed has the least ``core_clk`` margin (85.5 MHz, 0.30 ns of slack), on a
-path from an FFT twiddle register through one of the FFT multipliers among the lanes, 11.70 ns
-with 7.74 ns of routing. The SDRAM row compare that missed ``sys_clk`` on seed 2 of the release
-run of commit 29cb192 (116.69 MHz) is not the worst path on any seed of run 23, although the SDRAM
-RTL has not changed. Its delay in run 23 is not known, because the reports give only the worst
-path of each clock.
+The ``sys_clk`` margin is 3.0 to 7.8 % (128.8 to 134.8 MHz). On seeds 1 and 3 the worst path runs
+from the arbiter's command row register into the row compare of SDRAM controller A (7.42 and
+7.76 ns, of which 5.92 and 6.06 ns is routing). This is the compare that missed ``sys_clk`` on seed
+2 of the release run of commit 29cb192 (116.69 MHz). On seed 2 the worst path runs in the image
+output, and on seed 4 from the core's dump start into a dump record. No worst path passes the
+core's drop step, which ended the worst path of seeds 1 to 3 in run 23. The committed seed has
+0.74 ns of ``core_clk`` slack (88.8 MHz), on a path in the ingest tables from ``snapshot_valid``
+through the host-write enable into the channel shift registers, 11.26 ns with 9.35 ns of routing.
+Seed 3 misses ``core_clk`` on the same path at 73.4 MHz (13.61 ns, with 11.70 ns of routing),
+where the placer put the host-write LUTs 44 rows below both ends.
 
 .. list-table::
    :header-rows: 1
@@ -1767,24 +1771,24 @@ path of each clock.
      - Result
    * - ``core_clk``
      - 83.33 MHz
-     - 85.5 to 95.0 MHz
-     - met on every seed
+     - 73.4 to 95.3 MHz
+     - met on seeds 1, 2 and 4, missed on seed 3 (73.4 MHz)
    * - ``sys_clk``
      - 125 MHz
-     - 128.3 to 130.2 MHz
+     - 128.8 to 134.8 MHz
      - met on every seed
    * - ``corr_rgmii_rxc``, ``host_rgmii_rxc``
      - 125 MHz
-     - 159.7 MHz or more on every seed
+     - 161.7 MHz or more on every seed
      - met
    * - Hold within each clock and between related clocks
      - no violation
-     - none reported on any seed
-     - met
+     - none reported on seeds 1, 2 and 4, not checked on seed 3
+     - met on seeds 1, 2 and 4
    * - Gray-pointer buses between unrelated clocks
      - skew below the shorter period
-     - 1.04 ns at most, 53 buses on each seed
-     - met
+     - 1.17 ns at most, 53 buses on each of seeds 1, 2 and 4, not checked on seed 3
+     - met on seeds 1, 2 and 4
 
 Every SDRAM pin register sits in its I/O cell behind a fabric pin stage, and every RGMII pin has
 its DDR registers in its I/O cell, so no fabric route enters the interface budgets
@@ -2075,7 +2079,7 @@ passes only when it fails.
 The script showed one real fault on run 10 (commit f9e3344): the two image buffer ``reading``
 levels were decoded from the slot number on their way into the synchronizer, so a change of slot
 could glitch through. They are now registered in ``sys_clk`` first. The figures below come from
-seed 1 of run 23 (``runs/pnr-full.md``, the release run of commit c979b3f).
+seed 1 of run 27 of the place-and-route record (the release run of commit 239c0df).
 
 .. list-table::
    :header-rows: 1
@@ -2088,31 +2092,33 @@ seed 1 of run 23 (``runs/pnr-full.md``, the release run of commit c979b3f).
      - Limit on the skew
    * - ``core_clk``, ``sys_clk``
      - 21
-     - 2.01 ns
-     - 1.04 ns
+     - 2.14 ns
+     - 1.17 ns
      - 8.0 ns
    * - ``sys_clk``, ``core_clk``
      - 26
-     - 1.70 ns
-     - 0.74 ns
+     - 2.09 ns
+     - 0.89 ns
      - 8.0 ns
    * - receive clocks, ``sys_clk``
      - 2
-     - 1.52 ns
-     - 0.54 ns
+     - 1.59 ns
+     - 0.46 ns
      - 8.0 ns
    * - ``sys_clk``, receive clocks
      - 4
      - 1.62 ns
-     - 0.65 ns
+     - 0.42 ns
      - 8.0 ns
 
-The largest handshake word delay is 1.79 ns (``GRID_LIMIT_US``, limit |limit_handshake_83| at
-83.33 MHz) and the largest other word delay is 1.59 ns (limit 8.0 ns). The worst path of any kind
-between two unrelated clocks is 4.38 ns (``sys_clk`` to ``core_clk``). The distributed RAM bounds
-of the FIFO memories are checked by the script but not listed in its summary, and they are not
-repeated here. Seeds 2 to 4 have the same 53 gray buses, with skews of at most 0.96 ns, and their
-largest word delay is 2.71 ns (an SDRAM port's ``client_read`` on seed 4, limit 8.0 ns).
+The largest handshake word delay is 1.87 ns (the settings word of ``RUN``, ``ANTENNA_COUNT`` and
+``CORR_HEADROOM``, limit |limit_handshake_83| at 83.33 MHz) and the largest other word delay is
+1.45 ns (an SDRAM port's ``client_read``, limit 8.0 ns). The worst path of any kind between two
+unrelated clocks is 4.55 ns (``sys_clk`` to ``corr_rgmii_rxc``). The distributed RAM bounds of the
+FIFO memories are checked by the script but not listed in its summary, and they are not repeated
+here. Seeds 2 and 4 have the same 53 gray buses, with skews of at most 1.13 ns, and their largest
+word delay is 1.95 ns (an SDRAM port's ``client_read`` on seed 4, limit 8.0 ns). The release did
+not run the script on seed 3, which stopped at its ``core_clk`` miss.
 
 Model checking
 ==============
@@ -2372,16 +2378,16 @@ alignment overruns the period as the Core clock table shows.
 .. |req_total_lut| replace:: 52,500
 .. |req_total_mult| replace:: 80
 .. |res_eth_ebr| replace:: 16
-.. |res_eth_lut| replace:: 6,805
+.. |res_eth_lut| replace:: 6,662
 .. |res_eth_mult| replace:: 0
 .. |res_fft_ebr| replace:: 18
-.. |res_fft_lut| replace:: 10,034
+.. |res_fft_lut| replace:: 10,024
 .. |res_fft_mult| replace:: 14
 .. |res_grid_ebr| replace:: 82
-.. |res_grid_lut| replace:: 31,839
+.. |res_grid_lut| replace:: 31,850
 .. |res_grid_mult| replace:: 48
 .. |res_ingest_ebr| replace:: 34
-.. |res_ingest_lut| replace:: 4,755
+.. |res_ingest_lut| replace:: 4,746
 .. |res_ingest_mult| replace:: 18
 .. |res_lane_ebr| replace:: 5
 .. |res_lane_lut| replace:: 1,650
@@ -2390,12 +2396,12 @@ alignment overruns the period as the Core clock table shows.
 .. |res_pct_lut| replace:: 76 %
 .. |res_pct_mult| replace:: 51 %
 .. |res_sdram_ebr| replace:: 6
-.. |res_sdram_lut| replace:: 4,769
+.. |res_sdram_lut| replace:: 4,848
 .. |res_sdram_mult| replace:: 0
 .. |res_total_ebr| replace:: 156
-.. |res_total_ff| replace:: 46,648
+.. |res_total_ff| replace:: 46,800
 .. |res_total_io| replace:: 157
-.. |res_total_lut| replace:: 63,565
+.. |res_total_lut| replace:: 63,614
 .. |res_total_mult| replace:: 80
 .. |row_group_dump_ms_83| replace:: 44 ms
 .. |row_group_held_us_83| replace:: 42 us

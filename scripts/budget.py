@@ -588,19 +588,19 @@ REQUIREMENT = {
     "sdram": (3200, 6, 0),
 }
 
-# Placed cells of each block, TRELLIS_COMB, DP16KD, MULT18X18D, runs/pnr-full.md run 23, seed 1
+# Placed cells of each block, TRELLIS_COMB, DP16KD, MULT18X18D, runs/pnr-full.md run 27, seed 1
 # The grid entry adds the scheduler and readout to the lanes, and the core glue counts only in the whole design
 MEASURED = {
-    "eth": (6805, 16, 0),
-    "ingest": (4755, 34, 18),
-    "grid": (29854 + 1985, 82, 48),
-    "fft": (10034, 18, 14),
-    "sdram": (4769, 6, 0),
+    "eth": (6662, 16, 0),
+    "ingest": (4746, 34, 18),
+    "grid": (29850 + 2000, 82, 48),
+    "fft": (10024, 18, 14),
+    "sdram": (4848, 6, 0),
 }
 LANE_MEASURED = (1650, 5, 3)    # runs/ooc-grid.md, lane-r5
 
-# Whole design, runs/pnr-full.md, run 23, seed 1
-FULL_DESIGN = {"lut": 63565, "ff": 46648, "ebr": 156, "mult": 80, "io": 157}
+# Whole design, runs/pnr-full.md, run 27, seed 1
+FULL_DESIGN = {"lut": 63614, "ff": 46800, "ebr": 156, "mult": 80, "io": 157}
 
 
 def resource_figures():
