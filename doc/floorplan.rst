@@ -277,7 +277,7 @@ The paths below are the critical path reports of ``nextpnr.log`` for each seed o
        ``shift`` enable (X 37, Y 27)
      - 13.61 ns
      - 11.70 ns
-     - 73.4 MHz, missed
+     - 73.5 MHz, missed
    * - 4
      - ``core_clk``
      - lane 10 ``remaining`` (X 113, Y 5) through ``pick_row_b`` and LUTs at X 79, Y 40 and X 79,

@@ -1758,7 +1758,7 @@ output, and on seed 4 from the core's dump start into a dump record. No worst pa
 core's drop step, which ended the worst path of seeds 1 to 3 in run 23. The committed seed has
 0.74 ns of ``core_clk`` slack (88.8 MHz), on a path in the ingest tables from ``snapshot_valid``
 through the host-write enable into the channel shift registers, 11.26 ns with 9.35 ns of routing.
-Seed 3 misses ``core_clk`` on the same path at 73.4 MHz (13.61 ns, with 11.70 ns of routing),
+Seed 3 misses ``core_clk`` on the same path at 73.5 MHz (13.61 ns, with 11.70 ns of routing),
 where the placer put the host-write LUTs 44 rows below both ends.
 
 .. list-table::
@@ -1771,8 +1771,8 @@ where the placer put the host-write LUTs 44 rows below both ends.
      - Result
    * - ``core_clk``
      - 83.33 MHz
-     - 73.4 to 95.3 MHz
-     - met on seeds 1, 2 and 4, missed on seed 3 (73.4 MHz)
+     - 73.5 to 95.3 MHz
+     - met on seeds 1, 2 and 4, missed on seed 3 (73.5 MHz)
    * - ``sys_clk``
      - 125 MHz
      - 128.8 to 134.8 MHz

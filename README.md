@@ -83,12 +83,12 @@ to 264 and send version 2.
 | Requirement | 264 antennas | 256 antennas | Evidence |
 |---|---|---|---|
 | Model error at least 50 dB below the image peak on every sky | met, worst 56.3 dB over all 32 channels of eight skies | met, worst 56.3 dB | `make model-accuracy`, `runs/model-accuracy.md`, `runs/release.md` |
-| Every clock met in the whole design with real I/O, no allow-fail, on the committed seed and one other | met on seeds 1 to 3, the committed seed 1 included: `core_clk` 87.0 to 94.8 MHz against 83.33 MHz, `sys_clk` 126.7 to 129.4 MHz against 125 MHz, receive clocks 180.5 MHz or more. Seed 4 misses `sys_clk` at 115.4 MHz (known issue 2) | same image | `runs/pnr-full.md` run 24 |
-| Hold met | met, no violation on seeds 1 to 3 within each clock and between related clocks; not checked on seed 4, which stopped at its `sys_clk` miss. nextpnr does not check crossings between unrelated clocks (known issue 3) | same image | `scripts/pnr/hold_check.py`, `runs/pnr-full.md` run 24 |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met on seeds 1 to 3: 53 gray-pointer buses with skew at most 1.44 ns against the shorter period, handshake and other words at most 2.07 ns against their limits, a planted limit caught on each seed | same image | `scripts/pnr/crossings.py`, `runs/pnr-full.md` run 24 |
+| Every clock met in the whole design with real I/O, no allow-fail, on the committed seed and one other | met on seeds 1, 2 and 4, the committed seed 1 included: `core_clk` 88.8 to 95.3 MHz against 83.33 MHz, `sys_clk` 129.4 to 134.8 MHz against 125 MHz, receive clocks 161.7 MHz or more. Seed 3 misses `core_clk` at 73.5 MHz (known issue 2) | same image | `runs/pnr-full.md` run 27 |
+| Hold met | met, no violation on seeds 1, 2 and 4 within each clock and between related clocks; not checked on seed 3, which stopped at its `core_clk` miss. nextpnr does not check crossings between unrelated clocks (known issue 3) | same image | `scripts/pnr/hold_check.py`, `runs/pnr-full.md` run 27 |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met on seeds 1, 2 and 4: 53 gray-pointer buses with skew at most 1.17 ns against the shorter period, handshake and other words at most 1.95 ns against their limits, a planted limit caught on each seed | same image | `scripts/pnr/crossings.py`, `runs/pnr-full.md` run 27 |
 | Each external interface has a timing budget with its assumed figures marked | met for SDRAM and RGMII with every pin register in its I/O cell; device, PHY and board figures assumed (known issues 5 and 6) | same image | `doc/clocking.rst` |
 | Every port pinned with its I/O standard, no bank mixing 2.5 and 3.3 V | met | same image | `make lpf-check`, `doc/pins.rst` |
-| Bitstream packs, flash image with golden and update images | met, `ecppack` on seeds 1 to 3; the flash image of seed 1 built with `ecpmulti` and its layout checked (golden image at 0x400000, update image at 0, jump table in the last sector), a wrong layout refused | same image | `runs/pnr-full.md` run 24, `runs/release.md` |
+| Bitstream packs, flash image with golden and update images | met, `ecppack` on seeds 1, 2 and 4; the flash image of seed 1 built with `ecpmulti` and its layout checked (golden image at 0x400000, update image at 0, jump table in the last sector), a wrong layout refused | same image | `runs/pnr-full.md` run 27, `runs/release.md` |
 | Gridding within the period at worst alignment (regular layout) | met, two dumps gridded in 116.5 and 112.0 ms of the 125 ms period, bit-exact | met, 109.2 and 105.7 ms, bit-exact | `make top-sim-worst-264`, `make top-sim-worst`, `runs/top-sim.md` |
 | Sixteen full dense-core dumps at line rate, no dump lost, images within 250 ms | met: 512 images bit-exact, no dump or frame lost, worst latency 97.5 ms, 1,616 checks passed | met: 512 images bit-exact, worst latency 91.6 ms, 1,616 checks passed | `runs/top-sim.md` |
 | Input and output rates | input 568.8 Mb/s of correlator payload and output 268.4 Mb/s of image pixels per dump period over sixteen dumps | input 534.8 Mb/s, output 268.4 Mb/s over sixteen dumps | `runs/top-sim.md` |
@@ -96,7 +96,7 @@ to 264 and send version 2.
 | Header versions and station changes without a rebuild | met: version 2 at 264 antennas, version 1 refused (reason 3); `ANTENNA_COUNT` changed 256, 264, 256 between runs with a bit-exact dump after each | met: versions 1 and 2 accepted | `make top-sim-modes` (468 checks), `make top-sim-264` and `make top-sim-versions` (CI) |
 | A lost link or incomplete dump is dropped and flagged, the next dump images with no reset | met in the top-level cases at 8 antennas (link loss, bad frames, drop burst, resets of each domain and at a dump's close, grid limit, grid wait, a storm of a hundred single-packet dumps, three dumps back to back at line rate) and in the cases of the defects mended for this release (board reset in the bank copy, drops with the host link down, a staging drop reported once, the cut dump after a reset, flash access after a reset, `CORR_HEADROOM` above 15, receive errors, op codes 2 and 3, `sync_fifo` in reset, a commit and a bank 1 write after a `sys_clk` reset, also one inside the bank copy, late packets of a dropped or completed dump after a `sys_clk` or board reset) | same cases | `make test`, `runs/defect-cases.md` |
 | Dump buffer and lane pipeline protocols model-checked | met, both models pass and each of the eleven seeded faults gives a counterexample | same models | `make model`, `runs/murphi.md`, `runs/release.md` |
-| Out-of-context timing a third above each clock | met for the lane, the gridder, the Ethernet side (177.0, 173.8 and 174.1 MHz against 167 MHz on seeds 1 to 3 of commit fb4dfc8, slower than 6eae48c on two seeds, known issue 1) and the ingest (`core_clk` 118.3 to 122.2 MHz against 111.11 MHz, `sys_clk` 267.1 to 282.6 MHz against 200 MHz on seeds 1 to 3 of commit bd4b778); missed on some seeds by the SDRAM subsystem and `fft_band` (known issue 1) | same units | `runs/ooc-*.md` |
+| Out-of-context timing a third above each clock | met for the lane, the gridder and the ingest (`core_clk` 118.3 to 122.2 MHz against 111.11 MHz, `sys_clk` 267.1 to 282.6 MHz against 200 MHz on seeds 1 to 3 of commit bd4b778, whose ingest RTL is that of 239c0df); missed on one seed each by the Ethernet side (`clk` 164.8, 175.9 and 184.9 MHz against 167 MHz on seeds 1 to 3 of commit 239c0df) and the SDRAM subsystem (`sys_clk` 171.6, 168.4, 166.3 and 177.9 MHz on seeds 1 to 4), and by `fft_band` (known issue 1) | same units | `runs/ooc-*.md` |
 | 90% line coverage of the testbench | met, 96.4% of the RTL's lines over the cases of `make test`, the worst-alignment layout and one full dump, the ingest at 92.5% and every other unit at 95.3% or more (known issue 10); the generated twiddle tables are left out | same build | `runs/coverage.md` |
 | Smoke test on the synthesized netlist | met: the netlist of the release commit under the top-level testbench on a 264-antenna dump, the register script and channels 0 to 9 bit-exact, a wrong expected pixel caught | not run at 256 on this netlist | `runs/netlist-smoke.md` |
 | Short four-state run in Icarus, no unknown control output after reset | met, 5,171,058 checks over 900 us and both short dumps; a register without reset is caught | same run | `runs/fourstate.md`, `runs/release.md` |
@@ -110,34 +110,38 @@ weaknesses), 11 (planted faults), 12 (the 264-antenna extension), 16 (the binner
 17 (housekeeping) are closed, issue 14 is down to the two rows of issue 11 below, and the rest are
 restated here.
 
-1. Out of context, two units miss the target of a third above their clock on some seeds. The
-   SDRAM subsystem, whose RTL has not changed since commit 3346967, reaches 167.0, 166.0, 147.3 and
-   158.0 MHz for `sys_clk` on seeds 1 to 4, on the arbiter's command row into a controller's
-   decision and on a read FIFO's gray count (`runs/ooc-sdram.md`). Three changes of the row compare
-   made it worse and were not kept. The ingest of commit bd4b778 meets both of its targets on
-   seeds 1 to 3 (`core_clk` 122.2, 121.2 and 118.3 MHz against 111.11 MHz, `sys_clk` 267.1, 282.6
-   and 281.4 MHz against 200 MHz), but its `core_clk` on seed 3 is 6.9 MHz below the 125.2 MHz of
-   commit c979b3f, on the tables' state through the host-write enable into the channel shift
-   registers. Each change of the ingest moved single seeds by up to 40 MHz on `sys_clk` and 16 MHz
-   on `core_clk` (`runs/ooc-ingest.md`). Seeds 4 to 6 were not run on bd4b778. The FIFO cell's
-   new options changed the Ethernet side's netlist though none of its RTL changed, and its `clk`
-   now reaches 177.0, 173.8 and 174.1 MHz on seeds 1 to 3, still above 167 MHz but 8.5 and 5.4 MHz
-   below commit 6eae48c on seeds 2 and 3 (`runs/ooc-eth.md`). `fft_band` (the FFT with the
-   gridder readout in front)
+1. Out of context, three units miss the target of a third above their clock on some seeds. The
+   SDRAM subsystem of commit 239c0df reaches 171.6, 168.4, 166.3 and 177.9 MHz for `sys_clk` on
+   seeds 1 to 4, so seed 3 is 0.7 MHz below 167 MHz, on a controller's issue row six LUTs deep
+   (`runs/ooc-sdram.md`). Three changes of the row compare made it worse and were not kept. The
+   Ethernet side's `clk` reaches 164.8, 175.9 and 184.9 MHz on seeds 1 to 3 of commit 239c0df, so
+   seed 1 is 2.2 MHz below 167 MHz and 12.2 MHz below commit fb4dfc8. Its worst path, from the
+   bridge's `resp_valid` through the response handshake into the bridge's state, does not pass the
+   image output's new first-read register, whose netlist change moved the placement
+   (`runs/ooc-eth.md`). No change was made for it. The ingest of commit bd4b778 meets both of its
+   targets on seeds 1 to 3 (`core_clk` 122.2, 121.2 and 118.3 MHz against 111.11 MHz, `sys_clk`
+   267.1, 282.6 and 281.4 MHz against 200 MHz), but its `core_clk` on seed 3 is 6.9 MHz below the
+   125.2 MHz of commit c979b3f, on the tables' state through the host-write enable into the channel
+   shift registers. Each change of the ingest moved single seeds by up to 40 MHz on `sys_clk` and
+   16 MHz on `core_clk` (`runs/ooc-ingest.md`). Seeds 4 to 6 were not run on bd4b778, and the
+   ingest's RTL has not changed since. `fft_band` (the FFT with the gridder readout in front)
    reaches 113.7 and 125.4 MHz on seeds 2 and 3, but the static placer did not finish seeds 1 and 4
    within the script's 1,200 s (`runs/ooc-fft.md`).
-2. `sys_clk` has little to spare in the whole image, and seed 4 misses it. On commit bd4b778 seeds 1
-   to 3 meet it at 127.3, 129.4 and 126.7 MHz, 1.3 to 3.5 % above 125 MHz, and seed 4 reaches
-   115.4 MHz (run 24). The miss of seed 4 and the worst path of seed 3 run from the image output's
-   request address through the core's compare of its low twelve bits, which holds a drop while an
-   image start is matched to its dump record, into the drop step, with 6.4 and 7.2 ns of routing.
-   That logic did not change, but the placement around it did. Registering the first-word flag in
-   the image output beside the address would take the compare off the path, and has not been
-   tried. The SDRAM row compare on which seed 2 missed in runs 19 and 21 (the arbiter's row into
-   controller A's `accept_row_equal`, seven LUTs) is unchanged and can become the worst path again
-   in another placement. A compare of the row one cycle later missed on three seeds (run 20) and
-   was not kept, and a register stage in front of each controller's command input has not been
-   tried.
+2. Seed 3 of the whole image misses `core_clk`, and `sys_clk` has little to spare. On commit
+   239c0df (run 27) seed 3 reaches 73.5 MHz for `core_clk` against 83.33 MHz, on the ingest
+   tables' dump-start flag through the host-write enable into the enables of the channel shift
+   registers, with 11.7 ns of routing. Seed 1 meets `core_clk` on the same path at 88.8 MHz.
+   Synthesis merges the tables' `popped_start` with `snapshot_valid`, which has the same input, and
+   the placer puts the merged register beside the datapath, far from the tables' state logic. A
+   trial that keeps the two registers apart is recorded in `runs/pnr-full.md` and is not part of
+   the release RTL. `sys_clk` is met on every seed at 128.8 to 134.8 MHz, 3.0 to 7.8 % above 125
+   MHz, since the drop step no longer takes the image output's address or the port handshake and
+   the SDRAM ports take `init_done` from a register (commit 239c0df). The SDRAM row compare on
+   which seed 2 missed in runs 19 and 21 (the arbiter's row into controller A's
+   `accept_row_equal`, seven LUTs) is unchanged, and the arbiter's command row is the worst
+   `sys_clk` path of seeds 1 and 3 in run 27. A compare of the row one cycle later missed on three
+   seeds (run 20) and was not kept, and a register stage in front of each controller's command
+   input has not been tried.
 3. nextpnr 0.11.1 checks hold only within a clock and between related clocks. Every crossing here
    is between clocks that nextpnr treats as unrelated, and the asynchronous inputs are not timed,
    so neither gets a hold check. `scripts/pnr/hold_check.py` fails unless the log shows the
@@ -239,9 +243,14 @@ restated here.
     times, so a change of the set-up's length moves the dump starts away from them. Each table
     write is answered one `sys_clk` cycle later since commit 8727d29, and its times were moved by
     2.712 us to match.
-22. `doc/floorplan.rst`, `doc/clocking.rst` and the timing table of `doc/specification.rst` still
-    give the placement and clock figures of run 23 (commit c979b3f). This README and `runs/` give
-    those of run 24.
+22. No case reaches the cycle that keeps a drop step away from an image start. The core's drop
+    step waits in the cycle after the image output offers the first read of an image, and a copy
+    of the tree without that term passed all seven drop-rule cases that were run on it
+    (`runs/faults.md`), because none of them holds a drop ready in that cycle. The term rests on
+    its construction and on a simulation check that stops the testbench if a step meets an image
+    start, which was seen to fail only on a planted step. A drop also waits for as long as port 5
+    leaves that read untaken, which happens only while the port's request FIFO has fewer than two
+    free entries or the port is not ready after a reset. No case measures that wait.
 
 ## Release 1.1
 

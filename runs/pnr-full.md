@@ -846,3 +846,42 @@ seed 4 sys   7.12 ns, 5.20 ns routing  u_image_output.fetching -> ...
 
 The netlist of commit 239c0df differs from this one in the SDRAM FIFOs' gray decode, so its own
 layout is that of run 27.
+
+## Run 27: the release run, commit 239c0df
+
+`make release` on a clean clone of commit 239c0df ran `make pnr` on seeds 1 to 4 beside the other
+release checks and a `.ci/run`, no allow-fail (2,410 to 4,145 s each). Seeds 1, 2 and 4 met every
+clock, hold within each clock and between related clocks, and the crossing check, and the planted
+word limit was caught on each. Seed 3 missed `core_clk`.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| `core_clk` | 83.33 MHz | 88.8 | 94.8 | 73.5 | 95.3 |
+| `sys_clk` | 125 MHz | 134.8 | 129.4 | 128.8 | 131.8 |
+| `corr_rgmii_rxc` | 125 MHz | 161.7 | 187.9 | 187.0 | 169.6 |
+| `host_rgmii_rxc` | 125 MHz | 178.5 | 174.5 | 203.6 | 166.8 |
+| `make pnr` | | passed | passed | failed | passed |
+
+On seed 1 the design uses 63,614 LUT4 sites (76 %), 46,800 flip-flops, 156 DP16KD and 80
+MULT18X18D. The crossing check found 53 gray-pointer buses with a skew of at most 1.17 ns against
+the shorter period, and handshake and other words of at most 1.95 ns, on seeds 1, 2 and 4. Seed 3
+stopped at its `core_clk` miss, so its hold and crossing checks did not run.
+
+`sys_clk` is met on every seed, and none of its worst paths passes the drop step. The `core_clk`
+miss of seed 3, and the worst `core_clk` path of seed 1, run from the ingest tables' dump-start
+flag through the host-write enable into the enables of the channel shift registers. Synthesis
+merged the tables' `popped_start` with `snapshot_valid`, which has the same input and goes to the
+datapath, and the placer put that register beside the datapath, 2.9 to 3.8 ns from the tables'
+state logic, which then reaches back to the shift registers. This is the path of known issue 1
+out of context.
+
+```
+seed 3 core 13.61 ns, 11.70 ns routing  u_ingest.snapshot_valid (32,27) -> 3.79 ns -> host_write (5,71) -> 4.27 ns -> shift[4] CE (37,27)
+seed 1 core 11.27 ns,  9.35 ns routing  u_ingest.snapshot_valid (39,32) -> 2.85 ns -> host_write (13,54) -> 2.92 ns -> shift CE (46,25)
+seed 1 sys   7.42 ns,  5.92 ns routing  u_sdram.u_arbiter.cmd_row -> ...
+seed 2 sys   7.73 ns,  6.44 ns routing  u_image_output.load_word -> ...
+seed 3 sys   7.77 ns,  6.06 ns routing  u_sdram.u_arbiter.cmd_row -> ...
+seed 4 sys   7.59 ns,  6.92 ns routing  u_core.beat_start -> ...
+```
+
+`runs/pnr-placement.png` is drawn from seed 1 of this run.
