@@ -127,21 +127,23 @@ restated here.
    ingest's RTL has not changed since. `fft_band` (the FFT with the gridder readout in front)
    reaches 113.7 and 125.4 MHz on seeds 2 and 3, but the static placer did not finish seeds 1 and 4
    within the script's 1,200 s (`runs/ooc-fft.md`).
-2. Seed 3 of the whole image misses `core_clk`, and `sys_clk` has little to spare. On commit
-   239c0df (run 27) seed 3 reaches 73.5 MHz for `core_clk` against 83.33 MHz, on the ingest
-   tables' dump-start flag through the host-write enable into the enables of the channel shift
-   registers, with 11.7 ns of routing. Seed 1 meets `core_clk` on the same path at 88.8 MHz.
-   Synthesis merges the tables' `popped_start` with `snapshot_valid`, which has the same input, and
-   the placer puts the merged register beside the datapath, far from the tables' state logic. A
-   trial that keeps the two registers apart is recorded in `runs/pnr-full.md` and is not part of
-   the release RTL. `sys_clk` is met on every seed at 128.8 to 134.8 MHz, 3.0 to 7.8 % above 125
-   MHz, since the drop step no longer takes the image output's address or the port handshake and
-   the SDRAM ports take `init_done` from a register (commit 239c0df). The SDRAM row compare on
-   which seed 2 missed in runs 19 and 21 (the arbiter's row into controller A's
+2. Seed 3 of the whole image misses `core_clk`, and `sys_clk` has little to spare. On commit 239c0df
+   (run 27) seed 3 reaches 73.5 MHz for `core_clk` against 83.33 MHz, on the ingest tables'
+   dump-start flag through the host-write enable into the enables of the channel shift registers,
+   with 11.7 ns of routing. Seed 1 meets `core_clk` on the same path at 88.8 MHz. Synthesis merges
+   the tables' `popped_start` with `snapshot_valid`, which has the same input, and the placer puts
+   the merged register beside the datapath, far from the tables' state logic. A trial that kept the
+   two registers apart (run 28, not kept) met every clock on seeds 1, 2 and 4, but seed 3 then
+   missed `core_clk` at 78.7 MHz on an FFT twiddle multiplier that the placer put among the gridder
+   lanes, the kind of path that seed 1 of run 23 showed. Fixing the FFT's multipliers beside the FFT
+   in the floorplan script has not been tried. `sys_clk` is met on every seed at 128.8 to 134.8 MHz,
+   3.0 to 7.8 % above 125 MHz, since the drop step no longer takes the image output's address or the
+   port handshake and the SDRAM ports take `init_done` from a register (commit 239c0df). The SDRAM
+   row compare on which seed 2 missed in runs 19 and 21 (the arbiter's row into controller A's
    `accept_row_equal`, seven LUTs) is unchanged, and the arbiter's command row is the worst
    `sys_clk` path of seeds 1 and 3 in run 27. A compare of the row one cycle later missed on three
-   seeds (run 20) and was not kept, and a register stage in front of each controller's command
-   input has not been tried.
+   seeds (run 20) and was not kept, and a register stage in front of each controller's command input
+   has not been tried.
 3. nextpnr 0.11.1 checks hold only within a clock and between related clocks. Every crossing here
    is between clocks that nextpnr treats as unrelated, and the asynchronous inputs are not timed,
    so neither gets a hold check. `scripts/pnr/hold_check.py` fails unless the log shows the

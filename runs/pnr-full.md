@@ -885,3 +885,31 @@ seed 4 sys   7.59 ns,  6.92 ns routing  u_core.beat_start -> ...
 ```
 
 `runs/pnr-placement.png` is drawn from seed 1 of this run.
+
+## Run 28: `popped_start` kept apart from `snapshot_valid`, trial, not kept
+
+The ingest tables' `popped_start` and `snapshot_valid` were given processes of their own with a
+keep, so that synthesis no longer merges them, on a copy of commit ce5527b (RTL of 239c0df). `make
+pnr SEED=n` on seeds 1 to 4 side by side, beside the release run (1,401 to 1,811 s each).
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| `core_clk` | 83.33 MHz | 88.5 | 93.2 | 78.7 | 88.7 |
+| `sys_clk` | 125 MHz | 148.4 | 134.4 | 139.2 | 137.6 |
+| `corr_rgmii_rxc` | 125 MHz | 189.5 | 189.4 | 178.6 | 162.2 |
+| `host_rgmii_rxc` | 125 MHz | 191.4 | 167.6 | 183.4 | 197.5 |
+| `make pnr` | | passed, hold too | passed, hold too | failed | passed, hold too |
+
+No worst path starts at `snapshot_valid` any more, but seed 3 now misses `core_clk` on an FFT
+twiddle register whose multiplier the placer put among the gridder lanes, 66 columns away, with
+4.77 ns back to the product register. Seed 4's worst path still runs from the tables' state to the
+shift registers. Out of context the ingest reached 121.91, 120.74 and 125.87 MHz for `core_clk` and
+277.16, 258.67 and 293.34 MHz for `sys_clk` on seeds 1 to 3 (bd4b778: 122.17, 121.20, 118.34 and
+267.09, 282.57, 281.37), so seeds 1 and 2 are slower on `core_clk` and seed 2 on `sys_clk`. The
+change was not kept.
+
+```
+seed 3 core 12.71 ns, 8.75 ns routing  u_fft.transform.tw0.w_re_rr (48,61) -> MULT18X18D (114,58) -> p_rr (27,57)
+seed 4 core 11.28 ns, 9.36 ns routing  u_ingest.u_tables.state -> ...
+seed 1 core 11.30 ns, 9.38 ns routing  u_fft.slice_main -> ...
+```
