@@ -75,7 +75,7 @@ Set `build/` to a link into a cache folder before a long run, for example
 
 ## Status
 
-The figures below come from `make release` of release 1.1 on commit bd4b778 (section "Release 1.1"),
+The figures below come from `make release` of release 1.1 on commit 239c0df (section "Release 1.1"),
 unless another commit or run is named beside them. Both stations run on the same image: the
 256-antenna cases set `ANTENNA_COUNT` to 256 and send header version 1, the 264-antenna cases set it
 to 264 and send version 2.
@@ -97,7 +97,7 @@ to 264 and send version 2.
 | A lost link or incomplete dump is dropped and flagged, the next dump images with no reset | met in the top-level cases at 8 antennas (link loss, bad frames, drop burst, resets of each domain and at a dump's close, grid limit, grid wait, a storm of a hundred single-packet dumps, three dumps back to back at line rate) and in the cases of the defects mended for this release (board reset in the bank copy, drops with the host link down, a staging drop reported once, the cut dump after a reset, flash access after a reset, `CORR_HEADROOM` above 15, receive errors, op codes 2 and 3, `sync_fifo` in reset, a commit and a bank 1 write after a `sys_clk` reset, also one inside the bank copy, late packets of a dropped or completed dump after a `sys_clk` or board reset) | same cases | `make test`, `runs/defect-cases.md` |
 | Dump buffer and lane pipeline protocols model-checked | met, both models pass and each of the eleven seeded faults gives a counterexample | same models | `make model`, `runs/murphi.md`, `runs/release.md` |
 | Out-of-context timing a third above each clock | met for the lane, the gridder and the ingest (`core_clk` 118.3 to 122.2 MHz against 111.11 MHz, `sys_clk` 267.1 to 282.6 MHz against 200 MHz on seeds 1 to 3 of commit bd4b778, whose ingest RTL is that of 239c0df); missed on one seed each by the Ethernet side (`clk` 164.8, 175.9 and 184.9 MHz against 167 MHz on seeds 1 to 3 of commit 239c0df) and the SDRAM subsystem (`sys_clk` 171.6, 168.4, 166.3 and 177.9 MHz on seeds 1 to 4), and by `fft_band` (known issue 1) | same units | `runs/ooc-*.md` |
-| 90% line coverage of the testbench | met, 96.4% of the RTL's lines over the cases of `make test`, the worst-alignment layout and one full dump, the ingest at 92.5% and every other unit at 95.3% or more (known issue 10); the generated twiddle tables are left out | same build | `runs/coverage.md` |
+| 90% line coverage of the testbench | met, 96.5% of the RTL's lines over the cases of `make test`, the worst-alignment layout and one full dump, the ingest at 92.5% and every other unit at 95.3% or more (known issue 10); the generated twiddle tables are left out | same build | `runs/coverage.md` |
 | Smoke test on the synthesized netlist | met: the netlist of the release commit under the top-level testbench on a 264-antenna dump, the register script and channels 0 to 9 bit-exact, a wrong expected pixel caught | not run at 256 on this netlist | `runs/netlist-smoke.md` |
 | Short four-state run in Icarus, no unknown control output after reset | met, 5,171,058 checks over 900 us and both short dumps; a register without reset is caught | same run | `runs/fourstate.md`, `runs/release.md` |
 | Planted faults caught | met: every one of the 16 rows that has its line caught by one `faults-full`, rows 1 to 3 in CI; rows 5, 7 and 11 gone (known issue 9) | same rows | `tests/faults/table.csv`, `runs/faults.md` |
@@ -256,44 +256,46 @@ restated here.
 
 ## Release 1.1
 
-Release 1.1 is the RTL of commit bd4b778. It is the 264-antenna release of commit 196b3e4 with
+Release 1.1 is the RTL of commit 239c0df. It is the 264-antenna release of commit 196b3e4 with
 twelve RTL defects mended (`runs/defect-cases.md`), the reset of the SDRAM port FIFOs taken from
 their hold registers, which the place and route of the mends needed (`runs/pnr-full.md`, runs 18
-and 19), the Ethernet logic shortened (`runs/ooc-eth.md`), and the ingest's paths shortened so
-that it is faster out of context than before its known-bank mend (`runs/ooc-ingest.md`).
-`make -j12 release FAULT_JOBS=3` ran on a clean clone of commit bd4b778 from 17:37 on 23 December
-to 20:17 on a 15-core machine (`runs/release.md`). Every check passed except place and route seed
-4. The summary counts place and route as passed when seed 1 and one other seed pass, as the
-requirements set it, so its last line reads as below:
+and 19), the Ethernet logic shortened (`runs/ooc-eth.md`), the ingest's paths shortened so that it
+is faster out of context than before its known-bank mend (`runs/ooc-ingest.md`), and the drop
+step freed of the image output's address and port handshake, with the SDRAM ports' `init_done`
+registered and the SDRAM FIFOs' gray counts decoded in parallel (`runs/pnr-full.md`, runs 25 to
+27). `make -j12 release FAULT_JOBS=3` ran on a clean clone of commit 239c0df from 22:24 on 23
+December to 00:45 on 24 December on a 15-core machine (`runs/release.md`). Every check passed
+except place and route seed 3. The summary counts place and route as passed when seed 1 and one
+other seed pass, as the requirements set it, so its last line reads as below:
 
 ```
-release summary for commit bd4b778
+release summary for commit 239c0df
 check              result    seconds
 checkout           pass            0
-prepare            pass          296
-top-sim-full       pass         7971
-top-sim-full-264   pass         8044
-pnr-seed1          pass         1721
-pnr-seed2          pass         2146
-pnr-seed3          pass         2127
-pnr-seed4          FAIL         1861
-top-sim-worst      pass         1223
-top-sim-worst-264  pass         1303
-top-sim-modes      pass         1457
-coverage           pass         3940
-model              pass          176
-model-accuracy     pass          277
-netlist-smoke      pass         8759
-fourstate          pass          465
-flash-image        pass            5
-faults-full        pass         4504
-doc-check          pass           44
+prepare            pass          299
+top-sim-full       pass         7314
+top-sim-full-264   pass         7339
+pnr-seed1          pass         2779
+pnr-seed2          pass         2410
+pnr-seed3          FAIL         4145
+pnr-seed4          pass         2933
+top-sim-worst      pass         1426
+top-sim-worst-264  pass         1564
+top-sim-modes      pass         1791
+coverage           pass         4337
+model              pass          179
+model-accuracy     pass          239
+netlist-smoke      pass         8124
+fourstate          pass          329
+flash-image        pass            4
+faults-full        pass         4598
+doc-check          pass           49
 release: every check passed
 ```
 
 Place and route passes when the committed seed 1 and at least one other seed meet every clock, as
-the requirements set it. Seeds 1 to 3 met every clock, and seed 4 missed `sys_clk` (known issue
-2). The tools:
+the requirements set it. Seeds 1, 2 and 4 met every clock, and seed 3 missed `core_clk` (known
+issue 2). The tools:
 
 | Tool | Version |
 |---|---|
@@ -312,22 +314,22 @@ the requirements set it. Seeds 1 to 3 met every clock, and seed 4 missed `sys_cl
 | `fourstate-full`, `fourstate-fault` | 5,171,058 checks, planted register without reset caught | `runs/release.md` |
 | `top-sim-worst`, `top-sim-worst-264` | two regular dumps bit-exact, latency at most 109.2 and 116.5 ms | `runs/top-sim.md` |
 | `top-sim-modes` | 468 checks | `runs/top-sim.md` |
-| `pnr` seeds 1 to 4, `crossings-fault` | seeds 1 to 3 meet every clock and hold, `sys_clk` 126.7 to 129.4 MHz, planted word limit caught; seed 4 misses `sys_clk` at 115.4 MHz | `runs/pnr-full.md` run 24 |
+| `pnr` seeds 1 to 4, `crossings-fault` | seeds 1, 2 and 4 meet every clock and hold, `sys_clk` 129.4 to 134.8 MHz, planted word limit caught; seed 3 misses `core_clk` at 73.5 MHz | `runs/pnr-full.md` run 27 |
 | flash image of seed 1, wrong layout | layout checked, wrong golden address refused | `runs/release.md` |
 | `top-sim-full`, sixteen dumps at 256 and at 264 antennas | 512 images bit-exact each, latency at most 91.6 and 97.5 ms | `runs/top-sim.md` |
-| `coverage` | 96.4 % over the cases of `make test`, the worst layout and one full dump | `runs/coverage.md` |
+| `coverage` | 96.5 % over the cases of `make test`, the worst layout and one full dump | `runs/coverage.md` |
 | `faults-full` | 16 rows caught, rows 5, 7 and 11 listed as gone | `runs/faults.md` |
 | `netlist-smoke` | 264-antenna dump, channels 0 to 9 bit-exact, wrong expected pixel caught | `runs/netlist-smoke.md` |
 | `doc-check` | 275 figures | |
 
-`make test` is not part of `make release`. `.ci/run` passed on a fresh clone of commit 557f71e,
-whose RTL is that of the release, with an empty HOME in 1,135 s beside the release run. Commits
-after bd4b778 add the unit testbench of the FIFO cell's options and change documents and run
-records. No script or patch of an ECO is kept, because no layout was changed by hand. The release
-of commit c979b3f, before the last mends, passed every check on 23 December with all four seeds,
-commit 29cb192 passed them on 22 December except seed 2 (run 21), and commit 196b3e4, before all
-the mends, passed them on 21 December except seed 2 and a single `faults-full` run. `runs/` keeps
-their figures under their headings.
+`make test` is not part of `make release`. `.ci/run` passed on a fresh clone of commit ce5527b,
+whose RTL is that of the release, with an empty HOME in 1,482 s beside the release run. Commits
+after 239c0df change documents and run records, and record a trial that was not kept (run 28). No
+script or patch of an ECO is kept, because no layout was changed by hand. The release of commit
+bd4b778 passed every check on 23 December except seed 4 (run 24), commit c979b3f passed them all
+with four seeds, commit 29cb192 passed them on 22 December except seed 2 (run 21), and commit
+196b3e4, before all the mends, passed them on 21 December except seed 2 and a single `faults-full`
+run. `runs/` keeps their figures under their headings.
 
 Against release 1.0 it carries:
 

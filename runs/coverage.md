@@ -224,3 +224,24 @@ The ingest and the FIFO cell have more lines than on c979b3f, and 57 lines of th
 uncovered against 68 before. Which lines moved was not read. The truncated coverage file was caught. The 206
 uncovered lines were not read for this commit. `make unit-async-fifo` runs in Icarus and is not
 counted.
+
+## Release run of commit 239c0df
+
+`make -j12 release` on a clean clone of commit 239c0df, whose RTL carries the image output's
+first-read flag, the drop step without the port handshake and the SDRAM changes of that commit,
+ran the counting build over the same 33 runs and passed in 4,337 s:
+
+| Unit | Lines | Covered | Line % |
+|---|---:|---:|---:|
+| common | 133 | 133 | 100.0 |
+| eth | 1,730 | 1,649 | 95.3 |
+| fft | 813 | 779 | 95.8 |
+| grid | 763 | 752 | 98.6 |
+| ingest | 760 | 703 | 92.5 |
+| sdram | 992 | 985 | 99.3 |
+| top | 623 | 607 | 97.4 |
+| total | 5,814 | 5,608 | 96.5 |
+
+The Ethernet side, the SDRAM subsystem and the top each gained five or three lines, all covered, so
+206 lines stay uncovered. They were not read for this commit. The truncated coverage file was
+caught.

@@ -223,6 +223,26 @@ fault 19: caught in 445 s: tb: FAIL unexpected drop of dump 0 reason 0 | ...
 
 Every row that has its line is caught in one call. Rows 2 and 14 were caught by a time-out.
 
+### Release run of commit 239c0df
+
+`faults-full` in `make -j12 release` (three jobs) on a clean clone of commit 239c0df, whose RTL
+carries the image output's first-read flag, the drop step without the port handshake, the SDRAM
+ports' `init_done` register and the parallel gray decode, passed in 4,598 s. The runner located
+every row in the changed files.
+
+```
+fault 5: gone, listed and not run
+fault 7: gone, listed and not run
+fault 11: gone, listed and not run
+fault 2: caught in 241 s: unit ingest: FAIL (simulator exit 124) | ...
+fault 14: caught in 2400 s: time-out
+fault 19: caught in 504 s: tb: FAIL unexpected drop of dump 0 reason 0 | ...
+16 caught, 0 missed, 0 not located, 0 gone
+16 passed, 0 failed
+```
+
+Every row that has its line is caught in one call. Rows 2 and 14 were caught by a time-out.
+
 ## Hand plants of the image-start checks, commit 239c0df
 
 The simulation checks that commit 239c0df adds (`req_first` against the request address in

@@ -412,3 +412,17 @@ netlist-faults: wrong expected pixel caught
 ```
 
 The fault run now looks for the force on the sample crossing's level ready (`ready_level`).
+
+## Release run of commit 239c0df
+
+`netlist-smoke` in `make release` on a clean clone of commit 239c0df, on the netlist of that
+commit, passed in 8,124 s:
+
+```
+smoke_check: image dump 1 channel 9 whole and compared at 98.953 ms
+smoke_check: 13 register reads matched
+smoke_check: 100.009 ms of device time in 5921 s, 0.017 ms/s
+smoke_check: passed
+netlist-faults: held ingest input stopped the run
+netlist-faults: wrong expected pixel caught
+```

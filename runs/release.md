@@ -1,5 +1,58 @@
 # Release runs
 
+## Release 1.1, commit 239c0df
+
+`make -j12 release FAULT_JOBS=3` on a clean clone of commit 239c0df, from 22:24 on 23 December to
+00:45 UTC on 24 December, on a 15-core machine with a `.ci/run`, the out-of-context runs of the
+SDRAM side and a trial place and route on four seeds beside it. The RTL carries the image output's
+first-read flag, the drop step without the port handshake, the SDRAM ports' `init_done` register
+and the SDRAM FIFOs' parallel gray decode.
+
+```
+release summary for commit 239c0df
+check              result    seconds  where
+checkout           pass            0  build/release/logs/checkout.log
+prepare            pass          299  build/top/synth_stat.txt
+top-sim-full       pass         7314  build/release/logs/top-sim-full.log
+top-sim-full-264   pass         7339  build/release/logs/top-sim-full-264.log
+pnr-seed1          pass         2779  build/pnr/seed1/summary.md
+pnr-seed2          pass         2410  build/pnr/seed2/summary.md
+pnr-seed3          FAIL         4145  build/pnr/seed3/summary.md
+pnr-seed4          pass         2933  build/pnr/seed4/summary.md
+top-sim-worst      pass         1426  build/release/logs/top-sim-worst.log
+top-sim-worst-264  pass         1564  build/release/logs/top-sim-worst-264.log
+top-sim-modes      pass         1791  build/release/logs/top-sim-modes.log
+coverage           pass         4337  build/coverage/coverage.md
+model              pass          179  build/murphi
+model-accuracy     pass          239  build/model/accuracy_table.md
+netlist-smoke      pass         8124  build/release/logs/netlist-smoke.log
+fourstate          pass          329  build/fourstate/fourstate_full.log
+flash-image        pass            4  build/eth/flash/castle_img_flash.bin
+faults-full        pass         4598  build/release/logs/faults-full.log
+doc-check          pass           49  build/release/logs/doc-check.log
+release: logs in build/release/logs
+release: every check passed
+```
+
+Place and route seed 3 missed `core_clk` (`runs/pnr-full.md` run 27). The summary counts place
+and route as passed when seed 1 and one other seed pass, as the requirements set it, so it printed
+its last line although seed 3 failed. Lines from the logs of the shorter checks:
+
+```
+model:           13 passed, 0 failed
+model-accuracy:  diffuse_band 256 antennas worst 56.3 dB, diffuse_band 264 antennas worst 56.3 dB
+fourstate:       pass, 5171058 checks over 900 us, no unknown control output
+fourstate-fault: reboot timer without reset caught
+flash-image:     release-flash-fault: golden image at 0x300000 caught
+doc-check:       budget check: 275 passed, 0 failed
+netlist-smoke:   image dump 1 channel 9 whole and compared at 98.953 ms, 13 register reads matched
+```
+
+The figures of the longer checks are in `runs/top-sim.md`, `runs/coverage.md`, `runs/faults.md`,
+`runs/netlist-smoke.md` and `runs/pnr-full.md` (run 27). `make test` is not part of the release
+target. `.ci/run` passed on a fresh clone of commit ce5527b, whose RTL is that of the release, with
+an empty HOME in 1,482 s beside the release.
+
 ## Release 1.1, commit bd4b778
 
 `make -j12 release FAULT_JOBS=3` on a clean clone of commit bd4b778, from 17:37 to 20:17 UTC on 23

@@ -519,3 +519,25 @@ checks:
 The SDRAM peaks per controller were 287.8 and 289.8 MB/s at 256 antennas and 280.7 and 282.6 MB/s
 at 264. `top-sim-worst` and `top-sim-worst-264` passed with 258 checks each and the latencies of
 commit c979b3f (109.2 and 116.5 ms at most), and `top-sim-modes` with 468 checks.
+
+## Release run of commit 239c0df
+
+`make release` on a clean clone of commit 239c0df, whose RTL carries the image output's first-read
+flag, the drop step without the port handshake and the SDRAM ports' `init_done` register, at 0.28
+ms of device time a second beside the other checks:
+
+```
+256: tb: worst latency 91.620 ms from a dump's last packet to its last image
+256: tb: SDRAM both controllers peak 570.2 MB/s over the 10 ms ending at 409 ms
+256: tb: simulated 2034.580 ms in 7175 s, 0.284 ms/s
+256: tb: 1616 passed, 0 failed
+264: tb: worst latency 97.494 ms from a dump's last packet to its last image
+264: tb: SDRAM both controllers peak 561.2 MB/s over the 10 ms ending at 1919 ms
+264: tb: simulated 2044.195 ms in 7189 s, 0.284 ms/s
+264: tb: 1616 passed, 0 failed
+```
+
+512 images were bit-exact at each station, with input 534.8 and 568.8 Mb/s and output 268.4 Mb/s.
+The SDRAM peaks per controller were 287.8 and 289.8 MB/s at 256 antennas and 280.7 and 282.6 MB/s
+at 264, the figures of commit bd4b778. `top-sim-worst` and `top-sim-worst-264` passed with 258
+checks each (109.2 and 116.5 ms at most), and `top-sim-modes` with 468 checks.
