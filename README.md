@@ -135,15 +135,17 @@ restated here.
    the merged register beside the datapath, far from the tables' state logic. A trial that kept the
    two registers apart (run 28, not kept) met every clock on seeds 1, 2 and 4, but seed 3 then
    missed `core_clk` at 78.7 MHz on an FFT twiddle multiplier that the placer put among the gridder
-   lanes, the kind of path that seed 1 of run 23 showed. Fixing the FFT's multipliers beside the FFT
-   in the floorplan script has not been tried. `sys_clk` is met on every seed at 128.8 to 134.8 MHz,
-   3.0 to 7.8 % above 125 MHz, since the drop step no longer takes the image output's address or the
-   port handshake and the SDRAM ports take `init_done` from a register (commit 239c0df). The SDRAM
-   row compare on which seed 2 missed in runs 19 and 21 (the arbiter's row into controller A's
-   `accept_row_equal`, seven LUTs) is unchanged, and the arbiter's command row is the worst
-   `sys_clk` path of seeds 1 and 3 in run 27. A compare of the row one cycle later missed on three
-   seeds (run 20) and was not kept, and a register stage in front of each controller's command input
-   has not been tried.
+   lanes, the kind of path that seed 1 of run 23 showed. With the FFT's 14 multipliers also fixed
+   beside the FFT by the floorplan script (run 29, not kept), `core_clk` was met on all four seeds
+   at 89.9 MHz or more, but seed 3 missed `sys_clk` at 110.7 MHz on the SDRAM row compare below.
+   `sys_clk` is met on every seed at 128.8 to 134.8 MHz, 3.0 to 7.8 % above 125 MHz, since the drop
+   step no longer takes the image output's address or the port handshake and the SDRAM ports take
+   `init_done` from a register (commit 239c0df). The SDRAM row compare on which seed 2 missed in
+   runs 19 and 21 (the arbiter's row into controller A's `accept_row_equal`, seven LUTs) is
+   unchanged. The arbiter's command row is the worst `sys_clk` path of seeds 1 and 3 in run 27 and
+   the miss of seed 3 in run 29. A compare of the row one cycle later missed on three seeds (run 20)
+   and was not kept, and a register stage in front of each controller's command input has not been
+   tried.
 3. nextpnr 0.11.1 checks hold only within a clock and between related clocks. Every crossing here
    is between clocks that nextpnr treats as unrelated, and the asynchronous inputs are not timed,
    so neither gets a hold check. `scripts/pnr/hold_check.py` fails unless the log shows the

@@ -913,3 +913,35 @@ seed 3 core 12.71 ns, 8.75 ns routing  u_fft.transform.tw0.w_re_rr (48,61) -> MU
 seed 4 core 11.28 ns, 9.36 ns routing  u_ingest.u_tables.state -> ...
 seed 1 core 11.30 ns, 9.38 ns routing  u_fft.slice_main -> ...
 ```
+
+## Run 29: run 28 with the FFT's multipliers fixed, trial, not kept
+
+The netlist of run 28 was placed with a floorplan script that also fixed the FFT's 14
+MULT18X18D on the leftmost sites of row Y 58 (X 4 to 32), next to the FFT in the lower left, because
+that row is full and the placer had put FFT multipliers among the lanes. `make pnr SEED=n` on
+seeds 1 to 4 side by side, with `make test` of the same tree beside them (1,316 to 1,384 s each).
+`make test` passed.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| `core_clk` | 83.33 MHz | 92.8 | 89.9 | 99.4 | 98.2 |
+| `sys_clk` | 125 MHz | 145.8 | 134.5 | 110.7 | 141.4 |
+| `corr_rgmii_rxc` | 125 MHz | 205.4 | 170.4 | 195.7 | 183.7 |
+| `host_rgmii_rxc` | 125 MHz | 188.8 | 195.6 | 184.7 | 186.5 |
+| `make pnr` | | passed, hold too | passed, hold too | failed | passed, hold too |
+
+`core_clk` is met on every seed with 7.9 % or more to spare, and no worst `core_clk` path passes
+a multiplier or the ingest tables' host-write enable. Seed 3 misses `sys_clk` on the SDRAM row
+compare of known issue 2: the arbiter's command row crosses the die into controller A's
+`accept_row_equal`, which sits beside its pins, through six LUTs.
+
+```
+seed 3 sys  9.03 ns, 7.32 ns routing  u_sdram.u_arbiter.cmd_row (45,76) -> 5.07 ns -> u_ctrl_a.accept_row_equal (6,15)
+seed 1 core 10.78 ns, 8.66 ns routing u_fft.slice_main -> ...
+seed 2 core 11.12 ns, 7.16 ns routing u_ingest.u_datapath.s3_vis_cross -> ...
+```
+
+The floorplan change and the ingest change were not committed, because the row compare still
+fails a seed and the release checks would have to run again on them. A register stage in front of
+each controller's command input, which would end the arbiter's row in a register, has not been
+tried with them.
